@@ -1,0 +1,97 @@
+# ------------------------------------------------------------------
+# rscp.limits.toml : sign-off limits of the RSCP engine
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func"]
+period_ns      = 7.2338
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name           = "clk_fabric"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+# Scan shift drives both clock ports at 25 MHz.
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name           = "clk_fabric"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.30]
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+# Sample bus from the adjoining decimator
+[[timing.port]]
+name     = "smp_*"
+modes    = ["func"]
+input_ns = [0.0, 2.9]
+
+# Result stream and interrupt to the DSP across the die
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+# AHB-Lite slave
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 4.5]
+
+# Drivers and loads
+[[timing.port]]
+name    = "clk_*"
+driver  = "sg13g2_buf_8"
+load_ff = 20
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ------------------------------------------------------------------
+# Throughput
+# ------------------------------------------------------------------
+
+# Estimation of one eight-cell set on all four streams
+[[goal]]
+figure = "bench_set_cycles"
+max    = 26000
+
+# Whole set, from its start command to its last record
+[[goal]]
+figure = "bench_set_total_cycles"
+max    = 120000

@@ -1,0 +1,835 @@
+=========================
+RSCP Engine Specification
+=========================
+
+1. Design
+=========
+
+The RSCP engine measures the received signal code power of TD-SCDMA
+neighbour cells for the handset modem. In every 5 ms subframe it measures up
+to 32 cells in sets of eight. It is one hard block, ``rscp``, built in IHP
+SG13G2 and clocked at 138.24 MHz, which is 108 cycles per chip and 691,200
+cycles per subframe. The block holds about 31,000 placed cells and 12 SRAM
+macros, and it is implemented flat as a single level, because a second level
+would add views, flat timing and a split IR budget without easing any path.
+The top module and the sign-off level are both named ``rscp``.
+
+The engine captures two windows of every antenna from the sample stream,
+times each cell of a set by correlating its SYNC-DL code over the DwPTS
+window, and then estimates each cell's power from the midamble window,
+strongest cell first, removing each estimated cell from the residual before
+the next one is measured. The results leave as self-framing records on a
+valid/ready port. Software controls the engine through an AHB-Lite slave and
+loads the codes and midamble spectra of each set.
+
+The datapath width is set by the top parameter ``LANES`` (default 2, legal
+1 to 4). It sets both size and rate, and every figure in this document is
+given at ``LANES`` = 2 unless stated otherwise. Ports, registers and the
+outcome of every conflict seen at them are specified in the RSCP Engine
+Interface document.
+
+2. Operation
+============
+
+2.1 Subframe and capture windows
+--------------------------------
+
+The sample port delivers one chip per valid cycle, carrying 12-bit I and Q
+for two antennas and two sample phases (96 bits). The chip that arrives with
+``smp_sof`` is chip 0 of a subframe, and a chip counter numbers the valid
+chips from it. The counter runs whether or not capture is armed.
+
+Software arms the capture once per subframe. The arm is sampled when chip
+``MID_OFFSET`` (default 352) arrives. If it is set then, the capture unit
+writes the 256 chips from ``MID_OFFSET`` into the midamble SRAMs and the 256
+chips from ``DW_OFFSET`` (default 864) into the DwPTS SRAMs, one SRAM per
+antenna and window. With the default offsets the capture ends with chip
+1,119, 120,960 cycles into the subframe. A new ``smp_sof`` before both
+windows are complete aborts the capture.
+
+2.2 Set sequence
+----------------
+
+A set is eight cells. Before a set starts, software writes the eight 64-chip
+SYNC-DL codes into the code registers and the inverse and direct midamble
+spectra of the eight cells into the spectra SRAMs. Writing ``START`` then
+runs the set through the following steps:
+
+1. The sequencer clears the order unit and the RSCP sums.
+2. The correlator array times cells 0 to 7 in turn on the DwPTS window.
+3. The order unit ranks the eight cells by peak energy.
+4. The estimator processes the four streams (antenna by phase), each cell in
+   rank order.
+5. The result unit sends eight records, and the set ends when the last word
+   is accepted.
+
+The set counts as running from the accepted start until its last record word
+is accepted. While it runs, no other set starts and the capture cannot be
+armed, so the windows, codes and spectra that a set reads never change under
+it, and every record carries the values of its own set.
+
+2.3 Correlation and order
+-------------------------
+
+For each cell the correlator array slides the cell's code over the DwPTS
+window at offsets 0 to 192. At each offset it forms the I and Q correlation
+of every stream and sums their squared magnitudes into an energy value. The
+largest energy is the cell's peak, and the first offset that reaches it is
+the cell's timing. The order unit then ranks the cells by peak, highest
+first, and breaks ties in favour of the lower cell number.
+
+2.4 Estimation
+--------------
+
+Each lane owns a share of the four streams and processes them one after the
+other. At ``LANES`` = 2, lane 0 takes streams 0 and 2 (phase 0 of both
+antennas) and lane 1 takes streams 1 and 3 (phase 1). Both lanes work on the
+same cell and the same antenna at the same time, so they share one spectra
+read per cycle and never exchange data.
+
+For a stream, the lane copies the 256-chip midamble window into its banks
+and then takes the cells in rank order. The cell's 128-chip slice is
+transformed, multiplied by the cell's inverse midamble spectrum and
+transformed back to a channel estimate. Taps at or above the threshold in a
+16-tap window are kept and their power is added to the cell's RSCP. The
+kept taps are then regenerated with the cell's midamble spectrum and
+subtracted from the residual, so each weaker cell is measured without the
+stronger ones. Section 4.3 gives the rule that places each cell's slice.
+
+2.5 Result records
+------------------
+
+When the last stream is done, the result unit sends one record of four
+32-bit words for each cell, in cell order 0 to 7. Bit 31 is set in the
+first word of a record only, so a receiver finds the next record after
+losing words. The interface document defines the record words.
+
+3. Units
+========
+
+The RTL has one module per file, and SRAMs, clock gates and synchronizers sit
+behind wrappers. The units and their planned sizes at ``LANES`` = 2 are
+listed in the following table. The cell counts are planned estimates,
+which the first synthesis replaces.
+
+====================  ===============================================  =========
+Unit                  Contents                                         Cells
+====================  ===============================================  =========
+Capture               input register, chip counter, window writes            800
+Correlator array      16 offsets on 4 streams, code shift register        12,000
+Energy and order      energy with saturation, peak, timing, ranking        1,500
+Lane (x2)             butterfly, multiplier, passes, tap selection     2 x 6,000
+Sequencer             set schedule, midamble copy, spectra broadcast       1,200
+Result                RSCP sums, records, skid buffer, interrupt             900
+Registers             control, status, codes, interrupt, counters          2,500
+AHB slave and bridge  AHB-Lite slave, four-phase crossing                    600
+Total                                                                     31,500
+====================  ===============================================  =========
+
+The total exceeds the 31,000 placed cells of the customer's estimate by less
+than 2%, which is within the accuracy of either figure. The clock tree, hold
+cells and spare cells come on top and are counted in the area budget of
+section 8.1.
+
+4. Pipeline and cycle budget
+============================
+
+The figures in this section are derived from the planned pipeline. Measured
+figures follow from the testbench's workload run, which reports
+``set_cycles`` and ``set_total_cycles``.
+
+4.1 Correlation
+---------------
+
+The correlator array evaluates 16 offsets per pass, so a cell takes 13
+passes (offsets 16p to 16p + 15). Each pass reads DwPTS chips 16p to
+16p + 78, one address of both antenna SRAMs per cycle (96 bits), and
+discards offsets above 192. The read register feeds one broadcast register
+per group of four offsets, because one register cannot drive 96 bits into
+16 offsets within the period. A pass takes about 80 cycles including the
+read latency, so a set needs about 13 x 80 x 8 = 8,320 cycles of
+correlation.
+
+4.2 Estimation passes
+---------------------
+
+Each lane reads two points and writes two points per cycle, one in each of
+its two banks. A transform stage is 64 butterfly cycles followed by a drain
+of about 6 cycles, so that no stage reads a word that the previous stage has
+still to write. A 128-point transform of 7 stages therefore takes about 490
+cycles. The multiply and update passes handle one bin per cycle, because the
+spectra SRAM delivers one bin per cycle. The lane's passes are listed in the
+following table.
+
+======================  ==============================  ================
+Pass                    Work                            Cycles (derived)
+======================  ==============================  ================
+Window copy             256 chips, one per cycle                     256
+Slice load              128 points, two per cycle                     64
+Forward transform       7 stages of 64 + drain                       490
+Multiply                128 bins, one per cycle                      134
+Inverse transform       7 stages of 64 + drain                       490
+Tap selection           128 taps, two per cycle                       70
+Forward transform       kept taps                                    490
+Residual update         128 bins, one per cycle                      134
+Write-back              128 points, two per cycle                     64
+======================  ==============================  ================
+
+One cell on one stream takes 134 + 490 + 70 + 490 + 134 = 1,318 cycles.
+Since the two lanes work in parallel, the engine completes a cell on a
+stream every 659 cycles on average.
+
+The residual update takes at most 6 cycles from the bank read of a bin to
+its write-back: read (1), complex multiply (2), subtract, round and saturate
+(1), and write (1). The spectra word is fetched ahead and is not part of
+the six. No pass starts while an earlier pass still has a write pending to a
+word that it reads.
+
+4.3 Per-cell slice rule
+-----------------------
+
+Every cell is measured over its own midamble. The slice start of cell c
+is::
+
+    B_c = clamp(T_c + ALIGN, 0, 128)
+
+where T_c is the cell's timing and ``ALIGN`` a signed register (default -16).
+The lane keeps the current slice start Bs and, for each cell in rank order,
+computes D = B_c - Bs. When 0 <= D <= 8, the cell reuses the current
+residual and its 16-tap window starts at tap D. Otherwise the lane writes
+the residual back into the time window (inverse transform and write-back)
+and loads a new slice at B_c (slice load and forward transform), and D
+becomes 0. The first cell of a stream always loads its slice.
+
+A reload costs about 490 + 64 + 64 + 490 = 1,108 cycles on each stream, so
+it adds about 2,216 cycles to a set at ``LANES`` = 2. The number of reloads
+r per stream is between 0 and 7 and depends only on the timings of the set.
+
+4.4 Set and subframe budget
+---------------------------
+
+Each lane processes two streams, so the estimation of a set takes about
+the following number of cycles::
+
+    2 x (256 + 64 + 490 + 8 x 1,318 + r x 1,108) + 32
+
+Here the last term is the 32 record words with ``res_ready`` held high. The
+derived figures are compared with the specification's goals in
+the following table.
+
+======================  ========  ========  ========  ========
+Figure                     r = 0     r = 1     r = 7      Goal
+======================  ========  ========  ========  ========
+``set_cycles``            22,740    24,960    38,250    26,000
+``set_total_cycles``      31,060    33,280    46,570   120,000
+======================  ========  ========  ========  ========
+
+The 26,000-cycle goal holds for sets that need at most one reload per
+stream. A set whose cells are spread over the whole window needs up to
+seven reloads and then misses that goal by about 12,000 cycles, while
+staying far inside the 120,000-cycle goal. Which case the workload run exercises is set by its
+test case, and the measured figure decides.
+
+At other lane counts a lane processes 4 / ``LANES`` streams (rounded up), so
+``LANES`` = 1 takes about twice the figures above and ``LANES`` = 4 about
+half.
+
+A subframe leaves 691,200 - 120,960 + 38,016 = 608,256 cycles between the
+end of one capture and the start of the next at the default offsets. The
+spectra and codes of a set take 2,064 register writes. Derived from the
+handshake of the AHB bridge, a write takes about 12 ``clk_fabric`` cycles
+back to back, so a load takes about 34,000 core cycles. Loads may run while
+the capture is armed or writing, so only three of them fall between sets.
+Four sets at the 120,000-cycle goal and three loads need about 582,000
+cycles and fit.
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+The block holds the twelve macros listed in the following table. Each read
+data output is captured by a flop inside the wrapper, placed within about
+50 um of the macro pins with no logic in between, which gives a read latency
+of two cycles from the request flop.
+
+==========================  ================================  ======================
+Instances                   Macro                             Contents
+==========================  ================================  ======================
+``cap_mid0``, ``cap_mid1``  RM_IHPSG13_1P_256x48_c2_bm_bist   midamble window
+``cap_dw0``, ``cap_dw1``    RM_IHPSG13_1P_256x48_c2_bm_bist   DwPTS window
+``spec0`` to ``spec3``      RM_IHPSG13_1P_256x48_c2_bm_bist   spectra of two cells
+``bank0`` to ``bank3``      RM_IHPSG13_2P_256x32_c2_bm_bist   half of a lane's data
+==========================  ================================  ======================
+
+Every macro has ``A_DLY`` and ``B_DLY`` tied to 1 and every BIST input tied
+inactive. Inside each wrapper the macro instance is named ``u_macro``.
+
+5.2 Window and spectra SRAMs
+----------------------------
+
+The capture unit writes the window SRAMs, and only while capturing. The
+correlator array reads both DwPTS SRAMs together and the estimator reads both
+midamble SRAMs together, and only while no capture runs. The word at address
+a holds chip a of the window for one antenna. Antenna 0 is held in
+``cap_mid0`` and ``cap_dw0``, antenna 1 in ``cap_mid1`` and ``cap_dw1``.
+
+Cell c is held in ``spec[c >> 1]`` at address {c[0], k[6:0]}, where k is the
+bin in natural order, so cell 2s takes addresses 0 to 127 of ``spec[s]`` and
+cell 2s + 1 addresses 128 to 255. The word holds both spectra of one bin.
+Software writes the two halves separately through the bit mask. During a set
+the estimator reads one word per cycle and broadcasts it to all lanes.
+
+The words of both kinds of SRAM are laid out as shown in the following
+table.
+
+===========  =====================  ============================
+Word bits    Window SRAM            Spectra SRAM
+===========  =====================  ============================
+[11:0]       phase 0, I             inverse spectrum IV, real
+[23:12]      phase 0, Q             inverse spectrum IV, imag
+[35:24]      phase 1, I             midamble spectrum MV, real
+[47:36]      phase 1, Q             midamble spectrum MV, imag
+===========  =====================  ============================
+
+5.3 Lane banks
+--------------
+
+Lane l owns bank A (``bank[2l]``) and bank B (``bank[2l+1]``). Port A of
+each macro writes and port B reads. A bank word holds one complex point,
+with the real part in bits [15:0] and the imaginary part in bits [31:16],
+both two's complement. With p(i) the parity (XOR of all bits) of i, the
+three areas are mapped as shown in the following table.
+
+=============  ============  ==================  ==================
+Area           Index         Bank                Address
+=============  ============  ==================  ==================
+Time window    chip c        A if c[0] = 0,      0 + c[7:1]
+               (0 to 255)    else B              (0 to 127)
+Residual       storage i     A if p(i) = 0,      128 + i[6:1]
+               (0 to 127)    else B              (128 to 191)
+Work           storage i     B if p(i) = 0,      192 + i[6:1]
+               (0 to 127)    else A              (192 to 255)
+=============  ============  ==================  ==================
+
+The two points of every butterfly differ in exactly one index bit, so they
+always lie in different banks and can be read in one cycle. Consecutive
+chips of the time window also alternate between the banks, which lets the
+slice load and write-back move two points per cycle. The work area uses the
+complementary map, because the update pass must read the same storage index
+from the residual and the work area in one cycle.
+
+A bank never writes the address that its read port reads in the same cycle,
+because the macro has no handling for that conflict. This is a design rule
+of the estimator, and the testbench checks it with assertions on every bank.
+
+6. Arithmetic
+=============
+
+Every step below is exact. The reference model implements these loops as
+written, and the RTL matches it bit for bit.
+
+6.1 Formats
+-----------
+
+All values are two's complement integers. The formats at each step are
+listed in the following table.
+
+=====================  ===========  ========================================
+Quantity               Bits         Scale
+=====================  ===========  ========================================
+Sample I, Q            12           as received
+Window point           16           sample x 8
+Code chip              1            bit 0 gives +1, bit 1 gives -1
+Correlation CI, CQ     19           exact sum
+Energy E_full          38           exact, unsigned
+Energy E               24           E_full >> 12, saturated, unsigned
+Twiddle WR, WI         12           1024 = 1.0
+Spectrum IV, MV        12           1024 = 1.0
+Residual, estimate     16           saturated
+Tap power p            24           (re^2 + im^2) >> 8, unsigned
+RSCP per stream        28           sum of kept tap powers, unsigned
+RSCP per antenna       28           sum of two streams, unsigned
+=====================  ===========  ========================================
+
+In the loops below, floor() is an arithmetic shift right, which rounds toward
+minus infinity, and sat16() clamps to -32768 to 32767. Complex values are
+(re, im) = (I, Q).
+
+6.2 Correlation and energy
+--------------------------
+
+The code chip n of cell c is +1 where bit n of the cell's 64-bit code is 0
+and -1 where it is 1. For stream s with DwPTS window samples I_s and Q_s,
+and offsets k = 0 to 192::
+
+    CI_s(k)   = sum over n = 0..63 of code_n * I_s[k + n]
+    CQ_s(k)   = sum over n = 0..63 of code_n * Q_s[k + n]
+    E_full(k) = sum over s = 0..3 of CI_s(k)^2 + CQ_s(k)^2
+    E(k)      = min(E_full(k) >> 12, 2^24 - 1)
+
+The saturation net ``corr_sat`` of the energy unit is 1 whenever
+E_full(k) >> 12 >= 2^24. The peak P_c is the largest E(k) of cell c, and
+the timing T_c is the smallest k with E(k) = P_c.
+
+6.3 Transforms
+--------------
+
+The twiddles are, for e = 0 to 63, with rounding half away from zero::
+
+    WR[e] = round( cos(2 pi e / 128) * 1024)
+    WI[e] = round(-sin(2 pi e / 128) * 1024)
+
+The forward transform is radix 2, decimation in frequency, with natural
+order in, bit-reversed order out and a scale of 1/2 per stage::
+
+    for s = 0 to 6
+        L = 64 >> s
+        for every i in 0..127 with (i & L) = 0
+            e = (i & (L - 1)) << s
+            a = x[i]
+            b = x[i + L]
+            x[i].re = floor((a.re + b.re) / 2)
+            x[i].im = floor((a.im + b.im) / 2)
+            d = a - b                               (17 bits, exact)
+            t.re = d.re * WR[e] - d.im * WI[e]
+            t.im = d.re * WI[e] + d.im * WR[e]
+            x[i + L].re = sat16(floor(t.re / 2^11))
+            x[i + L].im = sat16(floor(t.im / 2^11))
+
+After the seventh stage, storage index i holds bin bitrev7(i).
+
+The inverse transform is radix 2, decimation in time, with bit-reversed
+storage order in, natural order out, conjugate twiddles and no scaling::
+
+    for s = 0 to 6
+        L = 1 << s
+        for every i in 0..127 with (i & L) = 0
+            e = (i & (L - 1)) << (6 - s)
+            a = x[i]
+            b = x[i + L]
+            t.re = floor((b.re * WR[e] + b.im * WI[e]) / 2^10)
+            t.im = floor((b.im * WR[e] - b.re * WI[e]) / 2^10)
+            x[i].re     = sat16(a.re + t.re)
+            x[i].im     = sat16(a.im + t.im)
+            x[i + L].re = sat16(a.re - t.re)
+            x[i + L].im = sat16(a.im - t.im)
+
+Storage index i then holds time sample i. The butterflies of one stage are
+independent, so the RTL may take them in any order within the stage.
+
+6.4 Steps of a stream
+---------------------
+
+The steps of one stream are given below as pseudo-code. R, H, h, hk and Hk
+hold 128 complex points, R, H and Hk in bit-reversed storage order, so
+storage index i meets the spectra IV[k] and MV[k] of bin k = bitrev7(i)::
+
+    w[c] = 8 * midamble chip c of the stream      (c = 0..255)
+    Bs   = none
+
+    for each cell c in rank order
+        B_c = clamp(T_c + ALIGN, 0, 128)
+        D   = B_c - Bs
+        if Bs is none or D < 0 or D > 8
+            if Bs is not none
+                y = IFFT(R)
+                w[Bs + n] = y[n]                     (n = 0..127)
+            R  = FFT(w[B_c .. B_c + 127])
+            Bs = B_c
+            D  = 0
+
+        for i = 0 to 127, with k = bitrev7(i)
+            H[i].re = sat16(floor((R[i].re * IV[k].re - R[i].im * IV[k].im) / 2^10))
+            H[i].im = sat16(floor((R[i].re * IV[k].im + R[i].im * IV[k].re) / 2^10))
+        h = IFFT(H)
+
+        for n = D to D + 15
+            p[n]    = (h[n].re^2 + h[n].im^2) >> 8
+            kept[n] = p[n] >= TAP_THRESH
+        hk[n] = h[n] where kept[n], otherwise 0     (0 outside D..D+15)
+        RSCP(c, stream) = sum of p[n] over kept n
+
+        Hk = FFT(hk)
+        R  = update(R, Hk, MV)                       (section 6.5)
+
+The RSCP of cell c on antenna a is the sum of its two streams,
+RSCP(c, 2a) + RSCP(c, 2a + 1). Note that p[n] reaches 2^23 only when both
+parts of h[n] are -32768, which is why it is carried in 24 bits. For the
+same reason the sum over an antenna fills its 28 bits in every case but one,
+in which all 32 kept taps have both parts at -32768, and the record then
+carries the low 28 bits.
+
+6.5 Residual update and rounding carry
+--------------------------------------
+
+For each bin, each part of the residual is updated separately. With the
+product q = Hk x MV (q.re = Hk.re * MV.re - Hk.im * MV.im and
+q.im = Hk.re * MV.im + Hk.im * MV.re, 29 bits exact), revision A0 computes::
+
+    R'.re = sat16(floor((R.re * 2^10 - q.re) / 2^10))
+    R'.im = sat16(floor((R.im * 2^10 - q.im) / 2^10))
+
+The RTL forms each part from the integer and fraction bits of the product::
+
+    Q_int = q >> 10
+    b     = q[9]                                  (first fraction bit)
+    L     = OR of q[8:0]                          (lower fraction bits)
+    diff  = R + ~Q_int + cin
+    R'    = sat16(diff)
+
+In A0 the carry-in is cin = NOR(b, L), which truncates the difference toward
+minus infinity. Revision A1 changes it to cin = NAND(b, L), which rounds the
+difference to the nearest integer, with halves rounded up. The carry is
+computed in the module ``rscp_round_carry``, which holds exactly one NOR2
+with inputs b and L and output cin. There is one instance for each lane and
+part (I and Q), four at ``LANES`` = 2, and synthesis keeps each one whole.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The block has two clocks, listed in the following table. They are
+asynchronous to each other.
+
+==============  ==============  =====================  ====================
+Clock           Period          Setup / hold           Drives
+                                uncertainty
+==============  ==============  =====================  ====================
+``clk_core``    7.2338 ns       0.22 ns / 0.05 ns      capture, correlators,
+                                                       estimator, registers,
+                                                       result port
+``clk_fabric``  10.0 ns         0.30 ns / 0.05 ns      AHB-Lite slave
+==============  ==============  =====================  ====================
+
+Timing holds at the slow corner (1.08 V, 125 C) with 5% on-chip variation,
+and hold also holds at the fast corner.
+
+Clock gates use the wrapper ``rscp_clock_gate`` around ``sg13g2_slgcp_1``.
+Its test enable is driven by ``scan_en``, so every gated register shifts in
+scan mode. The tree delivers the clock of each SRAM macro up to 0.4 ns ahead
+of the registers beside it. The lead adds to the read path and to the hold
+margin at the macro inputs, and it costs the same amount on the setup of the
+macro inputs, whose paths are one flop deep.
+
+7.2 Resets
+----------
+
+``rst_core_n`` is asserted asynchronously and released through
+``rscp_reset_sync``, two flops on ``clk_core``, whose output ``rst_n``
+resets the core. In ``test_mode`` the synchronizer is bypassed, so the pin
+drives the reset net directly and the tester holds it inactive during shift.
+
+``ahb_hresetn`` is the AHB HRESETn. The bus already releases it in step with
+``clk_fabric``, so it drives the slave's flops directly and is timed as a
+``clk_fabric`` input for recovery and removal within the AHB input budget.
+A synchronizer here would hold the slave in reset for two cycles after the
+master may start its first transfer, and that transfer would be lost.
+
+Each reset acts on its own domain and leaves the other running. The
+outcomes are summarised below and specified at the ports in the interface
+document.
+
+- A core reset returns every register to its default, aborts a running set
+  and a capture, disarms the capture and drops any result words. The SRAM
+  contents are kept. The AHB slave answers every transfer with ERROR until
+  the core's bridge is ready again.
+- An AHB reset clears the slave. A request that the core had already taken
+  completes in the core with its own held data. The slave raises no new
+  request for 16 ``clk_fabric`` cycles and until it reads the acknowledge
+  low, and meanwhile holds new transfers with wait states.
+
+7.3 Clock-domain crossings
+--------------------------
+
+The AHB slave passes each transfer to the core through a four-phase
+handshake. The request and the acknowledge each cross through a two-flop
+synchronizer (``rscp_sync``), and so does the core-ready flag. The request
+payload (write, address, data) and the answer (read data, error) cross
+without synchronizers. They are loaded before the level that announces them
+and held until it is withdrawn, so they are stable for at least two cycles
+of the receiving clock before they are sampled. Their paths are bounded by
+a written timing exception to less than one period of the receiving clock.
+No other signal crosses between the domains.
+
+7.4 Modes
+---------
+
+The block has two modes, listed in the following table.
+
+=========  ===========  =============  ===================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ===================================
+``func``   0            0              both at full rate
+``shift``  1            1              both at 25 MHz (40 ns) on the same
+                                       ports
+=========  ===========  =============  ===================================
+
+8. Floorplan
+============
+
+8.1 Outline and utilization
+---------------------------
+
+Utilization is defined as the standard-cell area (logic, buffers, clock
+tree, hold cells, ties and spare cells, without fill or decap) over the core
+area less the macros and the keep-out. It must be 53%.
+
+The standard-cell area is budgeted at 0.78 mm2. It is made of about
+0.66 mm2 of synthesized logic with scan flops and 15 to 20% more for the
+clock tree, hold cells and repair. At 53% this needs 1.472 mm2 of free area.
+The macros take 8 x 596.48 x 118.78 um plus 4 x 702.83 x 136.97 um, that is
+0.952 mm2, and the keep-out 0.0225 mm2. The core therefore needs 2.446 mm2,
+which as a 4:3 rectangle is 1,806 x 1,355 um. The macro rows of section 8.2
+reach the die edges, so the core area is the die area and the block has no
+supply ring. The utilization on this die is 0.78 / 1.473 = 53.0%.
+
+The die is a first estimate. It is fixed at RTL freeze from the placed and
+clocked area and then joins the sign-off limits.
+
+8.2 Macro rows
+--------------
+
+Every macro has its pins on one long edge (Metal2, the bottom edge in
+orientation N), and it faces them toward the logic that uses them. Macros
+stand in rows with orientation N or FS, at least 10 um apart within a row
+and between rows. The rows and streets are listed in the following table,
+with y measured from the south edge.
+
+===========  ===============  ==================================  ======  =====
+Row          y (um)           Macros, west to east                Orient  Pins
+                                                                          face
+===========  ===============  ==================================  ======  =====
+S1           0 to 137         ``spec0``, ``bank0``, flush east    FS      north
+                              from x = 496.7
+Street S     137 to 277       lane 0
+S2           277 to 414       ``spec1``, ``bank1`` from x = 250,  N       south
+                              246.7 um free at the east end
+A            424 to 543       ``cap_dw0``, ``cap_mid0`` from      FS      north
+                              x = 120, 483.0 um free at the east
+                              end
+Centre band  543 to 812       correlators, capture, energy,
+                              result, keep-out
+B            812 to 931       ``cap_dw1``, ``cap_mid1`` from      N       south
+                              x = 120
+N2           941 to 1,078     ``spec2``, ``bank2`` from x = 250   FS      north
+Street N     1,078 to 1,218   lane 1
+N1           1,218 to 1,355   ``spec3``, ``bank3``, flush east    N       south
+===========  ===============  ==================================  ======  =====
+
+A row of one 1P and one 2P macro is 596.48 + 10 + 702.83 = 1,309.3 um long,
+and a row of two 1P macros is 1,203.0 um. The streets are 140 um tall, which
+holds a lane at about 59% (section 8.3).
+
+The macros block Metal1 to Metal4, and Metal5 is a horizontal layer, so the
+free ends of the rows are the only paths for vertical traffic below
+Metal5. The west ends carry the AHB and register traffic and the sequencer's
+control. The east ends carry the midamble copy, the spectra broadcast
+between the streets and the result traffic.
+
+8.3 Regions
+-----------
+
+The free area is divided into regions, each sized from its units' area. The
+floorplan script reports the utilization of each region, which must stay
+within about 60%. The planned figures in the following table give each
+planned cell an even share of the 0.78 mm2 budget (24.8 um2), and the first
+placement replaces them.
+
+=======================  ===========  =====================  ==========  =====
+Region                   Free area    Units                  Cell area   Util.
+                         (um2)                               (um2)
+=======================  ===========  =====================  ==========  =====
+Street S                     252,840  lane 0                    148,600    59%
+Street N                     252,840  lane 1                    148,600    59%
+Centre (y 414 to 941)        645,860  correlators, capture,     376,400    58%
+                                      energy, result
+Row ends, west               204,590  registers, AHB slave,     106,500    52%
+                                      bridge, sequencer
+Row ends, east, slivers      116,630  repeaters and spare
+                                      groups
+Total                      1,472,760  all                       780,000    53%
+=======================  ===========  =====================  ==========  =====
+
+The west row ends are those of rows S1, S2, N2 and N1. The east row ends of
+rows S2 and N2 and the slivers beside the shorter macros carry repeaters and
+spare groups. The centre region is the one to watch, because the
+correlator array is the largest unit and its cells are mostly adders and
+flops.
+
+8.4 Keep-out and pins
+---------------------
+
+The process monitor of the top level needs a 150 x 150 um keep-out, centred
+0.35 W = 632.1 um from the west edge at half the height. It spans x 557.1 to
+707.1 um and y 602.5 to 752.5 um, inside the centre band, and holds no cell,
+no row and no Metal1 to Metal3 shape. The band keeps 59.5 um clear above and
+below it, enough for several rows of cells, and signals may cross the
+keep-out on Metal4 and Metal5.
+
+The pins are placed as listed in the following table.
+
+============  ===================  =====================  =====  ===========
+Edge          Span                 Ports                  Pins   Pitch (um)
+============  ===================  =====================  =====  ===========
+West          y 543 to 812         samples                98     2.7
+East          y 543 to 812         results, ``irq``       35     7.7
+North         x 0 to 496           AHB-Lite, clocks,      94     5.3
+                                   ``rst_core_n``
+South         x 0 to 496           test                   20     24.8
+============  ===================  =====================  =====  ===========
+
+8.5 Power grid and IR drop
+--------------------------
+
+The grid uses Metal1 followpins, horizontal Metal5 straps that also connect
+the macros' Metal4 supply pins, and vertical TopMetal1 straps. The block's
+supply pins are on TopMetal1, and TopMetal2 is left to the chip. Signals
+route on Metal1 to Metal5.
+
+Static IR drop must stay within 2% of 1.2 V, that is 24 mV, on each rail.
+The block is a single level, so the whole budget belongs to this level. With
+no hierarchy, flat timing across levels does not apply.
+
+9. Timing budgets
+=================
+
+The budgets in the following table are derived at the slow corner with 5%
+on-chip variation.
+
+=======================  ==========================  =========================================
+Path                     Available                   Plan
+=======================  ==========================  =========================================
+SRAM read to flop        7.234 - 0.22 = 7.01 ns      clock to output 5.26 to 5.43 ns, x 1.05,
+                                                     plus setup and wire, about 6.1 ns
+SRAM input hold          launch flop delay + lead    hold up to 1.08 ns (data, mask) and
+                                                     0.85 ns (address), met by the lead, then
+                                                     by delay cells
+Sample input             7.234 - 2.9 - 0.22 = 4.11   one register stage at the west pins
+Result input, output     7.234 - 4.0 - 0.22 = 3.01   flops at the east pins
+AHB input                10.0 - 5.0 - 0.30 = 4.70    flops at the north pins
+AHB output               10.0 - 4.5 - 0.30 = 5.20    flops at the north pins
+Correlator broadcast     7.01 ns                     read register, then one broadcast
+                                                     register per four offsets
+Complex multiply         7.01 ns per stage           16 x 12-bit products, then the sum
+=======================  ==========================  =========================================
+
+The port budgets are in ns. The read flop stands beside the macro pins, and
+the macro clock runs up to 0.4 ns ahead of it (section 7.1). The complex
+multiply takes two pipeline stages.
+
+Every output is driven straight from a flop, and ``res_ready`` and the AHB
+inputs feed only flops. A path from input to output would need 8.0 ns of
+port delay on the result port and 9.5 ns on the AHB port, which the periods
+cannot give. The result port therefore has a two-entry skid buffer.
+
+At the end of the trial-netlist stage, placed timing at the slow corner with
+scan flops, clock gates, variation and uncertainty must be within 5% of the
+period, a WNS no worse than -0.36 ns.
+
+10. Revision A1 hooks
+=====================
+
+Revision A1 makes two changes of at most 30 spare gates each, in metal only,
+while A0 ships unchanged. A0 carries the following hooks, so both changes
+stay small.
+
+10.1 Rounding
+-------------
+
+The four ``rscp_round_carry`` instances of section 6.5 each hold one NOR2,
+and the nets b and L exist at their inputs. A1 disconnects each NOR2 and
+wires a spare NAND2 in its place, which is one gate per datapath.
+
+10.2 Saturation flag
+--------------------
+
+The energy unit has one saturation net, ``corr_sat``. Bit 7 of ``STATUS``
+and bit 7 of ``INT_MASK`` are reserved and read 0 in A0. Both registers have
+live bits around them, so their address decode, write strobe and read
+multiplexer exist in A0. A1 adds the sticky flag and its mask bit on spare
+flops, with the set, clear, read and interrupt terms from about 15 spare
+gates.
+
+10.3 Spare cells
+----------------
+
+Spare cells take 3% of the standard-cell area, 0.03 x 0.78 mm2 = 23,400 um2.
+A group is two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an AOI22 and
+two scan flops, about 210 um2, so the block holds about 111 groups.
+
+Every logic cell must lie within 100 um of a group. Spread over the
+1.473 mm2 of free area, 111 groups have a pitch of about 115 um, and a cell
+at the centre of a square of four groups is then 81 um from each. The groups
+are placed after global placement, region by region (streets, centre, row
+ends), and a script measures the distance from every logic cell to its
+nearest group.
+
+The spare flops sit on existing ungated clock leaves of the local domain
+(``clk_fabric`` near the AHB slave, ``clk_core`` elsewhere) and on the scan
+chains. Their D inputs are tied, and their resets are on the domain's reset
+net. The spare script checks that no spare flop sits behind a clock gate. A1
+adds, removes and moves no cell, keeps the clock tree as built, and changes
+only Metal1 and above with their vias.
+
+11. Scan
+========
+
+Full scan replaces every flop by a scan flop. The block has nine chains, so
+no chain crosses a clock domain:
+
+- chains 0 to 7, from ``scan_in[7:0]`` to ``scan_out[7:0]``, on
+  ``clk_core``, balanced within 5%
+- chain 8, from ``scan_in[8]`` to ``scan_out[8]``, on ``clk_fabric``
+
+The chains are stitched in placement order after global placement, and no
+chain ends on the first stage of a synchronizer. In the RTL ``scan_out`` is
+driven low, because the flow inserts the scan flops and the stitching. A
+scan shift simulation flushes a pattern through every chain, and a
+four-state simulation shows that no control output is unknown after reset.
+
+12. Sign-off targets
+====================
+
+The block's sign-off limits are locked in ``signoff/rscp.limits.toml``.
+Revision A0 is configured in ``signoff/rscp.toml`` and A1 in
+``signoff/rscp_a1.toml``, and both include the locked limits. The mode names
+``func`` and ``shift`` and the clock names ``clk_core`` and ``clk_fabric``
+are used in the constraints exactly as in the limits. The targets are listed
+in the following table.
+
+==================================  ========================================
+Target                              Value
+==================================  ========================================
+Clocks, uncertainty, corners        section 7.1, no negative slack
+Port delays                         section 9
+Port drivers and loads              ``sg13g2_buf_4`` (clocks
+                                    ``sg13g2_buf_8``) into 20 fF
+Utilization                         53%, spare cells included
+Region utilization                  within about 60%
+Spare cells                         3% of cell area, every logic cell within
+                                    100 um of a group
+Static IR drop                      2% on each rail
+Layers                              signals Metal1 to Metal5, grid Metal5
+                                    and TopMetal1, TopMetal2 unused
+DRC and LVS                         clean, with no waiver
+``set_cycles``                      26,000 at most
+``set_total_cycles``                120,000 at most
+A1                                  equivalent to the changed RTL, same
+                                    targets, no change below Metal1
+==================================  ========================================
+
+The project's own scripts measure what the sign-off command does not:
+utilization as defined in section 8.1, region utilization, the spare-group
+distance, clock skew and insertion delay, the placed cell count against
+31,000, the keep-out, pin sides, macro orientation, scan chains and routing
+layers.
+
+13. RTL freeze
+==============
+
+The RTL is not frozen yet. At freeze the die outline is fixed from the placed
+and clocked area, and RTL coverage joins the checks run on every change.

@@ -1,0 +1,324 @@
+// ------------------------------------------------------------------
+// rscp_corr.v : sixteen-offset SYNC-DL correlator with peak search
+// ------------------------------------------------------------------
+
+module rscp_corr (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        corr_start,
+    input  wire [63:0] corr_code,
+    input  wire [95:0] dw_rd_data,
+    output reg         dw_rd_en,
+    output reg  [7:0]  dw_rd_addr,
+    output reg         corr_busy,
+    output reg         corr_done,
+    output reg  [23:0] corr_peak,
+    output reg  [7:0]  corr_timing,
+    output wire        corr_sat
+);
+
+    // ------------------------------------------------------------------
+    // Pass and slot counters
+    // ------------------------------------------------------------------
+
+    // A pass streams DwPTS chips 16p .. 16p+78 as slots 0 .. 78. The last
+    // pass (p = 12) stops at slot 63 because chips above 255 are not read.
+    localparam [3:0] LAST_PASS = 4'd12;
+
+    reg       issuing;
+    reg [3:0] pass;
+    reg [6:0] slot;
+
+    wire last_slot;
+    wire cell_end;
+
+    assign last_slot = (pass == LAST_PASS) ? (slot == 7'd63) : (slot == 7'd78);
+    assign cell_end  = issuing & last_slot & (pass == LAST_PASS);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issuing <= 1'b0;
+            pass    <= 4'd0;
+            slot    <= 7'd0;
+        end else if (corr_start & ~corr_busy) begin
+            issuing <= 1'b1;
+            pass    <= 4'd0;
+            slot    <= 7'd0;
+        end else if (issuing) begin
+            if (cell_end) begin
+                issuing <= 1'b0;
+            end
+            if (last_slot) begin
+                pass <= pass + 4'd1;
+                slot <= 7'd0;
+            end else begin
+                slot <= slot + 7'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Slot issue and control delay
+    // ------------------------------------------------------------------
+
+    // The code bit, its window flag and the first and last flags of each
+    // slot are delayed by four cycles so that they reach the offsets
+    // together with the chip (SRAM 2, read register 1, broadcast 1).
+    reg [3:0] slot_code;
+    reg [3:0] slot_active;
+    reg [3:0] slot_first;
+    reg [3:0] slot_last;
+    reg [3:0] slot_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dw_rd_en    <= 1'b0;
+            slot_active <= 4'd0;
+            slot_first  <= 4'd0;
+            slot_last   <= 4'd0;
+            slot_data   <= 4'd0;
+        end else begin
+            dw_rd_en    <= issuing;
+            slot_active <= {slot_active[2:0], issuing & ~slot[6]};
+            slot_first  <= {slot_first[2:0], issuing & (slot == 7'd0)};
+            slot_last   <= {slot_last[2:0], issuing & (slot == 7'd63)};
+            slot_data   <= {slot_data[2:0], issuing};
+        end
+    end
+
+    always @(posedge clk) begin
+        dw_rd_addr <= {pass, 4'd0} + {1'b0, slot};
+        slot_code  <= {slot_code[2:0], corr_code[slot[5:0]]};
+    end
+
+    // ------------------------------------------------------------------
+    // Read and broadcast registers
+    // ------------------------------------------------------------------
+
+    wire read_clk;
+    reg  [95:0] read_data;
+
+    rscp_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (slot_data[2]),
+        .test_enable (scan_en),
+        .gclk        (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        read_data <= dw_rd_data;
+    end
+
+    // One copy of the chip per group of four offsets keeps the fanout of
+    // each broadcast bit at four adders.
+    wire [383:0] broadcast;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_group
+            wire       group_clk;
+            reg [95:0] group_chip;
+
+            rscp_clock_gate u_broadcast_gate (
+                .clk         (clk),
+                .enable      (slot_data[3]),
+                .test_enable (scan_en),
+                .gclk        (group_clk)
+            );
+
+            always @(posedge group_clk) begin
+                group_chip <= read_data;
+            end
+
+            assign broadcast[96*g+95 : 96*g] = group_chip;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Code shift register
+    // ------------------------------------------------------------------
+
+    // Offset j uses the code bit that entered the line j cycles earlier,
+    // which is code chip (slot - j) of the current pass.
+    reg [15:0] code_line;
+    reg [15:0] active_line;
+    reg [15:0] first_line;
+    reg [15:0] last_line;
+
+    // Offsets above 192 in the last pass are never read. Their readout
+    // flags are cleared once offset 192 is selected, so that none is left
+    // over when the next cell starts.
+    wire last_read;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_line <= 16'd0;
+            first_line  <= 16'd0;
+            last_line   <= 16'd0;
+        end else begin
+            active_line <= {active_line[14:0], slot_active[3]};
+            first_line  <= {first_line[14:0], slot_first[3]};
+            if (last_read) begin
+                last_line <= 16'd0;
+            end else begin
+                last_line <= {last_line[14:0], slot_last[3]};
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        code_line <= {code_line[14:0], slot_code[3]};
+    end
+
+    // ------------------------------------------------------------------
+    // Accumulators
+    // ------------------------------------------------------------------
+
+    // Sixteen offsets, each with I and Q of the four streams (eight
+    // 19-bit sums). The first chip of an offset loads instead of adding.
+    wire [2431:0] offset_sums;
+
+    genvar j;
+    genvar m;
+    generate
+        for (j = 0; j < 16; j = j + 1) begin : g_offset
+            wire offset_clk;
+
+            rscp_clock_gate u_offset_gate (
+                .clk         (clk),
+                .enable      (active_line[j]),
+                .test_enable (scan_en),
+                .gclk        (offset_clk)
+            );
+
+            for (m = 0; m < 8; m = m + 1) begin : g_component
+                reg  [18:0] accumulator;
+                wire [11:0] chip_value;
+                wire [18:0] term;
+                wire [18:0] base;
+
+                assign chip_value = broadcast[96*(j/4)+12*m+11 : 96*(j/4)+12*m];
+                assign term       = {{7{chip_value[11]}}, chip_value} ^ {19{code_line[j]}};
+                assign base       = first_line[j] ? 19'd0 : accumulator;
+
+                always @(posedge offset_clk) begin
+                    accumulator <= base + term + {18'd0, code_line[j]};
+                end
+
+                assign offset_sums[152*j+19*m+18 : 152*j+19*m] = accumulator;
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Readout to the energy unit
+    // ------------------------------------------------------------------
+
+    // Offsets finish one per cycle. Offset j is read in the cycle after
+    // its last chip, long before the next pass reaches it at slot j.
+    reg        read_select_valid;
+    reg [3:0]  read_select;
+    reg [7:0]  read_count;
+    reg        energy_in_valid;
+    reg [7:0]  energy_in_offset;
+    reg [151:0] energy_in_values;
+
+    wire [3:0] read_select_next;
+    wire       energy_in_clk;
+
+    assign read_select_next[0] = last_line[1] | last_line[3] | last_line[5] | last_line[7]
+                               | last_line[9] | last_line[11] | last_line[13] | last_line[15];
+    assign read_select_next[1] = last_line[2] | last_line[3] | last_line[6] | last_line[7]
+                               | last_line[10] | last_line[11] | last_line[14] | last_line[15];
+    assign read_select_next[2] = last_line[4] | last_line[5] | last_line[6] | last_line[7]
+                               | last_line[12] | last_line[13] | last_line[14] | last_line[15];
+    assign read_select_next[3] = |last_line[15:8];
+
+    assign last_read = read_select_valid & (read_count == 8'd192);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_select_valid <= 1'b0;
+            read_select       <= 4'd0;
+            read_count        <= 8'd0;
+            energy_in_valid   <= 1'b0;
+            energy_in_offset  <= 8'd0;
+        end else begin
+            read_select_valid <= |last_line;
+            read_select       <= read_select_next;
+            if (corr_start & ~corr_busy) begin
+                read_count <= 8'd0;
+            end else if (read_select_valid) begin
+                read_count <= read_count + 8'd1;
+            end
+            energy_in_valid  <= read_select_valid & (read_count <= 8'd192);
+            energy_in_offset <= read_count;
+        end
+    end
+
+    rscp_clock_gate u_energy_in_gate (
+        .clk         (clk),
+        .enable      (read_select_valid),
+        .test_enable (scan_en),
+        .gclk        (energy_in_clk)
+    );
+
+    always @(posedge energy_in_clk) begin
+        energy_in_values <= offset_sums[152*read_select +: 152];
+    end
+
+    // ------------------------------------------------------------------
+    // Energy
+    // ------------------------------------------------------------------
+
+    wire        energy_valid;
+    wire [7:0]  energy_offset;
+    wire [23:0] energy;
+
+    rscp_energy u_energy (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .in_valid   (energy_in_valid),
+        .in_offset  (energy_in_offset),
+        .in_values  (energy_in_values),
+        .out_valid  (energy_valid),
+        .out_offset (energy_offset),
+        .out_energy (energy),
+        .corr_sat   (corr_sat)
+    );
+
+    // ------------------------------------------------------------------
+    // Peak and timing
+    // ------------------------------------------------------------------
+
+    // Offsets arrive in rising order and only a strictly larger energy
+    // replaces the peak, so the first maximum is kept.
+    wire peak_update;
+    wire cell_last;
+
+    assign peak_update = energy_valid & ((energy_offset == 8'd0) | (energy > corr_peak));
+    assign cell_last   = energy_valid & (energy_offset == 8'd192);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            corr_busy   <= 1'b0;
+            corr_done   <= 1'b0;
+            corr_peak   <= 24'd0;
+            corr_timing <= 8'd0;
+        end else begin
+            corr_done <= cell_last;
+            if (corr_start & ~corr_busy) begin
+                corr_busy <= 1'b1;
+            end else if (cell_last) begin
+                corr_busy <= 1'b0;
+            end
+            if (peak_update) begin
+                corr_peak   <= energy;
+                corr_timing <= energy_offset;
+            end
+        end
+    end
+
+endmodule

@@ -511,7 +511,7 @@ and hold also holds at the fast corner.
 Clock gates use the wrapper ``rscp_clock_gate`` around ``sg13g2_slgcp_1``.
 Its test enable is driven by ``scan_en``, so every gated register shifts in
 scan mode. The tree delivers the clock of each SRAM macro up to 0.4 ns ahead
-of the registers beside it. The lead adds to the read path and to the hold
+of the registers beside it. This clock lead adds to the read path and to the hold
 margin at the macro inputs, and it costs the same amount on the setup of the
 macro inputs, whose paths are one flop deep.
 

@@ -1,0 +1,437 @@
+// ------------------------------------------------------------------
+// rscp_lane.v : butterfly lane with its two banks
+// ------------------------------------------------------------------
+module rscp_lane #(
+    parameter LANES = 2,
+    parameter LANE  = 0
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+
+    input  wire        lane_enable,
+    input  wire [23:0] thresh,
+    input  wire [2:0]  lane_mode,
+    input  wire [1:0]  lane_round,
+
+    input  wire        rd_en_a,
+    input  wire        rd_en_b,
+    input  wire [7:0]  rd_addr_a,
+    input  wire [7:0]  rd_addr_b,
+
+    input  wire        point_swap,
+    input  wire        point_mask,
+    input  wire [5:0]  point_index,
+    input  wire [5:0]  twiddle_index,
+    input  wire        twiddle_conj,
+
+    input  wire        tap_valid,
+    input  wire        tap_first,
+    input  wire        tap_keep_even,
+    input  wire        tap_keep_odd,
+    input  wire [3:0]  tap_pair,
+
+    input  wire        write_swap,
+    input  wire        wr_en_a,
+    input  wire        wr_en_b,
+    input  wire [7:0]  wr_addr_a,
+    input  wire [7:0]  wr_addr_b,
+
+    input  wire [95:0] mid_rd_data,
+    input  wire [47:0] spec_data,
+    output wire [27:0] rscp_value
+);
+
+    localparam [1:0] LANE_STEP     = LANES[1:0];
+    localparam [1:0] LANE_BASE     = LANE[1:0];
+
+    localparam [2:0] MODE_COPY     = 3'd1;
+    localparam [2:0] MODE_MOVE     = 3'd2;
+    localparam [2:0] MODE_FFT      = 3'd3;
+    localparam [2:0] MODE_IFFT     = 3'd4;
+    localparam [2:0] MODE_MULTIPLY = 3'd5;
+    localparam [2:0] MODE_UPDATE   = 3'd6;
+
+    // ------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------
+    wire gclk;
+
+    rscp_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (lane_enable),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+    );
+
+    // ------------------------------------------------------------------
+    // Command registers
+    // ------------------------------------------------------------------
+
+    // The bank enables run on the free clock with reset, so that a lane
+    // whose clock has stopped never holds a read or write enable.
+    reg rd_en_a_q;
+    reg rd_en_b_q;
+    reg wr_en_a_q;
+    reg wr_en_b_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_en_a_q <= 1'b0;
+            rd_en_b_q <= 1'b0;
+            wr_en_a_q <= 1'b0;
+            wr_en_b_q <= 1'b0;
+        end else begin
+            rd_en_a_q <= rd_en_a;
+            rd_en_b_q <= rd_en_b;
+            wr_en_a_q <= wr_en_a;
+            wr_en_b_q <= wr_en_b;
+        end
+    end
+
+    reg [7:0]  rd_addr_a_q;
+    reg [7:0]  rd_addr_b_q;
+    reg [7:0]  wr_addr_a_q;
+    reg [7:0]  wr_addr_b_q;
+    reg        swap_q;
+    reg        mask_q;
+    reg [5:0]  index_q;
+    reg [5:0]  twiddle_index_q;
+    reg        twiddle_conj_q;
+    reg        tap_valid_q;
+    reg        tap_first_q;
+    reg        tap_keep_even_q;
+    reg        tap_keep_odd_q;
+    reg [3:0]  tap_pair_q;
+    reg        write_swap_q;
+    reg [2:0]  mode_q;
+    reg [1:0]  round_q;
+
+    always @(posedge gclk) begin
+        rd_addr_a_q     <= rd_addr_a;
+        rd_addr_b_q     <= rd_addr_b;
+        wr_addr_a_q     <= wr_addr_a;
+        wr_addr_b_q     <= wr_addr_b;
+        swap_q          <= point_swap;
+        mask_q          <= point_mask;
+        index_q         <= point_index;
+        twiddle_index_q <= twiddle_index;
+        twiddle_conj_q  <= twiddle_conj;
+        tap_valid_q     <= tap_valid;
+        tap_first_q     <= tap_first;
+        tap_keep_even_q <= tap_keep_even;
+        tap_keep_odd_q  <= tap_keep_odd;
+        tap_pair_q      <= tap_pair;
+        write_swap_q    <= write_swap;
+        mode_q          <= lane_mode;
+        round_q         <= lane_round;
+    end
+
+    wire is_copy;
+    wire is_move;
+    wire is_fft;
+    wire is_ifft;
+    wire is_multiply;
+    wire is_update;
+    wire is_butterfly;
+
+    assign is_copy      = (mode_q == MODE_COPY);
+    assign is_move      = (mode_q == MODE_MOVE);
+    assign is_fft       = (mode_q == MODE_FFT);
+    assign is_ifft      = (mode_q == MODE_IFFT);
+    assign is_multiply  = (mode_q == MODE_MULTIPLY);
+    assign is_update    = (mode_q == MODE_UPDATE);
+    assign is_butterfly = is_fft | is_ifft;
+
+    // ------------------------------------------------------------------
+    // Banks
+    // ------------------------------------------------------------------
+    reg  [31:0] wr_data_a;
+    reg  [31:0] wr_data_b;
+    wire [31:0] rd_data_a;
+    wire [31:0] rd_data_b;
+
+    rscp_sram_2p_256x32 bank_a (
+        .clk     (clk),
+        .wr_en   (wr_en_a_q),
+        .wr_addr (wr_addr_a_q),
+        .wr_data (wr_data_a),
+        .rd_en   (rd_en_a_q),
+        .rd_addr (rd_addr_a_q),
+        .rd_data (rd_data_a)
+    );
+
+    rscp_sram_2p_256x32 bank_b (
+        .clk     (clk),
+        .wr_en   (wr_en_b_q),
+        .wr_addr (wr_addr_b_q),
+        .wr_data (wr_data_b),
+        .rd_en   (rd_en_b_q),
+        .rd_addr (rd_addr_b_q),
+        .rd_data (rd_data_b)
+    );
+
+    // ------------------------------------------------------------------
+    // Point order and tap mask
+    // ------------------------------------------------------------------
+
+    // The first stage of the kept taps' FFT reads h and zeroes every tap
+    // that was not kept; the upper point of that stage is always zero.
+    reg  [23:0] kept;
+    wire [31:0] kept_wide;
+    wire        keep_lower;
+    wire [31:0] point_lower;
+    wire [31:0] point_upper;
+    wire [31:0] masked_lower;
+    wire [31:0] masked_upper;
+
+    assign point_lower  = swap_q ? rd_data_b : rd_data_a;
+    assign point_upper  = swap_q ? rd_data_a : rd_data_b;
+    assign kept_wide    = {8'd0, kept};
+    assign keep_lower   = ~mask_q | (~index_q[5] & kept_wide[index_q[4:0]]);
+    assign masked_lower = keep_lower ? point_lower : 32'd0;
+    assign masked_upper = mask_q ? 32'd0 : point_upper;
+
+    // ------------------------------------------------------------------
+    // Butterfly input stage
+    // ------------------------------------------------------------------
+    wire signed [15:0] lower_re;
+    wire signed [15:0] lower_im;
+    wire signed [15:0] upper_re;
+    wire signed [15:0] upper_im;
+    wire signed [15:0] half_re;
+    wire signed [15:0] half_im;
+    wire signed [16:0] diff_re;
+    wire signed [16:0] diff_im;
+
+    assign lower_re = masked_lower[15:0];
+    assign lower_im = masked_lower[31:16];
+    assign upper_re = masked_upper[15:0];
+    assign upper_im = masked_upper[31:16];
+    assign half_re  = {lower_re[15], lower_re[15:1]} + {upper_re[15], upper_re[15:1]} + {15'd0, lower_re[0] & upper_re[0]};
+    assign half_im  = {lower_im[15], lower_im[15:1]} + {upper_im[15], upper_im[15:1]} + {15'd0, lower_im[0] & upper_im[0]};
+    assign diff_re  = lower_re - upper_re;
+    assign diff_im  = lower_im - upper_im;
+
+    reg [31:0] stage_a;
+    reg [16:0] stage_d_re;
+    reg [16:0] stage_d_im;
+    reg [31:0] delay1_a;
+    reg [31:0] delay2_a;
+
+    always @(posedge gclk) begin
+        stage_a    <= is_fft ? {half_im, half_re} : masked_lower;
+        stage_d_re <= is_fft ? diff_re : {upper_re[15], upper_re};
+        stage_d_im <= is_fft ? diff_im : {upper_im[15], upper_im};
+        delay1_a   <= stage_a;
+        delay2_a   <= delay1_a;
+    end
+
+    // ------------------------------------------------------------------
+    // Coefficient
+    // ------------------------------------------------------------------
+    wire [11:0] twiddle_re;
+    wire [11:0] twiddle_im;
+    reg  [11:0] coef_re;
+    reg  [11:0] coef_im;
+
+    rscp_twiddle u_twiddle (
+        .index (twiddle_index_q),
+        .conj  (twiddle_conj_q),
+        .w_re  (twiddle_re),
+        .w_im  (twiddle_im)
+    );
+
+    always @(posedge gclk) begin
+        if (is_multiply) begin
+            coef_re <= spec_data[11:0];
+            coef_im <= spec_data[23:12];
+        end else if (is_update) begin
+            coef_re <= spec_data[35:24];
+            coef_im <= spec_data[47:36];
+        end else begin
+            coef_re <= twiddle_re;
+            coef_im <= twiddle_im;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Complex multiplier
+    // ------------------------------------------------------------------
+
+    // Butterflies multiply the input stage's output, the multiply and update
+    // passes the upper point as it leaves the read register.
+    wire [16:0] multiplicand_re;
+    wire [16:0] multiplicand_im;
+    wire [28:0] product_re;
+    wire [28:0] product_im;
+
+    assign multiplicand_re = is_butterfly ? stage_d_re : {point_upper[15], point_upper[15:0]};
+    assign multiplicand_im = is_butterfly ? stage_d_im : {point_upper[31], point_upper[31:16]};
+
+    rscp_cmul u_cmul (
+        .clk  (gclk),
+        .x_re (multiplicand_re),
+        .x_im (multiplicand_im),
+        .y_re (coef_re),
+        .y_im (coef_im),
+        .p_re (product_re),
+        .p_im (product_im)
+    );
+
+    // ------------------------------------------------------------------
+    // Output stage
+    // ------------------------------------------------------------------
+    function [15:0] saturate;
+        input [19:0] value;
+        begin
+            if (value[19:15] == 5'b00000 || value[19:15] == 5'b11111) begin
+                saturate = value[15:0];
+            end else if (value[19]) begin
+                saturate = 16'h8000;
+            end else begin
+                saturate = 16'h7fff;
+            end
+        end
+    endfunction
+
+    // The update subtracts with R + ~(p >> 10) + cin. The carry comes from
+    // its own module so that the rounding rule can change by one gate.
+    wire carry_re;
+    wire carry_im;
+
+    rscp_round_carry u_carry_re (
+        .b   (product_re[9]),
+        .l   (|product_re[8:0]),
+        .cin (carry_re)
+    );
+
+    rscp_round_carry u_carry_im (
+        .b   (product_im[9]),
+        .l   (|product_im[8:0]),
+        .cin (carry_im)
+    );
+
+    wire [31:0] operand;
+    wire [19:0] operand_re;
+    wire [19:0] operand_im;
+    wire [19:0] scaled_re;
+    wire [19:0] scaled_im;
+    wire [19:0] add_re;
+    wire [19:0] add_im;
+    wire [19:0] subtract_re;
+    wire [19:0] subtract_im;
+    wire        carry_in_re;
+    wire        carry_in_im;
+
+    assign operand     = is_update ? delay1_a : delay2_a;
+    assign operand_re  = {{4{operand[15]}}, operand[15:0]};
+    assign operand_im  = {{4{operand[31]}}, operand[31:16]};
+    assign scaled_re   = {product_re[28], product_re[28:10]};
+    assign scaled_im   = {product_im[28], product_im[28:10]};
+    assign carry_in_re = is_update ? carry_re : 1'b1;
+    assign carry_in_im = is_update ? carry_im : 1'b1;
+    assign add_re      = operand_re + scaled_re;
+    assign add_im      = operand_im + scaled_im;
+    assign subtract_re = operand_re + ~scaled_re + {19'd0, carry_in_re};
+    assign subtract_im = operand_im + ~scaled_im + {19'd0, carry_in_im};
+
+    wire [31:0] fft_upper;
+    wire [31:0] scaled_word;
+    wire [31:0] add_word;
+    wire [31:0] subtract_word;
+    wire [31:0] out_lower;
+    wire [31:0] out_upper;
+
+    assign fft_upper     = {saturate({{2{product_im[28]}}, product_im[28:11]}),
+                            saturate({{2{product_re[28]}}, product_re[28:11]})};
+    assign scaled_word   = {saturate(scaled_im), saturate(scaled_re)};
+    assign add_word      = {saturate(add_im), saturate(add_re)};
+    assign subtract_word = {saturate(subtract_im), saturate(subtract_re)};
+
+    assign out_lower = is_fft ? delay2_a : (is_ifft ? add_word : (is_multiply ? scaled_word : subtract_word));
+    assign out_upper = is_fft ? fft_upper : (is_multiply ? scaled_word : subtract_word);
+
+    // ------------------------------------------------------------------
+    // Write data
+    // ------------------------------------------------------------------
+    // Lane l takes stream r*LANES + l, whose chip sits in word bits 24s up.
+    wire [1:0]  stream;
+    wire [23:0] stream_chip;
+    wire [31:0] copy_word;
+
+    assign stream      = round_q * LANE_STEP + LANE_BASE;
+    assign stream_chip = mid_rd_data[24*stream +: 24];
+    assign copy_word   = {stream_chip[23], stream_chip[23:12], 3'd0, stream_chip[11], stream_chip[11:0], 3'd0};
+
+    always @(posedge gclk) begin
+        if (is_copy) begin
+            wr_data_a <= copy_word;
+            wr_data_b <= copy_word;
+        end else if (is_move) begin
+            wr_data_a <= write_swap_q ? point_upper : point_lower;
+            wr_data_b <= write_swap_q ? point_lower : point_upper;
+        end else begin
+            wr_data_a <= write_swap_q ? out_upper : out_lower;
+            wr_data_b <= write_swap_q ? out_lower : out_upper;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Tap selection
+    // ------------------------------------------------------------------
+    wire [23:0] power_even;
+    wire [23:0] power_odd;
+
+    rscp_est_power u_power_even (
+        .clk   (gclk),
+        .point (point_lower),
+        .power (power_even)
+    );
+
+    rscp_est_power u_power_odd (
+        .clk   (gclk),
+        .point (point_upper),
+        .power (power_odd)
+    );
+
+    wire        hit_even;
+    wire        hit_odd;
+    wire [23:0] kept_new;
+
+    assign hit_even = tap_valid_q & tap_keep_even_q & (power_even >= thresh);
+    assign hit_odd  = tap_valid_q & tap_keep_odd_q & (power_odd >= thresh);
+
+    genvar pair;
+
+    generate
+        for (pair = 0; pair < 12; pair = pair + 1) begin : g_kept
+            assign kept_new[2*pair]     = hit_even & (tap_pair_q == pair);
+            assign kept_new[2*pair + 1] = hit_odd & (tap_pair_q == pair);
+        end
+    endgenerate
+
+    reg [23:0] value_even;
+    reg [23:0] value_odd;
+    reg        sum_clear;
+    reg [27:0] sum;
+
+    always @(posedge gclk) begin
+        value_even <= hit_even ? power_even : 24'd0;
+        value_odd  <= hit_odd ? power_odd : 24'd0;
+        sum_clear  <= tap_valid_q & tap_first_q;
+        if (tap_valid_q & tap_first_q) begin
+            kept <= kept_new;
+        end else begin
+            kept <= kept | kept_new;
+        end
+        if (sum_clear) begin
+            sum <= {4'd0, value_even} + {4'd0, value_odd};
+        end else begin
+            sum <= sum + {4'd0, value_even} + {4'd0, value_odd};
+        end
+    end
+
+    assign rscp_value = sum;
+
+endmodule

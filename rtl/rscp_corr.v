@@ -22,8 +22,10 @@ module rscp_corr (
     // Pass and slot counters
     // ------------------------------------------------------------------
 
-    // A pass streams DwPTS chips 16p .. 16p+78 as slots 0 .. 78. The last
-    // pass (p = 12) stops at slot 63 because chips above 255 are not read.
+    // A pass streams DwPTS chips 16p .. 16p+78 as slots 0 .. 78, and slot
+    // 79 is left idle so that the readout of the pass (two cycles per
+    // offset) ends before the next pass reaches offset 15. The last pass
+    // (p = 12) stops at slot 63 because chips above 255 are not read.
     localparam [3:0] LAST_PASS = 4'd12;
 
     reg       issuing;
@@ -33,7 +35,7 @@ module rscp_corr (
     wire last_slot;
     wire cell_end;
 
-    assign last_slot = (pass == LAST_PASS) ? (slot == 7'd63) : (slot == 7'd78);
+    assign last_slot = (pass == LAST_PASS) ? (slot == 7'd63) : (slot == 7'd79);
     assign cell_end  = issuing & last_slot & (pass == LAST_PASS);
 
     always @(posedge clk or negedge rst_n) begin
@@ -71,6 +73,10 @@ module rscp_corr (
     reg [3:0] slot_last;
     reg [3:0] slot_data;
 
+    wire slot_read;
+
+    assign slot_read = issuing & (slot != 7'd79);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dw_rd_en    <= 1'b0;
@@ -79,11 +85,11 @@ module rscp_corr (
             slot_last   <= 4'd0;
             slot_data   <= 4'd0;
         end else begin
-            dw_rd_en    <= issuing;
+            dw_rd_en    <= slot_read;
             slot_active <= {slot_active[2:0], issuing & ~slot[6]};
             slot_first  <= {slot_first[2:0], issuing & (slot == 7'd0)};
             slot_last   <= {slot_last[2:0], issuing & (slot == 7'd63)};
-            slot_data   <= {slot_data[2:0], issuing};
+            slot_data   <= {slot_data[2:0], slot_read};
         end
     end
 
@@ -144,26 +150,17 @@ module rscp_corr (
     reg [15:0] code_line;
     reg [15:0] active_line;
     reg [15:0] first_line;
-    reg [15:0] last_line;
-
-    // Offsets above 192 in the last pass are never read. Their readout
-    // flags are cleared once offset 192 is selected, so that none is left
-    // over when the next cell starts.
-    wire last_read;
+    reg        offset0_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active_line <= 16'd0;
-            first_line  <= 16'd0;
-            last_line   <= 16'd0;
+            active_line  <= 16'd0;
+            first_line   <= 16'd0;
+            offset0_last <= 1'b0;
         end else begin
-            active_line <= {active_line[14:0], slot_active[3]};
-            first_line  <= {first_line[14:0], slot_first[3]};
-            if (last_read) begin
-                last_line <= 16'd0;
-            end else begin
-                last_line <= {last_line[14:0], slot_last[3]};
-            end
+            active_line  <= {active_line[14:0], slot_active[3]};
+            first_line   <= {first_line[14:0], slot_first[3]};
+            offset0_last <= slot_last[3];
         end
     end
 
@@ -215,57 +212,74 @@ module rscp_corr (
     // Readout to the energy unit
     // ------------------------------------------------------------------
 
-    // Offsets finish one per cycle. Offset j is read in the cycle after
-    // its last chip, long before the next pass reaches it at slot j.
-    reg        read_select_valid;
+    // Offset j is final from cycle 64+j of its pass and is read in cycles
+    // 64+2j and 65+2j, streams 0 and 1 first. Offset 15 is thus read in
+    // cycle 95, the last cycle before slot 0 of the next pass reaches it.
+    reg        reading;
+    reg        read_second;
     reg [3:0]  read_select;
     reg [7:0]  read_count;
     reg        energy_in_valid;
+    reg        energy_in_second;
     reg [7:0]  energy_in_offset;
-    reg [151:0] energy_in_values;
+    reg [75:0] energy_in_values;
 
-    wire [3:0] read_select_next;
-    wire       energy_in_clk;
+    wire read_stop;
+    wire energy_in_clk;
+    wire [151:0] read_offset_sums;
 
-    assign read_select_next[0] = last_line[1] | last_line[3] | last_line[5] | last_line[7]
-                               | last_line[9] | last_line[11] | last_line[13] | last_line[15];
-    assign read_select_next[1] = last_line[2] | last_line[3] | last_line[6] | last_line[7]
-                               | last_line[10] | last_line[11] | last_line[14] | last_line[15];
-    assign read_select_next[2] = last_line[4] | last_line[5] | last_line[6] | last_line[7]
-                               | last_line[12] | last_line[13] | last_line[14] | last_line[15];
-    assign read_select_next[3] = |last_line[15:8];
-
-    assign last_read = read_select_valid & (read_count == 8'd192);
+    assign read_stop = read_second & ((read_select == 4'd15) | (read_count == 8'd192));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_select_valid <= 1'b0;
-            read_select       <= 4'd0;
-            read_count        <= 8'd0;
-            energy_in_valid   <= 1'b0;
-            energy_in_offset  <= 8'd0;
+            reading          <= 1'b0;
+            read_second      <= 1'b0;
+            read_select      <= 4'd0;
+            read_count       <= 8'd0;
+            energy_in_valid  <= 1'b0;
+            energy_in_second <= 1'b0;
+            energy_in_offset <= 8'd0;
         end else begin
-            read_select_valid <= |last_line;
-            read_select       <= read_select_next;
-            if (corr_start & ~corr_busy) begin
-                read_count <= 8'd0;
-            end else if (read_select_valid) begin
-                read_count <= read_count + 8'd1;
-            end
-            energy_in_valid  <= read_select_valid & (read_count <= 8'd192);
+            energy_in_valid  <= reading;
+            energy_in_second <= read_second;
             energy_in_offset <= read_count;
+
+            if (corr_start & ~corr_busy) begin
+                reading     <= 1'b0;
+                read_second <= 1'b0;
+                read_count  <= 8'd0;
+            end else if (offset0_last) begin
+                reading     <= 1'b1;
+                read_second <= 1'b0;
+                read_select <= 4'd0;
+            end else if (reading) begin
+                read_second <= ~read_second;
+                if (read_second) begin
+                    read_select <= read_select + 4'd1;
+                    read_count  <= read_count + 8'd1;
+                end
+                if (read_stop) begin
+                    reading <= 1'b0;
+                end
+            end
         end
     end
 
     rscp_clock_gate u_energy_in_gate (
         .clk         (clk),
-        .enable      (read_select_valid),
+        .enable      (reading),
         .test_enable (scan_en),
         .gclk        (energy_in_clk)
     );
 
+    assign read_offset_sums = offset_sums[152*read_select +: 152];
+
     always @(posedge energy_in_clk) begin
-        energy_in_values <= offset_sums[152*read_select +: 152];
+        if (read_second) begin
+            energy_in_values <= read_offset_sums[151:76];
+        end else begin
+            energy_in_values <= read_offset_sums[75:0];
+        end
     end
 
     // ------------------------------------------------------------------
@@ -281,6 +295,7 @@ module rscp_corr (
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .in_valid   (energy_in_valid),
+        .in_second  (energy_in_second),
         .in_offset  (energy_in_offset),
         .in_values  (energy_in_values),
         .out_valid  (energy_valid),

@@ -3,44 +3,68 @@
 // ------------------------------------------------------------------
 
 module rscp_energy (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire         scan_en,
-    input  wire         in_valid,
-    input  wire [7:0]   in_offset,
-    input  wire [151:0] in_values,
-    output reg          out_valid,
-    output reg  [7:0]   out_offset,
-    output reg  [23:0]  out_energy,
-    output wire         corr_sat
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        in_valid,
+    input  wire        in_second,
+    input  wire [7:0]  in_offset,
+    input  wire [75:0] in_values,
+    output reg         out_valid,
+    output reg  [7:0]  out_offset,
+    output reg  [23:0] out_energy,
+    output wire        corr_sat
 );
 
     // ------------------------------------------------------------------
     // Valid pipeline and clock gates
     // ------------------------------------------------------------------
 
+    // An offset arrives as two halves in consecutive cycles (streams 0
+    // and 1, then streams 2 and 3), marked by in_second on the second.
+    reg magnitude_valid;
+    reg magnitude_second;
     reg product_valid;
+    reg product_second;
     reg sum_valid;
+    reg full_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_valid <= 1'b0;
-            sum_valid     <= 1'b0;
-            out_valid     <= 1'b0;
+            magnitude_valid  <= 1'b0;
+            magnitude_second <= 1'b0;
+            product_valid    <= 1'b0;
+            product_second   <= 1'b0;
+            sum_valid        <= 1'b0;
+            full_valid       <= 1'b0;
+            out_valid        <= 1'b0;
         end else begin
-            product_valid <= in_valid;
-            sum_valid     <= product_valid;
-            out_valid     <= sum_valid;
+            magnitude_valid  <= in_valid;
+            magnitude_second <= in_valid & in_second;
+            product_valid    <= magnitude_valid;
+            product_second   <= magnitude_valid & magnitude_second;
+            sum_valid        <= product_valid & product_second;
+            full_valid       <= sum_valid;
+            out_valid        <= full_valid;
         end
     end
 
+    wire magnitude_clk;
     wire product_clk;
     wire sum_clk;
+    wire full_clk;
     wire out_clk;
+
+    rscp_clock_gate u_magnitude_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gclk        (magnitude_clk)
+    );
 
     rscp_clock_gate u_product_gate (
         .clk         (clk),
-        .enable      (in_valid),
+        .enable      (magnitude_valid),
         .test_enable (scan_en),
         .gclk        (product_clk)
     );
@@ -52,113 +76,141 @@ module rscp_energy (
         .gclk        (sum_clk)
     );
 
-    rscp_clock_gate u_out_gate (
+    rscp_clock_gate u_full_gate (
         .clk         (clk),
         .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gclk        (full_clk)
+    );
+
+    rscp_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (full_valid),
         .test_enable (scan_en),
         .gclk        (out_clk)
     );
 
     // ------------------------------------------------------------------
-    // Partial squares
+    // Magnitudes
     // ------------------------------------------------------------------
 
-    // Each 19-bit value v is split as v = high * 512 + low, with high
-    // signed and low unsigned, so that v^2 = high^2 * 2^18
-    // + high * low * 2^10 + low^2 comes from three short multipliers.
-    reg [7:0]   product_offset;
-    reg [135:0] high_square;
-    reg [151:0] cross_product;
-    reg [143:0] low_square;
+    // A correlation lies in -131072 .. 131072, so its magnitude fits
+    // 18 bits unsigned.
+    reg [7:0]  magnitude_offset;
+    reg [71:0] magnitude;
 
     genvar m;
     generate
-        for (m = 0; m < 8; m = m + 1) begin : g_square
-            wire signed [9:0]  high;
-            wire signed [9:0]  low;
-            wire [16:0]        high_square_full;
-            wire signed [18:0] cross_full;
-            wire [17:0]        low_square_full;
+        for (m = 0; m < 4; m = m + 1) begin : g_magnitude
+            wire [18:0] value;
+            wire [17:0] negated;
 
-            assign high             = in_values[19*m+18 : 19*m+9];
-            assign low              = {1'b0, in_values[19*m+8 : 19*m]};
-            assign high_square_full = high * high;
-            assign cross_full       = high * low;
-            assign low_square_full  = low[8:0] * low[8:0];
+            assign value   = in_values[19*m+18 : 19*m];
+            assign negated = 18'd0 - value[17:0];
+
+            always @(posedge magnitude_clk) begin
+                if (value[18]) begin
+                    magnitude[18*m+17 : 18*m] <= negated;
+                end else begin
+                    magnitude[18*m+17 : 18*m] <= value[17:0];
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge magnitude_clk) begin
+        magnitude_offset <= in_offset;
+    end
+
+    // ------------------------------------------------------------------
+    // Partial squares
+    // ------------------------------------------------------------------
+
+    // Each magnitude a is split as a = high * 512 + low, so that
+    // a^2 = high^2 * 2^18 + high * low * 2^10 + low^2 comes from three
+    // 9 x 9 multipliers.
+    reg [7:0]  product_offset;
+    reg [71:0] high_square;
+    reg [71:0] cross_product;
+    reg [71:0] low_square;
+
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : g_square
+            wire [8:0] high;
+            wire [8:0] low;
+
+            assign high = magnitude[18*m+17 : 18*m+9];
+            assign low  = magnitude[18*m+8 : 18*m];
 
             always @(posedge product_clk) begin
-                high_square[17*m+16 : 17*m]   <= high_square_full;
-                cross_product[19*m+18 : 19*m] <= cross_full;
-                low_square[18*m+17 : 18*m]    <= low_square_full;
+                high_square[18*m+17 : 18*m]   <= high * high;
+                cross_product[18*m+17 : 18*m] <= high * low;
+                low_square[18*m+17 : 18*m]    <= low * low;
             end
         end
     endgenerate
 
     always @(posedge product_clk) begin
-        product_offset <= in_offset;
+        product_offset <= magnitude_offset;
     end
 
     // ------------------------------------------------------------------
     // Sums over the eight components
     // ------------------------------------------------------------------
 
-    reg [7:0]         sum_offset;
-    reg [19:0]        high_sum;
-    reg signed [21:0] cross_sum;
-    reg [20:0]        low_sum;
+    // The first half loads the sums and the second half adds to them.
+    reg [7:0]  sum_offset;
+    reg [19:0] high_sum;
+    reg [19:0] cross_sum;
+    reg [20:0] low_sum;
 
-    wire [19:0]        high_sum_next;
-    wire signed [21:0] cross_sum_next;
-    wire [20:0]        low_sum_next;
+    wire [19:0] high_base;
+    wire [19:0] cross_base;
+    wire [20:0] low_base;
 
-    assign high_sum_next = {3'd0, high_square[16:0]} + {3'd0, high_square[33:17]}
-                         + {3'd0, high_square[50:34]} + {3'd0, high_square[67:51]}
-                         + {3'd0, high_square[84:68]} + {3'd0, high_square[101:85]}
-                         + {3'd0, high_square[118:102]} + {3'd0, high_square[135:119]};
-
-    assign cross_sum_next = {{3{cross_product[18]}}, cross_product[18:0]}
-                          + {{3{cross_product[37]}}, cross_product[37:19]}
-                          + {{3{cross_product[56]}}, cross_product[56:38]}
-                          + {{3{cross_product[75]}}, cross_product[75:57]}
-                          + {{3{cross_product[94]}}, cross_product[94:76]}
-                          + {{3{cross_product[113]}}, cross_product[113:95]}
-                          + {{3{cross_product[132]}}, cross_product[132:114]}
-                          + {{3{cross_product[151]}}, cross_product[151:133]};
-
-    assign low_sum_next = {3'd0, low_square[17:0]} + {3'd0, low_square[35:18]}
-                        + {3'd0, low_square[53:36]} + {3'd0, low_square[71:54]}
-                        + {3'd0, low_square[89:72]} + {3'd0, low_square[107:90]}
-                        + {3'd0, low_square[125:108]} + {3'd0, low_square[143:126]};
+    assign high_base  = product_second ? high_sum : 20'd0;
+    assign cross_base = product_second ? cross_sum : 20'd0;
+    assign low_base   = product_second ? low_sum : 21'd0;
 
     always @(posedge sum_clk) begin
         sum_offset <= product_offset;
-        high_sum   <= high_sum_next;
-        cross_sum  <= cross_sum_next;
-        low_sum    <= low_sum_next;
+        high_sum   <= high_base + {2'd0, high_square[17:0]} + {2'd0, high_square[35:18]}
+                    + {2'd0, high_square[53:36]} + {2'd0, high_square[71:54]};
+        cross_sum  <= cross_base + {2'd0, cross_product[17:0]} + {2'd0, cross_product[35:18]}
+                    + {2'd0, cross_product[53:36]} + {2'd0, cross_product[71:54]};
+        low_sum    <= low_base + {3'd0, low_square[17:0]} + {3'd0, low_square[35:18]}
+                    + {3'd0, low_square[53:36]} + {3'd0, low_square[71:54]};
     end
 
     // ------------------------------------------------------------------
     // Energy, shift and saturation
     // ------------------------------------------------------------------
 
-    // The sum of eight squares lies in 0 .. 2^37, so a 38-bit sum taken
-    // modulo 2^38 is exact, and bits 37 and 36 decide the saturation of
-    // the value shifted right by 12. The low 12 bits are dropped.
+    // The sum of eight squares is at most 2^37. Only bits 37 .. 12 are
+    // kept, and bits 37 and 36 decide the saturation.
+    reg [7:0]  full_offset;
+    reg [25:0] energy_shifted;
+
     // verilator lint_off UNUSEDSIGNAL
     wire [37:0] energy_full;
     // verilator lint_on UNUSEDSIGNAL
-    wire [23:0] energy_next;
 
-    assign energy_full = {high_sum, 18'd0}
-                       + {{6{cross_sum[21]}}, cross_sum, 10'd0}
-                       + {17'd0, low_sum};
+    assign energy_full = {high_sum, 18'd0} + {8'd0, cross_sum, 10'd0} + {17'd0, low_sum};
 
-    assign corr_sat    = sum_valid & (energy_full[37] | energy_full[36]);
-    assign energy_next = corr_sat ? 24'hffffff : energy_full[35:12];
+    always @(posedge full_clk) begin
+        full_offset    <= sum_offset;
+        energy_shifted <= energy_full[37:12];
+    end
+
+    assign corr_sat = full_valid & (energy_shifted[25] | energy_shifted[24]);
 
     always @(posedge out_clk) begin
-        out_offset <= sum_offset;
-        out_energy <= energy_next;
+        out_offset <= full_offset;
+        if (corr_sat) begin
+            out_energy <= 24'hffffff;
+        end else begin
+            out_energy <= energy_shifted[23:0];
+        end
     end
 
 endmodule

@@ -76,10 +76,6 @@ def bitrev7(index):
     return result
 
 
-def parity(index):
-    return bin(index).count("1") & 1
-
-
 # ------------------------------------------------------------------
 # Twiddles and transforms
 # ------------------------------------------------------------------

@@ -26,6 +26,7 @@ module rscp_result_sink (
     int      ready_percent = 50;
     int      span_max = 600;
     int      accept_budget = 0;
+    int      hold_at_word = -1;
 
     int span_left = 0;
     bit span_level = 1'b1;
@@ -96,6 +97,8 @@ module rscp_result_sink (
         #(drive_delay);
 
         ready_now = next_ready();
+        if (hold_at_word >= 0 && words_accepted >= hold_at_word)
+            ready_now = 1'b0;
         res_ready = ready_now;
 
         if (!rst_n) begin

@@ -22,8 +22,6 @@ module rscp_sample_source (
         smp_valid = 1'b0;
         smp_sof   = 1'b0;
         smp_data  = 96'd0;
-        for (int index = 0; index < CHIPS; index++)
-            chips[index] = UNLOADED;
     end
 
     function automatic logic [95:0] random_chip();

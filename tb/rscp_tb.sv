@@ -57,6 +57,10 @@ module rscp_tb;
     localparam int SET_TIMEOUT  = 200000;
     localparam int TOTAL_SLACK  = 16;
 
+    // The specification derives 8,320 cycles of correlation per set, and
+    // correlation does not depend on the data, so 10% above it is an error.
+    localparam int CORRELATION_BUDGET = 9152;
+
     localparam realtime WATCHDOG_NS = 6.0e6;
 
     // ------------------------------------------------------------------
@@ -206,9 +210,11 @@ module rscp_tb;
                 fail("irq rose while the set ran with only finished-set bits enabled");
                 irq_watch = 1'b0;
             end
+            // Unqualified data may be unknown, so this is only reported once.
             if (!data_unknown_noted && $isunknown({res_data, ahb_hrdata, scan_out})) begin
                 data_unknown_noted = 1'b1;
-                note("data outputs hold unknown bits while not qualified");
+                note($sformatf("unknown bits while not qualified: res_data %b, ahb_hrdata %b, scan_out %b",
+                               $isunknown(res_data), $isunknown(ahb_hrdata), $isunknown(scan_out)));
             end
         end
     end
@@ -520,6 +526,9 @@ module rscp_tb;
                            total, total_cycles, TOTAL_SLACK));
         if (set_cycles == 0 || set_cycles >= total_cycles)
             fail($sformatf("SET_CYCLES %0d not within TOTAL_CYCLES %0d", set_cycles, total_cycles));
+        else if (total_cycles - set_cycles > CORRELATION_BUDGET)
+            fail($sformatf("correlation and order took %0d cycles, over the budget of %0d",
+                           total_cycles - set_cycles, CORRELATION_BUDGET));
 
         reg_write(ADDR_STATUS, ST_SET_DONE);
         expect_status(32'd0, "set done cleared");
@@ -569,11 +578,26 @@ module rscp_tb;
         expect_status(ST_RUNNING, "refusals cleared");
         expect_reg(ADDR_CTRL, 32'h50, "SET_ID written with a refused START");
 
+        // the set runs until its last word is transferred
+        reg_write(ADDR_INT_MASK, ST_SET_DONE);
         sink.ready_mode = READY_SPANS;
+        sink.hold_at_word = 31;
+        cycles = 0;
+        while (!(sink.words_accepted == 31 && res_valid === 1'b1) && cycles < SET_TIMEOUT) begin
+            @(posedge clk_core);
+            cycles++;
+        end
+        wait_core(50);
+        expect_status(ST_RUNNING, "last word waiting");
+        if (irq !== 1'b0)
+            fail("irq high while the last word waits");
+        sink.hold_at_word = -1;
         wait_records(8, "back-pressured set");
         check_records(4'd3, 0, 8, "back-pressured set");
         wait_core(4);
         expect_status(ST_SET_DONE, "back-pressured set done");
+        expect_irq(1'b1, "back-pressured set done");
+        reg_write(ADDR_INT_MASK, 32'd0);
         expect_reg(ADDR_CODE, code_value, "CODE after refused write");
         expect_reg(spectra_addr(0, 0, 0), inv_value, "INV after refused write");
         reg_write(ADDR_STATUS, ST_SET_DONE);
@@ -969,6 +993,7 @@ module rscp_tb;
     task automatic test_arm_rules();
         longint start_cycle;
         int     middle_chip;
+        int     last_chip;
 
         load_case("workload");
         reset_all();
@@ -1016,7 +1041,11 @@ module rscp_tb;
         source.send(middle_chip + 1, CHIPS - 1, 1'b0);
         wait_capture_done(ST_CAP_DONE | ST_ARMED, "capture armed again");
         reg_write(ADDR_STATUS, ST_CAP_DONE);
-        source.send(0, CHIPS - 1, 1'b0);
+        last_chip = (case_mid_offset > case_dw_offset ? case_mid_offset : case_dw_offset) + 255;
+        source.send(0, last_chip - 1, 1'b0);
+        wait_core(20);
+        expect_status(ST_CAPTURING, "capture before its last chip");
+        source.send(last_chip, CHIPS - 1, 1'b0);
         wait_capture_done(ST_CAP_DONE, "second capture of the case");
         reg_write(ADDR_STATUS, ST_CAP_DONE);
 

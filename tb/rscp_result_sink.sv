@@ -103,7 +103,7 @@ module rscp_result_sink (
 
         if (!rst_n) begin
             reset_seen = 1'b1;
-            // the reset acts at once, but not within the time step it falls in
+            // The reset acts at once, though not within its own time step.
             if (res_valid !== 1'b0 && $realtime > reset_fall_time)
                 sink_fail("res_valid not low during core reset");
         end else begin

@@ -255,7 +255,7 @@ module rscp_tb;
         wait_ready("after power-on reset");
     endtask
 
-    // Polls ID until the bridge answers OKAY; ERROR is legal while the core
+    // Polls ID until the bridge answers OKAY. ERROR is legal while the core
     // comes out of reset.
     task automatic wait_ready(input string what);
         int          status;
@@ -685,9 +685,15 @@ module rscp_tb;
         if (sink.words_accepted != 0)
             fail("the set went on after a core reset");
 
+        // the chip count is unknown until the next start of frame
+        apply_writes(1'b1, 1'b0);
+        write_ctrl(CTRL_ARM);
+        source.send(1, CHIPS - 1, 1'b0);
+        wait_core(10);
+        expect_status(ST_ARMED, "chips without a start of frame after core reset");
+
         // mid-record, after one or two words of record 1
         words_before = 4 + 1 + $urandom_range(1);
-        apply_writes(1'b1, 1'b0);
         capture_case("second capture");
         sink.ready_mode = READY_COUNT;
         sink.accept_budget = words_before;

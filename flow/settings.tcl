@@ -1,0 +1,163 @@
+# ------------------------------------------------------------------
+# settings.tcl : layout settings of the rscp block by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------
+
+set kit_dir                $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef               $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef               $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters          {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set slow_corner            slow_1p08V_125C
+set cell_lib_slow          $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$slow_corner.lib
+set layer_rc_file          $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set site_name              CoreSite
+set dont_use_cells         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set thread_count           4
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# The die follows from the cell area. The plan's budget of 0.78 mm2 gave
+# 1,806 x 1,354.5 um. The synthesized netlist with its scan flops, spares
+# and placement repair places 1.083 mm2, which becomes about 1.202 mm2 once
+# the tree, hold cells and repair are in (area_growth below). At 53 % that
+# needs 2.268 mm2 of free core. The twelve macros take 8 x 70,850 +
+# 4 x 96,267 = 951,866 um2 and the keep-out 22,500 um2, so the core is
+# 3.242 mm2, and a 4:3 outline of that area is 2,080 x 1,560 um.
+set target_utilization     0.53
+set utilization_slack      0.01
+set die_width              2080.0
+set die_aspect             0.75
+
+# Area that the clock tree, hold cells and repair add after placement. The
+# plan's 15 to 20 % counts from the synthesized netlist, and placement's own
+# repair already adds about 5 % of it. The checks scale a placed, unclocked
+# layout by this share.
+set area_growth            0.11
+
+# Process-monitor keep-out, as fractions of the die and a size in um
+set keepout_x_fraction     0.35
+set keepout_y_fraction     0.50
+set keepout_size           150.0
+set keepout_layers         {Metal1 Metal2 Metal3}
+
+# Macro rows from south to north. Each row lists its macros west to east,
+# where the row starts (x in um, or east for flush with the east edge) and
+# the side that the pins face. Rows with pins north are flipped (FS). The
+# inner rows start 130 um further east than in the first floorplan, because
+# their west ends carry the traffic between the centre band and the streets
+# and were the most congested places at global route.
+set macro_rows {
+    {S1  {spec0   bank0}     east  north}
+    {S2  {spec1   bank1}     380   south}
+    {A   {cap_dw0 cap_mid0}  250   north}
+    {B   {cap_dw1 cap_mid1}  250   south}
+    {N2  {spec2   bank2}     380   north}
+    {N1  {spec3   bank3}     east  south}
+}
+
+# Streets S and N lie between S1 and S2 and between N2 and N1; the centre
+# band takes the height that is left between A and B. Two macros of a row
+# stand macro_channel apart, which leaves a channel with rows for vertical
+# wires; a 10 um slot there drew more wires than it could hold.
+set street_height          140.0
+set macro_spacing          10.0
+set macro_channel          40.0
+set macro_halo             5.0
+set max_region_utilization 0.60
+set region_slack           0.02
+
+# Track pitches on the cell grid, Metal1 to Metal5
+set track_pitch_x          0.48
+set track_pitch_y          0.42
+set signal_layers          Metal2-Metal5
+set clock_layers           Metal2-Metal5
+set pin_layers_horizontal  {Metal3 Metal5}
+set pin_layers_vertical    {Metal2 Metal4}
+
+# Ports by edge. Patterns match port names; the edge and the macro rows
+# beside them fix each stretch.
+set pin_groups {
+    {samples  west   {smp_*}}
+    {results  east   {res_* irq}}
+    {host     north  {ahb_* clk_core clk_fabric rst_core_n}}
+    {test     south  {scan_* test_mode}}
+}
+set pin_edge_margin        10.0
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set power_net              VDD
+set ground_net             VSS
+set rail_width             0.44
+set top_strap_width        4.0
+set top_strap_pitch        90.0
+set top_strap_offset       20.0
+set macro_strap_width      2.0
+set macro_strap_pitch      20.0
+set macro_strap_offset     5.0
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+# Plain flop -> scan flop with the same outputs, reset and drive
+set scan_cell_map {
+    sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+set scan_enable_port       scan_en
+set scan_core_chains       8
+set scan_core_clock        clk_core
+set scan_fabric_clock      clk_fabric
+set scan_balance           0.05
+set scan_stripe_height     60.0
+set sync_first_stage       stage1
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# Target density is the planned utilization plus room for the tree and
+# repair cells that come later, held at the region limit.
+set place_density          0.60
+set place_seed             1
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+set spare_group {
+    sg13g2_nand2_1    2
+    sg13g2_nor2_1     2
+    sg13g2_inv_1      2
+    sg13g2_mux2_1     1
+    sg13g2_xor2_1     1
+    sg13g2_a22oi_1    1
+    sg13g2_sdfrbpq_1  2
+}
+set spare_tie_cell         {sg13g2_tielo L_LO}
+set spare_share            0.03
+set spare_share_slack      0.005
+set spare_reach            100.0
+set spare_cover_radius     95.0
+set spare_grid             10.0
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+set route_adjustments {
+    Metal2  0.65
+    Metal3  0.50
+    Metal4  0.15
+    Metal5  0.15
+}

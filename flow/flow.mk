@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------
+# flow.mk : layout stages through global placement
+# ------------------------------------------------------------------
+
+# The tool include sets PNR (the place-and-route command) and the netlist.
+ifndef PNR
+$(error flow.mk needs PNR; include the tool include first)
+endif
+
+BUILD        ?= build
+FLOW_OUT     ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/rscp.v)
+FLOW_SDC     ?= constraints/rscp_func.sdc
+FLOW_SDC_ALL := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON  := flow/setup.tcl flow/settings.tcl
+FLOW_ENV     := RSCP_NETLIST=$(FLOW_NETLIST) RSCP_SDC=$(FLOW_SDC) FLOW_OUT=$(FLOW_OUT)
+PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -exit
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# Each stage has a stamp with the hashes of its own inputs and the stamp of
+# the stage before it. A stamp is rewritten only when its content changes,
+# so a stage runs again only when something it reads has changed, and a
+# deleted database is rebuilt from the stage saved before it.
+#   $(1) database name, $(2) script, $(3) previous database, $(4) other inputs
+define flow_stage
+$(FLOW_OUT)/$(1).sha: $(if $(3),$(FLOW_OUT)/$(3).sha) $(4) FORCE
+	@mkdir -p $$(@D)
+	@{ $(PNR) -version; $(if $(3),cat $(FLOW_OUT)/$(3).sha;) sha256sum flow/$(2).tcl $(FLOW_COMMON) $(4); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha $(if $(3),$(FLOW_OUT)/$(3).odb)
+	@echo "flow: $(2)"
+	@$(FLOW_ENV) $(PNR) flow/$(2).tcl > $(FLOW_OUT)/$(2).log 2>&1 || { tail -20 $(FLOW_OUT)/$(2).log; exit 1; }
+endef
+
+$(eval $(call flow_stage,1_floorplan,floorplan,,$(FLOW_NETLIST) $(FLOW_SDC_ALL)))
+$(eval $(call flow_stage,2_1_scan,scan_swap,1_floorplan))
+$(eval $(call flow_stage,2_2_pdn,pdn,2_1_scan))
+$(eval $(call flow_stage,3_1_global,place,2_2_pdn))
+$(eval $(call flow_stage,3_2_spares,spares,3_1_global))
+$(eval $(call flow_stage,3_3_scan,scan_stitch,3_2_spares))
+$(eval $(call flow_stage,3_place,legalize,3_3_scan))
+$(eval $(call flow_stage,4_groute,groute,3_place))
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+floorplan: $(FLOW_OUT)/2_2_pdn.odb
+
+place: $(FLOW_OUT)/3_place.odb
+	@grep -h -A6 "^utilization" $(FLOW_OUT)/legalize.log
+	@grep -h "^wns\|^tns" $(FLOW_OUT)/legalize.log
+	@grep -h -A5 "^group .*slack" $(FLOW_OUT)/legalize.log
+
+groute: $(FLOW_OUT)/4_groute.odb
+	@grep -h "GRT-9010\|GRT-9011" $(FLOW_OUT)/groute.log | sort -u
+	@grep -h -A6 "^region .*overflow" $(FLOW_OUT)/groute.log
+
+# The check runs on every call, since it is the verdict that CI reads.
+check: $(FLOW_OUT)/3_place.odb
+	$(FLOW_ENV) $(PNR) flow/check_floorplan.tcl > $(FLOW_OUT)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -h "^PASS\|^FAIL\|^floorplan check\|rror" $(FLOW_OUT)/check_floorplan.log; exit $$status
+
+pictures: $(FLOW_OUT)/3_place.odb flow/pictures.tcl
+	FLOW_OUT=$(FLOW_OUT) $(PICTURE_TOOL) flow/pictures.tcl > $(FLOW_OUT)/pictures.log 2>&1 || { tail -20 $(FLOW_OUT)/pictures.log; exit 1; }
+	cp $(FLOW_OUT)/3_place.png runs/rscp_place.png
+	cp $(FLOW_OUT)/3_place_congestion.png runs/rscp_place_congestion.png
+
+.PHONY: floorplan place groute check pictures FORCE
+FORCE:

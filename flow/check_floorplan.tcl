@@ -12,7 +12,7 @@ require_file $layout
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters {
-    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+    read_lef [macro_lef $master]
 }
 read_def $layout
 

@@ -2,13 +2,12 @@
 # pictures.tcl : layout and congestion pictures of the placed block
 # ------------------------------------------------------------------
 
-source [file dirname [info script]]/settings.tcl
-set out_dir $::env(FLOW_OUT)
+source [file dirname [info script]]/setup.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters {
-    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+    read_lef [macro_lef $master]
 }
 read_def $out_dir/3_place.def
 

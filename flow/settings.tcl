@@ -6,13 +6,17 @@
 # Libraries
 # ------------------------------------------------------------------
 
+# Sign-off reads the layout with the open flow platform's technology and
+# cell views, and the kit's own view of a macro that the platform lacks, so
+# the layout is built on the same views.
 set kit_dir                $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef               $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef               $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_dir           $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef               $platform_dir/lef/sg13g2_tech.lef
+set cell_lef               $platform_dir/lef/sg13g2_stdcell.lef
 set macro_masters          {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set slow_corner            slow_1p08V_125C
 set cell_lib_slow          $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$slow_corner.lib
-set layer_rc_file          $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set layer_rc_file          $platform_dir/setRC.tcl
 set site_name              CoreSite
 set dont_use_cells         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set thread_count           4

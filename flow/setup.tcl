@@ -22,6 +22,13 @@ proc require_file {path} {
     }
 }
 
+proc macro_lef {master} {
+    if {[file exists $::platform_dir/lef/$master.lef]} {
+        return $::platform_dir/lef/$master.lef
+    }
+    return $::kit_dir/sg13g2_sram/lef/$master.lef
+}
+
 proc read_libraries {} {
     foreach master $::macro_masters {
         set lib $::kit_dir/sg13g2_sram/lib/${master}_$::slow_corner.lib
@@ -41,7 +48,7 @@ proc load_design {stage} {
         read_lef $::tech_lef
         read_lef $::cell_lef
         foreach master $::macro_masters {
-            read_lef $::kit_dir/sg13g2_sram/lef/$master.lef
+            read_lef [macro_lef $master]
         }
         read_libraries
         read_verilog $::env(RSCP_NETLIST)

@@ -15,6 +15,8 @@ repair_design -case_ports
 global_connect
 detailed_placement
 check_placement
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
 
 save_design 3_place
 write_verilog $out_dir/3_place.v

@@ -149,6 +149,7 @@ module rscp #(
     rscp_regs u_regs (
         .clk         (clk_core),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .bus_valid   (bus_valid),
         .bus_write   (bus_write),
         .bus_addr    (bus_addr),
@@ -352,6 +353,7 @@ module rscp #(
     ) u_result (
         .clk             (clk_core),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .set_begin       (set_begin),
         .set_id          (set_id),
         .rscp_valid      (rscp_valid),

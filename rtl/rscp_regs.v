@@ -4,6 +4,7 @@
 module rscp_regs (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         bus_valid,
     input  wire         bus_write,
@@ -206,20 +207,29 @@ module rscp_regs (
     // ------------------------------------------------------------------
     // Code registers
     // ------------------------------------------------------------------
-    reg [31:0] code_word [0:15];
-
+    // Every code word has its own clock gate, opened by its write strobe.
     genvar word;
     generate
         for (word = 0; word < 16; word = word + 1) begin : g_code
-            always @(posedge clk or negedge rst_n) begin
+            wire       code_clock;
+            reg [31:0] code_word;
+
+            rscp_clock_gate u_code_gate (
+                .clk         (clk),
+                .enable      (write & code_hit & (index == word)),
+                .test_enable (scan_en),
+                .gclk        (code_clock)
+            );
+
+            always @(posedge code_clock or negedge rst_n) begin
                 if (!rst_n) begin
-                    code_word[word] <= 32'd0;
-                end else if (write && code_hit && (index == word)) begin
-                    code_word[word] <= bus_wdata;
+                    code_word <= 32'd0;
+                end else begin
+                    code_word <= bus_wdata;
                 end
             end
 
-            assign codes[32*word+31:32*word] = code_word[word];
+            assign codes[32*word+31:32*word] = code_word;
         end
     endgenerate
 
@@ -236,10 +246,8 @@ module rscp_regs (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            set_timer    <= 32'd0;
-            total_timer  <= 32'd0;
-            set_cycles   <= 32'd0;
-            total_cycles <= 32'd0;
+            set_timer   <= 32'd0;
+            total_timer <= 32'd0;
         end else begin
             if (est_start) begin
                 set_timer <= 32'd0;
@@ -252,11 +260,25 @@ module rscp_regs (
             end else if (running && (total_timer != 32'hFFFFFFFF)) begin
                 total_timer <= total_timer + 32'd1;
             end
+        end
+    end
 
-            if (set_done) begin
-                set_cycles   <= set_timer;
-                total_cycles <= total_timer;
-            end
+    wire cycles_clock;
+
+    rscp_clock_gate u_cycles_gate (
+        .clk         (clk),
+        .enable      (set_done),
+        .test_enable (scan_en),
+        .gclk        (cycles_clock)
+    );
+
+    always @(posedge cycles_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            set_cycles   <= 32'd0;
+            total_cycles <= 32'd0;
+        end else begin
+            set_cycles   <= set_timer;
+            total_cycles <= total_timer;
         end
     end
 
@@ -329,7 +351,7 @@ module rscp_regs (
                 default:            read_data = 32'd0;
             endcase
         end else if (code_hit) begin
-            read_data = code_word[index];
+            read_data = codes[32*index +: 32];
         end
     end
 

@@ -6,6 +6,7 @@ module rscp_result #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               scan_en,
 
     input  wire               set_begin,
     input  wire [3:0]         set_id,
@@ -74,24 +75,49 @@ module rscp_result #(
     // ------------------------------------------------------------------
     // The sums need no saturation: each cell gets two phases per antenna,
     // each below 2^27.
-    reg [27:0] rscp_sum0 [0:7];
-    reg [27:0] rscp_sum1 [0:7];
+    // One read port serves the adds and the records, which never overlap
+    // because the records start only after the estimator is done.
+    wire [223:0] sums0;
+    wire [223:0] sums1;
+    wire [2:0]   word_cell;
 
+    wire [2:0]  read_cell = add_valid ? add_cell : word_cell;
+    wire [27:0] read_sum0 = sums0[28*read_cell +: 28];
+    wire [27:0] read_sum1 = sums1[28*read_cell +: 28];
+    wire [27:0] next_sum0 = read_sum0 + add_value0;
+    wire [27:0] next_sum1 = read_sum1 + add_value1;
+
+    // Each cell's pair of sums sits behind its own clock gate, which opens
+    // for a clear or for an add to that cell.
     genvar cell_slot;
     generate
         for (cell_slot = 0; cell_slot < 8; cell_slot = cell_slot + 1) begin : g_sum
-            always @(posedge clk or negedge rst_n) begin
+            wire       sum_clock;
+            reg [27:0] rscp_sum0;
+            reg [27:0] rscp_sum1;
+
+            rscp_clock_gate u_sum_gate (
+                .clk         (clk),
+                .enable      (set_begin | (add_valid & (add_cell == cell_slot))),
+                .test_enable (scan_en),
+                .gclk        (sum_clock)
+            );
+
+            always @(posedge sum_clock or negedge rst_n) begin
                 if (!rst_n) begin
-                    rscp_sum0[cell_slot] <= 28'd0;
-                    rscp_sum1[cell_slot] <= 28'd0;
+                    rscp_sum0 <= 28'd0;
+                    rscp_sum1 <= 28'd0;
                 end else if (set_begin) begin
-                    rscp_sum0[cell_slot] <= 28'd0;
-                    rscp_sum1[cell_slot] <= 28'd0;
-                end else if (add_valid && (add_cell == cell_slot)) begin
-                    rscp_sum0[cell_slot] <= rscp_sum0[cell_slot] + add_value0;
-                    rscp_sum1[cell_slot] <= rscp_sum1[cell_slot] + add_value1;
+                    rscp_sum0 <= 28'd0;
+                    rscp_sum1 <= 28'd0;
+                end else begin
+                    rscp_sum0 <= next_sum0;
+                    rscp_sum1 <= next_sum1;
                 end
             end
+
+            assign sums0[28*cell_slot +: 28] = rscp_sum0;
+            assign sums1[28*cell_slot +: 28] = rscp_sum1;
         end
     endgenerate
 
@@ -103,9 +129,10 @@ module rscp_result #(
     reg [31:0] word_data;
     reg        skid_valid;
 
-    wire [2:0] word_cell = word_index[4:2];
-    wire       word_last = (word_index == 5'd31);
-    wire       push      = word_active & ~skid_valid;
+    wire word_last = (word_index == 5'd31);
+    wire push      = word_active & ~skid_valid;
+
+    assign word_cell = word_index[4:2];
 
     always @(*) begin
         case (word_index[1:0])
@@ -113,8 +140,8 @@ module rscp_result #(
                                   cell_timing[8*word_cell +: 8],
                                   cell_rank[3*word_cell +: 3], 13'd0};
             2'd1:    word_data = {8'd0, cell_peak[24*word_cell +: 24]};
-            2'd2:    word_data = {4'd0, rscp_sum0[word_cell]};
-            default: word_data = {4'd0, rscp_sum1[word_cell]};
+            2'd2:    word_data = {4'd0, read_sum0};
+            default: word_data = {4'd0, read_sum1};
         endcase
     end
 

@@ -12,7 +12,7 @@ module rscp_seq (
     output reg          set_begin,
 
     output reg          corr_start,
-    output reg  [63:0]  corr_code,
+    output wire [63:0]  corr_code,
     input  wire         corr_done,
     input  wire [23:0]  corr_peak,
     input  wire [7:0]   corr_timing,
@@ -53,6 +53,10 @@ module rscp_seq (
     assign peak_timing = corr_timing;
 
     assign set_done = (state == STATE_RECORD) & rec_done;
+
+    // The code registers cannot change during a set and cell_index moves
+    // only after corr_done, so the selected code needs no register.
+    assign corr_code = codes[64*cell_index +: 64];
 
     // ------------------------------------------------------------------
     // Schedule
@@ -136,15 +140,6 @@ module rscp_seq (
                     state <= STATE_IDLE;
                 end
             endcase
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Code of the current cell
-    // ------------------------------------------------------------------
-    always @(posedge clk) begin
-        if (state == STATE_LOAD) begin
-            corr_code <= codes[64*cell_index +: 64];
         end
     end
 

@@ -24,6 +24,23 @@ name = "shift"
 sdc  = ["constraints/rscp_shift.sdc"]
 
 # ------------------------------------------------------------------
+# Port budgets that the locked limits leave to the specification
+# ------------------------------------------------------------------
+
+# Scan ports get a quarter of their clock's period on each side, in both
+# modes; in shift mode every other port is held to the same quarter.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 25]
+output_pct = [0, 25]
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 

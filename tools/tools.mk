@@ -58,7 +58,7 @@ eq: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top rscp -G LANES=$(LANES) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(sort $(wildcard rtl/*.v)) > $(EQ_DIR)/ref.log 2>&1
-	perl -0pe 's/(module\s+rscp\s*\([^;]*?)\s*,\s*scan_out\s*\)/$$1)/s; s/\boutput\s+\[8:0\]\s+scan_out\s*;/wire [8:0] scan_out;/' \
+	perl -0pe 's{(module\s+rscp\s*\()([^)]*)\)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ")"}e; s/\boutput\s+\[8:0\]\s+scan_out\s*;/wire [8:0] scan_out;/' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	libs=$$(printf "'%s', " $(SYNTH_LIBS)); sed -e "s|@LIBERTY@|$${libs%, }|" tools/eq_job.yaml.in > $(EQ_DIR)/job.yaml

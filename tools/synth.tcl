@@ -69,6 +69,10 @@ read_sdc -read_dir /opt/signoff constraints/rscp_func.sdc
 # An always-enabled clock gate would otherwise be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# The A1 saturation flag taps the energy unit's one saturation net, so the
+# net must reach the layout under its own name.
+set_dont_touch [get_nets u_corr.u_energy.corr_sat]
+
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------

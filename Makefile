@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# Makefile : build, test and sign-off of the RSCP block
+# ------------------------------------------------------------------
+
+BUILD   ?= build
+SIGNOFF ?= signoff
+CONFIG  := signoff/rscp.toml
+
+include tools/tools.mk
+include flow/flow.mk
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# The test command of the README. Each step fails the whole target.
+test: model-test bench-signoff place check eq-place early
+
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py
+
+# Lock, design description, bench, coverage and mutants on the RTL.
+bench-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Equivalence of the placed netlist (scan held off) against the RTL.
+eq-place: $(FLOW_OUT)/3_place.odb
+	$(MAKE) eq EQ_NETLIST=$(FLOW_OUT)/3_place.v
+
+# Constraints and taps on the placed layout, every mode and corner.
+early: $(FLOW_OUT)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff/early
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/rscp
+
+.PHONY: test model-test cases bench-signoff eq-place early signoff

@@ -755,4 +755,31 @@ module rscp_est_ctrl #(
     assign wr_addr_a  = write_pipe[6*WRITE_BITS + 8 +: 8];
     assign wr_addr_b  = write_pipe[6*WRITE_BITS +: 8];
 
+    // ------------------------------------------------------------------
+    // Pending write check
+    // ------------------------------------------------------------------
+
+    // A bank read must find no write to its word still in the pipeline,
+    // except the entry that carries its own result. An entry in slot 6
+    // reaches the bank in the same cycle as the read.
+    genvar check_slot;
+
+    generate
+        for (check_slot = 0; check_slot < 7; check_slot = check_slot + 1) begin : g_pending_check
+            localparam integer BASE = check_slot * WRITE_BITS;
+
+            pending_write_a : assert property (
+                @(posedge clk) disable iff (rst_n !== 1'b1)
+                ($past(rst_n === 1'b1) && rd_en_a && write_pipe[BASE + 17] && (write_pipe[BASE + 8 +: 8] == rd_addr_a))
+                |-> $past((issue_kind != KIND_NONE) && (next_write_slot == check_slot))
+            ) else $error("bank A reads word %0d with a write pending in slot %0d", rd_addr_a, check_slot);
+
+            pending_write_b : assert property (
+                @(posedge clk) disable iff (rst_n !== 1'b1)
+                ($past(rst_n === 1'b1) && rd_en_b && write_pipe[BASE + 16] && (write_pipe[BASE +: 8] == rd_addr_b))
+                |-> $past((issue_kind != KIND_NONE) && (next_write_slot == check_slot))
+            ) else $error("bank B reads word %0d with a write pending in slot %0d", rd_addr_b, check_slot);
+        end
+    endgenerate
+
 endmodule

@@ -153,6 +153,7 @@ module rscp_lane #(
 
     rscp_sram_2p_256x32 bank_a (
         .clk     (clk),
+        .rst_n   (rst_n),
         .wr_en   (wr_en_a_q),
         .wr_addr (wr_addr_a_q),
         .wr_data (wr_data_a),
@@ -163,6 +164,7 @@ module rscp_lane #(
 
     rscp_sram_2p_256x32 bank_b (
         .clk     (clk),
+        .rst_n   (rst_n),
         .wr_en   (wr_en_b_q),
         .wr_addr (wr_addr_b_q),
         .wr_data (wr_data_b),
@@ -433,5 +435,32 @@ module rscp_lane #(
     end
 
     assign rscp_value = sum;
+
+    // ------------------------------------------------------------------
+    // Update latency check
+    // ------------------------------------------------------------------
+
+    // The update writes each residual word back at most 6 cycles after its
+    // bank read, both cycles counted, because the next cell's transform
+    // reads it.
+    update_latency_a : assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        ($past(rst_n === 1'b1) && wr_en_a_q && is_update && (wr_addr_a_q[7:6] == 2'b10))
+        |-> ($past(rd_en_a_q, 1) && ($past(rd_addr_a_q, 1) == wr_addr_a_q))
+         || ($past(rd_en_a_q, 2) && ($past(rd_addr_a_q, 2) == wr_addr_a_q))
+         || ($past(rd_en_a_q, 3) && ($past(rd_addr_a_q, 3) == wr_addr_a_q))
+         || ($past(rd_en_a_q, 4) && ($past(rd_addr_a_q, 4) == wr_addr_a_q))
+         || ($past(rd_en_a_q, 5) && ($past(rd_addr_a_q, 5) == wr_addr_a_q))
+    ) else $error("bank A residual word %0d written back over 6 cycles after its read", wr_addr_a_q);
+
+    update_latency_b : assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        ($past(rst_n === 1'b1) && wr_en_b_q && is_update && (wr_addr_b_q[7:6] == 2'b10))
+        |-> ($past(rd_en_b_q, 1) && ($past(rd_addr_b_q, 1) == wr_addr_b_q))
+         || ($past(rd_en_b_q, 2) && ($past(rd_addr_b_q, 2) == wr_addr_b_q))
+         || ($past(rd_en_b_q, 3) && ($past(rd_addr_b_q, 3) == wr_addr_b_q))
+         || ($past(rd_en_b_q, 4) && ($past(rd_addr_b_q, 4) == wr_addr_b_q))
+         || ($past(rd_en_b_q, 5) && ($past(rd_addr_b_q, 5) == wr_addr_b_q))
+    ) else $error("bank B residual word %0d written back over 6 cycles after its read", wr_addr_b_q);
 
 endmodule

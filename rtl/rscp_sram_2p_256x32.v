@@ -3,6 +3,7 @@
 // ------------------------------------------------------------------
 module rscp_sram_2p_256x32 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        wr_en,
     input  wire [7:0]  wr_addr,
     input  wire [31:0] wr_data,
@@ -66,5 +67,17 @@ module rscp_sram_2p_256x32 (
     always @(posedge clk) begin
         rd_data <= macro_dout;
     end
+
+    // ------------------------------------------------------------------
+    // Port conflict check
+    // ------------------------------------------------------------------
+
+    // The reset input serves only this check, which starts one cycle after
+    // reset because the flops hold any value until the reset has acted. The
+    // kit model returns the old word on a conflict, so no result shows one.
+    read_write_conflict : assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        $past(rst_n === 1'b1) |-> !(wr_en && rd_en && (wr_addr == rd_addr))
+    ) else $error("write and read of word %0d in one cycle", wr_addr);
 
 endmodule

@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/rscp_func.sdc",
-      "constraints/rscp_shift.sdc"
+      "constraints/rscp_func.sdc"
     ]
   },
   "goal": {

@@ -239,26 +239,53 @@ module rscp_regs (
     // Both timers restart in the cycle of their start pulse and are latched
     // by set_done, which comes one cycle after the last word is accepted,
     // so each count runs up to exactly that accept cycle.
-    reg [31:0] set_timer;
-    reg [31:0] total_timer;
+    // Each timer is split into 16-bit halves. A flag registered one count
+    // ahead tells that the low half is all ones, so the high half steps in
+    // the same cycle as the low half wraps and the count stays exact.
+    reg [15:0] set_low;
+    reg [15:0] set_high;
+    reg        set_low_full;
+    reg [15:0] total_low;
+    reg [15:0] total_high;
+    reg        total_low_full;
     reg [31:0] set_cycles;
     reg [31:0] total_cycles;
 
+    wire set_count   = running & ~(set_low_full & (&set_high));
+    wire total_count = running & ~(total_low_full & (&total_high));
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            set_timer   <= 32'd0;
-            total_timer <= 32'd0;
-        end else begin
-            if (est_start) begin
-                set_timer <= 32'd0;
-            end else if (running && (set_timer != 32'hFFFFFFFF)) begin
-                set_timer <= set_timer + 32'd1;
+            set_low      <= 16'd0;
+            set_high     <= 16'd0;
+            set_low_full <= 1'b0;
+        end else if (est_start) begin
+            set_low      <= 16'd0;
+            set_high     <= 16'd0;
+            set_low_full <= 1'b0;
+        end else if (set_count) begin
+            set_low      <= set_low + 16'd1;
+            set_low_full <= (set_low == 16'hFFFE);
+            if (set_low_full) begin
+                set_high <= set_high + 16'd1;
             end
+        end
+    end
 
-            if (start) begin
-                total_timer <= 32'd0;
-            end else if (running && (total_timer != 32'hFFFFFFFF)) begin
-                total_timer <= total_timer + 32'd1;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            total_low      <= 16'd0;
+            total_high     <= 16'd0;
+            total_low_full <= 1'b0;
+        end else if (start) begin
+            total_low      <= 16'd0;
+            total_high     <= 16'd0;
+            total_low_full <= 1'b0;
+        end else if (total_count) begin
+            total_low      <= total_low + 16'd1;
+            total_low_full <= (total_low == 16'hFFFE);
+            if (total_low_full) begin
+                total_high <= total_high + 16'd1;
             end
         end
     end
@@ -277,8 +304,8 @@ module rscp_regs (
             set_cycles   <= 32'd0;
             total_cycles <= 32'd0;
         end else begin
-            set_cycles   <= set_timer;
-            total_cycles <= total_timer;
+            set_cycles   <= {set_high, set_low};
+            total_cycles <= {total_high, total_low};
         end
     end
 

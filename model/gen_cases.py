@@ -86,6 +86,10 @@ CASES = {
         "tap_thresh": model.DEFAULT_TAP_THRESH,
     },
     "thresh": dict(WORKLOAD, tap_thresh=None),
+    # Cell 3 peaks at offset 192, the last one that the correlators read out,
+    # and two samples are moved so that the peak of cell 1 depends on bit 4
+    # of a partial square in the energy unit.
+    "edge": dict(WORKLOAD, offset=[3, 0, 6, 160, 5, 1, 4, 0], tune_cell=1),
 }
 
 # Weakest cells that the threshold of the thresh case must silence
@@ -286,6 +290,60 @@ def chain_rscp(cell):
 
 
 # ------------------------------------------------------------------
+# Peak tuning
+# ------------------------------------------------------------------
+
+# The energy unit squares each correlation magnitude as high * 512 + low,
+# and bit 4 of low^2 reaches E = E_full >> 12 only through a borrow. For the
+# Q correlations of streams 0 and 2 that bit counts when E_full mod 4096
+# lies below the sum of those low^2 terms' bit 4.
+TUNE_STREAMS = (0, 2)
+TUNE_STEP    = 40
+
+
+def low_square_bits(values):
+    total = 0
+    for stream in TUNE_STREAMS:
+        low = abs(values[stream][1]) & 511
+        total += (low * low) & 16
+    return total
+
+
+def full_energy(values):
+    return sum(ci * ci + cq * cq for ci, cq in values)
+
+
+def tune_peak(samples, regs, cell):
+    # Moves the Q sample of stream 0 at the first chip of the cell's peak
+    # window and the I sample of stream 1 at the second, smallest moves
+    # first, until the peak energy meets the borrow condition.
+    _, dw = model.capture(samples, regs["mid_offset"], regs["dw_offset"])
+    correlations = model.correlate(dw, regs["codes"][cell])
+    energies, _ = model.energy(correlations)
+    _, timing = model.peak_and_timing(energies)
+    chips = model.code_chips(regs["codes"][cell])
+    moves = ((0, 0, 1), (1, 1, 0))
+    for step in range(1, TUNE_STEP + 1):
+        for first in range(-step, step + 1):
+            for second in range(-step, step + 1):
+                if max(abs(first), abs(second)) != step:
+                    continue
+                values = [list(stream[timing]) for stream in correlations]
+                for (chip, stream, part), delta in zip(moves, (first, second)):
+                    values[stream][part] += chips[chip] * delta
+                if full_energy(values) % 4096 >= low_square_bits(values):
+                    continue
+                tuned = list(samples)
+                for (chip, stream, part), delta in zip(moves, (first, second)):
+                    index = regs["dw_offset"] + timing + chip
+                    streams = [list(pair) for pair in model.unpack_chip(tuned[index])]
+                    streams[stream][part] += delta
+                    tuned[index] = model.pack_chip([tuple(pair) for pair in streams])
+                return tuned, {"cell": cell, "timing": timing, "moves": (first, second)}
+    return samples, None
+
+
+# ------------------------------------------------------------------
 # Case assembly
 # ------------------------------------------------------------------
 
@@ -314,6 +372,9 @@ def build_case(name):
     regs["codes"] = [cell["code"] for cell in cells]
     regs["inv"] = [cell["spectra"]["inv"] for cell in cells]
     regs["spec"] = [cell["spectra"]["spec"] for cell in cells]
+    tuning = None
+    if settings.get("tune_cell") is not None:
+        samples, tuning = tune_peak(samples, regs, settings["tune_cell"])
     if settings["tap_thresh"] is None:
         regs["tap_thresh"] = silencing_threshold(samples, regs)
     else:
@@ -322,8 +383,11 @@ def build_case(name):
     detail = model.run_set_detail(samples, regs)
     for cell in cells:
         del cell["signal"]
-    return {"name": name, "settings": settings, "cells": cells, "samples": samples,
+    case = {"name": name, "settings": settings, "cells": cells, "samples": samples,
             "clipped": clipped, "regs": regs, "detail": detail}
+    if tuning is not None:
+        case["tuning"] = tuning
+    return case
 
 
 def silencing_threshold(samples, regs):
@@ -363,6 +427,18 @@ def check_case(case):
         problems.append("no slice change")
     if name == "sat" and not any(any(flags) for flags in detail["saturated"]):
         problems.append("energy never saturates")
+    if case["settings"].get("tune_cell") is not None:
+        tuning = case.get("tuning")
+        if tuning is None:
+            problems.append("no sample step meets the borrow condition")
+        else:
+            dw = model.capture(case["samples"], case["regs"]["mid_offset"],
+                               case["regs"]["dw_offset"])[1]
+            cell = tuning["cell"]
+            correlations = model.correlate(dw, case["regs"]["codes"][cell])
+            values = [stream[detail["timings"][cell]] for stream in correlations]
+            if full_energy(values) % 4096 >= low_square_bits(values):
+                problems.append("cell %d peak misses the borrow condition" % cell)
     if name == "thresh":
         silent = [cell for cell in range(model.NUM_CELLS) if detail["rscp"][cell] == (0, 0)]
         if len(silent) != THRESH_SILENT:
@@ -411,6 +487,13 @@ def summary_text(case):
     lines.append("")
     lines.append("Registers: MID_OFFSET %d, DW_OFFSET %d, ALIGN %d, TAP_THRESH %d"
                  % (regs["mid_offset"], regs["dw_offset"], regs["align"], regs["tap_thresh"]))
+    if "tuning" in case:
+        tuning = case["tuning"]
+        lines.append("Peak tuning: Q of stream 0 and I of stream 1 moved by %+d and %+d at DwPTS"
+                     % tuning["moves"])
+        lines.append("chips %d and %d, so that the peak of cell %d has E_full mod 4096 below the"
+                     % (tuning["timing"], tuning["timing"] + 1, tuning["cell"]))
+        lines.append("bit 4 terms of its low squares")
     lines.append("Samples clipped at 12 bits: %d of %d components"
                  % (case["clipped"], model.SUBFRAME_CHIPS * 8))
     lines.append("")

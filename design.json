@@ -51,7 +51,8 @@
       "+test=arm_rules",
       "+test=errors",
       "+test=sat",
-      "+test=thresh"
+      "+test=thresh",
+      "+test=edge"
     ]
   },
   "spec": "doc/specification.rst",

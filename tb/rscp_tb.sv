@@ -56,6 +56,7 @@ module rscp_tb;
     localparam int WRITE_LINES  = 2200;
     localparam int SET_TIMEOUT  = 200000;
     localparam int TOTAL_SLACK  = 16;
+    localparam int STALL_CYCLES = 70000;
 
     // The specification derives 8,320 cycles of correlation per set, and
     // correlation does not depend on the data, so 10% above it is an error.
@@ -221,6 +222,55 @@ module rscp_tb;
 
     always @(negedge rst_core_n)
         core_reset_fall_time = $realtime;
+
+    // ------------------------------------------------------------------
+    // Four-state check
+    // ------------------------------------------------------------------
+
+    // With +xcheck the control outputs and both handshakes must be known in
+    // every cycle from the end of their domain's first reset on. Only the
+    // first unknown cycle of each domain is reported.
+    bit          xcheck = 1'b0;
+    bit          core_released = 1'b0;
+    bit          fabric_released = 1'b0;
+    int          xcheck_core_cycles = 0;
+    int          xcheck_fabric_cycles = 0;
+    int          xcheck_core_unknown = 0;
+    int          xcheck_fabric_unknown = 0;
+
+    always @(posedge rst_core_n)
+        core_released = 1'b1;
+
+    always @(posedge ahb_hresetn)
+        fabric_released = 1'b1;
+
+    always begin
+        @(posedge clk_core);
+        #(1.0);
+        if (xcheck && core_released) begin
+            xcheck_core_cycles++;
+            if ($isunknown({res_valid, irq, res_ready})) begin
+                if (xcheck_core_unknown == 0)
+                    fail($sformatf("unknown core control: res_valid %b, irq %b, res_ready %b",
+                                   res_valid, irq, res_ready));
+                xcheck_core_unknown++;
+            end
+        end
+    end
+
+    always begin
+        @(posedge clk_fabric);
+        #(1.0);
+        if (xcheck && fabric_released) begin
+            xcheck_fabric_cycles++;
+            if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hready})) begin
+                if (xcheck_fabric_unknown == 0)
+                    fail($sformatf("unknown AHB control: hreadyout %b, hresp %b, hready %b",
+                                   ahb_hreadyout, ahb_hresp, ahb_hready));
+                xcheck_fabric_unknown++;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------
     // Clocks and resets
@@ -542,6 +592,8 @@ module rscp_tb;
 
     task automatic test_backpressure();
         longint      start_cycle;
+        longint      total;
+        logic [31:0] total_cycles;
         logic [31:0] code_value;
         logic [31:0] inv_value;
         int          cycles;
@@ -562,7 +614,11 @@ module rscp_tb;
         end
         if (res_valid !== 1'b1)
             fail("no result word offered");
-        wait_core(200);
+
+        // The stall takes the set past 65,536 cycles, so TOTAL_CYCLES must
+        // carry beyond 16 bits.
+        while (sink.cycle - start_cycle < STALL_CYCLES)
+            wait_core(1000);
 
         // refused while records wait, the START with another set number
         ctrl_set_id = 4'd5;
@@ -594,6 +650,12 @@ module rscp_tb;
         sink.hold_at_word = -1;
         wait_records(8, "back-pressured set");
         check_records(4'd3, 0, 8, "back-pressured set");
+        reg_read(ADDR_TOTAL_CYCLES, total_cycles);
+        total = sink.last_accept_cycle - start_cycle;
+        note($sformatf("TOTAL_CYCLES %0d, measured %0d", total_cycles, total));
+        if (total > longint'(total_cycles) + longint'(TOTAL_SLACK) || total + longint'(TOTAL_SLACK) < longint'(total_cycles))
+            fail($sformatf("back-pressured set: measured time %0d differs from TOTAL_CYCLES %0d by over %0d",
+                           total, total_cycles, TOTAL_SLACK));
         wait_core(4);
         expect_status(ST_SET_DONE, "back-pressured set done");
         expect_irq(1'b1, "back-pressured set done");
@@ -1246,6 +1308,63 @@ module rscp_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Capture limits
+    // ------------------------------------------------------------------
+
+    // The chip count stops at 8191. If it wrapped, chip 8192 + MID_OFFSET
+    // of a long subframe would start the armed capture.
+    task automatic capture_count_stop();
+        int long_last;
+
+        long_last = 8192 + case_mid_offset + 8;
+        source.send(0, case_mid_offset + 40, 1'b1);
+        write_ctrl(CTRL_ARM);
+        source.send(case_mid_offset + 41, long_last, 1'b1);
+        wait_core(10);
+        expect_status(ST_ARMED, "armed through a subframe of 8200 chips and more");
+        capture_case("capture after the long subframe");
+        expect_status(32'd0, "STATUS after the long subframe");
+    endtask
+
+    // Offsets written during a capture may act at once or from the next
+    // subframe on, and the capture must end within its windows either way.
+    // Acting at once restarts the midamble window at chip 400 while the
+    // DwPTS window from chip 360 runs on, so the DwPTS window ends first.
+    task automatic capture_moved_offsets();
+        logic [31:0] status;
+
+        reg_write(ADDR_MID_OFFSET, 32'd352);
+        reg_write(ADDR_DW_OFFSET, 32'd360);
+        write_ctrl(CTRL_ARM);
+        source.send(0, 380, 1'b1);
+        expect_status(ST_CAPTURING, "both windows open");
+        reg_write(ADDR_MID_OFFSET, 32'd400);
+        write_ctrl(CTRL_ARM);
+        expect_status(ST_CAPTURING | ST_ARMED, "armed again with MID_OFFSET moved");
+
+        source.send(381, 630, 1'b1);
+        reg_read(ADDR_STATUS, status);
+        if (status !== ST_CAPTURING && status !== (ST_CAP_DONE | ST_ARMED))
+            fail($sformatf("chip 630 with MID_OFFSET moved to 400: STATUS %08h, expected %08h or %08h",
+                           status, ST_CAPTURING, ST_CAP_DONE | ST_ARMED));
+
+        source.send(631, 700, 1'b1);
+        wait_core(10);
+        reg_read(ADDR_STATUS, status);
+        if (status !== ST_CAP_DONE && status !== (ST_CAP_DONE | ST_ARMED))
+            fail($sformatf("chip 700 with MID_OFFSET moved to 400: STATUS %08h, expected %08h or %08h",
+                           status, ST_CAP_DONE, ST_CAP_DONE | ST_ARMED));
+        note($sformatf("capture with MID_OFFSET moved ended with STATUS %08h", status));
+        reg_write(ADDR_STATUS, ST_CAP_DONE);
+    endtask
+
+    task automatic test_edge();
+        full_flow("edge", 4'd13, 1'b0);
+        capture_count_stop();
+        capture_moved_offsets();
+    endtask
+
+    // ------------------------------------------------------------------
     // Test selection
     // ------------------------------------------------------------------
 
@@ -1260,6 +1379,7 @@ module rscp_tb;
         seed = 0;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("cases=%s", case_root));
+        xcheck = $test$plusargs("xcheck");
         fabric_phase = realtime'((name_hash(test_name) + seed * 13) % 97) / 10.0;
         note($sformatf("clk_core %0.4f ns, clk_fabric %0.1f ns delayed %0.1f ns",
                        core_period, fabric_period, fabric_phase));
@@ -1300,10 +1420,15 @@ module rscp_tb;
             "short_resets": test_short_resets();
             "arm_rules":    test_arm_rules();
             "errors":       test_errors();
+            "edge":         test_edge();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
         wait_core(10);
+        if (xcheck)
+            note($sformatf("four-state check: %0d core and %0d fabric cycles, %0d and %0d with unknown controls",
+                           xcheck_core_cycles, xcheck_fabric_cycles,
+                           xcheck_core_unknown, xcheck_fabric_unknown));
         if (errors + ahb.protocol_errors + sink.errors == 0)
             $display("BENCH PASS");
         else

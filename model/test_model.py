@@ -17,7 +17,7 @@ import rscp_model as model
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                          "tests", "cases")
-CASE_NAMES = ["workload", "spread", "sat", "thresh"]
+CASE_NAMES = ["workload", "spread", "sat", "thresh", "edge"]
 
 
 def random_window(rng, count, limit=2047):

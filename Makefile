@@ -14,13 +14,17 @@ include flow/flow.mk
 # ------------------------------------------------------------------
 
 # The test command of the README. Each step fails the whole target.
-test: model-test bench-signoff place check eq-place early
+test: model-test bench-signoff xcheck place check eq-place early
 
 model-test:
 	python3 -m pytest -q model
 
 cases:
 	python3 model/gen_cases.py
+
+# No control output unknown after either reset, in four-state simulation.
+xcheck:
+	tb/run_xcheck.sh $(BUILD)/xcheck
 
 # Lock, design description, bench, coverage and mutants on the RTL.
 bench-signoff:
@@ -41,4 +45,4 @@ early: $(FLOW_OUT)/3_place.odb
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/rscp
 
-.PHONY: test model-test cases bench-signoff eq-place early signoff
+.PHONY: test model-test cases xcheck bench-signoff eq-place early signoff

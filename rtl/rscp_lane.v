@@ -93,7 +93,8 @@ module rscp_lane #(
     reg [7:0]  rd_addr_b_q;
     reg [7:0]  wr_addr_a_q;
     reg [7:0]  wr_addr_b_q;
-    reg        swap_q;
+    reg        swap_lower_q;
+    reg        swap_upper_q;
     reg        mask_q;
     reg [5:0]  index_q;
     reg [5:0]  twiddle_index_q;
@@ -105,6 +106,7 @@ module rscp_lane #(
     reg [3:0]  tap_pair_q;
     reg        write_swap_q;
     reg [2:0]  mode_q;
+    reg        butterfly_q;
     reg [1:0]  round_q;
 
     always @(posedge gclk) begin
@@ -112,7 +114,8 @@ module rscp_lane #(
         rd_addr_b_q     <= rd_addr_b;
         wr_addr_a_q     <= wr_addr_a;
         wr_addr_b_q     <= wr_addr_b;
-        swap_q          <= point_swap;
+        swap_lower_q    <= point_swap;
+        swap_upper_q    <= point_swap;
         mask_q          <= point_mask;
         index_q         <= point_index;
         twiddle_index_q <= twiddle_index;
@@ -124,6 +127,7 @@ module rscp_lane #(
         tap_pair_q      <= tap_pair;
         write_swap_q    <= write_swap;
         mode_q          <= lane_mode;
+        butterfly_q     <= (lane_mode == MODE_FFT) | (lane_mode == MODE_IFFT);
         round_q         <= lane_round;
     end
 
@@ -141,7 +145,7 @@ module rscp_lane #(
     assign is_ifft      = (mode_q == MODE_IFFT);
     assign is_multiply  = (mode_q == MODE_MULTIPLY);
     assign is_update    = (mode_q == MODE_UPDATE);
-    assign is_butterfly = is_fft | is_ifft;
+    assign is_butterfly = butterfly_q;
 
     // ------------------------------------------------------------------
     // Banks
@@ -187,8 +191,8 @@ module rscp_lane #(
     wire [31:0] masked_lower;
     wire [31:0] masked_upper;
 
-    assign point_lower  = swap_q ? rd_data_b : rd_data_a;
-    assign point_upper  = swap_q ? rd_data_a : rd_data_b;
+    assign point_lower  = swap_lower_q ? rd_data_b : rd_data_a;
+    assign point_upper  = swap_upper_q ? rd_data_a : rd_data_b;
     assign kept_wide    = {8'd0, kept};
     assign keep_lower   = ~mask_q | (~index_q[5] & kept_wide[index_q[4:0]]);
     assign masked_lower = keep_lower ? point_lower : 32'd0;
@@ -413,14 +417,17 @@ module rscp_lane #(
         end
     endgenerate
 
-    reg [23:0] value_even;
-    reg [23:0] value_odd;
-    reg        sum_clear;
-    reg [27:0] sum;
+    wire [23:0] value_even;
+    wire [23:0] value_odd;
+    reg  [24:0] value_pair;
+    reg         sum_clear;
+    reg  [27:0] sum;
+
+    assign value_even = hit_even ? power_even : 24'd0;
+    assign value_odd  = hit_odd ? power_odd : 24'd0;
 
     always @(posedge gclk) begin
-        value_even <= hit_even ? power_even : 24'd0;
-        value_odd  <= hit_odd ? power_odd : 24'd0;
+        value_pair <= {1'b0, value_even} + {1'b0, value_odd};
         sum_clear  <= tap_valid_q & tap_first_q;
         if (tap_valid_q & tap_first_q) begin
             kept <= kept_new;
@@ -428,9 +435,9 @@ module rscp_lane #(
             kept <= kept | kept_new;
         end
         if (sum_clear) begin
-            sum <= {4'd0, value_even} + {4'd0, value_odd};
+            sum <= {3'd0, value_pair};
         end else begin
-            sum <= sum + {4'd0, value_even} + {4'd0, value_odd};
+            sum <= sum + {3'd0, value_pair};
         end
     end
 

@@ -386,20 +386,36 @@ module rscp_lane #(
     // ------------------------------------------------------------------
     // Tap selection
     // ------------------------------------------------------------------
+
+    // The powers are taken straight from the bank words and put in tap
+    // order two cycles later, so that the swap multiplexer stays off the
+    // squares' path.
+    wire [23:0] power_a;
+    wire [23:0] power_b;
     wire [23:0] power_even;
     wire [23:0] power_odd;
+    reg         power_swap_d1;
+    reg         power_swap_d2;
 
-    rscp_est_power u_power_even (
+    rscp_est_power u_power_a (
         .clk   (gclk),
-        .point (point_lower),
-        .power (power_even)
+        .point (rd_data_a),
+        .power (power_a)
     );
 
-    rscp_est_power u_power_odd (
+    rscp_est_power u_power_b (
         .clk   (gclk),
-        .point (point_upper),
-        .power (power_odd)
+        .point (rd_data_b),
+        .power (power_b)
     );
+
+    always @(posedge gclk) begin
+        power_swap_d1 <= swap_lower_q;
+        power_swap_d2 <= power_swap_d1;
+    end
+
+    assign power_even = power_swap_d2 ? power_b : power_a;
+    assign power_odd  = power_swap_d2 ? power_a : power_b;
 
     wire        hit_even;
     wire        hit_odd;

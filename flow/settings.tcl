@@ -21,6 +21,14 @@ set site_name              CoreSite
 set dont_use_cells         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set thread_count           4
 
+# Corners of the stages after the clock tree, each with the corners of its
+# cell and macro libraries. The SRAMs' fast view is characterized at -55 C.
+set timing_corners {
+    slow  {slow_1p08V_125C  slow_1p08V_125C}
+    fast  {fast_1p32V_m40C  fast_1p32V_m55C}
+}
+set backend_thread_count   8
+
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
@@ -154,6 +162,54 @@ set spare_share_slack      0.005
 set spare_reach            100.0
 set spare_cover_radius     95.0
 set spare_grid             10.0
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 holds on clock nets too, so a leaf buffer
+# drives 8 registers at most. No distance between tree buffers is given:
+# limits of 160, 300 and 600 um stretched the core tree to a latency of
+# 4.9, 3.2 and 2.2 ns against 1.7 ns without one, because every branch
+# is then padded to the repeated trunk from the north edge.
+set clock_leaf_fanout      8
+set clock_skew_limit       0.10
+
+# SRAM clock pins are driven by a buffer of their own, hung on a tree net
+# so that they arrive this much ahead of the mean register clock, for the
+# read path and the hold of the macro inputs. Taps are sought within the
+# reach; the buffer's delay is a first guess, measured in later rounds,
+# and the wire delay per um is that of a buffered clock wire at the slow
+# corner.
+set sram_clock_lead        0.40
+set sram_clock_pins        {A_CLK B_CLK}
+set sram_clock_cell        sg13g2_buf_8
+set sram_tap_reach         600.0
+set sram_tap_delay         0.15
+set sram_wire_delay        0.0003
+set sram_tap_rounds        4
+set sram_tap_tolerance     0.05
+
+# Synchronized core reset, rebuilt as a balanced buffer tree with leaf
+# and upper-level cells
+set reset_sync_stage       u_reset_sync.stage2
+set reset_tree_cells       {sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_fanout      8
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# Hold into the SRAM inputs needs 0.1 ns of margin to survive extraction.
+# Nets that cross a macro row detour through the channels between the
+# macros, and extraction found up to 45 % more wire on them than the
+# global route, so slew and load are repaired with about that much in
+# hand.
+set setup_margin           0.0
+set hold_margin            0.10
+set hold_buffer_share      40
+set slew_margin            30
+set cap_margin             30
 
 # ------------------------------------------------------------------
 # Global route

@@ -11,6 +11,20 @@ if {[info exists ::env(FLOW_OUT)]} {
 }
 file mkdir $out_dir
 
+# Options that only the installed layout tool takes stand in a hook file
+# outside the flow; without it every command runs with its plain options.
+array set tool_options {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
+proc tool_options {command} {
+    if {[info exists ::tool_options($command)]} {
+        return $::tool_options($command)
+    }
+    return {}
+}
+
 # ------------------------------------------------------------------
 # Loading and saving stages
 # ------------------------------------------------------------------
@@ -61,6 +75,61 @@ proc load_design {stage} {
     require_file $::env(RSCP_SDC)
     read_sdc $::env(RSCP_SDC)
     source $::layer_rc_file
+}
+
+# Stages after the clock tree time both corners, with propagated clocks
+proc load_corners {stage} {
+    set_thread_count $::backend_thread_count
+    define_corners {*}[dict keys $::timing_corners]
+    require_file $::out_dir/$stage.odb
+    read_db $::out_dir/$stage.odb
+    dict for {corner views} $::timing_corners {
+        lassign $views cell_corner macro_corner
+        foreach master $::macro_masters {
+            set lib $::kit_dir/sg13g2_sram/lib/${master}_$macro_corner.lib
+            require_file $lib
+            read_liberty -corner $corner $lib
+        }
+        set lib $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+        require_file $lib
+        read_liberty -corner $corner $lib
+    }
+    set_dont_use $::dont_use_cells
+    set ::clock_tree_built 1
+    require_file $::env(RSCP_SDC)
+    read_sdc $::env(RSCP_SDC)
+    source $::layer_rc_file
+}
+
+# Setup and hold at each corner, one line each, for the run records
+proc report_corners {stage} {
+    puts [format "%-12s %-6s %9s %10s %9s %10s" stage corner "setup wns" "setup tns" "hold wns" "hold tns"]
+    foreach corner [dict keys $::timing_corners] {
+        puts [format "%-12s %-6s %9.3f %10.3f %9.3f %10.3f" $stage $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
+
+# Latency of a clock pin for the rising edge of its clock, midway between
+# early and late; empty where the pin sees the falling edge
+proc clock_latency {pin clock {corner ""}} {
+    set scene {}
+    if {$corner ne ""} {
+        set scene [list -scene $corner]
+    }
+    with_output_to_variable text {report_arrival {*}$scene -digits 4 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# Extracted parasitics of the routed wires, read back for timing
+proc extract_wires {name} {
+    extract_parasitics -ext_model_file $::rcx_rules {*}[tool_options extract_parasitics]
+    write_spef $::out_dir/$name.spef
+    read_spef $::out_dir/$name.spef
 }
 
 proc save_design {stage} {

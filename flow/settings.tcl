@@ -17,6 +17,7 @@ set macro_masters          {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32
 set slow_corner            slow_1p08V_125C
 set cell_lib_slow          $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$slow_corner.lib
 set layer_rc_file          $platform_dir/setRC.tcl
+set rcx_rules              $platform_dir/IHP_rcx_patterns.rules
 set site_name              CoreSite
 set dont_use_cells         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set thread_count           4
@@ -221,3 +222,33 @@ set route_adjustments {
     Metal4  0.15
     Metal5  0.15
 }
+
+# Overflow counts tracks over the adjusted capacity, which keeps two
+# thirds of Metal2 and half of Metal3 for pin access, and every edge over
+# it still had free tracks. Routes of 135 to 264 tracks closed in detail
+# without a routing marker, so the limit stops only a clear change. The
+# tracks over lie in the 40 um channels between the macros of rows A, B,
+# S2 and N2, which carry the vertical wires between band and streets.
+set route_overflow_limit   400
+set route_setup_limit      -0.10
+
+# ------------------------------------------------------------------
+# Detailed route and antennas
+# ------------------------------------------------------------------
+
+# Signals stay below TopMetal1, which carries only the grid and the
+# supply pins.
+set route_bottom_layer     Metal2
+set route_top_layer        Metal5
+set route_iterations       64
+
+# Repair on extracted wires. Sign-off extracts the slow corner with
+# maximum and the fast corner with minimum wire capacitance, about 11 %
+# from the nominal rules used here, so some slack is kept in hand.
+set route_setup_margin     0.05
+set route_hold_margin      0.05
+set route_slew_margin      10
+set route_cap_margin       10
+set antenna_cell           sg13g2_antennanp
+set antenna_margin         10
+set antenna_rounds         3

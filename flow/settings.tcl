@@ -252,3 +252,10 @@ set route_cap_margin       10
 set antenna_cell           sg13g2_antennanp
 set antenna_margin         10
 set antenna_rounds         3
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+# Plain fill only, because the decap cells break rule M1.b
+set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# flow.mk : layout stages through global placement
+# flow.mk : layout stages from netlist to GDS
 # ------------------------------------------------------------------
 
 # The tool include sets PNR (the place-and-route command) and the netlist.
@@ -13,8 +13,10 @@ FLOW_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/rscp.v)
 FLOW_SDC     ?= constraints/rscp_func.sdc
 FLOW_SDC_ALL := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON  := flow/setup.tcl flow/settings.tcl
-FLOW_ENV     := RSCP_NETLIST=$(FLOW_NETLIST) RSCP_SDC=$(FLOW_SDC) FLOW_OUT=$(FLOW_OUT)
+FLOW_HOOKS   ?= tools/flow_hooks.tcl
+FLOW_ENV     := RSCP_NETLIST=$(FLOW_NETLIST) RSCP_SDC=$(FLOW_SDC) FLOW_OUT=$(FLOW_OUT) FLOW_HOOKS=$(FLOW_HOOKS)
 PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -exit
+GDS_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # ------------------------------------------------------------------
 # Stages
@@ -44,6 +46,24 @@ $(eval $(call flow_stage,3_2_spares,spares,3_1_global))
 $(eval $(call flow_stage,3_3_scan,scan_stitch,3_2_spares))
 $(eval $(call flow_stage,3_place,legalize,3_3_scan))
 $(eval $(call flow_stage,4_groute,groute,3_place))
+$(eval $(call flow_stage,5_1_cts,cts,3_place,$(FLOW_HOOKS)))
+$(eval $(call flow_stage,5_cts,repair,5_1_cts,$(FLOW_HOOKS)))
+$(eval $(call flow_stage,6_1_groute,route_global,5_cts,$(FLOW_HOOKS)))
+$(eval $(call flow_stage,6_route,route,6_1_groute,$(FLOW_HOOKS)))
+$(eval $(call flow_stage,final,finish,6_route,$(FLOW_HOOKS)))
+
+# The GDS merges the final DEF with the kit's layouts of the cells and
+# SRAMs, and the clock report reads the final database at both corners.
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/gds.py
+	@echo "flow: gds"
+	@$(GDS_PYTHON) flow/gds.py $(FLOW_OUT)/final.def $@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; rm -f $@; exit 1; }
+
+$(FLOW_OUT)/clock_report.txt: $(FLOW_OUT)/final.odb flow/clock_report.tcl
+	@echo "flow: clock_report"
+	@$(FLOW_ENV) $(PNR) flow/clock_report.tcl > $(FLOW_OUT)/clock_report.log 2>&1 || { tail -20 $(FLOW_OUT)/clock_report.log; exit 1; }
+
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/final_picture.tcl
+	@FLOW_OUT=$(FLOW_OUT) $(PICTURE_TOOL) flow/final_picture.tcl > $(FLOW_OUT)/final_picture.log 2>&1 || { tail -20 $(FLOW_OUT)/final_picture.log; exit 1; }
 
 # ------------------------------------------------------------------
 # Targets
@@ -60,6 +80,26 @@ groute: $(FLOW_OUT)/4_groute.odb
 	@grep -h "GRT-9010\|GRT-9011" $(FLOW_OUT)/groute.log | sort -u
 	@grep -h -A6 "^region .*overflow" $(FLOW_OUT)/groute.log
 
+cts: $(FLOW_OUT)/5_cts.odb
+	@grep -h "^reset tree\|^clock .*latency" $(FLOW_OUT)/cts.log
+	@grep -h "^stage\|^legal" $(FLOW_OUT)/repair.log
+	@grep -h -A6 "^utilization" $(FLOW_OUT)/repair.log
+
+route: $(FLOW_OUT)/6_route.odb
+	@grep -h "^overflow total" $(FLOW_OUT)/route_global.log
+	@grep -h "^stage\|^repaired\|^route " $(FLOW_OUT)/route_global.log $(FLOW_OUT)/route.log
+	@grep -h "^route:\|^Warning" $(FLOW_OUT)/route.log
+
+final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/clock_report.txt
+	@grep -h "^stage\|^final \|^utilization" $(FLOW_OUT)/finish.log
+	@cat $(FLOW_OUT)/clock_report.txt
+
+gds: $(FLOW_OUT)/final.gds
+	@cat $(FLOW_OUT)/gds.log
+
+final-picture: $(FLOW_OUT)/final.png
+	cp $(FLOW_OUT)/final.png runs/rscp_final.png
+
 # The check runs on every call, since it is the verdict that CI reads.
 check: $(FLOW_OUT)/3_place.odb
 	$(FLOW_ENV) $(PNR) flow/check_floorplan.tcl > $(FLOW_OUT)/check_floorplan.log 2>&1; \
@@ -70,5 +110,5 @@ pictures: $(FLOW_OUT)/3_place.odb flow/pictures.tcl
 	cp $(FLOW_OUT)/3_place.png runs/rscp_place.png
 	cp $(FLOW_OUT)/3_place_congestion.png runs/rscp_place_congestion.png
 
-.PHONY: floorplan place groute check pictures FORCE
+.PHONY: floorplan place groute check pictures cts route final gds final-picture FORCE
 FORCE:

@@ -218,6 +218,7 @@ module rscp_corr (
     reg        reading;
     reg        read_second;
     reg [3:0]  read_select;
+    reg [31:0] read_pick;
     reg [7:0]  read_count;
     reg        energy_in_valid;
     reg        energy_in_second;
@@ -226,7 +227,6 @@ module rscp_corr (
 
     wire read_stop;
     wire energy_in_clk;
-    wire [151:0] read_offset_sums;
 
     assign read_stop = read_second & ((read_select == 4'd15) | (read_count == 8'd192));
 
@@ -235,6 +235,7 @@ module rscp_corr (
             reading          <= 1'b0;
             read_second      <= 1'b0;
             read_select      <= 4'd0;
+            read_pick        <= 32'd0;
             read_count       <= 8'd0;
             energy_in_valid  <= 1'b0;
             energy_in_second <= 1'b0;
@@ -252,8 +253,10 @@ module rscp_corr (
                 reading     <= 1'b1;
                 read_second <= 1'b0;
                 read_select <= 4'd0;
+                read_pick   <= 32'd1;
             end else if (reading) begin
                 read_second <= ~read_second;
+                read_pick   <= {read_pick[30:0], 1'b0};
                 if (read_second) begin
                     read_select <= read_select + 4'd1;
                     read_count  <= read_count + 8'd1;
@@ -272,14 +275,22 @@ module rscp_corr (
         .gclk        (energy_in_clk)
     );
 
-    assign read_offset_sums = offset_sums[152*read_select +: 152];
+    // The half to read is picked by a one-hot word that moves on with
+    // read_select and read_second, so the 32-way multiplexer over the
+    // whole array is an AND-OR with no select decode or wide select nets.
+    reg [75:0] read_half;
+
+    integer half;
+
+    always @(*) begin
+        read_half = 76'd0;
+        for (half = 0; half < 32; half = half + 1) begin
+            read_half = read_half | (offset_sums[76*half +: 76] & {76{read_pick[half]}});
+        end
+    end
 
     always @(posedge energy_in_clk) begin
-        if (read_second) begin
-            energy_in_values <= read_offset_sums[151:76];
-        end else begin
-            energy_in_values <= read_offset_sums[75:0];
-        end
+        energy_in_values <= read_half;
     end
 
     // ------------------------------------------------------------------

@@ -95,8 +95,8 @@ module rscp_lane #(
     reg [7:0]  wr_addr_b_q;
     reg        swap_lower_q;
     reg        swap_upper_q;
+    reg        swap_diff_q;
     reg        mask_q;
-    reg [5:0]  index_q;
     reg [5:0]  twiddle_index_q;
     reg        twiddle_conj_q;
     reg        tap_valid_q;
@@ -106,7 +106,9 @@ module rscp_lane #(
     reg [3:0]  tap_pair_q;
     reg        write_swap_q;
     reg [2:0]  mode_q;
-    reg        butterfly_q;
+    reg        fft_input_q;
+    reg        butterfly_re_q;
+    reg        butterfly_im_q;
     reg [1:0]  round_q;
 
     always @(posedge gclk) begin
@@ -116,8 +118,8 @@ module rscp_lane #(
         wr_addr_b_q     <= wr_addr_b;
         swap_lower_q    <= point_swap;
         swap_upper_q    <= point_swap;
+        swap_diff_q     <= point_swap;
         mask_q          <= point_mask;
-        index_q         <= point_index;
         twiddle_index_q <= twiddle_index;
         twiddle_conj_q  <= twiddle_conj;
         tap_valid_q     <= tap_valid;
@@ -127,7 +129,9 @@ module rscp_lane #(
         tap_pair_q      <= tap_pair;
         write_swap_q    <= write_swap;
         mode_q          <= lane_mode;
-        butterfly_q     <= (lane_mode == MODE_FFT) | (lane_mode == MODE_IFFT);
+        fft_input_q     <= (lane_mode == MODE_FFT);
+        butterfly_re_q  <= (lane_mode == MODE_FFT) | (lane_mode == MODE_IFFT);
+        butterfly_im_q  <= (lane_mode == MODE_FFT) | (lane_mode == MODE_IFFT);
         round_q         <= lane_round;
     end
 
@@ -137,7 +141,6 @@ module rscp_lane #(
     wire is_ifft;
     wire is_multiply;
     wire is_update;
-    wire is_butterfly;
 
     assign is_copy      = (mode_q == MODE_COPY);
     assign is_move      = (mode_q == MODE_MOVE);
@@ -145,7 +148,6 @@ module rscp_lane #(
     assign is_ifft      = (mode_q == MODE_IFFT);
     assign is_multiply  = (mode_q == MODE_MULTIPLY);
     assign is_update    = (mode_q == MODE_UPDATE);
-    assign is_butterfly = butterfly_q;
 
     // ------------------------------------------------------------------
     // Banks
@@ -183,41 +185,72 @@ module rscp_lane #(
 
     // The first stage of the kept taps' FFT reads h and zeroes every tap
     // that was not kept; the upper point of that stage is always zero.
+    // The keep flag is decoded with the commands, one cycle ahead, because
+    // kept stops changing with the tap pass, long before that stage.
     reg  [23:0] kept;
     wire [31:0] kept_wide;
-    wire        keep_lower;
+    reg         keep_lower;
+    wire        keep_a;
+    wire        keep_b;
     wire [31:0] point_lower;
     wire [31:0] point_upper;
+    wire [31:0] masked_a;
+    wire [31:0] masked_b;
     wire [31:0] masked_lower;
     wire [31:0] masked_upper;
 
+    assign kept_wide = {8'd0, kept};
+
+    always @(posedge gclk) begin
+        keep_lower <= ~point_mask | (~point_index[5] & kept_wide[point_index[4:0]]);
+    end
+
+    // Masks go to the bank words before the swap, so that the butterfly's
+    // adders see no swap multiplexer.
+    assign keep_a       = swap_lower_q ? ~mask_q : keep_lower;
+    assign keep_b       = swap_lower_q ? keep_lower : ~mask_q;
+    assign masked_a     = keep_a ? rd_data_a : 32'd0;
+    assign masked_b     = keep_b ? rd_data_b : 32'd0;
     assign point_lower  = swap_lower_q ? rd_data_b : rd_data_a;
     assign point_upper  = swap_upper_q ? rd_data_a : rd_data_b;
-    assign kept_wide    = {8'd0, kept};
-    assign keep_lower   = ~mask_q | (~index_q[5] & kept_wide[index_q[4:0]]);
-    assign masked_lower = keep_lower ? point_lower : 32'd0;
-    assign masked_upper = mask_q ? 32'd0 : point_upper;
+    assign masked_lower = swap_lower_q ? masked_b : masked_a;
+    assign masked_upper = swap_upper_q ? masked_a : masked_b;
 
     // ------------------------------------------------------------------
     // Butterfly input stage
     // ------------------------------------------------------------------
-    wire signed [15:0] lower_re;
-    wire signed [15:0] lower_im;
+
+    // The half sum does not depend on the order of the points, and the
+    // difference is taken both ways and picked afterwards.
+    wire signed [15:0] a_re;
+    wire signed [15:0] a_im;
+    wire signed [15:0] b_re;
+    wire signed [15:0] b_im;
     wire signed [15:0] upper_re;
     wire signed [15:0] upper_im;
     wire signed [15:0] half_re;
     wire signed [15:0] half_im;
+    wire signed [16:0] diff_ab_re;
+    wire signed [16:0] diff_ab_im;
+    wire signed [16:0] diff_ba_re;
+    wire signed [16:0] diff_ba_im;
     wire signed [16:0] diff_re;
     wire signed [16:0] diff_im;
 
-    assign lower_re = masked_lower[15:0];
-    assign lower_im = masked_lower[31:16];
-    assign upper_re = masked_upper[15:0];
-    assign upper_im = masked_upper[31:16];
-    assign half_re  = {lower_re[15], lower_re[15:1]} + {upper_re[15], upper_re[15:1]} + {15'd0, lower_re[0] & upper_re[0]};
-    assign half_im  = {lower_im[15], lower_im[15:1]} + {upper_im[15], upper_im[15:1]} + {15'd0, lower_im[0] & upper_im[0]};
-    assign diff_re  = lower_re - upper_re;
-    assign diff_im  = lower_im - upper_im;
+    assign a_re       = masked_a[15:0];
+    assign a_im       = masked_a[31:16];
+    assign b_re       = masked_b[15:0];
+    assign b_im       = masked_b[31:16];
+    assign upper_re   = masked_upper[15:0];
+    assign upper_im   = masked_upper[31:16];
+    assign half_re    = {a_re[15], a_re[15:1]} + {b_re[15], b_re[15:1]} + {15'd0, a_re[0] & b_re[0]};
+    assign half_im    = {a_im[15], a_im[15:1]} + {b_im[15], b_im[15:1]} + {15'd0, a_im[0] & b_im[0]};
+    assign diff_ab_re = a_re - b_re;
+    assign diff_ab_im = a_im - b_im;
+    assign diff_ba_re = b_re - a_re;
+    assign diff_ba_im = b_im - a_im;
+    assign diff_re    = swap_diff_q ? diff_ba_re : diff_ab_re;
+    assign diff_im    = swap_diff_q ? diff_ba_im : diff_ab_im;
 
     reg [31:0] stage_a;
     reg [16:0] stage_d_re;
@@ -226,9 +259,9 @@ module rscp_lane #(
     reg [31:0] delay2_a;
 
     always @(posedge gclk) begin
-        stage_a    <= is_fft ? {half_im, half_re} : masked_lower;
-        stage_d_re <= is_fft ? diff_re : {upper_re[15], upper_re};
-        stage_d_im <= is_fft ? diff_im : {upper_im[15], upper_im};
+        stage_a    <= fft_input_q ? {half_im, half_re} : masked_lower;
+        stage_d_re <= fft_input_q ? diff_re : {upper_re[15], upper_re};
+        stage_d_im <= fft_input_q ? diff_im : {upper_im[15], upper_im};
         delay1_a   <= stage_a;
         delay2_a   <= delay1_a;
     end
@@ -272,8 +305,8 @@ module rscp_lane #(
     wire [28:0] product_re;
     wire [28:0] product_im;
 
-    assign multiplicand_re = is_butterfly ? stage_d_re : {point_upper[15], point_upper[15:0]};
-    assign multiplicand_im = is_butterfly ? stage_d_im : {point_upper[31], point_upper[31:16]};
+    assign multiplicand_re = butterfly_re_q ? stage_d_re : {point_upper[15], point_upper[15:0]};
+    assign multiplicand_im = butterfly_im_q ? stage_d_im : {point_upper[31], point_upper[31:16]};
 
     rscp_cmul u_cmul (
         .clk  (gclk),

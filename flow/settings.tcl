@@ -223,12 +223,19 @@ set route_adjustments {
     Metal5  0.15
 }
 
-# Overflow counts tracks over the adjusted capacity, which keeps two
-# thirds of Metal2 and half of Metal3 for pin access, and every edge over
-# it still had free tracks. Routes of 135 to 264 tracks closed in detail
-# without a routing marker, so the limit stops only a clear change. The
-# tracks over lie in the 40 um channels between the macros of rows A, B,
-# S2 and N2, which carry the vertical wires between band and streets.
+# The 40 um channels between the macros of rows A, B, S2 and N2 carry the
+# vertical wires between band and streets. With the adjustments above they
+# showed up to 32 tracks over on a gcell edge, which the detailed route
+# closed without a marker, so their vertical layers are given their whole
+# capacity and the overflow left points at real crowding.
+set channel_adjustments {
+    Metal2  0.00
+    Metal4  0.00
+}
+
+# Overflow counts tracks over the adjusted capacity, and every edge over
+# it still had free tracks. Routes of 135 to 449 tracks closed in detail
+# without a routing marker, so the limit stops only a clear change.
 set route_overflow_limit   400
 set route_setup_limit      -0.10
 

@@ -14,7 +14,7 @@ include flow/flow.mk
 # ------------------------------------------------------------------
 
 # The test command of the README. Each step fails the whole target.
-test: model-test bench-signoff xcheck place check eq-place early
+test: model-test bench-signoff xcheck place check scan-flush eq-place early
 
 model-test:
 	python3 -m pytest -q model
@@ -25,6 +25,12 @@ cases:
 # No control output unknown after either reset, in four-state simulation.
 xcheck:
 	tb/run_xcheck.sh $(BUILD)/xcheck
+
+# Shift a pattern through every scan chain of a netlist with its chains.
+NETLIST ?= $(FLOW_OUT)/3_place.v
+
+scan-flush: $(FLOW_OUT)/3_place.odb
+	tb/run_scan_flush.sh $(NETLIST) $(BUILD)/scan_flush
 
 # Lock, design description, bench, coverage and mutants on the RTL.
 bench-signoff:
@@ -45,4 +51,4 @@ early: $(FLOW_OUT)/3_place.odb
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/rscp
 
-.PHONY: test model-test cases xcheck bench-signoff eq-place early signoff
+.PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early signoff

@@ -39,6 +39,28 @@ proc iterm_xy {iterm} {
 }
 
 # ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Each switching port gets a buffer of its own, so that no port meets
+# logic directly. The buffers are kept dont_touch, since timing repair
+# removes buffers that do not pay for themselves.
+buffer_ports
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[is_buffer $inst]} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "port buffers: $port_buffers of [llength [$block getBTerms]] ports"
+
+# ------------------------------------------------------------------
 # Core reset tree
 # ------------------------------------------------------------------
 

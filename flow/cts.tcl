@@ -69,7 +69,7 @@ puts "port buffers: $port_buffers of [llength [$block getBTerms]] ports"
 # loads are split by place into groups of reset_tree_fanout, level by
 # level, with a buffer at the centre of each group. The tree is marked
 # dont_touch, because timing repair rebuilds unmarked buffers into chains
-# again; the routing stage frees its nets for antenna repair.
+# again.
 proc split_by_place {loads fanout} {
     if {[llength $loads] <= $fanout} {
         return [list $loads]

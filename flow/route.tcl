@@ -4,16 +4,6 @@
 
 source [file dirname [info script]]/setup.tcl
 load_corners 6_1_groute
-set block [ord::get_db_block]
-
-# The reset tree and the SRAM clock buffers were kept whole through
-# timing repair; their nets are freed so that antenna repair may reach
-# them.
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch] && [regexp {^(reset_tree|sram_clock)_} [$net getName]]} {
-        $net setDoNotTouch 0
-    }
-}
 
 proc route_in_detail {} {
     detailed_route \

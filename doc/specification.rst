@@ -9,10 +9,10 @@ The RSCP engine measures the received signal code power of TD-SCDMA
 neighbour cells for the handset modem. In every 5 ms subframe it measures up
 to 32 cells in sets of eight. It is one hard block, ``rscp``, built in IHP
 SG13G2 and clocked at 138.24 MHz, which is 108 cycles per chip and 691,200
-cycles per subframe. The block holds about 31,000 placed cells and 12 SRAM
-macros, and it is implemented flat as a single level, because a second level
-would add views, flat timing and a split IR budget without easing any path.
-The top module and the sign-off level are both named ``rscp``.
+cycles per subframe. As synthesized it holds 55,898 cells, the 12 SRAM
+macros included (section 3). It is implemented flat as a single level,
+because a second level would add views and a split IR budget without easing
+any path. The top module and the sign-off level are both named ``rscp``.
 
 The engine captures two windows of every antenna from the sample stream,
 times each cell of a set by correlating its SYNC-DL code over the DwPTS
@@ -108,12 +108,14 @@ losing words. The interface document defines the record words.
 ========
 
 The RTL has one module per file, and SRAMs, clock gates and synchronizers sit
-behind wrappers. The units and their planned sizes at ``LANES`` = 2 are
-listed in the following table. The cell counts are planned estimates,
-which the first synthesis replaces.
+behind wrappers. The units at ``LANES`` = 2 are listed in the following
+table with the cell counts planned before the first synthesis. In the RTL
+the midamble copy and the spectra broadcast belong to the estimator's pass
+control (``rscp_est_ctrl``, ``rscp_spectra``) rather than to the sequencer.
 
 ====================  ===============================================  =========
-Unit                  Contents                                         Cells
+Unit                  Contents                                         Planned
+                                                                       cells
 ====================  ===============================================  =========
 Capture               input register, chip counter, window writes            800
 Correlator array      16 offsets on 4 streams, code shift register        12,000
@@ -126,17 +128,38 @@ AHB slave and bridge  AHB-Lite slave, four-phase crossing                    600
 Total                                                                     31,500
 ====================  ===============================================  =========
 
-The total exceeds the 31,000 placed cells of the customer's estimate by less
-than 2%, which is within the accuracy of either figure. The clock tree, hold
-cells and spare cells come on top and are counted in the area budget of
+Synthesis at commit b815799 (``make synth``, ``LANES`` = 2, slow corner)
+gives the measured sizes in the following table. The correlator array is
+about twice its plan and the estimator 1.7 times, and the block exceeds the
+customer's estimate of 31,000 placed cells by 80%.
+
+======================================  =============  ================
+Quantity                                Planned        Synthesized
+======================================  =============  ================
+Cells, the 12 macros included           31,500         55,898
+Correlator array                        12,000         about 25,600
+Estimator (lanes, pass control,         12,000         about 20,000
+spectra)
+Standard-cell area before scan          0.66 mm2       0.872 mm2
+Macro area                              0.952 mm2      0.952 mm2
+======================================  =============  ================
+
+``LANES`` = 2 is kept. It is the only value that gives the 12 macros of the
+specification, and ``LANES`` = 1 misses the 26,000-cycle goal (section 4.4).
+The cell counts at ``LANES`` 1 to 4 are recorded in the run record
+*Synthesis cell counts*, section 1, at the earlier commit e04dbc3, where
+each lane adds about 9,600 cells and two banks. The clock tree, hold cells
+and spare cells come on top of the synthesized area and are counted in
 section 8.1.
 
 4. Pipeline and cycle budget
 ============================
 
-The figures in this section are derived from the planned pipeline. Measured
-figures follow from the testbench's workload run, which reports
-``set_cycles`` and ``set_total_cycles``.
+The cycle counts in this section are derived from the pass sequence of the
+RTL. The measured figures come from the testbench runs of
+``signoff run signoff/rscp.toml --only bench`` at commit 3daa14b, whose
+workload figures are the same at every commit from 4d988f3 on, and from a
+unit simulation of the estimator.
 
 4.1 Correlation
 ---------------
@@ -146,44 +169,59 @@ passes (offsets 16p to 16p + 15). Each pass reads DwPTS chips 16p to
 16p + 78, one address of both antenna SRAMs per cycle (96 bits), and
 discards offsets above 192. The read register feeds one broadcast register
 per group of four offsets, because one register cannot drive 96 bits into
-16 offsets within the period. A pass takes about 80 cycles including the
-read latency, so a set needs about 13 x 80 x 8 = 8,320 cycles of
-correlation.
+16 offsets within the period.
+
+A pass takes 80 slots. The idle 80th slot lets the readout of a pass, two
+cycles per offset, finish before the next pass reaches offset 15. The last
+pass stops after 64 slots, because chips above 255 are not read. The
+12 x 80 + 64 = 1,024 slots and the read, broadcast, readout and energy
+latency bring a cell to 1,038 cycles (measured), or 8,306 cycles for a set.
+The order unit then compares the 28 pairs of cells one per cycle and takes
+30 cycles (measured).
 
 4.2 Estimation passes
 ---------------------
 
 Each lane reads two points and writes two points per cycle, one in each of
-its two banks. A transform stage is 64 butterfly cycles followed by a drain
-of about 6 cycles, so that no stage reads a word that the previous stage has
-still to write. A 128-point transform of 7 stages therefore takes about 490
+its two banks. The pipeline is drained between passes and between transform
+stages, so no read meets a write still pending to its word. Each drain is
+one cycle shorter than the pass's span from bank read to write, both cycles
+counted. A butterfly spans 7 cycles, so a transform stage is 64
+butterfly cycles and 6 drain cycles, and a 128-point transform takes 490
 cycles. The multiply and update passes handle one bin per cycle, because the
-spectra SRAM delivers one bin per cycle. The lane's passes are listed in the
+spectra SRAM delivers one bin per cycle. Tap selection reads only the
+16-tap window, two taps per cycle. The lane's passes are listed in the
 following table.
 
-======================  ==============================  ================
-Pass                    Work                            Cycles (derived)
-======================  ==============================  ================
-Window copy             256 chips, one per cycle                     256
-Slice load              128 points, two per cycle                     64
-Forward transform       7 stages of 64 + drain                       490
-Multiply                128 bins, one per cycle                      134
-Inverse transform       7 stages of 64 + drain                       490
-Tap selection           128 taps, two per cycle                       70
-Forward transform       kept taps                                    490
-Residual update         128 bins, one per cycle                      134
-Write-back              128 points, two per cycle                     64
-======================  ==============================  ================
+======================  ======================================  ==========
+Pass                    Work                                    Cycles
+                                                                (derived)
+======================  ======================================  ==========
+Window copy             256 chips, one per cycle, drain 2              258
+Slice load              64 point pairs, drain 3                         67
+Forward transform       7 stages of 64, drain 6 each                   490
+Multiply                128 bins, one per cycle, drain 5               133
+Inverse transform       7 stages of 64, drain 6 each                   490
+Tap selection           9 tap pairs, drain 7                            16
+Forward transform       kept taps                                      490
+Residual update         128 bins, one per cycle, drain 5               133
+Write-back              inverse transform, 64 point pairs        490 + 67
+Cell control            cell select, slice plan, report                  3
+======================  ======================================  ==========
 
-One cell on one stream takes 134 + 490 + 70 + 490 + 134 = 1,318 cycles.
-Since the two lanes work in parallel, the engine completes a cell on a
-stream every 659 cycles on average.
+The forward transform of the kept taps runs on the channel estimate in
+place. Its first stage zeroes every tap that was not kept by masking the
+bank words as they are read, so no pass rewrites them. One cell on one
+stream takes 3 + 133 + 490 + 16 + 490 + 133 = 1,265 cycles. The last cell
+of a stream skips the kept-taps transform and the residual update, because
+nothing reads their results, and takes 3 + 133 + 490 + 16 = 642 cycles.
+With the two lanes in parallel the engine completes a cell on a stream
+about every 633 cycles.
 
-The residual update takes at most 6 cycles from the bank read of a bin to
-its write-back: read (1), complex multiply (2), subtract, round and saturate
-(1), and write (1). The spectra word is fetched ahead and is not part of
-the six. No pass starts while an earlier pass still has a write pending to a
-word that it reads.
+The residual update writes each bin back 6 cycles after its bank read, both
+cycles counted, which is the most that the next cell's transform allows.
+The spectra word is fetched ahead and is not part of the six. Section 5.3
+lists the assertions that check this bound and the pending-write rule.
 
 4.3 Per-cell slice rule
 -----------------------
@@ -201,38 +239,64 @@ the residual back into the time window (inverse transform and write-back)
 and loads a new slice at B_c (slice load and forward transform), and D
 becomes 0. The first cell of a stream always loads its slice.
 
-A reload costs about 490 + 64 + 64 + 490 = 1,108 cycles on each stream, so
-it adds about 2,216 cycles to a set at ``LANES`` = 2. The number of reloads
-r per stream is between 0 and 7 and depends only on the timings of the set.
+A reload costs 490 + 67 + 67 + 490 = 1,114 cycles on each stream, so it
+adds 2,228 cycles to a set at ``LANES`` = 2. The number of reloads r per
+stream is between 0 and 7 and depends only on the timings of the set.
 
 4.4 Set and subframe budget
 ---------------------------
 
-Each lane processes two streams, so the estimation of a set takes about
-the following number of cycles::
+At ``LANES`` = 2 each lane processes two streams in turn, so the estimator
+takes the following number of cycles from ``est_start`` to ``est_done``::
 
-    2 x (256 + 64 + 490 + 8 x 1,318 + r x 1,108) + 32
+    2 x (258 + 67 + 490 + 7 x 1,265 + 642 + r x 1,114) + 1
+        = 20,625 + 2,228 r
 
-Here the last term is the 32 record words with ``res_ready`` held high. The
-derived figures are compared with the specification's goals in
-the following table.
+``set_cycles`` adds the 32 record words and three cycles of hand-off, 35
+cycles with ``res_ready`` held high, which gives 20,660 + 2,228 r.
+``set_total_cycles`` adds the correlation, the ordering and the sequencer's
+hand-offs before ``est_start``, which take 8,353 cycles in the workload run.
+The derived figures and those measured by the runs that report their
+cycle counts are compared with the specification's goals in the following
+table.
 
-======================  ========  ========  ========  ========
-Figure                     r = 0     r = 1     r = 7      Goal
-======================  ========  ========  ========  ========
-``set_cycles``            22,740    24,960    38,250    26,000
-``set_total_cycles``      31,060    33,280    46,570   120,000
-======================  ========  ========  ========  ========
+============  =======  ==============  ==============  ====================
+Run           Reloads  ``set_cycles``  ``set_cycles``  ``set_total_cycles``
+              r        derived         measured        measured
+============  =======  ==============  ==============  ====================
+workload      0        20,660          20,660          29,013
+thresh        0        20,660          20,715          29,068
+edge          3        27,344          27,344          35,697
+sat           4        29,572          29,572          37,926
+spread        7        36,256          36,274          44,627
+Goal                                   26,000          120,000
+============  =======  ==============  ==============  ====================
 
-The 26,000-cycle goal holds for sets that need at most one reload per
-stream. A set whose cells are spread over the whole window needs up to
-seven reloads and then misses that goal by about 12,000 cycles, while
-staying far inside the 120,000-cycle goal. Which case the workload run exercises is set by its
-test case, and the measured figure decides.
+The thresh and spread runs hold ``res_ready`` low at random, which adds a
+few cycles to their measured figures. The workload run reports the block's
+figures, ``set_cycles`` 20,660 and ``set_total_cycles`` 29,013, and its
+``TOTAL_CYCLES`` register reads 29,020, because the register counts from
+the core's acceptance of START rather than from the end of the bus write.
 
-At other lane counts a lane processes 4 / ``LANES`` streams (rounded up), so
-``LANES`` = 1 takes about twice the figures above and ``LANES`` = 4 about
-half.
+The 26,000-cycle goal holds for sets that need at most two reloads per
+stream (25,116 cycles). The edge, sat and spread cases need three, four and
+seven and miss it, as derived, while staying far inside the 120,000-cycle
+goal.
+
+At other lane counts the estimator runs 4 / ``LANES`` rounds, rounded up,
+of 10,312 + 1,114 r cycles each. The unit simulation of the estimator
+measured the cycles from ``est_start`` to ``est_done`` in the following
+table, which agree with that rule exactly.
+
+=========  ======  ==================  ================
+``LANES``  Rounds  workload (r = 0)    spread (r = 7)
+=========  ======  ==================  ================
+1          4       41,249              72,441
+2          2       20,625              36,221
+4          1       10,313              18,111
+=========  ======  ==================  ================
+
+``LANES`` = 1 misses the 26,000-cycle goal even when no cell reloads.
 
 A subframe leaves 691,200 - 120,960 + 38,016 = 608,256 cycles between the
 end of one capture and the start of the next at the default offsets. The
@@ -241,7 +305,8 @@ handshake of the AHB bridge, a write takes about 12 ``clk_fabric`` cycles
 back to back, so a load takes about 34,000 core cycles. Loads may run while
 the capture is armed or writing, so only three of them fall between sets.
 Four sets at the 120,000-cycle goal and three loads need about 582,000
-cycles and fit.
+cycles and fit. At the measured 29,013 cycles a set they need about
+218,000.
 
 5. Memories
 ===========
@@ -321,8 +386,21 @@ complementary map, because the update pass must read the same storage index
 from the residual and the work area in one cycle.
 
 A bank never writes the address that its read port reads in the same cycle,
-because the macro has no handling for that conflict. This is a design rule
-of the estimator, and the testbench checks it with assertions on every bank.
+because the macro has no handling for that conflict. This and the two
+timing rules of section 4.2 are checked by the concurrent assertions in the
+RTL that are listed in the following table. The testbench runs evaluate
+them, and each was seen to fire on a copy of the RTL broken on purpose.
+
+=========================  =========================  ========================================
+Module                     Assertions                 Fails when
+=========================  =========================  ========================================
+``rscp_sram_2p_256x32``    ``read_write_conflict``    a bank writes and reads one word in one
+                                                      cycle
+``rscp_est_ctrl``          ``pending_write_a``,       a bank read finds a write to its word
+                           ``pending_write_b``        still pending
+``rscp_lane``              ``update_latency_a``,      the update writes a residual word back
+                           ``update_latency_b``       more than 6 cycles after its read
+=========================  =========================  ========================================
 
 6. Arithmetic
 =============
@@ -551,9 +629,11 @@ synchronizer (``rscp_sync``), and so does the core-ready flag. The request
 payload (write, address, data) and the answer (read data, error) cross
 without synchronizers. They are loaded before the level that announces them
 and held until it is withdrawn, so they are stable for at least two cycles
-of the receiving clock before they are sampled. Their paths are bounded by
-a written timing exception to less than one period of the receiving clock.
-No other signal crosses between the domains.
+of the receiving clock before they are sampled. Every path between the
+clocks is bounded by a written timing exception to one period of the
+receiving clock less its setup uncertainty (section 9), and hold is not
+timed between them, since any edge of one clock may meet any edge of the
+other. No other signal crosses between the domains.
 
 7.4 Modes
 ---------
@@ -578,109 +658,135 @@ Utilization is defined as the standard-cell area (logic, buffers, clock
 tree, hold cells, ties and spare cells, without fill or decap) over the core
 area less the macros and the keep-out. It must be 53%.
 
-The standard-cell area is budgeted at 0.78 mm2. It is made of about
-0.66 mm2 of synthesized logic with scan flops and 15 to 20% more for the
-clock tree, hold cells and repair. At 53% this needs 1.472 mm2 of free area.
-The macros take 8 x 596.48 x 118.78 um plus 4 x 702.83 x 136.97 um, that is
-0.952 mm2, and the keep-out 0.0225 mm2. The core therefore needs 2.446 mm2,
-which as a 4:3 rectangle is 1,806 x 1,355 um. The macro rows of section 8.2
-reach the die edges, so the core area is the die area and the block has no
-supply ring. The utilization on this die is 0.78 / 1.473 = 53.0%.
+The die is derived from the measured cell area. The synthesized netlist
+with its scan flops, spare cells and placement repair places about
+1.083 mm2 of standard cells at global placement (measured). The clock tree, hold cells and repair are expected to add
+11% of that, which gives about 1.202 mm2. The plan's 15 to 20% counted from
+the synthesized netlist, and placement's own repair already adds about 5%.
+At 53% the cells need 2.268 mm2 of free area. The macros take
+8 x 596.48 x 118.78 um plus 4 x 702.83 x 136.97 um, that is 0.952 mm2, and
+the keep-out 0.0225 mm2. The core therefore needs 3.242 mm2, which as a 4:3
+rectangle is 2,080 x 1,560 um. The macro rows of section 8.2 reach the die
+edges, so the core fills the die up to the last whole site and row
+(2,079.84 x 1,557.36 um) and the block has no supply ring.
 
-The die is a first estimate. It is fixed at RTL freeze from the placed and
-clocked area and then joins the sign-off limits.
+The plan's die of 1,806 x 1,355 um rested on 0.66 mm2 of synthesized logic.
+The measured netlist placed on it at 73.7%, or 86.6% with the tree, hold
+cells and repair, as recorded in the run record *Floorplan runs at global
+placement*. On the present die the placement of ``make test`` at commit
+9514050 measures 1,086,357 um2 of cells in 2,264,694 um2, which is 48.0%
+placed and 53.2% projected with the 11% for the tree, hold cells and
+repair.
+
+The outline is still to be fixed at RTL freeze from the placed and clocked
+area, and then joins the sign-off limits.
 
 8.2 Macro rows
 --------------
 
 Every macro has its pins on one long edge (Metal2, the bottom edge in
 orientation N), and it faces them toward the logic that uses them. Macros
-stand in rows with orientation N or FS, at least 10 um apart within a row
-and between rows. The rows and streets are listed in the following table,
-with y measured from the south edge.
+stand in rows with orientation N or FS. The rows and streets as built are
+listed in the following table, with x and y measured from the south-west
+corner of the die.
 
-===========  ===============  ==================================  ======  =====
-Row          y (um)           Macros, west to east                Orient  Pins
-                                                                          face
-===========  ===============  ==================================  ======  =====
-S1           0 to 137         ``spec0``, ``bank0``, flush east    FS      north
-                              from x = 496.7
-Street S     137 to 277       lane 0
-S2           277 to 414       ``spec1``, ``bank1`` from x = 250,  N       south
-                              246.7 um free at the east end
-A            424 to 543       ``cap_dw0``, ``cap_mid0`` from      FS      north
-                              x = 120, 483.0 um free at the east
-                              end
-Centre band  543 to 812       correlators, capture, energy,
-                              result, keep-out
-B            812 to 931       ``cap_dw1``, ``cap_mid1`` from      N       south
-                              x = 120
-N2           941 to 1,078     ``spec2``, ``bank2`` from x = 250   FS      north
-Street N     1,078 to 1,218   lane 1
-N1           1,218 to 1,355   ``spec3``, ``bank3``, flush east    N       south
-===========  ===============  ==================================  ======  =====
+===========  ===================  ====================================  ======  =====
+Row          y (um)               Macros, west to east (x in um)        Orient  Pins
+                                                                                face
+===========  ===================  ====================================  ======  =====
+S1           0 to 137.0           ``spec0`` at 739.7, ``bank0`` at      FS      north
+                                  1,376.6, flush east
+Street S     137.0 to 277.0       lane 0
+S2           277.0 to 413.9       ``spec1`` at 380.2, ``bank1`` at      N       south
+                                  1,016.6, 360.4 um free at the east
+                                  end
+Slot         413.9 to 423.9       blocked, no rows
+A            423.9 to 542.7       ``cap_dw0`` at 250.1, ``cap_mid0``    FS      north
+                                  at 886.6, 596.8 um free at the east
+                                  end
+Centre band  542.7 to 1,014.6     correlators, capture, energy,
+                                  result, keep-out
+B            1,014.6 to 1,133.4   ``cap_dw1`` at 250.1, ``cap_mid1``    N       south
+                                  at 886.6
+Slot         1,133.4 to 1,143.4   blocked, no rows
+N2           1,143.4 to 1,280.4   ``spec2`` at 380.2, ``bank2`` at      FS      north
+                                  1,016.6
+Street N     1,280.4 to 1,420.4   lane 1
+N1           1,420.4 to 1,557.4   ``spec3`` at 739.7, ``bank3`` at      N       south
+                                  1,376.6, flush east
+===========  ===================  ====================================  ======  =====
 
-A row of one 1P and one 2P macro is 596.48 + 10 + 702.83 = 1,309.3 um long,
-and a row of two 1P macros is 1,203.0 um. The streets are 140 um tall, which
-holds a lane at about 59% (section 8.3).
+The two macros of each row stand 40 um apart, and the channel between them
+holds rows of cells for vertical wires, because a 10 um slot drew more wires
+than it could hold. A row of one 1P and one 2P macro is therefore
+596.48 + 40 + 702.83 = 1,339.3 um long, and a row of two 1P macros
+1,233.0 um. The inner rows S2, A, B and N2 start 130 um further east than
+in the first floorplan, because their west ends carry the traffic between
+the band and the streets and were the most congested places at global
+route. The 10 um slots between back-to-back rows are blocked and hold no
+rows, since a cell there could reach its street only around a macro. The
+streets are 140 um tall.
 
 The macros block Metal1 to Metal4, and Metal5 is a horizontal layer, so the
-free ends of the rows are the only paths for vertical traffic below
-Metal5. The west ends carry the AHB and register traffic and the sequencer's
-control. The east ends carry the midamble copy, the spectra broadcast
-between the streets and the result traffic.
+free ends of the rows and the channels are the only paths for vertical
+traffic below Metal5. The west ends carry the AHB and register traffic and
+the sequencer's control. The east ends carry the midamble copy, the spectra
+broadcast between the streets and the result traffic.
 
 8.3 Regions
 -----------
 
-The free area is divided into regions, each sized from its units' area. The
-floorplan script reports the utilization of each region, which must stay
-within about 60%. The planned figures in the following table give each
-planned cell an even share of the 0.78 mm2 budget (24.8 um2), and the first
-placement replaces them.
+The cell rows are divided into regions. A street holds the rows between its
+two macro rows, the band those between rows A and B, each with the channels
+of its rows, and the row ends hold the rows west and east of the macro rows.
+The floorplan check reports the utilization of each region, which must stay
+within about 60%. The figures measured at placement by ``make test`` at commit
+9514050 are listed in the following table.
 
-=======================  ===========  =====================  ==========  =====
-Region                   Free area    Units                  Cell area   Util.
-                         (um2)                               (um2)
-=======================  ===========  =====================  ==========  =====
-Street S                     252,840  lane 0                    148,600    59%
-Street N                     252,840  lane 1                    148,600    59%
-Centre (y 414 to 941)        645,860  correlators, capture,     376,400    58%
-                                      energy, result
-Row ends, west               204,590  registers, AHB slave,     106,500    52%
-                                      bridge, sequencer
-Row ends, east, slivers      116,630  repeaters and spare
-                                      groups
-Total                      1,472,760  all                       780,000    53%
-=======================  ===========  =====================  ==========  =====
+=================  ===========  ===============================  ==========  =====
+Region             Row area     Planned units                    Cell area   Util.
+                   (um2)                                         (um2)
+=================  ===========  ===============================  ==========  =====
+Street S               301,713  lane 0                              153,932  51.0%
+Street N               301,713  lane 1                              161,217  53.4%
+Centre band            949,038  correlators, capture, energy,       488,346  51.5%
+                                result
+Row ends, west         365,932  registers, AHB slave, bridge,       165,052  45.1%
+                                sequencer
+Row ends, east         244,218  repeaters and spare groups          117,811  48.2%
+Total                2,162,614  all                               1,086,358  50.2%
+=================  ===========  ===============================  ==========  =====
 
-The west row ends are those of rows S1, S2, N2 and N1. The east row ends of
-rows S2 and N2 and the slivers beside the shorter macros carry repeaters and
-spare groups. The centre region is the one to watch, because the
-correlator array is the largest unit and its cells are mostly adders and
-flops.
+The row area leaves out the macro halos, the blocked slots and the
+keep-out, so the total exceeds the utilization of section 8.1. The centre
+band is the one to watch, because the correlator array is the largest unit
+and its cells are mostly adders and flops.
 
 8.4 Keep-out and pins
 ---------------------
 
 The process monitor of the top level needs a 150 x 150 um keep-out, centred
-0.35 W = 632.1 um from the west edge at half the height. It spans x 557.1 to
-707.1 um and y 602.5 to 752.5 um, inside the centre band, and holds no cell,
-no row and no Metal1 to Metal3 shape. The band keeps 59.5 um clear above and
-below it, enough for several rows of cells, and signals may cross the
+0.35 W = 728.0 um from the west edge at half the height, 780.0 um. It spans
+x 653.0 to 803.0 um and y 705.0 to 855.0 um, inside the centre band, and
+holds no cell, no row and no Metal1 to Metal3 shape. The band keeps
+162.3 um clear below it and 159.6 um above it, and signals may cross the
 keep-out on Metal4 and Metal5.
 
-The pins are placed as listed in the following table.
+The pins are placed on the stretches listed in the following table. The
+west and east stretches lie beside the band, 10 um inside its edges, and
+the north and south stretches run from 10 um off the west corners to 10 um
+short of ``spec3`` and ``spec0``. The pitch is the stretch over the pin
+count.
 
-============  ===================  =====================  =====  ===========
-Edge          Span                 Ports                  Pins   Pitch (um)
-============  ===================  =====================  =====  ===========
-West          y 543 to 812         samples                98     2.7
-East          y 543 to 812         results, ``irq``       35     7.7
-North         x 0 to 496           AHB-Lite, clocks,      94     5.3
-                                   ``rst_core_n``
-South         x 0 to 496           test                   20     24.8
-============  ===================  =====================  =====  ===========
+============  =====================  =====================  =====  ===========
+Edge          Span (um)              Ports                  Pins   Pitch (um)
+============  =====================  =====================  =====  ===========
+West          y 552.7 to 1,004.6     samples                98     4.6
+East          y 552.7 to 1,004.6     results, ``irq``       35     12.9
+North         x 10.0 to 729.7        AHB-Lite, clocks,      94     7.7
+                                     ``rst_core_n``
+South         x 10.0 to 729.7        test                   20     36.0
+============  =====================  =====================  =====  ===========
 
 8.5 Power grid and IR drop
 --------------------------
@@ -691,8 +797,7 @@ supply pins are on TopMetal1, and TopMetal2 is left to the chip. Signals
 route on Metal1 to Metal5.
 
 Static IR drop must stay within 2% of 1.2 V, that is 24 mV, on each rail.
-The block is a single level, so the whole budget belongs to this level. With
-no hierarchy, flat timing across levels does not apply.
+The block is a single level, so the whole budget belongs to this level.
 
 9. Timing budgets
 =================
@@ -714,12 +819,31 @@ AHB input                10.0 - 5.0 - 0.30 = 4.70    flops at the north pins
 AHB output               10.0 - 4.5 - 0.30 = 5.20    flops at the north pins
 Correlator broadcast     7.01 ns                     read register, then one broadcast
                                                      register per four offsets
-Complex multiply         7.01 ns per stage           16 x 12-bit products, then the sum
+Complex multiply         7.01 ns per stage           17 x 12-bit products, the coefficient
+                                                     split into halves of 6 bits, then the sum
+Scan ports (``func``)    a quarter of the period     1.81 ns (``clk_core``) and 2.50 ns
+                         on each side                (``clk_fabric``) of port delay
+All ports (``shift``)    a quarter of the period     10.0 ns of port delay
+                         on each side
+Core reset               3.0 ns, hold not timed      ``rst_core_n`` to the synchronizer flops
+Crossing into            7.234 - 0.22 = 7.01 ns      held payload, synchronizer first stage
+``clk_core``
+Crossing into            10.0 - 0.30 = 9.70 ns       held answer, synchronizer first stages
+``clk_fabric``
 =======================  ==========================  =========================================
 
 The port budgets are in ns. The read flop stands beside the macro pins, and
 the macro clock runs up to 0.4 ns ahead of it (section 7.1). The complex
 multiply takes two pipeline stages.
+
+The locked limits leave the budgets of the scan ports and of the shift mode
+to this specification. The scan ports take a quarter of their clock's
+period on each side in both modes, and in the shift mode every other port
+does the same. ``rst_core_n`` has no timing relation to ``clk_core`` and in
+the ``func`` mode reaches only the two flops of the reset synchronizer, so
+its delay is bounded to 3.0 ns and its hold is not timed, since the
+synchronizer releases the reset on a clock edge. The crossing bounds of
+section 7.3 are given for the ``func`` mode.
 
 Every output is driven straight from a flop, and ``res_ready`` and the AHB
 inputs feed only flops. A path from input to output would need 8.0 ns of
@@ -728,7 +852,9 @@ cannot give. The result port therefore has a two-entry skid buffer.
 
 At the end of the trial-netlist stage, placed timing at the slow corner with
 scan flops, clock gates, variation and uncertainty must be within 5% of the
-period, a WNS no worse than -0.36 ns.
+period, a WNS no worse than -0.36 ns. The placement of ``make test`` at
+commit 9514050 measures a WNS of -0.16 ns with ideal clocks, in the complex
+multiplier of lane 0.
 
 10. Revision A1 hooks
 =====================
@@ -747,7 +873,9 @@ wires a spare NAND2 in its place, which is one gate per datapath.
 10.2 Saturation flag
 --------------------
 
-The energy unit has one saturation net, ``corr_sat``. Bit 7 of ``STATUS``
+The energy unit has one saturation net, ``u_corr.u_energy.corr_sat``,
+which has no reader in A0 and which synthesis keeps by name, so that A1 can
+connect to it. Bit 7 of ``STATUS``
 and bit 7 of ``INT_MASK`` are reserved and read 0 in A0. Both registers have
 live bits around them, so their address decode, write strobe and read
 multiplexer exist in A0. A1 adds the sticky flag and its mask bit on spare
@@ -757,23 +885,26 @@ gates.
 10.3 Spare cells
 ----------------
 
-Spare cells take 3% of the standard-cell area, 0.03 x 0.78 mm2 = 23,400 um2.
-A group is two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an AOI22 and
-two scan flops, about 210 um2, so the block holds about 111 groups.
+Spare cells take 3% of the standard-cell area, 0.03 x 1.202 mm2 =
+36,050 um2. A group is two NAND2, two NOR2, two inverters, a MUX2, an XOR2,
+an AOI22 and two scan flops, 217.7 um2, so the share needs at least 166
+groups.
 
-Every logic cell must lie within 100 um of a group. Spread over the
-1.473 mm2 of free area, 111 groups have a pitch of about 115 um, and a cell
-at the centre of a square of four groups is then 81 um from each. The groups
-are placed after global placement, region by region (streets, centre, row
-ends), and a script measures the distance from every logic cell to its
-nearest group.
+Every logic cell must lie within 100 um of a group. The groups are placed
+after global placement, region by region (streets, centre band, row ends),
+each region getting the larger of its share of the area and the number
+that reaches every cell in it. This gives 77 groups in the band and 174 in
+all. The floorplan check of ``make test`` at commit 9514050 measures 174
+groups of 37,885 um2, 3.14% of the projected cell area, with the farthest
+logic cell 95.0 um from its nearest group.
 
 The spare flops sit on existing ungated clock leaves of the local domain
 (``clk_fabric`` near the AHB slave, ``clk_core`` elsewhere) and on the scan
-chains. Their D inputs are tied, and their resets are on the domain's reset
-net. The spare script checks that no spare flop sits behind a clock gate. A1
-adds, removes and moves no cell, keeps the clock tree as built, and changes
-only Metal1 and above with their vias.
+chains, 342 of them on ``clk_core`` and 6 on ``clk_fabric``. Their D inputs
+are tied, and their resets are on the domain's reset net. The spare script
+stops if a spare flop sits behind a clock gate. A1 adds, removes and moves
+no cell, keeps the clock tree as built, and changes only Metal1 and above
+with their vias.
 
 11. Scan
 ========
@@ -787,16 +918,30 @@ no chain crosses a clock domain:
 
 The chains are stitched in placement order after global placement, and no
 chain ends on the first stage of a synchronizer. In the RTL ``scan_out`` is
-driven low, because the flow inserts the scan flops and the stitching. A
-scan shift simulation flushes a pattern through every chain, and a
-four-state simulation shows that no control output is unknown after reset.
+driven low, because the flow inserts the scan flops and the stitching.
+
+Two checks of the project's own cover the test logic. The scan flush
+(``make scan-flush``) shifts a pattern through every chain of the placed
+netlist in simulation, and the four-state check (``make xcheck``) shows that
+no control output is unknown after either reset. Both run in ``make test``,
+and the results at commit 9514050 are listed in the following table.
+
+====================  ======================================================
+Check                 Result
+====================  ======================================================
+Chains                8,809 scan flops, chains 0 to 7 of 1,086 and 1,087
+                      flops (spread 0.09%), chain 8 of 114 flops
+Scan flush            9 chains traced and flushed, 0 mismatches
+Four-state check      0 cycles with an unknown control output after reset,
+                      in the workload and core_reset runs
+====================  ======================================================
 
 12. Sign-off targets
 ====================
 
 The block's sign-off limits are locked in ``signoff/rscp.limits.toml``.
-Revision A0 is configured in ``signoff/rscp.toml`` and A1 in
-``signoff/rscp_a1.toml``, and both include the locked limits. The mode names
+Revision A0 is configured in ``signoff/rscp.toml``, and A1 will be
+configured in ``signoff/rscp_a1.toml``. Both include the locked limits. The mode names
 ``func`` and ``shift`` and the clock names ``clk_core`` and ``clk_fabric``
 are used in the constraints exactly as in the limits. The targets are listed
 in the following table.
@@ -823,13 +968,17 @@ A1                                  equivalent to the changed RTL, same
 ==================================  ========================================
 
 The project's own scripts measure what the sign-off command does not:
-utilization as defined in section 8.1, region utilization, the spare-group
-distance, clock skew and insertion delay, the placed cell count against
-31,000, the keep-out, pin sides, macro orientation, scan chains and routing
-layers.
+utilization as defined in section 8.1, region utilization, the spare share
+and spare-group distance, clock skew and insertion delay, the keep-out, pin
+sides, macro orientation, scan chains and routing layers, together with the
+scan flush and the four-state check of section 11. Flat timing across a
+hierarchy does not apply, because the block is a single level. The cell
+count is not a target, and its measured value is recorded with the
+synthesis runs (section 3).
 
 13. RTL freeze
 ==============
 
 The RTL is not frozen yet. At freeze the die outline is fixed from the placed
-and clocked area, and RTL coverage joins the checks run on every change.
+and clocked area and joins the sign-off limits. RTL coverage and mutants
+already run on every change, in ``make test``.

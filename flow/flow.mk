@@ -81,17 +81,20 @@ groute: $(FLOW_OUT)/4_groute.odb
 	@grep -h -A6 "^region .*overflow" $(FLOW_OUT)/groute.log
 
 cts: $(FLOW_OUT)/5_cts.odb
-	@grep -h "^reset tree\|^clock .*latency" $(FLOW_OUT)/cts.log
-	@grep -h "^stage\|^legal" $(FLOW_OUT)/repair.log
+	@grep -h "^port buffers\|^reset tree\|^clock .*latency" $(FLOW_OUT)/cts.log
+	@grep -h -m1 "^stage" $(FLOW_OUT)/repair.log
+	@grep -h "^tree \|^legal " $(FLOW_OUT)/repair.log
 	@grep -h -A6 "^utilization" $(FLOW_OUT)/repair.log
 
 route: $(FLOW_OUT)/6_route.odb
-	@grep -h "^overflow total" $(FLOW_OUT)/route_global.log
-	@grep -h "^stage\|^repaired\|^route " $(FLOW_OUT)/route_global.log $(FLOW_OUT)/route.log
+	@grep -h "^gate" $(FLOW_OUT)/route_global.log
+	@grep -h -m1 "^stage" $(FLOW_OUT)/route.log
+	@grep -h "^repaired \|^route " $(FLOW_OUT)/route_global.log $(FLOW_OUT)/route.log
 	@grep -h "^route:\|^Warning" $(FLOW_OUT)/route.log
 
 final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/clock_report.txt
-	@grep -h "^stage\|^final \|^utilization" $(FLOW_OUT)/finish.log
+	@grep -h -m1 "^stage" $(FLOW_OUT)/finish.log
+	@grep -h "^final \|^utilization" $(FLOW_OUT)/finish.log
 	@cat $(FLOW_OUT)/clock_report.txt
 
 gds: $(FLOW_OUT)/final.gds

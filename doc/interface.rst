@@ -33,21 +33,27 @@ Port                Width  Dir  Clock           Edge   Budget (ns)
 ``ahb_hresp``       1      out  ``clk_fabric``  north  output 4.5
 ``clk_core``        1      in                   north
 ``clk_fabric``      1      in                   north
-``rst_core_n``      1      in   async           north
+``rst_core_n``      1      in   async           north  max 3.0
 ``scan_en``         1      in   static          south
 ``test_mode``       1      in   static          south
-``scan_in``         9      in   shift clocks    south  shift mode only
-``scan_out``        9      out  shift clocks    south  shift mode only
+``scan_in[7:0]``    8      in   ``clk_core``    south  input 1.81
+``scan_in[8]``      1      in   ``clk_fabric``  south  input 2.5
+``scan_out[7:0]``   8      out  ``clk_core``    south  output 1.81
+``scan_out[8]``     1      out  ``clk_fabric``  south  output 2.5
 ==================  =====  ===  ==============  =====  ==============
 
 Every input is driven by ``sg13g2_buf_4`` (the clocks by ``sg13g2_buf_8``),
 and every output drives 20 fF. Every output comes straight from a flop, and
 ``res_ready`` and the AHB inputs feed only flops, so no path runs from an
 input to an output. ``ahb_hresetn`` is timed as a ``clk_fabric`` input for
-recovery and removal. ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1
-in ``shift``. Bits 0 to 7 of ``scan_in`` and ``scan_out`` belong to
-``clk_core`` chains and bit 8 to the ``clk_fabric`` chain, and in the RTL
-``scan_out`` is driven low.
+recovery and removal. ``rst_core_n`` is asynchronous, and its delay to the
+reset synchronizer is bounded to 3.0 ns with no hold check. ``scan_en`` and
+``test_mode`` are 0 in ``func`` and 1 in ``shift``. Bits 0 to 7 of
+``scan_in`` and ``scan_out`` belong to ``clk_core`` chains and bit 8 to the
+``clk_fabric`` chain, and in the RTL ``scan_out`` is driven low. The scan
+ports take a quarter of their clock's period on each side, which the table
+gives for the ``func`` mode. In ``shift`` both clocks run at 40 ns, and every
+port takes a quarter of that period, 10.0 ns, on each side.
 
 2. Sample port
 ==============
@@ -122,9 +128,9 @@ Word  Bits       Contents
 1     [31:24]    0
 1     [23:0]     peak energy P_c
 2     [31:28]    0
-2     [27:0]     RSCP of cell c on antenna 0
+2     [27:0]     RSCP of cell c on antenna 0, low 28 bits
 3     [31:28]    0
-3     [27:0]     RSCP of cell c on antenna 1
+3     [27:0]     RSCP of cell c on antenna 1, low 28 bits
 ====  =========  ==============================================
 
 Bit 31 is set in word 0 only. A receiver that loses words, for example
@@ -385,8 +391,8 @@ listed in the following table.
 | AHB and estimator on the spectra SRAMs   | Never meet, by the ERROR rule above          |
 +------------------------------------------+----------------------------------------------+
 | Read and write of one bank address in    | Never happens. This is a design rule of the  |
-| one cycle                                | estimator, and testbench assertions check    |
-|                                          | it.                                          |
+| one cycle                                | estimator, and a concurrent assertion in the |
+|                                          | bank wrapper checks it in simulation.        |
 +------------------------------------------+----------------------------------------------+
 | Two AHB transfers                        | Taken one at a time, in bus order            |
 +------------------------------------------+----------------------------------------------+
@@ -431,12 +437,16 @@ that the core had performed is undone by the reset. A spectra write that the
 core had performed stays in the SRAM even when the transfer ended with
 ERROR, so software repeats every transfer that ended with ERROR.
 
-After the reset the bridge waits at least 4 ``clk_core`` cycles and until it
-reads the request low before it raises core-ready, so a request answered
-with ERROR is never performed later. Core-ready reaches the slave about 6 to
-7 ``clk_core`` and 2 to 3 ``clk_fabric`` cycles after ``rst_core_n`` rises.
-A transfer in the first cycle after the core reset ends gets ERROR, and
-transfers after core-ready is seen are performed normally.
+After the reset the bridge waits 16 ``clk_core`` cycles and until it reads
+the request low before it raises core-ready, so a request answered with
+ERROR is never performed later. The 16 cycles cover a request that the
+slave raised on a stale core-ready just after the reset and dropped again.
+Core-ready reaches the slave about 18 ``clk_core`` and 2 to 3
+``clk_fabric`` cycles after ``rst_core_n`` rises. A transfer in the first
+cycle after the core reset ends gets ERROR, and transfers after core-ready
+is seen are performed normally. In the simulation of the control units the
+first read to end with OKAY ended at most 278 ns after ``rst_core_n`` rose
+(measured).
 
 8.3 Records under reset
 -----------------------
@@ -453,6 +463,6 @@ Both resets are asserted asynchronously, and a pulse of one cycle, or any
 pulse that meets the cells' minimum reset width, has the full effect of a
 long one. After a one-cycle AHB reset the 16-cycle guard runs from the rise
 of ``ahb_hresetn``. After a one-cycle core reset the core-ready flag stays
-low for at least 6 ``clk_core`` cycles, which the slave always sees, so the
+low for at least 18 ``clk_core`` cycles, which the slave always sees, so the
 outcomes of sections 8.1 and 8.2 hold unchanged. Both resets together act as
 a power-up reset.

@@ -9,36 +9,42 @@ The architecture of the block was reviewed before design work by working
 concrete cases through it and recomputing its budgets. Findings R1 to R11
 come from that review, and C1 to C4 from a second reading of the
 architecture. Every finding was fixed in the architecture, and the
-specification and the interface document state the settled behaviour. The findings are listed in the following table,
-in which a bare name in the last column is a testbench run.
+specification and the interface document state the settled behaviour. The
+findings are listed in the following table, in which a bare name in the
+last column is a testbench run.
 
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
 | ID  | Failing case                           | Severity | Fix                                | Covered by         |
 +=====+========================================+==========+====================================+====================+
-| R1  | The centre band was 179 um tall around | High     | Band raised to 269 um and streets  | Region report and  |
-|     | the 150 um keep-out and held 275,000   |          | set to 140 um, energy and result   | congestion map at  |
-|     | to 307,000 um2 of cells in 289,000     |          | moved toward the east row ends,    | the first          |
-|     | um2, a local density of 95 to 106%     |          | per-region utilization reported,   | placement          |
-|     | while the streets sat at 47%.          |          | each within about 60%.             |                    |
+| R1  | The centre band was 179 um tall around | High     | Band raised to 269 um and streets  | Region report of   |
+|     | the 150 um keep-out and held 275,000   |          | set to 140 um, energy and result   | the floorplan      |
+|     | to 307,000 um2 of cells in 289,000     |          | moved toward the east row ends,    | check,             |
+|     | um2, a local density of 95 to 106%     |          | per-region utilization reported,   | global-route       |
+|     | while the streets sat at 47%.          |          | each within about 60%.             | congestion at      |
+|     |                                        |          |                                    | placement          |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
-| R2  | Abutted rows put ``bank1`` and         | High     | At least 10 um between any two     | Macro spacing      |
-|     | ``cap_mid0`` 0.03 to 0.085 um apart on |          | macros, in a row and between rows, | check of the       |
-|     | Metal2, Metal4 and NWell, under the    |          | and row heights derived again.     | floorplan script,  |
-|     | 0.21 um rules, with no waiver          |          |                                    | DRC                |
+| R2  | Abutted rows put ``bank1`` and         | High     | At least 10 um between any two     | Macro spacing of   |
+|     | ``cap_mid0`` 0.03 to 0.085 um apart on |          | macros, in a row and between rows, | the floorplan      |
+|     | Metal2, Metal4 and NWell, under the    |          | and row heights derived again.     | check, DRC         |
+|     | 0.21 um rules, with no waiver          |          |                                    |                    |
 |     | possible.                              |          |                                    |                    |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
-| R3  | The keep-out left 14.5 um slivers, 14  | Medium   | About 59 um clear above and below  | Global-route       |
-|     | DwPTS outputs faced it, and over 310   |          | it, midamble copy through the east | overflow over the  |
-|     | nets had to cross its columns on about |          | row ends, write register beside    | keep-out columns   |
-|     | 400 tracks.                            |          | each window SRAM.                  |                    |
+| R3  | The keep-out left 14.5 um slivers, 14  | Medium   | At least 50 um clear above and     | Global-route       |
+|     | DwPTS outputs faced it, and over 310   |          | below it (about 160 um as built),  | overflow over the  |
+|     | nets had to cross its columns on about |          | midamble copy through the east row | keep-out columns   |
+|     | 400 tracks.                            |          | ends, write register beside each   |                    |
+|     |                                        |          | window SRAM.                       |                    |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
-| R4  | The 0.66 mm2 budget left out the clock | Medium   | 0.78 mm2 budget, die about 1,806 x | Utilization script |
-|     | tree, hold cells and repair (15 to 20% |          | 1,355 um fixed at RTL freeze,      | after clock tree,  |
-|     | more), and 90 spare groups were 2.9%.  |          | about 111 spare groups.            | spare-usage list   |
+| R4  | The 0.66 mm2 budget left out the clock | Medium   | Budget with the tree, hold cells   | Utilization and    |
+|     | tree, hold cells and repair (15 to 20% |          | and repair, die derived again from | spare share of the |
+|     | more), and 90 spare groups were 2.9%.  |          | the measured placed area (2,080 x  | floorplan check,   |
+|     |                                        |          | 1,560 um) and fixed at RTL freeze, | utilization after  |
+|     |                                        |          | spare groups counted from the      | clock tree,        |
+|     |                                        |          | projected area.                    | spare-usage list   |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
-| R5  | A 140 um spare grid lost the nodes on  | Medium   | Groups placed region by region,    | Spare distance     |
-|     | macros and the keep-out, leaving cells |          | and every logic cell's distance to | script             |
-|     | 148 to 160 um from a group.            |          | its nearest group measured.        |                    |
+| R5  | A 140 um spare grid lost the nodes on  | Medium   | Groups placed region by region,    | Spare distance of  |
+|     | macros and the keep-out, leaving cells |          | and every logic cell's distance to | the floorplan      |
+|     | 148 to 160 um from a group.            |          | its nearest group measured.        | check              |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
 | R6  | A synchronized AHB reset held the      | High     | ``ahb_hresetn`` drives the slave   | ahb_reset          |
 |     | slave two cycles after ``ahb_hresetn`` |          | directly and is timed for recovery |                    |
@@ -50,12 +56,12 @@ in which a bare name in the last column is a testbench run.
 |     | made a phantom request, and a core     |          | core-ready with ERROR while it is  |                    |
 |     | reset hung ``ahb_hreadyout`` low.      |          | low.                               |                    |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
-| R8  | Spare flops on gated leaves, constant  | High     | Spare flops on ungated leaves      | Gated-leaf check   |
-|     | reserved bits and a carry module fed   |          | only, reserved bits in live        | of the spare       |
-|     | with all fraction bits pushed both A1  |          | registers, one NOR2 per carry      | script, A1         |
-|     | changes to 30 and 40 gates.            |          | module with inputs b and L.        | spare-usage list   |
-|     |                                        |          |                                    | and equivalence    |
-|     |                                        |          |                                    | proof              |
+| R8  | Spare flops on gated leaves, constant  | High     | Spare flops on ungated leaves      | Spare script,      |
+|     | reserved bits and a carry module fed   |          | only, reserved bits in live        | which stops on a   |
+|     | with all fraction bits pushed both A1  |          | registers, one NOR2 per carry      | gated spare flop,  |
+|     | changes to 30 and 40 gates.            |          | module with inputs b and L.        | A1 spare-usage     |
+|     |                                        |          |                                    | list and           |
+|     |                                        |          |                                    | equivalence proof  |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
 | R9  | A core reset after word 1 of a record  | Medium   | Records frame themselves with bit  | core_reset         |
 |     | shifted every later record at the      |          | 31 and carry set and cell numbers  |                    |
@@ -68,22 +74,23 @@ in which a bare name in the last column is a testbench run.
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
 | R11 | ``LANES`` = 1 needed 640 bank words in | Low      | Each lane takes its streams in     | Synthesis at each  |
 |     | 512 with all four residuals kept.      |          | turn and keeps one residual, RSCP  | ``LANES``,         |
-|     |                                        |          | sums held per cell.                | simulation at 1    |
+|     |                                        |          | sums held per cell.                | estimator          |
+|     |                                        |          |                                    | simulation at 1, 2 |
 |     |                                        |          |                                    | and 4              |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
-| C1  | One 128-chip slice served all eight    | High     | Per-cell slice rule: reuse for 0   | spread, and the    |
-|     | cells, so a cell timed more than 16    |          | <= B_c - Bs <= 8, else write back  | model's test       |
-|     | chips from the slice was measured over |          | and reload, about 1,108 cycles a   |                    |
-|     | data and read about 3.7 dB low.        |          | stream.                            |                    |
+| C1  | One 128-chip slice served all eight    | High     | Per-cell slice rule: reuse for 0   | spread, sat, edge, |
+|     | cells, so a cell timed more than 16    |          | <= B_c - Bs <= 8, else write back  | and the model's    |
+|     | chips from the slice was measured over |          | and reload, 1,114 cycles a stream. | test               |
+|     | data and read about 3.7 dB low.        |          |                                    |                    |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
 | C2  | The next set could start while the     | Medium   | ``RUNNING`` until the last record  | backpressure       |
 |     | previous set's records still waited    |          | is accepted, START refused, code   |                    |
 |     | under back-pressure.                   |          | and spectra accesses get ERROR.    |                    |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
 | C3  | After a short reset on either side a   | High     | 16-cycle guard plus acknowledge    | short_resets,      |
-|     | low acknowledge did not prove that the |          | low after an AHB reset, WAIT_IDLE  | ahb_reset          |
-|     | old request had finished, so a stale   |          | in the core bridge after a core    |                    |
-|     | acknowledge could complete a new       |          | reset.                             |                    |
+|     | low acknowledge did not prove that the |          | low after an AHB reset, 16-cycle   | ahb_reset,         |
+|     | old request had finished, so a stale   |          | WAIT_IDLE in the core bridge after | core_reset         |
+|     | acknowledge could complete a new       |          | a core reset.                      |                    |
 |     | transfer or the core could perform one |          |                                    |                    |
 |     | answered with ERROR.                   |          |                                    |                    |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
@@ -96,8 +103,47 @@ in which a bare name in the last column is a testbench run.
 2. Coverage
 ===========
 
-The testbench has the runs workload, spread, backpressure, core_reset,
-ahb_reset, short_resets, arm_rules, errors, sat and thresh, and those named
-in the table cover the findings. The physical checks run at the first
-placement and at sign-off, and their results are recorded with the runs.
-None of the covering runs or checks has been run yet.
+The testbench has eleven runs: workload, spread, backpressure, core_reset,
+ahb_reset, short_resets, arm_rules, errors, sat, thresh and edge. The edge
+run times a cell at offset 192, runs the chip counter to its stop at 8,191
+and moves ``MID_OFFSET`` during a capture. All eleven pass, in under 4 s of
+simulation, both in ``signoff run signoff/rscp.toml --only bench`` at commit
+3daa14b and in ``make test`` at commit 9514050. The three bank hazards are
+checked by concurrent assertions in the RTL, each of which was seen to fire
+on a copy of the RTL broken on purpose.
+
+The results of the checks that cover the findings are listed in the
+following table. Every figure comes from ``make test`` at commit 9514050,
+which runs the lock, design, bench, coverage and mutant checks of the
+sign-off command, the project's own checks and the floorplan check of the
+placed layout, unless the table says otherwise.
+
+==============================  ==============================================  ========
+Check                           Result                                          Status
+==============================  ==============================================  ========
+Testbench runs                  11 of 11 pass                                   pass
+Line and branch coverage        99.83% of lines, 99.21% of branches             pass
+Mutants, whole design           27 of 30 caught, at least 26 needed             pass
+Mutants, control                18 or 19 of 20 caught, at least 14 needed,      pass
+                                one proof runs out of time on a busy machine
+Four-state check                no control output unknown after either reset    pass
+                                (``make xcheck``)
+Scan flush                      9 chains, 0 mismatches (``make scan-flush``)    pass
+Equivalence of the placed       equivalent                                      pass
+netlist
+Floorplan check at placement    macro spacing, keep-out, regions within 53.4%,  pass
+                                utilization 48.0% placed and 53.2% projected,
+                                spare share 3.14%, farthest cell 95.0 um
+Estimator at ``LANES`` 1, 2, 4  cycle counts of section 4.4 of the              pass
+                                specification, unit simulation
+Synthesis at ``LANES`` 1 to 4   all four map, run record *Synthesis cell        pass
+                                counts*
+==============================  ==============================================  ========
+
+The last run of the run record *Floorplan runs at global placement* left
+390 tracks over capacity in its global route, with no gcell above 100% by
+area, but the overflow has not been measured over the keep-out columns
+alone. The utilization after the clock tree, DRC, LVS, IR drop, the
+spare-usage list and the A1 equivalence proof have not been run for the
+record yet, so R2, R3, R4 and R8 are covered only in part. The estimator's unit
+simulation is not part of the repository's tests.

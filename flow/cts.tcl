@@ -307,6 +307,26 @@ dict for {inst buffer} $tap_buffers {
     lassign [dict get $best $inst] miss net latency distance tap_x tap_y
     lassign [iterm_xy [lindex [dict get $sram_pins $inst] 0]] x y
     hang_buffer $buffer $net {*}[midpoint [list $x $y] [list $tap_x $tap_y]]
+}
+
+# The taps come in steps of one tree level, so the size of each macro's
+# buffer is then chosen to bring its arrival nearest the target.
+foreach cell $sram_clock_sizes {
+    set master [[ord::get_db] findMaster $cell]
+    dict for {inst buffer} $tap_buffers {
+        $buffer swapMaster $master
+    }
+    estimate_parasitics -placement
+    dict for {inst buffer} $tap_buffers {
+        set arrival [clock_latency [sta::db_to_sta_pin [lindex [dict get $sram_pins $inst] 0]] $clock_name]
+        set miss [expr {abs($arrival - $target)}]
+        if {$cell eq [lindex $sram_clock_sizes 0] || $miss < [lindex [dict get $sizes $inst] 1]} {
+            dict set sizes $inst [list $master $miss]
+        }
+    }
+}
+dict for {inst buffer} $tap_buffers {
+    $buffer swapMaster [lindex [dict get $sizes $inst] 0]
     $buffer setDoNotTouch 1
     [[output_iterm $buffer] getNet] setDoNotTouch 1
 }
@@ -327,12 +347,14 @@ save_design 5_1_cts
 
 estimate_parasitics -placement
 puts [format "clock %s: mean register latency %.3f ns, SRAM target %.3f ns" $clock_name $register_latency $target]
-puts [format "%-56s %-26s %8s %8s" pin tap "ns" "lead ns"]
+puts [format "%-56s %-26s %-14s %8s %8s" pin tap buffer "ns" "lead ns"]
 dict for {inst iterms} $sram_pins {
-    set tap [[[[dict get $tap_buffers $inst] findITerm A] getNet] getName]
+    set buffer [dict get $tap_buffers $inst]
+    set tap [[[$buffer findITerm A] getNet] getName]
     foreach iterm $iterms {
         set latency [clock_latency [sta::db_to_sta_pin $iterm] $clock_name]
-        puts [format "%-56s %-26s %8.3f %8.3f" [$inst getName]/[[$iterm getMTerm] getName] $tap $latency [expr {$register_latency - $latency}]]
+        puts [format "%-56s %-26s %-14s %8.3f %8.3f" [$inst getName]/[[$iterm getMTerm] getName] $tap \
+            [[$buffer getMaster] getName] $latency [expr {$register_latency - $latency}]]
     }
 }
 report_clock_skew

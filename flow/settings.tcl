@@ -185,6 +185,7 @@ set clock_skew_limit       0.10
 set sram_clock_lead        0.40
 set sram_clock_pins        {A_CLK B_CLK}
 set sram_clock_cell        sg13g2_buf_8
+set sram_clock_sizes       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_tap_reach         600.0
 set sram_tap_delay         0.15
 set sram_wire_delay        0.0003

@@ -61,6 +61,15 @@ stage  = "layout"
 reason = "scan flops and chains are added in layout; the RTL ties scan_out low"
 
 # ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# Over 10,000 cells a release runs the kit's main rules only; the extra
+# rules take over an hour on this die, so every run matches the release.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 

@@ -117,7 +117,8 @@ proc build_buffer_tree {net cells fanout prefix} {
             set buffer [odb::dbInst_create $block $master $name]
             $buffer setLocation [dbu $x] [dbu $y]
             $buffer setPlacementStatus PLACED
-            set branch [odb::dbNet_create $block $name]
+            # Yosys refuses a netlist in which a cell and a net share a name.
+            set branch [odb::dbNet_create $block ${name}_net]
             foreach load $group {
                 set iterm [lindex $load 0]
                 $iterm disconnect
@@ -266,7 +267,7 @@ set delays [dict create]
 dict for {inst iterms} $sram_pins {
     set name sram_clock_[dict size $tap_buffers]
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     [output_iterm $buffer] connect $branch
     foreach iterm $iterms {
         $iterm connect $branch

@@ -1,0 +1,29 @@
+Runs
+====
+
+1. Table of runs
+----------------
+
+Every run that decided something is listed below, oldest first, with the
+stage it reached. Setup and TNS are at the slow corner in mode func, hold at
+the fast corner, all in ns. Overflow is the global route's tracks over the
+adjusted capacity, and area is the standard-cell area without fill. The
+record that explains each run is named in the last column.
+
+====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===================
+Run                   Commit     Stage           Setup   TNS     Hold   Overflow  DRC      Area (mm2)   Record
+====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===================
+synthesis, LANES 1-4  e04dbc3    synthesis       -0.97   n/a     n/a    n/a       n/a      0.718-1.087  cell_counts.rst
+floorplan 1           38689e1    global place    -1.11   n/a     n/a    8,777     n/a      1.08         floorplan.rst
+floorplan 2           38689e1    global place    -0.47   n/a     n/a    2,350     n/a      1.08         floorplan.rst
+floorplan 3           38689e1    global place    -2.41   n/a     n/a    981       n/a      1.08         floorplan.rst
+floorplan 4           38689e1    global place    +0.19   n/a     n/a    402       n/a      1.08         floorplan.rst
+floorplan 5           38689e1    global place    -0.18   -0.22   n/a    390       n/a      1.08         floorplan.rst
+trial netlist         9514050    placement       -0.16   -0.54   n/a    n/a       n/a      1.086        placed_timing.rst
+back end B3           38689e1    detailed route  +0.148  0       n/a    224       1        1.13         backend.rst
+back end B5           9ab96c4    final           +0.080  0       0.102  183       0        1.16         backend.rst
+back end B8           0bd65e9    final           +0.514  0       0.106  223       0        1.16         backend.rst
+====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===================
+
+DRC here is the router's marker count. The kit's DRC deck and LVS are
+reported in the sign-off records.

@@ -66,6 +66,68 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/final_picture.tcl
 	@FLOW_OUT=$(FLOW_OUT) $(PICTURE_TOOL) flow/final_picture.tcl > $(FLOW_OUT)/final_picture.log 2>&1 || { tail -20 $(FLOW_OUT)/final_picture.log; exit 1; }
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Each corner's timing model and parasitics come from a session of its
+# own, because with several corners loaded every model gets the slow
+# corner's clock-to-output. The main corner's session also writes the
+# abstract. The stamp holds the hashes of the routed database and of
+# everything that the sessions read.
+VIEWS_OUT         ?= $(BUILD)/views
+VIEWS_CORNERS     := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MAIN_CORNER := $(firstword $(VIEWS_CORNERS))
+VIEWS_ENV          = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT)
+VIEW_FILES        := $(addprefix $(VIEWS_OUT)/,rscp.gds rscp.lef rscp.v rscp.sdc \
+                     $(foreach corner,$(VIEWS_CORNERS),rscp_$(corner).lib rscp_$(corner).spef))
+
+$(VIEWS_OUT)/work/inputs.sha: $(FLOW_OUT)/final.odb FORCE
+	@mkdir -p $(@D)
+	@{ $(PNR) -version; sha256sum $(FLOW_OUT)/final.odb flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC_ALL); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+#   $(1) corner
+define view_corner
+$(VIEWS_OUT)/rscp_$(1).lib $(VIEWS_OUT)/rscp_$(1).spef $(if $(filter $(1),$(VIEWS_MAIN_CORNER)),$(VIEWS_OUT)/rscp.lef) &: $(VIEWS_OUT)/work/inputs.sha
+	@echo "views: $(1)"
+	@$(VIEWS_ENV) VIEWS_CORNER=$(1) $(if $(filter $(1),$(VIEWS_MAIN_CORNER)),VIEWS_LEF=$(VIEWS_OUT)/rscp.lef) $(PNR) flow/views.tcl \
+	    > $(VIEWS_OUT)/work/$(1).log 2>&1 || { tail -20 $(VIEWS_OUT)/work/$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call view_corner,$(corner))))
+
+$(VIEWS_OUT)/rscp.gds: $(FLOW_OUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The netlist is written together with the final database.
+$(VIEWS_OUT)/rscp.v: $(FLOW_OUT)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_OUT)/final.v $@
+
+# The signed-off constraints are written at the main corner, and the same
+# session checks the views against the netlist, the floorplan and each
+# other. A failed check removes the constraints, so the next call repeats it.
+$(VIEWS_OUT)/rscp.sdc: $(filter-out %.gds %.sdc,$(VIEW_FILES))
+	@echo "views: constraints and checks"
+	@$(VIEWS_ENV) VIEWS_CORNER=$(VIEWS_MAIN_CORNER) VIEWS_STEP=handoff $(PNR) flow/views.tcl > $(VIEWS_OUT)/work/handoff.log 2>&1; \
+	    status=$$?; sed -n '/^signed-off/,$$p' $(VIEWS_OUT)/work/handoff.log | grep -v "^\[\|^read "; \
+	    if [ $$status -ne 0 ]; then grep -q "^views check" $(VIEWS_OUT)/work/handoff.log || tail -5 $(VIEWS_OUT)/work/handoff.log; rm -f $@; exit $$status; fi
+
+$(VIEWS_OUT)/MANIFEST.txt: $(VIEW_FILES)
+	@{ echo "rscp hand-off views"; \
+	   echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo ', with local changes')"; \
+	   echo; \
+	   cd $(VIEWS_OUT) && for file in $(notdir $(VIEW_FILES)); do \
+	       printf "%s  %11d  %s\n" "$$(sha256sum $$file | cut -d ' ' -f 1)" "$$(stat -c %s $$file)" $$file; \
+	   done; } > $@
+
+views: $(VIEWS_OUT)/MANIFEST.txt
+	@cat $<
+
+.PHONY: views
+
+# ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 

@@ -48,7 +48,21 @@ early: $(FLOW_OUT)/3_place.odb
 # Sign-off
 # ------------------------------------------------------------------
 
-signoff:
+# Own checks of the routed layout: keep-out contents and the placed cell
+# count, which the sign-off command does not measure.
+check-routed: $(FLOW_OUT)/final.gds
+	FLOW_OUT=$(FLOW_OUT) python3 flow/check_routed.py
+
+# The project's own checks on the routed layout and its netlist.
+signoff-own: check check-routed xcheck
+	$(MAKE) scan-flush NETLIST=$(FLOW_OUT)/final.v
+
+signoff-command: $(FLOW_OUT)/final.gds
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/rscp
 
-.PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early signoff
+# Every level from a clean checkout to GDS, then the sign-off command and
+# the own checks; -k runs both halves even when one fails.
+signoff:
+	$(MAKE) -k signoff-command signoff-own
+
+.PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early check-routed signoff-own signoff-command signoff

@@ -237,7 +237,7 @@ verdict "routing layers" [expr {$signal_layers eq "Metal2-Metal5" && $clock_laye
 lassign [utilization] cells free share
 set projected [expr {$share * (1.0 + $area_growth)}]
 verdict "utilization" [expr {abs($projected - $target_utilization) <= $utilization_slack + 1e-9}] \
-    [format "%.1f%% placed, %.1f%% with %.0f%% for tree, hold and repair; target %.0f +- %.0f" \
+    [format "%.1f%% placed, %.1f%% with %.1f%% for tree, hold and repair; target %.0f +- %.0f" \
         [expr {100 * $share}] [expr {100 * $projected}] [expr {100 * $area_growth}] \
         [expr {100 * $target_utilization}] [expr {100 * $utilization_slack}]]
 

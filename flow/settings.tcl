@@ -35,22 +35,23 @@ set backend_thread_count   8
 # ------------------------------------------------------------------
 
 # The die follows from the cell area. The plan's budget of 0.78 mm2 gave
-# 1,806 x 1,354.5 um. The synthesized netlist with its scan flops, spares
-# and placement repair places 1.083 mm2, which becomes about 1.202 mm2 once
-# the tree, hold cells and repair are in (area_growth below). At 53 % that
-# needs 2.268 mm2 of free core. The twelve macros take 8 x 70,850 +
-# 4 x 96,267 = 951,866 um2 and the keep-out 22,500 um2, so the core is
-# 3.242 mm2, and a 4:3 outline of that area is 2,080 x 1,560 um.
+# 1,806 x 1,354.5 um. The routed layout of the 55,898-cell netlist holds
+# 1.158 mm2 of counted cells, which at 53 % needs 2.185 mm2 of free core.
+# The twelve macros take 8 x 70,850 + 4 x 96,267 = 951,866 um2 and the
+# keep-out 22,500 um2, so the core is 3.160 mm2, a 4:3 outline of about
+# 2,052.6 x 1,539.4 um. A 4:3 outline falls on whole sites and rows only
+# in steps of 10.08 x 7.56 um (21 sites, 2 rows), and 204 steps give
+# 2,056.32 x 1,542.24 um, which projects 52.7 %.
 set target_utilization     0.53
 set utilization_slack      0.01
-set die_width              2080.0
+set die_width              2056.32
 set die_aspect             0.75
 
-# Area that the clock tree, hold cells and repair add after placement. The
-# plan's 15 to 20 % counts from the synthesized netlist, and placement's own
-# repair already adds about 5 % of it. The checks scale a placed, unclocked
-# layout by this share.
-set area_growth            0.11
+# Area that the clock tree, hold cells, port buffers, repair and antenna
+# diodes add after placement, as measured on the routed layout of the same
+# netlist on the 2,080 x 1,560 um die: 1,086,357 um2 placed and 1,158,277
+# um2 routed. The checks scale a placed, unclocked layout by this share.
+set area_growth            0.066
 
 # Process-monitor keep-out, as fractions of the die and a size in um
 set keepout_x_fraction     0.35

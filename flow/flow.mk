@@ -170,10 +170,16 @@ check: $(FLOW_OUT)/3_place.odb
 	$(FLOW_ENV) $(PNR) flow/check_floorplan.tcl > $(FLOW_OUT)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -h "^PASS\|^FAIL\|^floorplan check\|rror" $(FLOW_OUT)/check_floorplan.log; exit $$status
 
+# The same judgement on the routed layout, where utilization is measured
+# rather than projected.
+check-final: $(FLOW_OUT)/final.odb
+	$(FLOW_ENV) $(PNR) flow/check_final.tcl > $(FLOW_OUT)/check_final.log 2>&1; \
+	    status=$$?; grep -h "^PASS\|^FAIL\|^final check\|rror" $(FLOW_OUT)/check_final.log; exit $$status
+
 pictures: $(FLOW_OUT)/3_place.odb flow/pictures.tcl
 	FLOW_OUT=$(FLOW_OUT) $(PICTURE_TOOL) flow/pictures.tcl > $(FLOW_OUT)/pictures.log 2>&1 || { tail -20 $(FLOW_OUT)/pictures.log; exit 1; }
 	cp $(FLOW_OUT)/3_place.png runs/rscp_place.png
 	cp $(FLOW_OUT)/3_place_congestion.png runs/rscp_place_congestion.png
 
-.PHONY: floorplan place groute check pictures cts route final gds final-picture FORCE
+.PHONY: floorplan place groute check check-final pictures cts route final gds final-picture FORCE
 FORCE:

@@ -12,27 +12,6 @@ load_corners 5_cts
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# The channels between the macros of a row carry every vertical wire
-# between the band and the streets; their vertical layers get their own
-# adjustment.
-set macros [find_macros]
-foreach row $macro_rows {
-    set boxes [lsort -integer -index 0 [lmap role [lindex $row 1] {
-        set box [[dict get $macros $role] getBBox]
-        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]]
-    for {set i 1} {$i < [llength $boxes]} {incr i} {
-        lassign [lindex $boxes [expr {$i - 1}]] west_x0 west_y0 west_x1 west_y1
-        lassign [lindex $boxes $i] east_x0 east_y0 east_x1 east_y1
-        set channel [list [um $west_x1] [um [expr {min($west_y0, $east_y0)}]] \
-                          [um $east_x0] [um [expr {max($west_y1, $east_y1)}]]]
-        foreach {layer adjustment} $channel_adjustments {
-            set_global_routing_region_adjustment $channel -layer $layer -adjustment $adjustment
-        }
-    }
-}
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Overflow is counted here and judged at the end of the stage

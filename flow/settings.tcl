@@ -225,16 +225,6 @@ set route_adjustments {
     Metal5  0.15
 }
 
-# The 40 um channels between the macros of rows A, B, S2 and N2 carry the
-# vertical wires between band and streets. With the adjustments above they
-# showed up to 32 tracks over on a gcell edge, which the detailed route
-# closed without a marker, so their vertical layers are given their whole
-# capacity and the overflow left points at real crowding.
-set channel_adjustments {
-    Metal2  0.00
-    Metal4  0.00
-}
-
 # Overflow counts tracks over the adjusted capacity, and every edge over
 # it still had free tracks. Routes of 135 to 449 tracks closed in detail
 # without a routing marker, so the limit stops only a clear change.

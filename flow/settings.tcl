@@ -117,6 +117,11 @@ set macro_strap_width      2.0
 set macro_strap_pitch      20.0
 set macro_strap_offset     5.0
 
+# Each rail meets a TopMetal1 strap through a via stack two cuts wide.
+# Stacks as wide as the strap, at every row, closed most of the Metal2 and
+# Metal4 tracks under the straps, one column in every 45 um.
+set rail_via_columns       2
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------

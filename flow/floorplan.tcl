@@ -82,13 +82,15 @@ foreach row $macro_rows {
             set x [expr {$x - $macro_channel}]
         }
     } else {
-        set x [expr {$core_xlo + $start}]
-        foreach role $members {
-            set width [lindex [macro_size [dict get $macros $role]] 0]
-            set x [expr {ceil($x / $site_width) * $site_width}]
-            dict set positions $role $x
-            set x [expr {$x + $width + $macro_channel}]
-        }
+        # The corridor walls stand on gcell edges, so that no gcell beside
+        # them is split by a macro and left with a few tracks.
+        lassign $start west_gap east_gap
+        set first [lindex $members 0]
+        set last [lindex $members end]
+        set width [lindex [macro_size [dict get $macros $first]] 0]
+        dict set positions $first [expr {ceil(($core_xlo + $west_gap + $width) / $route_gcell) * $route_gcell - $width}]
+        set width [lindex [macro_size [dict get $macros $last]] 0]
+        dict set positions $last [expr {floor(($core_xhi - $east_gap - $width) / $route_gcell) * $route_gcell}]
     }
     set row_top [expr {$row_bottom($row_name) + [row_height $members]}]
     foreach role $members {
@@ -158,10 +160,37 @@ foreach {lower upper} {S2 A B N2} {
         set xhi [expr {max($xhi, [um [$box xMax]])}]
     }
     set slot_bottom [expr {$row_bottom($lower) + [row_height [row_members $lower]]}]
-    set slot [list [expr {$xlo - $macro_halo}] [expr {$slot_bottom - $macro_halo}] \
-        [expr {$xhi + $macro_halo}] [expr {$row_bottom($upper) + $macro_halo}]]
+    set slot [list [expr {max($core_xlo, $xlo - $macro_halo)}] [expr {$slot_bottom - $macro_halo}] \
+        [expr {min($core_xhi, $xhi + $macro_halo)}] [expr {$row_bottom($upper) + $macro_halo}]]
     create_blockage -region $slot
     cut_rows_at $slot
+}
+
+# Wires between the corridors or gaps and the street or band turn round
+# the macro corners on the open side of each inner row, and crowd the
+# gcells there, so those corners hold no cells.
+foreach row $macro_rows {
+    lassign $row row_name members start pins
+    if {$start eq "east"} {
+        continue
+    }
+    set boxes [lmap role $members {[dict get $macros $role] getBBox}]
+    if {$pins eq "north"} {
+        set y [tcl::mathfunc::max {*}[lmap box $boxes {um [$box yMax]}]]
+    } else {
+        set y [tcl::mathfunc::min {*}[lmap box $boxes {um [$box yMin]}]]
+    }
+    foreach box $boxes {
+        foreach x [list [um [$box xMin]] [um [$box xMax]]] {
+            if {$x <= $core_xlo + $macro_halo || $x >= $core_xhi - $macro_halo} {
+                continue
+            }
+            set corner [list [expr {max($core_xlo, $x - $corner_clearance)}] [expr {$y - $corner_clearance}] \
+                [expr {min($core_xhi, $x + $corner_clearance)}] [expr {$y + $corner_clearance}]]
+            create_blockage -region $corner
+            cut_rows_at $corner
+        }
+    }
 }
 
 # ------------------------------------------------------------------

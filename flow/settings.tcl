@@ -60,28 +60,30 @@ set keepout_size           150.0
 set keepout_layers         {Metal1 Metal2 Metal3}
 
 # Macro rows from south to north. Each row lists its macros west to east,
-# where the row starts (x in um, or east for flush with the east edge) and
-# the side that the pins face. Rows with pins north are flipped (FS). The
-# inner rows start 130 um further east than in the first floorplan, because
-# their west ends carry the traffic between the centre band and the streets
-# and were the most congested places at global route.
+# where they stand and the side that the pins face. Rows with pins north
+# are flipped (FS). The outer rows stand flush with the east edge. The
+# inner rows keep a west and an east gap (widths in um) and leave the
+# space between their two macros as a corridor, which carries the traffic
+# between the centre band and the streets. The gaps let the corner regions
+# and the lanes reach the band without crossing that corridor.
 set macro_rows {
-    {S1  {spec0   bank0}     east  north}
-    {S2  {spec1   bank1}     380   south}
-    {A   {cap_dw0 cap_mid0}  250   north}
-    {B   {cap_dw1 cap_mid1}  250   south}
-    {N2  {spec2   bank2}     380   north}
-    {N1  {spec3   bank3}     east  south}
+    {S1  {spec0   bank0}     east       north}
+    {S2  {spec1   bank1}     {100 200}  south}
+    {A   {cap_dw0 cap_mid0}  {100 200}  north}
+    {B   {cap_dw1 cap_mid1}  {100 200}  south}
+    {N2  {spec2   bank2}     {100 200}  north}
+    {N1  {spec3   bank3}     east       south}
 }
 
 # Streets S and N lie between S1 and S2 and between N2 and N1; the centre
-# band takes the height that is left between A and B. Two macros of a row
-# stand macro_channel apart, which leaves a channel with rows for vertical
-# wires; a 10 um slot there drew more wires than it could hold.
+# band takes the height that is left between A and B. The two macros of an
+# outer row stand macro_channel apart. The macro corners on the open side
+# of an inner row hold no cells for corner_clearance um each way.
 set street_height          140.0
 set macro_spacing          10.0
 set macro_channel          40.0
 set macro_halo             5.0
+set corner_clearance       30.0
 set max_region_utilization 0.60
 set region_slack           0.02
 
@@ -229,6 +231,10 @@ set route_adjustments {
     Metal4  0.15
     Metal5  0.15
 }
+
+# The global router's gcells are 15 Metal2 tracks square from the die
+# origin; the floorplan puts the corridor walls on their edges.
+set route_gcell            7.2
 
 # Overflow counts tracks over the adjusted capacity, and every edge over
 # it still had free tracks. Routes of 135 to 449 tracks closed in detail

@@ -10,7 +10,8 @@ load_design 2_2_pdn
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_route_target \
+    -density $place_density -random_seed $place_seed
 
 # A first legalization gives the spare and scan steps the cells' real rows
 detailed_placement

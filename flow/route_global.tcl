@@ -14,8 +14,10 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Overflow is counted here and judged at the end of the stage
-global_route -allow_congestion -verbose \
+# Overflow is counted here and judged at the end of the stage. Nets are
+# routed without regard to their slack, so that the router may move
+# critical nets off a crowded gcell too; repair on the routes follows.
+global_route -allow_congestion -verbose -critical_nets_percentage 0 \
     -congestion_report_file $out_dir/route_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -148,8 +148,10 @@ set sync_first_stage       stage1
 # ------------------------------------------------------------------
 
 # Target density is the planned utilization plus room for the tree and
-# repair cells that come later, held at the region limit.
+# repair cells that come later, held at the region limit. Cells swell
+# where global routing demand passes place_route_target of the capacity.
 set place_density          0.60
+set place_route_target     0.9
 set place_seed             1
 
 # ------------------------------------------------------------------

@@ -11,7 +11,9 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Overflow is reported, not fatal, since this route only judges the floorplan
+# Overflow is reported, not fatal, since this route only judges the
+# floorplan. The router writes its report only where some gcell overflows.
+file delete $out_dir/congestion.rpt
 global_route -allow_congestion -verbose \
     -congestion_report_file $out_dir/congestion.rpt \
     -guide_file $out_dir/route.guide
@@ -19,8 +21,13 @@ global_route -allow_congestion -verbose \
 # Overflow by region, from the congestion report's gcells
 region_geometry
 set overflow [dict create]
-set report [open $out_dir/congestion.rpt]
-while {[gets $report line] >= 0} {
+set lines {}
+if {[file exists $out_dir/congestion.rpt]} {
+    set report [open $out_dir/congestion.rpt]
+    set lines [split [read $report] \n]
+    close $report
+}
+foreach line $lines {
     if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
         set excess $tracks
     }
@@ -29,7 +36,6 @@ while {[gets $report line] >= 0} {
         dict set overflow $region [expr {[lookup $overflow $region 0] + $excess}]
     }
 }
-close $report
 puts [format "%-10s %10s" region "overflow"]
 dict for {region tracks} $overflow {
     puts [format "%-10s %10d" $region $tracks]

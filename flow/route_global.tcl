@@ -17,6 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Overflow is counted here and judged at the end of the stage. Nets are
 # routed without regard to their slack, so that the router may move
 # critical nets off a crowded gcell too; repair on the routes follows.
+file delete $out_dir/route_congestion.rpt
 global_route -allow_congestion -verbose -critical_nets_percentage 0 \
     -congestion_report_file $out_dir/route_congestion.rpt
 
@@ -32,6 +33,10 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
+
+# The router writes its report only where some gcell overflows, so the
+# report of the first route goes before the updated one is written.
+file delete $out_dir/route_congestion.rpt
 global_route -end_incremental
 
 estimate_parasitics -global_routing
@@ -44,8 +49,13 @@ report_corners repaired
 region_geometry
 set overflow [dict create]
 set total 0
-set report [open $out_dir/route_congestion.rpt]
-while {[gets $report line] >= 0} {
+set lines {}
+if {[file exists $out_dir/route_congestion.rpt]} {
+    set report [open $out_dir/route_congestion.rpt]
+    set lines [split [read $report] \n]
+    close $report
+}
+foreach line $lines {
     if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
         set excess $tracks
     }
@@ -55,7 +65,6 @@ while {[gets $report line] >= 0} {
         incr total $excess
     }
 }
-close $report
 puts [format "%-10s %10s" region "overflow"]
 dict for {region tracks} $overflow {
     puts [format "%-10s %10d" $region $tracks]

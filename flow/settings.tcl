@@ -238,10 +238,11 @@ set route_adjustments {
 # origin; the floorplan puts the corridor walls on their edges.
 set route_gcell            7.2
 
-# Overflow counts tracks over the adjusted capacity, and every edge over
-# it still had free tracks. Routes of 135 to 449 tracks closed in detail
-# without a routing marker, so the limit stops only a clear change.
-set route_overflow_limit   400
+# Overflow counts tracks over the adjusted capacity. The router stops
+# once every gcell edge has free tracks, so the overflow that it leaves
+# marks a crowded corner of the floorplan, and the detailed route starts
+# only from a global route without any.
+set route_overflow_limit   0
 set route_setup_limit      -0.10
 
 # ------------------------------------------------------------------

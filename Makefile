@@ -54,7 +54,7 @@ check-routed: $(FLOW_OUT)/final.gds
 	FLOW_OUT=$(FLOW_OUT) python3 flow/check_routed.py
 
 # The project's own checks on the routed layout and its netlist.
-signoff-own: check check-routed xcheck
+signoff-own: check check-final check-routed xcheck
 	$(MAKE) scan-flush NETLIST=$(FLOW_OUT)/final.v
 
 signoff-command: $(FLOW_OUT)/final.gds

@@ -23,5 +23,5 @@ gui::show {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 1400 $out_dir/final.png
+    save_image -width 900 $out_dir/final.png
 } false

@@ -173,6 +173,9 @@ set spare_share_slack      0.005
 set spare_reach            100.0
 set spare_cover_radius     95.0
 set spare_grid             10.0
+# The raw core reset may reach only its synchronizer, so spare flops never
+# take it from a neighbour.
+set spare_raw_resets       {rst_core_n}
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -239,10 +242,11 @@ set route_adjustments {
 set route_gcell            7.2
 
 # Overflow counts tracks over the adjusted capacity. The router stops
-# once every gcell edge has free tracks, so the overflow that it leaves
-# marks a crowded corner of the floorplan, and the detailed route starts
-# only from a global route without any.
-set route_overflow_limit   0
+# once every gcell edge has free tracks, which leaves 2 to 6 tracks over
+# the adjusted capacity at macro corners, depending on the placement; the
+# detailed route closes them. More than 10 marks a crowded corner of the
+# floorplan, and the detailed route does not start.
+set route_overflow_limit   10
 set route_setup_limit      -0.10
 
 # ------------------------------------------------------------------

@@ -197,6 +197,9 @@ foreach inst [$block getInsts] {
     if {$driver ne "NULL" && [string match "sg13g2_tie*" [[$driver getMaster] getName]]} {
         continue
     }
+    if {[$reset_net getName] in $spare_raw_resets} {
+        continue
+    }
     dict lappend ungated $clock $inst
 }
 foreach clock [list $scan_core_clock $scan_fabric_clock] {

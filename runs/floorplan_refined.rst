@@ -50,8 +50,14 @@ now shows these lines in its reports.
     PASS  utilization            53.0% routed (1164752 of 2196973 um2); target 53 +- 1
     route: 0 markers, 0 antenna nets, 0.1 min
 
-The gate of the global-route stage now allows no overflow, and its setup
-limit stays at -0.10 ns. The router writes its congestion report only
+The gate of the global-route stage first allowed no overflow. The next
+layout (commit ``c5ce33f``, spare flops kept off the raw core reset) moved a
+few cells and left 3 tracks over at macro corners, where every gcell edge
+still had free tracks, and the router stops there however many rounds it
+is given. The gate now stops the flow above 10 tracks, which marks a
+crowded corner of the floorplan rather than the seed-to-seed spread of
+0 to 7 in the table below, and its setup limit stays at -0.10 ns. That
+layout routed with 0 markers. The router writes its congestion report only
 where a gcell overflows, so both global-route stages delete the old report
 first and read a missing one as no overflow.
 

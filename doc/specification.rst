@@ -656,30 +656,44 @@ Mode       ``scan_en``  ``test_mode``  Clocks
 
 Utilization is defined as the standard-cell area (logic, buffers, clock
 tree, hold cells, ties and spare cells, without fill or decap) over the core
-area less the macros and the keep-out. It must be 53%.
+area less the macros and the keep-out. It must be 53%, within one point.
 
-The die is derived from the measured cell area. The synthesized netlist
-with its scan flops, spare cells and placement repair places about
-1.083 mm2 of standard cells at global placement (measured). The clock tree, hold cells and repair are expected to add
-11% of that, which gives about 1.202 mm2. The plan's 15 to 20% counted from
-the synthesized netlist, and placement's own repair already adds about 5%.
-At 53% the cells need 2.268 mm2 of free area. The macros take
-8 x 596.48 x 118.78 um plus 4 x 702.83 x 136.97 um, that is 0.952 mm2, and
-the keep-out 0.0225 mm2. The core therefore needs 3.242 mm2, which as a 4:3
-rectangle is 2,080 x 1,560 um. The macro rows of section 8.2 reach the die
-edges, so the core fills the die up to the last whole site and row
-(2,079.84 x 1,557.36 um) and the block has no supply ring.
+The die is derived from the routed cell area. On a first die of
+2,080 x 1,560 um the synthesized netlist with its scan flops, spare cells
+and placement repair placed 1,086,357 um2 of standard cells, and its routed
+layout held 1,158,277 um2, so the clock tree, hold cells, port buffers, repair and
+antenna diodes add 6.6% after placement. At 53% the routed cells need
+2.185 mm2 of free area. The macros take 8 x 596.48 x 118.78 um plus
+4 x 702.83 x 136.97 um, that is 0.952 mm2, and the keep-out 0.0225 mm2, so
+the core needs 3.160 mm2, a 4:3 rectangle of about 2,052.6 x 1,539.4 um. A
+4:3 outline falls on whole sites and rows only in steps of 10.08 x 7.56 um
+(21 sites, 2 rows), and 204 steps give 2,056.32 x 1,542.24 um, that is
+4,284 sites by 408 rows. The macro rows of section 8.2 reach the die edges,
+so the core equals the die and the block has no supply ring.
 
-The plan's die of 1,806 x 1,355 um rested on 0.66 mm2 of synthesized logic.
-The measured netlist placed on it at 73.7%, or 86.6% with the tree, hold
-cells and repair, as recorded in the run record *Floorplan runs at global
-placement*. On the present die the placement of ``make test`` at commit
-9514050 measures 1,086,357 um2 of cells in 2,264,694 um2, which is 48.0%
-placed and 53.2% projected with the 11% for the tree, hold cells and
-repair.
+The plan's die of 1,806 x 1,355 um rested on 0.66 mm2 of synthesized logic,
+and the measured netlist placed on it at 73.7%, as recorded in the run
+record *Floorplan runs at global placement*. The first die assumed 11% of
+growth after placement and routed at 51.1%, as recorded in the run record
+*Floorplan refinement for utilization and global-route overflow*. The routed layout of commit c5ce33f measures the figures listed
+in the following table.
 
-The outline is still to be fixed at RTL freeze from the placed and clocked
-area, and then joins the sign-off limits.
+======================================  ==========================================
+Figure                                  Value
+======================================  ==========================================
+Utilization at placement                49.5%
+Projected with 6.6% growth              52.7%
+Utilization routed                      52.7% (1,158,718 of 2,196,973 um2)
+Standard cells routed, without fill     69,963 and 12 macros
+Spare groups                            169, 36,796 um2, 3.18% of the routed
+                                        cell area
+Farthest logic cell from a group        94.5 um
+======================================  ==========================================
+
+The cell count is more than twice the 31,000 planned, because the plan
+counted about 0.66 mm2 of logic. The count is not a sign-off target
+(section 12), but the routed check (``make check-routed``) still compares
+it with the planned count and fails on it.
 
 8.2 Macro rows
 --------------
@@ -694,83 +708,97 @@ corner of the die.
 Row          y (um)               Macros, west to east (x in um)        Orient  Pins
                                                                                 face
 ===========  ===================  ====================================  ======  =====
-S1           0 to 137.0           ``spec0`` at 739.7, ``bank0`` at      FS      north
-                                  1,376.6, flush east
+S1           0 to 137.0           ``spec0`` at 716.2, ``bank0`` at      FS      north
+                                  1,353.1, flush east
 Street S     137.0 to 277.0       lane 0
-S2           277.0 to 413.9       ``spec1`` at 380.2, ``bank1`` at      N       south
-                                  1,016.6, 360.4 um free at the east
-                                  end
+S2           277.0 to 413.9       ``spec1`` at 101.9, ``bank1`` at      N       south
+                                  1,152.0
 Slot         413.9 to 423.9       blocked, no rows
-A            423.9 to 542.7       ``cap_dw0`` at 250.1, ``cap_mid0``    FS      north
-                                  at 886.6, 596.8 um free at the east
-                                  end
-Centre band  542.7 to 1,014.6     correlators, capture, energy,
+A            423.9 to 542.7       ``cap_dw0`` at 101.9, ``cap_mid0``    FS      north
+                                  at 1,252.8
+Centre band  542.7 to 999.5       correlators, capture, energy,
                                   result, keep-out
-B            1,014.6 to 1,133.4   ``cap_dw1`` at 250.1, ``cap_mid1``    N       south
-                                  at 886.6
-Slot         1,133.4 to 1,143.4   blocked, no rows
-N2           1,143.4 to 1,280.4   ``spec2`` at 380.2, ``bank2`` at      FS      north
-                                  1,016.6
-Street N     1,280.4 to 1,420.4   lane 1
-N1           1,420.4 to 1,557.4   ``spec3`` at 739.7, ``bank3`` at      N       south
-                                  1,376.6, flush east
+B            999.5 to 1,118.3     ``cap_dw1`` at 101.9, ``cap_mid1``    N       south
+                                  at 1,252.8
+Slot         1,118.3 to 1,128.3   blocked, no rows
+N2           1,128.3 to 1,265.3   ``spec2`` at 101.9, ``bank2`` at      FS      north
+                                  1,152.0
+Street N     1,265.3 to 1,405.3   lane 1
+N1           1,405.3 to 1,542.2   ``spec3`` at 716.2, ``bank3`` at      N       south
+                                  1,353.1, flush east
 ===========  ===================  ====================================  ======  =====
 
-The two macros of each row stand 40 um apart, and the channel between them
-holds rows of cells for vertical wires, because a 10 um slot drew more wires
-than it could hold. A row of one 1P and one 2P macro is therefore
-596.48 + 40 + 702.83 = 1,339.3 um long, and a row of two 1P macros
-1,233.0 um. The inner rows S2, A, B and N2 start 130 um further east than
-in the first floorplan, because their west ends carry the traffic between
-the band and the streets and were the most congested places at global
-route. The 10 um slots between back-to-back rows are blocked and hold no
-rows, since a cell there could reach its street only around a macro. The
-streets are 140 um tall.
+The outer rows S1 and N1 stand flush with the east edge, and their two
+macros stand 40 um apart with rows of cells in the channel between them.
+The inner rows S2, A, B and N2 keep a gap of about 100 um at the west edge
+and about 200 um at the east edge (201.5 um in S2 and N2, 207.0 um in A and
+B). The space between their two macros is an open corridor, 453.6 um wide
+in S2 and N2 and 554.4 um in A and B, which carries the traffic between the
+centre band and the streets. The gaps let the corner regions and the lanes
+east of their banks reach the band without turning round a corridor wall.
+
+The corridor walls stand on the global router's 7.2 um gcell edges (x 698.4,
+1,152.0 and 1,252.8 um), because a macro edge inside a gcell leaves that
+gcell a few tracks and made it overflow. The macro corners on the open side
+of an inner row hold no cells for 30 um each way, to leave their tracks to
+the wires that turn there. The 10 um slots between back-to-back rows are
+blocked over their whole length, since a cell there could reach its street
+only around a macro. The streets are 140 um tall.
 
 The macros block Metal1 to Metal4, and Metal5 is a horizontal layer, so the
-free ends of the rows and the channels are the only paths for vertical
-traffic below Metal5. The west ends carry the AHB and register traffic and
-the sequencer's control. The east ends carry the midamble copy, the spectra
-broadcast between the streets and the result traffic.
+gaps, the corridors and the channels of the outer rows are the only paths
+for vertical traffic below Metal5. The west gap carries the AHB and register
+traffic and the sequencer's control. The east gap carries the midamble copy,
+the spectra broadcast between the streets and the result traffic.
 
 8.3 Regions
 -----------
 
 The cell rows are divided into regions. A street holds the rows between its
-two macro rows, the band those between rows A and B, each with the channels
-of its rows, and the row ends hold the rows west and east of the macro rows.
-The floorplan check reports the utilization of each region, which must stay
-within about 60%. The figures measured at placement by ``make test`` at commit
-9514050 are listed in the following table.
+two macro rows, and the band those between rows A and B, each with the
+corridors and channels of its rows. The west and east gaps hold the rows
+beyond the ends of the macro rows. The floorplan check reports the
+utilization of each region, which must stay within 60%, with 2 points of
+tolerance. The figures of commit c5ce33f at placement (``make check``) and
+on the routed layout (``make check-final``) are listed in the following
+table.
 
-=================  ===========  ===============================  ==========  =====
-Region             Row area     Planned units                    Cell area   Util.
-                   (um2)                                         (um2)
-=================  ===========  ===============================  ==========  =====
-Street S               301,713  lane 0                              153,932  51.0%
-Street N               301,713  lane 1                              161,217  53.4%
-Centre band            949,038  correlators, capture, energy,       488,346  51.5%
+=================  ===========  ===============================  ======  ======
+Region             Row area     Planned units                    Placed  Routed
+                   (um2)
+=================  ===========  ===============================  ======  ======
+Street S               343,941  lane 0                           55.1%   58.6%
+Street N               343,941  lane 1                           52.1%   55.5%
+Centre band          1,007,239  correlators, capture, energy,    54.4%   58.2%
                                 result
-Row ends, west         365,932  registers, AHB slave, bridge,       165,052  45.1%
+West gap               241,983  registers, AHB slave, bridge,    49.4%   52.6%
                                 sequencer
-Row ends, east         244,218  repeaters and spare groups          117,811  48.2%
-Total                2,162,614  all                               1,086,358  50.2%
-=================  ===========  ===============================  ==========  =====
+East gap               103,178  repeaters and spare groups       48.9%   51.3%
+=================  ===========  ===============================  ======  ======
 
-The row area leaves out the macro halos, the blocked slots and the
-keep-out, so the total exceeds the utilization of section 8.1. The centre
-band is the one to watch, because the correlator array is the largest unit
-and its cells are mostly adders and flops.
+The row area leaves out the macro halos, the blocked slots and corners and
+the keep-out, so the regions exceed the utilization of section 8.1. Street
+S is the fullest region, and the band is the one to watch, because the
+correlator array is the largest unit and its cells are mostly adders and
+flops.
+
+The global route of the same layout leaves 3 tracks over the adjusted
+capacity, one gcell each in street S, the band and street N. All three lie
+at macro corners, two of them at the west walls of the corridors of S2 and
+A, inside the keep-out's columns. The router stops once every gcell edge
+has free tracks, which leaves 2 to 6 such tracks depending on the
+placement, and the detailed route closes them with 0 markers. The flow
+stops before the detailed route at more than 10.
 
 8.4 Keep-out and pins
 ---------------------
 
 The process monitor of the top level needs a 150 x 150 um keep-out, centred
-0.35 W = 728.0 um from the west edge at half the height, 780.0 um. It spans
-x 653.0 to 803.0 um and y 705.0 to 855.0 um, inside the centre band, and
+0.35 W = 719.7 um from the west edge at half the height, 771.1 um. It spans
+x 644.7 to 794.7 um and y 696.1 to 846.1 um, inside the centre band, and
 holds no cell, no row and no Metal1 to Metal3 shape. The band keeps
-162.3 um clear below it and 159.6 um above it, and signals may cross the
-keep-out on Metal4 and Metal5.
+153.4 um clear below and above it, and signals may cross the keep-out on
+Metal4 and Metal5.
 
 The pins are placed on the stretches listed in the following table. The
 west and east stretches lie beside the band, 10 um inside its edges, and
@@ -781,11 +809,11 @@ count.
 ============  =====================  =====================  =====  ===========
 Edge          Span (um)              Ports                  Pins   Pitch (um)
 ============  =====================  =====================  =====  ===========
-West          y 552.7 to 1,004.6     samples                98     4.6
-East          y 552.7 to 1,004.6     results, ``irq``       35     12.9
-North         x 10.0 to 729.7        AHB-Lite, clocks,      94     7.7
+West          y 552.7 to 989.5       samples                98     4.5
+East          y 552.7 to 989.5       results, ``irq``       35     12.5
+North         x 10.0 to 706.2        AHB-Lite, clocks,      94     7.4
                                      ``rst_core_n``
-South         x 10.0 to 729.7        test                   20     36.0
+South         x 10.0 to 706.2        test                   20     34.8
 ============  =====================  =====================  =====  ===========
 
 8.5 Power grid and IR drop
@@ -795,6 +823,11 @@ The grid uses Metal1 followpins, horizontal Metal5 straps that also connect
 the macros' Metal4 supply pins, and vertical TopMetal1 straps. The block's
 supply pins are on TopMetal1, and TopMetal2 is left to the chip. Signals
 route on Metal1 to Metal5.
+
+Each rail meets a TopMetal1 strap through a via stack two cuts wide. Stacks
+as wide as the 4 um strap left 7 of the 17 vertical tracks in one gcell
+column of every 45 um, and the wires crossing a macro row overflowed such a
+column where it fell beside a macro wall.
 
 Static IR drop must stay within 2% of 1.2 V, that is 24 mV, on each rail.
 The block is a single level, so the whole budget belongs to this level.
@@ -953,8 +986,10 @@ Clocks, uncertainty, corners        section 7.1, no negative slack
 Port delays                         section 9
 Port drivers and loads              ``sg13g2_buf_4`` (clocks
                                     ``sg13g2_buf_8``) into 20 fF
-Utilization                         53%, spare cells included
-Region utilization                  within about 60%
+Die outline                         2,056.32 x 1,542.24 um (section 13)
+Utilization                         53% within one point, spare cells
+                                    included
+Region utilization                  within 60%
 Spare cells                         3% of cell area, every logic cell within
                                     100 um of a group
 Static IR drop                      2% on each rail
@@ -979,6 +1014,13 @@ synthesis runs (section 3).
 13. RTL freeze
 ==============
 
-The RTL is not frozen yet. At freeze the die outline is fixed from the placed
-and clocked area and joins the sign-off limits. RTL coverage and mutants
-already run on every change, in ``make test``.
+The RTL is frozen at commit b815799, the last change to the RTL, which
+follows the hazard assertions of the lane banks. A later change to the RTL
+needs a reason from a report, a review or a failing test, and the reason is
+recorded in a run record.
+
+The routed layout of commit c5ce33f holds 1.159 mm2 of standard cells after
+the clock tree, hold cells and repair (section 8.1). At 53% this area gives
+the outline of 2,056.32 x 1,542.24 um, which is now fixed and can join the
+sign-off limits. RTL coverage and mutants run on every change, in
+``make test``.

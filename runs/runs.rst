@@ -23,7 +23,15 @@ trial netlist         9514050    placement       -0.16   -0.54   n/a    n/a     
 back end B3           38689e1    detailed route  +0.148  0       n/a    224       1        1.13         backend.rst
 back end B5           9ab96c4    final           +0.080  0       0.102  183       0        1.16         backend.rst
 back end B8           0bd65e9    final           +0.514  0       0.106  223       0        1.16         backend.rst
+sign-off first        0bd65e9    sign-off        +0.489  0       0.107  223       0        1.158        signoff_first.rst
+sign-off second       e6646b5    sign-off        +0.466  0       0.098  223       0        1.158        signoff_second.rst
+floorplan F1-F13      caf09fe    global route    +0.21   n/a     n/a    0-699     n/a      1.16         floorplan_refined.rst
+refined, routed       34eaab5    final           +0.612  0       0.096  0         0        1.165        floorplan_refined.rst
+sign-off third        b2c3916    sign-off        +0.655  0       0.090  0         0        1.165        signoff_final.rst
+sign-off final        c5ce33f    sign-off        +0.528  0       0.098  3         0        1.159        signoff_final.rst
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===================
 
-DRC here is the router's marker count. The kit's DRC deck and LVS are
-reported in the sign-off records.
+DRC here is the router's marker count. The kit's DRC deck and LVS pass in
+every sign-off run, and are reported in the sign-off records. The third
+sign-off run failed only crossings (eight spare flops on the raw core
+reset), and the final one gives SIGNOFF PASS.

@@ -1011,6 +1011,28 @@ hierarchy does not apply, because the block is a single level. The cell
 count is not a target, and its measured value is recorded with the
 synthesis runs (section 3).
 
+The sign-off run ``full4`` on the routed layout of commit c5ce33f gave the
+results listed in the following table. Slack is given at the slow, typical
+and fast corners in that order.
+
+==================================  ========================================
+Figure                              Value
+==================================  ========================================
+Checks                              29 pass, 0 fail, 5 not applicable
+Setup slack, ``func`` (ns)          +0.528, +1.631, +2.116
+Hold slack, ``func`` (ns)           +0.265, +0.169, +0.098
+Setup slack, ``shift`` (ns)         +26.988, +28.178, +28.824
+Hold slack, ``shift`` (ns)          +0.265, +0.169, +0.098
+Clock insertion delay, slow (ns)    1.763 ``clk_core``, 0.404 ``clk_fabric``
+Clock skew (ns)                     0.265 over all registers, 0.069 at
+                                    the ports
+Power, workload, typical (mW)       44.8, of which clock 12.9
+Static IR drop                      0.21% on VDD, 0.20% on VSS
+DRC                                 0 violations
+LVS                                 clean
+Wire length (m)                     3.976
+==================================  ========================================
+
 13. RTL freeze
 ==============
 

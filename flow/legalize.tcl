@@ -12,6 +12,12 @@ load_design 3_3_scan
 # scan_en and test_mode are held by case analysis in this mode, and would
 # keep all their loads; -case_ports buffers them like any other net.
 repair_design -case_ports
+
+# Flops that drive a whole lane's multiplier inputs are left weak by
+# synthesis, and their slow edges cost up to 0.8 ns at placement; timing
+# repair on placement wires buffers and sizes them before the tree.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 global_connect
 detailed_placement
 check_placement

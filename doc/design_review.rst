@@ -116,8 +116,9 @@ The results of the checks that cover the findings are listed in the
 following table. The figures of the front end come from ``make test`` at
 commit 9514050, which runs the lock, design, bench, coverage and mutant
 checks of the sign-off command and the project's own checks. The figures of
-the layout come from the routed layout of commit c5ce33f, through the
-project's own checks and the sign-off run ``full4``.
+the layout come from the routed layout of commit 94381b3, through the
+project's own checks and the sign-off run recorded in *Sign-off run on the
+refined floorplan*, which gives SIGNOFF PASS.
 
 ==============================  ==============================================  ========
 Check                           Result                                          Status
@@ -132,23 +133,23 @@ Four-state check                no control output unknown after either reset    
 Scan flush                      9 chains, 0 mismatches (``make scan-flush``)    pass
 Equivalence of the placed       equivalent                                      pass
 netlist
-Floorplan check at placement    macro spacing 10.0 um, regions within 55.1%,    pass
-                                utilization 49.5% placed and 52.7% projected,
+Floorplan check at placement    macro spacing 10.0 um, regions within 55.6%,    pass
+                                utilization 49.5% placed and 52.8% projected,
                                 spare share 3.18%, farthest cell 94.5 um
-Utilization after the clock     52.7% routed (1,158,718 of 2,196,973 um2),      pass
-tree                            regions within 58.6% (``make check-final``)
+Utilization after the clock     52.6% routed (1,155,974 of 2,196,973 um2),      pass
+tree                            regions within 58.2% (``make check-final``)
 Keep-out contents               no cell, row or grid shape on Metal1 to         pass
                                 Metal3 at placement, 0 shapes routed
                                 (``make check`` and ``make check-routed``)
-Global route over the keep-out  3 tracks over the adjusted capacity, 2 of them  pass
-columns                         at corridor walls in the keep-out's columns,
-                                0 markers after the detailed route
+Global route over the keep-out  2 tracks over the adjusted capacity, none       pass
+columns                         without free tracks, 0 markers after the
+                                detailed route
 DRC                             0 violations of 590 rules, macros as black      pass
                                 boxes
-LVS                             164,977 instances and 70,771 nets               pass
+LVS                             165,100 instances and 70,931 nets               pass
                                 compared, 0 opens, 0 shorts
-Static IR drop                  0.21% on VDD (2.56 mV), 0.20% on VSS            pass
-                                (2.34 mV), at most 2%
+Static IR drop                  0.20% on VDD (2.40 mV), 0.21% on VSS            pass
+                                (2.49 mV), at most 2%
 Estimator at ``LANES`` 1, 2, 4  cycle counts of section 4.4 of the              pass
                                 specification, unit simulation
 Synthesis at ``LANES`` 1 to 4   all four map, run record *Synthesis cell        pass
@@ -159,8 +160,8 @@ The DRC ran the kit's main rules without its extra rules and without the
 density check, and neither DRC nor LVS looks inside the SRAM macros. The
 spare-usage list and the A1 equivalence proof have not been run, because
 revision A1 is not built yet, so R4 and R8 are covered only in part. The
-scan flush has not been run again on the routed netlist, and the
-comparison of RTL and netlist in run ``full4`` rests 373 of 28,427 points
+scan flush passes on the routed netlist of commit 94381b3 as well, and the
+comparison of RTL and netlist in the sign-off run rests 373 of 28,427 points
 (in the energy unit's cross products) on 20,000 random cycles instead of a
 proof. The estimator's unit simulation is not part of the repository's
 tests.

@@ -675,25 +675,26 @@ The plan's die of 1,806 x 1,355 um rested on 0.66 mm2 of synthesized logic,
 and the measured netlist placed on it at 73.7%, as recorded in the run
 record *Floorplan runs at global placement*. The first die assumed 11% of
 growth after placement and routed at 51.1%, as recorded in the run record
-*Floorplan refinement for utilization and global-route overflow*. The routed layout of commit c5ce33f measures the figures listed
-in the following table.
+*Floorplan refinement for utilization and global-route overflow*. The
+routed layout of commit 94381b3 measures the figures listed in the
+following table.
 
 ======================================  ==========================================
 Figure                                  Value
 ======================================  ==========================================
 Utilization at placement                49.5%
-Projected with 6.6% growth              52.7%
-Utilization routed                      52.7% (1,158,718 of 2,196,973 um2)
-Standard cells routed, without fill     69,963 and 12 macros
+Projected with 6.6% growth              52.8%
+Utilization routed                      52.6% (1,155,974 of 2,196,973 um2)
+Standard cells routed, without fill     70,121 and 12 macros
 Spare groups                            169, 36,796 um2, 3.18% of the routed
                                         cell area
 Farthest logic cell from a group        94.5 um
 ======================================  ==========================================
 
-The cell count is more than twice the 31,000 planned, because the plan
-counted about 0.66 mm2 of logic. The count is not a sign-off target
-(section 12), but the routed check (``make check-routed``) still compares
-it with the planned count and fails on it.
+The cell count is more than twice the estimate of about 31,000, because
+the plan counted about 0.66 mm2 of logic. The routed check (``make
+check-routed``) measures it against the estimate, and it is listed as an
+open item.
 
 8.2 Macro rows
 --------------
@@ -759,7 +760,7 @@ two macro rows, and the band those between rows A and B, each with the
 corridors and channels of its rows. The west and east gaps hold the rows
 beyond the ends of the macro rows. The floorplan check reports the
 utilization of each region, which must stay within 60%, with 2 points of
-tolerance. The figures of commit c5ce33f at placement (``make check``) and
+tolerance. The figures of commit 94381b3 at placement (``make check``) and
 on the routed layout (``make check-final``) are listed in the following
 table.
 
@@ -767,13 +768,13 @@ table.
 Region             Row area     Planned units                    Placed  Routed
                    (um2)
 =================  ===========  ===============================  ======  ======
-Street S               343,941  lane 0                           55.1%   58.6%
-Street N               343,941  lane 1                           52.1%   55.5%
-Centre band          1,007,239  correlators, capture, energy,    54.4%   58.2%
+Street S               343,941  lane 0                           55.6%   58.2%
+Street N               343,941  lane 1                           52.0%   55.9%
+Centre band          1,007,239  correlators, capture, energy,    54.3%   57.9%
                                 result
-West gap               241,983  registers, AHB slave, bridge,    49.4%   52.6%
+West gap               241,983  registers, AHB slave, bridge,    49.5%   52.8%
                                 sequencer
-East gap               103,178  repeaters and spare groups       48.9%   51.3%
+East gap               103,178  repeaters and spare groups       49.3%   51.1%
 =================  ===========  ===============================  ======  ======
 
 The row area leaves out the macro halos, the blocked slots and corners and
@@ -782,12 +783,12 @@ S is the fullest region, and the band is the one to watch, because the
 correlator array is the largest unit and its cells are mostly adders and
 flops.
 
-The global route of the same layout leaves 3 tracks over the adjusted
-capacity, one gcell each in street S, the band and street N. All three lie
-at macro corners, two of them at the west walls of the corridors of S2 and
-A, inside the keep-out's columns. The router stops once every gcell edge
-has free tracks, which leaves 2 to 6 such tracks depending on the
-placement, and the detailed route closes them with 0 markers. The flow
+The global route of commit c5ce33f left 3 tracks over the adjusted
+capacity, one gcell each in street S, the band and street N, and that of
+commit 94381b3 leaves 2. Those of c5ce33f lay at macro corners, two of
+them at the west walls of the corridors of S2 and A, inside the keep-out's
+columns. The router stops once every gcell edge has free tracks, which
+leaves 2 to 6 such tracks depending on the placement, and the detailed route closes them with 0 markers. The flow
 stops before the detailed route at more than 10.
 
 8.4 Keep-out and pins
@@ -886,8 +887,12 @@ cannot give. The result port therefore has a two-entry skid buffer.
 At the end of the trial-netlist stage, placed timing at the slow corner with
 scan flops, clock gates, variation and uncertainty must be within 5% of the
 period, a WNS no worse than -0.36 ns. The placement of ``make test`` at
-commit 9514050 measures a WNS of -0.16 ns with ideal clocks, in the complex
-multiplier of lane 0.
+commit 9514050, on the first die, measured a WNS of -0.16 ns with ideal
+clocks, in the complex multiplier of lane 0. On the refined floorplan the
+weak flops that drive a lane's multiplier inputs across the corridor
+missed by 0.76 ns (TNS -24.8 ns), so the placement stage now repairs setup
+timing before the clock tree, and the placement of commit 94381b3 measures
+a WNS of 0.00 ns and a TNS of 0.
 
 10. Revision A1 hooks
 =====================
@@ -918,23 +923,24 @@ gates.
 10.3 Spare cells
 ----------------
 
-Spare cells take 3% of the standard-cell area, 0.03 x 1.202 mm2 =
-36,050 um2. A group is two NAND2, two NOR2, two inverters, a MUX2, an XOR2,
-an AOI22 and two scan flops, 217.7 um2, so the share needs at least 166
+Spare cells take 3% of the standard-cell area, 0.03 x 1.159 mm2 =
+34,770 um2. A group is two NAND2, two NOR2, two inverters, a MUX2, an XOR2,
+an AOI22 and two scan flops, 217.7 um2, so the share needs at least 160
 groups.
 
 Every logic cell must lie within 100 um of a group. The groups are placed
 after global placement, region by region (streets, centre band, row ends),
 each region getting the larger of its share of the area and the number
-that reaches every cell in it. This gives 77 groups in the band and 174 in
-all. The floorplan check of ``make test`` at commit 9514050 measures 174
-groups of 37,885 um2, 3.14% of the projected cell area, with the farthest
-logic cell 95.0 um from its nearest group.
+that reaches every cell in it. On the layout of commit 94381b3 this gives
+169 groups of 36,796 um2, 3.18% of the routed cell area (``make
+check-final``), with the farthest logic cell 94.5 um from its nearest group
+(``make check``).
 
 The spare flops sit on existing ungated clock leaves of the local domain
 (``clk_fabric`` near the AHB slave, ``clk_core`` elsewhere) and on the scan
-chains, 342 of them on ``clk_core`` and 6 on ``clk_fabric``. Their D inputs
-are tied, and their resets are on the domain's reset net. The spare script
+chains. Their D inputs are tied, and their resets are on the domain's
+reset net, never on the raw ``rst_core_n``, which reaches only the reset
+synchronizer. The spare script
 stops if a spare flop sits behind a clock gate. A1 adds, removes and moves
 no cell, keeps the clock tree as built, and changes only Metal1 and above
 with their vias.
@@ -957,14 +963,16 @@ Two checks of the project's own cover the test logic. The scan flush
 (``make scan-flush``) shifts a pattern through every chain of the placed
 netlist in simulation, and the four-state check (``make xcheck``) shows that
 no control output is unknown after either reset. Both run in ``make test``,
-and the results at commit 9514050 are listed in the following table.
+and ``make signoff`` runs the scan flush on the final netlist too. The
+results on the layout of commit 94381b3 are listed in the following table.
 
 ====================  ======================================================
 Check                 Result
 ====================  ======================================================
-Chains                8,809 scan flops, chains 0 to 7 of 1,086 and 1,087
-                      flops (spread 0.09%), chain 8 of 114 flops
-Scan flush            9 chains traced and flushed, 0 mismatches
+Chains                chains 0 to 7 of 1,085 and 1,086 flops (spread
+                      0.09%), chain 8 of 114 flops
+Scan flush            9 chains of the final netlist traced and flushed,
+                      0 mismatches
 Four-state check      0 cycles with an unknown control output after reset,
                       in the workload and core_reset runs
 ====================  ======================================================
@@ -993,7 +1001,7 @@ Region utilization                  within 60%
 Spare cells                         3% of cell area, every logic cell within
                                     100 um of a group
 Static IR drop                      2% on each rail
-Layers                              signals Metal1 to Metal5, grid Metal5
+Layers                              signals Metal2 to Metal5, grid Metal5
                                     and TopMetal1, TopMetal2 unused
 DRC and LVS                         clean, with no waiver
 ``set_cycles``                      26,000 at most
@@ -1007,30 +1015,32 @@ utilization as defined in section 8.1, region utilization, the spare share
 and spare-group distance, clock skew and insertion delay, the keep-out, pin
 sides, macro orientation, scan chains and routing layers, together with the
 scan flush and the four-state check of section 11. Flat timing across a
-hierarchy does not apply, because the block is a single level. The cell
-count is not a target, and its measured value is recorded with the
-synthesis runs (section 3).
+hierarchy does not apply, because the block is a single level. The placed
+cell count is measured against the estimate of about 31,000 cells (``make
+check-routed``); the routed layout of commit 94381b3 holds 70,121, which is
+listed as an open item.
 
-The sign-off run ``full4`` on the routed layout of commit c5ce33f gave the
-results listed in the following table. Slack is given at the slow, typical
-and fast corners in that order.
+The sign-off run on the routed layout of commit 94381b3 (``signoff run
+signoff/rscp.toml --record``, recorded in *Sign-off run on the refined
+floorplan*) gave SIGNOFF PASS with the results listed in the following
+table. Slack is given at the slow, typical and fast corners in that order.
 
 ==================================  ========================================
 Figure                              Value
 ==================================  ========================================
 Checks                              29 pass, 0 fail, 5 not applicable
-Setup slack, ``func`` (ns)          +0.528, +1.631, +2.116
-Hold slack, ``func`` (ns)           +0.265, +0.169, +0.098
-Setup slack, ``shift`` (ns)         +26.988, +28.178, +28.824
-Hold slack, ``shift`` (ns)          +0.265, +0.169, +0.098
-Clock insertion delay, slow (ns)    1.763 ``clk_core``, 0.404 ``clk_fabric``
-Clock skew (ns)                     0.265 over all registers, 0.069 at
+Setup slack, ``func`` (ns)          +0.208, +1.475, +2.024
+Hold slack, ``func`` (ns)           +0.234, +0.151, +0.096
+Setup slack, ``shift`` (ns)         +27.262, +28.241, +28.790
+Hold slack, ``shift`` (ns)          +0.234, +0.151, +0.096
+Clock insertion delay, slow (ns)    1.759 ``clk_core``, 0.401 ``clk_fabric``
+Clock skew (ns)                     0.156 over all registers, 0.067 at
                                     the ports
-Power, workload, typical (mW)       44.8, of which clock 12.9
-Static IR drop                      0.21% on VDD, 0.20% on VSS
+Power, workload, typical (mW)       45.1, of which clock 13.3
+Static IR drop                      0.20% on VDD, 0.21% on VSS
 DRC                                 0 violations
 LVS                                 clean
-Wire length (m)                     3.976
+Wire length (m)                     3.960
 ==================================  ========================================
 
 13. RTL freeze
@@ -1041,8 +1051,8 @@ follows the hazard assertions of the lane banks. A later change to the RTL
 needs a reason from a report, a review or a failing test, and the reason is
 recorded in a run record.
 
-The routed layout of commit c5ce33f holds 1.159 mm2 of standard cells after
+The routed layout of commit 94381b3 holds 1.156 mm2 of standard cells after
 the clock tree, hold cells and repair (section 8.1). At 53% this area gives
-the outline of 2,056.32 x 1,542.24 um, which is now fixed and can join the
-sign-off limits. RTL coverage and mutants run on every change, in
+the outline of 2,056.32 x 1,542.24 um (52.6% as routed), which is now fixed
+and can join the sign-off limits. RTL coverage and mutants run on every change, in
 ``make test``.

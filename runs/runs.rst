@@ -28,10 +28,12 @@ sign-off second       e6646b5    sign-off        +0.466  0       0.098  223     
 floorplan F1-F13      caf09fe    global route    +0.21   n/a     n/a    0-699     n/a      1.16         floorplan_refined.rst
 refined, routed       34eaab5    final           +0.612  0       0.096  0         0        1.165        floorplan_refined.rst
 sign-off third        b2c3916    sign-off        +0.655  0       0.090  0         0        1.165        signoff_final.rst
-sign-off final        c5ce33f    sign-off        +0.528  0       0.098  3         0        1.159        signoff_final.rst
+sign-off fourth       c5ce33f    sign-off        +0.528  0       0.098  3         0        1.159        signoff_final.rst
+placement repair      94381b3    placement       0.00    0       n/a    n/a       n/a      1.088        signoff_final.rst
+sign-off final        94381b3    sign-off        +0.208  0       0.096  2         0        1.156        signoff_final.rst
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
 every sign-off run, and are reported in the sign-off records. The third
 sign-off run failed only crossings (eight spare flops on the raw core
-reset), and the final one gives SIGNOFF PASS.
+reset), and the fourth and the final one give SIGNOFF PASS.

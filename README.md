@@ -12,41 +12,41 @@ for control and a valid/ready result port.
 ![Routed layout of rscp, 2,056 x 1,542 um](runs/rscp_final.png)
 
 The sign-off command gives **SIGNOFF PASS** on the routed layout of commit
-`c5ce33f` (`runs/signoff_final.rst`). The block is **not yet declared
+`94381b3` (`runs/signoff_final.rst`). The block is **not yet declared
 signed off**, because one of the project's own checks misses: the layout
-holds 69,963 placed cells against the specification's estimate of about
+holds 70,121 placed cells against the specification's estimate of about
 31,000. That item and the other open ones are listed in `signoff/pending`.
 Revision A1 is not built yet.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran on. "Sign-off
-final" is `signoff run signoff/rscp.toml --record` on commit `c5ce33f`.
+final" is `signoff run signoff/rscp.toml --record` on commit `94381b3`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Setup, every mode and corner | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty | +0.528 ns (func, slow), TNS 0 | sign-off final, c5ce33f |
-| Hold, every mode and corner | +0, 0.05 ns uncertainty | +0.098 ns (func, fast), TNS 0 | sign-off final, c5ce33f |
-| Placed timing of the trial netlist | WNS no worse than -0.36 ns | -0.16 ns, TNS -0.54 ns | `make place`, 9514050 |
-| Estimation of one set | at most 26,000 cycles | 20,660 | bench `workload`, c5ce33f |
-| Whole set | at most 120,000 cycles | 29,013 | bench `workload`, c5ce33f |
-| Utilization | 53% | 52.7% routed | `make check-final`, c5ce33f |
-| Outline | 4:3 | 2,056.32 x 1,542.24 um | `flow/settings.tcl`, c5ce33f |
-| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | `make check-routed`, c5ce33f |
-| Static IR drop | within 2% per rail | 0.213% VDD, 0.195% VSS | sign-off final, c5ce33f |
-| Spare cells | 3%, every logic cell within 100 um | 3.18%, 94.5 um | `make check check-final`, c5ce33f |
-| Placed cells | about 31,000 | 69,963 (**missed**) | `make check-routed`, c5ce33f |
-| SRAM macros | 12 | 12 | sign-off final, c5ce33f |
-| DRC, LVS | clean | both clean | sign-off final, c5ce33f |
-| Router markers, antennas | none | 0 and 0 | sign-off final, c5ce33f |
-| Scan chains | 9, core chains within 5% | 8 x 1,085-1,086 and 114 flops | `make check`, c5ce33f |
+| Setup, every mode and corner | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty | +0.208 ns (func, slow), TNS 0 | sign-off final, 94381b3 |
+| Hold, every mode and corner | +0, 0.05 ns uncertainty | +0.096 ns (func, fast), TNS 0 | sign-off final, 94381b3 |
+| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 (first die: -0.16 ns) | `make place`, 94381b3 (9514050) |
+| Estimation of one set | at most 26,000 cycles | 20,660 | bench `workload`, 94381b3 |
+| Whole set | at most 120,000 cycles | 29,013 | bench `workload`, 94381b3 |
+| Utilization | 53% | 52.6% routed | `make check-final`, 94381b3 |
+| Outline | 4:3 | 2,056.32 x 1,542.24 um | `flow/settings.tcl`, 94381b3 |
+| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | `make check-routed`, 94381b3 |
+| Static IR drop | within 2% per rail | 0.200% VDD, 0.208% VSS | sign-off final, 94381b3 |
+| Spare cells | 3%, every logic cell within 100 um | 3.18%, 94.5 um | `make check check-final`, 94381b3 |
+| Placed cells | about 31,000 | 70,121 (**missed**) | `make check-routed`, 94381b3 |
+| SRAM macros | 12 | 12 | sign-off final, 94381b3 |
+| DRC, LVS | clean | both clean | sign-off final, 94381b3 |
+| Router markers, antennas | none | 0 and 0 | sign-off final, 94381b3 |
+| Scan chains | 9, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | `make check`, `make scan-flush`, 94381b3 |
 | Coverage | 90% lines and branches | 99.83% and 99.21% | `make test`, 9514050 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make test`, 9514050 |
-| Power | (reported) | 44.8 mW on the workload | sign-off final, c5ce33f |
+| Power | (reported) | 45.1 mW on the workload | sign-off final, 94381b3 |
 
 The RTL is frozen at commit `b815799`. The standard-cell area after the
-clock tree and repair is 1.159 mm2, and the outline derived from it for 53%
-utilization is 2,056.32 x 1,542.24 um (52.7% as routed).
+clock tree and repair is 1.156 mm2, and the outline derived from it for 53%
+utilization is 2,056.32 x 1,542.24 um (52.6% as routed).
 
 ## Repository
 

@@ -134,3 +134,9 @@ estimate in the layout tool at 10 % activity (83 mW, slow corner) gives a
 worst drop of 0.78 % on VDD and 0.68 % on VSS, against 0.35 % and 0.80 % on
 run B8. Power, IR drop, DRC, LVS, equivalence and the scan flush were not
 run on the new layout.
+
+They were run later on the layout of commit ``94381b3``, which also repairs
+setup at placement (WNS 0.00 ns), and all pass there (*Sign-off run on the
+refined floorplan*). ``make check-final`` was seen to fail on a bad input:
+given the placed DEF in place of the routed one, it reports 49.5% against
+53 +- 1 and exits 1.

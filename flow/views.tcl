@@ -428,7 +428,10 @@ foreach layer $closed_layers {
     set closed 0
     foreach shape [dict get $abstract obstructions] {
         lassign $shape shape_layer x0 y0 x1 y1
-        if {$shape_layer eq $layer && $x0 <= $closed_x0 && $y0 <= $closed_y0 && $x1 >= $closed_x1 && $y1 >= $closed_y1} {
+        # Coordinates are compared to a nanometre, since the die is not a
+        # whole number of microns.
+        if {$shape_layer eq $layer && $x0 <= $closed_x0 + 0.001 && $y0 <= $closed_y0 + 0.001 &&
+            $x1 >= $closed_x1 - 0.001 && $y1 >= $closed_y1 - 0.001} {
             set closed 1
         }
     }

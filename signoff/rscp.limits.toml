@@ -4,6 +4,10 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
+
+# Twice the specification's estimate of 31,000 placed cells, because
+# synthesis settings alone move the count by half. This is a ceiling, not
+# the planned size, which the specification derives per unit.
 cells = 62000
 
 [limits]
@@ -95,3 +99,14 @@ max    = 26000
 [[goal]]
 figure = "bench_set_total_cycles"
 max    = 120000
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# 2,056.32 x 1,542.24 um, the 4:3 outline that 53% utilization gives for
+# the frozen RTL (1.156 mm2 of standard cells after the clock tree and
+# repair, twelve macros and the keep-out)
+[[goal]]
+figure = "die_area_um2"
+max    = 3171400

@@ -8,6 +8,7 @@ CONFIG  := signoff/rscp.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -2,11 +2,14 @@
 # synth.tcl : gatesyn synthesis of rscp at the slow corner
 # ------------------------------------------------------------------
 
-set lanes   [expr {[info exists env(LANES)] ? $env(LANES) : 2}]
-set out_dir [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : "build/synth"}]
+set lanes      [expr {[info exists env(LANES)] ? $env(LANES) : 2}]
+set out_dir    [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : "build/synth"}]
+set rtl_dir    [expr {[info exists env(RTL_DIR)] ? $env(RTL_DIR) : "rtl"}]
+set carry_gate [expr {[info exists env(CARRY_GATE)] ? $env(CARRY_GATE) : "nor2"}]
+set threads    [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
 file mkdir $out_dir
 
-set_thread_count 8
+set_thread_count $threads
 
 # ------------------------------------------------------------------
 # Libraries
@@ -52,7 +55,7 @@ unset_dont_use sg13g2_slgcp_1
 # Design
 # ------------------------------------------------------------------
 
-read_rtl -top rscp -parameter LANES=$lanes [lsort [glob rtl/*.v]]
+read_rtl -top rscp -parameter LANES=$lanes [lsort [glob $rtl_dir/*.v]]
 
 # Registers keep their names and polarity, so that the equivalence check
 # and the sign-off comparison pair them one to one.
@@ -88,17 +91,18 @@ write_register_record $out_dir/registers.tsv
 # ------------------------------------------------------------------
 
 # Each lane needs its two rscp_round_carry instances, each holding exactly
-# one NOR2, or the A1 change can no longer be made by one gate swap.
+# one gate of the revision (NOR2 in A0, NAND2 in A1), or the A1 change can
+# no longer be made by one gate swap.
 set netlist [open $out_dir/rscp.v r]
 set text    [read $netlist]
 close $netlist
 
 regexp {module rscp_round_carry\(.*?endmodule} $text carry_module
 set carry_cells     [regexp -all -line {^\s*sg13g2_\w+ } $carry_module]
-set carry_nors      [regexp -all -line {^\s*sg13g2_nor2_\d+ } $carry_module]
+set carry_gates     [regexp -all -line "^\\s*sg13g2_${carry_gate}_\\d+ " $carry_module]
 set carry_instances [regexp -all -line {^\s*rscp_round_carry } $text]
-if {$carry_cells != 1 || $carry_nors != 1 || $carry_instances != 2 * $lanes} {
-    error "rscp_round_carry holds $carry_cells cells ($carry_nors NOR2) in $carry_instances instances, expected one NOR2 in [expr {2 * $lanes}]"
+if {$carry_cells != 1 || $carry_gates != 1 || $carry_instances != 2 * $lanes} {
+    error "rscp_round_carry holds $carry_cells cells ($carry_gates $carry_gate) in $carry_instances instances, expected one $carry_gate in [expr {2 * $lanes}]"
 }
 
 # ------------------------------------------------------------------

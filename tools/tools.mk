@@ -2,8 +2,11 @@
 # tools.mk : tool commands, synthesis and equivalence rules
 # ------------------------------------------------------------------
 
-BUILD ?= build
-LANES ?= 2
+BUILD      ?= build
+LANES      ?= 2
+RTL_DIR    ?= rtl
+CARRY_GATE ?= nor2
+THREADS    ?= 8
 
 SYNTH := gatesyn
 PNR   := laypnr -exit
@@ -24,20 +27,22 @@ SYNTH_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Synthesis
 # ------------------------------------------------------------------
 
-# LANES = 2 builds into $(BUILD)/synth, other values beside it.
+# LANES = 2 builds into $(BUILD)/synth, other values beside it. Revision A1
+# sets RTL_DIR to its patched copy, SYNTH_DIR to its own folder and
+# CARRY_GATE to nand2, the one cell expected in each rounding carry.
 SYNTH_DIR     := $(BUILD)/synth$(if $(filter-out 2,$(LANES)),_lanes$(LANES))
 SYNTH_NETLIST := $(SYNTH_DIR)/rscp.v
-SYNTH_INPUTS  := $(sort $(wildcard rtl/*.v) $(wildcard constraints/*.sdc)) tools/synth.tcl
+SYNTH_INPUTS  := $(sort $(wildcard $(RTL_DIR)/*.v) $(wildcard constraints/*.sdc)) tools/synth.tcl
 
 # The stamp holds the hashes of every input and is rewritten only when one
 # of them changes, so an edit that leaves the content alone rebuilds nothing.
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo "LANES $(LANES)"; $(SYNTH) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ echo "LANES $(LANES) CARRY_GATE $(CARRY_GATE)"; $(SYNTH) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_DIR=$(RTL_DIR) CARRY_GATE=$(CARRY_GATE) SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/summary.txt
 
@@ -57,7 +62,7 @@ EQ_DIR     := $(BUILD)/eq
 eq: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top rscp -G LANES=$(LANES) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(sort $(wildcard rtl/*.v)) > $(EQ_DIR)/ref.log 2>&1
+	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(sort $(wildcard $(RTL_DIR)/*.v)) > $(EQ_DIR)/ref.log 2>&1
 	perl -0pe 's{(module\s+rscp\s*\()([^)]*)\)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ")"}e; s/\boutput\s+\[8:0\]\s+scan_out\s*;/wire [8:0] scan_out;/' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages

@@ -46,4 +46,14 @@ a1-src: $(A1_SRC)/src.sha
 a1-patches:
 	python3 eco/make_patches.py $(A1_SRC)
 
-.PHONY: a1-src a1-patches
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+# The netlist of the patched RTL, with one NAND2 in each rounding carry.
+A1_SYNTH := $(A1_DIR)/synth
+
+a1-synth: a1-src
+	$(MAKE) --no-print-directory synth RTL_DIR=$(A1_SRC)/rtl SYNTH_DIR=$(A1_SYNTH) CARRY_GATE=nand2 THREADS=4
+
+.PHONY: a1-src a1-patches a1-synth

@@ -48,6 +48,18 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 synth: $(SYNTH_NETLIST)
 
+# The same synthesis with its cells grouped into the RTL's modules, for the
+# cell counts by unit. SIZE_OPTIONS passes options to the synthesis command.
+SIZE_OUT ?= $(BUILD)/size
+
+$(SIZE_OUT)/rscp_units_flat.v: $(SYNTH_INPUTS) tools/synth_units.tcl
+	@mkdir -p $(@D)
+	LANES=$(LANES) SIZE_DIR=$(SIZE_OUT) RTL_DIR=$(RTL_DIR) SYNTH_THREADS=$(THREADS) SIZE_OPTIONS="$(SIZE_OPTIONS)" \
+	    $(SYNTH) tools/synth_units.tcl > $(SIZE_OUT)/synth_units.log 2>&1 || { tail -20 $(SIZE_OUT)/synth_units.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $(SIZE_OUT)/synth_units.log
+
+synth-units: $(SIZE_OUT)/rscp_units_flat.v
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
@@ -69,5 +81,5 @@ eq: $(EQ_NETLIST)
 	libs=$$(printf "'%s', " $(SYNTH_LIBS)); sed -e "s|@LIBERTY@|$${libs%, }|" tools/eq_job.yaml.in > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && $(EQ) --config job.yaml > run.log 2>&1; status=$$?; grep "Verdict" run.log; exit $$status
 
-.PHONY: synth eq FORCE
+.PHONY: synth synth-units eq FORCE
 FORCE:

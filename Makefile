@@ -54,6 +54,19 @@ early: $(FLOW_OUT)/3_place.odb
 check-routed: $(FLOW_OUT)/final.gds
 	FLOW_OUT=$(FLOW_OUT) python3 flow/check_routed.py
 
+# Cells by unit from the grouped synthesis, and the cells of a routed
+# layout by class against the netlist it was built from. Neither target
+# rebuilds its inputs, so a layout in any FLOW_OUT is read as it stands,
+# and each layout's table goes into a folder of its own under SIZE_OUT.
+CLASSES_DEF ?= $(FLOW_OUT)/final.def
+CLASSES_OUT ?= $(SIZE_OUT)/$(subst /,_,$(FLOW_OUT))
+
+cell-units: $(SIZE_OUT)/rscp_units_flat.v
+	python3 flow/cell_classes.py units --netlist $(SYNTH_NETLIST) --grouped $< --out $(SIZE_OUT)/cell_units.txt
+
+cell-classes:
+	python3 flow/cell_classes.py classes --netlist $(FLOW_NETLIST) --layout $(CLASSES_DEF) --out $(CLASSES_OUT)/cell_classes.txt
+
 # The project's own checks on the routed layout and its netlist.
 signoff-own: check check-final check-routed xcheck
 	$(MAKE) scan-flush NETLIST=$(FLOW_OUT)/final.v
@@ -66,4 +79,4 @@ signoff-command: $(FLOW_OUT)/final.gds
 signoff:
 	$(MAKE) -k signoff-command signoff-own
 
-.PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early check-routed signoff-own signoff-command signoff
+.PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early check-routed cell-units cell-classes signoff-own signoff-command signoff

@@ -44,6 +44,7 @@
     "plusargs": [
       "+test=workload",
       "+test=spread",
+      "+test=worst",
       "+test=backpressure",
       "+test=core_reset",
       "+test=ahb_reset",

@@ -90,6 +90,18 @@ CASES = {
     # and two samples are moved so that the peak of cell 1 depends on bit 4
     # of a partial square in the energy unit.
     "edge": dict(WORKLOAD, offset=[3, 0, 6, 160, 5, 1, 4, 0], tune_cell=1),
+    # Slice starts 16 + offset lie at least 15 chips apart, and cell 2's
+    # clamps to 128, so every cell loads its own slice in any rank order.
+    "worst": {
+        "seed": 4404,
+        "noise": 3.0,
+        "amplitude": 250.0,
+        "power_db": [0.0, -1.5, -3.0, -4.5, -6.0, -7.5, -9.0, -10.5],
+        "offset": [48, 0, 130, 15, 96, 30, 80, 64],
+        "in_phase": [],
+        "single_tap": list(range(8)),
+        "tap_thresh": model.DEFAULT_TAP_THRESH,
+    },
 }
 
 # Weakest cells that the threshold of the thresh case must silence
@@ -425,6 +437,8 @@ def check_case(case):
         problems.append("%d slice changes" % changes)
     if name == "spread" and changes == 0:
         problems.append("no slice change")
+    if name == "worst" and changes != model.NUM_CELLS - 1:
+        problems.append("%d slice changes, every cell must load its own" % changes)
     if name == "sat" and not any(any(flags) for flags in detail["saturated"]):
         problems.append("energy never saturates")
     if case["settings"].get("tune_cell") is not None:

@@ -1405,6 +1405,7 @@ module rscp_tb;
                 sink.ready_percent = 70;
                 full_flow("spread", 4'd10, 1'b0);
             end
+            "worst": full_flow("worst", 4'd14, 1'b1);
             "sat": begin
                 source.gap_percent = 5;
                 full_flow("sat", 4'd12, 1'b0);

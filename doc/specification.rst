@@ -833,6 +833,109 @@ column where it fell beside a macro wall.
 Static IR drop must stay within 2% of 1.2 V, that is 24 mV, on each rail.
 The block is a single level, so the whole budget belongs to this level.
 
+8.6 Cell count
+--------------
+
+The planned cell count rests on the synthesis of the RTL frozen at commit
+b815799 (``LANES`` = 2) and on the routed layout of commit 94381b3. The
+locked limit of 62,000 cells is a ceiling at twice the first estimate, not
+the planned size.
+
+The flat netlist of ``make synth`` holds 55,886 standard cells and the 12
+macros. Only its registers, macros and kept modules carry their instance
+path, so the counts by unit come from a second synthesis with the same
+libraries, cells and register policy that keeps every module, optimizes
+across the module borders and then groups the cells back into the modules
+(``make synth-units``). It gives 56,030 standard cells, 0.3% more than the
+flat run. The counts by unit are listed in the following table against the
+plan of section 3, as written by ``make cell-units`` into
+``runs/cell_units.txt``. The placed column counts the synthesized cells in
+the routed layout (``make cell-classes``), where a gate without a name
+takes the unit of most of the cells that read it.
+
+====================  ==========  ===========  ======  ======
+Unit                  First plan  Synthesized  Flops   Placed
+====================  ==========  ===========  ======  ======
+Correlator array          12,000       25,388   3,614  24,395
+Order                      1,500        1,608     313   1,505
+Lane 0                     6,000       10,274     904   9,563
+Lane 1                     6,000       10,240     904   9,699
+Estimator control          1,200        1,371     393   1,335
+Spectra                                   676     250     431
+Sequencer                                 488      14      48
+Capture                      800          853     556     844
+Result                       900        2,320     583   2,210
+Registers, bridge          2,500        2,384     822   2,246
+AHB slave                    600          374     112     332
+Reset and top level                        54       2       2
+Total                     31,500       56,030   8,467  52,610
+====================  ==========  ===========  ======  ======
+
+The energy unit lies inside the correlator array (``u_corr.u_energy``, 4,556
+cells), so the plan's 1,500 cells for energy and order stand against the
+order unit. The plan's sequencer held the midamble copy and the spectra
+broadcast, which the RTL places in the estimator's pass control and the
+spectra unit, and its AHB slave and bridge row stands against the AHB
+slave. Read multiplexers and decoded outputs count with the unit that reads
+them in the placed column, which moves most of the sequencer's gates to
+their readers. The layout holds 3,276 synthesized cells fewer than the
+netlist, because placement repair replaced 1,869 synthesized buffers and
+1,405 inverters by its own, and the two synthesized ties by ties at their
+loads.
+
+The first estimate was low mainly in the correlator array and the lanes.
+The array holds 128 accumulators of 19 bits (16 offsets, I and Q of four
+streams), each adding a conditionally inverted 12-bit chip with a load
+multiplexer, which is 2,432 flops and most of the 20,800 cells of the
+array's own logic. The energy unit adds twelve 9 x 9 multipliers and 446
+flops. Each lane holds a complex multiplier of eight 17 x 6 partial
+products (4,177 cells), two tap-power units of six squares and cross
+products each (1,344 cells each), the twiddle table (231 cells) and the
+butterfly, pass control and tap selection (about 3,100 cells). Flops take
+0.415 of the 0.872 mm2 of synthesized cells, and 6,500 of them have no
+reset but are built from the reset flop with its reset pin tied high.
+
+The layout adds the cells of the following table, as measured on the
+routed layout of commit 94381b3 (``make cell-classes``, recorded in
+*Layout cell classes*). These figures are the planned additions.
+
+=========================  ======  ==========  ==========================================
+Class                      Cells   Area (um2)  Basis
+=========================  ======  ==========  ==========================================
+Scan swaps                 0          123,051  8,461 flops, 14.5 um2 more each
+Ties                       3,085       22,390  6,500 flop resets and 2,088 SRAM pins,
+                                               shared by neighbouring loads
+Spare cells and ties       2,028       36,796  169 groups of 12 cells (section 10.3)
+Clock tree                 1,705       39,986  1,257 leaf buffers of at most 8 sinks,
+                                               436 above them, 12 SRAM clock buffers
+Reset tree                 323          8,533  2,247 loads, 8 to a buffer, four levels
+Hold buffers               1,745       17,075  355 at SRAM inputs, 964 at flop inputs
+                                               (857 scan data inputs), 406 in series
+Port buffers               239          1,735  162 inputs and 77 outputs
+Setup repair               7,244       51,108  timing-driven global placement, of which
+                                               1,712 in the ``scan_en`` tree
+Slew and load repair       1,140        9,106  repair at placement, clock tree and
+                                               global route
+Antenna diodes             2               11  detailed route
+Synthesized cells removed  -3,276     -26,822  buffers and inverters replaced by repair
+Total                      14,235
+=========================  ======  ==========  ==========================================
+
+The planned placed count is therefore 55,886 + 14,235 = 70,121 standard
+cells without fill, rounded to 70,100. Two spreads set its tolerance.
+Synthesis settings move the netlist by up to 1,626 cells, from 54,260
+standard cells at high effort to 56,030 at the default effort in the
+grouped runs (``make synth-units SIZE_OPTIONS=...`` with ``-effort low``,
+``-effort high``, ``-goal area`` and ``-goal speed``). Repair moves the
+routed count by up to 780 cells across three routed layouts of the frozen
+RTL, 69,341 in run B8 (commit 0bd65e9, first die), 70,511 in run F13 (commit
+34eaab5) and 70,121 at commit 94381b3. Both together give 2,406 cells,
+3.4% of the plan, so the routed count must stay within 4% of 70,100, that
+is 67,296 to 72,904 cells. ``make check-routed`` holds the routed layout to
+this band. A deliberate change of a class, such as removing repair cells
+that serve no function, changes the plan, and the class table of the new
+layout gives its figures.
+
 9. Timing budgets
 =================
 

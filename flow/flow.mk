@@ -69,61 +69,101 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/final_picture.tcl
 # Hand-off views
 # ------------------------------------------------------------------
 
+# Revision A0 comes from the layout above, A1 from its metal-only ECO.
 # Each corner's timing model and parasitics come from a session of its
 # own, because with several corners loaded every model gets the slow
 # corner's clock-to-output. The main corner's session also writes the
-# abstract. The stamp holds the hashes of the routed database and of
-# everything that the sessions read.
+# abstract and the spare table, and each mode's constraints are written
+# in a session of their own at that corner.
 VIEWS_OUT         ?= $(BUILD)/views
+A1_FLOW_OUT       ?= $(BUILD)/a1/flow
+VIEWS_REVISIONS   := a0 a1
+VIEWS_SOURCE_a0   := $(FLOW_OUT)
+VIEWS_SOURCE_a1   := $(A1_FLOW_OUT)
 VIEWS_CORNERS     := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MAIN_CORNER := $(firstword $(VIEWS_CORNERS))
-VIEWS_ENV          = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT)
-VIEW_FILES        := $(addprefix $(VIEWS_OUT)/,rscp.gds rscp.lef rscp.v rscp.sdc \
-                     $(foreach corner,$(VIEWS_CORNERS),rscp_$(corner).lib rscp_$(corner).spef))
+VIEWS_MODES       := func shift
+VIEWS_SCRIPTS     := flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC_ALL)
+VIEWS_CHECKS      := flow/views_check.tcl flow/views_check.py
 
-$(VIEWS_OUT)/work/inputs.sha: $(FLOW_OUT)/final.odb FORCE
-	@mkdir -p $(@D)
-	@{ $(PNR) -version; sha256sum $(FLOW_OUT)/final.odb flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC_ALL); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+views_dir   = $(VIEWS_OUT)/$(1)
+views_env   = $(FLOW_ENV) FLOW_OUT=$(VIEWS_SOURCE_$(1)) VIEWS_OUT=$(VIEWS_OUT)/$(1) VIEWS_REVISION=$(1)
+views_files = $(addprefix $(VIEWS_OUT)/$(1)/,rscp.gds rscp.lef rscp.v rscp_spares.tsv \
+              $(foreach mode,$(VIEWS_MODES),rscp_$(mode).sdc) \
+              $(foreach corner,$(VIEWS_CORNERS),rscp_$(corner).lib rscp_$(corner).spef) \
+              $(if $(filter a1,$(1)),spare_usage.rst))
 
-#   $(1) corner
-define view_corner
-$(VIEWS_OUT)/rscp_$(1).lib $(VIEWS_OUT)/rscp_$(1).spef $(if $(filter $(1),$(VIEWS_MAIN_CORNER)),$(VIEWS_OUT)/rscp.lef) &: $(VIEWS_OUT)/work/inputs.sha
-	@echo "views: $(1)"
-	@$(VIEWS_ENV) VIEWS_CORNER=$(1) $(if $(filter $(1),$(VIEWS_MAIN_CORNER)),VIEWS_LEF=$(VIEWS_OUT)/rscp.lef) $(PNR) flow/views.tcl \
-	    > $(VIEWS_OUT)/work/$(1).log 2>&1 || { tail -20 $(VIEWS_OUT)/work/$(1).log; exit 1; }
+#   $(1) revision
+define view_revision
+$(views_dir)/work/inputs.sha: $(VIEWS_SOURCE_$(1))/final.odb FORCE
+	@mkdir -p $$(@D)
+	@{ $(PNR) -version; sha256sum $(VIEWS_SOURCE_$(1))/final.odb $(VIEWS_SCRIPTS); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(views_dir)/rscp.gds: $(VIEWS_SOURCE_$(1))/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# The netlist is written together with the final database.
+$(views_dir)/rscp.v: $(VIEWS_SOURCE_$(1))/final.odb
+	@mkdir -p $$(@D)
+	cp $(VIEWS_SOURCE_$(1))/final.v $$@
+
+# The checks run in sessions of their own, so that each constraints file
+# is read in a fresh one. A failed check leaves no verdict, so the next
+# call repeats it.
+$(views_dir)/check.txt: $(call views_files,$(1)) $(VIEWS_CHECKS)
+	@echo "views $(1): checks"
+	@rm -f $$@
+	@$(views_env) VIEWS_CORNER=$(VIEWS_MAIN_CORNER) VIEWS_CHECK=layout $(PNR) flow/views_check.tcl \
+	    > $(views_dir)/work/check_layout.log 2>&1; echo "exit $$$$?" >> $(views_dir)/work/check_layout.log
+	@for mode in $(VIEWS_MODES); do \
+	    $(views_env) VIEWS_CORNER=$(VIEWS_MAIN_CORNER) VIEWS_CHECK=constraints VIEWS_MODE=$$$$mode $(PNR) flow/views_check.tcl \
+	        > $(views_dir)/work/check_$$$$mode.log 2>&1; echo "exit $$$$?" >> $(views_dir)/work/check_$$$$mode.log; \
+	done
+	@VIEWS_OUT=$(views_dir) VIEWS_REVISION=$(1) FLOW_OUT=$(VIEWS_SOURCE_$(1)) $(GDS_PYTHON) flow/views_check.py > $$@.new 2>&1; \
+	    status=$$$$?; cat $$@.new; if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit $$$$status; fi
+
+$(views_dir)/MANIFEST.txt: $(views_dir)/check.txt
+	@{ echo "rscp hand-off views, revision $(1)"; \
+	   echo "commit $$$$(git rev-parse HEAD 2>/dev/null || echo unknown)$$$$(git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo ', with local changes')"; \
+	   echo; \
+	   cd $(views_dir) && for file in $(notdir $(call views_files,$(1))); do \
+	       printf "%s  %11d  %s\n" "$$$$(sha256sum $$$$file | cut -d ' ' -f 1)" "$$$$(stat -c %s $$$$file)" $$$$file; \
+	   done; } > $$@
+
+views-$(1): $(views_dir)/MANIFEST.txt
+	@cat $$<
+
+.PHONY: views-$(1)
 endef
 
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call view_corner,$(corner))))
+#   $(1) revision, $(2) corner
+define view_corner
+$(views_dir)/rscp_$(2).lib $(views_dir)/rscp_$(2).spef $(if $(filter $(2),$(VIEWS_MAIN_CORNER)),$(views_dir)/rscp.lef $(views_dir)/rscp_spares.tsv) &: $(views_dir)/work/inputs.sha
+	@echo "views $(1): $(2)"
+	@$(views_env) VIEWS_CORNER=$(2) $(if $(filter $(2),$(VIEWS_MAIN_CORNER)),VIEWS_LEF=$(views_dir)/rscp.lef VIEWS_SPARES=$(views_dir)/rscp_spares.tsv) \
+	    $(PNR) flow/views.tcl > $(views_dir)/work/$(2).log 2>&1 || { tail -20 $(views_dir)/work/$(2).log; exit 1; }
+endef
 
-$(VIEWS_OUT)/rscp.gds: $(FLOW_OUT)/final.gds
+#   $(1) revision, $(2) mode
+define view_mode
+$(views_dir)/rscp_$(2).sdc: $(views_dir)/rscp_$(VIEWS_MAIN_CORNER).spef
+	@echo "views $(1): $(2) constraints"
+	@$(views_env) VIEWS_CORNER=$(VIEWS_MAIN_CORNER) VIEWS_STEP=constraints VIEWS_MODE=$(2) RSCP_SDC=constraints/rscp_$(2).sdc \
+	    $(PNR) flow/views.tcl > $(views_dir)/work/$(2).log 2>&1 || { tail -20 $(views_dir)/work/$(2).log; exit 1; }
+endef
+
+$(foreach revision,$(VIEWS_REVISIONS),$(eval $(call view_revision,$(revision))))
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call view_corner,$(revision),$(corner)))))
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),$(eval $(call view_mode,$(revision),$(mode)))))
+
+# The spare-usage list comes with the A1 layout.
+$(VIEWS_OUT)/a1/spare_usage.rst: $(A1_FLOW_OUT)/spare_usage.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The netlist is written together with the final database.
-$(VIEWS_OUT)/rscp.v: $(FLOW_OUT)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_OUT)/final.v $@
-
-# The signed-off constraints are written at the main corner, and the same
-# session checks the views against the netlist, the floorplan and each
-# other. A failed check removes the constraints, so the next call repeats it.
-$(VIEWS_OUT)/rscp.sdc: $(filter-out %.gds %.sdc,$(VIEW_FILES))
-	@echo "views: constraints and checks"
-	@$(VIEWS_ENV) VIEWS_CORNER=$(VIEWS_MAIN_CORNER) VIEWS_STEP=handoff $(PNR) flow/views.tcl > $(VIEWS_OUT)/work/handoff.log 2>&1; \
-	    status=$$?; sed -n '/^signed-off/,$$p' $(VIEWS_OUT)/work/handoff.log | grep -v "^\[\|^read "; \
-	    if [ $$status -ne 0 ]; then grep -q "^views check" $(VIEWS_OUT)/work/handoff.log || tail -5 $(VIEWS_OUT)/work/handoff.log; rm -f $@; exit $$status; fi
-
-$(VIEWS_OUT)/MANIFEST.txt: $(VIEW_FILES)
-	@{ echo "rscp hand-off views"; \
-	   echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo ', with local changes')"; \
-	   echo; \
-	   cd $(VIEWS_OUT) && for file in $(notdir $(VIEW_FILES)); do \
-	       printf "%s  %11d  %s\n" "$$(sha256sum $$file | cut -d ' ' -f 1)" "$$(stat -c %s $$file)" $$file; \
-	   done; } > $@
-
-views: $(VIEWS_OUT)/MANIFEST.txt
-	@cat $<
+views: views-a0 views-a1
 
 .PHONY: views
 

@@ -11,6 +11,10 @@ set step      model
 if {[info exists ::env(VIEWS_STEP)]} {
     set step $::env(VIEWS_STEP)
 }
+set revision  a0
+if {[info exists ::env(VIEWS_REVISION)]} {
+    set revision $::env(VIEWS_REVISION)
+}
 file mkdir $work_dir
 
 # ------------------------------------------------------------------
@@ -68,6 +72,27 @@ set die_width  [um [$die dx]]
 set die_height [um [$die dy]]
 set closed_box [list $edge_band $edge_band [expr {$die_width - $edge_band}] [expr {$die_height - $edge_band}]]
 
+# The process monitor of the chip stands in the keep-out, so its layers
+# stay open there. Its place follows the floorplan's own rounding.
+set keepout_x [expr {round(($keepout_x_fraction * $die_width - $keepout_size / 2.0) / 0.005) * 0.005}]
+set keepout_y [expr {round(($keepout_y_fraction * $die_height - $keepout_size / 2.0) / 0.005) * 0.005}]
+set keepout   [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+
+# Pieces of a rectangle that lie outside the keep-out
+proc outside_keepout {rect} {
+    lassign $rect x0 y0 x1 y1
+    lassign $::keepout kx0 ky0 kx1 ky1
+    if {$x1 <= $kx0 || $x0 >= $kx1 || $y1 <= $ky0 || $y0 >= $ky1} {
+        return [list $rect]
+    }
+    set pieces {}
+    if {$y0 < $ky0} { lappend pieces [list $x0 $y0 $x1 $ky0] }
+    if {$y1 > $ky1} { lappend pieces [list $x0 $ky1 $x1 $y1] }
+    if {$x0 < $kx0} { lappend pieces [list $x0 [expr {max($y0, $ky0)}] $kx0 [expr {min($y1, $ky1)}]] }
+    if {$x1 > $kx1} { lappend pieces [list $kx1 [expr {max($y0, $ky0)}] $x1 [expr {min($y1, $ky1)}]] }
+    return $pieces
+}
+
 if {$step eq "model"} {
 
     # --------------------------------------------------------------
@@ -82,15 +107,26 @@ if {$step eq "model"} {
         # The writer also gives VDD and VSS the ends of the Metal1 rails at
         # the west edge as ports. They are moved into the obstructions, so
         # that the supply pins stand on TopMetal1 alone and the chip joins
-        # them from above only.
+        # them from above only. Obstructions on the keep-out's layers are
+        # cut back to its edges.
         set in  [open $work_dir/rscp.abstract.lef r]
         set out [open $::env(VIEWS_LEF) w]
         set supply ""
         set layer ""
         set moved [dict create]
         set obstructions_written 0
+        set in_obstructions 0
         while {[gets $in line] >= 0} {
-            if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            if {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+                set in_obstructions 0
+            } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            } elseif {$in_obstructions && $layer in $keepout_layers &&
+                      [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+                foreach rect [outside_keepout [list $x0 $y0 $x1 $y1]] {
+                    puts $out [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
+                }
+                continue
+            } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
                 set supply [expr {$name in [list $power_net $ground_net] ? $name : ""}]
                 set layer ""
             } elseif {$supply ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $supply} {
@@ -106,7 +142,13 @@ if {$step eq "model"} {
                 puts $out $line
                 foreach layer $closed_layers {
                     puts $out "    LAYER $layer ;"
-                    puts $out [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$closed_box]
+                    set rects [list $closed_box]
+                    if {$layer in $keepout_layers} {
+                        set rects [outside_keepout $closed_box]
+                    }
+                    foreach rect $rects {
+                        puts $out [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
+                    }
                 }
                 dict for {layer rects} $moved {
                     puts $out "    LAYER $layer ;"
@@ -115,6 +157,8 @@ if {$step eq "model"} {
                     }
                 }
                 set obstructions_written 1
+                set in_obstructions 1
+                set layer ""
                 continue
             }
             puts $out $line
@@ -125,6 +169,94 @@ if {$step eq "model"} {
             puts stderr "Error: the abstract has no obstructions"
             exit 1
         }
+    }
+
+    # --------------------------------------------------------------
+    # Spare cells
+    # --------------------------------------------------------------
+
+    # A spare is free while its inputs hang on a tie cell (through the
+    # buffers that repair put on some tie nets) and its output reaches
+    # nothing but the scan chain. Any other spare is listed as used, with
+    # every signal pin and its net.
+    if {[info exists ::env(VIEWS_SPARES)]} {
+        proc tied {net} {
+            for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+                set driver [$net getFirstDriverInst]
+                if {$driver eq "NULL"} {
+                    return 0
+                }
+                set master [[$driver getMaster] getName]
+                if {$master eq [lindex $::spare_tie_cell 0]} {
+                    return 1
+                }
+                if {![regexp {^sg13g2_(buf|dly)} $master]} {
+                    return 0
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+            return 0
+        }
+
+        # Hold and repair buffers on a chain are followed to the next flop.
+        proc scan_only {net inst {depth 0}} {
+            if {$net eq "NULL"} {
+                return 1
+            }
+            foreach bterm [$net getBTerms] {
+                if {![string match scan_out* [$bterm getName]]} {
+                    return 0
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {$load eq $inst} continue
+                set master [[$load getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SCD"} continue
+                if {$depth < 8 && [regexp {^sg13g2_(buf|dly)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                    if {[scan_only [[$load findITerm X] getNet] $load [expr {$depth + 1}]]} continue
+                }
+                return 0
+            }
+            return 1
+        }
+
+        set spare_counts [dict create free 0 used 0]
+        set out [open $::env(VIEWS_SPARES) w]
+        puts $out "# Spare cells of revision $revision, written by flow/views.tcl from the routed database"
+        puts $out [join {instance master x_um y_um state connections} "\t"]
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+            set name [$inst getName]
+            if {![regexp {^spare_[0-9]+_} $name]} continue
+            set master [[$inst getMaster] getName]
+            if {$master eq [lindex $spare_tie_cell 0]} continue
+            set free 1
+            set connections {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                lappend connections "$pin=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+                if {[is_scan_flop $inst]} {
+                    if {$pin eq "D" && ![tied $net]} {
+                        set free 0
+                    } elseif {$pin eq "Q" && ![scan_only $net $inst]} {
+                        set free 0
+                    }
+                } elseif {[$iterm isInputSignal] && ![tied $net]} {
+                    set free 0
+                } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    set free 0
+                }
+            }
+            set state [expr {$free ? "free" : "used"}]
+            dict incr spare_counts $state
+            lassign [inst_center $inst] x y
+            puts $out [join [list $name $master [format %.2f $x] [format %.2f $y] $state \
+                [expr {$free ? "" : [join $connections " "]}]] "\t"]
+        }
+        close $out
+        puts "spares: [dict get $spare_counts free] free, [dict get $spare_counts used] used"
     }
 
     # --------------------------------------------------------------
@@ -198,354 +330,26 @@ if {$step eq "model"} {
 # Hand-off constraints
 # ------------------------------------------------------------------
 
-# The constraints as signed off, port drivers included, written flat
-# with the reference pins that the port budgets chose at this corner.
+# Each mode's constraints as signed off, port drivers included, written
+# flat in a session of its own with the reference pins that the port
+# budgets chose at this corner. The written file reads no other file.
+if {$step ne "constraints"} {
+    puts stderr "Error: no views step $step"
+    exit 1
+}
+set mode $::env(VIEWS_MODE)
 require_file $spef_file
 read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc $::env(RSCP_SDC)
 read_spef $spef_file
-puts [format "signed-off constraints at %s: setup wns %.3f  hold wns %.3f" $corner \
+puts [format "constraints %s at %s: setup wns %.4f  hold wns %.4f" $mode $corner \
     [worst_slack -max] [worst_slack -min]]
 
-write_sdc -digits 4 $work_dir/rscp_func.sdc
-set in  [open $work_dir/rscp_func.sdc r]
-set out [open $views_dir/rscp.sdc w]
-puts $out "# Generated by flow/views.tcl from $::env(RSCP_SDC) on the routed block at $corner"
+write_sdc -digits 4 $work_dir/rscp_$mode.sdc
+set in  [open $work_dir/rscp_$mode.sdc r]
+set out [open $views_dir/rscp_$mode.sdc w]
+puts $out "# Generated by flow/views.tcl from $::env(RSCP_SDC), revision $revision, on the routed block at $corner"
 fcopy $in $out
 close $in
 close $out
-
-# ------------------------------------------------------------------
-# View checks
-# ------------------------------------------------------------------
-
-set failures 0
-
-proc judge {passed text {faults {}}} {
-    if {[llength $faults] > 0} {
-        append text ": [join [lrange $faults 0 4] {, }]"
-    }
-    if {$passed} {
-        puts "PASS $text"
-    } else {
-        puts "FAIL $text"
-        incr ::failures
-    }
-}
-
-# Delay of a table row at a load, linear between its two nearest points
-proc row_delay {loads delays load} {
-    set last [expr {[llength $loads] - 2}]
-    set segment 0
-    while {$segment < $last && $load > [lindex $loads [expr {$segment + 1}]]} {
-        incr segment
-    }
-    lassign [lrange $loads $segment $segment+1] load0 load1
-    lassign [lrange $delays $segment $segment+1] delay0 delay1
-    return [expr {$delay0 + ($delay1 - $delay0) * ($load - $load0) / ($load1 - $load0)}]
-}
-
-# Pins of a timing model: direction, clock flag, the checks and edges of
-# its timing groups, and the late clock-to-output at the least input slew
-# and the given load
-proc read_timing_view {path load} {
-    set pins [dict create]
-    set load_index [dict create]
-    set depth 0
-    set template ""
-    set pin ""
-    set pin_depth -1
-    set group {}
-    set group_depth -1
-    set table ""
-    set file [open $path r]
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
-        } elseif {$template ne "" && [regexp {index_2\("([^"]*)"\)} $line -> values]} {
-            dict set load_index $template [split $values ,]
-        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-            set pin_depth $depth
-            dict set pins $pin [dict create direction "" clock 0 arcs {} output_delay {}]
-        } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
-            dict set pins $pin direction $direction
-        } elseif {$pin ne "" && [regexp {^\s*clock\s*:\s*true} $line]} {
-            dict set pins $pin clock 1
-        } elseif {$pin ne "" && [regexp {^\s*timing\(\)} $line]} {
-            set group [dict create related "" type "" early 0]
-            set group_depth $depth
-        } elseif {$group_depth >= 0 && [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
-            dict set group related $related
-        } elseif {$group_depth >= 0 && [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-            dict set group type $type
-        } elseif {$group_depth >= 0 && [regexp {^\s*sdf_cond\s*:} $line]} {
-            dict set group early 1
-        } elseif {$group_depth >= 0 && [regexp {^\s*cell_(rise|fall)\((\w+)\)} $line -> edge table]} {
-        } elseif {$table ne "" && [regexp {^\s*values\("([^"]*)"} $line -> row]} {
-            if {[dict get $group type] eq "rising_edge" && ![dict get $group early]} {
-                set delay [row_delay [dict get $load_index $table] [split $row ,] $load]
-                set current [dict get $pins $pin output_delay]
-                if {$current eq "" || $delay > $current} {
-                    dict set pins $pin output_delay $delay
-                }
-            }
-            set table ""
-        }
-        incr depth [regexp -all {\{} $line]
-        incr depth -[regexp -all {\}} $line]
-        if {$group_depth >= 0 && $depth <= $group_depth} {
-            dict set pins $pin arcs [lsort -unique [concat [dict get $pins $pin arcs] \
-                [list [list [dict get $group type] [dict get $group related]]]]]
-            set group_depth -1
-        }
-        if {$pin ne "" && $depth <= $pin_depth} {
-            set pin ""
-        }
-    }
-    close $file
-    return $pins
-}
-
-# ------------------------------------------------------------------
-# Abstract against netlist and floorplan
-# ------------------------------------------------------------------
-
-# Ports of the netlist, bit by bit, with their direction
-set ports [dict create]
-set file [open $views_dir/rscp.v r]
-while {[gets $file line] >= 0} {
-    if {[regexp {^\s*wire\s} $line]} {
-        break
-    }
-    if {![regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $line -> direction msb lsb name]} {
-        continue
-    }
-    if {$msb eq ""} {
-        dict set ports $name $direction
-        continue
-    }
-    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
-        dict set ports "$name\[$bit\]" $direction
-    }
-}
-close $file
-
-# Size, pins with direction, use and shapes, and obstructions of the abstract
-set abstract [dict create size {} pins {} obstructions {}]
-set pin ""
-set in_obstruction 0
-set layer ""
-set file [open $views_dir/rscp.lef r]
-while {[gets $file line] >= 0} {
-    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
-        dict set abstract size [list $width $height]
-    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-        dict set abstract pins $pin [dict create direction "" use "" shapes {}]
-    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
-        set pin ""
-    } elseif {[regexp {^\s*OBS\s*$} $line]} {
-        set in_obstruction 1
-    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
-        set in_obstruction 0
-    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-    } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-        set shape [list $layer $x0 $y0 $x1 $y1]
-        if {$pin ne ""} {
-            set shapes [dict get $abstract pins $pin shapes]
-            lappend shapes $shape
-            dict set abstract pins $pin shapes $shapes
-        } elseif {$in_obstruction} {
-            dict lappend abstract obstructions $shape
-        }
-    } elseif {$pin ne "" && [regexp {^\s*(DIRECTION|USE)\s+(\S+)} $line -> key value]} {
-        dict set abstract pins $pin [string tolower $key] $value
-    }
-}
-close $file
-
-lassign [dict get $abstract size] lef_width lef_height
-judge [expr {abs($lef_width - $die_width) < 0.001 && abs($lef_height - $die_height) < 0.001}] \
-    "abstract size $lef_width x $lef_height um, die $die_width x $die_height um"
-
-set lef_signals [lsort [lmap {name pin} [dict get $abstract pins] {
-    if {[dict get $pin use] in {POWER GROUND}} continue
-    set name
-}]]
-judge [expr {$lef_signals eq [lsort [dict keys $ports]]}] \
-    "abstract signal pins ([llength $lef_signals]) equal the netlist ports ([dict size $ports])"
-
-set wrong_direction {}
-dict for {name direction} $ports {
-    if {[dict exists $abstract pins $name] && [string tolower [dict get $abstract pins $name direction]] ne $direction} {
-        lappend wrong_direction $name
-    }
-}
-judge [expr {[llength $wrong_direction] == 0}] "pin directions match the netlist" $wrong_direction
-
-# Every signal pin lies on the edge of its group and on that edge's
-# layers, and the supply pins lie on TopMetal1 only.
-set edge_layers [dict create \
-    west $pin_layers_horizontal east $pin_layers_horizontal \
-    north $pin_layers_vertical south $pin_layers_vertical]
-set misplaced {}
-dict for {name pin} [dict get $abstract pins] {
-    if {[dict get $pin use] in {POWER GROUND}} continue
-    set wanted ""
-    foreach group $pin_groups {
-        lassign $group group_name side patterns
-        foreach pattern $patterns {
-            if {$wanted eq "" && [string match $pattern $name]} {
-                set wanted $side
-            }
-        }
-    }
-    foreach shape [dict get $pin shapes] {
-        lassign $shape layer x0 y0 x1 y1
-        set edges {}
-        if {abs($x0) < 0.001} { lappend edges west }
-        if {abs($x1 - $die_width) < 0.001} { lappend edges east }
-        if {abs($y0) < 0.001} { lappend edges south }
-        if {abs($y1 - $die_height) < 0.001} { lappend edges north }
-        if {$edges ne $wanted || $layer ni [dict get $edge_layers $wanted]} {
-            lappend misplaced "$name ($layer, [join $edges /] for $wanted)"
-        }
-    }
-}
-judge [expr {[llength $misplaced] == 0}] "signal pins on the edge and layers of their group" $misplaced
-
-foreach {name use} {VDD POWER VSS GROUND} {
-    set layers {}
-    if {[dict exists $abstract pins $name]} {
-        set layers [lsort -unique [lmap shape [dict get $abstract pins $name shapes] {lindex $shape 0}]]
-    }
-    judge [expr {$layers eq $supply_pin_layer && [dict get $abstract pins $name use] eq $use}] \
-        "supply pin $name on [join $layers /] with [llength [dict get $abstract pins $name shapes]] shapes"
-}
-
-lassign $closed_box closed_x0 closed_y0 closed_x1 closed_y1
-set open_layers {}
-foreach layer $closed_layers {
-    set closed 0
-    foreach shape [dict get $abstract obstructions] {
-        lassign $shape shape_layer x0 y0 x1 y1
-        # Coordinates are compared to a nanometre, since the die is not a
-        # whole number of microns.
-        if {$shape_layer eq $layer && $x0 <= $closed_x0 + 0.001 && $y0 <= $closed_y0 + 0.001 &&
-            $x1 >= $closed_x1 - 0.001 && $y1 >= $closed_y1 - 0.001} {
-            set closed 1
-        }
-    }
-    if {!$closed} {
-        lappend open_layers $layer
-    }
-}
-set blocked [lsort -unique [lmap shape [dict get $abstract obstructions] {lindex $shape 0}]]
-judge [expr {[llength $open_layers] == 0}] \
-    "obstructions on [join $blocked /], [join $closed_layers /] closed inside $edge_band um of the edges" $open_layers
-
-# Shapes beyond the die are reported with their reach, since they belong
-# to the layout rather than to the abstract.
-set reach 0.0
-set outside 0
-foreach shape [concat [dict get $abstract obstructions] \
-        {*}[lmap {name pin} [dict get $abstract pins] {dict get $pin shapes}]] {
-    lassign $shape layer x0 y0 x1 y1
-    set beyond [expr {max(-$x0, -$y0, $x1 - $die_width, $y1 - $die_height)}]
-    if {$beyond > 0.0005} {
-        incr outside
-        set reach [expr {max($reach, $beyond)}]
-    }
-}
-puts [format "note: %d abstract shapes reach up to %.2f um beyond the die" $outside $reach]
-
-# ------------------------------------------------------------------
-# Timing models
-# ------------------------------------------------------------------
-
-# Inputs with fewer checks than setup and hold in this mode: scan_en and
-# test_mode are held at 0, ahb_htrans[0] is not read by the slave (only
-# bit 1 tells a transfer from idle), and the hold of rst_core_n is cut
-# because its synchronizer releases the reset.
-set partly_checked_inputs {
-    scan_en        {}
-    test_mode      {}
-    ahb_htrans[0]  {}
-    rst_core_n     {setup_rising}
-}
-set clocks {clk_core clk_fabric}
-
-# Clock-to-output is compared at the output load of the constraints
-set compare_load 0.020
-
-# Each model must read in the timer, and its text gives the pins and arcs
-set delays [dict create]
-foreach view_corner [dict keys $view_corners] {
-    set path $views_dir/rscp_$view_corner.lib
-    require_file $path
-    read_liberty $path
-    set model [read_timing_view $path $compare_load]
-
-    set missing {}
-    set wrong {}
-    dict for {name direction} $ports {
-        if {![dict exists $model $name]} {
-            lappend missing $name
-            continue
-        }
-        set pin [dict get $model $name]
-        set checks [lsort -unique [lmap arc [dict get $pin arcs] {
-            lassign $arc type related
-            if {$related ni $clocks} continue
-            set type
-        }]]
-        if {[dict get $pin direction] ne $direction || [dict get $pin clock] != ($name in $clocks)} {
-            lappend wrong "$name (direction)"
-        } elseif {$direction eq "output"} {
-            if {$checks ne "rising_edge"} {
-                lappend wrong "$name ($checks)"
-            }
-            dict set delays $name $view_corner [dict get $pin output_delay]
-        } elseif {$name ni $clocks} {
-            set expected {hold_rising setup_rising}
-            if {[dict exists $partly_checked_inputs $name]} {
-                set expected [dict get $partly_checked_inputs $name]
-            }
-            if {$checks ne $expected} {
-                lappend wrong "$name ($checks)"
-            }
-        }
-    }
-    judge [expr {[llength $missing] == 0 && [llength $wrong] == 0}] \
-        "rscp_$view_corner.lib: [dict size $model] pins, clocks [join $clocks /], checks on inputs, clock-to-output on outputs" \
-        [concat $missing $wrong]
-}
-
-# The fast view must be faster than the typical one, and that faster than
-# the slow one, on every output. Several corners in one session give the
-# fast view the slow clock-to-output, which this catches.
-set out_of_order {}
-dict for {name by_corner} $delays {
-    set slow    [dict get $by_corner slow_1p08V_125C]
-    set typical [dict get $by_corner typ_1p20V_25C]
-    set fast    [dict get $by_corner fast_1p32V_m40C]
-    if {!($fast < $typical && $typical < $slow)} {
-        lappend out_of_order $name
-    }
-}
-judge [expr {[llength $out_of_order] == 0}] \
-    "clock-to-output falls from slow to typical to fast on all [dict size $delays] outputs" $out_of_order
-
-puts [format "%-16s %8s %8s %8s   (ns at %.3f pF)" output slow typ fast $compare_load]
-foreach name {res_valid res_data[0] irq ahb_hreadyout ahb_hrdata[0] scan_out[8]} {
-    set by_corner [dict get $delays $name]
-    puts [format "%-16s %8.3f %8.3f %8.3f" $name \
-        [dict get $by_corner slow_1p08V_125C] \
-        [dict get $by_corner typ_1p20V_25C] \
-        [dict get $by_corner fast_1p32V_m40C]]
-}
-
-if {$failures > 0} {
-    puts "views check: $failures failed"
-    exit 1
-}
-puts "views check: all passed"

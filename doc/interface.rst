@@ -299,6 +299,8 @@ Register          Bits     Function
 ================  =======  ==================================================
 
 Both counters saturate at 2^32 - 1 and are loaded at the end of each set.
+Between sets they keep the figures of the last completed set, and after a
+core reset they read 0 until a set completes.
 
 5.6 Codes and spectra
 ---------------------

@@ -55,7 +55,8 @@ SYNC-DL codes into the code registers and the inverse and direct midamble
 spectra of the eight cells into the spectra SRAMs. Writing ``START`` then
 runs the set through the following steps:
 
-1. The sequencer clears the order unit and the RSCP sums.
+1. The sequencer clears the RSCP sums and both rank tables of the order
+   unit to zero.
 2. The correlator array times cells 0 to 7 in turn on the DwPTS window.
 3. The order unit ranks the eight cells by peak energy.
 4. The estimator processes the four streams (antenna by phase), each cell in
@@ -64,9 +65,10 @@ runs the set through the following steps:
    is accepted.
 
 The set counts as running from the accepted start until its last record word
-is accepted. While it runs, no other set starts and the capture cannot be
-armed, so the windows, codes and spectra that a set reads never change under
-it, and every record carries the values of its own set.
+is accepted. The cycle timers behind ``SET_CYCLES`` and ``TOTAL_CYCLES``
+count only while it runs. While it runs, no other set starts and the capture
+cannot be armed, so the windows, codes and spectra that a set reads never
+change under it, and every record carries the values of its own set.
 
 2.3 Correlation and order
 -------------------------
@@ -329,7 +331,10 @@ Instances                   Macro                             Contents
 ==========================  ================================  ======================
 
 Every macro has ``A_DLY`` and ``B_DLY`` tied to 1 and every BIST input tied
-inactive. Inside each wrapper the macro instance is named ``u_macro``.
+inactive. Inside each wrapper the macro instance is named ``u_macro``. The
+read enable of a single-port macro is low in every write cycle, so the macro
+never writes through to ``A_DOUT`` and its read register keeps the last word
+read.
 
 5.2 Window and spectra SRAMs
 ----------------------------
@@ -629,7 +634,9 @@ synchronizer (``rscp_sync``), and so does the core-ready flag. The request
 payload (write, address, data) and the answer (read data, error) cross
 without synchronizers. They are loaded before the level that announces them
 and held until it is withdrawn, so they are stable for at least two cycles
-of the receiving clock before they are sampled. Every path between the
+of the receiving clock before they are sampled. The slave loads the payload
+only in the cycle in which it raises the request and holds it at every other
+time, across an AHB reset as well. Every path between the
 clocks is bounded by a written timing exception to one period of the
 receiving clock less its setup uncertainty (section 9), and hold is not
 timed between them, since any edge of one clock may meet any edge of the

@@ -132,8 +132,14 @@ def read_netlist(path, directions):
         for match in re.finditer(pattern, body, re.M | re.S):
             if match[1] in ("input", "output", "wire", "inout", "assign"):
                 continue
-            pins = dict((pin, plain(net).strip()) for pin, net in
-                        re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)", match[3]))
+            pins = {}
+            for pin, net in re.findall(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)", match[3]):
+                if net.startswith("{"):
+                    bits = [plain(bit).strip() for bit in net.strip("{}").split(",")]
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                else:
+                    pins[pin] = plain(net).strip()
             yield match[1], plain(match[2]), pins
 
     cells = {}

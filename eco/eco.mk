@@ -41,10 +41,16 @@ $(A1_SRC)/src.sha: $(A1_DIR)/src.sha
 
 a1-src: $(A1_SRC)/src.sha
 
-# Rewrite the patches after editing the copy. Only the frozen folders'
-# files are compared.
+# Rewrite the patches from an edited copy. The copy is rebuilt whenever an
+# input changes, so edits are made and turned into patches in one sitting.
+# The A1 cases are written by the patched generator.
+A1_EDIT ?= $(A1_SRC)
+
+a1-cases:
+	cd $(A1_EDIT) && python3 model/gen_cases.py
+
 a1-patches:
-	python3 eco/make_patches.py $(A1_SRC)
+	python3 eco/make_patches.py $(A1_EDIT)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -56,4 +62,20 @@ A1_SYNTH := $(A1_DIR)/synth
 a1-synth: a1-src
 	$(MAKE) --no-print-directory synth RTL_DIR=$(A1_SRC)/rtl SYNTH_DIR=$(A1_SYNTH) CARRY_GATE=nand2 THREADS=4
 
-.PHONY: a1-src a1-patches a1-synth
+# ------------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------------
+
+# The A1 model tests and testbench runs on the copy, and the A0 runs on the
+# frozen RTL.
+A1_BENCH := $(A1_DIR)/bench
+
+a1-model-test: a1-src
+	cd $(A1_SRC) && python3 -m pytest -q -p no:cacheprovider model
+
+a1-sim: a1-src
+	SIM="$(SIM)" python3 eco/run_bench.py --design eco/design_a1.json --out $(A1_BENCH)
+
+a1-bench: a1-model-test a1-sim bench-signoff
+
+.PHONY: a1-src a1-cases a1-patches a1-synth a1-model-test a1-sim a1-bench

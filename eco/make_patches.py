@@ -12,12 +12,12 @@ FOLDERS = ["rtl", "model", "tb", "tests"]
 SKIPPED = ("__pycache__", ".pytest_cache")
 
 
-def frozen_files(folder):
+def tree_files(folder):
     for root, dirs, files in os.walk(folder):
         dirs[:] = sorted(name for name in dirs if name not in SKIPPED)
         for name in sorted(files):
             if not name.endswith(".pyc"):
-                yield os.path.join(root, name)
+                yield os.path.relpath(os.path.join(root, name), folder)
 
 
 def read_lines(path):
@@ -28,27 +28,38 @@ def read_lines(path):
     return lines
 
 
-def folder_patch(folder, copy):
+def folder_patch(base, folder, copy, whole):
+    frozen = set(os.path.join(folder, name) for name in tree_files(os.path.join(base, folder)))
+    edited = set(os.path.join(folder, name) for name in tree_files(os.path.join(copy, folder)))
+    missing = sorted(frozen - edited)
+    if missing:
+        sys.exit("%s: missing from %s, refresh the copy first" % (missing[0], copy))
+
     hunks = []
-    for path in frozen_files(folder):
-        edited = os.path.join(copy, path)
-        if not os.path.exists(edited):
-            sys.exit("%s: missing from %s" % (path, copy))
-        hunks.extend(difflib.unified_diff(read_lines(path), read_lines(edited),
-                                          "a/" + path, "b/" + path))
+    for path in sorted(frozen | edited):
+        if path in whole:
+            continue
+        before = read_lines(os.path.join(base, path)) if path in frozen else []
+        after = read_lines(os.path.join(copy, path))
+        hunks.extend(difflib.unified_diff(before, after,
+                                          "a/" + path if path in frozen else "/dev/null",
+                                          "b/" + path))
     return hunks
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("copy", help="patched and edited copy, such as build/a1/src")
+    parser.add_argument("--base", default=".", help="tree that the patches apply to")
+    parser.add_argument("--new", default="eco/new", help="A1-only files, kept whole")
     parser.add_argument("--out", default="eco")
     args = parser.parse_args()
 
-    # Only files of the frozen folders are compared. A1-only files live
-    # whole in eco/ and are copied in by the apply step.
+    # Files kept whole in eco/new are left out of the patches, since the
+    # apply step copies them in.
+    whole = set(tree_files(args.new))
     for folder in FOLDERS:
-        hunks = folder_patch(folder, args.copy)
+        hunks = folder_patch(args.base, folder, args.copy, whole)
         path = os.path.join(args.out, folder + ".patch")
         if not hunks:
             if os.path.exists(path):

@@ -15,7 +15,7 @@ include eco/eco.mk
 # ------------------------------------------------------------------
 
 # The test command of the README. Each step fails the whole target.
-test: model-test bench-signoff xcheck place check scan-flush eq-place early
+test: model-test bench-signoff a1-bench xcheck place check scan-flush eq-place early
 
 model-test:
 	python3 -m pytest -q model

@@ -41,7 +41,7 @@ with open(settings_path) as handle:
 x_fraction = float(settings["keepout_x_fraction"])
 y_fraction = float(settings["keepout_y_fraction"])
 size = float(settings["keepout_size"])
-planned_cells = int(settings.get("planned_cells", "31000"))
+planned_cells = int(settings["planned_cells"])
 
 with open(def_path) as handle:
     text = handle.read()
@@ -64,9 +64,14 @@ if len(masters) != int(components[1]):
 macros = sum(1 for master in masters if master.startswith("RM_IHPSG13_"))
 filler = sum(1 for master in masters if re.match(r"sg13g2_(fill|decap)", master))
 cells = len(masters) - macros - filler
-limit = round(planned_cells * 1.1)
-verdict("placed cells", cells <= limit,
-        f"{cells} standard cells without fill, {macros} macros; about {planned_cells} planned, at most {limit}")
+
+# Synthesis settings move the netlist by up to 2.9 % and repair moves the
+# routed count by up to 1.1 %, so the count may stray 4 % either way.
+tolerance = 0.04
+low = round(planned_cells * (1 - tolerance))
+high = round(planned_cells * (1 + tolerance))
+verdict("placed cells", low <= cells <= high,
+        f"{cells} standard cells without fill, {macros} macros; {planned_cells} planned, {low} to {high}")
 
 # ------------------------------------------------------------------
 # Keep-out in the GDS

@@ -53,6 +53,10 @@ set die_aspect             0.75
 # um2 routed. The checks scale a placed, unclocked layout by this share.
 set area_growth            0.066
 
+# Planned standard cells of the routed layout without fill, the synthesized
+# netlist together with the cells that the layout adds
+set planned_cells          70100
+
 # Process-monitor keep-out, as fractions of the die and a size in um
 set keepout_x_fraction     0.35
 set keepout_y_fraction     0.50

@@ -549,12 +549,15 @@ carries the low 28 bits.
 
 For each bin, each part of the residual is updated separately. With the
 product q = Hk x MV (q.re = Hk.re * MV.re - Hk.im * MV.im and
-q.im = Hk.re * MV.im + Hk.im * MV.re, 29 bits exact), revision A0 computes::
+q.im = Hk.re * MV.im + Hk.im * MV.re, 29 bits exact), revision A0 truncates
+the difference and revision A1 rounds it to the nearest integer, with
+halves rounded up::
 
-    R'.re = sat16(floor((R.re * 2^10 - q.re) / 2^10))
-    R'.im = sat16(floor((R.im * 2^10 - q.im) / 2^10))
+    A0:  R'.re = sat16(floor((R.re * 2^10 - q.re) / 2^10))
+    A1:  R'.re = sat16(floor((R.re * 2^10 - q.re + 2^9) / 2^10))
 
-The RTL forms each part from the integer and fraction bits of the product::
+The imaginary part is updated in the same way. The RTL forms each part from
+the integer and fraction bits of the product::
 
     Q_int = q >> 10
     b     = q[9]                                  (first fraction bit)
@@ -562,12 +565,21 @@ The RTL forms each part from the integer and fraction bits of the product::
     diff  = R + ~Q_int + cin
     R'    = sat16(diff)
 
-In A0 the carry-in is cin = NOR(b, L), which truncates the difference toward
-minus infinity. Revision A1 changes it to cin = NAND(b, L), which rounds the
-difference to the nearest integer, with halves rounded up. The carry is
-computed in the module ``rscp_round_carry``, which holds exactly one NOR2
-with inputs b and L and output cin. There is one instance for each lane and
-part (I and Q), four at ``LANES`` = 2, and synthesis keeps each one whole.
+The two revisions differ only in the carry-in, as listed in the following
+table.
+
+========  ============  =====  ======================================
+Revision  cin           Cell   Rounding of the difference
+========  ============  =====  ======================================
+A0        NOR(b, L)     NOR2   toward minus infinity
+A1        NAND(b, L)    NAND2  to the nearest integer, halves up
+========  ============  =====  ======================================
+
+The carry is computed in the module ``rscp_round_carry``, which holds
+exactly one gate of the table with inputs b and L and output cin. There is
+one instance for each lane and part (I and Q), four at ``LANES`` = 2, and
+synthesis keeps each one whole. The synthesis script stops if an instance
+holds any other cell than the revision's one gate.
 
 7. Clocks, resets and modes
 ===========================

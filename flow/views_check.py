@@ -352,6 +352,34 @@ verdict(top_metal == 0 and not lef_shapes.get("TopMetal2"),
 # Spare cells
 # ------------------------------------------------------------------
 
+# Rows of the simple tables of a reStructuredText file, as dictionaries
+# keyed by the header
+def simple_tables(text):
+    lines = text.splitlines()
+    rule = re.compile(r"^=+( +=+)+\s*$")
+    index = 0
+    while index < len(lines):
+        if not rule.match(lines[index]) or index + 2 >= len(lines) or not rule.match(lines[index + 2]):
+            index += 1
+            continue
+        spans = [match.span() for match in re.finditer(r"=+", lines[index])]
+
+        def cells(line):
+            bounds = [start for start, _ in spans[1:]] + [None]
+            return [line[start:end].strip() for (start, _), end in zip(spans, bounds)]
+
+        header = cells(lines[index + 1])
+        rows = []
+        index += 3
+        while index < len(lines) and not rule.match(lines[index]):
+            if lines[index].strip():
+                rows.append(dict(zip(header, cells(lines[index]))))
+            index += 1
+        index += 1
+        yield rows
+
+
+
 # The table lists every spare of the netlist, its connections agree with
 # the netlist, A0 uses none, and A1's usage list names exactly the spares
 # that the A1 layout connects.
@@ -379,9 +407,35 @@ if table is not None:
     else:
         usage = read_or_fail(path_of("spare_usage.rst"))
         if usage is not None:
-            named = set(re.findall(r"\bspare_\d+_\w+", usage)) - {name for name in re.findall(r"\bspare_\d+_\w+", usage)
-                                                                  if name.endswith("_tie") or name.endswith("_low")}
-            verdict(named == used, f"spare_usage.rst names the {len(used)} spares that the netlist connects "
-                    f"({len(named)} named)", sorted(named ^ used))
+            spare_rows = {}
+            changed_pins = []
+            for table_rows in simple_tables(usage):
+                for row in table_rows:
+                    if "Spare" in row and "Nets" in row:
+                        spare_rows[row["Spare"]] = row["Nets"]
+                    elif {"Instance", "Pin", "New net"} <= row.keys():
+                        changed_pins.append((row["Instance"], row["Pin"], row["New net"]))
+            verdict(set(spare_rows) == used, f"spare_usage.rst names the {len(used)} spares that the netlist connects "
+                    f"({len(spare_rows)} named)", sorted(set(spare_rows) ^ used))
+
+            wrong = []
+            for name, nets in spare_rows.items():
+                pins = instances.get(name, ("", {}))[1]
+                for pair in nets.split(","):
+                    pin, _, net = pair.strip().partition("=")
+                    if pins.get(pin) != plain(net):
+                        wrong.append(f"{name}.{pin}")
+            for name, pin, net in changed_pins:
+                pins = instances.get(name, ("", {}))[1]
+                if name not in instances or pins.get(pin, "(open)") != ("(open)" if net == "(open)" else plain(net)):
+                    wrong.append(f"{name}.{pin}")
+            verdict(not wrong, f"spare_usage.rst connections agree with the netlist "
+                    f"({len(spare_rows)} spares, {len(changed_pins)} changed pins of A0 cells)", wrong)
+
+            committed = os.path.join(os.path.dirname(flow_dir), "eco", "spare_usage.rst")
+            if os.path.isfile(committed):
+                verdict(open(committed).read() == usage, "spare_usage.rst equals the committed eco/spare_usage.rst")
+            else:
+                verdict(False, "eco/spare_usage.rst is missing")
 
 finish()

@@ -865,8 +865,8 @@ macros. Only its registers, macros and kept modules carry their instance
 path, so the counts by unit come from a second synthesis with the same
 libraries, cells and register policy that keeps every module, optimizes
 across the module borders and then groups the cells back into the modules
-(``make synth-units``). It gives 56,030 standard cells, 0.3% more than the
-flat run. The counts by unit are listed in the following table against the
+(``make synth-units``), which on commit ebcfa5c gives 56,030 standard
+cells, 0.3% more than the flat run. The counts by unit are listed in the following table against the
 plan of section 3, as written by ``make cell-units`` into
 ``runs/cell_units.txt``. The placed column counts the synthesized cells in
 the routed layout (``make cell-classes``), where a gate without a name

@@ -866,9 +866,9 @@ path, so the counts by unit come from a second synthesis with the same
 libraries, cells and register policy that keeps every module, optimizes
 across the module borders and then groups the cells back into the modules
 (``make synth-units``), which on commit ebcfa5c gives 56,030 standard
-cells, 0.3% more than the flat run. The counts by unit are listed in the following table against the
-plan of section 3, as written by ``make cell-units`` into
-``runs/cell_units.txt``. The placed column counts the synthesized cells in
+cells, 0.3% more than the flat run. The counts by unit are listed in the
+following table against the plan of section 3, as written by ``make
+cell-units`` into ``runs/cell_units.txt``. The placed column counts the synthesized cells in
 the routed layout (``make cell-classes``), where a gate without a name
 takes the unit of most of the cells that read it.
 
@@ -894,13 +894,14 @@ The energy unit lies inside the correlator array (``u_corr.u_energy``, 4,556
 cells), so the plan's 1,500 cells for energy and order stand against the
 order unit. The plan's sequencer held the midamble copy and the spectra
 broadcast, which the RTL places in the estimator's pass control and the
-spectra unit, and its AHB slave and bridge row stands against the AHB
-slave. Read multiplexers and decoded outputs count with the unit that reads
+spectra unit, so its 1,200 cells stand against the estimator control. The
+plan's registers stand against the registers and the bridge, and its AHB
+slave and bridge against the AHB slave. Read multiplexers and decoded outputs count with the unit that reads
 them in the placed column, which moves most of the sequencer's gates to
 their readers. The layout holds 3,276 synthesized cells fewer than the
-netlist, because placement repair replaced 1,869 synthesized buffers and
-1,405 inverters by its own, and the two synthesized ties by ties at their
-loads.
+netlist, because repair during placement replaced 1,869 synthesized
+buffers and 1,405 inverters by its own, and tie repair replaced the two
+synthesized ties.
 
 The first estimate was low mainly in the correlator array and the lanes.
 The array holds 128 accumulators of 19 bits (16 offsets, I and Q of four

@@ -9,6 +9,7 @@ CONFIG  := signoff/rscp.toml
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -51,7 +51,7 @@
                  if (got !== expected) begin
                      mismatches++;
                      if (mismatches <= 4)
-@@ -559,9 +574,12 @@
+@@ -559,9 +574,15 @@
          wait_records(8, case_name);
          irq_watch = 1'b0;
          total = sink.last_accept_cycle - start_cycle;
@@ -62,29 +62,22 @@
          expect_irq(1'b1, "set done with its interrupt enabled");
 -        expect_status(ST_SET_DONE, "set done");
 +        expect_status(case_status[0], "set done");
++        reg_write(ADDR_INT_MASK, ST_CORR_SAT);
++        expect_irq(case_status[0][7], "CORR_SAT alone enabled");
++        reg_write(ADDR_INT_MASK, ST_CAP_DONE | ST_SET_DONE);
  
          reg_read(ADDR_SET_CYCLES, set_cycles);
          reg_read(ADDR_TOTAL_CYCLES, total_cycles);
-@@ -581,8 +599,17 @@
+@@ -580,7 +601,7 @@
+             fail($sformatf("correlation and order took %0d cycles, over the budget of %0d",
                             total_cycles - set_cycles, CORRELATION_BUDGET));
  
-         reg_write(ADDR_STATUS, ST_SET_DONE);
--        expect_status(32'd0, "set done cleared");
-+        expect_status(case_status[0] & ~ST_SET_DONE, "set done cleared");
+-        reg_write(ADDR_STATUS, ST_SET_DONE);
++        reg_write(ADDR_STATUS, case_status[0]);
+         expect_status(32'd0, "set done cleared");
          expect_irq(1'b0, "set done cleared");
-+        if (case_status[0] & ST_CORR_SAT) begin
-+            reg_write(ADDR_INT_MASK, ST_CORR_SAT);
-+            expect_reg(ADDR_INT_MASK, ST_CORR_SAT, "CORR_SAT enabled");
-+            expect_irq(1'b1, "CORR_SAT enabled");
-+            reg_write(ADDR_STATUS, ST_CORR_SAT);
-+            expect_status(32'd0, "CORR_SAT cleared");
-+            expect_irq(1'b0, "CORR_SAT cleared");
-+            reg_write(ADDR_INT_MASK, 32'd0);
-+        end
          expect_quiet_port(case_name);
-     endtask
- 
-@@ -1179,8 +1206,9 @@
+@@ -1179,8 +1200,9 @@
          expect_reg(ADDR_TAP_THRESH, 32'hFF_FFFF, "TAP_THRESH width");
          reg_write(ADDR_INT_MASK, 32'hFFFF_FFFF);
          expect_reg(ADDR_INT_MASK, INT_MASK_BITS, "INT_MASK bits");

@@ -1,0 +1,346 @@
+===========================
+RSCP Engine Integration
+===========================
+
+1. Block
+========
+
+The block ``rscp`` is one hard macro in IHP SG13G2, 2,056.32 x 1,542.24 um,
+with twelve SRAM macros inside. It is implemented flat, its core equals its
+die, and it has no supply ring. It is handed over in two revisions, A0 and
+A1, which share the outline, the pins, the cells and their places. A1
+changes only Metal1 and above with their vias (section 8).
+
+The ports and their behaviour are specified in *RSCP Engine Interface*
+(``doc/interface.rst``), and the floorplan, clocks and budgets are derived
+in *RSCP Engine Specification* (``doc/specification.rst``). This document
+gives what the chip needs in order to place, connect, power and time the
+block.
+
+2. Hand-off views
+=================
+
+2.1 Files
+---------
+
+``make views`` builds the views of both revisions, A0 from ``build/flow``
+into ``build/views/a0`` and A1 from ``build/a1/flow`` into
+``build/views/a1`` (``make views-a0`` and ``make views-a1`` build one).
+Each folder holds the files listed in the following table, and a
+``MANIFEST.txt`` with the hash and size of each file and the commit it was
+built at.
+
+==============================  ===================================================
+File                            Contents
+==============================  ===================================================
+``rscp.gds``                    layout with the kit's cell and SRAM layouts merged,
+                                top cell ``rscp``
+``rscp.lef``                    abstract, ``CLASS BLOCK``, with pins and
+                                obstructions (section 3)
+``rscp.v``                      routed netlist with scan flops, clock tree, spare
+                                and tie cells
+``rscp_<corner>.lib``           timing model of mode ``func`` at each corner
+``rscp_<corner>.spef``          parasitics at each corner
+``rscp_func.sdc``               constraints of mode ``func`` as signed off
+``rscp_shift.sdc``              constraints of mode ``shift`` as signed off
+``rscp_spares.tsv``             every spare cell with its master, place and state
+``spare_usage.rst``             A1 only, the spares that A1 uses and their nets
+==============================  ===================================================
+
+2.2 Corners and models
+----------------------
+
+Every corner's timing model and parasitics are written in a session of
+their own, because with several corners loaded the fast model takes the
+slow corner's clock-to-output. The corners are listed in the following
+table. The cells are timed with the open flow platform's Liberty, as in
+sign-off, and the SRAMs with the kit's Liberty.
+
+===================  ===================  ===================  ===========
+View corner          Cell Liberty         SRAM Liberty         Wire cap
+===================  ===================  ===================  ===========
+``slow_1p08V_125C``  slow, 1.08 V, 125 C  slow, 1.08 V, 125 C  1.12 x
+``typ_1p20V_25C``    typ, 1.20 V, 25 C    typ, 1.20 V, 25 C    1.00 x
+``fast_1p32V_m40C``  fast, 1.32 V, -40 C  fast, 1.32 V, -55 C  0.88 x
+===================  ===================  ===================  ===========
+
+The parasitics are one extraction of the routed block with the platform's
+nominal rules, and each corner scales every capacitance by the factor of
+the table. This follows sign-off, which extracts the slow corner with
+about 12% more and the fast corner with about 12% less capacitance than
+the nominal rules.
+The timing models are written in mode ``func`` from a copy of the
+constraints without ``set_driving_cell``, since the model writer would
+otherwise add the driver of every port, the clock ports' too, into every
+arc. The chip's own drivers then count once. The models hold the block's
+clock tree, so setup, hold and clock-to-output count from the clock pins.
+
+The constraints of each mode are written out flat at the slow corner, in a
+session of their own, with the drivers and loads that sign-off used. They
+read no other file. Each port delay names a register clock pin as its
+reference (``-reference_pin``), the pin that the port budgets chose as the
+mean clock arrival of that clock (section 6).
+
+2.3 View check
+--------------
+
+``make views`` checks every view against its layout before it writes the
+manifest, and stops on a failure. The checks are listed in the following
+table.
+
+====================  ===========================================================
+View                  Checked against
+====================  ===========================================================
+Abstract              size equal to the die; pins equal to the netlist ports in
+                      name and direction; every pin shape equal to the
+                      database's to a nanometre; pins on the edge and layers of
+                      their group; supply pins on TopMetal1 only; Metal1 to
+                      Metal5 closed inside the edge band; every GDS shape in the
+                      band and on TopMetal1 under an obstruction or pin
+Timing models         every port with its direction and clock; setup and hold
+                      on the inputs; clock-to-output on the outputs, falling
+                      from slow to typical to fast
+Parasitics            every netlist net of two or more pins and no other;
+                      capacitance scale in corner order
+Constraints           no command that reads a file; read alone in a fresh
+                      session with the netlist and parasitics views, without a
+                      warning, with the clocks of the mode and the slack of the
+                      signed-off constraints
+GDS                   one top cell ``rscp``; no shape further beyond the outline
+                      than the abstract's; no device, Metal1, Metal2 or Metal3
+                      shape in the keep-out; nothing on TopMetal2
+Spare cells           the netlist's spares; A0 uses none; A1's list names
+                      exactly the spares that its netlist connects, with their
+                      nets, and equals ``eco/spare_usage.rst``
+====================  ===========================================================
+
+On the A0 layout of commit ``94381b3`` all checks pass (``make views-a0``
+at commit ``73fd7b4``, recorded in *Hand-off views*, ``runs/views.rst``).
+
+3. Pins
+=======
+
+3.1 Signal pins
+---------------
+
+The block has 247 signal pins, each a 0.20 x 0.72 um rectangle that starts
+at the die edge and reaches 0.72 um into the die. The edges are listed in
+the following table, with the range of the pin centres as built.
+
+======  =====================================  ====  ====================  =================
+Edge    Ports                                  Pins  Layers                Centres (um)
+======  =====================================  ====  ====================  =================
+West    ``smp_*``                              98    Metal3 48, Metal5 50  y 553.1 to 989.1
+East    ``res_*``, ``irq``                     35    Metal3 32, Metal5 3   y 749.7 to 989.1
+North   ``ahb_*``, ``clk_core``,               94    Metal2 71, Metal4 23  x 10.1 to 706.1
+        ``clk_fabric``, ``rst_core_n``
+South   ``scan_*``, ``test_mode``              20    Metal2 16, Metal4 4   x 10.1 to 706.1
+======  =====================================  ====  ====================  =================
+
+The clock pins stand on Metal2 at x 706.08 um (``clk_core``) and 576.48 um
+(``clk_fabric``), and ``rst_core_n`` at x 442.08 um, all on the north edge.
+The abstract carries antenna data on every pin.
+
+3.2 Supplies
+------------
+
+The block has one supply, VDD at 1.2 V nominal (1.08 to 1.32 V) and VSS.
+Both pins stand on TopMetal1 only, as vertical straps 4 um wide at a pitch of
+90 um over the whole height of the die: 23 VSS straps from x = 18 um and
+23 VDD straps from x = 63 um (left edges). With the shorter pieces where
+the grid meets the macros, the abstract holds 69 VDD and 71 VSS pin shapes.
+The ends of the Metal1 rails at the east and west edges are obstructions,
+not pins.
+
+TopMetal2 is left to the chip, which joins the straps from it. The block
+routes signals on Metal2 to Metal5 and its grid on Metal5 and TopMetal1.
+
+3.3 Obstructions
+----------------
+
+The abstract closes Metal1 to Metal5 inside a band 10 um wide along the
+edges, and shows the detail of the layout within that band, where the pins
+stand. TopMetal1 is obstructed over every shape of the block's grid. The
+chip can route over the block on TopMetal2 only. TopMetal1 between the
+straps is open in the abstract, but the block's sign-off assumed nothing
+there.
+
+4. Process-monitor keep-out
+===========================
+
+The chip's process monitor stands in a keep-out of 150 x 150 um centred
+0.35 of the width from the west edge at half the height, which is x 644.7 to
+794.7 um and y 696.1 to 846.1 um. The block holds no cell, no row and no
+device, Metal1, Metal2 or Metal3 shape there, which ``make check-routed``
+and the view check confirm in the GDS. The abstract leaves Metal1 to Metal3
+open over it.
+
+Block wiring crosses the keep-out above Metal3, as listed in the following
+table for the A0 GDS.
+
+==========  ==============================================
+Layer       Block shapes over the keep-out
+==========  ==============================================
+Metal4      signal wires, 322 shapes, 3,304 um2
+Metal5      signal wires, 163 shapes, 718 um2
+TopMetal1   4 supply straps (VSS at x 648 and 738 um, VDD
+            at x 693 and 783 um), 2,400 um2
+TopMetal2   none
+==========  ==============================================
+
+The monitor must therefore keep its own shapes on Metal3 and below inside
+the keep-out. Its connection to the chip crosses the block's closed layers,
+so its route must be agreed with the block before the chip is routed
+(section 9).
+
+5. Clocks and resets
+====================
+
+The two clocks are asynchronous to each other. They are listed in the
+following table with the mean insertion delay from the clock pin to the
+registers at each corner, from the sign-off run on the layout of commit
+``94381b3`` (*Sign-off run on the refined floorplan*).
+
+==============  ===========  ============  =====================
+Clock           Period       Uncertainty   Insertion delay (ns)
+                ``func``     setup, hold   slow, typ, fast
+==============  ===========  ============  =====================
+``clk_core``    7.2338 ns    0.22, 0.05    1.759, 1.127, 0.767
+``clk_fabric``  10.0 ns      0.30, 0.05    0.401, 0.257, 0.177
+==============  ===========  ============  =====================
+
+The skew over all registers was 0.156 ns, and the registers at the ports
+lie within 0.067 ns of the mean arrival of their clock. In mode ``shift`` both clocks run at 40 ns on the same pins. The chip's
+clock tree must allow for these insertion delays, which the timing models
+contain.
+
+``rst_core_n`` is asserted asynchronously and released through a two-flop
+synchronizer on ``clk_core`` inside the block, so the chip may release it
+at any time. Its delay from the pin to the synchronizer is bounded to
+3.0 ns, and it reaches nothing else in mode ``func``. In mode ``shift``
+(``test_mode`` high) it drives the core's reset net directly, and the tester
+holds it high. ``ahb_hresetn`` is the AHB HRESETn and must be released in
+step with ``clk_fabric``, since it drives the slave's flops directly and is
+timed as a ``clk_fabric`` input.
+
+Every input was signed off with an ``sg13g2_buf_4`` driver (the clocks
+with ``sg13g2_buf_8``), and every output into 20 fF. ``scan_en`` and
+``test_mode`` are 0 in mode ``func`` and 1 in mode ``shift``.
+
+6. Port budgets
+===============
+
+The external delays that the block was signed off with are listed in the
+following table, in ns, for mode ``func``. Minimum delays are 0 on every
+port.
+
+=====================================  ==========  =========  ==========
+Ports                                  Clock       Input max  Output max
+=====================================  ==========  =========  ==========
+``smp_valid``, ``smp_sof``,            clk_core    2.9
+``smp_data``
+``res_ready``                          clk_core    4.0
+``res_valid``, ``res_data``, ``irq``   clk_core               4.0
+AHB inputs, ``ahb_hresetn``            clk_fabric  5.0
+``ahb_hrdata``, ``ahb_hreadyout``,     clk_fabric             4.5
+``ahb_hresp``
+``scan_in[7:0]``, ``scan_out[7:0]``    clk_core    1.81       1.81
+``scan_in[8]``, ``scan_out[8]``        clk_fabric  2.5        2.5
+``rst_core_n``                         none        3.0
+=====================================  ==========  =========  ==========
+
+The figure of ``rst_core_n`` is a maximum delay from the pin with no hold
+check, since the block's synchronizer releases the reset (section 5).
+
+In mode ``shift`` every port takes a quarter of the 40 ns period, 10.0 ns,
+on each side. The budgets count from the mean arrival of the clock at the
+block's registers, not from the clock pin, so each port delay of the
+written constraints names a register clock pin as its reference.
+
+The clock-to-output of the timing models at 20 fF and the least input slew
+is listed in the following table for some outputs, from the view check of
+``make views-a0`` at commit ``73fd7b4``. Every output comes straight from
+a flop, and no path runs from an input to an output.
+
+=================  ========  ========  ========
+Output             Slow      Typical   Fast
+=================  ========  ========  ========
+``res_valid``      2.399     1.488     0.979
+``res_data[0]``    2.342     1.454     0.958
+``irq``            2.966     1.817     1.172
+``ahb_hreadyout``  1.037     0.645     0.426
+``ahb_hrdata[0]``  0.926     0.578     0.384
+``scan_out[8]``    1.931     1.172     0.744
+=================  ========  ========  ========
+
+7. Power and IR drop
+====================
+
+The static IR drop must stay within 2% of 1.2 V, 24 mV, on each rail, from
+the chip's supply to the cells. The block's share was measured by sign-off
+on the layout of commit ``94381b3`` (``signoff run signoff/rscp.toml
+--record``) with ideal supplies on every TopMetal1 pin shape, and the chip
+keeps the rest. The shares are listed in the following table.
+
+======  ================  ================================
+Rail    Block (measured)  Left to the chip, up to the pins
+======  ================  ================================
+VDD     0.200%, 2.40 mV   1.800%, 21.6 mV
+VSS     0.208%, 2.49 mV   1.792%, 21.5 mV
+======  ================  ================================
+
+The block's figure holds only if the chip feeds every TopMetal1 strap
+along its length. The same run gave 45.1 mW at the typical corner on the
+workload, 13.3 mW of it in the clock tree.
+
+8. Revisions A0 and A1
+======================
+
+A1 is a metal-only change of A0. It adds, removes and moves no cell,
+keeps the clock tree as built, and changes only Metal1 and above with
+their vias, using spare cells that A0 already holds (169 groups, 1,859
+spare cells besides the ties). The differences are listed in the
+following table.
+
+==========================  ==============================  ==============================
+Item                        A0                              A1
+==========================  ==============================  ==============================
+Outline, pins, cells        as built                        the same
+Residual rounding           truncates toward minus          rounds to nearest, halves up
+                            infinity (carry-in NOR)         (carry-in NAND from a spare)
+``STATUS`` bit 7            reserved, reads 0               sticky correlation saturation
+                                                            flag from the energy unit
+``INT_MASK`` bit 7          reserved, reads 0               enables bit 7 onto ``irq``
+Spare cells used            none (view check)               those of ``spare_usage.rst``
+==========================  ==============================  ==============================
+
+Software that runs on both revisions must not take ``STATUS`` bit 7 as
+always 0. The A1 views differ from A0's in the netlist, the GDS, the
+parasitics and the timing of the changed paths, and the abstract's pins
+stay the same.
+
+9. Known limits
+===============
+
+- The views have not been used at chip level. No chip placement, route,
+  timing or LVS has read them.
+- The views of ``build/views/a0`` were built from the A0 layout of commit
+  ``94381b3``. The layout settings have changed since (the cell-count
+  target only), so ``make views`` on a later commit rebuilds the layout
+  first. The views of the final layouts are to be regenerated with
+  ``make views``.
+- The A1 views exist only once the A1 layout is built. The view rules
+  for A1 were tried on a scratch copy of the A0 layout.
+- The timing models cover mode ``func``. Mode ``shift`` is timed at the
+  chip with the netlist, the parasitics and ``rscp_shift.sdc``.
+- The parasitics are scaled from one nominal extraction rather than taken
+  from sign-off's own. The models' slow-corner setup slack is 0.135 ns
+  where sign-off measured 0.208 ns, so they err on the safe side there.
+- The GDS reaches beyond the outline by up to 0.63 um on TopMetal1 (strap
+  ends, north and south), 0.31 um on Metal5, 0.22 um on Metal1 (rail
+  halves) and 0.24 um on NWell (west and east). The abstract shows the
+  TopMetal1 ends only, so neighbours keep clear of the edges by that much.
+- The process monitor has no open path out of the keep-out in the
+  abstract, and its wiring is not planned in the block (section 4).
+- The IR-drop share assumes every TopMetal1 strap is fed. The chip's
+  connection pattern has not been analysed with the block.

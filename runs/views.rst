@@ -1,0 +1,134 @@
+Hand-off views
+==============
+
+1. Run
+------
+
+The run ``make views-a0 -o build/flow/final.odb -o build/flow/final.gds``
+at commit ``73fd7b4`` (view scripts of commit ``74abb2f``) built the A0
+views from the routed layout of commit ``94381b3`` into ``build/views/a0``
+in about a minute, with three corner sessions, two constraint sessions and
+three check sessions. The ``-o`` options keep make from rebuilding the
+layout, whose stage stamps changed when commit ``6af6bd5`` edited
+``flow/settings.tcl`` (the cell-count target only). The files are listed
+in the following table, from ``MANIFEST.txt``.
+
+==============================  ===========  ==================================
+File                            Bytes        Note
+==============================  ===========  ==================================
+``rscp.gds``                    82,703,902   same hash as ``build/flow/final.gds``
+``rscp.lef``                    766,965      247 signal pins, VDD and VSS
+``rscp.v``                      9,424,130    same as ``build/flow/final.v``
+``rscp_spares.tsv``             96,493       1,859 spare cells, all free
+``rscp_func.sdc``               125,151
+``rscp_shift.sdc``              125,426
+``rscp_<corner>.lib``           800,785 to   three corners
+                                805,888
+``rscp_<corner>.spef``          99,829,516   three corners, 69,280 nets
+                                to 523
+==============================  ===========  ==================================
+
+The timing of each view session is listed in the following table against
+the sign-off run on the same layout (*Sign-off run on the refined
+floorplan*), mode ``func``, in ns.
+
+=================  ======================  ======================
+Corner             Views, setup and hold   Sign-off, setup, hold
+=================  ======================  ======================
+slow_1p08V_125C    +0.135, +0.227          +0.208, +0.234
+typ_1p20V_25C      +1.514, +0.142          +1.475, +0.151
+fast_1p32V_m40C    +2.054, +0.095          +2.024, +0.096
+=================  ======================  ======================
+
+The views scale one nominal extraction, where sign-off extracts each
+corner with its own rules, so the two differ by up to 73 ps.
+
+2. Check results
+----------------
+
+Every check passed on A0 (``views check a0: all passed``). Some lines of
+the report::
+
+    PASS pin shapes equal the database's (387 shapes of 249 pins)
+    PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.1350 0.2275 ns read back, 0.1350 0.2275 ns written)
+    PASS rscp_shift.sdc reads no other file
+    PASS rscp_slow_1p08V_125C.spef: 69280 nets, 66222 netlist nets of two or more pins
+    PASS GDS box (-0.240 -0.630 2056.560 1542.870) reaches 0.630 um beyond the outline 2056.32 x 1542.24 um, the abstract 0.630 um
+    PASS keep-out (644.7 696.1 794.7 846.1) holds no device or Metal1/Metal2/Metal3 shape in the GDS
+    PASS Metal2 free over the keep-out in the abstract (0.0 um2 obstructed)
+    PASS Metal1 shapes of the GDS in the edge band covered by the abstract (50163 shapes, 0 uncovered)
+    PASS A0 uses no spare (0 used)
+
+3. Faults found and fixed
+-------------------------
+
+The abstract of commit ``2528fff`` closed Metal1 to Metal5 over the whole
+inside of the edge band, keep-out included, and the abstract writer's own
+obstructions alone covered the keep-out on Metal1 to Metal3 (22,500,
+22,499.6 and 22,499.6 um2 of 22,500). The chip could not have placed its
+process monitor there. The closed band now
+leaves the keep-out open on its layers, and the writer's obstructions on
+those layers are cut back to its edges. The following table gives the
+obstructed area over the keep-out.
+
+========  ===================  ===================
+Layer     Before (um2)         After (um2)
+========  ===================  ===================
+Metal1    22,500               0
+Metal2    22,500               0
+Metal3    22,500               0
+========  ===================  ===================
+
+The first spare table marked 134 spare flops as used, because their
+outputs reach the next flop of the chain through hold buffers. The table
+now follows buffers and delay cells on the chain, and all 1,859 spares of
+A0 read free.
+
+The first GDS check compared the GDS box with the outline and failed,
+since the layout reaches beyond it by up to 0.63 um (TopMetal1 strap ends)
+and 0.24 um (NWell at the row ends). The check now allows no more than the
+abstract's own reach and prints each layer's reach.
+
+4. Bad inputs
+-------------
+
+The check was run on altered copies of the A0 views, each in a folder of
+its own under ``build/views_bad`` or ``build/views_try``, with
+``make VIEWS_OUT=FOLDER FOLDER/a0/check.txt``. The results are listed in
+the following table.
+
+============================  =================================================  =======
+Copy                          Alteration                                         Result
+============================  =================================================  =======
+``build/views_bad/pin``       pin ``ahb_haddr[0]`` moved 0.48 um in the LEF      2 fail
+``build/views_bad/source``    ``source /opt/signoff/sdc.tcl`` in                 1 fail
+                              ``rscp_func.sdc``
+``build/views_try``           A0 layout standing in for A1, with the generated   3 fail
+                              A1 usage list
+============================  =================================================  =======
+
+The failing lines were::
+
+    FAIL pin shapes equal the database's (387 shapes of 249 pins): ahb_haddr[0]
+    FAIL Metal2 shapes of the GDS in the edge band covered by the abstract (15608 shapes, 1 uncovered): (557.18 1541.97)
+    FAIL rscp_func.sdc reads no other file: line 4: source /opt/signoff/sdc.tcl
+    FAIL spare_usage.rst names the 0 spares that the netlist connects (21 named): spare_026_inv0, ...
+    FAIL spare_usage.rst connections agree with the netlist (21 spares, 6 changed pins of A0 cells): spare_084_nand20.A, ...
+    FAIL eco/spare_usage.rst is missing
+
+The fresh-session read alone passed the SDC with the ``source`` line,
+because the file it names exists. The check for commands that read a file
+is what stops it.
+
+5. Not checked
+--------------
+
+The A1 views wait for the A1 layout. Their rules ran only on the stand-in
+above (``make views-a1 A1_FLOW_OUT=build/views_try/flow
+VIEWS_OUT=build/views_try``), which is not committed. No view has been
+read by a chip-level flow. No timing model of mode ``shift`` is written.
+The check does not compare the parasitics with sign-off's own extraction,
+the antenna data of the abstract with the layout, or the GDS with the
+netlist (sign-off's LVS ran on the same GDS). The GDS reaches beyond the
+outline on Metal1 (0.22 um) and NWell (0.24 um), where the abstract shows
+nothing.

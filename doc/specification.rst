@@ -1022,7 +1022,9 @@ a WNS of 0.00 ns and a TNS of 0.
 
 Revision A1 makes two changes of at most 30 spare gates each, in metal only,
 while A0 ships unchanged. A0 carries the following hooks, so both changes
-stay small.
+stay small. The RTL in ``rtl/`` remains A0, and A1's RTL, model and
+testbench are patches in ``eco/`` that the build applies to a copy
+(section 10.4).
 
 10.1 Rounding
 -------------
@@ -1031,17 +1033,52 @@ The four ``rscp_round_carry`` instances of section 6.5 each hold one NOR2,
 and the nets b and L exist at their inputs. A1 disconnects each NOR2 and
 wires a spare NAND2 in its place, which is one gate per datapath.
 
+Rounding changes only the RSCP words of the records, and only those of
+cells after the first in rank order, because the first cell of each stream
+is estimated before any residual update. The A1 test cases, written by the
+patched case generator (``make a1-cases``, commit 1e47fec), differ from the
+records of the truncating carry as listed in the following table.
+
+==========  =============  ==========================
+Case        Words changed  Largest change of a word
+==========  =============  ==========================
+workload    14 of 32       0.150 dB
+spread      14 of 32       0.026 dB
+worst       14 of 32       0.028 dB
+sat         14 of 32       0.008 dB
+thresh      8 of 32        0.021 dB
+edge        14 of 32       0.067 dB
+==========  =============  ==========================
+
 10.2 Saturation flag
 --------------------
 
 The energy unit has one saturation net, ``u_corr.u_energy.corr_sat``,
 which has no reader in A0 and which synthesis keeps by name, so that A1 can
-connect to it. Bit 7 of ``STATUS``
-and bit 7 of ``INT_MASK`` are reserved and read 0 in A0. Both registers have
-live bits around them, so their address decode, write strobe and read
-multiplexer exist in A0. A1 adds the sticky flag and its mask bit on spare
-flops, with the set, clear, read and interrupt terms from about 15 spare
-gates.
+connect to it. Bit 7 of ``STATUS`` and bit 7 of ``INT_MASK`` are reserved
+and read 0 in A0. Both registers have live bits around them, so their
+address decode, write strobe and read multiplexer exist in A0.
+
+A1 adds the sticky flag ``CORR_SAT`` and its mask bit on two spare flops of
+the ``clk_core`` domain, reset by ``rst_n`` like the other sticky bits. The
+set, clear, read and interrupt terms take about 15 spare gates. The A1
+logic of ``rscp_regs`` is listed in the following table, where
+``write_status`` and ``write_int_mask`` are the existing write strobes.
+
+=================  ==========================================================
+Term               A1 logic
+=================  ==========================================================
+Flag               ``status_corr_sat <= corr_sat | (status_corr_sat &
+                   ~(write_status & bus_wdata[7]))``
+Mask               ``mask_corr_sat <= bus_wdata[7]`` on ``write_int_mask``
+Read               ``STATUS`` bit 7 is ``status_corr_sat``, ``INT_MASK``
+                   bit 7 is ``mask_corr_sat``
+Interrupt          ``irq`` adds the term ``status_corr_sat & mask_corr_sat``
+=================  ==========================================================
+
+A saturation in the cycle of a clear sets the flag, as for the other sticky
+bits. Of the test cases only ``sat`` saturates, so the flag reads 1 after
+its set and 0 after every other case.
 
 10.3 Spare cells
 ----------------
@@ -1067,6 +1104,66 @@ synchronizer. The spare script
 stops if a spare flop sits behind a clock gate. A1 adds, removes and moves
 no cell, keeps the clock tree as built, and changes only Metal1 and above
 with their vias.
+
+10.4 Build and verification
+---------------------------
+
+A1 is built from the frozen sources and the patches in ``eco/`` by the make
+targets listed in the following table. Every target writes into
+``build/a1``.
+
+===================  ========================================================
+Target               Result
+===================  ========================================================
+``make a1-src``      ``build/a1/src``, a copy of ``rtl/``, ``model/``,
+                     ``tb/`` and ``tests/`` with ``eco/*.patch`` applied
+                     without fuzz and the A1-only files of ``eco/new``
+                     added, redone only when the content of an input changes
+``make a1-synth``    ``build/a1/synth/rscp.v``, the synthesized patched RTL,
+                     with one NAND2 in each rounding carry
+``make a1-bench``    the A1 model tests, the A1 testbench runs and the
+                     register unit bench on the copy, and the A0 sign-off
+                     bench on ``rtl/``
+``make a1-cases``    the A1 test cases, written into the copy by the patched
+                     case generator
+``make a1-patches``  ``eco/*.patch`` rewritten from an edited copy
+===================  ========================================================
+
+A patch that no longer applies exactly stops ``make a1-src`` and leaves no
+copy behind. The A1 design description for the sign-off command is
+``eco/design_a1.json``, whose paths point into ``build/a1/src``. Its bench
+runs add ``+cases=build/a1/src/tests/cases``, so the testbench reads the A1
+cases, which carry the A1 records in ``expected.hex``, the truncating
+carry's records in ``truncated.hex`` and the ``STATUS`` word after the set
+in ``status.hex``.
+
+The A1 testbench checks every record bit-exact against the A1 model and
+fails a set in which no word differs from the truncating carry's records.
+It expects ``CORR_SAT`` after the ``sat`` set, with ``irq`` following the
+flag when only its mask bit is set, and reads ``INT_MASK`` bit 7 back. The
+unit bench ``rscp_regs_tb`` drives ``corr_sat`` directly for the set, read,
+mask, interrupt and W1C clear of the flag, for a saturation in the cycle of
+a clear, and for a saturation in the first cycle after a core reset. The
+results on a clean export of commit 1e47fec are listed in the following
+table.
+
+=====================================  =====================================
+Check                                  Result
+=====================================  =====================================
+A1 model tests (``make a1-bench``)     35 passed
+A1 testbench runs (``make a1-bench``)  12 top-level runs and the unit bench
+                                       pass
+Sign-off ``--only design,bench`` on    design 14 of 14 and bench 16 of 16
+``eco/design_a1.json``                 items pass, 12 runs
+A1 synthesis (``make a1-synth``)       55,885 cells, four instances of one
+                                       NAND2 each, worst slack estimate
+                                       -1.091 ns (A0 -0.930 ns)
+=====================================  =====================================
+
+The A1 bench was seen to fail on the A0 RTL (records of ``workload`` and
+``sat``, ``INT_MASK`` bit 7 in ``errors``), and the unit bench fails four
+checks when the clear wins over the event. Coverage, mutants and the
+four-state check are not run on A1.
 
 11. Scan
 ========

@@ -259,8 +259,8 @@ Bits    Field            Access  Set by
 [4]     SET_DONE         W1C     last record word transferred
 [5]     ARM_REFUSED      W1C     arm request refused
 [6]     START_REFUSED    W1C     start request refused
-[7]     reserved         RO      reads 0 (revision A1 adds the correlation
-                                 saturation flag here)
+[7]     CORR_SAT         W1C     correlation energy saturated, in revision
+                                 A1 (reserved and read as 0 in A0)
 [8]     CAP_ABORT        W1C     ``smp_sof`` during a capture
 [31:9]  reserved         RO      reads 0
 ======  ===============  ======  ============================================
@@ -268,14 +268,28 @@ Bits    Field            Access  Set by
 If an event sets a sticky bit in the same cycle as a write clears it, the
 event wins and the bit reads 1.
 
+``CORR_SAT`` is set in every ``clk_core`` cycle in which the energy of a
+cell at an offset saturates (E_full >> 12 >= 2^24, section 6.2 of the
+specification). That cell's peak then reads 2^24 - 1. In A0 the same
+saturation goes unreported.
+
 5.4 INT_MASK and the interrupt
 ------------------------------
 
 ``INT_MASK`` bits 2, 4, 5, 6 and 8 enable the sticky ``STATUS`` bits of the
-same number (1 = enabled). Bit 7 is reserved for revision A1, reads 0 and
-ignores writes, and all other bits read 0. ``irq`` is a flop that is high
-while any enabled sticky bit is set. It follows the bits with a delay of one
-cycle.
+same number (1 = enabled). Bit 7 enables ``CORR_SAT`` in revision A1, and in
+A0 it reads 0 and ignores writes. All other bits read 0. ``irq`` is a flop
+that is high while any enabled sticky bit is set. It follows the bits with
+a delay of one cycle. The mask bits of each revision are listed in the
+following table.
+
+========  ===================  ======================
+Revision  Mask bits            ``INT_MASK`` after
+                               writing 0xFFFFFFFF
+========  ===================  ======================
+A0        2, 4, 5, 6, 8        0x00000174
+A1        2, 4, 5, 6, 7, 8     0x000001F4
+========  ===================  ======================
 
 5.5 Parameter registers
 -----------------------

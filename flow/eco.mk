@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 A1_FLOW     ?= $(BUILD)/a1/flow
+A1_EQ_DIR   ?= $(BUILD)/a1/eq
 A1_BASE     := $(FLOW_OUT)
 ECO_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -44,4 +45,64 @@ $(A1_FLOW)/a1_readiness.rst: $(A1_FLOW)/base.sha $(A1_FLOW)/spare_reach.tsv flow
 a1-readiness: $(A1_FLOW)/a1_readiness.rst
 	cp $< runs/a1_readiness.rst
 
-.PHONY: a1-spares a1-readiness
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# Same stamps as the A0 stages. The first one holds the hashes of A0's
+# routed database and of the spare plan.
+#   $(1) database name, $(2) script, $(3) previous stamp, $(4) previous database or plan
+define eco_stage
+$(A1_FLOW)/$(1).sha: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ $(PNR) -version; cat $(3); sha256sum flow/$(2).tcl $(FLOW_COMMON) $(FLOW_SDC_ALL); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(A1_FLOW)/$(1).odb: $(A1_FLOW)/$(1).sha $(4)
+	@echo "eco: $(2)"
+	@$(ECO_ENV) $(PNR) flow/$(2).tcl > $(A1_FLOW)/$(2).log 2>&1 || { tail -20 $(A1_FLOW)/$(2).log; exit 1; }
+endef
+
+$(A1_FLOW)/base.sha: $(A1_FLOW)/spare_plan.sha FORCE
+	@mkdir -p $(@D)
+	@{ cat $(A1_FLOW)/spare_plan.sha; sha256sum $(A1_BASE)/final.odb; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call eco_stage,7_1_eco,eco_netlist,$(A1_FLOW)/base.sha,$(A1_FLOW)/spare_plan.tsv))
+$(eval $(call eco_stage,7_2_route,eco_route,$(A1_FLOW)/7_1_eco.sha,$(A1_FLOW)/7_1_eco.odb))
+$(eval $(call eco_stage,7_3_antenna,eco_antenna,$(A1_FLOW)/7_2_route.sha,$(A1_FLOW)/7_2_route.odb))
+$(eval $(call eco_stage,final,eco_finish,$(A1_FLOW)/7_3_antenna.sha,$(A1_FLOW)/7_3_antenna.odb))
+
+$(A1_FLOW)/final.gds: $(A1_FLOW)/final.odb flow/gds.py
+	@echo "eco: gds"
+	@$(GDS_PYTHON) flow/gds.py $(A1_FLOW)/final.def $@ > $(A1_FLOW)/gds.log 2>&1 || { tail -20 $(A1_FLOW)/gds.log; rm -f $@; exit 1; }
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+a1-eco: $(A1_FLOW)/7_1_eco.odb
+	@grep -h "^plan:\|^wires " $(A1_FLOW)/eco_netlist.log
+	@grep -h -A2 "^stage" $(A1_FLOW)/eco_netlist.log
+
+a1-route: $(A1_FLOW)/7_3_antenna.odb
+	@grep -h "^eco route:\|^antenna " $(A1_FLOW)/eco_route.log $(A1_FLOW)/eco_antenna.log
+
+a1-final: $(A1_FLOW)/final.odb
+	@grep -h "^stage\|^final " $(A1_FLOW)/eco_finish.log
+	@grep -h "^utilization" $(A1_FLOW)/eco_finish.log
+
+a1-gds: $(A1_FLOW)/final.gds $(A1_FLOW)/spare_usage.rst
+	@cat $(A1_FLOW)/gds.log
+
+# Every layer below Metal1 of A1's GDS against A0's
+a1-check-layers: $(A1_FLOW)/final.gds
+	$(GDS_PYTHON) flow/eco_layers.py $(A1_BASE)/final.gds $(A1_FLOW)/final.gds
+
+# Equivalence of the A1 netlist with the patched RTL, on the hints of its
+# synthesis
+a1-eq: $(A1_FLOW)/final.odb a1-synth
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(A1_FLOW)/final.v RTL_DIR=$(A1_SRC)/rtl \
+	    SYNTH_DIR=$(A1_SYNTH) EQ_DIR=$(A1_EQ_DIR)
+
+.PHONY: a1-spares a1-readiness a1-eco a1-route a1-final a1-gds a1-check-layers a1-eq

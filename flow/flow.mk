@@ -75,11 +75,13 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/final_picture.tcl
 # corner's clock-to-output. The main corner's session also writes the
 # abstract and the spare table, and each mode's constraints are written
 # in a session of their own at that corner.
+# A1_FLOW is set here as well as in flow/eco.mk, which is read after this
+# file, because the rules below name its files when they are read.
 VIEWS_OUT         ?= $(BUILD)/views
-A1_FLOW_OUT       ?= $(BUILD)/a1/flow
+A1_FLOW           ?= $(BUILD)/a1/flow
 VIEWS_REVISIONS   := a0 a1
 VIEWS_SOURCE_a0   := $(FLOW_OUT)
-VIEWS_SOURCE_a1   := $(A1_FLOW_OUT)
+VIEWS_SOURCE_a1   := $(A1_FLOW)
 VIEWS_CORNERS     := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MAIN_CORNER := $(firstword $(VIEWS_CORNERS))
 VIEWS_MODES       := func shift
@@ -159,7 +161,7 @@ $(foreach revision,$(VIEWS_REVISIONS),$(foreach corner,$(VIEWS_CORNERS),$(eval $
 $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(VIEWS_MODES),$(eval $(call view_mode,$(revision),$(mode)))))
 
 # The spare-usage list comes with the A1 layout.
-$(VIEWS_OUT)/a1/spare_usage.rst: $(A1_FLOW_OUT)/spare_usage.rst
+$(VIEWS_OUT)/a1/spare_usage.rst: $(A1_FLOW)/spare_usage.rst
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -114,8 +114,10 @@ Spare cells           the netlist's spares; A0 uses none; A1's list names
                       nets, and equals ``eco/spare_usage.rst``
 ====================  ===========================================================
 
-On the A0 layout of commit ``94381b3`` all checks pass (``make views-a0``
-at commit ``73fd7b4``, recorded in *Hand-off views*, ``runs/views.rst``).
+All checks pass on both revisions (``make views`` at commit ``96545e7``,
+recorded in *Hand-off views*, ``runs/views.rst``). A0 is the routed layout
+of commit ``94381b3``, and A1 the layout that the ECO stages of commit
+``b48293f`` made from it.
 
 3. Pins
 =======
@@ -258,9 +260,10 @@ block's registers, not from the clock pin, so each port delay of the
 written constraints names a register clock pin as its reference.
 
 The clock-to-output of the timing models at 20 fF and the least input slew
-is listed in the following table for some outputs, from the view check of
-``make views-a0`` at commit ``73fd7b4``. Every output comes straight from
-a flop, and no path runs from an input to an output.
+is listed in the following table for some outputs of A0, from the view
+check of ``make views`` at commit ``96545e7``. A1 gives the same figures
+within 7 ps. Every output comes straight from a flop, and no path runs
+from an input to an output.
 
 =================  ========  ========  ========
 Output             Slow      Typical   Fast
@@ -308,29 +311,32 @@ Item                        A0                              A1
 Outline, pins, cells        as built                        the same
 Residual rounding           truncates toward minus          rounds to nearest, halves up
                             infinity (carry-in NOR)         (carry-in NAND from a spare)
-``STATUS`` bit 7            reserved, reads 0               sticky correlation saturation
-                                                            flag from the energy unit
-``INT_MASK`` bit 7          reserved, reads 0               enables bit 7 onto ``irq``
-Spare cells used            none (view check)               those of ``spare_usage.rst``
+``STATUS`` bit 7            reserved, reads 0               ``CORR_SAT``, sticky (W1C),
+                                                            set when a correlation energy
+                                                            saturates
+``INT_MASK`` bit 7          reserved, reads 0               enables ``CORR_SAT`` onto
+                                                            ``irq``
+Spare cells used            none                            21 (19 gates, 2 flops)
 ==========================  ==============================  ==============================
 
-Software that runs on both revisions must not take ``STATUS`` bit 7 as
-always 0. The A1 views differ from A0's in the netlist, the GDS, the
-parasitics and the timing of the changed paths, and the abstract's pins
-stay the same.
+The view check finds no spare connected in A0, and in A1 exactly the 21
+spares of ``spare_usage.rst`` with the nets listed there. Software that
+runs on both revisions must not take ``STATUS`` bit 7 as always 0. The A1
+views differ from A0's in the netlist, the GDS, the parasitics and the
+obstructions around the changed wires, while the pin sections of the two
+abstracts are equal. The worst slack of the A1 view sessions
+equals A0's within 0.1 ps at every corner.
 
 9. Known limits
 ===============
 
 - The views have not been used at chip level. No chip placement, route,
   timing or LVS has read them.
-- The views of ``build/views/a0`` were built from the A0 layout of commit
-  ``94381b3``. The layout settings have changed since (the cell-count
-  target only), so ``make views`` on a later commit rebuilds the layout
-  first. The views of the final layouts are to be regenerated with
-  ``make views``.
-- The A1 views exist only once the A1 layout is built. The view rules
-  for A1 were tried on a scratch copy of the A0 layout.
+- The views were built from the A0 layout of commit ``94381b3`` and the
+  A1 layout made from it. The layout settings have changed since (the
+  cell-count target only), so ``make views`` on a later commit rebuilds
+  both layouts first. The views of the final layouts are to be
+  regenerated with ``make views``.
 - The timing models cover mode ``func``. Mode ``shift`` is timed at the
   chip with the netlist, the parasitics and ``rscp_shift.sdc``.
 - The parasitics are scaled from one nominal extraction rather than taken

@@ -43,11 +43,35 @@ fast_1p32V_m40C    +2.054, +0.095          +2.024, +0.096
 The views scale one nominal extraction, where sign-off extracts each
 corner with its own rules, so the two differ by up to 73 ps.
 
+Once the A1 layout was in ``build/a1/flow`` (the ECO stages of commit
+``b48293f`` on the same A0 layout), ``make views-a1 -o
+build/a1/flow/final.odb -o build/a1/flow/final.gds -o
+build/a1/flow/spare_usage.rst`` built its views into ``build/views/a1`` in
+43 s. The last run, ``make views`` with all five ``-o`` options at commit
+``96545e7``, repeated the checks of both revisions and wrote both
+manifests. The two revisions are compared in the following table.
+
+========================  ===================  ===================
+Figure                    A0                   A1
+========================  ===================  ===================
+Netlist nets in SPEF      69,280               69,294
+Spares used               0 of 1,859           21 of 1,859
+Abstract bytes            766,965              766,128
+Setup, hold slow (ns)     +0.135, +0.227       +0.135, +0.227
+Setup, hold fast (ns)     +2.054, +0.095       +2.054, +0.095
+``scan_out[8]`` slow      1.931 ns             1.938 ns
+Checks passed             44 of 44             46 of 46
+========================  ===================  ===================
+
+The two abstracts differ in 155 obstruction rectangles around the changed
+wires, 13 of which reach into the edge band, and their pin sections are
+equal, antenna data included.
+
 2. Check results
 ----------------
 
-Every check passed on A0 (``views check a0: all passed``). Some lines of
-the report::
+Every check passed on both revisions (``views check a0: all passed``,
+``views check a1: all passed``). Some lines of the A0 report::
 
     PASS pin shapes equal the database's (387 shapes of 249 pins)
     PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.1350 0.2275 ns read back, 0.1350 0.2275 ns written)
@@ -58,6 +82,14 @@ the report::
     PASS Metal2 free over the keep-out in the abstract (0.0 um2 obstructed)
     PASS Metal1 shapes of the GDS in the edge band covered by the abstract (50163 shapes, 0 uncovered)
     PASS A0 uses no spare (0 used)
+
+and of the A1 report::
+
+    PASS keep-out (644.7 696.1 794.7 846.1) holds no device or Metal1/Metal2/Metal3 shape in the GDS
+    PASS connections of the 21 used spares agree with the netlist
+    PASS spare_usage.rst names the 21 spares that the netlist connects (21 named)
+    PASS spare_usage.rst connections agree with the netlist (21 spares, 6 changed pins of A0 cells)
+    PASS spare_usage.rst equals the committed eco/spare_usage.rst
 
 3. Faults found and fixed
 -------------------------
@@ -123,10 +155,11 @@ is what stops it.
 5. Not checked
 --------------
 
-The A1 views wait for the A1 layout. Their rules ran only on the stand-in
-above (``make views-a1 A1_FLOW_OUT=build/views_try/flow
-VIEWS_OUT=build/views_try``), which is not committed. No view has been
-read by a chip-level flow. No timing model of mode ``shift`` is written.
+The stand-in of A1 above ran as ``make views-a1
+A1_FLOW_OUT=build/views_try/flow VIEWS_OUT=build/views_try``, before the
+variable took flow/eco.mk's name ``A1_FLOW``, and is not committed. The
+``-o`` options mean that neither layout was rebuilt for these views. No
+view has been read by a chip-level flow. No timing model of mode ``shift`` is written.
 The check does not compare the parasitics with sign-off's own extraction,
 the antenna data of the abstract with the layout, or the GDS with the
 netlist (sign-off's LVS ran on the same GDS). The GDS reaches beyond the

@@ -75,6 +75,7 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/final_picture.tcl
 # corner's clock-to-output. The main corner's session also writes the
 # abstract and the spare table, and each mode's constraints are written
 # in a session of their own at that corner.
+#
 # A1_FLOW is set here as well as in flow/eco.mk, which is read after this
 # file, because the rules below name its files when they are read.
 VIEWS_OUT         ?= $(BUILD)/views

@@ -57,6 +57,7 @@ module rscp_tb;
     localparam int SET_TIMEOUT  = 200000;
     localparam int TOTAL_SLACK  = 16;
     localparam int STALL_CYCLES = 70000;
+    localparam int IDLE_CYCLES  = 3000;
 
     // The specification derives 8,320 cycles of correlation per set, and
     // correlation does not depend on the data, so 10% above it is an error.
@@ -553,6 +554,7 @@ module rscp_tb;
         expect_status(32'd0, "capture done cleared");
         expect_irq(1'b0, "capture done cleared");
 
+        expect_reg(ADDR_TOTAL_CYCLES, 32'd0, "TOTAL_CYCLES before the first set");
         start_set(set_id, start_cycle);
         irq_watch = 1'b1;
         expect_status(ST_RUNNING, "set running");
@@ -584,6 +586,11 @@ module rscp_tb;
         expect_status(32'd0, "set done cleared");
         expect_irq(1'b0, "set done cleared");
         expect_quiet_port(case_name);
+
+        // both counters keep the last set's figures between sets
+        wait_core(IDLE_CYCLES);
+        expect_reg(ADDR_SET_CYCLES, set_cycles, "SET_CYCLES between sets");
+        expect_reg(ADDR_TOTAL_CYCLES, total_cycles, "TOTAL_CYCLES between sets");
     endtask
 
     // ------------------------------------------------------------------

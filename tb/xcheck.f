@@ -3,6 +3,7 @@ tb/rscp_tb.sv
 tb/rscp_ahb_master.sv
 tb/rscp_result_sink.sv
 tb/rscp_sample_source.sv
+tb/rscp_probes.sv
 rtl/rscp.v
 rtl/rscp_ahb_slave.v
 rtl/rscp_bridge.v

@@ -69,7 +69,7 @@ synth-units: $(SIZE_OUT)/rscp_units_flat.v
 # outputs are taken off the reference and off a copy of the netlist, since
 # the RTL ties them low.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
-EQ_DIR     := $(BUILD)/eq
+EQ_DIR     ?= $(BUILD)/eq
 
 eq: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in

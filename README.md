@@ -29,6 +29,7 @@ final" is `signoff run signoff/rscp.toml --record` on commit `94381b3`.
 | Hold, every mode and corner | +0, 0.05 ns uncertainty | +0.096 ns (func, fast), TNS 0 | sign-off final, 94381b3 |
 | Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 (first die: -0.16 ns) | `make place`, 94381b3 (9514050) |
 | Estimation of one set | at most 26,000 cycles | 20,660 | bench `workload`, 94381b3 |
+| Estimation, every cell reloading its slice | at most 26,000 cycles | 36,268 spread, 36,256 worst (**missed**, as derived for over two reloads a stream) | bench `spread`, `worst`, 602befc ([runs/throughput.rst](runs/throughput.rst)) |
 | Whole set | at most 120,000 cycles | 29,013 | bench `workload`, 94381b3 |
 | Utilization | 53% | 52.6% routed | `make check-final`, 94381b3 |
 | Outline | 4:3 | 2,056.32 x 1,542.24 um | `flow/settings.tcl`, 94381b3 |

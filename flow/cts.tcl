@@ -161,6 +161,62 @@ lassign [build_buffer_tree $reset_net $reset_tree_cells $reset_tree_fanout reset
 puts [format "reset tree: %d buffers removed, %d buffers in %d levels for %d loads" [llength $chain] $buffers $levels $loads]
 
 # ------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------
+
+# Placement strings scan_en through chains of buffers and inverter pairs
+# up to 33 deep, although case analysis holds it in every mode. The chain
+# is taken out, each load is joined to the port net again, and the net is
+# rebuilt as a placed tree like the reset. A load behind an odd number of
+# inverters would need the inverted enable, so it stops the stage.
+proc repeaters_behind {net parity} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_buffer $inst buf|inv]} {
+            set next [expr {$parity ^ [is_buffer $inst inv]}]
+            lappend found [list $inst ""] {*}[repeaters_behind [[output_iterm $inst] getNet] $next]
+        } elseif {$parity} {
+            puts stderr "Error: [$inst getName] takes the inverted scan enable"
+            exit 1
+        } else {
+            lappend found [list "" $iterm]
+        }
+    }
+    return $found
+}
+
+set scan_net [[$block findBTerm $scan_enable_port] getNet]
+set repeaters {}
+set scan_loads {}
+foreach entry [repeaters_behind $scan_net 0] {
+    lassign $entry inst iterm
+    if {$inst ne ""} {
+        lappend repeaters $inst
+    } elseif {[$iterm getNet] ne $scan_net} {
+        lappend scan_loads $iterm
+    }
+}
+foreach iterm $scan_loads {
+    $iterm disconnect
+    $iterm connect $scan_net
+}
+set branches [lmap inst $repeaters {[output_iterm $inst] getNet}]
+foreach inst $repeaters {
+    odb::dbInst_destroy $inst
+}
+foreach net $branches {
+    odb::dbNet_destroy $net
+}
+set loads [llength [$scan_net getITerms]]
+lassign [build_buffer_tree $scan_net $scan_tree_cells $scan_tree_fanout scan_tree] levels buffers
+puts [format "scan enable tree: %d buffers and inverters removed, %d buffers in %d levels for %d loads" \
+    [llength $repeaters] $buffers $levels $loads]
+
+# ------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------
 

@@ -195,15 +195,18 @@ set clock_skew_limit       0.10
 
 # SRAM clock pins are driven by a buffer of their own, hung on a tree net
 # so that they arrive this much ahead of the mean register clock, for the
-# read path and the hold of the macro inputs. Taps are sought within the
-# reach; the buffer's delay is a first guess, measured in later rounds,
-# and the wire delay per um is that of a buffered clock wire at the slow
-# corner.
-set sram_clock_lead        0.40
+# read path and the hold of the macro inputs. The macros hold their inputs
+# 0.38 ns past the clock at the fast corner, where a lead shrinks to less
+# than half, so a lead of 0.40 ns left 616 hold buffers on those inputs
+# and 0.80 ns leaves about 200. The lanes' banks find taps that early only
+# within 900 um. The buffer's delay is a first guess, measured in later
+# rounds, and the wire delay per um is that of a buffered clock wire at
+# the slow corner.
+set sram_clock_lead        0.80
 set sram_clock_pins        {A_CLK B_CLK}
 set sram_clock_cell        sg13g2_buf_8
 set sram_clock_sizes       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set sram_tap_reach         600.0
+set sram_tap_reach         900.0
 set sram_tap_delay         0.15
 set sram_wire_delay        0.0003
 set sram_tap_rounds        4
@@ -215,16 +218,25 @@ set reset_sync_stage       u_reset_sync.stage2
 set reset_tree_cells       {sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_fanout      8
 
+# Scan enable, rebuilt the same way, since case analysis holds it in
+# every mode and only the fanout limit binds
+set scan_tree_cells        {sg13g2_buf_2 sg13g2_buf_8}
+set scan_tree_fanout       8
+
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
 
+# Repair before the detailed route sizes all cells together for slack and
+# area, and gives back any slack above the setup margin. With no margin it
+# took the cells that placement repair had sized up back down, and setup
+# fell from +0.39 to +0.15 ns on the way to the detailed route.
 # Hold into the SRAM inputs needs 0.1 ns of margin to survive extraction.
 # Nets that cross a macro row detour through the channels between the
 # macros, and extraction found up to 45 % more wire on them than the
 # global route, so slew and load are repaired with about that much in
 # hand.
-set setup_margin           0.0
+set setup_margin           0.5
 set hold_margin            0.10
 set hold_buffer_share      40
 set slew_margin            30

@@ -38,7 +38,7 @@ a1-spares: $(A1_FLOW)/spare_usage.rst
 	cp $< eco/spare_usage.rst
 
 # A0's slack at the changed cells and their reach to the spares
-$(A1_FLOW)/a1_readiness.rst: $(A1_FLOW)/base.sha $(A1_FLOW)/spare_reach.tsv flow/eco_readiness.tcl $(FLOW_COMMON)
+$(A1_FLOW)/a1_readiness.rst: $(A1_FLOW)/base.sha flow/eco_readiness.tcl $(FLOW_COMMON)
 	@echo "eco: readiness"
 	@$(ECO_ENV) $(PNR) flow/eco_readiness.tcl > $(A1_FLOW)/eco_readiness.log 2>&1 || { tail -20 $(A1_FLOW)/eco_readiness.log; exit 1; }
 
@@ -51,7 +51,7 @@ a1-readiness: $(A1_FLOW)/a1_readiness.rst
 
 # Same stamps as the A0 stages. The first one holds the hashes of A0's
 # routed database and of the spare plan.
-#   $(1) database name, $(2) script, $(3) previous stamp, $(4) previous database or plan
+#   $(1) database name, $(2) script, $(3) previous stamp, $(4) previous database
 define eco_stage
 $(A1_FLOW)/$(1).sha: $(3) FORCE
 	@mkdir -p $$(@D)
@@ -63,12 +63,12 @@ $(A1_FLOW)/$(1).odb: $(A1_FLOW)/$(1).sha $(4)
 	@$(ECO_ENV) $(PNR) flow/$(2).tcl > $(A1_FLOW)/$(2).log 2>&1 || { tail -20 $(A1_FLOW)/$(2).log; exit 1; }
 endef
 
-$(A1_FLOW)/base.sha: $(A1_FLOW)/spare_plan.sha FORCE
+$(A1_FLOW)/base.sha: $(A1_FLOW)/spare_plan.tsv FORCE
 	@mkdir -p $(@D)
-	@{ cat $(A1_FLOW)/spare_plan.sha; sha256sum $(A1_BASE)/final.odb; } > $@.new
+	@sha256sum $(A1_BASE)/final.odb $(A1_FLOW)/spare_plan.tsv > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call eco_stage,7_1_eco,eco_netlist,$(A1_FLOW)/base.sha,$(A1_FLOW)/spare_plan.tsv))
+$(eval $(call eco_stage,7_1_eco,eco_netlist,$(A1_FLOW)/base.sha,))
 $(eval $(call eco_stage,7_2_route,eco_route,$(A1_FLOW)/7_1_eco.sha,$(A1_FLOW)/7_1_eco.odb))
 $(eval $(call eco_stage,7_3_antenna,eco_antenna,$(A1_FLOW)/7_2_route.sha,$(A1_FLOW)/7_2_route.odb))
 $(eval $(call eco_stage,final,eco_finish,$(A1_FLOW)/7_3_antenna.sha,$(A1_FLOW)/7_3_antenna.odb))

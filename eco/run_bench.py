@@ -43,6 +43,21 @@ def passed(log, status):
         and not any(line.startswith("BENCH FAIL") for line in lines)
 
 
+def bound_checks(bench_files):
+    # Assertions bound into the RTL may not sit in the sign-off bench, which
+    # must not reach inside the design, so they are taken from the file list
+    # of the four-state check, which runs the same bench.
+    folder = os.path.dirname(bench_files[0])
+    listed = os.path.join(folder, "xcheck.f")
+    if not os.path.isfile(listed):
+        return []
+    names = set(os.path.basename(path) for path in bench_files)
+    with open(listed) as handle:
+        entries = [line.strip() for line in handle if line.strip().startswith("tb/")]
+    return [os.path.join(folder, os.path.basename(entry)) for entry in entries
+            if os.path.basename(entry) not in names]
+
+
 def run(files, top, log, plusargs):
     command = [os.path.join(ROOT, "tools", "sim_run.sh"), files, top, log] + plusargs
     status = subprocess.call(command)
@@ -74,7 +89,7 @@ def main():
 
     # Top-level runs, one for each entry of the design's bench
     top_list = os.path.join(args.out, "top.f")
-    write_list(top_list, bench["files"] + rtl + models)
+    write_list(top_list, bench["files"] + bound_checks(bench["files"]) + rtl + models)
     results = []
     for entry in bench["plusargs"]:
         plusargs = entry.split()

@@ -42,7 +42,7 @@ final" is `signoff run signoff/rscp.toml --record` on commit `94381b3`.
 | Router markers, antennas | none | 0 and 0 | sign-off final, 94381b3 |
 | Scan chains | 9, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | `make check`, `make scan-flush`, 94381b3 |
 | Coverage | 90% lines and branches | 99.83% and 99.21% | `make test`, 9514050 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, four survivors equivalent at the ports ([runs/mutants.rst](runs/mutants.rst)) | `make bench-signoff`, 602befc |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, four survivors equivalent at the ports ([runs/mutants.rst](runs/mutants.rst)) | `signoff run --only lock,design,bench,coverage,mutants`, 602befc |
 | Power | (reported) | 45.1 mW on the workload | sign-off final, 94381b3 |
 
 The RTL is frozen at commit `b815799`. The standard-cell area after the

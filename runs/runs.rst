@@ -31,6 +31,11 @@ sign-off third        b2c3916    sign-off        +0.655  0       0.090  0       
 sign-off fourth       c5ce33f    sign-off        +0.528  0       0.098  3         0        1.159        signoff_final.rst
 placement repair      94381b3    placement       0.00    0       n/a    n/a       n/a      1.088        signoff_final.rst
 sign-off final        94381b3    sign-off        +0.208  0       0.096  2         0        1.156        signoff_final.rst
+closure, c5ce33f      c5ce33f    final           +0.548  0       0.105  3         0        1.159        closure.rst
+closure trials        94381b3    final           +0.435  0       0.093  1-4       0        1.160-1.173  closure.rst
+placer repair off     94381b3    global route    +0.793  0       n/a    13        n/a      n/a          closure.rst
+closure               d7cdbe5    final           +0.663  0       0.094  3         0        1.163        closure.rst
+closure sign-off      d7cdbe5    slack, clocks   +0.662  0       0.102  3         0        1.163        closure.rst
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in

@@ -105,4 +105,15 @@ a1-eq: $(A1_FLOW)/final.odb a1-synth
 	$(MAKE) --no-print-directory eq EQ_NETLIST=$(A1_FLOW)/final.v RTL_DIR=$(A1_SRC)/rtl \
 	    SYNTH_DIR=$(A1_SYNTH) EQ_DIR=$(A1_EQ_DIR)
 
-.PHONY: a1-spares a1-readiness a1-eco a1-route a1-final a1-gds a1-check-layers a1-eq
+# Slack through every A1 net on the parasitics of a sign-off run
+A1_SPEF_DIR ?= $(BUILD)/signoff/rscp_a1/parasitics
+
+a1-timing: $(A1_FLOW)/final.odb
+	$(ECO_ENV) ECO_SPEF_DIR=$(A1_SPEF_DIR) $(PNR) flow/eco_timing.tcl > $(A1_FLOW)/eco_timing.log 2>&1 || { tail -20 $(A1_FLOW)/eco_timing.log; exit 1; }
+	@grep -h "^stage\|^signoff_rc\|^worst" $(A1_FLOW)/eco_timing.log
+
+# Sign-off of A1 reads the patched sources and their synthesis too.
+a1-signoff-command: $(A1_FLOW)/final.gds $(A1_FLOW)/spare_usage.rst a1-synth
+	$(SIGNOFF) run signoff/rscp_a1.toml --out $(BUILD)/signoff/rscp_a1
+
+.PHONY: a1-spares a1-readiness a1-eco a1-route a1-final a1-gds a1-check-layers a1-eq a1-timing a1-signoff-command

@@ -42,18 +42,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/a1/src/tests/cases",
-      "+test=spread +cases=build/a1/src/tests/cases",
-      "+test=worst +cases=build/a1/src/tests/cases",
-      "+test=backpressure +cases=build/a1/src/tests/cases",
-      "+test=core_reset +cases=build/a1/src/tests/cases",
-      "+test=ahb_reset +cases=build/a1/src/tests/cases",
-      "+test=short_resets +cases=build/a1/src/tests/cases",
-      "+test=arm_rules +cases=build/a1/src/tests/cases",
-      "+test=errors +cases=build/a1/src/tests/cases",
-      "+test=sat +cases=build/a1/src/tests/cases",
-      "+test=thresh +cases=build/a1/src/tests/cases",
-      "+test=edge +cases=build/a1/src/tests/cases"
+      "+test=workload",
+      "+test=spread",
+      "+test=worst",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=short_resets",
+      "+test=arm_rules",
+      "+test=errors",
+      "+test=sat",
+      "+test=thresh",
+      "+test=edge"
     ]
   },
   "spec": "doc/specification.rst",

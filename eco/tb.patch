@@ -16,7 +16,16 @@
  
      localparam logic [1:0] TRANS_IDLE   = 2'd0;
      localparam logic [1:0] TRANS_BUSY   = 2'd1;
-@@ -169,6 +170,9 @@
+@@ -160,7 +161,7 @@
+     // ------------------------------------------------------------------
+ 
+     string       test_name = "";
+-    string       case_root = "tests/cases";
++    string       case_root = "build/a1/src/tests/cases";
+     int          errors = 0;
+     bit          reset_applied = 1'b0;
+     bit          irq_watch = 1'b0;
+@@ -170,6 +171,9 @@
  
      logic [47:0] case_writes [WRITE_LINES];
      logic [31:0] case_expected [32];
@@ -26,7 +35,7 @@
      int          write_count = 0;
      int          case_mid_offset = 352;
      int          case_dw_offset = 864;
-@@ -419,6 +423,10 @@
+@@ -420,6 +424,10 @@
                  break;
              end
  
@@ -37,7 +46,7 @@
          if (!source.load({folder, "samples.hex"}))
              fail($sformatf("%ssamples.hex missing or short", folder));
  
-@@ -505,6 +513,13 @@
+@@ -506,6 +514,13 @@
                  if (word == 0)
                      expected = expected | {1'b0, set_id, 27'd0};
                  got = sink.record_words.pop_front();
@@ -51,7 +60,7 @@
                  if (got !== expected) begin
                      mismatches++;
                      if (mismatches <= 4)
-@@ -559,9 +574,15 @@
+@@ -561,9 +576,15 @@
          wait_records(8, case_name);
          irq_watch = 1'b0;
          total = sink.last_accept_cycle - start_cycle;
@@ -68,7 +77,7 @@
  
          reg_read(ADDR_SET_CYCLES, set_cycles);
          reg_read(ADDR_TOTAL_CYCLES, total_cycles);
-@@ -580,7 +601,7 @@
+@@ -582,7 +603,7 @@
              fail($sformatf("correlation and order took %0d cycles, over the budget of %0d",
                             total_cycles - set_cycles, CORRELATION_BUDGET));
  
@@ -77,7 +86,7 @@
          expect_status(32'd0, "set done cleared");
          expect_irq(1'b0, "set done cleared");
          expect_quiet_port(case_name);
-@@ -1179,8 +1200,9 @@
+@@ -1186,8 +1207,9 @@
          expect_reg(ADDR_TAP_THRESH, 32'hFF_FFFF, "TAP_THRESH width");
          reg_write(ADDR_INT_MASK, 32'hFFFF_FFFF);
          expect_reg(ADDR_INT_MASK, INT_MASK_BITS, "INT_MASK bits");

@@ -1131,11 +1131,11 @@ Target               Result
 
 A patch that no longer applies exactly stops ``make a1-src`` and leaves no
 copy behind. The A1 design description for the sign-off command is
-``eco/design_a1.json``, whose paths point into ``build/a1/src``. Its bench
-runs add ``+cases=build/a1/src/tests/cases``, so the testbench reads the A1
-cases, which carry the A1 records in ``expected.hex``, the truncating
-carry's records in ``truncated.hex`` and the ``STATUS`` word after the set
-in ``status.hex``.
+``eco/design_a1.json``, whose paths point into ``build/a1/src``. The A1
+testbench reads its cases from ``build/a1/src/tests/cases``, so its runs
+keep the names of A0's. The A1 cases carry the A1 records in
+``expected.hex``, the truncating carry's records in ``truncated.hex`` and
+the ``STATUS`` word after the set in ``status.hex``.
 
 The A1 testbench checks every record bit-exact against the A1 model and
 fails a set in which no word differs from the truncating carry's records.

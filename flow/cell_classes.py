@@ -36,6 +36,7 @@ CLASSES = [
     ("spare ties",        r"^spare_\d+_tie$"),
     ("clock tree",        r"^(clkbuf_|clkload|delaybuf|sram_clock_)"),
     ("reset tree",        r"^reset_tree_"),
+    ("scan enable tree",  r"^scan_tree_"),
     ("hold buffers",      r"^hold\d+$"),
     ("port buffers",      r"^(input|output)\d+$"),
     ("setup repair",      r"^(rebuffer|split|clone|gate_clone)\d+$"),

@@ -1,16 +1,16 @@
 name,figure,value
 rscp,bench_set_cycles,20660
 rscp,bench_set_total_cycles,29013
-rscp,cell_area_um2,1.15597e+06
+rscp,cell_area_um2,1.16285e+06
 rscp,core_area_um2,3.17134e+06
 rscp,die_area_um2,3.17134e+06
 rscp,excepted_endpoints,346
 rscp,exceptions,11
-rscp,hold_slack_ns,0.095722
+rscp,hold_slack_ns,0.102353
 rscp,max_delays_ns,99.1938
 rscp,period_ns,7.2338
-rscp,power_mw,45.1327
-rscp,setup_slack_ns,0.207922
+rscp,power_mw,44.3301
+rscp,setup_slack_ns,0.661609
 rscp,synth_cells,55886
 rscp,timed_endpoints,38826
-rscp,wire_length_um,3.96036e+06
+rscp,wire_length_um,3.99657e+06

@@ -72,8 +72,21 @@ cell-classes:
 signoff-own: check check-final check-routed xcheck
 	$(MAKE) scan-flush NETLIST=$(FLOW_OUT)/final.v
 
+# The run's log and a short excerpt (verdict, checks, slack per mode and
+# corner) are kept beside its folder, named with the commit it ran on.
+#   $(1) configuration, $(2) output folder
+define signoff_run
+	@mkdir -p $(BUILD)/signoff
+	@commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \
+	    git diff --quiet HEAD 2>/dev/null || commit="$$commit with local changes"; \
+	    { $(SIGNOFF) run $(1) --out $(2) 2>&1; echo $$? > $(2).status; } | tee $(2).log; \
+	    python3 flow/signoff_excerpt.py --report $(2)/report.json --log $(2).log \
+	        --command "signoff run $(1)" --commit "$$commit" --out $(2).excerpt.txt; \
+	    exit $$(cat $(2).status)
+endef
+
 signoff-command: $(FLOW_OUT)/final.gds
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/rscp
+	$(call signoff_run,$(CONFIG),$(BUILD)/signoff/rscp)
 
 # Every level from a clean checkout to GDS, then the sign-off command and
 # the own checks; -k runs both halves even when one fails.

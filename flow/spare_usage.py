@@ -19,6 +19,8 @@ PATH_WIDTH_UM = 60.0
 GRID_UM = 10.0
 MACRO_HALO_UM = 5.0
 GATE_LIMIT = 30
+# Liberty's fanout limit, which sign-off holds every output pin to
+MAX_FANOUT = 8
 PATTERNS = 8192
 SEED = 1
 
@@ -460,17 +462,22 @@ class Plan:
         self.steps.append((change, "disconnect" if net is None else "connect", inst, pin, net or "-"))
 
 
+def load_count(layout, net):
+    return sum(1 for member in layout.nets.get(net, []) if member != layout.driver.get(net))
+
+
 def pick_copy(layout, candidates, point):
-    """Of nets that carry one signal, the one whose driver is nearest; delay cells last."""
+    """Of nets that carry one signal, the one whose driver is nearest and that
+    can take one more load; delay cells last."""
     ranked = []
     for net in candidates:
         driver = layout.driver.get(net)
-        if driver is None or driver[0] == "PIN":
+        if driver is None or driver[0] == "PIN" or load_count(layout, net) >= MAX_FANOUT:
             continue
         slow = "dlygate" in layout.master[driver[0]]
         ranked.append((slow, round(distance(layout.center(driver[0]), point), 3), net))
     if not ranked:
-        fail("no driven net carries the signal")
+        fail(f"no driven net with a load to spare carries the signal of {candidates[0]}")
     return min(ranked)[2]
 
 
@@ -597,9 +604,11 @@ def main():
 
     for nor in carries:
         pins = layout.pins[nor]
-        b_net, l_net, cin = pins["A"], pins["B"], pins["Y"]
         point = layout.center(nor)
         group = plan.nearest("nand2", point)
+        b_net = pick_copy(layout, sorted(by_value[values[pins["A"]]]), group.center)
+        l_net = pick_copy(layout, sorted(by_value[values[pins["B"]]]), group.center)
+        cin = pins["Y"]
         reach.append(("rounding", plain(nor), point, group.name, distance(point, group.center)))
         plan.move("rounding", nor, "Y", None)
         plan.use("rounding", "nand2", group, [("A", b_net), ("B", l_net), ("Y", cin)],
@@ -619,9 +628,16 @@ def main():
     irq_site = ((at(irq_d)[0] + layout.center(irq_flop)[0]) / 2, (at(irq_d)[1] + layout.center(irq_flop)[1]) / 2)
     read_site = ((at(read_data)[0] + layout.center(read_pins[0][0])[0]) / 2,
                  (at(read_data)[1] + layout.center(read_pins[0][0])[1]) / 2)
+    # The saturation net may have no load to spare, and its copies or its
+    # complement serve as well; a complement adds one inversion to the chain.
     source = at(corr_sat)
     nearest_core = plan.nearest("sdfrbpq", source, flops=True)
     reach.append((change, corr_sat, source, nearest_core.name, distance(source, nearest_core.center)))
+    true_copies = by_value.get(values[corr_sat], [])
+    inverse_copies = by_value.get(~values[corr_sat] & mask, [])
+    sat_tap = pick_copy(layout, sorted(true_copies) + sorted(inverse_copies), source)
+    sat_inverted = sat_tap in inverse_copies
+    source = at(sat_tap)
 
     status_group = plan.nearest("sdfrbpq", status_site, flops=True)
     status_flop = status_group.cells["sdfrbpq"][0]
@@ -655,7 +671,7 @@ def main():
         _, name, spot = min(options)
         chain.append(groups[name])
         position = spot
-    net_in = corr_sat
+    net_in = sat_tap
     for number, group in enumerate(chain):
         net_out = f"eco_sat_repeat{number}"
         plan.use(change, "inv", group, [("A", net_in), ("Y", net_out)], "repeater")
@@ -663,9 +679,10 @@ def main():
     reach.append((change, f"path around the macros, {len(chain)} repeaters", source, keep_group.name, along[-1]))
 
     wdata7 = pick_copy(layout, found["wdata7"], keep_group.center)
-    plan.use(change, "nand2", keep_group, [("A", found["write_status"][0]), ("B", wdata7), ("Y", "eco_sat_keep")],
+    write_status = pick_copy(layout, found["write_status"], keep_group.center)
+    plan.use(change, "nand2", keep_group, [("A", write_status), ("B", wdata7), ("Y", "eco_sat_keep")],
              "keep unless cleared")
-    if len(chain) % 2 == 0:
+    if (len(chain) + sat_inverted) % 2 == 0:
         group = plan.nearest("a22oi", status_site)
         plan.use(change, "a22oi", group, [("A1", status_q), ("A2", "eco_sat_keep"), ("B1", net_in), ("B2", net_in),
                                           ("Y", "eco_sat_next_n")], "set or hold")
@@ -680,7 +697,8 @@ def main():
 
     group = plan.nearest("mux2", mask_site)
     wdata7_mask = pick_copy(layout, found["wdata7"], group.center)
-    plan.use(change, "mux2", group, [("A0", mask_q), ("A1", wdata7_mask), ("S", found["write_int_mask"][0]),
+    write_int_mask = pick_copy(layout, found["write_int_mask"], group.center)
+    plan.use(change, "mux2", group, [("A0", mask_q), ("A1", wdata7_mask), ("S", write_int_mask),
                                      ("X", "eco_mask_next")], "mask load")
     plan.use(change, "sdfrbpq", mask_group, [("D", "eco_mask_next")], "mask_corr_sat")
 
@@ -729,6 +747,14 @@ def main():
         if source_pin[0] == "PIN":
             driver[net] = source_pin
     after = signatures.evaluate(lambda inst: patched[inst], driver)
+    fanout = defaultdict(int)
+    for inst, pins in patched.items():
+        for pin, net in pins.items():
+            if driver.get(net) != (inst, pin):
+                fanout[net] += 1
+    for net in sorted({step[4] for step in plan.steps if step[4] != "-"}):
+        if fanout[net] > MAX_FANOUT:
+            fail(f"net {net} would drive {fanout[net]} loads, over the limit of {MAX_FANOUT}")
     status = values[status_q]
     masked = values[mask_q]
     keep = ~(wanted["write_status"] & wanted["wdata7"]) & mask

@@ -10,9 +10,9 @@ the fast corner, all in ns. Overflow is the global route's tracks over the
 adjusted capacity, and area is the standard-cell area without fill. The
 record that explains each run is named in the last column.
 
-====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===================
+====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 Run                   Commit     Stage           Setup   TNS     Hold   Overflow  DRC      Area (mm2)   Record
-====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===================
+====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 synthesis, LANES 1-4  e04dbc3    synthesis       -0.97   n/a     n/a    n/a       n/a      0.718-1.087  cell_counts.rst
 floorplan 1           38689e1    global place    -1.11   n/a     n/a    8,777     n/a      1.08         floorplan.rst
 floorplan 2           38689e1    global place    -0.47   n/a     n/a    2,350     n/a      1.08         floorplan.rst
@@ -36,9 +36,11 @@ closure trials        94381b3    final           +0.435  0       0.093  1-4     
 placer repair off     94381b3    global route    +0.793  0       n/a    13        n/a      n/a          closure.rst
 closure               d7cdbe5    final           +0.663  0       0.094  3         0        1.163        closure.rst
 closure sign-off      d7cdbe5    slack, clocks   +0.662  0       0.102  3         0        1.163        closure.rst
-====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===================
+sign-off closed A0    b30e252    sign-off        +0.662  0       0.102  3         0        1.163        closure.rst, signoff_a0.txt
+====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
 every sign-off run, and are reported in the sign-off records. The third
 sign-off run failed only crossings (eight spare flops on the raw core
-reset), and the fourth and the final one give SIGNOFF PASS.
+reset), and the fourth, the final one and the run on the closed A0 layout
+(``signoff run signoff/rscp.toml --record``) give SIGNOFF PASS.

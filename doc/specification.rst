@@ -605,9 +605,12 @@ and hold also holds at the fast corner.
 
 Clock gates use the wrapper ``rscp_clock_gate`` around ``sg13g2_slgcp_1``.
 Its test enable is driven by ``scan_en``, so every gated register shifts in
-scan mode. The tree delivers the clock of each SRAM macro up to 0.4 ns ahead
-of the registers beside it. This clock lead adds to the read path and to the hold
-margin at the macro inputs, and it costs the same amount on the setup of the
+scan mode. The tree delivers the clock of each SRAM macro about 0.8 ns
+ahead of the registers beside it at the slow corner. The flow's clock report
+of the closed layout (``build/flow/clock_report.txt``, ``make final`` with
+the flow of commit d7cdbe5) gives leads of 0.60 to 0.95 ns at the slow
+corner and 0.25 to 0.40 ns at the fast corner. This clock lead adds to the
+read path and to the hold margin at the macro inputs, and it costs the same amount on the setup of the
 macro inputs, whose paths are one flop deep.
 
 7.2 Resets
@@ -695,17 +698,18 @@ and the measured netlist placed on it at 73.7%, as recorded in the run
 record *Floorplan runs at global placement*. The first die assumed 11% of
 growth after placement and routed at 51.1%, as recorded in the run record
 *Floorplan refinement for utilization and global-route overflow*. The
-routed layout of commit 94381b3 measures the figures listed in the
-following table.
+closed layout, built by the flow of commit d7cdbe5, measures the figures
+listed in the following table, from the floorplan, final and routed checks
+of ``make signoff-own`` at commit c62a75c.
 
 ======================================  ==========================================
 Figure                                  Value
 ======================================  ==========================================
 Utilization at placement                49.5%
 Projected with 6.6% growth              52.8%
-Utilization routed                      52.6% (1,155,974 of 2,196,973 um2)
-Standard cells routed, without fill     70,121 and 12 macros
-Spare groups                            169, 36,796 um2, 3.18% of the routed
+Utilization routed                      52.9% (1,162,849 of 2,196,973 um2)
+Standard cells routed, without fill     69,634 and 12 macros
+Spare groups                            169, 36,796 um2, 3.16% of the routed
                                         cell area
 Farthest logic cell from a group        94.5 um
 ======================================  ==========================================
@@ -779,21 +783,21 @@ two macro rows, and the band those between rows A and B, each with the
 corridors and channels of its rows. The west and east gaps hold the rows
 beyond the ends of the macro rows. The floorplan check reports the
 utilization of each region, which must stay within 60%, with 2 points of
-tolerance. The figures of commit 94381b3 at placement (``make check``) and
-on the routed layout (``make check-final``) are listed in the following
-table.
+tolerance. The figures of the closed layout at placement (``make check``)
+and routed (``make check-final``), both from ``make signoff-own`` at commit
+c62a75c, are listed in the following table.
 
 =================  ===========  ===============================  ======  ======
 Region             Row area     Planned units                    Placed  Routed
                    (um2)
 =================  ===========  ===============================  ======  ======
-Street S               343,941  lane 0                           55.6%   58.2%
-Street N               343,941  lane 1                           52.0%   55.9%
-Centre band          1,007,239  correlators, capture, energy,    54.3%   57.9%
+Street S               343,941  lane 0                           55.6%   58.7%
+Street N               343,941  lane 1                           52.0%   55.5%
+Centre band          1,007,239  correlators, capture, energy,    54.3%   58.4%
                                 result
-West gap               241,983  registers, AHB slave, bridge,    49.5%   52.8%
+West gap               241,983  registers, AHB slave, bridge,    49.5%   52.7%
                                 sequencer
-East gap               103,178  repeaters and spare groups       49.3%   51.1%
+East gap               103,178  repeaters and spare groups       49.3%   52.6%
 =================  ===========  ===============================  ======  ======
 
 The row area leaves out the macro halos, the blocked slots and corners and
@@ -804,7 +808,9 @@ flops.
 
 The global route of commit c5ce33f left 3 tracks over the adjusted
 capacity, one gcell each in street S, the band and street N, and that of
-commit 94381b3 leaves 2. Those of c5ce33f lay at macro corners, two of
+commit 94381b3 left 2. The global route of the closed layout (``make
+final`` with the flow of commit d7cdbe5) leaves 3, two in street N and one
+in the east gap. Those of c5ce33f lay at macro corners, two of
 them at the west walls of the corridors of S2 and A, inside the keep-out's
 columns. The router stops once every gcell edge has free tracks, which
 leaves 2 to 6 such tracks depending on the placement, and the detailed route closes them with 0 markers. The flow
@@ -990,7 +996,8 @@ Crossing into            10.0 - 0.30 = 9.70 ns       held answer, synchronizer f
 =======================  ==========================  =========================================
 
 The port budgets are in ns. The read flop stands beside the macro pins, and
-the macro clock runs up to 0.4 ns ahead of it (section 7.1). The complex
+the macro clock runs about 0.8 ns ahead of it at the slow corner
+(section 7.1). The complex
 multiply takes two pipeline stages.
 
 The locked limits leave the budgets of the scan ports and of the shift mode
@@ -1015,7 +1022,9 @@ clocks, in the complex multiplier of lane 0. On the refined floorplan the
 weak flops that drive a lane's multiplier inputs across the corridor
 missed by 0.76 ns (TNS -24.8 ns), so the placement stage now repairs setup
 timing before the clock tree, and the placement of commit 94381b3 measures
-a WNS of 0.00 ns and a TNS of 0.
+a WNS of 0.00 ns and a TNS of 0. The closed layout keeps this placement,
+because its flow (commit d7cdbe5) changes only the stages after it (run
+record *Closure of the routed layout of revision A0*).
 
 10. Revision A1 hooks
 =====================

@@ -874,27 +874,29 @@ across the module borders and then groups the cells back into the modules
 (``make synth-units``), which on commit ebcfa5c gives 56,030 standard
 cells, 0.3% more than the flat run. The counts by unit are listed in the
 following table against the plan of section 3, as written by ``make
-cell-units`` into ``runs/cell_units.txt``. The placed column counts the synthesized cells in
-the routed layout (``make cell-classes``), where a gate without a name
-takes the unit of most of the cells that read it.
+cell-units`` into ``runs/cell_units.txt``. The last two columns count the
+synthesized cells placed in the routed layout of commit 94381b3 and in the
+closed layout (``make cell-classes``, with the script of commit b30e252 for
+the closed layout), where a gate without a name takes the unit of most of
+the cells that read it.
 
-====================  ==========  ===========  ======  ======
-Unit                  First plan  Synthesized  Flops   Placed
-====================  ==========  ===========  ======  ======
-Correlator array          12,000       25,388   3,614  24,395
-Order                      1,500        1,608     313   1,505
-Lane 0                     6,000       10,274     904   9,563
-Lane 1                     6,000       10,240     904   9,699
-Estimator control          1,200        1,371     393   1,335
-Spectra                                   676     250     431
-Sequencer                                 488      14      48
-Capture                      800          853     556     844
-Result                       900        2,320     583   2,210
-Registers, bridge          2,500        2,384     822   2,246
-AHB slave                    600          374     112     332
-Reset and top level                        54       2       2
-Total                     31,500       56,030   8,467  52,610
-====================  ==========  ===========  ======  ======
+====================  ==========  ===========  ======  =======  ======
+Unit                  First plan  Synthesized  Flops   94381b3  Closed
+====================  ==========  ===========  ======  =======  ======
+Correlator array          12,000       25,388   3,614   24,395  24,370
+Order                      1,500        1,608     313    1,505   1,504
+Lane 0                     6,000       10,274     904    9,563   9,530
+Lane 1                     6,000       10,240     904    9,699   9,650
+Estimator control          1,200        1,371     393    1,335   1,334
+Spectra                                   676     250      431     431
+Sequencer                                 488      14       48      48
+Capture                      800          853     556      844     844
+Result                       900        2,320     583    2,210   2,207
+Registers, bridge          2,500        2,384     822    2,246   2,245
+AHB slave                    600          374     112      332     332
+Reset and top level                        54       2        2       2
+Total                     31,500       56,030   8,467   52,610  52,497
+====================  ==========  ===========  ======  =======  ======
 
 The energy unit lies inside the correlator array (``u_corr.u_energy``, 4,556
 cells), so the plan's 1,500 cells for energy and order stand against the
@@ -903,11 +905,13 @@ broadcast, which the RTL places in the estimator's pass control and the
 spectra unit, so its 1,200 cells stand against the estimator control. The
 plan's registers stand against the registers and the bridge, and its AHB
 slave and bridge against the AHB slave. Read multiplexers and decoded outputs count with the unit that reads
-them in the placed column, which moves most of the sequencer's gates to
-their readers. The layout holds 3,276 synthesized cells fewer than the
-netlist, because repair during placement replaced 1,869 synthesized
-buffers and 1,405 inverters by its own, and tie repair replaced the two
-synthesized ties.
+them in the placed columns, which moves most of the sequencer's gates to
+their readers. The layout of commit 94381b3 holds 3,276 synthesized cells
+fewer than the netlist, because repair during placement replaced 1,869
+synthesized buffers and 1,405 inverters by its own, and tie repair
+replaced the two synthesized ties. The closed layout holds 3,389 fewer,
+because the repairs after the clock tree and on global routes remove
+another 113 synthesized inverters (run record *Layout cell classes*).
 
 The first estimate was low mainly in the correlator array and the lanes.
 The array holds 128 accumulators of 19 bits (16 offsets, I and Q of four
@@ -923,29 +927,34 @@ reset but are built from the reset flop with its reset pin tied high.
 
 The layout adds the cells of the following table, as measured on the
 routed layout of commit 94381b3 (``make cell-classes``, recorded in
-*Layout cell classes*). These figures are the planned additions.
+*Layout cell classes*). These figures are the planned additions. The
+closed column gives the closed layout (``make cell-classes`` with the
+script of commit b30e252), in which the ``scan_en`` tree is a class of its
+own. Areas are those of commit 94381b3.
 
-=========================  ======  ==========  ==========================================
-Class                      Cells   Area (um2)  Basis
-=========================  ======  ==========  ==========================================
-Scan swaps                 0          123,051  8,461 flops, 14.5 um2 more each
-Ties                       3,085       22,390  6,500 flop resets and 2,088 SRAM pins,
-                                               shared by neighbouring loads
-Spare cells and ties       2,028       36,796  169 groups of 12 cells (section 10.3)
-Clock tree                 1,705       39,986  1,257 leaf buffers of at most 8 sinks,
-                                               436 above them, 12 SRAM clock buffers
-Reset tree                 323          8,533  2,247 loads, 8 to a buffer, four levels
-Hold buffers               1,745       17,075  355 at SRAM inputs, 964 at flop inputs
-                                               (857 scan data inputs), 406 in series
-Port buffers               239          1,735  162 inputs and 77 outputs
-Setup repair               7,244       51,108  timing-driven global placement, of which
-                                               1,712 in the ``scan_en`` tree
-Slew and load repair       1,140        9,106  repair at placement, clock tree and
-                                               global route
-Antenna diodes             2               11  detailed route
-Synthesized cells removed  -3,276     -26,822  buffers and inverters replaced by repair
-Total                      14,235
-=========================  ======  ==========  ==========================================
+=========================  ======  ======  ==========  ==========================================
+Class                      Cells   Closed  Area (um2)  Basis
+=========================  ======  ======  ==========  ==========================================
+Scan swaps                 0       0          123,051  8,461 flops, 14.5 um2 more each
+Ties                       3,085   3,085       22,390  6,500 flop resets and 2,088 SRAM pins,
+                                                       shared by neighbouring loads
+Spare cells and ties       2,028   2,028       36,796  169 groups of 12 cells (section 10.3)
+Clock tree                 1,705   1,705       39,986  1,257 leaf buffers of at most 8 sinks,
+                                                       436 above them, 12 SRAM clock buffers
+Reset tree                 323     323          8,533  2,247 loads, 8 to a buffer, four levels
+``scan_en`` tree                   1,268               5 levels built with the clock tree,
+                                                       in setup repair at commit 94381b3
+Hold buffers               1,745   1,333       17,075  355 at SRAM inputs, 964 at flop inputs
+                                                       (857 scan data inputs), 406 in series
+Port buffers               239     239          1,735  162 inputs and 77 outputs
+Setup repair               7,244   6,667       51,108  timing-driven global placement, of which
+                                                       1,712 in the ``scan_en`` tree
+Slew and load repair       1,140   485          9,106  repair at placement, clock tree and
+                                                       global route
+Antenna diodes             2       4               11  detailed route
+Synthesized cells removed  -3,276  -3,389     -26,822  buffers and inverters replaced by repair
+Total                      14,235  13,748
+=========================  ======  ======  ==========  ==========================================
 
 The planned placed count is therefore 55,886 + 14,235 = 70,121 standard
 cells without fill, rounded to 70,100. Two spreads set its tolerance.
@@ -960,7 +969,11 @@ RTL, 69,341 in run B8 (commit 0bd65e9, first die), 70,511 in run F13 (commit
 is 67,296 to 72,904 cells. ``make check-routed`` holds the routed layout to
 this band. A deliberate change of a class, such as removing repair cells
 that serve no function, changes the plan, and the class table of the new
-layout gives its figures.
+layout gives its figures. The closed layout replaces the ``scan_en`` chain
+of repair buffers by a tree and needs 412 fewer hold buffers behind the
+earlier SRAM clocks. It holds 55,886 + 13,748 = 69,634 standard cells,
+0.7% below 70,100, so the plan and its band stand (``make check-routed``
+in ``make signoff-own`` at commit c62a75c).
 
 9. Timing budgets
 =================

@@ -1113,10 +1113,10 @@ groups.
 Every logic cell must lie within 100 um of a group. The groups are placed
 after global placement, region by region (streets, centre band, row ends),
 each region getting the larger of its share of the area and the number
-that reaches every cell in it. On the layout of commit 94381b3 this gives
-169 groups of 36,796 um2, 3.18% of the routed cell area (``make
-check-final``), with the farthest logic cell 94.5 um from its nearest group
-(``make check``).
+that reaches every cell in it. On the closed layout this gives 169 groups
+of 36,796 um2, 3.16% of the routed cell area (``make check-final``), with
+the farthest logic cell 94.5 um from its nearest group (``make check``),
+both from ``make signoff-own`` at commit c62a75c.
 
 The spare flops sit on existing ungated clock leaves of the local domain
 (``clk_fabric`` near the AHB slave, ``clk_core`` elsewhere) and on the scan
@@ -1206,7 +1206,8 @@ Two checks of the project's own cover the test logic. The scan flush
 netlist in simulation, and the four-state check (``make xcheck``) shows that
 no control output is unknown after either reset. Both run in ``make test``,
 and ``make signoff`` runs the scan flush on the final netlist too. The
-results on the layout of commit 94381b3 are listed in the following table.
+results on the closed layout, from ``make signoff-own`` at commit c62a75c,
+are listed in the following table.
 
 ====================  ======================================================
 Check                 Result
@@ -1261,32 +1262,32 @@ sides, macro orientation, scan chains and routing layers, together with the
 scan flush and the four-state check of section 11. Flat timing across a
 hierarchy does not apply, because the block is a single level. The routed
 check (``make check-routed``) holds the placed cell count to the planned
-70,100 of section 8.6 within 4%, and the routed layout of commit 94381b3
-passes with 70,121. The locked cell limit of 62,000 is a ceiling at twice
+70,100 of section 8.6 within 4%, and the closed layout passes with 69,634
+(``make signoff-own`` at commit c62a75c). The locked cell limit of 62,000 is a ceiling at twice
 the first estimate of 31,000 placed cells, and the synthesized netlist of
 55,886 standard cells and 12 macros stays below it.
 
-The sign-off run on the routed layout of commit 94381b3 (``signoff run
-signoff/rscp.toml --record``, recorded in *Sign-off run on the refined
-floorplan*) gave SIGNOFF PASS with the results listed in the following
-table. Slack is given at the slow, typical and fast corners in that order.
+The sign-off run on the closed layout at commit b30e252 (``signoff run
+signoff/rscp.toml --record``, excerpt in ``runs/signoff_a0.txt``) gave
+SIGNOFF PASS with the results listed in the following table. Slack is given
+at the slow, typical and fast corners in that order.
 
 ==================================  ========================================
 Figure                              Value
 ==================================  ========================================
 Checks                              29 pass, 0 fail, 5 not applicable
-Setup slack, ``func`` (ns)          +0.208, +1.475, +2.024
-Hold slack, ``func`` (ns)           +0.234, +0.151, +0.096
-Setup slack, ``shift`` (ns)         +27.262, +28.241, +28.790
-Hold slack, ``shift`` (ns)          +0.234, +0.151, +0.096
-Clock insertion delay, slow (ns)    1.759 ``clk_core``, 0.401 ``clk_fabric``
-Clock skew (ns)                     0.156 over all registers, 0.067 at
+Setup slack, ``func`` (ns)          +0.662, +1.732, +2.193
+Hold slack, ``func`` (ns)           +0.246, +0.175, +0.102
+Setup slack, ``shift`` (ns)         +27.669, +28.498, +28.959
+Hold slack, ``shift`` (ns)          +0.246, +0.175, +0.102
+Clock insertion delay, slow (ns)    1.788 ``clk_core``, 0.400 ``clk_fabric``
+Clock skew (ns)                     0.183 over all registers, 0.045 at
                                     the ports
-Power, workload, typical (mW)       45.1, of which clock 13.3
+Power, workload, typical (mW)       44.3, of which clock 13.2
 Static IR drop                      0.20% on VDD, 0.21% on VSS
 DRC                                 0 violations
 LVS                                 clean
-Wire length (m)                     3.960
+Wire length (m)                     3.997
 ==================================  ========================================
 
 13. RTL freeze
@@ -1297,8 +1298,9 @@ follows the hazard assertions of the lane banks. A later change to the RTL
 needs a reason from a report, a review or a failing test, and the reason is
 recorded in a run record.
 
-The routed layout of commit 94381b3 holds 1.156 mm2 of standard cells after
-the clock tree, hold cells and repair (section 8.1). At 53% this area gives
-the outline of 2,056.32 x 1,542.24 um (52.6% as routed), which is now fixed
-and can join the sign-off limits. RTL coverage and mutants run on every change, in
+The outline of 2,056.32 x 1,542.24 um was derived for 53% (section 8.1).
+The closed layout holds 1.163 mm2 of standard cells after the clock tree,
+hold cells and repair (sign-off run at commit b30e252) and fills the
+outline to 52.9% (``make check-final`` at commit c62a75c). The outline is
+now fixed and can join the sign-off limits. RTL coverage and mutants run on every change, in
 ``make test``.

@@ -114,10 +114,12 @@ Spare cells           the netlist's spares; A0 uses none; A1's list names
                       nets, and equals ``eco/spare_usage.rst``
 ====================  ===========================================================
 
-All checks pass on both revisions (``make views`` at commit ``96545e7``,
-recorded in *Hand-off views*, ``runs/views.rst``). A0 is the routed layout
-of commit ``94381b3``, and A1 the layout that the ECO stages of commit
-``b48293f`` made from it.
+All checks passed on both revisions in ``make views`` at commit
+``96545e7`` (recorded in *Hand-off views*, ``runs/views.rst``). Those views
+were built from the routed A0 layout of commit ``94381b3`` and from the A1
+layout that the ECO stages of commit ``b48293f`` made from it. A0 has since
+been closed on a new layout (flow of commit ``d7cdbe5``), which was signed
+off at commit ``b30e252``, and its views are yet to be built (section 9).
 
 3. Pins
 =======
@@ -178,7 +180,7 @@ and the view check confirm in the GDS. The abstract leaves Metal1 to Metal3
 open over it.
 
 Block wiring crosses the keep-out above Metal3, as listed in the following
-table for the A0 GDS.
+table for the A0 GDS of the views of commit ``96545e7``.
 
 ==========  ==============================================
 Layer       Block shapes over the keep-out
@@ -201,18 +203,18 @@ so its route must be agreed with the block before the chip is routed
 The two clocks are asynchronous to each other. They are listed in the
 following table with the mean insertion delay from the clock pin to the
 registers at each corner, from the sign-off run on the layout of commit
-``94381b3`` (*Sign-off run on the refined floorplan*).
+``b30e252`` (``signoff run signoff/rscp.toml --record``).
 
 ==============  ===========  ============  =====================
 Clock           Period       Uncertainty   Insertion delay (ns)
                 ``func``     setup, hold   slow, typ, fast
 ==============  ===========  ============  =====================
-``clk_core``    7.2338 ns    0.22, 0.05    1.759, 1.127, 0.767
-``clk_fabric``  10.0 ns      0.30, 0.05    0.401, 0.257, 0.177
+``clk_core``    7.2338 ns    0.22, 0.05    1.788, 1.149, 0.782
+``clk_fabric``  10.0 ns      0.30, 0.05    0.400, 0.256, 0.177
 ==============  ===========  ============  =====================
 
-The skew over all registers was 0.156 ns, and the registers at the ports
-lie within 0.067 ns of the mean arrival of their clock. In mode ``shift`` both clocks run at 40 ns on the same pins. The chip's
+The same run gave a skew of 0.183 ns over all registers, and the registers
+at the ports lie within 0.045 ns of the mean arrival of their clock. In mode ``shift`` both clocks run at 40 ns on the same pins. The chip's
 clock tree must allow for these insertion delays, which the timing models
 contain.
 
@@ -261,7 +263,8 @@ written constraints names a register clock pin as its reference.
 
 The clock-to-output of the timing models at 20 fF and the least input slew
 is listed in the following table for some outputs of A0, from the view
-check of ``make views`` at commit ``96545e7``. A1 gives the same figures
+check of ``make views`` at commit ``96545e7`` on the layout of commit
+``94381b3``. A1 gives the same figures
 within 7 ps. Every output comes straight from a flop, and no path runs
 from an input to an output.
 
@@ -281,20 +284,20 @@ Output             Slow      Typical   Fast
 
 The static IR drop must stay within 2% of 1.2 V, 24 mV, on each rail, from
 the chip's supply to the cells. The block's share was measured by sign-off
-on the layout of commit ``94381b3`` (``signoff run signoff/rscp.toml
+on the layout of commit ``b30e252`` (``signoff run signoff/rscp.toml
 --record``) with ideal supplies on every TopMetal1 pin shape, and the chip
 keeps the rest. The shares are listed in the following table.
 
 ======  ================  ================================
 Rail    Block (measured)  Left to the chip, up to the pins
 ======  ================  ================================
-VDD     0.200%, 2.40 mV   1.800%, 21.6 mV
-VSS     0.208%, 2.49 mV   1.792%, 21.5 mV
+VDD     0.198%, 2.38 mV   1.802%, 21.6 mV
+VSS     0.207%, 2.48 mV   1.793%, 21.5 mV
 ======  ================  ================================
 
 The block's figure holds only if the chip feeds every TopMetal1 strap
-along its length. The same run gave 45.1 mW at the typical corner on the
-workload, 13.3 mW of it in the clock tree.
+along its length. The same run gave 44.3 mW at the typical corner on the
+workload, 13.2 mW of it in the clock tree.
 
 8. Revisions A0 and A1
 ======================
@@ -333,15 +336,17 @@ equals A0's within 0.1 ps at every corner.
 - The views have not been used at chip level. No chip placement, route,
   timing or LVS has read them.
 - The views were built from the A0 layout of commit ``94381b3`` and the
-  A1 layout made from it. The layout settings have changed since (the
-  cell-count target only), so ``make views`` on a later commit rebuilds
-  both layouts first. The views of the final layouts are to be
-  regenerated with ``make views``.
+  A1 layout made from it, and the figures of sections 2.3, 4 and 6 and of
+  the view sessions in section 8 are theirs. A0 has since been closed
+  with a new flow (commit ``d7cdbe5``: setup margin at repair, a
+  ``scan_en`` tree and an SRAM clock lead of 0.8 ns), so the views of the
+  closed layouts are to be regenerated with ``make views``.
 - The timing models cover mode ``func``. Mode ``shift`` is timed at the
   chip with the netlist, the parasitics and ``rscp_shift.sdc``.
 - The parasitics are scaled from one nominal extraction rather than taken
-  from sign-off's own. The models' slow-corner setup slack is 0.135 ns
-  where sign-off measured 0.208 ns, so they err on the safe side there.
+  from sign-off's own. On the layout of commit ``94381b3`` the models'
+  slow-corner setup slack was 0.135 ns where sign-off measured 0.208 ns,
+  so they err on the safe side there.
 - The GDS reaches beyond the outline by up to 0.63 um on TopMetal1 (strap
   ends, north and south), 0.31 um on Metal5, 0.22 um on Metal1 (rail
   halves) and 0.24 um on NWell (west and east). The abstract shows the

@@ -116,9 +116,12 @@ The results of the checks that cover the findings are listed in the
 following table. The figures of the front end come from ``make test`` at
 commit 9514050, which runs the lock, design, bench, coverage and mutant
 checks of the sign-off command and the project's own checks. The figures of
-the layout come from the routed layout of commit 94381b3, through the
-project's own checks and the sign-off run recorded in *Sign-off run on the
-refined floorplan*, which gives SIGNOFF PASS.
+the layout come from the closed A0 layout (flow of commit d7cdbe5), through
+the project's own checks (``make signoff-own`` at commit c62a75c), the
+flow's global route and the sign-off run at commit b30e252 (``signoff run
+signoff/rscp.toml --record``, excerpt in ``runs/signoff_a0.txt``), which
+gives SIGNOFF PASS. The routed layout of commit 94381b3 passed the same
+checks before it.
 
 ==============================  ==============================================  ========
 Check                           Result                                          Status
@@ -135,21 +138,21 @@ Equivalence of the placed       equivalent                                      
 netlist
 Floorplan check at placement    macro spacing 10.0 um, regions within 55.6%,    pass
                                 utilization 49.5% placed and 52.8% projected,
-                                spare share 3.18%, farthest cell 94.5 um
-Utilization after the clock     52.6% routed (1,155,974 of 2,196,973 um2),      pass
-tree                            regions within 58.2% (``make check-final``)
+                                spare share 3.17%, farthest cell 94.5 um
+Utilization after the clock     52.9% routed (1,162,849 of 2,196,973 um2),      pass
+tree                            regions within 58.7% (``make check-final``)
 Keep-out contents               no cell, row or grid shape on Metal1 to         pass
                                 Metal3 at placement, 0 shapes routed
                                 (``make check`` and ``make check-routed``)
-Global route over the keep-out  2 tracks over the adjusted capacity, none       pass
+Global route over the keep-out  3 tracks over the adjusted capacity, none       pass
 columns                         without free tracks, 0 markers after the
                                 detailed route
 DRC                             0 violations of 590 rules, macros as black      pass
                                 boxes
-LVS                             165,100 instances and 70,931 nets               pass
+LVS                             163,806 instances and 70,442 nets               pass
                                 compared, 0 opens, 0 shorts
-Static IR drop                  0.20% on VDD (2.40 mV), 0.21% on VSS            pass
-                                (2.49 mV), at most 2%
+Static IR drop                  0.20% on VDD (2.38 mV), 0.21% on VSS            pass
+                                (2.48 mV), at most 2%
 Estimator at ``LANES`` 1, 2, 4  cycle counts of section 4.4 of the              pass
                                 specification, unit simulation
 Synthesis at ``LANES`` 1 to 4   all four map, run record *Synthesis cell        pass
@@ -160,8 +163,9 @@ The DRC ran the kit's main rules without its extra rules and without the
 density check, and neither DRC nor LVS looks inside the SRAM macros. The
 spare-usage list and the A1 equivalence proof have not been run, because
 revision A1 is not built yet, so R4 and R8 are covered only in part. The
-scan flush passes on the routed netlist of commit 94381b3 as well, and the
-comparison of RTL and netlist in the sign-off run rests 373 of 28,427 points
+scan flush passes on the routed netlist of the closed layout as well
+(``make signoff-own`` at commit c62a75c), and the comparison of RTL and
+netlist in the sign-off run at commit b30e252 rests 373 of 28,427 points
 (in the energy unit's cross products) on 20,000 random cycles instead of a
 proof. The estimator's unit simulation is not part of the repository's
 tests.

@@ -34,9 +34,9 @@ Fill, not counted             94,967     884,308
 ============================  ======  ==========
 
 The area of the placed logic includes the scan swaps and resizes. The
-standard-cell total is the figure of the routed check and of section 8.1
-of the specification. The synthesized logic by unit is listed in section
-8.6 of the specification.
+standard-cell total was the figure of the routed check for this layout.
+The synthesized logic by unit is listed in section 8.6 of the
+specification. The closed layout that replaced it is given in section 5.
 
 2. Growth by stage
 ------------------
@@ -119,7 +119,71 @@ Standard cells         70,511  70,121
 The two differ by 390 cells. Hold and slew repair move by about 500 cells
 each in opposite directions, so the total varies less than its parts.
 
-5. Not checked
+5. Closed layout
+----------------
+
+The closed layout of revision A0 (flow of commit d7cdbe5,
+``build/flow/final.def``, SHA-256 ``451e7d71...``) is the one signed off at
+commit b30e252. It holds 69,634 standard cells without fill.
+``make cell-classes`` with the script of commit b30e252, which counts the
+``scan_tree_*`` cells as the scan-enable tree, gives the classes listed in
+the following table beside those of commit 94381b3. The same script on the
+layout of commit 94381b3 (``build/flow_x``, byte-identical to it) repeats
+the table of section 1 with an empty scan-enable tree.
+
+============================  =======  ==========  =======  ==========
+\                             94381b3              Closed
+----------------------------  -------------------  -------------------
+Class                         Cells    Area (um2)  Cells    Area (um2)
+============================  =======  ==========  =======  ==========
+Synthesized logic, placed      52,610     969,234   52,497     972,270
+of which scan swaps             8,461     123,051    8,461     123,207
+of which resized                1,094         394    1,627       4,010
+Synthesized cells removed      -3,276     -26,822   -3,389     -27,559
+Ties                            3,085      22,390    3,085      22,390
+Spare cells                     1,859      35,569    1,859      35,569
+Spare ties                        169       1,227      169       1,227
+Clock tree                      1,705      39,986    1,705      39,962
+Reset tree                        323       8,533      323       8,533
+Scan-enable tree                    0           0    1,268      13,840
+Hold buffers                    1,745      17,075    1,333      12,519
+Port buffers                      239       1,735      239       1,735
+Setup repair                    7,244      51,108    6,667      50,500
+Slew and load repair            1,140       9,106      485       4,282
+Antenna diodes                      2          11        4          22
+Standard cells                 70,121   1,155,974   69,634   1,162,849
+Fill, not counted              94,967     884,308   94,160     877,433
+============================  =======  ==========  =======  ==========
+
+The closed layout has 487 cells fewer and 6,875 um2 more cell area. The
+scan-enable chain of repair buffers gave way to a tree of 1,268 cells, and
+the earlier SRAM clocks need 412 fewer hold buffers. The setup margin of
+0.5 ns keeps larger cells, so 1,627 synthesized cells are resized instead
+of 1,094. The total stays within the 67,296 to 72,904 cells of the plan
+(``make check-routed`` in ``make signoff-own`` at commit c62a75c).
+
+The stages of the closed layout (``make cell-classes
+CLASSES_DEF=build/flow/STAGE.def``) are listed in the following table. The
+stages up to ``3_place`` are those of section 2.
+
+===========  =======  =====  ======  =====  =======  =====  =====  =====  =====
+Stage        Logic    Ties   Spares  Trees  Scan en  Hold   Ports  Setup  Slew
+===========  =======  =====  ======  =====  =======  =====  =====  =====  =====
+3_place      52,610   3,085  2,028   0      0        8      0      7,578  479
+5_1_cts      52,610   3,085  2,028   2,028  1,268    8      239    5,532  265
+5_cts        52,573   3,085  2,028   2,028  1,268    653    239    6,807  302
+6_1_groute   52,497   3,085  2,028   2,028  1,268    1,086  239    6,667  485
+6_route      52,497   3,085  2,028   2,028  1,268    1,333  239    6,667  485
+===========  =======  =====  ======  =====  =======  =====  =====  =====  =====
+
+The clock-tree stage ends with 2,046 setup and 214 slew cells fewer, as it
+takes out the scan-enable chain and the repair buffers of the synchronized
+reset, and builds the tree of 1,268. The repair after the tree then adds
+1,275 setup cells to reach its margin. The repairs after the tree and on global routes
+remove 37 and 76 synthesized inverters, which is why the placed logic
+falls to 52,497.
+
+6. Not checked
 --------------
 
 A gate that synthesis left without a name is given the unit of most of its
@@ -129,4 +193,9 @@ up to 440 cells (sequencer, spectra). The class of an added cell rests on
 its name alone. A script or command that names its cells otherwise lands
 them in a class ``other``, which the table then lists with an example. The
 figure of run B8 (69,341) is taken from its record, because its DEF is no
-longer kept.
+longer kept. That the 113 synthesized cells removed after placement in the
+closed layout are all inverters was counted by a scratch script with the
+readers of ``flow/cell_classes.py``, which is not part of the repository.
+``build/size/build_flow/cell_classes.txt`` still holds the table of
+commit 94381b3's layout, and the closed layout's tables were written
+elsewhere (``CLASSES_OUT``).

@@ -14,3 +14,18 @@ rscp,setup_slack_ns,0.661609
 rscp,synth_cells,55886
 rscp,timed_endpoints,38826
 rscp,wire_length_um,3.99657e+06
+rscp_a1,bench_set_cycles,20660
+rscp_a1,bench_set_total_cycles,29013
+rscp_a1,cell_area_um2,1.16285e+06
+rscp_a1,core_area_um2,3.17134e+06
+rscp_a1,die_area_um2,3.17134e+06
+rscp_a1,excepted_endpoints,346
+rscp_a1,exceptions,11
+rscp_a1,hold_slack_ns,0.102466
+rscp_a1,max_delays_ns,99.1938
+rscp_a1,period_ns,7.2338
+rscp_a1,power_mw,44.3307
+rscp_a1,setup_slack_ns,0.346372
+rscp_a1,synth_cells,55873
+rscp_a1,timed_endpoints,38830
+rscp_a1,wire_length_um,3.99982e+06

@@ -88,9 +88,23 @@ endef
 signoff-command: $(FLOW_OUT)/final.gds
 	$(call signoff_run,$(CONFIG),$(BUILD)/signoff/rscp)
 
-# Every level from a clean checkout to GDS, then the sign-off command and
-# the own checks; -k runs both halves even when one fails.
-signoff:
-	$(MAKE) -k signoff-command signoff-own
+# The same own checks on A1's layout, with the layer comparison against A0
+# and the equivalence of its netlist with the patched RTL.
+a1-signoff-own: a1-check-layers a1-eq $(A1_FLOW)/final.gds
+	$(FLOW_ENV) FLOW_OUT=$(A1_FLOW) $(PNR) flow/check_final.tcl > $(A1_FLOW)/check_final.log 2>&1; \
+	    status=$$?; grep -h "^PASS\|^FAIL\|^final check\|rror" $(A1_FLOW)/check_final.log; exit $$status
+	FLOW_OUT=$(A1_FLOW) python3 flow/check_routed.py
+	tb/run_scan_flush.sh $(A1_FLOW)/final.v $(BUILD)/a1/scan_flush
 
-.PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early check-routed cell-units cell-classes signoff-own signoff-command signoff
+# Both revisions from a clean checkout: A0 to GDS with its sign-off run and
+# own checks, then the ECO to A1's GDS with the same, then the hand-off
+# views of both with their checks. -k runs every part even when one fails,
+# and the target fails if any part did.
+signoff:
+	@$(MAKE) -k signoff-command signoff-own; a0=$$?; \
+	    $(MAKE) -k a1-signoff-command a1-signoff-own; a1=$$?; \
+	    $(MAKE) views; views=$$?; \
+	    echo "signoff: A0 exit $$a0, A1 exit $$a1, views exit $$views"; \
+	    [ $$a0 -eq 0 ] && [ $$a1 -eq 0 ] && [ $$views -eq 0 ]
+
+.PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early check-routed cell-units cell-classes signoff-own signoff-command a1-signoff-own signoff

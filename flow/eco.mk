@@ -114,6 +114,6 @@ a1-timing: $(A1_FLOW)/final.odb
 
 # Sign-off of A1 reads the patched sources and their synthesis too.
 a1-signoff-command: $(A1_FLOW)/final.gds $(A1_FLOW)/spare_usage.rst a1-synth
-	$(SIGNOFF) run signoff/rscp_a1.toml --out $(BUILD)/signoff/rscp_a1
+	$(call signoff_run,signoff/rscp_a1.toml,$(BUILD)/signoff/rscp_a1)
 
 .PHONY: a1-spares a1-readiness a1-eco a1-route a1-final a1-gds a1-check-layers a1-eq a1-timing a1-signoff-command

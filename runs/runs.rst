@@ -37,9 +37,9 @@ placer repair off     94381b3    global route    +0.793  0       n/a    13      
 closure               d7cdbe5    final           +0.663  0       0.094  3         0        1.163        closure.rst
 closure sign-off      d7cdbe5    slack, clocks   +0.662  0       0.102  3         0        1.163        closure.rst
 sign-off closed A0    b30e252    sign-off        +0.662  0       0.102  3         0        1.163        closure.rst, signoff_a0.txt
-A1 sign-off 1         c654bb8    sign-off        +0.208  0       0.096  n/a       0        1.156        a1_eco.rst
-A1 sign-off 2         c654bb8    sign-off        n/a     n/a     n/a    n/a       0        1.163        a1_eco.rst
-A1 sign-off 3         63c003d    sign-off        +0.349  0       0.103  n/a       0        1.163        a1_eco.rst
+A1 sign-off 1         work tree  sign-off        +0.208  0       0.096  n/a       0        1.156        a1_eco.rst
+A1 sign-off 2         work tree  sign-off        +0.208  0       0.096  n/a       0        1.156        a1_eco.rst
+A1 sign-off 3         work tree  sign-off        +0.349  0       0.103  n/a       0        1.163        a1_eco.rst
 A1 sign-off 4         f9431bf    sign-off        +0.346  0       0.102  n/a       0        1.163        a1_eco.rst, signoff_a1.txt
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
@@ -49,7 +49,9 @@ sign-off run failed only crossings (eight spare flops on the raw core
 reset), and the fourth, the final one and the run on the closed A0 layout
 (``signoff run signoff/rscp.toml --record``) give SIGNOFF PASS. The A1
 runs are ECOs of a routed A0 database, so they have no global route of
-their own. The first A1 run was made on the A0 layout of commit 94381b3
-and failed power, IR drop and record, the second failed the frozen check
+their own. The first three A1 runs ran on configurations and scripts not
+yet committed, and ``runs/a1_eco.rst`` names them by their start time.
+The first two were made on the A0 layout of commit 94381b3. The first
+failed power, IR drop and record, the second failed the frozen check
 because A0 was rebuilt under it, the third failed fanout on the saturation
 net, and the fourth gives SIGNOFF PASS (``runs/a1_eco.rst``).

@@ -1,6 +1,10 @@
 Hand-off views
 ==============
 
+The views were first built from the routed A0 layout of commit
+``94381b3`` and the A1 layout made from it (sections 1 to 5), and last from
+the signed-off layouts of both revisions (section 6).
+
 1. Run
 ------
 
@@ -165,3 +169,119 @@ the antenna data of the abstract with the layout, or the GDS with the
 netlist (sign-off's LVS ran on the same GDS). The GDS reaches beyond the
 outline on Metal1 (0.22 um) and NWell (0.24 um), where the abstract shows
 nothing.
+
+6. Views of the signed-off layouts
+----------------------------------
+
+``make views`` rebuilt the views of both revisions from their signed-off
+layouts in 1 min 34 s. A0 came from ``build/flow`` (flow of commit
+``d7cdbe5``, SIGNOFF PASS at commit ``b30e252``) and A1 from
+``build/a1/flow`` (its metal-only ECO, SIGNOFF PASS at commit ``f9431bf``).
+Neither layout was rebuilt. Each view GDS has the hash that its sign-off run
+recorded, and each netlist equals ``final.v`` of its layout. A commit
+landed during the run, so the A0 manifest names commit ``8476d9c`` and the
+A1 manifest commit ``7d62e70``. The two commits differ only in
+``runs/runs.rst``, and the view scripts and constraints listed in
+``work/inputs.sha`` had the same hashes for both revisions.
+
+The files are listed in the following table, in bytes, from the two
+``MANIFEST.txt``.
+
+===============================  ===========  ===========  ==========================
+File                             A0           A1           Note
+===============================  ===========  ===========  ==========================
+``rscp.gds``                     82,062,512   82,078,914   hash of the sign-off run
+``rscp.lef``                     773,514      773,415      247 signal pins, VDD, VSS
+``rscp.v``                       9,535,064    9,535,904    same as the layout's
+``rscp_spares.tsv``              96,491       97,821       1,859 spare cells
+``rscp_func.sdc``                120,719      124,891
+``rscp_shift.sdc``               120,994      125,166
+``rscp_slow_1p08V_125C.lib``     800,536      800,685
+``rscp_typ_1p20V_25C.lib``       802,885      802,858
+``rscp_fast_1p32V_m40C.lib``     806,166      806,252
+``rscp_slow_1p08V_125C.spef``    100,174,566  100,224,351
+``rscp_typ_1p20V_25C.spef``      100,174,564  100,224,349
+``rscp_fast_1p32V_m40C.spef``    100,174,246  100,224,031
+``spare_usage.rst``                           6,784        A1 only
+===============================  ===========  ===========  ==========================
+
+The constraints of the two revisions are equal line for line, in both
+modes, except for the reference pin of the 298 ``clk_core`` port delay
+lines. A0 names ``u_estimator.u_spectra.spec0.rdata[22]$_DFF_P_/CLK`` and A1
+``u_estimator.g_lane[0].u_lane.u_power_a.re_cross[10]$_DFF_P_/CLK``, which
+accounts for the longer A1 files. The ``clk_fabric`` reference pin is the
+same in both.
+
+The timing of each view session (``work/<corner>.log``) is listed in the
+following table against the sign-off run of the same layout
+(``runs/signoff_a0.txt``, ``runs/signoff_a1.txt``), mode ``func``, setup
+and hold in ns.
+
+=================  ==============  ==============  ==============  ==============
+Corner             A0 views        A0 sign-off     A1 views        A1 sign-off
+=================  ==============  ==============  ==============  ==============
+slow_1p08V_125C    +0.597, +0.242  +0.662, +0.246  +0.284, +0.242  +0.346, +0.246
+typ_1p20V_25C      +1.777, +0.155  +1.732, +0.175  +1.777, +0.155  +1.732, +0.175
+fast_1p32V_m40C    +2.223, +0.095  +2.193, +0.102  +2.223, +0.095  +2.193, +0.102
+=================  ==============  ==============  ==============  ==============
+
+As before, the views scale one nominal extraction while sign-off extracts
+each corner with its own rules. The views give 65 ps (A0) and 62 ps (A1)
+less setup slack at the slow corner, up to 45 ps more at the typical and
+fast corners, and up to 20 ps less hold slack. A1 loses 313 ps of setup
+slack against A0 in the slow view session, and 316 ps in sign-off. The
+constraint sessions at the slow corner gave the following lines, against
+sign-off's +27.669 and +0.246 ns in mode ``shift``::
+
+    a0  constraints func at slow_1p08V_125C: setup wns 0.5975  hold wns 0.2425
+    a0  constraints shift at slow_1p08V_125C: setup wns 27.6576  hold wns 0.2424
+    a1  constraints func at slow_1p08V_125C: setup wns 0.2842  hold wns 0.2425
+    a1  constraints shift at slow_1p08V_125C: setup wns 27.6575  hold wns 0.2424
+
+Every check passed, 44 of 44 on A0 and 46 of 46 on A1, with no failing
+line in ``build/views_final.log``. Some lines of the A0 report::
+
+    PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.5975 0.2425 ns read back, 0.5975 0.2425 ns written)
+    PASS rscp_slow_1p08V_125C.spef: 68791 nets, 65775 netlist nets of two or more pins
+    PASS keep-out (644.7 696.1 794.7 846.1) holds no device or Metal1/Metal2/Metal3 shape in the GDS
+    PASS Metal1 shapes of the GDS in the edge band covered by the abstract (50218 shapes, 0 uncovered)
+    PASS A0 uses no spare (0 used)
+    views check a0: all passed
+
+and of the A1 report::
+
+    PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.2842 0.2425 ns read back, 0.2842 0.2425 ns written)
+    PASS connections of the 21 used spares agree with the netlist
+    PASS spare_usage.rst connections agree with the netlist (21 spares, 6 changed pins of A0 cells)
+    PASS spare_usage.rst equals the committed eco/spare_usage.rst
+    views check a1: all passed
+
+The two revisions are compared in the following table.
+
+========================  ===================  ===================
+Figure                    A0                   A1
+========================  ===================  ===================
+Netlist nets in SPEF      68,791               68,805
+Spares used               0 of 1,859           21 of 1,859
+Abstract bytes            773,514              773,415
+Setup, hold slow (ns)     +0.597, +0.242       +0.284, +0.242
+Setup, hold fast (ns)     +2.223, +0.095       +2.223, +0.095
+``scan_out[8]`` slow      1.449 ns             1.450 ns
+Checks passed             44 of 44             46 of 46
+========================  ===================  ===================
+
+The pin sections of the two abstracts are equal, antenna data included.
+Their obstructions differ in 55 rectangles of A0 that A1 replaces with 53,
+on Metal2 to Metal5, and none of them reaches into the edge band. Over the
+keep-out, the A0 GDS holds 271 Metal4 shapes (3,044 um2) and 161 Metal5
+shapes (714 um2), and the A1 GDS one Metal4 shape more (272 shapes,
+3,074 um2). Both hold the same four TopMetal1 straps there (2,400 um2) and
+nothing on TopMetal2. A shape is counted when it overlaps the keep-out,
+and the area is that of the merged shapes inside it. The same count on the
+earlier A0 GDS (layout of commit ``94381b3``, 82,703,902 bytes) gives its
+322 and 163 shapes. The abstract comparison and the keep-out count were
+made with scratch KLayout scripts that are not committed.
+
+The bad-input trials of section 4 were not repeated on these views. What
+section 5 lists as unchecked still holds, except that both layouts are now
+the signed-off ones.

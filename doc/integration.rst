@@ -114,12 +114,13 @@ Spare cells           the netlist's spares; A0 uses none; A1's list names
                       nets, and equals ``eco/spare_usage.rst``
 ====================  ===========================================================
 
-All checks passed on both revisions in ``make views`` at commit
-``96545e7`` (recorded in *Hand-off views*, ``runs/views.rst``). Those views
-were built from the routed A0 layout of commit ``94381b3`` and from the A1
-layout that the ECO stages of commit ``b48293f`` made from it. A0 has since
-been closed on a new layout (flow of commit ``d7cdbe5``), which was signed
-off at commit ``b30e252``, and its views are yet to be built (section 9).
+All checks passed in ``make views``, 44 of 44 on A0 and 46 of 46 on A1
+(recorded in *Hand-off views*, ``runs/views.rst``). The manifests name
+commit ``8476d9c`` for A0 and ``7d62e70`` for A1, which differ only in the
+run table. The views were built from the signed-off layouts, A0 from the
+flow of commit ``d7cdbe5`` (sign-off at commit ``b30e252``) and A1 from its
+ECO (sign-off at commit ``f9431bf``). Each view GDS has the hash that its
+sign-off run recorded.
 
 3. Pins
 =======
@@ -180,17 +181,20 @@ and the view check confirm in the GDS. The abstract leaves Metal1 to Metal3
 open over it.
 
 Block wiring crosses the keep-out above Metal3, as listed in the following
-table for the A0 GDS of the views of commit ``96545e7``.
+table for the A0 GDS of ``make views`` at commit ``8476d9c``.
 
 ==========  ==============================================
 Layer       Block shapes over the keep-out
 ==========  ==============================================
-Metal4      signal wires, 322 shapes, 3,304 um2
-Metal5      signal wires, 163 shapes, 718 um2
+Metal4      signal wires, 271 shapes, 3,044 um2
+Metal5      signal wires, 161 shapes, 714 um2
 TopMetal1   4 supply straps (VSS at x 648 and 738 um, VDD
             at x 693 and 783 um), 2,400 um2
 TopMetal2   none
 ==========  ==============================================
+
+The A1 GDS holds one Metal4 shape more there (272 shapes, 3,074 um2), as
+recorded in section 6 of *Hand-off views*.
 
 The monitor must therefore keep its own shapes on Metal3 and below inside
 the keep-out. Its connection to the chip crosses the block's closed layers,

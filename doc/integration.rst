@@ -266,21 +266,21 @@ block's registers, not from the clock pin, so each port delay of the
 written constraints names a register clock pin as its reference.
 
 The clock-to-output of the timing models at 20 fF and the least input slew
-is listed in the following table for some outputs of A0, from the view
-check of ``make views`` at commit ``96545e7`` on the layout of commit
-``94381b3``. A1 gives the same figures
-within 7 ps. Every output comes straight from a flop, and no path runs
-from an input to an output.
+is listed in the following table for some outputs of A0, in ns, from the
+view check of ``make views`` at commit ``8476d9c`` on the signed-off layout
+(flow of commit ``d7cdbe5``). A1 gives the same figures within 1 ps. Every
+output comes straight from a flop, and no path runs from an input to an
+output.
 
 =================  ========  ========  ========
 Output             Slow      Typical   Fast
 =================  ========  ========  ========
-``res_valid``      2.399     1.488     0.979
-``res_data[0]``    2.342     1.454     0.958
-``irq``            2.966     1.817     1.172
-``ahb_hreadyout``  1.037     0.645     0.426
-``ahb_hrdata[0]``  0.926     0.578     0.384
-``scan_out[8]``    1.931     1.172     0.744
+``res_valid``      2.484     1.537     1.006
+``res_data[0]``    2.317     1.441     0.950
+``irq``            3.068     1.876     1.204
+``ahb_hreadyout``  1.015     0.633     0.419
+``ahb_hrdata[0]``  0.931     0.582     0.386
+``scan_out[8]``    1.449     0.937     0.641
 =================  ========  ========  ========
 
 7. Power and IR drop
@@ -331,8 +331,16 @@ spares of ``spare_usage.rst`` with the nets listed there. Software that
 runs on both revisions must not take ``STATUS`` bit 7 as always 0. The A1
 views differ from A0's in the netlist, the GDS, the parasitics and the
 obstructions around the changed wires, while the pin sections of the two
-abstracts are equal. The worst slack of the A1 view sessions
-equals A0's within 0.1 ps at every corner.
+abstracts are equal. The constraints of the two revisions name different
+registers as the reference pin of the ``clk_core`` port delays
+(``u_estimator.u_spectra.spec0.rdata[22]$_DFF_P_/CLK`` in A0,
+``u_estimator.g_lane[0].u_lane.u_power_a.re_cross[10]$_DFF_P_/CLK`` in
+A1), so each revision must be timed with its own files.
+
+In the view sessions of ``make views`` (manifests at commits ``8476d9c``
+and ``7d62e70``), A1's setup slack at the slow corner is 0.284 ns against
+A0's 0.597 ns, a loss of 313 ps where sign-off measured 316 ps. At the typical and fast corners, and in hold at every
+corner, the two revisions give the same slack to the picosecond.
 
 9. Known limits
 ===============

@@ -339,30 +339,28 @@ A1), so each revision must be timed with its own files.
 
 In the view sessions of ``make views`` (manifests at commits ``8476d9c``
 and ``7d62e70``), A1's setup slack at the slow corner is 0.284 ns against
-A0's 0.597 ns, a loss of 313 ps where sign-off measured 316 ps. At the typical and fast corners, and in hold at every
-corner, the two revisions give the same slack to the picosecond.
+A0's 0.597 ns, a loss of 313 ps where sign-off measured 316 ps. At the
+typical and fast corners, and in hold at every corner, the two revisions
+give the same slack to the picosecond.
 
 9. Known limits
 ===============
 
 - The views have not been used at chip level. No chip placement, route,
   timing or LVS has read them.
-- The views were built from the A0 layout of commit ``94381b3`` and the
-  A1 layout made from it, and the figures of sections 2.3, 4 and 6 and of
-  the view sessions in section 8 are theirs. A0 has since been closed
-  with a new flow (commit ``d7cdbe5``: setup margin at repair, a
-  ``scan_en`` tree and an SRAM clock lead of 0.8 ns), so the views of the
-  closed layouts are to be regenerated with ``make views``.
 - The timing models cover mode ``func``. Mode ``shift`` is timed at the
   chip with the netlist, the parasitics and ``rscp_shift.sdc``.
 - The parasitics are scaled from one nominal extraction rather than taken
-  from sign-off's own. On the layout of commit ``94381b3`` the models'
-  slow-corner setup slack was 0.135 ns where sign-off measured 0.208 ns,
-  so they err on the safe side there.
-- The GDS reaches beyond the outline by up to 0.63 um on TopMetal1 (strap
-  ends, north and south), 0.31 um on Metal5, 0.22 um on Metal1 (rail
-  halves) and 0.24 um on NWell (west and east). The abstract shows the
-  TopMetal1 ends only, so neighbours keep clear of the edges by that much.
+  from sign-off's own. In ``make views`` (manifests at commits ``8476d9c``
+  and ``7d62e70``) the slow-corner setup slack of the view sessions was
+  0.597 ns on A0 and 0.284 ns on A1, where sign-off measured 0.662 and
+  0.346 ns, so the views err on the safe side there. At the typical and
+  fast corners they give up to 45 ps more setup slack than sign-off.
+- In the view check of ``make views``, the GDS of both revisions reaches
+  beyond the outline by up to 0.63 um on TopMetal1 (strap ends, north and
+  south), 0.31 um on Metal5, 0.22 um on Metal1 (rail halves) and 0.24 um
+  on NWell (west and east). The abstract shows the TopMetal1 ends only,
+  so neighbours keep clear of the edges by that much.
 - The process monitor has no open path out of the keep-out in the
   abstract, and its wiring is not planned in the block (section 4).
 - The IR-drop share assumes every TopMetal1 strap is fed. The chip's

@@ -163,12 +163,15 @@ under the ceiling of 62,000.
 6. Decision
 -----------
 
-A0 keeps its RTL and layout, since the RTL is frozen and the layout is
-being closed. No synthesis setting was found that proves the points, so no
-change to ``tools/synth.tcl`` is proposed. The RTL of try 3 is offered for
-a later revision (``build/eqx/rtl_all``, with ``build/eqx/rtl_all.patch``
-against ``rtl/``). It costs 5.0% of cell area and 5,030 cells, and it
-leaves no point of the ``rtl`` check to simulation.
+A0 keeps its RTL and layout. The RTL is frozen, and try 3 raises the
+placed utilization by 1.8 points, which would take the routed figure of
+52.9% past the 53% within one point of the specification on the same
+outline. No synthesis setting was found that proves the points, so no
+change to ``tools/synth.tcl`` is made. The RTL of try 3 stayed in the
+experiment's build folder and is not part of the repository. It costs
+5.0% of cell area and 5,030 cells, and it leaves no point of the ``rtl``
+check to simulation, so a later revision with a new floorplan can take the
+same structure from this record.
 
 For A0 the README can state: "The equivalence step (``make eq-place`` in
 CI) proves all 3,206 compare points of the placed netlist against the RTL,

@@ -1166,8 +1166,9 @@ flag when only its mask bit is set, and reads ``INT_MASK`` bit 7 back. The
 unit bench ``rscp_regs_tb`` drives ``corr_sat`` directly for the set, read,
 mask, interrupt and W1C clear of the flag, for a saturation in the cycle of
 a clear, and for a saturation in the first cycle after a core reset. The
-results on a clean export of commit 1e47fec are listed in the following
-table.
+A1 testbench runs also carry the RTL assertions that the four-state check
+binds in. The results on the sources of commit e720121 are listed in the
+following table. The A1 rows come from a clean export of that commit.
 
 =====================================  =====================================
 Check                                  Result
@@ -1175,8 +1176,10 @@ Check                                  Result
 A1 model tests (``make a1-bench``)     35 passed
 A1 testbench runs (``make a1-bench``)  12 top-level runs and the unit bench
                                        pass
+A0 sign-off bench (``make a1-bench``)  lock, design, bench, coverage and
+                                       mutants pass
 Sign-off ``--only design,bench`` on    design 14 of 14 and bench 16 of 16
-``eco/design_a1.json``                 items pass, 12 runs
+``signoff/rscp_a1.toml``               items pass, 12 runs
 A1 synthesis (``make a1-synth``)       55,885 cells, four instances of one
                                        NAND2 each, worst slack estimate
                                        -1.091 ns (A0 -0.930 ns)

@@ -13,30 +13,33 @@ A1_FROZEN  := $(sort $(shell find rtl model tb tests -type f -not -path '*/__pyc
 # ------------------------------------------------------------------
 
 # The copy is rebuilt only when the content of a frozen file, a patch, an
-# A1-only file or this include changes.
-$(A1_DIR)/src.sha: FORCE
+# A1-only file or this include changes. Both stamps and the scratch copy
+# stay inside the copy's own folder.
+A1_NEXT := $(A1_SRC)/.next
+
+$(A1_SRC)/.inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(A1_FROZEN) $(A1_PATCHES) $(A1_NEW) eco/eco.mk > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Every hunk must apply exactly (no fuzz), or the copy is discarded and the
 # build stops. A1-only files must not shadow a frozen file.
-$(A1_SRC)/src.sha: $(A1_DIR)/src.sha
-	@rm -rf $(A1_SRC) $(A1_SRC).new
-	@mkdir -p $(A1_SRC).new
-	@cp -r rtl model tb tests $(A1_SRC).new/
+$(A1_SRC)/src.sha: $(A1_SRC)/.inputs.sha
+	@find $(A1_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs.sha -exec rm -rf {} +
+	@mkdir -p $(A1_NEXT)
+	@cp -r rtl model tb tests $(A1_NEXT)/
 	@for patch in $(A1_PATCHES); do \
 	    echo "a1-src: $$patch"; \
-	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(A1_SRC).new < $$patch \
-	        || { echo "a1-src: $$patch does not apply to the frozen sources" >&2; rm -rf $(A1_SRC).new; exit 1; }; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(A1_NEXT) < $$patch \
+	        || { echo "a1-src: $$patch does not apply to the frozen sources" >&2; rm -rf $(A1_NEXT); exit 1; }; \
 	done
 	@for file in $(patsubst eco/new/%,%,$(A1_NEW)); do \
-	    if [ -e $(A1_SRC).new/$$file ]; then \
-	        echo "a1-src: eco/new/$$file would replace a frozen file" >&2; rm -rf $(A1_SRC).new; exit 1; \
+	    if [ -e $(A1_NEXT)/$$file ]; then \
+	        echo "a1-src: eco/new/$$file would replace a frozen file" >&2; rm -rf $(A1_NEXT); exit 1; \
 	    fi; \
-	    mkdir -p $$(dirname $(A1_SRC).new/$$file) && cp eco/new/$$file $(A1_SRC).new/$$file; \
+	    mkdir -p $$(dirname $(A1_NEXT)/$$file) && cp eco/new/$$file $(A1_NEXT)/$$file; \
 	done
-	@mv $(A1_SRC).new $(A1_SRC)
+	@mv $(A1_NEXT)/* $(A1_SRC)/ && rmdir $(A1_NEXT)
 	@cp $< $@
 
 a1-src: $(A1_SRC)/src.sha

@@ -160,10 +160,14 @@ Synthesis at ``LANES`` 1 to 4   all four map, run record *Synthesis cell        
 ==============================  ==============================================  ========
 
 The DRC ran the kit's main rules without its extra rules and without the
-density check, and neither DRC nor LVS looks inside the SRAM macros. The
-spare-usage list and the A1 equivalence proof have not been run, because
-revision A1 is not built yet, so R4 and R8 are covered only in part. The
-scan flush passes on the routed netlist of the closed layout as well
+density check, and neither DRC nor LVS looks inside the SRAM macros.
+Revision A1 is built as a metal-only change of the closed layout. Its
+spare-usage list names 4 spares for the rounding change and 17 for the
+saturation flag (``eco/spare_usage.rst``), its netlist is proved equal to
+the patched RTL at 3,206 of 3,206 points (``make a1-eq`` at commit
+722606a), its layers below Metal1 equal A0's (``make a1-check-layers``),
+and its sign-off run at commit f9431bf gives SIGNOFF PASS with the frozen
+check, so R4 and R8 are covered. The scan flush passes on the routed netlist of the closed layout as well
 (``make signoff-own`` at commit c62a75c), and the comparison of RTL and
 netlist in the sign-off run at commit b30e252 rests 373 of 28,427 points
 (in the energy unit's cross products) on 20,000 random cycles instead of a

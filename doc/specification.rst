@@ -1227,8 +1227,9 @@ Four-state check      0 cycles with an unknown control output after reset,
 ====================
 
 The block's sign-off limits are locked in ``signoff/rscp.limits.toml``.
-Revision A0 is configured in ``signoff/rscp.toml``, and A1 will be
-configured in ``signoff/rscp_a1.toml``. Both include the locked limits. The mode names
+Revision A0 is configured in ``signoff/rscp.toml`` and A1 in
+``signoff/rscp_a1.toml``. Both include the locked limits and the shared
+part in ``signoff/rscp_common.toml``. The mode names
 ``func`` and ``shift`` and the clock names ``clk_core`` and ``clk_fabric``
 are used in the constraints exactly as in the limits. The targets are listed
 in the following table.

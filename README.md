@@ -18,11 +18,14 @@ and differs from it only on Metal1 and above.
 ![Routed layout of rscp A0, 2,056 x 1,542 um](runs/rscp_final.png)
 
 Both revisions give **SIGNOFF PASS**: A0 on the layout of commit
-`b30e252` ([runs/signoff_a0.txt](runs/signoff_a0.txt)) and A1 on the ECO
-of that layout at commit `f9431bf`
-([runs/signoff_a1.txt](runs/signoff_a1.txt)). The project's own checks
-pass on both. The RTL of A0 is frozen at commit `b815799`, and A1's RTL
-is that RTL with the patches in `eco/`.
+`b30e252` and A1 on the ECO of that layout at commit `f9431bf`. Release
+1.0 is tagged `v1.0` on commit `3ca7d06`, where `make signoff` from a
+clean checkout rebuilt both revisions, gave SIGNOFF PASS for both with the
+same figures, and passed every own check and view check
+([runs/release.rst](runs/release.rst), excerpts in
+[runs/signoff_a0.txt](runs/signoff_a0.txt) and
+[runs/signoff_a1.txt](runs/signoff_a1.txt)). The RTL of A0 is frozen at
+commit `b815799`, and A1's RTL is that RTL with the patches in `eco/`.
 
 ## Targets and results
 

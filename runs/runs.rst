@@ -41,6 +41,8 @@ A1 sign-off 1         work tree  sign-off        +0.208  0       0.096  n/a     
 A1 sign-off 2         work tree  sign-off        +0.208  0       0.096  n/a       0        1.156        a1_eco.rst
 A1 sign-off 3         work tree  sign-off        +0.349  0       0.103  n/a       0        1.163        a1_eco.rst
 A1 sign-off 4         f9431bf    sign-off        +0.346  0       0.102  n/a       0        1.163        a1_eco.rst, signoff_a1.txt
+release 1, A0 and A1  e720121    sign-off        +0.662  0       0.102  3         0        1.163        release.rst
+release 2, A0 and A1  3ca7d06    sign-off        +0.662  0       0.102  3         0        1.163        release.rst
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -54,4 +56,8 @@ yet committed, and ``runs/a1_eco.rst`` names them by their start time.
 The first two were made on the A0 layout of commit 94381b3. The first
 failed power, IR drop and record, the second failed the frozen check
 because A0 was rebuilt under it, the third failed fanout on the saturation
-net, and the fourth gives SIGNOFF PASS (``runs/a1_eco.rst``).
+net, and the fourth gives SIGNOFF PASS (``runs/a1_eco.rst``). The release
+runs are ``make signoff`` from a clean checkout, with A0's figures in the
+table (A1's setup is +0.346 ns in both). The first failed only the A1
+view check, on the spare list's header, and the second passed every part
+(``runs/release.rst``).

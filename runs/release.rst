@@ -51,7 +51,7 @@ those of the runs at b30e252 and f9431bf. A0's own checks (floorplan,
 final, routed, four-state, scan flush) and A1's (layers below Metal1,
 equivalence with the patched RTL, final, routed, scan flush) all passed.
 The excerpts of the two sign-off runs are ``runs/signoff_a0.txt`` and
-``runs/signoff_a1.txt``. Commit 3ca7d06 is tagged ``v1.0``.
+``runs/signoff_a1.txt``. Release 1.0 is this commit, 3ca7d06.
 
 4. Not run
 ----------

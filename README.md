@@ -19,8 +19,8 @@ and differs from it only on Metal1 and above.
 
 Both revisions give **SIGNOFF PASS**: A0 on the layout of commit
 `b30e252` and A1 on the ECO of that layout at commit `f9431bf`. Release
-1.0 is tagged `v1.0` on commit `3ca7d06`, where `make signoff` from a
-clean checkout rebuilt both revisions, gave SIGNOFF PASS for both with the
+1.0 is commit `3ca7d06`, where `make signoff` from a clean checkout
+rebuilt both revisions, gave SIGNOFF PASS for both with the
 same figures, and passed every own check and view check
 ([runs/release.rst](runs/release.rst), excerpts in
 [runs/signoff_a0.txt](runs/signoff_a0.txt) and

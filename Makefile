@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
 include flow/eco.mk
+include release/release.mk
 include b0/b0.mk
 include flow/b0.mk
 

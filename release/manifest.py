@@ -1,0 +1,293 @@
+# ------------------------------------------------------------------
+# manifest.py : release manifest of sources and layouts
+# ------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import hashlib
+import os
+import re
+import struct
+import subprocess
+import sys
+
+# Released sources, as path patterns from the repository root. A pattern
+# ending in /** takes every file below that folder.
+SOURCES = ["rtl/**", "eco/*.patch", "eco/new/**", "tb/**", "tests/cases/**"]
+
+# Compiled Python caches are ignored by git and written by any run.
+IGNORED = ["*/__pycache__/*", "*.pyc"]
+
+REVISIONS = {"a0": "flow", "a1": os.path.join("a1", "flow")}
+
+BGNLIB = 0x01
+BGNSTR = 0x05
+ENDLIB = 0x04
+DATES = 24
+
+
+class Failure(Exception):
+    pass
+
+
+def covered(path):
+    if any(fnmatch.fnmatch(path, pattern) for pattern in IGNORED):
+        return False
+    for pattern in SOURCES:
+        if pattern.endswith("/**"):
+            if path.startswith(pattern[:-2]):
+                return True
+        elif fnmatch.fnmatch(path, pattern) and "/" not in path[len(pattern.split("*")[0]):]:
+            return True
+    return False
+
+
+def sha256(data):
+    return hashlib.sha256(data).hexdigest()
+
+
+def file_sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# ------------------------------------------------------------------
+# GDS without its dates
+# ------------------------------------------------------------------
+
+# The writer stamps BGNLIB and BGNSTR with the time of writing, so two
+# writes of the same layout differ there. The hash runs over every record
+# up to ENDLIB with those two date fields zeroed.
+def gds_sha256(path):
+    with open(path, "rb") as handle:
+        data = handle.read()
+    view = memoryview(data)
+    digest = hashlib.sha256()
+    position = 0
+    start = 0
+    ended = False
+    while position < len(data):
+        if position + 4 > len(data):
+            raise Failure(f"{path}: truncated record header at byte {position}")
+        length, kind = struct.unpack_from(">HB", data, position)
+        if length < 4 or length % 2:
+            raise Failure(f"{path}: record of length {length} at byte {position}")
+        if position + length > len(data):
+            raise Failure(f"{path}: record at byte {position} runs past the end")
+        if position == 0 and kind != 0x00:
+            raise Failure(f"{path}: no HEADER record at the start")
+        if kind in (BGNLIB, BGNSTR):
+            if length != 4 + DATES:
+                raise Failure(f"{path}: date record of length {length} at byte {position}")
+            digest.update(view[start:position + 4])
+            digest.update(bytes(DATES))
+            start = position + length
+        position += length
+        if kind == ENDLIB:
+            ended = True
+            break
+    if not ended:
+        raise Failure(f"{path}: no ENDLIB record")
+    if any(data[position:]):
+        raise Failure(f"{path}: data after ENDLIB")
+    digest.update(view[start:position])
+    return digest.hexdigest()
+
+
+def layout_hashes(folder, revision):
+    flow = folder if revision is None else os.path.join(folder, REVISIONS[revision])
+    hashes = {}
+    for kind, name in (("gds", "final.gds"), ("def", "final.def")):
+        path = os.path.join(flow, name)
+        if not os.path.isfile(path):
+            raise Failure(f"{path} is missing")
+        hashes[kind] = gds_sha256(path) if kind == "gds" else file_sha256(path)
+    return hashes
+
+
+# ------------------------------------------------------------------
+# Manifest file
+# ------------------------------------------------------------------
+
+ENTRY = re.compile(r"^(source|gds|def)\s+([0-9a-f]{64})\s+(\S+)$")
+
+
+def read_manifest(path):
+    if not os.path.isfile(path):
+        raise Failure(f"{path} is missing")
+    entries = {"source": {}, "gds": {}, "def": {}}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.rstrip("\n")
+            if not text.strip() or text.startswith("#"):
+                continue
+            match = ENTRY.match(text)
+            if not match:
+                raise Failure(f"{path}:{number}: unparsed line: {text}")
+            kind, digest, name = match.groups()
+            if name in entries[kind]:
+                raise Failure(f"{path}:{number}: {kind} {name} listed twice")
+            entries[kind][name] = digest
+    if not entries["source"]:
+        raise Failure(f"{path}: no source entries")
+    for revision in REVISIONS:
+        for kind in ("gds", "def"):
+            if revision not in entries[kind]:
+                raise Failure(f"{path}: no {kind} entry for {revision}")
+    return entries
+
+
+def git(*arguments):
+    result = subprocess.run(["git", *arguments], capture_output=True)
+    if result.returncode:
+        raise Failure(f"git {' '.join(arguments)}: {result.stderr.decode().strip()}")
+    return result.stdout
+
+
+def write(arguments):
+    commit = git("rev-parse", "--verify", arguments.commit + "^{commit}").decode().strip()
+    paths = [path for path in git("ls-tree", "-r", "-z", "--name-only", commit).decode().split("\0")
+             if path and covered(path)]
+    sources = {path: sha256(git("cat-file", "blob", f"{commit}:{path}")) for path in sorted(paths)}
+
+    layouts = {}
+    for label, folder in arguments.builds:
+        for revision in REVISIONS:
+            hashes = layout_hashes(folder, revision)
+            first = layouts.setdefault(revision, (label, hashes))
+            if first[1] != hashes:
+                raise Failure(f"{revision}: the build of {label} differs from that of {first[0]}: "
+                              f"{hashes} against {first[1]}")
+        print(f"manifest: layouts of {label} read from {folder}")
+
+    labels = ", ".join(label for label, _ in arguments.builds)
+    lines = [
+        f"# {os.path.basename(arguments.out)} : sources and layouts of release {arguments.release}",
+        f"# generated by release/manifest.py write (make release-manifest)",
+        f"# commit {commit}",
+        f"# source  SHA-256 of the file at that commit",
+        f"# gds     SHA-256 of final.gds up to ENDLIB, BGNLIB and BGNSTR dates zeroed",
+        f"# def     SHA-256 of final.def",
+        f"# layouts equal in the clean builds of {labels}",
+        "",
+    ]
+    lines += [f"source  {digest}  {path}" for path, digest in sources.items()]
+    lines.append("")
+    for revision in REVISIONS:
+        hashes = layouts[revision][1]
+        lines.append(f"gds     {hashes['gds']}  {revision}")
+        lines.append(f"def     {hashes['def']}  {revision}")
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"manifest: {arguments.out}, {len(sources)} sources, layouts of {len(REVISIONS)} revisions")
+    return 0
+
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+def check_sources(arguments):
+    entries = read_manifest(arguments.manifest)["source"]
+    found = {}
+    for top in sorted({pattern.split("/")[0] for pattern in SOURCES}):
+        for folder, _, names in os.walk(os.path.join(arguments.root, top)):
+            for name in names:
+                path = os.path.relpath(os.path.join(folder, name), arguments.root)
+                if covered(path):
+                    found[path] = file_sha256(os.path.join(arguments.root, path))
+
+    failed = 0
+    for path, digest in sorted(entries.items()):
+        if path not in found:
+            print(f"FAIL missing {path}")
+            failed += 1
+        elif found[path] != digest:
+            print(f"FAIL changed {path}")
+            failed += 1
+    for path in sorted(set(found) - set(entries)):
+        print(f"FAIL extra {path}")
+        failed += 1
+    verdict = f"{failed} failed" if failed else "all equal"
+    print(f"release sources: {len(entries)} files of {arguments.manifest} in {arguments.root}, {verdict}")
+    return 1 if failed else 0
+
+
+def check_layouts(arguments):
+    entries = read_manifest(arguments.manifest)
+    failed = 0
+    for revision, folder in (("a0", arguments.a0), ("a1", arguments.a1)):
+        try:
+            hashes = layout_hashes(folder, None)
+        except Failure as error:
+            print(f"FAIL {revision}: {error}")
+            failed += 1
+            continue
+        for kind, name in (("gds", "final.gds"), ("def", "final.def")):
+            state = "PASS" if hashes[kind] == entries[kind][revision] else "FAIL"
+            failed += state == "FAIL"
+            print(f"{state} {revision} {os.path.join(folder, name)} {kind} {hashes[kind][:16]}"
+                  f" release {entries[kind][revision][:16]}")
+    verdict = f"{failed} failed" if failed else "all equal"
+    print(f"release layouts: {verdict}")
+    return 1 if failed else 0
+
+
+def print_gds_hash(arguments):
+    for path in arguments.gds:
+        print(f"{gds_sha256(path)}  {path}")
+    return 0
+
+
+# ------------------------------------------------------------------
+# Command line
+# ------------------------------------------------------------------
+
+def build_pair(text):
+    label, _, folder = text.partition("=")
+    if not folder:
+        raise argparse.ArgumentTypeError(f"{text}: expected LABEL=FOLDER")
+    return label, folder
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Release manifest of sources and layouts")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("write", help="write the manifest of a release commit and its builds")
+    command.add_argument("--commit", required=True)
+    command.add_argument("--release", required=True)
+    command.add_argument("--build", dest="builds", type=build_pair, action="append", required=True,
+                         help="LABEL=FOLDER, a build folder holding flow/ and a1/flow/")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=write)
+
+    command = commands.add_parser("sources", help="compare the working tree with the manifest")
+    command.add_argument("--manifest", required=True)
+    command.add_argument("--root", default=".", help="repository checkout to compare")
+    command.set_defaults(run=check_sources)
+
+    command = commands.add_parser("layouts", help="compare two flow folders with the manifest")
+    command.add_argument("--manifest", required=True)
+    command.add_argument("--a0", required=True)
+    command.add_argument("--a1", required=True)
+    command.set_defaults(run=check_layouts)
+
+    command = commands.add_parser("gds-hash", help="print the hash of GDS files without their dates")
+    command.add_argument("gds", nargs="+")
+    command.set_defaults(run=print_gds_hash)
+
+    arguments = parser.parse_args()
+    try:
+        status = arguments.run(arguments)
+    except (Failure, OSError) as error:
+        print(f"FAIL {error}")
+        status = 1
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()

@@ -118,6 +118,7 @@ Open:
 | `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks |
 | `tools/` | tool-specific include, synthesis script and hooks ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations of A0 and A1, locked limits, open items |
+| `release/` | manifest of release 1.0 (sources, layout hashes) and the checks against it |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, sign-off excerpts, recorded figures, pictures |
 

@@ -1,3 +1,108 @@
 # ------------------------------------------------------------------
 # b0.mk : revision B0 layout, checks and sign-off
 # ------------------------------------------------------------------
+
+B0_FLOW       ?= $(BUILD)/b0/flow
+B0_NETLIST    ?= $(B0_SYNTH)/rscp.v
+B0_SYNTH_STEP ?= b0-synth
+B0_SETTINGS   := flow/b0/settings.tcl flow/b0/pins_a0.tsv
+B0_COMMON     := $(FLOW_COMMON) $(B0_SETTINGS) $(FLOW_HOOKS)
+B0_ENV        := RSCP_NETLIST=$(B0_NETLIST) RSCP_SDC=$(FLOW_SDC) FLOW_OUT=$(B0_FLOW) \
+                 FLOW_HOOKS=flow/b0/settings.tcl RSCP_TOOL_HOOKS=$(FLOW_HOOKS)
+B0_SIGNOFF    := $(BUILD)/b0/signoff
+SIGNOFF_LOCK  ?= $(BUILD)/.signoff.lock
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# A0's stage scripts run unchanged with B0's settings read over A0's. A
+# stage that differs has a script in flow/b0 that sources A0's script and
+# saves the stage again after its own steps. Stamps work as in A0's flow.
+#   $(1) database name, $(2) script, $(3) previous database, $(4) other inputs
+define b0_stage
+$(B0_FLOW)/$(1).sha: $(if $(3),$(B0_FLOW)/$(3).sha) $(4) FORCE
+	@mkdir -p $$(@D)
+	@{ $(PNR) -version; $(if $(3),cat $(B0_FLOW)/$(3).sha;) sha256sum $(2) $(B0_COMMON) $(4); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(B0_FLOW)/$(1).odb: $(B0_FLOW)/$(1).sha $(if $(3),$(B0_FLOW)/$(3).odb)
+	@echo "b0 flow: $(basename $(notdir $(2)))"
+	@$(B0_ENV) $(PNR) $(2) > $(B0_FLOW)/$(basename $(notdir $(2))).log 2>&1 || { tail -20 $(B0_FLOW)/$(basename $(notdir $(2))).log; exit 1; }
+endef
+
+$(B0_FLOW)/1_floorplan.sha: $(B0_SYNTH_STEP)
+
+$(eval $(call b0_stage,1_floorplan,flow/b0/floorplan.tcl,,flow/floorplan.tcl $(B0_NETLIST) $(FLOW_SDC_ALL)))
+$(eval $(call b0_stage,2_1_scan,flow/scan_swap.tcl,1_floorplan))
+$(eval $(call b0_stage,2_2_pdn,flow/pdn.tcl,2_1_scan))
+$(eval $(call b0_stage,3_1_global,flow/place.tcl,2_2_pdn))
+$(eval $(call b0_stage,3_2_spares,flow/spares.tcl,3_1_global))
+$(eval $(call b0_stage,3_3_scan,flow/scan_stitch.tcl,3_2_spares))
+$(eval $(call b0_stage,3_place,flow/legalize.tcl,3_3_scan))
+$(eval $(call b0_stage,4_groute,flow/groute.tcl,3_place))
+$(eval $(call b0_stage,5_1_cts,flow/cts.tcl,3_place))
+$(eval $(call b0_stage,5_cts,flow/repair.tcl,5_1_cts))
+$(eval $(call b0_stage,6_1_groute,flow/route_global.tcl,5_cts))
+$(eval $(call b0_stage,6_route,flow/route.tcl,6_1_groute))
+$(eval $(call b0_stage,final,flow/finish.tcl,6_route))
+
+$(B0_FLOW)/final.gds: $(B0_FLOW)/final.odb flow/gds.py
+	@echo "b0 flow: gds"
+	@$(GDS_PYTHON) flow/gds.py $(B0_FLOW)/final.def $@ > $(B0_FLOW)/gds.log 2>&1 || { tail -20 $(B0_FLOW)/gds.log; rm -f $@; exit 1; }
+
+$(B0_FLOW)/clock_report.txt: $(B0_FLOW)/final.odb flow/clock_report.tcl
+	@echo "b0 flow: clock_report"
+	@$(B0_ENV) $(PNR) flow/clock_report.tcl > $(B0_FLOW)/clock_report.log 2>&1 || { tail -20 $(B0_FLOW)/clock_report.log; exit 1; }
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+b0-floorplan: $(B0_FLOW)/2_2_pdn.odb
+	@grep -h "^pins\|^window\|^keep-out" $(B0_FLOW)/floorplan.log
+
+b0-place: $(B0_FLOW)/3_place.odb
+	@grep -h -A6 "^utilization" $(B0_FLOW)/legalize.log
+	@grep -h "^wns\|^tns" $(B0_FLOW)/legalize.log
+	@grep -h -A5 "^group .*slack" $(B0_FLOW)/legalize.log
+
+b0-groute: $(B0_FLOW)/4_groute.odb
+	@grep -h "GRT-9010\|GRT-9011" $(B0_FLOW)/groute.log | sort -u
+	@grep -h -A6 "^region .*overflow" $(B0_FLOW)/groute.log
+
+b0-cts: $(B0_FLOW)/5_cts.odb
+	@grep -h "^port buffers\|^reset tree\|^clock .*latency" $(B0_FLOW)/cts.log
+	@grep -h -m1 "^stage" $(B0_FLOW)/repair.log
+	@grep -h "^tree \|^legal " $(B0_FLOW)/repair.log
+	@grep -h -A6 "^utilization" $(B0_FLOW)/repair.log
+
+b0-route: $(B0_FLOW)/6_route.odb
+	@grep -h "^gate" $(B0_FLOW)/route_global.log
+	@grep -h "^repaired \|^route " $(B0_FLOW)/route_global.log $(B0_FLOW)/route.log
+	@grep -h "^route:\|^Warning" $(B0_FLOW)/route.log
+
+b0-final: $(B0_FLOW)/final.odb $(B0_FLOW)/clock_report.txt
+	@grep -h -m1 "^stage" $(B0_FLOW)/finish.log
+	@grep -h "^final \|^utilization" $(B0_FLOW)/finish.log
+	@cat $(B0_FLOW)/clock_report.txt
+
+b0-gds: $(B0_FLOW)/final.gds
+	@cat $(B0_FLOW)/gds.log
+
+.PHONY: b0-floorplan b0-place b0-groute b0-cts b0-route b0-final b0-gds
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+# A0's floorplan and scan check with B0's settings, then B0's pins and
+# process-monitor window. Both run on every call and both must pass.
+b0-check: $(B0_FLOW)/3_place.odb
+	@$(B0_ENV) $(PNR) flow/check_floorplan.tcl > $(B0_FLOW)/check_floorplan.log 2>&1; \
+	    a0=$$?; grep -h "^PASS\|^FAIL\|^floorplan check\|rror" $(B0_FLOW)/check_floorplan.log; \
+	    $(B0_ENV) $(PNR) flow/b0/check_floorplan.tcl > $(B0_FLOW)/check_floorplan_b0.log 2>&1; \
+	    b0=$$?; grep -h "^PASS\|^FAIL\|^B0 floorplan check\|rror" $(B0_FLOW)/check_floorplan_b0.log; \
+	    [ $$a0 -eq 0 ] && [ $$b0 -eq 0 ]
+
+.PHONY: b0-check

@@ -11,6 +11,7 @@ include flow/flow.mk
 include eco/eco.mk
 include flow/eco.mk
 include release/release.mk
+include flow/records.mk
 include b0/b0.mk
 include flow/b0.mk
 

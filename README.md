@@ -15,7 +15,11 @@ instead of truncating, and a sticky correlator-saturation flag joins
 `STATUS` and `INT_MASK` as bit 7. A1 keeps every cell of A0 in its place
 and differs from it only on Metal1 and above.
 
-![Routed layout of rscp A0, 2,056 x 1,542 um](runs/rscp_final.png)
+![Floorplan of rscp A0: SRAM macros, process-monitor keep-out, standard-cell density and pins by group](runs/rscp_a0.png)
+
+*Revision A0 of release 1.0 (commit `3ca7d06`), 2,056.32 x 1,542.24 um,
+drawn by `make floorplan-picture` from the final DEF of the release
+build. Pins are marked outside the edge they stand on.*
 
 Both revisions give **SIGNOFF PASS**: A0 on the layout of commit
 `b30e252` and A1 on the ECO of that layout at commit `f9431bf`. Release

@@ -76,4 +76,43 @@ b0-synth: b0-src
 	    > $(B0_SYNTH)/compare.txt
 	@cat $(B0_SYNTH)/compare.txt
 
-.PHONY: b0-src b0-edit b0-patches b0-synth
+# ------------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------------
+
+# A1's testbench reads its cases from A1's copy, so that copy must be
+# current and its cases equal to B0's. It is read, never rebuilt, here.
+B0_BENCH  := $(B0_DIR)/bench
+B0_A1_REF := $(B0_BENCH)/a1
+
+b0-a1-copy: b0-src
+	@sha256sum $(A1_FROZEN) $(A1_PATCHES) $(A1_NEW) eco/eco.mk | cmp -s - $(A1_SRC)/src.sha \
+	    || { echo "b0-bench: $(A1_SRC) is missing or out of date, run make a1-src" >&2; exit 1; }
+	@diff -r -q $(A1_SRC)/tests/cases $(B0_SRC)/tests/cases \
+	    || { echo "b0-bench: the cases of A1's copy differ from B0's" >&2; exit 1; }
+
+b0-model-test: b0-src
+	cd $(B0_SRC) && python3 -m pytest -q -p no:cacheprovider model
+
+# A1's runs are repeated into a folder of B0's own whenever A1's copy
+# changes, and B0's runs are held to them line by line.
+b0-a1-reference: b0-a1-copy
+	@if ! cmp -s $(A1_SRC)/src.sha $(B0_A1_REF)/src.sha; then \
+	    rm -f $(B0_A1_REF)/src.sha; \
+	    SIM="$(SIM)" python3 eco/run_bench.py --design eco/design_a1.json --out $(B0_A1_REF) && \
+	    cp $(A1_SRC)/src.sha $(B0_A1_REF)/src.sha; \
+	fi
+
+b0-sim: b0-a1-copy
+	SIM="$(SIM)" python3 eco/run_bench.py --design b0/design_b0.json --out $(B0_BENCH)
+
+b0-compare: b0-a1-reference b0-sim
+	python3 b0/compare_bench.py --design b0/design_b0.json --reference $(B0_A1_REF) --runs $(B0_BENCH)
+
+b0-signoff-function: b0-a1-copy
+	$(SIGNOFF) run signoff/rscp_b0.toml --only lock,design,bench,coverage,mutants --out $(B0_DIR)/signoff/function
+
+b0-bench: b0-model-test b0-compare b0-signoff-function
+
+.PHONY: b0-src b0-edit b0-patches b0-synth b0-a1-copy b0-model-test b0-a1-reference b0-sim b0-compare
+.PHONY: b0-signoff-function b0-bench

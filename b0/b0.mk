@@ -114,5 +114,10 @@ b0-signoff-function: b0-a1-copy
 
 b0-bench: b0-model-test b0-compare b0-signoff-function
 
+# Each clock gate held open in a copy must fail a short run on its own
+# closed-gate assertion.
+b0-gate-open: b0-a1-copy
+	SIM="$(SIM)" python3 b0/gate_open.py --design b0/design_b0.json --source $(B0_SRC) --out $(B0_DIR)/scratch/gate_open
+
 .PHONY: b0-src b0-edit b0-patches b0-synth b0-a1-copy b0-model-test b0-a1-reference b0-sim b0-compare
-.PHONY: b0-signoff-function b0-bench
+.PHONY: b0-signoff-function b0-bench b0-gate-open

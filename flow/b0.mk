@@ -105,4 +105,61 @@ b0-check: $(B0_FLOW)/3_place.odb
 	    b0=$$?; grep -h "^PASS\|^FAIL\|^B0 floorplan check\|rror" $(B0_FLOW)/check_floorplan_b0.log; \
 	    [ $$a0 -eq 0 ] && [ $$b0 -eq 0 ]
 
-.PHONY: b0-check
+# Utilization, regions and spare share of the routed layout
+b0-check-final: $(B0_FLOW)/final.odb
+	$(B0_ENV) $(PNR) flow/check_final.tcl > $(B0_FLOW)/check_final.log 2>&1; \
+	    status=$$?; grep -h "^PASS\|^FAIL\|^final check\|rror" $(B0_FLOW)/check_final.log; exit $$status
+
+# Keep-out, window and cell count in the routed layout
+b0-check-routed: $(B0_FLOW)/final.gds
+	FLOW_OUT=$(B0_FLOW) $(GDS_PYTHON) flow/b0/check_routed.py
+
+b0-scan-flush: $(B0_FLOW)/final.odb
+	tb/run_scan_flush.sh $(B0_FLOW)/final.v $(BUILD)/b0/scan_flush
+
+# Equivalence of the routed netlist with B0's RTL
+b0-eq: $(B0_FLOW)/final.odb
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(B0_FLOW)/final.v RTL_DIR=$(B0_SRC)/rtl \
+	    SYNTH_DIR=$(B0_SYNTH) EQ_DIR=$(BUILD)/b0/eq_final
+
+b0-signoff-own: b0-check b0-check-final b0-check-routed b0-scan-flush b0-eq
+
+.PHONY: b0-check b0-check-final b0-check-routed b0-scan-flush b0-eq b0-signoff-own
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# Equivalence of the placed netlist with B0's RTL, on the hints of B0's
+# synthesis.
+b0-eq-place: $(B0_FLOW)/3_place.odb
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(B0_FLOW)/3_place.v RTL_DIR=$(B0_SRC)/rtl \
+	    SYNTH_DIR=$(B0_SYNTH) EQ_DIR=$(BUILD)/b0/eq
+
+# Constraints and taps on the placed layout, every mode and corner
+b0-early: $(B0_FLOW)/3_place.odb
+	$(SIGNOFF) run signoff/rscp_b0.toml --early $(B0_FLOW)/3_place.def --out $(B0_SIGNOFF)/early
+
+# B0's part of the test command
+b0-test: b0-place b0-check b0-eq-place b0-early
+
+.PHONY: b0-eq-place b0-early b0-test
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# At most one full sign-off runs on the machine at a time, so the run
+# waits for the lock. Its log and excerpt are kept beside its folder.
+b0-signoff-command: $(B0_FLOW)/final.gds $(B0_SYNTH_STEP)
+	@mkdir -p $(B0_SIGNOFF)
+	flock $(SIGNOFF_LOCK) $(MAKE) --no-print-directory b0-signoff-run
+
+b0-signoff-run:
+	$(call signoff_run,signoff/rscp_b0.toml,$(B0_SIGNOFF)/rscp_b0)
+
+# The layout from the netlist to its sign-off and own checks
+b0-signoff:
+	@$(MAKE) -k b0-signoff-command b0-signoff-own
+
+.PHONY: b0-signoff-command b0-signoff-run b0-signoff

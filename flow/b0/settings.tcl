@@ -23,6 +23,15 @@ set window_cut_layers      {Via3 Via4 TopVia1}
 set window_least_size      20.0
 
 # ------------------------------------------------------------------
+# Routed layout
+# ------------------------------------------------------------------
+
+# Planned standard cells of the routed layout without fill, and the share
+# by which the count may stray either way
+set planned_cells          70100
+set planned_cells_tolerance 0.04
+
+# ------------------------------------------------------------------
 # Tool hooks
 # ------------------------------------------------------------------
 

@@ -26,6 +26,7 @@ GATES = [
     ("order sort",        "rtl/rscp_order.v",        "sort_clock_en",    "sort_gate_closed"),
     ("order rank",        "rtl/rscp_order.v",        "rank_clock_en",    "rank_gate_closed"),
     ("spectra broadcast", "rtl/rscp_spectra.v",      "est_clock_en",     "est_gate_closed"),
+    ("estimator control", "rtl/rscp_est_ctrl.v",     "ctrl_clock_en",    "ctrl_gate_closed"),
     ("bridge payload",    "rtl/rscp_bridge.v",       "payload_clock_en", "payload_gate_closed"),
     ("bridge answer",     "rtl/rscp_bridge.v",       "answer_clock_en",  "answer_gate_closed"),
 ]

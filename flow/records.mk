@@ -15,3 +15,24 @@ floorplan-picture:
 	$(RECORDS_PYTHON) flow/floorplan_picture.py --flow $(PICTURE_FLOW) --out $(PICTURE_OUT) --title "$(PICTURE_TITLE)"
 
 .PHONY: floorplan-picture
+
+# Power by class and unit from a sign-off run's power check and its
+# layout's final DEF. Setting POWER_COMPARE_SIGNOFF and POWER_COMPARE_DEF
+# puts a second layout beside the first in every table.
+POWER_LABEL    ?= A0
+POWER_SIGNOFF  ?= $(BUILD)/signoff/rscp
+POWER_DEF      ?= $(BUILD)/flow/final.def
+POWER_SOURCE   ?= the sign-off run in $(POWER_SIGNOFF)
+POWER_OUT      ?= runs/power_a0.rst
+
+POWER_COMPARE_LABEL   ?= B0
+POWER_COMPARE_SIGNOFF ?=
+POWER_COMPARE_DEF     ?=
+POWER_COMPARE_SOURCE  ?= the sign-off run in $(POWER_COMPARE_SIGNOFF)
+
+power-table:
+	python3 flow/power_table.py --layout $(POWER_LABEL) $(POWER_SIGNOFF) $(POWER_DEF) --source "$(POWER_SOURCE)" \
+	    $(if $(POWER_COMPARE_SIGNOFF),--compare --layout $(POWER_COMPARE_LABEL) $(POWER_COMPARE_SIGNOFF) $(POWER_COMPARE_DEF) --source "$(POWER_COMPARE_SOURCE)") \
+	    --out $(POWER_OUT)
+
+.PHONY: power-table

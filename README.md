@@ -63,7 +63,7 @@ order, and TNS is 0 in every mode and corner of both revisions.
 | Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | same chains, 0 mismatches | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a |
 | Coverage | 90% lines and branches | 99.83% and 99.21% | 99.84% and 99.22% | sign-off A0, A1 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30, 19 of 20 | sign-off A0, A1 |
-| Power | (reported) | 44.3 mW on the workload (clock 13.2 mW) | 44.3 mW | sign-off A0, A1 |
+| Power | (reported) | 44.3 mW on the workload (clock 13.2 mW), by class and unit in [runs/power_a0.rst](runs/power_a0.rst) | 44.3 mW | sign-off A0, A1 |
 
 ## Closed and open
 

@@ -165,10 +165,10 @@ routes signals on Metal2 to Metal5 and its grid on Metal5 and TopMetal1.
 
 The abstract closes Metal1 to Metal5 inside a band 10 um wide along the
 edges, and shows the detail of the layout within that band, where the pins
-stand. TopMetal1 is obstructed over every shape of the block's grid. The
-chip can route over the block on TopMetal2 only. TopMetal1 between the
-straps is open in the abstract, but the block's sign-off assumed nothing
-there.
+stand. TopMetal1 is obstructed by one rectangle from x 18 to 2,047 um over
+the whole height, which covers the straps and the space between them, so
+the chip can route over the block on TopMetal2 only. This holds for the
+abstracts of both revisions from ``make views`` at commit ``3ca7d06``.
 
 4. Process-monitor keep-out
 ===========================
@@ -178,23 +178,31 @@ The chip's process monitor stands in a keep-out of 150 x 150 um centred
 794.7 um and y 696.1 to 846.1 um. The block holds no cell, no row and no
 device, Metal1, Metal2 or Metal3 shape there, which ``make check-routed``
 and the view check confirm in the GDS. The abstract leaves Metal1 to Metal3
-open over it.
+open over it, and closes Metal4, Metal5 and TopMetal1 there (section 3.3).
 
 Block wiring crosses the keep-out above Metal3, as listed in the following
-table for the A0 GDS of ``make views`` at commit ``8476d9c``.
+table for the A0 GDS of the release build at commit ``3ca7d06``, whose
+hash is that of release 1.0 (``release/release_1.0.manifest``). A shape of
+the flattened GDS is counted when it overlaps the inside of the keep-out,
+and the area is that of the merged shapes inside it.
 
-==========  ==============================================
+==========  ==================================================
 Layer       Block shapes over the keep-out
-==========  ==============================================
-Metal4      signal wires, 271 shapes, 3,044 um2
-Metal5      signal wires, 161 shapes, 714 um2
+==========  ==================================================
+Metal4      271 shapes, 3,044 um2: 199 signal wire pieces and
+            the lower pads of 72 Via4 cuts
+Metal5      161 shapes, 714 um2: 89 signal wire pieces and the
+            upper pads of the same 72 cuts
 TopMetal1   4 supply straps (VSS at x 648 and 738 um, VDD
             at x 693 and 783 um), 2,400 um2
 TopMetal2   none
-==========  ==============================================
+==========  ==================================================
 
-The A1 GDS holds one Metal4 shape more there (272 shapes, 3,074 um2), as
-recorded in section 6 of *Hand-off views*.
+The final DEF of the same build holds the same 199 Metal4 and 89 Metal5
+wire pieces and 72 Via4 cuts there, on 147 signal nets (139 on Metal4,
+66 on Metal5). The A1 GDS holds one Metal4 wire piece more (272 shapes,
+3,074 um2), and as many Metal5 and TopMetal1 shapes as A0, with the same
+areas.
 
 The monitor must therefore keep its own shapes on Metal3 and below inside
 the keep-out. Its connection to the chip crosses the block's closed layers,
@@ -361,7 +369,11 @@ give the same slack to the picosecond.
   south), 0.31 um on Metal5, 0.22 um on Metal1 (rail halves) and 0.24 um
   on NWell (west and east). The abstract shows the TopMetal1 ends only,
   so neighbours keep clear of the edges by that much.
-- The process monitor has no open path out of the keep-out in the
-  abstract, and its wiring is not planned in the block (section 4).
+- In A0 and A1 the process monitor has no assured path to TopMetal2.
+  The keep-out frees only Metal1 to Metal3. Over it the block holds 271
+  Metal4 and 161 Metal5 shapes in A0 (272 and 161 in A1) and four
+  TopMetal1 straps, and the abstract closes Metal4, Metal5 and TopMetal1
+  (section 4). No window is reserved for the monitor's wiring, so
+  any connection above Metal3 must be agreed with the block.
 - The IR-drop share assumes every TopMetal1 strap is fed. The chip's
   connection pattern has not been analysed with the block.

@@ -20,7 +20,7 @@ include flow/b0.mk
 # ------------------------------------------------------------------
 
 # The test command of the README. Each step fails the whole target.
-test: model-test bench-signoff a1-bench xcheck place check scan-flush eq-place early
+test: release-sources model-test bench-signoff a1-bench xcheck place check scan-flush eq-place early
 
 model-test:
 	python3 -m pytest -q model
@@ -100,15 +100,16 @@ a1-signoff-own: a1-check-layers a1-eq $(A1_FLOW)/final.gds
 	FLOW_OUT=$(A1_FLOW) python3 flow/check_routed.py
 	tb/run_scan_flush.sh $(A1_FLOW)/final.v $(BUILD)/a1/scan_flush
 
-# Both revisions from a clean checkout: A0 to GDS with its sign-off run and
-# own checks, then the ECO to A1's GDS with the same, then the hand-off
-# views of both with their checks. -k runs every part even when one fails,
-# and the target fails if any part did.
+# Every revision from a clean checkout: A0 to GDS with its sign-off run and
+# own checks, then the ECO to A1's GDS with the same, the comparison of
+# both layouts with release 1.0, then the hand-off views. -k runs every
+# part even when one fails, and the target fails if any part did.
 signoff:
 	@$(MAKE) -k signoff-command signoff-own; a0=$$?; \
 	    $(MAKE) -k a1-signoff-command a1-signoff-own; a1=$$?; \
+	    $(MAKE) release-layouts; release=$$?; \
 	    $(MAKE) views; views=$$?; \
-	    echo "signoff: A0 exit $$a0, A1 exit $$a1, views exit $$views"; \
-	    [ $$a0 -eq 0 ] && [ $$a1 -eq 0 ] && [ $$views -eq 0 ]
+	    echo "signoff: A0 exit $$a0, A1 exit $$a1, release 1.0 layouts exit $$release, views exit $$views"; \
+	    [ $$a0 -eq 0 ] && [ $$a1 -eq 0 ] && [ $$release -eq 0 ] && [ $$views -eq 0 ]
 
 .PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early check-routed cell-units cell-classes signoff-own signoff-command a1-signoff-own signoff

@@ -114,10 +114,20 @@ b0-signoff-function: b0-a1-copy
 
 b0-bench: b0-model-test b0-compare b0-signoff-function
 
+# No control output unknown after either reset, in four-state simulation
+# of B0's RTL with the copy's testbench.
+b0-xcheck: b0-a1-copy
+	b0/xcheck.sh $(B0_SRC) $(B0_BENCH)/xcheck
+
+# Clocked core flops per cycle of the workload run, A1 against B0, from
+# each netlist's clock pins and each gate's openings in simulation.
+b0-gate-duty: b0-synth b0-a1-copy
+	SIM="$(SIM)" python3 b0/gate_duty.py --out $(B0_DIR)/scratch/duty
+
 # Each clock gate held open in a copy must fail a short run on its own
 # closed-gate assertion.
 b0-gate-open: b0-a1-copy
 	SIM="$(SIM)" python3 b0/gate_open.py --design b0/design_b0.json --source $(B0_SRC) --out $(B0_DIR)/scratch/gate_open
 
 .PHONY: b0-src b0-edit b0-patches b0-synth b0-a1-copy b0-model-test b0-a1-reference b0-sim b0-compare
-.PHONY: b0-signoff-function b0-bench b0-gate-open
+.PHONY: b0-signoff-function b0-bench b0-xcheck b0-gate-duty b0-gate-open

@@ -43,6 +43,8 @@ A1 sign-off 3         work tree  sign-off        +0.349  0       0.103  n/a     
 A1 sign-off 4         f9431bf    sign-off        +0.346  0       0.102  n/a       0        1.163        a1_eco.rst, signoff_a1.txt
 release 1, A0 and A1  e720121    sign-off        +0.662  0       0.102  3         0        1.163        release.rst
 release 2, A0 and A1  3ca7d06    sign-off        +0.662  0       0.102  3         0        1.163        release.rst
+release bars A0       c506f4a    sign-off        +0.662  0       0.102  3         0        1.163        release_bars.rst
+release bars A1       c506f4a    sign-off        +0.346  0       0.102  n/a       0        1.163        release_bars.rst
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -61,3 +63,5 @@ runs are ``make signoff`` from a clean checkout, with A0's figures in the
 table (A1's setup is +0.346 ns in both). The first failed only the A1
 view check, on the spare list's header, and the second passed every part
 (``runs/release.rst``).
+The release bars (``signoff run --release``) passed on both revisions of
+release 1.0, with the layouts built at 3ca7d06 (``runs/release_bars.rst``).

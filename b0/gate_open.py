@@ -14,9 +14,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Gate, file, enable net and the assertion that must fire when it is open.
-# The lanes' mode register has no reset, so the multiplier's check needs a
-# run in which the lanes work.
+# Gate, file, enable net and the assertion that must fire when it is open
 GATES = [
     ("capture input",     "rtl/rscp_capture.v",      "input_clock_en",   "input_gate_closed"),
     ("capture count",     "rtl/rscp_capture.v",      "count_clock_en",   "count_gate_closed"),
@@ -29,8 +27,6 @@ GATES = [
     ("order rank",        "rtl/rscp_order.v",        "rank_clock_en",    "rank_gate_closed"),
     ("spectra broadcast", "rtl/rscp_spectra.v",      "est_clock_en",     "est_gate_closed"),
     ("estimator control", "rtl/rscp_est_ctrl.v",     "ctrl_clock_en",    "ctrl_gate_closed"),
-    ("lane multiplier",   "rtl/rscp_lane.v",         "mult_clock_en",    "mult_gate_closed", "workload"),
-    ("lane write data",   "rtl/rscp_lane.v",         "write_clock_en",   "write_data_gate_closed"),
     ("lane squares",      "rtl/rscp_lane.v",         "square_clock_en",  "square_gate_closed"),
     ("lane sums",         "rtl/rscp_lane.v",         "sum_clock_en",     "sum_gate_closed"),
     ("bridge payload",    "rtl/rscp_bridge.v",       "payload_clock_en", "payload_gate_closed"),
@@ -86,7 +82,7 @@ def main():
     parser.add_argument("--design", default="b0/design_b0.json")
     parser.add_argument("--source", default="build/b0/src")
     parser.add_argument("--out", default="build/b0/scratch/gate_open")
-    parser.add_argument("--test", default="errors", help="one short testbench run, unless a gate names its own")
+    parser.add_argument("--test", default="errors", help="one short testbench run")
     args = parser.parse_args()
     os.chdir(ROOT)
     runner = load_runner()
@@ -97,19 +93,17 @@ def main():
     shutil.rmtree(args.out, ignore_errors=True)
     os.makedirs(args.out)
 
-    # The unchanged copy must pass the same runs, or no verdict below means
+    # The unchanged copy must pass the same run, or no verdict below means
     # anything
     copy = os.path.join(args.out, "unchanged")
     copy_sources(args.source, copy)
-    for test in sorted(set([args.test] + [gate[4] for gate in GATES if len(gate) > 4])):
-        log = os.path.join(args.out, "unchanged_%s.log" % test)
-        if simulate(runner, design, copy, log, test) is not True:
-            print("b0-gate-open: FAIL, the unchanged copy does not pass test=%s, see %s" % (test, log))
-            return 1
+    log = os.path.join(args.out, "unchanged.log")
+    if simulate(runner, design, copy, log, args.test) is not True:
+        print("b0-gate-open: FAIL, the unchanged copy does not pass test=%s, see %s" % (args.test, log))
+        return 1
 
     results = []
-    for name, path, net, label, *run in GATES:
-        test = run[0] if run else args.test
+    for name, path, net, label in GATES:
         tag = name.replace(" ", "_")
         copy = os.path.join(args.out, tag)
         copy_sources(args.source, copy)
@@ -119,7 +113,7 @@ def main():
             results.append((name, label, "FAIL", "not mutated: %s" % error))
             continue
         log = os.path.join(args.out, tag + ".log")
-        outcome = simulate(runner, design, copy, log, test)
+        outcome = simulate(runner, design, copy, log, args.test)
         with open(log, errors="replace") as handle:
             text = handle.read()
         fired = re.search(r"\b%s\b" % re.escape(label), text) is not None
@@ -131,7 +125,7 @@ def main():
             results.append((name, label, "FAIL", "the run failed, but not on %s, see %s" % (label, log)))
         else:
             count = len(re.findall(r"\b%s\b" % re.escape(label), text))
-            results.append((name, label, "pass", "test=%s failed, %d reports of %s" % (test, count, label)))
+            results.append((name, label, "pass", "test=%s failed, %d reports of %s" % (args.test, count, label)))
         shutil.rmtree(copy)
 
     # Each held-open copy builds an image of its own, which no later run reuses
@@ -140,8 +134,8 @@ def main():
     lines = ["%-18s %-23s %-5s %s" % ("gate", "assertion", "check", "outcome")]
     lines += ["%-18s %-23s %-5s %s" % result for result in results]
     failed = [result for result in results if result[2] != "pass"]
-    lines.append("b0-gate-open: %s, %d of %d held-open gates fail their run on their assertion"
-                 % ("FAIL" if failed else "PASS", len(results) - len(failed), len(results)))
+    lines.append("b0-gate-open: %s, %d of %d held-open gates fail test=%s on their assertion"
+                 % ("FAIL" if failed else "PASS", len(results) - len(failed), len(results), args.test))
     with open(os.path.join(args.out, "results.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -1308,3 +1308,215 @@ hold cells and repair (sign-off run at commit b30e252) and fills the
 outline to 52.9% (``make check-final`` at commit c62a75c). The outline is
 now fixed and can join the sign-off limits. RTL coverage and mutants run on every change, in
 ``make test``.
+
+14. Revision B0
+===============
+
+Revision B0 is the next full-layer revision of the block and replaces A0
+and A1 in the same place on the chip. Its function is A1's, with the
+rounding residual subtractor and the sticky ``CORR_SAT`` flag of sections
+10.1 and 10.2 written into its RTL, and it adds clock gating to lower the
+power. The workload run must draw at most 36.0 mW at the typical corner,
+against A0's 44.3 mW (section 12). Every other target of section 12 holds
+for B0 unchanged. A0 and A1 stay buildable, and none of their files or
+build folders is changed by B0.
+
+14.1 Sources and build
+----------------------
+
+B0's RTL is A0's, with A1's patches of ``eco/`` and then B0's own patches
+of ``b0/``, one patch for each changed file. The build applies them to a
+copy of its own by the make targets listed in the following table. Every
+target writes into ``build/b0``.
+
+=====================  ======================================================
+Target                 Result
+=====================  ======================================================
+``make b0-src``        ``build/b0/src``, A0's ``rtl/``, ``model/``, ``tb/``
+                       and ``tests/`` with ``eco/*.patch`` and ``eco/new``,
+                       then ``b0/*.patch``, each applied without fuzz and
+                       redone only when the content of an input changes. The
+                       A1 stage is kept in ``build/b0/src/.base``
+``make b0-patches``    ``b0/*.patch`` rewritten from an edited copy
+                       (``B0_EDIT``, made by ``make b0-edit``)
+``make b0-synth``      ``build/b0/synth/rscp.v``, with one NAND2 in each
+                       rounding carry, and its figures beside A0's and A1's
+``make b0-bench``      A1's model tests on the copy, ``make b0-compare``, and
+                       sign-off's lock, design, bench, coverage and mutants
+                       on ``signoff/rscp_b0.toml``
+``make b0-compare``    A1's 12 testbench runs and the register unit bench on
+                       B0's RTL, each held line by line to the same run on
+                       A1's RTL
+``make b0-xcheck``     the four-state check of section 11 on B0's RTL
+``make b0-gate-open``  each clock gate of section 14.3 held open in a copy
+``make b0-gate-duty``  clocked core flops per cycle of the workload run, A1
+                       against B0
+=====================  ======================================================
+
+The testbench is A1's and is not changed, and B0's design description is
+``b0/design_b0.json``. The testbench reads its cases from A1's copy
+``build/a1/src``, so the bench targets stop unless that copy is current
+and its cases equal B0's.
+
+14.2 Function and units
+-----------------------
+
+The ports and registers of B0 behave as A1's in every cycle, so the
+interface document holds for B0 as it does for A1. The units are those of
+section 3, and B0 changes their clocking only. It adds the registers listed
+in the following table, which serve the gate enables.
+
+=====================================  =====  ===============================
+Register                               Flops  Content
+=====================================  =====  ===============================
+``read_done`` in each SRAM wrapper     12     a read in the previous cycle
+``est_read1``, ``est_read2``           2      the estimator's spectra read,
+(``rscp_spectra``)                            one and two cycles back
+``idle_count`` (``rscp_est_ctrl``)     4      cycles in ``PHASE_IDLE``, up to
+                                              15
+``tap_line`` in each lane              8      ``tap_early`` one to four cycles
+                                              back
+=====================================  =====  ===============================
+
+``tap_early`` is a new output of the estimator control. It is
+``tap_valid`` two cycles earlier, taken from the same delay line.
+
+14.3 Clock-gate groups
+----------------------
+
+Every B0 gate is an instance of ``rscp_clock_gate`` with its test enable on
+``scan_en``, as in A0, so shift clocks every flop. The groups are listed in
+the following table, with their flops in the netlist of ``make b0-synth``
+at commit afbc859. The lanes' tap gates take the lane's gated clock, and
+every other gate takes ``clk_core``.
+
+==================  ==================  ===============================  =====  =============================  =======================
+Unit                Gate                Registers                        Flops  Opens when                     Assertion
+==================  ==================  ===============================  =====  =============================  =======================
+Capture             ``u_input_gate``    ``in_data``                      96     ``smp_valid``                  ``input_gate_closed``
+Capture             ``u_count_gate``    ``count_known``, ``next_index``  14     a chip with a known index      ``count_gate_closed``
+Capture             ``u_window_gate``   arm, capture and window state    24     a chip, ``arm_set``,           ``window_gate_closed``
+                                                                                ``cap_done`` or ``cap_abort``
+Capture             ``u_write_gate``    write addresses and data of      224    a chip (``in_valid``)          ``write_gate_closed``
+                                        the four window SRAMs
+SRAM wrapper (x12)  ``u_read_gate``     read data register of the 8      512    ``read_done``                  ``read_gate_closed``
+                                        single-port and 4 two-port
+                                        macros
+Order (x8)          ``u_store_gate``    ``cell_peak``,                   256    ``peak_we`` for cell c         ``store_gate_closed``
+                                        ``cell_timing`` of cell c
+Order               ``u_sort_gate``     sort state and ``cell_rank``     33     ``clear``, ``sort_start``,     ``sort_gate_closed``
+                                                                                ``sorting``, ``ranking`` or
+                                                                                ``sort_done``
+Order               ``u_rank_gate``     ``rank_cell``                    24     ``clear`` or ``ranking``       ``rank_gate_closed``
+Spectra             ``u_est_gate``      ``est_data``                     48     ``est_read2``                  ``est_gate_closed``
+Estimator control   ``u_ctrl_gate``     every register of                397    ``est_start``, a phase other   ``ctrl_gate_closed``
+                                        ``rscp_est_ctrl``                       than ``PHASE_IDLE``, or
+                                                                                ``idle_count`` below 15
+Lane (x2)           ``u_square_gate``   both tap power units,            238    ``tap_line[0]`` or             ``square_gate_closed``
+                                        ``power_swap_d1``, ``_d2``              ``tap_line[1]``
+Lane (x2)           ``u_sum_gate``      ``value_pair``, ``sum_clear``,   78     ``tap_line[2]`` or             ``sum_gate_closed``
+                                        ``kept``, ``sum``                       ``tap_line[3]``
+Bridge              ``u_payload_gate``  ``bus_write``, ``bus_addr``,     48     the start of an access         ``payload_gate_closed``
+                                        ``bus_wdata``, ``bus_size_ok``
+Bridge              ``u_answer_gate``   ``ack_rdata``, ``ack_err``       33     ``STATE_BUSY`` with            ``answer_gate_closed``
+                                                                                ``bus_done``
+==================  ==================  ===============================  =====  =============================  =======================
+
+The lane rows count one lane and the other rows all instances, and the
+order's store gates are ``g_store[c].u_store_gate`` for cells 0 to 7. A
+register that has a load condition in A1 loads unconditionally behind a
+gate that opens on that condition, so its enable multiplexer is gone. A register
+that loaded in every cycle in A1 loads only in the cycles whose value is
+used: a chip, a read, a tap or an access. Its content can then differ from
+A1's in the other cycles, where nothing reads it, and never at a port. The
+estimator control's pipelines settle within nine cycles of
+``PHASE_IDLE``, so its gate closes only once they hold their final values.
+A macro's ``DOUT`` changes only on a read, so its read register loads in
+the cycle after one.
+
+Each enable is a register or a short function of registers, except
+``smp_valid``, which reaches ``u_input_gate`` from its port because the
+chip must be caught in the cycle in which it arrives. Its 2.9 ns input
+delay leaves about 4.1 ns of the period, less the gate's setup and the
+early arrival of its clock.
+
+The 541 core flops that stay on the ungated clock are the synchronizers and
+the reset synchronizer, the handshake and bridge state, the sticky status
+bits with ``CORR_SAT``, the register file's control, the sequencer, the
+correlator array's pass control, the result port, the SRAM enables and the
+``read_done`` flops. The 336 spare flops of the layout stay ungated as
+well (section 10.3), and their 2.1 mW counts in the 36.0 mW.
+
+14.4 Assertions
+---------------
+
+Each gated module carries one assertion for each of its gates, listed in
+section 14.3. It is written from the state in which the gate's registers
+must hold (no sample, no chip, no read, the phase of the pass, or the tap
+line) and requires the gate's enable to be low there. The assertions run
+in the simulator and in the sign-off bench, where a failed one fails the
+run. Synthesis, equivalence and the mutants of the sign-off command read
+the RTL without them. Most gates held open change no value at a port, so
+only these assertions catch them.
+
+``make b0-gate-open`` shows that each assertion catches its gate held
+open. For each gate it sets the one assign of the enable to 1 in a copy of
+``build/b0/src``, runs ``test=errors``, and passes only if that run fails
+and reports the gate's assertion. The unchanged copy must pass the same
+run first.
+
+14.5 Verification figures
+-------------------------
+
+B0 is judged by A1's testbench and cycle counts. Every run must keep A1's
+set cycles and records, and ``make b0-compare`` requires every line of
+every run's log, the simulated times included, to equal the line of A1's
+run. The figures that B0's runs must repeat are listed in the following
+table.
+
+================  ===========  =================  =================================
+Run               SET_CYCLES   TOTAL_CYCLES       Last word after START (cycles)
+================  ===========  =================  =================================
+``workload``      20,660       29,020             29,013
+``worst``         36,256       44,616             44,609
+``spread``        36,266       44,626             44,619
+``sat``           29,572       37,932             37,925
+``thresh``        20,715       29,075             29,068
+``edge``          27,344       35,704             35,697
+``backpressure``  (none)       72,180             72,173
+================  ===========  =================  =================================
+
+The results at commit afbc859 are listed in the following table.
+
+========================================  ====================================
+Check                                     Result
+========================================  ====================================
+``make b0-compare``                       13 of 13 runs pass, every line equal
+                                          to A1's run
+``make b0-gate-open``                     15 of 15 gates held open fail
+                                          ``test=errors`` on their own
+                                          assertion
+``make b0-xcheck``                        0 cycles with an unknown control
+                                          output in ``workload`` (64,708 core
+                                          cycles) and ``core_reset``
+                                          (101,493)
+``make b0-gate-duty``                     1,398.4 clocked core flops per
+                                          workload cycle, of 8,381 (A1:
+                                          3,098.1 of 8,355)
+Sign-off ``--only lock,design,bench,``    every check passes, bench 16 of 16
+``coverage,mutants`` (``make b0-bench``)  items, lines 99.84% and branches
+                                          99.21% covered, mutants 28 of 30
+                                          and 18 of 20 in control caught
+``make b0-synth``                         54,991 cells, 8,489 flops, 88 clock
+                                          gates and 864,411 um2 of cells,
+                                          against A1's 55,885, 8,463, 54 and
+                                          869,899 um2 (A0 55,898, 8,461, 54
+                                          and 872,305 um2)
+========================================  ====================================
+
+14.6 Floorplan and process-monitor window
+-----------------------------------------
+
+B0 keeps A0's outline, pins, straps and keep-out, and opens a window of at
+least 20 x 20 um in the keep-out that is free of Metal4, Metal5 and
+TopMetal1.

@@ -45,6 +45,7 @@ release 1, A0 and A1  e720121    sign-off        +0.662  0       0.102  3       
 release 2, A0 and A1  3ca7d06    sign-off        +0.662  0       0.102  3         0        1.163        release.rst
 release bars A0       c506f4a    sign-off        +0.662  0       0.102  3         0        1.163        release_bars.rst
 release bars A1       c506f4a    sign-off        +0.346  0       0.102  n/a       0        1.163        release_bars.rst
+B0 gating             afbc859    synthesis       -1.06   n/a     n/a    n/a       n/a      0.864        b0_gating.rst
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -65,3 +66,6 @@ view check, on the spare list's header, and the second passed every part
 (``runs/release.rst``).
 The release bars (``signoff run --release``) passed on both revisions of
 release 1.0, with the layouts built at 3ca7d06 (``runs/release_bars.rst``).
+The B0 gating row is the synthesis of B0's RTL (``make b0-synth``), with
+its slack as synthesis estimates it and its cell area before scan and
+clock tree.

@@ -1,0 +1,137 @@
+Clock gating of revision B0
+===========================
+
+1. Cause
+--------
+
+Revision B0 must draw at most 36.0 mW on the workload at the typical
+corner, against A0's 44.3 mW. The power table of A0's release run
+(``runs/power_a0.rst``) puts 13.35 mW in 2,338 ungated flops at about
+5.75 uW each, and 5.40 mW in the 305 ``buf_8`` leaves of ``clk_core`` that
+drive them. Most of those flops hold their value in most cycles: capture
+waits 108 cycles for each chip, the order unit works about 30 cycles in a
+set, and the estimator control, the spectra reads and the bridge are idle
+outside their passes and accesses. B0 puts these register groups behind
+clock gates that open on the condition under which they load, and leaves
+the function exactly A1's.
+
+2. Change
+---------
+
+The gating is in ``b0/*.patch`` on top of A1's RTL, one patch per file, and
+section 14 of the specification lists every group with its enable and
+assertion. The steps were committed unit by unit, each with all 13 bench
+runs equal to A1's:
+
+==========  ===================================================================
+Commit      Change
+==========  ===================================================================
+ef7a7bc     capture input, chip counter, window and write registers; read
+            register of all 12 SRAM wrappers
+ca8e81b     order unit: peak store per cell, sort state, rank table
+dc842f4     spectra broadcast register
+c8cf465     bridge payload and answer; ``make b0-gate-open``
+6a785e1     estimator control, one gate with a settle count of 15 cycles
+1a7c564     lanes: multiplier, write data, tap squares and tap sums
+afbc859     lanes' multiplier and write-data gates taken out again
+==========  ===================================================================
+
+B0 adds 34 clock gates to A0's 54 and 26 flops for their enables.
+
+3. Results
+----------
+
+The figures before and after are listed in the following table. Synthesis
+is ``make b0-synth`` (A0 ``make synth``, A1 ``make a1-synth``) and the
+clocked flops come from ``make b0-gate-duty``, both at commit afbc859. The
+clocked flops are the core flops that receive a clock edge, averaged over
+the 64,719 core cycles of the workload run.
+
+=====================================  ===========  ===========  ===========
+Figure                                 A0           A1           B0
+=====================================  ===========  ===========  ===========
+Cells                                  55,898       55,885       54,991
+Flops                                  8,461        8,463        8,489
+Clock gates                            54           54           88
+Cell area (um2)                        872,305      869,899      864,411
+Worst slack estimate (ns)              -0.930       -1.091       -1.062
+Core flops on the ungated clock        (not run)    2,232        541
+Clocked core flops per cycle           (not run)    3,098.1      1,398.4
+=====================================  ===========  ===========  ===========
+
+Synthesis gives 5,488 um2 less cell area than A1 and 7,894 um2 less than
+A0, with 355 buffers and 599 logic cells fewer than A1, and is not padded.
+The loss against A0 is 0.7% of A0's routed cell area of 1,163,000 um2, so a
+B0 layout with A0's clock tree and repair share stays inside the
+utilization window of 1,142,000 to 1,186,000 um2. B0's own clock tree is
+not built yet.
+
+``make b0-compare`` holds every line of every run to A1's own run on
+A1's RTL, the simulated times included:
+
+::
+
+    test=workload          pass      pass      20660 29013                        9 equal
+    test=worst             pass      pass      36256 44609                        9 equal
+    ...
+    unit=regs              pass      pass      -                                  1 equal
+    b0-compare: every run passes with A1's figures, records and lines
+
+``make b0-gate-open`` held each gate open in a copy and ran ``test=errors``:
+
+::
+
+    estimator control  ctrl_gate_closed        pass  test=errors failed, 4587 reports of ctrl_gate_closed
+    lane squares       square_gate_closed      pass  test=errors failed, 9200 reports of square_gate_closed
+    b0-gate-open: PASS, 15 of 15 held-open gates fail test=errors on their assertion
+
+Sign-off's function checks on ``signoff/rscp_b0.toml`` (``make b0-bench``)
+passed lock, design, bench (16 of 16 items), coverage (lines 99.837%,
+branches 99.213%) and mutants (28 of 30, and 18 of 20 in control with 2
+proved equivalent). A1's RTL in the same copy had given 99.835%, 99.216%,
+27 of 30 and 19 of 20. The four-state check of B0 (``make b0-xcheck``)
+found no unknown control in ``workload`` and ``core_reset``.
+
+As a first estimate, the 1,700 flop edges fewer per cycle at A0's 5.75 uW
+per always-clocked flop take about 9.8 mW off A0's 44.3 mW, which gives
+34.5 mW before the clock tree draws less. The leaves that now sit behind
+gates are the rest of the margin. Only the power check of a routed B0
+decides.
+
+4. Failures on the way
+----------------------
+
+The tap sums of the lanes were first gated from the lane's ``tap_valid_q``,
+which has no reset. In the four-state simulation its unknown start value
+opened the gate, and the sum gate's assertion failed every run. The gates
+now take a line of four reset flops fed from ``tap_early``.
+
+The lane multiplier was gated by the modes that multiply. Its held-open
+copy passed ``test=errors``, because the lane's mode register has no
+reset and no set runs there, and the held-open enable (``is_ifft`` stuck
+at 1) survived sign-off's mutants at commit 1a7c564, whose runs carry no
+assertions. The duty count then showed that the multiplier gate was open
+30.4% of the cycles and the write-data gate 29.1%, against 31.9% for the
+lane's own gate, which is under 0.1 mW for both. Both gates were taken out
+at afbc859.
+
+Each new check was seen to fail once. With the broadcast gate's assertion
+taken out of a copy of ``build/b0/src``, ``b0/gate_open.py`` reported
+``the run passed with 'assign est_clock_en = est_read2;' held at 1`` and
+failed, and with an assertion renamed it reported the run failed but not on
+its assertion. ``b0/compare_bench.py`` failed on a copy of B0's logs with
+``FIGURE set_cycles 20661`` in the workload run, and on one with a record
+line edited and a log missing. ``b0/xcheck.sh`` failed both runs on a copy
+whose ``res_valid`` resets to X. A B0 patch that does not apply stopped
+``make b0-src`` and left no copy.
+
+5. Not checked
+--------------
+
+The power of B0 is not measured, since no routed B0 exists yet. The
+clock-domain crossings, the equivalence of B0's netlists with its RTL and
+the timing of the gate enables, ``smp_valid`` into ``u_input_gate`` in
+particular, are left to the layout and its sign-off. No formal comparison
+of B0's RTL with A1's was run, because the gated data registers give other
+values at SRAM inputs in cycles without a write, so only the ports are
+equal, and the bench compares those.

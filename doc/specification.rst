@@ -1493,8 +1493,9 @@ Check                                     Result
 ========================================  ====================================
 ``make b0-compare``                       13 of 13 runs pass, every line equal
                                           to A1's run
-``make b0-gate-open``                     15 of 15 gates held open fail
-                                          ``test=errors`` on their own
+``make b0-gate-open``                     each of the 15 enable nets, which
+                                          drive the 34 gates, held at 1
+                                          fails ``test=errors`` on its own
                                           assertion
 ``make b0-xcheck``                        0 cycles with an unknown control
                                           output in ``workload`` (64,708 core

@@ -77,12 +77,29 @@ A1's RTL, the simulated times included:
     unit=regs              pass      pass      -                                  1 equal
     b0-compare: every run passes with A1's figures, records and lines
 
-``make b0-gate-open`` held each gate open in a copy and ran ``test=errors``:
+``make b0-gate-open`` set each of the 15 enable nets to 1 in a copy and ran
+``test=errors``. The nets of the SRAM wrappers, the order's stores and the
+lanes drive several gates each, so the 15 copies hold all 34 new gates
+open. Each run failed on the gate's own assertion, as its results show:
 
 ::
 
+    gate               assertion               check outcome
+    capture input      input_gate_closed       pass  test=errors failed, 3061 reports of input_gate_closed
+    capture count      count_gate_closed       pass  test=errors failed, 3314 reports of count_gate_closed
+    capture window     window_gate_closed      pass  test=errors failed, 3058 reports of window_gate_closed
+    capture write      write_gate_closed       pass  test=errors failed, 3061 reports of write_gate_closed
+    sram_1p read       read_gate_closed        pass  test=errors failed, 36792 reports of read_gate_closed
+    sram_2p read       read_gate_closed        pass  test=errors failed, 18404 reports of read_gate_closed
+    order store        store_gate_closed       pass  test=errors failed, 36824 reports of store_gate_closed
+    order sort         sort_gate_closed        pass  test=errors failed, 4603 reports of sort_gate_closed
+    order rank         rank_gate_closed        pass  test=errors failed, 4603 reports of rank_gate_closed
+    spectra broadcast  est_gate_closed         pass  test=errors failed, 4600 reports of est_gate_closed
     estimator control  ctrl_gate_closed        pass  test=errors failed, 4587 reports of ctrl_gate_closed
     lane squares       square_gate_closed      pass  test=errors failed, 9200 reports of square_gate_closed
+    lane sums          sum_gate_closed         pass  test=errors failed, 9196 reports of sum_gate_closed
+    bridge payload     payload_gate_closed     pass  test=errors failed, 4403 reports of payload_gate_closed
+    bridge answer      answer_gate_closed      pass  test=errors failed, 4403 reports of answer_gate_closed
     b0-gate-open: PASS, 15 of 15 held-open gates fail test=errors on their assertion
 
 Sign-off's function checks on ``signoff/rscp_b0.toml`` (``make b0-bench``)

@@ -20,7 +20,8 @@ include flow/b0.mk
 # ------------------------------------------------------------------
 
 # The test command of the README. Each step fails the whole target.
-test: release-sources model-test bench-signoff a1-bench xcheck place check scan-flush eq-place early
+test: release-sources model-test bench-signoff a1-bench xcheck place check scan-flush eq-place early \
+      b0-bench b0-xcheck b0-gate-open b0-test
 
 model-test:
 	python3 -m pytest -q model

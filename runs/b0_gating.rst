@@ -142,7 +142,64 @@ line edited and a log missing. ``b0/xcheck.sh`` failed both runs on a copy
 whose ``res_valid`` resets to X. A B0 patch that does not apply stopped
 ``make b0-src`` and left no copy.
 
-5. Not checked
+5. Macro pins after reset
+-------------------------
+
+A gated register without reset keeps its power-up value until its gate
+first opens, where A0's free-running clock reloaded it within a cycle of
+reset. The four-state check watched only the control outputs, so an
+unknown SRAM enable, write enable or address after reset would have passed
+it. ``make b0-xcheck`` now also binds a probe (``b0/rscp_macro_probes.sv``)
+into the kit's two SRAM models. From the fifth ``clk_core`` edge after each
+release of ``rst_core_n``, every cycle must have MEN, WEN, REN, DLY and the
+BIST controls known, and ADDR, DIN and BM known whenever MEN is not 0,
+reads included. Each of the 16 ports (one on each single-port macro, two on
+each bank) reports its cycles, and a run fails on an unknown pin, on a
+missing or repeated port summary and on a port with no checked cycle.
+
+The results at commit f77a1b4 are listed in the following table. B0's runs
+are ``make b0-xcheck``, and A1's are ``b0/xcheck.sh build/a1/src
+build/b0/bench/xcheck_a1`` with the same probe.
+
+==============  ======  ====================  ===================  ============
+Run             RTL     Cycles on each port   Enabled port cycles  Unknown
+==============  ======  ====================  ===================  ============
+``workload``    B0      64,705                160,384              0
+``core_reset``  B0      101,421               329,914              0
+``workload``    A1      64,705                160,384              0
+``core_reset``  A1      101,421               329,914              0
+==============  ======  ====================  ===================  ============
+
+::
+
+    b0-xcheck workload: pass (64708 core and 46810 fabric cycles, 0 and 0 with unknown controls)
+    b0-xcheck workload: macro pins: 64705 cycles checked on 16 ports of 12 macros, 0 unknown
+    b0-xcheck core_reset: pass (101493 core and 73421 fabric cycles, 0 and 0 with unknown controls)
+    b0-xcheck core_reset: macro pins: 101421 cycles checked on 16 ports of 12 macros, 0 unknown
+
+A trial with checking from the first edge after each release found no
+unknown pin in either revision as well.
+
+The probe was seen to fail on a copy of B0's RTL in
+``build/b0/scratch/xcheck_bad`` whose capture window block, behind
+``u_window_gate``, no longer resets ``mid_active``. Both runs failed on
+``A_MEN``, ``A_WEN`` and ``A_REN`` of ``cap_mid0`` and ``cap_mid1``, for
+352 cycles each, in the chips between the start of frame and the midamble
+window. The bench still passed and the control outputs still counted 0
+unknown cycles in both runs, so only the probe caught the fault:
+
+::
+
+    ERROR: b0/rscp_macro_probes.sv:85: rscp_tb.dut.u_capture.cap_mid0.u_macro.port_a_probe: A_MEN unknown at 2600.623 ns, 350 cycles after reset, with A_MEN x, A_WEN x, A_ADDR 00
+    b0-xcheck workload: macro pins FAIL (16 port summaries of 16, 12 macros of 12, 0 unparsed or repeated, at least 64705 cycles checked, 704 port cycles with an unknown pin), see ...
+    macro pins rscp_tb.dut.u_capture.cap_mid0.u_macro.port_a_probe: 64705 cycles checked, 768 enabled, 352 unknown, A_MEN 352, A_WEN 352, A_REN 352
+
+A copy of the probe without its summary line failed both runs with
+``0 port summaries of 16``, one whose reset was tied low failed with
+``at least 0 cycles checked``, and the script stopped with
+``b0/rscp_macro_probes.sv missing`` when the probe was absent.
+
+6. Not checked
 --------------
 
 The power of B0 is not measured, since no routed B0 exists yet. The
@@ -151,4 +208,8 @@ the timing of the gate enables, ``smp_valid`` into ``u_input_gate`` in
 particular, are left to the layout and its sign-off. No formal comparison
 of B0's RTL with A1's was run, because the gated data registers give other
 values at SRAM inputs in cycles without a write, so only the ports are
-equal, and the bench compares those.
+equal, and the bench compares those. The macro pin probe runs only in
+``workload`` and ``core_reset``, so the core resets of ``short_resets`` and
+of the AHB reset runs are not watched at the macros. Like any RTL
+simulation in four states, it can miss an unknown register that an ``if``
+turns into a known branch before it reaches a pin.

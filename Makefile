@@ -14,6 +14,7 @@ include release/release.mk
 include flow/records.mk
 include b0/b0.mk
 include flow/b0.mk
+include flow/b0_views.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -9,7 +9,9 @@ The block ``rscp`` is one hard macro in IHP SG13G2, 2,056.32 x 1,542.24 um,
 with twelve SRAM macros inside. It is implemented flat, its core equals its
 die, and it has no supply ring. It is handed over in two revisions, A0 and
 A1, which share the outline, the pins, the cells and their places. A1
-changes only Metal1 and above with their vias (section 8).
+changes only Metal1 and above with their vias (section 8). Revision B0, a
+full-layer revision that replaces both in the same place on the chip, is
+described in section 10.
 
 The ports and their behaviour are specified in *RSCP Engine Interface*
 (``doc/interface.rst``), and the floorplan, clocks and budgets are derived
@@ -207,7 +209,7 @@ areas.
 The monitor must therefore keep its own shapes on Metal3 and below inside
 the keep-out. Its connection to the chip crosses the block's closed layers,
 so its route must be agreed with the block before the chip is routed
-(section 9).
+(section 9). B0 opens a window for this connection (section 10.3).
 
 5. Clocks and resets
 ====================
@@ -377,3 +379,242 @@ give the same slack to the picosecond.
   any connection above Metal3 must be agreed with the block.
 - The IR-drop share assumes every TopMetal1 strap is fed. The chip's
   connection pattern has not been analysed with the block.
+
+10. Revision B0
+===============
+
+Revision B0 is a full-layer revision of the block that replaces A0 and A1
+in the same place on the chip. Its function is A1's, clock gating is added
+to lower the power, and a window in the process-monitor keep-out lets the
+monitor reach TopMetal2. B0 is still being closed and its layout has not
+been signed off. Every B0 figure of this section therefore comes from a
+layout that will change, and the figures that the chip needs for clocking,
+timing and power are left to B0's sign-off (section 10.5).
+
+The figures below come from ``make views-b0`` at commit ``c3f0192`` on the
+layout then in ``build/b0/flow`` (``final.odb`` with SHA-256
+``f2b73f24...``), which was built by B0's layout scripts as they stand at
+that commit from an earlier B0 netlist with 70 clock gates. The working
+tree also held uncommitted settings of B0's placement and clock tree, which
+the view scripts do not read.
+
+10.1 Drop-in for A0 and A1
+--------------------------
+
+B0 keeps every item through which the chip sees the block. The items are
+listed in the following table with the check of ``make views-b0`` that
+holds B0 to A0.
+
+=====================  ==============================================  ===============================
+Item                   B0                                              Checked by
+=====================  ==============================================  ===============================
+Outline                2,056.32 x 1,542.24 um, ``CLASS BLOCK``, as A0  drop-in check, A0's view check
+Signal pins            the 247 pins of section 3.1, each on A0's       drop-in check (247 shapes)
+                       layer and rectangle to a nanometre
+Supplies               the VDD and VSS straps of section 3.2, 69 and   drop-in check (140 shapes)
+                       71 pin shapes on TopMetal1, equal to A0's
+Keep-out               section 4, no device or Metal1 to Metal3 shape  A0's view check
+                       in the GDS, Metal1 to Metal3 open in the
+                       abstract
+Obstructions           every layer closed inside the 10 um edge band   window check
+                       as in A0's abstract, except the window
+Clocks and modes       ``clk_core``, ``clk_fabric`` and the modes of   A0's view check
+                       section 5, from the same constraint sources
+Port budgets           section 6, from the same constraint sources     A0's view check
+=====================  ==============================================  ===============================
+
+The written constraints of both modes equal A0's line for line, except the
+register clock pins that the port delays name as their reference. B0 names
+``u_corr.g_offset[14].g_component[5].accumulator[3]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_ahb.req_addr[5]$_DFFE_PP_/CLK`` for ``clk_fabric``,
+so B0 must be timed with its own files, as A1 is. The registers and their
+behaviour are A1's (section 8), so software written for A1 runs on B0.
+
+10.2 Hand-off views
+-------------------
+
+``make views-b0`` writes the files of section 2.1 from the layout in
+``build/b0/flow`` into ``build/views/b0``, with ``MANIFEST.txt``. There is
+no ``spare_usage.rst``, because B0 uses no spare. The files are written by
+A0's view scripts with B0's settings, corner by corner as in section 2.2.
+The target reads the layout as it stands and never builds it (``make
+b0-final b0-gds`` does). It writes the views again whenever the content of
+``final.odb``, ``final.gds``, ``final.v`` or a view script changes, and it
+stops when the layout is missing, when ``final.gds`` is older than
+``final.odb``, or when the layout changed while the views were written.
+
+The abstract as written closes the window. The abstract writer obstructs
+Metal4, Metal5 and TopMetal1 over it, since it writes the floorplan's
+obstructions and one TopMetal1 rectangle from x 18 to 2,047 um, and
+``flow/views.tcl`` closes Metal4 and Metal5 over the whole inside of the
+edge band. ``flow/b0/views_window.py`` therefore cuts the window out of
+every obstruction rectangle of Metal4, Metal5, TopMetal1, Via3, Via4 and
+TopVia1 that overlaps it, into up to four pieces around it. On the build
+above it cut 7 Metal4, 5 Metal5 and 1 TopMetal1 rectangles into 16, 12 and
+4 pieces. The abstract as written is kept as ``work/rscp.closed.lef``.
+
+The checks are listed in the following table.
+
+==============================  ===========================================================
+Check                           Requires
+==============================  ===========================================================
+A0's view check                 every check of section 2.3, on B0's views with the
+(``flow/views_check.*``)        abstract as written, and no spare used
+Window of the abstract          window at least 20 x 20 um and inside the keep-out;
+(``flow/b0/views_window.py``)   between two TopMetal1 supply straps that span its height,
+                                and no strap across it; no obstruction or pin shape of
+                                Metal4, Metal5, TopMetal1, Via3, Via4 or TopVia1 over
+                                it; pins equal to the abstract as written, and
+                                obstructions equal to its obstructions less the window;
+                                inside the edge band, every layer obstructed exactly as
+                                in A0's abstract less the window
+Window of the layout            no GDS shape of those six layers in the window, a
+(``flow/b0/check_window.py``)   TopMetal1 strap on each side, and the abstract open on
+                                Metal4, Metal5 and TopMetal1 over the window
+Drop-in                         macro name, outline, and every pin's name, direction,
+(``flow/b0/check_dropin.py``)   use, layer and rectangle equal to A0's abstract
+==============================  ===========================================================
+
+A0's view check cannot take B0's views as they are handed over. It
+requires Metal4 and Metal5 closed inside the edge band, which the window
+opens, and with ``VIEWS_REVISION=b0`` it requires A1's spare-usage list.
+It therefore checks B0's views with the abstract as written and with A0's
+rule that no spare is used, and the window check ties the handed-over
+abstract to that one. The drop-in reference is ``build/views/a0/rscp.lef``
+as ``make views-a0`` built it from the layout of release 1.0 (SHA-256
+``91a587e5...``, the abstract from which B0's pin table was generated).
+
+Every check passed in ``make views-b0`` at commit ``c3f0192``: 44 of 44 of
+A0's view check, 7 of 7 of the window check of the abstract, 4 of 4 of the
+window check of the layout and 6 of 6 of the drop-in check (*Hand-off
+views*, ``runs/views.rst``, section 7).
+
+10.3 Process-monitor window
+---------------------------
+
+The window spans x 705.6 to 734.4 um and y 756.0 to 784.8 um, 28.8 x
+28.8 um on the global router's 7.2 um grid. It lies inside the keep-out,
+60.89 um from its west edge, 59.88 um from its south, 60.31 um from its
+east and 61.32 um from its north edge. The TopMetal1 straps on either side
+are VDD at x 693 to 697 um and VSS at x 738 to 742 um, 8.6 and 3.6 um
+from the window. The layers over the window and over the rest of the
+keep-out are listed in the following table.
+
+========================  ==========================  ===========================
+Layers                    Over the window             Rest of the keep-out
+========================  ==========================  ===========================
+Metal1 to Metal3, Via1,   free, open in the abstract  free, open in the abstract
+Via2
+Via3, Metal4, Via4,       free, open in the abstract  block wiring, closed in the
+Metal5, TopVia1                                       abstract
+TopMetal1                 free, open in the abstract  four supply straps, closed
+                                                      in the abstract
+TopVia2, TopMetal2        the chip's                  the chip's
+========================  ==========================  ===========================
+
+The monitor keeps its cells and its wiring on Metal3 and below anywhere in
+the keep-out and brings each connection into the window. There the
+connection rises through Via3, Metal4, Via4, Metal5, TopVia1 and
+TopMetal1 to the chip's TopVia2 and TopMetal2, which crosses the block
+freely. The monitor's shapes on Metal4 to TopMetal1 must stay inside the
+window and keep the spacing of their layer from its edges, because the
+abstract's obstructions end at the window's edges and the block's wires
+run up to them. TopMetal2 over the window is the chip's, so the chip
+places the monitor's lines there together with its own supply connections
+to the straps.
+
+10.4 Differences from A0 and A1
+-------------------------------
+
+The items in which B0 differs are listed in the following table.
+
+=========================  ===============================  ===============================
+Item                       A0, A1                           B0
+=========================  ===============================  ===============================
+Function                   A0 truncates, A1 rounds and      as A1
+                           adds ``CORR_SAT``
+Clock gates                54 in synthesis                  88 in the synthesis of commit
+                                                            ``afbc859``, 70 in the layout
+                                                            of these views
+Clock tree                 section 5                        gates between the clock pins
+                                                            and most registers, so
+                                                            insertion delay and skew
+                                                            change (section 10.5)
+Netlist, parasitics,       each revision its own            B0's own
+models, constraints
+Spare cells                A0 none used, A1 21 used         1,859, none used
+Abstract                   closed above Metal3 over the     window open (section 10.3)
+                           keep-out
+Power on the workload      44.3 mW                          goal 36.0 mW at most
+=========================  ===============================  ===============================
+
+B0's clock gates stand in the clock tree between the clock pins and the
+registers of their groups (*RSCP Engine Specification*, section 14.3),
+many of which A0 and A1 clock directly. The insertion delays and the skew
+of section 5 therefore hold for A0 and A1 only, and the chip must take
+B0's from B0's own sign-off.
+
+10.5 Figures from B0's sign-off
+-------------------------------
+
+The figures in the following table will be taken from the sign-off run of
+B0 (``signoff run signoff/rscp_b0.toml``) once its layout is closed.
+Until then the chip must not plan B0 with the A0 figures of sections 5 to
+7.
+
+======================================  ===============================
+Figure                                  B0
+======================================  ===============================
+Insertion delay of each clock, slow,    **to come from B0's sign-off**
+typical and fast
+Skew over all registers and at the      **to come from B0's sign-off**
+port registers
+Setup and hold slack, both modes        **to come from B0's sign-off**
+Timing models (clock-to-output,         **to come from B0's sign-off**
+setup and hold at the pins)
+Power on the workload, typical corner   **to come from B0's sign-off**
+Static IR drop of each rail             **to come from B0's sign-off**
+======================================  ===============================
+
+10.6 Figures of the unsigned layout
+-----------------------------------
+
+The view sessions of ``make views-b0`` at commit ``c3f0192`` gave the
+figures below on the layout of section 10. They are **from a layout not
+yet signed off** and show only the order of size. Setup and hold slack of
+mode ``func`` are listed in the following table, in ns.
+
+=================  ==============  ==============
+Corner             B0 views        A0 views
+=================  ==============  ==============
+slow_1p08V_125C    +0.846, +0.275  +0.597, +0.242
+typ_1p20V_25C      +1.823, +0.175  +1.777, +0.155
+fast_1p32V_m40C    +2.237, +0.104  +2.223, +0.095
+=================  ==============  ==============
+
+The clock-to-output of the timing models at 20 fF is listed in the
+following table, in ns, beside A0's from section 6. At the slow corner
+``res_valid`` and ``res_data[0]`` come 0.49 and 0.69 ns later than in A0,
+and the other outputs listed within 0.06 ns of A0's.
+
+=================  =======================  =======================
+Output             B0 slow, typ, fast       A0 slow, typ, fast
+=================  =======================  =======================
+``res_valid``      2.972, 1.824, 1.187      2.484, 1.537, 1.006
+``res_data[0]``    3.002, 1.841, 1.197      2.317, 1.441, 0.950
+``irq``            3.014, 1.856, 1.218      3.068, 1.876, 1.204
+``ahb_hreadyout``  0.983, 0.617, 0.411      1.015, 0.633, 0.419
+``ahb_hrdata[0]``  0.923, 0.578, 0.385      0.931, 0.582, 0.386
+``scan_out[8]``    1.479, 0.956, 0.656      1.449, 0.937, 0.641
+=================  =======================  =======================
+
+10.7 Known limits of B0
+-----------------------
+
+- B0's layout is not signed off, and the views of section 10 come from an
+  earlier netlist than the current synthesis. ``make views-b0`` must be run
+  again on the layout that signs off, and this section updated from it.
+- No chip-level flow has read B0's views.
+- The window check of the abstract reads the window from B0's layout
+  settings. It does not measure how close the block's wires come to the
+  window's edges in the GDS.

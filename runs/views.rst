@@ -3,7 +3,8 @@ Hand-off views
 
 The views were first built from the routed A0 layout of commit
 ``94381b3`` and the A1 layout made from it (sections 1 to 5), and last from
-the signed-off layouts of both revisions (section 6).
+the signed-off layouts of both revisions (section 6). Section 7 gives the
+views of revision B0, whose layout is not yet signed off.
 
 1. Run
 ------
@@ -285,3 +286,149 @@ made with scratch KLayout scripts that are not committed.
 The bad-input trials of section 4 were not repeated on these views. What
 section 5 lists as unchecked still holds, except that both layouts are now
 the signed-off ones.
+
+7. Views of revision B0
+-----------------------
+
+``make views-b0`` at commit ``c3f0192`` built the B0 views from the layout
+then in ``build/b0/flow`` into ``build/views/b0`` in 28 s, with three
+corner sessions, two constraint sessions and three check sessions. The
+layout was not rebuilt. Its ``final.odb`` has SHA-256 ``f2b73f24...``, and
+its stage stamps hold B0's layout scripts as they stand at that commit and
+an earlier B0 netlist with 70 clock gates. The manifest adds ", with local
+changes", since the working tree held uncommitted B0 placement and clock
+tree settings, which the view scripts do not read. The files are listed in
+the following table, from ``MANIFEST.txt``.
+
+===============================  ===========  ==================================
+File                             Bytes        Note
+===============================  ===========  ==================================
+``rscp.gds``                     83,086,016   same hash as ``final.gds``
+``rscp.lef``                     738,344      window open, 247 signal pins, VDD,
+                                              VSS
+``rscp.v``                       9,661,626    same as ``final.v``
+``rscp_spares.tsv``              96,546       1,859 spare cells, all free
+``rscp_func.sdc``                123,923
+``rscp_shift.sdc``               124,198
+``rscp_slow_1p08V_125C.lib``     795,164
+``rscp_typ_1p20V_25C.lib``       804,374
+``rscp_fast_1p32V_m40C.lib``     808,166
+``rscp_<corner>.spef``           104,298,109  three corners, 70,206 nets
+                                 to 299
+===============================  ===========  ==================================
+
+The abstract as written (``work/rscp.closed.lef``) covered the whole window
+on Metal4, Metal5 and TopMetal1, 829.4 um2 on each, and so did the
+writer's own output before ``flow/views.tcl`` added its closed layers. The
+writer obstructs the floorplan's window obstruction together with the
+wires around it, and TopMetal1 with one rectangle from x 18 to 2,047 um.
+The window script cut the rectangles that overlap the window::
+
+    window Metal4: 7 obstruction rectangles over the window, cut into 16
+    window Metal5: 5 obstruction rectangles over the window, cut into 12
+    window TopMetal1: 1 obstruction rectangles over the window, cut into 4
+    window Via3: 0 obstruction rectangles over the window, cut into 0
+
+Every check passed, 61 of 61: A0's view check 44, the window check of the
+abstract 7, the window check of the layout 4 and the drop-in check 6. Some
+lines of ``check.txt``::
+
+    PASS pin shapes equal the database's (387 shapes of 249 pins)
+    PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.8460 0.2749 ns read back, 0.8460 0.2749 ns written)
+    PASS keep-out (644.7 696.1 794.7 846.1) holds no device or Metal1/Metal2/Metal3 shape in the GDS
+    PASS A0 uses no spare (0 used)
+    PASS window inside the keep-out (644.710 696.120 794.710 846.120), 60.890 59.880 60.310 61.320 um from its west, south, east and north edges
+    PASS abstract holds no obstruction or pin shape over the window on Metal4/Metal5/TopMetal1/Via3/Via4/TopVia1
+    PASS window between two TopMetal1 straps over its full height: VDD x 693 to 697 um west, VSS x 738 to 742 um east
+    PASS obstructions equal the abstract as written, less the window on its layers (Metal4 829.440 um2, Metal5 829.440 um2, TopMetal1 829.440 um2 opened)
+    PASS obstructions inside 10 um of the edges equal A0's abstract less the window (um2: Metal1 3077268, Metal2 3077268, Metal3 3077268, Metal4 3098938, Metal5 3098938, TopMetal1 3086760, Via3 0, Via4 0, TopVia1 0)
+    PASS  GDS window (705.6 756.0 734.4 784.8) holds no Metal4/Metal5/TopMetal1/Via3/Via4/TopVia1 shape: none
+    PASS  signal pin shapes, layer and place of 247 shapes on 247 pins
+    PASS  supply pin shapes, layer and place of 140 shapes on 2 pins
+    views check b0: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+
+The view sessions gave the following slack in mode ``func``, setup and hold
+in ns, against A0's views of section 6. B0's layout is not signed off, so
+these figures will change.
+
+=================  ==============  ==============
+Corner             B0 views        A0 views
+=================  ==============  ==============
+slow_1p08V_125C    +0.846, +0.275  +0.597, +0.242
+typ_1p20V_25C      +1.823, +0.175  +1.777, +0.155
+fast_1p32V_m40C    +2.237, +0.104  +2.223, +0.095
+=================  ==============  ==============
+
+A0's view check refused B0's views as handed over. Run on them with
+``VIEWS_REVISION=b0``, by hand in ``build/views/b0/trials/a0_check_b0``,
+it passed 41 checks and failed three::
+
+    FAIL Metal4 closed inside 10 um of the edges (829.4 um2 open)
+    FAIL Metal5 closed inside 10 um of the edges (829.4 um2 open)
+    FAIL build/views/b0/trials/a0_check_b0/spare_usage.rst is missing
+
+The first two are the window itself, and the third is A1's spare-usage
+list, which the check asks of every revision other than A0. ``make
+views-b0`` therefore runs A0's check on the abstract as written, with A0's
+rule that no spare is used, and the window check holds the handed-over
+abstract to that abstract less the window.
+
+The checks were run on altered copies under ``build/views/b0/trials``, the
+first through the make target with ``B0_VIEWS`` set to the copy and the
+others by calling the scripts. The results are listed in the following
+table.
+
+==========================================  =======================================
+Alteration                                  Result
+==========================================  =======================================
+Metal5 obstruction 2 x 2 um in the window   make target fails: window check 3 fail,
+                                            ``check_window.py`` 1 fail
+Via4 obstruction 0.5 x 0.5 um in the        window check 3 fail,
+window                                      ``check_window.py`` passes
+Abstract as written handed over             window check 3 fail
+Metal4 rectangle south of the window left   window check 2 fail (171,077 um2 open)
+out
+``clk_core`` moved 0.48 um                  drop-in 1 fail, window check 1 fail
+Settings with the window over the VDD       window check 4 fail
+strap (x 684.0 to 712.8)
+Settings with the window across the         window check 5 fail
+keep-out's east edge (x 777.6 to 806.4)
+Settings with a window 19.2 um wide         window check 3 fail
+A0 abstract missing, a POLYGON              window check fails, opening fails on
+obstruction                                 the POLYGON
+Layout missing, ``final.gds`` older than    make target stops
+``final.odb``
+``final.v`` of a copied layout changed      manifest refused
+after the checks
+==========================================  =======================================
+
+Some of the failing lines were::
+
+    FAIL abstract holds no obstruction or pin shape over the window on Metal4/Metal5/TopMetal1/Via3/Via4/TopVia1: Metal5 1 obstructions, 0 pin shapes
+    FAIL  abstract window (705.6 756.0 734.4 784.8) open on Metal4/Metal5/TopMetal1: Metal5 1 shapes
+    FAIL abstract holds no obstruction or pin shape over the window on Metal4/Metal5/TopMetal1/Via3/Via4/TopVia1: Via4 1 obstructions, 0 pin shapes
+    FAIL window between two TopMetal1 straps over its full height: VSS x 648 to 652 um west, VSS x 738 to 742 um east: VDD x 693 to 697 um crosses it
+    FAIL window inside the keep-out (644.710 696.120 794.710 846.120), 132.890 59.880 -11.690 61.320 um from its west, south, east and north edges
+    FAIL window (705.600 756.000 724.800 784.800) is 19.200 x 28.800 um, at least 20 x 20 um
+    FAIL  signal pin shapes, layer and place of 247 shapes on 247 pins: clk_core lacks Metal2 (705.98 1541.52 706.18 1542.24), clk_core has Metal2 (706.46 1541.52 706.66 1542.24)
+    views b0: the layout or a view script changed during the run; make views-b0 again
+
+The Via4 copy passes ``check_window.py``, whose abstract part looks at
+Metal4, Metal5 and TopMetal1 only, so the cut layers rest on the window
+check of the abstract. On the copied layout, ``make views-b0`` wrote the
+views again after ``final.v`` changed, and nothing after ``touch`` of
+``final.odb`` and ``final.gds``.
+
+A scratch KLayout script, not committed, measured the block's shapes
+nearest to the window in the view GDS. Metal4 comes within 0.275 um of its
+south edge and 0.375 um of its west edge, Metal5 within 0.32 um of its
+south edge, Via4 within 0.325 um, and the TopMetal1 straps stand 8.6 um
+west and 3.6 um east of it. Nothing of Metal3, Via3 or TopVia1 lies within
+20 um of it.
+
+Not checked: no chip-level flow has read the B0 views, the layout is not
+the one that B0 will sign off with, and the timing models, insertion delay,
+skew and power of B0 wait for its sign-off. ``make views`` and its outputs
+in ``build/views/a0`` and ``build/views/a1`` were not run or changed, and
+``make -n views-a0 views-a1`` prints the same commands with and without
+``flow/b0_views.mk``.

@@ -19,11 +19,14 @@ SIGNOFF_LOCK  ?= $(BUILD)/.signoff.lock
 # A0's stage scripts run unchanged with B0's settings read over A0's. A
 # stage that differs has a script in flow/b0 that sources A0's script and
 # saves the stage again after its own steps. Stamps work as in A0's flow.
-#   $(1) database name, $(2) script, $(3) previous database, $(4) other inputs
+# The netlist is hashed but not named as a prerequisite, since synthesis
+# has a target of its own (B0_SYNTH_STEP).
+#   $(1) database name, $(2) script, $(3) previous database, $(4) other
+#   inputs, $(5) inputs that are only hashed
 define b0_stage
 $(B0_FLOW)/$(1).sha: $(if $(3),$(B0_FLOW)/$(3).sha) $(4) FORCE
 	@mkdir -p $$(@D)
-	@{ $(PNR) -version; $(if $(3),cat $(B0_FLOW)/$(3).sha;) sha256sum $(2) $(B0_COMMON) $(4); } > $$@.new
+	@{ $(PNR) -version; $(if $(3),cat $(B0_FLOW)/$(3).sha;) sha256sum $(2) $(B0_COMMON) $(4) $(5); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(B0_FLOW)/$(1).odb: $(B0_FLOW)/$(1).sha $(if $(3),$(B0_FLOW)/$(3).odb)
@@ -33,7 +36,7 @@ endef
 
 $(B0_FLOW)/1_floorplan.sha: $(B0_SYNTH_STEP)
 
-$(eval $(call b0_stage,1_floorplan,flow/b0/floorplan.tcl,,flow/floorplan.tcl $(B0_NETLIST) $(FLOW_SDC_ALL)))
+$(eval $(call b0_stage,1_floorplan,flow/b0/floorplan.tcl,,flow/floorplan.tcl $(FLOW_SDC_ALL),$(B0_NETLIST)))
 $(eval $(call b0_stage,2_1_scan,flow/scan_swap.tcl,1_floorplan))
 $(eval $(call b0_stage,2_2_pdn,flow/pdn.tcl,2_1_scan))
 $(eval $(call b0_stage,3_1_global,flow/place.tcl,2_2_pdn))
@@ -41,7 +44,7 @@ $(eval $(call b0_stage,3_2_spares,flow/spares.tcl,3_1_global))
 $(eval $(call b0_stage,3_3_scan,flow/scan_stitch.tcl,3_2_spares))
 $(eval $(call b0_stage,3_place,flow/legalize.tcl,3_3_scan))
 $(eval $(call b0_stage,4_groute,flow/groute.tcl,3_place))
-$(eval $(call b0_stage,5_1_cts,flow/cts.tcl,3_place))
+$(eval $(call b0_stage,5_1_cts,flow/b0/cts.tcl,3_place,flow/cts.tcl))
 $(eval $(call b0_stage,5_cts,flow/repair.tcl,5_1_cts))
 $(eval $(call b0_stage,6_1_groute,flow/route_global.tcl,5_cts))
 $(eval $(call b0_stage,6_route,flow/route.tcl,6_1_groute))

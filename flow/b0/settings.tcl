@@ -23,12 +23,37 @@ set window_cut_layers      {Via3 Via4 TopVia1}
 set window_least_size      20.0
 
 # ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Leaf buffers are sized again after the tree is built, within a slew of
+# clock_leaf_slew (ns, slow corner) at the registers, about 0.09 ns at the
+# typical corner where sign-off allows 0.15 ns.
+set clock_gate_cells       {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_tree_cells       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_cells       $clock_tree_cells
+set clock_leaf_slew        0.15
+set clock_leaf_tolerance   0.01
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# B0's netlists left 6 to 13 tracks over the adjusted capacity after the
+# repair on global routes, one or two at each gcell edge, scattered along
+# the macro rows' ends, and the detailed route closed 27 such tracks with
+# no marker. A crowded floorplan still stops the route at 20.
+set route_overflow_limit   20
+
+# ------------------------------------------------------------------
 # Routed layout
 # ------------------------------------------------------------------
 
-# Planned standard cells of the routed layout without fill, and the share
-# by which the count may stray either way
-set planned_cells          70100
+# Planned standard cells of the routed layout without fill: B0's
+# synthesized 54,991 cells and the 13,748 that A0's layout added to its
+# netlist (tree, hold, port and repair buffers, spares and ties), and the
+# share by which the count may stray either way
+set planned_cells          68700
 set planned_cells_tolerance 0.04
 
 # ------------------------------------------------------------------
@@ -38,3 +63,8 @@ set planned_cells_tolerance 0.04
 if {[info exists ::env(RSCP_TOOL_HOOKS)] && $::env(RSCP_TOOL_HOOKS) ne ""} {
     source $::env(RSCP_TOOL_HOOKS)
 }
+
+# The tree is built of buffers only. Behind the clock gates the tree
+# builder chose inverters too, and the SRAM taps of A0's tree stage time
+# every net of the tree on the rising edge.
+lappend tool_options(clock_tree_synthesis) -buf_list $clock_tree_cells

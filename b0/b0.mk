@@ -76,6 +76,12 @@ b0-synth: b0-src
 	    > $(B0_SYNTH)/compare.txt
 	@cat $(B0_SYNTH)/compare.txt
 
+# Rules that read the netlist as a file get it from the target above,
+# except in the synthesis call that writes it.
+ifneq ($(SYNTH_DIR),$(B0_SYNTH))
+$(B0_SYNTH)/rscp.v: b0-synth ;
+endif
+
 # ------------------------------------------------------------------
 # Bench
 # ------------------------------------------------------------------

@@ -36,3 +36,15 @@ power-table:
 	    --out $(POWER_OUT)
 
 .PHONY: power-table
+
+# Sign-off figures of A0 and B0 side by side: slack per mode and corner,
+# insertion delay and skew per clock, cells, utilization and power.
+COMPARE_A0_SOURCE ?= signoff run signoff/rscp.toml
+COMPARE_B0_SOURCE ?= signoff run signoff/rscp_b0.toml
+COMPARE_OUT       ?= runs/b0_compare.rst
+
+compare-signoff:
+	python3 flow/compare_signoff.py --run A0 $(BUILD)/signoff/rscp/report.json "$(COMPARE_A0_SOURCE)" \
+	    --run B0 $(BUILD)/b0/signoff/rscp_b0/report.json "$(COMPARE_B0_SOURCE)" --out $(COMPARE_OUT)
+
+.PHONY: compare-signoff

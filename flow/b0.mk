@@ -40,7 +40,7 @@ $(eval $(call b0_stage,1_floorplan,flow/b0/floorplan.tcl,,flow/floorplan.tcl $(F
 $(eval $(call b0_stage,2_1_scan,flow/scan_swap.tcl,1_floorplan))
 $(eval $(call b0_stage,2_2_pdn,flow/pdn.tcl,2_1_scan))
 $(eval $(call b0_stage,3_1_global,flow/place.tcl,2_2_pdn))
-$(eval $(call b0_stage,3_2_spares,flow/spares.tcl,3_1_global))
+$(eval $(call b0_stage,3_2_spares,flow/b0/spares.tcl,3_1_global,flow/spares.tcl))
 $(eval $(call b0_stage,3_3_scan,flow/scan_stitch.tcl,3_2_spares))
 $(eval $(call b0_stage,3_place,flow/legalize.tcl,3_3_scan))
 $(eval $(call b0_stage,4_groute,flow/groute.tcl,3_place))
@@ -158,8 +158,11 @@ b0-signoff-command: $(B0_FLOW)/final.gds $(B0_SYNTH_STEP)
 	@mkdir -p $(B0_SIGNOFF)
 	flock $(SIGNOFF_LOCK) $(MAKE) --no-print-directory b0-signoff-run
 
+# B0_SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
+B0_SIGNOFF_OPTIONS ?=
+
 b0-signoff-run:
-	$(call signoff_run,signoff/rscp_b0.toml,$(B0_SIGNOFF)/rscp_b0)
+	$(call signoff_run,signoff/rscp_b0.toml $(B0_SIGNOFF_OPTIONS),$(B0_SIGNOFF)/rscp_b0)
 
 # The layout from the netlist to its sign-off and own checks
 b0-signoff:

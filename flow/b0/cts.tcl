@@ -9,13 +9,16 @@ source [file dirname [info script]]/../cts.tcl
 # ------------------------------------------------------------------
 
 # The tree builder sizes every leaf for its own slew aim and balances the
-# branches behind clock gates against the free ones only coarsely, so many
-# leaves, most of them on the free-running clock, arrive early through a
-# larger buffer than they need. Each leaf that drives registers alone is
-# sized again, to the smallest buffer that brings its registers in by the
-# latest arrival that every leaf can reach, within the slew limit, and
-# else to its fastest size.
-proc clock_buffers {net} {
+# branches behind clock gates against the free ones only coarsely, so the
+# leaves of the free-running clock arrive early through larger buffers
+# than they need, and they switch on every cycle. Each free leaf that
+# drives registers alone is sized again, to the smallest buffer that
+# brings its registers in by the latest arrival of any leaf, within the
+# slew limit, and else to its fastest size. The leaves behind gates keep
+# their size: sizing them too saved 0.35 mW more but took 6,000 um2 of
+# buffers out of a layout at the bottom of its utilization window.
+# Buffers of a clock tree, each with 1 where a clock gate lies before it
+proc clock_buffers {net {gated 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -24,9 +27,9 @@ proc clock_buffers {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[regexp {^sg13g2_buf_[0-9]+$} $master]} {
-            lappend found $inst {*}[clock_buffers [[output_iterm $inst] getNet]]
+            lappend found [list $inst $gated] {*}[clock_buffers [[output_iterm $inst] getNet] $gated]
         } elseif {$master in $::clock_gate_cells} {
-            lappend found {*}[clock_buffers [[$inst findITerm GCLK] getNet]]
+            lappend found {*}[clock_buffers [[$inst findITerm GCLK] getNet] 1]
         }
     }
     return $found
@@ -62,15 +65,21 @@ set masters [lmap cell $clock_leaf_cells {[ord::get_db] findMaster $cell}]
 
 foreach clock_port [list $scan_core_clock $scan_fabric_clock] {
     set leaves {}
-    foreach inst [clock_buffers [[$block findBTerm $clock_port] getNet]] {
+    set latest 0.0
+    foreach entry [clock_buffers [[$block findBTerm $clock_port] getNet]] {
+        lassign $entry inst gated
         set sinks [register_sinks $inst]
-        if {[llength $sinks] && ![$inst isDoNotTouch]} {
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        if {$gated || [$inst isDoNotTouch]} {
+            set latest [expr {max($latest, [lindex [leaf_timing $sinks] 0])}]
+        } else {
             lappend leaves [list $inst $sinks [$inst getMaster]]
         }
     }
 
-    # Arrival and slew of each leaf at each size
-    set floor 0.0
+    # Arrival and slew of each free leaf at each size
     set before {}
     foreach leaf $leaves {
         lassign $leaf inst sinks original
@@ -88,12 +97,12 @@ foreach clock_port [list $scan_core_clock $scan_fabric_clock] {
         $inst swapMaster $original
         dict set choices $inst $options
         if {$fastest < 1e9} {
-            set floor [expr {max($floor, $fastest)}]
+            set latest [expr {max($latest, $fastest)}]
         }
     }
 
-    # Smallest size within the slew limit that reaches the floor, else the
-    # fastest size
+    # Smallest size within the slew limit that reaches the latest arrival,
+    # else the fastest size
     set sizes [dict create]
     foreach leaf $leaves {
         lassign $leaf inst sinks original
@@ -104,7 +113,7 @@ foreach clock_port [list $scan_core_clock $scan_fabric_clock] {
             if {$slew > $clock_leaf_slew} {
                 continue
             }
-            if {$pick eq "" && $arrival <= $floor + $clock_leaf_tolerance} {
+            if {$pick eq "" && $arrival <= $latest + $clock_leaf_tolerance} {
                 set pick $master
             }
             if {$fastest eq "" || $arrival < [lindex $fastest 1]} {
@@ -120,8 +129,8 @@ foreach clock_port [list $scan_core_clock $scan_fabric_clock] {
 
     set after [lmap leaf $leaves {lindex [leaf_timing [lindex $leaf 1]] 0}]
     if {[llength $leaves]} {
-        puts [format "leaves %s: %d sized to %s; latest leaf arrival reachable %.3f ns; leaf arrivals %.3f to %.3f ns before, %.3f to %.3f ns after" \
-            $clock_port [llength $leaves] $sizes $floor [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+        puts [format "leaves %s: %d free leaves sized to %s; latest leaf arrival %.3f ns; free leaf arrivals %.3f to %.3f ns before, %.3f to %.3f ns after" \
+            $clock_port [llength $leaves] $sizes $latest [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
             [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
     }
 }

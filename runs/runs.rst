@@ -46,6 +46,10 @@ release 2, A0 and A1  3ca7d06    sign-off        +0.662  0       0.102  3       
 release bars A0       c506f4a    sign-off        +0.662  0       0.102  3         0        1.163        release_bars.rst
 release bars A1       c506f4a    sign-off        +0.346  0       0.102  n/a       0        1.163        release_bars.rst
 B0 gating             afbc859    synthesis       -1.06   n/a     n/a    n/a       n/a      0.864        b0_gating.rst
+B0 clock trees        work tree  final           +0.59   0       n/a    6-13      0        1.138-1.156  b0_layout.rst
+B0 sign-off 1         24ba1a6    sign-off        +1.047  0       0.110  n/a       0        1.145        b0_layout.rst
+B0 sign-off 2         668aca7    sign-off        +0.880  0       0.103  7         0        1.140        b0_layout.rst
+B0 sign-off 3         912f1a4    sign-off        +0.920  0       0.096  5         0        1.151        b0_layout.rst, signoff_b0.txt
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -69,3 +73,7 @@ release 1.0, with the layouts built at 3ca7d06 (``runs/release_bars.rst``).
 The B0 gating row is the synthesis of B0's RTL (``make b0-synth``), with
 its slack as synthesis estimates it and its cell area before scan and
 clock tree.
+The B0 clock-tree row covers the scratch layouts of ``runs/b0_layout.rst``
+(section 3), with the least setup and the range of overflow and area. The first
+B0 sign-off failed crossings (two spare flops on the raw core reset) and
+record, and the second and third give SIGNOFF PASS (``runs/b0_layout.rst``).

@@ -1,0 +1,253 @@
+Layout of revision B0
+=====================
+
+1. Flow
+-------
+
+Revision B0 is laid out from its gated netlist ``build/b0/synth/rscp.v``
+into ``build/b0/flow`` by ``make b0-final b0-gds`` (``flow/b0.mk``). The
+netlist of these runs is the synthesis of the B0 RTL at commit
+``afbc859``: 54,991 cells, 864,411 um2 and 88 clock gates, against A1's
+55,885 cells and 54 gates. The whole chain from the netlist to the GDS
+takes about 2 minutes.
+
+B0 reuses A0's stage scripts as they are. ``setup.tcl`` reads
+``flow/b0/settings.tcl`` after A0's settings, so B0's values replace A0's
+in every stage. Three stages have a B0 script that sources A0's script and
+saves the stage again after its own steps, as listed in the following
+table.
+
+=====================  ==================================================
+Stage                  B0 step after A0's script
+=====================  ==================================================
+``1_floorplan``        every signal pin put back where release 1.0's
+                       abstract has it; Metal4, Metal5 and TopMetal1
+                       obstructed over the monitor window
+``3_2_spares``         spare flops that took the raw core reset moved to
+                       a synchronized one
+``5_1_cts``            leaf buffers of the free-running clock sized again
+                       by the arrival at their registers
+=====================  ==================================================
+
+The tree is built of buffers only (``-buf_list``), because behind the
+gates the tree builder chose inverters, and A0's SRAM tap step times every
+tree net on the rising edge. With inverters it stopped on a ``---``
+arrival.
+
+2. Pins, outline and window
+---------------------------
+
+A0's pin placer follows the netlist, so the floorplan places every signal
+pin again from ``flow/b0/pins_a0.tsv``, which ``flow/b0/pin_table.py``
+generated from release 1.0's abstract (``build/views/a0/rscp.lef``,
+SHA-256 ``91a587e5...``). The first try fixed the pins, and the grid then
+cut two VSS straps at x 558 and 648 um 0.63 um short at the north edge.
+With the pins left movable, as in A0, the pins and the whole grid of
+``2_2_pdn.def`` equal A0's.
+
+The monitor window lies at x 705.6 to 734.4 um and y 756.0 to 784.8 um
+(28.8 x 28.8 um, four gcells each way), inside the keep-out and between
+the VDD strap ending at x 697 um and the VSS strap starting at x 738 um.
+Routing obstructions on Metal4, Metal5 and TopMetal1 cover it from the
+floorplan on.
+
+The checks and how each was seen to fail are listed in the following
+table.
+
+===========================  ===========================================  ====================================================
+Check                        Holds                                        Seen to fail on
+===========================  ===========================================  ====================================================
+``make b0-check``            A0's floorplan check with B0's settings;     a DEF with ``clk_core`` one track east and the
+                             pins against the table; window size,         Metal5 obstruction halved (2 failures)
+                             obstructions and grid
+``make b0-check-routed``     keep-out, cell count, no Metal4, Metal5,     B0's GDS with a 1 x 1 um Metal4 shape added in the
+                             TopMetal1, Via3, Via4 or TopVia1 shape in    window; A0's GDS (22 Metal4, 5 Metal5, 1 Via4 shapes
+                             the window, straps on both sides             there)
+``check_dropin.py``          outline, every pin's name, direction, use,   A0's abstract with ``clk_core`` one track east;
+                             layer and shape, supply shapes, against      A1's abstract passes
+                             A0's abstract
+===========================  ===========================================  ====================================================
+
+3. Clock tree
+-------------
+
+The tree builder moves every clock gate beside its registers. In the
+final layout the gates lie a median 190 um from the centre of their
+registers after placement and 8 um after the tree (67 of 88 within
+50 um). The registers of one gate span a median 434 um and up to
+1,467 um (the capture write registers beside four SRAMs).
+
+The runs that decided the tree are listed in the following table, on the
+netlist of ``afbc859``. Each was built in a scratch folder from the work
+tree with the named change. The clock figures are the flow's own report
+at the slow corner (``clock_report.txt``, mean and spread of the
+``clk_core`` register arrivals), setup is the flow's final slack at the
+slow corner, and power comes from ``signoff run --only power`` on a
+scratch copy of ``signoff/rscp_b0.toml`` that names the layout.
+
+=============================================  =========  =========  =======  ==========
+Run                                            Mean (ns)  Skew (ns)  Setup    Power (mW)
+=============================================  =========  =========  =======  ==========
+buffer tree, gates where the placer put them   1.993      0.223      +0.919   30.22
+gates moved to their registers at placement    1.991      0.277      +0.887   30.51
+gates copied for each cluster of at most 64    1.788      0.345      +0.592   31.79
+registers within 350 um (240 copies)
+gates at the centre of their clock's           1.807      0.243      +0.716   29.70
+registers at placement
+the same with the leaves sized again           1.827      0.243      +0.643   28.68
+the same with a buffer before each leaf        1.849      0.226      +0.965   29.13
+earlier than the latest by 0.06 ns
+lane gates copied for each inner gate,         1.707      0.267      +0.782   28.53
+leaves sized again
+the same with a buffer before each leaf        1.776      0.193      +0.630   28.86
+earlier than the latest by 0.08 ns
+=============================================  =========  =========  =======  ==========
+
+Copying the gates for clusters gave the earliest tree, but the free-running
+tree then reaches 328 gates, which cost 1.6 mW and the widest spread.
+Gates moved at placement only change where the tree starts, since the tree
+builder moves them again. The same change on the final netlist gave a mean
+of 1.938 ns against 1.996 ns, but setup fell to +0.495 ns, under the
+0.5 ns that a metal-only change needs, so it was not taken. Runs that
+differ in two reset pins (commits ``24ba1a6`` and ``668aca7``) differ by
+0.06 ns in mean and 0.02 ns in skew, which is the scatter of one tree
+against another.
+
+Leaf sizing was taken for its power. The tree builder sizes every leaf for
+a slew of 92.5 ps at the registers, and leaves most of those on few close
+registers larger than their arrival needs. The leaf step sizes each leaf
+that drives registers alone to the smallest buffer that reaches the latest
+arrival of any leaf, within 0.15 ns of slew at the slow corner. Sizing
+every leaf saved 1.0 mW (0.44 mW on free leaves, 0.35 mW on gated ones)
+and took about 7,600 um2 of buffers out, which left the layout of commit
+``668aca7`` under the utilization window (section 4). From commit
+``912f1a4`` only the leaves of the free-running clock are sized, and
+the gated leaves, which switch only while their gate is open, keep the
+builder's sizes. The leaves of the three layouts are given in the
+following table, free and gated, counting every buffer that drives
+registers or gates.
+
+===========  =====================  =====================  =====================
+Leaf cell    Builder (first run)    All sized (668aca7)    Free sized (912f1a4)
+===========  =====================  =====================  =====================
+buf_1        3, 7                   8, 17                  8, 5
+buf_2        10, 102                68, 724                68, 98
+buf_4        96, 312                75, 297                75, 313
+buf_8        29, 643                6, 38                  6, 647
+buf_16       16, 12                 5, 0                   5, 13
+===========  =====================  =====================  =====================
+
+Buffers before early leaves narrowed the spread but added their delay to
+most leaves, so the mean grew by 0.02 to 0.07 ns, and they were not
+taken. The deepest branch is each lane's clock gate, which also clocks the
+gates of the lane's tap squares and sums: it is reached at 0.89 ns, and
+its last register 1.19 ns later. A copy of the lane gate for each inner
+gate took 0.35 ns off the mean, and sign-off's ``equiv`` check passed on
+that layout, but the project's equivalence step found 1,301 registers
+without a partner and gave no verdict within 10 minutes, with copied gates
+allowed too. It was not taken. The same gain is open to the RTL, by
+giving the inner gates the free-running clock and the lane enable in
+their own enables.
+
+4. Placement, congestion and area
+---------------------------------
+
+The B0 netlists leave 5 to 13 tracks over the adjusted capacity after the
+repair on global routes, one or two at single gcell edges along the ends
+of the macro rows, where A0's left 2 to 6. One run with the gate at 27
+tracks went on to a detailed route with no marker, so B0's gate is 20
+tracks (``route_overflow_limit``). The final layout stops at 5.
+
+The layout of commit ``668aca7``, with every leaf sized, came to 51.9%
+routed (1,139,585 um2), 2,415 um2 under the window of 1,142,000 to
+1,186,000 um2, and A0's utilization check (53% +- 1) failed on it. B0
+synthesizes to 5,488 um2 less than A1, and sizing every leaf took about
+7,600 um2 of buffers out. Sizing only the free leaves brought the final
+layout to 52.4% (1,150,674 um2) for 0.6 mW. No cell was added to reach the
+window.
+
+5. Sign-off
+-----------
+
+The sign-off runs (``make b0-signoff-command``, ``signoff run
+signoff/rscp_b0.toml`` under the machine's lock) are listed in the
+following table. The last two ran with ``--record``.
+
+=======  ==============  ======  ======  ========  ========  =====  =====
+Commit   Verdict         Setup   Hold    Latency   Skew      Power  Util.
+=======  ==============  ======  ======  ========  ========  =====  =====
+24ba1a6  FAIL            +1.047  +0.110  2.143 ns  0.201 ns  29.15  52.1%
+668aca7  PASS            +0.880  +0.103  2.206 ns  0.232 ns  29.06  51.9%
+912f1a4  PASS            +0.920  +0.096  2.189 ns  0.238 ns  29.69  52.4%
+=======  ==============  ======  ======  ========  ========  =====  =====
+
+Setup is the slow corner's and hold the fast corner's, in mode ``func``,
+in ns, power in mW on the workload at the typical corner, and latency and
+skew those of ``clk_core`` at the slow corner. The first run failed
+crossings and record:
+
+::
+
+    FAIL  crossings    5 of 6 items passed, 94 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to spare_010_sdfrbpq1 (clk_core)
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL rscp_b0 (not signed off): 28 passed; failed: crossings, record
+
+A0's spare step leaves the raw core reset out by its net name, and the
+placer had buffered it, so a spare group beside the reset synchronizer
+took the synchronizer's raw reset. ``flow/b0/spares.tcl`` traces each
+spare flop's reset through buffers and gives the two flops the reset of
+the nearest ungated flop with a synchronized one. Record failed because
+``runs/signoff.csv`` had no B0 row. The last run ended after 11 min 39 s
+with all 29 checks passed (excerpt in ``runs/signoff_b0.txt``).
+
+6. Results
+----------
+
+The results of the final layout (commit ``912f1a4``) against A0's are
+given in the following table. Sign-off figures come from its sign-off run
+and the rest from ``make b0-check b0-check-final b0-check-routed
+b0-scan-flush b0-eq b0-eq-place b0-early``.
+
+===============================  ==========================  ==========================
+Figure                           A0 (release 1.0)            B0
+===============================  ==========================  ==========================
+Power on the workload, typical   44.3 mW                     29.69 mW (goal 36.0)
+Clock tree power                 13.2 mW                     8.36 mW
+Setup, func, slow / typ / fast   +0.662 / +1.732 / +2.193    +0.920 / +1.834 / +2.235
+Hold, func, slow / typ / fast    +0.246 / +0.175 / +0.102    +0.278 / +0.184 / +0.096
+``clk_core`` insertion, slow     1.788 ns                    2.189 ns (**missed**)
+``clk_core`` skew                0.183 ns                    0.238 ns (**missed**)
+Clock slew at typical            56 ps                       90 ps (limit 150)
+Port skew                        0.045 ns                    0.074 ns
+Static IR drop, VDD / VSS        0.198% / 0.207%             0.18% / 0.17%
+Routed utilization               52.9% (1,163,000 um2)       52.4% (1,150,674 um2)
+Standard cells without fill      69,634                      68,298 (68,700 planned)
+Clock gates after the tree       54                          88, median 8 um from the
+                                                             centre of their registers
+Window in the GDS                none                        no shape on Metal4 to
+                                                             TopMetal1 or their vias
+Signal pins, supplies, outline   (reference)                 equal to A0's
+Scan                             9 chains, flushed           8 x 1,089-1,090 and 112
+                                                             flops, flushed
+Equivalence, placed and routed   3,206 of 3,206 points       3,308 of 3,308 points
+DRC, LVS                         clean                       clean
+===============================  ==========================  ==========================
+
+7. Open
+-------
+
+- The ``clk_core`` insertion delay is 2.189 ns against A0's 1.788 ns (and
+  1.759 ns in A0's earlier sign-off), and the skew 0.238 ns against
+  0.183 ns. Every gated register waits for its gate, whose cell takes
+  0.15 to 0.27 ns at the slow corner, and the registers of one gate lie a
+  median 434 um apart. The lanes' nested gates are the deepest branch and
+  the whole tree is balanced to them. Four attempts are in section 3:
+  gates copied for clusters, gates started at the centre of their clock,
+  buffers before early leaves, and copies of the lane gates for the inner
+  gates. The last cut the insertion delay by 0.35 ns in the flow but
+  stopped the equivalence step. An RTL that clocks the inner lane gates
+  from the free-running clock is the next step.
+- The chip's clock tree must allow for B0's insertion delay, which the
+  timing models carry, and not for A0's.
+- The picture of the B0 layout waits for the picture script.

@@ -18,6 +18,7 @@ MACRO_LEF_FOLDERS = [os.path.join(PLATFORM, "lef"), os.path.join(KIT, "sg13g2_sr
 
 FILL_MASTER = re.compile(r"^sg13g2_(fill|decap)")
 KEEPOUT_LAYERS = {"Metal1", "Metal2", "Metal3"}
+WINDOW_LAYERS = {"Metal4", "Metal5", "TopMetal1"}
 
 # Pin groups by port name, in legend order
 PIN_GROUPS = [
@@ -33,6 +34,7 @@ DENSITY_SHADES = [(0.05, "#ebe8e2"), (0.30, "#d8d2c7"), (0.45, "#bfb6a6"), (0.60
 
 MACRO_FILL = "#2f5c8a"
 KEEPOUT_COLOUR = "#e8590c"
+WINDOW_COLOUR = "#14a098"
 TEXT_COLOUR = "#1a1a1a"
 
 PICTURE_WIDTH = 1200
@@ -104,14 +106,19 @@ def read_def(path):
         pins.append((match[1].replace("\\", ""), x, y))
 
     keepouts = collections.Counter()
+    windows = collections.Counter()
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if section:
         for match in re.finditer(r"-\s+LAYER\s+(\S+).*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                  section[1]):
+            box = tuple(int(value) * scale for value in match.groups()[1:])
             if match[1] in KEEPOUT_LAYERS:
-                keepouts[tuple(int(value) * scale for value in match.groups()[1:])] += 1
+                keepouts[box] += 1
+            elif match[1] in WINDOW_LAYERS:
+                windows[box] += 1
     keepouts = [box for box, layers in keepouts.items() if layers == len(KEEPOUT_LAYERS)]
-    return die_box, components, pins, keepouts
+    windows = [box for box, layers in windows.items() if layers == len(WINDOW_LAYERS)]
+    return die_box, components, pins, keepouts, windows
 
 
 def footprint(x, y, orient, size):
@@ -190,7 +197,7 @@ def draw(arguments):
     def_path = os.path.join(arguments.flow, "final.def")
     if not os.path.isfile(def_path):
         fail(f"{def_path} is missing")
-    die, components, pins, keepouts = read_def(def_path)
+    die, components, pins, keepouts, windows = read_def(def_path)
     if not keepouts:
         fail(f"{def_path}: no blockage on {', '.join(sorted(KEEPOUT_LAYERS))} (the keep-out)")
 
@@ -243,6 +250,11 @@ def draw(arguments):
     keepout = picture.layer(KEEPOUT_COLOUR, KEEPOUT_COLOUR, dither=5, width=2)
     for box in keepouts:
         picture.box(keepout, *box)
+
+    # A monitor window is blocked on Metal4, Metal5 and TopMetal1 alike
+    window_layer = picture.layer(WINDOW_COLOUR, "#0b4f4a", width=2)
+    for box in windows:
+        picture.box(window_layer, *box)
     macro_layer = picture.layer(MACRO_FILL, "#16304d")
     label_layer = picture.layer("#ffffff")
     for name, box in macros:
@@ -288,6 +300,8 @@ def draw(arguments):
     y -= step
     entry(macro_layer, f"SRAM macro ({len(macros)})")
     entry(keepout, "monitor keep-out")
+    if windows:
+        entry(window_layer, "monitor window")
     y -= step / 3
     picture.text(ink, f"cells per {TILE:.0f} um tile", x, y, 30)
     y -= step
@@ -304,7 +318,7 @@ def draw(arguments):
     window = db.DBox(left - 70, bottom - 120, right + 720, top + 130)
     picture.save(arguments.out, window)
     print(f"{arguments.out}: {def_path}, {len(macros)} macros, {cells} cells, "
-          f"{len(keepouts)} keep-out, {len(pins)} pins")
+          f"{len(keepouts)} keep-out, {len(windows)} monitor window, {len(pins)} pins")
 
 
 def main():

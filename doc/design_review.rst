@@ -173,3 +173,146 @@ netlist in the sign-off run at commit b30e252 rests 373 of 28,427 points
 (in the energy unit's cross products) on 20,000 random cycles instead of a
 proof. The estimator's unit simulation is not part of the repository's
 tests.
+
+3. Revision B0
+==============
+
+The plan of revision B0 (lower power by clock gating, A1's function, A0's
+place on the chip) was reviewed before its RTL and layout by reviewers
+who had no part in it and read only the requirements and the plan. Cases
+B1 to B5 were found in a first reading and fixed in the plan. A second
+review worked the clock gating, the tree, the power budget and the
+utilization window through concrete cases, and its findings G1 to G10 were
+fixed in the RTL, the layout or the checks. The findings are listed in the
+following table, in which a bare target name is a make target.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| ID  | Failing case                           | Severity | Fix                                | Covered by         |
++=====+========================================+==========+====================================+====================+
+| B1  | The fixed outline turns 52 to 54% into | Medium   | Each power step judged at global   | ``make             |
+|     | 1,142,000 to 1,186,000 um2 of cells;   |          | placement for area, repair keeps   | b0-check-final``   |
+|     | taking 22% out of the tree and repair  |          | A0's margin, a B0 outside the      |                    |
+|     | puts B0 below 52%.                     |          | window is listed, never padded.    |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| B2  | A gate held open restores A1's         | High     | One assertion per gate, written    | ``make             |
+|     | clocking, so records and cycle counts  |          | from the pass or step state, that  | b0-gate-open``,    |
+|     | stay the same and every run passes.    |          | the gate is closed while its       | mutants of B0's    |
+|     |                                        |          | registers must hold.               | sign-off           |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| B3  | Repaired only to need, B0 ends near    | Medium   | B0's repair keeps 0.5 ns in hand   | B0's sign-off      |
+|     | +0.2 ns, and an A1-type change (0.32   |          | at the slow corner.                | setup slack        |
+|     | ns) then fails setup.                  |          |                                    |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| B4  | B0 patches on A1's copy make the next  | Medium   | B0 builds in ``build/b0`` from A0's| ``make             |
+|     | release build run A1's bench and       |          | files, A1's patches and its own;   | release-sources``  |
+|     | equivalence on B0's RTL.               |          | A0's and A1's files are read-only. | (CI), ``make       |
+|     |                                        |          |                                    | release-layouts``  |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| B5  | Gating the 336 spare flops breaks the  | Low      | Spare flops stay on ungated        | Spare check of     |
+|     | spare rule and a sticky flag that      |          | leaves, and their 2.1 mW counts in | ``make             |
+|     | needs a clock every cycle.             |          | the 36.0 mW.                       | b0-check-final``,  |
+|     |                                        |          |                                    | power table        |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| G1  | The planned groups save at most 7.75   | High     | Every register group gated by the  | ``make             |
+|     | mW against the 8.3 mW needed, since    |          | condition under which it loads,    | b0-gate-duty``,    |
+|     | the estimator control and lanes run    |          | the 512 SRAM read registers and    | power check of     |
+|     | whenever the estimator runs; the new   |          | the bridge added, and the clocked  | B0's sign-off,     |
+|     | gates draw power of their own.         |          | core flops per workload cycle      | ``runs/power_b0    |
+|     |                                        |          | counted from the netlist and the   | .rst``             |
+|     |                                        |          | gate openings before the layout.   |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| G2  | A gate placed by its flops but fed by  | High     | Each gate drives a subtree of its  | Power table by     |
+|     | an ungated leaf leaves the leaf and    |          | own, built by the tree builder     | class and tree     |
+|     | everything above it switching; leaf    |          | below the gate; see section 14 of  | level,             |
+|     | buffers draw only 42% of the tree's    |          | the specification for the tree.    | ``clocks`` check   |
+|     | 12.8 mW.                               |          |                                    | of B0's sign-off   |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| G3  | A valid bit or write strobe behind a   | High     | SRAM enables, write enables, valid | ``make             |
+|     | gate that its own stage closes never   |          | bits and pulse registers stay on   | b0-compare`` (13   |
+|     | falls: a lane rewrites bin 123 while   |          | the ungated clock; a gate whose    | runs equal to      |
+|     | the next pass reads it, a window       |          | registers end its condition also   | A1's), the bank    |
+|     | write enable stays set into the next   |          | opens on the condition that starts | hazard assertions  |
+|     | set.                                   |          | it (``est_start``, ``arm_set``).   | of the RTL         |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| G4  | With the spectra gated by pass or      | High     | Only the broadcast register and    | ``make             |
+|     | step, a host write or read of the      |          | the SRAM read registers are gated; | b0-compare``       |
+|     | spectra between sets is lost or        |          | a read register opens in the cycle |                    |
+|     | answered with a stale word.            |          | after any read, host or estimator. |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| G5  | A registered ``smp_valid`` opens the   | Medium   | ``u_input_gate`` takes             | ``make             |
+|     | input gate one edge late, so every     |          | ``smp_valid`` from its port, and   | b0-compare``,      |
+|     | chip is lost.                          |          | the enable path is timed by the    | gating checks of   |
+|     |                                        |          | sign-off command.                  | B0's sign-off      |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| G6  | A gated control register without reset | Medium   | No RTL change needed; the          | ``make             |
+|     | keeps an unknown start-up value until  |          | four-state check watches every     | b0-xcheck``        |
+|     | its gate first opens, which the check  |          | SRAM pin after each core reset.    |                    |
+|     | of the block's outputs does not see.   |          |                                    |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| G7  | The closed-gate assertions are not in  | Medium   | Each assertion fails its run; each | ``make             |
+|     | the RTL that the mutants read, so a    |          | of the 15 enable nets is held open | b0-gate-open``,    |
+|     | held-open mutant passes the sign-off   |          | in a copy, which must fail on its  | mutants of B0's    |
+|     | bench.                                 |          | assertion; the sign-off command    | sign-off           |
+|     |                                        |          | replaces a mutant that changes no  |                    |
+|     |                                        |          | output.                            |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| G8  | The bench fails only above 26,000      | Medium   | Every log line of every B0 run is  | ``make             |
+|     | cycles, so a late enable adding 80     |          | held to A1's run.                  | b0-compare``       |
+|     | cycles a set passes unseen.            |          |                                    |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| G9  | Dropping the enable multiplexers of    | Medium   | Area measured after synthesis and  | ``make b0-synth``, |
+|     | 3,320 gated flops (about 18 um2 each)  |          | on the routed layout, and a B0     | ``make             |
+|     | can take B0 below 1,142,000 um2, and   |          | outside the window listed, never   | b0-check-final``   |
+|     | global placement cannot show the tree  |          | padded.                            |                    |
+|     | and hold share that decides it.        |          |                                    |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| G10 | The plan gives no pitch for the Metal5 | Low      | Metal5 straps stand over the       | ``make             |
+|     | straps, so a window between two        |          | macros only; the window check      | b0-check-routed``, |
+|     | TopMetal1 straps might still lie under |          | reads every Metal4, Metal5,        | ``make views-b0``  |
+|     | Metal5.                                |          | TopMetal1 and via shape in B0's    |                    |
+|     |                                        |          | GDS and abstract.                  |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+
+The results of the checks that cover these findings are listed in the
+following table. The sign-off figures come from the sign-off run of B0 at
+commit 912f1a4 (``signoff run signoff/rscp_b0.toml --record``, excerpt in
+``runs/signoff_b0.txt``), which gives SIGNOFF PASS, the own checks of the
+layout from ``make b0-check b0-check-final b0-check-routed b0-scan-flush
+b0-eq`` on that layout, and the RTL checks from the B0 bench targets at
+commits afbc859 and f77a1b4.
+
+==============================  ==============================================  ========
+Check                           Result                                          Status
+==============================  ==============================================  ========
+Power on the workload           29.69 mW at the typical corner, goal 36.0 mW    pass
+                                (A0 44.33 mW, ``runs/power_b0.rst``)
+Clocked core flops per          1,398.4 of 8,381 against A1's 3,098.1 of        pass
+workload cycle                  8,355 (``make b0-gate-duty``)
+Bench against A1                13 of 13 runs, every log line equal to A1's     pass
+                                (``make b0-compare``)
+Gates held open                 15 of 15 enable nets (34 gates) fail            pass
+                                ``test=errors`` on their own assertion
+                                (``make b0-gate-open``)
+Four-state check                0 unknown control outputs, 0 unknown macro      pass
+                                pins on 16 ports (``make b0-xcheck``)
+Mutants                         28 of 30 and 18 of 20 caught; survivor 104      pass
+                                (an ARM during the last DwPTS chip) listed
+                                in ``signoff/pending``
+Setup at the slow corner        +0.920 ns (A0 +0.662 ns), 0.5 ns kept for a     pass
+                                metal-only change
+Utilization                     52.4% routed (1,150,674 um2), regions within    pass
+                                58.2%
+Spare cells                     3.22%, 170 groups, spare flops ungated          pass
+Monitor window                  28.8 x 28.8 um, no Metal4, Metal5, TopMetal1    pass
+                                or via shape in the GDS, open in the abstract
+Drop-in against A0              outline, 247 pins and 140 supply shapes equal   pass
+``clk_core`` insertion, skew    2.189 ns and 0.238 ns at the slow corner,       open
+                                over A0's 1.788 and 0.183 ns
+                                (``signoff/pending``)
+==============================  ==============================================  ========
+
+G2 is fixed by the tree's structure, but B0's insertion delay and skew
+stay over A0's, because each gated register waits for its gate and the
+lanes' nested gates set the deepest branch (``runs/b0_layout.rst``
+section 3). The bench of B0 is A1's and is locked, so no new run covers
+G4 beyond the host loads of the spectra that every run makes.

@@ -1347,7 +1347,9 @@ Target                 Result
 ``make b0-compare``    A1's 12 testbench runs and the register unit bench on
                        B0's RTL, each held line by line to the same run on
                        A1's RTL
-``make b0-xcheck``     the four-state check of section 11 on B0's RTL
+``make b0-xcheck``     the four-state check of section 11 on B0's RTL,
+                       with every SRAM macro pin from the fifth clock edge
+                       after each core reset
 ``make b0-gate-open``  each clock gate of section 14.3 held open in a copy
 ``make b0-gate-duty``  clocked core flops per cycle of the workload run, A1
                        against B0
@@ -1500,7 +1502,8 @@ Check                                     Result
 ``make b0-xcheck``                        0 cycles with an unknown control
                                           output in ``workload`` (64,708 core
                                           cycles) and ``core_reset``
-                                          (101,493)
+                                          (101,493), and 0 unknown pins on
+                                          the 16 macro ports (commit f77a1b4)
 ``make b0-gate-duty``                     1,398.4 clocked core flops per
                                           workload cycle, of 8,381 (A1:
                                           3,098.1 of 8,355)
@@ -1520,4 +1523,35 @@ Sign-off ``--only lock,design,bench,``    every check passes, bench 16 of 16
 
 B0 keeps A0's outline, pins, straps and keep-out, and opens a window of at
 least 20 x 20 um in the keep-out that is free of Metal4, Metal5 and
-TopMetal1.
+TopMetal1. The window spans x 705.6 to 734.4 um and y 756.0 to 784.8 um
+(28.8 x 28.8 um, four global-route cells each way). It lies between the
+VDD strap that ends at x 697 um and the VSS strap that starts at x 738 um,
+and routing obstructions on Metal4, Metal5 and TopMetal1 cover it from the
+floorplan on. The abstract leaves it open on those layers and their vias.
+
+14.7 Clock tree and layout figures
+----------------------------------
+
+The tree is built of buffers only, and every gate drives a subtree of its
+own. Each leaf on the free-running clock that drives registers alone is
+sized to the smallest buffer that reaches the latest arrival any leaf can
+reach, within 0.15 ns of slew at the slow corner. The figures of B0's
+signed-off layout (commit 912f1a4) are listed in the following table.
+
+==================================  ==========================  ==========================
+Figure                              A0                          B0
+==================================  ==========================  ==========================
+Power on the workload, typical      44.33 mW                    29.69 mW
+Clock-tree buffers                  12.80 mW                    7.87 mW
+Always-clocked flops                2,676                       989
+``clk_core`` insertion, slow        1.788 ns                    2.189 ns
+``clk_core`` skew, slow             0.183 ns                    0.238 ns
+Setup, func, slow corner            +0.662 ns                   +0.920 ns
+Hold, fast corner                   +0.102 ns                   +0.096 ns
+Routed utilization                  52.9%                       52.4%
+Placed cells                        69,634                      68,298
+==================================  ==========================  ==========================
+
+The insertion delay and skew are over A0's, where the plan keeps them
+within A0's, because each gated register waits for its gate and the lanes'
+nested gates are the deepest branch. The timing models of B0 carry them.

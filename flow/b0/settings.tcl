@@ -35,6 +35,13 @@ set clock_leaf_cells       $clock_tree_cells
 set clock_leaf_slew        0.15
 set clock_leaf_tolerance   0.01
 
+# The tree builder keeps about 0.2 ns of its skew limit back for what
+# routing may add, and asks for a limit of about 0.25 ns. With A0's
+# 0.10 ns it balanced B0's gated tree to a mean insertion of 2.04 ns and
+# 0.25 ns of skew in the routed layout, and with 0.25 ns to 1.75 ns and
+# 0.21 ns, for 1.3 mW less.
+set clock_skew_limit       0.25
+
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------

@@ -42,6 +42,10 @@ set clock_leaf_tolerance   0.01
 # 0.21 ns, for 1.3 mW less.
 set clock_skew_limit       0.25
 
+# A clock net over the fanout limit (clock_leaf_fanout) gets one of these
+# for each group of its loads.
+set clock_split_cell       sg13g2_buf_8
+
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------

@@ -26,13 +26,15 @@ Stage                  B0 step after A0's script
 ``3_2_spares``         spare flops that took the raw core reset moved to
                        a synchronized one
 ``5_1_cts``            leaf buffers of the free-running clock sized again
-                       by the arrival at their registers
+                       by the arrival at their registers; clock nets over
+                       the fanout limit split
 =====================  ==================================================
 
 The tree is built of buffers only (``-buf_list``), because behind the
 gates the tree builder chose inverters, and A0's SRAM tap step times every
 tree net on the rising edge. With inverters it stopped on a ``---``
-arrival.
+arrival. The tree builder's skew limit is 0.25 ns instead of A0's 0.10 ns
+(section 3).
 
 2. Pins, outline and window
 ---------------------------
@@ -73,7 +75,7 @@ Check                        Holds                                        Seen t
 
 The tree builder moves every clock gate beside its registers. In the
 final layout the gates lie a median 190 um from the centre of their
-registers after placement and 8 um after the tree (67 of 88 within
+registers after placement and 8 um after the tree (69 of 88 within
 50 um). The registers of one gate span a median 434 um and up to
 1,467 um (the capture write registers beside four SRAMs).
 
@@ -112,6 +114,28 @@ of 1.938 ns against 1.996 ns, but setup fell to +0.495 ns, under the
 differ in two reset pins (commits ``24ba1a6`` and ``668aca7``) differ by
 0.06 ns in mean and 0.02 ns in skew, which is the scatter of one tree
 against another.
+
+The tree builder keeps about 0.2 ns of its skew limit back for what
+routing may add, and its own message asks for a limit of about 0.25 ns
+(``CTS-0911``). A0's limit of 0.10 ns leaves it no room, and on B0's gated
+tree it then balanced every branch late. From the placement of commit
+``912f1a4``, the two limits gave the figures in the following table
+(``make b0-final`` from ``3_place`` in scratch folders, power as above).
+
+=========  =========  =========  =======  ==========
+Limit      Mean (ns)  Skew (ns)  Setup    Power (mW)
+=========  =========  =========  =======  ==========
+0.10 ns    2.041      0.245      +0.913   29.69
+0.25 ns    1.747      0.212      +0.913   28.41
+=========  =========  =========  =======  ==========
+
+At 0.25 ns the tree builder drove the 14 leaves of ``clk_fabric`` from the
+port, and A0's SRAM tap step, which checks a net's loads only while it
+searches, hung six taps on a ``clk_core`` net of three loads, so sign-off
+failed on fanout (section 5). The clock tree step therefore gives every
+clock net over 8 loads a buffer for each group of its loads, split by
+place, or for its SRAM taps alone where that suffices (3 buffers in the
+final layout).
 
 Leaf sizing was taken for its power. The tree builder sizes every leaf for
 a slew of 92.5 ps at the registers, and leaves most of those on few close
@@ -156,15 +180,20 @@ The B0 netlists leave 5 to 13 tracks over the adjusted capacity after the
 repair on global routes, one or two at single gcell edges along the ends
 of the macro rows, where A0's left 2 to 6. One run with the gate at 27
 tracks went on to a detailed route with no marker, so B0's gate is 20
-tracks (``route_overflow_limit``). The final layout stops at 5.
+tracks (``route_overflow_limit``). The final layout stops at 7.
 
 The layout of commit ``668aca7``, with every leaf sized, came to 51.9%
-routed (1,139,585 um2), 2,415 um2 under the window of 1,142,000 to
-1,186,000 um2, and A0's utilization check (53% +- 1) failed on it. B0
-synthesizes to 5,488 um2 less than A1, and sizing every leaf took about
-7,600 um2 of buffers out. Sizing only the free leaves brought the final
-layout to 52.4% (1,150,674 um2) for 0.6 mW. No cell was added to reach the
-window.
+routed (1,139,585 um2) and A0's utilization check (53% +- 1) failed on it,
+so from commit ``912f1a4`` only the free leaves are sized (52.4%,
+1,150,674 um2). The final layout of commit ``3d09a81`` came to 51.9% again
+(1,140,492 um2), 1,508 um2 under the window of 1,142,000 to 1,186,000 um2,
+and ``make b0-check-final`` fails on it. B0 synthesizes to 5,488 um2 less
+than A1, its setup slack leaves repair less to upsize (+0.770 ns at
+sign-off against A0's +0.662 ns), and the tree at a skew limit of 0.25 ns
+and with its free leaves sized holds fewer and smaller buffers. Layouts of
+the same scripts that differ in a few cells moved by up to 10,000 um2
+between runs. No cell was added to reach the window, and the miss is
+listed in section 7.
 
 5. Sign-off
 -----------
@@ -179,12 +208,14 @@ Commit   Verdict         Setup   Hold    Latency   Skew      Power  Util.
 24ba1a6  FAIL            +1.047  +0.110  2.143 ns  0.201 ns  29.15  52.1%
 668aca7  PASS            +0.880  +0.103  2.206 ns  0.232 ns  29.06  51.9%
 912f1a4  PASS            +0.920  +0.096  2.189 ns  0.238 ns  29.69  52.4%
+79c3506  FAIL            +1.045  +0.096  n/a       n/a       28.41  52.1%
+3d09a81  PASS            +0.770  +0.100  1.856 ns  0.193 ns  28.36  51.9%
 =======  ==============  ======  ======  ========  ========  =====  =====
 
 Setup is the slow corner's and hold the fast corner's, in mode ``func``,
 in ns, power in mW on the workload at the typical corner, and latency and
-skew those of ``clk_core`` at the slow corner. The first run failed
-crossings and record:
+skew those of ``clk_core`` at the slow corner. The last four ran with
+``--record``. The first run failed crossings and record:
 
 ::
 
@@ -198,13 +229,22 @@ placer had buffered it, so a spare group beside the reset synchronizer
 took the synchronizer's raw reset. ``flow/b0/spares.tcl`` traces each
 spare flop's reset through buffers and gives the two flops the reset of
 the nearest ungated flop with a synchronized one. Record failed because
-``runs/signoff.csv`` had no B0 row. The last run ended after 11 min 39 s
-with all 29 checks passed (excerpt in ``runs/signoff_b0.txt``).
+``runs/signoff.csv`` had no B0 row. The run of commit ``79c3506`` failed
+electrical on two clock nets:
+
+::
+
+    FAIL  electrical   13 of 19 items passed, 147 s
+            fail fanout/func/slow_1p08V_125C: 2 pins over; worst clk_fabric 14 (at most 8), clkbuf_leaf_1_clk_core/X 9 (at most 8)
+
+The clock tree step now splits such nets (section 3). The last run ended
+after 9 min 38 s with all 29 checks passed (excerpt in
+``runs/signoff_b0.txt``).
 
 6. Results
 ----------
 
-The results of the final layout (commit ``912f1a4``) against A0's are
+The results of the final layout (commit ``3d09a81``) against A0's are
 given in the following table. Sign-off figures come from its sign-off run
 and the rest from ``make b0-check b0-check-final b0-check-routed
 b0-scan-flush b0-eq b0-eq-place b0-early``.
@@ -212,19 +252,24 @@ b0-scan-flush b0-eq b0-eq-place b0-early``.
 ===============================  ==========================  ==========================
 Figure                           A0 (release 1.0)            B0
 ===============================  ==========================  ==========================
-Power on the workload, typical   44.3 mW                     29.69 mW (goal 36.0)
-Clock tree power                 13.2 mW                     8.36 mW
-Setup, func, slow / typ / fast   +0.662 / +1.732 / +2.193    +0.920 / +1.834 / +2.235
-Hold, func, slow / typ / fast    +0.246 / +0.175 / +0.102    +0.278 / +0.184 / +0.096
-``clk_core`` insertion, slow     1.788 ns                    2.189 ns (**missed**)
-``clk_core`` skew                0.183 ns                    0.238 ns (**missed**)
-Clock slew at typical            56 ps                       90 ps (limit 150)
-Port skew                        0.045 ns                    0.074 ns
-Static IR drop, VDD / VSS        0.198% / 0.207%             0.18% / 0.17%
-Routed utilization               52.9% (1,163,000 um2)       52.4% (1,150,674 um2)
-Standard cells without fill      69,634                      68,298 (68,700 planned)
+Power on the workload, typical   44.3 mW                     28.36 mW (goal 36.0)
+Clock tree power                 13.2 mW                     7.13 mW
+Setup, func, slow / typ / fast   +0.662 / +1.732 / +2.193    +0.770 / +1.684 / +2.148
+Hold, func, slow / typ / fast    +0.246 / +0.175 / +0.102    +0.326 / +0.193 / +0.100
+``clk_core`` insertion, slow /   1.788 / 1.149 / 0.782 ns    1.856 / 1.183 / 0.798 ns
+typ / fast                                                   (**missed** at slow)
+``clk_core`` skew                0.183 ns                    0.193 ns (**missed**)
+``clk_fabric`` insertion, slow   0.400 ns                    0.337 ns
+Clock slew at typical            56 ps                       88 ps (limit 150)
+Port skew                        0.045 ns                    0.073 ns
+Static IR drop, VDD / VSS        0.198% / 0.207%             0.17% / 0.15%
+Routed utilization               52.9% (1,163,000 um2)       51.9% (1,140,492 um2,
+                                                             **missed**)
+Standard cells without fill      69,634                      68,288 (68,700 planned)
 Clock gates after the tree       54                          88, median 8 um from the
                                                              centre of their registers
+Spare flops                      336, none gated             340, none gated, 34 within
+                                                             100 um of the register file
 Window in the GDS                none                        no shape on Metal4 to
                                                              TopMetal1 or their vias
 Signal pins, supplies, outline   (reference)                 equal to A0's
@@ -237,17 +282,19 @@ DRC, LVS                         clean                       clean
 7. Open
 -------
 
-- The ``clk_core`` insertion delay is 2.189 ns against A0's 1.788 ns (and
-  1.759 ns in A0's earlier sign-off), and the skew 0.238 ns against
-  0.183 ns. Every gated register waits for its gate, whose cell takes
-  0.15 to 0.27 ns at the slow corner, and the registers of one gate lie a
-  median 434 um apart. The lanes' nested gates are the deepest branch and
-  the whole tree is balanced to them. Four attempts are in section 3:
-  gates copied for clusters, gates started at the centre of their clock,
-  buffers before early leaves, and copies of the lane gates for the inner
-  gates. The last cut the insertion delay by 0.35 ns in the flow but
-  stopped the equivalence step. An RTL that clocks the inner lane gates
-  from the free-running clock is the next step.
+- The ``clk_core`` insertion delay at the slow corner is 1.856 ns against
+  A0's 1.788 ns (and 1.759 ns in A0's earlier sign-off), and the skew
+  0.193 ns against 0.183 ns. Every gated register waits for its gate,
+  whose cell takes 0.15 to 0.27 ns at the slow corner, and the registers
+  of one gate lie a median 434 um apart. The lanes' nested gates are the
+  deepest branch. The attempts are in section 3: gates copied for
+  clusters, gates started at the centre of their clock, buffers before
+  early leaves, copies of the lane gates for the inner gates, and the
+  skew limit. The copies of the lane gates cut the insertion delay by
+  0.35 ns in the flow but stopped the equivalence step. An RTL that clocks
+  the inner lane gates from the free-running clock is the next step.
+- Routed utilization is 51.9%, 1,508 um2 under the 52% of the window,
+  for the causes of section 4.
 - The chip's clock tree must allow for B0's insertion delay, which the
   timing models carry, and not for A0's.
 - The picture of the B0 layout waits for the picture script.

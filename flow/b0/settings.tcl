@@ -26,14 +26,8 @@ set window_least_size      20.0
 # Clock tree
 # ------------------------------------------------------------------
 
-# Leaf buffers are sized again after the tree is built, within a slew of
-# clock_leaf_slew (ns, slow corner) at the registers, about 0.09 ns at the
-# typical corner where sign-off allows 0.15 ns.
 set clock_gate_cells       {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_tree_cells       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_leaf_cells       $clock_tree_cells
-set clock_leaf_slew        0.15
-set clock_leaf_tolerance   0.01
 
 # The tree builder keeps about 0.2 ns of its skew limit back for what
 # routing may add, and asks for a limit of about 0.25 ns. With A0's

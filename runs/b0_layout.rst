@@ -25,9 +25,7 @@ Stage                  B0 step after A0's script
                        obstructed over the monitor window
 ``3_2_spares``         spare flops that took the raw core reset moved to
                        a synchronized one
-``5_1_cts``            leaf buffers of the free-running clock sized again
-                       by the arrival at their registers; clock nets over
-                       the fanout limit split
+``5_1_cts``            clock nets over the fanout limit split
 =====================  ==================================================
 
 The tree is built of buffers only (``-buf_list``), because behind the
@@ -137,11 +135,12 @@ clock net over 8 loads a buffer for each group of its loads, split by
 place, or for its SRAM taps alone where that suffices (3 buffers in the
 final layout).
 
-Leaf sizing was taken for its power. The tree builder sizes every leaf for
-a slew of 92.5 ps at the registers, and leaves most of those on few close
-registers larger than their arrival needs. The leaf step sizes each leaf
-that drives registers alone to the smallest buffer that reaches the latest
-arrival of any leaf, within 0.15 ns of slew at the slow corner. Sizing
+Leaf sizing was tried for its power while the limit was 0.10 ns. The tree
+builder then sized every leaf for a slew of 92.5 ps at the registers, and
+left most of those on few close registers larger than their arrival
+needed. The leaf step sized each leaf that drives registers alone to the
+smallest buffer that reaches the latest arrival of any leaf, within
+0.15 ns of slew at the slow corner. Sizing
 every leaf saved 1.0 mW (0.44 mW on free leaves, 0.35 mW on gated ones)
 and took about 7,600 um2 of buffers out, which left the layout of commit
 ``668aca7`` under the utilization window (section 4). From commit
@@ -160,6 +159,15 @@ buf_4        96, 312                75, 297                75, 313
 buf_8        29, 643                6, 38                  6, 647
 buf_16       16, 12                 5, 0                   5, 13
 ===========  =====================  =====================  =====================
+
+With the skew limit of 0.25 ns the tree builder sizes its leaves
+smaller by itself, most gated leaves to buf_4. From the placement of
+commit ``3d09a81``, sizing the free leaves again saved 0.43 mW and
+666 um2 of buffers, but the routed layout came to 51.9% and 0.201 ns of
+skew in the flow, against 52.0% and 0.186 ns without it. From commit
+``9c39800`` the leaves keep the builder's sizes: free leaves 6 buf_1,
+9 buf_2, 98 buf_4, 29 buf_8 and 13 buf_16, gated leaves 5, 64, 635, 354
+and 14.
 
 Buffers before early leaves narrowed the spread but added their delay to
 most leaves, so the mean grew by 0.02 to 0.07 ns, and they were not
@@ -185,15 +193,15 @@ tracks (``route_overflow_limit``). The final layout stops at 7.
 The layout of commit ``668aca7``, with every leaf sized, came to 51.9%
 routed (1,139,585 um2) and A0's utilization check (53% +- 1) failed on it,
 so from commit ``912f1a4`` only the free leaves are sized (52.4%,
-1,150,674 um2). The final layout of commit ``3d09a81`` came to 51.9% again
-(1,140,492 um2), 1,508 um2 under the window of 1,142,000 to 1,186,000 um2,
-and ``make b0-check-final`` fails on it. B0 synthesizes to 5,488 um2 less
-than A1, its setup slack leaves repair less to upsize (+0.770 ns at
-sign-off against A0's +0.662 ns), and the tree at a skew limit of 0.25 ns
-and with its free leaves sized holds fewer and smaller buffers. Layouts of
-the same scripts that differ in a few cells moved by up to 10,000 um2
-between runs. No cell was added to reach the window, and the miss is
-listed in section 7.
+1,150,674 um2). The layout of commit ``3d09a81`` came to 51.9% again (1,140,492 um2),
+1,508 um2 under the window of 1,142,000 to 1,186,000 um2. The final layout
+of commit ``9c39800``, whose leaves keep the builder's sizes, comes to
+52.0% (1,142,784 um2), 784 um2 inside the window. B0 synthesizes to
+5,488 um2 less than A1, its setup slack leaves repair less to upsize, and
+the tree at a skew limit of 0.25 ns holds fewer and smaller buffers.
+Layouts of the same scripts that differ in a few cells moved by up to
+10,000 um2 between runs, so the margin to the window is within that
+scatter. No cell was added to reach the window.
 
 5. Sign-off
 -----------
@@ -210,6 +218,7 @@ Commit   Verdict         Setup   Hold    Latency   Skew      Power  Util.
 912f1a4  PASS            +0.920  +0.096  2.189 ns  0.238 ns  29.69  52.4%
 79c3506  FAIL            +1.045  +0.096  n/a       n/a       28.41  52.1%
 3d09a81  PASS            +0.770  +0.100  1.856 ns  0.193 ns  28.36  51.9%
+9c39800  PASS            +0.854  +0.095  1.856 ns  0.177 ns  28.79  52.0%
 =======  ==============  ======  ======  ========  ========  =====  =====
 
 Setup is the slow corner's and hold the fast corner's, in mode ``func``,
@@ -237,14 +246,13 @@ electrical on two clock nets:
     FAIL  electrical   13 of 19 items passed, 147 s
             fail fanout/func/slow_1p08V_125C: 2 pins over; worst clk_fabric 14 (at most 8), clkbuf_leaf_1_clk_core/X 9 (at most 8)
 
-The clock tree step now splits such nets (section 3). The last run ended
-after 9 min 38 s with all 29 checks passed (excerpt in
-``runs/signoff_b0.txt``).
+The clock tree step now splits such nets (section 3). The last run passed
+all 29 checks (excerpt in ``runs/signoff_b0.txt``).
 
 6. Results
 ----------
 
-The results of the final layout (commit ``3d09a81``) against A0's are
+The results of the final layout (commit ``9c39800``) against A0's are
 given in the following table. Sign-off figures come from its sign-off run
 and the rest from ``make b0-check b0-check-final b0-check-routed
 b0-scan-flush b0-eq b0-eq-place b0-early``.
@@ -252,20 +260,20 @@ b0-scan-flush b0-eq b0-eq-place b0-early``.
 ===============================  ==========================  ==========================
 Figure                           A0 (release 1.0)            B0
 ===============================  ==========================  ==========================
-Power on the workload, typical   44.3 mW                     28.36 mW (goal 36.0)
-Clock tree power                 13.2 mW                     7.13 mW
-Setup, func, slow / typ / fast   +0.662 / +1.732 / +2.193    +0.770 / +1.684 / +2.148
-Hold, func, slow / typ / fast    +0.246 / +0.175 / +0.102    +0.326 / +0.193 / +0.100
-``clk_core`` insertion, slow /   1.788 / 1.149 / 0.782 ns    1.856 / 1.183 / 0.798 ns
+Power on the workload, typical   44.3 mW                     28.79 mW (goal 36.0)
+Clock tree power                 13.2 mW                     7.47 mW
+Setup, func, slow / typ / fast   +0.662 / +1.732 / +2.193    +0.854 / +1.839 / +2.256
+Hold, func, slow / typ / fast    +0.246 / +0.175 / +0.102    +0.326 / +0.198 / +0.095
+``clk_core`` insertion, slow /   1.788 / 1.149 / 0.782 ns    1.856 / 1.183 / 0.799 ns
 typ / fast                                                   (**missed** at slow)
-``clk_core`` skew                0.183 ns                    0.193 ns (**missed**)
+``clk_core`` skew                0.183 ns                    0.177 ns
 ``clk_fabric`` insertion, slow   0.400 ns                    0.337 ns
-Clock slew at typical            56 ps                       88 ps (limit 150)
-Port skew                        0.045 ns                    0.073 ns
+Clock slew at typical            56 ps                       68 ps (limit 150)
+Port skew                        0.045 ns                    0.075 ns
 Static IR drop, VDD / VSS        0.198% / 0.207%             0.17% / 0.15%
-Routed utilization               52.9% (1,163,000 um2)       51.9% (1,140,492 um2,
-                                                             **missed**)
-Standard cells without fill      69,634                      68,288 (68,700 planned)
+Routed utilization               52.9% (1,163,000 um2)       52.0% (1,142,784 um2)
+Standard cells without fill      69,634                      68,398 (68,700 planned)
+Global-route overflow            3 tracks                    5 tracks
 Clock gates after the tree       54                          88, median 8 um from the
                                                              centre of their registers
 Spare flops                      336, none gated             340, none gated, 34 within
@@ -283,18 +291,19 @@ DRC, LVS                         clean                       clean
 -------
 
 - The ``clk_core`` insertion delay at the slow corner is 1.856 ns against
-  A0's 1.788 ns (and 1.759 ns in A0's earlier sign-off), and the skew
-  0.193 ns against 0.183 ns. Every gated register waits for its gate,
-  whose cell takes 0.15 to 0.27 ns at the slow corner, and the registers
-  of one gate lie a median 434 um apart. The lanes' nested gates are the
-  deepest branch. The attempts are in section 3: gates copied for
-  clusters, gates started at the centre of their clock, buffers before
-  early leaves, copies of the lane gates for the inner gates, and the
-  skew limit. The copies of the lane gates cut the insertion delay by
-  0.35 ns in the flow but stopped the equivalence step. An RTL that clocks
-  the inner lane gates from the free-running clock is the next step.
-- Routed utilization is 51.9%, 1,508 um2 under the 52% of the window,
-  for the causes of section 4.
+  A0's 1.788 ns, and the skew 0.177 ns is within A0's 0.183 ns. Against
+  A0's earlier sign-off (1.759 ns and 0.156 ns, run full5 of
+  *Closure of the routed layout of revision A0*) both are over. Every
+  gated register waits for its gate, whose cell takes 0.15 to 0.27 ns at
+  the slow corner, and the registers of one gate lie a median 434 um
+  apart. The lanes' nested gates are the deepest branch. The attempts are
+  in section 3: gates copied for clusters, gates started at the centre of
+  their clock, buffers before early leaves, leaf sizing, copies of the
+  lane gates for the inner gates, and the skew limit. The copies of the
+  lane gates cut the insertion delay by 0.35 ns in the flow but stopped
+  the equivalence step. An RTL that clocks the inner lane gates from the
+  free-running clock is the next step.
+- Routed utilization is 52.0%, 784 um2 inside the window, which is less
+  than the scatter between runs.
 - The chip's clock tree must allow for B0's insertion delay, which the
   timing models carry, and not for A0's.
-- The picture of the B0 layout waits for the picture script.

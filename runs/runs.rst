@@ -51,7 +51,8 @@ B0 sign-off 1         24ba1a6    sign-off        +1.047  0       0.110  n/a     
 B0 sign-off 2         668aca7    sign-off        +0.880  0       0.103  7         0        1.140        b0_layout.rst
 B0 sign-off 3         912f1a4    sign-off        +0.920  0       0.096  5         0        1.151        b0_layout.rst
 B0 sign-off 4         79c3506    sign-off        +1.045  0       0.096  n/a       0        1.145        b0_layout.rst
-B0 sign-off 5         3d09a81    sign-off        +0.770  0       0.100  7         0        1.140        b0_layout.rst, signoff_b0.txt
+B0 sign-off 5         3d09a81    sign-off        +0.770  0       0.100  7         0        1.140        b0_layout.rst
+B0 sign-off 6         9c39800    sign-off        +0.854  0       0.095  5         0        1.143        b0_layout.rst, signoff_b0.txt
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -78,5 +79,5 @@ clock tree.
 The B0 clock-tree row covers the scratch layouts of ``runs/b0_layout.rst``
 (section 3), with the least setup and the range of overflow and area. The first
 B0 sign-off failed crossings (two spare flops on the raw core reset) and
-record, the fourth failed fanout on two clock nets, and the second, third
-and fifth give SIGNOFF PASS (``runs/b0_layout.rst``).
+record, the fourth failed fanout on two clock nets, and the others give
+SIGNOFF PASS (``runs/b0_layout.rst``).

@@ -387,12 +387,12 @@ Revision B0 is a full-layer revision of the block that replaces A0 and A1
 in the same place on the chip. Its function is A1's, clock gating is added
 to lower the power, and a window in the process-monitor keep-out lets the
 monitor reach TopMetal2. B0 gives SIGNOFF PASS on the layout of commit
-``3d09a81`` (``signoff run signoff/rscp_b0.toml --record``, *Layout of
+``9c39800`` (``signoff run signoff/rscp_b0.toml --record``, *Layout of
 revision B0*, ``runs/b0_layout.rst``), built from the synthesis of the B0
 RTL at commit ``afbc859`` with 88 clock gates.
 
-The view figures below come from ``make views-b0`` at commit ``75cfc5a``
-on that layout (``final.odb`` with SHA-256 ``fe407fd2...``).
+The view figures below come from ``make views-b0`` at commit ``c65c587``
+on that layout (``final.odb`` with SHA-256 ``1552fd49...``).
 
 10.1 Drop-in for A0 and A1
 --------------------------
@@ -421,7 +421,7 @@ Port budgets           section 6, from the same constraint sources     A0's view
 
 The written constraints of both modes equal A0's line for line, except the
 register clock pins that the port delays name as their reference. B0 names
-``u_regs.g_code[15].code_word[4]$_DFF_PP0_/CLK`` for ``clk_core`` and
+``u_regs.mask_set_done$_DFFE_PP0P_/CLK`` for ``clk_core`` and
 ``u_ahb.addr_q[2]$_DFFE_PP_/CLK`` for ``clk_fabric``,
 so B0 must be timed with its own files, as A1 is. The registers and their
 behaviour are A1's (section 8), so software written for A1 runs on B0.
@@ -446,7 +446,7 @@ obstructions and one TopMetal1 rectangle from x 18 to 2,047 um, and
 edge band. ``flow/b0/views_window.py`` therefore cuts the window out of
 every obstruction rectangle of Metal4, Metal5, TopMetal1, Via3, Via4 and
 TopVia1 that overlaps it, into up to four pieces around it. On the build
-above it cut 7 Metal4, 7 Metal5 and 1 TopMetal1 rectangles into 17, 16 and
+above it cut 6 Metal4, 8 Metal5 and 1 TopMetal1 rectangles into 14, 18 and
 4 pieces. The abstract as written is kept as ``work/rscp.closed.lef``.
 
 The checks are listed in the following table.
@@ -480,7 +480,7 @@ abstract to that one. The drop-in reference is ``build/views/a0/rscp.lef``
 as ``make views-a0`` built it from the layout of release 1.0 (SHA-256
 ``91a587e5...``, the abstract from which B0's pin table was generated).
 
-Every check passed in ``make views-b0`` at commit ``75cfc5a``: 44 of 44 of
+Every check passed in ``make views-b0`` at commit ``c65c587``: 44 of 44 of
 A0's view check, 7 of 7 of the window check of the abstract, 4 of 4 of the
 window check of the layout and 6 of 6 of the drop-in check (*Hand-off
 views*, ``runs/views.rst``, section 7).
@@ -542,7 +542,7 @@ models, constraints
 Spare cells                A0 none used, A1 21 used         1,859, none used
 Abstract                   closed above Metal3 over the     window open (section 10.3)
                            keep-out
-Power on the workload      44.3 mW                          28.36 mW (goal 36.0 mW)
+Power on the workload      44.3 mW                          28.79 mW (goal 36.0 mW)
 =========================  ===============================  ===============================
 
 B0's clock gates stand in the clock tree between the clock pins and the
@@ -555,7 +555,7 @@ B0's from B0's own sign-off.
 -------------------------------
 
 The chip plans B0 with the figures of its own sign-off run, on the layout
-of commit ``3d09a81`` (``signoff run signoff/rscp_b0.toml --record``,
+of commit ``9c39800`` (``signoff run signoff/rscp_b0.toml --record``,
 excerpt in ``runs/signoff_b0.txt``), and not with A0's of sections 5 to 7.
 The mean insertion delay of each clock at the registers is listed in the
 following table.
@@ -563,41 +563,41 @@ following table.
 ==============  =====================  =====================
 Clock           B0 slow, typ, fast     A0 slow, typ, fast
 ==============  =====================  =====================
-``clk_core``    1.856, 1.183, 0.798    1.788, 1.149, 0.782
+``clk_core``    1.856, 1.183, 0.799    1.788, 1.149, 0.782
 ``clk_fabric``  0.337, 0.212, 0.142    0.400, 0.256, 0.177
 ==============  =====================  =====================
 
-The skew over all registers is 0.193 ns (A0 0.183 ns), the registers at
-the ports lie within 0.073 ns of the mean arrival of their clock, and the
-clock slew at the typical corner is at most 88 ps. The slack of both modes
+The skew over all registers is 0.177 ns (A0 0.183 ns), the registers at
+the ports lie within 0.075 ns of the mean arrival of their clock, and the
+clock slew at the typical corner is at most 68 ps. The slack of both modes
 is listed in the following table, in ns, setup and hold.
 
 =================  ================  =================
 Corner             ``func``          ``shift``
 =================  ================  =================
-slow_1p08V_125C    +0.770, +0.326    +27.181, +0.326
-typ_1p20V_25C      +1.684, +0.193    +28.252, +0.193
-fast_1p32V_m40C    +2.148, +0.100    +28.858, +0.100
+slow_1p08V_125C    +0.854, +0.326    +27.374, +0.326
+typ_1p20V_25C      +1.839, +0.198    +28.360, +0.198
+fast_1p32V_m40C    +2.256, +0.095    +28.916, +0.095
 =================  ================  =================
 
-The same run gave 28.36 mW at the typical corner on the workload, 7.13 mW
-of it in the clock tree, and a static IR drop of 0.17% (2.06 mV) on VDD and
-0.15% (1.75 mV) on VSS with ideal supplies on every TopMetal1 pin shape,
+The same run gave 28.79 mW at the typical corner on the workload, 7.47 mW
+of it in the clock tree, and a static IR drop of 0.17% (2.01 mV) on VDD and
+0.15% (1.80 mV) on VSS with ideal supplies on every TopMetal1 pin shape,
 which leaves 1.83% and 1.85% of the 2% to the chip.
 
 10.6 View sessions
 ------------------
 
-The view sessions of ``make views-b0`` at commit ``75cfc5a`` gave the
+The view sessions of ``make views-b0`` at commit ``c65c587`` gave the
 figures below on the signed-off layout. Setup and hold slack of mode
 ``func`` are listed in the following table, in ns, beside A0's.
 
 =================  ==============  ==============
 Corner             B0 views        A0 views
 =================  ==============  ==============
-slow_1p08V_125C    +0.811, +0.316  +0.597, +0.242
-typ_1p20V_25C      +1.713, +0.168  +1.777, +0.155
-fast_1p32V_m40C    +2.157, +0.092  +2.223, +0.095
+slow_1p08V_125C    +0.853, +0.308  +0.597, +0.242
+typ_1p20V_25C      +1.848, +0.168  +1.777, +0.155
+fast_1p32V_m40C    +2.248, +0.092  +2.223, +0.095
 =================  ==============  ==============
 
 The clock-to-output of the timing models at 20 fF of the views at commit
@@ -620,9 +620,8 @@ Output             B0 slow, typ, fast       A0 slow, typ, fast
 10.7 Known limits of B0
 -----------------------
 
-- B0's ``clk_core`` insertion delay (1.856 ns at the slow corner) and
-  skew (0.193 ns) exceed A0's (1.788 and 0.183 ns), so the chip's clock
-  balance must take B0's figures. Its gated registers wait for their
+- B0's ``clk_core`` insertion delay (1.856 ns at the slow corner) exceeds
+  A0's (1.788 ns), so the chip's clock balance must take B0's figures. Its gated registers wait for their
   gates, and the lanes' nested gates set the tree's depth (*Layout of
   revision B0*, section 7).
 - The clock-to-output table of section 10.6 comes from an earlier B0

@@ -46,7 +46,7 @@ ADDED = [
     ("setup repair",       r"^(rebuffer|split|clone|gate_clone)\d+$"),
     ("slew and load",      r"^(fanout|load_slew|max_cap|max_length|wire)\d+$"),
 ]
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|delaybuf|sram_clock_)")
+CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|delaybuf|sram_clock_|clock_split_)")
 SRAM_LEAD = re.compile(r"^sram_clock_")
 SHARED = {"scan-enable tree", "reset tree"}
 

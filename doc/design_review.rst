@@ -275,7 +275,7 @@ following table, in which a bare target name is a make target.
 
 The results of the checks that cover these findings are listed in the
 following table. The sign-off figures come from the sign-off run of B0 at
-commit 912f1a4 (``signoff run signoff/rscp_b0.toml --record``, excerpt in
+commit 9c39800 (``signoff run signoff/rscp_b0.toml --record``, excerpt in
 ``runs/signoff_b0.txt``), which gives SIGNOFF PASS, the own checks of the
 layout from ``make b0-check b0-check-final b0-check-routed b0-scan-flush
 b0-eq`` on that layout, and the RTL checks from the B0 bench targets at
@@ -284,7 +284,7 @@ commits afbc859 and f77a1b4.
 ==============================  ==============================================  ========
 Check                           Result                                          Status
 ==============================  ==============================================  ========
-Power on the workload           29.69 mW at the typical corner, goal 36.0 mW    pass
+Power on the workload           28.79 mW at the typical corner, goal 36.0 mW    pass
                                 (A0 44.33 mW, ``runs/power_b0.rst``)
 Clocked core flops per          1,398.4 of 8,381 against A1's 3,098.1 of        pass
 workload cycle                  8,355 (``make b0-gate-duty``)
@@ -298,21 +298,21 @@ Four-state check                0 unknown control outputs, 0 unknown macro      
 Mutants                         28 of 30 and 18 of 20 caught; survivor 104      pass
                                 (an ARM during the last DwPTS chip) listed
                                 in ``signoff/pending``
-Setup at the slow corner        +0.920 ns (A0 +0.662 ns), 0.5 ns kept for a     pass
+Setup at the slow corner        +0.854 ns (A0 +0.662 ns), 0.5 ns kept for a     pass
                                 metal-only change
-Utilization                     52.4% routed (1,150,674 um2), regions within    pass
-                                58.2%
-Spare cells                     3.22%, 170 groups, spare flops ungated          pass
+Utilization                     52.0% routed (1,142,784 um2), regions within    pass
+                                57.7%
+Spare cells                     3.24%, 170 groups, spare flops ungated          pass
 Monitor window                  28.8 x 28.8 um, no Metal4, Metal5, TopMetal1    pass
                                 or via shape in the GDS, open in the abstract
 Drop-in against A0              outline, 247 pins and 140 supply shapes equal   pass
-``clk_core`` insertion, skew    2.189 ns and 0.238 ns at the slow corner,       open
-                                over A0's 1.788 and 0.183 ns
-                                (``signoff/pending``)
+``clk_core`` insertion, skew    1.856 ns at the slow corner, over A0's 1.788    open
+                                ns (``signoff/pending``); skew 0.177 ns,
+                                within A0's 0.183 ns
 ==============================  ==============================================  ========
 
-G2 is fixed by the tree's structure, but B0's insertion delay and skew
-stay over A0's, because each gated register waits for its gate and the
+G2 is fixed by the tree's structure, but B0's insertion delay stays
+0.068 ns over A0's, because each gated register waits for its gate and the
 lanes' nested gates set the deepest branch (``runs/b0_layout.rst``
 section 3). The bench of B0 is A1's and is locked, so no new run covers
 G4 beyond the host loads of the spectra that every run makes.

@@ -1532,26 +1532,26 @@ floorplan on. The abstract leaves it open on those layers and their vias.
 14.7 Clock tree and layout figures
 ----------------------------------
 
-The tree is built of buffers only, and every gate drives a subtree of its
-own. Each leaf on the free-running clock that drives registers alone is
-sized to the smallest buffer that reaches the latest arrival any leaf can
-reach, within 0.15 ns of slew at the slow corner. The figures of B0's
-signed-off layout (commit 912f1a4) are listed in the following table.
+The tree is built of buffers only, with a skew limit of 0.25 ns, and every
+gate drives a subtree of its own. A clock net that ends above the fanout
+limit of 8 after the SRAM taps is split by place into groups of 8. The
+figures of B0's signed-off layout (commit 9c39800) are listed in the
+following table.
 
 ==================================  ==========================  ==========================
 Figure                              A0                          B0
 ==================================  ==========================  ==========================
-Power on the workload, typical      44.33 mW                    29.69 mW
-Clock-tree buffers                  12.80 mW                    7.87 mW
+Power on the workload, typical      44.33 mW                    28.79 mW
+Clock-tree buffers                  12.80 mW                    6.93 mW
 Always-clocked flops                2,676                       989
-``clk_core`` insertion, slow        1.788 ns                    2.189 ns
-``clk_core`` skew, slow             0.183 ns                    0.238 ns
-Setup, func, slow corner            +0.662 ns                   +0.920 ns
-Hold, fast corner                   +0.102 ns                   +0.096 ns
-Routed utilization                  52.9%                       52.4%
-Placed cells                        69,634                      68,298
+``clk_core`` insertion, slow        1.788 ns                    1.856 ns
+``clk_core`` skew, slow             0.183 ns                    0.177 ns
+Setup, func, slow corner            +0.662 ns                   +0.854 ns
+Hold, fast corner                   +0.102 ns                   +0.095 ns
+Routed utilization                  52.9%                       52.0%
+Placed cells                        69,634                      68,398
 ==================================  ==========================  ==========================
 
-The insertion delay and skew are over A0's, where the plan keeps them
-within A0's, because each gated register waits for its gate and the lanes'
-nested gates are the deepest branch. The timing models of B0 carry them.
+The insertion delay is 0.068 ns over A0's, where the plan keeps it within
+A0's, because each gated register waits for its gate and the lanes'
+nested gates are the deepest branch. The timing models of B0 carry it.

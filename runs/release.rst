@@ -53,7 +53,68 @@ equivalence with the patched RTL, final, routed, scan flush) all passed.
 The excerpts of the two sign-off runs are ``runs/signoff_a0.txt`` and
 ``runs/signoff_a1.txt``. Release 1.0 is this commit, 3ca7d06.
 
-4. Not run
+4. Release 1.1, commit e42d1e5
+------------------------------
+
+Release 1.1 adds revision B0 to A0 and A1. Its run is ``make signoff`` in a
+fresh clone of commit e42d1e5 with an empty build folder and an empty HOME.
+The target builds A0 and A1 as for release 1.0, compares both layouts with
+release 1.0's (``make release-layouts``), builds their views, then
+synthesizes B0, builds it to its GDS, runs the sign-off command on
+``signoff/rscp_b0.toml`` and B0's own checks, and builds and checks B0's
+views. The run took 2,147 s and passed every part::
+
+    SIGNOFF PASS rscp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rscp_a1: 31 passed; not applicable: rebuilt, levels, faults
+    release layouts: all equal
+    views check a0: all passed
+    views check a1: all passed
+    SIGNOFF PASS rscp_b0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    views check b0: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    signoff: A0 exit 0, A1 exit 0, release 1.0 layouts exit 0, views exit 0, B0 exit 0, B0 views exit 0
+
+All three sign-off runs passed their record check. A0 and A1 gave release
+1.0's figures, and their layouts equal release 1.0's. B0's layout is that of
+the flow of commit 912f1a4 (final DEF SHA-256 08e2240c...), and its
+figures equal the recorded run at that commit: 29.69 mW, setup +0.920 ns
+at the slow corner and hold +0.096 ns at the fast corner, ``clk_core``
+insertion 2.189 ns and skew 0.238 ns, 52.4% routed. B0's own checks
+(floorplan, pins and window, utilization, keep-out and cell count, scan
+flush of 9 chains, equivalence of the routed netlist, four-state check
+with 0 unknown controls and macro pins) all passed.
+
+The release bars were then run on the three revisions of that build,
+each with a folder of its own (section 6).
+
+5. Runs after release 1.1
+-------------------------
+
+After commit e42d1e5, B0's clock tree was built with the skew limit of
+0.25 ns that the tree builder asks for, and clock nets over the fanout
+limit were split (commits 79c3506, 3d09a81 and 9c39800,
+``runs/b0_layout.rst``). Its sign-off run at 9c39800 gives SIGNOFF PASS
+with 28.79 mW, ``clk_core`` insertion 1.856 ns and skew 0.177 ns, and
+52.0% routed. That layout has not been through a clean ``make signoff``.
+
+A clean ``make signoff`` of commit 5714e3d, which carries that tree, passed
+A0's sign-off and own checks, A1's sign-off and the release bars of A0
+(``signoff run signoff/rscp.toml --release``, SIGNOFF PASS, 603 s), and
+then stopped when the machine's disk filled up during A1's equivalence
+step, so every later part failed on writing files::
+
+    mkdir: cannot create directory 'build/b0': No space left on device
+    signoff: A0 exit 0, A1 exit 2, release 1.0 layouts exit 0, views exit 2, B0 exit 2, B0 views exit 2
+
+The run decides nothing about the design. An earlier clean run of commit
+7725042 was stopped by hand after A0's sign-off passed, when the B0 tree
+was about to change.
+
+6. Release bars of release 1.1
+------------------------------
+
+RELEASE_BARS_TABLE
+
+7. Not run
 ----------
 
 The kit's extra DRC rules and the density check are not run, as in every

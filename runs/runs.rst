@@ -45,6 +45,9 @@ release 1, A0 and A1  e720121    sign-off        +0.662  0       0.102  3       
 release 2, A0 and A1  3ca7d06    sign-off        +0.662  0       0.102  3         0        1.163        release.rst
 release bars A0       c506f4a    sign-off        +0.662  0       0.102  3         0        1.163        release_bars.rst
 release bars A1       c506f4a    sign-off        +0.346  0       0.102  n/a       0        1.163        release_bars.rst
+release 1.1, A0       e42d1e5    sign-off        +0.662  0       0.102  3         0        1.163        release.rst
+release 1.1, B0       e42d1e5    sign-off        +0.920  0       0.096  5         0        1.151        release.rst
+release run 5714e3d   5714e3d    A1 own checks   +0.346  0       0.102  n/a       n/a      1.163        release.rst
 B0 gating             afbc859    synthesis       -1.06   n/a     n/a    n/a       n/a      0.864        b0_gating.rst
 B0 clock trees        work tree  final           +0.59   0       n/a    6-13      0        1.138-1.156  b0_layout.rst
 B0 sign-off 1         24ba1a6    sign-off        +1.047  0       0.110  n/a       0        1.145        b0_layout.rst
@@ -81,3 +84,7 @@ The B0 clock-tree row covers the scratch layouts of ``runs/b0_layout.rst``
 B0 sign-off failed crossings (two spare flops on the raw core reset) and
 record, the fourth failed fanout on two clock nets, and the others give
 SIGNOFF PASS (``runs/b0_layout.rst``).
+Release 1.1 is the clean ``make signoff`` of commit e42d1e5, with A1's
+figures equal to release 1.0's and B0's to its sign-off at 912f1a4. The
+clean run of 5714e3d stopped in A1's own checks when the disk filled up
+(``runs/release.rst`` sections 4 and 5).

@@ -9,11 +9,16 @@ measured cell from the residual before the next. It is one hard block,
 `rscp`, in IHP SG13G2 at 138.24 MHz, with 12 SRAM macros, an AHB-Lite slave
 for control and a valid/ready result port.
 
-The block ships in two revisions. A0 is the base layout. A1 is a metal-only
-respin of A0 with two changes: the residual subtractor rounds to nearest
-instead of truncating, and a sticky correlator-saturation flag joins
-`STATUS` and `INT_MASK` as bit 7. A1 keeps every cell of A0 in its place
-and differs from it only on Metal1 and above.
+The block ships in three revisions. A0 is the base layout. A1 is a
+metal-only respin of A0 with two changes: the residual subtractor rounds to
+nearest instead of truncating, and a sticky correlator-saturation flag
+joins `STATUS` and `INT_MASK` as bit 7. A1 keeps every cell of A0 in its
+place and differs from it only on Metal1 and above. B0 is the next
+full-layer revision for the following chip. It has A1's function, keeps
+A0's outline, pins, supply straps and keep-out so that it drops into the
+same place, clock-gates every register group by the condition under which
+it loads, and opens a process-monitor window in the keep-out on Metal4,
+Metal5 and TopMetal1.
 
 ![Floorplan of rscp A0: SRAM macros, process-monitor keep-out, standard-cell density and pins by group](runs/rscp_a0.png)
 
@@ -21,56 +26,82 @@ and differs from it only on Metal1 and above.
 drawn by `make floorplan-picture` from the final DEF of the release
 build. Pins are marked outside the edge they stand on.*
 
-Both revisions give **SIGNOFF PASS**: A0 on the layout of commit
-`b30e252` and A1 on the ECO of that layout at commit `f9431bf`. Release
-1.0 is commit `3ca7d06`, where `make signoff` from a clean checkout
-rebuilt both revisions, gave SIGNOFF PASS for both with the
-same figures, and passed every own check and view check
-([runs/release.rst](runs/release.rst), excerpts in
-[runs/signoff_a0.txt](runs/signoff_a0.txt) and
-[runs/signoff_a1.txt](runs/signoff_a1.txt)). The RTL of A0 is frozen at
-commit `b815799`, and A1's RTL is that RTL with the patches in `eco/`.
+![Floorplan of rscp B0: the same macros, keep-out and pins, with the monitor window inside the keep-out](runs/rscp_b0.png)
+
+*Revision B0 (layout of commit `9c39800`), drawn the same way. The small
+square inside the keep-out is the monitor window.*
+
+All three revisions give **SIGNOFF PASS**: A0 on the layout of commit
+`b30e252`, A1 on the ECO of that layout at commit `f9431bf`, and B0 on its
+own layout at commit `9c39800`. Release 1.0 (A0 and A1) is commit
+`3ca7d06`, where `make signoff` from a clean checkout rebuilt both
+revisions and gave SIGNOFF PASS for both with the recorded figures
+([runs/release.rst](runs/release.rst)); the release bars
+(`signoff run --release`) pass on both
+([runs/release_bars.rst](runs/release_bars.rst)). Release 1.1 (A0, A1
+and B0) is commit `e42d1e5`, where `make signoff` from a clean checkout
+built and signed off all three revisions and passed every own check and
+view check, with B0 at 29.7 mW, `clk_core` insertion 2.189 ns and skew
+0.238 ns ([runs/release.rst](runs/release.rst) sections 4 and 6). After
+release 1.1, B0's clock tree was rebuilt with a wider skew limit (commit
+`9c39800`): that layout signs off at 28.8 mW with an insertion delay of
+1.856 ns and a skew of 0.177 ns, and the table below gives it, but it has
+not yet been through a clean release run. The RTL of A0 is frozen at
+commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, and
+B0's is A1's with the patches in `b0/`.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran on. "Sign-off
-A0" is `signoff run signoff/rscp.toml --record` on commit `b30e252`, and
+A0" is `signoff run signoff/rscp.toml --record` on commit `b30e252`,
 "sign-off A1" is `signoff run signoff/rscp_a1.toml --record` on commit
-`f9431bf`. Slack is given at the slow, typical and fast corners in that
-order, and TNS is 0 in every mode and corner of both revisions.
+`f9431bf`, and "sign-off B0" is `signoff run signoff/rscp_b0.toml
+--record` on commit `9c39800` (excerpts in
+[runs/signoff_a0.txt](runs/signoff_a0.txt),
+[runs/signoff_a1.txt](runs/signoff_a1.txt) and
+[runs/signoff_b0.txt](runs/signoff_b0.txt)). Slack is given at the slow,
+typical and fast corners in that order, and TNS is 0 in every mode and
+corner of every revision.
 
-| Target | Specification | A0 | A1 | Run, commit |
-|---|---|---|---|---|
-| Setup, func | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty | +0.662 / +1.732 / +2.193 ns | +0.346 / +1.732 / +2.193 ns | sign-off A0, A1 |
-| Setup, shift | +0 | +27.669 / +28.498 / +28.959 ns | same as A0 | sign-off A0, A1 |
-| Hold, func and shift | +0, 0.05 ns uncertainty | +0.246 / +0.175 / +0.102 ns | +0.246 / +0.175 / +0.102 ns | sign-off A0, A1 |
-| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 | A0's placement | `make place`, c62a75c |
-| Die area | at most 3,171,400 um2 | 2,056.32 x 1,542.24 um, 3,171,340 um2 | same outline (frozen) | sign-off A0, A1 |
-| Utilization | 53% within one point | 52.9% routed | 52.9% | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a |
-| Region utilization | within 60% | 58.7% at most | 58.7% at most | same |
-| Estimation of one set | at most 26,000 cycles | 20,660 (workload) | 20,660 | sign-off A0, A1 (bench) |
-| Estimation, every cell reloading its slice | at most 26,000 cycles | 36,268 spread, 36,256 worst (**missed**, as derived for over two reloads a stream) | not run on A1 | bench `spread`, `worst`, 602befc ([runs/throughput.rst](runs/throughput.rst)) |
-| Whole set | at most 120,000 cycles | 29,013 (workload), 44,609 (worst) | 29,013 | sign-off A0, A1; bench `worst`, 602befc |
-| Four sets in a subframe | fit | 280,436 of 608,256 cycles in the worst case | same cycle counts | [runs/throughput.rst](runs/throughput.rst), 602befc |
-| Placed cells | estimate about 31,000; planned 70,100 within 4% | 69,634 | 69,634 (no cell added) | `make check-routed`, c62a75c; `make a1-signoff-own`, 722606a |
-| Spare cells | 3%, every logic cell within 100 um | 3.16%, 94.5 um | 21 spares used: 4 for rounding, 17 for the flag (limit 30 each) | `make signoff-own`, c62a75c; [eco/spare_usage.rst](eco/spare_usage.rst) |
-| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | 0 shapes | `make check-routed`, c62a75c; `make a1-signoff-own`, 722606a |
-| Static IR drop | within 2% per rail | 0.198% VDD, 0.207% VSS | 0.198% VDD, 0.207% VSS | sign-off A0, A1 |
-| DRC, LVS | clean, no waiver | 0 of 590 rules; LVS clean, 163,806 instances | same | sign-off A0, A1 |
-| Router markers, antennas | none | 0 and 0 | 0 and 0 | sign-off A0, A1 |
-| Equivalence | netlist equal to the RTL | 3,206 of 3,206 points | 3,206 of 3,206 points against the patched RTL | `make eq-place` ([runs/equivalence.rst](runs/equivalence.rst)); `make a1-eq`, 722606a |
-| Change below Metal1 | none in A1 | (base) | 10 of 10 layers below Metal1 equal to A0's; frozen placement, base layers, clock tree, pins and outline: 0 changes | `make a1-check-layers`, 722606a; sign-off A1 |
-| Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | same chains, 0 mismatches | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a |
-| Coverage | 90% lines and branches | 99.83% and 99.21% | 99.84% and 99.22% | sign-off A0, A1 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30, 19 of 20 | sign-off A0, A1 |
-| Power | (reported) | 44.3 mW on the workload (clock 13.2 mW), by class and unit in [runs/power_a0.rst](runs/power_a0.rst) | 44.3 mW | sign-off A0, A1 |
+| Target | Specification | A0 | A1 | B0 | Run, commit |
+|---|---|---|---|---|---|
+| Power on the workload, typical | B0 at most 36.0 mW | 44.3 mW (clock 13.2 mW) | 44.3 mW | **28.8 mW** (clock 7.5 mW) | sign-off A0, A1, B0; by class and unit in [runs/power_b0.rst](runs/power_b0.rst) |
+| Setup, func | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty; B0 keeps 0.5 ns for a metal-only change | +0.662 / +1.732 / +2.193 ns | +0.346 / +1.732 / +2.193 ns | +0.854 / +1.839 / +2.256 ns | sign-off A0, A1, B0 |
+| Setup, shift | +0 | +27.669 / +28.498 / +28.959 ns | same as A0 | +27.374 / +28.360 / +28.916 ns | sign-off A0, A1, B0 |
+| Hold, func and shift | +0, 0.05 ns uncertainty | +0.246 / +0.175 / +0.102 ns | +0.246 / +0.175 / +0.102 ns | +0.326 / +0.198 / +0.095 ns | sign-off A0, A1, B0 |
+| `clk_core` insertion and skew, slow | B0 within A0's | 1.788 ns, 0.183 ns | same as A0 | 1.856 ns (**over A0's**), 0.177 ns | sign-off A0, B0 ([runs/b0_layout.rst](runs/b0_layout.rst)) |
+| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 | A0's placement | 0.00 ns, TNS 0 | `make place`, c62a75c; `make b0-place`, 9c39800 |
+| Die area | at most 3,171,400 um2 | 2,056.32 x 1,542.24 um, 3,171,340 um2 | same outline (frozen) | A0's outline | sign-off A0, A1, B0 |
+| Utilization | 53% within one point | 52.9% routed | 52.9% | 52.0% (1,142,784 um2) | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a; `make b0-check-final`, 9c39800 |
+| Region utilization | within 60% | 58.7% at most | 58.7% at most | 57.7% at most | same |
+| Drop-in for A0 | B0: outline, every pin and supply pin equal to A0's | (reference) | (frozen) | equal (247 pins, 140 supply shapes) | `make b0-check`, `make views-b0`, 9c39800 |
+| Monitor window | B0: at least 20 x 20 um free of Metal4, Metal5, TopMetal1 | none (known limit) | none | 28.8 x 28.8 um at x 705.6, y 756.0 um, no shape in the GDS, open in the abstract | `make b0-check-routed`, `make views-b0`, 9c39800 |
+| Estimation of one set | at most 26,000 cycles | 20,660 (workload) | 20,660 | 20,660, every run equal to A1's | sign-off A0, A1, B0 (bench); `make b0-compare` |
+| Estimation, every cell reloading its slice | at most 26,000 cycles | 36,268 spread, 36,256 worst (**missed**, as derived for over two reloads a stream) | 36,256 worst | 36,256 worst | bench `spread`, `worst`, 602befc ([runs/throughput.rst](runs/throughput.rst)); `make b0-compare` |
+| Whole set | at most 120,000 cycles | 29,013 (workload), 44,609 (worst) | 29,013 | 29,013, 44,609 | sign-off A0, A1, B0; bench `worst` |
+| Placed cells | planned 70,100 within 4% (B0 68,700) | 69,634 | 69,634 (no cell added) | 68,398 | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800 |
+| Spare cells | 3%, every logic cell within 100 um | 3.16%, 94.5 um | 21 spares used: 4 for rounding, 17 for the flag (limit 30 each) | 3.24%, 170 groups | `make signoff-own`, c62a75c; [eco/spare_usage.rst](eco/spare_usage.rst); `make b0-check-final`, 9c39800 |
+| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | 0 shapes | 0 shapes | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800 |
+| Static IR drop | within 2% per rail | 0.198% VDD, 0.207% VSS | 0.198% VDD, 0.207% VSS | 0.17% VDD, 0.15% VSS | sign-off A0, A1, B0 |
+| DRC, LVS | clean, no waiver | 0 of 590 rules; LVS clean, 163,806 instances | same | 0 of 590 rules; LVS clean | sign-off A0, A1, B0 |
+| Router markers, antennas | none | 0 and 0 | 0 and 0 | 0 and 0 | sign-off A0, A1, B0 |
+| Equivalence | netlist equal to the RTL | 3,206 of 3,206 points | 3,206 of 3,206 points against the patched RTL | 3,308 of 3,308 points, placed and routed | `make eq-place`; `make a1-eq`, 722606a; `make b0-eq-place b0-eq`, 9c39800 |
+| Change below Metal1 | none in A1 | (base) | 10 of 10 layers below Metal1 equal to A0's; frozen placement, base layers, clock tree, pins and outline: 0 changes | (full-layer) | `make a1-check-layers`, 722606a; sign-off A1 |
+| Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | same chains, 0 mismatches | 8 x 1,089-1,090 and 112 flops, 0 mismatches | `make signoff-own`, c62a75c; `make b0-scan-flush`, 9c39800 |
+| Coverage | 90% lines and branches | 99.83% and 99.21% | 99.84% and 99.22% | 99.84% and 99.21% | sign-off A0, A1, B0 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off A0, A1, B0 |
+| Gates held open | B0: each gate's assertion fires | - | - | 15 of 15 enable nets (34 gates) caught | `make b0-gate-open` ([runs/b0_gating.rst](runs/b0_gating.rst)) |
+
+The sign-off figures of A0 and B0 side by side, insertion delay per clock
+and corner included, are in [runs/b0_compare.rst](runs/b0_compare.rst).
 
 ## Closed and open
 
 Closed:
 
-- Both revisions sign off at every target, with the die-area goal in the
-  locked limits, and their own checks pass (`make signoff`).
+- All three revisions sign off at every target of the locked limits, B0's
+  power goal of 36.0 mW included, and their own checks pass
+  (`make signoff`).
 - The planned size is 70,100 placed cells within 4%, derived per unit from
   the measured synthesis and per layout class in section 8.6 of the
   specification. The first estimate of about 31,000 left out that the
@@ -86,27 +117,55 @@ Closed:
   ([runs/a1_eco.rst](runs/a1_eco.rst)), with its spare-usage list in
   [eco/spare_usage.rst](eco/spare_usage.rst), generated by
   `flow/spare_usage.py`.
-- The hand-off views of both revisions (`make views`) and the notes for
-  the chip team ([doc/integration.rst](doc/integration.rst)).
+- A0's power went 35% to flops clocked every cycle and 29% to the clock
+  tree ([runs/power_a0.rst](runs/power_a0.rst)). B0 gates capture,
+  estimator control, order, spectra, the lanes' tap stages, the SRAM read
+  registers and the bridge (34 gates, specification section 14), which
+  takes the always-clocked flops from 2,676 to 989 and the workload's power
+  from 44.3 to 28.8 mW, with every bench run equal to A1's
+  ([runs/b0_gating.rst](runs/b0_gating.rst),
+  [runs/b0_layout.rst](runs/b0_layout.rst)).
+- The rebuilt A0 and A1 layouts equal release 1.0's
+  (`make release-layouts` in `make signoff`), and CI holds A0's RTL, A1's
+  patches and the testbench to release 1.0's manifest
+  (`make release-sources`, [runs/release_checks.rst](runs/release_checks.rst)).
+- The hand-off views of all three revisions (`make views`,
+  `make views-b0`) and the notes for the chip team
+  ([doc/integration.rst](doc/integration.rst)).
 
 Open:
 
+- Release 1.1 (commit `e42d1e5`) holds B0's layout of the flow of commit
+  `912f1a4`. The layout of `9c39800`, whose tree is earlier and less
+  skewed, has passed its sign-off run and own checks but not a clean
+  `make signoff`: the one started at `5714e3d` stopped when the disk of
+  the machine filled up ([runs/release.rst](runs/release.rst) section 5).
+- B0's `clk_core` insertion delay at the slow corner, 1.856 ns, is
+  0.068 ns over A0's 1.788 ns, where the plan keeps it within A0's (its
+  skew, 0.177 ns, is within A0's 0.183 ns). Each gated register waits for
+  its gate, and the lanes' nested gates set the deepest branch. The tree
+  attempts are recorded in [runs/b0_layout.rst](runs/b0_layout.rst); the
+  chip's tree must use B0's timing models.
+- B0's routed utilization, 52.0% (1,142,784 um2), is 784 um2 inside the
+  52 to 54% window, within the scatter of one layout against another.
 - Sets in which every cell reloads its slice take 36,256 estimation cycles,
-  over the 26,000-cycle goal. The workload that the goal is judged on
-  takes 20,660, and four worst-case sets still fit the subframe.
-- Sign-off's `rtl` check proves 28,054 of its 28,427 compare points on A0
-  (28,061 of 28,433 on A1). The other 373, the radix-4 products and
-  multi-row sums of the energy unit (78) and of the estimator lanes (295),
-  rest on 64 random runs of 20,000 cycles there, while the project's own
-  equivalence step and sign-off's `equiv` check prove every point. An RTL
-  with written-out carry-save trees proves all 28,427 points, but adds 9%
-  of cells and 1.8 points of placed utilization to the frozen RTL, so it
-  was not taken ([runs/equivalence.rst](runs/equivalence.rst)).
-- Five mutant survivors stay in `signoff/pending`, each with its argument.
-  Four are caught by bound RTL assertions in `make xcheck`, which the
-  sign-off bench cannot carry, because it may not reach inside the design.
+  over the 26,000-cycle goal, in every revision. The workload that the goal
+  is judged on takes 20,660, and four worst-case sets still fit the
+  subframe.
+- Sign-off's `rtl` check proves all but 373 (A0), 372 (A1) and 362 (B0)
+  compare points; those, the radix-4 products and multi-row sums of the
+  energy unit and of the estimator lanes, rest on 64 random runs of 20,000
+  cycles there, while the project's own equivalence step and sign-off's
+  `equiv` check prove every point. An RTL with written-out carry-save
+  trees proves every point but adds 9% of cells, so it was not taken
+  ([runs/equivalence.rst](runs/equivalence.rst)).
+- Mutant survivors stay in `signoff/pending`, each with its argument: five
+  of A0 and A1, and four of B0, of which one (an ARM during the last DwPTS
+  chip) is a case that no run of the locked testbench makes.
 - A1 costs 0.32 ns of setup margin: a drive-1 spare NAND2 drives the
   0.12 pF carry net of lane 0 that a drive-2 NOR2 drove in A0.
+- The process monitor in A0's and A1's keep-out has no assured path to
+  TopMetal2 (known limit in the integration notes); B0 fixes it.
 - No chip-level flow has read the views yet.
 
 ## Repository
@@ -115,13 +174,14 @@ Open:
 |---|---|
 | `rtl/` | Verilog of A0, one module per file, top `rscp` (frozen) |
 | `eco/` | A1 patches to the RTL, model and testbench, the A1 testbench parts, the spare-usage list |
+| `b0/` | B0 patches to A1's RTL (clock gating), B0's build, bench comparison, gate and four-state checks |
 | `tb/` | top-level testbench, bound assertions, four-state check, scan flush |
 | `model/` | bit-exact reference model, case generator, model tests |
 | `tests/cases/` | generated stimulus and expected records |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks |
+| `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks; `flow/b0/` B0's steps and checks |
 | `tools/` | tool-specific include, synthesis script and hooks ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configurations of A0 and A1, locked limits, open items |
+| `signoff/` | sign-off configurations of A0, A1 and B0, locked limits, open items |
 | `release/` | manifest of release 1.0 (sources, layout hashes) and the checks against it |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, sign-off excerpts, recorded figures, pictures |
@@ -132,24 +192,33 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model tests, the testbench with coverage and mutants through
-the sign-off command, the A1 model tests and testbench on the patched RTL,
-the four-state check, synthesis, the layout through placement with its
+It checks the released sources against release 1.0's manifest, runs the
+model tests, the testbench with coverage and mutants through the sign-off
+command, the A1 model tests and testbench on the patched RTL, the
+four-state check, synthesis, the layout through placement with its
 floorplan check, the scan flush, the equivalence of the placed netlist with
-the RTL, and the early sign-off of the placed layout.
+the RTL and the early sign-off of the placed layout, and then B0's part:
+A1's testbench runs on B0's RTL held line by line to A1's runs, B0's
+four-state check, each clock gate held open in a copy, and B0's layout
+through placement with its floorplan, pin and window check, equivalence
+and early sign-off.
 
-`make signoff` builds both revisions from a clean checkout: A0 from
+`make signoff` builds every revision from a clean checkout: A0 from
 synthesis to GDS with the sign-off command on `signoff/rscp.toml` and the
 own checks (`check`, `check-final`, `check-routed`, `xcheck`, `scan-flush`
 on the final netlist), then the A1 ECO from A0's routed database to its GDS
 with the sign-off command on `signoff/rscp_a1.toml` and its own checks
 (utilization, cell count, keep-out, the layers below Metal1 against A0,
-equivalence with the patched RTL, scan flush), then `make views`. Each
-sign-off run leaves its log and a short excerpt beside its folder in
-`build/signoff/`. `make views` writes GDS, LEF, Liberty and SPEF for three
-corners, the netlist, one self-contained SDC per mode and, for A1, the
-spare-usage list into `build/views/a0` and `build/views/a1`, and checks each
-view against its layout.
+equivalence with the patched RTL, scan flush), the comparison of both
+layouts with release 1.0, and `make views`; then B0 from its own synthesis
+to GDS with the sign-off command on `signoff/rscp_b0.toml`, its own checks
+(floorplan, pins and window, utilization, keep-out, cell count, scan
+flush, equivalence, four-state) and `make views-b0`. Each sign-off run
+leaves its log and a short excerpt beside its folder in `build/signoff/`
+(B0's in `build/b0/signoff/`). The views are GDS, LEF, Liberty and SPEF for
+three corners, the netlist, one self-contained SDC per mode and, for A1,
+the spare-usage list, in `build/views/a0`, `a1` and `b0`, each checked
+against its layout; B0's abstract opens the monitor window.
 
 The project needs the synthesis, layout, simulation and equivalence tools
 named in [tools/README.rst](tools/README.rst), OpenROAD for pictures,

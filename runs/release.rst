@@ -112,7 +112,27 @@ was about to change.
 6. Release bars of release 1.1
 ------------------------------
 
-RELEASE_BARS_TABLE
+The release bars (``signoff run CONFIG --release``) were run on the three
+revisions of the release 1.1 build, each with a folder of its own. The
+following table gives the results.
+
+========  ================================================  =======  ======  =======
+Revision  Command                                           Verdict  Passed  Time
+========  ================================================  =======  ======  =======
+A0        ``signoff run signoff/rscp.toml --release``       PASS     30      985 s
+A1        ``signoff run signoff/rscp_a1.toml --release``    PASS     31      1,018 s
+B0        ``signoff run signoff/rscp_b0.toml --release``    PASS     30      1,582 s
+========  ================================================  =======  ======  =======
+
+Each reproduced its revision's figures (B0: 29.69 mW, setup +0.920 ns,
+hold +0.096 ns), and the record check passed in all three. B0's excerpt is
+``runs/release_bars_b0.txt``. The first A0 and A1 runs were killed by the
+machine's out-of-memory handler while four sign-off runs shared it, and
+were run again; a third clean ``make signoff``, of commit a2238d0, was
+stopped by hand for the same reason. In B0's run, which shared the machine
+with them, the rtl check left 777 of 28,511 compare points to random
+cycles against 362 in its recorded run, because its proofs have a time
+limit.
 
 7. Not run
 ----------

@@ -41,7 +41,7 @@ revisions and gave SIGNOFF PASS for both with the recorded figures
 ([runs/release_bars.rst](runs/release_bars.rst)). Release 1.1 (A0, A1
 and B0) is commit `e42d1e5`, where `make signoff` from a clean checkout
 built and signed off all three revisions and passed every own check and
-view check, with B0 at 29.7 mW, `clk_core` insertion 2.189 ns and skew
+view check, and the release bars pass on all three, with B0 at 29.7 mW, `clk_core` insertion 2.189 ns and skew
 0.238 ns ([runs/release.rst](runs/release.rst) sections 4 and 6). After
 release 1.1, B0's clock tree was rebuilt with a wider skew limit (commit
 `9c39800`): that layout signs off at 28.8 mW with an insertion delay of

@@ -15,6 +15,7 @@ include flow/records.mk
 include b0/b0.mk
 include flow/b0.mk
 include flow/b0_views.mk
+include l4/l4.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -16,6 +16,7 @@ include b0/b0.mk
 include flow/b0.mk
 include flow/b0_views.mk
 include l4/l4.mk
+include flow/l4.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

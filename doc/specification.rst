@@ -1555,3 +1555,220 @@ Placed cells                        69,634                      68,398
 The insertion delay is 0.068 ns over A0's, where the plan keeps it within
 A0's, because each gated register waits for its gate and the lanes'
 nested gates are the deepest branch. The timing models of B0 carry it.
+
+15. Derivative L4
+=================
+
+Derivative L4 is revision B0 at ``LANES`` = 4, for another chip. It has
+B0's function, ports, registers, clocks, modes, constraints, port budgets
+and clock gating. Four lanes take one stream each, so the estimator needs
+one round instead of two, and a set in which every cell reloads its slice
+is estimated in 18,146 cycles instead of 36,256, within the goal of 26,000
+cycles (section 4.4). L4 does not replace A0, A1 or B0 on their chip,
+because its outline and pin positions are its own. The sign-off level is
+``rscp_l4``, configured in ``signoff/rscp_l4.toml``, which includes the
+locked limits ``signoff/rscp_l4.limits.toml`` and the shared settings of
+``signoff/rscp_common.toml``. The design description is
+``l4/design_l4.json``. A0, A1 and B0 are released, and L4 changes none of
+their files or build folders.
+
+15.1 Sources and build
+----------------------
+
+L4's sources are B0's copy (section 14.1) with the patches of ``l4/``,
+applied in the order of their names without fuzz. The first,
+``00_lanes.patch``, sets the default of ``LANES`` to 4 in ``rscp``,
+because the testbench overrides no parameter. A later patch is added only
+when a run record of L4 calls for it. The make targets are listed in the
+following table, and each writes into ``build/l4``.
+
+============================  ================================================
+Target                        Result
+============================  ================================================
+``make l4-src``               ``build/l4/src``, B0's copy with ``l4/*.patch``,
+                              redone only when the content of an input changes.
+                              B0's copy is kept in ``build/l4/src/.base``
+``make l4-synth``             ``build/l4/synth/rscp.v`` at four lanes, with one
+                              NAND2 in each rounding carry
+``make l4-stalls``            the receiver stalls of section 15.4, from A1's
+                              runs with the receiver's ready recorded in every
+                              cycle
+``make l4-model-test``        A1's model tests on the copy
+``make l4-sim``               A1's 12 testbench runs and the register unit
+                              bench on L4's RTL
+``make l4-compare``           each of the 13 runs held line by line to A1's run,
+                              and its cycle counts to the table of section 15.4
+``make l4-signoff-function``  sign-off's lock, design, bench, coverage and
+                              mutants on ``signoff/rscp_l4.toml``
+``make l4-bench``             ``l4-model-test``, ``l4-compare`` and
+                              ``l4-signoff-function``
+``make l4-xcheck``            the four-state check of section 11 on L4's RTL,
+                              with every pin of the 16 macros
+``make l4-gate-open``         each clock gate of section 14.3 held open in a
+                              copy of L4's RTL
+``make l4-gate-duty``         clocked core flops per cycle of the workload run,
+                              B0 against L4
+============================  ================================================
+
+The testbench, its cases and A1's bench parts are locked, and L4 is judged
+by them unchanged. The testbench reads its cases from A1's copy
+``build/a1/src``, so the bench targets stop unless that copy is current and
+its cases equal L4's.
+
+15.2 Function and streams
+-------------------------
+
+Every record, register value and status bit that L4 gives equals A1's and
+B0's. Only the estimation is shorter, and with it ``SET_CYCLES``,
+``TOTAL_CYCLES`` and the time at which the records leave. Lane k takes
+stream k, which is antenna k / 2 and sample phase k mod 2, as listed in the
+following table.
+
+====  ======  =======  =====  ================  ==================
+Lane  Stream  Antenna  Phase  Window copied     Banks
+                              from
+====  ======  =======  =====  ================  ==================
+0     0       0        0      ``cap_mid0``      ``bank0``, ``bank1``
+1     1       0        1      ``cap_mid0``      ``bank2``, ``bank3``
+2     2       1        0      ``cap_mid1``      ``bank4``, ``bank5``
+3     3       1        1      ``cap_mid1``      ``bank6``, ``bank7``
+====  ======  =======  =====  ================  ==================
+
+All four lanes work on the same cell at the same time and take their
+spectra words from one read per cycle. One read of both midamble SRAMs
+holds the chip of every stream, and lane k takes bits 24k up of the 96-bit
+word, so the four windows are copied together in one pass of 258 cycles.
+Each lane processes its one stream, cell by cell in rank order, with the
+slice rule of section 4.3.
+
+15.3 Memories
+-------------
+
+L4 holds 16 macros, the eight single-port macros of section 5.1 and eight
+banks, two for each lane. Lane k owns ``bank[2k]`` as its bank A and
+``bank[2k+1]`` as its bank B, with the maps of section 5.3. The
+instances and their paths in the netlist of ``make l4-synth`` are listed in
+the following table.
+
+============  ================================  ================================================
+Instance      Macro                             Path in the netlist
+============  ================================  ================================================
+``cap_mid0``  RM_IHPSG13_1P_256x48_c2_bm_bist   ``u_capture.cap_mid0.u_macro``
+``cap_mid1``  RM_IHPSG13_1P_256x48_c2_bm_bist   ``u_capture.cap_mid1.u_macro``
+``cap_dw0``   RM_IHPSG13_1P_256x48_c2_bm_bist   ``u_capture.cap_dw0.u_macro``
+``cap_dw1``   RM_IHPSG13_1P_256x48_c2_bm_bist   ``u_capture.cap_dw1.u_macro``
+``spec0``     RM_IHPSG13_1P_256x48_c2_bm_bist   ``u_estimator.u_spectra.spec0.u_macro``
+``spec1``     RM_IHPSG13_1P_256x48_c2_bm_bist   ``u_estimator.u_spectra.spec1.u_macro``
+``spec2``     RM_IHPSG13_1P_256x48_c2_bm_bist   ``u_estimator.u_spectra.spec2.u_macro``
+``spec3``     RM_IHPSG13_1P_256x48_c2_bm_bist   ``u_estimator.u_spectra.spec3.u_macro``
+``bank0``     RM_IHPSG13_2P_256x32_c2_bm_bist   ``u_estimator.g_lane[0].u_lane.bank_a.u_macro``
+``bank1``     RM_IHPSG13_2P_256x32_c2_bm_bist   ``u_estimator.g_lane[0].u_lane.bank_b.u_macro``
+``bank2``     RM_IHPSG13_2P_256x32_c2_bm_bist   ``u_estimator.g_lane[1].u_lane.bank_a.u_macro``
+``bank3``     RM_IHPSG13_2P_256x32_c2_bm_bist   ``u_estimator.g_lane[1].u_lane.bank_b.u_macro``
+``bank4``     RM_IHPSG13_2P_256x32_c2_bm_bist   ``u_estimator.g_lane[2].u_lane.bank_a.u_macro``
+``bank5``     RM_IHPSG13_2P_256x32_c2_bm_bist   ``u_estimator.g_lane[2].u_lane.bank_b.u_macro``
+``bank6``     RM_IHPSG13_2P_256x32_c2_bm_bist   ``u_estimator.g_lane[3].u_lane.bank_a.u_macro``
+``bank7``     RM_IHPSG13_2P_256x32_c2_bm_bist   ``u_estimator.g_lane[3].u_lane.bank_b.u_macro``
+============  ================================  ================================================
+
+The four-state check of L4 covers 24 macro ports: port A of each
+single-port macro and both ports of each bank.
+
+15.4 Cycle counts
+-----------------
+
+At four lanes the estimator runs one round of the 10,312 + 1,114 r cycles
+of section 4.4, where r is the number of slice reloads on each stream, and
+its one cycle of hand-off, so it takes the following number of cycles from
+``est_start`` to ``est_done``::
+
+    10,312 + 1,114 r + 1 = 10,313 + 1,114 r
+
+``SET_CYCLES`` adds the 32 record words and three cycles of hand-off, 35
+cycles with ``res_ready`` held high, and every cycle s in which the
+receiver stalls a word::
+
+    SET_CYCLES   = 10,348 + 1,114 r + s
+    TOTAL_CYCLES = SET_CYCLES + 8,360
+
+The 8,360 cycles of correlation, ordering and hand-offs before
+``est_start`` do not depend on the lanes. The testbench counts 7 cycles
+fewer than ``TOTAL_CYCLES`` from the end of the START write to the last
+accepted word, and prints that count as ``FIGURE set_total_cycles`` in the
+runs that print figures. The reloads r depend only on the timings of the
+set, so every case keeps the r of section 4.4.
+
+The thresh and spread runs hold ``res_ready`` low at random. The receiver
+draws its ready once in every core cycle from its own random sequence, so
+its ready in cycle n of a run depends on n alone and is the same in A1's
+run and in L4's. From the first offered word to the last, the result port
+offers a word in every cycle, so the 32 words go in the first 32 cycles
+with ``res_ready`` high from the first offer, and s is the number of low
+cycles among them. L4 offers its first word 10,312 + 1,114 r cycles before
+A1 does. ``make l4-stalls`` counts s on A1's runs with the receiver's ready
+recorded in every cycle, and checks that the same rule gives A1's own
+stalls first. The counts are listed in the following table.
+
+==========  =======  ===================  ===================  ========  ========
+Run         Reloads  First word, A1       First word, L4       s, A1     s, L4
+            r        (receiver cycle)     (receiver cycle)
+==========  =======  ===================  ===================  ========  ========
+spread      7        77,099               58,989               10        19
+thresh      0        61,511               51,199               55        50
+==========  =======  ===================  ===================  ========  ========
+
+The backpressure run holds ``res_ready`` low until 70,000 cycles have
+passed since START, counted in steps of 1,000 cycles from the first offered
+word, then makes a set of refused bus transfers and takes the words in
+random spans. Its first word comes 10,312 cycles earlier than in A1's run
+(receiver cycle 52,306 instead of 62,618), so the low period ends 312 cycles
+earlier (cycle 104,307 instead of 104,619). The bus transfers and the spans
+after it are the testbench's, and the derivation takes them as in A1's run,
+which gives 72,180 - 312 = 71,868 for ``TOTAL_CYCLES``. This rests on the
+refused transfers taking the same number of core cycles with ``clk_fabric``
+6.95 ns later in its period, since 312 x 7.2338 ns = 2,256.95 ns.
+
+The figures that L4's runs must print are listed in the following table.
+The runs that the table gives no figure print no cycle count.
+
+================  =======  ====  ==============  ================  ==================
+Run               Reloads  s     ``SET_CYCLES``  ``TOTAL_CYCLES``  Last word after
+                  r                                                START (cycles)
+================  =======  ====  ==============  ================  ==================
+``workload``      0        0     10,348          18,708            18,701
+``worst``         7        0     18,146          26,506            26,499
+``spread``        7        19    18,165          26,525            26,518
+``sat``           4        0     14,804          23,164            23,157
+``thresh``        0        50    10,398          18,758            18,751
+``edge``          3        0     13,690          22,050            22,043
+``backpressure``  0              (none)          71,868            71,861
+``core_reset``                   (none)          (none)            (none)
+``ahb_reset``                    (none)          (none)            (none)
+``short_resets``                 (none)          (none)            (none)
+``arm_rules``                    (none)          (none)            (none)
+``errors``                       (none)          (none)            (none)
+``unit=regs``                    (none)          (none)            (none)
+================  =======  ====  ==============  ================  ==================
+
+The workload and worst runs print ``FIGURE set_cycles`` and ``FIGURE
+set_total_cycles``, so the bench figures of L4's sign-off are
+``bench_set_cycles`` 10,348 and ``bench_max_set_cycles`` 18,146, against
+the goal of 26,000, and ``bench_max_set_total_cycles`` 26,499, against
+120,000.
+
+15.5 Verification
+-----------------
+
+L4 is judged by A1's testbench. Every run must pass, and ``make
+l4-compare`` requires every line of every run's log, without its simulated
+time, to equal the line of A1's run, and the lines that carry cycle counts
+to give the figures of section 15.4 instead of A1's. Records are compared
+word for word by the testbench against the model's, and their lines must
+equal A1's. The simulated times differ, because every event after the
+estimation comes earlier.
+
+The four-state check runs the workload and core_reset runs with the probes
+of section 14.1 on all 24 macro ports, and needs every one of the 16
+macros to report checked cycles and no unknown pin. The held-open check
+sets each of the 15 enable nets of section 14.3 to 1 in a copy of L4's
+RTL, and each copy must fail ``test=errors`` on the gate's own assertion.

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# l4.mk : derivative L4 sources and synthesis
+# l4.mk : derivative L4 sources, synthesis and bench
 # ------------------------------------------------------------------
 
 L4_DIR     := $(BUILD)/l4
@@ -54,4 +54,14 @@ ifneq ($(SYNTH_DIR),$(L4_SYNTH))
 $(L4_SYNTH)/rscp.v: l4-synth ;
 endif
 
-.PHONY: l4-src l4-synth
+# ------------------------------------------------------------------
+# Derived receiver stalls
+# ------------------------------------------------------------------
+
+# A1's spread, thresh and backpressure runs with the receiver's ready
+# recorded in every cycle, from which the stalls of L4's runs are counted
+# for the specification's cycle table.
+l4-stalls: a1-src
+	SIM="$(SIM)" python3 l4/receiver_stalls.py --design eco/design_a1.json --out $(L4_DIR)/derive
+
+.PHONY: l4-src l4-synth l4-stalls

@@ -1590,9 +1590,9 @@ Target                        Result
                               B0's copy is kept in ``build/l4/src/.base``
 ``make l4-synth``             ``build/l4/synth/rscp.v`` at four lanes, with one
                               NAND2 in each rounding carry
-``make l4-stalls``            the receiver stalls of section 15.4, from A1's
-                              runs with the receiver's ready recorded in every
-                              cycle
+``make l4-stalls``            the receiver stalls and bus cycles of section
+                              15.4, from A1's runs with the receiver's ready
+                              recorded in every cycle
 ``make l4-model-test``        A1's model tests on the copy
 ``make l4-sim``               A1's 12 testbench runs and the register unit
                               bench on L4's RTL
@@ -1719,14 +1719,29 @@ thresh      0        61,511               51,199               55        50
 
 The backpressure run holds ``res_ready`` low until 70,000 cycles have
 passed since START, counted in steps of 1,000 cycles from the first offered
-word, then makes a set of refused bus transfers and takes the words in
-random spans. Its first word comes 10,312 cycles earlier than in A1's run
-(receiver cycle 52,306 instead of 62,618), so the low period ends 312 cycles
-earlier (cycle 104,307 instead of 104,619). The bus transfers and the spans
-after it are the testbench's, and the derivation takes them as in A1's run,
-which gives 72,180 - 312 = 71,868 for ``TOTAL_CYCLES``. This rests on the
-refused transfers taking the same number of core cycles with ``clk_fabric``
-6.95 ns later in its period, since 312 x 7.2338 ns = 2,256.95 ns.
+word. It then makes twelve bus transfers, four of them refused with ERROR,
+and takes the words in random spans. Its first word comes 10,312 cycles
+earlier than in A1's run (receiver cycle 52,306 instead of 62,618), so the
+low period ends 312 cycles earlier, at cycle 104,307 instead of 104,619,
+which is 70,671 cycles after START.
+
+The twelve transfers cross to the core and back, so the core cycles that
+they take depend on where the low period ends in the period of
+``clk_fabric``. Each transfer raises ``req`` two fabric edges after the
+master takes it, the bridge acknowledges on the fifth core edge after
+``req`` rises, the slave answers on the third fabric edge after the
+acknowledge, and the next ``req`` waits until ``ack_sync`` has fallen. The
+testbench's time step is 1 ps, so ``clk_core`` toggles every 3.617 ns and
+the low period of L4 ends 312 x 7.234 = 2,257.008 ns earlier than A1's.
+By this rule the transfers take 170 core cycles in L4's run against 169 in
+A1's. ``make l4-stalls`` checks the rule on 97 runs of A1's backpressure
+test with ``+seed`` 0 to 96, which move ``clk_fabric`` in steps of 0.1 ns
+and take 168 to 172 cycles, each as the rule gives. The spans are the
+receiver's own and take 1,021 cycles from their start to the last word in
+every one of these runs. The last word therefore comes 70,671 + 170 +
+1,021 = 71,862 cycles after START, and ``TOTAL_CYCLES`` reads 71,869. The
+first derivation took A1's 169 cycles for the transfers and gave one cycle
+fewer, which L4's first run showed (run record *L4 testbench*).
 
 The figures that L4's runs must print are listed in the following table.
 The runs that the table gives no figure print no cycle count.
@@ -1741,7 +1756,7 @@ Run               Reloads  s     ``SET_CYCLES``  ``TOTAL_CYCLES``  Last word aft
 ``sat``           4        0     14,804          23,164            23,157
 ``thresh``        0        50    10,398          18,758            18,751
 ``edge``          3        0     13,690          22,050            22,043
-``backpressure``  0              (none)          71,868            71,861
+``backpressure``  0              (none)          71,869            71,862
 ``core_reset``                   (none)          (none)            (none)
 ``ahb_reset``                    (none)          (none)            (none)
 ``short_resets``                 (none)          (none)            (none)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# receiver_stalls.py : receiver stalls of A1's runs moved to four lanes
+# receiver_stalls.py : receiver and bus cycles of A1's runs at four lanes
 # ------------------------------------------------------------------
 
 import argparse
@@ -15,13 +15,26 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PROBE = "l4/rscp_ready_probe.sv"
 
-# Run, reloads a stream, and the set cycles of A1 with res_ready held high
+# Run and reloads a stream
 RUNS = [("spread", 7), ("thresh", 0), ("backpressure", 0)]
 WORDS = 32
 STALL_CYCLES = 70000
 STALL_STEP = 1000
 MODE_RANDOM = 2
 MODE_SPANS = 3
+
+# The simulator's time step is 1 ps, so the core clock toggles every
+# 3.617 ns and its period is 7.234 ns, not 7.2338 ns.
+CORE_HALF_PS = 3617
+CORE_PS = 2 * CORE_HALF_PS
+FABRIC_PS = 10000
+DRIVE_PS = 1000
+
+# Bus transfers of the backpressure run between the end of its stall and
+# the receiver's spans: START, STATUS, ARM, STATUS, four accesses refused
+# with ERROR, the W1C of STATUS, STATUS, CTRL and INT_MASK.
+REFUSED_TRANSFERS = "OOOOEEEEOOOO"
+PHASE_SEEDS = 97
 
 
 def two_lane_cycles(reloads):
@@ -40,7 +53,58 @@ def load_runner():
     return module
 
 
-def read_cycles(log):
+# ------------------------------------------------------------------
+# Bus crossing
+# ------------------------------------------------------------------
+
+def core_edge(cycle):
+    return CORE_HALF_PS + CORE_PS * (cycle - 1)
+
+
+def first_core_after(time):
+    cycle = max(1, (time - CORE_HALF_PS) // CORE_PS + 1)
+    while core_edge(cycle) <= time:
+        cycle += 1
+    return cycle
+
+
+def bus_cycles(fabric_delay_ps, stall_end, transfers):
+    # Core cycles from the stall's end to the receiver's first cycle in
+    # spans. Each transfer: the slave raises req two fabric edges after the
+    # master takes it, req_sync needs two core edges, the bridge starts on
+    # the third and acknowledges on the fifth, ack_sync needs two fabric
+    # edges and the slave answers on the third. The next req waits until
+    # ack_sync has fallen again.
+    first_fabric = fabric_delay_ps + FABRIC_PS // 2
+
+    def fabric_edge(index):
+        return first_fabric + FABRIC_PS * index
+
+    def first_fabric_after(time):
+        index = max(0, (time - first_fabric) // FABRIC_PS)
+        while fabric_edge(index) <= time:
+            index += 1
+        return index
+
+    taken = first_fabric_after(core_edge(stall_end))
+    ack_low = -1
+    for kind in transfers:
+        raised = max(taken + 2, ack_low + 1)
+        acked = first_core_after(fabric_edge(raised)) + 4
+        answered = first_fabric_after(core_edge(acked)) + 2
+        finished = answered + (2 if kind == "E" else 1)
+        ack_fall = first_core_after(fabric_edge(answered)) + 2
+        ack_low = first_fabric_after(core_edge(ack_fall)) + 1
+        taken = finished + 1
+    return first_core_after(fabric_edge(taken) - DRIVE_PS) - stall_end
+
+
+# ------------------------------------------------------------------
+# Probe logs
+# ------------------------------------------------------------------
+
+def simulate(files, top, log, plusargs):
+    status = subprocess.call([os.path.join(ROOT, "tools", "sim_run.sh"), files, top, log] + plusargs)
     rows = []
     text = []
     with open(log, errors="replace") as handle:
@@ -49,11 +113,12 @@ def read_cycles(log):
                 rows.append([int(word) for word in line.split()[1:]])
             else:
                 text.append(line.rstrip("\n"))
-    return rows, text
+    kept = [line.strip() for line in text if line.strip()]
+    passed = status == 0 and bool(kept) and kept[-1] == "BENCH PASS" and bool(rows)
+    return passed, rows, text
 
 
 def first_offer(rows):
-    # Index and cycle of the first word that the result port offers
     for index, row in enumerate(rows):
         if row[2] == 1:
             return index
@@ -76,15 +141,15 @@ def stalls_from(rows, index):
 def random_run(name, reloads, rows, text):
     figures = [line for line in text if re.search(r"SET_CYCLES \d+, TOTAL_CYCLES \d+", line)]
     if len(figures) != 1:
-        return None, "%s: no SET_CYCLES line in A1's run" % name
+        return None, "no SET_CYCLES line in A1's run"
     set_cycles = int(re.search(r"SET_CYCLES (\d+)", figures[0]).group(1))
     index = first_offer(rows)
     if index is None or rows[index][4] != MODE_RANDOM:
-        return None, "%s: no word offered with the receiver at random" % name
+        return None, "no word offered with the receiver at random"
     stalls = stalls_from(rows, index)
     if stalls != set_cycles - two_lane_cycles(reloads):
-        return None, "%s: %s stalls by the rule, but A1's SET_CYCLES %d gives %d" % (
-            name, stalls, set_cycles, set_cycles - two_lane_cycles(reloads))
+        return None, "%s stalls by the rule, but A1's SET_CYCLES %d gives %d" % (
+            stalls, set_cycles, set_cycles - two_lane_cycles(reloads))
     shift = earlier_by(reloads)
     moved = stalls_from(rows, index - shift)
     line = "%-12s r %d, first word at cycle %d (A1) and %d (four lanes), stalls %d (A1) and %d (four lanes)" % (
@@ -92,32 +157,52 @@ def random_run(name, reloads, rows, text):
     return moved, line
 
 
-def backpressure_run(name, reloads, rows, text):
+def stall_parts(rows, text):
+    # Fabric delay, first offered word, START, end of the stall, first
+    # cycle in spans and last word of a backpressure run
+    delay = re.search(r"delayed (\d+)\.(\d) ns", "\n".join(text))
     figures = [line for line in text if re.search(r"backpressure: TOTAL_CYCLES \d+, measured \d+", line)]
-    if len(figures) != 1:
-        return None, "%s: no TOTAL_CYCLES line in A1's run" % name
-    measured = int(re.search(r"measured (\d+)", figures[0]).group(1))
     index = first_offer(rows)
+    spans = [row[0] for row in rows if row[4] == MODE_SPANS]
     last = [row[0] for row in rows if row[4] == MODE_SPANS and row[3] == WORDS and row[1] == 1]
-    if index is None or not last:
-        return None, "%s: no offered word or no last word in the spans" % name
+    if not delay or len(figures) != 1 or index is None or not spans or not last:
+        return None
+    measured = int(re.search(r"measured (\d+)", figures[0]).group(1))
     start = last[0] - measured
+    return {"delay": int(delay.group(1)) * 1000 + int(delay.group(2)) * 100, "offer": rows[index][0],
+            "start": start, "end": stall_end(rows[index][0], start), "spans": spans[0], "last": last[0],
+            "measured": measured}
 
+
+def stall_end(offer, start):
     # The bench sees the first word one edge after the port shows it, then
     # waits in steps of 1,000 cycles until 70,000 have passed since START.
-    def stall_end(offer_cycle):
-        cycle = offer_cycle + 1
-        while cycle - start < STALL_CYCLES:
-            cycle += STALL_STEP
-        return cycle
+    cycle = offer + 1
+    while cycle - start < STALL_CYCLES:
+        cycle += STALL_STEP
+    return cycle
 
-    shift = earlier_by(reloads)
-    end_two = stall_end(rows[index][0])
-    end_four = stall_end(rows[index][0] - shift)
-    moved = measured - (end_two - end_four)
-    line = "%-12s first word at cycle %d (A1) and %d (four lanes), stall ends at %d and %d, " \
-           "last word %d (A1) and %d (four lanes) after START" % (
-               name, rows[index][0], rows[index][0] - shift, end_two, end_four, measured, moved)
+
+def backpressure_run(reloads, parts, seeded):
+    # The crossing rule must give the bus cycles of every seeded A1 run,
+    # whose fabric delays put the stall's end at other phases of clk_fabric.
+    misses = [seed for seed, run in seeded
+              if bus_cycles(run["delay"], run["end"], REFUSED_TRANSFERS) != run["spans"] - run["end"]]
+    tails = sorted(set(run["last"] - run["spans"] for seed, run in seeded + [(None, parts)]))
+    if misses or len(tails) != 1:
+        return None, "the crossing rule misses seeded runs %s, spans to last word %s" % (misses, tails)
+    bus_two = bus_cycles(parts["delay"], parts["end"], REFUSED_TRANSFERS)
+    if bus_two != parts["spans"] - parts["end"]:
+        return None, "the crossing rule gives %d bus cycles, A1's run %d" % (bus_two, parts["spans"] - parts["end"])
+    offer = parts["offer"] - earlier_by(reloads)
+    end = stall_end(offer, parts["start"])
+    bus_four = bus_cycles(parts["delay"], end, REFUSED_TRANSFERS)
+    moved = end - parts["start"] + bus_four + tails[0]
+    counts = sorted(set(run["spans"] - run["end"] for seed, run in seeded))
+    line = ("%-12s first word at cycle %d (A1) and %d (four lanes), stall ends at %d and %d, bus %d and %d "
+            "cycles (%d seeded A1 runs %d to %d, all as the rule gives), last word %d (A1) and %d (four lanes)"
+            % ("backpressure", parts["offer"], offer, parts["end"], end, bus_two, bus_four, len(seeded),
+               counts[0], counts[-1], parts["measured"], moved))
     return moved, line
 
 
@@ -143,18 +228,30 @@ def main():
     failed = False
     for name, reloads in RUNS:
         log = os.path.join(args.out, "test=%s.log" % name)
-        status = subprocess.call([os.path.join(ROOT, "tools", "sim_run.sh"), files, bench["top"], log,
-                                  "+test=" + name])
-        rows, text = read_cycles(log)
-        kept = [line.strip() for line in text if line.strip()]
-        if status != 0 or not kept or kept[-1] != "BENCH PASS" or not rows:
+        passed, rows, text = simulate(files, bench["top"], log, ["+test=" + name])
+        if not passed:
             lines.append("%-12s FAIL, A1's run with the probe does not pass, see %s" % (name, log))
             failed = True
             continue
-        if name == "backpressure":
-            moved, line = backpressure_run(name, reloads, rows, text)
-        else:
+        if name != "backpressure":
             moved, line = random_run(name, reloads, rows, text)
+        else:
+            parts = stall_parts(rows, text)
+            seeded = []
+            for seed in range(PHASE_SEEDS):
+                seed_log = os.path.join(args.out, "phase", "seed=%d.log" % seed)
+                os.makedirs(os.path.dirname(seed_log), exist_ok=True)
+                seed_passed, seed_rows, seed_text = simulate(files, bench["top"], seed_log,
+                                                             ["+test=" + name, "+seed=%d" % seed])
+                seed_parts = stall_parts(seed_rows, seed_text) if seed_passed else None
+                if seed_parts is None:
+                    parts = None
+                    break
+                seeded.append((seed, seed_parts))
+            if parts is None:
+                moved, line = None, "a seeded run or its probe lines failed, see %s" % os.path.dirname(seed_log)
+            else:
+                moved, line = backpressure_run(reloads, parts, seeded)
         if moved is None:
             line = "%-12s FAIL, %s" % (name, line)
             failed = True

@@ -59,9 +59,74 @@ endif
 # ------------------------------------------------------------------
 
 # A1's spread, thresh and backpressure runs with the receiver's ready
-# recorded in every cycle, from which the stalls of L4's runs are counted
-# for the specification's cycle table.
+# recorded in every cycle, from which the receiver stalls and bus cycles of
+# L4's runs are counted for the specification's cycle table. The bus rule
+# is checked on 97 backpressure runs with clk_fabric moved by +seed.
 l4-stalls: a1-src
 	SIM="$(SIM)" python3 l4/receiver_stalls.py --design eco/design_a1.json --out $(L4_DIR)/derive
 
-.PHONY: l4-src l4-synth l4-stalls
+# ------------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------------
+
+# A1's testbench reads its cases from A1's copy, so that copy must be
+# current and its cases equal to L4's. It is read, never rebuilt, here.
+L4_BENCH  := $(L4_DIR)/bench
+L4_A1_REF := $(L4_BENCH)/a1
+L4_JOBS   ?= 8
+
+l4-a1-copy: l4-src
+	@sha256sum $(A1_FROZEN) $(A1_PATCHES) $(A1_NEW) eco/eco.mk | cmp -s - $(A1_SRC)/src.sha \
+	    || { echo "l4-bench: $(A1_SRC) is missing or out of date, run make a1-src" >&2; exit 1; }
+	@diff -r -q $(A1_SRC)/tests/cases $(L4_SRC)/tests/cases \
+	    || { echo "l4-bench: the cases of A1's copy differ from L4's" >&2; exit 1; }
+
+l4-model-test: l4-src
+	cd $(L4_SRC) && python3 -m pytest -q -p no:cacheprovider model
+
+# A1's runs are repeated into a folder of L4's own whenever A1's copy
+# changes.
+l4-a1-reference: l4-a1-copy
+	@if ! cmp -s $(A1_SRC)/src.sha $(L4_A1_REF)/src.sha; then \
+	    rm -f $(L4_A1_REF)/src.sha; \
+	    SIM="$(SIM)" python3 eco/run_bench.py --design eco/design_a1.json --out $(L4_A1_REF) && \
+	    cp $(A1_SRC)/src.sha $(L4_A1_REF)/src.sha; \
+	fi
+
+l4-sim: l4-a1-copy
+	SIM="$(SIM)" python3 eco/run_bench.py --design l4/design_l4.json --out $(L4_BENCH)
+
+# Every line of every run equal to A1's but for its time, and the cycle
+# counts equal to the table that the specification derives for four lanes
+l4-compare: l4-a1-reference l4-sim
+	python3 l4/compare_bench.py --design l4/design_l4.json --spec doc/specification.rst \
+	    --reference $(L4_A1_REF) --runs $(L4_BENCH)
+
+l4-signoff-function: l4-a1-copy
+	$(SIGNOFF) run signoff/rscp_l4.toml -j $(L4_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(L4_DIR)/signoff/function
+
+l4-bench: l4-model-test l4-compare l4-signoff-function
+
+# ------------------------------------------------------------------
+# Four-state and gate checks
+# ------------------------------------------------------------------
+
+# No control output unknown after either reset, and every pin of the 16
+# macros known, in four-state simulation of L4's RTL.
+l4-xcheck: l4-a1-copy
+	l4/xcheck.sh $(L4_SRC) $(L4_BENCH)/xcheck
+
+# Each clock-gate enable net held at 1 in a copy must fail a short run on
+# its own closed-gate assertion; B0's script takes L4's copy as it stands.
+l4-gate-open: l4-a1-copy
+	SIM="$(SIM)" python3 b0/gate_open.py --design l4/design_l4.json --source $(L4_SRC) \
+	    --out $(L4_DIR)/scratch/gate_open
+
+# Clocked core flops per cycle of the workload run, B0 against L4. B0's
+# netlist is read as it stands and never rebuilt here.
+l4-gate-duty: l4-synth l4-a1-copy
+	SIM="$(SIM)" python3 l4/gate_duty.py --out $(L4_DIR)/scratch/duty
+
+.PHONY: l4-src l4-synth l4-stalls l4-a1-copy l4-model-test l4-a1-reference l4-sim l4-compare
+.PHONY: l4-signoff-function l4-bench l4-xcheck l4-gate-open l4-gate-duty

@@ -92,9 +92,11 @@ l4-final: $(L4_FLOW)/final.odb $(L4_FLOW)/clock_report.txt
 l4-gds: $(L4_FLOW)/final.gds
 	@cat $(L4_FLOW)/gds.log
 
-# The project's clock figures of the routed layout
+# The project's clock figures of the routed layout, which fail on any
+# verdict that fails
 l4-clock: $(L4_FLOW)/clock_report.txt
 	@cat $<
+	@grep -q "^clock report: all passed" $<
 
 .PHONY: l4-floorplan l4-place l4-groute l4-cts l4-route l4-final l4-gds l4-clock
 

@@ -1,5 +1,107 @@
 # ------------------------------------------------------------------
-# cts.tcl : L4 clock trees, B0's
+# cts.tcl : L4 clock trees, B0's with an early branch for port flops
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/../b0/cts.tcl
+
+# ------------------------------------------------------------------
+# Result and interrupt flops
+# ------------------------------------------------------------------
+
+# The flops that launch res_* and irq must not arrive later than A0's
+# insertion delay, which the balanced tree of the larger die passes. Each
+# group of them (by place, at most clock_leaf_fanout) then gets a buffer
+# of its own, hung on the tree net that brings it nearest its target, in
+# rounds as for the SRAM taps.
+set port_clock_pins {}
+foreach cell [get_fanin -to [get_ports $port_flop_ports] -startpoints_only -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && [[$inst getMaster] findMTerm Q] ne "NULL"} {
+        lappend port_clock_pins [$inst findITerm CLK]
+    }
+}
+
+estimate_parasitics -placement
+set port_latencies [lmap iterm $port_clock_pins {clock_latency [sta::db_to_sta_pin $iterm] $port_flop_clock}]
+set latest [tcl::mathfunc::max {*}$port_latencies]
+puts [format "early branch: %d port flops, latest %.3f ns, target %.3f ns" \
+    [llength $port_clock_pins] $latest $port_flop_target]
+
+if {$latest > $port_flop_target} {
+    set clock_root [[$block findBTerm $port_flop_clock] getNet]
+    set port_taps {}
+    foreach net [tree_nets $clock_root] {
+        if {[$net getBTerms] ne "" || [$net isDoNotTouch]} {
+            continue
+        }
+        set driver [output_iterm [$net getFirstDriverInst]]
+        set latency [clock_latency [sta::db_to_sta_pin $driver] $port_flop_clock]
+        if {$latency ne ""} {
+            lappend port_taps [list $net $latency {*}[iterm_xy $driver]]
+        }
+    }
+
+    set loads [lmap iterm $port_clock_pins {list $iterm {*}[iterm_xy $iterm]}]
+    set branches [dict create]
+    foreach group [split_by_place $loads $clock_leaf_fanout] {
+        set name port_clock_[dict size $branches]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_flop_cell] $name]
+        set branch [odb::dbNet_create $block ${name}_net]
+        $branch setSigType CLOCK
+        [output_iterm $buffer] connect $branch
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        dict set branches $buffer [list [lindex [lindex $group 0] 0] $x $y $sram_tap_delay {1e9}]
+    }
+
+    for {set round 1} {$round <= $sram_tap_rounds} {incr round} {
+        dict for {buffer state} $branches {
+            lassign $state pin x y delay best
+            lassign [choose_tap $port_taps $x $y [expr {$port_flop_target - $delay}]] net score latency distance tap_x tap_y
+            hang_buffer $buffer $net {*}[midpoint [list $x $y] [list $tap_x $tap_y]]
+            dict set chosen $buffer [list $net $latency $distance $tap_x $tap_y]
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set worst 0.0
+        dict for {buffer state} $branches {
+            lassign $state pin x y delay best
+            lassign [dict get $chosen $buffer] net latency distance
+            set arrival [clock_latency [sta::db_to_sta_pin $pin] $port_flop_clock]
+            set miss [expr {abs($arrival - $port_flop_target)}]
+            set delay [expr {$arrival - $latency - $sram_wire_delay * $distance}]
+            if {$miss < [lindex $best 0]} {
+                set best [list $miss {*}[dict get $chosen $buffer]]
+            }
+            dict set branches $buffer [list $pin $x $y $delay $best]
+            set worst [expr {max($worst, $miss)}]
+        }
+        puts [format "early branch, round %d: worst miss %.3f ns" $round $worst]
+        if {$worst <= $sram_tap_tolerance} {
+            break
+        }
+    }
+
+    dict for {buffer state} $branches {
+        lassign $state pin x y delay best
+        lassign $best miss net latency distance tap_x tap_y
+        hang_buffer $buffer $net {*}[midpoint [list $x $y] [list $tap_x $tap_y]]
+        $buffer setDoNotTouch 1
+        [[output_iterm $buffer] getNet] setDoNotTouch 1
+    }
+
+    detailed_placement
+    check_placement
+    global_connect
+    save_design 5_1_cts
+
+    estimate_parasitics -placement
+    set port_latencies [lmap iterm $port_clock_pins {clock_latency [sta::db_to_sta_pin $iterm] $port_flop_clock}]
+    puts [format "early branch: %d buffers, port flops %.3f to %.3f ns" [dict size $branches] \
+        [tcl::mathfunc::min {*}$port_latencies] [tcl::mathfunc::max {*}$port_latencies]]
+}

@@ -138,6 +138,38 @@ foreach {lower upper} {S2 A B N2} {
     cut_rows_at $slot
 }
 
+# The west gaps of the capture rows carry the wires between the band and
+# the corner regions beside the sample pins, and hold no cells, so that
+# the tree, hold and repair cells do not take their tracks.
+foreach row_name $blocked_west_gaps {
+    set boxes [lmap role [row_members $row_name] {[dict get $macros $role] getBBox}]
+    set xlo [tcl::mathfunc::min {*}[lmap box $boxes {um [$box xMin]}]]
+    set gap [list $core_xlo [expr {$row_bottom($row_name) - $macro_halo}] \
+        [expr {$xlo - $macro_halo}] [expr {$row_bottom($row_name) + [row_height [row_members $row_name]] + $macro_halo}]]
+    create_blockage -region $gap
+    cut_rows_at $gap
+}
+
+# A slit between two macros of a capture row gives a few tracks only and
+# draws the wires of the lane beside it, so it is closed to the vertical
+# layers and those wires take the west gap or the corridor.
+foreach row_name {A B} {
+    set boxes [lsort -real -index 0 [lmap role [row_members $row_name] {
+        set box [[dict get $macros $role] getBBox]
+        list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+    }]]
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+        lassign [lindex $boxes [expr {$i - 1}]] x0 y0 left y1
+        lassign [lindex $boxes $i] right
+        if {$right - $left < $slit_width} {
+            foreach layer $slit_layers {
+                create_obstruction -region [list $left $y0 $right $y1] -layer $layer
+            }
+            puts [format "slit %s %.2f to %.2f closed on %s" $row_name $left $right [join $slit_layers /]]
+        }
+    }
+}
+
 # Macro corners on the open side of the inner and capture rows hold no
 # cells, since the wires from the gaps and corridors turn there.
 foreach row $macro_rows {

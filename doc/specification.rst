@@ -1787,3 +1787,34 @@ of section 14.1 on all 24 macro ports, and needs every one of the 16
 macros to report checked cycles and no unknown pin. The held-open check
 sets each of the 15 enable nets of section 14.3 to 1 in a copy of L4's
 RTL, and each copy must fail ``test=errors`` on the gate's own assertion.
+
+The results at commit 61eb7a9 are listed in the following table.
+
+=====================================  =======================================
+Check                                  Result
+=====================================  =======================================
+``make l4-compare``                    13 of 13 runs pass, every line equal
+                                       to A1's run but for its time, every
+                                       cycle count as in section 15.4
+``make l4-xcheck``                     0 cycles with an unknown control
+                                       output in workload (54,397 core
+                                       cycles) and core_reset (80,856), and
+                                       0 unknown pins on the 24 macro ports
+``make l4-gate-open``                  each of the 15 enable nets, which
+                                       drive 42 gates, held at 1 fails
+                                       ``test=errors`` on its own assertion
+``make l4-gate-duty``                  1,493.8 clocked core flops per
+                                       workload cycle, of 10,201 (B0:
+                                       1,398.4 of 8,381)
+Sign-off ``--only lock,design,``       every check passes, bench 16 of 16
+``bench,coverage,mutants``             items, ``bench_max_set_cycles``
+(``make l4-bench``)                    18,146, ``bench_max_set_total_cycles``
+                                       26,499, lines 99.59% and branches
+                                       99.02% covered, mutants 28 of 30 and
+                                       18 of 20 in control caught
+=====================================  =======================================
+
+The round step of ``rscp_est_ctrl`` is the only code that L4 leaves
+uncovered beyond B0's, because four lanes finish every stream in one round.
+The run record *L4 testbench* gives the runs, the survivors and the bad
+inputs on which each check was seen to fail.

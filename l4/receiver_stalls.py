@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# receiver_stalls.py : receiver and bus cycles of A1's runs at four lanes
+# receiver_stalls.py : receiver and bus cycles moved to four lanes
 # ------------------------------------------------------------------
 
 import argparse

@@ -1618,11 +1618,11 @@ its cases equal L4's.
 15.2 Function and streams
 -------------------------
 
-Every record, register value and status bit that L4 gives equals A1's and
-B0's. Only the estimation is shorter, and with it ``SET_CYCLES``,
-``TOTAL_CYCLES`` and the time at which the records leave. Lane k takes
-stream k, which is antenna k / 2 and sample phase k mod 2, as listed in the
-following table.
+Every record and status bit that L4 gives, and every register but
+``SET_CYCLES`` and ``TOTAL_CYCLES``, equals A1's and B0's. The estimation
+is shorter, so those two registers count fewer cycles and the records leave
+earlier. Lane k takes stream k, which is antenna k / 2 and sample phase
+k mod 2, as listed in the following table.
 
 ====  ======  =======  =====  ================  ==================
 Lane  Stream  Antenna  Phase  Window copied     Banks

@@ -16,7 +16,7 @@ L4_NEXT    := $(L4_SRC)/.next
 # 00_lanes.patch, which sets the default of LANES to 4, then the patches
 # that a report of L4 calls for. B0's copy is kept in .base, which L4's
 # patches are written against. The copy is rebuilt only when the content
-# of an input changes; B0's copy is read, never written.
+# of an input changes. B0's copy is read, never written.
 $(L4_SRC)/.inputs.sha: b0-src FORCE
 	@mkdir -p $(@D)
 	@{ cat $(B0_SRC)/src.sha; sha256sum $(L4_PATCHES) l4/l4.mk; } > $@.new

@@ -17,6 +17,7 @@ include flow/b0.mk
 include flow/b0_views.mk
 include l4/l4.mk
 include flow/l4.mk
+include flow/l4_views.mk
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -105,18 +106,19 @@ a1-signoff-own: a1-check-layers a1-eq $(A1_FLOW)/final.gds
 	tb/run_scan_flush.sh $(A1_FLOW)/final.v $(BUILD)/a1/scan_flush
 
 # Every revision from a clean checkout: A0 to GDS with its sign-off run and
-# own checks, then the ECO to A1's GDS with the same, the comparison of
-# both layouts with release 1.0 and their hand-off views, then B0 from its
-# own synthesis to GDS with its sign-off run, own checks and views. -k runs
-# every part even when one fails, and the target fails if any part did.
+# own checks, then the ECO to A1's GDS with the same and the hand-off views
+# of both, then B0 from its own synthesis to GDS with its sign-off run, own
+# checks and views, and last the comparison of the three layouts with the
+# releases. -k runs every part even when one fails, and the target fails if
+# any part did.
 signoff:
 	@$(MAKE) -k signoff-command signoff-own; a0=$$?; \
 	    $(MAKE) -k a1-signoff-command a1-signoff-own; a1=$$?; \
-	    $(MAKE) release-layouts; release=$$?; \
 	    $(MAKE) views; views=$$?; \
 	    $(MAKE) -k b0-signoff-command b0-signoff-own b0-xcheck; b0=$$?; \
 	    $(MAKE) views-b0; views_b0=$$?; \
-	    echo "signoff: A0 exit $$a0, A1 exit $$a1, release 1.0 layouts exit $$release, views exit $$views, B0 exit $$b0, B0 views exit $$views_b0"; \
-	    [ $$a0 -eq 0 ] && [ $$a1 -eq 0 ] && [ $$release -eq 0 ] && [ $$views -eq 0 ] && [ $$b0 -eq 0 ] && [ $$views_b0 -eq 0 ]
+	    $(MAKE) release-layouts; release=$$?; \
+	    echo "signoff: A0 exit $$a0, A1 exit $$a1, views exit $$views, B0 exit $$b0, B0 views exit $$views_b0, release layouts exit $$release"; \
+	    [ $$a0 -eq 0 ] && [ $$a1 -eq 0 ] && [ $$views -eq 0 ] && [ $$b0 -eq 0 ] && [ $$views_b0 -eq 0 ] && [ $$release -eq 0 ]
 
 .PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early check-routed cell-units cell-classes signoff-own signoff-command a1-signoff-own signoff

@@ -11,14 +11,22 @@ import struct
 import subprocess
 import sys
 
-# Released sources, as path patterns from the repository root. A pattern
-# ending in /** takes every file below that folder.
-SOURCES = ["rtl/**", "eco/*.patch", "eco/new/**", "tb/**", "tests/cases/**"]
+# Released sources of each release, as path patterns from the repository
+# root. A pattern ending in /** takes every file below that folder. A
+# manifest lists its patterns, except that of release 1.0, which predates
+# the list and takes the first set.
+SOURCES_1_0 = ["rtl/**", "eco/*.patch", "eco/new/**", "tb/**", "tests/cases/**"]
+SOURCES_B0 = ["b0/*.patch", "b0/*.sv", "b0/design_b0.json", "b0/b0.mk", "flow/b0/**",
+              "signoff/rscp_b0.toml", "signoff/rscp_b0.limits.toml", "signoff/rscp_common.toml"]
+RELEASES = {
+    "1.0": (SOURCES_1_0, ["a0", "a1"]),
+    "1.2": (SOURCES_1_0 + SOURCES_B0, ["a0", "a1", "b0"]),
+}
 
 # Compiled Python caches are ignored by git and written by any run.
 IGNORED = ["*/__pycache__/*", "*.pyc"]
 
-REVISIONS = {"a0": "flow", "a1": os.path.join("a1", "flow")}
+REVISIONS = {"a0": "flow", "a1": os.path.join("a1", "flow"), "b0": os.path.join("b0", "flow")}
 
 BGNLIB = 0x01
 BGNSTR = 0x05
@@ -30,10 +38,10 @@ class Failure(Exception):
     pass
 
 
-def covered(path):
+def covered(path, patterns):
     if any(fnmatch.fnmatch(path, pattern) for pattern in IGNORED):
         return False
-    for pattern in SOURCES:
+    for pattern in patterns:
         if pattern.endswith("/**"):
             if path.startswith(pattern[:-2]):
                 return True
@@ -113,16 +121,22 @@ def layout_hashes(folder, revision):
 # ------------------------------------------------------------------
 
 ENTRY = re.compile(r"^(source|gds|def)\s+([0-9a-f]{64})\s+(\S+)$")
+PATTERN = re.compile(r"^paths\s+(\S+)$")
 
 
 def read_manifest(path):
     if not os.path.isfile(path):
         raise Failure(f"{path} is missing")
     entries = {"source": {}, "gds": {}, "def": {}}
+    patterns = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.rstrip("\n")
             if not text.strip() or text.startswith("#"):
+                continue
+            match = PATTERN.match(text)
+            if match:
+                patterns.append(match.group(1))
                 continue
             match = ENTRY.match(text)
             if not match:
@@ -133,10 +147,17 @@ def read_manifest(path):
             entries[kind][name] = digest
     if not entries["source"]:
         raise Failure(f"{path}: no source entries")
-    for revision in REVISIONS:
+    for revision in ("a0", "a1"):
         for kind in ("gds", "def"):
             if revision not in entries[kind]:
                 raise Failure(f"{path}: no {kind} entry for {revision}")
+    for revision in set(entries["gds"]) | set(entries["def"]):
+        if revision not in REVISIONS:
+            raise Failure(f"{path}: unknown revision {revision}")
+        if revision not in entries["gds"] or revision not in entries["def"]:
+            raise Failure(f"{path}: {revision} lacks its gds or def entry")
+    entries["paths"] = patterns or SOURCES_1_0
+    entries["revisions"] = [revision for revision in REVISIONS if revision in entries["gds"]]
     return entries
 
 
@@ -148,14 +169,17 @@ def git(*arguments):
 
 
 def write(arguments):
+    if arguments.release not in RELEASES:
+        raise Failure(f"release {arguments.release} has no list of sources and revisions")
+    patterns, revisions = RELEASES[arguments.release]
     commit = git("rev-parse", "--verify", arguments.commit + "^{commit}").decode().strip()
     paths = [path for path in git("ls-tree", "-r", "-z", "--name-only", commit).decode().split("\0")
-             if path and covered(path)]
+             if path and covered(path, patterns)]
     sources = {path: sha256(git("cat-file", "blob", f"{commit}:{path}")) for path in sorted(paths)}
 
     layouts = {}
     for label, folder in arguments.builds:
-        for revision in REVISIONS:
+        for revision in revisions:
             hashes = layout_hashes(folder, revision)
             first = layouts.setdefault(revision, (label, hashes))
             if first[1] != hashes:
@@ -174,15 +198,20 @@ def write(arguments):
         f"# layouts equal in the clean builds of {labels}",
         "",
     ]
+    # Release 1.0's manifest was written without its patterns.
+    if arguments.release != "1.0":
+        lines[3:3] = ["# paths   released path patterns"]
+        lines += [f"paths   {pattern}" for pattern in patterns]
+        lines.append("")
     lines += [f"source  {digest}  {path}" for path, digest in sources.items()]
     lines.append("")
-    for revision in REVISIONS:
+    for revision in revisions:
         hashes = layouts[revision][1]
         lines.append(f"gds     {hashes['gds']}  {revision}")
         lines.append(f"def     {hashes['def']}  {revision}")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"manifest: {arguments.out}, {len(sources)} sources, layouts of {len(REVISIONS)} revisions")
+    print(f"manifest: {arguments.out}, {len(sources)} sources, layouts of {len(revisions)} revisions")
     return 0
 
 
@@ -191,13 +220,14 @@ def write(arguments):
 # ------------------------------------------------------------------
 
 def check_sources(arguments):
-    entries = read_manifest(arguments.manifest)["source"]
+    manifest = read_manifest(arguments.manifest)
+    entries = manifest["source"]
     found = {}
-    for top in sorted({pattern.split("/")[0] for pattern in SOURCES}):
+    for top in sorted({pattern.split("/")[0] for pattern in manifest["paths"]}):
         for folder, _, names in os.walk(os.path.join(arguments.root, top)):
             for name in names:
                 path = os.path.relpath(os.path.join(folder, name), arguments.root)
-                if covered(path):
+                if covered(path, manifest["paths"]):
                     found[path] = file_sha256(os.path.join(arguments.root, path))
 
     failed = 0
@@ -218,8 +248,18 @@ def check_sources(arguments):
 
 def check_layouts(arguments):
     entries = read_manifest(arguments.manifest)
+    folders = {"a0": arguments.a0, "a1": arguments.a1, "b0": arguments.b0}
     failed = 0
-    for revision, folder in (("a0", arguments.a0), ("a1", arguments.a1)):
+    for revision in REVISIONS:
+        if folders[revision] and revision not in entries["revisions"]:
+            print(f"FAIL {revision}: {arguments.manifest} holds no layout of {revision}")
+            failed += 1
+    for revision in entries["revisions"]:
+        folder = folders[revision]
+        if not folder:
+            print(f"FAIL {revision}: no folder given for the layout of {arguments.manifest}")
+            failed += 1
+            continue
         try:
             hashes = layout_hashes(folder, None)
         except Failure as error:
@@ -232,7 +272,7 @@ def check_layouts(arguments):
             print(f"{state} {revision} {os.path.join(folder, name)} {kind} {hashes[kind][:16]}"
                   f" release {entries[kind][revision][:16]}")
     verdict = f"{failed} failed" if failed else "all equal"
-    print(f"release layouts: {verdict}")
+    print(f"release layouts: {', '.join(entries['revisions'])} of {arguments.manifest}, {verdict}")
     return 1 if failed else 0
 
 
@@ -261,7 +301,7 @@ def main():
     command.add_argument("--commit", required=True)
     command.add_argument("--release", required=True)
     command.add_argument("--build", dest="builds", type=build_pair, action="append", required=True,
-                         help="LABEL=FOLDER, a build folder holding flow/ and a1/flow/")
+                         help="LABEL=FOLDER, a build folder holding flow/, a1/flow/ and b0/flow/")
     command.add_argument("--out", required=True)
     command.set_defaults(run=write)
 
@@ -270,10 +310,11 @@ def main():
     command.add_argument("--root", default=".", help="repository checkout to compare")
     command.set_defaults(run=check_sources)
 
-    command = commands.add_parser("layouts", help="compare two flow folders with the manifest")
+    command = commands.add_parser("layouts", help="compare flow folders with the manifest")
     command.add_argument("--manifest", required=True)
     command.add_argument("--a0", required=True)
     command.add_argument("--a1", required=True)
+    command.add_argument("--b0")
     command.set_defaults(run=check_layouts)
 
     command = commands.add_parser("gds-hash", help="print the hash of GDS files without their dates")

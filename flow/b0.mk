@@ -154,18 +154,25 @@ b0-test: b0-place b0-check b0-eq-place b0-early
 
 # At most one full sign-off runs on the machine at a time, so the run
 # waits for the lock. Its log and excerpt are kept beside its folder.
-b0-signoff-command: $(B0_FLOW)/final.gds $(B0_SYNTH_STEP)
+b0-signoff-command: b0-record-clean $(B0_FLOW)/final.gds $(B0_SYNTH_STEP)
 	@mkdir -p $(B0_SIGNOFF)
 	flock $(SIGNOFF_LOCK) $(MAKE) --no-print-directory b0-signoff-run
 
 # B0_SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
 B0_SIGNOFF_OPTIONS ?=
 
-b0-signoff-run:
+# A recorded run is refused on a work tree with local changes, because its
+# figures and excerpt are kept as those of the commit.
+b0-record-clean:
+ifneq ($(filter --record,$(B0_SIGNOFF_OPTIONS)),)
+	@git diff --quiet HEAD || { echo "b0-signoff: --record needs a clean work tree, and git diff HEAD shows local changes" >&2; exit 1; }
+endif
+
+b0-signoff-run: b0-record-clean
 	$(call signoff_run,signoff/rscp_b0.toml $(B0_SIGNOFF_OPTIONS),$(B0_SIGNOFF)/rscp_b0)
 
 # The layout from the netlist to its sign-off and own checks
 b0-signoff:
 	@$(MAKE) -k b0-signoff-command b0-signoff-own
 
-.PHONY: b0-signoff-command b0-signoff-run b0-signoff
+.PHONY: b0-signoff-command b0-record-clean b0-signoff-run b0-signoff

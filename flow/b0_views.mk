@@ -124,11 +124,19 @@ $(B0_VIEWS)/check.txt: $(B0_VIEWS_FILES) $(B0_VIEWS_CHECKS) $(B0_VIEWS_WORK)/ref
 	 } > $@.new 2>&1; status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else exit $$status; fi
 
 # The manifest is written only if the layout is still the one that the
-# views were built from, since B0's layout may be rebuilt meanwhile.
+# views were built from, since B0's layout may be rebuilt meanwhile. It
+# names B0's sign-off run only if that run passed on this very GDS.
 $(B0_VIEWS)/MANIFEST.txt: $(B0_VIEWS)/check.txt
 	@$(b0_views_stamp) | cmp -s - $(B0_VIEWS_WORK)/inputs.sha || \
 	    { echo "views b0: the layout or a view script changed during the run; make views-b0 again" >&2; exit 1; }
-	@{ echo "rscp hand-off views, revision b0 (layout not signed off)"; \
+	@signed=$$(python3 -c 'import hashlib, json, sys; \
+	    folder, gds = sys.argv[1:3]; report = json.load(open(folder + "/report.json")); \
+	    digest = hashlib.sha256(open(gds, "rb").read()).hexdigest(); \
+	    commit = [line.split(":", 1)[1].strip() for line in open(folder + ".excerpt.txt") if line.startswith("# commit:")]; \
+	    same = any(name.endswith(".gds") and value == digest for name, value in report["inputs"].items()); \
+	    print(f", layout signed off (SIGNOFF PASS in {folder}, commit {commit[0]})" if report["verdict"] == "PASS" and same else "")' \
+	    $(B0_SIGNOFF)/rscp_b0 $(B0_VIEWS)/rscp.gds 2>/dev/null); \
+	{ echo "rscp hand-off views, revision b0$$signed"; \
 	   echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo ', with local changes')"; \
 	   echo "layout $$(sha256sum $(B0_VIEWS_SOURCE)/final.odb | cut -d ' ' -f 1)  $(B0_VIEWS_SOURCE)/final.odb"; \
 	   echo "drop-in reference $$(cut -d ' ' -f 1 $(B0_VIEWS_WORK)/reference.sha)  $(B0_VIEWS_REFERENCE)"; \

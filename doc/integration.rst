@@ -389,10 +389,15 @@ to lower the power, and a window in the process-monitor keep-out lets the
 monitor reach TopMetal2. B0 gives SIGNOFF PASS on the layout of commit
 ``9c39800`` (``signoff run signoff/rscp_b0.toml --record``, *Layout of
 revision B0*, ``runs/b0_layout.rst``), built from the synthesis of the B0
-RTL at commit ``afbc859`` with 88 clock gates.
+RTL at commit ``afbc859`` with 88 clock gates. Release 1.2 (commit
+``5d56193``) holds that layout. Its clean ``make signoff`` built the same
+``final.odb`` again (SHA-256 ``1552fd49...``), signed it off with the same
+figures and passed every view check (*Release runs*, ``runs/release.rst``,
+section 7).
 
 The view figures below come from ``make views-b0`` at commit ``c65c587``
-on that layout (``final.odb`` with SHA-256 ``1552fd49...``).
+on that layout, and the clock-to-output of section 10.6 from the views of
+release 1.2's run.
 
 10.1 Drop-in for A0 and A1
 --------------------------
@@ -554,9 +559,11 @@ B0's from B0's own sign-off.
 10.5 Figures from B0's sign-off
 -------------------------------
 
-The chip plans B0 with the figures of its own sign-off run, on the layout
-of commit ``9c39800`` (``signoff run signoff/rscp_b0.toml --record``,
-excerpt in ``runs/signoff_b0.txt``), and not with A0's of sections 5 to 7.
+The chip plans B0 with the figures of its own sign-off, on the layout of
+commit ``9c39800`` (``signoff run signoff/rscp_b0.toml --record`` at
+``9c39800``), and not with A0's of sections 5 to 7. B0's sign-off run in
+the clean ``make signoff`` of release 1.2 at ``5d56193`` gave the same
+figures (excerpt in ``runs/signoff_b0.txt``).
 The mean insertion delay of each clock at the registers is listed in the
 following table.
 
@@ -588,7 +595,8 @@ which leaves 1.83% and 1.85% of the 2% to the chip.
 10.6 View sessions
 ------------------
 
-The view sessions of ``make views-b0`` at commit ``c65c587`` gave the
+The view sessions of ``make views-b0`` at commit ``c65c587``, and again
+in the clean ``make signoff`` of release 1.2 at ``5d56193``, gave the
 figures below on the signed-off layout. Setup and hold slack of mode
 ``func`` are listed in the following table, in ns, beside A0's.
 
@@ -600,21 +608,24 @@ typ_1p20V_25C      +1.848, +0.168  +1.777, +0.155
 fast_1p32V_m40C    +2.248, +0.092  +2.223, +0.095
 =================  ==============  ==============
 
-The clock-to-output of the timing models at 20 fF of the views at commit
-``c3f0192``, on an earlier B0 layout that was not signed off, is listed in
-the following table, in ns, beside A0's from section 6. At the slow corner
-``res_valid`` and ``res_data[0]`` come 0.49 and 0.69 ns later than in A0,
-and the other outputs listed within 0.06 ns of A0's.
+The clock-to-output of the timing models at 20 fF and the least input slew
+is listed in the following table, in ns, beside A0's from section 6. It
+comes from the view check of ``make views-b0`` in the clean ``make
+signoff`` of release 1.2 at commit ``5d56193``, on the signed-off layout,
+and A0's views of that run gave section 6's figures again. At the slow
+corner ``res_valid`` and ``res_data[0]`` come 0.23 and 0.37 ns later than
+in A0 and ``irq`` 0.36 ns earlier, and the other outputs listed lie within
+0.10 ns of A0's.
 
 =================  =======================  =======================
 Output             B0 slow, typ, fast       A0 slow, typ, fast
 =================  =======================  =======================
-``res_valid``      2.972, 1.824, 1.187      2.484, 1.537, 1.006
-``res_data[0]``    3.002, 1.841, 1.197      2.317, 1.441, 0.950
-``irq``            3.014, 1.856, 1.218      3.068, 1.876, 1.204
-``ahb_hreadyout``  0.983, 0.617, 0.411      1.015, 0.633, 0.419
-``ahb_hrdata[0]``  0.923, 0.578, 0.385      0.931, 0.582, 0.386
-``scan_out[8]``    1.479, 0.956, 0.656      1.449, 0.937, 0.641
+``res_valid``      2.714, 1.655, 1.055      2.484, 1.537, 1.006
+``res_data[0]``    2.685, 1.647, 1.056      2.317, 1.441, 0.950
+``irq``            2.710, 1.658, 1.061      3.068, 1.876, 1.204
+``ahb_hreadyout``  1.056, 0.657, 0.427      1.015, 0.633, 0.419
+``ahb_hrdata[0]``  0.891, 0.552, 0.361      0.931, 0.582, 0.386
+``scan_out[8]``    1.351, 0.864, 0.584      1.449, 0.937, 0.641
 =================  =======================  =======================
 
 10.7 Known limits of B0
@@ -624,8 +635,6 @@ Output             B0 slow, typ, fast       A0 slow, typ, fast
   A0's (1.788 ns), so the chip's clock balance must take B0's figures. Its gated registers wait for their
   gates, and the lanes' nested gates set the tree's depth (*Layout of
   revision B0*, section 7).
-- The clock-to-output table of section 10.6 comes from an earlier B0
-  layout and must be taken again from the signed-off views.
 - No chip-level flow has read B0's views.
 - The window check of the abstract reads the window from B0's layout
   settings. It does not measure how close the block's wires come to the

@@ -134,7 +134,106 @@ with them, the rtl check left 777 of 28,511 compare points to random
 cycles against 362 in its recorded run, because its proofs have a time
 limit.
 
-7. Not run
+7. Release 1.2, commit 5d56193
+------------------------------
+
+Release 1.2 holds A0 and A1 as in release 1.0 and B0 with the clock tree of
+commit 9c39800. Its run is ``make signoff`` in a fresh clone of commit
+5d56193 with an empty build folder, an empty HOME and nothing beside the
+clone. From the clone to the last line of the log the run took 2,538 s, and
+it passed every part::
+
+    SIGNOFF PASS rscp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rscp_a1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    release layouts: all equal
+    views check a0: all passed
+    views check a1: all passed
+    SIGNOFF PASS rscp_b0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    views check b0: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    signoff: A0 exit 0, A1 exit 0, release 1.0 layouts exit 0, views exit 0, B0 exit 0, B0 views exit 0
+
+The main figures of the three sign-off runs are listed in the following
+table. Setup is at the slow corner and hold at the fast corner, both in
+mode ``func``, and insertion delay and skew are those of ``clk_core`` at the
+slow corner.
+
+=====================  =========  =========  =========
+Figure                 A0         A1         B0
+=====================  =========  =========  =========
+Setup                  +0.662 ns  +0.346 ns  +0.854 ns
+Hold                   +0.102 ns  +0.102 ns  +0.095 ns
+Power on the workload  44.33 mW   44.33 mW   28.79 mW
+Clock tree power       13.22 mW   13.22 mW   7.47 mW
+Insertion delay        1.788 ns   1.788 ns   1.856 ns
+Skew                   0.183 ns   0.183 ns   0.177 ns
+Placed cells           69,634     69,634     68,398
+Set, workload          20,660     20,660     20,660
+Set, longest run       36,256     36,256     36,256
+Static IR drop         0.207%     0.207%     0.168%
+=====================  =========  =========  =========
+
+Every sign-off run passed its record check (17 of 17 items against
+``runs/signoff.csv``), and every figure equals that of the recorded run of
+its revision: A0 at b30e252, A1 at f9431bf and B0 at 9c39800. The lock
+check found no lock file beside the clone, so it compared nothing in any
+of the three runs, where the run of release 1.1 passed it.
+
+``make release-layouts`` found A0's and A1's GDS (without write dates) and
+DEF equal to release 1.0's. B0's layout equals the one signed off at
+9c39800: ``final.odb`` has SHA-256 ``1552fd49...`` and ``final.def``
+``398815ff...`` in both builds, and the two GDS files differ only in the
+2,316 bytes of their write dates. Its hashes are those of release 1.2's
+manifest (``runs/release_checks.rst``).
+
+A0's own checks (floorplan, final, routed, four-state, scan flush), A1's
+(layers below Metal1, equivalence with the patched RTL, final, routed, scan
+flush) and B0's passed: floorplan, pins against ``pins_a0.tsv`` and window,
+52.0% routed (1,142,784 um2) with regions at most 57.7%, 68,398 placed
+cells against 68,700 planned, keep-out and window free, 9 chains flushed
+with 0 mismatches, the routed netlist equivalent to B0's RTL, and the
+four-state check with 0 unknown controls and macro pins. The view checks
+of all three passed, B0's with 44 of 44 items of A0's view check. B0's
+excerpt is ``runs/signoff_b0.txt``. Release 1.2 is commit 5d56193.
+
+8. Release bars of B0 in release 1.2
+------------------------------------
+
+The release bars were run on B0 of that build, in the clean clone with an
+empty HOME::
+
+    flock /var/cache/rscp-build/.signoff.lock signoff run signoff/rscp_b0.toml --release --out build/signoff/release_b0
+
+The run took 512 s and gave::
+
+    SIGNOFF PASS rscp_b0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures equal those of B0's sign-off run in ``make signoff``, and its
+record check passed. Setup and hold slack are listed in the following
+table, in ns.
+
+=================  ================  =================
+Corner             ``func``          ``shift``
+=================  ================  =================
+slow_1p08V_125C    +0.854, +0.326    +27.374, +0.326
+typ_1p20V_25C      +1.839, +0.198    +28.360, +0.198
+fast_1p32V_m40C    +2.256, +0.095    +28.916, +0.095
+=================  ================  =================
+
+The run gave 28.79 mW on the workload (7.47 mW in the clock tree, 13.55 mW
+in sequential cells, 3.02 mW in the macros), ``clk_core`` insertion delay
+1.856, 1.183 and 0.799 ns at the slow, typical and fast corners with a skew
+of 0.177 ns, ``clk_fabric`` 0.337 ns at the slow corner, and a static IR
+drop of 0.168% (2.01 mV). It counted 54,979 cells in synthesis and 68,398
+placed, 1,142,784 um2 of cells and 66.0% of the core with the macros, 0
+DRC and router markers, coverage of 99.84% of lines and 99.21% of
+branches, and mutants 28 of 30 and 18 of 20. A set takes 20,660 cycles on
+the workload and at most 36,256 (``bench_max_set_cycles``), and a whole set
+29,013 and at most 44,609. The rtl check left 362 of 28,511 compare points
+to random cycles, as in B0's recorded run. The kit's extra DRC rules and
+the density check were not run, and the lock check compared nothing, as in
+section 7.
+
+9. Not run
 ----------
 
 The kit's extra DRC rules and the density check are not run, as in every

@@ -49,6 +49,9 @@ release 1.1, A0       e42d1e5    sign-off        +0.662  0       0.102  3       
 release 1.1, B0       e42d1e5    sign-off        +0.920  0       0.096  5         0        1.151        release.rst
 release run 5714e3d   5714e3d    A1 own checks   +0.346  0       0.102  n/a       n/a      1.163        release.rst
 release 1.1 bars B0   e42d1e5    sign-off        +0.920  0       0.096  5         0        1.151        release.rst
+release 1.2, A0       5d56193    sign-off        +0.662  0       0.102  3         0        1.163        release.rst
+release 1.2, B0       5d56193    sign-off        +0.854  0       0.095  5         0        1.143        release.rst, signoff_b0.txt
+release 1.2 bars B0   5d56193    sign-off        +0.854  0       0.095  5         0        1.143        release.rst
 B0 gating             afbc859    synthesis       -1.06   n/a     n/a    n/a       n/a      0.864        b0_gating.rst
 B0 clock trees        work tree  final           +0.59   0       n/a    6-13      0        1.138-1.156  b0_layout.rst
 B0 sign-off 1         24ba1a6    sign-off        +1.047  0       0.110  n/a       0        1.145        b0_layout.rst

@@ -44,9 +44,13 @@ built and signed off all three revisions and passed every own check and
 view check, and the release bars pass on all three, with B0 at 29.7 mW, `clk_core` insertion 2.189 ns and skew
 0.238 ns ([runs/release.rst](runs/release.rst) sections 4 and 6). After
 release 1.1, B0's clock tree was rebuilt with a wider skew limit (commit
-`9c39800`): that layout signs off at 28.8 mW with an insertion delay of
-1.856 ns and a skew of 0.177 ns, and the table below gives it, but it has
-not yet been through a clean release run. The RTL of A0 is frozen at
+`9c39800`). Release 1.2 is commit `5d56193`, with A0 and A1 as in release
+1.0 and B0 with that tree: `make signoff` from a clean checkout rebuilt
+all three layouts, gave SIGNOFF PASS for all three with the recorded
+figures and passed every own check and view check, and the release bars
+pass on B0, at 28.8 mW with an insertion delay of 1.856 ns and a skew of
+0.177 ns ([runs/release.rst](runs/release.rst) sections 7 and 8). The
+table below gives that layout. The RTL of A0 is frozen at
 commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, and
 B0's is A1's with the patches in `b0/`.
 
@@ -56,9 +60,10 @@ Each figure names the run that made it and the commit it ran on. "Sign-off
 A0" is `signoff run signoff/rscp.toml --record` on commit `b30e252`,
 "sign-off A1" is `signoff run signoff/rscp_a1.toml --record` on commit
 `f9431bf`, and "sign-off B0" is `signoff run signoff/rscp_b0.toml
---record` on commit `9c39800` (excerpts in
+--record` on commit `9c39800`, whose figures B0's sign-off run in the clean
+`make signoff` of release 1.2 (commit `5d56193`) gave again (excerpts in
 [runs/signoff_a0.txt](runs/signoff_a0.txt),
-[runs/signoff_a1.txt](runs/signoff_a1.txt) and
+[runs/signoff_a1.txt](runs/signoff_a1.txt) and, from release 1.2's run,
 [runs/signoff_b0.txt](runs/signoff_b0.txt)). Slack is given at the slow,
 typical and fast corners in that order, and TNS is 0 in every mode and
 corner of every revision.
@@ -125,9 +130,10 @@ Closed:
   from 44.3 to 28.8 mW, with every bench run equal to A1's
   ([runs/b0_gating.rst](runs/b0_gating.rst),
   [runs/b0_layout.rst](runs/b0_layout.rst)).
-- The rebuilt A0 and A1 layouts equal release 1.0's
-  (`make release-layouts` in `make signoff`), and CI holds A0's RTL, A1's
-  patches and the testbench to release 1.0's manifest
+- The rebuilt A0 and A1 layouts equal release 1.0's and B0's equals
+  release 1.2's (`make release-layouts` in `make signoff`), and CI holds
+  A0's RTL, A1's patches, the testbench, B0's patches, layout steps and
+  sign-off configuration to the manifests of releases 1.0 and 1.2
   (`make release-sources`, [runs/release_checks.rst](runs/release_checks.rst)).
 - The hand-off views of all three revisions (`make views`,
   `make views-b0`) and the notes for the chip team
@@ -135,11 +141,9 @@ Closed:
 
 Open:
 
-- Release 1.1 (commit `e42d1e5`) holds B0's layout of the flow of commit
-  `912f1a4`. The layout of `9c39800`, whose tree is earlier and less
-  skewed, has passed its sign-off run and own checks but not a clean
-  `make signoff`: the one started at `5714e3d` stopped when the disk of
-  the machine filled up ([runs/release.rst](runs/release.rst) section 5).
+- In the clean run of release 1.2, sign-off's lock check found no lock
+  file beside the checkout and compared nothing, where release 1.1's run
+  passed it ([runs/release.rst](runs/release.rst) section 7).
 - B0's `clk_core` insertion delay at the slow corner, 1.856 ns, is
   0.068 ns over A0's 1.788 ns, where the plan keeps it within A0's (its
   skew, 0.177 ns, is within A0's 0.183 ns). Each gated register waits for
@@ -182,7 +186,7 @@ Open:
 | `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks; `flow/b0/` B0's steps and checks |
 | `tools/` | tool-specific include, synthesis script and hooks ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations of A0, A1 and B0, locked limits, open items |
-| `release/` | manifest of release 1.0 (sources, layout hashes) and the checks against it |
+| `release/` | manifests of releases 1.0 and 1.2 (sources, layout hashes) and the checks against them |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, sign-off excerpts, recorded figures, pictures |
 
@@ -192,9 +196,9 @@ The test command, which CI runs, is
 
     make test
 
-It checks the released sources against release 1.0's manifest, runs the
-model tests, the testbench with coverage and mutants through the sign-off
-command, the A1 model tests and testbench on the patched RTL, the
+It checks the released sources against the manifests of releases 1.0 and
+1.2, runs the model tests, the testbench with coverage and mutants through
+the sign-off command, the A1 model tests and testbench on the patched RTL, the
 four-state check, synthesis, the layout through placement with its
 floorplan check, the scan flush, the equivalence of the placed netlist with
 the RTL and the early sign-off of the placed layout, and then B0's part:
@@ -209,12 +213,12 @@ own checks (`check`, `check-final`, `check-routed`, `xcheck`, `scan-flush`
 on the final netlist), then the A1 ECO from A0's routed database to its GDS
 with the sign-off command on `signoff/rscp_a1.toml` and its own checks
 (utilization, cell count, keep-out, the layers below Metal1 against A0,
-equivalence with the patched RTL, scan flush), the comparison of both
-layouts with release 1.0, and `make views`; then B0 from its own synthesis
-to GDS with the sign-off command on `signoff/rscp_b0.toml`, its own checks
-(floorplan, pins and window, utilization, keep-out, cell count, scan
-flush, equivalence, four-state) and `make views-b0`. Each sign-off run
-leaves its log and a short excerpt beside its folder in `build/signoff/`
+equivalence with the patched RTL, scan flush), and `make views`; then B0
+from its own synthesis to GDS with the sign-off command on
+`signoff/rscp_b0.toml`, its own checks (floorplan, pins and window,
+utilization, keep-out, cell count, scan flush, equivalence, four-state)
+and `make views-b0`; and last the comparison of the three layouts with
+releases 1.0 and 1.2. Each sign-off run leaves its log and a short excerpt beside its folder in `build/signoff/`
 (B0's in `build/b0/signoff/`). The views are GDS, LEF, Liberty and SPEF for
 three corners, the netlist, one self-contained SDC per mode and, for A1,
 the spare-usage list, in `build/views/a0`, `a1` and `b0`, each checked

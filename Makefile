@@ -25,7 +25,8 @@ include flow/l4_views.mk
 
 # The test command of the README. Each step fails the whole target.
 test: release-sources model-test bench-signoff a1-bench xcheck place check scan-flush eq-place early \
-      b0-bench b0-xcheck b0-gate-open b0-test
+      b0-bench b0-xcheck b0-gate-open b0-test \
+      l4-bench-ci l4-xcheck l4-gate-open l4-test
 
 model-test:
 	python3 -m pytest -q model
@@ -107,9 +108,9 @@ a1-signoff-own: a1-check-layers a1-eq $(A1_FLOW)/final.gds
 
 # Every revision from a clean checkout: A0 to GDS with its sign-off run and
 # own checks, then the ECO to A1's GDS with the same and the hand-off views
-# of both, then B0 from its own synthesis to GDS with its sign-off run, own
-# checks and views, and last the comparison of the three layouts with the
-# releases. -k runs every part even when one fails, and the target fails if
+# of both, then B0 and L4, each from its own synthesis to GDS with its
+# sign-off run, own checks and views, and last the comparison of the
+# layouts of A0, A1 and B0 with the releases. -k runs every part even when one fails, and the target fails if
 # any part did.
 signoff:
 	@$(MAKE) -k signoff-command signoff-own; a0=$$?; \
@@ -117,8 +118,11 @@ signoff:
 	    $(MAKE) views; views=$$?; \
 	    $(MAKE) -k b0-signoff-command b0-signoff-own b0-xcheck; b0=$$?; \
 	    $(MAKE) views-b0; views_b0=$$?; \
+	    $(MAKE) -k l4-signoff-command l4-signoff-own l4-xcheck l4-gate-open; l4=$$?; \
+	    $(MAKE) views-l4; views_l4=$$?; \
 	    $(MAKE) release-layouts; release=$$?; \
-	    echo "signoff: A0 exit $$a0, A1 exit $$a1, views exit $$views, B0 exit $$b0, B0 views exit $$views_b0, release layouts exit $$release"; \
-	    [ $$a0 -eq 0 ] && [ $$a1 -eq 0 ] && [ $$views -eq 0 ] && [ $$b0 -eq 0 ] && [ $$views_b0 -eq 0 ] && [ $$release -eq 0 ]
+	    echo "signoff: A0 exit $$a0, A1 exit $$a1, views exit $$views, B0 exit $$b0, B0 views exit $$views_b0, L4 exit $$l4, L4 views exit $$views_l4, release layouts exit $$release"; \
+	    [ $$a0 -eq 0 ] && [ $$a1 -eq 0 ] && [ $$views -eq 0 ] && [ $$b0 -eq 0 ] && [ $$views_b0 -eq 0 ] && \
+	    [ $$l4 -eq 0 ] && [ $$views_l4 -eq 0 ] && [ $$release -eq 0 ]
 
 .PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early check-routed cell-units cell-classes signoff-own signoff-command a1-signoff-own signoff

@@ -108,6 +108,11 @@ l4-signoff-function: l4-a1-copy
 
 l4-bench: l4-model-test l4-compare l4-signoff-function
 
+# The test command's part: the comparison and the bench figures against the
+# limits, without coverage and mutants, which l4-bench runs.
+l4-bench-ci: l4-model-test l4-compare
+	$(SIGNOFF) run signoff/rscp_l4.toml -j $(L4_JOBS) --only lock,design,bench --out $(L4_DIR)/signoff/bench
+
 # ------------------------------------------------------------------
 # Four-state and gate checks
 # ------------------------------------------------------------------
@@ -129,4 +134,4 @@ l4-gate-duty: l4-synth l4-a1-copy
 	SIM="$(SIM)" python3 l4/gate_duty.py --out $(L4_DIR)/scratch/duty
 
 .PHONY: l4-src l4-synth l4-stalls l4-a1-copy l4-model-test l4-a1-reference l4-sim l4-compare
-.PHONY: l4-signoff-function l4-bench l4-xcheck l4-gate-open l4-gate-duty
+.PHONY: l4-signoff-function l4-bench l4-bench-ci l4-xcheck l4-gate-open l4-gate-duty

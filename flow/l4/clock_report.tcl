@@ -113,9 +113,10 @@ lassign [dict get $extremes $port_flop_clock slow] low high
 verdict "clock skew" [expr {$high - $low <= $clock_skew_target + 1e-9}] \
     [format "%s %.3f ns over %d register clock pins; at most %.2f" $port_flop_clock [expr {$high - $low}] \
         [llength [dict get $flops $port_flop_clock]] $clock_skew_target]
-verdict "clock insertion" [expr {$high <= $clock_insertion_target + 1e-9}] \
-    [format "%s latest %.3f ns, mean %.3f ns; at most %.2f" $port_flop_clock $high \
-        [dict get $means $port_flop_clock slow] $clock_insertion_target]
+# Insertion delay is the registers' mean latency, as sign-off gives it.
+verdict "clock insertion" [expr {[dict get $means $port_flop_clock slow] <= $clock_insertion_target + 1e-9}] \
+    [format "%s mean %.3f ns, latest %.3f ns; mean at most %.2f" $port_flop_clock \
+        [dict get $means $port_flop_clock slow] $high $clock_insertion_target]
 verdict "port flop insertion" [expr {[dict get $port_latency slow] <= $port_flop_insertion + 1e-9}] \
     [format "latest %.3f ns over %d flops; at most %.3f" [dict get $port_latency slow] [llength $port_flops] $port_flop_insertion]
 set low [tcl::mathfunc::min {*}$leads]

@@ -24,10 +24,11 @@ foreach cell [get_fanin -to [get_ports $port_flop_ports] -startpoints_only -only
 estimate_parasitics -placement
 set port_latencies [lmap iterm $port_clock_pins {clock_latency [sta::db_to_sta_pin $iterm] $port_flop_clock}]
 set latest [tcl::mathfunc::max {*}$port_latencies]
-puts [format "early branch: %d port flops, latest %.3f ns, target %.3f ns" \
-    [llength $port_clock_pins] $latest $port_flop_target]
+set target [expr {max($register_latency - $port_flop_max_lead, min($port_flop_target, $register_latency - $port_flop_lead))}]
+puts [format "early branch: %d port flops, latest %.3f ns, registers' mean %.3f ns, target %.3f ns" \
+    [llength $port_clock_pins] $latest $register_latency $target]
 
-if {$latest > $port_flop_target} {
+if {$latest > $target} {
     set clock_root [[$block findBTerm $port_flop_clock] getNet]
     set port_taps {}
     foreach net [tree_nets $clock_root] {
@@ -62,7 +63,7 @@ if {$latest > $port_flop_target} {
     for {set round 1} {$round <= $sram_tap_rounds} {incr round} {
         dict for {buffer state} $branches {
             lassign $state pin x y delay best
-            lassign [choose_tap $port_taps $x $y [expr {$port_flop_target - $delay}]] net score latency distance tap_x tap_y
+            lassign [choose_tap $port_taps $x $y [expr {$target - $delay}]] net score latency distance tap_x tap_y
             hang_buffer $buffer $net {*}[midpoint [list $x $y] [list $tap_x $tap_y]]
             dict set chosen $buffer [list $net $latency $distance $tap_x $tap_y]
         }
@@ -73,7 +74,7 @@ if {$latest > $port_flop_target} {
             lassign $state pin x y delay best
             lassign [dict get $chosen $buffer] net latency distance
             set arrival [clock_latency [sta::db_to_sta_pin $pin] $port_flop_clock]
-            set miss [expr {abs($arrival - $port_flop_target)}]
+            set miss [expr {abs($arrival - $target)}]
             set delay [expr {$arrival - $latency - $sram_wire_delay * $distance}]
             if {$miss < [lindex $best 0]} {
                 set best [list $miss {*}[dict get $chosen $buffer]]

@@ -244,8 +244,18 @@ foreach group $pin_groups {
     set_io_pin_constraint -pin_names $names -region $stretch
 }
 
+# The TopMetal1 straps of both nets alternate every half pitch and reach
+# the north and south edges with their via stacks, which shorted pins
+# that the placer put under them, so pins keep clear of them there.
+set excluded {}
+for {set x $top_strap_offset} {$x < $core_xhi} {set x [expr {$x + $top_strap_pitch / 2.0}]} {
+    set low [expr {$x - $top_strap_width / 2.0 - $pin_strap_clearance}]
+    set high [expr {$x + $top_strap_width / 2.0 + $pin_strap_clearance}]
+    lappend excluded -exclude [format "top:%.2f-%.2f" $low $high] -exclude [format "bottom:%.2f-%.2f" $low $high]
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excluded
 
 # ------------------------------------------------------------------
 # Report and save

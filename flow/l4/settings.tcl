@@ -38,9 +38,20 @@ set blocked_west_gaps      {A B}
 set slit_width             20.0
 set slit_layers            {Metal2 Metal4}
 
+# Pins on the north and south edges stay this far from a TopMetal1 strap
+set pin_strap_clearance    1.0
+
 # Process-monitor window in the keep-out, on gcell edges between the
 # TopMetal1 straps at x 785 (VDD) and x 830 (VSS)
 set window_box             {792.0 871.2 820.8 900.0}
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+# Repair on extracted wires keeps the setup slack that a metal-only change
+# needs, since the flow's final slack of +0.44 ns stood under it.
+set route_setup_margin     0.55
 
 # ------------------------------------------------------------------
 # Routed layout
@@ -54,6 +65,15 @@ set planned_cells_tolerance 0.04
 # Clock tree
 # ------------------------------------------------------------------
 
+# The tree is built of buf_8 and buf_16, with a buf_16 at its root. From
+# one placement, B0's cells from buf_1 up gave a mean register latency of
+# 2.51 ns after the SRAM taps and these 2.29 ns, since the SRAM taps then
+# hang on strong nets only.
+set clock_tree_cells       {sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_cell        sg13g2_buf_16
+lset tool_options(clock_tree_synthesis) [expr {[lsearch -exact $tool_options(clock_tree_synthesis) -buf_list] + 1}] $clock_tree_cells
+lappend tool_options(clock_tree_synthesis) -root_buf $clock_root_cell
+
 # Targets of the routed tree at the slow corner, over register clock pins.
 # The flops that launch the result and interrupt outputs keep A0's
 # insertion delay, so that their output budget keeps the 0.5 ns headroom.
@@ -63,9 +83,13 @@ set port_flop_ports        {res_* irq}
 set port_flop_clock        clk_core
 set port_flop_insertion    1.788
 
-# Latency at placement that the port flops' branch aims at. The routed
-# tree of B0 came about 0.16 ns earlier than its estimate at placement,
-# and sign-off holds registers on port paths within 0.3 ns of the mean.
+# Latency at placement that the port flops' branch aims at: port_flop_lead
+# ahead of the registers' mean, and not later than port_flop_target. The
+# routed tree of B0 came about 0.16 ns earlier than its estimate, and
+# sign-off holds registers on port paths within 0.3 ns of the mean, so
+# the branch never leads by more than port_flop_max_lead.
 set port_flop_target       1.80
+set port_flop_lead         0.10
+set port_flop_max_lead     0.25
 set port_flop_cell         sg13g2_buf_4
 set sram_lead_tolerance    0.20

@@ -13,7 +13,7 @@ L4_VIEWS          ?= $(BUILD)/l4/views
 L4_VIEWS_SIGNOFF  ?= $(L4_SIGNOFF_DIR)/rscp_l4
 L4_VIEWS_WORK     := $(L4_VIEWS)/work
 L4_VIEWS_CLOSED   := $(L4_VIEWS_WORK)/closed
-L4_VIEWS_LAYOUT   := $(addprefix $(L4_VIEWS_SOURCE)/,final.odb final.def final.gds final.v)
+L4_VIEWS_LAYOUT   := $(addprefix $(L4_VIEWS_SOURCE)/,final.odb final.def final.gds final.v final.sha)
 L4_VIEWS_SCRIPTS  := $(VIEWS_SCRIPTS) $(L4_SETTINGS) flow/b0/views_window.py flow/l4/views_monitor.py
 L4_VIEWS_CHECKS   := $(VIEWS_CHECKS) flow/b0/views_window.py flow/b0/check_window.py flow/b0/check_dropin.py \
                      flow/l4/views_monitor.py flow/l4/views_pins.py
@@ -29,7 +29,10 @@ L4_VIEWS_FILES    := $(addprefix $(L4_VIEWS)/,rscp.gds rscp.lef rscp.v rscp_spar
 l4_views_stamp = { $(PNR) -version; sha256sum $(L4_VIEWS_LAYOUT) $(L4_VIEWS_SCRIPTS); }
 
 # The GDS and the DEF are written after the database, so either one
-# older than the database belongs to an earlier layout.
+# older than the database belongs to an earlier layout. The views read the
+# layout's settings again, the window and keep-out among them, so each
+# settings file or constraint that the layout's last stamp names must
+# still be the one it was built with.
 $(L4_VIEWS_WORK)/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@for file in $(L4_VIEWS_LAYOUT); do \
@@ -38,6 +41,11 @@ $(L4_VIEWS_WORK)/inputs.sha: FORCE
 	@for file in final.gds final.def; do \
 	    test ! $(L4_VIEWS_SOURCE)/final.odb -nt $(L4_VIEWS_SOURCE)/$$file || \
 	        { echo "views l4: $(L4_VIEWS_SOURCE)/$$file is older than final.odb" >&2; exit 1; }; \
+	done
+	@for file in $(L4_VIEWS_SCRIPTS); do \
+	    built=$$(awk -v name=$$file '$$2 == name { hash = $$1 } END { print hash }' $(L4_VIEWS_SOURCE)/final.sha); \
+	    test -z "$$built" || test "$$built" = "$$(sha256sum $$file | cut -d ' ' -f 1)" || \
+	        { echo "views l4: $$file is not the one the layout was built with ($(L4_VIEWS_SOURCE)/final.sha)" >&2; exit 1; }; \
 	done
 	@$(l4_views_stamp) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

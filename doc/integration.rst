@@ -639,3 +639,237 @@ Output             B0 slow, typ, fast       A0 slow, typ, fast
 - The window check of the abstract reads the window from B0's layout
   settings. It does not measure how close the block's wires come to the
   window's edges in the GDS.
+
+11. Derivative L4
+=================
+
+Derivative L4 is revision B0 at four lanes, for another chip. It has B0's
+function, ports, registers, clocks, modes, constraint sources and port
+budgets, and 16 SRAM macros instead of 12. Every set is estimated in one
+round of the four lanes, so ``SET_CYCLES`` and ``TOTAL_CYCLES`` count
+fewer cycles than in B0 (*RSCP Engine Specification*, section 15). L4 is
+not a drop-in for A0, A1 or B0. Its outline and pin positions are its own,
+while every pin keeps its name, edge and layer.
+
+L4's layout is not yet signed off. The figures of this section come from
+the layout of commit ``0e56777`` (``make l4-final l4-gds``), which misses
+the clock targets of section 11.5, and from its views built by ``make
+views-l4`` with the view scripts of commit ``52ddbc1``. Each of them is
+provisional and will be replaced by the figures of the signed-off layout.
+
+11.1 Outline and pins
+---------------------
+
+The block is 2,358.72 x 1,769.04 um, 234 steps of the 10.08 x 7.56 um
+grid, ``CLASS BLOCK``, with its core equal to its die and no supply ring.
+The 247 signal pins are 0.20 x 0.72 um rectangles that start at the die
+edge, as in A0, and their edges are listed in the following table with
+the range of the pin centres. The table is the edge summary that
+``flow/l4/views_pins.py`` prints from the handed-over abstract.
+
+======  =====================================  ====  ====================  =========================
+Edge    Ports                                  Pins  Layers                Centres (um)
+======  =====================================  ====  ====================  =========================
+West    ``smp_*``                              98    Metal3 49, Metal5 49  y 643.02 to 1,126.02
+East    ``res_*``, ``irq``                     35    Metal3 33, Metal5 2   y 653.94 to 1,126.02
+North   ``ahb_*``, ``clk_core``,               94    Metal2 50, Metal4 44  x 10.08 to 196.32
+        ``clk_fabric``, ``rst_core_n``
+South   ``scan_*``, ``test_mode``              20    Metal2 10, Metal4 10  x 10.08 to 92.64
+======  =====================================  ====  ====================  =========================
+
+The clock pins stand on Metal2 at x 150.24 um (``clk_core``) and 151.20 um
+(``clk_fabric``), and ``rst_core_n`` at x 126.24 um, all on the north
+edge. The exact rectangle of every pin is that of ``rscp.lef``, which
+the view check holds to the routed DEF to a nanometre.
+
+11.2 Supplies
+-------------
+
+The supplies are those of section 3.2. VDD and VSS stand on TopMetal1
+only, as vertical straps 4 um wide at a pitch of 90 um over the whole
+height of the die: 26 VSS straps from x = 18 um and 26 VDD straps from
+x = 63 um (left edges). With the shorter pieces where the grid meets the
+macros, the abstract holds 78 pin shapes of each. TopMetal2 is left to
+the chip, which joins the straps from it. The abstract obstructs
+TopMetal1 with one rectangle from x 18 to 2,317 um over the whole height,
+less the monitor window, so the chip routes over the block on TopMetal2
+only.
+
+11.3 Keep-out and monitor window
+--------------------------------
+
+The keep-out is 150 x 150 um, centred 0.35 of the width from the west
+edge at half the height, which on L4's outline is x 750.55 to 900.55 um
+and y 809.52 to 959.52 um. The block holds no device, Metal1, Metal2 or
+Metal3 shape there, and the abstract leaves those layers open over it.
+
+The monitor window is B0's window (section 10.3) placed on L4's outline.
+It spans x 792.0 to 820.8 um and y 871.2 to 900.0 um, 28.8 x 28.8 um on
+the global router's 7.2 um grid, and lies 41.45 um from the keep-out's
+west edge, 61.68 um from its south, 79.75 um from its east and 59.52 um
+from its north edge. The TopMetal1 straps on either side are VDD at x 783
+to 787 um and VSS at x 828 to 832 um, 5.0 and 7.2 um from the window. The
+GDS holds no Metal4, Metal5, TopMetal1, Via3, Via4 or TopVia1 shape in
+the window, and the abstract has no obstruction or pin shape of those
+layers over it. The monitor connects through the window as section 10.3
+describes for B0.
+
+11.4 Hand-off views
+-------------------
+
+``make views-l4`` writes the files of section 2.1 from L4's routed layout
+in ``build/l4/flow`` into ``build/l4/views``, with ``MANIFEST.txt``.
+There is no ``spare_usage.rst``, since L4 uses none of its 2,409 spare
+cells (219 groups). The files are written by A0's view scripts with L4's
+settings, corner by corner as in section 2.2, and the window is cut out
+of the written abstract by B0's script as in section 10.2. The variable
+``L4_VIEWS_SOURCE`` names another layout folder. The target reads the
+layout as it stands and never builds it. It stops when a file of the
+layout is missing, when ``final.gds`` or ``final.def`` is older than
+``final.odb``, when a settings file or constraint differs from the one the
+layout's stamp ``final.sha`` names, or when the layout changed while the
+views were written.
+
+The checks are listed in the following table. The drop-in check of B0
+does not apply, because L4 replaces no released block, and the pin check
+against the routed DEF stands in its place.
+
+==============================  ===========================================================
+Check                           Requires
+==============================  ===========================================================
+A0's view check                 every check of section 2.3, on L4's views with the
+(``flow/views_check.*``)        abstract as written, and no spare used
+Window                          the window of L4's settings, at least 20 x 20 um and
+(``flow/l4/views_monitor.py``)  inside the keep-out; no obstruction or pin shape of
+                                Metal4, Metal5, TopMetal1, Via3, Via4 or TopVia1 over it
+                                in the abstract and no shape of those layers in it in the
+                                GDS; a TopMetal1 strap on each side over its full height;
+                                pins equal to the abstract as written and obstructions
+                                equal to its obstructions less the window; inside the
+                                10 um edge band, Metal1 to Metal5 open only over the
+                                keep-out on Metal1 to Metal3 and over the window on
+                                Metal4 and Metal5
+Pins and outline                outline equal to the routed DEF's die at origin 0 0;
+(``flow/l4/views_pins.py``)     every pin's name, direction and use equal to the DEF's;
+                                every signal pin shape, and every TopMetal1 shape of the
+                                supply pins, equal to the DEF's in layer and rectangle
+==============================  ===========================================================
+
+``MANIFEST.txt`` names L4's sign-off run only where that run
+(``build/l4/signoff/rscp_l4``) gave SIGNOFF PASS with no check left out,
+and read the GDS of the views and the DEF of their layout. Otherwise it
+says nothing about sign-off.
+
+Every check passed on the views of the layout of commit ``0e56777``, 59
+of 59: 44 of A0's view check, 10 of the window check and 5 of the pin
+check (*Hand-off views of L4*, ``runs/l4_views.rst``).
+
+11.5 Clocks
+-----------
+
+The clocks, resets and port drivers of section 5 hold for L4. The
+insertion delay and skew of L4's tree are listed in the following table,
+from the project's clock report on the layout of commit ``0e56777``
+(``make l4-clock``), over register clock pins. The report times the slow
+and fast corners only, and these figures are provisional.
+
+==============  ======  ========  ==============  ========================
+Clock           Corner  Register  Insertion (ns)  Skew (ns)
+                        pins      mean, range
+==============  ======  ========  ==============  ========================
+``clk_core``    slow    10,597    2.165, 2.037    0.306 (target 0.20)
+                                  to 2.342
+``clk_core``    fast    10,597    0.965, 0.901    0.211
+                                  to 1.112
+``clk_fabric``  slow    116       0.525, 0.514    0.035
+                                  to 0.550
+``clk_fabric``  fast    116       0.230, 0.226    0.008
+                                  to 0.234
+==============  ======  ========  ==============  ========================
+
+The mean ``clk_core`` insertion at the slow corner misses its target of
+2.0 ns. The 34 flops that launch ``res_*`` and ``irq`` hang on an early
+branch and see 1.697 to 1.830 ns at the slow corner (0.754 to 0.811 ns
+fast), against a target of A0's 1.788 ns at most, because their output
+budget leaves 3.01 ns for insertion, clock-to-output and the path to the
+pin. The 24 SRAM clock pins lead the mean register arrival by 0.776 to
+1.000 ns at the slow corner, against the planned lead of 0.80 +- 0.20 ns.
+
+The chip balances its clocks with L4's own figures, since L4's tree is
+longer than A0's and B0's (section 5 and section 10.5).
+
+11.6 Port budgets and clock-to-output
+-------------------------------------
+
+The port budgets of section 6 hold for L4, since its constraints are
+written from the same sources. The written constraints name their own
+register clock pins as the reference of the port delays,
+``u_corr.g_offset[5].g_component[2].accumulator[14]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_ahb.ahb_hrdata[4]$_DFFE_PN0P_/CLK`` for
+``clk_fabric``, so L4 must be timed with its own files.
+
+The clock-to-output of L4's timing models at 20 fF and the least input
+slew is listed in the following table, in ns, from the view check of
+``make views-l4`` on the layout of commit ``0e56777``, beside A0's from
+section 6. These figures are provisional. Each counts from the clock pin,
+so it holds the insertion delay of the launching flop.
+
+=================  =======================  =======================
+Output             L4 slow, typ, fast       A0 slow, typ, fast
+=================  =======================  =======================
+``res_valid``      3.256, 2.025, 1.337      2.484, 1.537, 1.006
+``res_data[0]``    3.255, 2.009, 1.308      2.317, 1.441, 0.950
+``irq``            3.487, 2.135, 1.377      3.068, 1.876, 1.204
+``ahb_hreadyout``  1.297, 0.807, 0.526      1.015, 0.633, 0.419
+``ahb_hrdata[0]``  1.605, 0.982, 0.635      0.931, 0.582, 0.386
+``scan_out[8]``    2.843, 1.683, 1.028      1.449, 0.937, 0.641
+=================  =======================  =======================
+
+The view sessions of the same run gave a setup and hold slack in mode
+``func`` of +0.582 and +0.243 ns at the slow corner, +1.826 and
++0.168 ns at the typical corner and +2.219 and +0.088 ns at the fast
+corner.
+
+11.7 Power and IR drop
+----------------------
+
+L4 must draw at most 36.0 mW at the typical corner on the workload, B0's
+budget, and its static IR drop must stay within the 2% of section 7. No
+sign-off run of L4 has measured either yet, so the chip can take neither
+figure from this document. B0's shares of section 10.5 are not L4's,
+because L4's die is 32% larger and its grid feeds 16 macros.
+
+11.8 Differences from B0
+------------------------
+
+The items in which L4 differs from B0 are listed in the following table.
+
+=========================  ===============================  ===============================
+Item                       B0                               L4
+=========================  ===============================  ===============================
+Place on the chip          A0's, a drop-in for A0 and A1    its own chip, no drop-in
+Outline                    2,056.32 x 1,542.24 um           2,358.72 x 1,769.04 um
+Lanes and macros           2 lanes, 12 macros               4 lanes, 16 macros
+Set and total cycles       A1's                             fewer, one estimation round
+                                                            (specification section 15.4)
+Pin positions              A0's                             section 11.1
+TopMetal1 straps           23 VDD, 23 VSS                   26 VDD, 26 VSS
+Keep-out                   x 644.71 to 794.71 um,           x 750.55 to 900.55 um,
+                           y 696.12 to 846.12 um            y 809.52 to 959.52 um
+Monitor window             x 705.6 to 734.4 um,             x 792.0 to 820.8 um,
+                           y 756.0 to 784.8 um              y 871.2 to 900.0 um
+Spare cells                1,859, none used                 2,409, none used
+Clock tree                 section 10.5                     section 11.5, provisional
+Power on the workload      28.79 mW                         not yet measured
+View check of the pins     drop-in against A0's abstract    against L4's routed DEF
+=========================  ===============================  ===============================
+
+11.9 Known limits of L4
+-----------------------
+
+- L4's layout is not signed off. Every figure of sections 11.1 to 11.6
+  comes from the layout of commit ``0e56777``, which misses the clock
+  targets, and must be taken again from the signed-off layout's views.
+- The power and IR drop of L4 are not measured.
+- No chip-level flow has read L4's views.
+- The timing models cover mode ``func``, as for A0 (section 9).

@@ -123,9 +123,10 @@ l4-xcheck: l4-a1-copy
 	l4/xcheck.sh $(L4_SRC) $(L4_BENCH)/xcheck
 
 # Each clock-gate enable net held at 1 in a copy must fail a short run on
-# its own closed-gate assertion. B0's script takes L4's copy as it stands.
+# its own closed-gate assertion: B0's 15 nets, then the 11 of L4's power
+# patches.
 l4-gate-open: l4-a1-copy
-	SIM="$(SIM)" python3 b0/gate_open.py --design l4/design_l4.json --source $(L4_SRC) \
+	SIM="$(SIM)" python3 l4/gate_open.py --design l4/design_l4.json --source $(L4_SRC) \
 	    --out $(L4_DIR)/scratch/gate_open
 
 # Clocked core flops per cycle of the workload run, B0 against L4. B0's

@@ -22,6 +22,12 @@ def load(name, path):
     return module
 
 
+def fabric_groups(duty, netlist):
+    # Units of the clock gates that clk_fabric feeds
+    _, gates = duty.netlist_clocks(netlist)
+    return set(duty.group(name) for name, parent in gates.values() if parent == "clk_fabric")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/l4/scratch/duty")
@@ -32,6 +38,7 @@ def main():
     duty = load("gate_duty", "b0/gate_duty.py")
 
     results = {}
+    fabric = {}
     for name, design, source, netlist in REVISIONS:
         for path in (design, netlist, os.path.join(source, "src.sha")):
             if not os.path.isfile(path):
@@ -39,16 +46,30 @@ def main():
         with open(design) as handle:
             results[name] = duty.measure(runner, json.load(handle), source, netlist,
                                          os.path.join(args.out, name.lower()), args.test)
+        fabric[name] = fabric_groups(duty, netlist)
+
+    # B0's method adds the flops behind the AHB slave's gates to the core
+    # edges, so they are taken out and listed apart
+    core = {}
+    for name, (rows, edges, cycles, count) in results.items():
+        gated = [rows[key] for key in fabric[name] if key in rows]
+        core[name] = (edges - sum(row[1] for row in gated), count - sum(row[0] for row in gated))
 
     # Clocked core flops per cycle, by unit
-    lines = ["%-24s %7s %9s %7s %9s" % ("clock of the flops", "B0", "B0 edges", "L4", "L4 edges")]
+    lines = ["%-30s %7s %9s %7s %9s" % ("clock of the flops", "B0", "B0 edges", "L4", "L4 edges")]
     names = list(results["B0"][0]) + [key for key in results["L4"][0] if key not in results["B0"][0]]
-    for key in names:
+    for key in [key for key in names if key not in fabric["B0"] | fabric["L4"]]:
         first = results["B0"][0].get(key, [0, 0.0])
         second = results["L4"][0].get(key, [0, 0.0])
-        lines.append("%-24s %7d %9.1f %7d %9.1f" % (key, first[0], first[1], second[0], second[1]))
-    lines.append("%-24s %7d %9.1f %7d %9.1f" % ("core flops, edges/cycle", results["B0"][3], results["B0"][1],
-                                                results["L4"][3], results["L4"][1]))
+        lines.append("%-30s %7d %9.1f %7d %9.1f" % (key, first[0], first[1], second[0], second[1]))
+    lines.append("%-30s %7d %9.1f %7d %9.1f" % ("core flops, edges/cycle", core["B0"][1], core["B0"][0],
+                                                core["L4"][1], core["L4"][0]))
+
+    # Gated clk_fabric flops, with their gate's openings per core cycle
+    for key in [key for key in names if key in fabric["B0"] | fabric["L4"]]:
+        first = results["B0"][0].get(key, [0, 0.0])
+        second = results["L4"][0].get(key, [0, 0.0])
+        lines.append("%-30s %7d %9.1f %7d %9.1f" % (key + " (fabric)", first[0], first[1], second[0], second[1]))
     lines.append("test=%s: %d core cycles (B0), %d (L4)" % (args.test, results["B0"][2], results["L4"][2]))
     with open(os.path.join(args.out, "duty.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -191,11 +191,14 @@ l4-test: l4-place l4-check l4-eq-place l4-early
 # only from a clean work tree, so that its figures name a commit.
 L4_SIGNOFF_OPTIONS ?=
 
-l4-signoff-command: $(L4_FLOW)/final.gds $(L4_SYNTH_STEP)
+l4-signoff-command: l4-signoff-tree $(L4_FLOW)/final.gds $(L4_SYNTH_STEP)
 	@mkdir -p $(L4_SIGNOFF_DIR)
+	flock $(SIGNOFF_LOCK) $(MAKE) --no-print-directory l4-signoff-run
+
+# The tree is judged before any stage is built.
+l4-signoff-tree:
 	@if echo "$(L4_SIGNOFF_OPTIONS)" | grep -q -- --record && [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
 	    echo "l4-signoff-command: --record needs a clean work tree" >&2; exit 1; fi
-	flock $(SIGNOFF_LOCK) $(MAKE) --no-print-directory l4-signoff-run
 
 l4-signoff-run:
 	$(call signoff_run,$(L4_CONFIG) $(L4_SIGNOFF_OPTIONS),$(L4_SIGNOFF_DIR)/rscp_l4)
@@ -204,4 +207,4 @@ l4-signoff-run:
 l4-signoff:
 	@$(MAKE) -k l4-signoff-command l4-signoff-own
 
-.PHONY: l4-signoff-command l4-signoff-run l4-signoff
+.PHONY: l4-signoff-command l4-signoff-tree l4-signoff-run l4-signoff

@@ -42,9 +42,29 @@ if {$latest > $target} {
         }
     }
 
+    # Groups are split by place until each spans at most port_flop_span,
+    # since the interrupt flop lies far from the result flops and a
+    # buffer between them left a slow clock edge.
+    proc compact_groups {loads} {
+        set groups {}
+        foreach group [split_by_place $loads $::clock_leaf_fanout] {
+            set xs [lmap load $group {lindex $load 1}]
+            set ys [lmap load $group {lindex $load 2}]
+            set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$span > $::port_flop_span && [llength $group] > 1} {
+                set half [expr {([llength $group] + 1) / 2}]
+                lappend groups {*}[compact_groups [lrange [lsort -real -index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}] $group] 0 $half-1]]
+                lappend groups {*}[compact_groups [lrange [lsort -real -index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}] $group] $half end]]
+            } else {
+                lappend groups $group
+            }
+        }
+        return $groups
+    }
+
     set loads [lmap iterm $port_clock_pins {list $iterm {*}[iterm_xy $iterm]}]
     set branches [dict create]
-    foreach group [split_by_place $loads $clock_leaf_fanout] {
+    foreach group [compact_groups $loads] {
         set name port_clock_[dict size $branches]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_flop_cell] $name]
         set branch [odb::dbNet_create $block ${name}_net]

@@ -14,7 +14,7 @@ source [file join [file dirname [file normalize [info script]]] .. b0 settings.t
 
 # A 4:3 outline on the 10.08 x 7.56 um step grid. Steps and the figures
 # behind them are derived in runs/l4_floorplan.rst.
-set die_steps              234
+set die_steps              236
 set die_width              [expr {$die_steps * 10.08}]
 set die_aspect             0.75
 
@@ -26,12 +26,12 @@ set area_growth            0.056
 # x of each macro's west edge (um) and the side its pins face. The bank
 # walls of the inner rows and the capture rows stand on gcell edges.
 set macro_rows {
-    {S1  {bank0   spec0    bank2}   {103.57 932.90 1655.89}   north}
-    {S2  {bank1   bank3}            {103.57 1655.89}          south}
-    {A   {cap_dw0 cap_mid0 spec1}   {107.44 713.92 1756.80}   north}
-    {B   {cap_dw1 cap_mid1 spec2}   {107.44 713.92 1756.80}   south}
-    {N2  {bank5   bank7}            {211.57 1655.89}          north}
-    {N1  {bank4   spec3    bank6}   {211.57 986.90 1655.89}   south}
+    {S1  {bank0   spec0    bank2}   {103.57 942.98 1676.05}   north}
+    {S2  {bank1   bank3}            {103.57 1676.05}          south}
+    {A   {cap_dw0 cap_mid0 spec1}   {107.44 713.92 1778.40}   north}
+    {B   {cap_dw1 cap_mid1 spec2}   {107.44 713.92 1778.40}   south}
+    {N2  {bank5   bank7}            {211.57 1676.05}          north}
+    {N1  {bank4   spec3    bank6}   {211.57 996.98 1676.05}   south}
 }
 set street_height          230.0
 set blocked_west_gaps      {A B}
@@ -43,22 +43,25 @@ set pin_strap_clearance    1.0
 
 # Process-monitor window in the keep-out, on gcell edges between the
 # TopMetal1 straps at x 785 (VDD) and x 830 (VSS)
-set window_box             {792.0 871.2 820.8 900.0}
+set window_box             {792.0 878.4 820.8 907.2}
 
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
 
 # Repair on extracted wires keeps the setup slack that a metal-only change
-# needs, since the flow's final slack of +0.44 ns stood under it.
-set route_setup_margin     0.55
+# needs. With a margin of 0.55 ns the flow's final slack of +0.577 ns came
+# to +0.485 ns at sign-off, whose slow corner takes 1.12 times the wire
+# capacitance.
+set route_setup_margin     0.65
 
 # ------------------------------------------------------------------
 # Routed layout
 # ------------------------------------------------------------------
 
-# Planned standard cells of the routed layout without fill
-set planned_cells          92000
+# Planned standard cells of the routed layout without fill: L4's 76,538
+# synthesized cells times B0's 1.244 placed cells per synthesized cell
+set planned_cells          95200
 set planned_cells_tolerance 0.04
 
 # ------------------------------------------------------------------
@@ -85,11 +88,14 @@ set port_flop_insertion    1.788
 
 # Latency at placement that the port flops' branch aims at: port_flop_lead
 # ahead of the registers' mean, and not later than port_flop_target. The
-# routed tree of B0 came about 0.16 ns earlier than its estimate, and
-# sign-off holds registers on port paths within 0.3 ns of the mean, so
-# the branch never leads by more than port_flop_max_lead.
+# routed tree of B0 came about 0.16 ns earlier than its estimate. Sign-off
+# holds registers on port paths within 0.5 ns of the mean (with macros),
+# and a lead of 0.25 ns gave 0.49 ns there, so the branch never leads by
+# more than port_flop_max_lead.
 set port_flop_target       1.80
 set port_flop_lead         0.10
-set port_flop_max_lead     0.25
-set port_flop_cell         sg13g2_buf_4
-set sram_lead_tolerance    0.20
+set port_flop_max_lead     0.15
+set port_flop_cell         sg13g2_buf_8
+set port_flop_span         200.0
+# A0's released layout holds its SRAM leads within 0.595 to 0.947 ns.
+set sram_lead_tolerance    0.25

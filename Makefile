@@ -18,6 +18,7 @@ include flow/b0_views.mk
 include l4/l4.mk
 include flow/l4.mk
 include flow/l4_views.mk
+include flow/l4_records.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

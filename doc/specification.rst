@@ -1604,8 +1604,8 @@ Target                        Result
                               ``l4-signoff-function``
 ``make l4-xcheck``            the four-state check of section 11 on L4's RTL,
                               with every pin of the 16 macros
-``make l4-gate-open``         each clock gate of section 14.3 held open in a
-                              copy of L4's RTL
+``make l4-gate-open``         each clock gate of sections 14.3 and 15.5 held
+                              open in a copy of L4's RTL
 ``make l4-gate-duty``         clocked core flops per cycle of the workload run,
                               B0 against L4
 ============================  ================================================
@@ -1771,7 +1771,128 @@ set_total_cycles``, so the bench figures of L4's sign-off are
 the goal of 26,000, and ``bench_max_set_total_cycles`` 26,499, against
 120,000.
 
-15.5 Verification
+15.5 Clock gating
+-----------------
+
+L4 keeps B0's clock gates (section 14.3), which at four lanes are 42 gates
+on 15 enable nets. Its first sign-off (``signoff run
+signoff/rscp_l4.toml`` on the layout of commit 0e56777) read 34.70 mW on
+the workload run, over the estimate of about 34 mW, so the savings that B0
+leaves were taken:
+the patches ``10`` to ``13`` of ``l4/`` put 537 of the 661 flops that B0
+leaves on the free clocks behind 11 more gates. Each is an
+``rscp_clock_gate`` with its test enable on ``scan_en``, so shift still
+clocks every flop. The four gates of the AHB slave take ``clk_fabric``, and
+the slave takes ``scan_en`` as a new input for them. The gates are listed
+in the following table, with their flops in the netlist of ``make
+l4-synth`` at commit 307104c.
+
+==========================  ==================  ===============================  =====  =============================  =======================
+Patch                       Gate                Registers                        Flops  Opens when                     Assertion
+==========================  ==================  ===============================  =====  =============================  =======================
+``10_power_corr_gate``      ``u_pass_gate``     pass and slot counters, slot     180    ``corr_start``, ``corr_busy``  ``pass_gate_closed``
+                                                delay, code and active lines,           or ``corr_done``, or an
+                                                readout, peak, busy and done            offset active
+``10_power_corr_gate``      ``u_valid_gate``    valid pipeline of                7      a valid flag in the pipeline   ``valid_gate_closed``
+                                                ``rscp_energy``                         or ``in_valid``
+``11_power_regs_gate``      ``u_access_gate``   arm, start, set numbers, status  85     reset, ``bus_valid``,          ``access_gate_closed``
+                                                bits, masks, set parameters,            ``cap_done``, ``cap_abort``,
+                                                spectra host and reply flags            ``set_done`` or a pulse of
+                                                                                        its own
+``11_power_regs_gate``      ``u_timer_gate``    low halves of both cycle         34     ``est_start``, ``start`` or    ``timer_gate_closed``
+                                                timers                                  ``running``
+``11_power_regs_gate``      ``u_wrap_gate``     high halves of both cycle        32     a restart, or a low half       ``wrap_gate_closed``
+                                                timers                                  wrapping
+``12_power_result_gate``    ``u_add_gate``      ``add_cell``, ``add_value0``,    59     ``rscp_valid``                 ``add_gate_closed``
+                                                ``add_value1``
+``12_power_result_gate``    ``u_record_gate``   word counter and skid entry      39     ``rec_start`` or               ``record_gate_closed``
+                                                                                        ``word_active``
+``13_power_ahb_gate``       ``u_guard_gate``    reset guard                      5      ``guard_done`` low             ``guard_gate_closed``
+``13_power_ahb_gate``       ``u_address_gate``  address phase                    16     ``take``                       ``address_gate_closed``
+``13_power_ahb_gate``       ``u_request_gate``  held request                     48     ``raise``                      ``request_gate_closed``
+``13_power_ahb_gate``       ``u_rdata_gate``    ``ahb_hrdata``                   32     an acknowledged read           ``rdata_gate_closed``
+==========================  ==================  ===============================  =====  =============================  =======================
+
+Each enable is the union of the load conditions of the registers behind
+the gate, and outside it every one of them holds. A register that keeps a
+load condition of its own keeps it behind the gate. Each assertion is
+written, as in B0, from the state in which the registers must hold, and no
+name repeats one of B0's.
+
+The pass gate stays open after ``corr_busy`` falls until ``corr_done`` has
+fallen and ``active_line`` is empty. The last pass reads offset 0 alone,
+so offsets 1 to 15 are still marked for a few cycles, and an active flag
+frozen by the gate would hold its offset's gate open between cells.
+``slot_code``, ``code_line`` and ``dw_rd_addr`` then keep stale bits where
+B0 shifts on. Nothing reads them before the active flags of the next cell
+reach them, and the SRAM takes ``dw_rd_addr`` only with ``dw_rd_en``.
+
+The access gate also opens under reset, because the set parameters reset
+to values other than zero, and a two-state simulation that starts with the
+reset low applies them only on a clock edge. Its assertion therefore
+requires the reset released. The timers' low halves count only in a set,
+and a high half steps only when its low half wraps, so the high halves are
+almost never clocked.
+
+The slave's enables use fabric signals alone. The core's ``ack_err`` still
+selects the read data behind ``u_rdata_gate``, so the crossing from
+``u_bridge.ack_err`` still ends at ``u_ahb.ahb_hrdata``. ``take`` comes
+from the bus inputs in the cycle of the address phase, and their 5.0 ns
+input delay leaves about half of the fabric period for the gate. Before
+the first bus reset the enables are unknown, so the address and request
+registers keep their load conditions and the held payload keeps its
+unknown value there. The reset guard has a reset and loads whenever its
+gate is open.
+
+The 124 flops that stay on the free clocks are listed in the following
+table. 117 of them take ``clk_core`` and 7 ``clk_fabric``.
+
+==================  =====  ==================================================  ==================================================
+Unit                Flops  Registers                                           Reason
+==================  =====  ==================================================  ==================================================
+Result              37     ``res_valid``, ``res_data``, ``res_last``,          The port registers sit on the early branch that
+                           ``skid_valid``, ``rec_done``, ``add_valid``         keeps A0's insertion delay (1.788 ns), and
+                                                                               ``res_data`` takes ``word_data`` in every idle
+                                                                               cycle, so a gate would change the port.
+                                                                               ``add_valid`` is one pulse flop
+Register file       3      ``irq``, ``status_corr_sat``, ``mask_corr_sat``     ``irq`` is a port register on the early branch.
+                                                                               The sticky flag takes ``corr_sat`` in every
+                                                                               cycle, and it and its mask stay with it as in B0
+AHB slave           7      ``req``, ``ahb_hreadyout``, ``ahb_hresp``,          The synchronizers sample the core's signals in
+                           ``u_ack_sync``, ``u_ready_sync`` (two each)         every cycle, and the handshake flags follow them
+Sequencer, bridge,  77     as in B0 (section 14.3), at four lanes              as in B0
+capture, spectra,
+lanes, reset
+==================  =====  ==================================================  ==================================================
+
+``make l4-gate-duty`` counts the edges of every gate in the workload run
+of L4's RTL and multiplies them by the gate's flops in the netlist. The
+new gates' figures are listed in the following table, from the run at
+commit 99cf719 (54,408 core cycles). The AHB slave's gates count edges of
+``clk_fabric``, which the core figures leave out.
+
+==================  =====  ==============  ===============================
+Gate                Flops  Edges in the    Clocked flops per core cycle
+                           run
+==================  =====  ==============  ===============================
+``u_pass_gate``     180    8,333           27.6
+``u_valid_gate``    7      3,609           0.5
+``u_access_gate``   85     8,284           12.9
+``u_timer_gate``    34     18,711          11.7
+``u_wrap_gate``     32     3               0.0
+``u_add_gate``      59     9               0.0
+``u_record_gate``   39     34              0.0
+``u_guard_gate``    5      23              (``clk_fabric``)
+``u_address_gate``  16     2,087           (``clk_fabric``)
+``u_request_gate``  48     2,088           (``clk_fabric``)
+``u_rdata_gate``    32     13              (``clk_fabric``)
+==================  =====  ==============  ===============================
+
+With the new gates 1,110.6 of L4's 10,201 core flops are clocked in a
+workload cycle, against 1,493.8 without them (commit 61eb7a9) and B0's
+1,398.4 of 8,381.
+
+15.6 Verification
 -----------------
 
 L4 is judged by A1's testbench. Every run must pass, and ``make

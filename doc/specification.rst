@@ -1906,10 +1906,12 @@ estimation comes earlier.
 The four-state check runs the workload and core_reset runs with the probes
 of section 14.1 on all 24 macro ports, and needs every one of the 16
 macros to report checked cycles and no unknown pin. The held-open check
-sets each of the 15 enable nets of section 14.3 to 1 in a copy of L4's
-RTL, and each copy must fail ``test=errors`` on the gate's own assertion.
+sets each of the 26 enable nets of sections 14.3 and 15.5 to 1 in a copy
+of L4's RTL, and each copy must fail ``test=errors`` on the gate's own
+assertion.
 
-The results at commit 61eb7a9 are listed in the following table.
+The results with the power patches, at commit 99cf719, are listed in the
+following table.
 
 =====================================  =======================================
 Check                                  Result
@@ -1921,21 +1923,31 @@ Check                                  Result
                                        output in workload (54,397 core
                                        cycles) and core_reset (80,856), and
                                        0 unknown pins on the 24 macro ports
-``make l4-gate-open``                  each of the 15 enable nets, which
-                                       drive 42 gates, held at 1 fails
+``make l4-gate-open``                  each of the 26 enable nets, B0's 15,
+                                       which drive 42 gates, and the 11 of
+                                       section 15.5, held at 1 fails
                                        ``test=errors`` on its own assertion
-``make l4-gate-duty``                  1,493.8 clocked core flops per
+``make l4-gate-duty``                  1,110.6 clocked core flops per
                                        workload cycle, of 10,201 (B0:
                                        1,398.4 of 8,381)
 Sign-off ``--only lock,design,``       every check passes, bench 16 of 16
 ``bench,coverage,mutants``             items, ``bench_max_set_cycles``
 (``make l4-bench``)                    18,146, ``bench_max_set_total_cycles``
-                                       26,499, lines 99.59% and branches
-                                       99.02% covered, mutants 28 of 30 and
+                                       26,499, lines 99.60% and branches
+                                       98.43% covered, mutants 28 of 30 and
                                        18 of 20 in control caught
+``make l4-synth``                      76,112 cells, 10,309 flops, 109 clock
+                                       gates and 1,139,557 um2 of cells
+                                       (76,538, 98 and 1,143,565 um2 without
+                                       the power patches)
 =====================================  =======================================
 
-The round step of ``rscp_est_ctrl`` is the only code that L4 leaves
-uncovered beyond B0's, because four lanes finish every stream in one round.
-The run record *L4 testbench* gives the runs, the survivors and the bad
-inputs on which each check was seen to fail.
+Beyond B0's uncovered code, L4 leaves the round step of ``rscp_est_ctrl``
+uncovered, because four lanes finish every stream in one round. The power
+patches add three branches that no run takes: the ``else`` of ``if
+(take)`` and ``if (raise)`` in the slave, which only an unknown enable
+before the first bus reset reaches, and the ``else`` of ``if
+(total_count)``, which only a saturated timer reaches now that the timers
+are clocked only in a set. The run records *L4 testbench* and *Power of
+derivative L4* give the runs, the survivors and the bad inputs on which
+each check was seen to fail.

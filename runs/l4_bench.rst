@@ -190,7 +190,73 @@ Target                 Time      Parts
 ``make l4-stalls``     157 s     100 runs of A1's RTL, outside CI
 =====================  ========  ==============================================
 
-8. Not checked
+8. Runs with the power patches
+------------------------------
+
+The four power patches of commit 307104c add 11 clock gates (run record
+*Power of derivative L4*). ``make l4-bench``, ``l4-xcheck``,
+``l4-gate-open`` and ``l4-gate-duty`` were run again with them at commit
+99cf719, and their results are set beside those of 61eb7a9 in the
+following table.
+
+==========================  =============================  =============================
+Check                       61eb7a9                        99cf719, with the patches
+==========================  =============================  =============================
+``make l4-compare``         13 of 13 runs pass             13 of 13 runs pass, every
+                                                           cycle count unchanged
+``make l4-xcheck``          0 unknown controls and pins    0 unknown controls and pins,
+                                                           same cycle counts
+``make l4-gate-open``       15 of 15 enable nets caught    26 of 26 (B0's 15 and L4's
+                                                           11)
+``make l4-gate-duty``       1,493.8 of 10,201 core flops   1,110.6 of 10,201 core flops
+                            per cycle                      per cycle
+Bench items                 16 of 16                       16 of 16
+Lines                       99.59% (1,225 of 1,230)        99.60% (1,232 of 1,237)
+Branches                    99.02% (503 of 508)            98.43% (502 of 510)
+Mutants                     28 of 30                       28 of 30
+Control mutants             18 of 20                       18 of 20
+==========================  =============================  =============================
+
+The bench figures are unchanged (``bench_set_cycles`` 10,348,
+``bench_max_set_cycles`` 18,146, ``bench_max_set_total_cycles`` 26,499).
+The three branches that are newly uncovered come from the patches: the
+``else`` of ``if (take)`` (``rscp_ahb_slave.v`` line 121) and of ``if
+(raise)`` (line 149), which only an unknown enable before the first bus
+reset reaches, and the ``else`` of ``if (total_count)`` (``rscp_regs.v``
+line 359), which only a saturated timer reaches now that the timers are
+clocked only in a set. The uncovered lines are those of 61eb7a9.
+
+The same four mutants survive: 8 and 21 of the whole-design draw, 102 and
+104 of the control draw. Control mutant 99, which the proof settled as
+equivalent at 61eb7a9, was set aside by rule this time. Each survivor was
+put into a copy of the patched RTL by hand and run through
+``l4/xcheck.sh``, with the results listed in the following table.
+
+========  ================================  ============================================
+Survivor  Change                            Copy with the patches
+========  ================================  ============================================
+8         bit 21 of the rank-table clear    fails, "rank tables 200000 and 000000 after
+                                            the clear", as at 61eb7a9
+21        ``raise`` true in the idle phase  fails, on the payload probe and now also on
+                                            ``request_gate_closed``, since ``raise`` is
+                                            the enable of ``u_request_gate``
+102       total timer counting outside a    passes, where it failed at 61eb7a9
+          set
+104       DwPTS last-chip term              not repeated, the capture unit is unchanged
+========  ================================  ============================================
+
+Survivor 102 now passes because ``u_timer_gate`` clocks the timers only
+on ``est_start``, ``start`` or ``running``. The mutant differs from the
+design only while ``running`` is low, where the gate is closed unless
+``start`` clears the timer first, so it is equivalent at every register.
+The row ``l4_total_timer`` of ``signoff/pending`` gives that argument
+now. The other three rows stand as they were, with the second draw named.
+
+The targets took 255 s (``make l4-bench``, its mutants 222 s), 3 s
+(``make l4-xcheck``), 10 s (``make l4-gate-open``) and 3 s (``make
+l4-gate-duty``), while the layout of L4 was being rebuilt on the machine.
+
+9. Not checked
 --------------
 
 The cycle counts are those of the project's simulator. Sign-off's bench

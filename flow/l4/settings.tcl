@@ -18,9 +18,11 @@ set die_steps              236
 set die_width              [expr {$die_steps * 10.08}]
 set die_aspect             0.75
 
-# Growth of the counted cell area from placement to the routed layout,
-# as B0 measured it (1,081,872 placed, 1,142,784 um2 routed)
-set area_growth            0.056
+# Growth of the counted cell area from placement to the routed layout:
+# 1,409,961 um2 placed and 1,530,218 um2 routed on L4's netlist of commit
+# 307104c with the flow of 83b958c, more than B0's 5.6 %, because of the
+# tree of buf_8 and buf_16 and the repair to +0.65 ns after the route
+set area_growth            0.085
 
 # Macro rows from south to north, each with its macros west to east, the
 # x of each macro's west edge (um) and the side its pins face. The bank

@@ -40,7 +40,7 @@ $(eval $(call l4_stage,2_2_pdn,flow/pdn.tcl,2_1_scan))
 $(eval $(call l4_stage,3_1_global,flow/place.tcl,2_2_pdn))
 $(eval $(call l4_stage,3_2_spares,flow/b0/spares.tcl,3_1_global,flow/spares.tcl))
 $(eval $(call l4_stage,3_3_scan,flow/scan_stitch.tcl,3_2_spares))
-$(eval $(call l4_stage,3_place,flow/legalize.tcl,3_3_scan))
+$(eval $(call l4_stage,3_place,flow/l4/legalize.tcl,3_3_scan,flow/legalize.tcl))
 $(eval $(call l4_stage,4_groute,flow/groute.tcl,3_place))
 $(eval $(call l4_stage,5_1_cts,flow/l4/cts.tcl,3_place,flow/cts.tcl flow/b0/cts.tcl))
 $(eval $(call l4_stage,5_cts,flow/repair.tcl,5_1_cts))
@@ -64,6 +64,7 @@ l4-floorplan: $(L4_FLOW)/2_2_pdn.odb
 	@grep -h "^die\|^pins\|^window\|^keep-out\|^free area" $(L4_FLOW)/floorplan.log
 
 l4-place: $(L4_FLOW)/3_place.odb
+	@grep -h "^spare cells restored" $(L4_FLOW)/legalize.log
 	@grep -h -A6 "^utilization" $(L4_FLOW)/legalize.log
 	@grep -h "^wns\|^tns" $(L4_FLOW)/legalize.log
 	@grep -h -A5 "^group .*slack" $(L4_FLOW)/legalize.log

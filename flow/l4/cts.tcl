@@ -72,9 +72,11 @@ if {$latest > $target} {
         [output_iterm $buffer] connect $branch
         foreach load $group {
             set iterm [lindex $load 0]
+            dict set original $iterm [$iterm getNet]
             $iterm disconnect
             $iterm connect $branch
         }
+        dict set members $buffer [lmap load $group {lindex $load 0}]
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
         dict set branches $buffer [list [lindex [lindex $group 0] 0] $x $y $sram_tap_delay {1e9}]
@@ -112,6 +114,28 @@ if {$latest > $target} {
         lassign $state pin x y delay best
         lassign $best miss net latency distance tap_x tap_y
         hang_buffer $buffer $net {*}[midpoint [list $x $y] [list $tap_x $tap_y]]
+    }
+
+    # A group whose best tap still leads the registers' mean by more than
+    # port_flop_max_lead goes back to its leaves, since sign-off's port
+    # skew limit binds before the insertion delay does.
+    estimate_parasitics -placement
+    set kept 0
+    dict for {buffer state} $branches {
+        set arrival [clock_latency [sta::db_to_sta_pin [lindex $state 0]] $port_flop_clock]
+        if {$arrival < $register_latency - $port_flop_max_lead - $sram_tap_tolerance} {
+            set branch [[output_iterm $buffer] getNet]
+            foreach iterm [dict get $members $buffer] {
+                $iterm disconnect
+                $iterm connect [dict get $original $iterm]
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $branch
+            dict unset branches $buffer
+            puts [format "early branch: a group of %d flops back on its leaves, its best tap at %.3f ns" \
+                [llength [dict get $members $buffer]] $arrival]
+            continue
+        }
         $buffer setDoNotTouch 1
         [[output_iterm $buffer] getNet] setDoNotTouch 1
     }

@@ -271,8 +271,32 @@ Of the 3.78 mW, 2.92 mW is in the flops and 1.35 mW in the leaves, before
 the open cycles and the gates are taken off. The flops' part is firm, but
 the leaves' part assumes that the tree builder puts the gated flops on
 leaves of their own behind each gate, and L4's layout is being rebuilt.
-Taken off try_1's 34.70 mW the estimate gives about 30.9 mW, and only the
-power check of L4's sign-off on the new layout decides.
+Taken off try_1's 34.70 mW the estimate gives about 30.9 mW.
+
+A later full sign-off, ``build/l4/signoff/try_2`` (``signoff run
+signoff/rscp_l4.toml`` without ``--record``, on a new layout of the RTL
+with these patches and ``l4/14_clock_lane_gates.patch``), passed every
+check but the record and read 31.59 mW. ``flow/l4/power_table.py`` with
+try_1 and try_2 as its two layouts (in a scratch folder) gives the changes
+listed in the following table.
+
+==================================  ========  ========  ========
+Figure                              try_1     try_2     Change
+==================================  ========  ========  ========
+Power on the workload, typical      34.70 mW  31.59 mW  -3.11 mW
+Correlator array                    6.16 mW   5.22 mW   -0.94 mW
+Result unit                         0.79 mW   0.24 mW   -0.55 mW
+Register file                       1.02 mW   0.30 mW   -0.72 mW
+AHB slave                           0.47 mW   0.08 mW   -0.39 mW
+Clock-tree buffers                  10.90 mW  10.16 mW  -0.75 mW
+Ungated flops, spares left out      661       124
+==================================  ========  ========  ========
+
+The four gated units fell by 2.60 mW, against the 2.6 mW that the flops'
+part of the estimate gives once the open cycles are taken off. The tree
+fell by 0.75 mW against about 1.2 mW estimated for the leaves, but the
+tree was also rebuilt with other settings between the two runs, so its
+change is not the gates' alone.
 
 8. Tables against B0
 --------------------
@@ -358,13 +382,12 @@ FAILED at 19``).
 10. Not checked
 ---------------
 
-L4's layout with the patches is being built, so the saving is an estimate,
-and the power, the clock tree and the enable timing are unchecked.
-``take`` reaches ``u_address_gate`` from the AHB inputs, whose 5.0 ns input
-delay leaves about half of the fabric period, and ``ahb_hrdata`` now waits
-for its gate on the way to a port with a 4.5 ns output delay. The gated
-branches add to the ``clk_core`` tree, whose insertion delay try_1 already
-puts at 2.362 ns. Equivalence, sign-off's gate-level runs, crossings,
-structure and the scan flush need the netlists of the new layout and were
-not run on them. The tables of section 8 must be regenerated on L4's
-recorded sign-off with ``make l4-power-table l4-compare-signoff``.
+L4's sign-off with the patches has not been recorded. Try_2 is the only
+full run on a layout with them, and its figures stand until the recorded
+run repeats them. The enable paths (``take`` from the AHB inputs to
+``u_address_gate``, with about half of the fabric period left after the
+5.0 ns input delay, and ``ahb_hrdata`` behind its gate on the way to a port
+with a 4.5 ns output delay) are judged only by that run's timing check.
+The scan flush of ``make l4-test`` was not run on the new layout for this
+record. The tables of section 8 must be regenerated on L4's recorded
+sign-off with ``make l4-power-table l4-compare-signoff``.

@@ -22,7 +22,7 @@ l4-power-table:
 	$(RECORDS_PYTHON) flow/l4/power_table.py \
 	    --layout B0 $(B0_TABLE_SIGNOFF) $(B0_TABLE_SIGNOFF)/layout/final.def --source "$(B0_TABLE_SOURCE)" --compare \
 	    --layout L4 $(L4_TABLE_SIGNOFF) $(L4_TABLE_SIGNOFF)/layout/final.def --source "$(L4_TABLE_SOURCE)" \
-	    --out $(L4_POWER_OUT)
+	    --note "$(L4_TABLE_NOTE)" --out $(L4_POWER_OUT)
 
 # Slack per mode and corner, insertion delay and skew per clock, cells,
 # utilization, power, IR drop, and the set cycles of every testbench run

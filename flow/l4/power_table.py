@@ -44,11 +44,22 @@ def write_named(layouts, sources, path):
         raise table.Failure(f"{path}: unexpected first line {lines[0]}")
     lines[0] = lines[0].replace("flow/power_table.py (make power-table)",
                                 "flow/l4/power_table.py (make l4-power-table)")
+    if NOTE:
+        at = next(index for index, line in enumerate(lines) if line.startswith("Every instance falls"))
+        lines[at:at] = table.wrap(NOTE).split("\n") + [""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
 
 table.write_record = write_named
+
+# A sentence on the runs, after the sources, taken off the command line
+# before B0's parser reads it
+NOTE = ""
+if "--note" in sys.argv:
+    at = sys.argv.index("--note")
+    NOTE = sys.argv[at + 1]
+    del sys.argv[at:at + 2]
 
 if __name__ == "__main__":
     sys.exit(table.main())

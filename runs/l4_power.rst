@@ -296,7 +296,9 @@ The four gated units fell by 2.60 mW, against the 2.6 mW that the flops'
 part of the estimate gives once the open cycles are taken off. The tree
 fell by 0.75 mW against about 1.2 mW estimated for the leaves, but the
 tree was also rebuilt with other settings between the two runs, so its
-change is not the gates' alone.
+change is not the gates' alone. A third such run on a later layout,
+``build/l4/signoff/try_3``, read 30.62 mW, again with every check passed
+but the record.
 
 8. Tables against B0
 --------------------

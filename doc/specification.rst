@@ -1951,3 +1951,138 @@ before the first bus reset reaches, and the ``else`` of ``if
 are clocked only in a set. The run records *L4 testbench* and *Power of
 derivative L4* give the runs, the survivors and the bad inputs on which
 each check was seen to fail.
+
+15.7 Floorplan
+--------------
+
+L4 has its own outline, rows and pins, derived in the run record
+*Floorplan of derivative L4*. The outline is a 4:3 rectangle of 236 steps
+of 10.08 x 7.56 um, 2,378.88 x 1,784.16 um (4,244,303 um2), the last
+such outline under the locked die area of 4,250,000 um2. It follows from
+the routed cell area: the layout of commit 0e56777 held 1,526,640 um2 of
+counted cells, which at 53% needs a die of 4,239,900 um2. The core equals
+the die.
+
+The 16 macros stand in six rows, listed in the following table with x
+and y measured from the south-west corner.
+
+=====  ====================  ==============================  ============================  ======  =====
+Row    y (um)                Macros, west to east            x of west edges (um)          Orient  Pins
+                                                                                                   face
+=====  ====================  ==============================  ============================  ======  =====
+S1     0 to 137.0            ``bank0``, ``spec0``,           103.57, 942.98, 1,676.05      FS      north
+                             ``bank2``
+S      137.0 to 367.0        lanes 0 and 1
+S2     367.0 to 503.9        ``bank1``, ``bank3``            103.57, 1,676.05              N       south
+A      513.9 to 632.7        ``cap_dw0``, ``cap_mid0``,      107.44, 713.92, 1,778.40      FS      north
+                             ``spec1``
+Band   632.7 to 1,151.4      capture, correlators, energy,
+                             order, result, estimator
+                             control, spectra select,
+                             keep-out
+B      1,151.4 to 1,270.2    ``cap_dw1``, ``cap_mid1``,      107.44, 713.92, 1,778.40      N       south
+                             ``spec2``
+N2     1,280.2 to 1,417.2    ``bank5``, ``bank7``            211.57, 1,676.05              FS      north
+N      1,417.2 to 1,647.2    lanes 2 and 3
+N1     1,647.2 to 1,784.2    ``bank4``, ``spec3``,           211.57, 996.98, 1,676.05      N       south
+                             ``bank6``
+=====  ====================  ==============================  ============================  ======  =====
+
+Each lane lies between its own two banks, bank 2l in the outer row and
+bank 2l + 1 in the inner row, with both pin edges facing it. The inner rows
+leave a corridor of 869.7 um between their banks and the capture rows one
+of 468.0 um between ``cap_mid`` and the spectra macro, over 365.7 um of
+which both are open, and that carries the estimator control, the
+spectra word, the midamble copy and the RSCP values between the streets
+and the band. The west gaps of the capture rows (107.4 um) carry the
+register and capture traffic to the corner regions and hold no rows, and
+the 10 um slits between ``cap_dw`` and ``cap_mid`` are closed to Metal2
+and Metal4. The 10 um slots between back-to-back rows are blocked, and
+the macro corners on the open side of the inner and capture rows hold no
+cells for 30 um.
+
+The keep-out spans x 757.61 to 907.61 um and y 817.08 to 967.08 um
+(centred 0.35 W = 832.61 um from the west edge at half the height,
+892.08 um). The monitor window spans x 792.0 to 820.8 um and y 878.4 to
+907.2 um, between the VDD strap that ends at x 787 um and the VSS strap
+that starts at x 828 um, and is obstructed on Metal4, Metal5 and
+TopMetal1 from the floorplan on.
+
+The pins keep the groups, sides and layers of A0, on the stretches listed
+in the following table. On the north and south edges no pin lies within
+1 um of a TopMetal1 strap, whose via stacks shorted two pins of the first
+routed layout.
+
+============  =====================  =====================  =====
+Edge          Span (um)              Ports                  Pins
+============  =====================  =====================  =====
+West          y 642.72 to 1,141.44   samples                98
+East          y 642.72 to 1,141.44   results, ``irq``       35
+North         x 10.00 to 201.57      AHB-Lite, clocks,      94
+                                     ``rst_core_n``
+South         x 10.00 to 93.57       test                   20
+============  =====================  =====================  =====
+
+The regions of section 8.3 are measured on L4's rows. The routed shares
+of the layout of section 15.8 are listed in the following table, against
+the limit of 60% with 2 points of tolerance.
+
+==========  ===========  ==========
+Region      Row area     Routed
+            (um2)
+==========  ===========  ==========
+Street S      672,315    55.8%
+Street N      643,678    56.6%
+Band        1,272,355    59.1%
+West gap       81,227    35.0%
+==========  ===========  ==========
+
+The spectra word reaches the four lanes from one broadcast register,
+with at least 3.99 ns of setup slack at the first placement, so no
+register stage was added and the cycle counts of section 15.4 stand.
+
+15.8 Clock tree and layout figures
+----------------------------------
+
+The tree is built of buf_8 and buf_16 with a buf_16 at its root, with
+B0's skew limit, SRAM taps and fanout split. The flops that launch
+``res_*`` and ``irq`` hang on an early branch of buf_8 buffers, in groups
+of at most 8 within 200 um, 0.10 to 0.15 ns ahead of the registers' mean,
+and a group that no tree net brings that close stays on its leaves, so
+that sign-off's port skew stays under 0.5 ns. The figures of L4's layout
+(flow of commit 2d8ad94, netlist with the patches of section 15.1 up to
+``14_clock_lane_gates.patch``), from its sign-off run try_3 and ``make
+l4-signoff-own``, are listed in the following table with their targets.
+
+==================================  ==============  =================  ======
+Figure                              Target          L4                 Met
+==================================  ==============  =================  ======
+Die area                            at most         4,244,303 um2      yes
+                                    4,250,000 um2
+Utilization, routed                 52 to 54%       52.7%              yes
+Placed cells, without fill          95,200 +- 4%    94,721             yes
+Power on the workload, typical      at most 36.0    30.62 mW           yes
+                                    mW
+Setup, func, slow corner            at least +0.5   +0.712 ns          yes
+                                    ns
+Hold, fast corner                   at least 0      +0.111 ns          yes
+Static IR drop                      at most 2%      0.14%              yes
+``clk_core`` insertion, slow (mean) at most 2.0 ns  2.217 ns           no
+``clk_core`` skew, slow             at most 0.20    0.300 ns           no
+                                    ns
+Result and interrupt flops, slow    at most 1.788   2.315 ns           no
+                                    ns
+SRAM clock leads, slow              0.80 +- 0.25    0.77 to 1.08 ns    no
+                                    ns
+Port skew, sign-off                 at most 0.5 ns  0.289 ns           yes
+Global-route overflow after the     at most 20      3 tracks           yes
+tree
+==================================  ==============  =================  ======
+
+The insertion delays are the flow's own at the slow corner over register
+clock pins (``make l4-clock``); sign-off reads the mean at 2.390 ns and
+the skew over all clock pins at 0.449 ns. The clock is the open item of
+L4's layout: the host pins, with ``clk_core``, enter at the north-west
+corner, and the lane gates and the capture write gate reach registers
+spread over 1.0 to 1.7 mm. The run record *Layout of derivative L4*
+gives the runs behind these figures.

@@ -113,6 +113,13 @@ l4-floorplan-figures: $(L4_FLOW)/1_floorplan.odb
 
 .PHONY: l4-floorplan-figures
 
+# Slack of the spectra read and broadcast paths on the placed layout
+l4-spectra-timing: $(L4_FLOW)/3_place.odb
+	@$(L4_ENV) $(PNR) flow/l4/spectra_timing.tcl > $(L4_FLOW)/spectra_timing.log 2>&1 || { tail -20 $(L4_FLOW)/spectra_timing.log; exit 1; }
+	@grep -h -A8 "^path " $(L4_FLOW)/spectra_timing.log
+
+.PHONY: l4-spectra-timing
+
 # Global-route overflow by macro row, street and band, from the report of
 # the placed layout's global route (4_groute) with the layout picture
 $(L4_FLOW)/overflow_rows.txt: $(L4_FLOW)/4_groute.odb flow/l4/overflow_rows.py

@@ -7,9 +7,10 @@ Floorplan of derivative L4
 L4 is revision B0 at ``LANES`` = 4 on an outline of its own. Its 16
 macros stand in six rows around two streets and a centre band, as in A0,
 and the flow (``flow/l4.mk``) runs A0's and B0's stage scripts with L4's
-settings (``flow/l4/settings.tcl``) read over theirs. Only the floorplan
-has a script of its own (``flow/l4/floorplan.tcl``), because the rows hold
-three macros at set places instead of A0's two.
+settings (``flow/l4/settings.tcl``) read over theirs. The floorplan has a
+script of its own (``flow/l4/floorplan.tcl``), because the rows hold three
+macros at set places instead of A0's two; the later stages that differ
+are given in the run record *Layout of derivative L4*.
 
 Sections 2 to 5 were written before the first placement, from ``make
 l4-floorplan-figures`` (``flow/l4/floorplan_figures.py``) at commit

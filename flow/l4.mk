@@ -121,12 +121,13 @@ l4-spectra-timing: $(L4_FLOW)/3_place.odb
 .PHONY: l4-spectra-timing
 
 # Global-route overflow by macro row, street and band, from the report of
-# the placed layout's global route (4_groute) with the layout picture
+# the placed layout's global route (4_groute)
 $(L4_FLOW)/overflow_rows.txt: $(L4_FLOW)/4_groute.odb flow/l4/overflow_rows.py
 	@$(RECORDS_PYTHON) flow/l4/overflow_rows.py --def $(L4_FLOW)/3_place.def --report $(L4_FLOW)/congestion.rpt \
 	    --settings flow/l4/settings.tcl --out $@
 
-L4_PICTURE_STAGE ?= final
+# Pictures of the placed layout with its overflowed gcells, and of the
+# routed layout for the run records
 L4_PICTURE_TITLE ?= rscp L4
 
 l4-picture-place: $(L4_FLOW)/4_groute.odb

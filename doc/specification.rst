@@ -2051,8 +2051,9 @@ of at most 8 within 200 um, 0.10 to 0.15 ns ahead of the registers' mean,
 and a group that no tree net brings that close stays on its leaves, so
 that sign-off's port skew stays under 0.5 ns. The figures of L4's layout
 (flow of commit 2d8ad94, netlist with the patches of section 15.1 up to
-``14_clock_lane_gates.patch``), from its sign-off run try_3 and ``make
-l4-signoff-own``, are listed in the following table with their targets.
+``14_clock_lane_gates.patch``), from its recorded sign-off run at commit
+42dccc4 (``SIGNOFF PASS``) and ``make l4-signoff-own``, are listed in the
+following table with their targets.
 
 ==================================  ==============  =================  ======
 Figure                              Target          L4                 Met

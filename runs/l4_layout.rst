@@ -136,7 +136,10 @@ synthesis built, while a full sign-off ran beside it.
 
 The layouts were built by ``make l4-final l4-gds`` and signed off by
 ``signoff run signoff/rscp_l4.toml --out build/l4/signoff/try_N`` under
-the sign-off lock, none recorded. Each layout is listed in the following
+the sign-off lock. The layout of try_3 was then signed off again with
+``make l4-signoff-command L4_SIGNOFF_OPTIONS=--record`` on the clean work
+tree of commit ``42dccc4``: ``SIGNOFF PASS rscp_l4``, 29 checks passed,
+with try_3's figures, which are now L4's rows of ``runs/signoff.csv``. Each layout is listed in the following
 table with the flow's commit and the netlist it was built from.
 
 =====  ========================  ==================================  ========================================
@@ -186,10 +189,8 @@ L4's netlist was synthesized again with the lane gates patch while
 try_2 ran, so its later checks read a netlist newer than its layout; its
 figures stand for the layout only. The clocks check of try_1 failed on the clock slew at typical (173 ps,
 at most 150) at the interrupt flop's early branch, which was then rebuilt
-of buf_8 in compact groups. Every run fails ``record``, because L4 has no
-recorded run in ``runs/signoff.csv`` yet; a recorded run needs a clean
-work tree at a committed state (``make l4-signoff-command
-L4_SIGNOFF_OPTIONS=--record``). The power of try_1 was over 34 mW, and
+of buf_8 in compact groups. The three tries fail ``record`` only
+because L4 had no recorded run in ``runs/signoff.csv`` then. The power of try_1 was over 34 mW, and
 the savings of section 14 of the plan were taken by the power patches,
 which the run record *Power of derivative L4* gives.
 
@@ -212,6 +213,3 @@ leaves. The port budgets themselves hold: the interrupt output keeps
 +1.61 ns of setup slack at the slow corner in try_1, whose port flops
 arrived at 1.87 ns. The SRAM leads of try_3 reach 1.079 ns, 0.03 ns over
 the band of A0's released layout.
-
-The recorded sign-off run has not been made, because the work tree has
-not been clean at a committed state of the layout.

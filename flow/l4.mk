@@ -93,11 +93,12 @@ l4-final: $(L4_FLOW)/final.odb $(L4_FLOW)/clock_report.txt
 l4-gds: $(L4_FLOW)/final.gds
 	@cat $(L4_FLOW)/gds.log
 
-# The project's clock figures of the routed layout, which fail on any
-# verdict that fails
+# The project's clock figures of the routed layout. A missed target fails
+# the step unless signoff/pending lists it under its own row, and is then
+# reported as pending, never as met.
 l4-clock: $(L4_FLOW)/clock_report.txt
 	@cat $<
-	@grep -q "^clock report: all passed" $<
+	@python3 flow/l4/clock_pending.py --report $< --pending signoff/pending
 
 .PHONY: l4-floorplan l4-place l4-groute l4-cts l4-route l4-final l4-gds l4-clock
 

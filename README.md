@@ -6,107 +6,107 @@ midamble and DwPTS windows of two antennas, times up to 32 cells in sets of
 eight by correlating their SYNC-DL codes, and measures each cell's received
 signal code power from the midamble, strongest cell first, removing each
 measured cell from the residual before the next. It is one hard block,
-`rscp`, in IHP SG13G2 at 138.24 MHz, with 12 SRAM macros, an AHB-Lite slave
-for control and a valid/ready result port.
+`rscp`, in IHP SG13G2 at 138.24 MHz, with an AHB-Lite slave for control
+and a valid/ready result port.
 
-The block ships in three revisions. A0 is the base layout. A1 is a
-metal-only respin of A0 with two changes: the residual subtractor rounds to
-nearest instead of truncating, and a sticky correlator-saturation flag
-joins `STATUS` and `INT_MASK` as bit 7. A1 keeps every cell of A0 in its
-place and differs from it only on Metal1 and above. B0 is the next
-full-layer revision for the following chip. It has A1's function, keeps
-A0's outline, pins, supply straps and keep-out so that it drops into the
-same place, clock-gates every register group by the condition under which
-it loads, and opens a process-monitor window in the keep-out on Metal4,
-Metal5 and TopMetal1.
+<img src="runs/rscp_l4.png" width="600" alt="Floorplan of rscp L4: 16 SRAM macros in six rows, the monitor keep-out with its window, cell density and pins by group">
 
-![Floorplan of rscp A0: SRAM macros, process-monitor keep-out, standard-cell density and pins by group](runs/rscp_a0.png)
+*Derivative L4, 2,378.88 x 1,784.16 um, from the DEF of its signed-off
+layout (commit `42dccc4`), drawn by `make l4-picture`. The pictures of
+A0 and B0 are linked from the table below.*
 
-*Revision A0 of release 1.0 (commit `3ca7d06`), 2,056.32 x 1,542.24 um,
-drawn by `make floorplan-picture` from the final DEF of the release
-build. Pins are marked outside the edge they stand on.*
+The block comes in four builds. A0 is the base layout with 12 SRAM macros
+and two estimation lanes. A1 is a metal-only respin of A0 with two
+changes: the residual subtractor rounds to nearest instead of truncating,
+and a sticky correlator-saturation flag joins `STATUS` and `INT_MASK` as
+bit 7. A1 keeps every cell of A0 in its place and differs from it only on
+Metal1 and above. B0 is the next full-layer revision for the following
+chip. It has A1's function, keeps A0's outline, pins, supply straps and
+keep-out so that it drops into the same place, clock-gates every register
+group by the condition under which it loads, and opens a process-monitor
+window in the keep-out on Metal4, Metal5 and TopMetal1. L4 is a derivative
+of B0 for another chip, with four estimation lanes so that every set,
+those whose cells reload their slices included, is estimated within
+26,000 cycles. It has 16 SRAM macros, its own outline and pin positions,
+and is not a drop-in for A0, A1 or B0.
 
-![Floorplan of rscp B0: the same macros, keep-out and pins, with the monitor window inside the keep-out](runs/rscp_b0.png)
-
-*Revision B0 (layout of commit `9c39800`), drawn the same way. The small
-square inside the keep-out is the monitor window.*
-
-All three revisions give **SIGNOFF PASS**: A0 on the layout of commit
-`b30e252`, A1 on the ECO of that layout at commit `f9431bf`, and B0 on its
-own layout at commit `9c39800`. Release 1.0 (A0 and A1) is commit
-`3ca7d06`, where `make signoff` from a clean checkout rebuilt both
-revisions and gave SIGNOFF PASS for both with the recorded figures
-([runs/release.rst](runs/release.rst)); the release bars
-(`signoff run --release`) pass on both
-([runs/release_bars.rst](runs/release_bars.rst)). Release 1.1 (A0, A1
-and B0) is commit `e42d1e5`, where `make signoff` from a clean checkout
-built and signed off all three revisions and passed every own check and
-view check, and the release bars pass on all three, with B0 at 29.7 mW, `clk_core` insertion 2.189 ns and skew
-0.238 ns ([runs/release.rst](runs/release.rst) sections 4 and 6). After
-release 1.1, B0's clock tree was rebuilt with a wider skew limit (commit
-`9c39800`). Release 1.2 is commit `5d56193`, with A0 and A1 as in release
-1.0 and B0 with that tree: `make signoff` from a clean checkout rebuilt
-all three layouts, gave SIGNOFF PASS for all three with the recorded
-figures and passed every own check and view check, and the release bars
-pass on B0, at 28.8 mW with an insertion delay of 1.856 ns and a skew of
-0.177 ns ([runs/release.rst](runs/release.rst) sections 7 and 8). The
-table below gives that layout. The RTL of A0 is frozen at
-commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, and
-B0's is A1's with the patches in `b0/`.
+All four give **SIGNOFF PASS**: A0 on the layout of commit `b30e252`, A1
+on the ECO of that layout at commit `f9431bf`, B0 on its own layout at
+commit `9c39800`, and L4 on its own layout at commit `42dccc4`. Release
+1.0 (A0 and A1) is commit `3ca7d06`
+([runs/release.rst](runs/release.rst),
+[runs/release_bars.rst](runs/release_bars.rst)). Release 1.1 (A0, A1 and
+B0 with an earlier clock tree) is commit `e42d1e5`. Release 1.2 is commit
+`5d56193`, with A0 and A1 as in release 1.0 and B0 with the tree of
+`9c39800`: `make signoff` from a clean checkout rebuilt all three layouts
+and gave SIGNOFF PASS for all three with the recorded figures, and the
+release bars pass on B0 ([runs/release.rst](runs/release.rst) sections 7
+and 8). L4 is not yet part of a release. The RTL of A0 is frozen at
+commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, B0's is
+A1's with the patches in `b0/`, and L4's is B0's with the patches in
+`l4/`.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran on. "Sign-off
 A0" is `signoff run signoff/rscp.toml --record` on commit `b30e252`,
 "sign-off A1" is `signoff run signoff/rscp_a1.toml --record` on commit
-`f9431bf`, and "sign-off B0" is `signoff run signoff/rscp_b0.toml
---record` on commit `9c39800`, whose figures B0's sign-off run in the clean
-`make signoff` of release 1.2 (commit `5d56193`) gave again (excerpts in
-[runs/signoff_a0.txt](runs/signoff_a0.txt),
-[runs/signoff_a1.txt](runs/signoff_a1.txt) and, from release 1.2's run,
-[runs/signoff_b0.txt](runs/signoff_b0.txt)). Slack is given at the slow,
+`f9431bf`, "sign-off B0" is `signoff run signoff/rscp_b0.toml --record` on
+commit `9c39800`, whose figures B0's sign-off run in the clean `make
+signoff` of release 1.2 (commit `5d56193`) gave again, and "sign-off L4"
+is `signoff run signoff/rscp_l4.toml --record` on commit `42dccc4`
+(excerpts in [runs/signoff_a0.txt](runs/signoff_a0.txt),
+[runs/signoff_a1.txt](runs/signoff_a1.txt),
+[runs/signoff_b0.txt](runs/signoff_b0.txt) and
+[runs/signoff_l4.txt](runs/signoff_l4.txt)). Slack is given at the slow,
 typical and fast corners in that order, and TNS is 0 in every mode and
-corner of every revision.
+corner of every build. A0, A1 and B0 share the limits of
+`signoff/rscp.limits.toml` and `rscp_b0.limits.toml`; L4's are
+`signoff/rscp_l4.limits.toml`.
 
-| Target | Specification | A0 | A1 | B0 | Run, commit |
-|---|---|---|---|---|---|
-| Power on the workload, typical | B0 at most 36.0 mW | 44.3 mW (clock 13.2 mW) | 44.3 mW | **28.8 mW** (clock 7.5 mW) | sign-off A0, A1, B0; by class and unit in [runs/power_b0.rst](runs/power_b0.rst) |
-| Setup, func | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty; B0 keeps 0.5 ns for a metal-only change | +0.662 / +1.732 / +2.193 ns | +0.346 / +1.732 / +2.193 ns | +0.854 / +1.839 / +2.256 ns | sign-off A0, A1, B0 |
-| Setup, shift | +0 | +27.669 / +28.498 / +28.959 ns | same as A0 | +27.374 / +28.360 / +28.916 ns | sign-off A0, A1, B0 |
-| Hold, func and shift | +0, 0.05 ns uncertainty | +0.246 / +0.175 / +0.102 ns | +0.246 / +0.175 / +0.102 ns | +0.326 / +0.198 / +0.095 ns | sign-off A0, A1, B0 |
-| `clk_core` insertion and skew, slow | B0 within A0's | 1.788 ns, 0.183 ns | same as A0 | 1.856 ns (**over A0's**), 0.177 ns | sign-off A0, B0 ([runs/b0_layout.rst](runs/b0_layout.rst)) |
-| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 | A0's placement | 0.00 ns, TNS 0 | `make place`, c62a75c; `make b0-place`, 9c39800 |
-| Die area | at most 3,171,400 um2 | 2,056.32 x 1,542.24 um, 3,171,340 um2 | same outline (frozen) | A0's outline | sign-off A0, A1, B0 |
-| Utilization | 53% within one point | 52.9% routed | 52.9% | 52.0% (1,142,784 um2) | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a; `make b0-check-final`, 9c39800 |
-| Region utilization | within 60% | 58.7% at most | 58.7% at most | 57.7% at most | same |
-| Drop-in for A0 | B0: outline, every pin and supply pin equal to A0's | (reference) | (frozen) | equal (247 pins, 140 supply shapes) | `make b0-check`, `make views-b0`, 9c39800 |
-| Monitor window | B0: at least 20 x 20 um free of Metal4, Metal5, TopMetal1 | none (known limit) | none | 28.8 x 28.8 um at x 705.6, y 756.0 um, no shape in the GDS, open in the abstract | `make b0-check-routed`, `make views-b0`, 9c39800 |
-| Estimation of one set | at most 26,000 cycles | 20,660 (workload) | 20,660 | 20,660, every run equal to A1's | sign-off A0, A1, B0 (bench); `make b0-compare` |
-| Estimation, every cell reloading its slice | at most 26,000 cycles | 36,268 spread, 36,256 worst (**missed**, as derived for over two reloads a stream) | 36,256 worst | 36,256 worst | bench `spread`, `worst`, 602befc ([runs/throughput.rst](runs/throughput.rst)); `make b0-compare` |
-| Whole set | at most 120,000 cycles | 29,013 (workload), 44,609 (worst) | 29,013 | 29,013, 44,609 | sign-off A0, A1, B0; bench `worst` |
-| Placed cells | planned 70,100 within 4% (B0 68,700) | 69,634 | 69,634 (no cell added) | 68,398 | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800 |
-| Spare cells | 3%, every logic cell within 100 um | 3.16%, 94.5 um | 21 spares used: 4 for rounding, 17 for the flag (limit 30 each) | 3.24%, 170 groups | `make signoff-own`, c62a75c; [eco/spare_usage.rst](eco/spare_usage.rst); `make b0-check-final`, 9c39800 |
-| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | 0 shapes | 0 shapes | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800 |
-| Static IR drop | within 2% per rail | 0.198% VDD, 0.207% VSS | 0.198% VDD, 0.207% VSS | 0.17% VDD, 0.15% VSS | sign-off A0, A1, B0 |
-| DRC, LVS | clean, no waiver | 0 of 590 rules; LVS clean, 163,806 instances | same | 0 of 590 rules; LVS clean | sign-off A0, A1, B0 |
-| Router markers, antennas | none | 0 and 0 | 0 and 0 | 0 and 0 | sign-off A0, A1, B0 |
-| Equivalence | netlist equal to the RTL | 3,206 of 3,206 points | 3,206 of 3,206 points against the patched RTL | 3,308 of 3,308 points, placed and routed | `make eq-place`; `make a1-eq`, 722606a; `make b0-eq-place b0-eq`, 9c39800 |
-| Change below Metal1 | none in A1 | (base) | 10 of 10 layers below Metal1 equal to A0's; frozen placement, base layers, clock tree, pins and outline: 0 changes | (full-layer) | `make a1-check-layers`, 722606a; sign-off A1 |
-| Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | same chains, 0 mismatches | 8 x 1,089-1,090 and 112 flops, 0 mismatches | `make signoff-own`, c62a75c; `make b0-scan-flush`, 9c39800 |
-| Coverage | 90% lines and branches | 99.83% and 99.21% | 99.84% and 99.22% | 99.84% and 99.21% | sign-off A0, A1, B0 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off A0, A1, B0 |
-| Gates held open | B0: each gate's assertion fires | - | - | 15 of 15 enable nets (34 gates) caught | `make b0-gate-open` ([runs/b0_gating.rst](runs/b0_gating.rst)) |
+| Target | Specification | A0 | A1 | B0 | L4 | Run, commit |
+|---|---|---|---|---|---|---|
+| Layout | | [runs/rscp_a0.png](runs/rscp_a0.png) | A0's | [runs/rscp_b0.png](runs/rscp_b0.png) | picture above | `make floorplan-picture`, `make l4-picture` |
+| Power on the workload, typical | B0 and L4 at most 36.0 mW | 44.3 mW (clock 13.2 mW) | 44.3 mW | **28.8 mW** (clock 7.5 mW) | **30.6 mW** (clock 9.8 mW) | sign-off A0, A1, B0, L4; by class and unit in [runs/power_b0.rst](runs/power_b0.rst), [runs/power_l4.rst](runs/power_l4.rst) |
+| Setup, func | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty; B0 and L4 keep 0.5 ns for a metal-only change | +0.662 / +1.732 / +2.193 ns | +0.346 / +1.732 / +2.193 ns | +0.854 / +1.839 / +2.256 ns | +0.712 / +1.578 / +2.069 ns | sign-off A0, A1, B0, L4 |
+| Setup, shift | +0 | +27.669 / +28.498 / +28.959 ns | same as A0 | +27.374 / +28.360 / +28.916 ns | +27.215 / +28.199 / +28.768 ns | sign-off A0, A1, B0, L4 |
+| Hold, func and shift | +0, 0.05 ns uncertainty | +0.246 / +0.175 / +0.102 ns | +0.246 / +0.175 / +0.102 ns | +0.326 / +0.198 / +0.095 ns | +0.303 / +0.190 / +0.111 ns | sign-off A0, A1, B0, L4 |
+| `clk_core` insertion and skew, slow | B0 within A0's; L4 at most 2.0 ns and 0.20 ns over register clock pins | 1.788 ns, 0.183 ns | same as A0 | 1.856 ns (**over A0's**), 0.177 ns | 2.217 ns mean, 0.300 ns (**both missed**; sign-off's tables 2.390 ns) | sign-off A0, B0 ([runs/b0_layout.rst](runs/b0_layout.rst)); `make l4-clock`, 42dccc4 ([runs/l4_layout.rst](runs/l4_layout.rst)) |
+| Result and interrupt flops, slow | L4 at most A0's 1.788 ns | (reference) | | | 2.315 ns (**missed**) | `make l4-clock`, 42dccc4 |
+| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 | A0's placement | 0.00 ns, TNS 0 | 0.00 ns, TNS 0 | `make place`, c62a75c; `make b0-place`, 9c39800; `make l4-place`, 2d8ad94 |
+| Die area | A0 to B0 at most 3,171,400 um2; L4 at most 4,250,000 um2 | 2,056.32 x 1,542.24 um, 3,171,340 um2 | same outline (frozen) | A0's outline | 2,378.88 x 1,784.16 um, 4,244,303 um2 | sign-off A0, A1, B0, L4 |
+| Utilization | 53% within one point | 52.9% routed | 52.9% | 52.0% (1,142,784 um2) | 52.7% (1,519,576 um2) | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a; `make b0-check-final`, 9c39800; `make l4-check-final`, 42dccc4 |
+| Region utilization | within 60% | 58.7% at most | 58.7% at most | 57.7% at most | 59.1% at most | same |
+| Drop-in for A0 | B0: outline, every pin and supply pin equal to A0's | (reference) | (frozen) | equal (247 pins, 140 supply shapes) | not a drop-in (own outline, same pin names, sides and layers) | `make b0-check`, `make views-b0`, 9c39800; `make l4-check`, 42dccc4 |
+| Monitor window | B0 and L4: at least 20 x 20 um free of Metal4, Metal5, TopMetal1 | none (known limit) | none | 28.8 x 28.8 um at x 705.6, y 756.0 um, no shape in the GDS, open in the abstract | 28.8 x 28.8 um at x 792.0, y 878.4 um, no shape in the GDS, open in the abstract | `make b0-check-routed`, `make views-b0`, 9c39800; `make l4-check-routed`, `make views-l4`, 42dccc4 |
+| Estimation of one set | at most 26,000 cycles | 20,660 (workload) | 20,660 | 20,660, every run equal to A1's | **10,348**, every run's records equal to A1's | sign-off A0, A1, B0, L4 (bench); `make b0-compare`, `make l4-compare` |
+| Estimation, every cell reloading its slice | at most 26,000 cycles | 36,268 spread, 36,256 worst (**missed**, as derived for over two reloads a stream) | 36,256 worst | 36,256 worst | **18,146 worst**, 18,165 spread, as derived for four lanes | bench `spread`, `worst`, 602befc ([runs/throughput.rst](runs/throughput.rst)); `make l4-compare` ([runs/l4_bench.rst](runs/l4_bench.rst)) |
+| Whole set | at most 120,000 cycles | 29,013 (workload), 44,609 (worst) | 29,013 | 29,013, 44,609 | 18,701, 26,499 | sign-off A0, A1, B0, L4; bench `worst` |
+| Placed cells | planned 70,100 within 4% (B0 68,700, L4 95,200) | 69,634 | 69,634 (no cell added) | 68,398 | 94,721 | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-final`, 42dccc4 |
+| Spare cells | 3%, every logic cell within 100 um | 3.16%, 94.5 um | 21 spares used: 4 for rounding, 17 for the flag (limit 30 each) | 3.24%, 170 groups | 3.22%, 225 groups, 95.7 um | `make signoff-own`, c62a75c; [eco/spare_usage.rst](eco/spare_usage.rst); `make b0-check-final`, 9c39800; `make l4-check l4-check-final`, 42dccc4 |
+| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-routed`, 42dccc4 |
+| Static IR drop | within 2% per rail | 0.198% VDD, 0.207% VSS | 0.198% VDD, 0.207% VSS | 0.17% VDD, 0.15% VSS | 0.13% VDD, 0.14% VSS | sign-off A0, A1, B0, L4 |
+| DRC, LVS | clean, no waiver | 0 of 590 rules; LVS clean, 163,806 instances | same | 0 of 590 rules; LVS clean | 0 of 590 rules; LVS clean | sign-off A0, A1, B0, L4 |
+| Router markers, antennas | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off A0, A1, B0, L4 |
+| Equivalence | netlist equal to the RTL | 3,206 of 3,206 points | 3,206 of 3,206 points against the patched RTL | 3,308 of 3,308 points, placed and routed | equivalent, placed and routed | `make eq-place`; `make a1-eq`, 722606a; `make b0-eq-place b0-eq`, 9c39800; `make l4-eq-place l4-eq`, 42dccc4 |
+| Change below Metal1 | none in A1 | (base) | 10 of 10 layers below Metal1 equal to A0's; frozen placement, base layers, clock tree, pins and outline: 0 changes | (full-layer) | (full-layer) | `make a1-check-layers`, 722606a; sign-off A1 |
+| Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | same chains, 0 mismatches | 8 x 1,089-1,090 and 112 flops, 0 mismatches | 8 x 1,328-1,329 and 128 flops, 0 mismatches | `make signoff-own`, c62a75c; `make b0-scan-flush`, 9c39800; `make l4-scan-flush`, 42dccc4 |
+| Coverage | 90% lines and branches | 99.83% and 99.21% | 99.84% and 99.22% | 99.84% and 99.21% | 99.60% and 98.43% | sign-off A0, A1, B0, L4 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off A0, A1, B0, L4 |
+| Gates held open | B0 and L4: each gate's assertion fires | - | - | 15 of 15 enable nets (34 gates) caught | 26 of 26 enable nets caught | `make b0-gate-open` ([runs/b0_gating.rst](runs/b0_gating.rst)); `make l4-gate-open` ([runs/l4_power.rst](runs/l4_power.rst)) |
 
-The sign-off figures of A0 and B0 side by side, insertion delay per clock
-and corner included, are in [runs/b0_compare.rst](runs/b0_compare.rst).
+The sign-off figures of A0 and B0 side by side are in
+[runs/b0_compare.rst](runs/b0_compare.rst), and those of B0 and L4, with
+the set cycles of every testbench run, in
+[runs/l4_compare.rst](runs/l4_compare.rst).
 
 ## Closed and open
 
 Closed:
 
-- All three revisions sign off at every target of the locked limits, B0's
-  power goal of 36.0 mW included, and their own checks pass
-  (`make signoff`).
+- All four builds sign off at every target of their locked limits, the
+  power goal of 36.0 mW of B0 and L4 and L4's 26,000 cycles for every set
+  included, and their own checks pass (`make signoff`).
 - The planned size is 70,100 placed cells within 4%, derived per unit from
   the measured synthesis and per layout class in section 8.6 of the
   specification. The first estimate of about 31,000 left out that the
@@ -135,8 +135,21 @@ Closed:
   A0's RTL, A1's patches, the testbench, B0's patches, layout steps and
   sign-off configuration to the manifests of releases 1.0 and 1.2
   (`make release-sources`, [runs/release_checks.rst](runs/release_checks.rst)).
-- The hand-off views of all three revisions (`make views`,
-  `make views-b0`) and the notes for the chip team
+- L4 estimates every set in one round of its four lanes: 10,348 cycles
+  for the workload and 18,146 for the `worst` run, against 36,256 at two
+  lanes, with every testbench run's records equal to A1's and every cycle
+  count equal to the figure that specification section 15 derives for four
+  lanes ([runs/l4_bench.rst](runs/l4_bench.rst)). Its floorplan was derived
+  from the data flow and judged at global route over six arrangements
+  ([runs/l4_floorplan.rst](runs/l4_floorplan.rst)); the spectra broadcast
+  keeps over 3.9 ns of slack, so no register stage was added.
+- L4's first sign-off read 34.7 mW, over the 34 mW at which the plan takes
+  the savings left in B0, so the correlator pass control, register file,
+  result unit and AHB slave were gated as well (11 gates, 537 flops), which
+  brought the workload's power to 30.6 mW
+  ([runs/l4_power.rst](runs/l4_power.rst)).
+- The hand-off views of every build (`make views`, `make views-b0`,
+  `make views-l4`) and the notes for the chip teams
   ([doc/integration.rst](doc/integration.rst)).
 
 Open:
@@ -152,20 +165,42 @@ Open:
   chip's tree must use B0's timing models.
 - B0's routed utilization, 52.0% (1,142,784 um2), is 784 um2 inside the
   52 to 54% window, within the scatter of one layout against another.
-- Sets in which every cell reloads its slice take 36,256 estimation cycles,
-  over the 26,000-cycle goal, in every revision. The workload that the goal
-  is judged on takes 20,660, and four worst-case sets still fit the
-  subframe.
+- L4's clock misses its own targets: `clk_core` insertion 2.217 ns mean
+  (at most 2.0), skew 0.300 ns (at most 0.20) over register clock pins,
+  the result and interrupt flops at 2.315 ns (at most A0's 1.788) and SRAM
+  leads up to 1.079 ns (0.03 ns over their band), by the flow's clock
+  report on the signed-off layout. The clock enters at the north-west
+  corner by A0's pin rule, about 4 mm of route from the farthest sinks,
+  and the lane and capture gates reach registers over 1.0 to 1.7 mm. The
+  attempts are in [runs/l4_layout.rst](runs/l4_layout.rst) and
+  [runs/l4_clock.rst](runs/l4_clock.rst) and the rows in
+  `signoff/pending`; the two that gained most (gate copies by place, the
+  clock pin in the middle of the north edge) were not taken, since the
+  first leaves the equivalence step without a verdict and the second
+  leaves A0's pin rule. Sign-off's own clock checks pass, and the port
+  budgets hold, counted from the mean clock arrival.
+- At two lanes (A0, A1, B0), sets in which every cell reloads its slice
+  take 36,256 estimation cycles, over the 26,000-cycle goal. The workload
+  that the goal is judged on takes 20,660, and four worst-case sets still
+  fit the subframe. L4 is the build for a schedule that needs every set
+  within 26,000 cycles.
 - Sign-off's `rtl` check proves all but 373 (A0), 372 (A1) and 362 (B0)
-  compare points; those, the radix-4 products and multi-row sums of the
+  compare points (L4 655 of 35,203 in its recorded run); those, the
+  radix-4 products and multi-row sums of the
   energy unit and of the estimator lanes, rest on 64 random runs of 20,000
   cycles there, while the project's own equivalence step and sign-off's
   `equiv` check prove every point. An RTL with written-out carry-save
   trees proves every point but adds 9% of cells, so it was not taken
   ([runs/equivalence.rst](runs/equivalence.rst)).
 - Mutant survivors stay in `signoff/pending`, each with its argument: five
-  of A0 and A1, and four of B0, of which one (an ARM during the last DwPTS
-  chip) is a case that no run of the locked testbench makes.
+  of A0 and A1, four of B0 and four of L4, of which one in B0 and L4 (an
+  ARM during the last DwPTS chip) is a case that no run of the locked
+  testbench makes. In L4 the total timer mutant is equivalent at every
+  register, since the timers are clocked only through their gate.
+- In L4's testbench derivation the backpressure run's total came out one
+  cycle over the first derived figure, from the phase at which the bus
+  crosses into the core; the derivation was corrected after that run
+  ([runs/l4_bench.rst](runs/l4_bench.rst)).
 - A1 costs 0.32 ns of setup margin: a drive-1 spare NAND2 drives the
   0.12 pF carry net of lane 0 that a drive-2 NOR2 drove in A0.
 - The process monitor in A0's and A1's keep-out has no assured path to
@@ -179,13 +214,14 @@ Open:
 | `rtl/` | Verilog of A0, one module per file, top `rscp` (frozen) |
 | `eco/` | A1 patches to the RTL, model and testbench, the A1 testbench parts, the spare-usage list |
 | `b0/` | B0 patches to A1's RTL (clock gating), B0's build, bench comparison, gate and four-state checks |
+| `l4/` | L4 patches to B0's RTL (four lanes, power gating, tap gates), L4's build, bench comparison against the derived cycles, gate and four-state checks |
 | `tb/` | top-level testbench, bound assertions, four-state check, scan flush |
 | `model/` | bit-exact reference model, case generator, model tests |
 | `tests/cases/` | generated stimulus and expected records |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks; `flow/b0/` B0's steps and checks |
+| `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks; `flow/b0/` and `flow/l4/` the steps and checks of B0 and L4 |
 | `tools/` | tool-specific include, synthesis script and hooks ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configurations of A0, A1 and B0, locked limits, open items |
+| `signoff/` | sign-off configurations of A0, A1, B0 and L4, locked limits, open items |
 | `release/` | manifests of releases 1.0 and 1.2 (sources, layout hashes) and the checks against them |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, sign-off excerpts, recorded figures, pictures |
@@ -205,7 +241,12 @@ the RTL and the early sign-off of the placed layout, and then B0's part:
 A1's testbench runs on B0's RTL held line by line to A1's runs, B0's
 four-state check, each clock gate held open in a copy, and B0's layout
 through placement with its floorplan, pin and window check, equivalence
-and early sign-off.
+and early sign-off; and last L4's part: A1's testbench runs on L4's RTL
+held to A1's lines and to the cycle counts derived for four lanes, with
+the bench figures against L4's limits, L4's four-state check with the pins
+of all 16 macros, each of its 26 gate enables held open in a copy, and
+L4's layout through placement with its floorplan check, equivalence and
+early sign-off.
 
 `make signoff` builds every revision from a clean checkout: A0 from
 synthesis to GDS with the sign-off command on `signoff/rscp.toml` and the
@@ -217,12 +258,17 @@ equivalence with the patched RTL, scan flush), and `make views`; then B0
 from its own synthesis to GDS with the sign-off command on
 `signoff/rscp_b0.toml`, its own checks (floorplan, pins and window,
 utilization, keep-out, cell count, scan flush, equivalence, four-state)
-and `make views-b0`; and last the comparison of the three layouts with
-releases 1.0 and 1.2. Each sign-off run leaves its log and a short excerpt beside its folder in `build/signoff/`
-(B0's in `build/b0/signoff/`). The views are GDS, LEF, Liberty and SPEF for
-three corners, the netlist, one self-contained SDC per mode and, for A1,
-the spare-usage list, in `build/views/a0`, `a1` and `b0`, each checked
-against its layout; B0's abstract opens the monitor window.
+and `make views-b0`; then L4 the same way with `signoff/rscp_l4.toml`,
+its own checks (floorplan, pins and window, utilization, keep-out, cell
+count, clock figures, scan flush, equivalence, four-state, gates held
+open) and `make views-l4`; and last the comparison of the layouts of A0,
+A1 and B0 with releases 1.0 and 1.2. Each sign-off run leaves its log and
+a short excerpt beside its folder in `build/signoff/` (B0's in
+`build/b0/signoff/`, L4's in `build/l4/signoff/`). The views are GDS, LEF,
+Liberty and SPEF for three corners, the netlist, one self-contained SDC
+per mode and, for A1, the spare-usage list, in `build/views/a0`, `a1`,
+`b0` and `l4`, each checked against its layout; the abstracts of B0 and
+L4 open the monitor window.
 
 The project needs the synthesis, layout, simulation and equivalence tools
 named in [tools/README.rst](tools/README.rst), OpenROAD for pictures,

@@ -316,3 +316,91 @@ G2 is fixed by the tree's structure, but B0's insertion delay stays
 lanes' nested gates set the deepest branch (``runs/b0_layout.rst``
 section 3). The bench of B0 is A1's and is locked, so no new run covers
 G4 beyond the host loads of the spectra that every run makes.
+
+4. Derivative L4
+================
+
+The plan of derivative L4 (four lanes so that every set is estimated
+within 26,000 cycles, on an outline of its own) was read before its RTL
+and layout by two reviewers who had no part in it, each on their own,
+with the requirements, the plan and L4's locked limits. Both found the
+cases L1 to L5, which were fixed in the plan and then covered by the
+checks and runs named in the following table.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| ID  | Failing case                           | Severity | Fix                                | Covered by         |
++=====+========================================+==========+====================================+====================+
+| L1  | The same work in about 54,400 instead  | High     | The estimate splits B0's power     | Power check of     |
+|     | of 64,708 cycles raises the power that |          | into the part that follows the     | L4's sign-off,     |
+|     | follows the work by 1.19, so L4 comes  |          | work and the part paid every       | ``make             |
+|     | to about 34 mW, not 33, against 36.0.  |          | cycle, and names the savings left  | l4-power-table``   |
+|     |                                        |          | in B0, taken with B0's assertions  |                    |
+|     |                                        |          | if the first sign-off reads over   |                    |
+|     |                                        |          | 34 mW.                             |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| L2  | ``res_*`` and ``irq`` leave 3.01 ns    | High     | The result and interrupt output    | Port budgets of    |
+|     | for insertion, clock-to-output and the |          | registers keep A0's 1.788 ns or    | L4's sign-off,     |
+|     | path to the pin; a 2.0 ns tree leaves  |          | less, by an early branch where     | ``make l4-clock``  |
+|     | about 0.36 ns, under the 0.5 ns kept   |          | needed.                            |                    |
+|     | for a metal-only change.               |          |                                    |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| L3  | A skew limit over every clock sink     | Medium   | Skew and insertion are taken over  | ``make l4-clock``  |
+|     | counts the SRAM clocks' planned lead   |          | register clock pins, and the SRAM  |                    |
+|     | as skew and breaks 0.20 ns by itself.  |          | clock pins are held to their lead. |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| L4  | A register stage on the spectra path   | Medium   | Any stage goes into all four       | ``make             |
+|     | of street N alone makes lanes 2 and 3  |          | lanes' paths alike, decided at the | l4-compare``,      |
+|     | multiply bin k by the spectrum of bin  |          | first placement, with the cycle    | ``make             |
+|     | k - 1.                                 |          | counts derived again.              | l4-spectra-timing``|
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| L5  | A row with a spectra macro and two     | Medium   | Three-macro rows only on the outer | Global route of    |
+|     | banks leaves about 350 um open for two |          | edges; each row's open width,      | each arrangement,  |
+|     | lanes' traffic to the band, and only   |          | crossing signals and vertical      | overflow by row    |
+|     | Metal5 crosses a macro.                |          | tracks derived before the first    | (``make            |
+|     |                                        |          | placement; an outline that cannot  | l4-groute``)       |
+|     |                                        |          | be routed in the window is listed  |                    |
+|     |                                        |          | after three arrangements, never    |                    |
+|     |                                        |          | enlarged.                          |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+
+The results of those checks on L4's signed-off layout (sign-off with
+``--record`` at commit 42dccc4, ``make l4-clock`` on that layout) and of
+the RTL checks at commits 99cf719 and 7b3f6db are listed in the following
+table.
+
+=====  ==================================================  ========
+Case   Result                                              Status
+=====  ==================================================  ========
+L1     The first sign-off read 34.70 mW, so the four       pass
+       savings were taken (11 gates, 537 flops, 26 of 26
+       enables caught held open); the recorded sign-off
+       reads 30.62 mW against the goal of 36.0 mW
+       (``runs/l4_power.rst``, ``runs/power_l4.rst``)
+L2     Port budgets pass in sign-off, which counts them    open
+       from the mean clock arrival, but the result and
+       interrupt flops are clocked at up to 2.315 ns,
+       since with a register mean of 2.217 ns a lead of
+       more than 0.15 ns breaks sign-off's 0.5 ns port
+       register skew (``signoff/pending``)
+L3     Measured over register clock pins as fixed: skew    open
+       0.300 ns against 0.20 ns, SRAM leads 0.771 to
+       1.079 ns against 0.80 +- 0.25 ns
+       (``signoff/pending``)
+L4     No stage was needed: the spectra paths keep at      pass
+       least 3.99 ns of slack at the first placement and
+       4.06 ns on the final one; 13 of 13 runs give A1's
+       records with the derived cycle counts
+L5     Six arrangements judged at global route, with 200,  pass
+       58, 12, 148, 76 and 14 tracks of overflow placed;
+       the sixth (lane 0 and lane 2 banks west, capture
+       rows' west gaps without cells, slits closed) was
+       taken and routes at 52.7% with 3 tracks over after
+       the tree and 0 router markers
+       (``runs/l4_floorplan.rst``)
+=====  ==================================================  ========
+
+L2 and L3 stay open with the clock: the host pins, and ``clk_core`` with
+them, enter at the north-west corner by A0's pin rule, and the mean
+insertion delay, 2.217 ns, is over the 2.0 ns from which the early branch
+could reach 1.788 ns within sign-off's port register skew
+(``runs/l4_layout.rst`` section 2).

@@ -2068,7 +2068,7 @@ Setup, func, slow corner            at least +0.5   +0.712 ns          yes
                                     ns
 Hold, fast corner                   at least 0      +0.111 ns          yes
 Static IR drop                      at most 2%      0.14%              yes
-``clk_core`` insertion, slow (mean) at most 2.0 ns  2.217 ns           no
+``clk_core`` mean insertion, slow   at most 2.0 ns  2.217 ns           no
 ``clk_core`` skew, slow             at most 0.20    0.300 ns           no
                                     ns
 Result and interrupt flops, slow    at most 1.788   2.315 ns           no

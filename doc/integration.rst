@@ -649,18 +649,21 @@ budgets, and 16 SRAM macros instead of 12. Every set is estimated in one
 round of the four lanes, so ``SET_CYCLES`` and ``TOTAL_CYCLES`` count
 fewer cycles than in B0 (*RSCP Engine Specification*, section 15). L4 is
 not a drop-in for A0, A1 or B0. Its outline and pin positions are its own,
-while every pin keeps its name, edge and layer.
+while every pin keeps its name and edge.
 
-L4's layout is not yet signed off. The figures of this section come from
-the layout of commit ``0e56777`` (``make l4-final l4-gds``), which misses
-the clock targets of section 11.5, and from its views built by ``make
-views-l4`` with the view scripts of commit ``52ddbc1``. Each of them is
-provisional and will be replaced by the figures of the signed-off layout.
+L4 gives SIGNOFF PASS on the layout of commit ``42dccc4`` (``make
+l4-signoff-command`` with ``--record``, excerpt in
+``runs/signoff_l4.txt``, *Layout of derivative L4*,
+``runs/l4_layout.rst``), whose clock tree misses four targets that are
+listed as open (section 11.5). The view figures below
+come from ``make views-l4`` at commit ``b0a50d9`` on that layout
+(``final.odb`` with SHA-256 ``5ab9430b...``), and the clock figures from
+``make l4-clock`` on the same layout.
 
 11.1 Outline and pins
 ---------------------
 
-The block is 2,358.72 x 1,769.04 um, 234 steps of the 10.08 x 7.56 um
+The block is 2,378.88 x 1,784.16 um, 236 steps of the 10.08 x 7.56 um
 grid, ``CLASS BLOCK``, with its core equal to its die and no supply ring.
 The 247 signal pins are 0.20 x 0.72 um rectangles that start at the die
 edge, as in A0, and their edges are listed in the following table with
@@ -670,28 +673,31 @@ the range of the pin centres. The table is the edge summary that
 ======  =====================================  ====  ====================  =========================
 Edge    Ports                                  Pins  Layers                Centres (um)
 ======  =====================================  ====  ====================  =========================
-West    ``smp_*``                              98    Metal3 49, Metal5 49  y 643.02 to 1,126.02
-East    ``res_*``, ``irq``                     35    Metal3 33, Metal5 2   y 653.94 to 1,126.02
-North   ``ahb_*``, ``clk_core``,               94    Metal2 50, Metal4 44  x 10.08 to 196.32
+West    ``smp_*``                              98    Metal3 46, Metal5 52  y 643.02 to 1,141.14
+East    ``res_*``, ``irq``                     35    Metal3 32, Metal5 3   y 691.74 to 1,141.14
+North   ``ahb_*``, ``clk_core``,               94    Metal2 48, Metal4 46  x 10.08 to 196.32
         ``clk_fabric``, ``rst_core_n``
 South   ``scan_*``, ``test_mode``              20    Metal2 10, Metal4 10  x 10.08 to 92.64
 ======  =====================================  ====  ====================  =========================
 
-The clock pins stand on Metal2 at x 150.24 um (``clk_core``) and 151.20 um
-(``clk_fabric``), and ``rst_core_n`` at x 126.24 um, all on the north
-edge. The exact rectangle of every pin is that of ``rscp.lef``, which
-the view check holds to the routed DEF to a nanometre.
+Each pin stands on one of the two layers of its edge, as in A0, but the
+pin placer chose the layer of 103 pins otherwise than in A0. On the
+north edge ``clk_core`` stands on Metal4 at x 163.68 um (on Metal2 in
+A0) and ``clk_fabric`` on Metal2 at x 164.64 um, with ``rst_core_n`` on
+Metal4 over it. The chip
+takes every pin's layer and rectangle from ``rscp.lef``, which the view
+check holds to the routed DEF to a nanometre.
 
 11.2 Supplies
 -------------
 
 The supplies are those of section 3.2. VDD and VSS stand on TopMetal1
 only, as vertical straps 4 um wide at a pitch of 90 um over the whole
-height of the die: 26 VSS straps from x = 18 um and 26 VDD straps from
+height of the die: 27 VSS straps from x = 18 um and 26 VDD straps from
 x = 63 um (left edges). With the shorter pieces where the grid meets the
-macros, the abstract holds 78 pin shapes of each. TopMetal2 is left to
-the chip, which joins the straps from it. The abstract obstructs
-TopMetal1 with one rectangle from x 18 to 2,317 um over the whole height,
+macros, the abstract holds 79 VDD and 81 VSS pin shapes. TopMetal2 is
+left to the chip, which joins the straps from it. The abstract obstructs
+TopMetal1 with one rectangle from x 18 to 2,362 um over the whole height,
 less the monitor window, so the chip routes over the block on TopMetal2
 only.
 
@@ -699,14 +705,14 @@ only.
 --------------------------------
 
 The keep-out is 150 x 150 um, centred 0.35 of the width from the west
-edge at half the height, which on L4's outline is x 750.55 to 900.55 um
-and y 809.52 to 959.52 um. The block holds no device, Metal1, Metal2 or
+edge at half the height, which on L4's outline is x 757.61 to 907.61 um
+and y 817.08 to 967.08 um. The block holds no device, Metal1, Metal2 or
 Metal3 shape there, and the abstract leaves those layers open over it.
 
 The monitor window is B0's window (section 10.3) placed on L4's outline.
-It spans x 792.0 to 820.8 um and y 871.2 to 900.0 um, 28.8 x 28.8 um on
-the global router's 7.2 um grid, and lies 41.45 um from the keep-out's
-west edge, 61.68 um from its south, 79.75 um from its east and 59.52 um
+It spans x 792.0 to 820.8 um and y 878.4 to 907.2 um, 28.8 x 28.8 um on
+the global router's 7.2 um grid, and lies 34.39 um from the keep-out's
+west edge, 61.32 um from its south, 86.81 um from its east and 59.88 um
 from its north edge. The TopMetal1 straps on either side are VDD at x 783
 to 787 um and VSS at x 828 to 832 um, 5.0 and 7.2 um from the window. The
 GDS holds no Metal4, Metal5, TopMetal1, Via3, Via4 or TopVia1 shape in
@@ -719,16 +725,17 @@ describes for B0.
 
 ``make views-l4`` writes the files of section 2.1 from L4's routed layout
 in ``build/l4/flow`` into ``build/l4/views``, with ``MANIFEST.txt``.
-There is no ``spare_usage.rst``, since L4 uses none of its 2,409 spare
-cells (219 groups). The files are written by A0's view scripts with L4's
+There is no ``spare_usage.rst``, since L4 uses none of its 2,475 spare
+cells (225 groups). The files are written by A0's view scripts with L4's
 settings, corner by corner as in section 2.2, and the window is cut out
-of the written abstract by B0's script as in section 10.2. The variable
-``L4_VIEWS_SOURCE`` names another layout folder. The target reads the
-layout as it stands and never builds it. It stops when a file of the
-layout is missing, when ``final.gds`` or ``final.def`` is older than
-``final.odb``, when a settings file or constraint differs from the one the
-layout's stamp ``final.sha`` names, or when the layout changed while the
-views were written.
+of the written abstract by B0's script as in section 10.2. On the layout
+above it cut 4 Metal4, 5 Metal5 and 1 TopMetal1 rectangles into 10, 12
+and 4 pieces. The variable ``L4_VIEWS_SOURCE`` names another layout
+folder. The target reads the layout as it stands and never builds it. It
+stops when a file of the layout is missing, when ``final.gds`` or
+``final.def`` is older than ``final.odb``, when a settings file or
+constraint differs from the one that the layout's stamp ``final.sha``
+names, or when the layout changed while the views were written.
 
 The checks are listed in the following table. The drop-in check of B0
 does not apply, because L4 replaces no released block, and the pin check
@@ -760,84 +767,113 @@ Pins and outline                outline equal to the routed DEF's die at origin 
 and read the GDS of the views and the DEF of their layout. Otherwise it
 says nothing about sign-off.
 
-Every check passed on the views of the layout of commit ``0e56777``, 59
-of 59: 44 of A0's view check, 10 of the window check and 5 of the pin
-check (*Hand-off views of L4*, ``runs/l4_views.rst``).
+Every check passed in ``make views-l4`` at commit ``b0a50d9``, 59 of 59:
+44 of A0's view check, 10 of the window check and 5 of the pin check
+(*Hand-off views of L4*, ``runs/l4_views.rst``). The manifest names the
+sign-off run of commit ``42dccc4``.
 
 11.5 Clocks
 -----------
 
 The clocks, resets and port drivers of section 5 hold for L4. The
 insertion delay and skew of L4's tree are listed in the following table,
-from the project's clock report on the layout of commit ``0e56777``
-(``make l4-clock``), over register clock pins. The report times the slow
-and fast corners only, and these figures are provisional.
+from the project's clock report (``make l4-clock``), over register clock
+pins. The report times the slow and fast corners.
 
 ==============  ======  ========  ==============  ========================
 Clock           Corner  Register  Insertion (ns)  Skew (ns)
                         pins      mean, range
 ==============  ======  ========  ==============  ========================
-``clk_core``    slow    10,597    2.165, 2.037    0.306 (target 0.20)
-                                  to 2.342
-``clk_core``    fast    10,597    0.965, 0.901    0.211
-                                  to 1.112
-``clk_fabric``  slow    116       0.525, 0.514    0.035
-                                  to 0.550
-``clk_fabric``  fast    116       0.230, 0.226    0.008
-                                  to 0.234
+``clk_core``    slow    10,597    2.217, 2.064    0.300
+                                  to 2.364
+``clk_core``    fast    10,597    0.970, 0.910    0.127
+                                  to 1.037
+``clk_fabric``  slow    128       0.732, 0.685    0.067
+                                  to 0.752
+``clk_fabric``  fast    128       0.316, 0.291    0.043
+                                  to 0.333
 ==============  ======  ========  ==============  ========================
 
-The mean ``clk_core`` insertion at the slow corner misses its target of
-2.0 ns. The 34 flops that launch ``res_*`` and ``irq`` hang on an early
-branch and see 1.697 to 1.830 ns at the slow corner (0.754 to 0.811 ns
-fast), against a target of A0's 1.788 ns at most, because their output
-budget leaves 3.01 ns for insertion, clock-to-output and the path to the
-pin. The 24 SRAM clock pins lead the mean register arrival by 0.776 to
-1.000 ns at the slow corner, against the planned lead of 0.80 +- 0.20 ns.
+Sign-off reads the mean arrival over all clock pins at 2.390, 1.527 and
+1.032 ns for ``clk_core`` and 0.771, 0.494 and 0.333 ns for
+``clk_fabric`` at the slow, typical and fast corners, and the registers
+at the ports lie within 0.289 ns of the mean arrival of their clock. The
+clock slew at the typical corner is at most 52 ps.
 
-The chip balances its clocks with L4's own figures, since L4's tree is
-longer than A0's and B0's (section 5 and section 10.5).
+The 34 flops that launch ``res_*`` and ``irq`` see 1.923 to 2.315 ns at
+the slow corner (0.852 to 1.020 ns fast), and the 24 SRAM clock pins lead
+the mean register arrival by 0.771 to 1.079 ns there. Four targets of the
+tree are missed and listed as open in ``signoff/pending``: the mean
+``clk_core`` insertion of at most 2.0 ns, the skew of at most 0.20 ns,
+A0's 1.788 ns at the result and interrupt flops, and the SRAM lead of
+0.80 +- 0.25 ns. The port budgets hold in sign-off, which counts them
+from the mean clock arrival. The chip balances its clocks with L4's own
+figures, since L4's tree is longer than A0's and B0's (sections 5 and
+10.5).
 
-11.6 Port budgets and clock-to-output
--------------------------------------
+11.6 Port budgets, slack and clock-to-output
+--------------------------------------------
 
 The port budgets of section 6 hold for L4, since its constraints are
 written from the same sources. The written constraints name their own
 register clock pins as the reference of the port delays,
-``u_corr.g_offset[5].g_component[2].accumulator[14]$_DFF_P_/CLK`` for
-``clk_core`` and ``u_ahb.ahb_hrdata[4]$_DFFE_PN0P_/CLK`` for
-``clk_fabric``, so L4 must be timed with its own files.
+``u_estimator.g_lane[0].u_lane.u_cmul.ir_high[1]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_ahb.req_addr[3]$_DFFE_PP_/CLK`` for ``clk_fabric``,
+so L4 must be timed with its own files. The slack of both modes in the
+sign-off run is listed in the following table, in ns, setup and hold.
+
+=================  ================  =================
+Corner             ``func``          ``shift``
+=================  ================  =================
+slow_1p08V_125C    +0.712, +0.303    +27.215, +0.303
+typ_1p20V_25C      +1.578, +0.190    +28.199, +0.190
+fast_1p32V_m40C    +2.069, +0.111    +28.768, +0.111
+=================  ================  =================
 
 The clock-to-output of L4's timing models at 20 fF and the least input
 slew is listed in the following table, in ns, from the view check of
-``make views-l4`` on the layout of commit ``0e56777``, beside A0's from
-section 6. These figures are provisional. Each counts from the clock pin,
-so it holds the insertion delay of the launching flop.
+``make views-l4`` at commit ``b0a50d9``, beside A0's from section 6.
+Each figure counts from the clock pin, so it holds the insertion delay of
+the launching flop. At the slow corner the outputs of the table come up
+to 1.31 ns later than A0's (``ahb_hrdata[0]``), and ``irq`` 0.05 ns
+earlier.
 
 =================  =======================  =======================
 Output             L4 slow, typ, fast       A0 slow, typ, fast
 =================  =======================  =======================
-``res_valid``      3.256, 2.025, 1.337      2.484, 1.537, 1.006
-``res_data[0]``    3.255, 2.009, 1.308      2.317, 1.441, 0.950
-``irq``            3.487, 2.135, 1.377      3.068, 1.876, 1.204
-``ahb_hreadyout``  1.297, 0.807, 0.526      1.015, 0.633, 0.419
-``ahb_hrdata[0]``  1.605, 0.982, 0.635      0.931, 0.582, 0.386
-``scan_out[8]``    2.843, 1.683, 1.028      1.449, 0.937, 0.641
+``res_valid``      2.816, 1.754, 1.157      2.484, 1.537, 1.006
+``res_data[0]``    2.884, 1.796, 1.180      2.317, 1.441, 0.950
+``irq``            3.019, 1.851, 1.190      3.068, 1.876, 1.204
+``ahb_hreadyout``  1.450, 0.895, 0.581      1.015, 0.633, 0.419
+``ahb_hrdata[0]``  2.237, 1.364, 0.867      0.931, 0.582, 0.386
+``scan_out[8]``    2.589, 1.553, 0.963      1.449, 0.937, 0.641
 =================  =======================  =======================
 
 The view sessions of the same run gave a setup and hold slack in mode
-``func`` of +0.582 and +0.243 ns at the slow corner, +1.826 and
-+0.168 ns at the typical corner and +2.219 and +0.088 ns at the fast
-corner.
+``func`` of +0.779 and +0.234 ns at the slow corner, +1.623 and
++0.154 ns at the typical corner and +2.097 and +0.099 ns at the fast
+corner. The timing models leave out the port drivers (section 2.2), and
+with them the written constraints give +0.706 ns of setup slack at the
+slow corner, against sign-off's +0.712 ns.
 
 11.7 Power and IR drop
 ----------------------
 
-L4 must draw at most 36.0 mW at the typical corner on the workload, B0's
-budget, and its static IR drop must stay within the 2% of section 7. No
-sign-off run of L4 has measured either yet, so the chip can take neither
-figure from this document. B0's shares of section 10.5 are not L4's,
-because L4's die is 32% larger and its grid feeds 16 macros.
+The sign-off run of commit ``42dccc4`` gave 30.62 mW at the typical
+corner on the workload, 9.84 mW of it in the clock tree, against B0's
+budget of 36.0 mW. Its static IR drop with ideal supplies on every
+TopMetal1 pin shape is listed in the following table against the 2% of
+section 7.
+
+======  ================  ================================
+Rail    Block (measured)  Left to the chip, up to the pins
+======  ================  ================================
+VDD     0.133%, 1.60 mV   1.867%, 22.4 mV
+VSS     0.140%, 1.68 mV   1.860%, 22.3 mV
+======  ================  ================================
+
+As for A0, the block's figure holds only if the chip feeds every
+TopMetal1 strap along its length.
 
 11.8 Differences from B0
 ------------------------
@@ -848,28 +884,31 @@ The items in which L4 differs from B0 are listed in the following table.
 Item                       B0                               L4
 =========================  ===============================  ===============================
 Place on the chip          A0's, a drop-in for A0 and A1    its own chip, no drop-in
-Outline                    2,056.32 x 1,542.24 um           2,358.72 x 1,769.04 um
+Outline                    2,056.32 x 1,542.24 um           2,378.88 x 1,784.16 um
 Lanes and macros           2 lanes, 12 macros               4 lanes, 16 macros
 Set and total cycles       A1's                             fewer, one estimation round
                                                             (specification section 15.4)
-Pin positions              A0's                             section 11.1
-TopMetal1 straps           23 VDD, 23 VSS                   26 VDD, 26 VSS
-Keep-out                   x 644.71 to 794.71 um,           x 750.55 to 900.55 um,
-                           y 696.12 to 846.12 um            y 809.52 to 959.52 um
+Pin positions and layers   A0's                             section 11.1, 103 pins on the
+                                                            other layer of their edge
+TopMetal1 straps           23 VDD, 23 VSS                   26 VDD, 27 VSS
+Keep-out                   x 644.71 to 794.71 um,           x 757.61 to 907.61 um,
+                           y 696.12 to 846.12 um            y 817.08 to 967.08 um
 Monitor window             x 705.6 to 734.4 um,             x 792.0 to 820.8 um,
-                           y 756.0 to 784.8 um              y 871.2 to 900.0 um
-Spare cells                1,859, none used                 2,409, none used
-Clock tree                 section 10.5                     section 11.5, provisional
-Power on the workload      28.79 mW                         not yet measured
+                           y 756.0 to 784.8 um              y 878.4 to 907.2 um
+Spare cells                1,859, none used                 2,475, none used
+``clk_core`` insertion     1.856, 1.183, 0.799 ns           2.390, 1.527, 1.032 ns
+(sign-off mean)
+Power on the workload      28.79 mW                         30.62 mW
 View check of the pins     drop-in against A0's abstract    against L4's routed DEF
 =========================  ===============================  ===============================
 
 11.9 Known limits of L4
 -----------------------
 
-- L4's layout is not signed off. Every figure of sections 11.1 to 11.6
-  comes from the layout of commit ``0e56777``, which misses the clock
-  targets, and must be taken again from the signed-off layout's views.
-- The power and IR drop of L4 are not measured.
+- L4's ``clk_core`` tree misses the insertion, skew, result-flop and SRAM
+  lead targets of section 11.5, which ``signoff/pending`` lists with the
+  attempts made. The timing models carry the figures to the chip.
+- ``clk_core`` stands on Metal4 and 102 other pins on the other layer of
+  their edge than in A0, so no pin assignment of A0's chip carries over.
 - No chip-level flow has read L4's views.
 - The timing models cover mode ``func``, as for A0 (section 9).

@@ -5,13 +5,96 @@ Hand-off views of L4
 scripts and L4's settings, opens the monitor window with B0's script and
 checks the result in three parts: A0's view check on the abstract as
 written, the window check of ``flow/l4/views_monitor.py`` and the pin
-check of ``flow/l4/views_pins.py`` against the routed DEF. The layout
-engineer reruns ``build/l4/flow`` often, so the target was developed on
-copies of its final files in ``build/l4/views_dev`` with
-``L4_VIEWS_SOURCE=build/l4/views_dev L4_VIEWS=build/l4/views_dev/views``.
-No L4 layout is signed off yet, so section 6 is still open.
+check of ``flow/l4/views_pins.py`` against the routed DEF. It was last run
+on L4's signed-off layout (section 1). The layout engineer reran
+``build/l4/flow`` often, so the target was developed on copies of its
+final files in ``build/l4/views_dev`` (section 2).
 
-1. Runs on copied layouts
+1. Views of the signed-off layout
+---------------------------------
+
+``make views-l4`` at commit ``b0a50d9``, with a clean work tree, built the
+views of the layout in ``build/l4/flow`` into ``build/l4/views`` in 37 s,
+with three corner sessions, two constraint sessions and three check
+sessions. The layout is that of commit ``42dccc4``, signed off by ``make
+l4-signoff-command`` with ``--record`` (SIGNOFF PASS), and its
+``final.odb`` has SHA-256 ``5ab9430b...``. Every settings file and
+constraint equalled the one that its ``final.sha`` names. The manifest
+names the sign-off::
+
+    rscp hand-off views, derivative L4
+    commit b0a50d9b043bd0cfbed73ea17b898728976806d9
+    layout 5ab9430be9867acba3bd300bb249b7186167edef4244e0d9f641fc149767a41a  build/l4/flow/final.odb
+    signed off: SIGNOFF PASS of rscp_l4 in build/l4/signoff/rscp_l4, commit 42dccc4, on this GDS and DEF
+
+The files are listed in the following table, from ``MANIFEST.txt``.
+
+===============================  ===========  ==================================
+File                             Bytes        Note
+===============================  ===========  ==================================
+``rscp.gds``                     108,169,600  same hash as ``final.gds`` and as
+                                              the sign-off run's GDS
+``rscp.lef``                     836,258      window open, 247 signal pins, VDD,
+                                              VSS
+``rscp.v``                       12,726,242   same as ``final.v``
+``rscp_spares.tsv``              129,173      2,475 spare cells, all free
+``rscp_func.sdc``                123,029
+``rscp_shift.sdc``               123,304
+``rscp_slow_1p08V_125C.lib``     806,217
+``rscp_typ_1p20V_25C.lib``       807,225
+``rscp_fast_1p32V_m40C.lib``     809,215
+``rscp_<corner>.spef``           138,916,861  three corners, 93,499 nets
+                                 to 868
+===============================  ===========  ==================================
+
+The window script cut the abstract as written::
+
+    window Metal4: 4 obstruction rectangles over the window, cut into 10
+    window Metal5: 5 obstruction rectangles over the window, cut into 12
+    window TopMetal1: 1 obstruction rectangles over the window, cut into 4
+
+Every check passed, 59 of 59: A0's view check 44, the window check 10 and
+the pin check 5. Some lines of ``check.txt``::
+
+    PASS pin shapes equal the database's (407 shapes of 249 pins)
+    PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.7063 0.2908 ns read back, 0.7063 0.2908 ns written)
+    PASS keep-out (757.6 817.1 907.6 967.1) holds no device or Metal1/Metal2/Metal3 shape in the GDS
+    PASS A0 uses no spare (0 used)
+    PASS window inside the keep-out (757.610 817.080 907.610 967.080), 34.390 61.320 86.810 59.880 um from its west, south, east and north edges
+    PASS window between two TopMetal1 straps over its full height: VDD x 783 to 787 um west, VSS x 828 to 832 um east
+    PASS inside 10 um of the edges, open only over the keep-out on Metal1/Metal2/Metal3 and over the window on Metal4/Metal5 (um2 open: Metal1 22500.0, Metal2 22500.0, Metal3 22500.0, Metal4 829.4, Metal5 829.4)
+    PASS GDS window (792.000 878.400 820.800 907.200) holds no Metal4/Metal5/TopMetal1/Via3/Via4/TopVia1 shape
+    PASS  outline of rscp, SIZE 2378.88 BY 1784.16 at ORIGIN 0 0, equals the DEF's die (0 0) (2378.88 1784.16)
+    PASS  signal pin shapes equal the DEF's, 247 shapes on 247 pins
+    PASS  supply pin shapes equal the DEF's on TopMetal1, 160 shapes on 2 pins
+    views check l4: A0 exit 0, window exit 0, pins exit 0
+
+The pin check's edge summary, which the integration notes give in section
+11.1::
+
+    edge    pins  centres (um)             layers                   ports
+    west      98  y 643.020 to 1141.140    Metal3 46, Metal5 52     smp_data smp_sof smp_valid
+    east      35  y 691.740 to 1141.140    Metal3 32, Metal5 3      irq res_data res_ready res_valid
+    south     20  x 10.080 to 92.640       Metal2 10, Metal4 10     scan_en scan_in scan_out test_mode
+    north     94  x 10.080 to 196.320      Metal2 48, Metal4 46     ahb_haddr ... clk_core clk_fabric rst_core_n
+
+The view sessions gave the following slack in mode ``func``, setup and
+hold in ns, against the sign-off run on the same layout.
+
+=================  ==============  ==============
+Corner             Views           Sign-off
+=================  ==============  ==============
+slow_1p08V_125C    +0.779, +0.234  +0.712, +0.303
+typ_1p20V_25C      +1.623, +0.154  +1.578, +0.190
+fast_1p32V_m40C    +2.097, +0.099  +2.069, +0.111
+=================  ==============  ==============
+
+The timing models are written from constraints without the port drivers.
+With the drivers the worst setup path of the slow corner starts at an
+input, so the model session reads +0.779 ns where the written constraints
+read +0.706 ns and sign-off +0.712 ns.
+
+2. Runs on copied layouts
 -------------------------
 
 The runs are listed in the following table. Each full run took 50 to
@@ -32,6 +115,8 @@ the work tree                        settings had moved the window 7.2 um
 Layout of ``0e56777``, views from    all views written                           59 of 59
 an export of ``0e56777`` with the
 view scripts of ``52ddbc1``
+Layout of ``83b958c`` (236 steps),   all views written                           59 of 59
+views from an export of ``83b958c``
 ===================================  ==========================================  ==========================
 
 The abstract writer gives no ``ORIGIN`` statement, which LEF takes as
@@ -51,14 +136,19 @@ and constraint of the views with the hash that the layout's last stamp
 
     views l4: flow/l4/settings.tcl is not the one the layout was built with (build/l4/views_dev/final.sha)
 
-The last run therefore read an export of commit ``0e56777`` (``git
+The next run therefore read an export of commit ``0e56777`` (``git
 archive``) with the view scripts of ``52ddbc1`` copied in, and wrote into
 ``build/l4/views_dev/views``. Its manifest gives ``commit unknown``,
 because the export is not a repository. Its ``final.odb`` has SHA-256
-``64d113f3...``.
+``64d113f3...``, and its figures stood in the integration notes at
+commit ``19e40ce`` as provisional ones. The layout of ``83b958c`` was
+taken the same way into ``build/l4/views_83b958c`` (66 s).
 
-2. Views of the layout of 0e56777
+3. Views of the layout of 0e56777
 ---------------------------------
+
+These views were the first complete set from a committed layout, which
+misses its clock targets and was superseded by the signed-off layout.
 
 The files are listed in the following table, from ``MANIFEST.txt``.
 
@@ -117,7 +207,7 @@ No sign-off report of L4 existed, so the manifest names no sign-off, and
 the target printed ``views l4: no sign-off report in
 /var/cache/rscp-build/l4/signoff/rscp_l4``.
 
-3. Bad inputs
+4. Bad inputs
 -------------
 
 The new checks were run on altered copies under
@@ -188,16 +278,25 @@ Report                                      Manifest
 ``rscp_b0``, PASS, same GDS and DEF         nothing on sign-off
 ==========================================  ================================================
 
+The layout engineer's first sign-off try of L4 (``build/l4/signoff/try_1``,
+SIGNOFF FAIL on the layout of ``0e56777``) gave a real case. Called by
+hand with that folder, the manifest script named no sign-off for the views
+of ``0e56777`` (``verdict FAIL``), nor for those of the signed-off layout
+(``verdict FAIL, another GDS, another DEF``).
+
 The first pin-move trial also moved ``ahb_hreadyout``, whose Metal4 pin
 stands on the same rectangle as ``clk_core``'s Metal2 pin, and a first
 Via4 trial left the abstract unchanged and passed. Both were redone with
 the alteration confined to the one pin or to the obstructions.
 
-4. Not checked
+5. Not checked
 --------------
 
-No chip-level flow has read L4's views. The views of ``0e56777`` were
-written from an export, not from the work tree, and the layout misses
-its clock targets. The pin check compares the abstract with the DEF, and
-A0's view check compares it with the database. Neither compares it with
-the chip's floorplan, which L4's integrator has not given.
+No chip-level flow has read L4's views. The views of ``0e56777`` and
+``83b958c`` were written from exports, not from the work tree. The pin
+check compares the abstract with the DEF, and A0's view check compares it
+with the database. Neither compares it with the chip's floorplan, which
+L4's integrator has not given. The window and pin checks were not run on
+a layout whose pins or window the router had moved, since no such layout
+was built. The signed-off layout misses four clock targets, which
+``signoff/pending`` lists, and its views carry those figures to the chip.

@@ -300,3 +300,5 @@ L4's integrator has not given. The window and pin checks were not run on
 a layout whose pins or window the router had moved, since no such layout
 was built. The signed-off layout misses four clock targets, which
 ``signoff/pending`` lists, and its views carry those figures to the chip.
+``make -n views-a0``, ``make -n views-b0`` and ``make -n l4-final`` print
+the same commands with and without the include of ``flow/l4_views.mk``.

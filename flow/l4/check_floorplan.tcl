@@ -97,6 +97,34 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# Every pin stands on the layer that A0's abstract gives it.
+set a0_layers [dict create]
+set table [open $pin_table]
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+        continue
+    }
+    lassign [split $line \t] name direction layer
+    dict set a0_layers $name $layer
+}
+close $table
+set other_layer {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {![dict exists $a0_layers $name] || [[$box getTechLayer] getName] ne [dict get $a0_layers $name]} {
+                lappend other_layer "$name [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+verdict "pin layers" [expr {[llength $other_layer] == 0}] \
+    "[dict size $a0_layers] pins of A0's abstract; on another layer: [expr {[llength $other_layer] ? "[llength $other_layer], [lrange $other_layer 0 3]" : {none}}]"
+
 set figures [lmap group [dict keys $counts] {format "%s %d" $group [dict get $counts $group]}]
 verdict "pin stretches" [expr {[llength $astray] == 0 && [dict size $counts] == [llength $pin_groups]}] \
     "[join $figures {, }] on their stretches; astray: [expr {[llength $astray] ? [lrange $astray 0 3] : {none}}]"

@@ -226,6 +226,7 @@ set band_top $row_bottom(B)
 set north_end [tcl::mathfunc::min {*}[lmap role [row_members N1] {um [[[dict get $macros $role] getBBox] xMin]}]]
 set south_end [tcl::mathfunc::min {*}[lmap role [row_members S1] {um [[[dict get $macros $role] getBBox] xMin]}]]
 
+set group_stretch [dict create]
 foreach group $pin_groups {
     lassign $group group_name edge patterns
     switch -- $edge {
@@ -242,6 +243,8 @@ foreach group $pin_groups {
     }
     puts "pins $group_name: [llength $names] on $stretch"
     set_io_pin_constraint -pin_names $names -region $stretch
+    lassign [split [lindex [split $stretch :] 1] -] low high
+    dict set group_stretch $group_name [list $edge $low $high $names]
 }
 
 # The TopMetal1 straps of both nets alternate every half pitch and reach
@@ -256,6 +259,84 @@ for {set x $top_strap_offset} {$x < $core_xhi} {set x [expr {$x + $top_strap_pit
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excluded
+
+# ------------------------------------------------------------------
+# Pin layers of A0
+# ------------------------------------------------------------------
+
+# The pin placer takes either layer of an edge for each pin, so every pin
+# is moved to its layer in A0's abstract. The placer's order along each
+# edge is kept, and the pins are spread again over the free tracks of
+# their stretch, at least two tracks apart, so that no two pins of one
+# layer touch.
+set a0_pins [dict create]
+set table [open $pin_table]
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+        continue
+    }
+    lassign [split $line \t] name direction layer x0 y0 x1 y1
+    dict set a0_pins $name [list $layer [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+close $table
+
+set die_top [um [[$block getDieArea] yMax]]
+set die_right [um [[$block getDieArea] xMax]]
+dict for {group_name entry} $group_stretch {
+    lassign $entry edge low high names
+    set vertical [expr {$edge in {north south}}]
+    set pitch [expr {$vertical ? $track_pitch_x : $track_pitch_y}]
+
+    set slots {}
+    for {set track [expr {int(ceil($low / $pitch))}]} {$track * $pitch <= $high} {incr track} {
+        set position [expr {$track * $pitch}]
+        set free 1
+        if {$vertical} {
+            for {set x $top_strap_offset} {$x < $core_xhi} {set x [expr {$x + $top_strap_pitch / 2.0}]} {
+                if {abs($position - $x) <= $top_strap_width / 2.0 + $pin_strap_clearance} {
+                    set free 0
+                }
+            }
+        }
+        if {$free} {
+            lappend slots $position
+        }
+    }
+
+    set order {}
+    foreach name $names {
+        if {![dict exists $a0_pins $name]} {
+            puts stderr "Error: pin $name is not in $pin_table"
+            exit 1
+        }
+        set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+        set along [expr {$vertical ? ([um [$box xMin]] + [um [$box xMax]]) / 2.0 : ([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+        lappend order [list $name $along]
+    }
+    set order [lsort -real -index 1 [lsort -index 0 $order]]
+
+    set count [llength $order]
+    set step [expr {$count > 1 ? double([llength $slots] - 1) / ($count - 1) : 0.0}]
+    if {$count > 1 && $step < 2.0} {
+        puts stderr "Error: $count pins of $group_name need [expr {2 * $count - 1}] free tracks, the stretch has [llength $slots]"
+        exit 1
+    }
+    set moved 0
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $order $i] name
+        lassign [dict get $a0_pins $name] layer width height
+        set position [lindex $slots [expr {int(round($i * $step))}]]
+        switch -- $edge {
+            north { set location [list $position [expr {$die_top - $height / 2.0}]] }
+            south { set location [list $position [expr {$height / 2.0}]] }
+            west  { set location [list [expr {$width / 2.0}] $position] }
+            east  { set location [list [expr {$die_right - $width / 2.0}] $position] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] -placed_status
+        incr moved
+    }
+    puts [format "pins %s: %d on their A0 layers, %.2f tracks apart over %d free tracks" $group_name $moved $step [llength $slots]]
+}
 
 # ------------------------------------------------------------------
 # Report and save

@@ -140,6 +140,58 @@ if {$latest > $target} {
         [[output_iterm $buffer] getNet] setDoNotTouch 1
     }
 
+    # A buffer hung on a leaf, or a group back on its leaves, can take a
+    # leaf over the fanout limit. The excess moves behind one more buffer,
+    # port-flop loads first and then the earliest registers, which the
+    # buffer brings nearer the mean.
+    foreach clock_port [list $scan_core_clock $scan_fabric_clock] {
+        foreach net [clock_nets [[$block findBTerm $clock_port] getNet]] {
+            set port_loads {}
+            set other_loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [list $iterm {*}[iterm_xy $iterm]]
+                if {$iterm in $port_clock_pins || [string match port_clock_* [[$iterm getInst] getName]]} {
+                    lappend port_loads $load
+                } else {
+                    lappend other_loads $load
+                }
+            }
+            set other_loads [lsort -real -index 3 [lmap load $other_loads {
+                set latency [clock_latency [sta::db_to_sta_pin [lindex $load 0]] $port_flop_clock]
+                list {*}$load [expr {$latency eq "" ? 1e9 : $latency}]
+            }]]
+            set loads [concat $port_loads [lmap load $other_loads {lrange $load 0 2}]]
+            if {[llength $loads] <= $clock_leaf_fanout} {
+                continue
+            }
+            foreach group [list [lrange $loads 0 [expr {[llength $loads] - $clock_leaf_fanout}]]] {
+                set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+                set name clock_split_[incr splits]
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_cell] $name]
+                set branch [odb::dbNet_create $block ${name}_net]
+                $branch setSigType CLOCK
+                foreach load $group {
+                    set iterm [lindex $load 0]
+                    set inst [$iterm getInst]
+                    set kept [$inst isDoNotTouch]
+                    $inst setDoNotTouch 0
+                    $iterm disconnect
+                    $iterm connect $branch
+                    $inst setDoNotTouch $kept
+                }
+                [$buffer findITerm A] connect $net
+                [output_iterm $buffer] connect $branch
+                $buffer setLocation [dbu $x] [dbu $y]
+                $buffer setPlacementStatus PLACED
+            }
+            puts [format "early branch: %s had %d loads, %d moved behind a buffer" [$net getName] [llength $loads] [llength $group]]
+        }
+    }
+
     detailed_placement
     check_placement
     global_connect

@@ -12,7 +12,7 @@ and a valid/ready result port.
 <img src="runs/rscp_l4.png" width="600" alt="Floorplan of rscp L4: 16 SRAM macros in six rows, the monitor keep-out with its window, cell density and pins by group">
 
 *Derivative L4, 2,378.88 x 1,784.16 um, from the DEF of its signed-off
-layout (commit `42dccc4`), drawn by `make l4-picture`. The pictures of
+layout (commit `ce8c37b`), drawn by `make l4-picture`. The pictures of
 A0 and B0 are linked from the table below.*
 
 The block comes in four builds. A0 is the base layout with 12 SRAM macros
@@ -32,7 +32,7 @@ and is not a drop-in for A0, A1 or B0.
 
 All four give **SIGNOFF PASS**: A0 on the layout of commit `b30e252`, A1
 on the ECO of that layout at commit `f9431bf`, B0 on its own layout at
-commit `9c39800`, and L4 on its own layout at commit `42dccc4`. Release
+commit `9c39800`, and L4 on its own layout at commit `ce8c37b`. Release
 1.0 (A0 and A1) is commit `3ca7d06`
 ([runs/release.rst](runs/release.rst),
 [runs/release_bars.rst](runs/release_bars.rst)). Release 1.1 (A0, A1 and
@@ -54,7 +54,7 @@ A0" is `signoff run signoff/rscp.toml --record` on commit `b30e252`,
 `f9431bf`, "sign-off B0" is `signoff run signoff/rscp_b0.toml --record` on
 commit `9c39800`, whose figures B0's sign-off run in the clean `make
 signoff` of release 1.2 (commit `5d56193`) gave again, and "sign-off L4"
-is `signoff run signoff/rscp_l4.toml --record` on commit `42dccc4`
+is `signoff run signoff/rscp_l4.toml --record` on commit `ce8c37b`
 (excerpts in [runs/signoff_a0.txt](runs/signoff_a0.txt),
 [runs/signoff_a1.txt](runs/signoff_a1.txt),
 [runs/signoff_b0.txt](runs/signoff_b0.txt) and
@@ -67,30 +67,30 @@ corner of every build. A0, A1 and B0 share the limits of
 | Target | Specification | A0 | A1 | B0 | L4 | Run, commit |
 |---|---|---|---|---|---|---|
 | Layout | | [runs/rscp_a0.png](runs/rscp_a0.png) | A0's | [runs/rscp_b0.png](runs/rscp_b0.png) | picture above | `make floorplan-picture`, `make l4-picture` |
-| Power on the workload, typical | B0 and L4 at most 36.0 mW | 44.3 mW (clock 13.2 mW) | 44.3 mW | **28.8 mW** (clock 7.5 mW) | **30.6 mW** (clock 9.8 mW) | sign-off A0, A1, B0, L4; by class and unit in [runs/power_b0.rst](runs/power_b0.rst), [runs/power_l4.rst](runs/power_l4.rst) |
-| Setup, func | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty; B0 and L4 keep 0.5 ns for a metal-only change | +0.662 / +1.732 / +2.193 ns | +0.346 / +1.732 / +2.193 ns | +0.854 / +1.839 / +2.256 ns | +0.712 / +1.578 / +2.069 ns | sign-off A0, A1, B0, L4 |
-| Setup, shift | +0 | +27.669 / +28.498 / +28.959 ns | same as A0 | +27.374 / +28.360 / +28.916 ns | +27.215 / +28.199 / +28.768 ns | sign-off A0, A1, B0, L4 |
-| Hold, func and shift | +0, 0.05 ns uncertainty | +0.246 / +0.175 / +0.102 ns | +0.246 / +0.175 / +0.102 ns | +0.326 / +0.198 / +0.095 ns | +0.303 / +0.190 / +0.111 ns | sign-off A0, A1, B0, L4 |
-| `clk_core` insertion and skew, slow | B0 within A0's; L4 at most 2.0 ns and 0.20 ns over register clock pins | 1.788 ns, 0.183 ns | same as A0 | 1.856 ns (**over A0's**), 0.177 ns | 2.217 ns mean, 0.300 ns (**both missed**; sign-off's tables 2.390 ns) | sign-off A0, B0 ([runs/b0_layout.rst](runs/b0_layout.rst)); `make l4-clock`, 42dccc4 ([runs/l4_layout.rst](runs/l4_layout.rst)) |
-| Result and interrupt flops, slow | L4 at most A0's 1.788 ns | (reference) | | | 2.315 ns (**missed**) | `make l4-clock`, 42dccc4 |
-| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 | A0's placement | 0.00 ns, TNS 0 | 0.00 ns, TNS 0 | `make place`, c62a75c; `make b0-place`, 9c39800; `make l4-place`, 2d8ad94 |
+| Power on the workload, typical | B0 and L4 at most 36.0 mW | 44.3 mW (clock 13.2 mW) | 44.3 mW | **28.8 mW** (clock 7.5 mW) | **31.3 mW** (clock 10.4 mW) | sign-off A0, A1, B0, L4; by class and unit in [runs/power_b0.rst](runs/power_b0.rst), [runs/power_l4.rst](runs/power_l4.rst) |
+| Setup, func | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty; B0 and L4 keep 0.5 ns for a metal-only change | +0.662 / +1.732 / +2.193 ns | +0.346 / +1.732 / +2.193 ns | +0.854 / +1.839 / +2.256 ns | +0.565 / +1.673 / +2.146 ns | sign-off A0, A1, B0, L4 |
+| Setup, shift | +0 | +27.669 / +28.498 / +28.959 ns | same as A0 | +27.374 / +28.360 / +28.916 ns | +27.267 / +28.304 / +28.820 ns | sign-off A0, A1, B0, L4 |
+| Hold, func and shift | +0, 0.05 ns uncertainty | +0.246 / +0.175 / +0.102 ns | +0.246 / +0.175 / +0.102 ns | +0.326 / +0.198 / +0.095 ns | +0.257 / +0.167 / +0.106 ns | sign-off A0, A1, B0, L4 |
+| `clk_core` insertion and skew, slow | B0 within A0's; L4 at most 2.0 ns and 0.20 ns over register clock pins | 1.788 ns, 0.183 ns | same as A0 | 1.856 ns (**over A0's**), 0.177 ns | 2.338 ns mean, 0.412 ns (**both missed**; sign-off's tables 2.513 ns) | sign-off A0, B0 ([runs/b0_layout.rst](runs/b0_layout.rst)); `make l4-clock`, ce8c37b ([runs/l4_layout.rst](runs/l4_layout.rst)) |
+| Result and interrupt flops, slow | L4 at most A0's 1.788 ns | (reference) | | | 2.377 ns (**missed**) | `make l4-clock`, ce8c37b |
+| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 | A0's placement | 0.00 ns, TNS 0 | 0.00 ns, TNS 0 | `make place`, c62a75c; `make b0-place`, 9c39800; `make l4-place`, ce8c37b |
 | Die area | A0 to B0 at most 3,171,400 um2; L4 at most 4,250,000 um2 | 2,056.32 x 1,542.24 um, 3,171,340 um2 | same outline (frozen) | A0's outline | 2,378.88 x 1,784.16 um, 4,244,303 um2 | sign-off A0, A1, B0, L4 |
-| Utilization | 53% within one point | 52.9% routed | 52.9% | 52.0% (1,142,784 um2) | 52.7% (1,519,576 um2) | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a; `make b0-check-final`, 9c39800; `make l4-check-final`, 42dccc4 |
+| Utilization | 53% within one point | 52.9% routed | 52.9% | 52.0% (1,142,784 um2) | 52.9% (1,527,024 um2) | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a; `make b0-check-final`, 9c39800; `make l4-check-final`, ce8c37b |
 | Region utilization | within 60% | 58.7% at most | 58.7% at most | 57.7% at most | 59.1% at most | same |
-| Drop-in for A0 | B0: outline, every pin and supply pin equal to A0's | (reference) | (frozen) | equal (247 pins, 140 supply shapes) | not a drop-in (own outline, same pin names, sides and layers) | `make b0-check`, `make views-b0`, 9c39800; `make l4-check`, 42dccc4 |
-| Monitor window | B0 and L4: at least 20 x 20 um free of Metal4, Metal5, TopMetal1 | none (known limit) | none | 28.8 x 28.8 um at x 705.6, y 756.0 um, no shape in the GDS, open in the abstract | 28.8 x 28.8 um at x 792.0, y 878.4 um, no shape in the GDS, open in the abstract | `make b0-check-routed`, `make views-b0`, 9c39800; `make l4-check-routed`, `make views-l4`, 42dccc4 |
+| Drop-in for A0 | B0: outline, every pin and supply pin equal to A0's | (reference) | (frozen) | equal (247 pins, 140 supply shapes) | not a drop-in (own outline; every pin on its A0 name, side and layer) | `make b0-check`, `make views-b0`, 9c39800; `make l4-check`, ce8c37b |
+| Monitor window | B0 and L4: at least 20 x 20 um free of Metal4, Metal5, TopMetal1 | none (known limit) | none | 28.8 x 28.8 um at x 705.6, y 756.0 um, no shape in the GDS, open in the abstract | 28.8 x 28.8 um at x 792.0, y 878.4 um, no shape in the GDS, open in the abstract | `make b0-check-routed`, `make views-b0`, 9c39800; `make l4-check-routed`, `make views-l4`, ce8c37b |
 | Estimation of one set | at most 26,000 cycles | 20,660 (workload) | 20,660 | 20,660, every run equal to A1's | **10,348**, every run's records equal to A1's | sign-off A0, A1, B0, L4 (bench); `make b0-compare`, `make l4-compare` |
 | Estimation, every cell reloading its slice | at most 26,000 cycles | 36,268 spread, 36,256 worst (**missed**, as derived for over two reloads a stream) | 36,256 worst | 36,256 worst | **18,146 worst**, 18,165 spread, as derived for four lanes | bench `spread`, `worst`, 602befc ([runs/throughput.rst](runs/throughput.rst)); `make l4-compare` ([runs/l4_bench.rst](runs/l4_bench.rst)) |
 | Whole set | at most 120,000 cycles | 29,013 (workload), 44,609 (worst) | 29,013 | 29,013, 44,609 | 18,701, 26,499 | sign-off A0, A1, B0, L4; bench `worst` |
-| Placed cells | planned 70,100 within 4% (B0 68,700, L4 95,200) | 69,634 | 69,634 (no cell added) | 68,398 | 94,721 | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-final`, 42dccc4 |
-| Spare cells | 3%, every logic cell within 100 um | 3.16%, 94.5 um | 21 spares used: 4 for rounding, 17 for the flag (limit 30 each) | 3.24%, 170 groups | 3.22%, 225 groups, 95.7 um | `make signoff-own`, c62a75c; [eco/spare_usage.rst](eco/spare_usage.rst); `make b0-check-final`, 9c39800; `make l4-check l4-check-final`, 42dccc4 |
-| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-routed`, 42dccc4 |
-| Static IR drop | within 2% per rail | 0.198% VDD, 0.207% VSS | 0.198% VDD, 0.207% VSS | 0.17% VDD, 0.15% VSS | 0.13% VDD, 0.14% VSS | sign-off A0, A1, B0, L4 |
+| Placed cells | planned 70,100 within 4% (B0 68,700, L4 95,200) | 69,634 | 69,634 (no cell added) | 68,398 | 95,065 | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-final`, ce8c37b |
+| Spare cells | 3%, every logic cell within 100 um | 3.16%, 94.5 um | 21 spares used: 4 for rounding, 17 for the flag (limit 30 each) | 3.24%, 170 groups | 3.27%, 229 groups, 93.9 um | `make signoff-own`, c62a75c; [eco/spare_usage.rst](eco/spare_usage.rst); `make b0-check-final`, 9c39800; `make l4-check l4-check-final`, ce8c37b |
+| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-routed`, ce8c37b |
+| Static IR drop | within 2% per rail | 0.198% VDD, 0.207% VSS | 0.198% VDD, 0.207% VSS | 0.17% VDD, 0.15% VSS | 0.12% VDD, 0.14% VSS | sign-off A0, A1, B0, L4 |
 | DRC, LVS | clean, no waiver | 0 of 590 rules; LVS clean, 163,806 instances | same | 0 of 590 rules; LVS clean | 0 of 590 rules; LVS clean | sign-off A0, A1, B0, L4 |
 | Router markers, antennas | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off A0, A1, B0, L4 |
-| Equivalence | netlist equal to the RTL | 3,206 of 3,206 points | 3,206 of 3,206 points against the patched RTL | 3,308 of 3,308 points, placed and routed | equivalent, placed and routed | `make eq-place`; `make a1-eq`, 722606a; `make b0-eq-place b0-eq`, 9c39800; `make l4-eq-place l4-eq`, 42dccc4 |
+| Equivalence | netlist equal to the RTL | 3,206 of 3,206 points | 3,206 of 3,206 points against the patched RTL | 3,308 of 3,308 points, placed and routed | equivalent, placed and routed | `make eq-place`; `make a1-eq`, 722606a; `make b0-eq-place b0-eq`, 9c39800; `make l4-eq-place l4-eq`, ce8c37b |
 | Change below Metal1 | none in A1 | (base) | 10 of 10 layers below Metal1 equal to A0's; frozen placement, base layers, clock tree, pins and outline: 0 changes | (full-layer) | (full-layer) | `make a1-check-layers`, 722606a; sign-off A1 |
-| Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | same chains, 0 mismatches | 8 x 1,089-1,090 and 112 flops, 0 mismatches | 8 x 1,328-1,329 and 128 flops, 0 mismatches | `make signoff-own`, c62a75c; `make b0-scan-flush`, 9c39800; `make l4-scan-flush`, 42dccc4 |
+| Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | same chains, 0 mismatches | 8 x 1,089-1,090 and 112 flops, 0 mismatches | 8 x 1,331-1,332 and 116 flops, 0 mismatches | `make signoff-own`, c62a75c; `make b0-scan-flush`, 9c39800; `make l4-scan-flush`, ce8c37b |
 | Coverage | 90% lines and branches | 99.83% and 99.21% | 99.84% and 99.22% | 99.84% and 99.21% | 99.60% and 98.43% | sign-off A0, A1, B0, L4 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off A0, A1, B0, L4 |
 | Gates held open | B0 and L4: each gate's assertion fires | - | - | 15 of 15 enable nets (34 gates) caught | 26 of 26 enable nets caught | `make b0-gate-open` ([runs/b0_gating.rst](runs/b0_gating.rst)); `make l4-gate-open` ([runs/l4_power.rst](runs/l4_power.rst)) |
@@ -146,7 +146,7 @@ Closed:
 - L4's first sign-off read 34.7 mW, over the 34 mW at which the plan takes
   the savings left in B0, so the correlator pass control, register file,
   result unit and AHB slave were gated as well (11 gates, 537 flops), which
-  brought the workload's power to 30.6 mW
+  brought the workload's power to 31.3 mW
   ([runs/l4_power.rst](runs/l4_power.rst)).
 - The hand-off views of every build (`make views`, `make views-b0`,
   `make views-l4`) and the notes for the chip teams
@@ -165,11 +165,11 @@ Open:
   chip's tree must use B0's timing models.
 - B0's routed utilization, 52.0% (1,142,784 um2), is 784 um2 inside the
   52 to 54% window, within the scatter of one layout against another.
-- L4's clock misses its own targets: `clk_core` insertion 2.217 ns mean
-  (at most 2.0), skew 0.300 ns (at most 0.20) over register clock pins,
-  the result and interrupt flops at 2.315 ns (at most A0's 1.788) and SRAM
-  leads up to 1.079 ns (0.03 ns over their band), by the flow's clock
-  report on the signed-off layout. The clock enters at the north-west
+- L4's clock misses its own targets: `clk_core` insertion 2.338 ns mean
+  (at most 2.0) and skew 0.412 ns (at most 0.20) over register clock pins,
+  and the result and interrupt flops at 2.377 ns (at most A0's 1.788), by
+  the flow's clock report on the signed-off layout; the SRAM leads, 0.782
+  to 0.937 ns, hold their band. The clock enters at the north-west
   corner by A0's pin rule, about 4 mm of route from the farthest sinks,
   and the lane and capture gates reach registers over 1.0 to 1.7 mm. The
   attempts are in [runs/l4_layout.rst](runs/l4_layout.rst) and

@@ -2009,7 +2009,10 @@ that starts at x 828 um, and is obstructed on Metal4, Metal5 and
 TopMetal1 from the floorplan on.
 
 The pins keep the groups, sides and layers of A0, on the stretches listed
-in the following table. On the north and south edges no pin lies within
+in the following table. The pin placer sets the order of the pins along
+each edge, and each pin then takes its layer in A0's abstract, with the
+pins of an edge spread evenly over the free tracks of their stretch, at
+least two tracks apart. On the north and south edges no pin lies within
 1 um of a TopMetal1 strap, whose via stacks shorted two pins of the first
 routed layout.
 
@@ -2049,40 +2052,42 @@ B0's skew limit, SRAM taps and fanout split. The flops that launch
 ``res_*`` and ``irq`` hang on an early branch of buf_8 buffers, in groups
 of at most 8 within 200 um, 0.10 to 0.15 ns ahead of the registers' mean,
 and a group that no tree net brings that close stays on its leaves, so
-that sign-off's port skew stays under 0.5 ns. The figures of L4's layout
-(flow of commit 2d8ad94, netlist with the patches of section 15.1 up to
-``14_clock_lane_gates.patch``), from its recorded sign-off run at commit
-42dccc4 (``SIGNOFF PASS``) and ``make l4-signoff-own``, are listed in the
-following table with their targets.
+that sign-off's port skew stays under 0.5 ns. A leaf that the early
+branch takes over the fanout limit of 8 moves its excess behind one more
+buffer. The figures of L4's layout (flow and netlist of commit ce8c37b,
+with the patches of section 15.1 up to ``14_clock_lane_gates.patch``),
+from its recorded sign-off run at that commit (``SIGNOFF PASS``) and
+``make l4-signoff-own``, are listed in the following table with their
+targets.
 
 ==================================  ==============  =================  ======
 Figure                              Target          L4                 Met
 ==================================  ==============  =================  ======
 Die area                            at most         4,244,303 um2      yes
                                     4,250,000 um2
-Utilization, routed                 52 to 54%       52.7%              yes
-Placed cells, without fill          95,200 +- 4%    94,721             yes
-Power on the workload, typical      at most 36.0    30.62 mW           yes
+Utilization, routed                 52 to 54%       52.9%              yes
+Placed cells, without fill          95,200 +- 4%    95,065             yes
+Power on the workload, typical      at most 36.0    31.27 mW           yes
                                     mW
-Setup, func, slow corner            at least +0.5   +0.712 ns          yes
+Setup, func, slow corner            at least +0.5   +0.565 ns          yes
                                     ns
-Hold, fast corner                   at least 0      +0.111 ns          yes
+Hold, fast corner                   at least 0      +0.106 ns          yes
 Static IR drop                      at most 2%      0.14%              yes
-``clk_core`` mean insertion, slow   at most 2.0 ns  2.217 ns           no
-``clk_core`` skew, slow             at most 0.20    0.300 ns           no
+``clk_core`` mean insertion, slow   at most 2.0 ns  2.338 ns           no
+``clk_core`` skew, slow             at most 0.20    0.412 ns           no
                                     ns
-Result and interrupt flops, slow    at most 1.788   2.315 ns           no
+Result and interrupt flops, slow    at most 1.788   2.377 ns           no
                                     ns
-SRAM clock leads, slow              0.80 +- 0.25    0.77 to 1.08 ns    no
+SRAM clock leads, slow              0.80 +- 0.25    0.78 to 0.94 ns    yes
                                     ns
-Port skew, sign-off                 at most 0.5 ns  0.289 ns           yes
+Port skew, sign-off                 at most 0.5 ns  0.301 ns           yes
 Global-route overflow after the     at most 20      3 tracks           yes
 tree
 ==================================  ==============  =================  ======
 
 The insertion delays are the flow's own at the slow corner over register
-clock pins (``make l4-clock``); sign-off reads the mean at 2.390 ns and
-the skew over all clock pins at 0.449 ns. The clock is the open item of
+clock pins (``make l4-clock``); sign-off reads the mean at 2.513 ns and
+the skew over all clock pins at 0.520 ns. The clock is the open item of
 L4's layout: the host pins, with ``clk_core``, enter at the north-west
 corner, and the lane gates and the capture write gate reach registers
 spread over 1.0 to 1.7 mm. The run record *Layout of derivative L4*

@@ -364,7 +364,7 @@ checks and runs named in the following table.
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
 
 The results of those checks on L4's signed-off layout (sign-off with
-``--record`` at commit 42dccc4, ``make l4-clock`` on that layout) and of
+``--record`` at commit ce8c37b, ``make l4-clock`` on that layout) and of
 the RTL checks at commits 99cf719 and 7b3f6db are listed in the following
 table.
 
@@ -374,18 +374,18 @@ Case   Result                                              Status
 L1     The first sign-off read 34.70 mW, so the four       pass
        savings were taken (11 gates, 537 flops, 26 of 26
        enables caught held open); the recorded sign-off
-       reads 30.62 mW against the goal of 36.0 mW
+       reads 31.27 mW against the goal of 36.0 mW
        (``runs/l4_power.rst``, ``runs/power_l4.rst``)
 L2     Port budgets pass in sign-off, which counts them    open
        from the mean clock arrival, but the result and
-       interrupt flops are clocked at up to 2.315 ns,
-       since with a register mean of 2.217 ns a lead of
+       interrupt flops are clocked at up to 2.377 ns,
+       since with a register mean of 2.338 ns a lead of
        more than 0.15 ns breaks sign-off's 0.5 ns port
        register skew (``signoff/pending``)
-L3     Measured over register clock pins as fixed: skew    open
-       0.300 ns against 0.20 ns, SRAM leads 0.771 to
-       1.079 ns against 0.80 +- 0.25 ns
-       (``signoff/pending``)
+L3     Measured over register clock pins as fixed: the     open
+       SRAM leads, 0.782 to 0.937 ns, hold their band of
+       0.80 +- 0.25 ns, but the skew, 0.412 ns, is over
+       0.20 ns (``signoff/pending``)
 L4     No stage was needed: the spectra paths keep at      pass
        least 3.99 ns of slack at the first placement and
        4.06 ns on the final one; 13 of 13 runs give A1's
@@ -394,13 +394,13 @@ L5     Six arrangements judged at global route, with 200,  pass
        58, 12, 148, 76 and 14 tracks of overflow placed;
        the sixth (lane 0 and lane 2 banks west, capture
        rows' west gaps without cells, slits closed) was
-       taken and routes at 52.7% with 3 tracks over after
+       taken and routes at 52.9% with 3 tracks over after
        the tree and 0 router markers
        (``runs/l4_floorplan.rst``)
 =====  ==================================================  ========
 
 L2 and L3 stay open with the clock: the host pins, and ``clk_core`` with
 them, enter at the north-west corner by A0's pin rule, and the mean
-insertion delay, 2.217 ns, is over the 2.0 ns from which the early branch
+insertion delay, 2.338 ns, is over the 2.0 ns from which the early branch
 could reach 1.788 ns within sign-off's port register skew
 (``runs/l4_layout.rst`` section 2).

@@ -194,22 +194,68 @@ because L4 had no recorded run in ``runs/signoff.csv`` then. The power of try_1 
 the savings of section 14 of the plan were taken by the power patches,
 which the run record *Power of derivative L4* gives.
 
+The layout of try_3 left 103 pins on the other layer of their edge than
+in A0's abstract, because the pin placer picks either layer of an edge.
+The floorplan of commit 8c52db6 keeps the placer's order along each edge,
+puts every pin on its A0 layer and spreads the pins of an edge over the
+free tracks of their stretch, at least two tracks apart, and ``make
+l4-check`` now holds every pin's layer to A0's table (seen to fail on the
+layout of 42dccc4, 103 pins). The recorded sign-off of that layout
+failed ``electrical`` on the fanout of one clock leaf,
+``clkbuf_leaf_43_clk_core`` with 10 pins against 8 in every mode and
+corner: a port buffer had been hung on that leaf and port flops had gone
+back on it. The tree stage of commit ce8c37b moves the excess of such a
+leaf behind one more buffer, and that layout gave ``SIGNOFF PASS`` in
+``make l4-signoff-command L4_SIGNOFF_OPTIONS=--record`` on the clean work
+tree of ce8c37b. Its figures are listed in the following table beside
+those of try_3.
+
+====================================  ==========  ==========
+Figure                                try_3       ce8c37b
+====================================  ==========  ==========
+Verdict                               record      PASS
+Setup, func, slow / typical / fast    +0.712 /    +0.565 /
+                                      +1.578 /    +1.673 /
+                                      +2.069 ns   +2.146 ns
+Hold, func, slow / typical / fast     +0.303 /    +0.257 /
+                                      +0.190 /    +0.167 /
+                                      +0.111 ns   +0.106 ns
+Setup, shift, slow                    +27.215 ns  +27.267 ns
+``clk_core`` insertion, sign-off      2.390 ns    2.513 ns
+``clk_core`` skew, sign-off           0.449 ns    0.520 ns
+Port skew, sign-off (at most 0.5)     0.289 ns    0.301 ns
+``clk_core`` mean, flow               2.217 ns    2.338 ns
+``clk_core`` skew, flow               0.300 ns    0.412 ns
+Result and interrupt flops, flow      2.315 ns    2.377 ns
+SRAM leads, flow                      0.77 to     0.78 to
+                                      1.08 ns     0.94 ns
+Power, workload, typical              30.62 mW    31.27 mW
+Clock power                           9.84 mW     10.44 mW
+Static IR drop                        0.14%       0.14%
+Placed cells (sign-off)               94,721      95,065
+Utilization, routed                   52.7%       52.9%
+====================================  ==========  ==========
+
 6. Open
 -------
 
-The clock targets are not met. In try_3's layout ``make l4-clock`` reads a
-mean ``clk_core`` insertion of 2.217 ns (at most 2.0), a skew of 0.300 ns
-over register clock pins (at most 0.20), and 2.315 ns at the latest
-result or interrupt flop (at most 1.788). Sign-off reads the mean at
-2.390 ns. The causes are given in section 2: the host pins, and with them
-``clk_core``, enter at the north-west corner, about 0.21 ns later than
-from the middle of the north edge; the lane gates and the capture write
-gate reach registers spread over 1.0 to 1.7 mm; and copying gates by place,
-which took 0.26 ns off, leaves the project's equivalence check
-inconclusive. With the mean over 2.0 ns the early branch cannot bring the
-port flops under 1.788 ns without breaking sign-off's port skew limit of
-0.5 ns, so groups that would lead by more than 0.15 ns stay on their
-leaves. The port budgets themselves hold: the interrupt output keeps
-+1.61 ns of setup slack at the slow corner in try_1, whose port flops
-arrived at 1.87 ns. The SRAM leads of try_3 reach 1.079 ns, 0.03 ns over
-the band of A0's released layout.
+The clock targets are not met. In the layout signed off at ce8c37b
+``make l4-clock`` reads a mean ``clk_core`` insertion of 2.338 ns (at
+most 2.0), a skew of 0.412 ns over register clock pins (at most 0.20),
+and 2.377 ns at the latest result or interrupt flop (at most 1.788); the
+SRAM leads, 0.782 to 0.937 ns, are within their band. Sign-off reads the
+mean at 2.513 ns. The causes are given in section 2: the host pins, and
+with them ``clk_core``, enter at the north-west corner, about 0.21 ns
+later than from the middle of the north edge; the lane gates and the
+capture write gate reach registers spread over 1.0 to 1.7 mm; and
+copying gates by place, which took 0.26 ns off, leaves the project's
+equivalence check inconclusive. With the mean over 2.0 ns the early
+branch cannot bring the port flops under 1.788 ns without breaking
+sign-off's port skew limit of 0.5 ns, so groups that would lead by more
+than 0.15 ns stay on their leaves. The port budgets themselves hold in
+sign-off, which counts them from the mean clock arrival. Putting the
+pins on A0's layers moved ``clk_core`` from x 163.7 to x 59.5 um and the
+placement with it, and the mean rose by 0.12 ns, which is of the order
+by which one placement differs from the next. ``signoff/pending`` lists
+the three misses, and ``make l4-clock`` fails on any miss that it does
+not list.

@@ -60,6 +60,13 @@ B0 sign-off 3         912f1a4    sign-off        +0.920  0       0.096  5       
 B0 sign-off 4         79c3506    sign-off        +1.045  0       0.096  n/a       0        1.145        b0_layout.rst
 B0 sign-off 5         3d09a81    sign-off        +0.770  0       0.100  7         0        1.140        b0_layout.rst
 B0 sign-off 6         9c39800    sign-off        +0.854  0       0.095  5         0        1.143        b0_layout.rst, signoff_b0.txt
+L4 arrangements 1-6   work tree  global route    n/a     n/a     n/a    12-200    n/a      n/a          l4_floorplan.rst
+L4 sign-off try_1     0e56777    sign-off        +0.485  0       0.082  n/a       0        1.527        l4_layout.rst
+L4 sign-off try_2     83b958c    sign-off        +0.499  0       0.097  n/a       0        1.530        l4_layout.rst
+L4 sign-off try_3     2d8ad94    sign-off        +0.712  0       0.111  3         0        1.520        l4_layout.rst
+L4 record 1           42dccc4    sign-off        +0.712  0       0.111  3         0        1.520        l4_layout.rst
+L4 record 2           8c52db6    sign-off        +0.693  0       0.107  7         0        1.521        l4_layout.rst
+L4 record 3           ce8c37b    sign-off        +0.565  0       0.106  3         0        1.527        l4_layout.rst, signoff_l4.txt
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -92,3 +99,11 @@ Release 1.1 is the clean ``make signoff`` of commit e42d1e5, with A1's
 figures equal to release 1.0's and B0's to its sign-off at 912f1a4. The
 clean run of 5714e3d stopped in A1's own checks when the disk filled up
 (``runs/release.rst`` sections 4 and 5).
+The L4 arrangement row covers the six floorplans of
+``runs/l4_floorplan.rst``, with their range of placed overflow. L4's
+sign-off try_1 failed the clock slew of the interrupt flop's branch and
+record, try_2 and try_3 failed record only, since L4 had no recorded
+figures yet. Record 1 gave SIGNOFF PASS on try_3's layout, whose pins
+stood on other layers than A0's; record 2, with the pins on A0's layers,
+failed the fanout of one clock leaf, and record 3 gives SIGNOFF PASS
+(``runs/l4_layout.rst``).

@@ -649,16 +649,16 @@ budgets, and 16 SRAM macros instead of 12. Every set is estimated in one
 round of the four lanes, so ``SET_CYCLES`` and ``TOTAL_CYCLES`` count
 fewer cycles than in B0 (*RSCP Engine Specification*, section 15). L4 is
 not a drop-in for A0, A1 or B0. Its outline and pin positions are its own,
-while every pin keeps its name and edge.
+while every pin keeps its name, edge and layer.
 
-L4 gives SIGNOFF PASS on the layout of commit ``42dccc4`` (``make
+L4 gives SIGNOFF PASS on the layout of commit ``ce8c37b`` (``make
 l4-signoff-command`` with ``--record``, excerpt in
 ``runs/signoff_l4.txt``, *Layout of derivative L4*,
-``runs/l4_layout.rst``), whose clock tree misses four targets that are
-listed as open (section 11.5). The view figures below
-come from ``make views-l4`` at commit ``b0a50d9`` on that layout
-(``final.odb`` with SHA-256 ``5ab9430b...``), and the clock figures from
-``make l4-clock`` on the same layout.
+``runs/l4_layout.rst``), whose clock tree misses three targets that are
+listed as open (section 11.5). The view figures below come from ``make
+views-l4`` at commit ``bf9c8f6`` on that layout (``final.odb`` with
+SHA-256 ``e7d56be8...``), and the clock figures from ``make l4-clock`` on
+the same layout.
 
 11.1 Outline and pins
 ---------------------
@@ -673,18 +673,16 @@ the range of the pin centres. The table is the edge summary that
 ======  =====================================  ====  ====================  =========================
 Edge    Ports                                  Pins  Layers                Centres (um)
 ======  =====================================  ====  ====================  =========================
-West    ``smp_*``                              98    Metal3 46, Metal5 52  y 643.02 to 1,141.14
-East    ``res_*``, ``irq``                     35    Metal3 32, Metal5 3   y 691.74 to 1,141.14
-North   ``ahb_*``, ``clk_core``,               94    Metal2 48, Metal4 46  x 10.08 to 196.32
+West    ``smp_*``                              98    Metal3 48, Metal5 50  y 643.02 to 1,141.14
+East    ``res_*``, ``irq``                     35    Metal3 32, Metal5 3   y 643.02 to 1,141.14
+North   ``ahb_*``, ``clk_core``,               94    Metal2 71, Metal4 23  x 10.08 to 196.80
         ``clk_fabric``, ``rst_core_n``
-South   ``scan_*``, ``test_mode``              20    Metal2 10, Metal4 10  x 10.08 to 92.64
+South   ``scan_*``, ``test_mode``              20    Metal2 16, Metal4 4   x 10.08 to 93.12
 ======  =====================================  ====  ====================  =========================
 
-Each pin stands on one of the two layers of its edge, as in A0, but the
-pin placer chose the layer of 103 pins otherwise than in A0. On the
-north edge ``clk_core`` stands on Metal4 at x 163.68 um (on Metal2 in
-A0) and ``clk_fabric`` on Metal2 at x 164.64 um, with ``rst_core_n`` on
-Metal4 over it. The chip
+Every pin stands on its layer of A0's abstract. The clock pins stand on
+Metal2 at x 59.52 um (``clk_core``) and 61.44 um (``clk_fabric``), and
+``rst_core_n`` at x 68.64 um, all on the north edge. The chip
 takes every pin's layer and rectangle from ``rscp.lef``, which the view
 check holds to the routed DEF to a nanometre.
 
@@ -725,11 +723,11 @@ describes for B0.
 
 ``make views-l4`` writes the files of section 2.1 from L4's routed layout
 in ``build/l4/flow`` into ``build/l4/views``, with ``MANIFEST.txt``.
-There is no ``spare_usage.rst``, since L4 uses none of its 2,475 spare
-cells (225 groups). The files are written by A0's view scripts with L4's
+There is no ``spare_usage.rst``, since L4 uses none of its 2,519 spare
+cells (229 groups). The files are written by A0's view scripts with L4's
 settings, corner by corner as in section 2.2, and the window is cut out
 of the written abstract by B0's script as in section 10.2. On the layout
-above it cut 4 Metal4, 5 Metal5 and 1 TopMetal1 rectangles into 10, 12
+above it cut 5 Metal4, 3 Metal5 and 1 TopMetal1 rectangles into 12, 8
 and 4 pieces. The variable ``L4_VIEWS_SOURCE`` names another layout
 folder. The target reads the layout as it stands and never builds it. It
 stops when a file of the layout is missing, when ``final.gds`` or
@@ -767,10 +765,10 @@ Pins and outline                outline equal to the routed DEF's die at origin 
 and read the GDS of the views and the DEF of their layout. Otherwise it
 says nothing about sign-off.
 
-Every check passed in ``make views-l4`` at commit ``b0a50d9``, 59 of 59:
+Every check passed in ``make views-l4`` at commit ``bf9c8f6``, 59 of 59:
 44 of A0's view check, 10 of the window check and 5 of the pin check
 (*Hand-off views of L4*, ``runs/l4_views.rst``). The manifest names the
-sign-off run of commit ``42dccc4``.
+sign-off run of commit ``ce8c37b``.
 
 11.5 Clocks
 -----------
@@ -784,29 +782,29 @@ pins. The report times the slow and fast corners.
 Clock           Corner  Register  Insertion (ns)  Skew (ns)
                         pins      mean, range
 ==============  ======  ========  ==============  ========================
-``clk_core``    slow    10,597    2.217, 2.064    0.300
-                                  to 2.364
-``clk_core``    fast    10,597    0.970, 0.910    0.127
-                                  to 1.037
-``clk_fabric``  slow    128       0.732, 0.685    0.067
-                                  to 0.752
-``clk_fabric``  fast    128       0.316, 0.291    0.043
+``clk_core``    slow    10,617    2.338, 2.149    0.412
+                                  to 2.561
+``clk_core``    fast    10,617    1.027, 0.940    0.177
+                                  to 1.117
+``clk_fabric``  slow    116       0.739, 0.688    0.083
+                                  to 0.771
+``clk_fabric``  fast    116       0.319, 0.292    0.041
                                   to 0.333
 ==============  ======  ========  ==============  ========================
 
-Sign-off reads the mean arrival over all clock pins at 2.390, 1.527 and
-1.032 ns for ``clk_core`` and 0.771, 0.494 and 0.333 ns for
+Sign-off reads the mean arrival over all clock pins at 2.513, 1.609 and
+1.092 ns for ``clk_core`` and 0.775, 0.495 and 0.332 ns for
 ``clk_fabric`` at the slow, typical and fast corners, and the registers
-at the ports lie within 0.289 ns of the mean arrival of their clock. The
-clock slew at the typical corner is at most 52 ps.
+at the ports lie within 0.301 ns of the mean arrival of their clock. The
+clock slew at the typical corner is at most 48 ps.
 
-The 34 flops that launch ``res_*`` and ``irq`` see 1.923 to 2.315 ns at
-the slow corner (0.852 to 1.020 ns fast), and the 24 SRAM clock pins lead
-the mean register arrival by 0.771 to 1.079 ns there. Four targets of the
-tree are missed and listed as open in ``signoff/pending``: the mean
-``clk_core`` insertion of at most 2.0 ns, the skew of at most 0.20 ns,
-A0's 1.788 ns at the result and interrupt flops, and the SRAM lead of
-0.80 +- 0.25 ns. The port budgets hold in sign-off, which counts them
+The 34 flops that launch ``res_*`` and ``irq`` see 2.019 to 2.377 ns at
+the slow corner (0.897 to 1.049 ns fast), and the 24 SRAM clock pins lead
+the mean register arrival by 0.782 to 0.937 ns there, within their
+planned 0.80 +- 0.25 ns. Three targets of the tree are missed and listed
+as open in ``signoff/pending``: the mean ``clk_core`` insertion of at most
+2.0 ns, the skew of at most 0.20 ns and A0's 1.788 ns at the result and
+interrupt flops. The port budgets hold in sign-off, which counts them
 from the mean clock arrival. The chip balances its clocks with L4's own
 figures, since L4's tree is longer than A0's and B0's (sections 5 and
 10.5).
@@ -817,50 +815,49 @@ figures, since L4's tree is longer than A0's and B0's (sections 5 and
 The port budgets of section 6 hold for L4, since its constraints are
 written from the same sources. The written constraints name their own
 register clock pins as the reference of the port delays,
-``u_estimator.g_lane[0].u_lane.u_cmul.ir_high[1]$_DFF_P_/CLK`` for
-``clk_core`` and ``u_ahb.req_addr[3]$_DFFE_PP_/CLK`` for ``clk_fabric``,
-so L4 must be timed with its own files. The slack of both modes in the
+``u_corr.g_offset[6].g_component[1].accumulator[12]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_ahb.guard_count[1]$_DFF_PN0_/CLK`` for
+``clk_fabric``, so L4 must be timed with its own files. The slack of both modes in the
 sign-off run is listed in the following table, in ns, setup and hold.
 
 =================  ================  =================
 Corner             ``func``          ``shift``
 =================  ================  =================
-slow_1p08V_125C    +0.712, +0.303    +27.215, +0.303
-typ_1p20V_25C      +1.578, +0.190    +28.199, +0.190
-fast_1p32V_m40C    +2.069, +0.111    +28.768, +0.111
+slow_1p08V_125C    +0.565, +0.257    +27.267, +0.257
+typ_1p20V_25C      +1.673, +0.167    +28.304, +0.167
+fast_1p32V_m40C    +2.146, +0.106    +28.820, +0.106
 =================  ================  =================
 
 The clock-to-output of L4's timing models at 20 fF and the least input
 slew is listed in the following table, in ns, from the view check of
-``make views-l4`` at commit ``b0a50d9``, beside A0's from section 6.
+``make views-l4`` at commit ``bf9c8f6``, beside A0's from section 6.
 Each figure counts from the clock pin, so it holds the insertion delay of
-the launching flop. At the slow corner the outputs of the table come up
-to 1.31 ns later than A0's (``ahb_hrdata[0]``), and ``irq`` 0.05 ns
-earlier.
+the launching flop. At the slow corner the outputs of the table come 0.08
+to 1.10 ns later than A0's, most of all ``ahb_hrdata[0]``.
 
 =================  =======================  =======================
 Output             L4 slow, typ, fast       A0 slow, typ, fast
 =================  =======================  =======================
-``res_valid``      2.816, 1.754, 1.157      2.484, 1.537, 1.006
-``res_data[0]``    2.884, 1.796, 1.180      2.317, 1.441, 0.950
-``irq``            3.019, 1.851, 1.190      3.068, 1.876, 1.204
-``ahb_hreadyout``  1.450, 0.895, 0.581      1.015, 0.633, 0.419
-``ahb_hrdata[0]``  2.237, 1.364, 0.867      0.931, 0.582, 0.386
-``scan_out[8]``    2.589, 1.553, 0.963      1.449, 0.937, 0.641
+``res_valid``      2.983, 1.858, 1.225      2.484, 1.537, 1.006
+``res_data[0]``    3.011, 1.873, 1.232      2.317, 1.441, 0.950
+``irq``            3.152, 1.938, 1.257      3.068, 1.876, 1.204
+``ahb_hreadyout``  1.383, 0.859, 0.558      1.015, 0.633, 0.419
+``ahb_hrdata[0]``  2.027, 1.245, 0.799      0.931, 0.582, 0.386
+``scan_out[8]``    1.871, 1.174, 0.776      1.449, 0.937, 0.641
 =================  =======================  =======================
 
 The view sessions of the same run gave a setup and hold slack in mode
-``func`` of +0.779 and +0.234 ns at the slow corner, +1.623 and
-+0.154 ns at the typical corner and +2.097 and +0.099 ns at the fast
-corner. The timing models leave out the port drivers (section 2.2), and
-with them the written constraints give +0.706 ns of setup slack at the
-slow corner, against sign-off's +0.712 ns.
+``func`` of +0.659 and +0.233 ns at the slow corner, +1.701 and
++0.119 ns at the typical corner and +2.166 and +0.064 ns at the fast
+corner. At the slow corner the views give 94 ps more setup slack than
+sign-off, where A0's gave less (section 9), and at the fast corner 42 ps
+less hold slack.
 
 11.7 Power and IR drop
 ----------------------
 
-The sign-off run of commit ``42dccc4`` gave 30.62 mW at the typical
-corner on the workload, 9.84 mW of it in the clock tree, against B0's
+The sign-off run of commit ``ce8c37b`` gave 31.27 mW at the typical
+corner on the workload, 10.44 mW of it in the clock tree, against B0's
 budget of 36.0 mW. Its static IR drop with ideal supplies on every
 TopMetal1 pin shape is listed in the following table against the 2% of
 section 7.
@@ -868,8 +865,8 @@ section 7.
 ======  ================  ================================
 Rail    Block (measured)  Left to the chip, up to the pins
 ======  ================  ================================
-VDD     0.133%, 1.60 mV   1.867%, 22.4 mV
-VSS     0.140%, 1.68 mV   1.860%, 22.3 mV
+VDD     0.118%, 1.41 mV   1.882%, 22.6 mV
+VSS     0.136%, 1.63 mV   1.864%, 22.4 mV
 ======  ================  ================================
 
 As for A0, the block's figure holds only if the chip feeds every
@@ -888,27 +885,26 @@ Outline                    2,056.32 x 1,542.24 um           2,378.88 x 1,784.16 
 Lanes and macros           2 lanes, 12 macros               4 lanes, 16 macros
 Set and total cycles       A1's                             fewer, one estimation round
                                                             (specification section 15.4)
-Pin positions and layers   A0's                             section 11.1, 103 pins on the
-                                                            other layer of their edge
+Pin positions              A0's                             section 11.1, on A0's layers
 TopMetal1 straps           23 VDD, 23 VSS                   26 VDD, 27 VSS
 Keep-out                   x 644.71 to 794.71 um,           x 757.61 to 907.61 um,
                            y 696.12 to 846.12 um            y 817.08 to 967.08 um
 Monitor window             x 705.6 to 734.4 um,             x 792.0 to 820.8 um,
                            y 756.0 to 784.8 um              y 878.4 to 907.2 um
-Spare cells                1,859, none used                 2,475, none used
-``clk_core`` insertion     1.856, 1.183, 0.799 ns           2.390, 1.527, 1.032 ns
+Spare cells                1,859, none used                 2,519, none used
+``clk_core`` insertion     1.856, 1.183, 0.799 ns           2.513, 1.609, 1.092 ns
 (sign-off mean)
-Power on the workload      28.79 mW                         30.62 mW
+Power on the workload      28.79 mW                         31.27 mW
 View check of the pins     drop-in against A0's abstract    against L4's routed DEF
 =========================  ===============================  ===============================
 
 11.9 Known limits of L4
 -----------------------
 
-- L4's ``clk_core`` tree misses the insertion, skew, result-flop and SRAM
-  lead targets of section 11.5, which ``signoff/pending`` lists with the
+- L4's ``clk_core`` tree misses the insertion, skew and result-flop
+  targets of section 11.5, which ``signoff/pending`` lists with the
   attempts made. The timing models carry the figures to the chip.
-- ``clk_core`` stands on Metal4 and 102 other pins on the other layer of
-  their edge than in A0, so no pin assignment of A0's chip carries over.
+- The views' setup slack at the slow corner is 94 ps over sign-off's,
+  so the chip must not spend the difference.
 - No chip-level flow has read L4's views.
 - The timing models cover mode ``func``, as for A0 (section 9).

@@ -6,58 +6,58 @@ scripts and L4's settings, opens the monitor window with B0's script and
 checks the result in three parts: A0's view check on the abstract as
 written, the window check of ``flow/l4/views_monitor.py`` and the pin
 check of ``flow/l4/views_pins.py`` against the routed DEF. It was last run
-on L4's signed-off layout (section 1). The layout engineer reran
+on L4's signed-off layout of commit ``ce8c37b`` (section 1). The layout engineer reran
 ``build/l4/flow`` often, so the target was developed on copies of its
 final files in ``build/l4/views_dev`` (section 2).
 
 1. Views of the signed-off layout
 ---------------------------------
 
-``make views-l4`` at commit ``b0a50d9``, with a clean work tree, built the
-views of the layout in ``build/l4/flow`` into ``build/l4/views`` in 37 s,
+``make views-l4`` at commit ``bf9c8f6``, with a clean work tree, built the
+views of the layout in ``build/l4/flow`` into ``build/l4/views`` in 41 s,
 with three corner sessions, two constraint sessions and three check
-sessions. The layout is that of commit ``42dccc4``, signed off by ``make
-l4-signoff-command`` with ``--record`` (SIGNOFF PASS), and its
-``final.odb`` has SHA-256 ``5ab9430b...``. Every settings file and
-constraint equalled the one that its ``final.sha`` names. The manifest
-names the sign-off::
+sessions. The layout is that of commit ``ce8c37b``, with every pin on its
+layer of A0's abstract, signed off by ``make l4-signoff-command`` with
+``--record`` (SIGNOFF PASS), and its ``final.odb`` has SHA-256
+``e7d56be8...``. Every settings file and constraint equalled the one that
+its ``final.sha`` names. The manifest names the sign-off::
 
     rscp hand-off views, derivative L4
-    commit b0a50d9b043bd0cfbed73ea17b898728976806d9
-    layout 5ab9430be9867acba3bd300bb249b7186167edef4244e0d9f641fc149767a41a  build/l4/flow/final.odb
-    signed off: SIGNOFF PASS of rscp_l4 in build/l4/signoff/rscp_l4, commit 42dccc4, on this GDS and DEF
+    commit bf9c8f683127340ea4f1ac1544f8e4d0a1c91d4d
+    layout e7d56be82320af1920cc73de636bf2b450a383209b66bbd5975c7f15681be477  build/l4/flow/final.odb
+    signed off: SIGNOFF PASS of rscp_l4 in build/l4/signoff/rscp_l4, commit ce8c37b, on this GDS and DEF
 
 The files are listed in the following table, from ``MANIFEST.txt``.
 
 ===============================  ===========  ==================================
 File                             Bytes        Note
 ===============================  ===========  ==================================
-``rscp.gds``                     108,169,600  same hash as ``final.gds`` and as
+``rscp.gds``                     108,600,634  same hash as ``final.gds`` and as
                                               the sign-off run's GDS
-``rscp.lef``                     836,258      window open, 247 signal pins, VDD,
+``rscp.lef``                     845,914      window open, 247 signal pins, VDD,
                                               VSS
-``rscp.v``                       12,726,242   same as ``final.v``
-``rscp_spares.tsv``              129,173      2,475 spare cells, all free
-``rscp_func.sdc``                123,029
-``rscp_shift.sdc``               123,304
-``rscp_slow_1p08V_125C.lib``     806,217
-``rscp_typ_1p20V_25C.lib``       807,225
-``rscp_fast_1p32V_m40C.lib``     809,215
-``rscp_<corner>.spef``           138,916,861  three corners, 93,499 nets
-                                 to 868
+``rscp.v``                       12,755,029   same as ``final.v``
+``rscp_spares.tsv``              131,493      2,519 spare cells, all free
+``rscp_func.sdc``                124,481
+``rscp_shift.sdc``               124,756
+``rscp_slow_1p08V_125C.lib``     798,792
+``rscp_typ_1p20V_25C.lib``       803,944
+``rscp_fast_1p32V_m40C.lib``     805,079
+``rscp_<corner>.spef``           137,385,596  three corners, 93,810 nets
+                                 to 780
 ===============================  ===========  ==================================
 
 The window script cut the abstract as written::
 
-    window Metal4: 4 obstruction rectangles over the window, cut into 10
-    window Metal5: 5 obstruction rectangles over the window, cut into 12
+    window Metal4: 5 obstruction rectangles over the window, cut into 12
+    window Metal5: 3 obstruction rectangles over the window, cut into 8
     window TopMetal1: 1 obstruction rectangles over the window, cut into 4
 
 Every check passed, 59 of 59: A0's view check 44, the window check 10 and
 the pin check 5. Some lines of ``check.txt``::
 
     PASS pin shapes equal the database's (407 shapes of 249 pins)
-    PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.7063 0.2908 ns read back, 0.7063 0.2908 ns written)
+    PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.6593 0.2429 ns read back, 0.6593 0.2429 ns written)
     PASS keep-out (757.6 817.1 907.6 967.1) holds no device or Metal1/Metal2/Metal3 shape in the GDS
     PASS A0 uses no spare (0 used)
     PASS window inside the keep-out (757.610 817.080 907.610 967.080), 34.390 61.320 86.810 59.880 um from its west, south, east and north edges
@@ -73,10 +73,10 @@ The pin check's edge summary, which the integration notes give in section
 11.1::
 
     edge    pins  centres (um)             layers                   ports
-    west      98  y 643.020 to 1141.140    Metal3 46, Metal5 52     smp_data smp_sof smp_valid
-    east      35  y 691.740 to 1141.140    Metal3 32, Metal5 3      irq res_data res_ready res_valid
-    south     20  x 10.080 to 92.640       Metal2 10, Metal4 10     scan_en scan_in scan_out test_mode
-    north     94  x 10.080 to 196.320      Metal2 48, Metal4 46     ahb_haddr ... clk_core clk_fabric rst_core_n
+    west      98  y 643.020 to 1141.140    Metal3 48, Metal5 50     smp_data smp_sof smp_valid
+    east      35  y 643.020 to 1141.140    Metal3 32, Metal5 3      irq res_data res_ready res_valid
+    south     20  x 10.080 to 93.120       Metal2 16, Metal4 4      scan_en scan_in scan_out test_mode
+    north     94  x 10.080 to 196.800      Metal2 71, Metal4 23     ahb_haddr ... clk_core clk_fabric rst_core_n
 
 The view sessions gave the following slack in mode ``func``, setup and
 hold in ns, against the sign-off run on the same layout.
@@ -84,15 +84,24 @@ hold in ns, against the sign-off run on the same layout.
 =================  ==============  ==============
 Corner             Views           Sign-off
 =================  ==============  ==============
-slow_1p08V_125C    +0.779, +0.234  +0.712, +0.303
-typ_1p20V_25C      +1.623, +0.154  +1.578, +0.190
-fast_1p32V_m40C    +2.097, +0.099  +2.069, +0.111
+slow_1p08V_125C    +0.659, +0.233  +0.565, +0.257
+typ_1p20V_25C      +1.701, +0.119  +1.673, +0.167
+fast_1p32V_m40C    +2.166, +0.064  +2.146, +0.106
 =================  ==============  ==============
 
-The timing models are written from constraints without the port drivers.
-With the drivers the worst setup path of the slow corner starts at an
-input, so the model session reads +0.779 ns where the written constraints
-read +0.706 ns and sign-off +0.712 ns.
+The views scale one nominal extraction where sign-off extracts each
+corner, and at the slow corner they read 94 ps more setup slack than
+sign-off, where A0's views read less. The integration notes list this
+among L4's limits.
+
+Before that, the same target at commit ``b0a50d9`` had built the views
+of the layout of ``42dccc4``, then signed off, in 37 s with 59 of 59
+checks and a manifest naming that sign-off. That layout had 103 pins on
+the other layer of their edge than in A0 (``clk_core`` on Metal4), which
+the integration notes at ``bbb4d0e`` reported. The layout of ``8c52db6``
+put every pin back on its A0 layer, its first sign-off failed the
+electrical check on a clock net's fanout, and ``ce8c37b`` is the layout
+signed off after the fix.
 
 2. Runs on copied layouts
 -------------------------

@@ -11,7 +11,9 @@ die, and it has no supply ring. It is handed over in two revisions, A0 and
 A1, which share the outline, the pins, the cells and their places. A1
 changes only Metal1 and above with their vias (section 8). Revision B0, a
 full-layer revision that replaces both in the same place on the chip, is
-described in section 10.
+described in section 10. Derivative L4, with four estimation lanes and 16
+SRAM macros on an outline of its own, 2,378.88 x 1,784.16 um, is for
+another chip and is described in section 11.
 
 The ports and their behaviour are specified in *RSCP Engine Interface*
 (``doc/interface.rst``), and the floorplan, clocks and budgets are derived

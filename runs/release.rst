@@ -233,8 +233,109 @@ to random cycles, as in B0's recorded run. The kit's extra DRC rules and
 the density check were not run, and the lock check compared nothing, as in
 section 7.
 
-9. Not run
-----------
+9. Release 1.3, commit 885343e
+------------------------------
+
+Release 1.3 holds A0 and A1 as in release 1.0, B0 as in release 1.2 and
+derivative L4 with the layout signed off at ce8c37b. Its run is ``make
+signoff`` in a fresh clone of commit 885343e with an empty build folder,
+an empty HOME and nothing beside the clone. From the clone to the last
+line of the log the run took 2,924 s, and it passed every part::
+
+    SIGNOFF PASS rscp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rscp_a1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    views check a0: all passed
+    views check a1: all passed
+    SIGNOFF PASS rscp_b0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    views check b0: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    SIGNOFF PASS rscp_l4: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    l4-clock: 1 of 4 targets met, 3 missed and listed as open items, 0 missed and not listed
+    views check l4: A0 exit 0, window exit 0, pins exit 0
+    release layouts: a0, a1 of release/release_1.0.manifest, all equal
+    release layouts: a0, a1, b0 of release/release_1.2.manifest, all equal
+    signoff: A0 exit 0, A1 exit 0, views exit 0, B0 exit 0, B0 views exit 0, L4 exit 0, L4 views exit 0, release layouts exit 0
+
+The main figures of the four sign-off runs are listed in the following
+table. Setup is at the slow corner and hold at the fast corner, both in
+mode ``func``. Insertion delay and skew are sign-off's for ``clk_core`` at
+the slow corner (for L4 the mean arrival and the spread over all clock
+pins; the flow's own figures over register clock pins are in section 15.8
+of the specification).
+
+=====================  =========  =========  =========  =========
+Figure                 A0         A1         B0         L4
+=====================  =========  =========  =========  =========
+Setup                  +0.662 ns  +0.346 ns  +0.854 ns  +0.565 ns
+Hold                   +0.102 ns  +0.102 ns  +0.095 ns  +0.106 ns
+Power on the workload  44.33 mW   44.33 mW   28.79 mW   31.27 mW
+Clock tree power       13.22 mW   13.22 mW   7.47 mW    10.44 mW
+Insertion delay        1.788 ns   1.788 ns   1.856 ns   2.513 ns
+Skew                   0.183 ns   0.183 ns   0.177 ns   0.520 ns
+Placed cells           69,634     69,634     68,398     95,065
+Set, workload          20,660     20,660     20,660     10,348
+Set, longest run       36,256     36,256     36,256     18,146
+Whole set, longest     44,609     44,609     44,609     26,499
+Static IR drop         0.207%     0.207%     0.168%     0.136%
+=====================  =========  =========  =========  =========
+
+Every sign-off run passed its record check against ``runs/signoff.csv``,
+and every figure equals that of the recorded run of its build: A0 at
+b30e252, A1 at f9431bf, B0 at 9c39800 and L4 at ce8c37b. L4's rebuilt
+``final.odb`` and ``final.def`` have the same SHA-256 as the layout
+signed off at ce8c37b (``e7d56be8...`` and ``394ed919...``). ``make
+release-layouts`` found A0's and A1's GDS (without write dates) and DEF
+equal to release 1.0's, and B0's to release 1.2's. The lock check found
+no lock file beside the clone and compared nothing, as in section 7.
+
+L4's own checks passed: floorplan with every pin on its A0 layer and
+stretch, window and keep-out, 52.9% routed (1,527,024 um2) with regions at
+most 59.1%, 95,065 placed cells against 95,200 planned, 229 spare groups,
+8 core chains of 1,331 to 1,332 flops and a fabric chain of 116 flushed
+with 0 mismatches, the routed netlist equivalent to L4's RTL, the
+four-state check with 0 unknown controls and macro pins on 24 ports of
+16 macros, and 26 of 26 gate enables caught when held open. ``make
+l4-clock`` passed only because ``signoff/pending`` lists its three misses
+(insertion 2.338 ns mean, skew 0.412 ns, result and interrupt flops
+2.377 ns); the SRAM leads, 0.782 to 0.937 ns, are within their band. The
+view checks of all four passed. Release 1.3 is commit 885343e.
+
+10. Release bars of release 1.3
+-------------------------------
+
+The release bars were run on each build of that clone, with an empty
+HOME, two at a time beside the ``make signoff`` run, each as soon as its
+layout was built::
+
+    signoff run signoff/rscp.toml --release --out build/signoff/release_a0
+    signoff run signoff/rscp_a1.toml --release --out build/signoff/release_a1
+    signoff run signoff/rscp_b0.toml --release --out build/signoff/release_b0
+    signoff run signoff/rscp_l4.toml --release --out build/signoff/release_l4
+
+Every run gave SIGNOFF PASS with the figures of section 9, which are its
+build's recorded figures. The runs are listed in the following table.
+
+========  ======================================================================  ======  ========
+Build     Verdict                                                                 Checks  Time (s)
+========  ======================================================================  ======  ========
+A0        ``SIGNOFF PASS rscp``; not applicable: lock, frozen, rebuilt, levels,   29      625
+          faults
+A1        ``SIGNOFF PASS rscp_a1``; not applicable: lock, rebuilt, levels,        30      559
+          faults
+B0        ``SIGNOFF PASS rscp_b0``; not applicable: lock, frozen, rebuilt,        29      568
+          levels, faults
+L4        ``SIGNOFF PASS rscp_l4``; not applicable: lock, frozen, rebuilt,        29      670
+          levels, faults
+========  ======================================================================  ======  ========
+
+L4's run counted 76,632 cells in synthesis and 95,065 placed, 1,527,024
+um2 of cells, 0 DRC and router markers, coverage of 99.60% of lines and
+98.43% of branches and mutants 28 of 30 and 18 of 20, and gave 10,348
+cycles for a set on the workload, 18,146 at most (``bench_max_set_cycles``)
+and a whole set of 26,499 at most (``bench_max_set_total_cycles``). The
+kit's extra DRC rules and the density check were not run.
+
+11. Not run
+-----------
 
 The kit's extra DRC rules and the density check are not run, as in every
 sign-off run of this block. No chip-level flow has read the views.

@@ -67,6 +67,10 @@ L4 sign-off try_3     2d8ad94    sign-off        +0.712  0       0.111  3       
 L4 record 1           42dccc4    sign-off        +0.712  0       0.111  3         0        1.520        l4_layout.rst
 L4 record 2           8c52db6    sign-off        +0.693  0       0.107  7         0        1.521        l4_layout.rst
 L4 record 3           ce8c37b    sign-off        +0.565  0       0.106  3         0        1.527        l4_layout.rst, signoff_l4.txt
+release 1.3, A0       885343e    sign-off        +0.662  0       0.102  3         0        1.163        release.rst
+release 1.3, B0       885343e    sign-off        +0.854  0       0.095  5         0        1.143        release.rst
+release 1.3, L4       885343e    sign-off        +0.565  0       0.106  3         0        1.527        release.rst
+release 1.3 bars      885343e    sign-off        +0.346  0       0.095  n/a       0        1.143-1.527  release.rst
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -107,3 +111,7 @@ figures yet. Record 1 gave SIGNOFF PASS on try_3's layout, whose pins
 stood on other layers than A0's; record 2, with the pins on A0's layers,
 failed the fanout of one clock leaf, and record 3 gives SIGNOFF PASS
 (``runs/l4_layout.rst``).
+Release 1.3 is the clean ``make signoff`` of commit 885343e, with A1's
+figures equal to release 1.0's; its bars row covers the four
+``signoff run --release`` runs on that build, with the least slack and
+the range of cell area (``runs/release.rst`` sections 9 and 10).

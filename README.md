@@ -41,7 +41,14 @@ B0 with an earlier clock tree) is commit `e42d1e5`. Release 1.2 is commit
 `9c39800`: `make signoff` from a clean checkout rebuilt all three layouts
 and gave SIGNOFF PASS for all three with the recorded figures, and the
 release bars pass on B0 ([runs/release.rst](runs/release.rst) sections 7
-and 8). L4 is not yet part of a release. The RTL of A0 is frozen at
+and 8). Release 1.3 is commit `885343e`, with A0 and A1 as in release 1.0,
+B0 as in release 1.2 and L4 with the layout of `ce8c37b`: `make signoff`
+from a clean checkout (no lock beside it, empty HOME, 2,924 s) built and
+signed off all four with their recorded figures, passed every own check
+and view check (L4's clock misses only as listed in `signoff/pending`),
+found A0, A1 and B0 equal to their releases and L4 equal to its signed-off
+layout, and `signoff run --release` gives SIGNOFF PASS on all four
+([runs/release.rst](runs/release.rst) sections 9 and 10). The RTL of A0 is frozen at
 commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, B0's is
 A1's with the patches in `b0/`, and L4's is B0's with the patches in
 `l4/`.

@@ -161,9 +161,10 @@ Closed:
 
 Open:
 
-- In the clean run of release 1.2, sign-off's lock check found no lock
-  file beside the checkout and compared nothing, where release 1.1's run
-  passed it ([runs/release.rst](runs/release.rst) section 7).
+- In the clean runs of releases 1.2 and 1.3, sign-off's lock check found
+  no lock file beside the checkout and compared nothing, where release
+  1.1's run passed it ([runs/release.rst](runs/release.rst) sections 7 and
+  9).
 - B0's `clk_core` insertion delay at the slow corner, 1.856 ns, is
   0.068 ns over A0's 1.788 ns, where the plan keeps it within A0's (its
   skew, 0.177 ns, is within A0's 0.183 ns). Each gated register waits for

@@ -46,8 +46,8 @@ B0 as in release 1.2 and L4 with the layout of `ce8c37b`: `make signoff`
 from a clean checkout (no lock beside it, empty HOME, 2,924 s) built and
 signed off all four with their recorded figures, passed every own check
 and view check (L4's clock misses only as listed in `signoff/pending`),
-found A0, A1 and B0 equal to their releases and L4 equal to its signed-off
-layout, and `signoff run --release` gives SIGNOFF PASS on all four
+found A0, A1 and B0 equal to their releases, rebuilt L4's layout with the
+same database and DEF hashes as the one signed off, and `signoff run --release` gives SIGNOFF PASS on all four
 ([runs/release.rst](runs/release.rst) sections 9 and 10). The RTL of A0 is frozen at
 commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, B0's is
 A1's with the patches in `b0/`, and L4's is B0's with the patches in

@@ -121,6 +121,14 @@ l4-spectra-timing: $(L4_FLOW)/3_place.odb
 
 .PHONY: l4-spectra-timing
 
+# Clock gates and the span of their registers on the placed
+# layout, with the registers behind each gate over gate_span_limit
+l4-gate-spans: $(L4_FLOW)/3_place.odb flow/l4/gate_spans.tcl
+	@$(L4_ENV) $(PNR) flow/l4/gate_spans.tcl > $(L4_FLOW)/gate_spans.log 2>&1 || { tail -20 $(L4_FLOW)/gate_spans.log; exit 1; }
+	@grep -h "^gate spans" $(L4_FLOW)/gate_spans.log
+
+.PHONY: l4-gate-spans
+
 # Global-route overflow by macro row, street and band, from the report of
 # the placed layout's global route (4_groute)
 $(L4_FLOW)/overflow_rows.txt: $(L4_FLOW)/4_groute.odb flow/l4/overflow_rows.py

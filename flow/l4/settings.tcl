@@ -101,3 +101,7 @@ set port_flop_cell         sg13g2_buf_8
 set port_flop_span         200.0
 # A0's released layout holds its SRAM leads within 0.595 to 0.947 ns.
 set sram_lead_tolerance    0.25
+
+# A clock gate drives registers of one region only: one whose registers
+# spread wider than this (width plus height of their box, um) is split
+set gate_span_limit        600.0

@@ -57,6 +57,9 @@ set stretches [dict create \
     north [list [expr {$die_x0 + $pin_edge_margin}] [expr {$north_end - $pin_edge_margin}]] \
     south [list [expr {$die_x0 + $pin_edge_margin}] [expr {$south_end - $pin_edge_margin}]]]
 
+# A group with a gap of its own (clk_core in row N1's east gap) lies in
+# that gap, 10 um inside the macros on either side.
+set macros [find_macros]
 set counts [dict create]
 set astray {}
 foreach bterm [$block getBTerms] {
@@ -80,6 +83,11 @@ foreach bterm [$block getBTerms] {
     }
     dict incr counts $group
     lassign [dict get $stretches $group_edge] low high
+    if {[dict exists $pin_gaps $group]} {
+        lassign [dict get $pin_gaps $group] west_role east_role
+        set low [expr {[um [[[dict get $macros $west_role] getBBox] xMax]] + $pin_edge_margin}]
+        set high [expr {[um [[[dict get $macros $east_role] getBBox] xMin]] - $pin_edge_margin}]
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             lassign [box_um $box] x0 y0 x1 y1

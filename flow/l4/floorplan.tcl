@@ -220,7 +220,8 @@ puts [format "window %.3f %.3f %.3f %.3f on %s" {*}$window_box [join $window_lay
 # ------------------------------------------------------------------
 
 # Beside the centre band on the west and east edges, and from the west
-# corners to the first macro of the outer rows on the north and south
+# corners to the first macro of the outer rows on the north and south;
+# a group with a gap of its own takes the middle of that gap
 set band_bottom [expr {$row_bottom(A) + [row_height [row_members A]]}]
 set band_top $row_bottom(B)
 set north_end [tcl::mathfunc::min {*}[lmap role [row_members N1] {um [[[dict get $macros $role] getBBox] xMin]}]]
@@ -229,7 +230,18 @@ set south_end [tcl::mathfunc::min {*}[lmap role [row_members S1] {um [[[dict get
 set group_stretch [dict create]
 foreach group $pin_groups {
     lassign $group group_name edge patterns
+    if {[dict exists $pin_gaps $group_name]} {
+        lassign [dict get $pin_gaps $group_name] west_role east_role
+        set low [expr {[um [[[dict get $macros $west_role] getBBox] xMax]] + $pin_edge_margin}]
+        set high [expr {[um [[[dict get $macros $east_role] getBBox] xMin]] - $pin_edge_margin}]
+        if {$edge ne "north" || $low >= $high} {
+            puts stderr "Error: no gap on the $edge edge between $west_role and $east_role for $group_name"
+            exit 1
+        }
+        set edge gap
+    }
     switch -- $edge {
+        gap   { set stretch [format "top:%.2f-%.2f" $low $high] ; set edge north }
         west  { set stretch [format "left:%.2f-%.2f" [expr {$band_bottom + $pin_edge_margin}] [expr {$band_top - $pin_edge_margin}]] }
         east  { set stretch [format "right:%.2f-%.2f" [expr {$band_bottom + $pin_edge_margin}] [expr {$band_top - $pin_edge_margin}]] }
         north { set stretch [format "top:%.2f-%.2f" [expr {$core_xlo + $pin_edge_margin}] [expr {$north_end - $pin_edge_margin}]] }
@@ -325,7 +337,8 @@ dict for {group_name entry} $group_stretch {
     for {set i 0} {$i < $count} {incr i} {
         lassign [lindex $order $i] name
         lassign [dict get $a0_pins $name] layer width height
-        set position [lindex $slots [expr {int(round($i * $step))}]]
+        set slot [expr {$count > 1 ? int(round($i * $step)) : [llength $slots] / 2}]
+        set position [lindex $slots $slot]
         switch -- $edge {
             north { set location [list $position [expr {$die_top - $height / 2.0}]] }
             south { set location [list $position [expr {$height / 2.0}]] }

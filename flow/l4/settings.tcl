@@ -40,6 +40,18 @@ set blocked_west_gaps      {A B}
 set slit_width             20.0
 set slit_layers            {Metal2 Metal4}
 
+# clk_core leaves the host group for the east gap of row N1, between
+# spec3 and bank6, which lines up with the N2 corridor and the gap of the
+# capture rows, so that its trunk runs straight into the band.
+set pin_groups {
+    {samples  west   {smp_*}}
+    {results  east   {res_* irq}}
+    {host     north  {ahb_* clk_fabric rst_core_n}}
+    {clock    north  {clk_core}}
+    {test     south  {scan_* test_mode}}
+}
+set pin_gaps               {clock {spec3 bank6}}
+
 # Pins on the north and south edges stay this far from a TopMetal1 strap
 set pin_strap_clearance    1.0
 

@@ -10,6 +10,7 @@ import re
 import struct
 import subprocess
 import sys
+import tomllib
 
 # Released sources of each release, as path patterns from the repository
 # root. A pattern ending in /** takes every file below that folder. A
@@ -18,15 +19,19 @@ import sys
 SOURCES_1_0 = ["rtl/**", "eco/*.patch", "eco/new/**", "tb/**", "tests/cases/**"]
 SOURCES_B0 = ["b0/*.patch", "b0/*.sv", "b0/design_b0.json", "b0/b0.mk", "flow/b0/**",
               "signoff/rscp_b0.toml", "signoff/rscp_b0.limits.toml", "signoff/rscp_common.toml"]
+SOURCES_L4 = ["l4/*.patch", "l4/design_l4.json", "l4/l4.mk", "flow/l4/**", "flow/l4.mk",
+              "flow/l4_views.mk", "signoff/rscp_l4.toml", "signoff/rscp_l4.limits.toml"]
 RELEASES = {
     "1.0": (SOURCES_1_0, ["a0", "a1"]),
     "1.2": (SOURCES_1_0 + SOURCES_B0, ["a0", "a1", "b0"]),
+    "1.4": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4, ["a0", "a1", "b0", "l4"]),
 }
 
 # Compiled Python caches are ignored by git and written by any run.
 IGNORED = ["*/__pycache__/*", "*.pyc"]
 
-REVISIONS = {"a0": "flow", "a1": os.path.join("a1", "flow"), "b0": os.path.join("b0", "flow")}
+REVISIONS = {"a0": "flow", "a1": os.path.join("a1", "flow"), "b0": os.path.join("b0", "flow"),
+             "l4": os.path.join("l4", "flow")}
 
 BGNLIB = 0x01
 BGNSTR = 0x05
@@ -122,16 +127,24 @@ def layout_hashes(folder, revision):
 
 ENTRY = re.compile(r"^(source|gds|def)\s+([0-9a-f]{64})\s+(\S+)$")
 PATTERN = re.compile(r"^paths\s+(\S+)$")
+TITLE = re.compile(r"^# \S+ : sources and layouts of release (\S+)$")
 
 
+# The release is read from the title line, and every revision of that
+# release must have its layout in the manifest, so that a manifest cut
+# short cannot pass by comparing fewer layouts.
 def read_manifest(path):
     if not os.path.isfile(path):
         raise Failure(f"{path} is missing")
     entries = {"source": {}, "gds": {}, "def": {}}
     patterns = []
+    release = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.rstrip("\n")
+            if number == 1:
+                match = TITLE.match(text)
+                release = match.group(1) if match else None
             if not text.strip() or text.startswith("#"):
                 continue
             match = PATTERN.match(text)
@@ -147,10 +160,14 @@ def read_manifest(path):
             entries[kind][name] = digest
     if not entries["source"]:
         raise Failure(f"{path}: no source entries")
-    for revision in ("a0", "a1"):
+    if release is None:
+        raise Failure(f"{path}: the first line names no release")
+    if release not in RELEASES:
+        raise Failure(f"{path}: release {release} has no list of sources and revisions")
+    for revision in RELEASES[release][1]:
         for kind in ("gds", "def"):
             if revision not in entries[kind]:
-                raise Failure(f"{path}: no {kind} entry for {revision}")
+                raise Failure(f"{path}: no {kind} entry for {revision}, which release {release} holds")
     for revision in set(entries["gds"]) | set(entries["def"]):
         if revision not in REVISIONS:
             raise Failure(f"{path}: unknown revision {revision}")
@@ -168,6 +185,46 @@ def git(*arguments):
     return result.stdout
 
 
+# Every sign-off configuration that a release holds must have its includes
+# held as well, since sign-off reads them as part of the configuration.
+def check_includes(commit, release, sources):
+    for path in sources:
+        if not (path.startswith("signoff/") and path.endswith(".toml")):
+            continue
+        try:
+            config = tomllib.loads(git("cat-file", "blob", f"{commit}:{path}").decode())
+        except tomllib.TOMLDecodeError as error:
+            raise Failure(f"{path} at {commit[:7]}: {error}")
+        for include in config.get("include", []):
+            if include not in sources:
+                raise Failure(f"{path} includes {include}, which release {release} does not hold")
+
+
+# A build is either a clean build folder under any label, from which every
+# revision of the release is read at its own place, or a revision's name
+# with that revision's flow folder alone.
+def read_layouts(builds, release, revisions):
+    layouts = {}
+    for label, folder in builds:
+        if label in REVISIONS:
+            if label not in revisions:
+                raise Failure(f"release {release} holds no layout of {label}")
+            read = {label: layout_hashes(folder, None)}
+            print(f"manifest: layout of {label} read from {folder}")
+        else:
+            read = {revision: layout_hashes(folder, revision) for revision in revisions}
+            print(f"manifest: layouts of {label} read from {folder}")
+        for revision, hashes in read.items():
+            first = layouts.setdefault(revision, (folder, hashes))
+            if first[1] != hashes:
+                raise Failure(f"{revision}: the layout in {folder} differs from that in {first[0]}: "
+                              f"{hashes} against {first[1]}")
+    for revision in revisions:
+        if revision not in layouts:
+            raise Failure(f"{revision}: no build or flow folder given for release {release}")
+    return {revision: hashes for revision, (_, hashes) in layouts.items()}
+
+
 def write(arguments):
     if arguments.release not in RELEASES:
         raise Failure(f"release {arguments.release} has no list of sources and revisions")
@@ -176,18 +233,12 @@ def write(arguments):
     paths = [path for path in git("ls-tree", "-r", "-z", "--name-only", commit).decode().split("\0")
              if path and covered(path, patterns)]
     sources = {path: sha256(git("cat-file", "blob", f"{commit}:{path}")) for path in sorted(paths)}
+    check_includes(commit, arguments.release, sources)
+    layouts = read_layouts(arguments.builds, arguments.release, revisions)
 
-    layouts = {}
-    for label, folder in arguments.builds:
-        for revision in revisions:
-            hashes = layout_hashes(folder, revision)
-            first = layouts.setdefault(revision, (label, hashes))
-            if first[1] != hashes:
-                raise Failure(f"{revision}: the build of {label} differs from that of {first[0]}: "
-                              f"{hashes} against {first[1]}")
-        print(f"manifest: layouts of {label} read from {folder}")
-
-    labels = ", ".join(label for label, _ in arguments.builds)
+    builds = ", ".join(label for label, _ in arguments.builds if label not in REVISIONS)
+    folders = [revision for revision in revisions
+               if any(label == revision for label, _ in arguments.builds)]
     lines = [
         f"# {os.path.basename(arguments.out)} : sources and layouts of release {arguments.release}",
         "# generated by release/manifest.py write (make release-manifest)",
@@ -195,9 +246,12 @@ def write(arguments):
         "# source  SHA-256 of the file at that commit",
         "# gds     SHA-256 of final.gds up to ENDLIB, BGNLIB and BGNSTR dates zeroed",
         "# def     SHA-256 of final.def",
-        f"# layouts equal in the clean builds of {labels}",
-        "",
     ]
+    if builds:
+        lines.append(f"# layouts equal in the clean builds of {builds}")
+    if folders:
+        lines.append(f"# layouts of {', '.join(folders)} read from their flow folders")
+    lines.append("")
     # Release 1.0's manifest was written without its patterns.
     if arguments.release != "1.0":
         lines[3:3] = ["# paths   released path patterns"]
@@ -206,9 +260,8 @@ def write(arguments):
     lines += [f"source  {digest}  {path}" for path, digest in sources.items()]
     lines.append("")
     for revision in revisions:
-        hashes = layouts[revision][1]
-        lines.append(f"gds     {hashes['gds']}  {revision}")
-        lines.append(f"def     {hashes['def']}  {revision}")
+        lines.append(f"gds     {layouts[revision]['gds']}  {revision}")
+        lines.append(f"def     {layouts[revision]['def']}  {revision}")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"manifest: {arguments.out}, {len(sources)} sources, layouts of {len(revisions)} revisions")
@@ -246,14 +299,12 @@ def check_sources(arguments):
     return 1 if failed else 0
 
 
+# Every manifest is given the folders of every revision and compares the
+# layouts it holds. A folder of a revision that it does not hold is not read.
 def check_layouts(arguments):
     entries = read_manifest(arguments.manifest)
-    folders = {"a0": arguments.a0, "a1": arguments.a1, "b0": arguments.b0}
+    folders = {revision: getattr(arguments, revision) for revision in REVISIONS}
     failed = 0
-    for revision in REVISIONS:
-        if folders[revision] and revision not in entries["revisions"]:
-            print(f"FAIL {revision}: {arguments.manifest} holds no layout of {revision}")
-            failed += 1
     for revision in entries["revisions"]:
         folder = folders[revision]
         if not folder:
@@ -301,7 +352,8 @@ def main():
     command.add_argument("--commit", required=True)
     command.add_argument("--release", required=True)
     command.add_argument("--build", dest="builds", type=build_pair, action="append", required=True,
-                         help="LABEL=FOLDER, a build folder holding flow/, a1/flow/ and b0/flow/")
+                         help="LABEL=FOLDER, a clean build folder holding flow/, a1/flow/, b0/flow/ and "
+                              "l4/flow/, or REVISION=FOLDER, that revision's flow folder")
     command.add_argument("--out", required=True)
     command.set_defaults(run=write)
 
@@ -312,9 +364,8 @@ def main():
 
     command = commands.add_parser("layouts", help="compare flow folders with the manifest")
     command.add_argument("--manifest", required=True)
-    command.add_argument("--a0", required=True)
-    command.add_argument("--a1", required=True)
-    command.add_argument("--b0")
+    for revision in REVISIONS:
+        command.add_argument(f"--{revision}", help=f"flow folder of {revision}'s final GDS and DEF")
     command.set_defaults(run=check_layouts)
 
     command = commands.add_parser("gds-hash", help="print the hash of GDS files without their dates")

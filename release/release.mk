@@ -2,31 +2,38 @@
 # release.mk : checks against the release manifests
 # ------------------------------------------------------------------
 
+# The manifests that both checks compare with. A release's manifest joins
+# this list in the commit that adds the file.
 RELEASE_MANIFESTS ?= release/release_1.0.manifest release/release_1.2.manifest
 RELEASE_ROOT      ?= .
 
 # The released sources in the working tree, file by file, against each
 # manifest. Every manifest is compared even when one fails.
 release-sources:
+	@test -n "$(strip $(RELEASE_MANIFESTS))" || { echo "release-sources: no manifest to compare with" >&2; exit 1; }
 	@failed=0; for manifest in $(RELEASE_MANIFESTS); do \
 	    python3 release/manifest.py sources --manifest $$manifest --root $(RELEASE_ROOT) || failed=1; \
 	done; exit $$failed
 
 # The rebuilt layouts. The GDS is compared without its write dates, the
-# DEF as it stands. Release 1.0 holds A0 and A1, release 1.2 all three.
+# DEF as it stands. Each manifest compares the revisions of its release
+# (1.0: A0 and A1, 1.2: and B0, 1.4: and L4) and fails when one is missing.
 RELEASE_A0 ?= $(BUILD)/flow
 RELEASE_A1 ?= $(BUILD)/a1/flow
 RELEASE_B0 ?= $(BUILD)/b0/flow
+RELEASE_L4 ?= $(BUILD)/l4/flow
 
 release-layouts:
-	@python3 release/manifest.py layouts --manifest release/release_1.0.manifest \
-	    --a0 $(RELEASE_A0) --a1 $(RELEASE_A1); first=$$?; \
-	python3 release/manifest.py layouts --manifest release/release_1.2.manifest \
-	    --a0 $(RELEASE_A0) --a1 $(RELEASE_A1) --b0 $(RELEASE_B0); second=$$?; \
-	[ $$first -eq 0 ] && [ $$second -eq 0 ]
+	@test -n "$(strip $(RELEASE_MANIFESTS))" || { echo "release-layouts: no manifest to compare with" >&2; exit 1; }
+	@failed=0; for manifest in $(RELEASE_MANIFESTS); do \
+	    python3 release/manifest.py layouts --manifest $$manifest --a0 $(RELEASE_A0) \
+	        --a1 $(RELEASE_A1) --b0 $(RELEASE_B0) --l4 $(RELEASE_L4) || failed=1; \
+	done; exit $$failed
 
 # Writes the manifest of a release from its commit and from clean builds
-# of it, each given as LABEL=FOLDER. The layouts of every build must agree.
+# of it, each given as LABEL=FOLDER (a whole build folder) or as
+# REVISION=FOLDER (a0, a1, b0 or l4 with its flow folder). Layouts read
+# twice must agree.
 RELEASE_NAME   ?= 1.2
 RELEASE_COMMIT ?= 5d56193
 RELEASE_OUT    ?= release/release_$(RELEASE_NAME).manifest

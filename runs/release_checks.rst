@@ -219,11 +219,172 @@ missing                                ``rscp hand-off views, revision b0``
 The second case names nothing, although the layout is the same, because
 the rule compares the GDS file as handed over, write dates included.
 
-7. Not run
-----------
+7. Release 1.4 with derivative L4
+---------------------------------
+
+Release 1.4 is to hold A0, A1 and B0 as release 1.2 does, and L4 beside
+them. Its manifest is written at the release from the commit and the clean
+build of ``make signoff`` there, and is not in the repository yet. The
+writer knows release 1.4 by release 1.2's patterns and those listed in the
+following table, and by L4's layout under the label ``l4``, read from
+``l4/flow`` of the build.
+
+=================================  ===================================================
+Pattern                            Contents
+=================================  ===================================================
+``l4/*.patch``                     L4's patches to B0's copy of the RTL (6 files)
+``l4/design_l4.json``              bench runs and design description of L4's sign-off
+``l4/l4.mk``                       L4's sources, synthesis and bench, which stamp
+                                   L4's copy of the RTL
+``flow/l4/**``                     L4's stage scripts, settings, checks and view
+                                   scripts (17 files at 885343e)
+``flow/l4.mk``                     L4's stages, own checks and sign-off run
+``flow/l4_views.mk``               L4's hand-off views in ``make signoff``
+``signoff/rscp_l4.toml``,          L4's sign-off configuration and the files it
+``signoff/rscp_l4.limits.toml``    includes (``rscp_common.toml`` is release 1.2's)
+=================================  ===================================================
+
+Unlike release 1.2, which left out ``flow/b0.mk``, release 1.4 holds
+``flow/l4.mk`` and ``flow/l4_views.mk``, because they order L4's stages and
+build its views. Note that any change to them after the release then fails
+CI, as for every released file, so a later target of L4's records must go
+into another file. The other files in ``l4/`` are not held:
+the bench comparison, the four-state run, the gate checks and the stall
+derivation, and ``l4/rscp_ready_probe.sv``, which only the stall derivation
+reads. ``flow/l4_records.mk`` is not held either, since it builds nothing
+and only reads sign-off folders for the record tables.
+
+Three rules were added to the writer and the checks:
+
+- A build is given either as ``LABEL=FOLDER``, a whole build folder from
+  which every revision is read at its own place, or as ``REVISION=FOLDER``,
+  one revision's flow folder. A layout read twice must be equal in both.
+- The writer fails when a sign-off configuration that the release holds
+  includes a file that the release does not hold.
+- The first line of a manifest names its release, and the manifest must
+  hold the layout of every revision of that release.
+
+``make release-layouts`` now gives every manifest of ``RELEASE_MANIFESTS``
+the folders of all four revisions, and each manifest compares the layouts
+it holds. A folder of a revision that a manifest does not hold is not read,
+so the case of section 5 with a B0 folder given to release 1.0's manifest
+now passes. The third rule takes its place. An empty list of manifests
+fails both targets.
+
+At the release, the manifest is written from the release commit and its
+clean build (``$B`` below) with::
+
+    make release-manifest RELEASE_NAME=1.4 RELEASE_COMMIT=<commit> \
+        RELEASE_BUILDS="a0=$B/flow a1=$B/a1/flow b0=$B/b0/flow l4=$B/l4/flow"
+
+The commit that adds ``release/release_1.4.manifest`` appends it to
+``RELEASE_MANIFESTS`` in ``release/release.mk``. Both checks then take it.
+
+8. Trial manifest of release 1.4
+--------------------------------
+
+A trial manifest was written with ``RELEASE_OUT`` set to
+``build/rel14_trial/trial.manifest``, from a scratch clone of commit
+371a790, so that the work on L4's clock in the work tree played no part.
+Its commit is 885343e, whose clean build of release 1.3 gave the layouts,
+each revision from its flow folder. L4 was given twice, from that build and
+from the copy of the layout signed off at ce8c37b, and the two agreed. The
+manifest holds 118 files (release 1.2's 89 and 29 of L4), and its hashes
+are listed in the following table.
+
+========  =======================  =======================  =================
+Revision  GDS without dates        DEF                      Same as
+========  =======================  =======================  =================
+A0        ``6f43f1960fcc409e...``  ``451e7d71f6eaf067...``  release 1.0
+A1        ``d015df6e2a1b6c8f...``  ``c2924b70b004a73c...``  release 1.0
+B0        ``4369d04ad2a84807...``  ``398815ffcbd4b038...``  release 1.2
+L4        ``6b3ef6b8b6427d02...``  ``394ed9197b713af2...``  sign-off at
+                                                            ce8c37b
+========  =======================  =======================  =================
+
+The two L4 GDS files (108,600,634 bytes) differ in 1,548 bytes, all in
+their write dates. With the trial manifest beside those of releases 1.0 and
+1.2, both checks passed::
+
+    release sources: 118 files of .../trial.manifest in .../tree_885343e, all equal
+    release layouts: a0, a1, b0, l4 of .../trial.manifest, all equal
+
+The source check took 0.35 s for the three manifests, and the layout check
+42 s against 16 s for releases 1.0 and 1.2 alone. A second trial manifest,
+written from commit 371a790 itself, held 119 files and passed on the clone
+in 0.35 s. The trial of 885343e compared with that clone failed on the
+files that L4's clock work changed after release 1.3
+(``flow/l4.mk``, ``flow/l4/check_floorplan.tcl``,
+``flow/l4/floorplan.tcl``, ``flow/l4/settings.tcl``, extra
+``flow/l4/gate_spans.tcl``), so the manifest of release 1.4 must be
+written at its own commit.
+
+9. Checks of release 1.4 seen to fail
+-------------------------------------
+
+Each check was run on bad inputs in ``build/rel14_trial``, through make in
+the scratch clone. The source check ran on a copy of the tree of 885343e,
+and the layout check on copies of L4's GDS and DEF beside the other files
+of the clean build. The write with one more include read a commit made in
+that copy. The results are listed in the following table. Every
+case failed with exit status 2 from make (1 from the script), except the
+last two, which passed as they should. In each run with releases 1.0 and
+1.2 beside the trial, both passed beside the failing one, except the
+change to ``rscp_common.toml``, which release 1.2 holds as well.
+
+================================================  ====================================================
+Input                                             Result
+================================================  ====================================================
+newline added to                                  ``FAIL changed l4/14_clock_lane_gates.patch``
+``l4/14_clock_lane_gates.patch``
+comment added to ``flow/l4/cts.tcl``              ``FAIL changed flow/l4/cts.tcl``
+``die_area_um2`` 4250000 to 4250001 in            ``FAIL changed signoff/rscp_l4.limits.toml``
+``signoff/rscp_l4.limits.toml``
+comment added to ``signoff/rscp_common.toml``     ``FAIL changed signoff/rscp_common.toml`` for
+                                                  releases 1.2 and 1.4
+``rscp_common.toml`` dropped from the includes    ``FAIL changed signoff/rscp_l4.toml``
+of ``signoff/rscp_l4.toml``
+newline added to ``flow/l4.mk``,                  ``FAIL changed`` on each
+``flow/l4_views.mk``
+``l4/design_l4.json`` removed                     ``FAIL missing l4/design_l4.json``
+files added as ``l4/15_extra.patch``,             ``FAIL extra`` on each of the three
+``flow/l4/extra.tcl``, ``flow/l4/sub/x.py``
+L4 GDS, first boundary's vertex moved by 5 nm     ``FAIL l4 .../final.gds gds a152fa771e0778c0
+                                                  release 6b3ef6b8b6427d02``
+L4 DEF line 855 (``ANTENNA_1``) moved by 10 nm    ``FAIL l4 .../final.def def 030f4ec6070c2b83
+                                                  release 394ed9197b713af2``
+L4 folder empty                                   ``FAIL l4: .../final.gds is missing``
+trial manifest without L4's two lines             ``FAIL ...: no gds entry for l4, which release
+                                                  1.4 holds``
+trial manifest with its first line replaced       ``FAIL ...: the first line names no release``
+trial manifest naming release 1.3                 ``FAIL ...: release 1.3 has no list of sources
+                                                  and revisions``
+empty ``RELEASE_MANIFESTS``                       ``release-layouts: no manifest to compare with``
+no L4 folder given (script)                       ``FAIL l4: no folder given for the layout of
+                                                  .../trial.manifest``
+write, L4 twice, once with the moved vertex       ``FAIL l4: the layout in .../l4_gds_bad differs
+                                                  from that in .../l4/flow``
+write of release 1.4 without an L4 folder         ``FAIL l4: no build or flow folder given for
+                                                  release 1.4``
+write of release 1.2 with an L4 folder            ``FAIL release 1.2 holds no layout of l4``
+write, ``rscp_l4.toml`` with one more include     ``FAIL signoff/rscp_l4.toml includes
+                                                  signoff/rscp_l4.extra.toml, which release 1.4
+                                                  does not hold``
+``l4/rscp_ready_probe.sv``,                       ``all equal``, since none is held
+``l4/compare_bench.py`` and
+``flow/l4_records.mk`` changed, a file added as
+``l4/notes.txt``
+write from the whole build folder of 885343e      the trial manifest again, but for its first
+                                                  and eighth lines
+================================================  ====================================================
+
+10. Not run
+-----------
 
 The manifests record the layouts of ``make signoff`` as of their release,
 so a change of the kit, the platform files or the tools that moves a shape
 will fail ``release-layouts`` even with unchanged sources. A0's and A1's
-flow scripts, the constraints and the shared parts of the flow are held by
-no manifest, only through the layouts they make.
+flow scripts, the constraints and the shared parts of the flow, which B0
+and L4 run with their own settings, are held by no manifest, only through
+the layouts they make. Release 1.4's checks were run on the trial manifest
+only, and ``make signoff`` has not run them.

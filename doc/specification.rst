@@ -1892,6 +1892,50 @@ With the new gates 1,110.6 of L4's 10,201 core flops are clocked in a
 workload cycle, against 1,493.8 without them (commit 61eb7a9) and B0's
 1,398.4 of 8,381.
 
+A gate drives registers of one region only. ``15_clock_gate_split.patch``
+writes every gate whose registers spread over more than about 600 um
+(width plus height of their box on the placed layout, run record *Clock
+gates of L4 and the span of their registers*) as several
+``rscp_clock_gate`` instances. Each copy has the enable and the test
+enable of the gate it replaces and its own group of registers, so the
+enable nets, their assertions and every register's load condition stay
+as above. A register split between two groups is held as two registers
+of the same bits. The copies are listed in the following table. With them
+the netlist of ``make l4-synth`` at commit f1df901 holds 287 gates
+instead of 109.
+
+======================================  ======  ===============================================
+Gate                                    Copies  Groups
+======================================  ======  ===============================================
+lane gate (each lane)                   12      each bank's address with the real half of its
+                                                write word, each bank's imaginary half,
+                                                butterfly stage, twiddle index, coefficient,
+                                                lower and upper slices (cut at product weight
+                                                14) of the multiplier's real and imaginary
+                                                parts, taps
+lane squares (each lane)                4       squares of each bank, power of each bank
+lane sums (each lane)                   2       pair sum with the accumulator, kept flags
+SRAM read registers (all 16 macros)     2       halves of the word
+capture input                           4       one per stream
+capture write                           9       the write addresses, each macro's two stream
+                                                halves
+correlator pass                         8       counters and slot flags, read requests, lines
+                                                and pick of each group of four offsets,
+                                                readout, peak
+correlator read                         8       one per component
+correlator broadcast (each group)       4       component pairs c and c + 4
+correlator offset (each offset)         4       accumulators of component pairs c and c + 4
+correlator energy input                 4       one per 19-bit sum
+energy magnitudes                       4       one per component
+energy squares and sums                 3, 3    high, cross and low
+estimator control                       5       sequencer, issue stage, bank commands with the
+                                                control pipelines, write pipeline, rank and
+                                                report
+register file access                    3       registers and status, set number, spectra host
+                                                and reply flags
+bridge payload                          2       address, write data
+======================================  ======  ===============================================
+
 15.6 Verification
 -----------------
 

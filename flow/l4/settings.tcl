@@ -100,20 +100,51 @@ set port_flop_ports        {res_* irq}
 set port_flop_clock        clk_core
 set port_flop_insertion    1.788
 
-# Latency at placement that the port flops' branch aims at: port_flop_lead
-# ahead of the registers' mean, and not later than port_flop_target. The
-# routed tree of B0 came about 0.16 ns earlier than its estimate. Sign-off
-# holds registers on port paths within 0.5 ns of the mean (with macros),
-# and a lead of 0.25 ns gave 0.49 ns there, so the branch never leads by
-# more than port_flop_max_lead.
+# Latency at placement that the port-register branch aims at, and the
+# most it may lead the registers' mean: sign-off holds registers on port
+# paths within 0.5 ns of the mean, and a lead of 0.25 ns read 0.49 ns
+# there. Groups of the branch span at most port_flop_span (width plus
+# height).
 set port_flop_target       1.80
-set port_flop_lead         0.10
 set port_flop_max_lead     0.15
 set port_flop_cell         sg13g2_buf_8
-set port_flop_span         200.0
+set port_flop_span         300.0
+
 # A0's released layout holds its SRAM leads within 0.595 to 0.947 ns.
 set sram_lead_tolerance    0.25
 
 # A clock gate drives registers of one region only: one whose registers
 # spread wider than this (width plus height of their box, um) is split
 set gate_span_limit        600.0
+
+# ------------------------------------------------------------------
+# Clock tree levels
+# ------------------------------------------------------------------
+
+# Entry: the pin drives a wide Metal4/Metal5 trunk to the root at the
+# registers' centre, with a buffer every clock_trunk_step um. The trunk
+# of about 1,310 um needs none: a buffer halfway made the root 0.11 ns
+# later at placement.
+set clock_root_port        clk_core
+set clock_trunk_cell       sg13g2_buf_16
+set clock_trunk_step       1500.0
+
+# Top level: two levels of halves of equal register count, four taps.
+# Eight taps, in three levels of two or in two of four and two, came
+# 0.15 to 0.18 ns later at placement.
+set clock_top_cell         sg13g2_buf_16
+set clock_top_fanouts      {2 2}
+
+# Arm matching: tap sizes, and delay buffers where sizing is not enough
+set clock_match_cells      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_delay_cell       sg13g2_buf_4
+set clock_match_tolerance  0.03
+
+# Hung branches (SRAM leads, port registers): the buffer's place as a
+# share of the way from the net's driver to its loads, how far a net may
+# lie from the macro, and how much earlier a branch on a net of the top
+# level came out of routing than its estimate (0.19 to 0.28 ns, lane 2's
+# banks in three layouts)
+set clock_hang_share       0.2
+set sram_arm_reach         900.0
+set clock_arm_offset       0.22

@@ -42,7 +42,7 @@ $(eval $(call l4_stage,3_2_spares,flow/b0/spares.tcl,3_1_global,flow/spares.tcl)
 $(eval $(call l4_stage,3_3_scan,flow/scan_stitch.tcl,3_2_spares))
 $(eval $(call l4_stage,3_place,flow/l4/legalize.tcl,3_3_scan,flow/legalize.tcl))
 $(eval $(call l4_stage,4_groute,flow/groute.tcl,3_place))
-$(eval $(call l4_stage,5_1_cts,flow/l4/cts.tcl,3_place,flow/cts.tcl flow/b0/cts.tcl))
+$(eval $(call l4_stage,5_1_cts,flow/l4/cts.tcl,3_place))
 $(eval $(call l4_stage,5_cts,flow/repair.tcl,5_1_cts))
 $(eval $(call l4_stage,6_1_groute,flow/route_global.tcl,5_cts))
 $(eval $(call l4_stage,6_route,flow/route.tcl,6_1_groute))
@@ -75,7 +75,7 @@ l4-groute: $(L4_FLOW)/overflow_rows.txt
 	@cat $(L4_FLOW)/overflow_rows.txt
 
 l4-cts: $(L4_FLOW)/5_cts.odb
-	@grep -h "^port buffers\|^reset tree\|^clock .*latency\|^early" $(L4_FLOW)/cts.log
+	@grep -h "^port buffers\|^reset tree\|^scan enable\|^gates\|^sinks\|^entry\|^top level\|^below the taps\|^arm\|^SRAM taps\|^port registers\|^fanout\|^clock tree" $(L4_FLOW)/cts.log
 	@grep -h -m1 "^stage" $(L4_FLOW)/repair.log
 	@grep -h "^tree \|^legal " $(L4_FLOW)/repair.log
 	@grep -h -A6 "^utilization" $(L4_FLOW)/repair.log

@@ -523,6 +523,36 @@ proc gate_depth {net} {
 set rounds [lsort -integer -unique -decreasing [lmap net $gated {gate_depth $net}]]
 puts "below the taps: [llength $tap_nets] taps, [llength $gated] gated nets in [llength $rounds] depths"
 
+# Built one region at a time, the trees take buf_16 for nearly every
+# cell, even with buf_8 alone in their list: 102,000 um2 of tree against
+# 61,000 um2 for one tree over the die, and 54.5% routed utilization. A
+# buffer whose net spans at most clock_small_span is given the smaller
+# cell. Barring buf_16 from the tree builder instead made the registers
+# 0.19 ns later.
+proc downsize_tree {} {
+    set smaller [[ord::get_db] findMaster $::clock_small_cell]
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clk(buf|load)_} [$inst getName]] && [[$inst getMaster] getName] eq $::clock_large_cell
+            && [net_span [[output_iterm $inst] getNet]] <= $::clock_small_span} {
+            $inst swapMaster $smaller
+            incr resized
+        }
+    }
+    return $resized
+}
+
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 set tree_options [tool_options clock_tree_synthesis]
 estimate_parasitics -placement
 foreach depth $rounds {
@@ -531,6 +561,7 @@ foreach depth $rounds {
 }
 clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout {*}$tree_options \
     -clk_nets [lmap net [concat $tap_nets [list $fabric_net]] {$net getName}]
+puts "below the taps: [downsize_tree] buffers on nets within $clock_small_span um take $clock_small_cell"
 
 set ::clock_tree_built 1
 read_sdc $::env(RSCP_SDC)

@@ -148,3 +148,9 @@ set clock_match_tolerance  0.03
 set clock_hang_share       0.2
 set sram_arm_reach         900.0
 set clock_arm_offset       0.22
+
+# Cells of the trees below the taps: a buffer on a net of at most
+# clock_small_span um (width plus height) takes the smaller cell
+set clock_large_cell       sg13g2_buf_16
+set clock_small_cell       sg13g2_buf_8
+set clock_small_span       100.0

@@ -100,7 +100,17 @@ l4-clock: $(L4_FLOW)/clock_report.txt
 	@cat $<
 	@python3 flow/l4/clock_pending.py --report $< --pending signoff/pending
 
-.PHONY: l4-floorplan l4-place l4-groute l4-cts l4-route l4-final l4-gds l4-clock
+# Clock figures level by level: entry, top level, taps and their
+# registers, SRAM leads and hold buffers on SRAM inputs, with estimated
+# wires after the tree and its repair (5_cts) and with extracted wires on the routed layout
+l4-clock-levels: $(L4_FLOW)/final.odb flow/l4/clock_levels.tcl
+	@CLOCK_LEVELS_STAGE=5_cts $(L4_ENV) $(PNR) flow/l4/clock_levels.tcl > $(L4_FLOW)/clock_levels_5_cts.log 2>&1 \
+	    || { tail -20 $(L4_FLOW)/clock_levels_5_cts.log; exit 1; }
+	@$(L4_ENV) $(PNR) flow/l4/clock_levels.tcl > $(L4_FLOW)/clock_levels_final.log 2>&1 \
+	    || { tail -20 $(L4_FLOW)/clock_levels_final.log; exit 1; }
+	@cat $(L4_FLOW)/clock_levels_5_cts.txt $(L4_FLOW)/clock_levels_final.txt
+
+.PHONY: l4-floorplan l4-place l4-groute l4-cts l4-route l4-final l4-gds l4-clock l4-clock-levels
 
 # ------------------------------------------------------------------
 # Floorplan figures, overflow by row and pictures

@@ -38,10 +38,16 @@ def main():
 
     # A missed target passes the make step only while it stands in the
     # open items under its own row, so that it is never dropped silently.
+    # A met target whose row still stands fails too, so that the open
+    # items never list a target that is met.
     unlisted = 0
+    stale = 0
     for status, name, figure in verdicts:
         row = "l4_" + name.lower().replace(" ", "_")
-        if status == "PASS":
+        if status == "PASS" and row in rows:
+            print("FAIL     %-22s %s; met, but still listed in %s as %s" % (name, figure, args.pending, row))
+            stale += 1
+        elif status == "PASS":
             print("PASS     %-22s %s" % (name, figure))
         elif row in rows:
             print("PENDING  %-22s %s; missed, listed in %s as %s" % (name, figure, args.pending, row))
@@ -49,9 +55,9 @@ def main():
             print("FAIL     %-22s %s; missed and not listed in %s as %s" % (name, figure, args.pending, row))
             unlisted += 1
     missed = sum(1 for status, _, _ in verdicts if status == "FAIL")
-    print("l4-clock: %d of %d targets met, %d missed and listed as open items, %d missed and not listed"
-          % (len(verdicts) - missed, len(verdicts), missed - unlisted, unlisted))
-    sys.exit(1 if unlisted else 0)
+    print("l4-clock: %d of %d targets met, %d missed and listed as open items, %d missed and not listed, "
+          "%d met and still listed" % (len(verdicts) - missed, len(verdicts), missed - unlisted, unlisted, stale))
+    sys.exit(1 if unlisted or stale else 0)
 
 
 if __name__ == "__main__":

@@ -122,9 +122,16 @@ def draw(arguments):
         else:
             picture.box(pin_layers[group], x - 2, top, x + 2, top + mark)
 
+    # The core clock pin, labelled, since it stands apart from its group
+    clock_ink = picture.layer(base.TEXT_COLOUR)
+    for name, x, y in pins:
+        if name == "clk_core":
+            picture.box(clock_ink, x - 6, top, x + 6, top + 2 * mark)
+            picture.text(clock_ink, "clk_core", x, top + 2 * mark + 25, 30, align="centre")
+
     # Title, scale bar and legend
     ink = picture.layer(base.TEXT_COLOUR)
-    picture.text(ink, f"{arguments.title}, {right - left:,.2f} x {top - bottom:,.2f} um", left, top + 90, 40)
+    picture.text(ink, f"{arguments.title}, {right - left:,.2f} x {top - bottom:,.2f} um", left, top + 130, 40)
     picture.box(ink, left, bottom - 90, left + 500, bottom - 82)
     picture.text(ink, "500 um", left + 520, bottom - 86, 30)
 
@@ -159,7 +166,7 @@ def draw(arguments):
     for index, (label, _, _) in enumerate(base.PIN_GROUPS):
         entry(pin_layers[index], f"{label} ({counts[index]})")
 
-    window = db.DBox(left - 70, bottom - 120, right + 720, top + 130)
+    window = db.DBox(left - 70, bottom - 120, right + 720, top + 170)
     picture.save(arguments.out, window)
     print(f"{arguments.out}: {arguments.def_path}, {len(macros)} macros, {cells} cells, "
           f"{len(overflow)} overflowed gcells, {len(pins)} pins")

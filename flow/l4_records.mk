@@ -36,3 +36,19 @@ l4-compare-signoff:
 	    --note "$(L4_TABLE_NOTE)" --out $(L4_COMPARE_OUT)
 
 .PHONY: l4-power-table l4-compare-signoff
+
+# Power by class and unit of L4's layout against the one of release 1.3,
+# for the clock tree's record. Release 1.3's sign-off folder comes from a
+# clean build of its commit (make signoff), given as L4_RELEASE_SIGNOFF.
+L4_RELEASE_SIGNOFF ?=
+L4_RELEASE_SOURCE  ?= the sign-off run of L4 in the clean make signoff of release 1.3 (commit 885343e, layout of ce8c37b)
+L4_CLOCK_POWER_OUT ?= runs/power_l4_clock.rst
+
+l4-power-clock:
+	@test -n "$(L4_RELEASE_SIGNOFF)" || { echo "l4-power-clock: set L4_RELEASE_SIGNOFF to release 1.3's sign-off folder" >&2; exit 1; }
+	$(RECORDS_PYTHON) flow/l4/power_table.py \
+	    --layout "L4 1.3" $(L4_RELEASE_SIGNOFF) $(L4_RELEASE_SIGNOFF)/layout/final.def --source "$(L4_RELEASE_SOURCE)" --compare \
+	    --layout L4 $(L4_TABLE_SIGNOFF) $(L4_TABLE_SIGNOFF)/layout/final.def --source "$(L4_TABLE_SOURCE)" \
+	    --make-target l4-power-clock --out $(L4_CLOCK_POWER_OUT)
+
+.PHONY: l4-power-clock

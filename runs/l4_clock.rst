@@ -107,18 +107,18 @@ Every attempt below was built from the same netlist and placement by
 setup is the flow's own slack of the final stage at the slow corner. The
 first three rows use the tree builder over the whole die as before.
 
-=============================================  =====  ======  =====  =====  ===========  =====  =======
-Tree                                           Mean   Latest  Skew   Port   SRAM leads   Util.  Setup
-=============================================  =====  ======  =====  =====  ===========  =====  =======
-Release 1.3 (ce8c37b), pin in the corner       2.338  2.561   0.412  2.377  0.782-0.937  52.9%  --
-Pin in the gap (33861c7), no gate split        1.724  1.834   0.225  1.691  0.723-0.870  52.1%  +0.741
-Pin in the gap, gate split                     1.800  1.925   0.220  1.633  0.713-0.899  52.7%  +0.686
-Levels, four taps padded to the latest         2.086  2.188   0.195  2.129  0.691-1.185  --     +0.658
-Trunk, tree builder from the root              1.875  1.997   0.231  1.843  0.660-1.119  54.3%  +0.643
-Levels, late taps lifted first                 1.928  2.012   0.178  1.940  0.736-1.148  --     +0.650
-Same, SRAM allowance and port branch (90a54ef) 1.935  2.018   0.178  1.797  0.619-0.925  54.5%  +0.652
-Same, buf_8 on short nets (e9e4663)            1.941  2.088   0.277  1.823  0.623-0.942  53.6%  +0.717
-=============================================  =====  ======  =====  =====  ===========  =====  =======
+==============================================  =====  ======  =====  =====  ===========  =====  =======
+Tree                                            Mean   Latest  Skew   Port   SRAM leads   Util.  Setup
+==============================================  =====  ======  =====  =====  ===========  =====  =======
+Release 1.3 (ce8c37b), pin in the corner        2.338  2.561   0.412  2.377  0.782-0.937  52.9%  --
+Pin in the gap (33861c7), no gate split         1.724  1.834   0.225  1.691  0.723-0.870  52.1%  +0.741
+Pin in the gap, gate split                      1.800  1.925   0.220  1.633  0.713-0.899  52.7%  +0.686
+Levels, four taps padded to the latest          2.086  2.188   0.195  2.129  0.691-1.185  --     +0.658
+Trunk, tree builder from the root               1.875  1.997   0.231  1.843  0.660-1.119  54.3%  +0.643
+Levels, late taps lifted first                  1.928  2.012   0.178  1.940  0.736-1.148  --     +0.650
+Same, SRAM allowance and port branch (90a54ef)  1.935  2.018   0.178  1.797  0.619-0.925  54.5%  +0.652
+Same, buf_8 on short nets (e9e4663)             1.941  2.088   0.277  1.823  0.623-0.942  53.6%  +0.717
+==============================================  =====  ======  =====  =====  ===========  =====  =======
 
 Figures are in ns at the slow corner. Mean, latest and skew are over
 register clock pins, port is the latest result or interrupt register.
@@ -190,34 +190,34 @@ compare as follows. Clock figures come from ``make l4-clock`` and
 sign-off (``runs/signoff_l4.txt``, ``runs/l4_compare.rst``) and from
 ``make l4-check-final``.
 
-=============================================  ===========  ===========
-Figure                                         ce8c37b      e9e4663
-=============================================  ===========  ===========
-Clock pin                                      x 59.5 um    x 1,632.0 um
-Root output, routed                            --           0.365 ns
-Arm spread, routed                             --           0.045 ns
-Mean insertion, slow / fast                    2.338/1.027  1.941/0.846
-Latest register, slow                          2.561 ns     2.088 ns
-Skew, slow / fast                              0.412/0.177  0.277/0.112
-Port registers, slow                           2.019-2.377  1.801-1.823
-Port registers, fast                           0.897-1.049  0.778-0.788
-SRAM leads, slow                               0.782-0.937  0.623-0.942
-Hold buffers on SRAM inputs                    570          678
-Sign-off mean arrival, slow                    2.513 ns     2.079 ns
-Sign-off spread, slow                          0.520 ns     0.340 ns
-Setup func, slow / typ / fast                  +0.565/+1.673/+2.146  +0.892/+1.737/+2.175
-Setup shift, slow / typ / fast                 +27.267/+28.304/+28.820  +26.933/+28.092/+28.726
-Hold, slow / typ / fast (both modes)           +0.257/+0.167/+0.106  +0.211/+0.173/+0.093
-TNS, every mode and corner                     0            0
-Power, typical, workload                       31.27 mW     33.46 mW
-Clock-tree buffers                             9.81 mW      11.35 mW
-Clock gates                                    0.27 mW      0.76 mW
-SRAM clock lead                                0.36 mW      0.46 mW
-Clock gates in the netlist                     109          287
-Synthesized cells                              76,632       77,138
-Placed cells                                   95,065       95,596
-Utilization, routed                            52.9%        53.6%
-=============================================  ===========  ===========
+====================================  =======================  =======================
+Figure                                ce8c37b                  e9e4663
+====================================  =======================  =======================
+Clock pin                             x 59.5 um                x 1,632.0 um
+Root output, routed                   --                       0.365 ns
+Arm spread, routed                    --                       0.045 ns
+Mean insertion, slow / fast           2.338/1.027              1.941/0.846
+Latest register, slow                 2.561 ns                 2.088 ns
+Skew, slow / fast                     0.412/0.177              0.277/0.112
+Port registers, slow                  2.019-2.377              1.801-1.823
+Port registers, fast                  0.897-1.049              0.778-0.788
+SRAM leads, slow                      0.782-0.937              0.623-0.942
+Hold buffers on SRAM inputs           570                      678
+Sign-off mean arrival, slow           2.513 ns                 2.079 ns
+Sign-off spread, slow                 0.520 ns                 0.340 ns
+Setup func, slow / typ / fast         +0.565/+1.673/+2.146     +0.892/+1.737/+2.175
+Setup shift, slow / typ / fast        +27.267/+28.304/+28.820  +26.933/+28.092/+28.726
+Hold, slow / typ / fast (both modes)  +0.257/+0.167/+0.106     +0.211/+0.173/+0.093
+TNS, every mode and corner            0                        0
+Power, typical, workload              31.27 mW                 33.46 mW
+Clock-tree buffers                    9.81 mW                  11.35 mW
+Clock gates                           0.27 mW                  0.76 mW
+SRAM clock lead                       0.36 mW                  0.46 mW
+Clock gates in the netlist            109                      287
+Synthesized cells                     76,632                   77,138
+Placed cells                          95,065                   95,596
+Utilization, routed                   52.9%                    53.6%
+====================================  =======================  =======================
 
 Power by class and the tree's buffers by level, side by side, stand in
 ``runs/power_l4_clock.rst`` (``make l4-power-clock``). The deepest

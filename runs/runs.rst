@@ -71,6 +71,13 @@ release 1.3, A0       885343e    sign-off        +0.662  0       0.102  3       
 release 1.3, B0       885343e    sign-off        +0.854  0       0.095  5         0        1.143        release.rst
 release 1.3, L4       885343e    sign-off        +0.565  0       0.106  3         0        1.527        release.rst
 release 1.3 bars      885343e    sign-off        +0.346  0       0.095  n/a       0        1.143-1.527  release.rst
+L4 pin in the gap     33861c7    final           +0.741  0       0.097  n/a       0        1.504        l4_clock.rst
+L4 gate split, tree   f1df901    final           +0.686  0       0.094  n/a       0        1.519        l4_clock.rst
+L4 levels 1          work tree  final           +0.658  0       0.096  n/a       0        n/a          l4_clock.rst
+L4 from the root     work tree  final           +0.643  0       0.094  n/a       0        1.566        l4_clock.rst
+L4 levels, lifted    work tree  final           +0.650  0       0.094  n/a       0        n/a          l4_clock.rst
+L4 levels, branches  90a54ef    final           +0.652  0       0.089  n/a       0        1.572        l4_clock.rst
+L4 record 4          e9e4663    sign-off        +0.892  0       0.093  6         0        1.546        l4_clock.rst, signoff_l4.txt
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -111,6 +118,11 @@ figures yet. Record 1 gave SIGNOFF PASS on try_3's layout, whose pins
 stood on other layers than A0's; record 2, with the pins on A0's layers,
 failed the fanout of one clock leaf, and record 3 gives SIGNOFF PASS
 (``runs/l4_layout.rst``).
+The L4 rows after release 1.3 are the clock trees of ``runs/l4_clock.rst``
+section 5, each built by ``make l4-final`` and read at the flow's final
+stage; the first two use the tree builder over the whole die. Record 4
+is the layout with the tree in levels and the smaller cells that hold
+utilization, signed off with SIGNOFF PASS.
 Release 1.3 is the clean ``make signoff`` of commit 885343e, with A1's
 figures equal to release 1.0's; its bars row covers the four
 ``signoff run --release`` runs on that build, with the least slack and

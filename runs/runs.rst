@@ -73,11 +73,11 @@ release 1.3, L4       885343e    sign-off        +0.565  0       0.106  3       
 release 1.3 bars      885343e    sign-off        +0.346  0       0.095  n/a       0        1.143-1.527  release.rst
 L4 pin in the gap     33861c7    final           +0.741  0       0.097  n/a       0        1.504        l4_clock.rst
 L4 gate split, tree   f1df901    final           +0.686  0       0.094  n/a       0        1.519        l4_clock.rst
-L4 levels 1          work tree  final           +0.658  0       0.096  n/a       0        n/a          l4_clock.rst
-L4 from the root     work tree  final           +0.643  0       0.094  n/a       0        1.566        l4_clock.rst
-L4 levels, lifted    work tree  final           +0.650  0       0.094  n/a       0        n/a          l4_clock.rst
-L4 levels, branches  90a54ef    final           +0.652  0       0.089  n/a       0        1.572        l4_clock.rst
-L4 record 4          e9e4663    sign-off        +0.892  0       0.093  6         0        1.546        l4_clock.rst, signoff_l4.txt
+L4 levels 1           work tree  final           +0.658  0       0.096  n/a       0        n/a          l4_clock.rst
+L4 from the root      work tree  final           +0.643  0       0.094  n/a       0        1.566        l4_clock.rst
+L4 levels, lifted     work tree  final           +0.650  0       0.094  n/a       0        n/a          l4_clock.rst
+L4 levels, branches   90a54ef    final           +0.652  0       0.089  n/a       0        1.572        l4_clock.rst
+L4 record 4           e9e4663    sign-off        +0.892  0       0.093  6         0        1.546        l4_clock.rst, signoff_l4.txt
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in

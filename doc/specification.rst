@@ -2052,36 +2052,57 @@ The keep-out spans x 757.61 to 907.61 um and y 817.08 to 967.08 um
 that starts at x 828 um, and is obstructed on Metal4, Metal5 and
 TopMetal1 from the floorplan on.
 
-The pins keep the groups, sides and layers of A0, on the stretches listed
-in the following table. The pin placer sets the order of the pins along
-each edge, and each pin then takes its layer in A0's abstract, with the
-pins of an edge spread evenly over the free tracks of their stretch, at
-least two tracks apart. On the north and south edges no pin lies within
-1 um of a TopMetal1 strap, whose via stacks shorted two pins of the first
-routed layout.
+Every pin keeps its name, side and layer of A0. The result, sample, test
+and host groups keep A0's rule on the stretches listed in the following
+table, and ``clk_core`` has a stretch of its own. The pin placer sets the
+order of the pins along each edge, and each pin then takes its layer in
+A0's abstract, with the pins of an edge spread evenly over the free
+tracks of their stretch, at least two tracks apart. On the north and
+south edges no pin lies within 1 um of a TopMetal1 strap, whose via
+stacks shorted two pins of the first routed layout.
 
-============  =====================  =====================  =====
-Edge          Span (um)              Ports                  Pins
-============  =====================  =====================  =====
-West          y 642.72 to 1,141.44   samples                98
-East          y 642.72 to 1,141.44   results, ``irq``       35
-North         x 10.00 to 201.57      AHB-Lite, clocks,      94
-                                     ``rst_core_n``
-South         x 10.00 to 93.57       test                   20
-============  =====================  =====================  =====
+============  =======================  =====================  =====
+Edge          Span (um)                Ports                  Pins
+============  =======================  =====================  =====
+West          y 642.72 to 1,141.44     samples                98
+East          y 642.72 to 1,141.44     results, ``irq``       35
+North         x 10.00 to 201.57        AHB-Lite,              93
+                                       ``clk_fabric``,
+                                       ``rst_core_n``
+North         x 1,603.46 to 1,666.05   ``clk_core``           1
+South         x 10.00 to 93.57         test                   20
+============  =======================  =====================  =====
+
+``clk_core`` is placed where its trunk to the registers is shortest. Row
+N1 is flush with the north edge, its macros block Metal1 to Metal4 over
+``bank4`` (x 211.57 to 914.40 um), ``spec3`` (996.98 to 1,593.46 um) and
+``bank6`` (1,676.05 to 2,378.88 um), and Metal5 runs east-west, so a pin
+on that edge can only be reached in one of N1's two gaps of about 83 um.
+The east gap lines up with the corridor of row N2 and with the gap of the
+capture rows between ``cap_mid1`` and ``spec2`` (x 1,310 to 1,778 um), so
+the trunk runs straight south into the band. The pin stands on Metal2,
+its layer in A0's abstract, centred at x 1,632.0 um. The floorplan script
+finds the gap by query between ``spec3`` and ``bank6`` and keeps the pin
+10 um clear of both. ``make l4-check`` holds the pin to that gap, and it
+failed with ``astray: clk_core`` on the placement of commit ce8c37b,
+whose ``clk_core`` stood at x 59.5 um among the host pins. A0's own
+floorplan check still reports ``clk_core`` as misplaced, because A0's
+rule keeps it among the host pins, and ``make l4-check`` accepts that
+verdict only when it names ``clk_core`` alone. ``clk_fabric`` stays with the AHB pins, whose slave it clocks.
 
 The regions of section 8.3 are measured on L4's rows. The routed shares
-of the layout of section 15.8 are listed in the following table, against
-the limit of 60% with 2 points of tolerance.
+of the layout of section 15.8 (``make l4-check-final`` at commit e9e4663)
+are listed in the following table, against the limit of 60% with 2
+points of tolerance.
 
 ==========  ===========  ==========
 Region      Row area     Routed
             (um2)
 ==========  ===========  ==========
-Street S      672,315    55.8%
-Street N      643,678    56.6%
-Band        1,272,355    59.1%
-West gap       81,227    35.0%
+Street S      672,315    56.9%
+Street N      643,678    58.8%
+Band        1,272,355    59.5%
+West gap       81,227    34.1%
 ==========  ===========  ==========
 
 The spectra word reaches the four lanes from one broadcast register,
@@ -2091,48 +2112,168 @@ register stage was added and the cycle counts of section 15.4 stand.
 15.8 Clock tree and layout figures
 ----------------------------------
 
-The tree is built of buf_8 and buf_16 with a buf_16 at its root, with
-B0's skew limit, SRAM taps and fanout split. The flops that launch
-``res_*`` and ``irq`` hang on an early branch of buf_8 buffers, in groups
-of at most 8 within 200 um, 0.10 to 0.15 ns ahead of the registers' mean,
-and a group that no tree net brings that close stays on its leaves, so
-that sign-off's port skew stays under 0.5 ns. A leaf that the early
-branch takes over the fanout limit of 8 moves its excess behind one more
-buffer. The figures of L4's layout (flow and netlist of commit ce8c37b,
-with the patches of section 15.1 up to ``14_clock_lane_gates.patch``),
-from its recorded sign-off run at that commit (``SIGNOFF PASS``) and
-``make l4-signoff-own``, are listed in the following table with their
-targets.
+The tree of ``clk_core`` is built in levels by L4's clock script, and
+the tree builder works only below the taps. The levels are the
+following:
+
+1. Entry. From the pin a trunk runs south at the pin's x through the
+   gaps of rows N1 and N2 and the capture rows' gap into the band, then
+   east-west to the root buf_16 at the centre of the registers, x 1,200.5
+   um and y 907.9 um. The trunk is about 1,310 um long and routes on
+   Metal4 and Metal5 only, at twice the width and spacing of the default
+   rule. It needs no repeater, because a buffer halfway made the root
+   0.11 ns later at placement.
+2. Top level. Two levels of buf_16 cut the registers into halves of
+   equal count, across the longer side of their box, and give four taps.
+   The arms are matched by lifting a late tap one level, then by sizing
+   the taps and adding delay buffers, once before and once after the
+   SRAM taps are hung. Eight taps, in three levels of two or in levels
+   of four and two, came 0.15 to 0.18 ns later at placement.
+3. SRAM taps. Each macro's lead buffer hangs on a net of the arm of its
+   region within 900 um of the macro, at a fifth of the way from the
+   net's driver. A branch on a net of the top level is taken as 0.22 ns
+   earlier than its estimate, because such branches came out of routing
+   0.19 to 0.28 ns earlier than estimated in three layouts.
+4. Below the taps. The tree builder builds each gated net first, nested
+   gates before the gates above them, and then each tap net, so that
+   every tree counts the time behind a gate. The clock gates of section
+   15.5 come from the RTL and are placed at the centre of their
+   registers before the scan-enable tree is built.
+5. Port registers. The 34 registers that launch ``res_*`` and ``irq``
+   stand in 8 groups of at most 300 um (width plus height) below one
+   buf_8 branch buffer. The branch is built last and hung where its
+   arrival leads the registers' mean by at most 0.15 ns, so that
+   sign-off's port register skew keeps its limit of 0.5 ns.
+
+The tree is built of buf_8 and buf_16. Below the taps a buffer on a net
+of at most 100 um (width plus height) takes buf_8, which holds the routed
+utilization at 53.6%. With buf_16 throughout, as the tree builder chose
+tap by tap, the tree took 102,000 um2 and the routed utilization read
+54.5%. The 1,416 smaller buffers raised the routed skew from 0.178 to
+0.277 ns.
+
+The figures of each level are given by ``make l4-clock-levels`` after
+the tree stage and its repair (estimated wires) and on the routed layout
+(extracted wires). Those of the layout signed off at commit e9e4663 are
+listed in the following table, at the slow corner.
+
+==============================  ==================  ==================
+Level                           After the tree      Routed
+==============================  ==================  ==================
+Root input                      0.195 ns            0.142 ns
+Root output                     0.421 ns            0.365 ns
+Top level 0 (2 buffers)         0.610 to 0.621 ns   0.520 to 0.537 ns
+Taps (4 buffers)                0.666 to 0.903 ns   0.587 to 0.815 ns
+Arm spread (tap means)          0.054 ns            0.045 ns
+Registers                       1.925 to 2.176 ns   1.801 to 2.088 ns
+Registers, mean                 2.068 ns            1.940 ns
+SRAM leads                      0.610 to 0.941 ns   0.623 to 0.942 ns
+Hold buffers on SRAM inputs     587                 678
+==============================  ==================  ==================
+
+The four taps and the registers below them are listed in the following
+table, from the same run.
+
+=================  ==========  =========  ===========  ==============  ===========
+Tap                Region      Registers  Tap, routed  Mean after the  Mean,
+                                          (ns)         tree (ns)       routed (ns)
+=================  ==========  =========  ===========  ==============  ===========
+``clock_top_1_0``  south-west  2,705      0.587        2.100           1.960
+``clock_top_1_1``  north-west  2,654      0.643        2.068           1.914
+``clock_top_1_2``  south-east  2,647      0.815        2.058           1.934
+``clock_top_1_3``  north-east  2,641      0.714        2.046           1.952
+=================  ==========  =========  ===========  ==============  ===========
+
+The arms agree within 0.045 ns routed, so the skew of the tree lies
+inside the taps, where the tree builder balances gated against free
+branches. The 24 SRAM clock pins of the 16 macros lead the register mean
+by 0.623 ns (lane 1's ``bank_a`` and ``spec0``) to 0.942 ns
+(``cap_mid1``), within their band of 0.80 +- 0.25 ns. The 34 port
+registers are clocked at 1.801 to 1.823 ns at the slow corner (mean
+1.810 ns) and 0.778 to 0.788 ns at the fast corner.
+
+The figures of the layout against their targets are listed in the
+following table. They come from the recorded sign-off run at commit
+e9e4663 (``make l4-signoff-command L4_SIGNOFF_OPTIONS=--record``,
+``SIGNOFF PASS``, 29 checks), from the project's clock report ``make
+l4-clock`` at the slow corner over register clock pins, and from ``make
+l4-check-final`` and the flow's global route on the same layout.
 
 ==================================  ==============  =================  ======
 Figure                              Target          L4                 Met
 ==================================  ==============  =================  ======
 Die area                            at most         4,244,303 um2      yes
                                     4,250,000 um2
-Utilization, routed                 52 to 54%       52.9%              yes
-Placed cells, without fill          95,200 +- 4%    95,065             yes
-Power on the workload, typical      at most 36.0    31.27 mW           yes
+Utilization, routed                 52 to 54%       53.6%              yes
+Placed cells, without fill          95,200 +- 4%    95,596             yes
+Power on the workload, typical      at most 36.0    33.46 mW           yes
                                     mW
-Setup, func, slow corner            at least +0.5   +0.565 ns          yes
+Setup, func, slow corner            at least +0.5   +0.892 ns          yes
                                     ns
-Hold, fast corner                   at least 0      +0.106 ns          yes
+Hold, fast corner                   at least 0      +0.093 ns          yes
 Static IR drop                      at most 2%      0.14%              yes
-``clk_core`` mean insertion, slow   at most 2.0 ns  2.338 ns           no
-``clk_core`` skew, slow             at most 0.20    0.412 ns           no
+``clk_core`` mean insertion, slow   at most 2.0 ns  1.941 ns           yes
+``clk_core`` skew, slow             at most 0.20    0.277 ns           no
                                     ns
-Result and interrupt flops, slow    at most 1.788   2.377 ns           no
+Result and interrupt flops, slow    at most 1.788   1.823 ns           no
                                     ns
-SRAM clock leads, slow              0.80 +- 0.25    0.78 to 0.94 ns    yes
+SRAM clock leads, slow              0.80 +- 0.25    0.62 to 0.94 ns    yes
                                     ns
-Port skew, sign-off                 at most 0.5 ns  0.301 ns           yes
-Global-route overflow after the     at most 20      3 tracks           yes
+Port register skew, sign-off        at most 0.5 ns  0.158 ns           yes
+Global-route overflow after the     at most 20      6 tracks           yes
 tree
 ==================================  ==============  =================  ======
 
-The insertion delays are the flow's own at the slow corner over register
-clock pins (``make l4-clock``); sign-off reads the mean at 2.513 ns and
-the skew over all clock pins at 0.520 ns. The clock is the open item of
-L4's layout: the host pins, with ``clk_core``, enter at the north-west
-corner, and the lane gates and the capture write gate reach registers
-spread over 1.0 to 1.7 mm. The run record *Layout of derivative L4*
-gives the runs behind these figures.
+The netlist of that commit holds 77,138 synthesized cells and 287 clock
+gates. Sign-off reads the mean arrival of ``clk_core`` over all clock
+pins at 2.079 ns and their spread at 0.340 ns at the slow corner. The
+insertion target is met, so its row has left ``signoff/pending``. Two
+targets of the tree are missed and stay listed there. The skew
+(``l4_clock_skew``) reached 0.178 ns only at 54.5% routed utilization,
+and utilization is the fixed target. The port registers
+(``l4_port_flop_insertion``) cannot lead a routed mean of 1.941 ns by
+more than 0.15 ns without breaking sign-off's port register skew, so
+they land near 1.79 ns. The port budgets hold in sign-off, whose worst
+output slack at the slow corner is +1.219 ns (``irq``).
+
+The layout of release 1.3 (commit ce8c37b) and the one signed off at
+e9e4663 compare as listed in the following table. The clock figures come
+from ``make l4-clock`` and ``make l4-clock-levels``, the slack, power,
+cells and utilization from each sign-off run (``make l4-compare-signoff``
+and ``make l4-power-clock``).
+
+=====================================  ======================  ======================
+Figure                                 ce8c37b                 e9e4663
+=====================================  ======================  ======================
+``clk_core`` pin                       x 59.5 um, north-west   x 1,632.0 um, N1's
+                                       corner                  east gap
+Mean insertion, slow                   2.338 ns                1.941 ns
+Latest register, slow                  2.561 ns                2.088 ns
+Skew, slow                             0.412 ns                0.277 ns
+Result and interrupt flops, slow       2.019 to 2.377 ns       1.801 to 1.823 ns
+SRAM leads, slow                       0.782 to 0.937 ns       0.623 to 0.942 ns
+Hold buffers on SRAM inputs            570                     678
+Sign-off mean arrival, slow            2.513 ns                2.079 ns
+Sign-off spread, slow                  0.520 ns                0.340 ns
+Port register skew, sign-off           0.301 ns                0.158 ns
+Clock gates                            109                     287
+Setup, func, slow corner               +0.565 ns               +0.892 ns
+Hold, fast corner                      +0.106 ns               +0.093 ns
+Power on the workload                  31.27 mW                33.46 mW
+Clock-tree buffers                     9.81 mW                 11.35 mW
+Clock gates, power                     0.27 mW                 0.76 mW
+SRAM clock lead buffers                0.36 mW                 0.46 mW
+Placed cells                           95,065                  95,596
+Utilization, routed                    52.9%                   53.6%
+=====================================  ======================  ======================
+
+The worst setup path at the slow corner is now the read of ``cap_mid1``
+into ``rdata_low[8]``, whose macro is clocked at its planned lead. The
+worst path of release 1.3, from ``u_bridge.bus_addr[5]`` to
+``u_bridge.ack_rdata[7]`` at +0.565 ns, had a nand3_1 stage with 1.08 ns
+of slew, which is repaired to 0.195 ns, and the flow's own timing reads
++2.243 ns on it. The worst hold path at the fast corner is a scan path
+from ``spare_055_sdfrbpq0`` into lane 1's ``sum[12]`` at +0.093 ns
+(release 1.3: +0.106 ns into ``cap_dw1``). The run records *Clock tree
+depth of derivative L4* and *Clock gates of L4 and the span of their
+registers* give the attempts and the runs behind these figures.

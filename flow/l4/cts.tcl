@@ -465,7 +465,7 @@ proc report_taps {title taps} {
 
 # The trunk and the arms of the top level route at twice the width and
 # spacing of the default rule on Metal4 and Metal5, the trunk on those
-# layers alone.
+# layers alone where the tool hooks can hold it there.
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 proc top_buffers {} {
     return [concat $::trunk [lmap inst [[ord::get_db_block] getInsts] {
@@ -476,7 +476,9 @@ foreach inst [top_buffers] {
     assign_ndr -ndr clock_trunk -net [[[output_iterm $inst] getNet] getName]
 }
 set trunk_nets [concat [list $clock_net] [lmap inst $trunk {[output_iterm $inst] getNet}]]
-set_net_routing -layers Metal4-Metal5 [lmap net $trunk_nets {$net getName}]
+if {[llength [info procs keep_net_layers]]} {
+    keep_net_layers Metal4-Metal5 [lmap net $trunk_nets {$net getName}]
+}
 assign_ndr -ndr clock_trunk -net [$clock_net getName]
 
 set_propagated_clock [all_clocks]

@@ -653,14 +653,15 @@ fewer cycles than in B0 (*RSCP Engine Specification*, section 15). L4 is
 not a drop-in for A0, A1 or B0. Its outline and pin positions are its own,
 while every pin keeps its name, edge and layer.
 
-L4 gives SIGNOFF PASS on the layout of commit ``ce8c37b`` (``make
-l4-signoff-command`` with ``--record``, excerpt in
-``runs/signoff_l4.txt``, *Layout of derivative L4*,
-``runs/l4_layout.rst``), whose clock tree misses three targets that are
-listed as open (section 11.5). The view figures below come from ``make
-views-l4`` at commit ``bf9c8f6`` on that layout (``final.odb`` with
-SHA-256 ``e7d56be8...``), and the clock figures from ``make l4-clock`` on
-the same layout.
+L4 gives SIGNOFF PASS on the layout of commit ``e9e4663`` (``make
+l4-signoff-command`` with ``--record``, 29 checks, excerpt in
+``runs/signoff_l4.txt``). That layout replaces the one of release 1.3
+(commit ``ce8c37b``) with a new clock structure and a new place of
+``clk_core`` (section 11.9). Its clock tree still misses two targets,
+which are listed as open (section 11.5). The view figures below come from
+``make views-l4`` at commit ``c2c81d0`` on that layout (``final.odb``
+with SHA-256 ``759ce703...``), and the clock figures from ``make
+l4-clock`` on the same layout.
 
 11.1 Outline and pins
 ---------------------
@@ -677,16 +678,21 @@ Edge    Ports                                  Pins  Layers                Centr
 ======  =====================================  ====  ====================  =========================
 West    ``smp_*``                              98    Metal3 48, Metal5 50  y 643.02 to 1,141.14
 East    ``res_*``, ``irq``                     35    Metal3 32, Metal5 3   y 643.02 to 1,141.14
-North   ``ahb_*``, ``clk_core``,               94    Metal2 71, Metal4 23  x 10.08 to 196.80
+North   ``ahb_*``, ``clk_core``,               94    Metal2 71, Metal4 23  x 10.08 to 1,632.00
         ``clk_fabric``, ``rst_core_n``
 South   ``scan_*``, ``test_mode``              20    Metal2 16, Metal4 4   x 10.08 to 93.12
 ======  =====================================  ====  ====================  =========================
 
-Every pin stands on its layer of A0's abstract. The clock pins stand on
-Metal2 at x 59.52 um (``clk_core``) and 61.44 um (``clk_fabric``), and
-``rst_core_n`` at x 68.64 um, all on the north edge. The chip
-takes every pin's layer and rectangle from ``rscp.lef``, which the view
-check holds to the routed DEF to a nanometre.
+Every pin stands on its layer of A0's abstract. On the north edge 93
+pins, the AHB-Lite port with ``clk_fabric`` and ``rst_core_n``, lie
+between x 10.08 and 196.80 um, with ``clk_fabric`` at x 36.96 um and
+``rst_core_n`` at x 12.00 um. ``clk_core`` stands alone on Metal2,
+centred at x 1,632.00 um, with its rectangle from x 1,631.90 to 1,632.10
+um and y 1,783.44 to 1,784.16 um. It lies in the gap of about 83 um
+between the SRAM macros ``spec3`` and ``bank6`` of the north macro row,
+through which the block's clock trunk runs south. The chip takes every
+pin's layer and rectangle from ``rscp.lef``, which the view check holds
+to the routed DEF to a nanometre.
 
 11.2 Supplies
 -------------
@@ -725,11 +731,11 @@ describes for B0.
 
 ``make views-l4`` writes the files of section 2.1 from L4's routed layout
 in ``build/l4/flow`` into ``build/l4/views``, with ``MANIFEST.txt``.
-There is no ``spare_usage.rst``, since L4 uses none of its 2,519 spare
-cells (229 groups). The files are written by A0's view scripts with L4's
+There is no ``spare_usage.rst``, since L4 uses none of its 2,475 spare
+cells (225 groups). The files are written by A0's view scripts with L4's
 settings, corner by corner as in section 2.2, and the window is cut out
 of the written abstract by B0's script as in section 10.2. On the layout
-above it cut 5 Metal4, 3 Metal5 and 1 TopMetal1 rectangles into 12, 8
+above it cut 5 Metal4, 2 Metal5 and 1 TopMetal1 rectangles into 12, 6
 and 4 pieces. The variable ``L4_VIEWS_SOURCE`` names another layout
 folder. The target reads the layout as it stands and never builds it. It
 stops when a file of the layout is missing, when ``final.gds`` or
@@ -767,10 +773,11 @@ Pins and outline                outline equal to the routed DEF's die at origin 
 and read the GDS of the views and the DEF of their layout. Otherwise it
 says nothing about sign-off.
 
-Every check passed in ``make views-l4`` at commit ``bf9c8f6``, 59 of 59:
-44 of A0's view check, 10 of the window check and 5 of the pin check
-(*Hand-off views of L4*, ``runs/l4_views.rst``). The manifest names the
-sign-off run of commit ``ce8c37b``.
+Every check passed in ``make views-l4`` at commit ``c2c81d0``, 59 of 59:
+44 of A0's view check, 10 of the window check and 5 of the pin check.
+The manifest names the sign-off run of commit ``e9e4663``. The run
+record *Hand-off views of L4* gives the bad inputs on which each check
+was seen to fail.
 
 11.5 Clocks
 -----------
@@ -784,32 +791,34 @@ pins. The report times the slow and fast corners.
 Clock           Corner  Register  Insertion (ns)  Skew (ns)
                         pins      mean, range
 ==============  ======  ========  ==============  ========================
-``clk_core``    slow    10,617    2.338, 2.149    0.412
-                                  to 2.561
-``clk_core``    fast    10,617    1.027, 0.940    0.177
-                                  to 1.117
-``clk_fabric``  slow    116       0.739, 0.688    0.083
-                                  to 0.771
-``clk_fabric``  fast    116       0.319, 0.292    0.041
-                                  to 0.333
+``clk_core``    slow    10,613    1.941, 1.811    0.277
+                                  to 2.088
+``clk_core``    fast    10,613    0.846, 0.799    0.112
+                                  to 0.911
+``clk_fabric``  slow    112       0.891, 0.836    0.076
+                                  to 0.912
+``clk_fabric``  fast    112       0.408, 0.380    0.047
+                                  to 0.427
 ==============  ======  ========  ==============  ========================
 
-Sign-off reads the mean arrival over all clock pins at 2.513, 1.609 and
-1.092 ns for ``clk_core`` and 0.775, 0.495 and 0.332 ns for
-``clk_fabric`` at the slow, typical and fast corners, and the registers
-at the ports lie within 0.301 ns of the mean arrival of their clock. The
-clock slew at the typical corner is at most 48 ps.
+Sign-off reads the mean arrival over all clock pins at 2.079, 1.351 and
+0.933 ns for ``clk_core`` and 0.950, 0.627 and 0.435 ns for
+``clk_fabric`` at the slow, typical and fast corners, with spreads of
+0.340, 0.229 and 0.192 ns and of 0.082, 0.063 and 0.048 ns. The
+registers at the ports lie within 0.158 ns of the mean arrival of their
+clock, against sign-off's limit of 0.5 ns. The clock slew at the typical
+corner is at most 48 ps.
 
-The 34 flops that launch ``res_*`` and ``irq`` see 2.019 to 2.377 ns at
-the slow corner (0.897 to 1.049 ns fast), and the 24 SRAM clock pins lead
-the mean register arrival by 0.782 to 0.937 ns there, within their
-planned 0.80 +- 0.25 ns. Three targets of the tree are missed and listed
-as open in ``signoff/pending``: the mean ``clk_core`` insertion of at most
-2.0 ns, the skew of at most 0.20 ns and A0's 1.788 ns at the result and
-interrupt flops. The port budgets hold in sign-off, which counts them
-from the mean clock arrival. The chip balances its clocks with L4's own
-figures, since L4's tree is longer than A0's and B0's (sections 5 and
-10.5).
+The 34 flops that launch ``res_*`` and ``irq`` see 1.801 to 1.823 ns at
+the slow corner (0.778 to 0.788 ns fast), on one branch of the tree that
+leads the registers' mean by about 0.13 ns. The 24 SRAM clock pins lead
+the mean register arrival by 0.623 to 0.942 ns there, within their
+planned 0.80 +- 0.25 ns. The mean ``clk_core`` insertion now meets its
+target of at most 2.0 ns. Two targets of the tree are missed and listed
+as open in ``signoff/pending``: the skew of at most 0.20 ns and A0's
+1.788 ns at the result and interrupt flops. The chip balances its clocks
+with L4's own figures, since L4's tree is longer than A0's and B0's
+(sections 5 and 10.5).
 
 11.6 Port budgets, slack and clock-to-output
 --------------------------------------------
@@ -817,58 +826,83 @@ figures, since L4's tree is longer than A0's and B0's (sections 5 and
 The port budgets of section 6 hold for L4, since its constraints are
 written from the same sources. The written constraints name their own
 register clock pins as the reference of the port delays,
-``u_corr.g_offset[6].g_component[1].accumulator[12]$_DFF_P_/CLK`` for
-``clk_core`` and ``u_ahb.guard_count[1]$_DFF_PN0_/CLK`` for
-``clk_fabric``, so L4 must be timed with its own files. The slack of both modes in the
+``u_estimator.g_lane[1].u_lane.wr_re_a[12]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_ahb.req_addr[5]$_DFFE_PP_/CLK`` for ``clk_fabric``,
+so L4 must be timed with its own files. The slack of both modes in the
 sign-off run is listed in the following table, in ns, setup and hold.
 
 =================  ================  =================
 Corner             ``func``          ``shift``
 =================  ================  =================
-slow_1p08V_125C    +0.565, +0.257    +27.267, +0.257
-typ_1p20V_25C      +1.673, +0.167    +28.304, +0.167
-fast_1p32V_m40C    +2.146, +0.106    +28.820, +0.106
+slow_1p08V_125C    +0.892, +0.211    +26.933, +0.211
+typ_1p20V_25C      +1.737, +0.173    +28.092, +0.173
+fast_1p32V_m40C    +2.175, +0.093    +28.726, +0.093
 =================  ================  =================
 
+The least output slack of ``res_*`` and ``irq`` in sign-off is +1.219 ns
+at the slow corner, on ``irq``.
+
 The clock-to-output of L4's timing models at 20 fF and the least input
-slew is listed in the following table, in ns, from the view check of
-``make views-l4`` at commit ``bf9c8f6``, beside A0's from section 6.
-Each figure counts from the clock pin, so it holds the insertion delay of
-the launching flop. At the slow corner the outputs of the table come 0.08
-to 1.10 ns later than A0's, most of all ``ahb_hrdata[0]``.
+slew is listed in the following table, in ns, from the timing models of
+``make views-l4`` at commit ``c2c81d0``, beside A0's from section 6. Each
+figure counts from the clock pin, so it holds the insertion delay of the
+launching flop. At the slow corner the outputs of the table come 0.31 to
+0.92 ns later than A0's, most of all ``res_data[0]`` and
+``ahb_hrdata[0]``.
 
 =================  =======================  =======================
 Output             L4 slow, typ, fast       A0 slow, typ, fast
 =================  =======================  =======================
-``res_valid``      2.983, 1.858, 1.225      2.484, 1.537, 1.006
-``res_data[0]``    3.011, 1.873, 1.232      2.317, 1.441, 0.950
-``irq``            3.152, 1.938, 1.257      3.068, 1.876, 1.204
-``ahb_hreadyout``  1.383, 0.859, 0.558      1.015, 0.633, 0.419
-``ahb_hrdata[0]``  2.027, 1.245, 0.799      0.931, 0.582, 0.386
-``scan_out[8]``    1.871, 1.174, 0.776      1.449, 0.937, 0.641
+``res_valid``      3.104, 1.933, 1.278      2.484, 1.537, 1.006
+``res_data[0]``    3.236, 2.017, 1.331      2.317, 1.441, 0.950
+``irq``            3.525, 2.156, 1.388      3.068, 1.876, 1.204
+``ahb_hreadyout``  1.535, 0.970, 0.648      1.015, 0.633, 0.419
+``ahb_hrdata[0]``  1.851, 1.163, 0.772      0.931, 0.582, 0.386
+``scan_out[8]``    1.756, 1.120, 0.761      1.449, 0.937, 0.641
 =================  =======================  =======================
 
+The range over all 34 outputs of ``res_*`` and ``irq``, on their arcs
+from ``clk_core``, is listed in the following table against release
+1.3's timing models.
+
+=================  ========================  ========================
+Corner             L4, e9e4663 (ns)          L4, release 1.3 (ns)
+=================  ========================  ========================
+slow_1p08V_125C    3.051 to 3.525            2.917 to 3.152
+typ_1p20V_25C      1.896 to 2.156            1.817 to 1.938
+fast_1p32V_m40C    1.250 to 1.388            1.197 to 1.257
+=================  ========================  ========================
+
+These outputs leave the block later than in release 1.3, by up to
+0.37 ns at the slow corner, although their registers are clocked up to
+0.55 ns earlier. Hold repair put one or two delay cells
+(``sg13g2_dlygate4sd3_1``) between each of the 34 registers and its pin,
+against 2 of the 34 paths in release 1.3, because the registers now lead
+the reference register of the output constraints, whose minimum output
+delay is 0. A timing query of the worst path to each output on the views
+of ``c2c81d0`` and of release 1.3 (routed netlist, slow parasitics and
+``rscp_func.sdc``) shows these cells.
+
 The view sessions of the same run gave a setup and hold slack in mode
-``func`` of +0.659 and +0.233 ns at the slow corner, +1.701 and
-+0.119 ns at the typical corner and +2.166 and +0.064 ns at the fast
-corner. At the slow corner the views give 94 ps more setup slack than
-sign-off, where A0's gave less (section 9), and at the fast corner 42 ps
-less hold slack.
+``func`` of +0.896 and +0.157 ns at the slow corner, +1.789 and
++0.123 ns at the typical corner and +2.218 and +0.087 ns at the fast
+corner. At the slow corner the views give 4 ps more setup slack than
+sign-off, and at the fast corner 6 ps less hold slack.
 
 11.7 Power and IR drop
 ----------------------
 
-The sign-off run of commit ``ce8c37b`` gave 31.27 mW at the typical
-corner on the workload, 10.44 mW of it in the clock tree, against B0's
-budget of 36.0 mW. Its static IR drop with ideal supplies on every
+The sign-off run of commit ``e9e4663`` gave 33.46 mW at the typical
+corner on the workload, 12.57 mW of it in the clock network, against
+B0's budget of 36.0 mW. Its static IR drop with ideal supplies on every
 TopMetal1 pin shape is listed in the following table against the 2% of
 section 7.
 
 ======  ================  ================================
 Rail    Block (measured)  Left to the chip, up to the pins
 ======  ================  ================================
-VDD     0.118%, 1.41 mV   1.882%, 22.6 mV
-VSS     0.136%, 1.63 mV   1.864%, 22.4 mV
+VDD     0.141%, 1.69 mV   1.859%, 22.3 mV
+VSS     0.140%, 1.67 mV   1.860%, 22.3 mV
 ======  ================  ================================
 
 As for A0, the block's figure holds only if the chip feeds every
@@ -887,26 +921,67 @@ Outline                    2,056.32 x 1,542.24 um           2,378.88 x 1,784.16 
 Lanes and macros           2 lanes, 12 macros               4 lanes, 16 macros
 Set and total cycles       A1's                             fewer, one estimation round
                                                             (specification section 15.4)
-Pin positions              A0's                             section 11.1, on A0's layers
+Pin positions              A0's                             section 11.1, on A0's layers,
+                                                            ``clk_core`` at x 1,632.00 um
 TopMetal1 straps           23 VDD, 23 VSS                   26 VDD, 27 VSS
 Keep-out                   x 644.71 to 794.71 um,           x 757.61 to 907.61 um,
                            y 696.12 to 846.12 um            y 817.08 to 967.08 um
 Monitor window             x 705.6 to 734.4 um,             x 792.0 to 820.8 um,
                            y 756.0 to 784.8 um              y 878.4 to 907.2 um
-Spare cells                1,859, none used                 2,519, none used
-``clk_core`` insertion     1.856, 1.183, 0.799 ns           2.513, 1.609, 1.092 ns
+Spare cells                1,859, none used                 2,475, none used
+Clock gates                as B0's RTL                      287, with the split of
+                                                            specification section 15.5
+``clk_core`` insertion     1.856, 1.183, 0.799 ns           2.079, 1.351, 0.933 ns
 (sign-off mean)
-Power on the workload      28.79 mW                         31.27 mW
+Power on the workload      28.79 mW                         33.46 mW
 View check of the pins     drop-in against A0's abstract    against L4's routed DEF
 =========================  ===============================  ===============================
 
-11.9 Known limits of L4
------------------------
+11.9 Changes since release 1.3
+------------------------------
 
-- L4's ``clk_core`` tree misses the insertion, skew and result-flop
-  targets of section 11.5, which ``signoff/pending`` lists with the
-  attempts made. The timing models carry the figures to the chip.
-- The views' setup slack at the slow corner is 94 ps over sign-off's,
-  so the chip must not spend the difference.
+Release 1.3 handed over L4's layout of commit ``ce8c37b``. The layout of
+commit ``e9e4663`` builds the clock tree of ``clk_core`` in levels from a
+pin of its own (*RSCP Engine Specification*, sections 15.7 and 15.8),
+and its RTL writes the wide clock gates as several gates with the same
+enables. Function, outline, macro places, straps, keep-out, monitor
+window and every other pin are unchanged. The views and timing models
+were written again (``make views-l4`` at commit ``c2c81d0``, 59 of 59
+checks), and their manifest names the sign-off of ``e9e4663``. The items
+that the chip sees change as listed in the following table.
+
+===============================  ======================  ======================
+Item                             Release 1.3 (ce8c37b)   e9e4663
+===============================  ======================  ======================
+``clk_core`` pin, Metal2         x 59.52 um              x 1,632.00 um
+``clk_fabric`` pin, Metal2       x 61.44 um              x 36.96 um
+``rst_core_n`` pin, Metal2       x 68.64 um              x 12.00 um
+``clk_core`` mean, slow          2.338 ns                1.941 ns
+``clk_core`` skew, slow          0.412 ns                0.277 ns
+``clk_core`` sign-off mean,      2.513, 1.609,           2.079, 1.351,
+slow, typ, fast                  1.092 ns                0.933 ns
+``clk_fabric`` sign-off mean,    0.775, 0.495,           0.950, 0.627,
+slow, typ, fast                  0.332 ns                0.435 ns
+Result and interrupt flops,      2.019 to 2.377 ns       1.801 to 1.823 ns
+slow
+Port register skew, sign-off     0.301 ns                0.158 ns
+Clock-to-output of ``res_*``     2.917 to 3.152 ns       3.051 to 3.525 ns
+and ``irq``, slow
+Setup and hold, ``func``, slow   +0.565, +0.257 ns       +0.892, +0.211 ns
+Hold, ``func``, fast             +0.106 ns               +0.093 ns
+Power on the workload            31.27 mW                33.46 mW
+Static IR drop, VDD and VSS      0.118%, 0.136%          0.141%, 0.140%
+Spare cells                      2,519 in 229 groups     2,475 in 225 groups
+===============================  ======================  ======================
+
+11.10 Known limits of L4
+------------------------
+
+- L4's ``clk_core`` tree misses the skew and result-flop targets of
+  section 11.5, which ``signoff/pending`` lists with the attempts made.
+  The timing models carry the figures to the chip.
+- The clock-to-output of ``res_*`` and ``irq`` is longer than in release
+  1.3 (section 11.6), so a chip that budgeted those outputs from release
+  1.3's models must time them again.
 - No chip-level flow has read L4's views.
 - The timing models cover mode ``func``, as for A0 (section 9).

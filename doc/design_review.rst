@@ -363,10 +363,12 @@ checks and runs named in the following table.
 |     |                                        |          | enlarged.                          |                    |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
 
-The results of those checks on L4's signed-off layout (sign-off with
-``--record`` at commit ce8c37b, ``make l4-clock`` on that layout) and of
-the RTL checks at commits 99cf719 and 7b3f6db are listed in the following
-table.
+The results of those checks on L4's layout signed off at commit e9e4663
+(sign-off with ``--record``, 29 checks, and ``make l4-clock``, ``make
+l4-clock-levels`` and ``make l4-check-final`` on that layout) and of the
+RTL checks at commits 99cf719 and 7b3f6db are listed in the following
+table. The spectra slack of L4's row comes from the placements named
+there.
 
 =====  ==================================================  ========
 Case   Result                                              Status
@@ -374,33 +376,129 @@ Case   Result                                              Status
 L1     The first sign-off read 34.70 mW, so the four       pass
        savings were taken (11 gates, 537 flops, 26 of 26
        enables caught held open); the recorded sign-off
-       reads 31.27 mW against the goal of 36.0 mW
+       reads 33.46 mW against the goal of 36.0 mW
        (``runs/l4_power.rst``, ``runs/power_l4.rst``)
-L2     Port budgets pass in sign-off, which counts them    open
-       from the mean clock arrival, but the result and
-       interrupt flops are clocked at up to 2.377 ns,
-       since with a register mean of 2.338 ns a lead of
-       more than 0.15 ns breaks sign-off's 0.5 ns port
-       register skew (``signoff/pending``)
-L3     Measured over register clock pins as fixed: the     open
-       SRAM leads, 0.782 to 0.937 ns, hold their band of
-       0.80 +- 0.25 ns, but the skew, 0.412 ns, is over
-       0.20 ns (``signoff/pending``)
+L2     The port budgets pass in sign-off, with at least    open
+       +1.219 ns of output slack at the slow corner, and
+       sign-off's port register skew reads 0.158 ns
+       against 0.5 ns. The result and interrupt flops are
+       clocked at 1.801 to 1.823 ns, over A0's 1.788 ns
+       (``l4_port_flop_insertion``, ``signoff/pending``)
+L3     The fix holds: skew and insertion are measured      pass
+       over register clock pins, and the SRAM leads,
+       0.623 to 0.942 ns, keep their band of 0.80 +- 0.25
+       ns. The skew target itself, 0.277 ns against 0.20
+       ns, stays open as ``l4_clock_skew``
 L4     No stage was needed: the spectra paths keep at      pass
        least 3.99 ns of slack at the first placement and
-       4.06 ns on the final one; 13 of 13 runs give A1's
+       4.06 ns on a later one, sign-off's setup holds
+       +0.892 ns at e9e4663, and 13 of 13 runs give A1's
        records with the derived cycle counts
 L5     Six arrangements judged at global route, with 200,  pass
        58, 12, 148, 76 and 14 tracks of overflow placed;
        the sixth (lane 0 and lane 2 banks west, capture
        rows' west gaps without cells, slits closed) was
-       taken and routes at 52.9% with 3 tracks over after
-       the tree and 0 router markers
+       taken and routes at 53.6% with 6 tracks over after
+       the tree and 0 router markers at e9e4663
        (``runs/l4_floorplan.rst``)
 =====  ==================================================  ========
 
-L2 and L3 stay open with the clock: the host pins, and ``clk_core`` with
-them, enter at the north-west corner by A0's pin rule, and the mean
-insertion delay, 2.338 ns, is over the 2.0 ns from which the early branch
-could reach 1.788 ns within sign-off's port register skew
-(``runs/l4_layout.rst`` section 2).
+L2 stays open with the clock tree's mean. With a routed register mean of
+1.941 ns the early branch may lead by at most 0.15 ns before sign-off's
+port register skew is at risk (case C3 below), so its registers land at
+about 1.79 to 1.82 ns.
+
+5. L4 clock structure
+=====================
+
+The clock structure of L4 (pin in its own place, a trunk, a matched top
+level with the SRAM taps, clock gates split in the RTL, and a late port
+branch) was reviewed before it was built by one reviewer, with the
+requirements, the plan's sections on L4, cases L1 to L5 and L4's clock
+records. The cases C1 to C5 of that review, distinct from cases C1 to C4
+of section 1, were fixed in the plan and then covered by the checks and
+runs named in the following table.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| ID  | Failing case                           | Severity | Fix                                | Covered by         |
++=====+========================================+==========+====================================+====================+
+| C1  | Row N1 blocks Metal1 to Metal4 at the  | High     | ``clk_core`` in N1's east gap      | ``make l4-check``, |
+|     | middle of the north edge (``spec3``)   |          | between ``spec3`` and ``bank6``,   | entry figures of   |
+|     | and Metal5 runs east-west, so a pin    |          | in line with the N2 corridor and   | ``make             |
+|     | there cannot be reached and a          |          | the capture rows' gap; trunk on    | l4-clock-levels``  |
+|     | north-south trunk cannot be drawn on   |          | Metal4 and Metal5; its saving      |                    |
+|     | Metal5.                                |          | estimated again.                   |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| C2  | SRAM lead buffers hung on the nets     | High     | The SRAM branches belong to the    | Arm spread after   |
+|     | nearest the wanted lead load the arms  |          | top level, each on an arm of its   | the SRAM taps and  |
+|     | of a matched top level unequally, and  |          | region, and the arms are matched   | routed, SRAM leads |
+|     | corner banks may find no such net      |          | with those loads counted.          | (``make l4-clock``)|
+|     | within 900 um and lose their lead.     |          |                                    | and hold buffers   |
+|     |                                        |          |                                    | on SRAM inputs     |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| C3  | Sign-off reads the clock 0.17 to 0.20  | High     | Sign-off's port register check     | Sign-off's clock   |
+|     | ns later than the project's report, so |          | first: the branch leads the routed | checks, port flop  |
+|     | with a routed mean near 2.0 ns the     |          | mean by at most 0.15 ns with the   | figure of ``make   |
+|     | port registers cannot reach 1.788 ns   |          | 34 registers close together, and   | l4-clock``         |
+|     | and keep sign-off's port register skew |          | 1.788 ns is claimed only with a    |                    |
+|     | of 0.5 ns.                             |          | mean under about 1.94 ns.          |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| C4  | Gates added in the clock stage after   | Medium   | Every gate exists in the RTL       | Electrical check   |
+|     | the scan-enable tree put their test    |          | before the scan-enable tree and    | of sign-off,       |
+|     | enables over its fanout limit or, left |          | the clock tree are built.          | ``make             |
+|     | off it, stop shift from clocking their |          |                                    | l4-scan-flush``    |
+|     | registers.                             |          |                                    |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| C5  | A gate copied by the layout has no     | Medium   | The split is written into L4's RTL | ``make             |
+|     | partner in the RTL, so both            |          | by one patch with groups from the  | l4-eq-place``,     |
+|     | equivalence routes end without a       |          | RTL's structure, checked on the    | ``make l4-eq``,    |
+|     | verdict, and groups taken from one     |          | next placement against about 600   | sign-off's         |
+|     | placement go stale on the next.        |          | um and refined once.               | ``equiv``, ``make  |
+|     |                                        |          |                                    | l4-gate-spans``    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+
+The results on the layout signed off at commit e9e4663, and of the gate
+split of ``l4/15_clock_gate_split.patch`` at commit f1df901, are listed
+in the following table.
+
+=====  ==================================================  ========
+Case   Result                                              Status
+=====  ==================================================  ========
+C1     ``clk_core`` stands on Metal2 at x 1,632.0 um in    pass
+       the gap, and ``make l4-check`` passes (it failed
+       with ``astray: clk_core`` on the placement of
+       ce8c37b). The trunk of about 1,310 um needs no
+       repeater, and the root output reads 0.421 ns
+       after the tree and 0.365 ns routed
+C2     The arms lie within 0.054 ns of each other after    pass
+       the SRAM taps and 0.045 ns routed, and the SRAM
+       leads, 0.623 to 0.942 ns, keep their band. The
+       layout holds 678 hold buffers on SRAM inputs
+       against 570 in release 1.3, 272 of them on lane
+       2's banks
+C3     The branch keeps its lead of at most 0.15 ns, with  open
+       the 34 registers within 0.022 ns, and sign-off's
+       port register skew reads 0.158 ns. The routed
+       mean, 1.941 ns, is above the 1.94 ns that the case
+       names, so the latest register reads 1.823 ns and
+       1.788 ns is not reached
+       (``l4_port_flop_insertion``)
+C4     Every gate is in the RTL before the scan-enable     pass
+       tree is built. Sign-off's electrical check passes
+       (19 of 19), and ``make l4-scan-flush`` traces and
+       flushes all 9 chains of the routed netlist with 0
+       mismatches
+C5     ``make l4-eq-place`` (f1df901) and ``make l4-eq``   pass
+       (e9e4663) give EQUIVALENT, and sign-off's
+       ``equiv`` passes. The groups were refined once,
+       and 35 of 287 gates still drive registers over
+       more than 600 um (largest 1,442 um, mean 390 um
+       against 825 um before), so the span rule is only
+       partly met (``make l4-gate-spans``)
+=====  ==================================================  ========
+
+The verdict of C5 is a pass because both equivalence routes now give a
+verdict. The span rule stays partly met because the remaining wide gates
+each drive one register whose bits the placer spreads along their path,
+or feed all four clusters of the correlator's offsets, and no group from
+the RTL's structure shortens them.

@@ -94,10 +94,10 @@ SRAM leads                      0.610 to 0.941 ns   0.623 to 0.942 ns
 Hold buffers on SRAM inputs     587                 678
 ==============================  ==================  ==================
 
-The tree stage's own log gives the arm spread before the SRAM taps: 0.030
-to 0.063 ns over the matching rounds, and 0.063 ns after the SRAM taps
-with the arms matched again. Release 1.3's layout has 570 hold buffers on
-SRAM inputs.
+The tree stage's own log (``cts.log`` of the build of e9e4663) gives the
+arm spread as 0.238 ns below the taps before matching, 0.028 ns once
+matched, 0.054 ns with the SRAM taps hung and 0.030 ns with the arms
+matched again. Release 1.3's layout has 570 hold buffers on SRAM inputs.
 
 5. Attempts on insertion and skew
 ---------------------------------

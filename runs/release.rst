@@ -334,7 +334,74 @@ cycles for a set on the workload, 18,146 at most (``bench_max_set_cycles``)
 and a whole set of 26,499 at most (``bench_max_set_total_cycles``). The
 kit's extra DRC rules and the density check were not run.
 
-11. Not run
+11. Release 1.4, commit bb5d7a7
+-------------------------------
+
+Release 1.4 holds A0 and A1 as in release 1.0, B0 as in release 1.2 and
+derivative L4 with the clock tree in levels, signed off at e9e4663. Its
+run is ``make signoff`` in a fresh clone of commit bb5d7a7 with an empty
+build folder, an empty HOME and nothing beside the clone. The run took
+2,474 s (41 min 14 s), and it passed every part::
+
+    SIGNOFF PASS rscp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rscp_a1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    views check a0: all passed
+    views check a1: all passed
+    SIGNOFF PASS rscp_b0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    views check b0: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    SIGNOFF PASS rscp_l4: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    l4-clock: 2 of 4 targets met, 2 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    views check l4: A0 exit 0, window exit 0, pins exit 0
+    release layouts: a0, a1 of release/release_1.0.manifest, all equal
+    release layouts: a0, a1, b0 of release/release_1.2.manifest, all equal
+    release layouts: a0, a1, b0, l4 of release/release_1.4.manifest, all equal
+    signoff: A0 exit 0, A1 exit 0, views exit 0, B0 exit 0, B0 views exit 0, L4 exit 0, L4 views exit 0, release layouts exit 0
+
+A0, A1 and B0 gave the figures of section 9, and their GDS (without write
+dates) and DEF equal their releases. L4's figures equal those of its
+recorded run at e9e4663, and its rebuilt GDS and DEF equal the hashes that
+release 1.4's manifest holds (``876520e5...`` and ``d68cff71...``):
+
+=====================  ===============  ===============
+Figure                 L4, release 1.3  L4, release 1.4
+=====================  ===============  ===============
+Setup, func, slow      +0.565 ns        +0.892 ns
+Hold, fast             +0.106 ns        +0.093 ns
+Power on the workload  31.27 mW         33.46 mW
+Insertion delay        2.513 ns         2.079 ns
+Skew                   0.520 ns         0.340 ns
+Placed cells           95,065           95,596
+Set, workload          10,348           10,348
+Set, longest run       18,146           18,146
+Whole set, longest     26,499           26,499
+Static IR drop         0.136%           0.141%
+=====================  ===============  ===============
+
+Insertion delay and skew are sign-off's mean arrival and spread of
+``clk_core`` at the slow corner. L4's own checks passed: floorplan with
+``clk_core`` in row N1's east gap and every other pin on its A0 stretch and
+layer, window and keep-out, 53.6% routed with regions at most 59.5%, the
+routed netlist EQUIVALENT to L4's RTL, 9 scan chains flushed, the
+four-state check with 0 unknown, and 26 of 26 gate enables caught when held
+open. ``make l4-clock`` gave a mean of 1.941 ns and SRAM leads of 0.623 to
+0.942 ns, and passed only because ``signoff/pending`` lists its two misses
+(skew 0.277 ns, result and interrupt registers 1.823 ns). The lock check
+found no lock file beside the clone and compared nothing, as in section 7.
+
+12. Release bars of release 1.4
+-------------------------------
+
+Only L4's layout changed, so the release bar was run on L4 alone, in that
+clone with an empty HOME, beside the ``make signoff`` run once L4's layout
+was built::
+
+    signoff run signoff/rscp_l4.toml --release --out build/signoff/release_l4
+
+It gave SIGNOFF PASS, 29 checks, in 714 s, with the figures of section 11.
+A0, A1 and B0 keep the bars of release 1.3 (section 10), whose layouts
+they equal. Release 1.4 is commit bb5d7a7.
+
+13. Not run
 -----------
 
 The kit's extra DRC rules and the density check are not run, as in every

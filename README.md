@@ -48,7 +48,15 @@ signed off all four with their recorded figures, passed every own check
 and view check (L4's clock misses only as listed in `signoff/pending`),
 found A0, A1 and B0 equal to their releases, rebuilt L4's layout with the
 same database and DEF hashes as the one signed off, and `signoff run --release` gives SIGNOFF PASS on all four
-([runs/release.rst](runs/release.rst) sections 9 and 10). The RTL of A0 is frozen at
+([runs/release.rst](runs/release.rst) sections 9 and 10). Release 1.4 is
+commit `bb5d7a7`, with A0, A1 and B0 as before and L4 with its clock tree
+in levels, signed off at `e9e4663`: `make signoff` from a clean checkout
+(empty HOME, nothing beside it, 2,474 s) gave SIGNOFF PASS for all four
+with their recorded figures, passed every own and view check (L4's two
+clock misses only as listed in `signoff/pending`), found A0, A1 and B0
+equal to their releases and L4 equal to release 1.4's manifest, and
+`signoff run --release` gives SIGNOFF PASS on L4 (29 checks, 714 s)
+([runs/release.rst](runs/release.rst) sections 11 and 12). The RTL of A0 is frozen at
 commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, B0's is
 A1's with the patches in `b0/`, and L4's is B0's with the patches in
 `l4/`.

@@ -78,6 +78,7 @@ L4 from the root      work tree  final           +0.643  0       0.094  n/a     
 L4 levels, lifted     work tree  final           +0.650  0       0.094  n/a       0        n/a          l4_clock.rst
 L4 levels, branches   90a54ef    final           +0.652  0       0.089  n/a       0        1.572        l4_clock.rst
 L4 record 4           e9e4663    sign-off        +0.892  0       0.093  6         0        1.546        l4_clock.rst, signoff_l4.txt
+release 1.4, L4       bb5d7a7    sign-off        +0.892  0       0.093  6         0        1.546        release.rst
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -122,7 +123,10 @@ The L4 rows after release 1.3 are the clock trees of ``runs/l4_clock.rst``
 section 5, each built by ``make l4-final`` and read at the flow's final
 stage; the first two use the tree builder over the whole die. Record 4
 is the layout with the tree in levels and the smaller cells that hold
-utilization, signed off with SIGNOFF PASS.
+utilization, signed off with SIGNOFF PASS. Release 1.4 is the clean
+``make signoff`` of commit bb5d7a7; its L4 row also stands for the
+``signoff run --release`` on that build (``runs/release.rst`` sections 11
+and 12).
 Release 1.3 is the clean ``make signoff`` of commit 885343e, with A1's
 figures equal to release 1.0's; its bars row covers the four
 ``signoff run --release`` runs on that build, with the least slack and

@@ -25,7 +25,31 @@ RELEASES = {
     "1.0": (SOURCES_1_0, ["a0", "a1"]),
     "1.2": (SOURCES_1_0 + SOURCES_B0, ["a0", "a1", "b0"]),
     "1.4": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4, ["a0", "a1", "b0", "l4"]),
+    "1.5": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4, ["a0", "a1", "b0", "l4"]),
 }
+
+# The revisions that build from each released path. A1 patches A0's RTL,
+# B0 patches A1's copy, and L4 patches B0's copy and runs B0's stage
+# settings, spares and view window, so a file counts for every revision
+# that reads it. A held file that no rule takes fails every check.
+SOURCE_REVISIONS = [
+    ("rtl/**", ["a0", "a1", "b0", "l4"]),
+    ("tb/**", ["a0", "a1", "b0", "l4"]),
+    ("tests/cases/**", ["a0", "a1", "b0", "l4"]),
+    ("eco/*.patch", ["a1", "b0", "l4"]),
+    ("eco/new/**", ["a1", "b0", "l4"]),
+    ("b0/*.patch", ["b0", "l4"]),
+    ("b0/b0.mk", ["b0", "l4"]),
+    ("b0/*.sv", ["b0"]),
+    ("b0/design_b0.json", ["b0"]),
+    ("flow/b0/**", ["b0", "l4"]),
+    ("signoff/rscp_b0*.toml", ["b0"]),
+    ("signoff/rscp_common.toml", ["b0", "l4"]),
+    ("l4/**", ["l4"]),
+    ("flow/l4/**", ["l4"]),
+    ("flow/l4*.mk", ["l4"]),
+    ("signoff/rscp_l4*.toml", ["l4"]),
+]
 
 # Compiled Python caches are ignored by git and written by any run.
 IGNORED = ["*/__pycache__/*", "*.pyc"]
@@ -53,6 +77,20 @@ def covered(path, patterns):
         elif fnmatch.fnmatch(path, pattern) and "/" not in path[len(pattern.split("*")[0]):]:
             return True
     return False
+
+
+def source_revisions(path):
+    revisions = set()
+    for pattern, readers in SOURCE_REVISIONS:
+        if covered(path, [pattern]):
+            revisions.update(readers)
+    if not revisions:
+        raise Failure(f"{path}: no revision rule takes it")
+    return revisions
+
+
+def release_key(release):
+    return tuple(int(part) for part in release.split("."))
 
 
 def sha256(data):
@@ -128,6 +166,7 @@ def layout_hashes(folder, revision):
 ENTRY = re.compile(r"^(source|gds|def)\s+([0-9a-f]{64})\s+(\S+)$")
 PATTERN = re.compile(r"^paths\s+(\S+)$")
 TITLE = re.compile(r"^# \S+ : sources and layouts of release (\S+)$")
+COMMIT = re.compile(r"^# commit ([0-9a-f]{40})$")
 
 
 # The release is read from the title line, and every revision of that
@@ -139,12 +178,16 @@ def read_manifest(path):
     entries = {"source": {}, "gds": {}, "def": {}}
     patterns = []
     release = None
+    commit = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.rstrip("\n")
             if number == 1:
                 match = TITLE.match(text)
                 release = match.group(1) if match else None
+            match = COMMIT.match(text)
+            if match:
+                commit = match.group(1)
             if not text.strip() or text.startswith("#"):
                 continue
             match = PATTERN.match(text)
@@ -174,6 +217,8 @@ def read_manifest(path):
         if revision not in entries["gds"] or revision not in entries["def"]:
             raise Failure(f"{path}: {revision} lacks its gds or def entry")
     entries["paths"] = patterns or SOURCES_1_0
+    entries["release"] = release
+    entries["commit"] = commit
     entries["revisions"] = [revision for revision in REVISIONS if revision in entries["gds"]]
     return entries
 
@@ -233,6 +278,8 @@ def write(arguments):
     paths = [path for path in git("ls-tree", "-r", "-z", "--name-only", commit).decode().split("\0")
              if path and covered(path, patterns)]
     sources = {path: sha256(git("cat-file", "blob", f"{commit}:{path}")) for path in sorted(paths)}
+    for path in sources:
+        source_revisions(path)
     check_includes(commit, arguments.release, sources)
     layouts = read_layouts(arguments.builds, arguments.release, revisions)
 
@@ -269,61 +316,237 @@ def write(arguments):
 
 
 # ------------------------------------------------------------------
+# Replaced revisions
+# ------------------------------------------------------------------
+
+REPLACING = re.compile(r"^release_(\S+)\.manifest$")
+
+
+def read_all(paths):
+    manifests = {}
+    failed = 0
+    for path in paths:
+        try:
+            manifests[path] = read_manifest(path)
+        except Failure as error:
+            print(f"FAIL {error}")
+            failed += 1
+    return manifests, failed
+
+
+# A replacement reads MANIFEST:REVISION:REPLACING_MANIFEST. The replacing
+# manifest may not be written yet, and the revision is then compared with
+# no manifest, so its name must be that of a later known release in the
+# same folder, to avoid a misspelt name that passes as not written. Once
+# the file exists it must be among the manifests compared and hold the
+# revision.
+def read_replacements(texts, paths, manifests):
+    replaced = {}
+    for text in texts:
+        parts = text.split(":")
+        if len(parts) != 3 or not all(parts):
+            raise Failure(f"replacement {text}: expected MANIFEST:REVISION:REPLACING_MANIFEST")
+        path, revision, replacing = parts
+        if path not in paths:
+            raise Failure(f"replacement {text}: {path} is not among the manifests compared")
+        if path not in manifests:
+            raise Failure(f"replacement {text}: {path} cannot be read")
+        if revision not in REVISIONS:
+            raise Failure(f"replacement {text}: unknown revision {revision}")
+        if revision not in manifests[path]["revisions"]:
+            raise Failure(f"replacement {text}: {path} holds no {revision}")
+        if revision in replaced.get(path, {}):
+            raise Failure(f"replacement {text}: {revision} of {path} is replaced twice")
+
+        match = REPLACING.match(os.path.basename(replacing))
+        if not match or match.group(1) not in RELEASES:
+            raise Failure(f"replacement {text}: {replacing} is not the manifest of a known release")
+        if os.path.dirname(os.path.normpath(replacing)) != os.path.dirname(os.path.normpath(path)):
+            raise Failure(f"replacement {text}: {replacing} is not in the folder of {path}")
+        release = match.group(1)
+        if release_key(release) <= release_key(manifests[path]["release"]):
+            raise Failure(f"replacement {text}: release {release} is not later than release "
+                          f"{manifests[path]['release']}")
+
+        if replacing in paths:
+            if replacing not in manifests:
+                raise Failure(f"replacement {text}: {replacing} cannot be read")
+            if manifests[replacing]["release"] != release:
+                raise Failure(f"replacement {text}: {replacing} is the manifest of release "
+                              f"{manifests[replacing]['release']}")
+            if revision not in manifests[replacing]["revisions"]:
+                raise Failure(f"replacement {text}: {replacing} holds no {revision}, so it cannot replace it")
+        elif os.path.exists(replacing):
+            raise Failure(f"replacement {text}: {replacing} exists but is not among the manifests compared, "
+                          f"so {revision} would be compared with no manifest")
+        replaced.setdefault(path, {})[revision] = replacing
+    return replaced
+
+
+def describe(check, path, manifest, left):
+    compared = [revision for revision in manifest["revisions"] if revision not in left]
+    line = f"release {check}: {path} compares {', '.join(compared) or 'no revision'}"
+    for revision, replacing in left.items():
+        line += f", leaves out {revision}: replaced by a later release ({replacing})"
+    print(line)
+    return compared
+
+
+def summarize(check, paths, manifests, replaced, folders=None):
+    for revision in REVISIONS:
+        comparing = [path for path in paths if path in manifests
+                     and revision in manifests[path]["revisions"] and revision not in replaced.get(path, {})]
+        if comparing:
+            print(f"release {check}: {revision}: compared with {', '.join(comparing)}")
+            continue
+        pending = sorted({left[revision] for left in replaced.values() if revision in left})
+        if pending:
+            line = f"release {check}: {revision}: held by no current manifest ({', '.join(pending)} not written yet)"
+        else:
+            line = f"release {check}: {revision}: held by no manifest compared"
+        if folders and folders[revision]:
+            line += f", {folders[revision]} not read"
+        print(line)
+
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
-def check_sources(arguments):
-    manifest = read_manifest(arguments.manifest)
-    entries = manifest["source"]
+def sources_in_tree(root, patterns):
     found = {}
-    for top in sorted({pattern.split("/")[0] for pattern in manifest["paths"]}):
-        for folder, _, names in os.walk(os.path.join(arguments.root, top)):
+    for top in sorted({pattern.split("/")[0] for pattern in patterns}):
+        for folder, _, names in os.walk(os.path.join(root, top)):
             for name in names:
-                path = os.path.relpath(os.path.join(folder, name), arguments.root)
-                if covered(path, manifest["paths"]):
-                    found[path] = file_sha256(os.path.join(arguments.root, path))
+                path = os.path.relpath(os.path.join(folder, name), root)
+                if covered(path, patterns):
+                    found[path] = file_sha256(os.path.join(root, path))
+    return found
 
+
+# The files of replaced revisions alone are left out. A file that another
+# revision of the manifest reads is compared as before. The files left out
+# are compared with the manifest's own commit instead, so that the replaced
+# revision stays buildable from it, and those that the working tree has
+# changed, removed or added are listed.
+def compare_sources(path, manifest, left, root):
+    describe("sources", path, manifest, left)
+    entries = manifest["source"]
+    found = sources_in_tree(root, manifest["paths"])
+    held = set(manifest["revisions"])
     failed = 0
-    for path, digest in sorted(entries.items()):
-        if path not in found:
-            print(f"FAIL missing {path}")
+
+    kept, set_aside = [], []
+    for name in sorted(set(entries) | set(found)):
+        try:
+            readers = source_revisions(name) & held
+        except Failure as error:
+            print(f"FAIL {error}")
             failed += 1
-        elif found[path] != digest:
-            print(f"FAIL changed {path}")
+            continue
+        if not readers:
+            print(f"FAIL {name}: {path} holds none of the revisions that read it")
             failed += 1
-    for path in sorted(set(found) - set(entries)):
-        print(f"FAIL extra {path}")
-        failed += 1
+        elif readers <= set(left):
+            set_aside.append(name)
+        else:
+            kept.append(name)
+
+    for name in kept:
+        if name not in found:
+            print(f"FAIL missing {name}")
+            failed += 1
+        elif name not in entries:
+            print(f"FAIL extra {name}")
+            failed += 1
+        elif found[name] != entries[name]:
+            print(f"FAIL changed {name}")
+            failed += 1
+    held_kept = sum(name in entries for name in kept)
     verdict = f"{failed} failed" if failed else "all equal"
-    print(f"release sources: {len(entries)} files of {arguments.manifest} in {arguments.root}, {verdict}")
+    print(f"release sources: {held_kept} files of {path} in {root}, {verdict}")
+    if not set_aside:
+        return failed
+
+    revisions = ", ".join(left)
+    changes = {"changed": 0, "missing": 0, "extra": 0}
+    for name in set_aside:
+        state = ("extra" if name not in entries else "missing" if name not in found
+                 else "changed" if found[name] != entries[name] else None)
+        if state:
+            print(f"left out {state} {name}")
+            changes[state] += 1
+    held_aside = [name for name in set_aside if name in entries]
+    commit = manifest["commit"]
+    if commit is None:
+        print(f"FAIL {path}: no commit line, so the files of {revisions} cannot be compared with it")
+        return failed + 1
+    unequal = 0
+    for name in held_aside:
+        try:
+            digest = sha256(git("-C", root, "cat-file", "blob", f"{commit}:{name}"))
+        except Failure as error:
+            print(f"FAIL {error}")
+            unequal += 1
+            continue
+        if digest != entries[name]:
+            print(f"FAIL {name} at {commit[:7]} differs from {path}")
+            unequal += 1
+    verdict = f"{unequal} failed" if unequal else "all equal"
+    print(f"release sources: {len(held_aside)} files of {revisions} of {path} at its commit {commit[:7]}, {verdict}")
+    print(f"release sources: {revisions} of {path} left out in {root}: {changes['changed']} changed, "
+          f"{changes['missing']} missing, {changes['extra']} extra")
+    return failed + unequal
+
+
+def check_sources(arguments):
+    manifests, failed = read_all(arguments.manifests)
+    replaced = read_replacements(arguments.replaced, arguments.manifests, manifests)
+    for path in arguments.manifests:
+        if path in manifests:
+            failed += compare_sources(path, manifests[path], replaced.get(path, {}), arguments.root)
+    summarize("sources", arguments.manifests, manifests, replaced)
     return 1 if failed else 0
 
 
 # Every manifest is given the folders of every revision and compares the
-# layouts it holds. A folder of a revision that it does not hold is not read.
+# layouts it holds and does not leave out. Each folder is read once.
 def check_layouts(arguments):
-    entries = read_manifest(arguments.manifest)
+    manifests, failed = read_all(arguments.manifests)
+    replaced = read_replacements(arguments.replaced, arguments.manifests, manifests)
     folders = {revision: getattr(arguments, revision) for revision in REVISIONS}
-    failed = 0
-    for revision in entries["revisions"]:
-        folder = folders[revision]
-        if not folder:
-            print(f"FAIL {revision}: no folder given for the layout of {arguments.manifest}")
-            failed += 1
+    read = {}
+    for path in arguments.manifests:
+        if path not in manifests:
             continue
-        try:
-            hashes = layout_hashes(folder, None)
-        except Failure as error:
-            print(f"FAIL {revision}: {error}")
-            failed += 1
-            continue
-        for kind, name in (("gds", "final.gds"), ("def", "final.def")):
-            state = "PASS" if hashes[kind] == entries[kind][revision] else "FAIL"
-            failed += state == "FAIL"
-            print(f"{state} {revision} {os.path.join(folder, name)} {kind} {hashes[kind][:16]}"
-                  f" release {entries[kind][revision][:16]}")
-    verdict = f"{failed} failed" if failed else "all equal"
-    print(f"release layouts: {', '.join(entries['revisions'])} of {arguments.manifest}, {verdict}")
+        entries = manifests[path]
+        compared = describe("layouts", path, entries, replaced.get(path, {}))
+        failures = 0
+        for revision in compared:
+            folder = folders[revision]
+            if not folder:
+                print(f"FAIL {revision}: no folder given for the layout of {path}")
+                failures += 1
+                continue
+            if revision not in read:
+                try:
+                    read[revision] = layout_hashes(folder, None)
+                except Failure as error:
+                    read[revision] = error
+            hashes = read[revision]
+            if isinstance(hashes, Failure):
+                print(f"FAIL {revision}: {hashes}")
+                failures += 1
+                continue
+            for kind, name in (("gds", "final.gds"), ("def", "final.def")):
+                state = "PASS" if hashes[kind] == entries[kind][revision] else "FAIL"
+                failures += state == "FAIL"
+                print(f"{state} {revision} {os.path.join(folder, name)} {kind} {hashes[kind][:16]}"
+                      f" release {entries[kind][revision][:16]}")
+        verdict = f"{failures} failed" if failures else "all equal"
+        print(f"release layouts: {', '.join(compared) or 'no revision'} of {path}, {verdict}")
+        failed += failures
+    summarize("layouts", arguments.manifests, manifests, replaced, folders)
     return 1 if failed else 0
 
 
@@ -357,13 +580,17 @@ def main():
     command.add_argument("--out", required=True)
     command.set_defaults(run=write)
 
-    command = commands.add_parser("sources", help="compare the working tree with the manifest")
-    command.add_argument("--manifest", required=True)
+    command = commands.add_parser("sources", help="compare the working tree with the manifests")
+    command.add_argument("--manifest", dest="manifests", action="append", required=True)
+    command.add_argument("--replaced", action="append", default=[],
+                         help="MANIFEST:REVISION:REPLACING_MANIFEST, a revision that a later release replaces")
     command.add_argument("--root", default=".", help="repository checkout to compare")
     command.set_defaults(run=check_sources)
 
-    command = commands.add_parser("layouts", help="compare flow folders with the manifest")
-    command.add_argument("--manifest", required=True)
+    command = commands.add_parser("layouts", help="compare flow folders with the manifests")
+    command.add_argument("--manifest", dest="manifests", action="append", required=True)
+    command.add_argument("--replaced", action="append", default=[],
+                         help="MANIFEST:REVISION:REPLACING_MANIFEST, a revision that a later release replaces")
     for revision in REVISIONS:
         command.add_argument(f"--{revision}", help=f"flow folder of {revision}'s final GDS and DEF")
     command.set_defaults(run=check_layouts)

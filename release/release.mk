@@ -7,17 +7,23 @@
 RELEASE_MANIFESTS ?= release/release_1.0.manifest release/release_1.2.manifest release/release_1.4.manifest
 RELEASE_ROOT      ?= .
 
+# Revisions that a later release replaces, as MANIFEST:REVISION:REPLACING.
+# Both checks leave such a revision out of that manifest and say so, and
+# compare its files with the manifest's commit instead.
+# L4 of release 1.4: a new layout changes L4's sources and GDS after 1.4.
+RELEASE_REPLACED ?= release/release_1.4.manifest:l4:release/release_1.5.manifest
+
 # The released sources in the working tree, file by file, against each
 # manifest. Every manifest is compared even when one fails.
 release-sources:
 	@test -n "$(strip $(RELEASE_MANIFESTS))" || { echo "release-sources: no manifest to compare with" >&2; exit 1; }
-	@failed=0; for manifest in $(RELEASE_MANIFESTS); do \
-	    python3 release/manifest.py sources --manifest $$manifest --root $(RELEASE_ROOT) || failed=1; \
-	done; exit $$failed
+	@python3 release/manifest.py sources $(addprefix --manifest ,$(RELEASE_MANIFESTS)) \
+	    $(addprefix --replaced ,$(RELEASE_REPLACED)) --root $(RELEASE_ROOT)
 
 # The rebuilt layouts. The GDS is compared without its write dates, the
 # DEF as it stands. Each manifest compares the revisions of its release
-# (1.0: A0 and A1, 1.2: and B0, 1.4: and L4) and fails when one is missing.
+# (1.0: A0 and A1, 1.2: and B0, 1.4: and L4) that are not replaced, and
+# fails when one is missing.
 RELEASE_A0 ?= $(BUILD)/flow
 RELEASE_A1 ?= $(BUILD)/a1/flow
 RELEASE_B0 ?= $(BUILD)/b0/flow
@@ -25,10 +31,9 @@ RELEASE_L4 ?= $(BUILD)/l4/flow
 
 release-layouts:
 	@test -n "$(strip $(RELEASE_MANIFESTS))" || { echo "release-layouts: no manifest to compare with" >&2; exit 1; }
-	@failed=0; for manifest in $(RELEASE_MANIFESTS); do \
-	    python3 release/manifest.py layouts --manifest $$manifest --a0 $(RELEASE_A0) \
-	        --a1 $(RELEASE_A1) --b0 $(RELEASE_B0) --l4 $(RELEASE_L4) || failed=1; \
-	done; exit $$failed
+	@python3 release/manifest.py layouts $(addprefix --manifest ,$(RELEASE_MANIFESTS)) \
+	    $(addprefix --replaced ,$(RELEASE_REPLACED)) --a0 $(RELEASE_A0) --a1 $(RELEASE_A1) \
+	    --b0 $(RELEASE_B0) --l4 $(RELEASE_L4)
 
 # Writes the manifest of a release from its commit and from clean builds
 # of it, each given as LABEL=FOLDER (a whole build folder) or as

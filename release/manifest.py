@@ -476,10 +476,18 @@ def compare_sources(path, manifest, left, root):
         if state:
             print(f"left out {state} {name}")
             changes[state] += 1
+    print(f"release sources: {revisions} of {path} not compared in {root}: {changes['changed']} changed, "
+          f"{changes['missing']} missing, {changes['extra']} extra")
     held_aside = [name for name in set_aside if name in entries]
     commit = manifest["commit"]
     if commit is None:
         print(f"FAIL {path}: no commit line, so the files of {revisions} cannot be compared with it")
+        return failed + 1
+    try:
+        git("-C", root, "cat-file", "-e", f"{commit}^{{commit}}")
+    except Failure:
+        print(f"FAIL {path}: commit {commit[:7]} is not in the repository at {root}, "
+              f"so the files of {revisions} cannot be compared with it")
         return failed + 1
     unequal = 0
     for name in held_aside:
@@ -494,8 +502,6 @@ def compare_sources(path, manifest, left, root):
             unequal += 1
     verdict = f"{unequal} failed" if unequal else "all equal"
     print(f"release sources: {len(held_aside)} files of {revisions} of {path} at its commit {commit[:7]}, {verdict}")
-    print(f"release sources: {revisions} of {path} left out in {root}: {changes['changed']} changed, "
-          f"{changes['missing']} missing, {changes['extra']} extra")
     return failed + unequal
 
 

@@ -162,24 +162,14 @@ l4-picture: $(L4_FLOW)/final.odb
 # Own checks
 # ------------------------------------------------------------------
 
-# A0's floorplan and scan check with L4's settings, then L4's pin spread
-# and process-monitor window. Both run on every call and both must pass,
-# but for one verdict of A0's check: its north stretch ends at the first
-# macro of row N1, and L4's clk_core stands in that row's east gap, so its
-# pin-side verdict may name clk_core alone. L4's check holds clk_core to
-# the gap.
-L4_A0_CHECK_EXCEPTION := FAIL  pin sides .* misplaced: clk_core$$
-
+# L4's floorplan, scan and spare check of the placed layout: A0's rules
+# with L4's settings, except that pins are held by L4's own rule (each on
+# its side, stretch and A0 layer, clk_core in row N1's east gap), then the
+# process-monitor window. A run that stops before its last line fails.
 l4-check: $(L4_FLOW)/3_place.odb
-	@$(L4_ENV) $(PNR) flow/check_floorplan.tcl > $(L4_FLOW)/check_floorplan.log 2>&1; \
-	    a0=$$?; grep -h "^PASS\|^FAIL\|^floorplan check\|rror" $(L4_FLOW)/check_floorplan.log; \
-	    if [ $$a0 -ne 0 ] && [ "$$(grep -c '^FAIL' $(L4_FLOW)/check_floorplan.log)" = 1 ] \
-	        && grep -q '^$(L4_A0_CHECK_EXCEPTION)' $(L4_FLOW)/check_floorplan.log \
-	        && grep -q '^floorplan check: 1 failed$$' $(L4_FLOW)/check_floorplan.log; then \
-	        echo "l4-check: A0's pin-side verdict names clk_core alone, which L4's gap rule places"; a0=0; fi; \
-	    $(L4_ENV) $(PNR) flow/l4/check_floorplan.tcl > $(L4_FLOW)/check_floorplan_l4.log 2>&1; \
-	    l4=$$?; grep -h "^PASS\|^FAIL\|^L4 floorplan check\|rror" $(L4_FLOW)/check_floorplan_l4.log; \
-	    [ $$a0 -eq 0 ] && [ $$l4 -eq 0 ]
+	@$(L4_ENV) $(PNR) flow/l4/check_floorplan.tcl > $(L4_FLOW)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -h "^PASS\|^FAIL\|^L4 floorplan check\|rror" $(L4_FLOW)/check_floorplan.log; \
+	    [ $$status -eq 0 ] && grep -q "^L4 floorplan check: all passed$$" $(L4_FLOW)/check_floorplan.log
 
 # Utilization, regions and spare share of the routed layout
 l4-check-final: $(L4_FLOW)/final.odb

@@ -378,7 +378,202 @@ write from the whole build folder of 885343e      the trial manifest again, but 
                                                   and eighth lines
 ================================================  ====================================================
 
-10. Not run
+10. Release 1.5 replaces L4 of release 1.4
+------------------------------------------
+
+A new L4 layout changes L4's sources and its GDS and DEF after release 1.4,
+so the working tree can no longer match release 1.4's manifest for L4.
+Release 1.5 will hold L4 again, and its manifest is written by ``make
+release-manifest RELEASE_NAME=1.5`` once that layout is released. Until
+then A0, A1 and B0 are compared as before with every release that holds
+them, and L4 is compared with no manifest.
+
+Each held source is attributed to the revisions that read it, by the path
+rules of ``SOURCE_REVISIONS`` in ``release/manifest.py``, which are listed
+in the following table. A held file that no rule takes fails both the
+writer and the source check.
+
+=============================================  ======================
+Path rule                                      Revisions
+=============================================  ======================
+``rtl/**``, ``tb/**``, ``tests/cases/**``      A0, A1, B0, L4
+``eco/*.patch``, ``eco/new/**``                A1, B0, L4
+``b0/*.patch``, ``b0/b0.mk``, ``flow/b0/**``   B0, L4
+``b0/*.sv``, ``b0/design_b0.json``             B0
+``signoff/rscp_b0*.toml``                      B0
+``signoff/rscp_common.toml``                   B0, L4
+``l4/**``, ``flow/l4/**``                      L4
+``flow/l4*.mk``, ``signoff/rscp_l4*.toml``     L4
+=============================================  ======================
+
+L4 reads B0's patches, ``b0/b0.mk`` and ``flow/b0/`` because it patches
+B0's copy of the RTL and runs B0's settings, spares and view window. Of
+release 1.4's 121 files, 32 are read by L4 alone: ``flow/l4.mk``,
+``flow/l4_views.mk``, the 19 files of ``flow/l4/``, the seven patches,
+``l4/design_l4.json`` and ``l4/l4.mk`` in ``l4/``, and
+``signoff/rscp_l4.toml`` with its limits. The ``Makefile`` and
+``flow/flow.mk`` are held by no manifest.
+
+The replacement is written once, in ``release/release.mk``::
+
+    RELEASE_REPLACED ?= release/release_1.4.manifest:l4:release/release_1.5.manifest
+
+Each entry names a manifest, a revision and the manifest that replaces it.
+Both checks leave the revision out of that manifest and print so, and
+compare every other revision with every manifest that holds it. A file is
+left out only when every revision of the manifest that reads it is
+replaced, so ``signoff/rscp_common.toml``, which B0 reads as well, is still
+compared with release 1.4. Each check compares the manifests and revisions
+listed in the following table while release 1.5's manifest is not written.
+
+========  ====================  ====================  ======================
+Revision  ``release-sources``   ``release-layouts``   Reason
+========  ====================  ====================  ======================
+A0        1.0, 1.2, 1.4         1.0, 1.2, 1.4         released, read-only
+A1        1.0, 1.2, 1.4         1.0, 1.2, 1.4         released, read-only
+B0        1.2, 1.4              1.2, 1.4              released, read-only
+L4        none                  none                  replaced in 1.4 by
+                                                      1.5, not written yet
+========  ====================  ====================  ======================
+
+Once ``release/release_1.5.manifest`` is written, the commit that adds it
+appends it to ``RELEASE_MANIFESTS``, and L4 is then compared with release
+1.5 alone. A written release 1.5 manifest that is not in the list fails
+both checks, so that L4 cannot stay compared with nothing. The entry is
+accepted only when its first manifest is among those compared and holds
+the revision, and when the replacing manifest is that of a later release
+known to the writer, in the same folder. This keeps a misspelt name from
+passing as a manifest not yet written.
+
+The 32 files that release 1.4 holds for L4 are compared with the
+manifest's own commit (bbac2dc) instead of the working tree, so release
+1.4's L4 stays buildable from that commit. This needs the commit in the
+clone's history, and a shallow clone fails the check. A file that release
+1.4 held for L4 and that the working tree changes, removes or adds is
+listed as ``left out`` with its state and does not fail, since its
+released content is kept at bbac2dc. Whether it must exist again is
+decided by release 1.5's manifest. L4 of release 1.4 is rebuilt in a
+checkout of bb5d7a7, whose own ``release.mk`` still compares L4 with
+release 1.4 in ``make signoff``.
+
+The two checks now run ``release/manifest.py`` once with every manifest,
+so each layout is read once. ``make release-sources`` is still the first
+step of ``make test``, which ``.ci/run`` runs. In the work tree at 983c305,
+with L4's clock files changed by work in progress, it passed in 0.35 s.
+Among its lines were the following::
+
+    release sources: release/release_1.4.manifest compares a0, a1, b0, leaves out l4: replaced by a later release (release/release_1.5.manifest)
+    release sources: 89 files of release/release_1.4.manifest in ., all equal
+    left out changed flow/l4.mk
+    left out changed flow/l4/check_floorplan.tcl
+    left out extra flow/l4/clock_sinks.tcl
+    left out changed flow/l4/cts.tcl
+    left out changed flow/l4/settings.tcl
+    release sources: l4 of release/release_1.4.manifest not compared in .: 4 changed, 0 missing, 1 extra
+    release sources: 32 files of l4 of release/release_1.4.manifest at its commit bbac2dc, all equal
+    release sources: a0: compared with release/release_1.0.manifest, release/release_1.2.manifest, release/release_1.4.manifest
+    release sources: b0: compared with release/release_1.2.manifest, release/release_1.4.manifest
+    release sources: l4: held by no current manifest (release/release_1.5.manifest not written yet)
+
+11. Checks of the replacement seen to fail
+------------------------------------------
+
+Each case was run through make in a worktree of commit 983c305 in
+``/var/cache/rscp-reltest/wt``, with the sources of ``make test``
+untouched in the work tree. A trial manifest of release 1.5 was written
+there as ``release/release_1.5.manifest`` (``release/manifest.py write
+--commit HEAD --release 1.5``, 121 sources). No layout of A0, A1, B0 or L4
+was built, so the layouts of the trial manifests were taken from small
+hand-made folders, each with a GDS of one boundary and a DEF of four
+lines. The layout cases used trial manifests of releases 1.0, 1.2, 1.4 and
+1.5 in ``/var/cache/rscp-reltest/trial``, written from their release
+commits and those folders.
+
+In the source cases, changes (a) are a comment added to
+``flow/l4/cts.tcl``, a newline added to ``l4/00_lanes.patch`` and to
+``signoff/rscp_l4.limits.toml``, ``l4/design_l4.json`` removed and
+``flow/l4/extra.tcl`` added. The edited copies of manifests were kept in
+``/var/cache/rscp-reltest/bad``. The cases are listed in the following
+table. Every case failed with exit status 2 from make, except those marked
+as passing.
+
+================================================  ==========================================================
+Input                                             Result
+================================================  ==========================================================
+changes (a)                                       passed, each file listed as ``left out changed``, ``left
+                                                  out missing l4/design_l4.json``, ``left out extra
+                                                  flow/l4/extra.tcl``, and ``l4: held by no current
+                                                  manifest``
+changes (a), ``RELEASE_REPLACED`` empty           ``FAIL changed``, ``missing`` and ``extra`` on the five
+                                                  files, ``121 files of release/release_1.4.manifest in ., 5
+                                                  failed``
+changes (a), newline in ``rtl/rscp_seq.v``        ``FAIL changed rtl/rscp_seq.v`` for releases 1.0, 1.2 and
+                                                  1.4
+changes (a), comment in ``rscp_common.toml``      ``FAIL changed signoff/rscp_common.toml`` for releases 1.2
+                                                  and 1.4
+trial 1.5 listed, clean tree                      passed, ``l4: compared with release/release_1.5.manifest``
+trial 1.5 listed, comment in ``flow/l4/cts.tcl``  ``FAIL changed flow/l4/cts.tcl`` and ``121 files of
+                                                  release/release_1.5.manifest in ., 1 failed``, while
+                                                  release 1.4 lists the file as ``left out changed``
+trial 1.5 written, not listed                     ``FAIL replacement ...: release/release_1.5.manifest
+                                                  exists but is not among the manifests compared, so l4
+                                                  would be compared with no manifest``
+trial 1.5 without L4's two layout lines           ``FAIL ...: no gds entry for l4, which release 1.5 holds``
+                                                  and ``... cannot be read``
+release 1.4's manifest naming commit 0000000      ``FAIL ...: commit 0000000 is not in the repository at .,
+                                                  so the files of l4 cannot be compared with it``
+release 1.4's manifest, one L4 hash altered       ``FAIL flow/l4/cts.tcl at bbac2dc differs from
+                                                  .../release_1.4.manifest``
+release 1.2's manifest holding ``flow/b0.mk``     ``FAIL flow/b0.mk: no revision rule takes it``
+================================================  ==========================================================
+
+The cases of the replacement itself, each given as ``RELEASE_REPLACED`` on
+the clean worktree, are listed in the following table. Each failed with
+exit status 2 and compared nothing.
+
+==================================================================  ====================================================
+Entry                                                               Result
+==================================================================  ====================================================
+``release/release_1.4.manifst:l4:release/release_1.5.manifest``     ``... is not among the manifests compared``
+``release/release_1.4.manifest:l5:release/release_1.5.manifest``    ``unknown revision l5``
+``release/release_1.4.manifest:l4``                                 ``expected MANIFEST:REVISION:REPLACING_MANIFEST``
+``release/release_1.4.manifest:l4:release/release_15.manifest``     ``release/release_15.manifest is not the manifest
+                                                                    of a known release``
+``release/release_1.4.manifest:l4:relase/release_1.5.manifest``     ``relase/release_1.5.manifest is not in the folder
+                                                                    of release/release_1.4.manifest``
+``release/release_1.0.manifest:l4:release/release_1.5.manifest``    ``release/release_1.0.manifest holds no l4``
+``release/release_1.4.manifest:l4:release/release_1.2.manifest``    ``release 1.2 is not later than release 1.4``
+==================================================================  ====================================================
+
+Adding ``release/release_1.5.manifest`` to ``RELEASE_MANIFESTS`` before
+it is written failed both checks with ``FAIL release/release_1.5.manifest
+is missing`` and ``... release/release_1.5.manifest cannot be read``.
+
+The layout cases are listed in the following table. The folders were
+given as ``RELEASE_A0`` to ``RELEASE_L4``, A0's from a second write with
+other dates in BGNLIB and BGNSTR.
+
+========================================  ============================================================
+Manifests and input                       Result
+========================================  ============================================================
+trial 1.0, 1.2, 1.4, new L4 layout        passed, ``.../release_1.4.manifest compares a0, a1, b0,
+                                          leaves out l4: replaced by a later release``, ``l4: held by
+                                          no current manifest``, and the L4 folder is not read
+the same, ``RELEASE_REPLACED`` empty      ``FAIL l4 .../l4_15/final.gds gds a76e066f147e3fc3 release
+                                          84642e7cbfd5710c`` and the same for the DEF
+trial 1.0 to 1.5, new L4 layout           passed, A0, A1 and B0 with every manifest, ``l4: compared
+                                          with .../release_1.5.manifest``
+the same, L4 layout of trial 1.4          ``FAIL l4`` on GDS and DEF for release 1.5 alone
+the same, one L4 vertex moved by 5 units  ``FAIL l4 .../l4_15_edit/final.gds gds 346150be99a58ea9
+                                          release a76e066f147e3fc3``
+the same, A0 layout of another shape      ``FAIL a0`` on GDS and DEF for each of the four manifests
+released 1.0, 1.2, 1.4, small folders     ``FAIL`` on A0, A1 and B0 for each manifest, since the
+                                          folders are not the released layouts, while release 1.4
+                                          ``compares a0, a1, b0, leaves out l4`` and the L4 folder is
+                                          not read
+========================================  ============================================================
+
+12. Not run
 -----------
 
 The manifests record the layouts of ``make signoff`` as of their release,
@@ -388,3 +583,7 @@ flow scripts, the constraints and the shared parts of the flow, which B0
 and L4 run with their own settings, are held by no manifest, only through
 the layouts they make. Release 1.4's checks were run on the trial manifest
 only, and ``make signoff`` has not run them.
+
+The replacement was run on trial manifests and hand-made layouts only.
+``make release-layouts`` has not run on a rebuilt layout with it, and
+release 1.4's L4 has not been rebuilt from bb5d7a7.

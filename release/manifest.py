@@ -424,20 +424,14 @@ def sources_in_tree(root, patterns):
     return found
 
 
-# The files of replaced revisions alone are left out. A file that another
-# revision of the manifest reads is compared as before. The files left out
-# are compared with the manifest's own commit instead, so that the replaced
-# revision stays buildable from it, and those that the working tree has
-# changed, removed or added are listed.
-def compare_sources(path, manifest, left, root):
-    describe("sources", path, manifest, left)
-    entries = manifest["source"]
-    found = sources_in_tree(root, manifest["paths"])
+# A file is set aside when every revision of the manifest that reads it is
+# replaced. A file that another revision of the manifest reads is compared
+# as before.
+def split_sources(path, names, manifest, left):
     held = set(manifest["revisions"])
-    failed = 0
-
     kept, set_aside = [], []
-    for name in sorted(set(entries) | set(found)):
+    failed = 0
+    for name in sorted(names):
         try:
             readers = source_revisions(name) & held
         except Failure as error:
@@ -451,6 +445,17 @@ def compare_sources(path, manifest, left, root):
             set_aside.append(name)
         else:
             kept.append(name)
+    return kept, set_aside, failed
+
+
+# The files of replaced revisions are compared by the history check with
+# the manifest's own commit, so here those that the working tree has
+# changed, removed or added are only listed.
+def compare_sources(path, manifest, left, root):
+    describe("sources", path, manifest, left)
+    entries = manifest["source"]
+    found = sources_in_tree(root, manifest["paths"])
+    kept, set_aside, failed = split_sources(path, set(entries) | set(found), manifest, left)
 
     for name in kept:
         if name not in found:
@@ -478,7 +483,34 @@ def compare_sources(path, manifest, left, root):
             changes[state] += 1
     print(f"release sources: {revisions} of {path} not compared in {root}: {changes['changed']} changed, "
           f"{changes['missing']} missing, {changes['extra']} extra")
-    held_aside = [name for name in set_aside if name in entries]
+    held_aside = sum(name in entries for name in set_aside)
+    commit = manifest["commit"]
+    if commit is None:
+        print(f"FAIL {path}: no commit line, so the files of {revisions} cannot be compared with it")
+        return failed + 1
+    print(f"release sources: {held_aside} files of {revisions} of {path} are compared with its commit "
+          f"{commit[:7]} by make release-history")
+    return failed
+
+
+def check_sources(arguments):
+    manifests, failed = read_all(arguments.manifests)
+    replaced = read_replacements(arguments.replaced, arguments.manifests, manifests)
+    for path in arguments.manifests:
+        if path in manifests:
+            failed += compare_sources(path, manifests[path], replaced.get(path, {}), arguments.root)
+    summarize("sources", arguments.manifests, manifests, replaced)
+    return 1 if failed else 0
+
+
+# The files that a manifest holds for its replaced revisions are compared
+# with the manifest's own commit, so that the replaced revision stays
+# buildable from it. The commit must be in the clone's history, and a
+# shallow clone, which lacks it, fails.
+def compare_history(path, manifest, left, root):
+    entries = manifest["source"]
+    _, set_aside, failed = split_sources(path, entries, manifest, left)
+    revisions = ", ".join(left)
     commit = manifest["commit"]
     if commit is None:
         print(f"FAIL {path}: no commit line, so the files of {revisions} cannot be compared with it")
@@ -486,11 +518,14 @@ def compare_sources(path, manifest, left, root):
     try:
         git("-C", root, "cat-file", "-e", f"{commit}^{{commit}}")
     except Failure:
-        print(f"FAIL {path}: commit {commit[:7]} is not in the repository at {root}, "
+        shallow = git("-C", root, "rev-parse", "--is-shallow-repository").decode().strip() == "true"
+        reason = " (a shallow clone, git fetch --unshallow fetches the history)" if shallow else ""
+        print(f"FAIL {path}: commit {commit[:7]} is not in the repository at {root}{reason}, "
               f"so the files of {revisions} cannot be compared with it")
         return failed + 1
+
     unequal = 0
-    for name in held_aside:
+    for name in set_aside:
         try:
             digest = sha256(git("-C", root, "cat-file", "blob", f"{commit}:{name}"))
         except Failure as error:
@@ -501,17 +536,19 @@ def compare_sources(path, manifest, left, root):
             print(f"FAIL {name} at {commit[:7]} differs from {path}")
             unequal += 1
     verdict = f"{unequal} failed" if unequal else "all equal"
-    print(f"release sources: {len(held_aside)} files of {revisions} of {path} at its commit {commit[:7]}, {verdict}")
+    print(f"release history: {len(set_aside)} files of {revisions} of {path} at its commit {commit[:7]}, "
+          f"{verdict}")
     return failed + unequal
 
 
-def check_sources(arguments):
+def check_history(arguments):
+    if not arguments.replaced:
+        raise Failure("release history: no replaced revision given, so no file is compared with a commit")
     manifests, failed = read_all(arguments.manifests)
     replaced = read_replacements(arguments.replaced, arguments.manifests, manifests)
     for path in arguments.manifests:
-        if path in manifests:
-            failed += compare_sources(path, manifests[path], replaced.get(path, {}), arguments.root)
-    summarize("sources", arguments.manifests, manifests, replaced)
+        if path in manifests and path in replaced:
+            failed += compare_history(path, manifests[path], replaced[path], arguments.root)
     return 1 if failed else 0
 
 
@@ -592,6 +629,14 @@ def main():
                          help="MANIFEST:REVISION:REPLACING_MANIFEST, a revision that a later release replaces")
     command.add_argument("--root", default=".", help="repository checkout to compare")
     command.set_defaults(run=check_sources)
+
+    command = commands.add_parser("history", help="compare the files of replaced revisions with "
+                                  "their manifest's commit")
+    command.add_argument("--manifest", dest="manifests", action="append", required=True)
+    command.add_argument("--replaced", action="append", default=[],
+                         help="MANIFEST:REVISION:REPLACING_MANIFEST, a revision that a later release replaces")
+    command.add_argument("--root", default=".", help="repository clone whose history holds the commits")
+    command.set_defaults(run=check_history)
 
     command = commands.add_parser("layouts", help="compare flow folders with the manifests")
     command.add_argument("--manifest", dest="manifests", action="append", required=True)

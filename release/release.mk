@@ -9,7 +9,7 @@ RELEASE_ROOT      ?= .
 
 # Revisions that a later release replaces, as MANIFEST:REVISION:REPLACING.
 # Both checks leave such a revision out of that manifest and say so, and
-# compare its files with the manifest's commit instead.
+# release-history compares its files with the manifest's commit instead.
 # L4 of release 1.4: a new layout changes L4's sources and GDS after 1.4.
 RELEASE_REPLACED ?= release/release_1.4.manifest:l4:release/release_1.5.manifest
 
@@ -20,10 +20,19 @@ release-sources:
 	@python3 release/manifest.py sources $(addprefix --manifest ,$(RELEASE_MANIFESTS)) \
 	    $(addprefix --replaced ,$(RELEASE_REPLACED)) --root $(RELEASE_ROOT)
 
+# The files that a manifest holds for a replaced revision, against the
+# manifest's commit. This reads git history, which a shallow clone lacks,
+# so it stays out of make test and runs with release-layouts in make signoff.
+release-history:
+	@test -n "$(strip $(RELEASE_MANIFESTS))" || { echo "release-history: no manifest to compare with" >&2; exit 1; }
+	@python3 release/manifest.py history $(addprefix --manifest ,$(RELEASE_MANIFESTS)) \
+	    $(addprefix --replaced ,$(RELEASE_REPLACED)) --root $(RELEASE_ROOT)
+
 # The rebuilt layouts. The GDS is compared without its write dates, the
 # DEF as it stands. Each manifest compares the revisions of its release
 # (1.0: A0 and A1, 1.2: and B0, 1.4: and L4) that are not replaced, and
-# fails when one is missing.
+# fails when one is missing. The history check runs after it, even when it
+# fails, because make signoff calls this target alone for the releases.
 RELEASE_A0 ?= $(BUILD)/flow
 RELEASE_A1 ?= $(BUILD)/a1/flow
 RELEASE_B0 ?= $(BUILD)/b0/flow
@@ -33,7 +42,10 @@ release-layouts:
 	@test -n "$(strip $(RELEASE_MANIFESTS))" || { echo "release-layouts: no manifest to compare with" >&2; exit 1; }
 	@python3 release/manifest.py layouts $(addprefix --manifest ,$(RELEASE_MANIFESTS)) \
 	    $(addprefix --replaced ,$(RELEASE_REPLACED)) --a0 $(RELEASE_A0) --a1 $(RELEASE_A1) \
-	    --b0 $(RELEASE_B0) --l4 $(RELEASE_L4)
+	    --b0 $(RELEASE_B0) --l4 $(RELEASE_L4); layouts=$$?; \
+	    $(MAKE) --no-print-directory release-history; history=$$?; \
+	    echo "release-layouts: layouts exit $$layouts, history exit $$history"; \
+	    [ $$layouts -eq 0 ] && [ $$history -eq 0 ]
 
 # Writes the manifest of a release from its commit and from clean builds
 # of it, each given as LABEL=FOLDER (a whole build folder) or as
@@ -49,4 +61,4 @@ release-manifest:
 	python3 release/manifest.py write --commit $(RELEASE_COMMIT) --release $(RELEASE_NAME) \
 	    $(addprefix --build ,$(RELEASE_BUILDS)) --out $(RELEASE_OUT)
 
-.PHONY: release-sources release-layouts release-manifest
+.PHONY: release-sources release-history release-layouts release-manifest

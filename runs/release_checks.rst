@@ -447,20 +447,57 @@ passing as a manifest not yet written.
 
 The 32 files that release 1.4 holds for L4 are compared with the
 manifest's own commit (bbac2dc) instead of the working tree, so release
-1.4's L4 stays buildable from that commit. This needs the commit in the
-clone's history, and a shallow clone fails the check. A file that release
-1.4 held for L4 and that the working tree changes, removes or adds is
-listed as ``left out`` with its state and does not fail, since its
-released content is kept at bbac2dc. Whether it must exist again is
-decided by release 1.5's manifest. L4 of release 1.4 is rebuilt in a
-checkout of bb5d7a7, whose own ``release.mk`` still compares L4 with
+1.4's L4 stays buildable from that commit. A file that release 1.4 held
+for L4 and that the working tree changes, removes or adds is listed by
+``make release-sources`` as ``left out`` with its state and does not fail
+it, since its released content is kept at bbac2dc. Whether it must exist
+again is decided by release 1.5's manifest. L4 of release 1.4 is rebuilt
+in a checkout of bb5d7a7, whose own ``release.mk`` still compares L4 with
 release 1.4 in ``make signoff``.
 
-The two checks now run ``release/manifest.py`` once with every manifest,
-so each layout is read once. ``make release-sources`` is still the first
-step of ``make test``, which ``.ci/run`` runs. In the work tree at 983c305,
-with L4's clock files changed by work in progress, it passed in 0.35 s.
-Among its lines were the following::
+The comparison with bbac2dc reads git history. A CI checkout can be
+shallow and then lacks that commit, so since e7cd03c the comparison is a
+target of its own, ``make release-history``, which is not part of ``make
+test``. The three targets check what is listed in the following table.
+
+=====================  ====================================  ======================================
+Target                 Compares                              Runs in
+=====================  ====================================  ======================================
+``release-sources``    the working tree's files of A0, A1    ``make test`` (CI), first step
+                       and B0 with every manifest that
+                       holds them, and L4's with release
+                       1.5 once written, and lists the L4
+                       files of release 1.4 left out
+``release-history``    the 32 files of L4 in release 1.4's   ``make signoff``, from the recipe of
+                       manifest with commit bbac2dc of the   ``release-layouts``
+                       clone's history
+``release-layouts``    the rebuilt GDS and DEF of every      ``make signoff``, last step
+                       revision not replaced with every
+                       manifest that holds it
+=====================  ====================================  ======================================
+
+``release-history`` fails when the commit is not in the clone, and says
+so when the clone is shallow. It also fails when a manifest with a
+replaced revision has no commit line, when a held file differs at the
+commit, and when ``RELEASE_REPLACED`` is empty, since it then compares
+nothing. The missing commit line fails ``release-sources`` as well,
+because the replaced revision would then be compared with nothing.
+
+The ``signoff`` target of the ``Makefile`` is unchanged, because
+``release-layouts`` in ``release/release.mk`` runs ``release-history``
+after the layouts, even when they fail, and fails if either did. The exit status that ``make signoff`` prints as ``release
+layouts exit`` therefore covers the history check too. The recipe prints
+both statuses on a line of its own::
+
+    release-layouts: layouts exit 1, history exit 0
+
+That line is from the work tree at e7cd03c, where no layout is built, so
+every layout was reported missing. ``make signoff`` itself has not run the
+new recipe.
+
+In the work tree at e7cd03c, with L4's clock files changed by work in
+progress, ``make release-sources`` passed in 0.28 s and ``make
+release-history`` in 0.35 s. Among their lines were the following::
 
     release sources: release/release_1.4.manifest compares a0, a1, b0, leaves out l4: replaced by a later release (release/release_1.5.manifest)
     release sources: 89 files of release/release_1.4.manifest in ., all equal
@@ -470,10 +507,52 @@ Among its lines were the following::
     left out changed flow/l4/cts.tcl
     left out changed flow/l4/settings.tcl
     release sources: l4 of release/release_1.4.manifest not compared in .: 4 changed, 0 missing, 1 extra
-    release sources: 32 files of l4 of release/release_1.4.manifest at its commit bbac2dc, all equal
+    release sources: 32 files of l4 of release/release_1.4.manifest are compared with its commit bbac2dc by make release-history
     release sources: a0: compared with release/release_1.0.manifest, release/release_1.2.manifest, release/release_1.4.manifest
     release sources: b0: compared with release/release_1.2.manifest, release/release_1.4.manifest
     release sources: l4: held by no current manifest (release/release_1.5.manifest not written yet)
+    release history: 32 files of l4 of release/release_1.4.manifest at its commit bbac2dc, all equal
+
+10.1 Shallow clone
+^^^^^^^^^^^^^^^^^^
+
+A shallow clone of e7cd03c was made as a CI checkout would be, with
+nothing beside it::
+
+    git clone --depth 1 file:///work/main /var/cache/rscp-shallow/src
+
+There ``make release-sources`` passed in 0.20 s with the same comparisons
+as in the work tree. Two L4 files were listed as ``left out changed``,
+since the clone holds L4's committed changes since release 1.4 but not the
+work in progress. ``make release-history`` failed with exit status 2::
+
+    release sources: 89 files of release/release_1.4.manifest in ., all equal
+    release sources: l4 of release/release_1.4.manifest not compared in .: 2 changed, 0 missing, 0 extra
+    release sources: 32 files of l4 of release/release_1.4.manifest are compared with its commit bbac2dc by make release-history
+    FAIL release/release_1.4.manifest: commit bbac2dc is not in the repository at . (a shallow clone, git fetch --unshallow fetches the history), so the files of l4 cannot be compared with it
+    make: *** [release/release.mk:28: release-history] Error 1
+
+The results in shallow and full clones are listed in the following table.
+The clone of efa00a2 was fetched with ``git fetch --depth 1`` of that
+commit alone.
+
+=================================================  =====================  =====================
+Clone                                              ``release-sources``    ``release-history``
+=================================================  =====================  =====================
+efa00a2, depth 1 (before the split)                fails, ``commit        no such target
+                                                   bbac2dc is not in the
+                                                   repository``
+e7cd03c, depth 1                                   passes                 fails, shallow clone
+e7cd03c, depth 1, then ``git fetch --unshallow``   passes                 passes, 32 files all
+                                                                          equal
+work tree at e7cd03c                               passes                 passes, 32 files all
+                                                                          equal
+=================================================  =====================  =====================
+
+In the shallow clone of e7cd03c, a newline added to ``rtl/rscp_seq.v``
+still failed ``make release-sources`` with ``FAIL changed
+rtl/rscp_seq.v`` for releases 1.0, 1.2 and 1.4, so the check keeps its
+failures of A0's sources without the history.
 
 11. Checks of the replacement seen to fail
 ------------------------------------------
@@ -526,6 +605,33 @@ release 1.4's manifest, one L4 hash altered       ``FAIL flow/l4/cts.tcl at bbac
                                                   .../release_1.4.manifest``
 release 1.2's manifest holding ``flow/b0.mk``     ``FAIL flow/b0.mk: no revision rule takes it``
 ================================================  ==========================================================
+
+At 983c305 the two cases on release 1.4's commit failed ``make
+release-sources``. Since e7cd03c they fail ``make release-history``
+instead, and ``release-sources`` passes them. The history cases were run
+again at e7cd03c in the work tree, with edited copies of release 1.4's
+manifest in ``/var/cache/rscp-history/bad`` given through
+``RELEASE_MANIFESTS`` and ``RELEASE_REPLACED``. They are listed in the
+following table. Every case failed ``release-history`` with exit status 2
+from make.
+
+======================================================  ======================================================  ===================
+Input                                                   ``release-history``                                     ``release-sources``
+======================================================  ======================================================  ===================
+manifest naming commit 0000000                          ``FAIL ...: commit 0000000 is not in the repository at  passed
+                                                        ., so the files of l4 cannot be compared with it``
+manifest with the hash of ``flow/l4/cts.tcl`` altered   ``FAIL flow/l4/cts.tcl at bbac2dc differs from          passed
+                                                        .../release_1.4.manifest`` and ``32 files ... 1
+                                                        failed``
+manifest without its commit line                        ``FAIL ...: no commit line, so the files of l4 cannot   failed, same line
+                                                        be compared with it``
+``RELEASE_REPLACED`` empty                              ``FAIL release history: no replaced revision given, so  not run
+                                                        no file is compared with a commit``
+``RELEASE_ROOT`` a folder outside git                   ``FAIL git -C ... rev-parse --is-shallow-repository:    not run
+                                                        fatal: not a git repository ...``
+``make release-layouts``, replacement by release 15     the replacement's ``FAIL`` line, and                    not run
+                                                        ``release-layouts: layouts exit 1, history exit 2``
+======================================================  ======================================================  ===================
 
 The cases of the replacement itself, each given as ``RELEASE_REPLACED`` on
 the clean worktree, are listed in the following table. Each failed with

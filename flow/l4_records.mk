@@ -37,18 +37,23 @@ l4-compare-signoff:
 
 .PHONY: l4-power-table l4-compare-signoff
 
-# Power by class and unit of L4's layout against the one of release 1.3,
-# for the clock tree's record. Release 1.3's sign-off folder comes from a
-# clean build of its commit (make signoff), given as L4_RELEASE_SIGNOFF.
-L4_RELEASE_SIGNOFF ?=
-L4_RELEASE_SOURCE  ?= the sign-off run of L4 in the clean make signoff of release 1.3 (commit 885343e, layout of ce8c37b)
-L4_CLOCK_POWER_OUT ?= runs/power_l4_clock.rst
+# Power by class and unit of L4's layout against the two released before
+# it, for the clock tree's record. Each reference folder is the power
+# check of sign-off alone, run in a clean clone of the release commit after
+# make l4-final l4-gds and make a1-src (the bench reads A1's cases).
+L4_RELEASE13_SIGNOFF ?=
+L4_RELEASE13_SOURCE  ?= the power check of L4's sign-off (signoff run signoff/rscp_l4.toml --only power) at commit 885343e of release 1.3, on the layout of ce8c37b rebuilt by make l4-final
+L4_RELEASE14_SIGNOFF ?=
+L4_RELEASE14_SOURCE  ?= the power check of L4's sign-off (signoff run signoff/rscp_l4.toml --only power) at commit bb5d7a7 of release 1.4, on the layout of e9e4663 rebuilt by make l4-final
+L4_CLOCK_POWER_OUT   ?= runs/power_l4_clock.rst
 
 l4-power-clock:
-	@test -n "$(L4_RELEASE_SIGNOFF)" || { echo "l4-power-clock: set L4_RELEASE_SIGNOFF to release 1.3's sign-off folder" >&2; exit 1; }
+	@test -n "$(L4_RELEASE13_SIGNOFF)" || { echo "l4-power-clock: set L4_RELEASE13_SIGNOFF to release 1.3's sign-off folder" >&2; exit 1; }
+	@test -n "$(L4_RELEASE14_SIGNOFF)" || { echo "l4-power-clock: set L4_RELEASE14_SIGNOFF to release 1.4's sign-off folder" >&2; exit 1; }
 	$(RECORDS_PYTHON) flow/l4/power_table.py \
-	    --layout "L4 1.3" $(L4_RELEASE_SIGNOFF) $(L4_RELEASE_SIGNOFF)/layout/final.def --source "$(L4_RELEASE_SOURCE)" --compare \
+	    --layout "L4 1.3" $(L4_RELEASE13_SIGNOFF) $(L4_RELEASE13_SIGNOFF)/layout/final.def --source "$(L4_RELEASE13_SOURCE)" \
+	    --layout "L4 1.4" $(L4_RELEASE14_SIGNOFF) $(L4_RELEASE14_SIGNOFF)/layout/final.def --source "$(L4_RELEASE14_SOURCE)" \
 	    --layout L4 $(L4_TABLE_SIGNOFF) $(L4_TABLE_SIGNOFF)/layout/final.def --source "$(L4_TABLE_SOURCE)" \
-	    --make-target l4-power-clock --out $(L4_CLOCK_POWER_OUT)
+	    --compare --make-target l4-power-clock --out $(L4_CLOCK_POWER_OUT)
 
 .PHONY: l4-power-clock

@@ -1,7 +1,9 @@
 # ------------------------------------------------------------------
-# power_table.py : power by unit and class, B0 against L4
+# power_table.py : power by unit and class of L4 layouts
 # ------------------------------------------------------------------
 
+import argparse
+import collections
 import importlib.util
 import json
 import os
@@ -19,12 +21,24 @@ spec.loader.exec_module(table)
 table.CLOCK_NAMES = re.compile(table.CLOCK_NAMES.pattern.replace(
     "^(", "^(port_clock_|clock_root|clock_trunk_|clock_top_|clock_delay_|", 1))
 
+# The netlist that the clocks were traced on, kept for the SRAM inputs
+trace_clocks = table.trace_clocks
+
+
+def traced_clocks(netlist):
+    traced_clocks.netlist = netlist
+    return trace_clocks(netlist)
+
+
+table.trace_clocks = traced_clocks
+
 # The DEF read must be the one that the sign-off run checked
 layout_init = table.Layout.__init__
 
 
 def checked_layout(self, label, signoff_dir, def_path):
     layout_init(self, label, signoff_dir, def_path)
+    self.netlist = traced_clocks.netlist
     with open(os.path.join(signoff_dir, "report.json")) as handle:
         inputs = json.load(handle).get("inputs", {})
     named = [digest for path, digest in inputs.items() if path.endswith(".def")]
@@ -46,11 +60,160 @@ def write_named(layouts, sources, path):
         raise table.Failure(f"{path}: unexpected first line {lines[0]}")
     lines[0] = lines[0].replace("flow/power_table.py (make power-table)",
                                 f"flow/l4/power_table.py (make {TARGET})")
+    if len(layouts) > 2:
+        title = next(index for index, line in enumerate(lines) if line.startswith("Power of "))
+        names = ", ".join(layout.label for layout in layouts[:-1]) + f" and {layouts[-1].label}"
+        lines[title] = f"Power of {names} by class and unit"
+        lines[title + 1] = "=" * len(lines[title])
     if NOTE:
         at = next(index for index, line in enumerate(lines) if line.startswith("Every instance falls"))
         lines[at:at] = table.wrap(NOTE).split("\n") + [""]
+    while lines and not lines[-1]:
+        lines.pop()
+    lines += [""] + tree_area_section(layouts)
     with open(path, "w") as handle:
-        handle.write("\n".join(lines))
+        handle.write("\n".join(lines).rstrip() + "\n")
+
+
+# ------------------------------------------------------------------
+# Three layouts
+# ------------------------------------------------------------------
+
+# With three layouts each change column compares the last layout with one
+# of the two before it. The base tables give one change cell per row, so
+# the cell carries both values and the table splits it.
+LABELS = []
+change_of_two = table.change
+
+
+def changes(values):
+    if len(values) < 3:
+        return change_of_two(values)
+    return "\t".join(f"{values[-1] - value:+.2f}" for value in values[:-1])
+
+
+table_of_columns = table.table
+
+
+def split_table(columns, rows):
+    if len(LABELS) > 2 and columns[-1] == "Change mW":
+        columns = columns[:-1] + [f"Change from {label} mW" for label in LABELS[:-1]]
+        rows = [row[:-1] + row[-1].split("\t") for row in rows]
+    return table_of_columns(columns, rows)
+
+
+table.change = changes
+table.table = split_table
+
+# ------------------------------------------------------------------
+# Clock-tree area and hold buffers on SRAM inputs
+# ------------------------------------------------------------------
+
+def read_sizes(path):
+    sizes = {}
+    master = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif master and words[:1] == ["SIZE"]:
+                sizes[master] = float(words[1]) * float(words[3])
+                master = None
+    if not sizes:
+        raise table.Failure(f"{path}: no cell sizes")
+    return sizes
+
+
+# A hold buffer counts once on each SRAM input pin (clock pins aside) whose
+# chain of buffers and delay cells it sits on, walking back from the pin
+# until a driver is neither, which is the rule of make l4-clock-levels.
+CHAIN = re.compile(r"^sg13g2_(buf|dlygate)")
+HOLD = re.compile(r"^hold")
+
+
+def sram_hold_buffers(layout):
+    netlist = layout.netlist
+    chains = 0
+    cells = set()
+    for name, master in layout.components.items():
+        if not table.MACRO.match(master):
+            continue
+        for net in dict.fromkeys(netlist.inputs[name]):
+            pins = [pin for instance, pin in netlist.loads[net] if instance == name]
+            for pin in pins:
+                if pin.endswith("CLK") or netlist.direction(master, pin) != "INPUT":
+                    continue
+                seen = set()
+                driver = netlist.driver.get(net)
+                while driver and driver not in seen and CHAIN.match(layout.components[driver]):
+                    seen.add(driver)
+                    if HOLD.match(driver):
+                        chains += 1
+                        cells.add(driver)
+                    inputs = netlist.inputs[driver]
+                    if len(inputs) != 1:
+                        raise table.Failure(f"{layout.label}: {driver} has {len(inputs)} input nets")
+                    driver = netlist.driver.get(inputs[0])
+    return chains, len(cells)
+
+
+def tree_area_section(layouts):
+    sizes = read_sizes(table.CELL_LEF)
+    lines = table.section("6. Clock-tree area and hold buffers on SRAM inputs")
+    lines += [table.wrap("The clock-tree buffers are listed in the following table by cell, with their area "
+                         "from the cell's LEF size. The SRAM clock lead buffers are counted apart."), ""]
+    groups = []
+    for layout in layouts:
+        group = collections.defaultdict(lambda: [0, 0.0])
+        for name, key in layout.classes.items():
+            if key in ("clock-tree buffers", "SRAM clock lead"):
+                master = layout.components[name]
+                if master not in sizes:
+                    raise table.Failure(f"{layout.label}: no LEF size of {master}")
+                row = group[key, master]
+                row[0] += 1
+                row[1] += sizes[master]
+        groups.append(group)
+
+    def ordered(key):
+        name = key[1].replace("sg13g2_", "")
+        kind, _, strength = name.rpartition("_")
+        return key[0] == "SRAM clock lead", kind, int(strength) if strength.isdigit() else 0
+
+    columns = ["Buffers"]
+    for layout in layouts:
+        prefix = f"{layout.label} " if len(layouts) > 1 else ""
+        columns += [f"{prefix}count", f"{prefix}um2"]
+    rows = []
+    for key in sorted({key for group in groups for key in group}, key=ordered):
+        row = [f"{key[0]}, {key[1].replace('sg13g2_', '')}"]
+        for group in groups:
+            count, area = group.get(key, (0, 0.0))
+            row += [f"{count:,}", f"{area:,.0f}"]
+        rows.append(row)
+    for title, kinds in (("clock-tree buffers", ("clock-tree buffers",)),
+                         ("with the SRAM clock lead", ("clock-tree buffers", "SRAM clock lead"))):
+        row = [f"total, {title}"]
+        for group in groups:
+            row += [f"{sum(value[0] for key, value in group.items() if key[0] in kinds):,}",
+                    f"{sum(value[1] for key, value in group.items() if key[0] in kinds):,.0f}"]
+        rows.append(row)
+    lines += table_of_columns(columns, rows) + [""]
+
+    lines += [table.wrap("Hold buffers on SRAM inputs are listed in the following table. A hold buffer is "
+                         "counted once on each SRAM data, address or control pin on whose chain of buffers "
+                         "and delay cells it sits, as make l4-clock-levels counts them. The number of "
+                         "distinct cells is given as well."), ""]
+    columns = ["Hold buffers"] + [layout.label for layout in layouts]
+    counted = [sram_hold_buffers(layout) for layout in layouts]
+    for layout, values in zip(layouts, counted):
+        layout.sram_holds = values
+    rows = [["on SRAM inputs, by pin"] + [f"{chains:,}" for chains, _ in counted],
+            ["on SRAM inputs, distinct cells"] + [f"{cells:,}" for _, cells in counted],
+            ["in the layout"] + [f"{sum(1 for key in layout.classes.values() if key == 'hold buffers'):,}"
+                                 for layout in layouts]]
+    return lines + table_of_columns(columns, rows)
 
 
 table.write_record = write_named
@@ -69,5 +232,36 @@ if "--note" in sys.argv:
     NOTE = sys.argv[at + 1]
     del sys.argv[at:at + 2]
 
+
+def main():
+    parser = argparse.ArgumentParser(description="Power by unit and class of one to three L4 layouts")
+    parser.add_argument("--layout", nargs=3, action="append", required=True,
+                        metavar=("LABEL", "SIGNOFF_DIR", "DEF"),
+                        help="a sign-off folder holding power/instances.tsv and report.json, and the final DEF")
+    parser.add_argument("--source", action="append", required=True,
+                        help="the run that made each layout's table, in the order of --layout")
+    parser.add_argument("--compare", action="store_true", help="two or three layouts in one table")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        count = len(arguments.layout)
+        if count != len(arguments.source):
+            raise table.Failure(f"{count} --layout against {len(arguments.source)} --source")
+        if count not in ((2, 3) if arguments.compare else (1,)):
+            raise table.Failure(f"{count} layouts {'with' if arguments.compare else 'without'} --compare")
+        LABELS[:] = [label for label, _, _ in arguments.layout]
+        layouts = [table.Layout(*values) for values in arguments.layout]
+        table.write_record(layouts, arguments.source, arguments.out)
+    except (table.Failure, OSError) as error:
+        print(f"power_table: FAIL {error}", file=sys.stderr)
+        return 1
+    for layout in layouts:
+        print(f"power_table: {layout.label} {layout.total_mw:.3f} mW over {len(layout.power)} instances, "
+              f"all classified; {layout.sram_holds[0]} hold buffers on SRAM inputs")
+    print(f"power_table: {arguments.out}")
+    return 0
+
+
 if __name__ == "__main__":
-    sys.exit(table.main())
+    sys.exit(main())

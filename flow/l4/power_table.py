@@ -127,7 +127,7 @@ def read_sizes(path):
 
 # A hold buffer counts once on each SRAM input pin (clock pins aside) whose
 # chain of buffers and delay cells it sits on, walking back from the pin
-# until a driver is neither, which is the rule of make l4-clock-levels.
+# until a driver is neither, the rule of the counts in runs/l4_clock.rst.
 CHAIN = re.compile(r"^sg13g2_(buf|dlygate)")
 HOLD = re.compile(r"^hold")
 
@@ -203,7 +203,7 @@ def tree_area_section(layouts):
 
     lines += [table.wrap("Hold buffers on SRAM inputs are listed in the following table. A hold buffer is "
                          "counted once on each SRAM data, address or control pin on whose chain of buffers "
-                         "and delay cells it sits, as make l4-clock-levels counts them. The number of "
+                         "and delay cells it sits, as in the clock record (runs/l4_clock.rst). The number of "
                          "distinct cells is given as well."), ""]
     columns = ["Hold buffers"] + [layout.label for layout in layouts]
     counted = [sram_hold_buffers(layout) for layout in layouts]

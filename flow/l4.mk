@@ -45,7 +45,7 @@ $(eval $(call l4_stage,4_groute,flow/groute.tcl,3_place))
 $(eval $(call l4_stage,5_1_cts,flow/l4/cts.tcl,3_place))
 $(eval $(call l4_stage,5_cts,flow/repair.tcl,5_1_cts))
 $(eval $(call l4_stage,6_1_groute,flow/route_global.tcl,5_cts))
-$(eval $(call l4_stage,6_route,flow/route.tcl,6_1_groute))
+$(eval $(call l4_stage,6_route,flow/l4/route.tcl,6_1_groute,flow/route.tcl))
 $(eval $(call l4_stage,final,flow/finish.tcl,6_route))
 
 $(L4_FLOW)/final.gds: $(L4_FLOW)/final.odb flow/gds.py
@@ -75,7 +75,7 @@ l4-groute: $(L4_FLOW)/overflow_rows.txt
 	@cat $(L4_FLOW)/overflow_rows.txt
 
 l4-cts: $(L4_FLOW)/5_cts.odb
-	@grep -h "^port buffers\|^reset tree\|^scan enable\|^gates\|^sinks\|^entry\|^top level\|^below the taps\|^arm\|^SRAM taps\|^port registers\|^fanout\|^clock tree" $(L4_FLOW)/cts.log
+	@grep -h "^port buffers\|^gates\|^reset tree\|^scan enable\|^clock tree\|^SRAM taps\|^port registers\|^fanout\|^test enables" $(L4_FLOW)/cts.log
 	@grep -h -m1 "^stage" $(L4_FLOW)/repair.log
 	@grep -h "^tree \|^legal " $(L4_FLOW)/repair.log
 	@grep -h -A6 "^utilization" $(L4_FLOW)/repair.log
@@ -100,17 +100,24 @@ l4-clock: $(L4_FLOW)/clock_report.txt
 	@cat $<
 	@python3 flow/l4/clock_pending.py --report $< --pending signoff/pending
 
-# Clock figures level by level: entry, top level, taps and their
-# registers, SRAM leads and hold buffers on SRAM inputs, with estimated
-# wires after the tree and its repair (5_cts) and with extracted wires on the routed layout
-l4-clock-levels: $(L4_FLOW)/final.odb flow/l4/clock_levels.tcl
-	@CLOCK_LEVELS_STAGE=5_cts $(L4_ENV) $(PNR) flow/l4/clock_levels.tcl > $(L4_FLOW)/clock_levels_5_cts.log 2>&1 \
-	    || { tail -20 $(L4_FLOW)/clock_levels_5_cts.log; exit 1; }
-	@$(L4_ENV) $(PNR) flow/l4/clock_levels.tcl > $(L4_FLOW)/clock_levels_final.log 2>&1 \
-	    || { tail -20 $(L4_FLOW)/clock_levels_final.log; exit 1; }
-	@cat $(L4_FLOW)/clock_levels_5_cts.txt $(L4_FLOW)/clock_levels_final.txt
+# The core clock register by register: earliest and latest registers
+# with their gate, leaf buffer and level, figures by gate, leaf cell and
+# level, each routed beside its tree-stage estimate (5_cts)
+l4-clock-sinks: $(L4_FLOW)/final.odb flow/l4/clock_sinks.tcl
+	@CLOCK_SINKS_STAGE=5_cts $(L4_ENV) $(PNR) flow/l4/clock_sinks.tcl > $(L4_FLOW)/clock_sinks_5_cts.log 2>&1 \
+	    || { tail -20 $(L4_FLOW)/clock_sinks_5_cts.log; exit 1; }
+	@$(L4_ENV) $(PNR) flow/l4/clock_sinks.tcl > $(L4_FLOW)/clock_sinks_final.log 2>&1 \
+	    || { tail -20 $(L4_FLOW)/clock_sinks_final.log; exit 1; }
+	@grep -v "^\[\|^read \|^generated-by\|^wrote " $(L4_FLOW)/clock_sinks_final.log
 
-.PHONY: l4-floorplan l4-place l4-groute l4-cts l4-route l4-final l4-gds l4-clock l4-clock-levels
+# Cells on each result and interrupt path to its pin, the hold cells among
+# them, and the clock-to-output into 20 fF at the slow and fast corners
+l4-port-paths: $(L4_FLOW)/final.odb flow/l4/port_paths.tcl
+	@$(L4_ENV) $(PNR) flow/l4/port_paths.tcl > $(L4_FLOW)/port_paths.log 2>&1 \
+	    || { tail -20 $(L4_FLOW)/port_paths.log; exit 1; }
+	@grep -v "^\[\|^read \|^generated-by" $(L4_FLOW)/port_paths.log
+
+.PHONY: l4-floorplan l4-place l4-groute l4-cts l4-route l4-final l4-gds l4-clock l4-clock-sinks l4-port-paths
 
 # ------------------------------------------------------------------
 # Floorplan figures, overflow by row and pictures

@@ -69,6 +69,13 @@ set window_box             {792.0 878.4 820.8 907.2}
 # capacitance.
 set route_setup_margin     0.65
 
+# Leaf buffers of the routed tree whose registers lead the latest by more
+# than clock_leaf_window take a smaller cell from clock_leaf_cells. The
+# window keeps 0.04 ns of the 0.20 ns skew target for the gap between
+# the route's own extraction and the reports after it.
+set clock_leaf_window      0.16
+set clock_leaf_cells       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # ------------------------------------------------------------------
 # Routed layout
 # ------------------------------------------------------------------
@@ -88,8 +95,14 @@ set planned_cells_tolerance 0.04
 # hang on strong nets only.
 set clock_tree_cells       {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_cell        sg13g2_buf_16
+set clock_root_port        clk_core
 lset tool_options(clock_tree_synthesis) [expr {[lsearch -exact $tool_options(clock_tree_synthesis) -buf_list] + 1}] $clock_tree_cells
 lappend tool_options(clock_tree_synthesis) -root_buf $clock_root_cell
+
+# No wider spacing on the tree's upper levels: routed with it, the
+# registers far from the pin came up to 0.055 ns earlier against their
+# estimate than those near it, which the tree builder cannot balance.
+lappend tool_options(clock_tree_synthesis) -apply_ndr none
 
 # Targets of the routed tree at the slow corner, over register clock pins.
 # The flops that launch the result and interrupt outputs keep A0's
@@ -100,57 +113,46 @@ set port_flop_ports        {res_* irq}
 set port_flop_clock        clk_core
 set port_flop_insertion    1.788
 
-# Latency at placement that the port-register branch aims at, and the
-# most it may lead the registers' mean: sign-off holds registers on port
-# paths within 0.5 ns of the mean, and a lead of 0.25 ns read 0.49 ns
-# there. Groups of the branch span at most port_flop_span (width plus
-# height).
-set port_flop_target       1.80
-set port_flop_max_lead     0.15
+# The result and interrupt registers are clocked at about the registers'
+# mean: the outputs' minimum delay of 0.0 ns is counted from that mean,
+# so a register that leads it needs as much path to its pin at the fast
+# corner (in release 1.4 a lead of about 0.06 ns put delay cells on all
+# 34 paths). Where the tree builder leaves them off the mean by
+# more than port_flop_tolerance, a branch of buffers of port_flop_cell
+# takes them, in groups that span at most port_flop_span (width plus
+# height, um).
+set port_flop_lead         0.0
+set port_flop_tolerance    0.05
 set port_flop_cell         sg13g2_buf_8
 set port_flop_span         300.0
+
+# The branch buffer's sizes, and the delay buffers that may go ahead of
+# it where the nearest tree net is a level too early
+set port_flop_sizes        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set port_delay_cell        sg13g2_buf_2
+set port_delay_limit       4
+
+# Hung buffers (SRAM leads, port registers) stand this share of the way
+# from their net's driver to their loads
+set clock_hang_share       0.2
 
 # A0's released layout holds its SRAM leads within 0.595 to 0.947 ns.
 set sram_lead_tolerance    0.25
 
+# lane 3's bank_a (bank6, by the clock pin) lies 990 um from the nearest
+# net of the tree early enough for its lead, since the tree's early
+# levels run from the die's centre
+set sram_tap_reach         1000.0
+
+# Each SRAM branch starts with this buffer at its tap. Its input loads
+# the tree about as much as two registers do; a buf_2 there drove the
+# sized buffer too slowly for the banks farthest from early nets.
+set sram_tap_cell          sg13g2_buf_4
+
+# A branch still early after sizing gets up to sram_delay_limit of these
+set sram_delay_cell        sg13g2_buf_2
+set sram_delay_limit       4
+
 # A clock gate drives registers of one region only: one whose registers
 # spread wider than this (width plus height of their box, um) is split
 set gate_span_limit        600.0
-
-# ------------------------------------------------------------------
-# Clock tree levels
-# ------------------------------------------------------------------
-
-# Entry: the pin drives a wide Metal4/Metal5 trunk to the root at the
-# registers' centre, with a buffer every clock_trunk_step um. The trunk
-# of about 1,310 um needs none: a buffer halfway made the root 0.11 ns
-# later at placement.
-set clock_root_port        clk_core
-set clock_trunk_cell       sg13g2_buf_16
-set clock_trunk_step       1500.0
-
-# Top level: two levels of halves of equal register count, four taps.
-# Eight taps, in three levels of two or in two of four and two, came
-# 0.15 to 0.18 ns later at placement.
-set clock_top_cell         sg13g2_buf_16
-set clock_top_fanouts      {2 2}
-
-# Arm matching: tap sizes, and delay buffers where sizing is not enough
-set clock_match_cells      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set clock_delay_cell       sg13g2_buf_4
-set clock_match_tolerance  0.03
-
-# Hung branches (SRAM leads, port registers): the buffer's place as a
-# share of the way from the net's driver to its loads, how far a net may
-# lie from the macro, and how much earlier a branch on a net of the top
-# level came out of routing than its estimate (0.19 to 0.28 ns, lane 2's
-# banks in three layouts)
-set clock_hang_share       0.2
-set sram_arm_reach         900.0
-set clock_arm_offset       0.22
-
-# Cells of the trees below the taps: a buffer on a net of at most
-# clock_small_span um (width plus height) takes the smaller cell
-set clock_large_cell       sg13g2_buf_16
-set clock_small_cell       sg13g2_buf_8
-set clock_small_span       100.0

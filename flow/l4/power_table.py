@@ -16,10 +16,13 @@ spec = importlib.util.spec_from_file_location("power_table", os.path.join(HERE, 
 table = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(table)
 
-# L4's tree adds the early branch of the port registers (port_clock_N,
-# port_clock_root), and its trunk, top level and arm delay buffers
+# L4's trees add the branch of the port registers (port_clock_N,
+# port_clock_root, port_clock_delay_N), the SRAM branches' tap and delay
+# buffers (sram_tap_N, sram_delay_N), and, in release 1.4's layout, the
+# trunk, top level and arm delay buffers
 table.CLOCK_NAMES = re.compile(table.CLOCK_NAMES.pattern.replace(
-    "^(", "^(port_clock_|clock_root|clock_trunk_|clock_top_|clock_delay_|", 1))
+    "^(", "^(port_clock_|sram_tap_|sram_delay_|clock_root|clock_trunk_|clock_top_|clock_delay_|", 1))
+table.SRAM_LEAD = re.compile(r"^sram_(clock|tap|delay)_")
 
 # The netlist that the clocks were traced on, kept for the SRAM inputs
 trace_clocks = table.trace_clocks

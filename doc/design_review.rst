@@ -378,17 +378,20 @@ L1     The first sign-off read 34.70 mW, so the four       pass
        enables caught held open); the recorded sign-off
        reads 33.46 mW against the goal of 36.0 mW
        (``runs/l4_power.rst``, ``runs/power_l4.rst``)
-L2     The port budgets pass in sign-off, with at least    open
-       +1.219 ns of output slack at the slow corner, and
-       sign-off's port register skew reads 0.158 ns
-       against 0.5 ns. The result and interrupt flops are
-       clocked at 1.801 to 1.823 ns, over A0's 1.788 ns
-       (``l4_port_flop_insertion``, ``signoff/pending``)
+L2     The port budgets pass in sign-off at afca03a, and   pass
+       its port register skew reads 0.066 ns against
+       0.5 ns. The result and interrupt flops are
+       clocked at 1.717 to 1.767 ns, at about the
+       register mean of 1.755 ns and within A0's
+       1.788 ns (``make l4-clock`` on the layout of
+       4d500f0), so ``l4_port_flop_insertion`` left
+       ``signoff/pending``
 L3     The fix holds: skew and insertion are measured      pass
        over register clock pins, and the SRAM leads,
        0.623 to 0.942 ns, keep their band of 0.80 +- 0.25
        ns. The skew target itself, 0.277 ns against 0.20
-       ns, stays open as ``l4_clock_skew``
+       ns at e9e4663, is met at 0.192 ns on the layout of
+       4d500f0, with leads of 0.741 to 0.920 ns
 L4     No stage was needed: the spectra paths keep at      pass
        least 3.99 ns of slack at the first placement and
        4.06 ns on a later one, sign-off's setup holds
@@ -403,10 +406,10 @@ L5     Six arrangements judged at global route, with 200,  pass
        (``runs/l4_floorplan.rst``)
 =====  ==================================================  ========
 
-L2 stays open with the clock tree's mean. With a routed register mean of
-1.941 ns the early branch may lead by at most 0.15 ns before sign-off's
-port register skew is at risk (case C3 below), so its registers land at
-about 1.79 to 1.82 ns.
+L2 was open at e9e4663, whose routed register mean of 1.941 ns left the
+port registers at 1.801 to 1.823 ns. The tree from the pin (section 6)
+brought the mean to 1.755 ns, so the port registers meet 1.788 ns at the
+mean without a branch of their own.
 
 5. L4 clock structure
 =====================
@@ -424,9 +427,9 @@ runs named in the following table.
 +=====+========================================+==========+====================================+====================+
 | C1  | Row N1 blocks Metal1 to Metal4 at the  | High     | ``clk_core`` in N1's east gap      | ``make l4-check``, |
 |     | middle of the north edge (``spec3``)   |          | between ``spec3`` and ``bank6``,   | entry figures of   |
-|     | and Metal5 runs east-west, so a pin    |          | in line with the N2 corridor and   | ``make             |
-|     | there cannot be reached and a          |          | the capture rows' gap; trunk on    | l4-clock-levels``  |
-|     | north-south trunk cannot be drawn on   |          | Metal4 and Metal5; its saving      |                    |
+|     | and Metal5 runs east-west, so a pin    |          | in line with the N2 corridor and   | release 1.4's      |
+|     | there cannot be reached and a          |          | the capture rows' gap; trunk on    | ``make             |
+|     | north-south trunk cannot be drawn on   |          | Metal4 and Metal5; its saving      | l4-clock-levels``  |
 |     | Metal5.                                |          | estimated again.                   |                    |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
 | C2  | SRAM lead buffers hung on the nets     | High     | The SRAM branches belong to the    | Arm spread after   |
@@ -459,30 +462,40 @@ runs named in the following table.
 
 The results on the layout signed off at commit e9e4663, and of the gate
 split of ``l4/15_clock_gate_split.patch`` at commit f1df901, are listed
-in the following table.
+in the following table. C1 and C3 are brought up to the layout of
+4d500f0, signed off at afca03a.
 
 =====  ==================================================  ========
 Case   Result                                              Status
 =====  ==================================================  ========
 C1     ``clk_core`` stands on Metal2 at x 1,632.0 um in    pass
-       the gap, and ``make l4-check`` passes (it failed
-       with ``astray: clk_core`` on the placement of
-       ce8c37b). The trunk of about 1,310 um needs no
-       repeater, and the root output reads 0.421 ns
-       after the tree and 0.365 ns routed
+       the gap. ``make l4-check`` holds every pin side by
+       L4's own rule since 7d88c24 and a779c22, with
+       ``clk_core`` within the gap between ``spec3`` and
+       ``bank6``, and passes all 15 verdicts with no FAIL
+       line on the layout of 4d500f0. Until then it ran
+       A0's check first and overruled A0's pin-side
+       verdict on ``clk_core``. With the pin at release
+       1.3's place it fails with ``misplaced: clk_core``
+       and ``astray: clk_core``
+       (``runs/l4_pin_check.rst``).
+       Release 1.4's trunk of about 1,310 um needed no
+       repeater, and its root output read 0.421 ns after
+       the tree and 0.365 ns routed. The tree from the
+       pin has no trunk
 C2     The arms lie within 0.054 ns of each other after    pass
        the SRAM taps and 0.045 ns routed, and the SRAM
        leads, 0.623 to 0.942 ns, keep their band. The
        layout holds 678 hold buffers on SRAM inputs
        against 570 in release 1.3, 272 of them on lane
        2's banks
-C3     The branch keeps its lead of at most 0.15 ns, with  open
-       the 34 registers within 0.022 ns, and sign-off's
-       port register skew reads 0.158 ns. The routed
-       mean, 1.941 ns, is above the 1.94 ns that the case
-       names, so the latest register reads 1.823 ns and
-       1.788 ns is not reached
-       (``l4_port_flop_insertion``)
+C3     The port registers are clocked at 1.717 to 1.767    pass
+       ns, at about the routed mean of 1.755 ns and
+       within 1.788 ns (``make l4-clock`` on the layout
+       of 4d500f0), and sign-off's port register skew
+       reads 0.066 ns at afca03a (0.158 ns at e9e4663,
+       where a mean of 1.941 ns left the latest at
+       1.823 ns)
 C4     Every gate is in the RTL before the scan-enable     pass
        tree is built. Sign-off's electrical check passes
        (19 of 19), and ``make l4-scan-flush`` traces and
@@ -502,3 +515,122 @@ verdict. The span rule stays partly met because the remaining wide gates
 each drive one register whose bits the placer spreads along their path,
 or feed all four clusters of the correlator's offsets, and no group from
 the RTL's structure shortens them.
+
+6. L4 clock tree from the pin
+=============================
+
+The clock tree from the pin (the tree builder over the whole die from
+``clk_core``'s pin, the gate split kept only if its figures favour it,
+port registers judged at the pins, and the remaining spread closed at
+its causes) was reviewed before it was built by two reviewers, each on
+their own, with the requirements, the plan's sections on L4, L4's clock
+records, its pending rows, limits and scripts, the port constraints and
+the integration notes. The cases D1 to D7 of that review were fixed in
+the plan and then covered by the checks and runs named in the following
+table.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| ID  | Failing case                           | Severity | Fix                                | Covered by         |
++=====+========================================+==========+====================================+====================+
+| D1  | The port target can be met while the   | High     | The port registers are judged at   | ``make             |
+|     | outputs leave later: port registers    |          | the pins, at about the register    | l4-port-paths``,   |
+|     | that lead the mean draw hold delay     |          | mean, with no delay cell beyond    | ``make l4-clock``  |
+|     | cells on the output paths (34 of 34 at |          | release 1.3's two and              |                    |
+|     | e9e4663, clock-to-output up to 3.525   |          | clock-to-output no later than      |                    |
+|     | ns).                                   |          | 3.152 ns.                          |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| D2  | The port stage could only hang the     | High     | The port stage moves the branch    | ``make l4-clock``, |
+|     | branch on earlier nets, so registers   |          | later as well as earlier, steered  | sign-off's port    |
+|     | already ahead of the mean could not be |          | by the earliest and the latest     | register check     |
+|     | made later.                            |          | port register.                     |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| D3  | The gate split was kept although it    | High     | Both netlists are laid out as      | Attempts table     |
+|     | cost the first tree from the pin 0.076 |          | attempts and the better one is     | with both          |
+|     | ns of mean.                            |          | kept.                              | netlists, the      |
+|     |                                        |          |                                    | split's checks     |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| D4  | The scan-enable tree was built before  | Medium   | Gates move before the reset and    | Electrical check   |
+|     | the gates moved, leaving test-enable   |          | scan-enable trees are built;       | of sign-off,       |
+|     | leaves behind them.                    |          | test-enable slew and capacitance   | ``make             |
+|     |                                        |          | are read after the tree stage.     | l4-scan-flush``    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| D5  | The mean's ceiling is set by the ports | High     | The budget takes these ceilings,   | ``make l4-clock``, |
+|     | (about 1.79 ns with no delay cell) and |          | the port registers lead by at most | sign-off's port    |
+|     | the SRAM band, not by 2.0 ns.          |          | 0.15 ns, and sign-off's port       | register check     |
+|     |                                        |          | register figure, input side        |                    |
+|     |                                        |          | included, is read first.           |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| D6  | A wider rule on the upper levels       | High     | The rule is a trial, decided       | Attempts with and  |
+|     | brings back the routing offset that    |          | before the SRAM taps are hung and  | without the rule,  |
+|     | the tree builder cannot balance.       |          | kept only if its routed figures    | routed against     |
+|     |                                        |          | are no worse.                      | estimate by        |
+|     |                                        |          |                                    | distance           |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| D7  | Editing                                | High     | Patch 15 stays as released; a      | Release checks of  |
+|     | ``l4/15_clock_gate_split.patch`` to    |          | regrouping is a new, separately    | release 1.4, the   |
+|     | regroup would leave release 1.4        |          | named patch and a new baseline     | split's checks     |
+|     | unbuildable.                           |          | attempt.                           |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+
+The results on the layout of 4d500f0, signed off at afca03a, and of the
+attempts of ``runs/l4_clock.rst`` section 10, are listed in the
+following table.
+
+=====  ==================================================  ========
+Case   Result                                              Status
+=====  ==================================================  ========
+D1     No hold cell on the 34 output paths and the latest  pass
+       clock-to-output at 3.001 ns slow (``make
+       l4-port-paths`` at 4d500f0), against 3.525 ns at
+       e9e4663 and 3.152 ns in release 1.3. The 70 nets
+       from register to pin are kept from hold repair,
+       and the registers read 1.717 to 1.767 ns at a mean
+       of 1.755 ns
+D2     The port stage moves the branch both ways from      pass
+       attempt s2 on. In the released layout it builds no
+       branch, because the tree stage puts the 34
+       registers at 1.86 to 1.89 ns against a mean of
+       1.878 ns. Sign-off's port register skew reads
+       0.066 ns at afca03a
+D3     Both netlists were laid out with five of the        pass
+       attempts' scripts (``runs/l4_clock.rst`` section
+       10). At the released script the split gives 0.192
+       against 0.250 ns of skew, 1.755 against 1.824 ns
+       of mean and 1.767 against 1.794 ns at the latest
+       port register, so it is kept. ``make l4-compare``
+       passes 13 of 13 runs, ``make l4-gate-open``
+       catches 26 of 26 enables, ``make l4-xcheck`` finds
+       no unknown, and ``make l4-eq-place`` and ``make
+       l4-eq`` give EQUIVALENT
+D4     The tree stage reads 287 gate pins on 248           pass
+       scan-enable nets, slew at most 0.129 ns and
+       capacitance at most 0.0362 pF. Sign-off's
+       electrical check passes 19 of 19 at afca03a, and
+       ``make l4-scan-flush`` flushes 9 chains with 0
+       mismatches
+D5     The routed mean is 1.755 ns, under the 1.79 ns      pass
+       that outputs without delay cells allow. The
+       earliest port register leads it by 0.038 ns,
+       sign-off's port register skew over 182 registers,
+       input side included, reads 0.066 ns, and the SRAM
+       leads are 0.741 to 0.920 ns
+D6     The rule was dropped at attempt s3, which took the  pass
+       skew from 0.276 to 0.268 ns and setup from +0.655
+       to +0.821 ns. Routed arrivals gain more with
+       distance from the pin with the rule (0.109 to
+       0.163 ns) and without it (0.099 to 0.177 ns), so
+       the offset has another cause, which the leaf step
+       after routing now takes up
+D7     ``l4/`` has not changed since release 1.4 (no       pass
+       difference from bb5d7a7 at 7397d1f), and no
+       regrouping was made. 35 of 287 gates still span
+       over 600 um, and the latest registers sit behind
+       ``u_write_gate_mid0_low`` (598 um). The release
+       checks were not run for this change
+=====  ==================================================  ========
+
+The split's RTL and the sign-off report of afca03a also give 99.62% of
+lines and 98.50% of branches covered, and 28 of 30 mutants caught (17 of
+20 in control), with survivors 10, 21, 99, 102 and 104. D7 is a pass on
+the unchanged patch alone, because no regrouping was needed to meet the
+targets.

@@ -653,15 +653,17 @@ fewer cycles than in B0 (*RSCP Engine Specification*, section 15). L4 is
 not a drop-in for A0, A1 or B0. Its outline and pin positions are its own,
 while every pin keeps its name, edge and layer.
 
-L4 gives SIGNOFF PASS on the layout of commit ``e9e4663`` (``make
-l4-signoff-command`` with ``--record``, 29 checks, excerpt in
-``runs/signoff_l4.txt``). That layout replaces the one of release 1.3
-(commit ``ce8c37b``) with a new clock structure and a new place of
-``clk_core`` (section 11.9). Its clock tree still misses two targets,
-which are listed as open (section 11.5). The view figures below come from
-``make views-l4`` at commit ``c2c81d0`` on that layout (``final.odb``
-with SHA-256 ``759ce703...``), and the clock figures from ``make
-l4-clock`` on the same layout.
+L4's layout is built by ``make l4-final`` with the scripts of commit
+``4d500f0`` and gives SIGNOFF PASS at commit ``afca03a`` (``signoff run
+signoff/rscp_l4.toml --record``, 29 checks, excerpt in
+``runs/signoff_l4.txt``). It replaces the layout of release 1.4 (commit
+``e9e4663``) with a clock tree built from the pin by the tree builder over
+the whole die (section 11.9), and its tree meets every target of section
+11.5. The view figures below come from ``make views-l4`` at commit
+``7397d1f`` on that layout (``final.odb`` with SHA-256 ``52886f86...``),
+and the clock and output-path figures from ``make l4-clock`` and ``make
+l4-port-paths`` on the same layout, run with ``make l4-final`` at
+``4d500f0`` (their scripts are unchanged since).
 
 11.1 Outline and pins
 ---------------------
@@ -690,7 +692,9 @@ between x 10.08 and 196.80 um, with ``clk_fabric`` at x 36.96 um and
 centred at x 1,632.00 um, with its rectangle from x 1,631.90 to 1,632.10
 um and y 1,783.44 to 1,784.16 um. It lies in the gap of about 83 um
 between the SRAM macros ``spec3`` and ``bank6`` of the north macro row,
-through which the block's clock trunk runs south. The chip takes every
+and the block's clock tree is built from it. The floorplan script and
+pin settings are those of release 1.4, and the edge summary and the
+clock and reset pins above read as in release 1.4. The chip takes every
 pin's layer and rectangle from ``rscp.lef``, which the view check holds
 to the routed DEF to a nanometre.
 
@@ -733,15 +737,16 @@ describes for B0.
 in ``build/l4/flow`` into ``build/l4/views``, with ``MANIFEST.txt``.
 There is no ``spare_usage.rst``, since L4 uses none of its 2,475 spare
 cells (225 groups). The files are written by A0's view scripts with L4's
-settings, corner by corner as in section 2.2, and the window is cut out
-of the written abstract by B0's script as in section 10.2. On the layout
-above it cut 5 Metal4, 2 Metal5 and 1 TopMetal1 rectangles into 12, 6
-and 4 pieces. The variable ``L4_VIEWS_SOURCE`` names another layout
-folder. The target reads the layout as it stands and never builds it. It
-stops when a file of the layout is missing, when ``final.gds`` or
-``final.def`` is older than ``final.odb``, when a settings file or
-constraint differs from the one that the layout's stamp ``final.sha``
-names, or when the layout changed while the views were written.
+settings, each corner's timing model and parasitics in a session of its
+own as in section 2.2, and the window is cut out of the written abstract
+by B0's script as in section 10.2. On the layout above it cut 4 Metal4,
+5 Metal5 and 1 TopMetal1 rectangles into 10, 12 and 4 pieces. The
+variable ``L4_VIEWS_SOURCE`` names another layout folder. The target
+reads the layout as it stands and never builds it. It stops when a file
+of the layout is missing, when ``final.gds`` or ``final.def`` is older
+than ``final.odb``, when a settings file or constraint differs from the
+one that the layout's stamp ``final.sha`` names, or when the layout
+changed while the views were written.
 
 The checks are listed in the following table. The drop-in check of B0
 does not apply, because L4 replaces no released block, and the pin check
@@ -773,9 +778,9 @@ Pins and outline                outline equal to the routed DEF's die at origin 
 and read the GDS of the views and the DEF of their layout. Otherwise it
 says nothing about sign-off.
 
-Every check passed in ``make views-l4`` at commit ``c2c81d0``, 59 of 59:
+Every check passed in ``make views-l4`` at commit ``7397d1f``, 59 of 59:
 44 of A0's view check, 10 of the window check and 5 of the pin check.
-The manifest names the sign-off run of commit ``e9e4663``. The run
+The manifest names the sign-off run of commit ``afca03a``. The run
 record *Hand-off views of L4* gives the bad inputs on which each check
 was seen to fail.
 
@@ -784,41 +789,43 @@ was seen to fail.
 
 The clocks, resets and port drivers of section 5 hold for L4. The
 insertion delay and skew of L4's tree are listed in the following table,
-from the project's clock report (``make l4-clock``), over register clock
-pins. The report times the slow and fast corners.
+from the project's clock report (``make l4-clock`` on the layout of
+``4d500f0``'s scripts), over register clock pins. The report times the
+slow and fast corners.
 
 ==============  ======  ========  ==============  ========================
 Clock           Corner  Register  Insertion (ns)  Skew (ns)
                         pins      mean, range
 ==============  ======  ========  ==============  ========================
-``clk_core``    slow    10,613    1.941, 1.811    0.277
-                                  to 2.088
-``clk_core``    fast    10,613    0.846, 0.799    0.112
-                                  to 0.911
-``clk_fabric``  slow    112       0.891, 0.836    0.076
-                                  to 0.912
-``clk_fabric``  fast    112       0.408, 0.380    0.047
-                                  to 0.427
+``clk_core``    slow    10,613    1.755, 1.656    0.192
+                                  to 1.847
+``clk_core``    fast    10,613    0.767, 0.733    0.083
+                                  to 0.817
+``clk_fabric``  slow    112       0.853, 0.790    0.082
+                                  to 0.872
+``clk_fabric``  fast    112       0.380, 0.346    0.051
+                                  to 0.398
 ==============  ======  ========  ==============  ========================
 
-Sign-off reads the mean arrival over all clock pins at 2.079, 1.351 and
-0.933 ns for ``clk_core`` and 0.950, 0.627 and 0.435 ns for
-``clk_fabric`` at the slow, typical and fast corners, with spreads of
-0.340, 0.229 and 0.192 ns and of 0.082, 0.063 and 0.048 ns. The
-registers at the ports lie within 0.158 ns of the mean arrival of their
-clock, against sign-off's limit of 0.5 ns. The clock slew at the typical
-corner is at most 48 ps.
+The sign-off run of commit ``afca03a`` reads the mean arrival over all
+clock pins at 1.867, 1.193 and 0.806 ns for ``clk_core`` and 0.893,
+0.582 and 0.400 ns for ``clk_fabric`` at the slow, typical and fast
+corners, with spreads of 0.176, 0.123 and 0.097 ns and of 0.078, 0.062
+and 0.048 ns (from its timing tables). The registers at the ports lie
+within 0.066 ns of the mean arrival of their clock at the slow corner,
+against sign-off's limit of 0.5 ns. The clock slew at the typical corner
+is at most 62 ps.
 
-The 34 flops that launch ``res_*`` and ``irq`` see 1.801 to 1.823 ns at
-the slow corner (0.778 to 0.788 ns fast), on one branch of the tree that
-leads the registers' mean by about 0.13 ns. The 24 SRAM clock pins lead
-the mean register arrival by 0.623 to 0.942 ns there, within their
-planned 0.80 +- 0.25 ns. The mean ``clk_core`` insertion now meets its
-target of at most 2.0 ns. Two targets of the tree are missed and listed
-as open in ``signoff/pending``: the skew of at most 0.20 ns and A0's
-1.788 ns at the result and interrupt flops. The chip balances its clocks
-with L4's own figures, since L4's tree is longer than A0's and B0's
-(sections 5 and 10.5).
+The 34 flops that launch ``res_*`` and ``irq`` see 1.717 to 1.767 ns at
+the slow corner (0.737 to 0.760 ns fast), about at the registers' mean,
+since the tree script leaves them there unless they are off it by more
+than 0.05 ns. The 24 SRAM clock pins lead the mean register arrival by
+0.741 to 0.920 ns there, within their planned 0.80 +- 0.25 ns. The tree
+meets its four targets: a mean ``clk_core`` insertion of at most 2.0 ns,
+a skew of at most 0.20 ns, A0's 1.788 ns at the result and interrupt
+flops, and the SRAM lead. None of them is open in ``signoff/pending``.
+The chip balances its clocks with L4's own figures, since L4's tree is
+still longer than A0's and B0's (sections 5 and 10.5).
 
 11.6 Port budgets, slack and clock-to-output
 --------------------------------------------
@@ -826,74 +833,84 @@ with L4's own figures, since L4's tree is longer than A0's and B0's
 The port budgets of section 6 hold for L4, since its constraints are
 written from the same sources. The written constraints name their own
 register clock pins as the reference of the port delays,
-``u_estimator.g_lane[1].u_lane.wr_re_a[12]$_DFF_P_/CLK`` for
-``clk_core`` and ``u_ahb.req_addr[5]$_DFFE_PP_/CLK`` for ``clk_fabric``,
-so L4 must be timed with its own files. The slack of both modes in the
-sign-off run is listed in the following table, in ns, setup and hold.
+``u_capture.cap_dw0.rdata_high[15]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_ahb.req_wdata[22]$_DFFE_PP_/CLK`` for ``clk_fabric``, so L4 must be
+timed with its own files. The slack of both modes in the sign-off run of
+commit ``afca03a`` is listed in the following table, in ns, setup and
+hold.
 
 =================  ================  =================
 Corner             ``func``          ``shift``
 =================  ================  =================
-slow_1p08V_125C    +0.892, +0.211    +26.933, +0.211
-typ_1p20V_25C      +1.737, +0.173    +28.092, +0.173
-fast_1p32V_m40C    +2.175, +0.093    +28.726, +0.093
+slow_1p08V_125C    +0.677, +0.291    +27.475, +0.291
+typ_1p20V_25C      +1.786, +0.191    +28.387, +0.191
+fast_1p32V_m40C    +2.203, +0.107    +28.896, +0.107
 =================  ================  =================
 
-The least output slack of ``res_*`` and ``irq`` in sign-off is +1.219 ns
-at the slow corner, on ``irq``.
+The least output slack of ``res_*`` and ``irq`` in that run is +1.806 ns
+for setup at the slow corner, on ``irq``, and +0.130 ns for hold at the
+fast corner, on ``res_data[20]``.
 
 The clock-to-output of L4's timing models at 20 fF and the least input
-slew is listed in the following table, in ns, from the timing models of
-``make views-l4`` at commit ``c2c81d0``, beside A0's from section 6. Each
+slew is listed in the following table, in ns at the slow, typical and
+fast corners, as the view check reads it. The new figures come from the
+timing models of ``make views-l4`` at commit ``7397d1f``, those of
+release 1.4 from ``make views-l4`` at commit ``c2c81d0`` on the layout
+of ``e9e4663``, those of release 1.3 from ``make views-l4`` at commit
+``bf9c8f6`` on the layout of ``ce8c37b``, and A0's from section 6. Each
 figure counts from the clock pin, so it holds the insertion delay of the
-launching flop. At the slow corner the outputs of the table come 0.31 to
-0.92 ns later than A0's, most of all ``res_data[0]`` and
-``ahb_hrdata[0]``.
+launching flop.
 
-=================  =======================  =======================
-Output             L4 slow, typ, fast       A0 slow, typ, fast
-=================  =======================  =======================
-``res_valid``      3.104, 1.933, 1.278      2.484, 1.537, 1.006
-``res_data[0]``    3.236, 2.017, 1.331      2.317, 1.441, 0.950
-``irq``            3.525, 2.156, 1.388      3.068, 1.876, 1.204
-``ahb_hreadyout``  1.535, 0.970, 0.648      1.015, 0.633, 0.419
-``ahb_hrdata[0]``  1.851, 1.163, 0.772      0.931, 0.582, 0.386
-``scan_out[8]``    1.756, 1.120, 0.761      1.449, 0.937, 0.641
-=================  =======================  =======================
+=================  ===================  ===================  ===================  ===================
+Output             L4, ``4d500f0``      Release 1.4          Release 1.3          A0
+=================  ===================  ===================  ===================  ===================
+``res_valid``      2.313, 1.432, 0.936  3.104, 1.933, 1.278  2.983, 1.858, 1.225  2.484, 1.537, 1.006
+``res_data[0]``    2.321, 1.434, 0.935  3.236, 2.017, 1.331  3.011, 1.873, 1.232  2.317, 1.441, 0.950
+``irq``            2.841, 1.728, 1.101  3.525, 2.156, 1.388  3.152, 1.938, 1.257  3.068, 1.876, 1.204
+``ahb_hreadyout``  1.494, 0.934, 0.614  1.535, 0.970, 0.648  1.383, 0.859, 0.558  1.015, 0.633, 0.419
+``ahb_hrdata[0]``  1.845, 1.152, 0.759  1.851, 1.163, 0.772  2.027, 1.245, 0.799  0.931, 0.582, 0.386
+``scan_out[8]``    1.771, 1.124, 0.759  1.756, 1.120, 0.761  1.871, 1.174, 0.776  1.449, 0.937, 0.641
+=================  ===================  ===================  ===================  ===================
 
-The range over all 34 outputs of ``res_*`` and ``irq``, on their arcs
-from ``clk_core``, is listed in the following table against release
-1.3's timing models.
+At the slow corner ``res_valid`` and ``irq`` now leave the block 0.17
+and 0.23 ns earlier than in A0 and ``res_data[0]`` 4 ps later, while the
+AHB outputs and ``scan_out[8]`` stay 0.32 to 0.91 ns later than A0's, as
+in release 1.4. The range over all 34 outputs of ``res_*`` and ``irq``,
+on their arcs from ``clk_core``, is listed in the following table from
+the same timing models.
 
-=================  ========================  ========================
-Corner             L4, e9e4663 (ns)          L4, release 1.3 (ns)
-=================  ========================  ========================
-slow_1p08V_125C    3.051 to 3.525            2.917 to 3.152
-typ_1p20V_25C      1.896 to 2.156            1.817 to 1.938
-fast_1p32V_m40C    1.250 to 1.388            1.197 to 1.257
-=================  ========================  ========================
+=================  ==================  ==================  ==================
+Corner             L4, ``4d500f0``     Release 1.4         Release 1.3
+=================  ==================  ==================  ==================
+slow_1p08V_125C    2.223 to 2.841      3.051 to 3.525      2.917 to 3.152
+typ_1p20V_25C      1.378 to 1.728      1.896 to 2.156      1.817 to 1.938
+fast_1p32V_m40C    0.904 to 1.101      1.250 to 1.388      1.197 to 1.257
+=================  ==================  ==================  ==================
 
-These outputs leave the block later than in release 1.3, by up to
-0.37 ns at the slow corner, although their registers are clocked up to
-0.55 ns earlier. Hold repair put one or two delay cells
-(``sg13g2_dlygate4sd3_1``) between each of the 34 registers and its pin,
-against 2 of the 34 paths in release 1.3, because the registers now lead
-the reference register of the output constraints, whose minimum output
-delay is 0. A timing query of the worst path to each output on the views
-of ``c2c81d0`` and of release 1.3 (routed netlist, slow parasitics and
-``rscp_func.sdc``) shows these cells.
+At the slow corner the latest of these outputs leaves 0.68 ns earlier
+than in release 1.4 and 0.31 ns earlier than in release 1.3, and the
+earliest 0.83 and 0.69 ns earlier.
+None of the 34 paths from a result or interrupt register to its pin
+carries a hold delay cell (``make l4-port-paths``: 0 hold cells, one
+``sg13g2_buf_1`` on each path), where release 1.3 had two and release 1.4
+one or two on each of the 34. Their registers are clocked about at the
+register mean, and the tree script keeps these paths from hold repair.
+``make l4-port-paths`` times the routed layout with the signed-off
+constraints, which drive ``clk_core`` through an ``sg13g2_buf_8``, so its
+latest figure, 3.001 ns at the slow corner on ``irq``, lies 0.16 to
+0.20 ns above the models', which count from the clock pin.
 
 The view sessions of the same run gave a setup and hold slack in mode
-``func`` of +0.896 and +0.157 ns at the slow corner, +1.789 and
-+0.123 ns at the typical corner and +2.218 and +0.087 ns at the fast
-corner. At the slow corner the views give 4 ps more setup slack than
-sign-off, and at the fast corner 6 ps less hold slack.
+``func`` of +0.717 and +0.269 ns at the slow corner, +1.837 and
++0.156 ns at the typical corner and +2.240 and +0.080 ns at the fast
+corner. At the slow corner the views give 40 ps more setup slack than
+sign-off, and at the fast corner 27 ps less hold slack.
 
 11.7 Power and IR drop
 ----------------------
 
-The sign-off run of commit ``e9e4663`` gave 33.46 mW at the typical
-corner on the workload, 12.57 mW of it in the clock network, against
+The sign-off run of commit ``afca03a`` gave 32.67 mW at the typical
+corner on the workload, 11.81 mW of it in the clock network, against
 B0's budget of 36.0 mW. Its static IR drop with ideal supplies on every
 TopMetal1 pin shape is listed in the following table against the 2% of
 section 7.
@@ -901,8 +918,8 @@ section 7.
 ======  ================  ================================
 Rail    Block (measured)  Left to the chip, up to the pins
 ======  ================  ================================
-VDD     0.141%, 1.69 mV   1.859%, 22.3 mV
-VSS     0.140%, 1.67 mV   1.860%, 22.3 mV
+VDD     0.146%, 1.75 mV   1.854%, 22.2 mV
+VSS     0.179%, 2.15 mV   1.821%, 21.8 mV
 ======  ================  ================================
 
 As for A0, the block's figure holds only if the chip feeds every
@@ -931,57 +948,69 @@ Monitor window             x 705.6 to 734.4 um,             x 792.0 to 820.8 um,
 Spare cells                1,859, none used                 2,475, none used
 Clock gates                as B0's RTL                      287, with the split of
                                                             specification section 15.5
-``clk_core`` insertion     1.856, 1.183, 0.799 ns           2.079, 1.351, 0.933 ns
+``clk_core`` insertion     1.856, 1.183, 0.799 ns           1.867, 1.193, 0.806 ns
 (sign-off mean)
-Power on the workload      28.79 mW                         33.46 mW
+Power on the workload      28.79 mW                         32.67 mW
 View check of the pins     drop-in against A0's abstract    against L4's routed DEF
 =========================  ===============================  ===============================
 
-11.9 Changes since release 1.3
-------------------------------
+11.9 Changes since releases 1.3 and 1.4
+---------------------------------------
 
-Release 1.3 handed over L4's layout of commit ``ce8c37b``. The layout of
-commit ``e9e4663`` builds the clock tree of ``clk_core`` in levels from a
-pin of its own (*RSCP Engine Specification*, sections 15.7 and 15.8),
-and its RTL writes the wide clock gates as several gates with the same
-enables. Function, outline, macro places, straps, keep-out, monitor
-window and every other pin are unchanged. The views and timing models
-were written again (``make views-l4`` at commit ``c2c81d0``, 59 of 59
-checks), and their manifest names the sign-off of ``e9e4663``. The items
-that the chip sees change as listed in the following table.
+Release 1.3 handed over L4's layout of commit ``ce8c37b``, and release
+1.4 the layout of commit ``e9e4663``, whose tree of ``clk_core`` ran from
+a pin of its own through a designed trunk and two matched top levels. The
+layout of ``4d500f0``'s scripts keeps that pin and builds the whole tree
+from it with the tree builder (*RSCP Engine Specification*, sections 15.7
+and 15.8). The trunk and the designed levels are gone. The clock gates
+are placed at the centre of their registers before the reset and
+scan-enable trees are built, the result and interrupt registers stay at
+the register mean, and their paths to the pins are kept from hold
+repair. The RTL, with the gate split of release 1.4, and the function,
+outline, macro places, straps, keep-out, monitor window, spare cells and
+pin places, ``clk_core`` at x 1,632.00 um among them, are unchanged since
+release 1.4. The views and the timing models were written again, one
+session per corner (``make views-l4`` at commit ``7397d1f``, 59 of 59
+checks), and their manifest names the sign-off of ``afca03a``. The items
+that the chip sees change as listed in the following table. Each
+layout's figures come from its own sign-off run, ``make l4-clock`` and
+``make views-l4``, the hold delay cells of the new layout from ``make
+l4-port-paths``, and those of the two releases from a timing query of
+their views (routed netlist, slow parasitics and ``rscp_func.sdc``).
 
-===============================  ======================  ======================
-Item                             Release 1.3 (ce8c37b)   e9e4663
-===============================  ======================  ======================
-``clk_core`` pin, Metal2         x 59.52 um              x 1,632.00 um
-``clk_fabric`` pin, Metal2       x 61.44 um              x 36.96 um
-``rst_core_n`` pin, Metal2       x 68.64 um              x 12.00 um
-``clk_core`` mean, slow          2.338 ns                1.941 ns
-``clk_core`` skew, slow          0.412 ns                0.277 ns
-``clk_core`` sign-off mean,      2.513, 1.609,           2.079, 1.351,
-slow, typ, fast                  1.092 ns                0.933 ns
-``clk_fabric`` sign-off mean,    0.775, 0.495,           0.950, 0.627,
-slow, typ, fast                  0.332 ns                0.435 ns
-Result and interrupt flops,      2.019 to 2.377 ns       1.801 to 1.823 ns
+================================  ====================  ====================  ====================
+Item                              Release 1.3           Release 1.4           L4, ``4d500f0``
+                                  (``ce8c37b``)         (``e9e4663``)         (``afca03a``)
+================================  ====================  ====================  ====================
+``clk_core`` pin, Metal2          x 59.52 um            x 1,632.00 um         x 1,632.00 um
+``clk_fabric`` pin, Metal2        x 61.44 um            x 36.96 um            x 36.96 um
+``rst_core_n`` pin, Metal2        x 68.64 um            x 12.00 um            x 12.00 um
+``clk_core`` mean, slow           2.338 ns              1.941 ns              1.755 ns
+``clk_core`` skew, slow           0.412 ns              0.277 ns              0.192 ns
+``clk_core`` sign-off mean,       2.513, 1.609,         2.079, 1.351,         1.867, 1.193,
+slow, typ, fast                   1.092 ns              0.933 ns              0.806 ns
+``clk_fabric`` sign-off mean,     0.775, 0.495,         0.950, 0.627,         0.893, 0.582,
+slow, typ, fast                   0.332 ns              0.435 ns              0.400 ns
+Result and interrupt flops,       2.019 to 2.377 ns     1.801 to 1.823 ns     1.717 to 1.767 ns
 slow
-Port register skew, sign-off     0.301 ns                0.158 ns
-Clock-to-output of ``res_*``     2.917 to 3.152 ns       3.051 to 3.525 ns
+Port register skew, sign-off      0.301 ns              0.158 ns              0.066 ns
+Hold delay cells on the 34        2                     on all 34             0
+output paths
+Clock-to-output of ``res_*``      2.917 to 3.152 ns     3.051 to 3.525 ns     2.223 to 2.841 ns
 and ``irq``, slow
-Setup and hold, ``func``, slow   +0.565, +0.257 ns       +0.892, +0.211 ns
-Hold, ``func``, fast             +0.106 ns               +0.093 ns
-Power on the workload            31.27 mW                33.46 mW
-Static IR drop, VDD and VSS      0.118%, 0.136%          0.141%, 0.140%
-Spare cells                      2,519 in 229 groups     2,475 in 225 groups
-===============================  ======================  ======================
+Setup and hold, ``func``, slow    +0.565, +0.257 ns     +0.892, +0.211 ns     +0.677, +0.291 ns
+Hold, ``func``, fast              +0.106 ns             +0.093 ns             +0.107 ns
+Power on the workload             31.27 mW              33.46 mW              32.67 mW
+Static IR drop, VDD and VSS       0.118%, 0.136%        0.141%, 0.140%        0.146%, 0.179%
+Spare cells                       2,519 in 229 groups   2,475 in 225 groups   2,475 in 225 groups
+================================  ====================  ====================  ====================
 
 11.10 Known limits of L4
 ------------------------
 
-- L4's ``clk_core`` tree misses the skew and result-flop targets of
-  section 11.5, which ``signoff/pending`` lists with the attempts made.
-  The timing models carry the figures to the chip.
-- The clock-to-output of ``res_*`` and ``irq`` is longer than in release
-  1.3 (section 11.6), so a chip that budgeted those outputs from release
-  1.3's models must time them again.
+- The outputs ``res_*`` and ``irq`` leave the block earlier than in
+  releases 1.3 and 1.4 (section 11.6), down to 0.904 ns at the fast
+  corner, so a chip that budgeted them from an earlier release's models
+  must time them again, hold at its receiving registers included.
 - No chip-level flow has read L4's views.
 - The timing models cover mode ``func``, as for A0 (section 9).

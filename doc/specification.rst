@@ -1850,12 +1850,12 @@ table. 117 of them take ``clk_core`` and 7 ``clk_fabric``.
 ==================  =====  ==================================================  ==================================================
 Unit                Flops  Registers                                           Reason
 ==================  =====  ==================================================  ==================================================
-Result              37     ``res_valid``, ``res_data``, ``res_last``,          The port registers sit on the early branch that
-                           ``skid_valid``, ``rec_done``, ``add_valid``         keeps A0's insertion delay (1.788 ns), and
+Result              37     ``res_valid``, ``res_data``, ``res_last``,          The port registers are clocked at about the
+                           ``skid_valid``, ``rec_done``, ``add_valid``         register mean, within A0's 1.788 ns, and
                                                                                ``res_data`` takes ``word_data`` in every idle
                                                                                cycle, so a gate would change the port.
                                                                                ``add_valid`` is one pulse flop
-Register file       3      ``irq``, ``status_corr_sat``, ``mask_corr_sat``     ``irq`` is a port register on the early branch.
+Register file       3      ``irq``, ``status_corr_sat``, ``mask_corr_sat``     ``irq`` is a port register, clocked as the others.
                                                                                The sticky flag takes ``corr_sat`` in every
                                                                                cycle, and it and its mask stay with it as in B0
 AHB slave           7      ``req``, ``ahb_hreadyout``, ``ahb_hresp``,          The synchronizers sample the core's signals in
@@ -2085,24 +2085,28 @@ its layer in A0's abstract, centred at x 1,632.0 um. The floorplan script
 finds the gap by query between ``spec3`` and ``bank6`` and keeps the pin
 10 um clear of both. ``make l4-check`` holds the pin to that gap, and it
 failed with ``astray: clk_core`` on the placement of commit ce8c37b,
-whose ``clk_core`` stood at x 59.5 um among the host pins. A0's own
-floorplan check still reports ``clk_core`` as misplaced, because A0's
-rule keeps it among the host pins, and ``make l4-check`` accepts that
-verdict only when it names ``clk_core`` alone. ``clk_fabric`` stays with the AHB pins, whose slave it clocks.
+whose ``clk_core`` stood at x 59.5 um among the host pins. Since
+commits 7d88c24 and a779c22 ``make l4-check`` runs L4's own floorplan
+check alone, which holds every pin side by L4's rule (each pin on its
+edge within its group's span, ``clk_core`` within the gap between
+``spec3`` and ``bank6``), and a passing log holds no FAIL line (run
+record *Pin check of derivative L4*). On the layout of 4d500f0 it passes
+all 15 verdicts, pin sides with ``247 pins ... misplaced: none``.
+``clk_fabric`` stays with the AHB pins, whose slave it clocks.
 
 The regions of section 8.3 are measured on L4's rows. The routed shares
-of the layout of section 15.8 (``make l4-check-final`` at commit e9e4663)
-are listed in the following table, against the limit of 60% with 2
-points of tolerance.
+of the layout of section 15.8 (``make l4-check-final`` on the layout of
+4d500f0, with the sources of 344b27e) are listed in the following table,
+against the limit of 60% with 2 points of tolerance.
 
 ==========  ===========  ==========
 Region      Row area     Routed
             (um2)
 ==========  ===========  ==========
 Street S      672,315    56.9%
-Street N      643,678    58.8%
-Band        1,272,355    59.5%
-West gap       81,227    34.1%
+Street N      643,678    58.2%
+Band        1,272,355    58.6%
+West gap       81,227    35.2%
 ==========  ===========  ==========
 
 The spectra word reaches the four lanes from one broadcast register,
@@ -2112,168 +2116,164 @@ register stage was added and the cycle counts of section 15.4 stand.
 15.8 Clock tree and layout figures
 ----------------------------------
 
-The tree of ``clk_core`` is built in levels by L4's clock script, and
-the tree builder works only below the taps. The levels are the
-following:
+The tree of ``clk_core`` is built by the tree builder over the whole die
+from the pin, and L4's clock script adds only the SRAM branches, the
+port registers' check and, after routing, a step on early leaves. The
+steps are the following:
 
-1. Entry. From the pin a trunk runs south at the pin's x through the
-   gaps of rows N1 and N2 and the capture rows' gap into the band, then
-   east-west to the root buf_16 at the centre of the registers, x 1,200.5
-   um and y 907.9 um. The trunk is about 1,310 um long and routes on
-   Metal4 and Metal5 only, at twice the width and spacing of the default
-   rule. It needs no repeater, because a buffer halfway made the root
-   0.11 ns later at placement.
-2. Top level. Two levels of buf_16 cut the registers into halves of
-   equal count, across the longer side of their box, and give four taps.
-   The arms are matched by lifting a late tap one level, then by sizing
-   the taps and adding delay buffers, once before and once after the
-   SRAM taps are hung. Eight taps, in three levels of two or in levels
-   of four and two, came 0.15 to 0.18 ns later at placement.
-3. SRAM taps. Each macro's lead buffer hangs on a net of the arm of its
-   region within 900 um of the macro, at a fifth of the way from the
-   net's driver. A branch on a net of the top level is taken as 0.22 ns
-   earlier than its estimate, because such branches came out of routing
-   0.19 to 0.28 ns earlier than estimated in three layouts.
-4. Below the taps. The tree builder builds each gated net first, nested
-   gates before the gates above them, and then each tap net, so that
-   every tree counts the time behind a gate. The clock gates of section
-   15.5 come from the RTL and are placed at the centre of their
-   registers before the scan-enable tree is built.
-5. Port registers. The 34 registers that launch ``res_*`` and ``irq``
-   stand in 8 groups of at most 300 um (width plus height) below one
-   buf_8 branch buffer. The branch is built last and hung where its
-   arrival leads the registers' mean by at most 0.15 ns, so that
-   sign-off's port register skew keeps its limit of 0.5 ns.
+1. Gates. Every clock gate of section 15.5 is moved to the centre of its
+   registers, and the reset and scan-enable trees are built after the
+   move, so that each test-enable pin is reached where its gate stands.
+2. Tree. With the SRAM clock pins taken off ``clk_core``, the tree
+   builder builds the tree from the pin in row N1's east gap with buf_8
+   and buf_16 (``clock_tree_cells``), a buf_16 root
+   (``clock_root_cell``), clusters of 8 (``clock_leaf_fanout``), a skew
+   limit of 0.25 ns and the default rule on every level
+   (``-apply_ndr none``).
+3. SRAM branches. Each macro's branch is a buf_4 (``sram_tap_cell``) on
+   the tree net whose arrival comes nearest the register mean less
+   0.80 ns, at the net's pin nearest the macro within 1,000 um
+   (``sram_tap_reach``), driving a sized buffer a fifth of the way to
+   the macro (``clock_hang_share``). A branch still early after four
+   rounds and sizing takes up to four buf_2 delay buffers
+   (``sram_delay_cell``, ``sram_delay_limit``).
+4. Port registers. The 34 registers that launch ``res_*`` and ``irq``
+   stay where the tree builder puts them when their earliest and latest
+   lie within 0.05 ns of the register mean (``port_flop_tolerance``).
+   Otherwise a branch of 8 groups is hung on the net nearest the mean,
+   and it can move them later as well as earlier. The nets from each of
+   these registers through its port buffer to the pin are kept from hold
+   repair, because the outputs' minimum delay of 0.0 ns is counted from
+   the register mean, which registers at the mean meet with their own
+   cells.
+5. Early leaves. On the routed layout, each leaf buffer whose registers
+   lead the latest by more than 0.16 ns (``clock_leaf_window``) takes
+   the smaller cell of ``clock_leaf_cells`` that brings its earliest
+   register nearest that window without passing the latest, and its
+   nets are routed again.
 
-The tree is built of buf_8 and buf_16. Below the taps a buffer on a net
-of at most 100 um (width plus height) takes buf_8, which holds the routed
-utilization at 53.6%. With buf_16 throughout, as the tree builder chose
-tap by tap, the tree took 102,000 um2 and the routed utilization read
-54.5%. The 1,416 smaller buffers raised the routed skew from 0.178 to
-0.277 ns.
+The tree is read by three targets at the slow corner on the routed
+layout. ``make l4-clock`` gives the mean, latest, skew, port registers
+and SRAM leads against their targets. ``make l4-clock-sinks`` lists the
+earliest and latest registers with their gate, leaf buffer and level,
+and figures by gate, leaf cell and level, each routed beside the tree
+stage's estimate. ``make l4-port-paths`` lists the cells and hold cells
+on each result and interrupt path and its clock-to-output into 20 fF.
+Their figures on the layout of 4d500f0 are listed in the following
+table.
 
-The figures of each level are given by ``make l4-clock-levels`` after
-the tree stage and its repair (estimated wires) and on the routed layout
-(extracted wires). Those of the layout signed off at commit e9e4663 are
-listed in the following table, at the slow corner.
+=====================================  ==================================
+Figure                                 4d500f0
+=====================================  ==================================
+Registers, slow                        1.656 to 1.847 ns, mean 1.755 ns
+Registers, fast                        0.733 to 0.817 ns, mean 0.767 ns
+Skew, slow / fast                      0.192 / 0.083 ns
+Tree stage estimate, slow              mean 1.878 ns, skew 0.117 ns
+Routed less estimate                   -0.217 to -0.069 ns, mean -0.122
+Port registers, slow / fast            1.717 to 1.767 / 0.737 to 0.760 ns
+SRAM leads, slow                       0.741 to 0.920 ns
+Leaves resized after routing           6 of 1,642
+Hold cells on the 34 output paths      0
+Clock-to-output, slow                  2.421 to 3.001 ns
+Test-enable nets after the tree        slew 0.129 ns, 0.0362 pF at most
+=====================================  ==================================
 
-==============================  ==================  ==================
-Level                           After the tree      Routed
-==============================  ==================  ==================
-Root input                      0.195 ns            0.142 ns
-Root output                     0.421 ns            0.365 ns
-Top level 0 (2 buffers)         0.610 to 0.621 ns   0.520 to 0.537 ns
-Taps (4 buffers)                0.666 to 0.903 ns   0.587 to 0.815 ns
-Arm spread (tap means)          0.054 ns            0.045 ns
-Registers                       1.925 to 2.176 ns   1.801 to 2.088 ns
-Registers, mean                 2.068 ns            1.940 ns
-SRAM leads                      0.610 to 0.941 ns   0.623 to 0.942 ns
-Hold buffers on SRAM inputs     587                 678
-==============================  ==================  ==================
-
-The four taps and the registers below them are listed in the following
-table, from the same run.
-
-=================  ==========  =========  ===========  ==============  ===========
-Tap                Region      Registers  Tap, routed  Mean after the  Mean,
-                                          (ns)         tree (ns)       routed (ns)
-=================  ==========  =========  ===========  ==============  ===========
-``clock_top_1_0``  south-west  2,705      0.587        2.100           1.960
-``clock_top_1_1``  north-west  2,654      0.643        2.068           1.914
-``clock_top_1_2``  south-east  2,647      0.815        2.058           1.934
-``clock_top_1_3``  north-east  2,641      0.714        2.046           1.952
-=================  ==========  =========  ===========  ==============  ===========
-
-The arms agree within 0.045 ns routed, so the skew of the tree lies
-inside the taps, where the tree builder balances gated against free
-branches. The 24 SRAM clock pins of the 16 macros lead the register mean
-by 0.623 ns (lane 1's ``bank_a`` and ``spec0``) to 0.942 ns
-(``cap_mid1``), within their band of 0.80 +- 0.25 ns. The 34 port
-registers are clocked at 1.801 to 1.823 ns at the slow corner (mean
-1.810 ns) and 0.778 to 0.788 ns at the fast corner.
+The earliest registers are ungated spare flops in the south-west
+corner, whose leaves routed about 0.2 ns earlier than estimated, and the
+latest are the 24 registers behind ``u_capture.u_write_gate_mid0_low``
+(1.839 to 1.847 ns). The port registers need no branch of their own,
+since the tree stage puts them at 1.86 to 1.89 ns against a mean of
+1.878 ns. The 24 SRAM clock pins lead the register mean by 0.741 ns
+(lane 3's ``bank_b``) to 0.920 ns (lane 1's ``bank_b``), within their
+band of 0.80 +- 0.25 ns, and two delay buffers stand on lane 3's
+``bank_a``.
 
 The figures of the layout against their targets are listed in the
-following table. They come from the recorded sign-off run at commit
-e9e4663 (``make l4-signoff-command L4_SIGNOFF_OPTIONS=--record``,
-``SIGNOFF PASS``, 29 checks), from the project's clock report ``make
-l4-clock`` at the slow corner over register clock pins, and from ``make
-l4-check-final`` and the flow's global route on the same layout.
+following table. They come from the recorded sign-off at commit afca03a
+(``make l4-signoff-command L4_SIGNOFF_OPTIONS=--record``, ``SIGNOFF
+PASS``, 29 checks) and from ``make l4-clock``, ``make l4-port-paths``,
+``make l4-check-final`` and ``make l4-check-routed`` on the layout of
+4d500f0.
 
 ==================================  ==============  =================  ======
 Figure                              Target          L4                 Met
 ==================================  ==============  =================  ======
 Die area                            at most         4,244,303 um2      yes
                                     4,250,000 um2
-Utilization, routed                 52 to 54%       53.6%              yes
-Placed cells, without fill          95,200 +- 4%    95,596             yes
-Power on the workload, typical      at most 36.0    33.46 mW           yes
+Utilization, routed                 52 to 54%       53.1%              yes
+Placed cells, without fill          95,200 +- 4%    95,312             yes
+Power on the workload, typical      at most 36.0    32.67 mW           yes
                                     mW
-Setup, func, slow corner            at least +0.5   +0.892 ns          yes
+Setup, func, slow corner            at least +0.5   +0.677 ns          yes
                                     ns
-Hold, fast corner                   at least 0      +0.093 ns          yes
-Static IR drop                      at most 2%      0.14%              yes
-``clk_core`` mean insertion, slow   at most 2.0 ns  1.941 ns           yes
-``clk_core`` skew, slow             at most 0.20    0.277 ns           no
+Hold, fast corner                   at least 0      +0.107 ns          yes
+Static IR drop, VDD / VSS           at most 2%      0.15% / 0.18%      yes
+``clk_core`` mean insertion, slow   at most 2.0 ns  1.755 ns           yes
+``clk_core`` skew, slow             at most 0.20    0.192 ns           yes
                                     ns
-Result and interrupt flops, slow    at most 1.788   1.823 ns           no
+Result and interrupt flops, slow    at most 1.788   1.767 ns           yes
                                     ns
-SRAM clock leads, slow              0.80 +- 0.25    0.62 to 0.94 ns    yes
+SRAM clock leads, slow              0.80 +- 0.25    0.74 to 0.92 ns    yes
                                     ns
-Port register skew, sign-off        at most 0.5 ns  0.158 ns           yes
-Global-route overflow after the     at most 20      6 tracks           yes
-tree
+Port register skew, sign-off        at most 0.5 ns  0.066 ns           yes
+Hold cells on the 34 output paths   none beyond 2   0                  yes
+Clock-to-output, slow               at most         3.001 ns           yes
+                                    3.152 ns
 ==================================  ==============  =================  ======
 
-The netlist of that commit holds 77,138 synthesized cells and 287 clock
-gates. Sign-off reads the mean arrival of ``clk_core`` over all clock
-pins at 2.079 ns and their spread at 0.340 ns at the slow corner. The
-insertion target is met, so its row has left ``signoff/pending``. Two
-targets of the tree are missed and stay listed there. The skew
-(``l4_clock_skew``) reached 0.178 ns only at 54.5% routed utilization,
-and utilization is the fixed target. The port registers
-(``l4_port_flop_insertion``) cannot lead a routed mean of 1.941 ns by
-more than 0.15 ns without breaking sign-off's port register skew, so
-they land near 1.79 ns. The port budgets hold in sign-off, whose worst
-output slack at the slow corner is +1.219 ns (``irq``).
+The netlist holds 77,138 synthesized cells and 287 clock gates. Sign-off
+reads the mean arrival of ``clk_core`` at 1.867, 1.193 and 0.806 ns at
+the slow, typical and fast corners. Its port register skew is taken
+over the 182 ``clk_core`` registers reached from ports, input side
+included. Every clock target is met, and ``signoff/pending`` no longer
+lists ``l4_clock_skew`` or ``l4_port_flop_insertion``.
 
-The layout of release 1.3 (commit ce8c37b) and the one signed off at
-e9e4663 compare as listed in the following table. The clock figures come
-from ``make l4-clock`` and ``make l4-clock-levels``, the slack, power,
-cells and utilization from each sign-off run (``make l4-compare-signoff``
-and ``make l4-power-clock``).
+The gate split of section 15.5 is kept with this tree. Laid out from its
+own placement with the same script, the netlist without it reads
+0.250 ns of skew, a mean of 1.824 ns and 1.794 ns at the latest port
+register, over 1.788 ns, against 0.192, 1.755 and 1.767 ns with it.
+35 of the 287 gates still drive registers spread over more than 600 um
+on the new placement (``make l4-gate-spans``).
 
-=====================================  ======================  ======================
-Figure                                 ce8c37b                 e9e4663
-=====================================  ======================  ======================
-``clk_core`` pin                       x 59.5 um, north-west   x 1,632.0 um, N1's
-                                       corner                  east gap
-Mean insertion, slow                   2.338 ns                1.941 ns
-Latest register, slow                  2.561 ns                2.088 ns
-Skew, slow                             0.412 ns                0.277 ns
-Result and interrupt flops, slow       2.019 to 2.377 ns       1.801 to 1.823 ns
-SRAM leads, slow                       0.782 to 0.937 ns       0.623 to 0.942 ns
-Hold buffers on SRAM inputs            570                     678
-Sign-off mean arrival, slow            2.513 ns                2.079 ns
-Sign-off spread, slow                  0.520 ns                0.340 ns
-Port register skew, sign-off           0.301 ns                0.158 ns
-Clock gates                            109                     287
-Setup, func, slow corner               +0.565 ns               +0.892 ns
-Hold, fast corner                      +0.106 ns               +0.093 ns
-Power on the workload                  31.27 mW                33.46 mW
-Clock-tree buffers                     9.81 mW                 11.35 mW
-Clock gates, power                     0.27 mW                 0.76 mW
-SRAM clock lead buffers                0.36 mW                 0.46 mW
-Placed cells                           95,065                  95,596
-Utilization, routed                    52.9%                   53.6%
-=====================================  ======================  ======================
+The layouts of release 1.3 (commit ce8c37b), release 1.4 (e9e4663) and
+the tree from the pin (4d500f0) compare as listed in the following
+table. The clock figures come from ``make l4-clock``, the slack from
+each recorded sign-off, power and tree area from ``make l4-power-clock``
+at 344b27e, and cells and utilization from ``make l4-check-routed`` and
+``make l4-check-final``.
 
-The worst setup path at the slow corner is now the read of ``cap_mid1``
-into ``rdata_low[8]``, whose macro is clocked at its planned lead. The
-worst path of release 1.3, from ``u_bridge.bus_addr[5]`` to
-``u_bridge.ack_rdata[7]`` at +0.565 ns, had a nand3_1 stage with 1.08 ns
-of slew, which is repaired to 0.195 ns, and the flow's own timing reads
-+2.243 ns on it. The worst hold path at the fast corner is a scan path
-from ``spare_055_sdfrbpq0`` into lane 1's ``sum[12]`` at +0.093 ns
-(release 1.3: +0.106 ns into ``cap_dw1``). The run records *Clock tree
-depth of derivative L4* and *Clock gates of L4 and the span of their
-registers* give the attempts and the runs behind these figures.
+=====================================  ===================  ===================  ===================
+Figure                                 ce8c37b              e9e4663              4d500f0
+=====================================  ===================  ===================  ===================
+Mean insertion, slow                   2.338 ns             1.941 ns             1.755 ns
+Latest register, slow                  2.561 ns             2.088 ns             1.847 ns
+Skew, slow                             0.412 ns             0.277 ns             0.192 ns
+Result and interrupt flops, slow       2.019 to 2.377 ns    1.801 to 1.823 ns    1.717 to 1.767 ns
+SRAM leads, slow                       0.782 to 0.937 ns    0.623 to 0.942 ns    0.741 to 0.920 ns
+Hold buffers on SRAM inputs            570                  678                  757
+Hold cells on the 34 output paths      2                    1 or 2 on each       0
+Clock-to-output, latest, slow          3.152 ns             3.525 ns             3.001 ns
+Sign-off mean arrival, slow            2.513 ns             2.079 ns             1.867 ns
+Port register skew, sign-off           0.301 ns             0.158 ns             0.066 ns
+Clock gates                            109                  287                  287
+Setup, func, slow corner               +0.565 ns            +0.892 ns            +0.677 ns
+Hold, fast corner                      +0.106 ns            +0.093 ns            +0.107 ns
+Power on the workload                  31.27 mW             33.46 mW             32.67 mW
+Clock-tree buffers                     9.81 mW              11.35 mW             10.38 mW
+Clock-tree buffer area                 54,278 um2           71,756 um2           60,398 um2
+Clock gates, power                     0.27 mW              0.76 mW              0.77 mW
+SRAM clock lead buffers                0.36 mW              0.46 mW              0.67 mW
+Placed cells                           95,065               95,596               95,312
+Utilization, routed                    52.9%                53.6%                53.1%
+=====================================  ===================  ===================  ===================
+
+The clock-to-output of 4d500f0 is the flow's own, those of the releases
+come from their views' timing models. The SRAM clock lead of 4d500f0
+counts 34 buffers, the tap and delay buffers among them. The worst setup
+path at the slow corner runs from ``u_corr.g_pick[3].pick[3]`` to
+``u_corr.g_energy_in[0].value[16]`` at +0.677 ns, and the worst hold
+path at the fast corner is a scan path from ``spare_223_sdfrbpq1`` into
+``u_ahb.req_wdata[8]`` at +0.107 ns. The run records *Clock tree depth
+of derivative L4* and *Clock gates of L4 and the span of their
+registers* give the attempts and the runs behind these figures, and
+the first describes release 1.4's tree in levels.

@@ -98,24 +98,28 @@ at sign-off ran in the correlator array (``u_corr.read_pick`` to
 -------------
 
 The project's own checks of L4 and how each was seen to fail are listed
-in the following table. ``make l4-signoff-own`` runs all but the
+in the following table. On the layout of 4d500f0, with the sources of
+344b27e, ``make l4-check`` passes all 15 verdicts (pin sides ``247 pins
+... misplaced: none``) and ``make l4-clock`` 4 of 4. ``make l4-signoff-own`` runs all but the
 floorplan figures and the spectra timing.
 
 ===========================  ==========================================  ==========================================
 Check                        Holds                                       Seen to fail on
 ===========================  ==========================================  ==========================================
-``make l4-check``            A0's floorplan, scan, spare and             the placed DEF with ``clk_core`` moved
-                             utilization check with L4's settings,       300 um east and the window's Metal5
-                             then pin stretches and the window           obstruction removed (2 failures, exit 1);
-                                                                         a spare flop sized up by repair (the
-                                                                         group check, on the real layout)
+``make l4-check``            L4's own floorplan check in one pass: 15    ``clk_core`` at release 1.3's place, and
+                             verdicts on macros, keep-out, pin sides     ``res_data[0]`` or ``smp_data[0]`` off
+                             by L4's rule, layers, utilization,          their edges, among a trial layout for
+                             regions, scan chains, spares, pin           every verdict (``runs/l4_pin_check.rst``,
+                             stretches and the window (a779c22)          a779c22); a spare flop sized up by repair
+                                                                         (the group check, on the real layout)
 ``make l4-check-final``      routed utilization, regions, spare share    the routed layout of ``0e56777`` at
                                                                          54.3%
 ``make l4-check-routed``     keep-out and window in the GDS, placed      the GDS with a Metal2 shape in the
                              cells against the plan                      keep-out and a Metal4 shape in the
                                                                          window (2 failures, exit 1)
-``make l4-clock``            mean insertion, skew, port flops and        every routed layout so far
-                             SRAM leads at the slow corner
+``make l4-clock``            mean insertion, skew, port flops and        every routed layout before 4d500f0, that
+                             SRAM leads at the slow corner               of e9e4663 on skew (0.277 ns) and port
+                                                                         flops (1.823 ns)
 ``make l4-groute``           overflow by row (``overflow_rows.txt``)     a report, not a verdict
 ``make l4-signoff-command``  a recorded run only from a clean tree       ``L4_SIGNOFF_OPTIONS=--record`` on the
                                                                          work tree with others' edits (refused

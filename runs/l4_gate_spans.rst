@@ -222,3 +222,17 @@ without a partner), as the copies of the layout did before. That the
 function is unchanged therefore rests on the bench logs above and on the
 placed netlist's equivalence with the patched RTL. The clock tree, its
 insertion delay and skew were not built or measured here.
+
+3. Split with the tree from the pin
+-----------------------------------
+
+The split is kept for the tree from the pin (run record *Clock tree depth
+of derivative L4*, section 13). With the script of 4d500f0 on each
+netlist's own placement, the 287 gates give 0.192 ns of skew, a mean of
+1.755 ns and 1.767 ns at the latest port register, against 0.250 ns,
+1.824 ns and 1.794 ns with the 109 gates of release 1.3, and 53.1%
+against 52.3% routed. ``make l4-gate-spans`` on the layout of 4d500f0
+(sources of 344b27e) still finds 35 of the 287 gates over 600 um on the
+new placement, and the latest registers of the tree sit behind
+``u_capture.u_write_gate_mid0_low``, whose group spans 598 um. The patch
+stays as released.

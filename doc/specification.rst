@@ -2073,14 +2073,14 @@ North         x 1,603.46 to 1,666.05   ``clk_core``           1
 South         x 10.00 to 93.57         test                   20
 ============  =======================  =====================  =====
 
-``clk_core`` is placed where its trunk to the registers is shortest. Row
+``clk_core`` is placed where its path to the registers is shortest. Row
 N1 is flush with the north edge, its macros block Metal1 to Metal4 over
 ``bank4`` (x 211.57 to 914.40 um), ``spec3`` (996.98 to 1,593.46 um) and
 ``bank6`` (1,676.05 to 2,378.88 um), and Metal5 runs east-west, so a pin
 on that edge can only be reached in one of N1's two gaps of about 83 um.
 The east gap lines up with the corridor of row N2 and with the gap of the
 capture rows between ``cap_mid1`` and ``spec2`` (x 1,310 to 1,778 um), so
-the trunk runs straight south into the band. The pin stands on Metal2,
+the tree's first nets run straight south into the band. The pin stands on Metal2,
 its layer in A0's abstract, centred at x 1,632.0 um. The floorplan script
 finds the gap by query between ``spec3`` and ``bank6`` and keeps the pin
 10 um clear of both. ``make l4-check`` holds the pin to that gap, and it

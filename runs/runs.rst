@@ -79,6 +79,24 @@ L4 levels, lifted     work tree  final           +0.650  0       0.094  n/a     
 L4 levels, branches   90a54ef    final           +0.652  0       0.089  n/a       0        1.572        l4_clock.rst
 L4 record 4           e9e4663    sign-off        +0.892  0       0.093  6         0        1.546        l4_clock.rst, signoff_l4.txt
 release 1.4, L4       bb5d7a7    sign-off        +0.892  0       0.093  6         0        1.546        release.rst
+L4 from the pin s1    work tree  final           +0.801  0       0.086  n/a       n/a      1.534        l4_clock.rst
+L4 from the pin n1    work tree  final           +0.647  0       0.092  n/a       n/a      1.512        l4_clock.rst
+L4 from the pin s2    work tree  final           +0.655  0       0.097  n/a       n/a      1.529        l4_clock.rst
+L4 from the pin n2    work tree  final           +0.686  0       0.093  n/a       n/a      1.516        l4_clock.rst
+L4 from the pin s3    work tree  final           +0.821  0       0.094  n/a       n/a      1.532        l4_clock.rst
+L4 from the pin n3    work tree  final           +0.798  0       0.093  n/a       n/a      1.517        l4_clock.rst
+L4 from the pin s4    work tree  final           +0.676  0       0.099  n/a       n/a      1.527        l4_clock.rst
+L4 from the pin s5    work tree  final           +0.651  0       0.061  n/a       n/a      1.529        l4_clock.rst
+L4 from the pin s6    work tree  final           +0.709  0       0.066  n/a       n/a      1.530        l4_clock.rst
+L4 from the pin s7    work tree  final           +0.687  0       0.064  n/a       n/a      1.528        l4_clock.rst
+L4 from the pin n7    work tree  final           +0.820  0       0.023  n/a       n/a      1.515        l4_clock.rst
+L4 from the pin s8    work tree  final           +0.664  0       0.053  n/a       n/a      1.528        l4_clock.rst
+L4 from the pin s9    work tree  final           +0.664  0       0.053  n/a       n/a      1.528        l4_clock.rst
+L4 from the pin s10   work tree  final           +0.642  0       0.094  n/a       n/a      1.528        l4_clock.rst
+L4 from the pin s11   work tree  final           +0.691  0       0.054  n/a       n/a      1.531        l4_clock.rst
+L4 from the pin s12   4d500f0    final           +0.691  0       0.054  n/a       0        1.531        l4_clock.rst
+L4 from the pin n12   work tree  final           +0.533  0       0.046  n/a       n/a      1.507        l4_clock.rst
+L4 record 5           afca03a    sign-off        +0.677  0       0.107  n/a       0        1.531        l4_clock.rst, signoff_l4.txt
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -127,6 +145,14 @@ utilization, signed off with SIGNOFF PASS. Release 1.4 is the clean
 ``make signoff`` of commit bb5d7a7; its L4 row also stands for the
 ``signoff run --release`` on that build (``runs/release.rst`` sections 11
 and 12).
+The rows L4 from the pin s1 to s12 and n1 to n12 are the attempts of
+the tree from the pin (``runs/l4_clock.rst`` section 10), each built by
+``make l4-final`` and read at the flow's final stage. The s rows use the
+netlist with the gate split (287 gates) and the n rows the one without it
+(109 gates), each from its own placement, and area is the routed cell
+area that the flow reports. s12 is the released layout of 4d500f0, whose
+leaf step routed again with 0 router markers, and record 5 is its
+sign-off at afca03a with SIGNOFF PASS, 29 checks.
 Release 1.3 is the clean ``make signoff`` of commit 885343e, with A1's
 figures equal to release 1.0's; its bars row covers the four
 ``signoff run --release`` runs on that build, with the least slack and

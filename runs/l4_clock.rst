@@ -404,7 +404,7 @@ earliest were the 34 port registers on the port branch (1.51 to
 0.3 ns late. The latest were the capture write gates' registers
 (``mid1_low``, address), the bridge's answer gate and ``cap_mid1``'s
 read gate (1.97 to 1.99 ns). The tree builder's own skew was 0.114 ns
-(``CTS-0901``, 1,808 to 1,922 ps), but the register spread at the tree
+(1,808 to 1,922 ps by its own report), but the register spread at the tree
 stage rose from 0.114 ns after the tree to 0.456 ns once the SRAM taps
 and the port branch were hung. Routed arrivals came 0.090 to 0.227 ns
 earlier than the tree stage's estimate. Three causes were found.

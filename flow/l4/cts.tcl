@@ -262,7 +262,6 @@ puts [format "scan enable tree: %d buffers and inverters removed, %d buffers in 
     [llength $repeaters] $buffers $levels $loads]
 
 # ------------------------------------------------------------------
-# ------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------
 
@@ -283,13 +282,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The tree is estimated from the extraction rules where the layout tool
-# can. With the kit's wire resistance and capacitance per layer, long
-# clock nets came out of routing up to 0.2 ns earlier than estimated, so
-# the far registers and SRAM branches came early against the near ones.
-if {[llength [info procs estimate_by_extraction_rules]]} {
-    estimate_by_extraction_rules $rcx_rules
-}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout {*}[tool_options clock_tree_synthesis]
 set ::clock_tree_built 1

@@ -679,7 +679,44 @@ released 1.0, 1.2, 1.4, small folders     ``FAIL`` on A0, A1 and B0 for each man
                                           not read
 ========================================  ============================================================
 
-12. Not run
+12. Release 1.5
+---------------
+
+Release 1.5's manifest (``release/release_1.5.manifest``) was written by
+``make release-manifest RELEASE_NAME=1.5`` at commit 99f17a2, with the
+layouts of A0, A1 and B0 from a clean clone of 344b27e (``make gds a1-gds
+b0-gds l4-gds``, 5.5 min) and L4's from the work build of 99f17a2's
+scripts. It holds 123 sources, release 1.4's paths with L4's files of the
+tree from the pin. L4's layout was read from both builds with the same
+hashes (GDS 876c53ab..., DEF de1f32af..., the DEF signed off at afca03a).
+The manifest joins ``RELEASE_MANIFESTS`` in commit 13d3710, and the
+checks then print the following.
+
+.. code-block:: text
+
+   release sources: 123 files of release/release_1.5.manifest in ., all equal
+   release sources: l4: compared with release/release_1.5.manifest
+   release layouts: b0: compared with release/release_1.2.manifest, release/release_1.4.manifest, release/release_1.5.manifest
+   release layouts: l4: compared with release/release_1.5.manifest
+   release history: 32 files of l4 of release/release_1.4.manifest at its commit bbac2dc, all equal
+   release-layouts: layouts exit 0, history exit 0
+
+Each check was seen to fail once on a changed L4 file, with the first
+manifest of release 1.5 (written at 6a9a619, before a dead call left the
+clock script) in a throwaway work tree. The rules and the manifest format
+are the same in the final one.
+
+========================================  ============================================================
+Input                                     Result
+========================================  ============================================================
+``flow/l4/cts.tcl`` with a line added     ``make release-sources``: ``FAIL changed flow/l4/cts.tcl``,
+                                          ``123 files of release/release_1.5.manifest in ., 1
+                                          failed``, exit 2
+L4's DEF with one cell moved              ``make release-layouts``: ``FAIL l4 .../final.def def
+                                          4af2ba41a27b4f5a release de1f32afe32f08d0``, exit 2
+========================================  ============================================================
+
+13. Not run
 -----------
 
 The manifests record the layouts of ``make signoff`` as of their release,
@@ -690,6 +727,6 @@ and L4 run with their own settings, are held by no manifest, only through
 the layouts they make. Release 1.4's checks were run on the trial manifest
 only, and ``make signoff`` has not run them.
 
-The replacement was run on trial manifests and hand-made layouts only.
-``make release-layouts`` has not run on a rebuilt layout with it, and
-release 1.4's L4 has not been rebuilt from bb5d7a7.
+Release 1.4's L4 was rebuilt from bb5d7a7 with the DEF and GDS hashes of
+its manifest, for the power table of the clock record
+(``runs/power_l4_clock.rst``).

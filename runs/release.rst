@@ -401,7 +401,80 @@ It gave SIGNOFF PASS, 29 checks, in 714 s, with the figures of section 11.
 A0, A1 and B0 keep the bars of release 1.3 (section 10), whose layouts
 they equal. Release 1.4 is commit bb5d7a7.
 
-13. Not run
+13. Release 1.5, commit 13d3710
+-------------------------------
+
+Release 1.5 holds A0 and A1 as in release 1.0, B0 as in release 1.2 and
+derivative L4 with the clock tree built from the pin, signed off at
+afca03a. Its manifest (``release/release_1.5.manifest``) was written at
+99f17a2, whose sources commit 13d3710 holds unchanged, and release 1.4's
+L4 files are compared with release 1.4's commit bbac2dc
+(``runs/release_checks.rst`` sections 10 to 12). Its run is ``make
+signoff`` in a fresh clone of commit 13d3710 with an empty build folder,
+an empty HOME and nothing beside the clone. The run took 3,249 s
+(54 min 9 s), with the release bar of section 14 running beside it for
+its last 15 minutes, and it passed every part::
+
+    SIGNOFF PASS rscp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rscp_a1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    views check a0: all passed
+    views check a1: all passed
+    SIGNOFF PASS rscp_b0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    views check b0: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    SIGNOFF PASS rscp_l4: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    l4-clock: 4 of 4 targets met, 0 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    views check l4: A0 exit 0, window exit 0, pins exit 0
+    release layouts: a0, a1 of release/release_1.0.manifest, all equal
+    release layouts: a0, a1, b0 of release/release_1.2.manifest, all equal
+    release layouts: a0, a1, b0 of release/release_1.4.manifest, all equal
+    release layouts: a0, a1, b0, l4 of release/release_1.5.manifest, all equal
+    release history: 32 files of l4 of release/release_1.4.manifest at its commit bbac2dc, all equal
+    signoff: A0 exit 0, A1 exit 0, views exit 0, B0 exit 0, B0 views exit 0, L4 exit 0, L4 views exit 0, release layouts exit 0
+
+A0, A1 and B0 gave the figures of section 9, and their GDS (without write
+dates) and DEF equal every release that holds them. Release 1.4 leaves
+L4 out, since release 1.5 replaces it. L4's figures equal those of its
+recorded run at afca03a, and its rebuilt GDS and DEF equal the hashes of
+release 1.5's manifest (``876c53ab...`` and ``de1f32af...``). The table
+below sets L4's figures beside release 1.4's.
+
+=====================  ===============  ===============
+Figure                 L4, release 1.4  L4, release 1.5
+=====================  ===============  ===============
+Setup, func, slow      +0.892 ns        +0.677 ns
+Hold, fast             +0.093 ns        +0.107 ns
+Power on the workload  33.46 mW         32.67 mW
+Insertion delay        2.079 ns         1.867 ns
+Port-register skew     0.158 ns         0.066 ns
+Placed cells           95,596           95,312
+Set, workload          10,348           10,348
+Static IR drop         0.141%           0.179%
+=====================  ===============  ===============
+
+Insertion delay is sign-off's mean arrival of ``clk_core`` at the slow
+corner, and the IR drop is the worse rail. ``make l4-clock`` met all four
+of L4's clock targets: mean 1.755 ns, skew 0.192 ns over register clock
+pins, result and interrupt registers at 1.717 to 1.767 ns and SRAM leads
+of 0.741 to 0.920 ns. L4's other own checks passed: floorplan by L4's pin
+rule, window and keep-out, 53.1% routed with regions at most 58.6%, the
+routed netlist EQUIVALENT to L4's RTL, 9 scan chains flushed, the
+four-state check with 0 unknown, and 26 of 26 gate enables caught when
+held open. The lock check found no lock file beside the clone and
+compared nothing, as in section 7.
+
+14. Release bars of release 1.5
+-------------------------------
+
+Only L4's layout changed, so the release bar was run on L4 alone, in that
+clone with an empty HOME, once ``make signoff`` had built L4's layout::
+
+    signoff run signoff/rscp_l4.toml --release --out build/signoff/release_l4
+
+It gave SIGNOFF PASS, 29 checks, in 890 s (14 min 51 s), with the figures
+of section 13. A0, A1 and B0 keep the bars of release 1.3 (section 10),
+whose layouts they equal. Release 1.5 is commit 13d3710.
+
+15. Not run
 -----------
 
 The kit's extra DRC rules and the density check are not run, as in every

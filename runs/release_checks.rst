@@ -724,8 +724,8 @@ so a change of the kit, the platform files or the tools that moves a shape
 will fail ``release-layouts`` even with unchanged sources. A0's and A1's
 flow scripts, the constraints and the shared parts of the flow, which B0
 and L4 run with their own settings, are held by no manifest, only through
-the layouts they make. Release 1.4's checks were run on the trial manifest
-only, and ``make signoff`` has not run them.
+the layouts they make. Release 1.4's and 1.5's checks ran in their clean
+``make signoff`` runs (``runs/release.rst`` sections 11 and 13).
 
 Release 1.4's L4 was rebuilt from bb5d7a7 with the DEF and GDS hashes of
 its manifest, for the power table of the clock record

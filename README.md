@@ -12,7 +12,7 @@ and a valid/ready result port.
 <img src="runs/rscp_l4.png" width="600" alt="Floorplan of rscp L4: 16 SRAM macros in six rows, the monitor keep-out with its window, cell density and pins by group">
 
 *Derivative L4, 2,378.88 x 1,784.16 um, from the DEF of its signed-off
-layout (commit `e9e4663`), drawn by `make l4-picture`, with `clk_core` marked. The pictures of
+layout (commit `afca03a`), drawn by `make l4-picture`, with `clk_core` marked. The pictures of
 A0 and B0 are linked from the table below.*
 
 The block comes in four builds. A0 is the base layout with 12 SRAM macros
@@ -32,7 +32,7 @@ and is not a drop-in for A0, A1 or B0.
 
 All four give **SIGNOFF PASS**: A0 on the layout of commit `b30e252`, A1
 on the ECO of that layout at commit `f9431bf`, B0 on its own layout at
-commit `9c39800`, and L4 on its own layout at commit `e9e4663`. Release
+commit `9c39800`, and L4 on its own layout at commit `afca03a`. Release
 1.0 (A0 and A1) is commit `3ca7d06`
 ([runs/release.rst](runs/release.rst),
 [runs/release_bars.rst](runs/release_bars.rst)). Release 1.1 (A0, A1 and
@@ -56,7 +56,15 @@ with their recorded figures, passed every own and view check (L4's two
 clock misses only as listed in `signoff/pending`), found A0, A1 and B0
 equal to their releases and L4 equal to release 1.4's manifest, and
 `signoff run --release` gives SIGNOFF PASS on L4 (29 checks, 714 s)
-([runs/release.rst](runs/release.rst) sections 11 and 12). The RTL of A0 is frozen at
+([runs/release.rst](runs/release.rst) sections 11 and 12). Release 1.5 is
+commit `13d3710`, with A0, A1 and B0 as before and L4 with its clock tree
+built from the pin, signed off at `afca03a`: `make signoff` from a clean
+checkout (empty HOME, nothing beside it, 3,249 s) gave SIGNOFF PASS for all
+four with their recorded figures, passed every own and view check with
+every L4 clock target met, found A0, A1 and B0 equal to every release
+that holds them and L4 equal to release 1.5's manifest, and
+`signoff run --release` gives SIGNOFF PASS on L4 (29 checks, 890 s)
+([runs/release.rst](runs/release.rst) sections 13 and 14). The RTL of A0 is frozen at
 commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, B0's is
 A1's with the patches in `b0/`, and L4's is B0's with the patches in
 `l4/`.
@@ -69,7 +77,7 @@ A0" is `signoff run signoff/rscp.toml --record` on commit `b30e252`,
 `f9431bf`, "sign-off B0" is `signoff run signoff/rscp_b0.toml --record` on
 commit `9c39800`, whose figures B0's sign-off run in the clean `make
 signoff` of release 1.2 (commit `5d56193`) gave again, and "sign-off L4"
-is `signoff run signoff/rscp_l4.toml --record` on commit `e9e4663`
+is `signoff run signoff/rscp_l4.toml --record` on commit `afca03a`
 (excerpts in [runs/signoff_a0.txt](runs/signoff_a0.txt),
 [runs/signoff_a1.txt](runs/signoff_a1.txt),
 [runs/signoff_b0.txt](runs/signoff_b0.txt) and
@@ -82,30 +90,30 @@ corner of every build. A0, A1 and B0 share the limits of
 | Target | Specification | A0 | A1 | B0 | L4 | Run, commit |
 |---|---|---|---|---|---|---|
 | Layout | | [runs/rscp_a0.png](runs/rscp_a0.png) | A0's | [runs/rscp_b0.png](runs/rscp_b0.png) | picture above | `make floorplan-picture`, `make l4-picture` |
-| Power on the workload, typical | B0 and L4 at most 36.0 mW | 44.3 mW (clock 13.2 mW) | 44.3 mW | **28.8 mW** (clock 7.5 mW) | **33.5 mW** (clock 12.6 mW) | sign-off A0, A1, B0, L4; by class and unit in [runs/power_b0.rst](runs/power_b0.rst), [runs/power_l4.rst](runs/power_l4.rst), [runs/power_l4_clock.rst](runs/power_l4_clock.rst) |
-| Setup, func | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty; B0 and L4 keep 0.5 ns for a metal-only change | +0.662 / +1.732 / +2.193 ns | +0.346 / +1.732 / +2.193 ns | +0.854 / +1.839 / +2.256 ns | +0.892 / +1.737 / +2.175 ns | sign-off A0, A1, B0, L4 |
-| Setup, shift | +0 | +27.669 / +28.498 / +28.959 ns | same as A0 | +27.374 / +28.360 / +28.916 ns | +26.933 / +28.092 / +28.726 ns | sign-off A0, A1, B0, L4 |
-| Hold, func and shift | +0, 0.05 ns uncertainty | +0.246 / +0.175 / +0.102 ns | +0.246 / +0.175 / +0.102 ns | +0.326 / +0.198 / +0.095 ns | +0.211 / +0.173 / +0.093 ns | sign-off A0, A1, B0, L4 |
-| `clk_core` insertion and skew, slow | B0 within A0's; L4 at most 2.0 ns and 0.20 ns over register clock pins | 1.788 ns, 0.183 ns | same as A0 | 1.856 ns (**over A0's**), 0.177 ns | 1.941 ns mean, 0.277 ns (**skew missed**; sign-off's tables 2.079 ns and 0.340 ns); SRAM leads 0.623 to 0.942 ns | sign-off A0, B0 ([runs/b0_layout.rst](runs/b0_layout.rst)); `make l4-clock`, e9e4663 ([runs/l4_clock.rst](runs/l4_clock.rst)) |
-| Result and interrupt flops, slow | L4 at most A0's 1.788 ns | (reference) | | | 1.801 to 1.823 ns (**missed**) | `make l4-clock`, e9e4663 |
-| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 | A0's placement | 0.00 ns, TNS 0 | 0.00 ns, TNS 0 | `make place`, c62a75c; `make b0-place`, 9c39800; `make l4-place`, e9e4663 |
+| Power on the workload, typical | B0 and L4 at most 36.0 mW | 44.3 mW (clock 13.2 mW) | 44.3 mW | **28.8 mW** (clock 7.5 mW) | **32.7 mW** (clock 11.8 mW) | sign-off A0, A1, B0, L4; by class and unit in [runs/power_b0.rst](runs/power_b0.rst), [runs/power_l4.rst](runs/power_l4.rst), [runs/power_l4_clock.rst](runs/power_l4_clock.rst) |
+| Setup, func | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty; B0 and L4 keep 0.5 ns for a metal-only change | +0.662 / +1.732 / +2.193 ns | +0.346 / +1.732 / +2.193 ns | +0.854 / +1.839 / +2.256 ns | +0.677 / +1.786 / +2.203 ns | sign-off A0, A1, B0, L4 |
+| Setup, shift | +0 | +27.669 / +28.498 / +28.959 ns | same as A0 | +27.374 / +28.360 / +28.916 ns | +27.475 / +28.387 / +28.896 ns | sign-off A0, A1, B0, L4 |
+| Hold, func and shift | +0, 0.05 ns uncertainty | +0.246 / +0.175 / +0.102 ns | +0.246 / +0.175 / +0.102 ns | +0.326 / +0.198 / +0.095 ns | +0.291 / +0.191 / +0.107 ns | sign-off A0, A1, B0, L4 |
+| `clk_core` insertion and skew, slow | B0 within A0's; L4 at most 2.0 ns and 0.20 ns over register clock pins | 1.788 ns, 0.183 ns | same as A0 | 1.856 ns (**over A0's**), 0.177 ns | 1.755 ns mean, 0.192 ns (sign-off's mean arrival 1.867 ns); SRAM leads 0.741 to 0.920 ns | sign-off A0, B0 ([runs/b0_layout.rst](runs/b0_layout.rst)); `make l4-clock`, afca03a ([runs/l4_clock.rst](runs/l4_clock.rst)) |
+| Result and interrupt flops, slow | L4 at most A0's 1.788 ns | (reference) | | | 1.717 to 1.767 ns, no hold cell on their 34 paths | `make l4-clock`, `make l4-port-paths`, afca03a |
+| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 | A0's placement | 0.00 ns, TNS 0 | 0.00 ns, TNS 0 | `make place`, c62a75c; `make b0-place`, 9c39800; `make l4-place`, afca03a |
 | Die area | A0 to B0 at most 3,171,400 um2; L4 at most 4,250,000 um2 | 2,056.32 x 1,542.24 um, 3,171,340 um2 | same outline (frozen) | A0's outline | 2,378.88 x 1,784.16 um, 4,244,303 um2 | sign-off A0, A1, B0, L4 |
-| Utilization | 53% within one point | 52.9% routed | 52.9% | 52.0% (1,142,784 um2) | 53.6% (1,545,929 um2) | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a; `make b0-check-final`, 9c39800; `make l4-check-final`, e9e4663 |
+| Utilization | 53% within one point | 52.9% routed | 52.9% | 52.0% (1,142,784 um2) | 53.1% (1,530,563 um2) | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a; `make b0-check-final`, 9c39800; `make l4-check-final`, afca03a |
 | Region utilization | within 60% | 58.7% at most | 58.7% at most | 57.7% at most | 59.5% at most | same |
-| Drop-in for A0 | B0: outline, every pin and supply pin equal to A0's | (reference) | (frozen) | equal (247 pins, 140 supply shapes) | not a drop-in (own outline; every pin on its A0 name, side and layer; `clk_core` in row N1's east gap at x 1,632.0 um) | `make b0-check`, `make views-b0`, 9c39800; `make l4-check`, e9e4663 |
-| Monitor window | B0 and L4: at least 20 x 20 um free of Metal4, Metal5, TopMetal1 | none (known limit) | none | 28.8 x 28.8 um at x 705.6, y 756.0 um, no shape in the GDS, open in the abstract | 28.8 x 28.8 um at x 792.0, y 878.4 um, no shape in the GDS, open in the abstract | `make b0-check-routed`, `make views-b0`, 9c39800; `make l4-check-routed`, `make views-l4`, e9e4663 |
+| Drop-in for A0 | B0: outline, every pin and supply pin equal to A0's | (reference) | (frozen) | equal (247 pins, 140 supply shapes) | not a drop-in (own outline; every pin on its A0 name, side and layer; `clk_core` in row N1's east gap at x 1,632.0 um) | `make b0-check`, `make views-b0`, 9c39800; `make l4-check`, afca03a |
+| Monitor window | B0 and L4: at least 20 x 20 um free of Metal4, Metal5, TopMetal1 | none (known limit) | none | 28.8 x 28.8 um at x 705.6, y 756.0 um, no shape in the GDS, open in the abstract | 28.8 x 28.8 um at x 792.0, y 878.4 um, no shape in the GDS, open in the abstract | `make b0-check-routed`, `make views-b0`, 9c39800; `make l4-check-routed`, `make views-l4`, afca03a |
 | Estimation of one set | at most 26,000 cycles | 20,660 (workload) | 20,660 | 20,660, every run equal to A1's | **10,348**, every run's records equal to A1's | sign-off A0, A1, B0, L4 (bench); `make b0-compare`, `make l4-compare` |
 | Estimation, every cell reloading its slice | at most 26,000 cycles | 36,268 spread, 36,256 worst (**missed**, as derived for over two reloads a stream) | 36,256 worst | 36,256 worst | **18,146 worst**, 18,165 spread, as derived for four lanes | bench `spread`, `worst`, 602befc ([runs/throughput.rst](runs/throughput.rst)); `make l4-compare` ([runs/l4_bench.rst](runs/l4_bench.rst)) |
 | Whole set | at most 120,000 cycles | 29,013 (workload), 44,609 (worst) | 29,013 | 29,013, 44,609 | 18,701, 26,499 | sign-off A0, A1, B0, L4; bench `worst` |
-| Placed cells | planned 70,100 within 4% (B0 68,700, L4 95,200) | 69,634 | 69,634 (no cell added) | 68,398 | 95,596 | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-routed`, e9e4663 |
-| Spare cells | 3%, every logic cell within 100 um | 3.16%, 94.5 um | 21 spares used: 4 for rounding, 17 for the flag (limit 30 each) | 3.24%, 170 groups | 3.17%, 225 groups, 95.0 um | `make signoff-own`, c62a75c; [eco/spare_usage.rst](eco/spare_usage.rst); `make b0-check-final`, 9c39800; `make l4-check l4-check-final`, e9e4663 |
-| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-routed`, e9e4663 |
-| Static IR drop | within 2% per rail | 0.198% VDD, 0.207% VSS | 0.198% VDD, 0.207% VSS | 0.17% VDD, 0.15% VSS | 0.14% VDD, 0.14% VSS | sign-off A0, A1, B0, L4 |
+| Placed cells | planned 70,100 within 4% (B0 68,700, L4 95,200) | 69,634 | 69,634 (no cell added) | 68,398 | 95,312 | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-routed`, afca03a |
+| Spare cells | 3%, every logic cell within 100 um | 3.16%, 94.5 um | 21 spares used: 4 for rounding, 17 for the flag (limit 30 each) | 3.24%, 170 groups | 3.20%, 225 groups, 95.0 um | `make signoff-own`, c62a75c; [eco/spare_usage.rst](eco/spare_usage.rst); `make b0-check-final`, 9c39800; `make l4-check l4-check-final`, afca03a |
+| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-routed`, afca03a |
+| Static IR drop | within 2% per rail | 0.198% VDD, 0.207% VSS | 0.198% VDD, 0.207% VSS | 0.17% VDD, 0.15% VSS | 0.15% VDD, 0.18% VSS | sign-off A0, A1, B0, L4 |
 | DRC, LVS | clean, no waiver | 0 of 590 rules; LVS clean, 163,806 instances | same | 0 of 590 rules; LVS clean | 0 of 590 rules; LVS clean | sign-off A0, A1, B0, L4 |
 | Router markers, antennas | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off A0, A1, B0, L4 |
-| Equivalence | netlist equal to the RTL | 3,206 of 3,206 points | 3,206 of 3,206 points against the patched RTL | 3,308 of 3,308 points, placed and routed | equivalent, placed and routed | `make eq-place`; `make a1-eq`, 722606a; `make b0-eq-place b0-eq`, 9c39800; `make l4-eq-place l4-eq`, e9e4663 |
+| Equivalence | netlist equal to the RTL | 3,206 of 3,206 points | 3,206 of 3,206 points against the patched RTL | 3,308 of 3,308 points, placed and routed | equivalent, placed and routed | `make eq-place`; `make a1-eq`, 722606a; `make b0-eq-place b0-eq`, 9c39800; `make l4-eq-place l4-eq`, afca03a |
 | Change below Metal1 | none in A1 | (base) | 10 of 10 layers below Metal1 equal to A0's; frozen placement, base layers, clock tree, pins and outline: 0 changes | (full-layer) | (full-layer) | `make a1-check-layers`, 722606a; sign-off A1 |
-| Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | same chains, 0 mismatches | 8 x 1,089-1,090 and 112 flops, 0 mismatches | 8 x 1,330-1,331 and 112 flops, 0 mismatches | `make signoff-own`, c62a75c; `make b0-scan-flush`, 9c39800; `make l4-scan-flush`, e9e4663 |
+| Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | same chains, 0 mismatches | 8 x 1,089-1,090 and 112 flops, 0 mismatches | 8 x 1,330-1,331 and 112 flops, 0 mismatches | `make signoff-own`, c62a75c; `make b0-scan-flush`, 9c39800; `make l4-scan-flush`, afca03a |
 | Coverage | 90% lines and branches | 99.83% and 99.21% | 99.84% and 99.22% | 99.84% and 99.21% | 99.62% and 98.50% | sign-off A0, A1, B0, L4 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 17 of 20 | sign-off A0, A1, B0, L4 |
 | Gates held open | B0 and L4: each gate's assertion fires | - | - | 15 of 15 enable nets (34 gates) caught | 26 of 26 enable nets caught | `make b0-gate-open` ([runs/b0_gating.rst](runs/b0_gating.rst)); `make l4-gate-open` ([runs/l4_power.rst](runs/l4_power.rst)) |
@@ -146,11 +154,14 @@ Closed:
   ([runs/b0_gating.rst](runs/b0_gating.rst),
   [runs/b0_layout.rst](runs/b0_layout.rst)).
 - The rebuilt A0 and A1 layouts equal release 1.0's, B0's equals
-  release 1.2's and L4's the manifest of release 1.4
+  release 1.2's and L4's the manifest of release 1.5
   (`make release-layouts` in `make signoff`), and CI holds A0's RTL,
-  A1's patches, the testbench, B0's and L4's patches, layout steps and
-  sign-off configurations to the manifests of releases 1.0, 1.2 and 1.4
-  (`make release-sources`, [runs/release_checks.rst](runs/release_checks.rst)).
+  A1's patches, the testbench and B0's patches, layout steps and sign-off
+  configurations to every manifest that holds them (releases 1.0, 1.2,
+  1.4 and 1.5) and L4's to release 1.5's (`make release-sources`). Release
+  1.4's L4 files are compared with its commit `bbac2dc` by `make
+  release-history` in `make signoff`, since a shallow checkout may lack it
+  ([runs/release_checks.rst](runs/release_checks.rst) sections 10 and 11).
 - L4 estimates every set in one round of its four lanes: 10,348 cycles
   for the workload and 18,146 for the `worst` run, against 36,256 at two
   lanes, with every testbench run's records equal to A1's and every cycle
@@ -164,15 +175,21 @@ Closed:
   result unit and AHB slave were gated as well (11 gates, 537 flops), which
   brought the workload's power to 31.3 mW
   ([runs/l4_power.rst](runs/l4_power.rst)).
-- L4's clock tree is built in levels (`flow/l4/cts.tcl`): `clk_core`
-  enters in row N1's east gap, a wide trunk reaches the root at the
-  registers' centre, four taps of equal register count are matched with
-  the SRAM lead buffers on their arms, and the clock gates that drove
-  registers over more than 600 um are split in the RTL (109 to 287 gates,
-  `l4/15_clock_gate_split.patch`). The mean insertion fell from 2.338 to
-  1.941 ns and the skew from 0.412 to 0.277 ns, the worst setup slack
-  rose from +0.565 to +0.892 ns, and the workload's power rose from 31.3
-  to 33.5 mW ([runs/l4_clock.rst](runs/l4_clock.rst)).
+- L4's clock tree is built by the tree builder from `clk_core`'s pin in
+  row N1's east gap (`flow/l4/cts.tcl`), with the clock gates moved to
+  their registers before the reset and scan-enable trees, each SRAM lead
+  hung through a small buffer at its tap so that it loads the tree no
+  more than a register, the result and interrupt registers clocked at
+  the registers' mean with their output paths kept from hold repair, and
+  the earliest leaves given a smaller cell on the routed layout
+  (`flow/l4/route.tcl`). The split of the clock gates
+  (`l4/15_clock_gate_split.patch`, 287 gates) is kept, since without it
+  the same script gave 0.250 ns of skew. Against release 1.4's tree in
+  levels the mean insertion fell from 1.941 to 1.755 ns, the skew from
+  0.277 to 0.192 ns and the latest port register from 1.823 to 1.767 ns,
+  the result outputs leave up to 0.83 ns earlier, and the workload's power
+  fell from 33.5 to 32.7 mW ([runs/l4_clock.rst](runs/l4_clock.rst),
+  [runs/power_l4_clock.rst](runs/power_l4_clock.rst)).
 - The hand-off views of every build (`make views`, `make views-b0`,
   `make views-l4`) and the notes for the chip teams
   ([doc/integration.rst](doc/integration.rst)).
@@ -191,23 +208,18 @@ Open:
   chip's tree must use B0's timing models.
 - B0's routed utilization, 52.0% (1,142,784 um2), is 784 um2 inside the
   52 to 54% window, within the scatter of one layout against another.
-- L4's clock misses two of its own targets on the layout signed off at
-  `e9e4663` (`make l4-clock`): the skew over register clock pins is
-  0.277 ns (at most 0.20) and the result and interrupt registers are
-  clocked at up to 1.823 ns (at most A0's 1.788). The mean insertion,
-  1.941 ns, and the SRAM leads, 0.623 to 0.942 ns, meet theirs. The arms
-  of the tree agree within 0.045 ns and the spread lies inside its four
-  taps; a layout with 0.178 ns of skew and the port registers at 1.797 ns
-  came at 54.5% utilization, over the 52 to 54% window, and the smaller
-  cells that hold utilization raised the skew. At the lead of 0.15 ns
-  that sign-off's port-register check allows, the port registers land
-  near 1.79 ns. The attempts are in [runs/l4_clock.rst](runs/l4_clock.rst)
-  sections 5 and 6 and the rows in `signoff/pending`; sign-off's own
-  clock checks pass, and the port budgets hold, counted from the mean
-  clock arrival.
-- L4 has 678 hold buffers on SRAM inputs against 570 in release 1.3's
-  layout, and 35 of its 287 clock gates still drive registers spread
-  over more than 600 um ([runs/l4_gate_spans.rst](runs/l4_gate_spans.rst)).
+- L4 has 757 hold buffers on SRAM inputs against 678 in release 1.4's
+  layout and 570 in release 1.3's, and 35 of its 287 clock gates still
+  drive registers spread over more than 600 um
+  ([runs/l4_gate_spans.rst](runs/l4_gate_spans.rst)). Its setup slack at
+  the slow corner, +0.677 ns, is 0.215 ns below release 1.4's, with 0.5 ns
+  still in hand. The clock network draws 11.8 mW against release 1.3's
+  10.4 mW: the split's gates take 0.5 mW and the SRAM branches' extra
+  buffers 0.3 mW ([runs/power_l4_clock.rst](runs/power_l4_clock.rst)).
+- L4's step that gives early leaves a smaller cell on the routed layout
+  serves a few early leaves only: on the netlist without the gate split,
+  whose latest register lies 0.16 ns past the mean, it took 660 of 1,477
+  leaves and the skew rose ([runs/l4_clock.rst](runs/l4_clock.rst)).
 - At two lanes (A0, A1, B0), sets in which every cell reloads its slice
   take 36,256 estimation cycles, over the 26,000-cycle goal. The workload
   that the goal is judged on takes 20,660, and four worst-case sets still
@@ -251,7 +263,7 @@ Open:
 | `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks; `flow/b0/` and `flow/l4/` the steps and checks of B0 and L4 |
 | `tools/` | tool-specific include, synthesis script and hooks ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations of A0, A1, B0 and L4, locked limits, open items |
-| `release/` | manifests of releases 1.0, 1.2 and 1.4 (sources, layout hashes) and the checks against them |
+| `release/` | manifests of releases 1.0, 1.2, 1.4 and 1.5 (sources, layout hashes) and the checks against them |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, sign-off excerpts, recorded figures, pictures |
 

@@ -115,7 +115,7 @@ against another.
 
 The tree builder keeps about 0.2 ns of its skew limit back for what
 routing may add, and its own message asks for a limit of about 0.25 ns
-(``CTS-0911``). A0's limit of 0.10 ns leaves it no room, and on B0's gated
+(the message is quoted in ``tools/README.rst``). A0's limit of 0.10 ns leaves it no room, and on B0's gated
 tree it then balanced every branch late. From the placement of commit
 ``912f1a4``, the two limits gave the figures in the following table
 (``make b0-final`` from ``3_place`` in scratch folders, power as above).

@@ -114,8 +114,8 @@ differ in two reset pins (commits ``24ba1a6`` and ``668aca7``) differ by
 against another.
 
 The tree builder keeps about 0.2 ns of its skew limit back for what
-routing may add, and its own message asks for a limit of about 0.25 ns
-(the message is quoted in ``tools/README.rst``). A0's limit of 0.10 ns leaves it no room, and on B0's gated
+routing may add, and its own message asks for a limit of about 0.25 ns.
+A0's limit of 0.10 ns leaves it no room, and on B0's gated
 tree it then balanced every branch late. From the placement of commit
 ``912f1a4``, the two limits gave the figures in the following table
 (``make b0-final`` from ``3_place`` in scratch folders, power as above).

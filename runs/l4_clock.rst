@@ -636,8 +636,9 @@ spare flops.
   group.
 - The tree estimated from the extraction rules (s10) made the registers
   later and the skew worse at the same script (1.830 ns, 0.222 ns), and
-  was dropped. ``flow/l4/cts.tcl`` still calls that estimate when the
-  layout tool provides it, which the released build does not.
+  was dropped. The call of that estimate left ``flow/l4/cts.tcl`` at
+  99f17a2, with ``make l4-final`` rebuilding the DEF byte for byte, so
+  the released script no longer calls it.
 - Estimating clock wires on Metal5 and Metal4 (s9) had no effect, since
   the tool prices clock nets by its own layer forecast.
 - Hold buffers on SRAM inputs rose to 757, against 678 in release 1.4
@@ -648,8 +649,11 @@ spare flops.
   released.
 - The sign-off of the netlist without the split was not run. Its
   figures are the flow's own.
-- The clock-to-output of 4d500f0 was not read from the views' timing
-  models.
+- The clock-to-output of the released layout was read from the views'
+  timing models (``make views-l4``, 20 fF): 2.223 to 2.841 ns over the
+  34 outputs at the slow corner, ``irq`` 2.841 ns (integration notes
+  section 11.6). ``make l4-port-paths`` times the layout with sign-off's
+  clock driver and reads 0.16 to 0.20 ns more (``irq`` 3.001 ns).
 
 17. Open
 --------

@@ -7,6 +7,7 @@ set out_dir    [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : "build/sy
 set rtl_dir    [expr {[info exists env(RTL_DIR)] ? $env(RTL_DIR) : "rtl"}]
 set carry_gate [expr {[info exists env(CARRY_GATE)] ? $env(CARRY_GATE) : "nor2"}]
 set threads    [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
+set sdc        [expr {[info exists env(SYNTH_SDC)] ? $env(SYNTH_SDC) : "constraints/rscp_func.sdc"}]
 file mkdir $out_dir
 
 set_thread_count $threads
@@ -67,7 +68,7 @@ set_design_rules -same_polarity
 # from the spares, so the module must reach the layout whole.
 set_keep_hierarchy -ports rscp_round_carry
 
-read_sdc -read_dir /opt/signoff constraints/rscp_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # An always-enabled clock gate would otherwise be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]

@@ -32,7 +32,10 @@ SYNTH_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # CARRY_GATE to nand2, the one cell expected in each rounding carry.
 SYNTH_DIR     := $(BUILD)/synth$(if $(filter-out 2,$(LANES)),_lanes$(LANES))
 SYNTH_NETLIST := $(SYNTH_DIR)/rscp.v
-SYNTH_INPUTS  := $(sort $(wildcard $(RTL_DIR)/*.v) $(wildcard constraints/*.sdc)) tools/synth.tcl
+# SYNTH_SDC is the functional SDC that synthesis times against: A0's,
+# or a speed grade's own, which sources A0's clock and port files.
+SYNTH_SDC     ?= constraints/rscp_func.sdc
+SYNTH_INPUTS  := $(sort $(wildcard $(RTL_DIR)/*.v) $(wildcard constraints/*.sdc) $(SYNTH_SDC)) tools/synth.tcl
 
 # The stamp holds the hashes of every input and is rewritten only when one
 # of them changes, so an edit that leaves the content alone rebuilds nothing.
@@ -42,7 +45,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_DIR=$(RTL_DIR) CARRY_GATE=$(CARRY_GATE) SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_DIR=$(RTL_DIR) CARRY_GATE=$(CARRY_GATE) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/summary.txt
 

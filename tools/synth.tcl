@@ -68,7 +68,7 @@ set_design_rules -same_polarity
 # from the spares, so the module must reach the layout whole.
 set_keep_hierarchy -ports rscp_round_carry
 
-read_sdc -read_dir /opt/signoff $sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
 # An always-enabled clock gate would otherwise be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]

@@ -19,6 +19,8 @@ include l4/l4.mk
 include flow/l4.mk
 include flow/l4_views.mk
 include flow/l4_records.mk
+include f1/f1.mk
+include flow/f1.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

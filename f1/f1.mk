@@ -8,6 +8,7 @@ F1_BASE    := $(F1_SRC)/.base
 F1_PATCHES := $(sort $(wildcard f1/*.patch))
 F1_NEXT    := $(F1_SRC)/.next
 F1_SDC     := constraints/f1/rscp_f1_func.sdc
+F1_SYNTH_SDC := constraints/f1/rscp_f1_synth.sdc
 F1_DESIGN  := f1/design_f1.json
 F1_CONFIG  := signoff/rscp_f1.toml
 
@@ -53,12 +54,13 @@ f1-edit: f1-src
 # Synthesis
 # ------------------------------------------------------------------
 
-# The netlist of F1's RTL, timed against F1's functional constraints, with
-# A1's NAND2 in each rounding carry.
+# The netlist of F1's RTL, timed against F1's functional constraints with
+# the port paths' 0.5 ns in hand (rscp_f1_synth.sdc), with A1's NAND2 in
+# each rounding carry.
 F1_SYNTH := $(F1_DIR)/synth
 
 f1-synth: f1-src
-	$(MAKE) --no-print-directory synth RTL_DIR=$(F1_SRC)/rtl SYNTH_DIR=$(F1_SYNTH) SYNTH_SDC=$(F1_SDC) \
+	$(MAKE) --no-print-directory synth RTL_DIR=$(F1_SRC)/rtl SYNTH_DIR=$(F1_SYNTH) SYNTH_SDC=$(F1_SYNTH_SDC) \
 	    CARRY_GATE=nand2 THREADS=4
 
 ifneq ($(SYNTH_DIR),$(F1_SYNTH))

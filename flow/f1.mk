@@ -5,10 +5,13 @@
 F1_FLOW       ?= $(BUILD)/f1/flow
 F1_NETLIST    ?= $(F1_SYNTH)/rscp.v
 F1_SYNTH_STEP ?= f1-synth
-F1_SETTINGS   := flow/f1/settings.tcl $(B0_SETTINGS)
+# F1_HOOKS names the settings file that the stages read; a trial may give
+# its own file, which sources F1's and changes what it tries.
+F1_HOOKS      ?= flow/f1/settings.tcl
+F1_SETTINGS   := $(F1_HOOKS) flow/f1/settings.tcl $(B0_SETTINGS)
 F1_COMMON     := $(FLOW_COMMON) $(F1_SETTINGS) $(FLOW_HOOKS) $(F1_SDC) constraints/f1/rscp_f1_shift.sdc
 F1_ENV        := RSCP_NETLIST=$(F1_NETLIST) RSCP_SDC=$(F1_SDC) FLOW_OUT=$(F1_FLOW) \
-                 FLOW_HOOKS=flow/f1/settings.tcl RSCP_TOOL_HOOKS=$(FLOW_HOOKS)
+                 FLOW_HOOKS=$(F1_HOOKS) RSCP_TOOL_HOOKS=$(FLOW_HOOKS)
 F1_SIGNOFF    := $(BUILD)/f1/signoff
 SIGNOFF_LOCK  ?= $(BUILD)/.signoff.lock
 
@@ -36,16 +39,16 @@ endef
 
 $(F1_FLOW)/1_floorplan.sha: $(F1_SYNTH_STEP)
 
-$(eval $(call f1_stage,1_floorplan,flow/b0/floorplan.tcl,,flow/floorplan.tcl $(FLOW_SDC_ALL),$(F1_NETLIST)))
+$(eval $(call f1_stage,1_floorplan,flow/f1/floorplan.tcl,,flow/b0/floorplan.tcl flow/floorplan.tcl $(FLOW_SDC_ALL),$(F1_NETLIST)))
 $(eval $(call f1_stage,2_1_scan,flow/scan_swap.tcl,1_floorplan))
 $(eval $(call f1_stage,2_2_pdn,flow/pdn.tcl,2_1_scan))
-$(eval $(call f1_stage,3_1_global,flow/place.tcl,2_2_pdn))
+$(eval $(call f1_stage,3_1_global,flow/f1/place.tcl,2_2_pdn,flow/place.tcl))
 $(eval $(call f1_stage,3_2_spares,flow/b0/spares.tcl,3_1_global,flow/spares.tcl))
 $(eval $(call f1_stage,3_3_scan,flow/scan_stitch.tcl,3_2_spares))
 $(eval $(call f1_stage,3_place,flow/legalize.tcl,3_3_scan))
 $(eval $(call f1_stage,3_classes,flow/f1/classes.tcl,3_3_scan))
 $(eval $(call f1_stage,4_groute,flow/groute.tcl,3_place))
-$(eval $(call f1_stage,5_1_cts,flow/b0/cts.tcl,3_place,flow/cts.tcl))
+$(eval $(call f1_stage,5_1_cts,flow/f1/cts.tcl,3_place,flow/b0/cts.tcl flow/cts.tcl))
 $(eval $(call f1_stage,5_cts,flow/repair.tcl,5_1_cts))
 $(eval $(call f1_stage,6_1_groute,flow/route_global.tcl,5_cts))
 $(eval $(call f1_stage,6_route,flow/route.tcl,6_1_groute))
@@ -64,7 +67,7 @@ $(F1_FLOW)/clock_report.txt: $(F1_FLOW)/final.odb flow/clock_report.tcl
 # ------------------------------------------------------------------
 
 f1-floorplan: $(F1_FLOW)/2_2_pdn.odb
-	@grep -h "^pins\|^window\|^keep-out" $(F1_FLOW)/floorplan.log
+	@grep -h "^pins\|^window\|^keep-out\|^pin blockages" $(F1_FLOW)/floorplan.log
 
 f1-place: $(F1_FLOW)/3_place.odb
 	@grep -h -A6 "^utilization" $(F1_FLOW)/legalize.log

@@ -43,3 +43,22 @@ set sram_clock_lead        0.90
 # 9c39800), and the share by which the count may stray either way
 set planned_cells          69500
 set planned_cells_tolerance 0.04
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The slew limit under which the tree builder works (flow/f1/cts.tcl):
+# the cell library's default maximum transition
+set f1_tree_max_transition 2.5074
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# Clearance beside each north and south pin in which no cell of the
+# outermost row may stand (flow/f1/floorplan.tcl): one Metal2 track
+set f1_pin_clearance       0.48
+
+# Outputs whose registers stand beside their pins (flow/f1/place.tcl)
+set f1_port_register_ports {^(res_valid|res_data\[[0-9]+\]|irq)$}

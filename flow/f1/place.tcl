@@ -1,0 +1,137 @@
+# ------------------------------------------------------------------
+# place.tcl : F1 global placement, output registers beside their pins
+# ------------------------------------------------------------------
+
+# A0's global placement, then each register that drives a result output
+# or irq is moved beside its pin and legalized there. F1's layout at the
+# change to the floorplan stage (make f1-final) left u_regs.irq 1,250 um
+# from its pin on the east edge, where its output path kept +0.272 ns,
+# under the 0.5 ns to hold in hand, and the result port registers 246 um
+# in from the edge. The specification has each output registered next to
+# its pin with no logic after the register.
+
+source [file join [file dirname [info script]] .. place.tcl]
+
+proc is_plain_buffer {inst} {
+    return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || ![regexp $f1_port_register_ports $name]} {
+        continue
+    }
+    # The register behind the port, through the buffers and inverter
+    # pairs that synthesis left
+    set net [$bterm getNet]
+    set driver [$net getFirstDriverInst]
+    while {$driver ne "NULL" && [is_plain_buffer $driver]} {
+        set net [[$driver findITerm A] getNet]
+        set driver [$net getFirstDriverInst]
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] findMTerm Q] eq "NULL"} {
+        puts stderr "Error: no register drives $name"
+        exit 1
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    # Inside the core, one cell in from the pin's edge
+    set x [expr {min(max($pin_x, [$core xMin] + $width), [$core xMax] - 2 * $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin] + $height), [$core yMax] - 2 * $height)}]
+    lassign [inst_center $driver] old_x old_y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    lassign [inst_center $driver] new_x new_y
+    set farthest [expr {max($farthest, abs($new_x - $old_x) + abs($new_y - $old_y))}]
+    incr moved
+}
+puts [format "output registers beside their pins: %d moved, at most %.0f um" $moved $farthest]
+
+# The logic between res_ready and its registers, which are the result
+# port registers just moved, follows them: each cell of res_ready's
+# forward cone, up to the registers, goes to the centre of the registers
+# it reaches. That path has 1.88 ns inside the port budget; with the
+# registers beside their pins and the logic left inside, it read -0.296
+# ns after the tree (make f1-final with the synthesis constraints of
+# rscp_f1_synth.sdc), of which about 0.5 ns was wire out and back.
+proc cone_cells {net} {
+    set cells {}
+    set seen [dict create]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            if {[[$inst getMaster] findMTerm Q] ne "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            lappend cells $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+proc cone_registers {inst} {
+    set found {}
+    set seen [dict create]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set cell [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach out [$cell getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$out getNet] getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal] || [dict exists $seen [$load getName]]} {
+                    continue
+                }
+                dict set seen [$load getName] 1
+                if {[[$load getMaster] findMTerm Q] ne "NULL"} {
+                    lappend found $load
+                } elseif {![[$load getMaster] isBlock]} {
+                    lappend queue $load
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set cone [cone_cells [[$block findBTerm res_ready] getNet]]
+set followed 0
+foreach inst $cone {
+    set registers [cone_registers $inst]
+    if {[llength $registers] == 0} {
+        continue
+    }
+    set xs [lmap register $registers {lindex [inst_center $register] 0}]
+    set ys [lmap register $registers {lindex [inst_center $register] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation [expr {[dbu $x] - [[$inst getMaster] getWidth] / 2}] [expr {[dbu $y] - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr followed
+}
+detailed_placement
+puts [format "res_ready cone beside its registers: %d of %d cells moved" $followed [llength $cone]]
+
+save_design 3_1_global

@@ -291,12 +291,36 @@ if {$step eq "model"} {
     # clock ports' too, so the model is written from a copy of the mode's
     # constraints without set_driving_cell. The chip's own drivers then
     # add their delay once.
-    set sdc_dir $work_dir/sdc_$corner
-    file mkdir $sdc_dir
+    #
+    # A speed grade's constraints stand in a folder below A0's and source
+    # A0's clock and port files from there, so the copy keeps that folder
+    # below VIEWS_SDC_ROOT, the folder of A0's files.
+    set sdc_dir  $work_dir/sdc_$corner
+    set sdc_root [file dirname $::env(RSCP_SDC)]
+    if {[info exists ::env(VIEWS_SDC_ROOT)]} {
+        set sdc_root $::env(VIEWS_SDC_ROOT)
+    }
+    set root_parts [file split [file normalize $sdc_root]]
+    set sdc_parts  [file split [file normalize $::env(RSCP_SDC)]]
+    if {[lrange $sdc_parts 0 [llength $root_parts]-1] ne $root_parts} {
+        puts stderr "Error: $::env(RSCP_SDC) is not inside $sdc_root"
+        exit 1
+    }
+    set sdc_relative [file join {*}[lrange $sdc_parts [llength $root_parts] end]]
+
+    set sdc_copies {}
+    foreach folder [lsort -unique [list . [file dirname $sdc_relative]]] {
+        set source_dir [expr {$folder eq "." ? $sdc_root : [file join $sdc_root $folder]}]
+        set copy_dir   [expr {$folder eq "." ? $sdc_dir : [file join $sdc_dir $folder]}]
+        file mkdir $copy_dir
+        foreach source_file [glob $source_dir/*.sdc] {
+            lappend sdc_copies $source_file $copy_dir/[file tail $source_file]
+        }
+    }
     set dropped 0
-    foreach source_file [glob [file dirname $::env(RSCP_SDC)]/*.sdc] {
+    foreach {source_file copy} $sdc_copies {
         set in  [open $source_file r]
-        set out [open $sdc_dir/[file tail $source_file] w]
+        set out [open $copy w]
         puts $out "# Copy of $source_file without set_driving_cell, written by flow/views.tcl"
         while {[gets $in line] >= 0} {
             if {[regexp {^\s*set_driving_cell\s} $line]} {
@@ -313,7 +337,7 @@ if {$step eq "model"} {
     # The parasitics are read again after the constraints, since the
     # timer keeps the wrong load on a net whose set_load came after them.
     set ::clock_tree_built 1
-    read_sdc $sdc_dir/[file tail $::env(RSCP_SDC)]
+    read_sdc $sdc_dir/$sdc_relative
     read_spef $spef_file
 
     # --------------------------------------------------------------

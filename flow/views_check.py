@@ -67,6 +67,20 @@ def session(name):
     return text, int(status[1])
 
 
+# A mode's constraints as signed off, with the files that they source
+# from beside them inlined, since a speed grade's file sets its periods and
+# leaves the rest to A0's files
+def constraints_text(path, depth=0):
+    text = read_or_fail(path) or ""
+    if depth > 4:
+        return text
+
+    def inline(match):
+        return constraints_text(os.path.join(os.path.dirname(path), *match[1].split()), depth + 1)
+
+    return re.sub(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+([^]]+)\]\s*$", inline, text, flags=re.M)
+
+
 result = session("layout")
 if result:
     text, status = result
@@ -89,7 +103,7 @@ for mode in modes:
     verdict(status == 0 and "constraints read: end" in text and not messages,
             f"rscp_{mode}.sdc reads clean in a fresh session ({len(messages)} warnings or errors)", messages)
 
-    source = read_or_fail(os.path.join(constraints_dir, f"rscp_{mode}.sdc")) or ""
+    source = constraints_text(os.environ.get(f"VIEWS_SDC_{mode}", os.path.join(constraints_dir, f"rscp_{mode}.sdc")))
     wanted = {}
     for clock, variable in (("clk_core", "core_period"), ("clk_fabric", "fabric_period")):
         match = re.search(rf"^set\s+{variable}\s+(\S+)", source, re.M)

@@ -21,6 +21,7 @@ include flow/l4_views.mk
 include flow/l4_records.mk
 include f1/f1.mk
 include flow/f1.mk
+include flow/f1_views.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

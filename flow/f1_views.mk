@@ -161,3 +161,15 @@ views-f1: $(F1_VIEWS)/MANIFEST.txt
 	@cat $<
 
 .PHONY: views-f1
+
+# ------------------------------------------------------------------
+# Timing models against B0's
+# ------------------------------------------------------------------
+
+# Reads the checked views of both as they stand and builds neither.
+F1_VIEWS_COMPARE_B0 ?= $(VIEWS_OUT)/b0
+
+f1-views-compare:
+	python3 flow/f1/views_compare.py --f1 $(F1_VIEWS) --b0 $(F1_VIEWS_COMPARE_B0)
+
+.PHONY: f1-views-compare

@@ -1,0 +1,216 @@
+Hand-off views of F1
+====================
+
+``make views-f1`` (``flow/f1_views.mk``) writes the views of speed grade
+F1 with A0's view scripts, F1's settings and F1's own constraints in each
+mode, opens the monitor window with B0's script and checks the result in
+four parts, as for B0: A0's view check on the abstract as written, the
+window of the abstract, the window of the GDS, and the drop-in against
+A0's abstract. ``make f1-views-compare`` prints F1's timing models beside
+B0's. F1's layout in ``build/f1/flow`` was rebuilt several times by F1's
+own runs while this work went on, so every figure below names the layout
+it was read from.
+
+1. Run
+------
+
+The layouts were taken as they stood. ``make views`` built A0's layout
+(77 s) and A0's and A1's views (92 s) and passed 44 of 44 checks on A0
+and 46 of 46 on A1. A0's abstract has SHA-256 ``91a587e5...``, the one of
+release 1.0 from which B0's pin table was generated. ``make views-b0``
+read B0's layout of release 1.2 (``final.odb`` ``1552fd49...``) and passed
+61 of 61 checks. ``make views-f1`` read F1's layout of commit ``0d93a76``
+(``final.odb`` ``bb0273ab...``, every file that its ``final.sha`` names
+equal to that commit's) and wrote its views into ``build/views/f1`` in
+38 s, with three corner sessions, two constraint sessions and three check
+sessions. The view scripts were those of commits ``47d8030`` and
+``b945ba3`` (without the later check of the layout's stamp time), run
+before they were committed, so the manifest reads::
+
+    rscp hand-off views, speed grade f1
+    commit 0d93a76f702b34dddb080f1f3e1a1daa03110646, with local changes
+    layout bb0273abaefd9d60946502a20c4983102f9f0b3a3a79b0a312dec6f4a20d6824  build/f1/flow/final.odb
+    drop-in reference 91a587e557de16d4a0bd5cf9113808940a304460fd6b045534d98746a681b9df  build/views/a0/rscp.lef
+
+The manifest names no sign-off, since F1 has no sign-off run yet. The
+files are listed in the following table, from ``MANIFEST.txt``.
+
+===============================  ===========  ==================================
+File                             Bytes        Note
+===============================  ===========  ==================================
+``rscp.gds``                     86,885,338   same as ``final.gds``
+``rscp.lef``                     701,394      window open, 247 signal pins, VDD,
+                                              VSS
+``rscp.v``                       9,775,107    same as ``final.v``
+``rscp_spares.tsv``              96,591       1,859 spare cells, all free
+``rscp_func.sdc``                124,918      ``clk_core`` 6.1035 ns
+``rscp_shift.sdc``               125,177
+``rscp_<corner>.lib``            611,932 to   three corners
+                                 622,118
+``rscp_<corner>.spef``           106,161,324  three corners, 72,236 nets
+                                 to 335
+===============================  ===========  ==================================
+
+The window script cut the abstract as written::
+
+    window Metal4: 8 obstruction rectangles over the window, cut into 19
+    window Metal5: 4 obstruction rectangles over the window, cut into 10
+    window TopMetal1: 1 obstruction rectangles over the window, cut into 4
+
+Every check passed, 61 of 61: A0's view check 44, the window of the
+abstract 7, the window of the GDS 4 and the drop-in 6. Some lines of
+``check.txt``::
+
+    PASS rscp_func.sdc clocks clk_core 6.1035 ns, clk_fabric 10 ns
+    PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.4744 0.2358 ns read back, 0.4744 0.2358 ns written)
+    PASS rscp_shift.sdc clocks clk_core 40 ns, clk_fabric 40 ns
+    PASS keep-out (644.7 696.1 794.7 846.1) holds no device or Metal1/Metal2/Metal3 shape in the GDS
+    PASS A0 uses no spare (0 used)
+    PASS window between two TopMetal1 straps over its full height: VDD x 693 to 697 um west, VSS x 738 to 742 um east
+    PASS obstructions inside 10 um of the edges equal A0's abstract less the window (um2: Metal1 3077268, Metal2 3077268, Metal3 3077268, Metal4 3098938, Metal5 3098938, TopMetal1 3086760, Via3 0, Via4 0, TopVia1 0)
+    PASS  GDS window (705.6 756.0 734.4 784.8) holds no Metal4/Metal5/TopMetal1/Via3/Via4/TopVia1 shape: none
+    PASS  signal pin shapes, layer and place of 247 shapes on 247 pins
+    PASS  supply pin shapes, layer and place of 140 shapes on 2 pins
+    views check f1: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+
+``flow/b0/check_dropin.py`` and the check of ``flow/b0/views_window.py``,
+run by hand with B0's abstract as the reference, passed 6 of 6 and 7 of
+7, so F1's pins, outline and obstructions inside the edge band equal
+B0's.
+
+The view sessions gave the following slack in mode ``func``, setup and
+hold in ns, beside those of ``make views-b0``.
+
+=================  ==============  ==============
+Corner             F1 views        B0 views
+=================  ==============  ==============
+slow_1p08V_125C    +0.519, +0.221  +0.853, +0.308
+typ_1p20V_25C      +1.054, +0.135  +1.848, +0.168
+fast_1p32V_m40C    +1.353, +0.075  +2.248, +0.092
+=================  ==============  ==============
+
+The written constraints differ from B0's in the ``clk_core`` period, the
+scan port delays (a quarter of 6.1035 ns, 1.5259 ns), the bound on paths
+from ``clk_fabric`` to ``clk_core`` (5.8835 ns), ``set_max_transition
+1.0`` and the reference pins of the port delays
+(``u_corr.g_offset[7].g_component[0].accumulator[17]$_DFF_P_/CLK`` for
+``clk_core``, ``u_ahb.guard_count[0]$_DFFE_PN0P_/CLK`` for
+``clk_fabric``).
+
+2. Faults found and fixed
+-------------------------
+
+F1's constraints stand in ``constraints/f1`` and source A0's clock and
+port files from the folder above. ``flow/views.tcl`` wrote each timing
+model from a copy of the SDC's own folder without ``set_driving_cell``,
+so F1's copy looked for A0's files beside the copy folder. A corner
+session run in ``build/f1/views_scratch/old_copy`` with that copy stopped::
+
+    constraints: 0 set_driving_cell lines left out
+    Error: rscp_f1_func.sdc, 15 couldn't read file "build/f1/views_scratch/old_copy/work/sdc_fast_1p32V_m40C/../rscp_clocks.sdc": no such file or directory
+
+Since commit ``47d8030`` the copy keeps the SDC's folder below
+``VIEWS_SDC_ROOT`` (``constraints`` for F1), and F1's sessions drop the two
+``set_driving_cell`` lines of A0's port file. A0's, A1's and B0's copies
+are made as before, and their checks passed as above.
+
+A0's view check took each mode's periods from A0's SDC, so F1's views
+failed it although they were right::
+
+    FAIL rscp_func.sdc clocks clk_core 6.1035 ns, clk_fabric 10 ns
+
+The check now reads the SDC named by ``VIEWS_SDC_func`` and
+``VIEWS_SDC_shift``, with the files that it sources inlined. F1's shift
+SDC sources A0's, which sets both periods to 40 ns.
+
+3. Bad inputs
+-------------
+
+Each check was seen to fail once. The views were copied in full into
+``build/f1/views_scratch``, one file was changed, and the check target ran
+on the copy (``make -o .../work/inputs.sha <copy>/check.txt
+F1_VIEWS=<copy>``). The stamp checks ran with ``F1_VIEWS_SOURCE`` set to a
+copy of the layout's folder. The cases are listed in the following table.
+
+=========  ============================  ===============================================  ==============
+Case       Input                         Failing line                                     Check
+=========  ============================  ===============================================  ==============
+1          ``res_valid`` moved 0.48 um   ``FAIL  signal pin shapes ... res_valid lacks    drop-in and
+           north in ``rscp.lef``         Metal5 (2055.6 842.84 2056.32 843.04)``, and     window, exit 2
+                                         ``FAIL size and 249 pin sections equal the
+                                         abstract as written: res_valid``
+2          Metal4 obstruction of         ``FAIL abstract holds no obstruction or pin      window (3) and
+           10 x 10 um in the window in   shape over the window ...: Metal4 1              GDS window (1),
+           ``rscp.lef``                  obstructions``, ``FAIL  abstract window ...      exit 2
+                                         open on Metal4/Metal5/TopMetal1: Metal4 1
+                                         shapes``
+3          Metal4 box in the window      ``FAIL  GDS window (705.6 756.0 734.4 784.8)     GDS window,
+           added to ``rscp.gds``         holds no ... shape: Metal4 1``                   exit 2
+4          slow model copied over the    ``FAIL clock-to-output falls from slow to        A0's view
+           fast one                      typical to fast on all 77 outputs:               check, exit 2
+                                         ahb_hreadyout, ...``
+5          A0's periods for F1's views   ``FAIL rscp_func.sdc clocks clk_core 6.1035      A0's view
+           (no ``VIEWS_SDC_func``)       ns, clk_fabric 10 ns``                           check, exit 1
+6          hash of                       ``views f1: flow/f1/settings.tcl is not the one  layout stamp,
+           ``flow/f1/settings.tcl``      the layout was built with``                      exit 2
+           changed in the layout's
+           ``final.sha``
+7          ``final.gds`` older than      ``views f1: .../final.gds is older than          layout stamp,
+           ``final.odb``                 final.odb``                                      exit 2
+8          ``final.v`` removed           ``views f1: .../final.v is missing``             layout stamp,
+                                                                                          exit 2
+9          layout rebuilt after the      ``views f1: the layout or a view script changed  manifest,
+           views, manifest written       during the run; make views-f1 again``            exit 2
+           alone
+=========  ============================  ===============================================  ==============
+
+The check that a stamp newer than ``final.odb`` stops the run was added
+while one of F1's own runs had rewritten ``final.sha`` and was building
+the next layout, and it stopped ``make views-f1`` at once::
+
+    views f1: build/f1/flow/final.sha is newer than final.odb, so the layout is being built
+
+One copy also ran its constraint sessions again on the rebuilt layout
+with the earlier parasitics, and A0's view check caught the mix::
+
+    FAIL rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.4843 0.2358 ns read back, -0.5298 0.1826 ns written)
+
+``flow/f1/views_compare.py`` was run on copies of F1's models with one
+fault each, and each run ended with exit 1 and one line.
+
+=====  ===============================  ==============================================================
+Case   Input                            Message
+=====  ===============================  ==============================================================
+10     typical model removed            ``views compare: .../rscp_typ_1p20V_25C.lib is missing``
+11     ``res_valid`` renamed in the     ``views compare: fast_1p32V_m40C: no output pin of group
+       fast model                       res_valid``
+12     a line without its colon and     ``views compare: .../rscp_slow_1p08V_125C.lib: line 1300:
+       semicolon                        cannot parse 'timing_type  rising_edge'``
+13     a letter in a table value        ``views compare: ... line 1245: unread numbers
+                                        '0.96x02,...'``
+14     ``MANIFEST.txt`` removed         ``views compare: .../MANIFEST.txt is missing, so the views
+                                        were not checked``
+=====  ===============================  ==============================================================
+
+4. Timing models against B0
+---------------------------
+
+``make f1-views-compare`` at commit ``287f6b0`` read the views above and
+B0's. Its clock ports, clock-to-output and input setup stand in the
+integration notes, section 12.4. The model of B0 gives 2.714, 2.710 and
+1.351 ns for ``res_valid``, ``irq`` and ``scan_out[8]`` at the slow
+corner, the figures that the view check printed for release 1.2, so the
+script reads the models as the view check does.
+
+5. Not checked
+--------------
+
+- F1's layout of ``0d93a76`` is not signed off, and F1's later layouts
+  were not taken into views. ``make views-f1`` refused the later ones,
+  whose settings differed from the work tree.
+- No chip-level flow has read F1's views.
+- The first scratch copies shared the large view files with
+  ``build/views/f1`` by hard links, and one of them rebuilt its views,
+  which wrote those files in place. Every file of ``build/views/f1`` was
+  compared with ``MANIFEST.txt`` afterwards and was equal. Later copies
+  are full copies.

@@ -13,7 +13,8 @@ changes only Metal1 and above with their vias (section 8). Revision B0, a
 full-layer revision that replaces both in the same place on the chip, is
 described in section 10. Derivative L4, with four estimation lanes and 16
 SRAM macros on an outline of its own, 2,378.88 x 1,784.16 um, is for
-another chip and is described in section 11.
+another chip and is described in section 11. Speed grade F1, which is B0
+with a faster core clock in B0's place, is described in section 12.
 
 The ports and their behaviour are specified in *RSCP Engine Interface*
 (``doc/interface.rst``), and the floorplan, clocks and budgets are derived
@@ -1014,3 +1015,224 @@ Spare cells                       2,519 in 229 groups   2,475 in 225 groups   2,
   must time them again, hold at its receiving registers included.
 - No chip-level flow has read L4's views.
 - The timing models cover mode ``func``, as for A0 (section 9).
+
+12. Speed grade F1
+==================
+
+Speed grade F1 is revision B0 closed at a ``clk_core`` of 163.84 MHz
+(6.1035 ns, 128 times the chip rate) instead of 138.24 MHz. It keeps
+B0's function, registers, ports, clock gates and spare cells, and
+``clk_fabric`` stays at 100 MHz. F1 replaces B0 in the same place on a
+chip whose clock plan gives the engine 163.84 MHz, and every set then
+takes 84% of B0's time.
+
+F1's layout is built by ``make f1-final`` and has not been signed off.
+The figures of this section come from ``make views-f1`` on the layout of
+commit ``0d93a76`` (``final.odb`` with SHA-256 ``bb0273ab...``) and from
+``make f1-views-compare`` at commit ``287f6b0``, which read those views
+beside B0's of section 10 (*Hand-off views of F1*, ``runs/f1_views.rst``).
+They belong to that layout. The views and the figures are generated again
+from F1's signed-off layout for the release.
+
+12.1 Drop-in for B0
+-------------------
+
+F1 keeps every item through which the chip sees B0. The items are listed
+in the following table with the check of ``make views-f1`` that holds F1
+to A0's abstract, as B0 is held.
+
+=====================  ==============================================  ===============================
+Item                   F1                                              Checked by
+=====================  ==============================================  ===============================
+Outline                2,056.32 x 1,542.24 um, ``CLASS BLOCK``, as A0  drop-in check, A0's view check
+                       and B0
+Signal pins            the 247 pins of section 3.1, each on A0's       drop-in check (247 shapes)
+                       layer and rectangle to a nanometre
+Supplies               the VDD and VSS straps of section 3.2, 69 and   drop-in check (140 shapes)
+                       71 pin shapes on TopMetal1
+Keep-out               section 4, no device or Metal1 to Metal3 shape  A0's view check
+                       in the GDS, Metal1 to Metal3 open in the
+                       abstract
+Monitor window         B0's (section 10.3), x 705.6 to 734.4 um and y  window checks of the abstract
+                       756.0 to 784.8 um, between the VDD strap at x   and of the GDS
+                       693 um and the VSS strap at x 738 um
+Obstructions           every layer closed inside the 10 um edge band   window check
+                       as in A0's abstract, except the window
+Clocks and modes       section 12.2                                    A0's view check, with F1's
+                                                                       periods
+Port budgets           section 6, in the same nanoseconds              A0's view check
+=====================  ==============================================  ===============================
+
+The drop-in and window scripts were also run by hand with B0's abstract
+of section 10 as the reference, and F1's pins, outline and obstructions
+inside the edge band are equal to B0's. Software written for B0 runs on
+F1, since the registers and their behaviour are B0's.
+
+12.2 Clocks and constraints
+---------------------------
+
+The periods of both modes are listed in the following table.
+
+==============  ======================  ===========
+Clock           ``func``                ``shift``
+==============  ======================  ===========
+``clk_core``    6.1035 ns (163.84 MHz)  40 ns
+``clk_fabric``  10.0 ns (100 MHz)       40 ns
+==============  ======================  ===========
+
+Uncertainty, OCV, corners, resets, port drivers and loads are those of
+section 5. The port budgets of section 6 keep their nanoseconds, because
+the neighbours' delays are wire and logic and do not scale with the
+period. The result port therefore leaves the block 6.1035 - 4.0 - 0.22 =
+1.88 ns of the period instead of 3.01 ns. The written constraints of both
+modes differ from B0's in four items besides the periods. The scan ports
+get a quarter of the ``clk_core`` period (1.5259 ns), paths from
+``clk_fabric`` to ``clk_core`` are bounded to 5.8835 ns, every data edge
+is held to 1.0 ns of slew (``set_max_transition``), and the port delays
+name F1's own register clock pins as their reference,
+``u_corr.g_offset[7].g_component[0].accumulator[17]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_ahb.guard_count[0]$_DFFE_PN0P_/CLK`` for
+``clk_fabric``. F1 must therefore be timed with its own files.
+
+12.3 Hand-off views
+-------------------
+
+``make views-f1`` writes the files of section 2.1 from the layout in
+``build/f1/flow`` into ``build/views/f1``, with ``MANIFEST.txt``. There is
+no ``spare_usage.rst``, because F1 uses none of its 1,859 spare cells. The
+files are written by A0's view scripts with F1's settings and with F1's
+own constraints in each mode, ``constraints/f1/rscp_f1_func.sdc`` and
+``constraints/f1/rscp_f1_shift.sdc``. Each corner's timing model and
+parasitics come from a session of their own, as in section 2.2. F1's
+constraints source A0's clock and port files, and the timing models are
+written from a copy of both folders without ``set_driving_cell``. B0's
+script cuts the window out of the written abstract. On the layout above
+it cut 8 Metal4, 4 Metal5 and 1 TopMetal1 rectangles into 19, 10 and 4
+pieces.
+
+The target reads the layout as it stands and never builds it, and the
+variable ``F1_VIEWS_SOURCE`` names another layout folder. It stops when a
+file of the layout is missing, when ``final.gds`` is older than
+``final.odb``, when the layout's stamp ``final.sha`` is newer than
+``final.odb`` (a layout still being built), when a settings file or
+constraint differs from the one that ``final.sha`` names, or when the
+layout changed while the views were written. The manifest names F1's
+sign-off run only where that run gave SIGNOFF PASS on the same GDS.
+
+The checks are B0's (section 10.2): A0's view check on the abstract as
+written with the periods of F1's constraints and no spare used, the
+window of the abstract, the window of the GDS, and the drop-in against
+A0's abstract (``build/views/a0/rscp.lef``, SHA-256 ``91a587e5...``).
+Every check passed, 61 of 61: 44 of A0's view check, 7 and 4 of the
+window checks and 6 of the drop-in check. Each check and each stop of
+the target was seen to fail once on a bad input, as the run record
+lists.
+
+The view sessions gave the setup and hold slack of mode ``func`` listed
+in the following table, in ns, beside B0's views of the same runs.
+
+=================  ==============  ==============
+Corner             F1 views        B0 views
+=================  ==============  ==============
+slow_1p08V_125C    +0.519, +0.221  +0.853, +0.308
+typ_1p20V_25C      +1.054, +0.135  +1.848, +0.168
+fast_1p32V_m40C    +1.353, +0.075  +2.248, +0.092
+=================  ==============  ==============
+
+12.4 Timing models against B0
+-----------------------------
+
+``make f1-views-compare`` (``flow/f1/views_compare.py``) reads the timing
+models of F1 and B0 at the three corners from their checked views and
+prints, for each group of ports, the clock-to-output and the input setup
+beside B0's. It fails when a manifest, model, corner, port group or arc
+is missing, or when a line of a model cannot be parsed. The figures below
+are those of its run at commit ``287f6b0``.
+
+The clock ports of each model are listed in the following table, with the
+period of the written constraints and the model's minimum period at the
+slow, typical and fast corners, in ns. The minimum period is the
+shortest at which every path inside the block meets setup at that corner.
+
+==============  =======  ===================  =======  ===================
+Clock           F1       F1 minimum period    B0       B0 minimum period
+                period   slow, typ, fast      period   slow, typ, fast
+==============  =======  ===================  =======  ===================
+``clk_core``    6.1035   5.585, 3.524, 2.377  7.2338   6.381, 4.009, 2.687
+``clk_fabric``  10.0     3.443, 2.227, 1.536  10.0     4.052, 2.604, 1.768
+==============  =======  ===================  =======  ===================
+
+The clock-to-output of each output group is listed in the following
+table, in ns, as the least and greatest over the group's pins at 20 fF
+and the least input slew, on the late arcs. Each figure counts from the
+clock pin, so it holds the insertion delay of the launching flop.
+
+=================================  =======  ==============  ==============
+Outputs, clock                     Corner   F1              B0
+=================================  =======  ==============  ==============
+``res_valid``, ``clk_core``        slow     2.510           2.714
+``res_valid``, ``clk_core``        typ      1.567           1.655
+``res_valid``, ``clk_core``        fast     1.023           1.055
+``res_data`` (32), ``clk_core``    slow     2.174 to 2.395  2.589 to 2.922
+``res_data`` (32), ``clk_core``    typ      1.368 to 1.479  1.592 to 1.771
+``res_data`` (32), ``clk_core``    fast     0.902 to 0.961  1.025 to 1.120
+``irq``, ``clk_core``              slow     2.534           2.710
+``irq``, ``clk_core``              typ      1.570           1.658
+``irq``, ``clk_core``              fast     1.023           1.061
+AHB outputs (34), ``clk_fabric``   slow     0.857 to 1.268  0.834 to 1.065
+AHB outputs (34), ``clk_fabric``   typ      0.532 to 0.764  0.519 to 0.657
+AHB outputs (34), ``clk_fabric``   fast     0.350 to 0.483  0.342 to 0.427
+``scan_out`` (8), ``clk_core``     slow     2.591 to 3.952  2.719 to 3.574
+``scan_out`` (8), ``clk_core``     typ      1.598 to 2.385  1.664 to 2.158
+``scan_out`` (8), ``clk_core``     fast     1.032 to 1.499  1.071 to 1.356
+``scan_out[8]``, ``clk_fabric``    slow     2.648           1.351
+``scan_out[8]``, ``clk_fabric``    typ      1.557           0.864
+``scan_out[8]``, ``clk_fabric``    fast     0.957           0.584
+=================================  =======  ==============  ==============
+
+At the slow corner the result port and ``irq`` leave the block 0.18 to
+0.53 ns earlier than in B0, and at the fast corner the earliest of them
+leaves at 0.902 ns against B0's 1.025 ns. The AHB outputs leave up to
+0.20 ns later than in B0, well inside their 4.5 ns budget on the 10 ns
+period. The scan outputs leave later, by 1.30 ns on ``scan_out[8]``, and
+only the tester reads them.
+
+The setup at the input pins of each input group is listed in the
+following table, in ns, as the least and greatest over the group's pins
+at the least clock and data slews. A negative setup lets the data arrive
+after the clock edge at the pin, because the clock reaches the capturing
+flops through the tree. ``ahb_htrans[0]`` has no setup, since the slave
+reads only bit 1 of ``ahb_htrans``.
+
+=================================  =======  ================  ================
+Inputs, clock                      Corner   F1                B0
+=================================  =======  ================  ================
+``smp_*`` (98), ``clk_core``       slow     -0.920 to -0.109  -0.916 to +0.272
+``smp_*`` (98), ``clk_core``       typ      -0.570 to -0.118  -0.570 to +0.086
+``smp_*`` (98), ``clk_core``       fast     -0.379 to -0.103  -0.376 to -0.022
+``res_ready``, ``clk_core``        slow     -0.276            +0.111
+``res_ready``, ``clk_core``        typ      -0.190            +0.056
+``res_ready``, ``clk_core``        fast     -0.143            +0.038
+AHB inputs (56), ``clk_fabric``    slow     +0.372 to +0.969  +0.346 to +0.921
+AHB inputs (56), ``clk_fabric``    typ      +0.232 to +0.596  +0.214 to +0.571
+AHB inputs (56), ``clk_fabric``    fast     +0.141 to +0.379  +0.130 to +0.369
+=================================  =======  ================  ================
+
+At the slow corner the latest setup of the samples falls by 0.38 ns and
+that of ``res_ready`` by 0.39 ns against B0, and the AHB inputs need up
+to 0.05 ns more.
+
+12.5 Known limits of F1
+-----------------------
+
+- F1 has no sign-off run, and its layout is still being closed. The
+  figures of this section are those of the layout of ``0d93a76`` and
+  change with every later layout. The chip takes F1's insertion delay,
+  skew, power and IR drop from F1's sign-off once it exists.
+- The result port and ``irq`` leave earlier than in B0 at every corner
+  (section 12.4), so a chip that timed B0 must time hold at its receiving
+  registers again with F1's models.
+- No chip-level flow has read F1's views.
+- The timing models cover mode ``func``, as for A0 (section 9).
+- The window checks read the window from B0's layout settings, as for B0
+  (section 10.7).

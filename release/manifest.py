@@ -21,41 +21,53 @@ SOURCES_B0 = ["b0/*.patch", "b0/*.sv", "b0/design_b0.json", "b0/b0.mk", "flow/b0
               "signoff/rscp_b0.toml", "signoff/rscp_b0.limits.toml", "signoff/rscp_common.toml"]
 SOURCES_L4 = ["l4/*.patch", "l4/design_l4.json", "l4/l4.mk", "flow/l4/**", "flow/l4.mk",
               "flow/l4_views.mk", "signoff/rscp_l4.toml", "signoff/rscp_l4.limits.toml"]
+SOURCES_F1 = ["f1/**", "flow/f1/**", "flow/f1.mk", "flow/f1_views.mk", "signoff/rscp_f1.toml",
+              "signoff/rscp_f1.limits.toml", "constraints/f1/**"]
 RELEASES = {
     "1.0": (SOURCES_1_0, ["a0", "a1"]),
     "1.2": (SOURCES_1_0 + SOURCES_B0, ["a0", "a1", "b0"]),
     "1.4": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4, ["a0", "a1", "b0", "l4"]),
     "1.5": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4, ["a0", "a1", "b0", "l4"]),
+    "1.6": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4 + SOURCES_F1, ["a0", "a1", "b0", "l4", "f1"]),
 }
 
 # The revisions that build from each released path. A1 patches A0's RTL,
 # B0 patches A1's copy, and L4 patches B0's copy and runs B0's stage
-# settings, spares and view window, so a file counts for every revision
-# that reads it. A held file that no rule takes fails every check.
+# settings, spares and view window. F1 patches B0's copy and runs B0's
+# stages and views, B0's four-state probes and L4's legalization, so a
+# file counts for every revision that reads it. A held file that no rule
+# takes fails every check. F1 runs only legalize.tcl of flow/l4, but the
+# whole folder counts for it, so that a stage F1 later takes from L4 is
+# not left out when a later release replaces L4 alone.
 SOURCE_REVISIONS = [
-    ("rtl/**", ["a0", "a1", "b0", "l4"]),
-    ("tb/**", ["a0", "a1", "b0", "l4"]),
-    ("tests/cases/**", ["a0", "a1", "b0", "l4"]),
-    ("eco/*.patch", ["a1", "b0", "l4"]),
-    ("eco/new/**", ["a1", "b0", "l4"]),
-    ("b0/*.patch", ["b0", "l4"]),
-    ("b0/b0.mk", ["b0", "l4"]),
-    ("b0/*.sv", ["b0"]),
+    ("rtl/**", ["a0", "a1", "b0", "l4", "f1"]),
+    ("tb/**", ["a0", "a1", "b0", "l4", "f1"]),
+    ("tests/cases/**", ["a0", "a1", "b0", "l4", "f1"]),
+    ("eco/*.patch", ["a1", "b0", "l4", "f1"]),
+    ("eco/new/**", ["a1", "b0", "l4", "f1"]),
+    ("b0/*.patch", ["b0", "l4", "f1"]),
+    ("b0/b0.mk", ["b0", "l4", "f1"]),
+    ("b0/*.sv", ["b0", "f1"]),
     ("b0/design_b0.json", ["b0"]),
-    ("flow/b0/**", ["b0", "l4"]),
+    ("flow/b0/**", ["b0", "l4", "f1"]),
     ("signoff/rscp_b0*.toml", ["b0"]),
     ("signoff/rscp_common.toml", ["b0", "l4"]),
     ("l4/**", ["l4"]),
-    ("flow/l4/**", ["l4"]),
+    ("flow/l4/**", ["l4", "f1"]),
     ("flow/l4*.mk", ["l4"]),
     ("signoff/rscp_l4*.toml", ["l4"]),
+    ("f1/**", ["f1"]),
+    ("flow/f1/**", ["f1"]),
+    ("flow/f1*.mk", ["f1"]),
+    ("signoff/rscp_f1*.toml", ["f1"]),
+    ("constraints/f1/**", ["f1"]),
 ]
 
 # Compiled Python caches are ignored by git and written by any run.
 IGNORED = ["*/__pycache__/*", "*.pyc"]
 
 REVISIONS = {"a0": "flow", "a1": os.path.join("a1", "flow"), "b0": os.path.join("b0", "flow"),
-             "l4": os.path.join("l4", "flow")}
+             "l4": os.path.join("l4", "flow"), "f1": os.path.join("f1", "flow")}
 
 BGNLIB = 0x01
 BGNSTR = 0x05
@@ -618,8 +630,8 @@ def main():
     command.add_argument("--commit", required=True)
     command.add_argument("--release", required=True)
     command.add_argument("--build", dest="builds", type=build_pair, action="append", required=True,
-                         help="LABEL=FOLDER, a clean build folder holding flow/, a1/flow/, b0/flow/ and "
-                              "l4/flow/, or REVISION=FOLDER, that revision's flow folder")
+                         help="LABEL=FOLDER, a clean build folder holding flow/, a1/flow/, b0/flow/, "
+                              "l4/flow/ and f1/flow/, or REVISION=FOLDER, that revision's flow folder")
     command.add_argument("--out", required=True)
     command.set_defaults(run=write)
 

@@ -30,27 +30,30 @@ release-history:
 
 # The rebuilt layouts. The GDS is compared without its write dates, the
 # DEF as it stands. Each manifest compares the revisions of its release
-# (1.0: A0 and A1, 1.2: and B0, 1.4: and L4) that are not replaced, and
-# fails when one is missing. The history check runs after it, even when it
-# fails, because make signoff calls this target alone for the releases.
+# (1.0: A0 and A1, 1.2: and B0, 1.4: and L4, 1.6: and F1) that are not
+# replaced, and fails when one is missing. A folder is read only for a
+# manifest that holds its revision. The history check runs after it, even
+# when it fails, because make signoff calls this target alone for the
+# releases.
 RELEASE_A0 ?= $(BUILD)/flow
 RELEASE_A1 ?= $(BUILD)/a1/flow
 RELEASE_B0 ?= $(BUILD)/b0/flow
 RELEASE_L4 ?= $(BUILD)/l4/flow
+RELEASE_F1 ?= $(BUILD)/f1/flow
 
 release-layouts:
 	@test -n "$(strip $(RELEASE_MANIFESTS))" || { echo "release-layouts: no manifest to compare with" >&2; exit 1; }
 	@python3 release/manifest.py layouts $(addprefix --manifest ,$(RELEASE_MANIFESTS)) \
 	    $(addprefix --replaced ,$(RELEASE_REPLACED)) --a0 $(RELEASE_A0) --a1 $(RELEASE_A1) \
-	    --b0 $(RELEASE_B0) --l4 $(RELEASE_L4); layouts=$$?; \
+	    --b0 $(RELEASE_B0) --l4 $(RELEASE_L4) --f1 $(RELEASE_F1); layouts=$$?; \
 	    $(MAKE) --no-print-directory release-history; history=$$?; \
 	    echo "release-layouts: layouts exit $$layouts, history exit $$history"; \
 	    [ $$layouts -eq 0 ] && [ $$history -eq 0 ]
 
 # Writes the manifest of a release from its commit and from clean builds
 # of it, each given as LABEL=FOLDER (a whole build folder) or as
-# REVISION=FOLDER (a0, a1, b0 or l4 with its flow folder). Layouts read
-# twice must agree.
+# REVISION=FOLDER (a0, a1, b0, l4 or f1 with its flow folder). Layouts
+# read twice must agree.
 RELEASE_NAME   ?= 1.2
 RELEASE_COMMIT ?= 5d56193
 RELEASE_OUT    ?= release/release_$(RELEASE_NAME).manifest

@@ -45,7 +45,7 @@ $(eval $(call f1_stage,2_2_pdn,flow/pdn.tcl,2_1_scan))
 $(eval $(call f1_stage,3_1_global,flow/f1/place.tcl,2_2_pdn,flow/place.tcl))
 $(eval $(call f1_stage,3_2_spares,flow/b0/spares.tcl,3_1_global,flow/spares.tcl))
 $(eval $(call f1_stage,3_3_scan,flow/scan_stitch.tcl,3_2_spares))
-$(eval $(call f1_stage,3_place,flow/legalize.tcl,3_3_scan))
+$(eval $(call f1_stage,3_place,flow/l4/legalize.tcl,3_3_scan,flow/legalize.tcl))
 $(eval $(call f1_stage,3_classes,flow/f1/classes.tcl,3_3_scan))
 $(eval $(call f1_stage,4_groute,flow/groute.tcl,3_place))
 $(eval $(call f1_stage,5_1_cts,flow/f1/cts.tcl,3_place,flow/b0/cts.tcl flow/cts.tcl))
@@ -70,6 +70,7 @@ f1-floorplan: $(F1_FLOW)/2_2_pdn.odb
 	@grep -h "^pins\|^window\|^keep-out\|^pin blockages" $(F1_FLOW)/floorplan.log
 
 f1-place: $(F1_FLOW)/3_place.odb
+	@grep -h "^spare cells restored" $(F1_FLOW)/legalize.log
 	@grep -h -A6 "^utilization" $(F1_FLOW)/legalize.log
 	@grep -h "^wns\|^tns" $(F1_FLOW)/legalize.log
 	@grep -h -A5 "^group .*slack" $(F1_FLOW)/legalize.log
@@ -123,9 +124,9 @@ f1-check-final: $(F1_FLOW)/final.odb
 	$(F1_ENV) $(PNR) flow/check_final.tcl > $(F1_FLOW)/check_final.log 2>&1; \
 	    status=$$?; grep -h "^PASS\|^FAIL\|^final check\|rror" $(F1_FLOW)/check_final.log; exit $$status
 
-# Keep-out, window and cell count in the routed layout
+# Keep-out, window and cell count in the routed layout, against F1's plan
 f1-check-routed: $(F1_FLOW)/final.gds
-	FLOW_OUT=$(F1_FLOW) $(GDS_PYTHON) flow/b0/check_routed.py
+	FLOW_OUT=$(F1_FLOW) $(GDS_PYTHON) flow/f1/check_routed.py
 
 f1-scan-flush: $(F1_FLOW)/final.odb
 	tb/run_scan_flush.sh $(F1_FLOW)/final.v $(BUILD)/f1/scan_flush

@@ -20,3 +20,4 @@ proc clock_tree_synthesis {args} {
 }
 
 source [file join [file dirname [info script]] .. b0 cts.tcl]
+

@@ -134,4 +134,18 @@ foreach inst $cone {
 detailed_placement
 puts [format "res_ready cone beside its registers: %d of %d cells moved" $followed [llength $cone]]
 
+# ------------------------------------------------------------------
+# Design repair before the spare step
+# ------------------------------------------------------------------
+
+# F1's 1.0 ns slew limit and period buffer long nets at the placement
+# stage's repair, and the buffers of inputs then move to their pins; on
+# F1's layout of 0d93a76 such buffers on rst_core_n at the north edge lay
+# 132 um from the nearest spare group. The same repairs run here, before
+# the spare step, so that the groups are placed to cover them.
+repair_design -case_ports
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+
 save_design 3_1_global

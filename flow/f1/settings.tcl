@@ -9,13 +9,25 @@
 source [file join [file dirname [file normalize [info script]]] .. b0 settings.tcl]
 
 # ------------------------------------------------------------------
-# Path classes of the unrepaired placement
+# Floorplan
 # ------------------------------------------------------------------
 
-# The SRAM lead bands are bounded by what the tree can offer: B0's mean
-# insertion at the slow corner (1.856 ns, sign-off of B0 at 9c39800) less
-# the root buffer's own output, 0.37 to 0.42 ns on the one tree measured
-# level by level (L4's, runs/l4_clock.rst), and the tap buffer.
+# Clearance beside each north and south pin in which no cell of the
+# outermost row may stand (flow/f1/floorplan.tcl): one Metal2 track
+set f1_pin_clearance       0.48
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# Outputs whose registers stand beside their pins (flow/f1/place.tcl)
+set f1_port_register_ports {^(res_valid|res_data\[[0-9]+\]|irq)$}
+
+# The SRAM lead bands of the unrepaired placement (flow/f1/classes.tcl)
+# are bounded by what the tree can offer: B0's mean insertion at the slow
+# corner (1.856 ns, sign-off of B0 at 9c39800) less the root buffer's own
+# output, 0.37 to 0.42 ns on the one tree measured level by level (L4's,
+# runs/l4_clock.rst), and the tap buffer.
 set f1_tree_insertion      1.856
 set f1_root_output         0.42
 
@@ -23,7 +35,7 @@ set f1_root_output         0.42
 set f1_class_endpoints     4000
 
 # ------------------------------------------------------------------
-# SRAM clock lead
+# Clock tree
 # ------------------------------------------------------------------
 
 # Each macro's band with 0.5 ns in hand, from its read and write paths on
@@ -33,32 +45,42 @@ set f1_class_endpoints     4000
 # lead is the middle of the band that all twelve macros share.
 set sram_clock_lead        0.90
 
-# ------------------------------------------------------------------
-# Routed layout
-# ------------------------------------------------------------------
+# Each SRAM branch buffer loads the tree net it hangs on, and B0's buf_8
+# made those nets late against the rest. On F1's layout with B0's cells
+# the routed skew was 0.312 ns and the SRAM leads 0.51 to 0.97 ns; with
+# buf_4 and smaller sizes, 0.265 ns and 0.58 to 1.03 ns, at 0.7 points
+# less utilization (make f1-final, trial of the tap cells).
+set sram_clock_cell        sg13g2_buf_4
+set sram_clock_sizes       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
-# Planned standard cells of the routed layout without fill: F1's
-# synthesized 56,067 cells and the 13,407 that B0's layout added to its
-# netlist (54,991 synthesized, 68,398 placed at the sign-off of B0 at
-# 9c39800), and the share by which the count may stray either way
-set planned_cells          69500
-set planned_cells_tolerance 0.04
-
-# ------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------
+# Scan enable tree with buf_4 leaves. Case analysis holds scan_en, so
+# timing repair leaves the tree alone, and B0's buf_2 leaves drove their
+# eight scan-enable pins with edges up to 1.333 ns, over F1's 1.0 ns
+# limit (sign-off of F1's layout before this change, 9 pins).
+set scan_tree_cells        {sg13g2_buf_4 sg13g2_buf_8}
 
 # The slew limit under which the tree builder works (flow/f1/cts.tcl):
 # the cell library's default maximum transition
 set f1_tree_max_transition 2.5074
 
 # ------------------------------------------------------------------
-# Floorplan
+# Route
 # ------------------------------------------------------------------
 
-# Clearance beside each north and south pin in which no cell of the
-# outermost row may stand (flow/f1/floorplan.tcl): one Metal2 track
-set f1_pin_clearance       0.48
+# Repair on extracted wires keeps the setup slack that a metal-only
+# change needs. L4's flow found sign-off's slow corner 0.09 ns below the
+# flow's own final slack (1.12 times the wire capacitance), so the route
+# stage repairs to 0.65 ns as L4's does.
+set route_setup_margin     0.65
 
-# Outputs whose registers stand beside their pins (flow/f1/place.tcl)
-set f1_port_register_ports {^(res_valid|res_data\[[0-9]+\]|irq)$}
+# ------------------------------------------------------------------
+# Routed layout
+# ------------------------------------------------------------------
+
+# Planned standard cells of the routed layout without fill: the 66,914
+# placed by F1's first placement with setup repair (make f1-place on F1's
+# netlist of 676d1c1), and the 3,658 that B0's flow adds after placement
+# (tree, hold and route repair: 64,740 placed and 68,398 routed, make
+# b0-final), and the share by which the count may stray either way
+set planned_cells          70600
+set planned_cells_tolerance 0.04

@@ -21,6 +21,7 @@ include flow/l4_views.mk
 include flow/l4_records.mk
 include f1/f1.mk
 include flow/f1.mk
+include flow/f1_records.mk
 include flow/f1_views.mk
 
 # ------------------------------------------------------------------
@@ -30,7 +31,8 @@ include flow/f1_views.mk
 # The test command of the README. Each step fails the whole target.
 test: release-sources model-test bench-signoff a1-bench xcheck place check scan-flush eq-place early \
       b0-bench b0-xcheck b0-gate-open b0-test \
-      l4-bench-ci l4-xcheck l4-gate-open l4-test
+      l4-bench-ci l4-xcheck l4-gate-open l4-test \
+      f1-bench-ci f1-xcheck f1-gate-open f1-test
 
 model-test:
 	python3 -m pytest -q model

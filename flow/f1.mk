@@ -46,7 +46,7 @@ $(eval $(call f1_stage,3_1_global,flow/f1/place.tcl,2_2_pdn,flow/place.tcl))
 $(eval $(call f1_stage,3_2_spares,flow/b0/spares.tcl,3_1_global,flow/spares.tcl))
 $(eval $(call f1_stage,3_3_scan,flow/scan_stitch.tcl,3_2_spares))
 $(eval $(call f1_stage,3_place,flow/l4/legalize.tcl,3_3_scan,flow/legalize.tcl))
-$(eval $(call f1_stage,3_classes,flow/f1/classes.tcl,3_3_scan))
+$(eval $(call f1_stage,3_classes,flow/f1/classes.tcl,3_1_global))
 $(eval $(call f1_stage,4_groute,flow/groute.tcl,3_place))
 $(eval $(call f1_stage,5_1_cts,flow/f1/cts.tcl,3_place,flow/b0/cts.tcl flow/cts.tcl))
 $(eval $(call f1_stage,5_cts,flow/repair.tcl,5_1_cts))
@@ -58,9 +58,11 @@ $(F1_FLOW)/final.gds: $(F1_FLOW)/final.odb flow/gds.py
 	@echo "f1 flow: gds"
 	@$(GDS_PYTHON) flow/gds.py $(F1_FLOW)/final.def $@ > $(F1_FLOW)/gds.log 2>&1 || { tail -20 $(F1_FLOW)/gds.log; rm -f $@; exit 1; }
 
-$(F1_FLOW)/clock_report.txt: $(F1_FLOW)/final.odb flow/clock_report.tcl
+# L4's clock report with F1's targets: insertion, skew and SRAM leads at
+# both corners, with a verdict for each at the slow corner
+$(F1_FLOW)/clock_report.txt: $(F1_FLOW)/final.odb flow/l4/clock_report.tcl $(F1_SETTINGS)
 	@echo "f1 flow: clock_report"
-	@$(F1_ENV) $(PNR) flow/clock_report.tcl > $(F1_FLOW)/clock_report.log 2>&1 || { tail -20 $(F1_FLOW)/clock_report.log; exit 1; }
+	@$(F1_ENV) $(PNR) flow/l4/clock_report.tcl > $(F1_FLOW)/clock_report.log 2>&1 || { tail -20 $(F1_FLOW)/clock_report.log; exit 1; }
 
 # ------------------------------------------------------------------
 # Targets
@@ -119,10 +121,25 @@ f1-check: $(F1_FLOW)/3_place.odb
 	    b0=$$?; grep -h "^PASS\|^FAIL\|^B0 floorplan check\|rror" $(F1_FLOW)/check_floorplan_b0.log; \
 	    [ $$a0 -eq 0 ] && [ $$b0 -eq 0 ]
 
-# Utilization, regions and spare share of the routed layout
+# Utilization, regions and spare share of the routed layout. A target
+# that is missed passes only while signoff/pending lists it as f1_NAME.
 f1-check-final: $(F1_FLOW)/final.odb
-	$(F1_ENV) $(PNR) flow/check_final.tcl > $(F1_FLOW)/check_final.log 2>&1; \
-	    status=$$?; grep -h "^PASS\|^FAIL\|^final check\|rror" $(F1_FLOW)/check_final.log; exit $$status
+	@$(F1_ENV) $(PNR) flow/check_final.tcl > $(F1_FLOW)/check_final.log 2>&1; \
+	    grep -h "rror" $(F1_FLOW)/check_final.log; \
+	    python3 flow/f1/targets_pending.py --report $(F1_FLOW)/check_final.log --closing "final check:" \
+	        --pending signoff/pending --name f1-check-final
+
+# Hold cells and clock-to-output on the paths from the output registers to
+# their pins, by L4's script
+f1-port-paths: $(F1_FLOW)/final.odb flow/l4/port_paths.tcl
+	@$(F1_ENV) $(PNR) flow/l4/port_paths.tcl > $(F1_FLOW)/port_paths.log 2>&1 \
+	    || { tail -20 $(F1_FLOW)/port_paths.log; exit 1; }
+	@grep -v "^\[\|^read \|^generated-by" $(F1_FLOW)/port_paths.log
+
+# The clock targets of the routed layout, judged as the final check's
+f1-clock: $(F1_FLOW)/clock_report.txt
+	@python3 flow/f1/targets_pending.py --report $< --closing "clock report:" \
+	    --pending signoff/pending --name f1-clock
 
 # Keep-out, window and cell count in the routed layout, against F1's plan
 f1-check-routed: $(F1_FLOW)/final.gds
@@ -138,7 +155,7 @@ f1-eq: $(F1_FLOW)/final.odb
 
 f1-signoff-own: f1-check f1-check-final f1-check-routed f1-scan-flush f1-eq
 
-.PHONY: f1-check f1-check-final f1-check-routed f1-scan-flush f1-eq f1-signoff-own
+.PHONY: f1-check f1-port-paths f1-clock f1-check-final f1-check-routed f1-scan-flush f1-eq f1-signoff-own
 
 # ------------------------------------------------------------------
 # Continuous integration

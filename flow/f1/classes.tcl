@@ -2,14 +2,14 @@
 # classes.tcl : unrepaired placement, SRAM lead bands and path classes
 # ------------------------------------------------------------------
 
-# The placement of the scan-stitched netlist with design repair (slew,
-# capacitance, fanout) but without setup repair, which would size every
-# class to a slack of zero and hide it. The path classes are read on it at
-# the slow corner with the SRAM clock leads counted in, and each macro's
-# lead band is derived from its own read and write paths.
+# The global placement with its scan flops, before any repair, given
+# design repair (slew, capacitance, fanout) but no setup repair, which
+# would size every class to a slack of zero and hide it. The path classes
+# are read on it at the slow corner with the SRAM clock leads counted in,
+# and each macro's lead band is derived from its own read and write paths.
 
 source [file dirname [info script]]/../setup.tcl
-load_design 3_3_scan
+load_design 3_1_placed
 
 repair_design -case_ports
 global_connect

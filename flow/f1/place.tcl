@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------
 
 # A0's global placement, then each register that drives a result output
-# or irq is moved beside its pin and legalized there. F1's layout at the
+# or irq is moved beside its pin with the buffers between them, and
+# legalized there. F1's layout at the
 # change to the floorplan stage (make f1-final) left u_regs.irq 1,250 um
 # from its pin on the east edge, where its output path kept +0.272 ns,
 # under the 0.5 ns to hold in hand, and the result port registers 246 um
@@ -29,7 +30,9 @@ foreach bterm [$block getBTerms] {
     # pairs that synthesis left
     set net [$bterm getNet]
     set driver [$net getFirstDriverInst]
+    set chain {}
     while {$driver ne "NULL" && [is_plain_buffer $driver]} {
+        lappend chain $driver
         set net [[$driver findITerm A] getNet]
         set driver [$net getFirstDriverInst]
     }
@@ -46,8 +49,10 @@ foreach bterm [$block getBTerms] {
     set x [expr {min(max($pin_x, [$core xMin] + $width), [$core xMax] - 2 * $width)}]
     set y [expr {min(max($pin_y - $height / 2, [$core yMin] + $height), [$core yMax] - 2 * $height)}]
     lassign [inst_center $driver] old_x old_y
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
+    foreach inst [list $driver {*}$chain] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
     lassign [inst_center $driver] new_x new_y
     set farthest [expr {max($farthest, abs($new_x - $old_x) + abs($new_y - $old_y))}]
     incr moved
@@ -133,6 +138,10 @@ foreach inst $cone {
 }
 detailed_placement
 puts [format "res_ready cone beside its registers: %d of %d cells moved" $followed [llength $cone]]
+
+# The placement without repair, which the path classes are read on
+# (flow/f1/classes.tcl)
+save_design 3_1_placed
 
 # ------------------------------------------------------------------
 # Design repair before the spare step

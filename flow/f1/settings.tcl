@@ -63,6 +63,17 @@ set scan_tree_cells        {sg13g2_buf_4 sg13g2_buf_8}
 # the cell library's default maximum transition
 set f1_tree_max_transition 2.5074
 
+# Targets of the clock report (flow/l4/clock_report.tcl, make f1-clock):
+# A0's insertion and skew at the slow corner over the register clock pins,
+# the result and interrupt registers within the same insertion, and the
+# SRAM leads within F1's band of 0.60 to 1.20 ns
+set clock_skew_target      0.183
+set clock_insertion_target 1.788
+set port_flop_ports        {res_* irq}
+set port_flop_clock        clk_core
+set port_flop_insertion    1.788
+set sram_lead_tolerance    0.30
+
 # ------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------

@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# f1_records.mk : power table and sign-off figures, B0 against F1
+# ------------------------------------------------------------------
+
+# Neither target rebuilds a layout or reruns a bench. Each reads the
+# sign-off folders and the testbench logs as they stand, and fails when
+# one is missing. B0's folder is a sign-off run of B0's layout, which
+# release 1.2 holds and every later release rebuilds equal.
+F1_TABLE_SIGNOFF    ?= $(BUILD)/f1/signoff/rscp_f1
+F1_TABLE_SOURCE     ?= the sign-off run of F1 (signoff run signoff/rscp_f1.toml --record)
+F1_TABLE_NOTE       ?=
+F1_TABLE_BENCH      ?= $(BUILD)/f1/bench
+F1_B0_SIGNOFF       ?= $(BUILD)/b0/signoff/rscp_b0
+F1_B0_SOURCE        ?= the sign-off run of B0 (signoff run signoff/rscp_b0.toml) on B0's layout, equal to that of release 1.2 (sign-off at 9c39800)
+F1_B0_BENCH         ?= $(BUILD)/b0/bench
+
+# Power by class and unit at the workload. Each layout's DEF is the one
+# that its sign-off exported.
+F1_POWER_OUT ?= runs/power_f1.rst
+
+f1-power-table:
+	$(RECORDS_PYTHON) flow/l4/power_table.py \
+	    --layout B0 $(F1_B0_SIGNOFF) $(F1_B0_SIGNOFF)/layout/final.def --source "$(F1_B0_SOURCE)" --compare \
+	    --layout F1 $(F1_TABLE_SIGNOFF) $(F1_TABLE_SIGNOFF)/layout/final.def --source "$(F1_TABLE_SOURCE)" \
+	    --make-target f1-power-table --note "$(F1_TABLE_NOTE)" --out $(F1_POWER_OUT)
+
+# Slack per mode and corner, insertion delay and skew per clock, cells,
+# utilization, power, IR drop, and the set cycles of every testbench run
+# from the simulator's logs of make b0-sim and make f1-sim.
+F1_COMPARE_OUT ?= runs/f1_compare.rst
+
+f1-compare-signoff:
+	python3 flow/f1/compare_signoff.py \
+	    --run B0 $(F1_B0_SIGNOFF) "$(F1_B0_SOURCE)" $(F1_B0_BENCH) --bench-source "make b0-sim" \
+	    --run F1 $(F1_TABLE_SIGNOFF) "$(F1_TABLE_SOURCE)" $(F1_TABLE_BENCH) --bench-source "make f1-sim" \
+	    --note "$(F1_TABLE_NOTE)" --out $(F1_COMPARE_OUT)
+
+.PHONY: f1-power-table f1-compare-signoff

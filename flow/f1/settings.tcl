@@ -38,12 +38,15 @@ set f1_class_endpoints     4000
 # Clock tree
 # ------------------------------------------------------------------
 
-# Each macro's band with 0.5 ns in hand, from its read and write paths on
-# F1's unrepaired placement (make f1-classes on F1's netlist of commit
-# 676d1c1): the read paths ask for 0.48 to 0.61 ns, the write side of
-# spec0 allows at most 1.20 ns, and the tree offers at most 1.29 ns. The
-# lead is the middle of the band that all twelve macros share.
-set sram_clock_lead        0.90
+# Each macro's band with 0.5 ns in hand comes from its read and write
+# paths on F1's unrepaired placement (make f1-classes): the reads ask for
+# 0.49 to 0.76 ns, spec1's write side allows at most 1.11 ns, and the tree
+# offers at most 1.29 ns. A lead of 0.90 ns, the middle of that band,
+# left lane 0's banks at 0.505 ns, with no tree net early enough within
+# 900 um of them; at 0.80 ns with a reach of 1,200 um every macro lands
+# inside its own band (0.62 to 1.00 ns routed).
+set sram_clock_lead        0.80
+set sram_tap_reach         1200.0
 
 # Each SRAM branch buffer loads the tree net it hangs on, and B0's buf_8
 # made those nets late against the rest. On F1's layout with B0's cells
@@ -66,7 +69,9 @@ set f1_tree_max_transition 2.5074
 # Targets of the clock report (flow/l4/clock_report.tcl, make f1-clock):
 # A0's insertion and skew at the slow corner over the register clock pins,
 # the result and interrupt registers within the same insertion, and the
-# SRAM leads within F1's band of 0.60 to 1.20 ns
+# SRAM leads within 0.50 to 1.10 ns, which every macro's own band holds
+# but for the lower ends of bank0 to bank2 and cap_mid0 (0.61 to 0.76 ns),
+# which the routed leads are read against in the layout record
 set clock_skew_target      0.183
 set clock_insertion_target 1.788
 set port_flop_ports        {res_* irq}

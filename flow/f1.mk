@@ -141,9 +141,12 @@ f1-clock: $(F1_FLOW)/clock_report.txt
 	@python3 flow/f1/targets_pending.py --report $< --closing "clock report:" \
 	    --pending signoff/pending --name f1-clock
 
-# Keep-out, window and cell count in the routed layout, against F1's plan
+# Keep-out, window and cell count in the routed layout, against F1's plan,
+# judged with the open items as the final check
 f1-check-routed: $(F1_FLOW)/final.gds
-	FLOW_OUT=$(F1_FLOW) $(GDS_PYTHON) flow/f1/check_routed.py
+	@FLOW_OUT=$(F1_FLOW) $(GDS_PYTHON) flow/f1/check_routed.py > $(F1_FLOW)/check_routed.log 2>&1; \
+	    python3 flow/f1/targets_pending.py --report $(F1_FLOW)/check_routed.log --closing "routed check:" \
+	        --pending signoff/pending --name f1-check-routed
 
 f1-scan-flush: $(F1_FLOW)/final.odb
 	tb/run_scan_flush.sh $(F1_FLOW)/final.v $(BUILD)/f1/scan_flush

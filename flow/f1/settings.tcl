@@ -20,6 +20,14 @@ set f1_pin_clearance       0.48
 # Placement
 # ------------------------------------------------------------------
 
+# Spare groups cover the logic within 91 um, not A0's 95 um. The input
+# buffers of rst_core_n that the placement stage's repair adds after the
+# spare step are moved to their pin at the north edge, 102.8 um from the
+# nearest group on F1's layout with A0's radius (make f1-check); at 91 um
+# the farthest logic cell lies 89.4 um from a group and the spares take
+# 3.48% of the area (trial of the radius).
+set spare_cover_radius     91.0
+
 # Outputs whose registers stand beside their pins (flow/f1/place.tcl)
 set f1_port_register_ports {^(res_valid|res_data\[[0-9]+\]|irq)$}
 

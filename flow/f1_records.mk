@@ -36,3 +36,11 @@ f1-compare-signoff:
 	    --note "$(F1_TABLE_NOTE)" --out $(F1_COMPARE_OUT)
 
 .PHONY: f1-power-table f1-compare-signoff
+
+# Picture of the routed layout for the run records
+F1_PICTURE_TITLE ?= rscp F1, 163.84 MHz
+
+f1-picture: $(F1_FLOW)/final.odb
+	$(RECORDS_PYTHON) flow/l4/picture.py --def $(F1_FLOW)/final.def --out runs/rscp_f1.png --title "$(F1_PICTURE_TITLE)"
+
+.PHONY: f1-picture

@@ -114,7 +114,7 @@ a1-signoff-own: a1-check-layers a1-eq $(A1_FLOW)/final.gds
 
 # Every revision from a clean checkout: A0 to GDS with its sign-off run and
 # own checks, then the ECO to A1's GDS with the same and the hand-off views
-# of both, then B0 and L4, each from its own synthesis to GDS with its
+# of both, then B0, L4 and F1, each from its own synthesis to GDS with its
 # sign-off run, own checks and views, and last the comparison of the
 # layouts of A0, A1 and B0 with the releases. -k runs every part even when one fails, and the target fails if
 # any part did.
@@ -126,9 +126,11 @@ signoff:
 	    $(MAKE) views-b0; views_b0=$$?; \
 	    $(MAKE) -k l4-signoff-command l4-signoff-own l4-xcheck l4-gate-open; l4=$$?; \
 	    $(MAKE) views-l4; views_l4=$$?; \
+	    $(MAKE) -k f1-signoff-command f1-signoff-own f1-xcheck f1-gate-open; f1=$$?; \
+	    $(MAKE) views-f1; views_f1=$$?; \
 	    $(MAKE) release-layouts; release=$$?; \
-	    echo "signoff: A0 exit $$a0, A1 exit $$a1, views exit $$views, B0 exit $$b0, B0 views exit $$views_b0, L4 exit $$l4, L4 views exit $$views_l4, release layouts exit $$release"; \
+	    echo "signoff: A0 exit $$a0, A1 exit $$a1, views exit $$views, B0 exit $$b0, B0 views exit $$views_b0, L4 exit $$l4, L4 views exit $$views_l4, F1 exit $$f1, F1 views exit $$views_f1, release layouts exit $$release"; \
 	    [ $$a0 -eq 0 ] && [ $$a1 -eq 0 ] && [ $$views -eq 0 ] && [ $$b0 -eq 0 ] && [ $$views_b0 -eq 0 ] && \
-	    [ $$l4 -eq 0 ] && [ $$views_l4 -eq 0 ] && [ $$release -eq 0 ]
+	    [ $$l4 -eq 0 ] && [ $$views_l4 -eq 0 ] && [ $$f1 -eq 0 ] && [ $$views_f1 -eq 0 ] && [ $$release -eq 0 ]
 
 .PHONY: test model-test cases xcheck scan-flush bench-signoff eq-place early check-routed cell-units cell-classes signoff-own signoff-command a1-signoff-own signoff

@@ -156,7 +156,7 @@ f1-eq: $(F1_FLOW)/final.odb
 	$(MAKE) --no-print-directory eq EQ_NETLIST=$(F1_FLOW)/final.v RTL_DIR=$(F1_SRC)/rtl \
 	    SYNTH_DIR=$(F1_SYNTH) EQ_DIR=$(BUILD)/f1/eq_final
 
-f1-signoff-own: f1-check f1-check-final f1-check-routed f1-scan-flush f1-eq
+f1-signoff-own: f1-check f1-check-final f1-check-routed f1-clock f1-port-paths f1-scan-flush f1-eq
 
 .PHONY: f1-check f1-port-paths f1-clock f1-check-final f1-check-routed f1-scan-flush f1-eq f1-signoff-own
 

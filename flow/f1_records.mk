@@ -7,11 +7,11 @@
 # one is missing. B0's folder is a sign-off run of B0's layout, which
 # release 1.2 holds and every later release rebuilds equal.
 F1_TABLE_SIGNOFF    ?= $(BUILD)/f1/signoff/rscp_f1
-F1_TABLE_SOURCE     ?= the sign-off run of F1 (signoff run signoff/rscp_f1.toml --record)
+F1_TABLE_SOURCE     ?= the recorded sign-off run of F1 (signoff run signoff/rscp_f1.toml --record at 0b00042)
 F1_TABLE_NOTE       ?=
 F1_TABLE_BENCH      ?= $(BUILD)/f1/bench
 F1_B0_SIGNOFF       ?= $(BUILD)/b0/signoff/rscp_b0
-F1_B0_SOURCE        ?= the sign-off run of B0 (signoff run signoff/rscp_b0.toml) on B0's layout, equal to that of release 1.2 (sign-off at 9c39800)
+F1_B0_SOURCE        ?= a sign-off run of B0 (signoff run signoff/rscp_b0.toml, make b0-signoff-command) on B0's layout rebuilt from its sources, equal to that of release 1.2 and its recorded sign-off at 9c39800
 F1_B0_BENCH         ?= $(BUILD)/b0/bench
 
 # Power by class and unit at the workload. Each layout's DEF is the one

@@ -2277,3 +2277,176 @@ path at the fast corner is a scan path from ``spare_223_sdfrbpq1`` into
 of derivative L4* and *Clock gates of L4 and the span of their
 registers* give the attempts and the runs behind these figures, and
 the first describes release 1.4's tree in levels.
+
+16. Speed grade F1
+==================
+
+Speed grade F1 is B0 closed with ``clk_core`` at 163.84 MHz, 128 times the
+chip rate, in B0's place on the chip: outline, pins, supply straps,
+keep-out and monitor window are B0's. Its function and records are B0's,
+and every target of sections 12 and 14 holds, with the period, a design
+slew limit of 1.0 ns, a ceiling of 143,000 cells and the engine's 36.0 mW
+budget at the new rate. A0, A1, B0 and L4 stay as released.
+
+16.1 Sources and build
+----------------------
+
+F1's RTL is B0's copy with ``f1/01_result_ready_path.patch``, which
+changes ``rscp_result.v`` alone. Synthesis times it against
+``constraints/f1/rscp_f1_synth.sdc``, layout and sign-off against
+``rscp_f1_func.sdc`` and ``rscp_f1_shift.sdc``. The make targets are
+listed in the following table; each writes into ``build/f1``.
+
+=========================  ==================================================
+Target                     Product
+=========================  ==================================================
+``f1-src``, ``f1-synth``   patched copy of B0's sources, netlist
+``f1-classes``             placement without setup repair, lead bands and
+                           path classes (``flow/f1/classes.tcl``)
+``f1-place`` to            layout stages to the GDS (``flow/f1.mk``)
+``f1-final``, ``f1-gds``
+``f1-check``,              floorplan and pins against B0's, routed
+``f1-check-final``,        utilization and regions, keep-out, window and
+``f1-check-routed``        cell count
+``f1-clock``,              clock targets, output paths from register to pin
+``f1-port-paths``
+``f1-compare``,            bench runs against A1's and section 16.3, four-state
+``f1-xcheck``,             check, held-open gates
+``f1-gate-open``
+``f1-eq-place``,           equivalence with F1's RTL, scan flush
+``f1-eq``,
+``f1-scan-flush``
+``f1-signoff-command``     sign-off with ``signoff/rscp_f1.toml``
+``views-f1``               hand-off views (integration notes, section 12)
+=========================  ==================================================
+
+16.2 Clocks and budgets
+-----------------------
+
+The clocks and port budgets of F1 are listed in the following table. The
+port budgets keep B0's nanoseconds, since the neighbours' delays are wire
+and logic, so the share left inside the block shrinks with the period.
+
+==============================  ===============  ==============================
+Item                            Value            Inside share or bound
+==============================  ===============  ==============================
+``clk_core``, ``func``          6.1035 ns        setup uncertainty 0.22 ns
+``clk_fabric``, ``func``        10.0 ns          setup uncertainty 0.30 ns
+Both clocks, ``shift``          40 ns            as B0
+``smp_*`` input                 2.9 ns           2.98 ns
+``res_ready`` input             4.0 ns           1.88 ns
+``res_*``, ``irq`` outputs      4.0 ns           1.88 ns
+AHB input, output               5.0, 4.5 ns      on ``clk_fabric``
+Crossing ``clk_fabric`` to      set_max_delay    6.1035 - 0.22 = 5.8835 ns
+``clk_core``
+Crossing ``clk_core`` to        set_max_delay    10.0 - 0.30 = 9.70 ns
+``clk_fabric``
+Design slew limit               1.0 ns           every mode and corner
+==============================  ===============  ==============================
+
+No multicycle path is set. The crossings follow the four-phase handshake
+of section 7.3, whose held payload is taken two core cycles after the
+synchronized request (12.2 ns), far inside the 160 ns guard. Synthesis
+adds 0.5 ns to the core's port budgets, the margin that sign-off must
+keep, so that it shapes the port paths as closely as the layout must.
+
+16.3 Cycle counts
+-----------------
+
+No patch of F1 adds a register stage, so the pipeline counts of sections
+4.2 to 4.4 are B0's. The testbench runs F1 at 6.1035 ns, as sign-off
+does, while the fabric clock and the samples keep their own timing, so the
+host's writes and the set start fall on other core cycles than in A1's
+runs. The runs whose receiver is always ready (``workload``, ``worst``,
+``sat``, ``edge``) keep A1's ``SET_CYCLES`` and ``TOTAL_CYCLES``, and the
+testbench's count from START to the last word is one cycle shorter, the
+START write's crossing. The ``thresh`` and ``spread`` runs hold
+``res_ready`` low at random in each core cycle of the run, so their stalls
+fall on other words, and ``backpressure`` holds the port for its own
+times. These counts were read from F1's runs (``make f1-sim`` at
+``e52ba06``) and not derived beforehand. The counts are listed in the
+following table, which ``make f1-compare`` holds every run to, with every
+other line equal to A1's.
+
+================  ==============  ================  ==================
+Run               ``SET_CYCLES``  ``TOTAL_CYCLES``  Last word after
+                                                    START (cycles)
+================  ==============  ================  ==================
+``workload``      20,660          29,020            29,012
+``spread``        36,269          44,629            44,621
+``worst``         36,256          44,616            44,608
+``backpressure``  (none)          72,197            72,188
+``core_reset``    (none)          (none)            (none)
+``ahb_reset``     (none)          (none)            (none)
+``short_resets``  (none)          (none)            (none)
+``arm_rules``     (none)          (none)            (none)
+``errors``        (none)          (none)            (none)
+``sat``           29,572          37,932            37,924
+``thresh``        20,706          29,066            29,058
+``edge``          27,344          35,704            35,696
+``unit=regs``     (none)          (none)            (none)
+================  ==============  ================  ==================
+
+The longest set of the bench takes 36,269 cycles of estimation, within the
+26,000-cycle goal for one eight-cell set of the workload (20,660), and
+44,629 cycles in all, within 120,000. At 6.1035 ns the workload's set
+takes 126.1 us against B0's 149.4 us, 84% of B0's time.
+
+16.4 SRAM clock leads
+---------------------
+
+Each macro's lead band is derived from its read and write paths on F1's
+placement without setup repair, as the timing record *Timing of speed
+grade F1* gives them in its section 3: a lead adds to the read slack and
+takes from the write side, and the tree offers at most 1.29 ns. With
+0.5 ns in hand the reads ask for 0.49 to 0.76 ns (bank2 the most), and
+the write side allows up to 1.11 ns (spec1), except spec0's host write,
+which is buffered by repair. F1 aims its SRAM clocks 0.80 ns ahead of the
+register mean, with taps within 1,200 um, and its clock report holds the
+routed leads to 0.50 to 1.10 ns. The routed leads of each macro lie within
+its own band (0.856 to 1.072 ns at the slow corner).
+
+16.5 Planned cells
+------------------
+
+The first placement of F1's netlist with setup repair held 66,914
+standard cells, and B0's flow adds 3,658 after placement (tree, hold and
+route repair). F1 therefore plans 70,600 placed cells without fill, within
+4%. The ceiling of the limits is 143,000.
+
+16.6 Layout figures
+-------------------
+
+The figures of F1's recorded sign-off (``0b00042``) and its own checks on
+the layout of ``e52ba06`` are listed beside B0's in the following table.
+Clock-to-output and the input pins' setup from the timing models are
+given in the integration notes, section 12.
+
+=====================================  ===================  ===================
+Figure                                 B0                   F1
+=====================================  ===================  ===================
+Setup, func, slow corner               +0.854 ns            +0.570 ns
+Setup, shift, slow corner              +27.374 ns           +26.998 ns
+Hold, fast corner                      +0.095 ns            +0.097 ns
+Insertion delay, sign-off, slow        1.856 ns             1.853 ns
+Mean register latency, own report      not read             1.716 ns
+Skew, sign-off, slow                   0.177 ns             0.209 ns
+Skew, own report, slow                 not read             0.201 ns
+SRAM leads, slow                       0.60 to 0.95 ns      0.856 to 1.072 ns
+Hold buffers on SRAM inputs, by pin    367                  200
+Power on the workload                  28.79 mW             34.78 mW
+Energy per core cycle                  208.2 pJ             212.3 pJ
+IR drop, VDD and VSS                   0.168%, 0.150%       0.221%, 0.188%
+Placed cells                           68,398               73,915
+Utilization, routed                    52.0%                55.0%
+=====================================  ===================  ===================
+
+Sections 12.2 to 12.4 of the plan's targets that F1 misses stand as open
+items with their figures and attempts: the skew, sign-off's insertion
+delay, the utilization and its regions, and the placed cells. The worst
+setup path at the slow corner runs from ``res_ready`` to
+``u_result.res_data[7]`` at +0.570 ns, and the worst hold path at the fast
+corner is a scan path from ``spare_023_sdfrbpq1`` into lane 0's
+multiplier at +0.097 ns. The timing record *Timing of speed grade F1* and
+the layout record *Layout of speed grade F1* give the runs behind these
+figures.

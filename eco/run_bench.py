@@ -75,6 +75,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="eco/design_a1.json")
     parser.add_argument("--out", default="build/a1/bench")
+    parser.add_argument("--at-design-period", action="store_true",
+                        help="run clk_core at the design file's period, not the testbench's default")
     args = parser.parse_args()
     os.chdir(ROOT)
     os.makedirs(args.out, exist_ok=True)
@@ -90,9 +92,16 @@ def main():
     # Top-level runs, one for each entry of the design's bench
     top_list = os.path.join(args.out, "top.f")
     write_list(top_list, bench["files"] + bound_checks(bench["files"]) + rtl + models)
+    # A speed grade runs its bench at its own core period, as sign-off does
+    extra = []
+    if args.at_design_period:
+        periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core"]
+        if len(periods) != 1:
+            sys.exit("a1-bench: %s gives no single clk_core period" % args.design)
+        extra = ["+period_ns=%s" % periods[0]]
     results = []
     for entry in bench["plusargs"]:
-        plusargs = entry.split()
+        plusargs = entry.split() + extra
         name = ",".join(word.lstrip("+") for word in plusargs if word.startswith("+test="))
         results.append(run(top_list, bench["top"], os.path.join(args.out, name + ".log"), plusargs))
 

@@ -95,14 +95,16 @@ f1-a1-reference: f1-a1-copy
 	    cp $(A1_SRC)/src.sha $(F1_A1_REF)/src.sha; \
 	fi
 
-# F1's runs at F1's core period
+# F1's runs at F1's core period, as sign-off runs them
 f1-sim: f1-a1-copy
-	SIM="$(SIM)" python3 eco/run_bench.py --design $(F1_DESIGN) --out $(F1_BENCH)
+	SIM="$(SIM)" python3 eco/run_bench.py --design $(F1_DESIGN) --at-design-period --out $(F1_BENCH)
 
-# Every line of every run equal to A1's but for its time; the cycle counts
-# are A1's, as the specification derives for F1.
+# Every line of every run equal to A1's but for its time and the clock
+# line, and the cycle counts equal to the table of the specification's
+# section 16.3
 f1-compare: f1-a1-reference f1-sim
-	python3 b0/compare_bench.py --design $(F1_DESIGN) --reference $(F1_A1_REF) --runs $(F1_BENCH)
+	python3 f1/compare_bench.py --design $(F1_DESIGN) --spec doc/specification.rst \
+	    --reference $(F1_A1_REF) --runs $(F1_BENCH)
 
 f1-signoff-function: f1-a1-copy
 	$(SIGNOFF) run $(F1_CONFIG) -j $(F1_JOBS) --only lock,design,bench,coverage,mutants \

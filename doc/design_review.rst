@@ -634,3 +634,68 @@ lines and 98.50% of branches covered, and 28 of 30 mutants caught (17 of
 20 in control), with survivors 10, 21, 99, 102 and 104. D7 is a pass on
 the unchanged patch alone, because no regrouping was needed to meet the
 targets.
+
+7. Speed grade F1
+=================
+
+The plan for F1 was read against the requirements, the specification's
+lane passes and SRAM leads, the closure and B0 layout records, B0's
+sign-off excerpt, the constraints and the kit's SRAM timing. The cases S1
+to S3 of that reading were fixed in the plan and then covered by the
+checks and runs named in the following table.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| ID  | Failing case                           | Severity | Fix                                | Covered by         |
++=====+========================================+==========+====================================+====================+
+| S1  | The spectra read cannot be closed by   | High     | Each macro's lead band is derived  | ``make             |
+|     | the clock lead, which would put the    |          | from its read and write paths and  | f1-classes``, the  |
+|     | SRAM clocks earlier than the root      |          | the earliest tap before the first  | clock report       |
+|     | buffer's own output.                   |          | tree; the spectra read is closed   | (``make            |
+|     |                                        |          | by structure, bank reads read      | f1-clock``),       |
+|     |                                        |          | first and never given a stage.     | sign-off's setup   |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| S2  | 0.31 ns in hand is below the one       | High     | F1 keeps 0.5 ns in hand and A0's   | Sign-off's setup   |
+|     | metal-only change on record (0.316     |          | clock targets, with B0's listed    | at the slow        |
+|     | ns).                                   |          | insertion as the start.            | corner, ``make     |
+|     |                                        |          |                                    | f1-clock``         |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| S3  | Placement repair passes the RTL gate,  | High     | The RTL is judged on a placement   | ``make             |
+|     | so sizing buys the budget and leaves   |          | without setup repair with the      | f1-classes``,      |
+|     | the utilization window.                |          | derived leads counted in, classes  | ``make             |
+|     |                                        |          | restructured before repair.        | f1-check-final``   |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+
+The results on the layout of ``e52ba06``, signed off at ``0b00042``, are
+listed in the following table.
+
+=====  ==================================================  ========
+Case   Result                                              Status
+=====  ==================================================  ========
+S1     On F1's placement without setup repair the          pass
+       spectra read keeps +0.714 ns in 3 stages with
+       F1's lead counted in, since its read register
+       stands beside the macro, so neither an extra stage
+       nor an earlier fetch was needed. The reads' bands
+       with 0.5 ns in hand start at 0.49 to 0.76 ns, the
+       tree offers up to 1.29 ns, and the routed leads
+       are 0.856 to 1.072 ns, each within its macro's
+       band. The bank reads, read first, are within 5% of
+       the period before repair and take no stage
+S2     Sign-off keeps +0.570 ns of setup at the slow       pass
+       corner in func, over the 0.5 ns. The clock
+       targets are not all met: the skew reads 0.201 ns
+       against 0.183 ns, and sign-off's insertion 1.853
+       ns against 1.788 ns (1.716 ns over the register
+       clock pins by F1's own report); both stand as open
+       items after their attempts
+S3     The classes were judged before any repair. With     open
+       B0's netlist the worst was -0.814 ns; synthesized
+       against F1's period, with the ready-path patch,
+       the RTL classes lie within 5% of the period, the
+       two worse ones being unbuffered wire that the
+       placement stage's repair buffers (-0.384 ns).
+       Repair then still costs more than the window
+       allows: 55.0% routed and regions up to 63.0%, with
+       4,106 more repair buffers than B0's layout; listed
+       as open items
+=====  ==================================================  ========

@@ -97,6 +97,9 @@ L4 from the pin s11   work tree  final           +0.691  0       0.054  n/a     
 L4 from the pin s12   4d500f0    final           +0.691  0       0.054  n/a       0        1.531        l4_clock.rst
 L4 from the pin n12   work tree  final           +0.533  0       0.046  n/a       n/a      1.507        l4_clock.rst
 L4 record 5           afca03a    sign-off        +0.677  0       0.107  n/a       0        1.531        l4_clock.rst, signoff_l4.txt
+F1 first pass         60c4412    final           +0.065  0       0.090  n/a       0        1.172        f1_timing.rst
+F1 ready path         0d93a76    final           +0.432  0       0.101  n/a       0        1.197        f1_timing.rst
+F1 record 1           0b00042    sign-off        +0.570  0       0.097  n/a       0        1.207        f1_layout.rst, signoff_f1.txt
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -157,3 +160,11 @@ Release 1.3 is the clean ``make signoff`` of commit 885343e, with A1's
 figures equal to release 1.0's; its bars row covers the four
 ``signoff run --release`` runs on that build, with the least slack and
 the range of cell area (``runs/release.rst`` sections 9 and 10).
+The F1 rows are speed grade F1 at 6.1035 ns, each built by ``make
+f1-final``. The first pass is B0's RTL synthesized against F1's period,
+whose worst paths all started at ``res_ready``; the ready-path row adds
+``f1/01_result_ready_path.patch`` and the port registers beside their
+pins; record 1 is the sign-off of the layout of ``e52ba06`` with SIGNOFF
+PASS, 29 checks (``runs/f1_timing.rst``, ``runs/f1_layout.rst``). Their
+flow hold figures are at the fast corner of the flow's final stage.
+

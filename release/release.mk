@@ -4,7 +4,7 @@
 
 # The manifests that both checks compare with. A release's manifest joins
 # this list in the commit that adds the file.
-RELEASE_MANIFESTS ?= release/release_1.0.manifest release/release_1.2.manifest release/release_1.4.manifest release/release_1.5.manifest
+RELEASE_MANIFESTS ?= release/release_1.0.manifest release/release_1.2.manifest release/release_1.4.manifest release/release_1.5.manifest release/release_1.6.manifest
 RELEASE_ROOT      ?= .
 
 # Revisions that a later release replaces, as MANIFEST:REVISION:REPLACING.

@@ -9,13 +9,14 @@ measured cell from the residual before the next. It is one hard block,
 `rscp`, in IHP SG13G2 at 138.24 MHz, with an AHB-Lite slave for control
 and a valid/ready result port.
 
-<img src="runs/rscp_l4.png" width="600" alt="Floorplan of rscp L4: 16 SRAM macros in six rows, the monitor keep-out with its window, cell density and pins by group">
+<img src="runs/rscp_f1.png" width="600" alt="Floorplan of rscp F1: B0's 12 SRAM macros, the monitor keep-out with its window, cell density and pins by group">
 
-*Derivative L4, 2,378.88 x 1,784.16 um, from the DEF of its signed-off
-layout (commit `afca03a`), drawn by `make l4-picture`, with `clk_core` marked. The pictures of
-A0 and B0 are linked from the table below.*
+*Speed grade F1, 2,056.32 x 1,542.24 um (B0's outline), from the DEF of
+its signed-off layout (commit `e52ba06`, sign-off at `0b00042`), drawn by
+`make f1-picture`. The pictures of A0, B0 and L4 are linked from the
+tables below.*
 
-The block comes in four builds. A0 is the base layout with 12 SRAM macros
+The block comes in five builds. A0 is the base layout with 12 SRAM macros
 and two estimation lanes. A1 is a metal-only respin of A0 with two
 changes: the residual subtractor rounds to nearest instead of truncating,
 and a sticky correlator-saturation flag joins `STATUS` and `INT_MASK` as
@@ -28,11 +29,15 @@ window in the keep-out on Metal4, Metal5 and TopMetal1. L4 is a derivative
 of B0 for another chip, with four estimation lanes so that every set,
 those whose cells reload their slices included, is estimated within
 26,000 cycles. It has 16 SRAM macros, its own outline and pin positions,
-and is not a drop-in for A0, A1 or B0.
+and is not a drop-in for A0, A1 or B0. F1 is the faster speed grade of
+B0: the same function, outline, pins, supply straps, keep-out and monitor
+window, closed with `clk_core` at 163.84 MHz (6.1035 ns, 128 times the
+chip rate), so that every set finishes in 84% of B0's time.
 
-All four give **SIGNOFF PASS**: A0 on the layout of commit `b30e252`, A1
+All five give **SIGNOFF PASS**: A0 on the layout of commit `b30e252`, A1
 on the ECO of that layout at commit `f9431bf`, B0 on its own layout at
-commit `9c39800`, and L4 on its own layout at commit `afca03a`. Release
+commit `9c39800`, L4 on its own layout at commit `afca03a`, and F1 on its
+own layout at commit `0b00042` (29 checks, [runs/signoff_f1.txt](runs/signoff_f1.txt)). Release
 1.0 (A0 and A1) is commit `3ca7d06`
 ([runs/release.rst](runs/release.rst),
 [runs/release_bars.rst](runs/release_bars.rst)). Release 1.1 (A0, A1 and
@@ -66,8 +71,8 @@ that holds them and L4 equal to release 1.5's manifest, and
 `signoff run --release` gives SIGNOFF PASS on L4 (29 checks, 890 s)
 ([runs/release.rst](runs/release.rst) sections 13 and 14). The RTL of A0 is frozen at
 commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, B0's is
-A1's with the patches in `b0/`, and L4's is B0's with the patches in
-`l4/`.
+A1's with the patches in `b0/`, L4's is B0's with the patches in
+`l4/`, and F1's is B0's with the patch in `f1/`.
 
 ## Targets and results
 
@@ -122,6 +127,49 @@ The sign-off figures of A0 and B0 side by side are in
 [runs/b0_compare.rst](runs/b0_compare.rst), and those of B0 and L4, with
 the set cycles of every testbench run, in
 [runs/l4_compare.rst](runs/l4_compare.rst).
+
+## Speed grade F1
+
+F1's figures against B0's are listed below. "Sign-off F1" is
+`signoff run signoff/rscp_f1.toml --record` on commit `0b00042`, clean
+tree, on the layout of `e52ba06` ([runs/signoff_f1.txt](runs/signoff_f1.txt));
+every sign-off figure of both is in [runs/f1_compare.rst](runs/f1_compare.rst),
+the path classes and fixes in [runs/f1_timing.rst](runs/f1_timing.rst), the
+layout in [runs/f1_layout.rst](runs/f1_layout.rst), the power by class in
+[runs/power_f1.rst](runs/power_f1.rst) and what the chip sees in section
+12 of [doc/integration.rst](doc/integration.rst). F1's limits are
+`signoff/rscp_f1.limits.toml`: B0's with `clk_core` at 6.1035 ns, a 1.0 ns
+slew limit and a ceiling of 143,000 cells.
+
+| Target | Specification | B0 | F1 | Run, commit |
+|---|---|---|---|---|
+| Layout | | [runs/rscp_b0.png](runs/rscp_b0.png) | picture above | `make f1-picture` |
+| Setup, func, slow / typ / fast | +0, with 0.5 ns kept in hand at the slow corner | +0.854 / +1.839 / +2.256 ns | **+0.570** / +1.055 / +1.329 ns | sign-off B0, F1 |
+| Setup, shift | +0 | +27.374 / +28.360 / +28.916 ns | +26.998 / +28.117 / +28.735 ns | sign-off B0, F1 |
+| Hold, func and shift | +0 | +0.326 / +0.198 / +0.095 ns | +0.304 / +0.171 / +0.097 ns | sign-off B0, F1 |
+| Slew | every data edge within 1.0 ns (F1) | library's 2.5 ns | within 1.0 ns | sign-off F1 (electrical) |
+| `clk_core` insertion and skew, slow | within A0's 1.788 and 0.183 ns | 1.856 ns (listed), 0.177 ns | 1.853 ns by sign-off (**listed**), 1.716 ns over register clock pins; skew **0.201 ns** (listed) | sign-off; `make f1-clock`, e52ba06 |
+| SRAM leads, slow | within each macro's derived band | 0.633 to 0.885 ns (`make b0-final` in this workspace) | 0.856 to 1.072 ns; 200 hold buffers on SRAM inputs (B0 367) | `make f1-clock`, `make f1-power-table` |
+| Output paths | registered beside the pin, no hold cell | | 34 registers at their pins, 0 hold cells | `make f1-port-paths`, e52ba06 |
+| Power on the workload, typical | at most 36.0 mW | 28.79 mW, 208.2 pJ per cycle | **34.78 mW**, 212.3 pJ per cycle | sign-off B0, F1 |
+| Utilization, regions | 52 to 54%, regions within 60% | 52.0%, 57.7% | **55.0%**, 61.0% and 63.0% (listed) | `make f1-check-final`, e52ba06 |
+| Placed cells | within 4% of the derived plan | 68,398 (plan 68,700) | **73,915** (plan 70,600, listed) | `make f1-check-routed`, e52ba06 |
+| Estimation of one set | at most 26,000 cycles | 20,660 | 20,660 (126.1 us against 149.4 us) | sign-off bench, `make f1-compare` |
+| Whole set | at most 120,000 cycles | 29,013 | 29,012 | sign-off bench |
+| Drop-in, window, keep-out | B0's outline, pins, straps | (reference) | equal; window and keep-out clean | `make f1-check`, `make views-f1` |
+| IR drop | within 2% | 0.168% VDD, 0.150% VSS | 0.221% VDD, 0.188% VSS | sign-off B0, F1 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 99.84%, 99.21% | 28 of 30, 18 of 20; 99.84%, 99.23% | sign-off B0, F1 |
+| Equivalence, scan, four-state, gates | as B0 | pass | placed and routed EQUIVALENT, 9 chains flushed, 0 unknown, 15 of 15 gates | `make f1-eq-place f1-eq f1-scan-flush f1-xcheck f1-gate-open` |
+
+F1's RTL is B0's with one patch (`f1/01_result_ready_path.patch`): the
+result port's next word is chosen from registers, with `res_ready` as the
+last select, which took the path from `res_ready` from +0.065 ns to
++0.570 ns with the port registers beside their pins. The spectra read and
+the residual update keep their slack without a new stage, and no cycle
+count of a pass changes. The open items of F1 stand in `signoff/pending`
+with their attempts: skew, sign-off's insertion delay, utilization and
+regions, placed cells, the cycle table read from the runs, and B0's four
+mutant survivors.
 
 ## Closed and open
 
@@ -256,14 +304,15 @@ Open:
 | `eco/` | A1 patches to the RTL, model and testbench, the A1 testbench parts, the spare-usage list |
 | `b0/` | B0 patches to A1's RTL (clock gating), B0's build, bench comparison, gate and four-state checks |
 | `l4/` | L4 patches to B0's RTL (four lanes, power gating, tap gates, clock gate split), L4's build, bench comparison against the derived cycles, gate and four-state checks |
+| `f1/` | F1's patch to B0's RTL, F1's build and bench comparison |
 | `tb/` | top-level testbench, bound assertions, four-state check, scan flush |
 | `model/` | bit-exact reference model, case generator, model tests |
 | `tests/cases/` | generated stimulus and expected records |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks; `flow/b0/` and `flow/l4/` the steps and checks of B0 and L4 |
+| `constraints/` | one SDC per mode (`func`, `shift`); `constraints/f1/` F1's |
+| `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks; `flow/b0/`, `flow/l4/` and `flow/f1/` the steps and checks of B0, L4 and F1 |
 | `tools/` | tool-specific include, synthesis script and hooks ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configurations of A0, A1, B0 and L4, locked limits, open items |
-| `release/` | manifests of releases 1.0, 1.2, 1.4 and 1.5 (sources, layout hashes) and the checks against them |
+| `signoff/` | sign-off configurations of A0, A1, B0, L4 and F1, locked limits, open items |
+| `release/` | manifests of releases 1.0, 1.2, 1.4, 1.5 and 1.6 (sources, layout hashes) and the checks against them |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, sign-off excerpts, recorded figures, pictures |
 
@@ -287,7 +336,11 @@ held to A1's lines and to the cycle counts derived for four lanes, with
 the bench figures against L4's limits, L4's four-state check with the pins
 of all 16 macros, each of its 26 gate enables held open in a copy, and
 L4's layout through placement with its floorplan check, equivalence and
-early sign-off.
+early sign-off; and then F1's part: A1's testbench runs on F1's RTL at
+F1's period, held to A1's lines and to the cycle table of specification
+section 16.3, with the bench figures against F1's limits, F1's four-state
+check, B0's gates held open, and F1's layout through placement with its
+floorplan, pin and window check, equivalence and early sign-off.
 
 `make signoff` builds every revision from a clean checkout: A0 from
 synthesis to GDS with the sign-off command on `signoff/rscp.toml` and the
@@ -302,7 +355,10 @@ utilization, keep-out, cell count, scan flush, equivalence, four-state)
 and `make views-b0`; then L4 the same way with `signoff/rscp_l4.toml`,
 its own checks (floorplan, pins and window, utilization, keep-out, cell
 count, clock figures, scan flush, equivalence, four-state, gates held
-open) and `make views-l4`; and last the comparison of the layouts of A0,
+open) and `make views-l4`; then F1 the same way with `signoff/rscp_f1.toml`,
+its own checks (floorplan, pins and window, utilization, keep-out, cell
+count, clock figures, output paths, scan flush, equivalence, four-state,
+gates held open) and `make views-f1`; and last the comparison of the layouts of A0,
 A1 and B0 with releases 1.0 and 1.2. Each sign-off run leaves its log and
 a short excerpt beside its folder in `build/signoff/` (B0's in
 `build/b0/signoff/`, L4's in `build/l4/signoff/`). The views are GDS, LEF,

@@ -8,11 +8,14 @@ four parts, as for B0: A0's view check on the abstract as written, the
 window of the abstract, the window of the GDS, and the drop-in against
 A0's abstract. ``make f1-views-compare`` prints F1's timing models beside
 B0's. F1's layout in ``build/f1/flow`` was rebuilt several times by F1's
-own runs while this work went on, so every figure below names the layout
-it was read from.
+own runs, so every figure below names the layout it was read from.
+Sections 1 to 4 cover the first views, of the layout of ``0d93a76``.
+Section 5 covers the final layout, built by ``make f1-final f1-gds`` at
+``e52ba06`` and signed off at ``0b00042``, on which the spare check
+failed.
 
-1. Run
-------
+1. Run on the layout of 0d93a76
+-------------------------------
 
 The layouts were taken as they stood. ``make views`` built A0's layout
 (77 s) and A0's and A1's views (92 s) and passed 44 of 44 checks on A0
@@ -196,18 +199,135 @@ Case   Input                            Message
 ---------------------------
 
 ``make f1-views-compare`` at commit ``287f6b0`` read the views above and
-B0's. Its clock ports, clock-to-output and input setup stand in the
-integration notes, section 12.4. The model of B0 gives 2.714, 2.710 and
+B0's. Its figures at the slow corner are listed in section 5 beside
+those of the final layout. The model of B0 gives 2.714, 2.710 and
 1.351 ns for ``res_valid``, ``irq`` and ``scan_out[8]`` at the slow
 corner, the figures that the view check printed for release 1.2, so the
 script reads the models as the view check does.
 
-5. Not checked
+5. Run on the final layout
+--------------------------
+
+``make views-f1`` ran at commit ``e5d01dd`` on the layout of ``e52ba06``
+as it stood (``final.odb`` ``4f461fbb...``, ``final.gds`` ``a69808d1...``,
+the GDS of the sign-off run at ``0b00042``). Other work had changed
+``doc/specification.rst``, ``eco/run_bench.py`` and ``f1/f1.mk`` in the
+tree, none of which the view rules read. Every stamp check passed and the
+views were written into ``build/views/f1`` in 39 s. The checks then
+stopped on one line of A0's view check, and no manifest was written::
+
+    PASS spare table lists the netlist's 2079 spare cells
+    PASS connections of the 4 used spares agree with the netlist
+    FAIL A0 uses no spare (4 used): spare_059_sdfrbpq0, spare_065_sdfrbpq1, spare_157_sdfrbpq0, spare_157_sdfrbpq1
+    views check f1: A0 exit 1, window exit 0, layout window exit 0, drop-in exit 0
+
+The other 60 checks passed. ``make f1-views-compare`` then refused the
+views::
+
+    views compare: build/views/f1/MANIFEST.txt is missing, so the views were not checked
+
+The four spares are free. Repair in this
+layout buffers some nets with pairs of inverters (cells named
+``rebuffer*``, 4,292 inverters in all). One pair sits on the tie net of
+spare group 157, so both of its flops see ``spare_157_tie`` through
+two ``inv_2``. The flops ``spare_059_sdfrbpq0`` and ``spare_065_sdfrbpq1``
+end chains, and their outputs reach ``scan_out[1]`` and ``scan_out[5]``
+through an inverter pair, a buffer and the output buffer. The spare
+table of ``flow/views.tcl`` follows only buffers and delay cells, from a
+spare's inputs back to its tie cell and from its output on to the next
+scan input, so it listed the four as used. On the layout of ``0d93a76``
+the same rule found every spare free.
+
+The fix was tried on a copy of commit ``00f4df5`` in
+``build/f1/views_trial``, with ``flow/views.tcl`` following inverters as
+well. It is not committed. ``make views-f1`` on that copy, with
+``F1_VIEWS`` set to a folder of its own, passed 61 of 61 checks (44, 7, 4
+and 6) and listed all 2,079 spares as free. Every view file was equal byte
+for byte to the one in ``build/views/f1`` except the spare table, whose
+four rows read free. The manifest of the copy begins::
+
+    rscp hand-off views, speed grade f1, layout signed off (SIGNOFF PASS in build/f1/signoff/rscp_f1, commit 0b00042)
+
+The changed rule was also run on the other layouts. It gave the same
+states as before on each: A0 1,859 free, A1 1,838 free and 21 used, B0
+1,870 free and L4 2,475 free. On a copy of F1's database in which the tie
+pair of group 157 was driven from the register ``u_result.res_data[9]``
+and a NAND2 was put after the first inverter behind
+``spare_059_sdfrbpq0``, it listed exactly those three flops as used
+(``spares: 2076 free, 3 used``). That copy then stopped in extraction on
+the unplaced NAND2, so its checks did not run.
+
+The view files of the final layout are listed in the following table.
+
+===============================  ===========  ==================================
+File                             Bytes        Note
+===============================  ===========  ==================================
+``rscp.gds``                     87,224,072   same as ``final.gds``
+``rscp.lef``                     712,667      window open, 247 signal pins, VDD,
+                                              VSS
+``rscp.v``                       9,849,625    same as ``final.v``
+``rscp_spares.tsv``              107,971      2,079 spare cells, all free with
+                                              the changed rule
+``rscp_func.sdc``                124,174      ``clk_core`` 6.1035 ns
+``rscp_shift.sdc``               124,433
+``rscp_<corner>.lib``            615,354 to   three corners
+                                 625,383
+``rscp_<corner>.spef``           106,779,476  three corners, 72,894 nets
+                                 to 479
+===============================  ===========  ==================================
+
+The window script cut 8 Metal4, 6 Metal5 and 1 TopMetal1 rectangles into
+18, 15 and 4 pieces. The drop-in and window checks run by hand with B0's
+abstract as the reference passed 6 of 6 and 7 of 7. The port delays of
+the written constraints now name
+``u_corr.g_offset[11].g_component[0].accumulator[5]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_ahb.req_wdata[5]$_DFFE_PP_/CLK`` for
+``clk_fabric``.
+
+The view sessions gave the slack of mode ``func`` listed in the following
+table, setup and hold in ns, beside the earlier layout and B0.
+
+=================  ==============  ==============  ==============
+Corner             F1, e52ba06     F1, 0d93a76     B0
+=================  ==============  ==============  ==============
+slow_1p08V_125C    +0.555, +0.108  +0.519, +0.221  +0.853, +0.308
+typ_1p20V_25C      +1.063, +0.080  +1.054, +0.135  +1.848, +0.168
+fast_1p32V_m40C    +1.339, +0.054  +1.353, +0.075  +2.248, +0.092
+=================  ==============  ==============  ==============
+
+``make f1-views-compare`` ran on the copy's views beside B0's and ended
+with exit 0. Its figures at the slow corner are listed in the following
+table, in ns, beside those of the earlier layout.
+
+==================================  ================  ================  ================
+Figure, slow corner                 F1, e52ba06       F1, 0d93a76       B0
+==================================  ================  ================  ================
+``clk_core`` minimum period         5.500             5.585             6.381
+``clk_fabric`` minimum period       3.297             3.443             4.052
+``res_valid`` clock-to-output       2.581             2.510             2.714
+``res_data`` clock-to-output        2.425 to 2.761    2.174 to 2.395    2.589 to 2.922
+``irq`` clock-to-output             2.769             2.534             2.710
+AHB outputs clock-to-output         0.847 to 1.280    0.857 to 1.268    0.834 to 1.065
+``scan_out[8]`` clock-to-output     2.817             2.648             1.351
+``smp_*`` setup                     -0.815 to -0.110  -0.920 to -0.109  -0.916 to +0.272
+``res_ready`` setup                 -0.508            -0.276            +0.111
+AHB inputs setup                    +0.352 to +0.951  +0.372 to +0.969  +0.346 to +0.921
+==================================  ================  ================  ================
+
+The result port now leaves 0.13 to 0.16 ns earlier than in B0 at the
+slow corner, against 0.20 to 0.53 ns on the earlier layout, and ``irq``
+leaves 0.06 ns later than in B0.
+
+6. Not checked
 --------------
 
-- F1's layout of ``0d93a76`` is not signed off, and F1's later layouts
-  were not taken into views. ``make views-f1`` refused the later ones,
-  whose settings differed from the work tree.
+- The views in ``build/views/f1`` are those of the final layout but have
+  failed the spare check, so they have no manifest, and
+  ``make f1-views-compare`` stops on them. The figures of section 5 come
+  from the copy with the changed ``flow/views.tcl``. The views are handed
+  over once that change is committed and ``make views-f1`` passes on this
+  layout.
+- F1's layout of ``0d93a76`` was never signed off.
 - No chip-level flow has read F1's views.
 - The first scratch copies shared the large view files with
   ``build/views/f1`` by hard links, and one of them rebuilt its views,

@@ -176,9 +176,9 @@ if {$step eq "model"} {
     # --------------------------------------------------------------
 
     # A spare is free while its inputs hang on a tie cell (through the
-    # buffers that repair put on some tie nets) and its output reaches
-    # nothing but the scan chain. Any other spare is listed as used, with
-    # every signal pin and its net.
+    # buffers and inverter pairs that repair put on some tie nets) and its
+    # output reaches nothing but the scan chain. Any other spare is listed
+    # as used, with every signal pin and its net.
     if {[info exists ::env(VIEWS_SPARES)]} {
         proc tied {net} {
             for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -190,7 +190,7 @@ if {$step eq "model"} {
                 if {$master eq [lindex $::spare_tie_cell 0]} {
                     return 1
                 }
-                if {![regexp {^sg13g2_(buf|dly)} $master]} {
+                if {![regexp {^sg13g2_(buf|dly|inv)} $master]} {
                     return 0
                 }
                 set net [[$driver findITerm A] getNet]
@@ -198,7 +198,8 @@ if {$step eq "model"} {
             return 0
         }
 
-        # Hold and repair buffers on a chain are followed to the next flop.
+        # Hold buffers and repair buffers or inverters on a chain are
+        # followed to the next flop.
         proc scan_only {net inst {depth 0}} {
             if {$net eq "NULL"} {
                 return 1
@@ -213,8 +214,9 @@ if {$step eq "model"} {
                 if {$load eq $inst} continue
                 set master [[$load getMaster] getName]
                 if {[[$iterm getMTerm] getName] eq "SCD"} continue
-                if {$depth < 8 && [regexp {^sg13g2_(buf|dly)} $master] && [[$iterm getMTerm] getName] eq "A"} {
-                    if {[scan_only [[$load findITerm X] getNet] $load [expr {$depth + 1}]]} continue
+                if {$depth < 8 && [regexp {^sg13g2_(buf|dly|inv)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                    set output [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]
+                    if {[scan_only [[$load findITerm $output] getNet] $load [expr {$depth + 1}]]} continue
                 }
                 return 0
             }

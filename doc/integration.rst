@@ -1026,13 +1026,14 @@ B0's function, registers, ports, clock gates and spare cells, and
 chip whose clock plan gives the engine 163.84 MHz, and every set then
 takes 84% of B0's time.
 
-F1's layout is built by ``make f1-final`` and has not been signed off.
-The figures of this section come from ``make views-f1`` on the layout of
-commit ``0d93a76`` (``final.odb`` with SHA-256 ``bb0273ab...``) and from
-``make f1-views-compare`` at commit ``287f6b0``, which read those views
-beside B0's of section 10 (*Hand-off views of F1*, ``runs/f1_views.rst``).
-They belong to that layout. The views and the figures are generated again
-from F1's signed-off layout for the release.
+F1's layout is built by ``make f1-final f1-gds`` at commit ``e52ba06``.
+Its GDS (SHA-256 ``a69808d1...``) was signed off by ``signoff run
+signoff/rscp_f1.toml --record`` at commit ``0b00042`` with SIGNOFF PASS
+(excerpt in ``runs/signoff_f1.txt``). The views of section 12.4 come from
+``make views-f1`` at commit ``1de8ed5`` on that layout (``final.odb`` with
+SHA-256 ``4f461fbb...``), and the model figures of section 12.5 from
+``make f1-views-compare`` at the same commit, beside B0's views of
+section 10 (*Hand-off views of F1*, ``runs/f1_views.rst``).
 
 12.1 Drop-in for B0
 -------------------
@@ -1090,25 +1091,74 @@ get a quarter of the ``clk_core`` period (1.5259 ns), paths from
 ``clk_fabric`` to ``clk_core`` are bounded to 5.8835 ns, every data edge
 is held to 1.0 ns of slew (``set_max_transition``), and the port delays
 name F1's own register clock pins as their reference,
-``u_corr.g_offset[7].g_component[0].accumulator[17]$_DFF_P_/CLK`` for
-``clk_core`` and ``u_ahb.guard_count[0]$_DFFE_PN0P_/CLK`` for
+``u_corr.g_offset[11].g_component[0].accumulator[5]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_ahb.req_wdata[5]$_DFFE_PP_/CLK`` for
 ``clk_fabric``. F1 must therefore be timed with its own files.
 
-12.3 Hand-off views
+12.3 Figures from F1's sign-off
+-------------------------------
+
+The chip plans F1 with the figures of its own sign-off at ``0b00042``,
+and not with B0's of section 10.5. They are compared with B0's in
+*Sign-off figures of B0 and F1* (``runs/f1_compare.rst``, ``make
+f1-compare-signoff``). The mean insertion delay of each clock at its
+sinks is listed in the following table.
+
+==============  =====================  =====================
+Clock           F1 slow, typ, fast     B0 slow, typ, fast
+==============  =====================  =====================
+``clk_core``    1.853, 1.183, 0.798    1.856, 1.183, 0.799
+``clk_fabric``  0.366, 0.228, 0.151    0.337, 0.212, 0.142
+==============  =====================  =====================
+
+The skew of ``clk_core`` over all its sinks is 0.209 ns at the slow
+corner (B0 0.177 ns), the registers at the ports lie within 0.089 ns of
+the mean arrival of their clock, and the clock slew at the typical corner
+is at most 59 ps. The project's clock report (``make f1-clock`` on the
+same layout) reads 1.716 ns of mean insertion and 0.201 ns of skew over
+8,721 register clock pins at the slow corner, and 1.659 to 1.674 ns at
+the 34 flops of ``res_*`` and ``irq``. The slack of both modes is listed
+in the following table, in ns, setup and hold.
+
+=================  ================  =================
+Corner             ``func``          ``shift``
+=================  ================  =================
+slow_1p08V_125C    +0.570, +0.304    +26.998, +0.304
+typ_1p20V_25C      +1.055, +0.171    +28.117, +0.171
+fast_1p32V_m40C    +1.329, +0.097    +28.735, +0.097
+=================  ================  =================
+
+The same run gave 34.78 mW at the typical corner on the workload, 9.97 mW
+of it in the clock network, against B0's 28.79 mW and the engine's budget
+of 36.0 mW. Its static IR drop with ideal supplies on every TopMetal1 pin
+shape is listed in the following table against the 2% of section 7.
+
+======  ================  ================================
+Rail    Block (measured)  Left to the chip, up to the pins
+======  ================  ================================
+VDD     0.221%, 2.65 mV   1.779%, 21.4 mV
+VSS     0.188%, 2.25 mV   1.812%, 21.8 mV
+======  ================  ================================
+
+As for A0, the block's figure holds only if the chip feeds every
+TopMetal1 strap along its length.
+
+12.4 Hand-off views
 -------------------
 
 ``make views-f1`` writes the files of section 2.1 from the layout in
 ``build/f1/flow`` into ``build/views/f1``, with ``MANIFEST.txt``. There is
-no ``spare_usage.rst``, because F1 uses none of its 1,859 spare cells. The
-files are written by A0's view scripts with F1's settings and with F1's
-own constraints in each mode, ``constraints/f1/rscp_f1_func.sdc`` and
+no ``spare_usage.rst``, because F1 uses none of its 2,079 spare cells.
+Repair has put inverter pairs on some spares' tie nets and scan outputs,
+and the spare table follows them as it follows buffers. The files are
+written by A0's view scripts with F1's settings and with F1's own
+constraints in each mode, ``constraints/f1/rscp_f1_func.sdc`` and
 ``constraints/f1/rscp_f1_shift.sdc``. Each corner's timing model and
 parasitics come from a session of their own, as in section 2.2. F1's
 constraints source A0's clock and port files, and the timing models are
 written from a copy of both folders without ``set_driving_cell``. B0's
-script cuts the window out of the written abstract. On the layout above
-it cut 8 Metal4, 4 Metal5 and 1 TopMetal1 rectangles into 19, 10 and 4
-pieces.
+script cuts the window out of the written abstract. On this layout it cut
+8 Metal4, 6 Metal5 and 1 TopMetal1 rectangles into 18, 15 and 4 pieces.
 
 The target reads the layout as it stands and never builds it, and the
 variable ``F1_VIEWS_SOURCE`` names another layout folder. It stops when a
@@ -1117,7 +1167,8 @@ file of the layout is missing, when ``final.gds`` is older than
 ``final.odb`` (a layout still being built), when a settings file or
 constraint differs from the one that ``final.sha`` names, or when the
 layout changed while the views were written. The manifest names F1's
-sign-off run only where that run gave SIGNOFF PASS on the same GDS.
+sign-off run only where that run gave SIGNOFF PASS on the same GDS, and
+it names the run at ``0b00042``.
 
 The checks are B0's (section 10.2): A0's view check on the abstract as
 written with the periods of F1's constraints and no spare used, the
@@ -1129,25 +1180,27 @@ the target was seen to fail once on a bad input, as the run record
 lists.
 
 The view sessions gave the setup and hold slack of mode ``func`` listed
-in the following table, in ns, beside B0's views of the same runs.
+in the following table, in ns, beside B0's views of the same runs. Their
+setup lies within 0.015 ns of sign-off's at every corner, and their hold
+lies below sign-off's, so the figures of section 12.3 are those to plan
+with.
 
 =================  ==============  ==============
 Corner             F1 views        B0 views
 =================  ==============  ==============
-slow_1p08V_125C    +0.519, +0.221  +0.853, +0.308
-typ_1p20V_25C      +1.054, +0.135  +1.848, +0.168
-fast_1p32V_m40C    +1.353, +0.075  +2.248, +0.092
+slow_1p08V_125C    +0.555, +0.108  +0.853, +0.308
+typ_1p20V_25C      +1.063, +0.080  +1.848, +0.168
+fast_1p32V_m40C    +1.339, +0.054  +2.248, +0.092
 =================  ==============  ==============
 
-12.4 Timing models against B0
+12.5 Timing models against B0
 -----------------------------
 
 ``make f1-views-compare`` (``flow/f1/views_compare.py``) reads the timing
 models of F1 and B0 at the three corners from their checked views and
 prints, for each group of ports, the clock-to-output and the input setup
 beside B0's. It fails when a manifest, model, corner, port group or arc
-is missing, or when a line of a model cannot be parsed. The figures below
-are those of its run at commit ``287f6b0``.
+is missing, or when a line of a model cannot be parsed.
 
 The clock ports of each model are listed in the following table, with the
 period of the written constraints and the model's minimum period at the
@@ -1158,8 +1211,8 @@ shortest at which every path inside the block meets setup at that corner.
 Clock           F1       F1 minimum period    B0       B0 minimum period
                 period   slow, typ, fast      period   slow, typ, fast
 ==============  =======  ===================  =======  ===================
-``clk_core``    6.1035   5.585, 3.524, 2.377  7.2338   6.381, 4.009, 2.687
-``clk_fabric``  10.0     3.443, 2.227, 1.536  10.0     4.052, 2.604, 1.768
+``clk_core``    6.1035   5.500, 3.486, 2.336  7.2338   6.381, 4.009, 2.687
+``clk_fabric``  10.0     3.297, 2.140, 1.481  10.0     4.052, 2.604, 1.768
 ==============  =======  ===================  =======  ===================
 
 The clock-to-output of each output group is listed in the following
@@ -1170,32 +1223,33 @@ clock pin, so it holds the insertion delay of the launching flop.
 =================================  =======  ==============  ==============
 Outputs, clock                     Corner   F1              B0
 =================================  =======  ==============  ==============
-``res_valid``, ``clk_core``        slow     2.510           2.714
-``res_valid``, ``clk_core``        typ      1.567           1.655
-``res_valid``, ``clk_core``        fast     1.023           1.055
-``res_data`` (32), ``clk_core``    slow     2.174 to 2.395  2.589 to 2.922
-``res_data`` (32), ``clk_core``    typ      1.368 to 1.479  1.592 to 1.771
-``res_data`` (32), ``clk_core``    fast     0.902 to 0.961  1.025 to 1.120
-``irq``, ``clk_core``              slow     2.534           2.710
-``irq``, ``clk_core``              typ      1.570           1.658
-``irq``, ``clk_core``              fast     1.023           1.061
-AHB outputs (34), ``clk_fabric``   slow     0.857 to 1.268  0.834 to 1.065
-AHB outputs (34), ``clk_fabric``   typ      0.532 to 0.764  0.519 to 0.657
-AHB outputs (34), ``clk_fabric``   fast     0.350 to 0.483  0.342 to 0.427
-``scan_out`` (8), ``clk_core``     slow     2.591 to 3.952  2.719 to 3.574
-``scan_out`` (8), ``clk_core``     typ      1.598 to 2.385  1.664 to 2.158
-``scan_out`` (8), ``clk_core``     fast     1.032 to 1.499  1.071 to 1.356
-``scan_out[8]``, ``clk_fabric``    slow     2.648           1.351
-``scan_out[8]``, ``clk_fabric``    typ      1.557           0.864
-``scan_out[8]``, ``clk_fabric``    fast     0.957           0.584
+``res_valid``, ``clk_core``        slow     2.581           2.714
+``res_valid``, ``clk_core``        typ      1.594           1.655
+``res_valid``, ``clk_core``        fast     1.036           1.055
+``res_data`` (32), ``clk_core``    slow     2.425 to 2.761  2.589 to 2.922
+``res_data`` (32), ``clk_core``    typ      1.510 to 1.724  1.592 to 1.771
+``res_data`` (32), ``clk_core``    fast     0.989 to 1.137  1.025 to 1.120
+``irq``, ``clk_core``              slow     2.769           2.710
+``irq``, ``clk_core``              typ      1.720           1.658
+``irq``, ``clk_core``              fast     1.132           1.061
+AHB outputs (34), ``clk_fabric``   slow     0.847 to 1.280  0.834 to 1.065
+AHB outputs (34), ``clk_fabric``   typ      0.525 to 0.771  0.519 to 0.657
+AHB outputs (34), ``clk_fabric``   fast     0.345 to 0.487  0.342 to 0.427
+``scan_out`` (8), ``clk_core``     slow     2.843 to 3.965  2.719 to 3.574
+``scan_out`` (8), ``clk_core``     typ      1.746 to 2.367  1.664 to 2.158
+``scan_out`` (8), ``clk_core``     fast     1.118 to 1.473  1.071 to 1.356
+``scan_out[8]``, ``clk_fabric``    slow     2.817           1.351
+``scan_out[8]``, ``clk_fabric``    typ      1.654           0.864
+``scan_out[8]``, ``clk_fabric``    fast     1.015           0.584
 =================================  =======  ==============  ==============
 
-At the slow corner the result port and ``irq`` leave the block 0.18 to
-0.53 ns earlier than in B0, and at the fast corner the earliest of them
-leaves at 0.902 ns against B0's 1.025 ns. The AHB outputs leave up to
-0.20 ns later than in B0, well inside their 4.5 ns budget on the 10 ns
-period. The scan outputs leave later, by 1.30 ns on ``scan_out[8]``, and
-only the tester reads them.
+At the slow corner ``res_valid`` and ``res_data`` leave the block 0.13 to
+0.16 ns earlier than in B0, and at the fast corner the earliest of them
+leaves at 0.989 ns against B0's 1.025 ns. ``irq`` leaves 0.06 to 0.07 ns
+later than in B0 at every corner. The AHB outputs leave up to 0.22 ns
+later than in B0, well inside their 4.5 ns budget on the 10 ns period.
+The scan outputs leave later, by 1.47 ns on ``scan_out[8]``, and only the
+tester reads them.
 
 The setup at the input pins of each input group is listed in the
 following table, in ns, as the least and greatest over the group's pins
@@ -1207,31 +1261,31 @@ reads only bit 1 of ``ahb_htrans``.
 =================================  =======  ================  ================
 Inputs, clock                      Corner   F1                B0
 =================================  =======  ================  ================
-``smp_*`` (98), ``clk_core``       slow     -0.920 to -0.109  -0.916 to +0.272
-``smp_*`` (98), ``clk_core``       typ      -0.570 to -0.118  -0.570 to +0.086
-``smp_*`` (98), ``clk_core``       fast     -0.379 to -0.103  -0.376 to -0.022
-``res_ready``, ``clk_core``        slow     -0.276            +0.111
-``res_ready``, ``clk_core``        typ      -0.190            +0.056
-``res_ready``, ``clk_core``        fast     -0.143            +0.038
-AHB inputs (56), ``clk_fabric``    slow     +0.372 to +0.969  +0.346 to +0.921
-AHB inputs (56), ``clk_fabric``    typ      +0.232 to +0.596  +0.214 to +0.571
-AHB inputs (56), ``clk_fabric``    fast     +0.141 to +0.379  +0.130 to +0.369
+``smp_*`` (98), ``clk_core``       slow     -0.815 to -0.110  -0.916 to +0.272
+``smp_*`` (98), ``clk_core``       typ      -0.516 to -0.147  -0.570 to +0.086
+``smp_*`` (98), ``clk_core``       fast     -0.349 to -0.145  -0.376 to -0.022
+``res_ready``, ``clk_core``        slow     -0.508            +0.111
+``res_ready``, ``clk_core``        typ      -0.322            +0.056
+``res_ready``, ``clk_core``        fast     -0.213            +0.038
+AHB inputs (56), ``clk_fabric``    slow     +0.352 to +0.951  +0.346 to +0.921
+AHB inputs (56), ``clk_fabric``    typ      +0.220 to +0.583  +0.214 to +0.571
+AHB inputs (56), ``clk_fabric``    fast     +0.134 to +0.380  +0.130 to +0.369
 =================================  =======  ================  ================
 
 At the slow corner the latest setup of the samples falls by 0.38 ns and
-that of ``res_ready`` by 0.39 ns against B0, and the AHB inputs need up
-to 0.05 ns more.
+that of ``res_ready`` by 0.62 ns against B0, and the AHB inputs need up
+to 0.03 ns more.
 
-12.5 Known limits of F1
+12.6 Known limits of F1
 -----------------------
 
-- F1 has no sign-off run, and its layout is still being closed. The
-  figures of this section are those of the layout of ``0d93a76`` and
-  change with every later layout. The chip takes F1's insertion delay,
-  skew, power and IR drop from F1's sign-off once it exists.
-- The result port and ``irq`` leave earlier than in B0 at every corner
-  (section 12.4), so a chip that timed B0 must time hold at its receiving
-  registers again with F1's models.
+- F1's ``clk_core`` skew (0.201 ns by the project's clock report, 0.209 ns
+  by sign-off) and its insertion by sign-off's measure (1.853 ns) exceed
+  A0's 0.183 and 1.788 ns, and they stay listed in ``signoff/pending``.
+  The chip balances its clocks with F1's own figures of section 12.3.
+- The earliest of ``res_valid`` and ``res_data`` leaves earlier than in
+  B0 at every corner (section 12.5), so a chip that timed B0 must time
+  hold at its receiving registers again with F1's models.
 - No chip-level flow has read F1's views.
 - The timing models cover mode ``func``, as for A0 (section 9).
 - The window checks read the window from B0's layout settings, as for B0

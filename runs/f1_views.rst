@@ -334,3 +334,13 @@ leaves 0.06 ns later than in B0.
   which wrote those files in place. Every file of ``build/views/f1`` was
   compared with ``MANIFEST.txt`` afterwards and was equal. Later copies
   are full copies.
+
+7. Run on main with the spare rule
+----------------------------------
+
+With the spare table's rule of 1de8ed5 (inverter pairs followed like
+buffers), ``make views-f1`` at 1de8ed5 on the layout of e52ba06 passed all
+61 checks (``views check f1: A0 exit 0, window exit 0, layout window exit
+0, drop-in exit 0``; ``PASS A0 uses no spare (0 used)``), and ``make
+f1-views-compare`` gave the figures of the trial of section 5, which
+section 12 of the integration notes gives.

@@ -665,8 +665,8 @@ checks and runs named in the following table.
 |     |                                        |          | restructured before repair.        | f1-check-final``   |
 +-----+----------------------------------------+----------+------------------------------------+--------------------+
 
-The results on the layout of ``e52ba06``, signed off at ``0b00042``, are
-listed in the following table.
+The results on the layout of ``a7b23b1``, signed off at the same commit,
+are listed in the following table.
 
 =====  ==================================================  ========
 Case   Result                                              Status
@@ -678,14 +678,14 @@ S1     On F1's placement without setup repair the          pass
        nor an earlier fetch was needed. The reads' bands
        with 0.5 ns in hand start at 0.49 to 0.76 ns, the
        tree offers up to 1.29 ns, and the routed leads
-       are 0.856 to 1.072 ns, each within its macro's
+       are 0.852 to 1.079 ns, each within its macro's
        band. The bank reads, read first, are within 5% of
        the period before repair and take no stage
-S2     Sign-off keeps +0.570 ns of setup at the slow       pass
+S2     Sign-off keeps +0.550 ns of setup at the slow       pass
        corner in func, over the 0.5 ns. The clock
-       targets are not all met: the skew reads 0.201 ns
-       against 0.183 ns, and sign-off's insertion 1.853
-       ns against 1.788 ns (1.716 ns over the register
+       targets are not all met: the skew reads 0.198 ns
+       against 0.183 ns, and sign-off's insertion 1.833
+       ns against 1.788 ns (1.704 ns over the register
        clock pins by F1's own report); both stand as open
        items after their attempts
 S3     The classes were judged before any repair. With     open
@@ -695,7 +695,7 @@ S3     The classes were judged before any repair. With     open
        two worse ones being unbuffered wire that the
        placement stage's repair buffers (-0.384 ns).
        Repair then still costs more than the window
-       allows: 55.0% routed and regions up to 63.0%, with
-       4,106 more repair buffers than B0's layout; listed
+       allows: 54.6% routed and regions up to 62.0%, with
+       2,994 more repair buffers than B0's layout; listed
        as open items
 =====  ==================================================  ========

@@ -2404,7 +2404,7 @@ the write side allows up to 1.11 ns (spec1), except spec0's host write,
 which is buffered by repair. F1 aims its SRAM clocks 0.80 ns ahead of the
 register mean, with taps within 1,200 um, and its clock report holds the
 routed leads to 0.50 to 1.10 ns. The routed leads of each macro lie within
-its own band (0.856 to 1.072 ns at the slow corner).
+its own band (0.852 to 1.079 ns at the slow corner).
 
 16.5 Planned cells
 ------------------
@@ -2412,41 +2412,42 @@ its own band (0.856 to 1.072 ns at the slow corner).
 The first placement of F1's netlist with setup repair held 66,914
 standard cells, and B0's flow adds 3,658 after placement (tree, hold and
 route repair). F1 therefore plans 70,600 placed cells without fill, within
-4%. The ceiling of the limits is 143,000.
+4%. The routed layout holds 72,739. The ceiling of the limits is 143,000.
 
 16.6 Layout figures
 -------------------
 
-The figures of F1's recorded sign-off (``0b00042``) and its own checks on
-the layout of ``e52ba06`` are listed beside B0's in the following table.
+The figures of F1's recorded sign-off and its own checks on the layout of
+``a7b23b1`` are listed beside B0's in the following table.
 Clock-to-output and the input pins' setup from the timing models are
 given in the integration notes, section 12.
 
 =====================================  ===================  ===================
 Figure                                 B0                   F1
 =====================================  ===================  ===================
-Setup, func, slow corner               +0.854 ns            +0.570 ns
-Setup, shift, slow corner              +27.374 ns           +26.998 ns
-Hold, fast corner                      +0.095 ns            +0.097 ns
-Insertion delay, sign-off, slow        1.856 ns             1.853 ns
-Mean register latency, own report      not read             1.716 ns
-Skew, sign-off, slow                   0.177 ns             0.209 ns
-Skew, own report, slow                 not read             0.201 ns
-SRAM leads, slow                       0.60 to 0.95 ns      0.856 to 1.072 ns
-Hold buffers on SRAM inputs, by pin    367                  200
-Power on the workload                  28.79 mW             34.78 mW
-Energy per core cycle                  208.2 pJ             212.3 pJ
-IR drop, VDD and VSS                   0.168%, 0.150%       0.221%, 0.188%
-Placed cells                           68,398               73,915
-Utilization, routed                    52.0%                55.0%
+Setup, func, slow corner               +0.854 ns            +0.550 ns
+Setup, shift, slow corner              +27.374 ns           +27.118 ns
+Hold, fast corner                      +0.095 ns            +0.053 ns
+Insertion delay, sign-off, slow        1.856 ns             1.833 ns
+Mean register latency, own report      not read             1.704 ns
+Skew, sign-off, slow                   0.177 ns             0.219 ns
+Skew, own report, slow                 not read             0.198 ns
+SRAM leads, slow                       0.633 to 0.885 ns    0.852 to 1.079 ns
+Hold buffers on SRAM inputs, by pin    367                  202
+Hold cells on the 34 output paths      not read             0
+Power on the workload                  28.79 mW             34.67 mW
+Energy per core cycle                  208.2 pJ             211.6 pJ
+IR drop, VDD and VSS                   0.168%, 0.150%       0.210%, 0.191%
+Placed cells                           68,398               72,739
+Utilization, routed                    52.0%                54.6%
 =====================================  ===================  ===================
 
 Sections 12.2 to 12.4 of the plan's targets that F1 misses stand as open
 items with their figures and attempts: the skew, sign-off's insertion
-delay, the utilization and its regions, and the placed cells. The worst
-setup path at the slow corner runs from ``res_ready`` to
-``u_result.res_data[7]`` at +0.570 ns, and the worst hold path at the fast
-corner is a scan path from ``spare_023_sdfrbpq1`` into lane 0's
-multiplier at +0.097 ns. The timing record *Timing of speed grade F1* and
+delay, and the utilization and its regions. The worst setup path at the
+slow corner runs from ``res_ready`` to ``u_result.res_data[12]`` at
++0.550 ns, and the worst hold path at the fast corner from ``u_regs.irq``
+into lane 1's multiplier at +0.053 ns. B0's SRAM leads are those of its
+layout rebuilt by ``make b0-final``. The timing record *Timing of speed grade F1* and
 the layout record *Layout of speed grade F1* give the runs behind these
 figures.

@@ -7,7 +7,7 @@
 # one is missing. B0's folder is a sign-off run of B0's layout, which
 # release 1.2 holds and every later release rebuilds equal.
 F1_TABLE_SIGNOFF    ?= $(BUILD)/f1/signoff/rscp_f1
-F1_TABLE_SOURCE     ?= the recorded sign-off run of F1 (signoff run signoff/rscp_f1.toml --record at 0b00042)
+F1_TABLE_SOURCE     ?= the recorded sign-off run of F1 (signoff run signoff/rscp_f1.toml --record at a7b23b1)
 F1_TABLE_NOTE       ?=
 F1_TABLE_BENCH      ?= $(BUILD)/f1/bench
 F1_B0_SIGNOFF       ?= $(BUILD)/b0/signoff/rscp_b0

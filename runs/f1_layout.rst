@@ -27,13 +27,15 @@ Stage               F1 script and its steps
 ``3_place``         ``flow/l4/legalize.tcl``: A0's repair and legalization,
                     spare cells restored to their group's cell
 ``5_1_cts``         ``flow/f1/cts.tcl``: B0's tree step, with the tree built
-                    under the cell library's slew limit
+                    under the cell library's slew limit, then the 70 nets
+                    from the output registers to their pins kept from
+                    repair
 ==================  ============================================================
 
 The whole chain from the netlist to the GDS takes about two minutes on
 this machine. The routed figures below come from ``make f1-final`` at
-``e52ba06``; the sign-off figures from the recorded run at ``0b00042``,
-whose layout is the same.
+``a7b23b1``; the sign-off figures from the recorded run at the same
+commit.
 
 2. Floorplan
 ------------
@@ -50,10 +52,13 @@ and south pins.
 ------------
 
 The result port registers and ``u_regs.irq`` are placed beside their pins
-(34 registers, moved up to 1,553 um), so that no output path has logic or
-a hold cell after its register (``make f1-port-paths``: 0 hold cells on the
-34 paths, latest clock-to-output 2.871 ns at the slow corner by the flow's
-own timing). Placement and design repair run before the spare step, since
+(34 registers, moved up to 1,553 um), so that no output path has logic
+after its register. The layout of ``e52ba06`` still had a hold cell on 33
+of the 34 paths, which the clean ``make signoff`` of ``1de8ed5`` showed
+(``make f1-port-paths``); the tree stage now keeps those nets from repair,
+and the layout of ``a7b23b1`` has 0 hold cells on the 34 paths, with a
+latest clock-to-output of 2.946 ns at the slow corner by the flow's own
+timing. Placement and design repair run before the spare step, since
 the input buffers of ``rst_core_n`` that a later repair adds move to their
 pin at the north edge; the spare groups cover the logic within 91 um
 instead of A0's 95 um, so that the farthest cell lies 89.4 um from a group
@@ -79,7 +84,8 @@ Same without the step                                     1.616     0.304
 Same, leaves of every size (tried, dropped)               1.623     0.303
 SRAM branch buffers of buf_4 and smaller (trial, kept)    1.649     0.265
 SRAM lead 0.80 ns, taps within 1,200 um (``ef0c244``)     1.651     0.258
-Final (``e52ba06``)                                       1.716     0.201
+Spare radius 91 um (``e52ba06``)                          1.716     0.201
+Output paths kept from repair, final (``a7b23b1``)        1.704     0.198
 ========================================================  ========  ========
 
 F1's design slew limit of 1.0 ns is set on the design, as sign-off
@@ -96,7 +102,7 @@ the builder's own 0.10 ns. Routing then brings registers far from
 estimate, the result port registers at the east edge by about 0.1 ns.
 The SRAM branch buffers load the tree nets they hang on, as in L4's tree,
 and smaller cells took 0.047 ns off. The skew keeps its open item
-(``f1_clock_skew``); sign-off's port-register check passes with 0.089 ns
+(``f1_clock_skew``); sign-off's port-register check passes with 0.095 ns
 over 151 port registers.
 
 5. Utilization and cells
@@ -111,18 +117,19 @@ Stage                                    B0        F1
 Placed, with repair                      49.2%     50.3%
 After the tree and its repair            51.6%     53.8%
 After global-route repair                51.9%     54.4%
-Routed                                   52.0%     55.0%
+Routed                                   52.0%     54.6%
 =======================================  ========  ========
 
-Against B0's routed layout F1 holds 4,106 more repair buffers, 347 more
+Against B0's routed layout F1 holds 2,994 more repair buffers, 256 more
 hold buffers, 1,155 more synthesized cells and 228 more spare cells. The
 repair of setup at 6.1035 ns is the cause; the plan prices it at 0.5
 points of utilization for 0.155 ns. The SRAM branch cells took 0.7 points
 off in trial, and the route stage's repair to 0.65 ns costs about 0.7
 points over B0's 0.05 ns but gives the flow's final slack +0.416 ns
-against +0.326 ns. The utilization, the regions (centre band 61.0%, east
-gap 63.0%) and the placed cells (73,915 against 70,600 +- 4%) keep their
-open items.
+against +0.326 ns. The utilization and the regions (centre band 60.6%,
+east gap 62.0%) keep their open items. The placed cells, 72,739, lie
+within the plan of 70,600 +- 4% since the output paths lost their hold
+cells (73,915 on the layout of ``e52ba06``).
 
 6. Route
 --------
@@ -137,18 +144,19 @@ the extracted wires to 0.65 ns of setup and 0.05 ns of hold.
 The routed layout's own figures are listed in the following table.
 
 =====================================  ===================================
-Figure                                 F1 (``e52ba06``, ``0b00042``)
+Figure                                 F1 (``a7b23b1``)
 =====================================  ===================================
-Setup, func, slow (flow / sign-off)    +0.494 ns / +0.570 ns
-Hold, fast (flow / sign-off)           +0.100 ns / +0.097 ns
-Mean register latency, slow            1.716 ns (own report)
-Skew, slow                             0.201 ns (own), 0.209 ns (sign-off)
-SRAM leads, slow                       0.856 to 1.072 ns
-Hold buffers on SRAM inputs            200 by pin (B0 367)
-Utilization, routed                    55.0%
-Placed cells                           73,915
-Power on the workload                  34.78 mW
-IR drop, VDD and VSS                   0.221%, 0.188%
+Setup, func, slow (flow / sign-off)    +0.483 ns / +0.550 ns
+Hold, fast (flow / sign-off)           +0.057 ns / +0.053 ns
+Mean register latency, slow            1.704 ns (own report)
+Skew, slow                             0.198 ns (own), 0.219 ns (sign-off)
+SRAM leads, slow                       0.852 to 1.079 ns
+Hold buffers on SRAM inputs            202 by pin (B0 367)
+Hold cells on the 34 output paths      0
+Utilization, routed                    54.6%
+Placed cells                           72,739
+Power on the workload                  34.67 mW
+IR drop, VDD and VSS                   0.210%, 0.191%
 DRC, LVS, antennas                     clean (sign-off)
 =====================================  ===================================
 
@@ -158,8 +166,8 @@ f1-picture``).
 8. Not met or not checked
 -------------------------
 
-- Skew, sign-off's insertion delay, utilization, regions and placed cells
-  stand as open items with the attempts above.
+- Skew, sign-off's insertion delay, utilization and regions stand as
+  open items with the attempts above.
 - The kit's extra DRC rules and density were not run, as for every
   revision.
 - The trial runs named in sections 4 and 5 were built in scratch folders

@@ -78,24 +78,24 @@ the write side, so the band with 0.5 ns in hand runs from 0.5 ns less the
 read slack to the write slack less 0.5 ns, and the tree offers at most
 B0's 1.856 ns insertion less the root's own 0.42 ns and a tap buffer
 (1.29 ns). The bands of F1's netlist and the routed leads of the layout of
-``e52ba06`` (``make f1-clock``) are listed in the following table.
+``a7b23b1`` (``make f1-clock``) are listed in the following table.
 
 =========  ===========  ============  =============  =============
 Macro      Read slack   Write slack   Band with      Routed lead,
            at lead 0    at lead 0     0.5 ns (ns)    slow (ns)
 =========  ===========  ============  =============  =============
-bank0      -0.111       4.139         0.61 to 1.29   0.958
-bank1      -0.116       3.706         0.62 to 1.29   0.982
-bank2      -0.256       4.085         0.76 to 1.29   1.072
-bank3      +0.005       4.220         0.49 to 1.29   0.919
-cap_dw0    -0.012       3.538         0.51 to 1.29   0.856
-cap_dw1    -0.009       3.807         0.51 to 1.29   0.979
-cap_mid0   -0.115       3.987         0.61 to 1.29   0.908
-cap_mid1   -0.008       4.319         0.51 to 1.29   0.939
-spec0      +0.014       0.416         see below      0.918
-spec1      -0.086       1.612         0.59 to 1.11   0.872
-spec2      -0.003       2.715         0.50 to 1.29   0.929
-spec3      +0.014       2.496         0.49 to 1.29   0.913
+bank0      -0.111       4.139         0.61 to 1.29   0.956
+bank1      -0.116       3.706         0.62 to 1.29   0.951
+bank2      -0.256       4.085         0.76 to 1.29   1.079
+bank3      +0.005       4.220         0.49 to 1.29   0.918
+cap_dw0    -0.012       3.538         0.51 to 1.29   0.852
+cap_dw1    -0.009       3.807         0.51 to 1.29   0.974
+cap_mid0   -0.115       3.987         0.61 to 1.29   0.904
+cap_mid1   -0.008       4.319         0.51 to 1.29   0.935
+spec0      +0.014       0.416         see below      0.914
+spec1      -0.086       1.612         0.59 to 1.11   0.901
+spec2      -0.003       2.715         0.50 to 1.29   0.927
+spec3      +0.014       2.496         0.49 to 1.29   0.921
 =========  ===========  ============  =============  =============
 
 The write side of ``spec0`` is the unbuffered host write of section 2,
@@ -152,7 +152,8 @@ Patch, keep, registers at pins        +0.416          +0.762
 (trial before ``242d5f3``)
 Port registers 0.10 ns late (tried,   +0.290          +0.512
 dropped)
-Final (``e52ba06``)                   +0.494          +0.580
+Layout of ``e52ba06``                 +0.494          +0.580
+Final (``a7b23b1``)                   +0.483          above +0.5
 ====================================  ==============  ==============
 
 4.3 Repair margins
@@ -164,10 +165,22 @@ stage to 0.65 ns (``route_setup_margin``), as L4's flow does. With B0's
 +0.416 ns (same netlist and settings otherwise, trial ``t4``), at 0.7
 points less utilization.
 
+4.4 Output paths without delay cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean ``make signoff`` of ``1de8ed5`` found 34 hold cells on 33 of
+the 34 output paths of the layout of ``e52ba06`` (``make f1-port-paths``):
+with the registers beside their pins, the flow's 0.1 ns hold margin put a
+delay cell behind most of them. The tree stage now keeps the 70 nets from
+those registers to their pins from repair (``flow/f1/cts.tcl``), and the
+layout of ``a7b23b1`` has none, with a latest clock-to-output of 2.946 ns
+at the slow corner by the flow's timing. Sign-off's output hold holds
+without them.
+
 5. Sign-off
 -----------
 
-``make f1-signoff-command F1_SIGNOFF_OPTIONS=--record`` at ``0b00042`` on a
+``make f1-signoff-command F1_SIGNOFF_OPTIONS=--record`` at ``a7b23b1`` on a
 clean tree gave SIGNOFF PASS with 29 checks (excerpt in
 ``runs/signoff_f1.txt``). Its worst slack per mode and corner is listed in
 the following table, with TNS 0 everywhere; B0's figures are those of
@@ -176,49 +189,50 @@ the following table, with TNS 0 everywhere; B0's figures are those of
 ==========  ================  ===========  ===========  ===========  ===========
 Mode        Corner            Setup F1     Setup B0     Hold F1      Hold B0
 ==========  ================  ===========  ===========  ===========  ===========
-``func``    slow_1p08V_125C   +0.570       +0.854       +0.304       +0.326
-``func``    typ_1p20V_25C     +1.055       +1.839       +0.171       +0.198
-``func``    fast_1p32V_m40C   +1.329       +2.256       +0.097       +0.095
-``shift``   slow_1p08V_125C   +26.998      +27.374      +0.304       +0.326
-``shift``   typ_1p20V_25C     +28.117      +28.360      +0.171       +0.198
-``shift``   fast_1p32V_m40C   +28.735      +28.916      +0.097       +0.095
+``func``    slow_1p08V_125C   +0.550       +0.854       +0.265       +0.326
+``func``    typ_1p20V_25C     +1.037       +1.839       +0.125       +0.198
+``func``    fast_1p32V_m40C   +1.326       +2.256       +0.053       +0.095
+``shift``   slow_1p08V_125C   +27.118      +27.374      +0.266       +0.326
+``shift``   typ_1p20V_25C     +28.182      +28.360      +0.125       +0.198
+``shift``   fast_1p32V_m40C   +28.771      +28.916      +0.053       +0.095
 ==========  ================  ===========  ===========  ===========  ===========
 
-The functional setup keeps 0.570 ns in hand at the slow corner, over the
+The functional setup keeps 0.550 ns in hand at the slow corner, over the
 0.5 ns that a metal-only change needs. Every data edge lies within the
-1.0 ns limit in both modes (sign-off's electrical check, 19 of 19).
+1.0 ns limit in both modes (sign-off's electrical check, 19 of 19). The
+earlier layout of ``e52ba06`` had given +0.570 ns and +0.097 ns in its
+recorded sign-off at ``0b00042``.
 
 6. Worst paths
 --------------
 
 The worst functional setup path at the slow corner runs from ``res_ready``
-to ``u_result.res_data[7]``, +0.570 ns, in a few lines of sign-off's
+to ``u_result.res_data[12]``, +0.550 ns, in a few lines of sign-off's
 report:
 
 .. code-block:: text
 
-                                4.0000    5.9454 ^ input external delay
-       1   11.4857    0.0858    0.1507    6.1268 ^ input21935/X (sg13g2_buf_1)
-       5   91.9179    0.0900    0.1029    6.3281 ^ rebuffer10205/Y (sg13g2_inv_8)
-       1    4.1105    0.1147    0.1369    6.5564 ^ _083790_/Y (sg13g2_a22oi_1)
-                                          6.6468   data arrival time
-       8   32.8579    0.0466    0.1374    7.7780 ^ clkbuf_leaf_210_clk_core/X (sg13g2_buf_8)
-                               -0.3432    7.2165   library setup time
-                                          0.5696   slack (MET)
+                                4.0000    5.9247 v input external delay
+       1   11.8091    0.0740    0.1438    6.0955 v input21935/X (sg13g2_buf_1)
+       6   63.1543    0.0609    0.0893    6.2914 v rebuffer22252/Y (sg13g2_inv_8)
+       1    5.9959    0.1469    0.1333    6.5648 ^ _088153_/Y (sg13g2_a22oi_1)
+                                          6.6563   data arrival time
+       8   32.8247    0.0764    0.2020    7.7605 ^ clkbuf_leaf_117_clk_core/X (sg13g2_buf_4)
+                                          0.5500   slack (MET)
 
 The worst shift setup path at the slow corner is the output of chain 8,
-``u_ahb.req_wdata[29]`` to ``scan_out[8]``, +26.998 ns. The worst hold path
-at the fast corner, in both modes, runs from the spare flop
-``spare_023_sdfrbpq1`` into the scan input of
-``u_estimator.g_lane[0].u_lane.u_cmul.rr_low[7]``, +0.097 ns.
+``u_ahb.req_wdata[29]`` to ``scan_out[8]``, +27.118 ns. The worst hold path
+at the fast corner, in both modes, runs from ``u_regs.irq`` into lane 1's
+multiplier register ``u_cmul.ir_high[9]``, +0.053 ns; the interrupt
+register stands at its pin, and its output net is kept from hold repair.
 
 7. Not met or not checked
 -------------------------
 
-- The clock skew, utilization, regions and placed cells miss their
+- The clock skew, utilization and regions miss their
   targets and stand in ``signoff/pending`` (``f1_clock_skew``,
-  ``f1_utilization``, ``f1_region_utilization``, ``f1_placed_cells``), as
-  does sign-off's insertion delay of 1.853 ns against A0's 1.788 ns
+  ``f1_utilization``, ``f1_region_utilization``), as
+  does sign-off's insertion delay of 1.833 ns against A0's 1.788 ns
   (``f1_signoff_insertion``).
 - The bank read into the multiplier and the correlator code line stay
   below zero before repair (-0.192 and -0.272 ns), within 5% of the

@@ -100,6 +100,7 @@ L4 record 5           afca03a    sign-off        +0.677  0       0.107  n/a     
 F1 first pass         60c4412    final           +0.065  0       0.090  n/a       0        1.172        f1_timing.rst
 F1 ready path         0d93a76    final           +0.432  0       0.101  n/a       0        1.197        f1_timing.rst
 F1 record 1           0b00042    sign-off        +0.570  0       0.097  n/a       0        1.207        f1_layout.rst, signoff_f1.txt
+F1 record 2           a7b23b1    sign-off        +0.550  0       0.053  n/a       0        1.200        f1_layout.rst, signoff_f1.txt
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -165,6 +166,8 @@ f1-final``. The first pass is B0's RTL synthesized against F1's period,
 whose worst paths all started at ``res_ready``; the ready-path row adds
 ``f1/01_result_ready_path.patch`` and the port registers beside their
 pins; record 1 is the sign-off of the layout of ``e52ba06`` with SIGNOFF
-PASS, 29 checks (``runs/f1_timing.rst``, ``runs/f1_layout.rst``). Their
-flow hold figures are at the fast corner of the flow's final stage.
+PASS, 29 checks, and record 2 that of ``a7b23b1``, whose output paths
+carry no hold cell, also SIGNOFF PASS, 29 checks (``runs/f1_timing.rst``,
+``runs/f1_layout.rst``). Their flow hold figures are at the fast corner of
+the flow's final stage.
 

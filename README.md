@@ -12,7 +12,7 @@ and a valid/ready result port.
 <img src="runs/rscp_f1.png" width="600" alt="Floorplan of rscp F1: B0's 12 SRAM macros, the monitor keep-out with its window, cell density and pins by group">
 
 *Speed grade F1, 2,056.32 x 1,542.24 um (B0's outline), from the DEF of
-its signed-off layout (commit `e52ba06`, sign-off at `0b00042`), drawn by
+its signed-off layout (commit `a7b23b1`), drawn by
 `make f1-picture`. The pictures of A0, B0 and L4 are linked from the
 tables below.*
 
@@ -37,7 +37,7 @@ chip rate), so that every set finishes in 84% of B0's time.
 All five give **SIGNOFF PASS**: A0 on the layout of commit `b30e252`, A1
 on the ECO of that layout at commit `f9431bf`, B0 on its own layout at
 commit `9c39800`, L4 on its own layout at commit `afca03a`, and F1 on its
-own layout at commit `0b00042` (29 checks, [runs/signoff_f1.txt](runs/signoff_f1.txt)). Release
+own layout at commit `a7b23b1` (29 checks, [runs/signoff_f1.txt](runs/signoff_f1.txt)). Release
 1.0 (A0 and A1) is commit `3ca7d06`
 ([runs/release.rst](runs/release.rst),
 [runs/release_bars.rst](runs/release_bars.rst)). Release 1.1 (A0, A1 and
@@ -131,8 +131,8 @@ the set cycles of every testbench run, in
 ## Speed grade F1
 
 F1's figures against B0's are listed below. "Sign-off F1" is
-`signoff run signoff/rscp_f1.toml --record` on commit `0b00042`, clean
-tree, on the layout of `e52ba06` ([runs/signoff_f1.txt](runs/signoff_f1.txt));
+`signoff run signoff/rscp_f1.toml --record` on commit `a7b23b1`, clean
+tree, on that commit's layout ([runs/signoff_f1.txt](runs/signoff_f1.txt));
 every sign-off figure of both is in [runs/f1_compare.rst](runs/f1_compare.rst),
 the path classes and fixes in [runs/f1_timing.rst](runs/f1_timing.rst), the
 layout in [runs/f1_layout.rst](runs/f1_layout.rst), the power by class in
@@ -144,32 +144,32 @@ slew limit and a ceiling of 143,000 cells.
 | Target | Specification | B0 | F1 | Run, commit |
 |---|---|---|---|---|
 | Layout | | [runs/rscp_b0.png](runs/rscp_b0.png) | picture above | `make f1-picture` |
-| Setup, func, slow / typ / fast | +0, with 0.5 ns kept in hand at the slow corner | +0.854 / +1.839 / +2.256 ns | **+0.570** / +1.055 / +1.329 ns | sign-off B0, F1 |
-| Setup, shift | +0 | +27.374 / +28.360 / +28.916 ns | +26.998 / +28.117 / +28.735 ns | sign-off B0, F1 |
-| Hold, func and shift | +0 | +0.326 / +0.198 / +0.095 ns | +0.304 / +0.171 / +0.097 ns | sign-off B0, F1 |
+| Setup, func, slow / typ / fast | +0, with 0.5 ns kept in hand at the slow corner | +0.854 / +1.839 / +2.256 ns | **+0.550** / +1.037 / +1.326 ns | sign-off B0, F1 |
+| Setup, shift | +0 | +27.374 / +28.360 / +28.916 ns | +27.118 / +28.182 / +28.771 ns | sign-off B0, F1 |
+| Hold, func and shift | +0 | +0.326 / +0.198 / +0.095 ns | +0.265 / +0.125 / +0.053 ns | sign-off B0, F1 |
 | Slew | every data edge within 1.0 ns (F1) | library's 2.5 ns | within 1.0 ns | sign-off F1 (electrical) |
-| `clk_core` insertion and skew, slow | within A0's 1.788 and 0.183 ns | 1.856 ns (listed), 0.177 ns | 1.853 ns by sign-off (**listed**), 1.716 ns over register clock pins; skew **0.201 ns** (listed) | sign-off; `make f1-clock`, e52ba06 |
-| SRAM leads, slow | within each macro's derived band | 0.633 to 0.885 ns (`make b0-final` in this workspace) | 0.856 to 1.072 ns; 200 hold buffers on SRAM inputs (B0 367) | `make f1-clock`, `make f1-power-table` |
-| Output paths | registered beside the pin, no hold cell | | 34 registers at their pins, 0 hold cells | `make f1-port-paths`, e52ba06 |
-| Power on the workload, typical | at most 36.0 mW | 28.79 mW, 208.2 pJ per cycle | **34.78 mW**, 212.3 pJ per cycle | sign-off B0, F1 |
-| Utilization, regions | 52 to 54%, regions within 60% | 52.0%, 57.7% | **55.0%**, 61.0% and 63.0% (listed) | `make f1-check-final`, e52ba06 |
-| Placed cells | within 4% of the derived plan | 68,398 (plan 68,700) | **73,915** (plan 70,600, listed) | `make f1-check-routed`, e52ba06 |
+| `clk_core` insertion and skew, slow | within A0's 1.788 and 0.183 ns | 1.856 ns (listed), 0.177 ns | 1.833 ns by sign-off (**listed**), 1.704 ns over register clock pins; skew **0.198 ns** (listed) | sign-off; `make f1-clock`, a7b23b1 |
+| SRAM leads, slow | within each macro's derived band | 0.633 to 0.885 ns (`make b0-final` in this workspace) | 0.852 to 1.079 ns; 202 hold buffers on SRAM inputs (B0 367) | `make f1-clock`, `make f1-power-table` |
+| Output paths | registered beside the pin, no hold cell | | 34 registers at their pins, 0 hold cells | `make f1-port-paths`, a7b23b1 |
+| Power on the workload, typical | at most 36.0 mW | 28.79 mW, 208.2 pJ per cycle | **34.67 mW**, 211.6 pJ per cycle | sign-off B0, F1 |
+| Utilization, regions | 52 to 54%, regions within 60% | 52.0%, 57.7% | **54.6%**, 60.6% and 62.0% (listed) | `make f1-check-final`, a7b23b1 |
+| Placed cells | within 4% of the derived plan | 68,398 (plan 68,700) | 72,739 (plan 70,600) | `make f1-check-routed`, a7b23b1 |
 | Estimation of one set | at most 26,000 cycles | 20,660 | 20,660 (126.1 us against 149.4 us) | sign-off bench, `make f1-compare` |
 | Whole set | at most 120,000 cycles | 29,013 | 29,012 | sign-off bench |
 | Drop-in, window, keep-out | B0's outline, pins, straps | (reference) | equal; window and keep-out clean | `make f1-check`, `make views-f1` |
-| IR drop | within 2% | 0.168% VDD, 0.150% VSS | 0.221% VDD, 0.188% VSS | sign-off B0, F1 |
+| IR drop | within 2% | 0.168% VDD, 0.150% VSS | 0.210% VDD, 0.191% VSS | sign-off B0, F1 |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 99.84%, 99.21% | 28 of 30, 18 of 20; 99.84%, 99.23% | sign-off B0, F1 |
 | Equivalence, scan, four-state, gates | as B0 | pass | placed and routed EQUIVALENT, 9 chains flushed, 0 unknown, 15 of 15 gates | `make f1-eq-place f1-eq f1-scan-flush f1-xcheck f1-gate-open` |
 
 F1's RTL is B0's with one patch (`f1/01_result_ready_path.patch`): the
 result port's next word is chosen from registers, with `res_ready` as the
 last select, which took the path from `res_ready` from +0.065 ns to
-+0.570 ns with the port registers beside their pins. The spectra read and
++0.550 ns with the port registers beside their pins. The spectra read and
 the residual update keep their slack without a new stage, and no cycle
 count of a pass changes. The open items of F1 stand in `signoff/pending`
 with their attempts: skew, sign-off's insertion delay, utilization and
-regions, placed cells, the cycle table read from the runs, and B0's four
-mutant survivors.
+regions, the cycle table read from the runs, and B0's four mutant
+survivors.
 
 ## Closed and open
 

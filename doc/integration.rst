@@ -1026,14 +1026,15 @@ B0's function, registers, ports, clock gates and spare cells, and
 chip whose clock plan gives the engine 163.84 MHz, and every set then
 takes 84% of B0's time.
 
-F1's layout is built by ``make f1-final f1-gds`` at commit ``e52ba06``.
-Its GDS (SHA-256 ``a69808d1...``) was signed off by ``signoff run
-signoff/rscp_f1.toml --record`` at commit ``0b00042`` with SIGNOFF PASS
-(excerpt in ``runs/signoff_f1.txt``). The views of section 12.4 come from
-``make views-f1`` at commit ``1de8ed5`` on that layout (``final.odb`` with
-SHA-256 ``4f461fbb...``), and the model figures of section 12.5 from
-``make f1-views-compare`` at the same commit, beside B0's views of
-section 10 (*Hand-off views of F1*, ``runs/f1_views.rst``).
+F1's layout is built by ``make f1-final f1-gds`` at commit ``a7b23b1``.
+Its GDS (SHA-256 ``87ec1d9e...``) was signed off by ``signoff run
+signoff/rscp_f1.toml --record`` at the same commit with SIGNOFF PASS in
+29 checks (excerpt in ``runs/signoff_f1.txt``). The views of section 12.4
+come from ``make views-f1`` on that layout (``final.odb`` with SHA-256
+``b801ca02...``), and the model figures of section 12.5 from ``make
+f1-views-compare`` beside B0's views of section 10. Both ran at commit
+``c431d5d``, whose view scripts, settings and constraints are those of
+``a7b23b1`` (*Hand-off views of F1*, ``runs/f1_views.rst``, section 8).
 
 12.1 Drop-in for B0
 -------------------
@@ -1064,10 +1065,11 @@ Clocks and modes       section 12.2                                    A0's view
 Port budgets           section 6, in the same nanoseconds              A0's view check
 =====================  ==============================================  ===============================
 
-The drop-in and window scripts were also run by hand with B0's abstract
-of section 10 as the reference, and F1's pins, outline and obstructions
-inside the edge band are equal to B0's. Software written for B0 runs on
-F1, since the registers and their behaviour are B0's.
+The drop-in and window scripts were also run by hand on these views with
+B0's abstract of section 10 as the reference and passed 6 of 6 and 7 of
+7, so F1's pins, outline and obstructions inside the edge band are equal
+to B0's. Software written for B0 runs on F1, since the registers and
+their behaviour are B0's.
 
 12.2 Clocks and constraints
 ---------------------------
@@ -1091,53 +1093,58 @@ get a quarter of the ``clk_core`` period (1.5259 ns), paths from
 ``clk_fabric`` to ``clk_core`` are bounded to 5.8835 ns, every data edge
 is held to 1.0 ns of slew (``set_max_transition``), and the port delays
 name F1's own register clock pins as their reference,
-``u_corr.g_offset[11].g_component[0].accumulator[5]$_DFF_P_/CLK`` for
-``clk_core`` and ``u_ahb.req_wdata[5]$_DFFE_PP_/CLK`` for
-``clk_fabric``. F1 must therefore be timed with its own files.
+``u_bridge.ack_rdata[16]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_ahb.addr_q[2]$_DFFE_PP_/CLK`` for ``clk_fabric``. F1 must therefore
+be timed with its own files.
 
 12.3 Figures from F1's sign-off
 -------------------------------
 
-The chip plans F1 with the figures of its own sign-off at ``0b00042``,
+The chip plans F1 with the figures of its own sign-off at ``a7b23b1``,
 and not with B0's of section 10.5. They are compared with B0's in
 *Sign-off figures of B0 and F1* (``runs/f1_compare.rst``, ``make
 f1-compare-signoff``). The mean insertion delay of each clock at its
-sinks is listed in the following table.
+sinks (8,755 of ``clk_core`` and 112 of ``clk_fabric``) and the skew over
+those sinks are listed in the following table, in ns.
 
-==============  =====================  =====================
-Clock           F1 slow, typ, fast     B0 slow, typ, fast
-==============  =====================  =====================
-``clk_core``    1.853, 1.183, 0.798    1.856, 1.183, 0.799
-``clk_fabric``  0.366, 0.228, 0.151    0.337, 0.212, 0.142
-==============  =====================  =====================
+==============  =================  ==================  ==================
+Clock           Corner             F1 insertion, skew  B0 insertion, skew
+==============  =================  ==================  ==================
+``clk_core``    slow_1p08V_125C    1.833, 0.219        1.856, 0.177
+``clk_core``    typ_1p20V_25C      1.167, 0.172        1.183, 0.139
+``clk_core``    fast_1p32V_m40C    0.784, 0.133        0.799, 0.131
+``clk_fabric``  slow_1p08V_125C    0.364, 0.063        0.337, 0.038
+``clk_fabric``  typ_1p20V_25C      0.227, 0.039        0.212, 0.025
+``clk_fabric``  fast_1p32V_m40C    0.150, 0.025        0.142, 0.016
+==============  =================  ==================  ==================
 
-The skew of ``clk_core`` over all its sinks is 0.209 ns at the slow
-corner (B0 0.177 ns), the registers at the ports lie within 0.089 ns of
-the mean arrival of their clock, and the clock slew at the typical corner
-is at most 59 ps. The project's clock report (``make f1-clock`` on the
-same layout) reads 1.716 ns of mean insertion and 0.201 ns of skew over
-8,721 register clock pins at the slow corner, and 1.659 to 1.674 ns at
-the 34 flops of ``res_*`` and ``irq``. The slack of both modes is listed
-in the following table, in ns, setup and hold.
+The registers at the ports lie within 0.095 ns of the mean arrival of
+their clock at the slow corner (B0 0.075 ns), and the clock slew at the
+typical corner is at most 58 ps. The project's clock report (``make
+f1-clock`` on the same layout) reads 1.704 ns of mean insertion and
+0.198 ns of skew over 8,721 register clock pins at the slow corner, and
+1.643 to 1.653 ns at the 34 flops of ``res_*`` and ``irq``. The slack of
+both modes is listed in the following table, in ns, setup and hold.
 
 =================  ================  =================
 Corner             ``func``          ``shift``
 =================  ================  =================
-slow_1p08V_125C    +0.570, +0.304    +26.998, +0.304
-typ_1p20V_25C      +1.055, +0.171    +28.117, +0.171
-fast_1p32V_m40C    +1.329, +0.097    +28.735, +0.097
+slow_1p08V_125C    +0.550, +0.265    +27.118, +0.266
+typ_1p20V_25C      +1.037, +0.125    +28.182, +0.125
+fast_1p32V_m40C    +1.326, +0.053    +28.771, +0.053
 =================  ================  =================
 
-The same run gave 34.78 mW at the typical corner on the workload, 9.97 mW
-of it in the clock network, against B0's 28.79 mW and the engine's budget
-of 36.0 mW. Its static IR drop with ideal supplies on every TopMetal1 pin
-shape is listed in the following table against the 2% of section 7.
+The same run gave 34.67 mW at the typical corner on the workload, 9.94 mW
+of it in the clock network, against B0's 28.79 mW (7.47 mW) and the
+engine's budget of 36.0 mW. Its static IR drop with ideal supplies on
+every TopMetal1 pin shape is listed in the following table against the 2%
+of section 7.
 
 ======  ================  ================================
 Rail    Block (measured)  Left to the chip, up to the pins
 ======  ================  ================================
-VDD     0.221%, 2.65 mV   1.779%, 21.4 mV
-VSS     0.188%, 2.25 mV   1.812%, 21.8 mV
+VDD     0.210%, 2.52 mV   1.790%, 21.5 mV
+VSS     0.191%, 2.29 mV   1.809%, 21.7 mV
 ======  ================  ================================
 
 As for A0, the block's figure holds only if the chip feeds every
@@ -1158,7 +1165,29 @@ parasitics come from a session of their own, as in section 2.2. F1's
 constraints source A0's clock and port files, and the timing models are
 written from a copy of both folders without ``set_driving_cell``. B0's
 script cuts the window out of the written abstract. On this layout it cut
-8 Metal4, 6 Metal5 and 1 TopMetal1 rectangles into 18, 15 and 4 pieces.
+8 Metal4, 10 Metal5 and 1 TopMetal1 rectangles into 20, 23 and 4 pieces.
+
+The files handed over are listed in the following table with their size
+and the first digits of their SHA-256, from ``MANIFEST.txt``.
+``rscp.gds`` is the signed-off GDS, and ``rscp.v`` equals the layout's
+``final.v``.
+
+================================  ===========  ===============
+File                              Bytes        SHA-256
+================================  ===========  ===============
+``rscp.gds``                      86,492,144   ``87ec1d9e...``
+``rscp.lef``                      715,421      ``eed3dae3...``
+``rscp.v``                        9,759,774    ``83ab0295...``
+``rscp_spares.tsv``               107,971      ``52109910...``
+``rscp_func.sdc``                 115,570      ``d696ae48...``
+``rscp_shift.sdc``                115,829      ``1e5d7669...``
+``rscp_slow_1p08V_125C.lib``      608,840      ``8720f524...``
+``rscp_typ_1p20V_25C.lib``        610,285      ``1945cde5...``
+``rscp_fast_1p32V_m40C.lib``      622,879      ``74ef54c4...``
+``rscp_slow_1p08V_125C.spef``     105,761,562  ``6afca3ef...``
+``rscp_typ_1p20V_25C.spef``       105,761,559  ``e681a004...``
+``rscp_fast_1p32V_m40C.spef``     105,761,562  ``97f5ac51...``
+================================  ===========  ===============
 
 The target reads the layout as it stands and never builds it, and the
 variable ``F1_VIEWS_SOURCE`` names another layout folder. It stops when a
@@ -1168,7 +1197,7 @@ file of the layout is missing, when ``final.gds`` is older than
 constraint differs from the one that ``final.sha`` names, or when the
 layout changed while the views were written. The manifest names F1's
 sign-off run only where that run gave SIGNOFF PASS on the same GDS, and
-it names the run at ``0b00042``.
+it names the run at ``a7b23b1``.
 
 The checks are B0's (section 10.2): A0's view check on the abstract as
 written with the periods of F1's constraints and no spare used, the
@@ -1181,16 +1210,16 @@ lists.
 
 The view sessions gave the setup and hold slack of mode ``func`` listed
 in the following table, in ns, beside B0's views of the same runs. Their
-setup lies within 0.015 ns of sign-off's at every corner, and their hold
-lies below sign-off's, so the figures of section 12.3 are those to plan
-with.
+setup lies 0.001 to 0.037 ns above sign-off's. Their hold lies below
+sign-off's at the slow and typical corners and 0.004 ns above it at the
+fast corner, so the figures of section 12.3 are those to plan with.
 
 =================  ==============  ==============
 Corner             F1 views        B0 views
 =================  ==============  ==============
-slow_1p08V_125C    +0.555, +0.108  +0.853, +0.308
-typ_1p20V_25C      +1.063, +0.080  +1.848, +0.168
-fast_1p32V_m40C    +1.339, +0.054  +2.248, +0.092
+slow_1p08V_125C    +0.551, +0.114  +0.853, +0.308
+typ_1p20V_25C      +1.074, +0.084  +1.848, +0.168
+fast_1p32V_m40C    +1.348, +0.057  +2.248, +0.092
 =================  ==============  ==============
 
 12.5 Timing models against B0
@@ -1211,8 +1240,8 @@ shortest at which every path inside the block meets setup at that corner.
 Clock           F1       F1 minimum period    B0       B0 minimum period
                 period   slow, typ, fast      period   slow, typ, fast
 ==============  =======  ===================  =======  ===================
-``clk_core``    6.1035   5.500, 3.486, 2.336  7.2338   6.381, 4.009, 2.687
-``clk_fabric``  10.0     3.297, 2.140, 1.481  10.0     4.052, 2.604, 1.768
+``clk_core``    6.1035   5.495, 3.490, 2.352  7.2338   6.381, 4.009, 2.687
+``clk_fabric``  10.0     3.289, 2.139, 1.481  10.0     4.052, 2.604, 1.768
 ==============  =======  ===================  =======  ===================
 
 The clock-to-output of each output group is listed in the following
@@ -1223,33 +1252,45 @@ clock pin, so it holds the insertion delay of the launching flop.
 =================================  =======  ==============  ==============
 Outputs, clock                     Corner   F1              B0
 =================================  =======  ==============  ==============
-``res_valid``, ``clk_core``        slow     2.581           2.714
-``res_valid``, ``clk_core``        typ      1.594           1.655
-``res_valid``, ``clk_core``        fast     1.036           1.055
-``res_data`` (32), ``clk_core``    slow     2.425 to 2.761  2.589 to 2.922
-``res_data`` (32), ``clk_core``    typ      1.510 to 1.724  1.592 to 1.771
-``res_data`` (32), ``clk_core``    fast     0.989 to 1.137  1.025 to 1.120
-``irq``, ``clk_core``              slow     2.769           2.710
-``irq``, ``clk_core``              typ      1.720           1.658
-``irq``, ``clk_core``              fast     1.132           1.061
-AHB outputs (34), ``clk_fabric``   slow     0.847 to 1.280  0.834 to 1.065
-AHB outputs (34), ``clk_fabric``   typ      0.525 to 0.771  0.519 to 0.657
-AHB outputs (34), ``clk_fabric``   fast     0.345 to 0.487  0.342 to 0.427
-``scan_out`` (8), ``clk_core``     slow     2.843 to 3.965  2.719 to 3.574
-``scan_out`` (8), ``clk_core``     typ      1.746 to 2.367  1.664 to 2.158
-``scan_out`` (8), ``clk_core``     fast     1.118 to 1.473  1.071 to 1.356
-``scan_out[8]``, ``clk_fabric``    slow     2.817           1.351
-``scan_out[8]``, ``clk_fabric``    typ      1.654           0.864
-``scan_out[8]``, ``clk_fabric``    fast     1.015           0.584
+``res_valid``, ``clk_core``        slow     2.763           2.714
+``res_valid``, ``clk_core``        typ      1.694           1.655
+``res_valid``, ``clk_core``        fast     1.089           1.055
+``res_data`` (32), ``clk_core``    slow     2.273 to 2.661  2.589 to 2.922
+``res_data`` (32), ``clk_core``    typ      1.413 to 1.624  1.592 to 1.771
+``res_data`` (32), ``clk_core``    fast     0.929 to 1.037  1.025 to 1.120
+``irq``, ``clk_core``              slow     2.747           2.710
+``irq``, ``clk_core``              typ      1.707           1.658
+``irq``, ``clk_core``              fast     1.124           1.061
+AHB outputs (34), ``clk_fabric``   slow     0.852 to 1.205  0.834 to 1.065
+AHB outputs (34), ``clk_fabric``   typ      0.528 to 0.728  0.519 to 0.657
+AHB outputs (34), ``clk_fabric``   fast     0.347 to 0.463  0.342 to 0.427
+``scan_out`` (8), ``clk_core``     slow     2.810 to 3.948  2.719 to 3.574
+``scan_out`` (8), ``clk_core``     typ      1.728 to 2.356  1.664 to 2.158
+``scan_out`` (8), ``clk_core``     fast     1.107 to 1.469  1.071 to 1.356
+``scan_out[8]``, ``clk_fabric``    slow     2.696           1.351
+``scan_out[8]``, ``clk_fabric``    typ      1.585           0.864
+``scan_out[8]``, ``clk_fabric``    fast     0.975           0.584
 =================================  =======  ==============  ==============
 
-At the slow corner ``res_valid`` and ``res_data`` leave the block 0.13 to
-0.16 ns earlier than in B0, and at the fast corner the earliest of them
-leaves at 0.989 ns against B0's 1.025 ns. ``irq`` leaves 0.06 to 0.07 ns
-later than in B0 at every corner. The AHB outputs leave up to 0.22 ns
+At the slow corner ``res_data`` leaves the block 0.26 to 0.32 ns earlier
+than in B0, and at the fast corner its earliest bit leaves at 0.929 ns
+against B0's 1.025 ns. ``res_valid`` and ``irq`` leave 0.03 to 0.06 ns
+later than in B0 at every corner. The AHB outputs leave up to 0.14 ns
 later than in B0, well inside their 4.5 ns budget on the 10 ns period.
-The scan outputs leave later, by 1.47 ns on ``scan_out[8]``, and only the
+The scan outputs leave later, by 1.35 ns on ``scan_out[8]``, and only the
 tester reads them.
+
+Each of the 34 outputs of ``res_*`` and ``irq`` is driven by its
+register beside the pin through an output buffer, with one more cell on
+the paths of ``res_valid`` and ``irq``, and none of the 34 paths carries
+a hold cell. ``make f1-port-paths`` on this layout counts 0 hold cells
+and reads the latest clock-to-output at the slow corner as 2.946 ns
+(``res_valid``), by the flow's own timing from the ``clk_core`` port. Note that ``irq``'s path carries a delay cell all the same. Its
+buffer ``rebuffer19045`` was placed as ``sg13g2_buf_1`` and changed to
+``sg13g2_dlygate4sd3_1`` by repair in the global-route stage, and
+``make f1-port-paths`` counts only the cells that hold repair names. The
+cell adds 0.64 ns at the slow corner and 0.28 ns at the fast corner, and
+the figures of ``irq`` above include it.
 
 The setup at the input pins of each input group is listed in the
 following table, in ns, as the least and greatest over the group's pins
@@ -1261,31 +1302,33 @@ reads only bit 1 of ``ahb_htrans``.
 =================================  =======  ================  ================
 Inputs, clock                      Corner   F1                B0
 =================================  =======  ================  ================
-``smp_*`` (98), ``clk_core``       slow     -0.815 to -0.110  -0.916 to +0.272
-``smp_*`` (98), ``clk_core``       typ      -0.516 to -0.147  -0.570 to +0.086
-``smp_*`` (98), ``clk_core``       fast     -0.349 to -0.145  -0.376 to -0.022
-``res_ready``, ``clk_core``        slow     -0.508            +0.111
-``res_ready``, ``clk_core``        typ      -0.322            +0.056
-``res_ready``, ``clk_core``        fast     -0.213            +0.038
-AHB inputs (56), ``clk_fabric``    slow     +0.352 to +0.951  +0.346 to +0.921
-AHB inputs (56), ``clk_fabric``    typ      +0.220 to +0.583  +0.214 to +0.571
-AHB inputs (56), ``clk_fabric``    fast     +0.134 to +0.380  +0.130 to +0.369
+``smp_*`` (98), ``clk_core``       slow     -0.806 to -0.092  -0.916 to +0.272
+``smp_*`` (98), ``clk_core``       typ      -0.510 to -0.143  -0.570 to +0.086
+``smp_*`` (98), ``clk_core``       fast     -0.346 to -0.149  -0.376 to -0.022
+``res_ready``, ``clk_core``        slow     -0.488            +0.111
+``res_ready``, ``clk_core``        typ      -0.304            +0.056
+``res_ready``, ``clk_core``        fast     -0.210            +0.038
+AHB inputs (56), ``clk_fabric``    slow     +0.353 to +0.965  +0.346 to +0.921
+AHB inputs (56), ``clk_fabric``    typ      +0.221 to +0.597  +0.214 to +0.571
+AHB inputs (56), ``clk_fabric``    fast     +0.134 to +0.381  +0.130 to +0.369
 =================================  =======  ================  ================
 
-At the slow corner the latest setup of the samples falls by 0.38 ns and
-that of ``res_ready`` by 0.62 ns against B0, and the AHB inputs need up
-to 0.03 ns more.
+At the slow corner the latest setup of the samples falls by 0.36 ns and
+that of ``res_ready`` by 0.60 ns against B0, and the AHB inputs need up
+to 0.04 ns more.
 
 12.6 Known limits of F1
 -----------------------
 
-- F1's ``clk_core`` skew (0.201 ns by the project's clock report, 0.209 ns
-  by sign-off) and its insertion by sign-off's measure (1.853 ns) exceed
+- F1's ``clk_core`` skew (0.198 ns by the project's clock report, 0.219 ns
+  by sign-off) and its insertion by sign-off's measure (1.833 ns) exceed
   A0's 0.183 and 1.788 ns, and they stay listed in ``signoff/pending``.
   The chip balances its clocks with F1's own figures of section 12.3.
-- The earliest of ``res_valid`` and ``res_data`` leaves earlier than in
-  B0 at every corner (section 12.5), so a chip that timed B0 must time
-  hold at its receiving registers again with F1's models.
+- ``res_data`` leaves earlier than in B0 at every corner (section 12.5),
+  so a chip that timed B0 must time hold at its receiving registers again
+  with F1's models.
+- The hold-cell count of ``make f1-port-paths`` does not see the delay
+  cell on ``irq``'s path (section 12.5).
 - No chip-level flow has read F1's views.
 - The timing models cover mode ``func``, as for A0 (section 9).
 - The window checks read the window from B0's layout settings, as for B0

@@ -10,9 +10,9 @@ A0's abstract. ``make f1-views-compare`` prints F1's timing models beside
 B0's. F1's layout in ``build/f1/flow`` was rebuilt several times by F1's
 own runs, so every figure below names the layout it was read from.
 Sections 1 to 4 cover the first views, of the layout of ``0d93a76``.
-Section 5 covers the final layout, built by ``make f1-final f1-gds`` at
+Section 5 covers the layout built by ``make f1-final f1-gds`` at
 ``e52ba06`` and signed off at ``0b00042``, on which the spare check
-failed.
+failed. Section 8 covers the layout of ``a7b23b1`` that replaced it.
 
 1. Run on the layout of 0d93a76
 -------------------------------
@@ -344,3 +344,116 @@ buffers), ``make views-f1`` at 1de8ed5 on the layout of e52ba06 passed all
 0, drop-in exit 0``; ``PASS A0 uses no spare (0 used)``), and ``make
 f1-views-compare`` gave the figures of the trial of section 5, which
 section 12 of the integration notes gives.
+
+8. Run on the layout of a7b23b1
+-------------------------------
+
+Commit ``a7b23b1`` rebuilt F1's layout with its output paths kept from
+hold repair, and ``signoff run signoff/rscp_f1.toml --record`` at the
+same commit gave SIGNOFF PASS in 29 checks. The views of sections 5 and
+7 belong to the layout of ``e52ba06``, so they were written again.
+
+``make views-f1`` ran at commit ``c431d5d`` on a clean tree, on the layout
+as it stood (``final.odb`` ``b801ca02...``, ``final.gds`` ``87ec1d9e...``,
+the GDS of the sign-off run). From ``a7b23b1`` to ``c431d5d`` only
+records, documents, the release manifest and one line of
+``flow/f1_records.mk`` changed, none of which the view rules read. Every
+stamp check passed, the views were written into ``build/views/f1`` in
+36 s, and every check passed, 61 of 61 (44, 7, 4 and 6). The spare table
+lists all 2,079 spare cells as free, although repair's inverters again
+touch spare flops (9 take an input from an inverter and 2 drive one), so
+the rule of ``1de8ed5`` holds on this layout too. Some lines of the run::
+
+    spares: 2079 free, 0 used
+    PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.5509 0.2892 ns read back, 0.5509 0.2892 ns written)
+    PASS rscp_shift.sdc alone gives the slack of the signed-off constraints (setup, hold: 27.1233 0.2891 ns read back, 27.1233 0.2891 ns written)
+    PASS A0 uses no spare (0 used)
+    PASS  signal pin shapes, layer and place of 247 shapes on 247 pins
+    views check f1: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    rscp hand-off views, speed grade f1, layout signed off (SIGNOFF PASS in build/f1/signoff/rscp_f1, commit a7b23b1)
+    commit c431d5def29c6f4acfcf853d74f616f6397de8e5
+
+The window script cut 8 Metal4, 10 Metal5 and 1 TopMetal1 rectangles
+into 20, 23 and 4 pieces. The drop-in and window checks run by hand with
+B0's abstract as the reference passed 6 of 6 and 7 of 7. The port delays
+of the written constraints now name ``u_bridge.ack_rdata[16]$_DFF_P_/CLK``
+for ``clk_core`` and ``u_ahb.addr_q[2]$_DFFE_PP_/CLK`` for
+``clk_fabric``. The view files of both layouts are listed in the
+following table.
+
+===============================  ==============================  ==============================
+File                             a7b23b1, bytes                  e52ba06, bytes
+===============================  ==============================  ==============================
+``rscp.gds``                     86,492,144                      87,224,072
+``rscp.lef``                     715,421                         712,667
+``rscp.v``                       9,759,774                       9,849,625
+``rscp_spares.tsv``              107,971                         107,971
+``rscp_func.sdc``                115,570                         124,174
+``rscp_shift.sdc``               115,829                         124,433
+``rscp_<corner>.lib``            608,840 to 622,879              615,354 to 625,383
+``rscp_<corner>.spef``           105,761,559 to 562, 71,718      106,779,476 to 479, 72,894
+                                 nets                            nets
+===============================  ==============================  ==============================
+
+The view sessions gave the slack of mode ``func`` listed in the following
+table, setup and hold in ns, beside the earlier layout and B0.
+
+=================  ==============  ==============  ==============
+Corner             F1, a7b23b1     F1, e52ba06     B0
+=================  ==============  ==============  ==============
+slow_1p08V_125C    +0.551, +0.114  +0.555, +0.108  +0.853, +0.308
+typ_1p20V_25C      +1.074, +0.084  +1.063, +0.080  +1.848, +0.168
+fast_1p32V_m40C    +1.348, +0.057  +1.339, +0.054  +2.248, +0.092
+=================  ==============  ==============  ==============
+
+``make f1-views-compare`` then read these views beside B0's and ended
+with exit 0. Its figures at the slow corner are listed in the following
+table, in ns, beside those of the earlier layout.
+
+==================================  ================  ================  ================
+Figure, slow corner                 F1, a7b23b1       F1, e52ba06       B0
+==================================  ================  ================  ================
+``clk_core`` minimum period         5.495             5.500             6.381
+``clk_fabric`` minimum period       3.289             3.297             4.052
+``res_valid`` clock-to-output       2.763             2.581             2.714
+``res_data`` clock-to-output        2.273 to 2.661    2.425 to 2.761    2.589 to 2.922
+``irq`` clock-to-output             2.747             2.769             2.710
+AHB outputs clock-to-output         0.852 to 1.205    0.847 to 1.280    0.834 to 1.065
+``scan_out[8]`` clock-to-output     2.696             2.817             1.351
+``smp_*`` setup                     -0.806 to -0.092  -0.815 to -0.110  -0.916 to +0.272
+``res_ready`` setup                 -0.488            -0.508            +0.111
+AHB inputs setup                    +0.353 to +0.965  +0.352 to +0.951  +0.346 to +0.921
+==================================  ================  ================  ================
+
+``res_data`` now leaves 0.26 to 0.32 ns earlier than in B0 at the slow
+corner, against 0.13 to 0.16 ns on the earlier layout. ``res_valid`` now
+leaves 0.05 ns later than in B0, and ``irq`` 0.04 ns later.
+
+The output paths were read with the script of ``make f1-port-paths``
+(``flow/l4/port_paths.tcl``), run directly with the target's environment,
+because the target's prerequisite ``final.odb`` brings in the rules of
+B0's and F1's source copies, which must not run beside other builds.
+Its output equalled ``port_paths.log`` of the layout's build::
+
+    irq            u_regs.irq$_DFF_PP0_                          2      0     2.940     1.267  sg13g2_buf_1 sg13g2_dlygate4sd3_1
+    res_valid      u_result.res_valid$_DFF_PP0_                  2      0     2.946     1.252  sg13g2_buf_1 sg13g2_buf_1
+    port paths: 34 outputs, 0 hold cells on 0 paths, latest clock-to-output 2.946 ns at the slow corner
+
+No path carries a cell of hold repair, but ``irq``'s carries a delay
+cell. Its buffer ``rebuffer19045`` is ``sg13g2_buf_1`` in the DEF of the
+placement and of both clock stages and ``sg13g2_dlygate4sd3_1`` from the
+global-route stage on, so repair in that stage resized it. The clock
+stage of ``a7b23b1`` marks the path's nets as not to be touched, which
+keeps repair from adding cells on them but not from sizing a cell that
+is already there, and the script counts only cells named ``hold*``. At
+the cell's pins the slow corner reads 2.094 ns at ``A`` and 2.735 ns at
+``X``, and the fast corner 0.910 and 1.186 ns, so the cell adds 0.64 and
+0.28 ns. The models include it. Neither the layout nor the script was
+changed here.
+
+The following were not checked on this layout:
+
+- The bad inputs of section 3 were not run again, since the view scripts
+  and checks are those that failed on them.
+- ``make f1-port-paths`` itself did not run, for the reason above.
+- No chip-level flow has read the views.

@@ -2434,7 +2434,7 @@ Skew, sign-off, slow                   0.177 ns             0.219 ns
 Skew, own report, slow                 not read             0.198 ns
 SRAM leads, slow                       0.633 to 0.885 ns    0.852 to 1.079 ns
 Hold buffers on SRAM inputs, by pin    367                  202
-Hold cells on the 34 output paths      not read             0
+Delay cells on the 34 output paths     not read             1 (irq, listed)
 Power on the workload                  28.79 mW             34.67 mW
 Energy per core cycle                  208.2 pJ             211.6 pJ
 IR drop, VDD and VSS                   0.168%, 0.150%       0.210%, 0.191%

@@ -56,9 +56,10 @@ The result port registers and ``u_regs.irq`` are placed beside their pins
 after its register. The layout of ``e52ba06`` still had a hold cell on 33
 of the 34 paths, which the clean ``make signoff`` of ``1de8ed5`` showed
 (``make f1-port-paths``); the tree stage now keeps those nets from repair,
-and the layout of ``a7b23b1`` has 0 hold cells on the 34 paths, with a
-latest clock-to-output of 2.946 ns at the slow corner by the flow's own
-timing. Placement and design repair run before the spare step, since
+and the layout of ``a7b23b1`` has 0 added hold cells on the 34 paths,
+with a latest clock-to-output of 2.946 ns at the slow corner by the flow's
+own timing. The buffer on ``irq``'s path was still resized to a delay cell
+by the global-route stage's hold repair (open item ``f1_irq_delay_cell``). Placement and design repair run before the spare step, since
 the input buffers of ``rst_core_n`` that a later repair adds move to their
 pin at the north edge; the spare groups cover the logic within 91 um
 instead of A0's 95 um, so that the farthest cell lies 89.4 um from a group
@@ -152,7 +153,7 @@ Mean register latency, slow            1.704 ns (own report)
 Skew, slow                             0.198 ns (own), 0.219 ns (sign-off)
 SRAM leads, slow                       0.852 to 1.079 ns
 Hold buffers on SRAM inputs            202 by pin (B0 367)
-Hold cells on the 34 output paths      0
+Hold cells on the 34 output paths      0 added, 1 resized (irq)
 Utilization, routed                    54.6%
 Placed cells                           72,739
 Power on the workload                  34.67 mW
@@ -167,7 +168,8 @@ f1-picture``).
 -------------------------
 
 - Skew, sign-off's insertion delay, utilization and regions stand as
-  open items with the attempts above.
+  open items with the attempts above, and the delay cell on ``irq``'s
+  path as ``f1_irq_delay_cell``.
 - The kit's extra DRC rules and density were not run, as for every
   revision.
 - The trial runs named in sections 4 and 5 were built in scratch folders

@@ -173,9 +173,14 @@ the 34 output paths of the layout of ``e52ba06`` (``make f1-port-paths``):
 with the registers beside their pins, the flow's 0.1 ns hold margin put a
 delay cell behind most of them. The tree stage now keeps the 70 nets from
 those registers to their pins from repair (``flow/f1/cts.tcl``), and the
-layout of ``a7b23b1`` has none, with a latest clock-to-output of 2.946 ns
-at the slow corner by the flow's timing. Sign-off's output hold holds
-without them.
+layout of ``a7b23b1`` has none of the cells that hold repair adds, with a
+latest clock-to-output of 2.946 ns at the slow corner by the flow's
+timing. Sign-off's output hold holds without them. One buffer that was on
+``irq``'s path before the repair, ``rebuffer19045``, was still resized to
+a delay cell (``sg13g2_dlygate4sd3_1``, 0.64 ns at the slow corner) by the
+global-route stage's hold repair, since keeping a net from repair does not
+keep its cells from sizing; it stands as the open item
+``f1_irq_delay_cell``.
 
 5. Sign-off
 -----------

@@ -150,7 +150,7 @@ slew limit and a ceiling of 143,000 cells.
 | Slew | every data edge within 1.0 ns (F1) | library's 2.5 ns | within 1.0 ns | sign-off F1 (electrical) |
 | `clk_core` insertion and skew, slow | within A0's 1.788 and 0.183 ns | 1.856 ns (listed), 0.177 ns | 1.833 ns by sign-off (**listed**), 1.704 ns over register clock pins; skew **0.198 ns** (listed) | sign-off; `make f1-clock`, a7b23b1 |
 | SRAM leads, slow | within each macro's derived band | 0.633 to 0.885 ns (`make b0-final` in this workspace) | 0.852 to 1.079 ns; 202 hold buffers on SRAM inputs (B0 367) | `make f1-clock`, `make f1-power-table` |
-| Output paths | registered beside the pin, no hold cell | | 34 registers at their pins, 0 hold cells | `make f1-port-paths`, a7b23b1 |
+| Output paths | registered beside the pin, no hold cell | | 34 registers at their pins; no hold cell added, but one buffer on `irq`'s path resized to a delay cell (**listed**) | `make f1-port-paths`, a7b23b1; `f1_irq_delay_cell` |
 | Power on the workload, typical | at most 36.0 mW | 28.79 mW, 208.2 pJ per cycle | **34.67 mW**, 211.6 pJ per cycle | sign-off B0, F1 |
 | Utilization, regions | 52 to 54%, regions within 60% | 52.0%, 57.7% | **54.6%**, 60.6% and 62.0% (listed) | `make f1-check-final`, a7b23b1 |
 | Placed cells | within 4% of the derived plan | 68,398 (plan 68,700) | 72,739 (plan 70,600) | `make f1-check-routed`, a7b23b1 |
@@ -168,8 +168,8 @@ last select, which took the path from `res_ready` from +0.065 ns to
 the residual update keep their slack without a new stage, and no cycle
 count of a pass changes. The open items of F1 stand in `signoff/pending`
 with their attempts: skew, sign-off's insertion delay, utilization and
-regions, the cycle table read from the runs, and B0's four mutant
-survivors.
+regions, the delay cell on `irq`'s path, the cycle table read from the
+runs, and B0's four mutant survivors.
 
 ## Closed and open
 

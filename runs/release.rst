@@ -474,7 +474,89 @@ It gave SIGNOFF PASS, 29 checks, in 890 s (14 min 51 s), with the figures
 of section 13. A0, A1 and B0 keep the bars of release 1.3 (section 10),
 whose layouts they equal. Release 1.5 is commit 13d3710.
 
-15. Not run
+15. Release 1.6, commit 024fec8
+-------------------------------
+
+Release 1.6 holds A0 and A1 as in release 1.0, B0 as in release 1.2, L4
+as in release 1.5 and speed grade F1, signed off at a7b23b1. Its manifest
+(``release/release_1.6.manifest``) was written at a7b23b1, whose sources
+commit 024fec8 holds unchanged (``runs/release_checks.rst`` section 13).
+Its run is ``make signoff`` in a fresh clone of commit 024fec8 with an
+empty build folder, an empty HOME and nothing beside the clone. The run
+took 3,779 s (62 min 59 s) and passed every part::
+
+    SIGNOFF PASS rscp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rscp_a1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    views check a0: all passed
+    views check a1: all passed
+    SIGNOFF PASS rscp_b0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    views check b0: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    SIGNOFF PASS rscp_l4: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    l4-clock: 4 of 4 targets met, 0 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    views check l4: A0 exit 0, window exit 0, pins exit 0
+    SIGNOFF PASS rscp_f1: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    f1-check-final: 1 of 3 targets met, 2 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    f1-check-routed: 3 of 3 targets met, 0 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    f1-clock: 3 of 4 targets met, 1 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    port paths: 34 outputs, 0 hold cells on 0 paths, latest clock-to-output 2.946 ns at the slow corner
+    b0-gate-open: PASS, 15 of 15 held-open gates fail test=errors on their assertion
+    views check f1: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    release layouts: a0, a1, b0, l4 of release/release_1.5.manifest, all equal
+    release layouts: a0, a1, b0, l4, f1 of release/release_1.6.manifest, all equal
+    release history: 32 files of l4 of release/release_1.4.manifest at its commit bbac2dc, all equal
+    signoff: A0 exit 0, A1 exit 0, views exit 0, B0 exit 0, B0 views exit 0, L4 exit 0, L4 views exit 0, F1 exit 0, F1 views exit 0, release layouts exit 0
+
+A0, A1, B0 and L4 gave their recorded figures, and their GDS (without
+write dates) and DEF equal every release that holds them. F1's figures
+equal those of its recorded run at a7b23b1, and its rebuilt GDS and DEF
+equal the hashes of release 1.6's manifest (``634c9c28...`` and
+``7945efdf...``). F1's figures are set beside B0's in the following
+table.
+
+=====================  ===============  ===============
+Figure                 B0               F1
+=====================  ===============  ===============
+Clock, ``clk_core``    7.2338 ns        6.1035 ns
+Setup, func, slow      +0.854 ns        +0.550 ns
+Hold, fast             +0.095 ns        +0.053 ns
+Power on the workload  28.79 mW         34.67 mW
+Insertion delay        1.856 ns         1.833 ns
+Port-register skew     0.075 ns         0.095 ns
+Placed cells           68,398           72,739
+Set, workload          20,660           20,660
+Static IR drop         0.168%           0.210%
+=====================  ===============  ===============
+
+Insertion delay is sign-off's mean arrival of ``clk_core`` at the slow
+corner, and the IR drop is the worse rail. F1's own checks passed with
+their listed misses: the clock report's skew (0.198 ns against
+0.183 ns), utilization (54.6%) and regions (60.6% and 62.0%) stand in
+``signoff/pending``; the floorplan, pins, window and keep-out, the routed
+cell count, the routed netlist EQUIVALENT to F1's RTL, 9 scan chains
+flushed, the four-state check with 0 unknown and 15 of 15 gates caught
+held open passed. The port-path count reads 0 added hold cells; the
+buffer on ``irq``'s path that repair resized to a delay cell is the open
+item ``f1_irq_delay_cell``. The lock check found no lock file beside the
+clone and compared nothing, as in section 7.
+
+An earlier run of ``make signoff`` on commit 1de8ed5, with F1's layout of
+e52ba06, also passed every part (3,953 s); its F1 port-path count of 34
+hold cells on 33 output paths led to the layout of a7b23b1, and that
+commit was not released.
+
+16. Release bar of release 1.6
+------------------------------
+
+Only F1 is new, so the release bar was run on F1 alone, in that clone
+with an empty HOME, once ``make signoff`` had built F1's layout::
+
+    signoff run signoff/rscp_f1.toml --release --out build/signoff/release_f1
+
+It gave SIGNOFF PASS, 29 checks, in 540 s (9 min 0 s), with the figures
+of section 15. A0, A1, B0 and L4 keep the bars of their releases,
+whose layouts they equal. Release 1.6 is commit 024fec8.
+
+17. Not run
 -----------
 
 The kit's extra DRC rules and the density check are not run, as in every

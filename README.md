@@ -69,7 +69,15 @@ four with their recorded figures, passed every own and view check with
 every L4 clock target met, found A0, A1 and B0 equal to every release
 that holds them and L4 equal to release 1.5's manifest, and
 `signoff run --release` gives SIGNOFF PASS on L4 (29 checks, 890 s)
-([runs/release.rst](runs/release.rst) sections 13 and 14). The RTL of A0 is frozen at
+([runs/release.rst](runs/release.rst) sections 13 and 14). Release 1.6 is
+commit `024fec8`, with A0, A1, B0 and L4 as before and speed grade F1,
+signed off at `a7b23b1`: `make signoff` from a clean checkout (empty HOME,
+nothing beside it, 3,779 s) gave SIGNOFF PASS for all five with their
+recorded figures, passed every own and view check (F1's misses only as
+listed in `signoff/pending`), found A0, A1, B0 and L4 equal to every
+release that holds them and F1 equal to release 1.6's manifest, and
+`signoff run --release` gives SIGNOFF PASS on F1 (29 checks, 540 s) ([runs/release.rst](runs/release.rst)
+sections 15 and 16). The RTL of A0 is frozen at
 commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, B0's is
 A1's with the patches in `b0/`, L4's is B0's with the patches in
 `l4/`, and F1's is B0's with the patch in `f1/`.
@@ -202,7 +210,8 @@ Closed:
   ([runs/b0_gating.rst](runs/b0_gating.rst),
   [runs/b0_layout.rst](runs/b0_layout.rst)).
 - The rebuilt A0 and A1 layouts equal release 1.0's, B0's equals
-  release 1.2's and L4's the manifest of release 1.5
+  release 1.2's, L4's the manifest of release 1.5 and F1's that of
+  release 1.6
   (`make release-layouts` in `make signoff`), and CI holds A0's RTL,
   A1's patches, the testbench and B0's patches, layout steps and sign-off
   configurations to every manifest that holds them (releases 1.0, 1.2,

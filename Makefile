@@ -23,6 +23,8 @@ include f1/f1.mk
 include flow/f1.mk
 include flow/f1_records.mk
 include flow/f1_views.mk
+include flow/f1_spend.mk
+include flow/f1_tree.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -29,6 +29,7 @@ RELEASES = {
     "1.4": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4, ["a0", "a1", "b0", "l4"]),
     "1.5": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4, ["a0", "a1", "b0", "l4"]),
     "1.6": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4 + SOURCES_F1, ["a0", "a1", "b0", "l4", "f1"]),
+    "1.7": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4 + SOURCES_F1, ["a0", "a1", "b0", "l4", "f1"]),
 }
 
 # The revisions that build from each released path. A1 patches A0's RTL,

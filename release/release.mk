@@ -11,7 +11,9 @@ RELEASE_ROOT      ?= .
 # Both checks leave such a revision out of that manifest and say so, and
 # release-history compares its files with the manifest's commit instead.
 # L4 of release 1.4: a new layout changes L4's sources and GDS after 1.4.
-RELEASE_REPLACED ?= release/release_1.4.manifest:l4:release/release_1.5.manifest
+# F1 of release 1.6: F1's second layout changes F1's sources and GDS after 1.6.
+RELEASE_REPLACED ?= release/release_1.4.manifest:l4:release/release_1.5.manifest \
+                    release/release_1.6.manifest:f1:release/release_1.7.manifest
 
 # The released sources in the working tree, file by file, against each
 # manifest. Every manifest is compared even when one fails.

@@ -42,13 +42,13 @@ $(F1_FLOW)/1_floorplan.sha: $(F1_SYNTH_STEP)
 $(eval $(call f1_stage,1_floorplan,flow/f1/floorplan.tcl,,flow/b0/floorplan.tcl flow/floorplan.tcl $(FLOW_SDC_ALL),$(F1_NETLIST)))
 $(eval $(call f1_stage,2_1_scan,flow/scan_swap.tcl,1_floorplan))
 $(eval $(call f1_stage,2_2_pdn,flow/pdn.tcl,2_1_scan))
-$(eval $(call f1_stage,3_1_global,flow/f1/place.tcl,2_2_pdn,flow/place.tcl))
-$(eval $(call f1_stage,3_2_spares,flow/b0/spares.tcl,3_1_global,flow/spares.tcl))
-$(eval $(call f1_stage,3_3_scan,flow/scan_stitch.tcl,3_2_spares))
+$(eval $(call f1_stage,3_1_global,flow/f1/place.tcl,2_2_pdn,flow/place.tcl flow/f1/port_branch.tcl))
+$(eval $(call f1_stage,3_2_spares,flow/f1/spares.tcl,3_1_global,flow/b0/spares.tcl flow/spares.tcl flow/f1/port_branch.tcl))
+$(eval $(call f1_stage,3_3_scan,flow/f1/scan_stitch.tcl,3_2_spares,flow/scan_stitch.tcl flow/f1/port_branch.tcl))
 $(eval $(call f1_stage,3_place,flow/l4/legalize.tcl,3_3_scan,flow/legalize.tcl))
 $(eval $(call f1_stage,3_classes,flow/f1/classes.tcl,3_1_global))
 $(eval $(call f1_stage,4_groute,flow/groute.tcl,3_place))
-$(eval $(call f1_stage,5_1_cts,flow/f1/cts.tcl,3_place,flow/b0/cts.tcl flow/cts.tcl))
+$(eval $(call f1_stage,5_1_cts,flow/f1/cts.tcl,3_place,flow/b0/cts.tcl flow/cts.tcl flow/f1/port_branch.tcl))
 $(eval $(call f1_stage,5_cts,flow/repair.tcl,5_1_cts))
 $(eval $(call f1_stage,6_1_groute,flow/route_global.tcl,5_cts))
 $(eval $(call f1_stage,6_route,flow/route.tcl,6_1_groute))
@@ -129,12 +129,12 @@ f1-check-final: $(F1_FLOW)/final.odb
 	    python3 flow/f1/targets_pending.py --report $(F1_FLOW)/check_final.log --closing "final check:" \
 	        --pending signoff/pending --name f1-check-final
 
-# Hold cells and clock-to-output on the paths from the output registers to
-# their pins, by L4's script
-f1-port-paths: $(F1_FLOW)/final.odb flow/l4/port_paths.tcl
-	@$(F1_ENV) $(PNR) flow/l4/port_paths.tcl > $(F1_FLOW)/port_paths.log 2>&1 \
-	    || { tail -20 $(F1_FLOW)/port_paths.log; exit 1; }
-	@grep -v "^\[\|^read \|^generated-by" $(F1_FLOW)/port_paths.log
+# Every cell on the paths from the output registers to their pins, by
+# cell type: each path must hold its port buffer alone. Also the hold at
+# the fast corner of each register's branch, and clock-to-output.
+f1-port-paths: $(F1_FLOW)/final.odb flow/f1/port_paths.tcl
+	@$(F1_ENV) $(PNR) flow/f1/port_paths.tcl > $(F1_FLOW)/port_paths.log 2>&1; status=$$?; \
+	    grep -v "^\[\|^read \|^generated-by" $(F1_FLOW)/port_paths.log; exit $$status
 
 # The clock targets of the routed layout, judged as the final check's
 f1-clock: $(F1_FLOW)/clock_report.txt

@@ -26,30 +26,13 @@ source [file join [file dirname [info script]] .. b0 cts.tcl]
 # Output paths
 # ------------------------------------------------------------------
 
-# Hold repair leaves the output paths alone, from the register beside the
-# pin through its buffers to the pin. Their hold counts from the
-# registers' mean at a minimum delay of 0.0 ns, and the flow's hold margin
-# would put a delay cell on each: the layout of e52ba06 had 34 of them on
-# 33 of the 34 paths (make f1-port-paths in the clean make signoff of
-# 1de8ed5), where the specification has none. Sign-off's output hold
-# check judges these paths as before.
-set block [ord::get_db_block]
-set kept 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || ![regexp $f1_port_register_ports [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    while {$net ne "NULL"} {
-        $net setDoNotTouch 1
-        incr kept
-        set driver [$net getFirstDriverInst]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-puts "output paths: $kept nets from the output registers to their pins kept from repair"
+# The port step above leaves the output registers' port buffers as they
+# are. Each output register still reaches its pin through its port buffer
+# alone, with both nets and the buffer kept from repair, and its other
+# loads on its branch, which hold repair may pad
+# (flow/f1/port_branch.tcl). The first layout kept the nets of the whole
+# way from repair, the register's scan connection among them.
+source [file join [file dirname [info script]] port_branch.tcl]
+f1_port_branch cts
 
 save_design 5_1_cts

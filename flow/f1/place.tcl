@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------
 
 # A0's global placement, then each register that drives a result output
-# or irq is moved beside its pin with the buffers between them, and
-# legalized there. F1's layout at the
+# or irq is moved beside its pin with its port buffer, and legalized
+# there. F1's layout at the
 # change to the floorplan stage (make f1-final) left u_regs.irq 1,250 um
 # from its pin on the east edge, where its output path kept +0.272 ns,
 # under the 0.5 ns to hold in hand, and the result port registers 246 um
@@ -12,52 +12,20 @@
 # its pin with no logic after the register.
 
 source [file join [file dirname [info script]] .. place.tcl]
-
-proc is_plain_buffer {inst} {
-    return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
-}
+source [file join [file dirname [info script]] port_branch.tcl]
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set moved 0
-set farthest 0.0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getIoType] ne "OUTPUT" || ![regexp $f1_port_register_ports $name]} {
-        continue
-    }
-    # The register behind the port, through the buffers and inverter
-    # pairs that synthesis left
-    set net [$bterm getNet]
-    set driver [$net getFirstDriverInst]
-    set chain {}
-    while {$driver ne "NULL" && [is_plain_buffer $driver]} {
-        lappend chain $driver
-        set net [[$driver findITerm A] getNet]
-        set driver [$net getFirstDriverInst]
-    }
-    if {$driver eq "NULL" || [[$driver getMaster] findMTerm Q] eq "NULL"} {
-        puts stderr "Error: no register drives $name"
-        exit 1
-    }
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set width [[$driver getMaster] getWidth]
-    set height [[$driver getMaster] getHeight]
-    # Inside the core, one cell in from the pin's edge
-    set x [expr {min(max($pin_x, [$core xMin] + $width), [$core xMax] - 2 * $width)}]
-    set y [expr {min(max($pin_y - $height / 2, [$core yMin] + $height), [$core yMax] - 2 * $height)}]
-    lassign [inst_center $driver] old_x old_y
-    foreach inst [list $driver {*}$chain] {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-    lassign [inst_center $driver] new_x new_y
-    set farthest [expr {max($farthest, abs($new_x - $old_x) + abs($new_y - $old_y))}]
-    incr moved
-}
-puts [format "output registers beside their pins: %d moved, at most %.0f um" $moved $farthest]
+
+# Each output register goes beside its pin with its port buffer and a
+# branch buffer for its internal and scan loads (flow/f1/port_branch.tcl).
+# The repeaters that placement left between the register and the pin stay
+# where they are for the loads they serve and are taken out where they
+# served only the pin. The first layout moved them to the pin with the
+# register and kept their nets from repair but not their cells from
+# sizing: a buffer that placement had put on irq's path (rebuffer19045,
+# in the database 3_1_placed of a7b23b1) was sized to a delay cell by the
+# global-route stage's hold repair.
+f1_port_branch place 1
 
 # The logic between res_ready and its registers, which are the result
 # port registers just moved, follows them: each cell of res_ready's

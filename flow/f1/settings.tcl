@@ -31,6 +31,12 @@ set spare_cover_radius     91.0
 # Outputs whose registers stand beside their pins (flow/f1/place.tcl)
 set f1_port_register_ports {^(res_valid|res_data\[[0-9]+\]|irq)$}
 
+# Each such register drives its pin through one port buffer, the cell
+# that the port step gives every other output, and its other loads
+# through a branch buffer that repair may size (flow/f1/port_branch.tcl)
+set f1_port_buffer_cell    sg13g2_buf_1
+set f1_port_branch_cell    sg13g2_buf_2
+
 # The SRAM lead bands of the unrepaired placement (flow/f1/classes.tcl)
 # are bounded by what the tree can offer: B0's mean insertion at the slow
 # corner (1.856 ns, sign-off of B0 at 9c39800) less the root buffer's own

@@ -175,3 +175,188 @@ f1-picture``).
 - The trial runs named in sections 4 and 5 were built in scratch folders
   with a settings file that sourced F1's and changed one value; those
   files are not part of the project.
+
+9. Where the first layout spent
+-------------------------------
+
+The repair, tree and hold cells of the first layout (release 1.6, commit
+``a7b23b1``) are read stage by stage from its kept databases by ``make
+f1-spend F1_SPEND_FLOW=build/f1/spend_first_a7b23b1``, a folder of links
+to ``build/f1/first_a7b23b1``, so that the kept folder is read but never
+written. The report (``flow/f1/spend.tcl`` on each database,
+``flow/f1/spend.py`` for the tables, as committed with this section)
+took 96 s and reads any F1 flow
+folder, the second layout's included. Each stage is timed on the wires
+that its repair saw: the slow corner with ideal clocks and placement
+wires before the tree, then both corners with the tree, on placement
+wires, on global routes (``5_cts`` routed afresh as the stage does), on
+the extracted wires before the route stage's repair
+(``6_route_repair.spef``) and on ``final.spef``. Its setup slack agrees
+with the flow's own tables within 0.002 ns and its utilization with the
+stage logs. The report fails on a missing database, log or dump and on a
+line it cannot parse. It was seen to fail on a folder without
+``3_1_placed.odb`` (``Error: build/f1/spend_missing/3_1_placed.odb is
+missing``, make stopped with status 2), and ``flow/f1/spend.py`` failed
+on a folder whose ``repair.log`` had its ``legal`` row changed
+(``spend: repair.log: cannot parse ...``).
+
+9.1 Cells by stage
+~~~~~~~~~~~~~~~~~~
+
+The cells of each kind after each stage are listed in the following
+table (count). Repair buffers are the cells that ``repair_timing`` names
+``rebuffer``, ``split`` or ``clone``, and ``repair_design`` ``fanout`` or
+``load_slew``.
+
+==========================  ==========  =======  =======  =======  ==========  =======
+Kind                        3_1_global  3_place  5_1_cts  5_cts    6_1_groute  final
+==========================  ==========  =======  =======  =======  ==========  =======
+Synthesized logic           44,869      44,723   44,723   44,500   44,411      44,411
+Flops                       8,489       8,489    8,489    8,489    8,489       8,489
+Setup repair                7,665       8,174    5,908    7,739    8,234       8,234
+Slew and load repair        593         754      515      497      654         654
+Hold buffers                31          44       44       986      1,581       1,827
+Clock tree                  0           0        1,827    1,827    1,827       1,827
+Reset, scan-enable trees    0           0        1,614    1,614    1,614       1,614
+Spare cells                 0           2,268    2,268    2,268    2,268       2,268
+Port buffers                0           0        235      235      235         235
+Tie cells                   3,093       3,091    3,091    3,091    3,091       3,091
+All counted cells           64,828      67,631   68,802   71,334   72,492      72,739
+Utilization                 48.6%       50.5%    52.8%    54.1%    54.5%       54.6%
+==========================  ==========  =======  =======  =======  ==========  =======
+
+The clock gates (88) and one antenna diode complete the count. Setup
+repair, slew repair and port buffers together make the 9,123 repair
+buffers of section 5.
+
+9.2 Repair by stage
+~~~~~~~~~~~~~~~~~~~
+
+What each stage added, removed and resized is listed in the following
+table (area in um2), with the worst and total setup slack before and
+after it.
+
+=============  =======  ======  =======  ======  =======  ======  =========  =======  ================  ================
+Stage          Added    Area    Removed  Area    Upsized  Area    Hold bufs  Area     Setup before      Setup after
+=============  =======  ======  =======  ======  =======  ======  =========  =======  ================  ================
+3_1_global     915      7,711   414      3,560   1,004    +3,917  31         450      -0.609 / -5.58    -0.140 / -0.26
+3_place        1,672    11,941  1,002    7,669   809      +2,573  14         214      -0.940 / -54.47   -0.140 / -0.26
+5_1_cts        0        0       2,505    17,841  0        0       0          0        -0.140 / -0.26    -0.186 / -4.54
+5_cts          2,626    19,984  813      6,267   2,375    +9,014  942        9,190    -0.186 / -4.54    +0.363 / 0
+6_1_groute     1,298    9,930   646      5,521   1,398    +4,594  595        5,044    +0.326 / 0        +0.282 / 0
+6_route        0        0       0        0       18       +91     246        1,785    +0.442 / 0        +0.483 / 0
+=============  =======  ======  =======  ======  =======  ======  =========  =======  ================  ================
+
+The repair behind the tree (``5_cts``) spent the most: 2,626 repair
+buffers and 2,375 upsized cells, 29,000 um2 gross and 1.3 points of
+utilization, to take setup from -0.186 ns to +0.363 ns against its
+0.5 ns margin. Global-route repair came second with 14,500 um2 gross on
+paths that already met timing (worst +0.326 ns before), because its
+margin is 0.5 ns too. The tree stage itself removed 2,505 repair buffers
+from the scan-enable and reset nets, which its own trees replaced. The
+route stage's repair to 0.65 ns added no buffer and resized 80 cells.
+Placement repair at ``3_place`` removed 1,002 buffers of the earlier
+repair and added 1,672, of which 397 (3,141 um2) lead to spare cells. The
+tree stage removed 1,960 um2 of those with the scan-enable and reset
+nets that it rebuilt.
+
+9.3 Where the repair cells sit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A repair cell belongs to the group of the endpoints that most of its
+loads lead to: a register bus with its generate indices folded, lanes
+kept apart, or an SRAM. The net repair area of the units that took the
+most, summed over the stages, is listed in the following table (um2,
+added and resized less removed).
+
+==================================  ==========  =======  =======  ======  ==========  =====  ======
+Unit                                3_1_global  3_place  5_1_cts  5_cts   6_1_groute  Route  Total
+==================================  ==========  =======  =======  ======  ==========  =====  ======
+Lane 0 complex multiplier           483         56       -406     5,982   2,359       0      8,473
+Lane 1 complex multiplier           16          -56      -341     2,805   1,823       0      4,248
+Lane 0 pipeline, outside u_cmul     657         -305     -581     1,422   240         49     1,482
+Correlator components               -377        1,100    -4,434   5,559   -481        9      1,375
+All groups                          2,534       3,131    -17,841  20,868  5,617       78     14,387
+==================================  ==========  =======  =======  ======  ==========  =====  ======
+
+The ten groups with the most area at ``5_cts`` are the correlator
+accumulators (535 buffers, 6,545 um2 with resizing, worst slack -0.182
+to +0.456 ns), then lane 0's product registers ``rr_high``,
+``ri_high``, ``rr_low``, ``ri_low`` and ``ii_high`` (about 700 to 1,550
+um2 each, from -0.07 to -0.01 ns to +0.36 to +0.47 ns), lane 0's
+``wr_data_a`` and lane 1's ``rr_high`` and ``rr_low``, and the result
+registers. At ``6_1_groute`` all ten are lane multiplier and write-data
+buses, six of them of lane 0, with slack of +0.33 to +0.48 ns before
+and +0.38 to +0.54 ns after. Lane 0's multiplier took twice lane 1's
+area at ``5_cts``. The correlator accumulators went from +0.116 ns to
+-0.182 ns with the tree, and their repair there was mostly upsizing
+(889 cells, +2,591 um2).
+
+9.4 Hold buffers
+~~~~~~~~~~~~~~~~
+
+Each hold buffer is classed by the pins that its chain of hold buffers
+ends on, on the database of the stage that added it, as listed in the
+following table (count).
+
+=====================  ==========  =======  =====  ==========  =======  ========
+Pins delayed           3_1_global  3_place  5_cts  6_1_groute  6_route  At final
+=====================  ==========  =======  =====  ==========  =======  ========
+Scan in (SCD)          0           0        696    549         210      1,455
+Flop D                 0           0        115    41          8        164
+SRAM inputs            28          13       131    3           28       202
+Other                  3           1        0      2           0        6
+Total                  31          14       942    595         246      1,827
+=====================  ==========  =======  =====  ==========  =======  ========
+
+No hold buffer delays a scan-enable pin, a clock-gate enable or an
+output port. 1,455 of the 1,827 hold buffers (12,957 of 16,883 um2) sit
+before scan-in pins, and 1,454 of those on a scan connection from the
+register just before in the same chain. The func constraints hold
+``scan_en`` at 0, but the scan-in hold checks of the flops stay timed, so
+the flow's hold repair pads scan connections in every stage. They would
+be needed in shift mode anyway, because hold does not depend on the
+period. The worst of them, below, comes from the clock skew between
+neighbours in a chain.
+The SRAM inputs take 202, 99 of them at ``cap_dw0`` and 54 at
+``cap_dw1``. The worst hold slack of the routed layout by class is
++0.057 ns on a scan-in pin, +0.094 ns at an output port, +0.103 ns at an
+SRAM input (``cap_dw0`` ``A_DIN[26]``) and +0.114 ns on a flop D pin.
+
+9.5 Worst hold path
+~~~~~~~~~~~~~~~~~~~
+
+The worst hold path of the routed layout at the fast corner, on
+``final.spef``, is the same in the func and shift modes, at +0.057 ns
+(sign-off read +0.053 ns). Its pins are listed in the following table.
+
+=================================================================  ===========
+Pin                                                                Time (ns)
+=================================================================  ===========
+``u_regs.irq$_DFF_PP0_/CLK`` (launch clock)                        0.673
+``u_regs.irq$_DFF_PP0_/Q``                                         0.807
+``u_estimator.g_lane[1].u_lane.u_cmul.ir_high[9]$_DFF_P_/SCD``     0.807
+``u_estimator.g_lane[1].u_lane.u_cmul.ir_high[9]$_DFF_P_/CLK``     0.808
+=================================================================  ===========
+
+The path is a scan connection, as case R2 of the design review
+suspected: ``irq`` and ``ir_high[9]`` are positions 840 and 841 of chain
+5, and the net from ``irq``'s Q (``net10574``) carries the SCD pin and
+the output path's buffer, with no cell between the registers. The
+stretched wire is refuted. The two flops stand 5.2 um apart at the east
+edge (x 2,031 and 2,033 um), since the scan chains are stitched after
+the output registers have moved. The slack is set by the clock: the
+port register's leaf reaches it 0.135 ns before the multiplier
+register's, and the tree stage keeps the net from repair with the rest
+of ``irq``'s output path, so hold repair could not delay it.
+
+9.6 Not checked
+~~~~~~~~~~~~~~~
+
+- A repair cell that drives several groups is counted once, for the
+  group that most of its loads lead to. Removed cells are grouped on the
+  database before the stage.
+- The stages before the tree are timed with ideal clocks, so the change
+  across ``5_1_cts`` mixes the tree's skew with its cells.
+- Endpoint slack is the worst of both corners. Hold by class was read in
+  the func mode only, the shift mode only for its worst path.

@@ -23,6 +23,102 @@ source [file join [file dirname [info script]] .. b0 cts.tcl]
 
 
 # ------------------------------------------------------------------
+# Tree nets that carry SRAM taps
+# ------------------------------------------------------------------
+
+# An SRAM branch hangs on the tree net whose arrival suits the macro's
+# lead, and its buffer then loads that net, so every register below the
+# net comes later than the tree builder balanced it. On F1's trial of the
+# early port buffers (s95) one such net was driven by a buf_1 that the
+# builder had set on the trunk to the north-west band; with two SRAM
+# branches on it, the 1,059 registers below came 0.09 ns late at the tree
+# stage and made most of the routed skew (0.294 ns). Each driver of a net
+# with SRAM taps is therefore sized so that the net's other loads see the
+# arrival they had before the taps were hung: the taps are lifted off,
+# the arrival at a tree load is read, and each tree cell size is tried
+# with the taps back on.
+proc f1_tap_loads {net} {
+    set taps {}
+    set tree {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set name [[$iterm getInst] getName]
+        if {[string match sram_clock_* $name]} {
+            lappend taps $iterm
+        } elseif {[string match clock_split_* $name]} {
+            set only_taps 1
+            foreach load [[[output_iterm [$iterm getInst]] getNet] getITerms] {
+                if {[$load isInputSignal] && ![string match sram_clock_* [[$load getInst] getName]]} {
+                    set only_taps 0
+                }
+            }
+            if {$only_taps} {
+                lappend taps $iterm
+            } else {
+                lappend tree $iterm
+            }
+        } else {
+            lappend tree $iterm
+        }
+    }
+    return [list $taps $tree]
+}
+
+set tap_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sram_clock_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstDriverInst]
+    if {[string match clock_split_* [$driver getName]]} {
+        set net [[$driver findITerm A] getNet]
+    }
+    dict set tap_nets [$net getName] $net
+}
+set resized 0
+dict for {name net} $tap_nets {
+    lassign [f1_tap_loads $net] taps tree
+    set driver [$net getFirstDriverInst]
+    if {![llength $tree] || $driver eq "NULL" || ![is_buffer $driver buf]} {
+        continue
+    }
+    set probe [sta::db_to_sta_pin [lindex $tree 0]]
+    foreach iterm $taps {
+        set tap_kept([$iterm getInst]) [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+    }
+    estimate_parasitics -placement
+    set wanted [clock_latency $probe $clock_name]
+    foreach iterm $taps {
+        $iterm connect $net
+        [$iterm getInst] setDoNotTouch $tap_kept([$iterm getInst])
+    }
+    set old [[$driver getMaster] getName]
+    set best ""
+    foreach cell $clock_tree_cells {
+        $driver swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set miss [expr {abs([clock_latency $probe $clock_name] - $wanted)}]
+        if {$best eq "" || $miss < [lindex $best 1] - 0.002} {
+            set best [list $cell $miss]
+        }
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    if {[lindex $best 0] ne $old} {
+        incr resized
+    }
+    puts [format "SRAM tap net %s: %d taps, driver %s %s -> %s, arrival off by %.3f ns" $name [llength $taps] \
+        [$driver getName] $old [lindex $best 0] [lindex $best 1]]
+}
+puts "SRAM tap nets: [dict size $tap_nets] nets, $resized drivers resized"
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------
 # Output paths
 # ------------------------------------------------------------------
 

@@ -112,6 +112,49 @@ puts [format "res_ready cone beside its registers: %d of %d cells moved" $follow
 save_design 3_1_placed
 
 # ------------------------------------------------------------------
+# Port buffers before the spare step
+# ------------------------------------------------------------------
+
+# Every other switching port gets its buffer here, as the tree stage's
+# port step would give it later, and the buffers are kept dont_touch as
+# there. Buffers of inputs and outputs stand at their pins, and the spare
+# groups are then placed to cover them: on F1's trial of A0's 95 um
+# radius, eleven ahb_hrdata output buffers that the tree stage put at the
+# north edge lay 102.1 to 102.8 um from the nearest group (make
+# f1-spare-reach), which is why the first layout took a radius of 91 um.
+if {$f1_port_buffers_early} {
+    # The scan ports keep their buffers for later: the scan stitch takes
+    # out what drove scan_out in the netlist, and the tree stage rebuilds
+    # scan_en from its pin. Kept nets are passed over by buffer_ports.
+    set held {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [regexp $f1_port_buffers_late [$bterm getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    buffer_ports
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [regexp $f1_port_buffers_late [$bterm getName]]} {
+            continue
+        }
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+    detailed_placement
+    puts "port buffers before the spare step: $port_buffers of [llength [$block getBTerms]] ports"
+}
+
+# ------------------------------------------------------------------
 # Design repair before the spare step
 # ------------------------------------------------------------------
 

@@ -20,13 +20,21 @@ set f1_pin_clearance       0.48
 # Placement
 # ------------------------------------------------------------------
 
-# Spare groups cover the logic within 91 um, not A0's 95 um. The input
-# buffers of rst_core_n that the placement stage's repair adds after the
-# spare step are moved to their pin at the north edge, 102.8 um from the
-# nearest group on F1's layout with A0's radius (make f1-check); at 91 um
-# the farthest logic cell lies 89.4 um from a group and the spares take
-# 3.48% of the area (trial of the radius).
-set spare_cover_radius     91.0
+# Port buffers stand at their pins before the spare step (flow/f1/place.tcl),
+# but for the scan ports, which the scan stitch and the tree stage change
+set f1_port_buffers_early  1
+set f1_port_buffers_late   {^(scan_|test_mode$)}
+
+# Spare groups cover the logic within A0's 95 um. The first layout took
+# 91 um because cells that later steps place at the north edge lay up to
+# 102.8 um from a group with 95 um: rst_core_n's second buffer, which
+# placement moves to its pin after the spare step, and eleven ahb_hrdata
+# port buffers that the tree stage puts there (make f1-spare-reach on the
+# first layout and on the trial r95). With the port buffers at their pins
+# before the spare step, the groups cover them: trial s95 ends with the
+# farthest logic cell 91.5 um from a group on the routed layout, with 167
+# groups against the first layout's 189.
+set spare_cover_radius     95.0
 
 # Outputs whose registers stand beside their pins (flow/f1/place.tcl)
 set f1_port_register_ports {^(res_valid|res_data\[[0-9]+\]|irq)$}

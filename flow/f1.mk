@@ -9,7 +9,12 @@ F1_SYNTH_STEP ?= f1-synth
 # its own file, which sources F1's and changes what it tries.
 F1_HOOKS      ?= flow/f1/settings.tcl
 F1_SETTINGS   := $(F1_HOOKS) flow/f1/settings.tcl $(B0_SETTINGS)
-F1_COMMON     := $(FLOW_COMMON) $(F1_SETTINGS) $(FLOW_HOOKS) $(F1_SDC) constraints/f1/rscp_f1_shift.sdc
+# The repair stages before the detailed route read the layout's own
+# constraints (the SRAM inputs' hold margin); every other stage reads F1's
+# functional constraints as sign-off does.
+F1_FLOW_SDC   ?= constraints/f1/rscp_f1_flow.sdc
+F1_FLOW_SDC_STAGES := 5_cts 6_1_groute
+F1_COMMON     := $(FLOW_COMMON) $(F1_SETTINGS) $(FLOW_HOOKS) $(F1_SDC) $(F1_FLOW_SDC) constraints/f1/rscp_f1_shift.sdc
 F1_ENV        := RSCP_NETLIST=$(F1_NETLIST) RSCP_SDC=$(F1_SDC) FLOW_OUT=$(F1_FLOW) \
                  FLOW_HOOKS=$(F1_HOOKS) RSCP_TOOL_HOOKS=$(FLOW_HOOKS)
 F1_SIGNOFF    := $(BUILD)/f1/signoff
@@ -34,7 +39,7 @@ $(F1_FLOW)/$(1).sha: $(if $(3),$(F1_FLOW)/$(3).sha) $(4) FORCE
 
 $(F1_FLOW)/$(1).odb: $(F1_FLOW)/$(1).sha $(if $(3),$(F1_FLOW)/$(3).odb)
 	@echo "f1 flow: $(basename $(notdir $(2)))"
-	@$(F1_ENV) $(PNR) $(2) > $(F1_FLOW)/$(basename $(notdir $(2))).log 2>&1 || { tail -20 $(F1_FLOW)/$(basename $(notdir $(2))).log; exit 1; }
+	@$(F1_ENV) RSCP_SDC=$(if $(filter $(1),$(F1_FLOW_SDC_STAGES)),$(F1_FLOW_SDC),$(F1_SDC)) $(PNR) $(2) > $(F1_FLOW)/$(basename $(notdir $(2))).log 2>&1 || { tail -20 $(F1_FLOW)/$(basename $(notdir $(2))).log; exit 1; }
 endef
 
 $(F1_FLOW)/1_floorplan.sha: $(F1_SYNTH_STEP)
@@ -48,10 +53,10 @@ $(eval $(call f1_stage,3_3_scan,flow/f1/scan_stitch.tcl,3_2_spares,flow/scan_sti
 $(eval $(call f1_stage,3_place,flow/l4/legalize.tcl,3_3_scan,flow/legalize.tcl))
 $(eval $(call f1_stage,3_classes,flow/f1/classes.tcl,3_1_global))
 $(eval $(call f1_stage,4_groute,flow/groute.tcl,3_place))
-$(eval $(call f1_stage,5_1_cts,flow/f1/cts.tcl,3_place,flow/b0/cts.tcl flow/cts.tcl flow/f1/port_branch.tcl))
+$(eval $(call f1_stage,5_1_cts,flow/f1/cts.tcl,3_place,flow/b0/cts.tcl flow/cts.tcl flow/f1/port_branch.tcl flow/f1/scan_order.tcl))
 $(eval $(call f1_stage,5_cts,flow/repair.tcl,5_1_cts))
 $(eval $(call f1_stage,6_1_groute,flow/route_global.tcl,5_cts))
-$(eval $(call f1_stage,6_route,flow/route.tcl,6_1_groute))
+$(eval $(call f1_stage,6_route,flow/f1/route.tcl,6_1_groute,flow/route.tcl))
 $(eval $(call f1_stage,final,flow/finish.tcl,6_route))
 
 $(F1_FLOW)/final.gds: $(F1_FLOW)/final.odb flow/gds.py

@@ -119,6 +119,16 @@ detailed_placement
 check_placement
 
 # ------------------------------------------------------------------
+# Scan chains in leaf order
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] port_branch.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+f1_scan_reorder $out_dir/scan_chains.tsv $out_dir/scan_chains_tree.tsv
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------
 # Output paths
 # ------------------------------------------------------------------
 
@@ -128,7 +138,6 @@ check_placement
 # loads on its branch, which hold repair may pad
 # (flow/f1/port_branch.tcl). The first layout kept the nets of the whole
 # way from repair, the register's scan connection among them.
-source [file join [file dirname [info script]] port_branch.tcl]
 f1_port_branch cts
 
 save_design 5_1_cts

@@ -150,8 +150,20 @@ if {$f1_port_buffers_early} {
             incr port_buffers
         }
     }
+    # A port whose buffer drives a wide fanout gets a larger buffer
+    dict for {port cell} $f1_port_buffer_sizes {
+        set net [[$block findBTerm $port] getNet]
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[llength [$net getITerms]] != 1 || ![$inst isDoNotTouch]} {
+            puts stderr "Error: no port buffer on $port"
+            exit 1
+        }
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        $inst setDoNotTouch 1
+    }
     detailed_placement
-    puts "port buffers before the spare step: $port_buffers of [llength [$block getBTerms]] ports"
+    puts "port buffers before the spare step: $port_buffers of [llength [$block getBTerms]] ports, [dict size $f1_port_buffer_sizes] resized"
 }
 
 # ------------------------------------------------------------------

@@ -25,6 +25,12 @@ set f1_pin_clearance       0.48
 set f1_port_buffers_early  1
 set f1_port_buffers_late   {^(scan_|test_mode$)}
 
+# res_ready selects the next word of all 34 result registers, and its paths
+# from the pin are F1's tightest: +0.49 ns against the port budget read
+# over the extracted wires (trial eco1), of which the port step's buf_1
+# takes 0.162 ns into the fanout tree behind it
+set f1_port_buffer_sizes   {res_ready sg13g2_buf_4}
+
 # Spare groups cover the logic within A0's 95 um. The first layout took
 # 91 um because cells that later steps place at the north edge lay up to
 # 102.8 um from a group with 95 um: rst_core_n's second buffer, which
@@ -102,6 +108,19 @@ set port_flop_insertion    1.788
 set sram_lead_tolerance    0.30
 
 # ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# Hold repair before the detailed route aims 0.05 ns past the clock's hold
+# uncertainty, not A0's 0.10 ns. The SRAM inputs keep their 0.10 ns through
+# the repair stages' constraints (constraints/f1/rscp_f1_flow.sdc); the
+# scan connections between neighbouring flops, most of which read 0.10 to
+# 0.20 ns of hold slack after the tree (trial s95b: 421 of 8,823 scan
+# inputs under 0.10 ns, 26 under 0.05 ns), were padded to A0's margin in
+# the first layout: 1,455 of its 1,827 hold buffers (make f1-spend).
+set hold_margin            0.05
+
+# ------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------
 
@@ -110,6 +129,11 @@ set sram_lead_tolerance    0.30
 # flow's own final slack (1.12 times the wire capacitance), so the route
 # stage repairs to 0.65 ns as L4's does.
 set route_setup_margin     0.65
+
+# The repair round on the routed layout (flow/f1/route.tcl) reads the
+# port budgets against the extracted wires, as sign-off does, and aims
+# 0.1 ns past the 0.5 ns in hand.
+set f1_eco_setup_margin    0.60
 
 # ------------------------------------------------------------------
 # Routed layout

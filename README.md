@@ -37,50 +37,26 @@ chip rate), so that every set finishes in 84% of B0's time.
 All five give **SIGNOFF PASS**: A0 on the layout of commit `b30e252`, A1
 on the ECO of that layout at commit `f9431bf`, B0 on its own layout at
 commit `9c39800`, L4 on its own layout at commit `afca03a`, and F1 on its
-own layout at commit `a7b23b1` (29 checks, [runs/signoff_f1.txt](runs/signoff_f1.txt)). Release
-1.0 (A0 and A1) is commit `3ca7d06`
-([runs/release.rst](runs/release.rst),
-[runs/release_bars.rst](runs/release_bars.rst)). Release 1.1 (A0, A1 and
-B0 with an earlier clock tree) is commit `e42d1e5`. Release 1.2 is commit
-`5d56193`, with A0 and A1 as in release 1.0 and B0 with the tree of
-`9c39800`: `make signoff` from a clean checkout rebuilt all three layouts
-and gave SIGNOFF PASS for all three with the recorded figures, and the
-release bars pass on B0 ([runs/release.rst](runs/release.rst) sections 7
-and 8). Release 1.3 is commit `885343e`, with A0 and A1 as in release 1.0,
-B0 as in release 1.2 and L4 with the layout of `ce8c37b`: `make signoff`
-from a clean checkout (no lock beside it, empty HOME, 2,924 s) built and
-signed off all four with their recorded figures, passed every own check
-and view check (L4's clock misses only as listed in `signoff/pending`),
-found A0, A1 and B0 equal to their releases, rebuilt L4's layout with the
-same database and DEF hashes as the one signed off, and `signoff run --release` gives SIGNOFF PASS on all four
-([runs/release.rst](runs/release.rst) sections 9 and 10). Release 1.4 is
-commit `bb5d7a7`, with A0, A1 and B0 as before and L4 with its clock tree
-in levels, signed off at `e9e4663`: `make signoff` from a clean checkout
-(empty HOME, nothing beside it, 2,474 s) gave SIGNOFF PASS for all four
-with their recorded figures, passed every own and view check (L4's two
-clock misses only as listed in `signoff/pending`), found A0, A1 and B0
-equal to their releases and L4 equal to release 1.4's manifest, and
-`signoff run --release` gives SIGNOFF PASS on L4 (29 checks, 714 s)
-([runs/release.rst](runs/release.rst) sections 11 and 12). Release 1.5 is
-commit `13d3710`, with A0, A1 and B0 as before and L4 with its clock tree
-built from the pin, signed off at `afca03a`: `make signoff` from a clean
-checkout (empty HOME, nothing beside it, 3,249 s) gave SIGNOFF PASS for all
-four with their recorded figures, passed every own and view check with
-every L4 clock target met, found A0, A1 and B0 equal to every release
-that holds them and L4 equal to release 1.5's manifest, and
-`signoff run --release` gives SIGNOFF PASS on L4 (29 checks, 890 s)
-([runs/release.rst](runs/release.rst) sections 13 and 14). Release 1.6 is
-commit `024fec8`, with A0, A1, B0 and L4 as before and speed grade F1,
-signed off at `a7b23b1`: `make signoff` from a clean checkout (empty HOME,
-nothing beside it, 3,779 s) gave SIGNOFF PASS for all five with their
-recorded figures, passed every own and view check (F1's misses only as
-listed in `signoff/pending`), found A0, A1, B0 and L4 equal to every
-release that holds them and F1 equal to release 1.6's manifest, and
-`signoff run --release` gives SIGNOFF PASS on F1 (29 checks, 540 s) ([runs/release.rst](runs/release.rst)
-sections 15 and 16). The RTL of A0 is frozen at
+own layout at commit `a7b23b1` (29 checks, [runs/signoff_f1.txt](runs/signoff_f1.txt)).
+The RTL of A0 is frozen at
 commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, B0's is
 A1's with the patches in `b0/`, L4's is B0's with the patches in
 `l4/`, and F1's is B0's with the patch in `f1/`.
+
+The releases are listed in the following table. Each clean `make signoff`
+ran in a fresh clone with an empty build folder and an empty HOME, and
+"keeps" means that the build's layout equals that of the release whose
+bars it keeps.
+
+| Release | Commit | Builds (and the commit of each build's sign-off) | Clean `make signoff` time | `signoff run --release` result | Record section |
+|---|---|---|---|---|---|
+| 1.0 | `3ca7d06`, [release/release_1.0.manifest](release/release_1.0.manifest) | A0 `b30e252`, A1 `f9431bf` | 1,978 s, every part passed (the first run, at `e720121`, took 2,205 s and failed only A1's view check, on the spare list's header) | A0 PASS (30 checks, 978 s), A1 PASS (31 checks, 1,016 s), on release 1.0's layouts at `c506f4a` | [runs/release.rst](runs/release.rst) sections 2 and 3, [runs/release_bars.rst](runs/release_bars.rst) |
+| 1.1 | `e42d1e5`, no manifest of its own (A0's and A1's layouts found equal to release 1.0's, B0's final DEF SHA-256 `08e2240c...`) | A0 `b30e252`, A1 `f9431bf`, B0 `912f1a4` (earlier clock tree) | 2,147 s, every part passed | A0 PASS (30 checks, 985 s), A1 PASS (31 checks, 1,018 s), B0 PASS (30 checks, 1,582 s) | [runs/release.rst](runs/release.rst) sections 4 and 6 |
+| 1.2 | `5d56193`, [release/release_1.2.manifest](release/release_1.2.manifest) | A0 `b30e252`, A1 `f9431bf` (as in 1.0), B0 `9c39800` (its clock tree) | 2,538 s, nothing beside the clone; rebuilt all three layouts, SIGNOFF PASS for all three with the recorded figures | B0 PASS (29 checks, 512 s); A0 and A1 not recorded | [runs/release.rst](runs/release.rst) sections 7 and 8 |
+| 1.3 | `885343e`, no manifest of its own (A0, A1 and B0 found equal to releases 1.0 and 1.2, L4's rebuilt database and DEF to the hashes of its sign-off) | A0 `b30e252`, A1 `f9431bf` (as in 1.0), B0 `9c39800` (as in 1.2), L4 `ce8c37b` | 2,924 s, no lock beside the clone; all four signed off with their recorded figures, every own and view check passed (L4's clock misses only as listed in `signoff/pending`) | PASS on all four: A0 (29 checks, 625 s), A1 (30 checks, 559 s), B0 (29 checks, 568 s), L4 (29 checks, 670 s) | [runs/release.rst](runs/release.rst) sections 9 and 10 |
+| 1.4 | `bb5d7a7`, [release/release_1.4.manifest](release/release_1.4.manifest) written at `bbac2dc` | A0, A1, B0 as before, L4 `e9e4663` (clock tree in levels) | 2,474 s, nothing beside the clone; SIGNOFF PASS for all four with their recorded figures, every own and view check passed (L4's two clock misses only as listed in `signoff/pending`), A0, A1 and B0 equal to their releases and L4 to release 1.4's manifest | L4 PASS (29 checks, 714 s); A0, A1 and B0 keep release 1.3's | [runs/release.rst](runs/release.rst) sections 11 and 12 |
+| 1.5 | `13d3710`, [release/release_1.5.manifest](release/release_1.5.manifest) written at `99f17a2`, whose sources `13d3710` holds unchanged | A0, A1, B0 as before, L4 `afca03a` (clock tree built from the pin) | 3,249 s, nothing beside the clone; SIGNOFF PASS for all four with their recorded figures, every own and view check passed with every L4 clock target met, A0, A1 and B0 equal to every release that holds them and L4 to release 1.5's manifest | L4 PASS (29 checks, 890 s); A0, A1 and B0 keep release 1.3's | [runs/release.rst](runs/release.rst) sections 13 and 14 |
+| 1.6 | `024fec8`, [release/release_1.6.manifest](release/release_1.6.manifest) written at `a7b23b1`, whose sources `024fec8` holds unchanged | A0, A1, B0, L4 as before, F1 `a7b23b1` | 3,779 s, nothing beside the clone; SIGNOFF PASS for all five with their recorded figures, every own and view check passed (F1's misses only as listed in `signoff/pending`), A0, A1, B0 and L4 equal to every release that holds them and F1 to release 1.6's manifest | F1 PASS (29 checks, 540 s); A0, A1, B0 and L4 keep their releases' | [runs/release.rst](runs/release.rst) sections 15 and 16 |
 
 ## Targets and results
 

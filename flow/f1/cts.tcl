@@ -23,6 +23,50 @@ source [file join [file dirname [info script]] .. b0 cts.tcl]
 
 
 # ------------------------------------------------------------------
+# SRAM branch buffers and the macros' clock slew
+# ------------------------------------------------------------------
+
+# The tap step sizes each SRAM branch buffer for the macro's lead alone.
+# On F1's candidate layout of 32fb74f it left a buf_2 before spec1's clock
+# pin, whose edge sign-off read at 0.635 ns against the macro's own limit
+# of 0.595 ns (0.646 ns at the tree stage, 0.568 ns routed by the flow's
+# nominal extraction). A branch buffer whose macro pins read more than
+# f1_sram_clock_slew at the tree stage takes the smallest larger size that
+# holds them to it.
+set widened 0
+foreach inst [$block getInsts] {
+    if {![string match sram_clock_* [$inst getName]]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [sta::db_to_sta_pin $iterm]
+        }
+    }
+    set old [[$inst getMaster] getName]
+    set sizes [lrange $sram_clock_sizes [lsearch -exact $sram_clock_sizes $old] end]
+    if {![llength $sizes]} {
+        set sizes [list $old]
+    }
+    foreach cell $sizes {
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        $inst setDoNotTouch 1
+        estimate_parasitics -placement
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$slew <= $f1_sram_clock_slew} {
+            break
+        }
+    }
+    if {$cell ne $old} {
+        incr widened
+    }
+    puts [format "SRAM branch %s: %s -> %s, clock edge %.3f ns at the macro" [$inst getName] $old $cell $slew]
+}
+puts "SRAM branches: $widened buffers enlarged for the macros' clock slew"
+
+# ------------------------------------------------------------------
 # Tree nets that carry SRAM taps
 # ------------------------------------------------------------------
 

@@ -184,7 +184,7 @@ proc f1_port_branch {stage {move 0}} {
         }
         if {$branch_buffer eq "NULL"} {
             set branch_buffer [f1_new_inst $::f1_port_branch_cell f1_port_branch_$tag $rx $ry]
-            [$branch_buffer findITerm X] connect [f1_new_net f1_port_branch_$tag]
+            [$branch_buffer findITerm X] connect [f1_new_net f1_port_branch_net_$tag]
             incr built
         }
         set port_out [$port_buffer findITerm X]

@@ -13,8 +13,9 @@
 # first.
 #
 # This stage then reads the constraints again over the extracted wires and
-# repairs setup to f1_eco_setup_margin and hold to the route stage's margin
-# on the routed layout, as an ECO: changed cells are legalized, the changed
+# repairs setup to f1_eco_setup_margin, where the repair stops short by
+# sizing cells up on the late paths (flow/f1/size_eco.tcl), and hold to the
+# route stage's margin on the routed layout, as an ECO: changed cells are legalized, the changed
 # nets routed again, and antennas checked as before.
 
 source [file join [file dirname [info script]] .. route.tcl]
@@ -29,6 +30,8 @@ report_corners eco_before
 set eco_started [clock seconds]
 global_route -start_incremental
 repair_timing -setup -setup_margin $f1_eco_setup_margin -skip_pin_swap
+source [file join [file dirname [info script]] size_eco.tcl]
+f1_size_eco $f1_eco_setup_margin $f1_eco_size_steps
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 check_placement

@@ -84,6 +84,13 @@ set sram_tap_reach         1200.0
 set sram_clock_cell        sg13g2_buf_4
 set sram_clock_sizes       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
+# Clock edge at the macros' clock pins at the tree stage, at most: their
+# own limit is 0.595 ns, and sign-off's maximum wire capacitance (1.12
+# times nominal) and the routing add up to 0.07 ns to the tree stage's
+# estimate (spec1 on the candidate of 32fb74f: 0.646 ns at the tree stage,
+# 0.635 ns at sign-off)
+set f1_sram_clock_slew     0.40
+
 # Scan enable tree with buf_4 leaves. Case analysis holds scan_en, so
 # timing repair leaves the tree alone, and B0's buf_2 leaves drove their
 # eight scan-enable pins with edges up to 1.333 ns, over F1's 1.0 ns
@@ -134,6 +141,7 @@ set route_setup_margin     0.65
 # port budgets against the extracted wires, as sign-off does, and aims
 # 0.1 ns past the 0.5 ns in hand.
 set f1_eco_setup_margin    0.60
+set f1_eco_size_steps      400
 
 # ------------------------------------------------------------------
 # Routed layout

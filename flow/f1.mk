@@ -56,7 +56,7 @@ $(eval $(call f1_stage,4_groute,flow/groute.tcl,3_place))
 $(eval $(call f1_stage,5_1_cts,flow/f1/cts.tcl,3_place,flow/b0/cts.tcl flow/cts.tcl flow/f1/port_branch.tcl flow/f1/scan_order.tcl))
 $(eval $(call f1_stage,5_cts,flow/repair.tcl,5_1_cts))
 $(eval $(call f1_stage,6_1_groute,flow/route_global.tcl,5_cts))
-$(eval $(call f1_stage,6_route,flow/f1/route.tcl,6_1_groute,flow/route.tcl flow/f1/size_eco.tcl))
+$(eval $(call f1_stage,6_route,flow/f1/route.tcl,6_1_groute,flow/route.tcl flow/f1/size_eco.tcl flow/f1/timing.tcl))
 $(eval $(call f1_stage,final,flow/finish.tcl,6_route))
 
 $(F1_FLOW)/final.gds: $(F1_FLOW)/final.odb flow/gds.py

@@ -18,6 +18,7 @@
 # route stage's margin on the routed layout, as an ECO: changed cells are legalized, the changed
 # nets routed again, and antennas checked as before.
 
+source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] .. route.tcl]
 
 proc f1_read_constraints {} {
@@ -31,6 +32,7 @@ set eco_started [clock seconds]
 global_route -start_incremental
 repair_timing -setup -setup_margin $f1_eco_setup_margin -skip_pin_swap
 source [file join [file dirname [info script]] size_eco.tcl]
+f1_unpad_eco $f1_eco_setup_margin $f1_eco_hold_keep
 f1_size_eco $f1_eco_setup_margin $f1_eco_size_steps
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement

@@ -142,6 +142,7 @@ set route_setup_margin     0.65
 # 0.1 ns past the 0.5 ns in hand.
 set f1_eco_setup_margin    0.60
 set f1_eco_size_steps      400
+set f1_eco_hold_keep       0.10
 
 # ------------------------------------------------------------------
 # Routed layout

@@ -110,3 +110,67 @@ proc f1_size_eco {margin steps} {
     puts [format "size eco: %d cells sized up in %d steps, worst setup %.3f -> %.3f ns, %d endpoints under %.2f ns left, %d of them without a gain" \
         $sized $step $start [worst_slack -max -corner slow] $left $margin [dict size $stuck]]
 }
+
+# Hold buffers that earlier repair put on a path now under the setup
+# margin are taken out where the hold they served keeps f1_eco_hold_keep
+# without them, read at the fast corner over the paths through the buffer,
+# less the buffer's own delay there. On F1's candidate of 01199e8 two hold
+# buffers on res_ready's paths (0.27 ns at the slow corner) stood where
+# those paths kept +0.165 ns of hold, counted as sign-off counts it.
+proc f1_path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL"} {
+                lappend cells [$iterm getInst]
+            }
+        }
+    }
+    return $cells
+}
+
+proc f1_pin_arrival {path name} {
+    foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq $name} {
+            return [get_property $point arrival]
+        }
+    }
+    return ""
+}
+
+proc f1_unpad_eco {margin keep} {
+    set removed {}
+    set checked [dict create]
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack]
+    foreach path $ends {
+        foreach inst [f1_path_cells $path] {
+            set name [$inst getName]
+            if {![regexp {^hold[0-9]+$} $name] || [dict exists $checked $name] || [$inst isDoNotTouch]} {
+                continue
+            }
+            dict set checked $name 1
+            set holds [find_timing_paths -path_delay min -through [get_pins $name/X] -scenes fast \
+                -group_path_count 1 -sort_by_slack]
+            if {![llength $holds]} {
+                continue
+            }
+            set hold [lindex $holds 0]
+            set in [f1_pin_arrival $hold $name/A]
+            set out [f1_pin_arrival $hold $name/X]
+            if {$in eq "" || $out eq ""} {
+                continue
+            }
+            if {[get_property $hold slack] - ($out - $in) >= $keep} {
+                lappend removed $name
+            }
+        }
+    }
+    if {[llength $removed]} {
+        remove_buffers $removed
+    }
+    puts [format "hold buffers on late paths: %d read, %d taken out, worst setup now %.3f ns, worst hold %.3f ns" \
+        [dict size $checked] [llength $removed] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}

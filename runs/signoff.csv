@@ -46,19 +46,19 @@ rscp_b0,timed_endpoints,39024
 rscp_b0,wire_length_um,4.04209e+06
 rscp_f1,bench_set_cycles,20660
 rscp_f1,bench_set_total_cycles,29012
-rscp_f1,cell_area_um2,1.19982e+06
+rscp_f1,cell_area_um2,1.18725e+06
 rscp_f1,core_area_um2,3.17134e+06
 rscp_f1,die_area_um2,3.17134e+06
 rscp_f1,excepted_endpoints,346
 rscp_f1,exceptions,11
-rscp_f1,hold_slack_ns,0.052509
+rscp_f1,hold_slack_ns,0.114587
 rscp_f1,max_delays_ns,98.0635
 rscp_f1,period_ns,6.1035
-rscp_f1,power_mw,34.6676
-rscp_f1,setup_slack_ns,0.549963
+rscp_f1,power_mw,33.648
+rscp_f1,setup_slack_ns,0.544367
 rscp_f1,synth_cells,56134
-rscp_f1,timed_endpoints,39138
-rscp_f1,wire_length_um,4.28184e+06
+rscp_f1,timed_endpoints,39010
+rscp_f1,wire_length_um,4.32215e+06
 rscp_l4,bench_set_cycles,10348
 rscp_l4,bench_set_total_cycles,18701
 rscp_l4,cell_area_um2,1.53056e+06

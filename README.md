@@ -12,7 +12,7 @@ and a valid/ready result port.
 <img src="runs/rscp_f1.png" width="600" alt="Floorplan of rscp F1: B0's 12 SRAM macros, the monitor keep-out with its window, cell density and pins by group">
 
 *Speed grade F1, 2,056.32 x 1,542.24 um (B0's outline), from the DEF of
-its signed-off layout (commit `a7b23b1`), drawn by
+its second signed-off layout (flow of commit `9dfb5b7`), drawn by
 `make f1-picture`. The pictures of A0, B0 and L4 are linked from the
 tables below.*
 
@@ -37,7 +37,8 @@ chip rate), so that every set finishes in 84% of B0's time.
 All five give **SIGNOFF PASS**: A0 on the layout of commit `b30e252`, A1
 on the ECO of that layout at commit `f9431bf`, B0 on its own layout at
 commit `9c39800`, L4 on its own layout at commit `afca03a`, and F1 on its
-own layout at commit `a7b23b1` (29 checks, [runs/signoff_f1.txt](runs/signoff_f1.txt)).
+second layout at commit `3abd743` (29 checks, [runs/signoff_f1.txt](runs/signoff_f1.txt)); F1's
+first layout, that of release 1.6, signed off at `a7b23b1`.
 The RTL of A0 is frozen at
 commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, B0's is
 A1's with the patches in `b0/`, L4's is B0's with the patches in
@@ -114,46 +115,62 @@ the set cycles of every testbench run, in
 
 ## Speed grade F1
 
-F1's figures against B0's are listed below. "Sign-off F1" is
-`signoff run signoff/rscp_f1.toml --record` on commit `a7b23b1`, clean
-tree, on that commit's layout ([runs/signoff_f1.txt](runs/signoff_f1.txt));
-every sign-off figure of both is in [runs/f1_compare.rst](runs/f1_compare.rst),
-the path classes and fixes in [runs/f1_timing.rst](runs/f1_timing.rst), the
-layout in [runs/f1_layout.rst](runs/f1_layout.rst), the power by class in
+F1's figures are listed below against B0's, for its second layout (the
+current one) beside its first (release 1.6). "Sign-off F1" is
+`signoff run signoff/rscp_f1.toml --record` on commit `3abd743`, clean
+tree, on the second layout, whose flow stands at `9dfb5b7`
+([runs/signoff_f1.txt](runs/signoff_f1.txt)); the first layout's is the
+same run at `a7b23b1`. Every sign-off figure is in
+[runs/f1_compare.rst](runs/f1_compare.rst), the path classes, fixes and
+the routed round in [runs/f1_timing.rst](runs/f1_timing.rst), the layout,
+where the first layout spent and the attempts on the second in
+[runs/f1_layout.rst](runs/f1_layout.rst) and
+[runs/f1_tree_spend.rst](runs/f1_tree_spend.rst), the power by class in
 [runs/power_f1.rst](runs/power_f1.rst) and what the chip sees in section
 12 of [doc/integration.rst](doc/integration.rst). F1's limits are
 `signoff/rscp_f1.limits.toml`: B0's with `clk_core` at 6.1035 ns, a 1.0 ns
 slew limit and a ceiling of 143,000 cells.
 
-| Target | Specification | B0 | F1 | Run, commit |
-|---|---|---|---|---|
-| Layout | | [runs/rscp_b0.png](runs/rscp_b0.png) | picture above | `make f1-picture` |
-| Setup, func, slow / typ / fast | +0, with 0.5 ns kept in hand at the slow corner | +0.854 / +1.839 / +2.256 ns | **+0.550** / +1.037 / +1.326 ns | sign-off B0, F1 |
-| Setup, shift | +0 | +27.374 / +28.360 / +28.916 ns | +27.118 / +28.182 / +28.771 ns | sign-off B0, F1 |
-| Hold, func and shift | +0 | +0.326 / +0.198 / +0.095 ns | +0.265 / +0.125 / +0.053 ns | sign-off B0, F1 |
-| Slew | every data edge within 1.0 ns (F1) | library's 2.5 ns | within 1.0 ns | sign-off F1 (electrical) |
-| `clk_core` insertion and skew, slow | within A0's 1.788 and 0.183 ns | 1.856 ns (listed), 0.177 ns | 1.833 ns by sign-off (**listed**), 1.704 ns over register clock pins; skew **0.198 ns** (listed) | sign-off; `make f1-clock`, a7b23b1 |
-| SRAM leads, slow | within each macro's derived band | 0.633 to 0.885 ns (`make b0-final` in this workspace) | 0.852 to 1.079 ns; 202 hold buffers on SRAM inputs (B0 367) | `make f1-clock`, `make f1-power-table` |
-| Output paths | registered beside the pin, no hold cell | | 34 registers at their pins; no hold cell added, but one buffer on `irq`'s path resized to a delay cell (**listed**) | `make f1-port-paths`, a7b23b1; `f1_irq_delay_cell` |
-| Power on the workload, typical | at most 36.0 mW | 28.79 mW, 208.2 pJ per cycle | **34.67 mW**, 211.6 pJ per cycle | sign-off B0, F1 |
-| Utilization, regions | 52 to 54%, regions within 60% | 52.0%, 57.7% | **54.6%**, 60.6% and 62.0% (listed) | `make f1-check-final`, a7b23b1 |
-| Placed cells | within 4% of the derived plan | 68,398 (plan 68,700) | 72,739 (plan 70,600) | `make f1-check-routed`, a7b23b1 |
-| Estimation of one set | at most 26,000 cycles | 20,660 | 20,660 (126.1 us against 149.4 us) | sign-off bench, `make f1-compare` |
-| Whole set | at most 120,000 cycles | 29,013 | 29,012 | sign-off bench |
-| Drop-in, window, keep-out | B0's outline, pins, straps | (reference) | equal; window and keep-out clean | `make f1-check`, `make views-f1` |
-| IR drop | within 2% | 0.168% VDD, 0.150% VSS | 0.210% VDD, 0.191% VSS | sign-off B0, F1 |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 99.84%, 99.21% | 28 of 30, 18 of 20; 99.84%, 99.23% | sign-off B0, F1 |
-| Equivalence, scan, four-state, gates | as B0 | pass | placed and routed EQUIVALENT, 9 chains flushed, 0 unknown, 15 of 15 gates | `make f1-eq-place f1-eq f1-scan-flush f1-xcheck f1-gate-open` |
+| Target | Specification | B0 | F1, first layout (release 1.6) | F1, second layout | Run, commit |
+|---|---|---|---|---|---|
+| Layout | | [runs/rscp_b0.png](runs/rscp_b0.png) | (release 1.6's picture) | picture above | `make f1-picture` |
+| Setup, func, slow / typ / fast | +0, with 0.5 ns kept in hand at the slow corner | +0.854 / +1.839 / +2.256 ns | +0.550 / +1.037 / +1.326 ns | **+0.544** / +1.045 / +1.338 ns | sign-off B0, F1 |
+| Setup, shift | +0 | +27.374 / +28.360 / +28.916 ns | +27.118 / +28.182 / +28.771 ns | +27.143 / +28.239 / +28.804 ns | sign-off B0, F1 |
+| Hold, func and shift | +0 | +0.326 / +0.198 / +0.095 ns | +0.265 / +0.125 / +0.053 ns | +0.284 / +0.199 / +0.115 ns | sign-off B0, F1 |
+| Slew | every data edge within 1.0 ns (F1) | library's 2.5 ns | within 1.0 ns | within 1.0 ns | sign-off F1 (electrical) |
+| `clk_core` insertion and skew, slow | within A0's 1.788 and 0.183 ns, no worse than the first layout | 1.856 ns (listed), 0.177 ns | 1.833 ns by sign-off, 1.704 ns over register clock pins; skew 0.198 ns (0.219 ns by sign-off) | 1.913 ns by sign-off (**listed**), 1.775 ns over register clock pins; skew **0.229 ns** (listed; 0.190 ns by sign-off) | sign-off; `make f1-clock`, a7b23b1 and 9dfb5b7 |
+| Result and interrupt registers, slow | within A0's 1.788 ns | | 1.643 to 1.653 ns | 1.777 to 1.828 ns (**listed**) | `make f1-clock` |
+| SRAM leads, slow | within each macro's derived band | 0.633 to 0.885 ns | 0.852 to 1.079 ns | 0.820 to 1.038 ns | `make f1-clock` |
+| Output paths | registered beside the pin, no cell but the port buffer | | one buffer resized to a delay cell on `irq`'s path | each of the 34 paths holds its port buffer alone (`sg13g2_buf_1`); the registers' other loads on a branch with at least +0.228 ns of hold, fast | `make f1-port-paths` (fails on the first layout) |
+| Power on the workload, typical | at most 36.0 mW; second layout at most 34.12 mW, B0's energy per cycle | 28.79 mW, 208.2 pJ per cycle | 34.67 mW, 211.6 pJ per cycle | **33.65 mW**, 205.4 pJ per cycle (clock network 9.07 mW against 9.94) | sign-off B0, F1; [runs/power_f1.rst](runs/power_f1.rst) |
+| Utilization, regions | 52 to 54%, regions within 60% | 52.0%, 57.7% | 54.6%, 60.6% and 62.0% | **54.04%** (listed), centre band 59.8%, east gap 63.0% (listed) | `make f1-check-final` |
+| Hold buffers | | 1,571 | 1,827 | 789 | `make f1-spend` |
+| Spare cells | 3%, every logic cell within 100 um | 3.24%, 170 groups | 3.43%, 189 groups of 91 um | 3.08%, 168 groups of A0's 95 um | `make f1-check-final`, `make f1-spare-reach` |
+| Placed cells | within 4% of the derived plan | 68,398 (plan 68,700) | 72,739 (plan 70,600) | 71,887 (plan 70,600) | `make f1-check-routed` |
+| Estimation of one set | at most 26,000 cycles | 20,660 | 20,660 (126.1 us against 149.4 us) | 20,660 | sign-off bench, `make f1-compare` |
+| Whole set | at most 120,000 cycles | 29,013 | 29,012 | 29,012 | sign-off bench |
+| Drop-in, window, keep-out | B0's outline, pins, straps | (reference) | equal; window and keep-out clean | equal; window and keep-out clean | `make f1-check f1-check-routed`, `make views-f1` |
+| IR drop | within 2% | 0.168% VDD, 0.150% VSS | 0.210% VDD, 0.191% VSS | 0.152% VDD, 0.154% VSS | sign-off B0, F1 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 99.84%, 99.21% | 28 of 30, 18 of 20; 99.84%, 99.23% | 28 of 30, 18 of 20; 99.84%, 99.23% | sign-off B0, F1 |
+| Equivalence, scan | as B0 | pass | placed and routed EQUIVALENT, 9 chains flushed | placed and routed EQUIVALENT to release 1.6's RTL, 9 chains in tree-leaf order flushed | `make f1-eq-place f1-eq f1-scan-flush` |
 
 F1's RTL is B0's with one patch (`f1/01_result_ready_path.patch`): the
 result port's next word is chosen from registers, with `res_ready` as the
-last select, which took the path from `res_ready` from +0.065 ns to
-+0.550 ns with the port registers beside their pins. The spectra read and
-the residual update keep their slack without a new stage, and no cycle
-count of a pass changes. The open items of F1 stand in `signoff/pending`
-with their attempts: skew, sign-off's insertion delay, utilization and
-regions, the delay cell on `irq`'s path, the cycle table read from the
-runs, and B0's four mutant survivors.
+last select. The second layout keeps that RTL unchanged and changes only
+the layout: each output register drives its pin through its port buffer
+alone, with its other loads on a branch that repair may pad; port buffers
+stand at their pins before the spare step, so that the spare groups keep
+A0's radius; the scan chains visit each tree leaf's flops in turn after
+the tree; hold repair before the route aims 0.05 ns past the uncertainty,
+with the SRAM inputs' 0.10 ns kept by the repair stages' own constraints;
+tree nets that carry SRAM taps are sized back to their arrival without
+them; and one repair round on the routed layout reads the port budgets
+over its own wires, takes out hold buffers where hold keeps 0.10 ns
+without them and sizes up cells on the late paths. The open items of F1
+stand in `signoff/pending` with their attempts: skew, sign-off's
+insertion delay, the result registers' insertion, utilization and the
+east gap, the cycle table read from the runs, and B0's four mutant
+survivors.
 
 ## Closed and open
 
@@ -280,6 +297,14 @@ Open:
 - The process monitor in A0's and A1's keep-out has no assured path to
   TopMetal2 (known limit in the integration notes); B0 fixes it.
 - No chip-level flow has read the views yet.
+- F1's second layout misses its clock and size targets, listed in
+  `signoff/pending` with causes and attempts: `clk_core` skew 0.229 ns
+  over the register clock pins (first layout 0.198 ns, A0 0.183 ns),
+  sign-off's insertion delay 1.913 ns (first layout 1.833 ns, A0 1.788
+  ns), the result and interrupt registers at up to 1.828 ns, utilization
+  54.04% against 54%, and the east row-end gap at 63.0% against 60%. Its
+  sign-off targets, power target and spare rule are met; the setup in hand
+  comes first, as the plan orders.
 
 ## Repository
 

@@ -699,3 +699,104 @@ S3     The classes were judged before any repair. With     open
        2,994 more repair buffers than B0's layout; listed
        as open items
 =====  ==================================================  ========
+
+
+8. F1 second layout
+===================
+
+The plan for F1's second layout (same RTL and level, released as 1.7)
+was read against the plan's sections 13 and 17, F1's layout, timing and
+power records and its open items. The cases R1 to R5 of that reading were
+fixed in the plan and then covered by the checks and runs named in the
+following table.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| ID  | Failing case                           | Severity | Fix                                | Covered by         |
++=====+========================================+==========+====================================+====================+
+| R1  | The size targets collide with the 0.5  | High     | Precedence stated: +0.5 ns on      | Sign-off's setup   |
+|     | ns in hand: at 0.5 points per 0.155    |          | every func path at the slow corner | at the slow        |
+|     | ns, reaching 53% by cutting repair     |          | is never traded for area or power, | corner, ``make     |
+|     | costs about 0.50 ns of setup, and the  |          | and a size target that cannot be   | f1-check-final``   |
+|     | one trial at 54.0% ended near +0.37 to |          | met with it is listed. The window  |                    |
+|     | +0.42 ns as sign-off reads.            |          | stays 52 to 54%.                   |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| R2  | Keeping the output registers' nets     | High     | From the registers' move at global | ``make             |
+|     | from repair locks hold on their other  |          | placement on, only the branch from | f1-port-paths``,   |
+|     | fanout (``irq`` into its chain         |          | each register to its port buffer   | sign-off's hold at |
+|     | neighbour at +0.053 ns), and keeping   |          | is kept, from new cells and sizing | the fast corner    |
+|     | cells from sizing leaves the buffer on |          | alike. The other loads hang on a   |                    |
+|     | ``irq``'s path.                        |          | branch buffer that hold repair may |                    |
+|     |                                        |          | reach.                             |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| R3  | The power comparison was derived       | Medium   | Figures corrected. The tree, setup | F1's power table   |
+|     | wrongly: the classes other than tree,  |          | repair and spares are budgeted     | by class against   |
+|     | setup repair and spares lie 1.72 mW    |          | against their own B0 class, 34.12  | B0 and the first   |
+|     | below B0 scaled, not within 0.6 mW,    |          | mW is the target and 36.0 mW stays | layout             |
+|     | and 34.67 mW was called a miss of the  |          | the limit.                         |                    |
+|     | 36.0 mW limit.                         |          |                                    |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| R4  | Recovering tree and spare power pulls  | Medium   | Order stated: sign-off and spare   | ``make             |
+|     | against the skew floor and the 100 um  |          | distance, then the clock, then     | f1-spare-reach``,  |
+|     | rule: the one spare change on record   |          | size and power. Spare groups are   | ``make f1-clock``  |
+|     | moved skew from 0.258 to 0.201 ns, and |          | placed where late cells land, not  | on every attempt   |
+|     | B0's cheaper tree gave 0.257 ns.       |          | made fewer, and the routed skew of |                    |
+|     |                                        |          | every tree or spare change is      |                    |
+|     |                                        |          | recorded.                          |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+| R5  | "Same RTL" with a re-freeze allowed    | Medium   | No RTL change. Every netlist of    | ``make             |
+|     | lets the second layout ship in B0's    |          | the second layout is proved        | f1-eq-place``,     |
+|     | place with a function other than       |          | equivalent to release 1.6's RTL,   | ``make f1-eq``,    |
+|     | release 1.6's.                         |          | and an RTL cause is listed for a   | release 1.6's      |
+|     |                                        |          | later job. The first layout stays  | manifest           |
+|     |                                        |          | buildable from release 1.6's       |                    |
+|     |                                        |          | commit instead of being rebuilt    |                    |
+|     |                                        |          | beside the second.                 |                    |
++-----+----------------------------------------+----------+------------------------------------+--------------------+
+
+The results on the second layout (flow of ``9dfb5b7``, records at
+``3abd743``), signed off at ``3abd743``, are listed in the following
+table.
+
+=====  ==================================================  ========
+Case   Result                                              Status
+=====  ==================================================  ========
+R1     Sign-off keeps +0.544 ns of setup at the slow       open
+       corner in func (recorded run at ``3abd743``). The
+       routed round took 12 hold buffers out and sized
+       118 cells up to keep it before any size target was
+       considered. Utilization reads 54.04% routed and
+       the east row-end gap 63.0%, both listed
+       (``f1_utilization``, ``f1_region_utilization``)
+R2     Each output path holds one sg13g2_buf_1 (34 of 34)  pass
+       and each register has its branch buffer, with a
+       worst branch hold of +0.228 ns at the fast corner.
+       ``make f1-port-paths`` was seen to fail on the
+       first layout (``irq`` buf_1 + dlygate4sd3_1,
+       ``res_valid`` two buf_1, no branch buffers) and
+       passes on the second. Sign-off's hold at the fast
+       corner rose from +0.053 to +0.115 ns
+R3     ``runs/power_f1.rst`` gives the power table by      pass
+       class against B0 and the first layout. The second
+       layout draws 33.65 mW on the workload (recorded
+       sign-off) against the 34.12 mW target and the 36.0
+       mW limit, with 9.07 mW in the clock network (first
+       layout 34.67 and 9.94 mW)
+R4     The port buffers stand at their pins before the     open
+       spare step, so the groups cover the cells that
+       land late: 168 groups against 189 at A0's 95 um
+       radius, farthest logic cell 94.2 um placed and
+       90.3 um routed, none over 100 um. The skew of
+       every tree and spare attempt is recorded in
+       ``runs/f1_layout.rst`` section 11. The skew reads
+       0.229 ns against 0.183 ns and the first layout's
+       0.198 ns (``f1_clock_skew``)
+R5     ``git diff --stat 024fec8 HEAD -- rtl eco           pass
+       b0/*.patch f1/*.patch f1/design_f1.json`` prints
+       nothing, so the RTL, the ECO patches, B0's and
+       F1's patches and F1's design file are those of
+       release 1.6. ``make f1-eq-place`` on the placed
+       netlist and ``make f1-eq`` on the routed netlist
+       of the flow of ``9dfb5b7`` both ended with an
+       equivalent verdict (``build/f1/eq/run.log``,
+       ``build/f1/eq_final/run.log``)
+=====  ==================================================  ========

@@ -185,6 +185,7 @@ keep its cells from sizing; it stands as the open item
 5. Sign-off
 -----------
 
+This section and section 6 describe the first layout, release 1.6.
 ``make f1-signoff-command F1_SIGNOFF_OPTIONS=--record`` at ``a7b23b1`` on a
 clean tree gave SIGNOFF PASS with 29 checks (excerpt in
 ``runs/signoff_f1.txt``). Its worst slack per mode and corner is listed in
@@ -244,3 +245,135 @@ register stands at its pin, and its output net is kept from hold repair.
   period, and are closed by the placement stage's repair.
 - The class figures of the trials in section 4.2 are the flow's, not
   sign-off's.
+
+8. Second layout
+----------------
+
+The second layout (flow of ``9dfb5b7`` in ``build/f1/flow``, records at
+``3abd743``) places the same netlist and reads the same constraints as
+the first. ``make f1-signoff-command F1_SIGNOFF_OPTIONS=--record`` at
+``3abd743`` gave SIGNOFF PASS with 29 checks in 13 min 31 s. Its worst
+slack per mode and corner (figures ``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_*``) is
+listed in the following table beside the first layout's of section 5.
+TNS is 0 in every mode and corner of both layouts, since no endpoint
+reads a negative slack.
+
+==========  ================  ===========  ===========  ===========  ===========
+Mode        Corner            Setup        Setup        Hold         Hold
+                              first        second       first        second
+==========  ================  ===========  ===========  ===========  ===========
+``func``    slow_1p08V_125C   +0.550       +0.544       +0.265       +0.284
+``func``    typ_1p20V_25C     +1.037       +1.045       +0.125       +0.199
+``func``    fast_1p32V_m40C   +1.326       +1.338       +0.053       +0.115
+``shift``   slow_1p08V_125C   +27.118      +27.143      +0.266       +0.284
+``shift``   typ_1p20V_25C     +28.182      +28.239      +0.125       +0.199
+``shift``   fast_1p32V_m40C   +28.771      +28.804      +0.053       +0.115
+==========  ================  ===========  ===========  ===========  ===========
+
+The functional setup keeps 0.544 ns in hand at the slow corner, over the
+0.5 ns that a metal-only change needs, and the fast-corner hold rose from
++0.053 to +0.115 ns. The worst hold path is no longer ``irq``'s scan
+connection but ``u_capture.next_index[5]`` into ``spec2``'s read
+register ``rdata[31]`` at the fast corner (+0.115 ns) and
+``u_capture.dw0_data[42]`` into the ``cap_dw0`` macro at the slow corner
+(+0.284 ns), in both modes. The worst shift setup path is the output of
+chain 1, ``u_capture.cap_mid0.rdata[43]`` to ``scan_out[1]``, at the slow
+corner.
+
+8.1 Worst setup paths
+~~~~~~~~~~~~~~~~~~~~~
+
+The five worst functional setup paths at the slow corner all run from
+``res_ready`` into the result registers: ``res_data[25]`` +0.544 ns,
+``res_data[20]`` +0.550, ``res_data[28]`` +0.563, ``res_data[31]``
++0.567 and ``res_data[29]`` +0.570 ns. The next class, ``rst_core_n``
+into the reset synchronizer, keeps +1.837 ns. The worst path reads as
+follows in sign-off's report (``timing/func/slow_1p08V_125C/setup.rpt``).
+
+.. code-block:: text
+
+     2   16.2066    0.0693    0.1967    2.0084 ^ clkbuf_leaf_143_clk_core/X (sg13g2_buf_2)
+                    0.0693    0.0007    2.0091 ^ spare_094_sdfrbpq1/CLK (sg13g2_sdfrbpq_1)
+                              4.0000    6.0091 ^ input external delay
+     3   28.9967    0.0695    0.1771    6.2188 ^ input19139/X (sg13g2_buf_4)
+     2   12.5392    0.0571    0.1500    6.3688 ^ rebuffer33321/X (sg13g2_buf_2)
+     2    7.7539    0.0336    0.0530    6.4218 v rebuffer10197/Y (sg13g2_inv_2)
+     5   28.2652    0.0896    0.1649    6.5866 v rebuffer22162/X (sg13g2_buf_2)
+     1    3.8740    0.1712    0.1467    6.7334 ^ _077211_/Y (sg13g2_a22oi_1)
+     1    8.5334    0.0785    0.1210    6.8544 v _077212_/Y (sg13g2_inv_1)
+                                        6.8550   data arrival time
+                    0.0949    0.0011    7.9557 ^ u_result.res_data[25]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                             -0.3363    7.3994   library setup time
+                                        0.5444   slack (MET)
+
+The port budget of 4.0 ns counts from the clock arrival of the register
+that the constraints take for the registers' mean (``at_mean_arrival``),
+here ``spare_094_sdfrbpq1``. Sign-off's 5% OCV reads that arrival late,
+at 2.009 ns (1.913 ns times 1.05), and the capturing register's clock
+early, at 1.852 ns for ``res_data[25]``. The 0.157 ns between them and
+the library setup time of 0.336 ns come out of the inside share of
+1.88 ns. The path itself takes 0.846 ns: 0.177 ns in ``res_ready``'s
+port buffer, 0.368 ns in three repair buffers of the fanout to the 34
+result registers and 0.268 ns in the select.
+
+The result registers' clock therefore sets the margin. In the first
+layout the same difference was 0.268 ns (1.925 against 1.657 ns), with
+the registers clocked before the mean (1.643 to 1.653 ns by the own
+report). In the second layout their branches end after the mean (1.780
+to 1.828 ns), which gives these paths 0.111 ns. The same late branches
+are the open item ``f1_port_flop_insertion``, and moving them earlier
+would take setup from exactly these paths.
+
+8.2 Routed round
+~~~~~~~~~~~~~~~~
+
+Every stage reads the constraints right after loading its database,
+before any wire is estimated, so the reference register of the port
+budgets is chosen without wires. On trial so1 (``build/f1/so1``, kept in
+``32fb74f``) the route stage read +0.429 ns on ``res_ready``'s paths where
+the same layout read +0.478 ns with the constraints read after its
+extracted wires, as sign-off reads them. ``32fb74f`` added one repair
+round on the routed layout with the constraints read again (trial eco1:
++0.478 to +0.492 ns), and ``9dfb5b7`` has every extraction of the route
+stage followed by a fresh reading (``flow/f1/timing.tcl``). The repair
+stages before the route keep the reading at load, because on trial tr1
+the same reading there put a hold buffer between ``res_ready``'s pin and
+its port buffer and the routed layout ended at +0.374 ns.
+
+The round then takes out the hold buffers on paths under the 0.60 ns
+aim whose hold keeps 0.10 ns without them, and sizes cells up on the
+late paths where timing repair takes every step back
+(``flow/f1/size_eco.tcl``). The route stage's log of the second layout
+(``build/f1/flow/route.log``, ``make f1-final`` at ``9dfb5b7``) shows:
+
+.. code-block:: text
+
+   eco_before   slow       0.399      0.000     0.184      0.000
+   hold buffers on late paths: 12 read, 12 taken out, worst setup now 0.440 ns, worst hold 0.083 ns
+   size eco: 118 cells sized up in 140 steps, worst setup 0.440 -> 0.534 ns, 22 endpoints under 0.60 ns left, 22 of them without a gain
+   eco          slow       0.525      0.000     0.206      0.000
+
+The 12 buffers sat on ``res_ready``'s paths. The setup slack over the
+extracted wires went from +0.399 to +0.525 ns, the flow's final report
+(budgets read before the wires) gives +0.500 ns, and sign-off +0.544 ns.
+
+The sign-off of ``32fb74f``'s candidate (trial rb1) failed on the clock
+edge at ``spec1``'s clock pin, 0.635 ns against the macro's 0.595 ns,
+driven by a buf_2 SRAM branch buffer. Since ``01199e8`` the tree stage
+enlarges each SRAM branch buffer until the macro's clock edge reads at
+most 0.40 ns at the tree stage (``f1_sram_clock_slew``), since sign-off's
+wire capacitance and the routing add up to 0.07 ns. On the second layout
+``spec1``'s buffer became a buf_8 (0.302 ns) and lane 0's ``bank_b``
+buffer a buf_8 (0.437 ns), and two branches stay above 0.40 ns at the
+largest size (0.437 and 0.450 ns). Sign-off's electrical check passes
+with no pin over its limit in any mode or corner (19 of 19), the SRAM
+clock pins included.
+
+8.3 Not met or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's clock insertion (1.913 ns) and the own skew (0.229 ns)
+  stay open, as in ``runs/f1_layout.rst`` section 10.8.
+- The trial figures of section 8.2 are the flow's, read as sign-off
+  reads them, not sign-off's. Only the candidates of ``32fb74f`` and
+  ``01199e8`` and the second layout were signed off.

@@ -13,8 +13,9 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
-# The classes and readers of the power table by class
-spec = importlib.util.spec_from_file_location("l4_power_table", os.path.join(HERE, "..", "l4", "power_table.py"))
+# The classes and readers of F1's power table by class, which knows the
+# second layout's port and branch buffers
+spec = importlib.util.spec_from_file_location("f1_power_table", os.path.join(HERE, "power_table.py"))
 power_table = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(power_table)
 table = power_table.table

@@ -7,6 +7,8 @@ F1's first layout (commit a7b23b1, release 1.6) draws 9.76 mW in its
 level, its SRAM and port-register branches, the leaves that spare flops
 need, and the reason for the spare cover radius of 91 um, on the routed
 layouts as they stand. No setting of the released flow was changed.
+Section 9 gives the same figures for F1's second layout (flow of
+``9dfb5b7``) beside the first's.
 
 1. Runs
 -------
@@ -302,3 +304,133 @@ skew as well.
   ``tree spend: FAIL .../instances.tsv:1000: unparsed line``, exit 2.
 - B0's figures are at B0's own frequency. The scaled figures are
   multiplied by 163.84/138.24.
+
+9. Second layout
+----------------
+
+F1's second layout, built by the flow of ``9dfb5b7`` in
+``build/f1/flow``, was read by the same report after its recorded
+sign-off (``signoff run signoff/rscp_f1.toml --record`` at ``3abd743``,
+SIGNOFF PASS, 29 checks). The command, run at ``a8ae1c6``, was:
+
+.. code-block:: text
+
+   make f1-tree-spend F1_TREE_FLOW=build/f1/flow F1_TREE_SIGNOFF=build/f1/signoff/rscp_f1 \
+       F1_TREE_OUT=build/f1/tree_second/tree_spend.txt F1_SYNTH_STEP=
+
+The report's first run stopped on the layout's new cells
+(``tree spend: FAIL f1_port_branch_irq (sg13g2_buf_1) falls in no
+class``), since it took the classes of L4's power table, which predate
+the port and branch buffers of ``flow/f1/port_branch.tcl``. It now takes
+them from F1's power table (``flow/f1/power_table.py``, ``a8ae1c6``),
+which counts the port buffers with the port buffers and the branch
+buffers with slew and load, and the run at that commit passed. The report found the layout's
+``final.def`` (SHA-256 ``cd9fb69583993a3c``) to be the DEF of the
+sign-off run, 33.648 mW in all, and a mean register arrival of 1.775 ns
+at the slow corner, that of the clock report.
+
+The ``clk_core`` tree by depth, as in section 2, is listed in the
+following table for both layouts.
+
+=====  ===========  =========  ========  ========  ============  ==========  =========  =========
+Depth  First cells  First um2  First mW  First ns  Second cells  Second um2  Second mW  Second ns
+=====  ===========  =========  ========  ========  ============  ==========  =========  =========
+1      1            45         0.089     0.301     1             45          0.092      0.312
+2      6            134        0.288     0.587     3             136         0.188      0.518
+3      16 + 2 g     550        0.583     0.755     9             343         0.401      0.685
+4      29 + 2 g     692        0.415     0.880     17 + 2 g      521         0.485      0.845
+5      28 + 19 g    1,353      0.759     1.041     24 + 1 g      662         0.499      0.964
+6      91 + 11 g    1,961      0.636     1.195     23 + 24 g     1,268       0.501      1.121
+7      142 + 35 g   4,233      0.812     1.398     53 + 20 g     2,141       0.678      1.330
+8      502 + 19 g   9,974      1.748     1.628     152 + 38 g    4,859       0.915      1.542
+9      781          15,716     2.937     1.696     652 + 3 g     12,104      2.458      1.730
+10     209          4,072      1.491     1.720     667           11,596      2.269      1.778
+11     0            0          0.000               37            639         0.402      1.835
+all    1,893        38,730     9.758               1,726         34,314      8.886
+=====  ===========  =========  ========  ========  ============  ==========  =========  =========
+
+The second tree holds 167 fewer cells and 4,416 um2 less, and draws
+0.87 mW less (8.89 against 9.76 mW, B0's 7.26 mW being 8.60 mW at
+163.84 MHz). The saving lies at depths 2 to 8, which hold 366 cells
+against 902, gates included, while depths 9 to 11 hold 1,359 cells
+against 990. Those upper levels are 0.04 to 0.09 ns earlier than the
+first layout's, but the tree is one level deeper, so the registers see
+the clock later (1.775 ns mean register arrival against 1.704 ns). Its
+leaves are compared with the first layout's in the following table.
+
+===========================  ======  ======
+Leaves                       First   Second
+===========================  ======  ======
+count                        1,265   1,217
+area, um2                    23,961  21,170
+power, mW                    4.645   4.236
+register pins a leaf         6.92    7.16
+leaves with 8 register pins  664     754
+leaves with 4 pins or fewer  119     90
+===========================  ======  ======
+
+The SRAM branches are compared in the following table. Every branch is
+still one buffer, now hung at depth 2 to 4 instead of 1 to 3, and the
+four banks and ``spec1`` get ``buf_8`` cells, the branch sizing of
+``01199e8``.
+
+==============  ==============  ==============
+SRAM branches   First           Second
+==============  ==============  ==============
+cells           12              12
+area, um2       197.8           223.2
+power, mW       0.246           0.251
+lead, slow, ns  0.852 to 1.079  0.820 to 1.038
+lead, fast, ns  0.362 to 0.465  0.366 to 0.441
+==============  ==============  ==============
+
+The branches that clock the 34 result and interrupt registers and
+nothing else but spare flops are compared in the following table.
+
+==================================  ================  ================
+Port-register branches              First             Second
+==================================  ================  ================
+branches                            2                 2
+cells                               13                10
+cells for these registers alone     2                 5
+spare flops on them                 24                11
+area, um2                           190.5             130.6
+power, mW                           0.167             0.124
+registers on leaves of their own    16                26
+arrival against the mean, slow, ns  -0.062 to -0.051  +0.005 to +0.053
+arrival against the mean, fast, ns  -0.024 to -0.016  +0.011 to +0.028
+==================================  ================  ================
+
+In the second layout 33 of the registers hang on one branch from a
+depth-8 tap at x 2,021 um, and one on a leaf at x 1,961 um that clocks
+seven spare flops besides it. The registers now arrive after the mean, where
+they arrived before it on the first layout. The clock report reads them
+at 1.777 to 1.828 ns against A0's 1.788 ns, which stays listed.
+
+The leaves that carry spare flops are compared in the following table,
+grouped as in section 5.
+
+=============================  ===========  ============  =========  ========  ============  =============  ==========  =========
+Leaf buffers                   First count  First spares  First um2  First mW  Second count  Second spares  Second um2  Second mW
+=============================  ===========  ============  =========  ========  ============  =============  ==========  =========
+spare flops only               59           211           1,167      0.945     34            163            697         0.662
+more than half spare flops     26           97            575        0.508     20            91             406         0.435
+half or fewer spare flops      47           70            858        0.740     48            82             786         0.770
+above the leaves, spares only  22                         247        0.233     6                            84          0.098
+=============================  ===========  ============  =========  ========  ============  =============  ==========  =========
+
+The buffers that exist only or mainly for spare flops (first, second and
+fourth rows) take 1,187 um2 and 1.20 mW in the second layout, against
+1,989 um2 and 1.69 mW in the first and 1,288 um2 and 1.10 mW in B0
+(1.31 mW at 163.84 MHz). The second layout has 168 spare groups with 336
+spare flops (2.37 mW of their own) against 189 groups with 378 flops
+(2.69 mW). Spare flops and their leaves draw 3.57 mW against 4.38 mW in
+the first layout and B0's 3.73 mW at 163.84 MHz. One spare flop of the
+second layout is a ``sdfrbpq_2``, where every other is a ``sdfrbpq_1``.
+The stage that sized it was not traced.
+
+Every logic cell lies within 100 um of a spare group at every stage of
+the second layout. The farthest is ``fanout20626`` at 94.2 um after the
+placement repair that follows the spare step, and ``_050211_`` at
+90.3 um on the routed layout, against 89.4 um on the first layout with
+its 91 um radius.

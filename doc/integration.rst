@@ -1026,15 +1026,18 @@ B0's function, registers, ports, clock gates and spare cells, and
 chip whose clock plan gives the engine 163.84 MHz, and every set then
 takes 84% of B0's time.
 
-F1's layout is built by ``make f1-final f1-gds`` at commit ``a7b23b1``.
-Its GDS (SHA-256 ``87ec1d9e...``) was signed off by ``signoff run
-signoff/rscp_f1.toml --record`` at the same commit with SIGNOFF PASS in
-29 checks (excerpt in ``runs/signoff_f1.txt``). The views of section 12.4
-come from ``make views-f1`` on that layout (``final.odb`` with SHA-256
-``b801ca02...``), and the model figures of section 12.5 from ``make
-f1-views-compare`` beside B0's views of section 10. Both ran at commit
-``c431d5d``, whose view scripts, settings and constraints are those of
-``a7b23b1`` (*Hand-off views of F1*, ``runs/f1_views.rst``, section 8).
+This section describes F1's second layout, which supersedes the first
+layout of release 1.6 (commit ``a7b23b1``) with the same RTL. It is built
+by the flow of commit ``9dfb5b7`` in ``build/f1/flow``. Its GDS (SHA-256
+``eeb46839...``) was signed off by ``signoff run signoff/rscp_f1.toml
+--record`` at commit ``3abd743`` (``make f1-signoff-command``) with
+SIGNOFF PASS in 29 checks. The views of section 12.4 come from ``make
+views-f1`` on that layout (``final.odb`` with SHA-256 ``3f3215be...``),
+and the model figures of section 12.5 from ``make f1-views-compare``
+beside B0's views of section 10. Both ran at commit ``3abd743`` (*Hand-off
+views of F1*, ``runs/f1_views.rst``, section 9). The first layout's
+figures stand beside the second's in the tables of sections 12.3 to
+12.5.
 
 12.1 Drop-in for B0
 -------------------
@@ -1093,59 +1096,76 @@ get a quarter of the ``clk_core`` period (1.5259 ns), paths from
 ``clk_fabric`` to ``clk_core`` are bounded to 5.8835 ns, every data edge
 is held to 1.0 ns of slew (``set_max_transition``), and the port delays
 name F1's own register clock pins as their reference,
-``u_bridge.ack_rdata[16]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_ahb.addr_q[2]$_DFFE_PP_/CLK`` for ``clk_fabric``. F1 must therefore
-be timed with its own files.
+``u_capture.cap_done$_DFF_PP0_/CLK`` for ``clk_core`` and
+``u_ahb.ahb_hrdata[31]$_DFFE_PN0P_/CLK`` for ``clk_fabric`` on the second
+layout. F1 must therefore be timed with its own files, those of the
+layout it is given.
 
 12.3 Figures from F1's sign-off
 -------------------------------
 
-The chip plans F1 with the figures of its own sign-off at ``a7b23b1``,
-and not with B0's of section 10.5. They are compared with B0's in
-*Sign-off figures of B0 and F1* (``runs/f1_compare.rst``, ``make
-f1-compare-signoff``). The mean insertion delay of each clock at its
-sinks (8,755 of ``clk_core`` and 112 of ``clk_fabric``) and the skew over
-those sinks are listed in the following table, in ns.
+The chip plans F1 with the figures of its own sign-off at ``3abd743``,
+and not with B0's of section 10.5. They are compared with the first
+layout's and B0's in *Sign-off figures of B0, F1 first and F1 second*
+(``runs/f1_compare.rst``, ``make f1-compare-signoff`` at ``a8ae1c6``). The mean
+insertion delay of each clock at its sinks (8,715 of ``clk_core`` and
+110 of ``clk_fabric``) and the skew over those sinks are listed in the
+following table, in ns, insertion then skew.
 
-==============  =================  ==================  ==================
-Clock           Corner             F1 insertion, skew  B0 insertion, skew
-==============  =================  ==================  ==================
-``clk_core``    slow_1p08V_125C    1.833, 0.219        1.856, 0.177
-``clk_core``    typ_1p20V_25C      1.167, 0.172        1.183, 0.139
-``clk_core``    fast_1p32V_m40C    0.784, 0.133        0.799, 0.131
-``clk_fabric``  slow_1p08V_125C    0.364, 0.063        0.337, 0.038
-``clk_fabric``  typ_1p20V_25C      0.227, 0.039        0.212, 0.025
-``clk_fabric``  fast_1p32V_m40C    0.150, 0.025        0.142, 0.016
-==============  =================  ==================  ==================
+==============  ===============  ============  ============  ============
+Clock           Corner           F1 second     F1 first      B0
+==============  ===============  ============  ============  ============
+``clk_core``    slow_1p08V_125C  1.913, 0.190  1.833, 0.219  1.856, 0.177
+``clk_core``    typ_1p20V_25C    1.223, 0.153  1.167, 0.172  1.183, 0.139
+``clk_core``    fast_1p32V_m40C  0.829, 0.135  0.784, 0.133  0.799, 0.131
+``clk_fabric``  slow_1p08V_125C  0.355, 0.027  0.364, 0.063  0.337, 0.038
+``clk_fabric``  typ_1p20V_25C    0.221, 0.017  0.227, 0.039  0.212, 0.025
+``clk_fabric``  fast_1p32V_m40C  0.147, 0.011  0.150, 0.025  0.142, 0.016
+==============  ===============  ============  ============  ============
 
-The registers at the ports lie within 0.095 ns of the mean arrival of
-their clock at the slow corner (B0 0.075 ns), and the clock slew at the
-typical corner is at most 58 ps. The project's clock report (``make
-f1-clock`` on the same layout) reads 1.704 ns of mean insertion and
-0.198 ns of skew over 8,721 register clock pins at the slow corner, and
-1.643 to 1.653 ns at the 34 flops of ``res_*`` and ``irq``. The slack of
-both modes is listed in the following table, in ns, setup and hold.
+The registers at the ports lie within 0.097 ns of the mean arrival of
+their clock at the slow corner (first layout 0.095 ns, B0 0.075 ns), and
+the clock slew at the typical corner is at most 68 ps. The project's
+clock report (``make f1-clock`` on the same layout) reads 1.775 ns of mean
+insertion and 0.229 ns of skew over 8,681 register clock pins at the
+slow corner (first layout 1.704 and 0.198 ns), and 1.777 to 1.828 ns at
+the 34 flops of ``res_*`` and ``irq``. The slack of both modes is listed
+in the following table, in ns, setup and hold.
 
-=================  ================  =================
-Corner             ``func``          ``shift``
-=================  ================  =================
-slow_1p08V_125C    +0.550, +0.265    +27.118, +0.266
-typ_1p20V_25C      +1.037, +0.125    +28.182, +0.125
-fast_1p32V_m40C    +1.326, +0.053    +28.771, +0.053
-=================  ================  =================
+===============  ==============  ===============  ==============  ===============
+Corner           Second func     Second shift     First func      First shift
+===============  ==============  ===============  ==============  ===============
+slow_1p08V_125C  +0.544, +0.284  +27.143, +0.284  +0.550, +0.265  +27.118, +0.266
+typ_1p20V_25C    +1.045, +0.199  +28.239, +0.199  +1.037, +0.125  +28.182, +0.125
+fast_1p32V_m40C  +1.338, +0.115  +28.804, +0.115  +1.326, +0.053  +28.771, +0.053
+===============  ==============  ===============  ==============  ===============
 
-The same run gave 34.67 mW at the typical corner on the workload, 9.94 mW
-of it in the clock network, against B0's 28.79 mW (7.47 mW) and the
-engine's budget of 36.0 mW. Its static IR drop with ideal supplies on
-every TopMetal1 pin shape is listed in the following table against the 2%
-of section 7.
+The same run gave 33.65 mW at the typical corner on the workload, 9.07 mW
+of it in the clock network. At B0's energy per core cycle B0's 28.79 mW
+becomes 34.12 mW at 163.84 MHz, and the engine's limit is 36.0 mW. The
+figures are listed in the following table. The totals and the energy per
+cycle are those of *Power of B0, F1 first and F1 second by class and
+unit* (``runs/power_f1.rst``, ``make f1-power-table`` at ``a8ae1c6``),
+which gives the power by class, and the clock network is sign-off's
+figure, B0's scaled by 163.84/138.24.
 
-======  ================  ================================
-Rail    Block (measured)  Left to the chip, up to the pins
-======  ================  ================================
-VDD     0.210%, 2.52 mV   1.790%, 21.5 mV
-VSS     0.191%, 2.29 mV   1.809%, 21.7 mV
-======  ================  ================================
+=========================  =========  ========  =====  ================
+Figure                     F1 second  F1 first  B0     B0 at 163.84 MHz
+=========================  =========  ========  =====  ================
+total, mW                  33.65      34.67     28.79  34.12
+clock network, mW          9.07       9.94      7.47   8.85
+energy per core cycle, pJ  205.4      211.6     208.2  208.2
+=========================  =========  ========  =====  ================
+
+The static IR drop with ideal supplies on every TopMetal1 pin shape is
+listed in the following table against the 2% of section 7.
+
+====  ====================  ===================  ================================
+Rail  Block, second layout  Block, first layout  Left to the chip, up to the pins
+====  ====================  ===================  ================================
+VDD   0.152%, 1.82 mV       0.210%, 2.52 mV      1.848%, 22.18 mV
+VSS   0.154%, 1.85 mV       0.191%, 2.29 mV      1.846%, 22.15 mV
+====  ====================  ===================  ================================
 
 As for A0, the block's figure holds only if the chip feeds every
 TopMetal1 strap along its length.
@@ -1155,39 +1175,38 @@ TopMetal1 strap along its length.
 
 ``make views-f1`` writes the files of section 2.1 from the layout in
 ``build/f1/flow`` into ``build/views/f1``, with ``MANIFEST.txt``. There is
-no ``spare_usage.rst``, because F1 uses none of its 2,079 spare cells.
-Repair has put inverter pairs on some spares' tie nets and scan outputs,
-and the spare table follows them as it follows buffers. The files are
-written by A0's view scripts with F1's settings and with F1's own
-constraints in each mode, ``constraints/f1/rscp_f1_func.sdc`` and
+no ``spare_usage.rst``, because F1 uses none of its 1,848 spare cells
+(168 groups). The files are written by A0's view scripts with F1's
+settings and with F1's own constraints in each mode,
+``constraints/f1/rscp_f1_func.sdc`` and
 ``constraints/f1/rscp_f1_shift.sdc``. Each corner's timing model and
 parasitics come from a session of their own, as in section 2.2. F1's
 constraints source A0's clock and port files, and the timing models are
 written from a copy of both folders without ``set_driving_cell``. B0's
 script cuts the window out of the written abstract. On this layout it cut
-8 Metal4, 10 Metal5 and 1 TopMetal1 rectangles into 20, 23 and 4 pieces.
+6 Metal4, 5 Metal5 and 1 TopMetal1 rectangles into 14, 12 and 4 pieces.
 
 The files handed over are listed in the following table with their size
 and the first digits of their SHA-256, from ``MANIFEST.txt``.
 ``rscp.gds`` is the signed-off GDS, and ``rscp.v`` equals the layout's
 ``final.v``.
 
-================================  ===========  ===============
-File                              Bytes        SHA-256
-================================  ===========  ===============
-``rscp.gds``                      86,492,144   ``87ec1d9e...``
-``rscp.lef``                      715,421      ``eed3dae3...``
-``rscp.v``                        9,759,774    ``83ab0295...``
-``rscp_spares.tsv``               107,971      ``52109910...``
-``rscp_func.sdc``                 115,570      ``d696ae48...``
-``rscp_shift.sdc``                115,829      ``1e5d7669...``
-``rscp_slow_1p08V_125C.lib``      608,840      ``8720f524...``
-``rscp_typ_1p20V_25C.lib``        610,285      ``1945cde5...``
-``rscp_fast_1p32V_m40C.lib``      622,879      ``74ef54c4...``
-``rscp_slow_1p08V_125C.spef``     105,761,562  ``6afca3ef...``
-``rscp_typ_1p20V_25C.spef``       105,761,559  ``e681a004...``
-``rscp_fast_1p32V_m40C.spef``     105,761,562  ``97f5ac51...``
-================================  ===========  ===============
+=============================  ===========  ===============
+File                           Bytes        SHA-256
+=============================  ===========  ===============
+``rscp.gds``                   86,338,342   ``eeb46839...``
+``rscp.lef``                   708,766      ``83fb8314...``
+``rscp.v``                     9,685,710    ``db204ec5...``
+``rscp_spares.tsv``            96,005       ``25b57a36...``
+``rscp_func.sdc``              116,276      ``269f2235...``
+``rscp_shift.sdc``             116,535      ``9aed6fa1...``
+``rscp_slow_1p08V_125C.lib``   614,082      ``19252afc...``
+``rscp_typ_1p20V_25C.lib``     619,769      ``63ebc2a6...``
+``rscp_fast_1p32V_m40C.lib``   623,418      ``44ed89c9...``
+``rscp_slow_1p08V_125C.spef``  105,634,050  ``9fd80a2a...``
+``rscp_typ_1p20V_25C.spef``    105,634,044  ``386e33cb...``
+``rscp_fast_1p32V_m40C.spef``  105,634,050  ``c5b3ccd9...``
+=============================  ===========  ===============
 
 The target reads the layout as it stands and never builds it, and the
 variable ``F1_VIEWS_SOURCE`` names another layout folder. It stops when a
@@ -1197,7 +1216,7 @@ file of the layout is missing, when ``final.gds`` is older than
 constraint differs from the one that ``final.sha`` names, or when the
 layout changed while the views were written. The manifest names F1's
 sign-off run only where that run gave SIGNOFF PASS on the same GDS, and
-it names the run at ``a7b23b1``.
+it names the run at ``3abd743``.
 
 The checks are B0's (section 10.2): A0's view check on the abstract as
 written with the periods of F1's constraints and no spare used, the
@@ -1209,18 +1228,17 @@ the target was seen to fail once on a bad input, as the run record
 lists.
 
 The view sessions gave the setup and hold slack of mode ``func`` listed
-in the following table, in ns, beside B0's views of the same runs. Their
-setup lies 0.001 to 0.037 ns above sign-off's. Their hold lies below
-sign-off's at the slow and typical corners and 0.004 ns above it at the
-fast corner, so the figures of section 12.3 are those to plan with.
+in the following table, in ns. Their setup lies 0.040 to 0.067 ns above
+sign-off's and their hold 0.025 to 0.038 ns below it, and the figures of
+section 12.3 are those to plan with.
 
-=================  ==============  ==============
-Corner             F1 views        B0 views
-=================  ==============  ==============
-slow_1p08V_125C    +0.551, +0.114  +0.853, +0.308
-typ_1p20V_25C      +1.074, +0.084  +1.848, +0.168
-fast_1p32V_m40C    +1.348, +0.057  +2.248, +0.092
-=================  ==============  ==============
+===============  ===============  ==============  ==============
+Corner           F1 second views  F1 first views  B0 views
+===============  ===============  ==============  ==============
+slow_1p08V_125C  +0.584, +0.256   +0.551, +0.114  +0.853, +0.308
+typ_1p20V_25C    +1.112, +0.161   +1.074, +0.084  +1.848, +0.168
+fast_1p32V_m40C  +1.388, +0.090   +1.348, +0.057  +2.248, +0.092
+===============  ===============  ==============  ==============
 
 12.5 Timing models against B0
 -----------------------------
@@ -1229,68 +1247,70 @@ fast_1p32V_m40C    +1.348, +0.057  +2.248, +0.092
 models of F1 and B0 at the three corners from their checked views and
 prints, for each group of ports, the clock-to-output and the input setup
 beside B0's. It fails when a manifest, model, corner, port group or arc
-is missing, or when a line of a model cannot be parsed.
+is missing, or when a line of a model cannot be parsed. The first
+layout's figures are those of the same target on its views (*Hand-off
+views of F1*, section 8).
 
 The clock ports of each model are listed in the following table, with the
 period of the written constraints and the model's minimum period at the
 slow, typical and fast corners, in ns. The minimum period is the
 shortest at which every path inside the block meets setup at that corner.
 
-==============  =======  ===================  =======  ===================
-Clock           F1       F1 minimum period    B0       B0 minimum period
-                period   slow, typ, fast      period   slow, typ, fast
-==============  =======  ===================  =======  ===================
-``clk_core``    6.1035   5.495, 3.490, 2.352  7.2338   6.381, 4.009, 2.687
-``clk_fabric``  10.0     3.289, 2.139, 1.481  10.0     4.052, 2.604, 1.768
-==============  =======  ===================  =======  ===================
+==============  =========  ========================  =======================  =========  ===================
+Clock           F1 period  F1 second minimum period  F1 first minimum period  B0 period  B0 minimum period
+==============  =========  ========================  =======================  =========  ===================
+``clk_core``    6.1035     5.519, 3.498, 2.337       5.495, 3.490, 2.352      7.2338     6.381, 4.009, 2.687
+``clk_fabric``  10.0       3.402, 2.204, 1.523       3.289, 2.139, 1.481      10.0       4.052, 2.604, 1.768
+==============  =========  ========================  =======================  =========  ===================
 
 The clock-to-output of each output group is listed in the following
 table, in ns, as the least and greatest over the group's pins at 20 fF
 and the least input slew, on the late arcs. Each figure counts from the
 clock pin, so it holds the insertion delay of the launching flop.
 
-=================================  =======  ==============  ==============
-Outputs, clock                     Corner   F1              B0
-=================================  =======  ==============  ==============
-``res_valid``, ``clk_core``        slow     2.763           2.714
-``res_valid``, ``clk_core``        typ      1.694           1.655
-``res_valid``, ``clk_core``        fast     1.089           1.055
-``res_data`` (32), ``clk_core``    slow     2.273 to 2.661  2.589 to 2.922
-``res_data`` (32), ``clk_core``    typ      1.413 to 1.624  1.592 to 1.771
-``res_data`` (32), ``clk_core``    fast     0.929 to 1.037  1.025 to 1.120
-``irq``, ``clk_core``              slow     2.747           2.710
-``irq``, ``clk_core``              typ      1.707           1.658
-``irq``, ``clk_core``              fast     1.124           1.061
-AHB outputs (34), ``clk_fabric``   slow     0.852 to 1.205  0.834 to 1.065
-AHB outputs (34), ``clk_fabric``   typ      0.528 to 0.728  0.519 to 0.657
-AHB outputs (34), ``clk_fabric``   fast     0.347 to 0.463  0.342 to 0.427
-``scan_out`` (8), ``clk_core``     slow     2.810 to 3.948  2.719 to 3.574
-``scan_out`` (8), ``clk_core``     typ      1.728 to 2.356  1.664 to 2.158
-``scan_out`` (8), ``clk_core``     fast     1.107 to 1.469  1.071 to 1.356
-``scan_out[8]``, ``clk_fabric``    slow     2.696           1.351
-``scan_out[8]``, ``clk_fabric``    typ      1.585           0.864
-``scan_out[8]``, ``clk_fabric``    fast     0.975           0.584
-=================================  =======  ==============  ==============
-
-At the slow corner ``res_data`` leaves the block 0.26 to 0.32 ns earlier
-than in B0, and at the fast corner its earliest bit leaves at 0.929 ns
-against B0's 1.025 ns. ``res_valid`` and ``irq`` leave 0.03 to 0.06 ns
-later than in B0 at every corner. The AHB outputs leave up to 0.14 ns
-later than in B0, well inside their 4.5 ns budget on the 10 ns period.
-The scan outputs leave later, by 1.35 ns on ``scan_out[8]``, and only the
-tester reads them.
+================================  ======  ==============  ==============  ==============
+Outputs, clock                    Corner  F1 second       F1 first        B0
+================================  ======  ==============  ==============  ==============
+``res_valid``, ``clk_core``       slow    2.358           2.763           2.714
+``res_valid``, ``clk_core``       typ     1.457           1.694           1.655
+``res_valid``, ``clk_core``       fast    0.953           1.089           1.055
+``res_data`` (32), ``clk_core``   slow    2.270 to 2.338  2.273 to 2.661  2.589 to 2.922
+``res_data`` (32), ``clk_core``   typ     1.408 to 1.445  1.413 to 1.624  1.592 to 1.771
+``res_data`` (32), ``clk_core``   fast    0.929 to 0.947  0.929 to 1.037  1.025 to 1.120
+``irq``, ``clk_core``             slow    2.253           2.747           2.710
+``irq``, ``clk_core``             typ     1.414           1.707           1.658
+``irq``, ``clk_core``             fast    0.938           1.124           1.061
+AHB outputs (34), ``clk_fabric``  slow    0.861 to 1.189  0.852 to 1.205  0.834 to 1.065
+AHB outputs (34), ``clk_fabric``  typ     0.535 to 0.719  0.528 to 0.728  0.519 to 0.657
+AHB outputs (34), ``clk_fabric``  fast    0.352 to 0.456  0.347 to 0.463  0.342 to 0.427
+``scan_out`` (8), ``clk_core``    slow    2.943 to 4.209  2.810 to 3.948  2.719 to 3.574
+``scan_out`` (8), ``clk_core``    typ     1.818 to 2.521  1.728 to 2.356  1.664 to 2.158
+``scan_out`` (8), ``clk_core``    fast    1.174 to 1.577  1.107 to 1.469  1.071 to 1.356
+``scan_out[8]``, ``clk_fabric``   slow    2.602           2.696           1.351
+``scan_out[8]``, ``clk_fabric``   typ     1.532           1.585           0.864
+``scan_out[8]``, ``clk_fabric``   fast    0.943           0.975           0.584
+================================  ======  ==============  ==============  ==============
 
 Each of the 34 outputs of ``res_*`` and ``irq`` is driven by its
-register beside the pin through an output buffer, with one more cell on
-the paths of ``res_valid`` and ``irq``, and none of the 34 paths carries
-a hold cell. ``make f1-port-paths`` on this layout counts 0 hold cells
-and reads the latest clock-to-output at the slow corner as 2.946 ns
-(``res_valid``), by the flow's own timing from the ``clk_core`` port. Note that ``irq``'s path carries a delay cell all the same. Its
-buffer ``rebuffer19045`` was placed as ``sg13g2_buf_1`` and changed to
-``sg13g2_dlygate4sd3_1`` by repair in the global-route stage, and
-``make f1-port-paths`` counts only the cells that hold repair names. The
-cell adds 0.64 ns at the slow corner and 0.28 ns at the fast corner, and
-the figures of ``irq`` above include it.
+register beside the pin through one port buffer (``sg13g2_buf_1``) and
+no other cell. The register's internal and scan loads hang on a branch
+buffer of their own, where hold repair may add cells. ``make
+f1-port-paths`` on this layout counts one ``sg13g2_buf_1`` on each of the
+34 paths, reads the latest clock-to-output at the slow corner as
+2.588 ns (``res_valid``), by the flow's own timing from the ``clk_core``
+port, and the worst hold on the branches as +0.228 ns at the fast corner
+(``res_data[2]``). The delay cell of the first layout's ``irq`` path is
+gone.
+
+So ``res_valid`` now leaves 0.41 ns and ``irq`` 0.49 ns earlier than on
+the first layout at the slow corner, and ``res_data`` up to 0.32 ns
+earlier. All three leave earlier than in B0 at every corner, by 0.32 to
+0.58 ns at the slow corner and 0.10 to 0.17 ns at the fast corner, where
+``res_valid`` leaves at 0.953 ns, ``irq`` at 0.938 ns and the earliest
+``res_data`` bit at 0.929 ns. The AHB outputs leave up to 0.12 ns later
+than in B0, well inside their 4.5 ns budget on the 10 ns period. The
+scan outputs on ``clk_core`` leave up to 0.64 ns later than in B0, and
+only the tester reads them.
 
 The setup at the input pins of each input group is listed in the
 following table, in ns, as the least and greatest over the group's pins
@@ -1299,36 +1319,36 @@ after the clock edge at the pin, because the clock reaches the capturing
 flops through the tree. ``ahb_htrans[0]`` has no setup, since the slave
 reads only bit 1 of ``ahb_htrans``.
 
-=================================  =======  ================  ================
-Inputs, clock                      Corner   F1                B0
-=================================  =======  ================  ================
-``smp_*`` (98), ``clk_core``       slow     -0.806 to -0.092  -0.916 to +0.272
-``smp_*`` (98), ``clk_core``       typ      -0.510 to -0.143  -0.570 to +0.086
-``smp_*`` (98), ``clk_core``       fast     -0.346 to -0.149  -0.376 to -0.022
-``res_ready``, ``clk_core``        slow     -0.488            +0.111
-``res_ready``, ``clk_core``        typ      -0.304            +0.056
-``res_ready``, ``clk_core``        fast     -0.210            +0.038
-AHB inputs (56), ``clk_fabric``    slow     +0.353 to +0.965  +0.346 to +0.921
-AHB inputs (56), ``clk_fabric``    typ      +0.221 to +0.597  +0.214 to +0.571
-AHB inputs (56), ``clk_fabric``    fast     +0.134 to +0.381  +0.130 to +0.369
-=================================  =======  ================  ================
+===============================  ======  ================  ================  ================
+Inputs, clock                    Corner  F1 second         F1 first          B0
+===============================  ======  ================  ================  ================
+``smp_*`` (98), ``clk_core``     slow    -0.854 to -0.094  -0.806 to -0.092  -0.916 to +0.272
+``smp_*`` (98), ``clk_core``     typ     -0.542 to -0.122  -0.510 to -0.143  -0.570 to +0.086
+``smp_*`` (98), ``clk_core``     fast    -0.365 to -0.122  -0.346 to -0.149  -0.376 to -0.022
+``res_ready``, ``clk_core``      slow    -0.551            -0.488            +0.111
+``res_ready``, ``clk_core``      typ     -0.348            -0.304            +0.056
+``res_ready``, ``clk_core``      fast    -0.243            -0.210            +0.038
+AHB inputs (56), ``clk_fabric``  slow    +0.366 to +0.926  +0.353 to +0.965  +0.346 to +0.921
+AHB inputs (56), ``clk_fabric``  typ     +0.216 to +0.573  +0.221 to +0.597  +0.214 to +0.571
+AHB inputs (56), ``clk_fabric``  fast    +0.132 to +0.369  +0.134 to +0.381  +0.130 to +0.369
+===============================  ======  ================  ================  ================
 
-At the slow corner the latest setup of the samples falls by 0.36 ns and
-that of ``res_ready`` by 0.60 ns against B0, and the AHB inputs need up
-to 0.04 ns more.
+At the slow corner the latest setup of the samples falls by 0.37 ns and
+that of ``res_ready`` by 0.66 ns against B0, and the AHB inputs need up
+to 0.02 ns more.
 
 12.6 Known limits of F1
 -----------------------
 
-- F1's ``clk_core`` skew (0.198 ns by the project's clock report, 0.219 ns
-  by sign-off) and its insertion by sign-off's measure (1.833 ns) exceed
-  A0's 0.183 and 1.788 ns, and they stay listed in ``signoff/pending``.
-  The chip balances its clocks with F1's own figures of section 12.3.
-- ``res_data`` leaves earlier than in B0 at every corner (section 12.5),
-  so a chip that timed B0 must time hold at its receiving registers again
-  with F1's models.
-- The hold-cell count of ``make f1-port-paths`` does not see the delay
-  cell on ``irq``'s path (section 12.5).
+- F1's ``clk_core`` skew (0.229 ns by the project's clock report, 0.190 ns
+  by sign-off), its insertion by sign-off's measure (1.913 ns) and the
+  result registers' insertion (1.828 ns) exceed A0's 0.183 and 1.788 ns,
+  and they stay listed in ``signoff/pending``. The chip balances its
+  clocks with F1's own figures of section 12.3.
+- ``res_data``, ``res_valid`` and ``irq`` leave earlier than in B0 at
+  every corner (section 12.5), so a chip that timed B0 or F1's first
+  layout must time hold at its receiving registers again with these
+  models.
 - No chip-level flow has read F1's views.
 - The timing models cover mode ``func``, as for A0 (section 9).
 - The window checks read the window from B0's layout settings, as for B0

@@ -12,7 +12,8 @@ own runs, so every figure below names the layout it was read from.
 Sections 1 to 4 cover the first views, of the layout of ``0d93a76``.
 Section 5 covers the layout built by ``make f1-final f1-gds`` at
 ``e52ba06`` and signed off at ``0b00042``, on which the spare check
-failed. Section 8 covers the layout of ``a7b23b1`` that replaced it.
+failed. Section 8 covers the layout of ``a7b23b1`` that replaced it,
+and section 9 F1's second layout, built by the flow of ``9dfb5b7``.
 
 1. Run on the layout of 0d93a76
 -------------------------------
@@ -456,4 +457,106 @@ The following were not checked on this layout:
 - The bad inputs of section 3 were not run again, since the view scripts
   and checks are those that failed on them.
 - ``make f1-port-paths`` itself did not run, for the reason above.
+- No chip-level flow has read the views.
+
+9. Run on the second layout
+---------------------------
+
+F1's second layout was built by the flow of ``9dfb5b7`` in
+``build/f1/flow`` (``final.odb`` ``3f3215be...``, ``final.gds``
+``eeb46839...``), and ``signoff run signoff/rscp_f1.toml --record`` at
+``3abd743`` gave SIGNOFF PASS in 29 checks on that GDS. ``make views-f1
+F1_SYNTH_STEP=`` and ``make f1-views-compare F1_SYNTH_STEP=`` then ran at
+``3abd743``. The work tree held edits to records and to the table scripts
+of ``flow/f1_records.mk`` and ``flow/f1``, none of which the view rules
+read, so the manifest says "with local changes". Every stamp check
+passed, and every check passed, 61 of 61 (44, 7, 4 and 6). Some lines of
+the run::
+
+    PASS rscp_func.sdc alone gives the slack of the signed-off constraints (setup, hold: 0.5610 0.2563 ns read back, 0.5610 0.2563 ns written)
+    PASS rscp_shift.sdc alone gives the slack of the signed-off constraints (setup, hold: 27.0188 0.2563 ns read back, 27.0188 0.2563 ns written)
+    PASS spare table lists the netlist's 1848 spare cells
+    PASS A0 uses no spare (0 used)
+    PASS  signal pin shapes, layer and place of 247 shapes on 247 pins
+    views check f1: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    rscp hand-off views, speed grade f1, layout signed off (SIGNOFF PASS in build/f1/signoff/rscp_f1, commit 3abd743)
+
+The spare table lists the 1,848 spare cells of the 168 groups, all free.
+The window script cut 6 Metal4, 5 Metal5 and 1 TopMetal1 rectangles into
+14, 12 and 4 pieces. The drop-in and window checks run by hand with B0's
+abstract as the reference passed 6 of 6 and 7 of 7. The port delays of
+the written constraints now name ``u_capture.cap_done$_DFF_PP0_/CLK`` for
+``clk_core`` and ``u_ahb.ahb_hrdata[31]$_DFFE_PN0P_/CLK`` for
+``clk_fabric``. The view files of both layouts are listed in the
+following table.
+
+======================  ====================  ==================
+File                    Second layout, bytes  a7b23b1, bytes
+======================  ====================  ==================
+``rscp.gds``            86,338,342            86,492,144
+``rscp.lef``            708,766               715,421
+``rscp.v``              9,685,710             9,759,774
+``rscp_spares.tsv``     96,005                107,971
+``rscp_func.sdc``       116,276               115,570
+``rscp_shift.sdc``      116,535               115,829
+``rscp_<corner>.lib``   614,082 to 623,418    608,840 to 622,879
+``rscp_<corner>.spef``  105,634,044 to 050    105,761,559 to 562
+SPEF nets               71,056                71,718
+======================  ====================  ==================
+
+The view sessions gave the slack of mode ``func`` listed in the following
+table, setup and hold in ns.
+
+===============  ==============  ==============  ==============
+Corner           F1, second      F1, a7b23b1     B0
+===============  ==============  ==============  ==============
+slow_1p08V_125C  +0.584, +0.256  +0.551, +0.114  +0.853, +0.308
+typ_1p20V_25C    +1.112, +0.161  +1.074, +0.084  +1.848, +0.168
+fast_1p32V_m40C  +1.388, +0.090  +1.348, +0.057  +2.248, +0.092
+===============  ==============  ==============  ==============
+
+``make f1-views-compare`` read these views beside B0's and ended with
+exit 0. Its figures at the slow corner are listed in the following table,
+in ns.
+
+=================================  ================  ================  ================
+Figure, slow corner                F1, second        F1, a7b23b1       B0
+=================================  ================  ================  ================
+``clk_core`` minimum period        5.519             5.495             6.381
+``clk_fabric`` minimum period      3.402             3.289             4.052
+``res_valid`` clock-to-output      2.358             2.763             2.714
+``res_data`` clock-to-output       2.270 to 2.338    2.273 to 2.661    2.589 to 2.922
+``irq`` clock-to-output            2.253             2.747             2.710
+AHB outputs clock-to-output        0.861 to 1.189    0.852 to 1.205    0.834 to 1.065
+``scan_out[7:0]`` clock-to-output  2.943 to 4.209    2.810 to 3.948    2.719 to 3.574
+``scan_out[8]`` clock-to-output    2.602             2.696             1.351
+``smp_*`` setup                    -0.854 to -0.094  -0.806 to -0.092  -0.916 to +0.272
+``res_ready`` setup                -0.551            -0.488            +0.111
+AHB inputs setup                   +0.366 to +0.926  +0.353 to +0.965  +0.346 to +0.921
+=================================  ================  ================  ================
+
+Each output register of ``res_*`` and ``irq`` now reaches its pin through
+its port buffer alone, so ``res_valid`` leaves 0.41 ns and ``irq``
+0.49 ns earlier than on the first layout, and ``res_data`` up to 0.32 ns
+earlier, all three now earlier than B0's at every corner. At the fast
+corner ``res_valid`` leaves at 0.953 ns and ``irq`` at 0.938 ns, against
+B0's 1.055 and 1.061 ns, and the earliest ``res_data`` bit at 0.929 ns as
+before. ``res_ready`` needs 0.06 ns less setup than on the first layout.
+The scan outputs leave up to 0.26 ns later, and only the tester reads
+them.
+
+``make f1-port-paths F1_SYNTH_STEP=`` ran on the same layout after the
+stamps of every stage had been written to a scratch folder with the
+target's own commands and found equal to the layout's, so the target
+read the layout and built nothing. It ended::
+
+    irq            u_regs.irq$_DFF_PP0_                   1     2.465     1.091       0.236 pass   sg13g2_buf_1
+    res_valid      u_result.res_valid$_DFF_PP0_           1     2.588     1.105       0.278 pass   sg13g2_buf_1
+    cells on the paths by type: sg13g2_buf_1 34
+    port paths: 34 outputs, 0 failed, latest clock-to-output 2.588 ns at the slow corner, worst branch hold 0.228 ns at the fast corner
+
+The following were not checked on this layout:
+
+- The bad inputs of section 3 were not run again, since the view scripts
+  and checks are those that failed on them.
 - No chip-level flow has read the views.

@@ -101,6 +101,11 @@ F1 first pass         60c4412    final           +0.065  0       0.090  n/a     
 F1 ready path         0d93a76    final           +0.432  0       0.101  n/a       0        1.197        f1_timing.rst
 F1 record 1           0b00042    sign-off        +0.570  0       0.097  n/a       0        1.207        f1_layout.rst, signoff_f1.txt
 F1 record 2           a7b23b1    sign-off        +0.550  0       0.053  n/a       0        1.200        f1_layout.rst, signoff_f1.txt
+F1 record 3           3abd743    sign-off        +0.544  0       0.115  n/a       0        1.187        f1_layout.rst, f1_compare.rst
+F1 second power       a8ae1c6    power table     n/a     n/a     n/a    n/a       n/a      1.187        power_f1.rst
+F1 second views       3abd743    views           +0.584  0       0.090  n/a       n/a      1.187        f1_views.rst
+F1 second tree spend  a8ae1c6    tree spend      n/a     n/a     n/a    n/a       n/a      1.187        f1_tree_spend.rst
+F1 second spend       3abd743    spend tables    n/a     n/a     n/a    n/a       n/a      1.187        f1_layout.rst
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in
@@ -170,4 +175,12 @@ PASS, 29 checks, and record 2 that of ``a7b23b1``, whose output paths
 carry no hold cell, also SIGNOFF PASS, 29 checks (``runs/f1_timing.rst``,
 ``runs/f1_layout.rst``). Their flow hold figures are at the fast corner of
 the flow's final stage.
+Record 3 is the recorded sign-off of F1's second layout, built by the
+flow of ``9dfb5b7``, at ``3abd743`` with SIGNOFF PASS, 29 checks. The
+rows after it read that layout and its sign-off folder without building
+anything. The power table (``make f1-power-table``) and the tree spend
+(``make f1-tree-spend``) ran at ``a8ae1c6``, whose F1 table script knows
+the second layout's port and branch buffers. The views row gives the
+view sessions' slack (``make views-f1``, 61 of 61 checks). The spend row
+(``make f1-spend``) timed all its views and stopped in its table step.
 

@@ -182,5 +182,7 @@ anything. The power table (``make f1-power-table``) and the tree spend
 (``make f1-tree-spend``) ran at ``a8ae1c6``, whose F1 table script knows
 the second layout's port and branch buffers. The views row gives the
 view sessions' slack (``make views-f1``, 61 of 61 checks). The spend row
-(``make f1-spend``) timed all its views and stopped in its table step.
+(``make f1-spend``) first timed all its views and stopped in its table
+step, which did not read the second layout's logs; with the table step
+that reads them it ran through (129 s, ``runs/f1_layout.rst`` section 10).
 

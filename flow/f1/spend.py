@@ -602,8 +602,10 @@ def path_section(views, folder, out):
     final = views["final.final"]
     out.append("4. Worst hold path of the routed layout at the fast corner")
     out.append("")
-    out.append(log_line(folder, "place.log", r"^output registers beside their pins: \d+ moved"))
-    out.append(log_line(folder, "cts.log", r"^output paths: \d+ nets"))
+    # The first layout's stages name the moved registers and the kept nets;
+    # the second layout's name the output registers' port branches
+    out.append(log_line(folder, "place.log", r"^(output registers beside their pins: \d+ moved|port branches \(place\): \d+ outputs)"))
+    out.append(log_line(folder, "cts.log", r"^(output paths: \d+ nets|port branches \(cts\): \d+ outputs)"))
     out.append("")
     for mode in ("func", "shift"):
         path = os.path.join(args.views, f"final.final.{mode}.paths.txt")
@@ -619,7 +621,8 @@ def path_section(views, folder, out):
         if len(points) < 2 or len(net) != 1:
             fail(f"{path}: no path points or no start net")
         start = points[0].rsplit("/", 1)[0]
-        end, end_pin = points[-1].rsplit("/", 1)
+        # A path may end at an output port, which has no pin name
+        end, end_pin = points[-1].rsplit("/", 1) if "/" in points[-1] else (points[-1], "port")
         cells = [point.rsplit("/", 1)[0] for point in points[1:-1]]
         out.append(f"mode {mode}: {lines[0][len('worst hold ' + mode) + 1:]}")
         out.append(f"  pins: {' -> '.join(points)}")
@@ -627,6 +630,8 @@ def path_section(views, folder, out):
             verdict = "scan connection (scan-in pin SCD)"
         elif end_pin == "SCE":
             verdict = "scan-enable path"
+        elif end_pin == "port":
+            verdict = "output port"
         else:
             verdict = "functional path"
         out.append(f"  endpoint pin {end_pin}: {verdict}, {len(cells)} cells between the registers")

@@ -2412,42 +2412,53 @@ its own band (0.852 to 1.079 ns at the slow corner).
 The first placement of F1's netlist with setup repair held 66,914
 standard cells, and B0's flow adds 3,658 after placement (tree, hold and
 route repair). F1 therefore plans 70,600 placed cells without fill, within
-4%. The routed layout holds 72,739. The ceiling of the limits is 143,000.
+4%. The first layout holds 72,739 routed, the second 71,887. The ceiling
+of the limits is 143,000.
 
 16.6 Layout figures
 -------------------
 
-The figures of F1's recorded sign-off and its own checks on the layout of
-``a7b23b1`` are listed beside B0's in the following table.
-Clock-to-output and the input pins' setup from the timing models are
-given in the integration notes, section 12.
+F1 has two layouts of the same RTL. The first (release 1.6) was signed
+off on the layout of ``a7b23b1``. The second supersedes it. Its flow
+stands at ``9dfb5b7`` and its recorded sign-off ran at ``3abd743``. The
+second layout keeps the first's sign-off targets and works on its clock,
+size and power. The figures of both recorded sign-offs and their own
+checks are listed beside B0's in the following table. Clock-to-output and
+the input pins' setup from the timing models are given in the integration
+notes, section 12.
 
-=====================================  ===================  ===================
-Figure                                 B0                   F1
-=====================================  ===================  ===================
-Setup, func, slow corner               +0.854 ns            +0.550 ns
-Setup, shift, slow corner              +27.374 ns           +27.118 ns
-Hold, fast corner                      +0.095 ns            +0.053 ns
-Insertion delay, sign-off, slow        1.856 ns             1.833 ns
-Mean register latency, own report      not read             1.704 ns
-Skew, sign-off, slow                   0.177 ns             0.219 ns
-Skew, own report, slow                 not read             0.198 ns
-SRAM leads, slow                       0.633 to 0.885 ns    0.852 to 1.079 ns
-Hold buffers on SRAM inputs, by pin    367                  202
-Delay cells on the 34 output paths     not read             1 (irq, listed)
-Power on the workload                  28.79 mW             34.67 mW
-Energy per core cycle                  208.2 pJ             211.6 pJ
-IR drop, VDD and VSS                   0.168%, 0.150%       0.210%, 0.191%
-Placed cells                           68,398               72,739
-Utilization, routed                    52.0%                54.6%
-=====================================  ===================  ===================
+=====================================  ===================  ===================  ===================
+Figure                                 B0                   F1, first layout     F1, second layout
+=====================================  ===================  ===================  ===================
+Setup, func, slow corner               +0.854 ns            +0.550 ns            +0.544 ns
+Setup, shift, slow corner              +27.374 ns           +27.118 ns           +27.143 ns
+Hold, fast corner                      +0.095 ns            +0.053 ns            +0.115 ns
+Insertion delay, sign-off, slow        1.856 ns             1.833 ns             1.913 ns
+Mean register latency, own report      not read             1.704 ns             1.775 ns
+Skew, sign-off, slow                   0.177 ns             0.219 ns             0.190 ns
+Skew, own report, slow                 not read             0.198 ns             0.229 ns
+SRAM leads, slow                       0.633 to 0.885 ns    0.852 to 1.079 ns    0.820 to 1.038 ns
+Hold buffers on SRAM inputs, by pin    367                  202                  233
+Hold buffers in all                    1,571                1,827                789
+Cells on the 34 output paths           not read             35 buffers and 1     34 port buffers
+                                                            delay cell
+Power on the workload                  28.79 mW             34.67 mW             33.65 mW
+Energy per core cycle                  208.2 pJ             211.6 pJ             205.4 pJ
+IR drop, VDD and VSS                   0.168%, 0.150%       0.210%, 0.191%       0.152%, 0.154%
+Placed cells                           68,398               72,739               71,887
+Utilization, routed                    52.0%                54.6%                54.04%
+Spare groups, radius                   170                  189, 91 um           168, 95 um
+=====================================  ===================  ===================  ===================
 
-Sections 12.2 to 12.4 of the plan's targets that F1 misses stand as open
-items with their figures and attempts: the skew, sign-off's insertion
-delay, and the utilization and its regions. The worst setup path at the
-slow corner runs from ``res_ready`` to ``u_result.res_data[12]`` at
-+0.550 ns, and the worst hold path at the fast corner from ``u_regs.irq``
-into lane 1's multiplier at +0.053 ns. B0's SRAM leads are those of its
-layout rebuilt by ``make b0-final``. The timing record *Timing of speed grade F1* and
-the layout record *Layout of speed grade F1* give the runs behind these
-figures.
+The plan's targets that the second layout misses stand as open items
+with their figures, causes and attempts: the skew, sign-off's insertion
+delay, the result and interrupt registers' insertion, the utilization
+and the east row-end gap. Its worst setup path at the slow corner runs
+from ``res_ready`` to ``u_result.res_data[25]`` at +0.544 ns, and its
+worst hold path at the fast corner in the flow's own timing from
+``u_result.res_data[24]`` to its pin at +0.073 ns (the first layout's
+from ``u_regs.irq`` into lane 1's multiplier at +0.053 ns, a scan
+connection). B0's SRAM leads are those of its layout rebuilt by ``make
+b0-final``. The timing record *Timing of speed grade F1*, the layout
+record *Layout of speed grade F1* and the power record give the runs
+behind these figures.

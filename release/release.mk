@@ -4,7 +4,7 @@
 
 # The manifests that both checks compare with. A release's manifest joins
 # this list in the commit that adds the file.
-RELEASE_MANIFESTS ?= release/release_1.0.manifest release/release_1.2.manifest release/release_1.4.manifest release/release_1.5.manifest release/release_1.6.manifest
+RELEASE_MANIFESTS ?= release/release_1.0.manifest release/release_1.2.manifest release/release_1.4.manifest release/release_1.5.manifest release/release_1.6.manifest release/release_1.7.manifest
 RELEASE_ROOT      ?= .
 
 # Revisions that a later release replaces, as MANIFEST:REVISION:REPLACING.
@@ -32,7 +32,7 @@ release-history:
 
 # The rebuilt layouts. The GDS is compared without its write dates, the
 # DEF as it stands. Each manifest compares the revisions of its release
-# (1.0: A0 and A1, 1.2: and B0, 1.4: and L4, 1.6: and F1) that are not
+# (1.0: A0 and A1, 1.2: and B0, 1.4: and L4, 1.6: and F1, 1.7: F1 anew) that are not
 # replaced, and fails when one is missing. A folder is read only for a
 # manifest that holds its revision. The history check runs after it, even
 # when it fails, because make signoff calls this target alone for the

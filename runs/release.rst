@@ -556,7 +556,89 @@ It gave SIGNOFF PASS, 29 checks, in 540 s (9 min 0 s), with the figures
 of section 15. A0, A1, B0 and L4 keep the bars of their releases,
 whose layouts they equal. Release 1.6 is commit 024fec8.
 
-17. Not run
+17. Release 1.7, commit 4c7dc0b
+-------------------------------
+
+Release 1.7 holds A0 and A1 as in release 1.0, B0 as in release 1.2, L4
+as in release 1.5 and F1's second layout, whose flow stands at 9dfb5b7
+and whose recorded sign-off ran at 3abd743; it replaces release 1.6's F1
+layout, which stays buildable from 024fec8. Its manifest
+(``release/release_1.7.manifest``) was written at 0f2b390, whose sources
+commit 4c7dc0b holds unchanged (``runs/release_checks.rst`` section 14).
+Its run is ``make signoff`` in a fresh clone of commit 4c7dc0b with an
+empty build folder, an empty HOME and nothing beside the clone. The run
+took 5,044 s (84 min 4 s) and passed every part::
+
+    SIGNOFF PASS rscp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rscp_a1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    views check a0: all passed
+    views check a1: all passed
+    SIGNOFF PASS rscp_b0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    views check b0: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    SIGNOFF PASS rscp_l4: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    l4-clock: 4 of 4 targets met, 0 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    views check l4: A0 exit 0, window exit 0, pins exit 0
+    SIGNOFF PASS rscp_f1: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    f1-check-final: 1 of 3 targets met, 2 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    f1-check-routed: 3 of 3 targets met, 0 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    f1-clock: 2 of 4 targets met, 2 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    port paths: 34 outputs, 0 failed, latest clock-to-output 2.588 ns at the slow corner, worst branch hold 0.228 ns at the fast corner
+    b0-gate-open: PASS, 15 of 15 held-open gates fail test=errors on their assertion
+    views check f1: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    release layouts: a0, a1, b0, l4 of release/release_1.6.manifest, all equal
+    release layouts: a0, a1, b0, l4, f1 of release/release_1.7.manifest, all equal
+    release history: 32 files of l4 of release/release_1.4.manifest at its commit bbac2dc, all equal
+    release history: 20 files of f1 of release/release_1.6.manifest at its commit a7b23b1, all equal
+    signoff: A0 exit 0, A1 exit 0, views exit 0, B0 exit 0, B0 views exit 0, L4 exit 0, L4 views exit 0, F1 exit 0, F1 views exit 0, release layouts exit 0
+
+A0, A1, B0 and L4 gave their recorded figures, and their GDS (without
+write dates) and DEF equal every release that holds them; release 1.6's
+manifest now compares them alone and leaves F1 to release 1.7's. F1's
+sign-off passed its record check, 17 of 17 figures equal to those of its
+recorded run at 3abd743, and its rebuilt GDS and DEF equal the hashes of
+release 1.7's manifest (``6fe9223e...`` and ``cd9fb695...``). F1's
+figures are set beside its first layout's and B0's in the following
+table.
+
+=====================  ===============  ===============  ===============
+Figure                 B0               F1, release 1.6  F1, release 1.7
+=====================  ===============  ===============  ===============
+Clock, ``clk_core``    7.2338 ns        6.1035 ns        6.1035 ns
+Setup, func, slow      +0.854 ns        +0.550 ns        +0.544 ns
+Hold, fast             +0.095 ns        +0.053 ns        +0.115 ns
+Power on the workload  28.79 mW         34.67 mW         33.65 mW
+Insertion delay        1.856 ns         1.833 ns         1.913 ns
+Port-register skew     0.075 ns         0.095 ns         0.097 ns
+Placed cells           68,398           72,739           71,887
+Set, workload          20,660           20,660           20,660
+Static IR drop         0.168%           0.210%           0.154%
+=====================  ===============  ===============  ===============
+
+Insertion delay is sign-off's mean arrival of ``clk_core`` at the slow
+corner, and the IR drop is the worse rail. F1's own checks passed with
+their listed misses: the utilization (54.04%) and the east row-end gap
+(63.0%), the clock report's skew (0.229 ns) and the result registers'
+insertion (1.828 ns) stand in ``signoff/pending``; the floorplan, pins,
+window and keep-out, the routed cell count, one port buffer alone on
+each of the 34 output paths, the routed netlist EQUIVALENT to F1's RTL, 9
+scan chains flushed and 15 of 15 gates caught held open passed. The lock
+check found no lock file beside the clone and compared nothing, as in
+section 7. The run took 1,265 s longer than release 1.6's 3,779 s with
+no other run beside it; the cause of the longer time was not traced.
+
+18. Release bar of release 1.7
+------------------------------
+
+Only F1 is new, so the release bar was run on F1 alone, in that clone
+with an empty HOME, once ``make signoff`` had built F1's layout::
+
+    signoff run signoff/rscp_f1.toml --release --out build/signoff/release_f1
+
+It gave SIGNOFF PASS, 29 checks, in 694 s (11 min 34 s of wall time), with
+the figures of section 17, its record check 17 of 17. A0, A1, B0 and L4 keep the bars of their releases,
+whose layouts they equal. Release 1.7 is commit 4c7dc0b.
+
+19. Not run
 -----------
 
 The kit's extra DRC rules and the density check are not run, as in every

@@ -58,6 +58,7 @@ bars it keeps.
 | 1.4 | `bb5d7a7`, [release/release_1.4.manifest](release/release_1.4.manifest) written at `bbac2dc` | A0, A1, B0 as before, L4 `e9e4663` (clock tree in levels) | 2,474 s, nothing beside the clone; SIGNOFF PASS for all four with their recorded figures, every own and view check passed (L4's two clock misses only as listed in `signoff/pending`), A0, A1 and B0 equal to their releases and L4 to release 1.4's manifest | L4 PASS (29 checks, 714 s); A0, A1 and B0 keep release 1.3's | [runs/release.rst](runs/release.rst) sections 11 and 12 |
 | 1.5 | `13d3710`, [release/release_1.5.manifest](release/release_1.5.manifest) written at `99f17a2`, whose sources `13d3710` holds unchanged | A0, A1, B0 as before, L4 `afca03a` (clock tree built from the pin) | 3,249 s, nothing beside the clone; SIGNOFF PASS for all four with their recorded figures, every own and view check passed with every L4 clock target met, A0, A1 and B0 equal to every release that holds them and L4 to release 1.5's manifest | L4 PASS (29 checks, 890 s); A0, A1 and B0 keep release 1.3's | [runs/release.rst](runs/release.rst) sections 13 and 14 |
 | 1.6 | `024fec8`, [release/release_1.6.manifest](release/release_1.6.manifest) written at `a7b23b1`, whose sources `024fec8` holds unchanged | A0, A1, B0, L4 as before, F1 `a7b23b1` | 3,779 s, nothing beside the clone; SIGNOFF PASS for all five with their recorded figures, every own and view check passed (F1's misses only as listed in `signoff/pending`), A0, A1, B0 and L4 equal to every release that holds them and F1 to release 1.6's manifest | F1 PASS (29 checks, 540 s); A0, A1, B0 and L4 keep their releases' | [runs/release.rst](runs/release.rst) sections 15 and 16 |
+| 1.7 | `4c7dc0b`, [release/release_1.7.manifest](release/release_1.7.manifest) written at `0f2b390`, whose sources `4c7dc0b` holds unchanged | A0, A1, B0, L4 as before, F1's second layout (flow `9dfb5b7`, sign-off `3abd743`), which replaces release 1.6's | 5,044 s, nothing beside the clone; SIGNOFF PASS for all five with their recorded figures, every own and view check passed (F1's misses only as listed in `signoff/pending`), A0, A1, B0 and L4 equal to every release that holds them, F1 to release 1.7's manifest, and release 1.6's F1 files equal at `a7b23b1` | F1 PASS (29 checks, 694 s); A0, A1, B0 and L4 keep their releases' | [runs/release.rst](runs/release.rst) sections 17 and 18, [runs/release_checks.rst](runs/release_checks.rst) section 14 |
 
 ## Targets and results
 
@@ -204,14 +205,22 @@ Closed:
   [runs/b0_layout.rst](runs/b0_layout.rst)).
 - The rebuilt A0 and A1 layouts equal release 1.0's, B0's equals
   release 1.2's, L4's the manifest of release 1.5 and F1's that of
-  release 1.6
+  release 1.7
   (`make release-layouts` in `make signoff`), and CI holds A0's RTL,
   A1's patches, the testbench and B0's patches, layout steps and sign-off
   configurations to every manifest that holds them (releases 1.0, 1.2,
-  1.4 and 1.5) and L4's to release 1.5's (`make release-sources`). Release
-  1.4's L4 files are compared with its commit `bbac2dc` by `make
-  release-history` in `make signoff`, since a shallow checkout may lack it
-  ([runs/release_checks.rst](runs/release_checks.rst) sections 10 and 11).
+  1.4, 1.5, 1.6 and 1.7), L4's to releases 1.5 to 1.7 and F1's to release
+  1.7 (`make release-sources`). Release 1.4's L4 files and release 1.6's
+  F1 files are compared with their commits `bbac2dc` and `a7b23b1` by
+  `make release-history` in `make signoff`, since a shallow checkout may
+  lack them ([runs/release_checks.rst](runs/release_checks.rst) sections
+  10, 11 and 14).
+- Release 1.7 (commit `4c7dc0b`) closes F1's `irq` delay cell: every
+  output path holds its port buffer alone, checked cell by cell by `make
+  f1-port-paths`, which fails on release 1.6's layout. Its F1 layout also
+  draws 33.65 mW against 34.67 mW, within the 34.12 mW that B0's energy
+  per cycle gives, with 789 hold buffers against 1,827 and A0's spare
+  radius; its open clock and size targets are listed below.
 - L4 estimates every set in one round of its four lanes: 10,348 cycles
   for the workload and 18,146 for the `worst` run, against 36,256 at two
   lanes, with every testbench run's records equal to A1's and every cycle
@@ -322,7 +331,7 @@ Open:
 | `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks; `flow/b0/`, `flow/l4/` and `flow/f1/` the steps and checks of B0, L4 and F1 |
 | `tools/` | tool-specific include, synthesis script and hooks ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations of A0, A1, B0, L4 and F1, locked limits, open items |
-| `release/` | manifests of releases 1.0, 1.2, 1.4, 1.5 and 1.6 (sources, layout hashes) and the checks against them |
+| `release/` | manifests of releases 1.0, 1.2, 1.4, 1.5, 1.6 and 1.7 (sources, layout hashes) and the checks against them |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, sign-off excerpts, recorded figures, pictures |
 
@@ -332,8 +341,8 @@ The test command, which CI runs, is
 
     make test
 
-It checks the released sources against the manifests of releases 1.0 and
-1.2, runs the model tests, the testbench with coverage and mutants through
+It checks the released sources against the manifests of releases 1.0,
+1.2, 1.4, 1.5, 1.6 and 1.7, runs the model tests, the testbench with coverage and mutants through
 the sign-off command, the A1 model tests and testbench on the patched RTL, the
 four-state check, synthesis, the layout through placement with its
 floorplan check, the scan flush, the equivalence of the placed netlist with

@@ -136,7 +136,8 @@ Word  Bits       Contents
 Bit 31 is set in word 0 only. A receiver that loses words, for example
 through a core reset, drops the partial record and takes the next word with
 bit 31 set as the start of a whole record. ``SET_DONE`` sets and ``RUNNING``
-clears in the cycle after the last word of the set is transferred.
+clears at the second ``clk_core`` edge after the cycle in which the last
+word of the set is transferred.
 
 4. AHB-Lite slave
 =================
@@ -160,11 +161,13 @@ clock. The transfer then ends in one of two ways:
   one cycle with both high. ``ahb_hrdata`` carries no data.
 
 The number of wait states is not fixed, since the two clocks are
-asynchronous. Derived from the handshake, a register access has about 6 to
-7 wait states, a spectra access about 2 more, and back-to-back accesses take
-about 10 to 12 ``clk_fabric`` cycles each, because each request waits for
-the previous acknowledge to fall. ``ahb_hreadyout`` is high while
-``ahb_hresetn`` is low.
+asynchronous. Derived from the handshake, with ``clk_core`` at 7.2338 ns a
+register access has 6 or 7 wait states and a spectra access 8 or 9, and
+back to back each access takes 9 to 11 ``clk_fabric`` cycles, or 11 to 13
+for spectra, because each request waits for the previous acknowledge to
+fall. At F1's 6.1035 ns a spectra access has 7 or 8 wait states, and back
+to back an access takes 9 or 10 cycles, or 10 or 11 for spectra.
+``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
 
 4.2 Responses
 -------------
@@ -371,7 +374,9 @@ following table.
 +------------------------------------------+----------------------------------------------+
 
 A capture aborted by ``smp_sof`` leaves ``ARMED`` clear, so the next
-capture needs a new ARM. The windows then hold a mix of old and new chips.
+capture needs a new ARM, unless an ARM was accepted during the capture.
+That ARM stays set and arms the subframe that the ``smp_sof`` starts. The
+windows then hold a mix of old and new chips.
 
 7. Requests that meet
 =====================

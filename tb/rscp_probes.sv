@@ -63,11 +63,14 @@ endmodule
 // AHB held payload
 // ------------------------------------------------------------------
 
-// The payload changes only at the edge on which req rises. Both are sampled
-// 1 ps after the edge, because an AHB reset may clear req again within the
-// cycle and would hide the rise from the next edge.
+// The payload changes only at the edge on which req rises, or at an edge
+// that meets the assertion of the AHB reset, which clears req in the same
+// instant. Both are sampled 1 ps after the edge, because an AHB reset may
+// clear req again within the cycle and would hide the rise from the next
+// edge.
 module rscp_payload_rules (
     input wire        clk,
+    input wire        rst_n,
     input wire        req,
     input wire        req_write,
     input wire [15:0] req_addr,
@@ -81,7 +84,7 @@ module rscp_payload_rules (
     always @(posedge clk) begin
         #0.001;
         if ({req_write, req_addr, req_wdata, req_size_ok} !== payload_before)
-            assert (req === 1'b1 && req_before === 1'b0)
+            assert ((req === 1'b1 && req_before === 1'b0) || rst_n === 1'b0)
                 else $error("held payload changed with req %b before and %b after", req_before, req);
         payload_before = {req_write, req_addr, req_wdata, req_size_ok};
         req_before     = req;
@@ -141,6 +144,7 @@ bind rscp_order rscp_order_rules order_rules (
 
 bind rscp_ahb_slave rscp_payload_rules payload_rules (
     .clk         (clk),
+    .rst_n       (ahb_hresetn),
     .req         (req),
     .req_write   (req_write),
     .req_addr    (req_addr),

@@ -138,27 +138,32 @@ proc build_buffer_tree {net cells fanout prefix} {
     return [list $level [expr {[llength $built] / 2}]]
 }
 
-# The reset leaves the synchronizer through the test-mode bypass cell
-set stage [find_inst ${reset_sync_stage}*]
-set reset_net ""
-foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
-        set reset_net [[output_iterm $inst] getNet]
+# Each reset leaves the synchronizer through its test-mode bypass cell:
+# the core reset behind the last stage and the port registers' reset
+# behind the second.
+foreach {stage_name prefix} $reset_sync_trees {
+    set stage [find_inst ${stage_name}*]
+    set reset_net ""
+    foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+            set reset_net [[output_iterm $inst] getNet]
+        }
     }
-}
-if {$reset_net eq ""} {
-    puts stderr "Error: no reset net behind [$stage getName]"
-    exit 1
-}
+    if {$reset_net eq ""} {
+        puts stderr "Error: no reset net behind [$stage getName]"
+        exit 1
+    }
 
-set chain [buffers_behind $reset_net]
-if {[llength $chain]} {
-    remove_buffers [lmap inst $chain {$inst getName}]
+    set chain [buffers_behind $reset_net]
+    if {[llength $chain]} {
+        remove_buffers [lmap inst $chain {$inst getName}]
+    }
+    set loads [expr {[llength [$reset_net getITerms]] - 1}]
+    lassign [build_buffer_tree $reset_net $reset_tree_cells $reset_tree_fanout $prefix] levels buffers
+    puts [format "%s: %d buffers removed, %d buffers in %d levels for %d loads" \
+        [string map {_ " "} $prefix] [llength $chain] $buffers $levels $loads]
 }
-set loads [expr {[llength [$reset_net getITerms]] - 1}]
-lassign [build_buffer_tree $reset_net $reset_tree_cells $reset_tree_fanout reset_tree] levels buffers
-puts [format "reset tree: %d buffers removed, %d buffers in %d levels for %d loads" [llength $chain] $buffers $levels $loads]
 
 # ------------------------------------------------------------------
 # Scan enable tree

@@ -212,9 +212,9 @@ set sram_wire_delay        0.0003
 set sram_tap_rounds        4
 set sram_tap_tolerance     0.05
 
-# Synchronized core reset, rebuilt as a balanced buffer tree with leaf
-# and upper-level cells
-set reset_sync_stage       u_reset_sync.stage2
+# Both synchronized resets, the core's and the port registers', rebuilt
+# as balanced buffer trees with leaf and upper-level cells
+set reset_sync_trees       {u_reset_sync.stage4 reset_tree u_reset_sync.stage2 reset_tree_port}
 set reset_tree_cells       {sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_fanout      8
 

@@ -44,12 +44,14 @@ module rscp #(
     // Core reset
     // ------------------------------------------------------------------
     wire rst_n;
+    wire rst_port_n;
 
     rscp_reset_sync u_reset_sync (
-        .clk       (clk_core),
-        .rst_n_in  (rst_core_n),
-        .test_mode (test_mode),
-        .rst_n_out (rst_n)
+        .clk        (clk_core),
+        .rst_n_in   (rst_core_n),
+        .test_mode  (test_mode),
+        .rst_n_out  (rst_n),
+        .rst_port_n (rst_port_n)
     );
 
     // ------------------------------------------------------------------
@@ -149,6 +151,7 @@ module rscp #(
     rscp_regs u_regs (
         .clk         (clk_core),
         .rst_n       (rst_n),
+        .rst_port_n  (rst_port_n),
         .scan_en     (scan_en),
         .bus_valid   (bus_valid),
         .bus_write   (bus_write),
@@ -353,6 +356,7 @@ module rscp #(
     ) u_result (
         .clk             (clk_core),
         .rst_n           (rst_n),
+        .rst_port_n      (rst_port_n),
         .scan_en         (scan_en),
         .set_begin       (set_begin),
         .set_id          (set_id),

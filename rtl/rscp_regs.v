@@ -4,6 +4,7 @@
 module rscp_regs (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         rst_port_n,
     input  wire         scan_en,
 
     input  wire         bus_valid,
@@ -167,8 +168,9 @@ module rscp_regs (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // irq is low at once during a core reset
+    always @(posedge clk or negedge rst_port_n) begin
+        if (!rst_port_n) begin
             irq <= 1'b0;
         end else begin
             irq <= (status_cap_done      & mask_cap_done)

@@ -5,11 +5,14 @@ module rscp_reset_sync (
     input  wire clk,
     input  wire rst_n_in,
     input  wire test_mode,
-    output wire rst_n_out
+    output wire rst_n_out,
+    output wire rst_port_n
 );
 
     reg stage1;
     reg stage2;
+    reg stage3;
+    reg stage4;
 
     // asynchronous assert, synchronous release
     always @(posedge clk or negedge rst_n_in) begin
@@ -22,8 +25,17 @@ module rscp_reset_sync (
         end
     end
 
-    // In test mode the pin drives the reset net directly, so the tester
+    // The core reset also asserts in step with clk, two flops behind
+    // stage2, so that no SRAM input moves between clock edges when the
+    // reset arrives. stage2 catches a pulse of any width first.
+    always @(posedge clk) begin
+        stage3 <= stage2;
+        stage4 <= stage3;
+    end
+
+    // In test mode the pin drives both reset nets directly, so the tester
     // controls reset during shift and capture.
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    assign rst_n_out  = test_mode ? rst_n_in : stage4;
+    assign rst_port_n = test_mode ? rst_n_in : stage2;
 
 endmodule

@@ -6,6 +6,7 @@ module rscp_result #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               rst_port_n,
     input  wire               scan_en,
 
     input  wire               set_begin,
@@ -169,8 +170,9 @@ module rscp_result #(
 
     wire advance = res_ready | ~res_valid;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The port registers leave the port at once during a core reset.
+    always @(posedge clk or negedge rst_port_n) begin
+        if (!rst_port_n) begin
             res_valid  <= 1'b0;
             res_data   <= 32'd0;
             res_last   <= 1'b0;

@@ -210,27 +210,44 @@ proc repeaters_behind {net parity} {
     return $found
 }
 
-# The reset leaves the synchronizer through the test-mode bypass cell.
-# Its stage also starts a scan chain, whose repair buffer is passed over.
-set stage [find_inst ${reset_sync_stage}*]
-set reset_net ""
-foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] findMTerm CLK] eq "NULL" && ![is_buffer $inst buf|inv]} {
-        set reset_net [[output_iterm $inst] getNet]
+# Each reset leaves the synchronizer through its test-mode bypass cell:
+# the core reset behind the last stage and the port registers' reset
+# behind the second. A repair buffer between a stage and its bypass cell
+# is passed over.
+foreach {stage_name prefix} $reset_sync_trees {
+    set stage [find_inst ${stage_name}*]
+    set reset_net ""
+    set nets [list [[$stage findITerm Q] getNet]]
+    while {$reset_net eq "" && [llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+                    continue
+                }
+                if {[is_buffer $inst buf]} {
+                    lappend next [[output_iterm $inst] getNet]
+                } elseif {![is_buffer $inst inv]} {
+                    set reset_net [[output_iterm $inst] getNet]
+                }
+            }
+        }
+        set nets $next
     }
+    if {$reset_net eq ""} {
+        puts stderr "Error: no reset net behind [$stage getName]"
+        exit 1
+    }
+    set chain [buffers_behind $reset_net]
+    if {[llength $chain]} {
+        remove_buffers [lmap inst $chain {$inst getName}]
+    }
+    set loads [expr {[llength [$reset_net getITerms]] - 1}]
+    lassign [build_buffer_tree $reset_net $reset_tree_cells $reset_tree_fanout $prefix] levels buffers
+    puts [format "%s: %d buffers removed, %d buffers in %d levels for %d loads" \
+        [string map {_ " "} $prefix] [llength $chain] $buffers $levels $loads]
 }
-if {$reset_net eq ""} {
-    puts stderr "Error: no reset net behind [$stage getName]"
-    exit 1
-}
-set chain [buffers_behind $reset_net]
-if {[llength $chain]} {
-    remove_buffers [lmap inst $chain {$inst getName}]
-}
-set loads [expr {[llength [$reset_net getITerms]] - 1}]
-lassign [build_buffer_tree $reset_net $reset_tree_cells $reset_tree_fanout reset_tree] levels buffers
-puts [format "reset tree: %d buffers removed, %d buffers in %d levels for %d loads" [llength $chain] $buffers $levels $loads]
 
 # Every clock gate of L4 exists in the RTL, so the scan-enable tree takes
 # all of their test-enable pins here, within its fanout.

@@ -446,8 +446,12 @@ could otherwise still be low and later complete a new transfer.
 ``rst_core_n`` resets the core and leaves the slave running. Every register
 returns to its default, a running set is aborted, the capture is disarmed
 and stopped, and words not yet transferred are dropped. ``res_valid`` and
-``irq`` are low during the reset. The window and spectra SRAMs keep their
-contents.
+``irq`` go low as soon as ``rst_core_n`` falls and stay low during the
+reset. The rest of the core is reset in step with ``clk_core``, at the
+second or third edge after ``rst_core_n`` falls, and runs on until then.
+The window and spectra SRAMs keep their contents. A write that reaches an
+SRAM before that edge is completed with its own address and data, and no
+other word changes.
 
 The core-ready flag is low during the reset and until the core's bridge is
 ready again. While the slave reads it low, it drops any pending request and

@@ -616,10 +616,18 @@ macro inputs, whose paths are one flop deep.
 7.2 Resets
 ----------
 
-``rst_core_n`` is asserted asynchronously and released through
-``rscp_reset_sync``, two flops on ``clk_core``, whose output ``rst_n``
-resets the core. In ``test_mode`` the synchronizer is bypassed, so the pin
-drives the reset net directly and the tester holds it inactive during shift.
+``rst_core_n`` is asserted asynchronously and taken by ``rscp_reset_sync``
+on ``clk_core``. Its first two flops are cleared by the pin at once and
+released on a clock edge, so they catch a pulse of any width. Their output
+``rst_port_n`` resets the result port's output registers and ``irq``, which
+therefore leave the ports at once. Two flops without reset follow, and
+their output ``rst_n`` resets the rest of the core in step with the clock,
+at the second or third ``clk_core`` edge after ``rst_core_n`` falls and
+the fourth or fifth after it rises. No input of an SRAM macro therefore
+moves between clock edges when the reset arrives, and a write that a macro
+takes at an edge is completed with its own address and data. In
+``test_mode`` the synchronizer is bypassed, so the pin drives both reset
+nets directly and the tester holds it inactive during shift.
 
 ``ahb_hresetn`` is the AHB HRESETn. The bus already releases it in step with
 ``clk_fabric``, so it drives the slave's flops directly and is timed as a

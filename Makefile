@@ -25,6 +25,8 @@ include flow/f1_records.mk
 include flow/f1_views.mk
 include flow/f1_spend.mk
 include flow/f1_tree.mk
+include bench/ahb_reset.mk
+include bench/sram_edges.mk
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -34,7 +36,8 @@ include flow/f1_tree.mk
 test: release-sources model-test bench-signoff a1-bench xcheck place check scan-flush eq-place early \
       b0-bench b0-xcheck b0-gate-open b0-test \
       l4-bench-ci l4-xcheck l4-gate-open l4-test \
-      f1-bench-ci f1-xcheck f1-gate-open f1-test
+      f1-bench-ci f1-xcheck f1-gate-open f1-test \
+      sram-edges-revisions ahb-reset-edge ahb-reset-edge-revisions
 
 model-test:
 	python3 -m pytest -q model

@@ -189,6 +189,7 @@ module sram_edges_tb #(
 
     int errors = 0;
     int resets = 0;
+    realtime release_time = 0.0;
 
     task automatic fail(input string message);
         errors++;
@@ -221,6 +222,8 @@ module sram_edges_tb #(
         end while (status != STATUS_OKAY);
         if (data !== ID_VALUE)
             fail($sformatf("%s: ID reads %08h", what, data));
+        note($sformatf("%s: first OKAY read ended %0.1f ns after rst_core_n rose", what,
+                       $realtime - release_time));
     endtask
 
     task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
@@ -365,6 +368,7 @@ module sram_edges_tb #(
         repeat (5) @(posedge clk_core);
         #(3.1);
         rst_core_n = 1'b1;
+        release_time = $realtime;
     endtask
 
     // Every word of every macro unchanged, but for the window words that
@@ -576,6 +580,7 @@ module sram_edges_tb #(
         repeat (6) @(posedge clk_fabric);
         #(3.3);
         rst_core_n = 1'b1;
+        release_time = $realtime;
         @(posedge clk_fabric);
         #(0.5);
         ahb_hresetn = 1'b1;

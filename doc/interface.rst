@@ -95,7 +95,8 @@ only when chip ``MID_OFFSET`` arrives. If it is set then, ``ARMED`` clears,
 chip of the later window is written, ``CAPTURING`` clears and ``CAP_DONE``
 sets. Software keeps ``MID_OFFSET`` <= ``DW_OFFSET`` and both offsets at or
 below 6144, and the hardware does not check these rules. Samples are
-ignored while the core is in reset.
+ignored while the core is in reset, which begins at the second or third
+``clk_core`` edge after ``rst_core_n`` falls (section 8.2).
 
 3. Result port
 ==============
@@ -466,12 +467,13 @@ After the reset the bridge waits 16 ``clk_core`` cycles and until it reads
 the request low before it raises core-ready, so a request answered with
 ERROR is never performed later. The 16 cycles cover a request that the
 slave raised on a stale core-ready just after the reset and dropped again.
-Core-ready reaches the slave about 18 ``clk_core`` and 2 to 3
+Core-ready reaches the slave about 20 ``clk_core`` and 2 to 3
 ``clk_fabric`` cycles after ``rst_core_n`` rises. A transfer in the first
 cycle after the core reset ends gets ERROR, and transfers after core-ready
-is seen are performed normally. In the simulation of the control units the
-first read to end with OKAY ended at most 278 ns after ``rst_core_n`` rose
-(measured).
+is seen are performed normally. In the SRAM reset testbench (``make
+sram-edges`` at ``a56cf7f``), the first read to end with OKAY ended at most 278.2 ns
+after ``rst_core_n`` rose, over the 21 releases after which it read at
+once.
 
 8.3 Records under reset
 -----------------------

@@ -1,19 +1,19 @@
 name,figure,value
 rscp,bench_set_cycles,20660
 rscp,bench_set_total_cycles,29013
-rscp,cell_area_um2,1.16285e+06
+rscp,cell_area_um2,1.16481e+06
 rscp,core_area_um2,3.17134e+06
 rscp,die_area_um2,3.17134e+06
-rscp,excepted_endpoints,346
+rscp,excepted_endpoints,348
 rscp,exceptions,11
-rscp,hold_slack_ns,0.102353
+rscp,hold_slack_ns,0.105897
 rscp,max_delays_ns,99.1938
 rscp,period_ns,7.2338
-rscp,power_mw,44.3301
-rscp,setup_slack_ns,0.661609
-rscp,synth_cells,55886
-rscp,timed_endpoints,38826
-rscp,wire_length_um,3.99657e+06
+rscp,power_mw,43.7706
+rscp,setup_slack_ns,0.895485
+rscp,synth_cells,55978
+rscp,timed_endpoints,38825
+rscp,wire_length_um,3.96469e+06
 rscp_a1,bench_set_cycles,20660
 rscp_a1,bench_set_total_cycles,29013
 rscp_a1,cell_area_um2,1.16285e+06
@@ -46,19 +46,19 @@ rscp_b0,timed_endpoints,39024
 rscp_b0,wire_length_um,4.04209e+06
 rscp_f1,bench_set_cycles,20660
 rscp_f1,bench_set_total_cycles,29012
-rscp_f1,cell_area_um2,1.18725e+06
+rscp_f1,cell_area_um2,1.18053e+06
 rscp_f1,core_area_um2,3.17134e+06
 rscp_f1,die_area_um2,3.17134e+06
-rscp_f1,excepted_endpoints,346
+rscp_f1,excepted_endpoints,348
 rscp_f1,exceptions,11
-rscp_f1,hold_slack_ns,0.114587
+rscp_f1,hold_slack_ns,0.090948
 rscp_f1,max_delays_ns,98.0635
 rscp_f1,period_ns,6.1035
-rscp_f1,power_mw,33.648
-rscp_f1,setup_slack_ns,0.544367
-rscp_f1,synth_cells,56134
-rscp_f1,timed_endpoints,39010
-rscp_f1,wire_length_um,4.32215e+06
+rscp_f1,power_mw,33.0555
+rscp_f1,setup_slack_ns,0.329441
+rscp_f1,synth_cells,56055
+rscp_f1,timed_endpoints,39051
+rscp_f1,wire_length_um,4.30808e+06
 rscp_l4,bench_set_cycles,10348
 rscp_l4,bench_set_total_cycles,18701
 rscp_l4,cell_area_um2,1.53056e+06

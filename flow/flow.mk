@@ -38,7 +38,7 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha $(if $(3),$(FLOW_OUT)/$(3).odb)
 	@$(FLOW_ENV) $(PNR) flow/$(2).tcl > $(FLOW_OUT)/$(2).log 2>&1 || { tail -20 $(FLOW_OUT)/$(2).log; exit 1; }
 endef
 
-$(eval $(call flow_stage,1_floorplan,floorplan,,$(FLOW_NETLIST) $(FLOW_SDC_ALL)))
+$(eval $(call flow_stage,1_floorplan,floorplan_a0,,flow/floorplan.tcl flow/b0/pins_a0.tsv $(FLOW_NETLIST) $(FLOW_SDC_ALL)))
 $(eval $(call flow_stage,2_1_scan,scan_swap,1_floorplan))
 $(eval $(call flow_stage,2_2_pdn,pdn,2_1_scan))
 $(eval $(call flow_stage,3_1_global,place,2_2_pdn))

@@ -658,14 +658,19 @@ def main():
     first = plan.nearest("inv", source)
     chain.append(first)
     position, _ = place_on_path(points, along, first.center)
+    # Where no group lies within the corridor, a corridor twice as wide is
+    # searched before the plan fails.
     while along[-1] - position > HOP_UM:
         options = []
-        for group in groups.values():
-            if group.free("inv") - chain.count(group) <= 0:
-                continue
-            spot, off = place_on_path(points, along, group.center)
-            if off <= PATH_WIDTH_UM and position + HOP_UM / 3 < spot <= position + HOP_UM:
-                options.append((round(abs(position + HOP_UM - spot) + off, 3), group.name, spot))
+        for width in (PATH_WIDTH_UM, 2 * PATH_WIDTH_UM):
+            for group in groups.values():
+                if group.free("inv") - chain.count(group) <= 0:
+                    continue
+                spot, off = place_on_path(points, along, group.center)
+                if off <= width and position + HOP_UM / 3 < spot <= position + HOP_UM:
+                    options.append((round(abs(position + HOP_UM - spot) + off, 3), group.name, spot))
+            if options:
+                break
         if not options:
             fail(f"no spare inverter near the path {position:.0f} um from the energy unit")
         _, name, spot = min(options)
@@ -714,8 +719,19 @@ def main():
     index_mask = pick_copy(layout, found["index_int_mask"], group.center)
     plan.use(change, "a22oi", group, [("A1", index_status), ("A2", status_q), ("B1", index_mask), ("B2", mask_q),
                                       ("Y", "eco_read_bit_n")], "read select")
+    # Where every copy of the read-off term drives its fanout limit, a spare
+    # inverter makes it from a copy of its complement.
     group = plan.nearest("nor2", read_site)
-    read_off = pick_copy(layout, found["read_off"], group.center)
+    if any(load_count(layout, net) < MAX_FANOUT and layout.driver[net][0] != "PIN" for net in found["read_off"]):
+        read_off = pick_copy(layout, found["read_off"], group.center)
+    else:
+        read_on = sorted(net for net in by_value.get(~wanted["read_off"] & mask, []) if net in layout.driver)
+        if not read_on:
+            fail("no net of A0 carries the read-off term or its complement")
+        inverter = plan.nearest("inv", group.center)
+        plan.use(change, "inv", inverter, [("A", pick_copy(layout, read_on, inverter.center)), ("Y", "eco_read_off")],
+                 "read select")
+        read_off = "eco_read_off"
     plan.use(change, "nor2", group, [("A", "eco_read_bit_n"), ("B", read_off), ("Y", "eco_read_bit")], "read select")
     group = plan.nearest("nor2", read_site)
     plan.use(change, "nor2", group, [("A", read_data), ("B", "eco_read_bit"), ("Y", "eco_read_data_n")], "read data")

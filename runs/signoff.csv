@@ -61,16 +61,16 @@ rscp_f1,timed_endpoints,39051
 rscp_f1,wire_length_um,4.30808e+06
 rscp_l4,bench_set_cycles,10348
 rscp_l4,bench_set_total_cycles,18701
-rscp_l4,cell_area_um2,1.53056e+06
+rscp_l4,cell_area_um2,1.52839e+06
 rscp_l4,core_area_um2,4.2443e+06
 rscp_l4,die_area_um2,4.2443e+06
-rscp_l4,excepted_endpoints,346
+rscp_l4,excepted_endpoints,348
 rscp_l4,exceptions,11
-rscp_l4,hold_slack_ns,0.107315
+rscp_l4,hold_slack_ns,0.111585
 rscp_l4,max_delays_ns,99.1938
 rscp_l4,period_ns,7.2338
-rscp_l4,power_mw,32.6668
-rscp_l4,setup_slack_ns,0.676981
-rscp_l4,synth_cells,77138
-rscp_l4,timed_endpoints,47436
-rscp_l4,wire_length_um,5.53901e+06
+rscp_l4,power_mw,32.9073
+rscp_l4,setup_slack_ns,0.682541
+rscp_l4,synth_cells,77229
+rscp_l4,timed_endpoints,47435
+rscp_l4,wire_length_um,5.61582e+06

@@ -23,6 +23,7 @@ SOURCES_L4 = ["l4/*.patch", "l4/design_l4.json", "l4/l4.mk", "flow/l4/**", "flow
               "flow/l4_views.mk", "signoff/rscp_l4.toml", "signoff/rscp_l4.limits.toml"]
 SOURCES_F1 = ["f1/**", "flow/f1/**", "flow/f1.mk", "flow/f1_views.mk", "signoff/rscp_f1.toml",
               "signoff/rscp_f1.limits.toml", "constraints/f1/**"]
+SOURCES_BENCH = ["bench/**"]
 RELEASES = {
     "1.0": (SOURCES_1_0, ["a0", "a1"]),
     "1.2": (SOURCES_1_0 + SOURCES_B0, ["a0", "a1", "b0"]),
@@ -30,6 +31,7 @@ RELEASES = {
     "1.5": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4, ["a0", "a1", "b0", "l4"]),
     "1.6": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4 + SOURCES_F1, ["a0", "a1", "b0", "l4", "f1"]),
     "1.7": (SOURCES_1_0 + SOURCES_B0 + SOURCES_L4 + SOURCES_F1, ["a0", "a1", "b0", "l4", "f1"]),
+    "1.8": (SOURCES_1_0 + SOURCES_BENCH + SOURCES_B0 + SOURCES_L4 + SOURCES_F1, ["a0", "a1", "b0", "l4", "f1"]),
 }
 
 # The revisions that build from each released path. A1 patches A0's RTL,
@@ -44,6 +46,7 @@ SOURCE_REVISIONS = [
     ("rtl/**", ["a0", "a1", "b0", "l4", "f1"]),
     ("tb/**", ["a0", "a1", "b0", "l4", "f1"]),
     ("tests/cases/**", ["a0", "a1", "b0", "l4", "f1"]),
+    ("bench/**", ["a0", "a1", "b0", "l4", "f1"]),
     ("eco/*.patch", ["a1", "b0", "l4", "f1"]),
     ("eco/new/**", ["a1", "b0", "l4", "f1"]),
     ("b0/*.patch", ["b0", "l4", "f1"]),

@@ -4,7 +4,8 @@
 
 # The manifests that both checks compare with. A release's manifest joins
 # this list in the commit that adds the file.
-RELEASE_MANIFESTS ?= release/release_1.0.manifest release/release_1.2.manifest release/release_1.4.manifest release/release_1.5.manifest release/release_1.6.manifest release/release_1.7.manifest
+RELEASE_MANIFESTS ?= release/release_1.0.manifest release/release_1.2.manifest release/release_1.4.manifest release/release_1.5.manifest release/release_1.6.manifest release/release_1.7.manifest \
+                     release/release_1.8.manifest
 RELEASE_ROOT      ?= .
 
 # Revisions that a later release replaces, as MANIFEST:REVISION:REPLACING.
@@ -12,8 +13,31 @@ RELEASE_ROOT      ?= .
 # release-history compares its files with the manifest's commit instead.
 # L4 of release 1.4: a new layout changes L4's sources and GDS after 1.4.
 # F1 of release 1.6: F1's second layout changes F1's sources and GDS after 1.6.
+# Every revision of releases 1.0 to 1.7 that release 1.8 replaces: the core
+# reset in step with clk_core changes the RTL and every layout after 1.7.
 RELEASE_REPLACED ?= release/release_1.4.manifest:l4:release/release_1.5.manifest \
-                    release/release_1.6.manifest:f1:release/release_1.7.manifest
+                    release/release_1.6.manifest:f1:release/release_1.7.manifest \
+                    release/release_1.0.manifest:a0:release/release_1.8.manifest \
+                    release/release_1.0.manifest:a1:release/release_1.8.manifest \
+                    release/release_1.2.manifest:a0:release/release_1.8.manifest \
+                    release/release_1.2.manifest:a1:release/release_1.8.manifest \
+                    release/release_1.2.manifest:b0:release/release_1.8.manifest \
+                    release/release_1.4.manifest:a0:release/release_1.8.manifest \
+                    release/release_1.4.manifest:a1:release/release_1.8.manifest \
+                    release/release_1.4.manifest:b0:release/release_1.8.manifest \
+                    release/release_1.5.manifest:a0:release/release_1.8.manifest \
+                    release/release_1.5.manifest:a1:release/release_1.8.manifest \
+                    release/release_1.5.manifest:b0:release/release_1.8.manifest \
+                    release/release_1.5.manifest:l4:release/release_1.8.manifest \
+                    release/release_1.6.manifest:a0:release/release_1.8.manifest \
+                    release/release_1.6.manifest:a1:release/release_1.8.manifest \
+                    release/release_1.6.manifest:b0:release/release_1.8.manifest \
+                    release/release_1.6.manifest:l4:release/release_1.8.manifest \
+                    release/release_1.7.manifest:a0:release/release_1.8.manifest \
+                    release/release_1.7.manifest:a1:release/release_1.8.manifest \
+                    release/release_1.7.manifest:b0:release/release_1.8.manifest \
+                    release/release_1.7.manifest:l4:release/release_1.8.manifest \
+                    release/release_1.7.manifest:f1:release/release_1.8.manifest
 
 # The released sources in the working tree, file by file, against each
 # manifest. Every manifest is compared even when one fails.
@@ -32,7 +56,8 @@ release-history:
 
 # The rebuilt layouts. The GDS is compared without its write dates, the
 # DEF as it stands. Each manifest compares the revisions of its release
-# (1.0: A0 and A1, 1.2: and B0, 1.4: and L4, 1.6: and F1, 1.7: F1 anew) that are not
+# (1.0: A0 and A1, 1.2: and B0, 1.4: and L4, 1.6: and F1, 1.7: F1 anew,
+# 1.8: all five anew) that are not
 # replaced, and fails when one is missing. A folder is read only for a
 # manifest that holds its revision. The history check runs after it, even
 # when it fails, because make signoff calls this target alone for the

@@ -46,7 +46,7 @@ $(eval $(call flow_stage,3_2_spares,spares,3_1_global))
 $(eval $(call flow_stage,3_3_scan,scan_stitch,3_2_spares))
 $(eval $(call flow_stage,3_place,legalize,3_3_scan))
 $(eval $(call flow_stage,4_groute,groute,3_place))
-$(eval $(call flow_stage,5_1_cts,cts,3_place,$(FLOW_HOOKS)))
+$(eval $(call flow_stage,5_1_cts,cts_a0,3_place,flow/cts.tcl flow/b0/cts.tcl $(FLOW_HOOKS)))
 $(eval $(call flow_stage,5_cts,repair,5_1_cts,$(FLOW_HOOKS)))
 $(eval $(call flow_stage,6_1_groute,route_global,5_cts,$(FLOW_HOOKS)))
 $(eval $(call flow_stage,6_route,route,6_1_groute,$(FLOW_HOOKS)))
@@ -186,7 +186,7 @@ groute: $(FLOW_OUT)/4_groute.odb
 	@grep -h -A6 "^region .*overflow" $(FLOW_OUT)/groute.log
 
 cts: $(FLOW_OUT)/5_cts.odb
-	@grep -h "^port buffers\|^reset tree\|^clock .*latency" $(FLOW_OUT)/cts.log
+	@grep -h "^port buffers\|^reset tree\|^clock .*latency" $(FLOW_OUT)/cts_a0.log
 	@grep -h -m1 "^stage" $(FLOW_OUT)/repair.log
 	@grep -h "^tree \|^legal " $(FLOW_OUT)/repair.log
 	@grep -h -A6 "^utilization" $(FLOW_OUT)/repair.log

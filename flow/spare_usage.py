@@ -593,7 +593,9 @@ def main():
     if len(carries) != 4:
         fail(f"expected four rounding-carry NOR2 cells, found {len(carries)}")
 
-    reset_reference, _ = root_of(layout, functions, layout.pins[irq_flop]["RESET_B"])
+    # The new flags are status bits, so their flops take the status
+    # registers' reset, the core reset, and not irq's port reset.
+    reset_reference, _ = root_of(layout, functions, layout.pins[register("u_regs.status_cap_done")]["RESET_B"])
     groups = read_groups(layout, functions, arguments.groups, reset_reference)
     plan = Plan(layout, groups)
     reach = []

@@ -31,19 +31,19 @@ rscp_a1,timed_endpoints,38830
 rscp_a1,wire_length_um,3.99982e+06
 rscp_b0,bench_set_cycles,20660
 rscp_b0,bench_set_total_cycles,29013
-rscp_b0,cell_area_um2,1.14278e+06
+rscp_b0,cell_area_um2,1.1443e+06
 rscp_b0,core_area_um2,3.17134e+06
 rscp_b0,die_area_um2,3.17134e+06
-rscp_b0,excepted_endpoints,346
+rscp_b0,excepted_endpoints,348
 rscp_b0,exceptions,11
-rscp_b0,hold_slack_ns,0.095394
+rscp_b0,hold_slack_ns,0.099793
 rscp_b0,max_delays_ns,99.1938
 rscp_b0,period_ns,7.2338
-rscp_b0,power_mw,28.7866
-rscp_b0,setup_slack_ns,0.853835
-rscp_b0,synth_cells,54979
-rscp_b0,timed_endpoints,39024
-rscp_b0,wire_length_um,4.04209e+06
+rscp_b0,power_mw,29.2722
+rscp_b0,setup_slack_ns,0.801936
+rscp_b0,synth_cells,55131
+rscp_b0,timed_endpoints,39035
+rscp_b0,wire_length_um,4.14619e+06
 rscp_f1,bench_set_cycles,20660
 rscp_f1,bench_set_total_cycles,29012
 rscp_f1,cell_area_um2,1.18053e+06

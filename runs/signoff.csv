@@ -1,34 +1,34 @@
 name,figure,value
 rscp,bench_set_cycles,20660
 rscp,bench_set_total_cycles,29013
-rscp,cell_area_um2,1.16481e+06
+rscp,cell_area_um2,1.15241e+06
 rscp,core_area_um2,3.17134e+06
 rscp,die_area_um2,3.17134e+06
 rscp,excepted_endpoints,348
 rscp,exceptions,11
-rscp,hold_slack_ns,0.105897
+rscp,hold_slack_ns,0.101072
 rscp,max_delays_ns,99.1938
 rscp,period_ns,7.2338
-rscp,power_mw,43.7706
-rscp,setup_slack_ns,0.895485
+rscp,power_mw,44.7256
+rscp,setup_slack_ns,0.949297
 rscp,synth_cells,55978
-rscp,timed_endpoints,38825
-rscp,wire_length_um,3.96469e+06
+rscp,timed_endpoints,38819
+rscp,wire_length_um,4.0327e+06
 rscp_a1,bench_set_cycles,20660
 rscp_a1,bench_set_total_cycles,29013
-rscp_a1,cell_area_um2,1.16285e+06
+rscp_a1,cell_area_um2,1.15241e+06
 rscp_a1,core_area_um2,3.17134e+06
 rscp_a1,die_area_um2,3.17134e+06
-rscp_a1,excepted_endpoints,346
+rscp_a1,excepted_endpoints,348
 rscp_a1,exceptions,11
-rscp_a1,hold_slack_ns,0.102466
+rscp_a1,hold_slack_ns,0.101035
 rscp_a1,max_delays_ns,99.1938
 rscp_a1,period_ns,7.2338
-rscp_a1,power_mw,44.3307
-rscp_a1,setup_slack_ns,0.346372
-rscp_a1,synth_cells,55873
-rscp_a1,timed_endpoints,38830
-rscp_a1,wire_length_um,3.99982e+06
+rscp_a1,power_mw,44.7263
+rscp_a1,setup_slack_ns,0.636971
+rscp_a1,synth_cells,56050
+rscp_a1,timed_endpoints,38823
+rscp_a1,wire_length_um,4.03735e+06
 rscp_b0,bench_set_cycles,20660
 rscp_b0,bench_set_total_cycles,29013
 rscp_b0,cell_area_um2,1.1443e+06

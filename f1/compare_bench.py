@@ -24,7 +24,8 @@ CLOCKS = re.compile(r"^(\S+: clk_core )[0-9.]+( ns, clk_fabric .*)$")
 # F1's faster core answers sooner, so the lines that count them in fabric
 # cycles, ns or ended transfers are compared without their numbers
 HOST_TIMING = re.compile(r"ERROR responses before the core was ready|first write held \d+ cycles"
-                         r"|one write takes [0-9.]+ ns|(bus|core) resets over (writes|reads): ")
+                         r"|one write takes [0-9.]+ ns|(bus|core) resets over (writes|reads): "
+                         r"|spectra writes ended ERROR after the core had made them")
 NUMBER = re.compile(r"\d+(\.\d+)?")
 
 

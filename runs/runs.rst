@@ -106,6 +106,14 @@ F1 second power       a8ae1c6    power table     n/a     n/a     n/a    n/a     
 F1 second views       3abd743    views           +0.584  0       0.090  n/a       n/a      1.187        f1_views.rst
 F1 second tree spend  a8ae1c6    tree spend      n/a     n/a     n/a    n/a       n/a      1.187        f1_tree_spend.rst
 F1 second spend       3abd743    spend tables    n/a     n/a     n/a    n/a       n/a      1.187        f1_layout.rst
+F1 reset port chain   48ec020    global route    +0.268  0       n/a    31        n/a      n/a          reset_mend.rst
+A0 reset, pins moved  48ec020    sign-off        +0.895  0       0.106  0         0        1.165        reset_mend.rst
+A0 release 1.0 pins   43491b1    sign-off FAIL   +0.895  0       0.097  1         0        1.152        reset_mend.rst
+A0 release 1.8        44745ce    sign-off        +0.949  0       0.101  1         0        1.152        reset_mend.rst
+A1 release 1.8        44745ce    sign-off        +0.637  0       0.101  n/a       0        1.152        reset_mend.rst
+B0 release 1.8        6384aa1    sign-off        +0.802  0       0.100  9         0        1.144        reset_mend.rst
+L4 release 1.8        a866854    sign-off        +0.683  0       0.112  2         0        1.528        reset_mend.rst
+F1 release 1.8        43a519c    sign-off        +0.329  0       0.091  15        0        1.181        reset_mend.rst
 ====================  =========  ==============  ======  ======  =====  ========  =======  ===========  ===========================
 
 DRC here is the router's marker count. The kit's DRC deck and LVS pass in

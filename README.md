@@ -34,15 +34,15 @@ B0: the same function, outline, pins, supply straps, keep-out and monitor
 window, closed with `clk_core` at 163.84 MHz (6.1035 ns, 128 times the
 chip rate), so that every set finishes in 84% of B0's time.
 
-All five give **SIGNOFF PASS**: A0 on the layout of commit `b30e252`, A1
-on the ECO of that layout at commit `f9431bf`, B0 on its own layout at
-commit `9c39800`, L4 on its own layout at commit `afca03a`, and F1 on its
-second layout at commit `3abd743` (29 checks, [runs/signoff_f1.txt](runs/signoff_f1.txt)); F1's
-first layout, that of release 1.6, signed off at `a7b23b1`.
-The RTL of A0 is frozen at
-commit `b815799`, A1's RTL is that RTL with the patches in `eco/`, B0's is
-A1's with the patches in `b0/`, L4's is B0's with the patches in
-`l4/`, and F1's is B0's with the patch in `f1/`.
+All five give **SIGNOFF PASS** on the layouts of release 1.8, in which
+the core reset asserts in step with `clk_core` (section "Core reset"
+below): A0 and A1 at commit `44745ce`, B0 at `6384aa1`, L4 at `a866854`
+and F1 at `43a519c` (excerpts in `runs/signoff_*.txt`). The RTL of A0 is
+that of commit `b815799` with the core reset of commit `48ec020`; A1's
+RTL is A0's with the patches in `eco/`, B0's is A1's with the patches in
+`b0/`, L4's is B0's with the patches in `l4/`, and F1's is B0's with the
+patch in `f1/`. A0 is laid out anew with release 1.0's pins, and A1 is
+again a metal-only ECO of A0's routed database.
 
 The releases are listed in the following table. Each clean `make signoff`
 ran in a fresh clone with an empty build folder and an empty HOME, and
@@ -59,132 +59,156 @@ bars it keeps.
 | 1.5 | `13d3710`, [release/release_1.5.manifest](release/release_1.5.manifest) written at `99f17a2`, whose sources `13d3710` holds unchanged | A0, A1, B0 as before, L4 `afca03a` (clock tree built from the pin) | 3,249 s, nothing beside the clone; SIGNOFF PASS for all four with their recorded figures, every own and view check passed with every L4 clock target met, A0, A1 and B0 equal to every release that holds them and L4 to release 1.5's manifest | L4 PASS (29 checks, 890 s); A0, A1 and B0 keep release 1.3's | [runs/release.rst](runs/release.rst) sections 13 and 14 |
 | 1.6 | `024fec8`, [release/release_1.6.manifest](release/release_1.6.manifest) written at `a7b23b1`, whose sources `024fec8` holds unchanged | A0, A1, B0, L4 as before, F1 `a7b23b1` | 3,779 s, nothing beside the clone; SIGNOFF PASS for all five with their recorded figures, every own and view check passed (F1's misses only as listed in `signoff/pending`), A0, A1, B0 and L4 equal to every release that holds them and F1 to release 1.6's manifest | F1 PASS (29 checks, 540 s); A0, A1, B0 and L4 keep their releases' | [runs/release.rst](runs/release.rst) sections 15 and 16 |
 | 1.7 | `4c7dc0b`, [release/release_1.7.manifest](release/release_1.7.manifest) written at `0f2b390`, whose sources `4c7dc0b` holds unchanged | A0, A1, B0, L4 as before, F1's second layout (flow `9dfb5b7`, sign-off `3abd743`), which replaces release 1.6's | 5,044 s, nothing beside the clone; SIGNOFF PASS for all five with their recorded figures, every own and view check passed (F1's misses only as listed in `signoff/pending`), A0, A1, B0 and L4 equal to every release that holds them, F1 to release 1.7's manifest, and release 1.6's F1 files equal at `a7b23b1` | F1 PASS (29 checks, 694 s); A0, A1, B0 and L4 keep their releases' | [runs/release.rst](runs/release.rst) sections 17 and 18, [runs/release_checks.rst](runs/release_checks.rst) section 14 |
+| 1.8 | `86b0fb9`, [release/release_1.8.manifest](release/release_1.8.manifest) written at `dab6f15` | all five laid out anew with the core reset in step with `clk_core`: A0 and A1 `44745ce`, B0 `6384aa1`, L4 `a866854`, F1 `43a519c` | see [runs/release.rst](runs/release.rst) section 19 | not run | [runs/reset_mend.rst](runs/reset_mend.rst), [runs/release_checks.rst](runs/release_checks.rst) section 15 |
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it ran on. "Sign-off
-A0" is `signoff run signoff/rscp.toml --record` on commit `b30e252`,
-"sign-off A1" is `signoff run signoff/rscp_a1.toml --record` on commit
-`f9431bf`, "sign-off B0" is `signoff run signoff/rscp_b0.toml --record` on
-commit `9c39800`, whose figures B0's sign-off run in the clean `make
-signoff` of release 1.2 (commit `5d56193`) gave again, and "sign-off L4"
-is `signoff run signoff/rscp_l4.toml --record` on commit `afca03a`
-(excerpts in [runs/signoff_a0.txt](runs/signoff_a0.txt),
+Each figure names the run that made it and the commit it ran on, all on
+the layouts of release 1.8. "Sign-off A0" is `signoff run
+signoff/rscp.toml --record` on commit `44745ce`, "sign-off A1" is
+`signoff run signoff/rscp_a1.toml --record` on `44745ce`, "sign-off B0"
+is `signoff run signoff/rscp_b0.toml --record` on `6384aa1`, and
+"sign-off L4" is `signoff run signoff/rscp_l4.toml --record` on
+`a866854` (excerpts in [runs/signoff_a0.txt](runs/signoff_a0.txt),
 [runs/signoff_a1.txt](runs/signoff_a1.txt),
 [runs/signoff_b0.txt](runs/signoff_b0.txt) and
-[runs/signoff_l4.txt](runs/signoff_l4.txt)). Slack is given at the slow,
-typical and fast corners in that order, and TNS is 0 in every mode and
-corner of every build. A0, A1 and B0 share the limits of
+[runs/signoff_l4.txt](runs/signoff_l4.txt)). The own checks ran on the
+same layouts (`make signoff-own`, `a1-signoff-own`, `b0-signoff-own`,
+`l4-signoff-own` and the views, at `44745ce` for A0 and A1 and `48ec020`
+for B0 and L4, whose layouts did not change after it). Slack is given at
+the slow, typical and fast corners in that order, and TNS is 0 in every
+mode and corner of every build. A0, A1 and B0 share the limits of
 `signoff/rscp.limits.toml` and `rscp_b0.limits.toml`; L4's are
-`signoff/rscp_l4.limits.toml`.
+`signoff/rscp_l4.limits.toml`. The figures of release 1.7's layouts
+stand beside these in [runs/reset_mend.rst](runs/reset_mend.rst).
 
-| Target | Specification | A0 | A1 | B0 | L4 | Run, commit |
+| Target | Specification | A0 | A1 | B0 | L4 | Run |
 |---|---|---|---|---|---|---|
-| Layout | | [runs/rscp_a0.png](runs/rscp_a0.png) | A0's | [runs/rscp_b0.png](runs/rscp_b0.png) | picture above | `make floorplan-picture`, `make l4-picture` |
-| Power on the workload, typical | B0 and L4 at most 36.0 mW | 44.3 mW (clock 13.2 mW) | 44.3 mW | **28.8 mW** (clock 7.5 mW) | **32.7 mW** (clock 11.8 mW) | sign-off A0, A1, B0, L4; by class and unit in [runs/power_b0.rst](runs/power_b0.rst), [runs/power_l4.rst](runs/power_l4.rst), [runs/power_l4_clock.rst](runs/power_l4_clock.rst) |
-| Setup, func | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty; B0 and L4 keep 0.5 ns for a metal-only change | +0.662 / +1.732 / +2.193 ns | +0.346 / +1.732 / +2.193 ns | +0.854 / +1.839 / +2.256 ns | +0.677 / +1.786 / +2.203 ns | sign-off A0, A1, B0, L4 |
-| Setup, shift | +0 | +27.669 / +28.498 / +28.959 ns | same as A0 | +27.374 / +28.360 / +28.916 ns | +27.475 / +28.387 / +28.896 ns | sign-off A0, A1, B0, L4 |
-| Hold, func and shift | +0, 0.05 ns uncertainty | +0.246 / +0.175 / +0.102 ns | +0.246 / +0.175 / +0.102 ns | +0.326 / +0.198 / +0.095 ns | +0.291 / +0.191 / +0.107 ns | sign-off A0, A1, B0, L4 |
-| `clk_core` insertion and skew, slow | B0 within A0's; L4 at most 2.0 ns and 0.20 ns over register clock pins | 1.788 ns, 0.183 ns | same as A0 | 1.856 ns (**over A0's**), 0.177 ns | 1.755 ns mean, 0.192 ns (sign-off's mean arrival 1.867 ns); SRAM leads 0.741 to 0.920 ns | sign-off A0, B0 ([runs/b0_layout.rst](runs/b0_layout.rst)); `make l4-clock`, afca03a ([runs/l4_clock.rst](runs/l4_clock.rst)) |
-| Result and interrupt flops, slow | L4 at most A0's 1.788 ns | (reference) | | | 1.717 to 1.767 ns, no hold cell on their 34 paths | `make l4-clock`, `make l4-port-paths`, afca03a |
-| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 | A0's placement | 0.00 ns, TNS 0 | 0.00 ns, TNS 0 | `make place`, c62a75c; `make b0-place`, 9c39800; `make l4-place`, afca03a |
-| Die area | A0 to B0 at most 3,171,400 um2; L4 at most 4,250,000 um2 | 2,056.32 x 1,542.24 um, 3,171,340 um2 | same outline (frozen) | A0's outline | 2,378.88 x 1,784.16 um, 4,244,303 um2 | sign-off A0, A1, B0, L4 |
-| Utilization | 53% within one point | 52.9% routed | 52.9% | 52.0% (1,142,784 um2) | 53.1% (1,530,563 um2) | `make signoff-own`, c62a75c; `make a1-signoff-own`, 722606a; `make b0-check-final`, 9c39800; `make l4-check-final`, afca03a |
-| Region utilization | within 60% | 58.7% at most | 58.7% at most | 57.7% at most | 59.5% at most | same |
-| Drop-in for A0 | B0: outline, every pin and supply pin equal to A0's | (reference) | (frozen) | equal (247 pins, 140 supply shapes) | not a drop-in (own outline; every pin on its A0 name, side and layer; `clk_core` in row N1's east gap at x 1,632.0 um) | `make b0-check`, `make views-b0`, 9c39800; `make l4-check`, afca03a |
-| Monitor window | B0 and L4: at least 20 x 20 um free of Metal4, Metal5, TopMetal1 | none (known limit) | none | 28.8 x 28.8 um at x 705.6, y 756.0 um, no shape in the GDS, open in the abstract | 28.8 x 28.8 um at x 792.0, y 878.4 um, no shape in the GDS, open in the abstract | `make b0-check-routed`, `make views-b0`, 9c39800; `make l4-check-routed`, `make views-l4`, afca03a |
-| Estimation of one set | at most 26,000 cycles | 20,660 (workload) | 20,660 | 20,660, every run equal to A1's | **10,348**, every run's records equal to A1's | sign-off A0, A1, B0, L4 (bench); `make b0-compare`, `make l4-compare` |
-| Estimation, every cell reloading its slice | at most 26,000 cycles | 36,268 spread, 36,256 worst (**missed**, as derived for over two reloads a stream) | 36,256 worst | 36,256 worst | **18,146 worst**, 18,165 spread, as derived for four lanes | bench `spread`, `worst`, 602befc ([runs/throughput.rst](runs/throughput.rst)); `make l4-compare` ([runs/l4_bench.rst](runs/l4_bench.rst)) |
-| Whole set | at most 120,000 cycles | 29,013 (workload), 44,609 (worst) | 29,013 | 29,013, 44,609 | 18,701, 26,499 | sign-off A0, A1, B0, L4; bench `worst` |
-| Placed cells | planned 70,100 within 4% (B0 68,700, L4 95,200) | 69,634 | 69,634 (no cell added) | 68,398 | 95,312 | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-routed`, afca03a |
-| Spare cells | 3%, every logic cell within 100 um | 3.16%, 94.5 um | 21 spares used: 4 for rounding, 17 for the flag (limit 30 each) | 3.24%, 170 groups | 3.20%, 225 groups, 95.0 um | `make signoff-own`, c62a75c; [eco/spare_usage.rst](eco/spare_usage.rst); `make b0-check-final`, 9c39800; `make l4-check l4-check-final`, afca03a |
-| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | `make check-routed`, c62a75c; `make b0-check-routed`, 9c39800; `make l4-check-routed`, afca03a |
-| Static IR drop | within 2% per rail | 0.198% VDD, 0.207% VSS | 0.198% VDD, 0.207% VSS | 0.17% VDD, 0.15% VSS | 0.15% VDD, 0.18% VSS | sign-off A0, A1, B0, L4 |
-| DRC, LVS | clean, no waiver | 0 of 590 rules; LVS clean, 163,806 instances | same | 0 of 590 rules; LVS clean | 0 of 590 rules; LVS clean | sign-off A0, A1, B0, L4 |
+| Layout | | [runs/rscp_a0.png](runs/rscp_a0.png) | A0's | [runs/rscp_b0.png](runs/rscp_b0.png) | [runs/rscp_l4.png](runs/rscp_l4.png) | `make floorplan-picture`, `make l4-picture` |
+| Power on the workload, typical | B0 and L4 at most 36.0 mW | 44.7 mW (clock 13.8 mW) | 44.7 mW | **29.3 mW** (clock 7.8 mW) | **32.9 mW** (clock 12.1 mW) | sign-off A0, A1, B0, L4 |
+| Setup, func | +0 with 5% OCV, 0.22 / 0.30 ns uncertainty; B0 and L4 keep 0.5 ns for a metal-only change | +0.949 / +1.847 / +2.262 ns | +0.637 / +1.847 / +2.262 ns | +0.802 / +1.730 / +2.204 ns | +0.683 / +1.722 / +2.170 ns | sign-off A0, A1, B0, L4 |
+| Setup, shift | +0 | +27.630 / +28.533 / +29.028 ns | +27.628 / +28.533 / +29.027 ns | +27.311 / +28.308 / +28.883 ns | +27.186 / +28.214 / +28.783 ns | sign-off A0, A1, B0, L4 |
+| Hold, func and shift | +0, 0.05 ns uncertainty | +0.295 / +0.189 / +0.101 ns | +0.295 / +0.189 / +0.101 ns | +0.281 / +0.189 / +0.100 ns | +0.255 / +0.187 / +0.112 ns | sign-off A0, A1, B0, L4 |
+| `clk_core` insertion and skew by sign-off, slow | B0 within A0's 1.788 and 0.183 ns of release 1.0; L4 at most 2.0 ns and 0.20 ns over register clock pins | 1.560 ns, 0.156 ns | 1.561 ns, 0.156 ns | 1.736 ns, **0.302 ns (listed)** | 1.863 ns, 0.262 ns; over register clock pins mean 1.740 ns, skew 0.197 ns; SRAM leads 0.714 to 0.986 ns | sign-off A0, A1, B0, L4; `make l4-clock` |
+| Result and interrupt flops, slow | L4 at most A0's 1.788 ns | (reference) | | | latest 1.695 ns | `make l4-clock` |
+| Placed timing | WNS no worse than -0.36 ns | 0.00 ns, TNS 0 | A0's placement | 0.00 ns, TNS 0 | 0.00 ns, TNS 0 | `make place`, `make b0-place`, `make l4-place` |
+| Die area | A0 to B0 at most 3,171,400 um2; L4 at most 4,250,000 um2 | 2,056.32 x 1,542.24 um, 3,171,340 um2 | same outline | A0's outline | 2,378.88 x 1,784.16 um, 4,244,303 um2 | sign-off A0, A1, B0, L4 |
+| Utilization | 53% within one point | 52.5% routed | 52.5% | 52.1% | 53.0% | `make signoff-own`, `a1-signoff-own`, `b0-check-final`, `l4-check-final` |
+| Region utilization | within 60% | 58.9% at most | 58.9% at most | 58.9% at most | 59.5% at most | same |
+| Pins, drop-in for A0 | A0: release 1.0's pins; B0: outline, every pin and supply pin equal to A0's | 247 pins placed as release 1.0's abstract has them | (frozen) | equal | not a drop-in (own outline; every pin on its A0 name, side and layer) | `make floorplan`, `make views`, `make b0-check`, `make views-b0`, `make l4-check` |
+| Monitor window | B0 and L4: at least 20 x 20 um free of Metal4, Metal5, TopMetal1 | none (known limit) | none | 28.8 x 28.8 um at x 705.6, y 756.0 um, no shape | 28.8 x 28.8 um at x 792.0, y 878.4 um, no shape | `make b0-check-routed`, `make l4-check-routed`, views |
+| Estimation of one set | at most 26,000 cycles | 20,660 (workload) | 20,660 | 20,660 | **10,348** | sign-off bench; `make b0-compare`, `make l4-compare` |
+| Estimation, every cell reloading its slice | at most 26,000 cycles | 36,256 worst (**missed**, as derived for two lanes) | 36,256 | 36,256 | **18,146 worst** | sign-off bench |
+| Whole set | at most 120,000 cycles | 29,013 (workload), 44,609 (worst) | 29,013, 44,609 | 29,013, 44,609 | 18,701, 26,499 | sign-off bench |
+| Placed cells | planned 70,100 within 4% (B0 68,700, L4 95,200) | 68,900 | 68,900 (no cell added) | 68,826 | 95,220 | `make check-routed`, `b0-check-routed`, `l4-check-routed` |
+| Spare cells | 3%, every logic cell within 100 um | 3.16%, 167 groups, 91.3 um | spares used for the rounding and the flag, listed in [eco/spare_usage.rst](eco/spare_usage.rst) | 3.23%, 170 groups | 3.18%, 223 groups, 96.0 um | own checks; `make a1-spares` |
+| Keep-out | 150 x 150 um at 0.35 W, no cell or Metal1-Metal3 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | own checks |
+| Static IR drop | within 2% per rail | 0.272% VDD, 0.238% VSS | 0.272% VDD, 0.238% VSS | 0.145% VDD, 0.152% VSS | 0.311% VDD, 0.208% VSS | sign-off A0, A1, B0, L4 |
+| DRC, LVS | clean, no waiver | 0 of 590 rules; LVS clean | same | same | same | sign-off A0, A1, B0, L4 |
 | Router markers, antennas | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off A0, A1, B0, L4 |
-| Equivalence | netlist equal to the RTL | 3,206 of 3,206 points | 3,206 of 3,206 points against the patched RTL | 3,308 of 3,308 points, placed and routed | equivalent, placed and routed | `make eq-place`; `make a1-eq`, 722606a; `make b0-eq-place b0-eq`, 9c39800; `make l4-eq-place l4-eq`, afca03a |
-| Change below Metal1 | none in A1 | (base) | 10 of 10 layers below Metal1 equal to A0's; frozen placement, base layers, clock tree, pins and outline: 0 changes | (full-layer) | (full-layer) | `make a1-check-layers`, 722606a; sign-off A1 |
-| Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 114 flops, 0 mismatches | same chains, 0 mismatches | 8 x 1,089-1,090 and 112 flops, 0 mismatches | 8 x 1,330-1,331 and 112 flops, 0 mismatches | `make signoff-own`, c62a75c; `make b0-scan-flush`, 9c39800; `make l4-scan-flush`, afca03a |
-| Coverage | 90% lines and branches | 99.83% and 99.21% | 99.84% and 99.22% | 99.84% and 99.21% | 99.62% and 98.50% | sign-off A0, A1, B0, L4 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 17 of 20 | sign-off A0, A1, B0, L4 |
-| Gates held open | B0 and L4: each gate's assertion fires | - | - | 15 of 15 enable nets (34 gates) caught | 26 of 26 enable nets caught | `make b0-gate-open` ([runs/b0_gating.rst](runs/b0_gating.rst)); `make l4-gate-open` ([runs/l4_power.rst](runs/l4_power.rst)) |
+| Equivalence | netlist equal to the RTL | placed and routed EQUIVALENT | EQUIVALENT to the patched RTL | placed and routed EQUIVALENT | placed and routed EQUIVALENT | `make eq-place`, `make a1-eq`, `b0-signoff-own`, `l4-signoff-own` |
+| Change below Metal1 | none in A1 | (base) | 10 of 10 layers below Metal1 equal to A0's | (full-layer) | (full-layer) | `make a1-check-layers`; sign-off A1 |
+| Scan | 9 chains, core chains within 5%, flushed | 8 x 1,085-1,086 and 110 flops, 0 mismatches | same chains, 0 mismatches | 8 x 1,089-1,090 and 114 flops, 0 mismatches | 8 x 1,330-1,331 and 114 flops, 0 mismatches | own checks (scan flush on the final netlist) |
+| Coverage | 90% lines and branches | 99.83% and 99.01% | 99.84% and 99.02% | 99.84% and 99.02% | 99.62% and 98.31% | sign-off A0, A1, B0, L4 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 17 of 20 | sign-off A0, A1, B0, L4 |
+| Gates held open | B0 and L4: each gate's assertion fires | - | - | 15 of 15 enable nets caught | 26 of 26 enable nets caught | `make b0-gate-open`, `make l4-gate-open` |
+| SRAM inputs under a core reset | change only at `clk_core` edges | 0 changes between edges over 25 resets | 0 | 0 | 0 | `make sram-edges-revisions` ([runs/sram_edges.rst](runs/sram_edges.rst)) |
 
-The sign-off figures of A0 and B0 side by side are in
+The sign-off figures of A0 and B0 of release 1.7 side by side are in
 [runs/b0_compare.rst](runs/b0_compare.rst), and those of B0 and L4, with
 the set cycles of every testbench run, in
 [runs/l4_compare.rst](runs/l4_compare.rst).
 
 ## Speed grade F1
 
-F1's figures are listed below against B0's, for its second layout (the
-current one) beside its first (release 1.6). "Sign-off F1" is
-`signoff run signoff/rscp_f1.toml --record` on commit `3abd743`, clean
-tree, on the second layout, whose flow stands at `9dfb5b7`
-([runs/signoff_f1.txt](runs/signoff_f1.txt)); the first layout's is the
-same run at `a7b23b1`. Every sign-off figure is in
-[runs/f1_compare.rst](runs/f1_compare.rst), the path classes, fixes and
-the routed round in [runs/f1_timing.rst](runs/f1_timing.rst), the layout,
-where the first layout spent and the attempts on the second in
-[runs/f1_layout.rst](runs/f1_layout.rst) and
-[runs/f1_tree_spend.rst](runs/f1_tree_spend.rst), the power by class in
-[runs/power_f1.rst](runs/power_f1.rst) and what the chip sees in section
-12 of [doc/integration.rst](doc/integration.rst). F1's limits are
+F1's figures are listed below against B0's, for its layout of release 1.8
+beside that of release 1.7. "Sign-off F1" is `signoff run
+signoff/rscp_f1.toml --record` on commit `43a519c`, clean tree
+([runs/signoff_f1.txt](runs/signoff_f1.txt)), and F1's own checks ran on
+the same layout (`make f1-signoff-own`, `make views-f1`); release 1.7's
+figures are those of its sign-off at `3abd743`. Every sign-off figure of
+release 1.7 is in [runs/f1_compare.rst](runs/f1_compare.rst), its path
+classes, fixes and routed round in [runs/f1_timing.rst](runs/f1_timing.rst),
+its layout and the attempts on it in [runs/f1_layout.rst](runs/f1_layout.rst)
+and [runs/f1_tree_spend.rst](runs/f1_tree_spend.rst), and its power by
+class in [runs/power_f1.rst](runs/power_f1.rst). F1's limits are
 `signoff/rscp_f1.limits.toml`: B0's with `clk_core` at 6.1035 ns, a 1.0 ns
 slew limit and a ceiling of 143,000 cells.
 
-| Target | Specification | B0 | F1, first layout (release 1.6) | F1, second layout | Run, commit |
+| Target | Specification | B0 (release 1.8) | F1, release 1.7 | F1, release 1.8 | Run |
 |---|---|---|---|---|---|
-| Layout | | [runs/rscp_b0.png](runs/rscp_b0.png) | (release 1.6's picture) | picture above | `make f1-picture` |
-| Setup, func, slow / typ / fast | +0, with 0.5 ns kept in hand at the slow corner | +0.854 / +1.839 / +2.256 ns | +0.550 / +1.037 / +1.326 ns | **+0.544** / +1.045 / +1.338 ns | sign-off B0, F1 |
-| Setup, shift | +0 | +27.374 / +28.360 / +28.916 ns | +27.118 / +28.182 / +28.771 ns | +27.143 / +28.239 / +28.804 ns | sign-off B0, F1 |
-| Hold, func and shift | +0 | +0.326 / +0.198 / +0.095 ns | +0.265 / +0.125 / +0.053 ns | +0.284 / +0.199 / +0.115 ns | sign-off B0, F1 |
+| Layout | | [runs/rscp_b0.png](runs/rscp_b0.png) | (release 1.7's picture) | picture above | `make f1-picture` |
+| Setup, func, slow / typ / fast | +0, with 0.5 ns kept in hand at the slow corner | +0.802 / +1.730 / +2.204 ns | +0.544 / +1.045 / +1.338 ns | **+0.329** (listed) / +0.949 / +1.269 ns | sign-off B0, F1 |
+| Setup, shift | +0 | +27.311 / +28.308 / +28.883 ns | +27.143 / +28.239 / +28.804 ns | +26.989 / +28.112 / +28.736 ns | sign-off B0, F1 |
+| Hold, func and shift | +0 | +0.281 / +0.189 / +0.100 ns | +0.284 / +0.199 / +0.115 ns | +0.308 / +0.167 / +0.091 ns | sign-off B0, F1 |
 | Slew | every data edge within 1.0 ns (F1) | library's 2.5 ns | within 1.0 ns | within 1.0 ns | sign-off F1 (electrical) |
-| `clk_core` insertion and skew, slow | within A0's 1.788 and 0.183 ns, no worse than the first layout | 1.856 ns (listed), 0.177 ns | 1.833 ns by sign-off, 1.704 ns over register clock pins; skew 0.198 ns (0.219 ns by sign-off) | 1.913 ns by sign-off (**listed**), 1.775 ns over register clock pins; skew **0.229 ns** (listed; 0.190 ns by sign-off) | sign-off; `make f1-clock`, a7b23b1 and 9dfb5b7 |
-| Result and interrupt registers, slow | within A0's 1.788 ns | | 1.643 to 1.653 ns | 1.777 to 1.828 ns (**listed**) | `make f1-clock` |
-| SRAM leads, slow | within each macro's derived band | 0.633 to 0.885 ns | 0.852 to 1.079 ns | 0.820 to 1.038 ns | `make f1-clock` |
-| Output paths | registered beside the pin, no cell but the port buffer | | one buffer resized to a delay cell on `irq`'s path | each of the 34 paths holds its port buffer alone (`sg13g2_buf_1`); the registers' other loads on a branch with at least +0.228 ns of hold, fast | `make f1-port-paths` (fails on the first layout) |
-| Power on the workload, typical | at most 36.0 mW; second layout at most 34.12 mW, B0's energy per cycle | 28.79 mW, 208.2 pJ per cycle | 34.67 mW, 211.6 pJ per cycle | **33.65 mW**, 205.4 pJ per cycle (clock network 9.07 mW against 9.94) | sign-off B0, F1; [runs/power_f1.rst](runs/power_f1.rst) |
-| Utilization, regions | 52 to 54%, regions within 60% | 52.0%, 57.7% | 54.6%, 60.6% and 62.0% | **54.04%** (listed), centre band 59.8%, east gap 63.0% (listed) | `make f1-check-final` |
-| Hold buffers | | 1,571 | 1,827 | 789 | `make f1-spend` |
-| Spare cells | 3%, every logic cell within 100 um | 3.24%, 170 groups | 3.43%, 189 groups of 91 um | 3.08%, 168 groups of A0's 95 um | `make f1-check-final`, `make f1-spare-reach` |
-| Placed cells | within 4% of the derived plan | 68,398 (plan 68,700) | 72,739 (plan 70,600) | 71,887 (plan 70,600) | `make f1-check-routed` |
-| Estimation of one set | at most 26,000 cycles | 20,660 | 20,660 (126.1 us against 149.4 us) | 20,660 | sign-off bench, `make f1-compare` |
+| `clk_core` insertion and skew, slow | within A0's 1.788 and 0.183 ns | 1.736 ns, 0.302 ns by sign-off | 1.913 ns by sign-off, 1.775 ns over register clock pins; skew 0.229 ns (0.190 ns by sign-off) | 1.719 ns by sign-off, 1.601 ns over register clock pins; skew **0.286 ns** (listed; 0.305 ns by sign-off) | sign-off; `make f1-clock` |
+| Result and interrupt registers, slow | within A0's 1.788 ns | | 1.777 to 1.828 ns | latest 1.565 ns | `make f1-clock` |
+| SRAM leads, slow | within each macro's derived band | | 0.820 to 1.038 ns | 0.608 to 1.024 ns | `make f1-clock` |
+| Output paths | registered beside the pin, no cell but the port buffer | | each of the 34 paths holds its port buffer alone | each of the 34 paths holds its port buffer alone (`sg13g2_buf_1`), latest clock-to-output 2.307 ns slow, branch hold at least +0.194 ns fast | `make f1-port-paths` |
+| Power on the workload, typical | at most 36.0 mW; at most 34.12 mW, B0's energy per cycle | 29.27 mW | 33.65 mW, 205.4 pJ per cycle | **33.06 mW**, 201.8 pJ per cycle (clock 8.53 mW by sign-off) | sign-off B0, F1 |
+| Utilization, regions | 52 to 54%, regions within 60% | 52.1%, 58.9% | 54.04% (listed), east gap 63.0% (listed) | 53.7%; street S 55.9%, band 58.8%, street N 57.5%, west gap 55.6%, east gap 61.6% (within the own check's two points over 60%) | `make f1-check-final` |
+| Spare cells | 3%, every logic cell within 100 um | 3.23%, 170 groups | 3.08%, 168 groups | 3.19%, 173 groups, 94.6 um | `make f1-check-final` |
+| Placed cells | within 4% of the derived plan | 68,826 (plan 68,700) | 71,887 (plan 70,600) | 71,282 (plan 70,600) | `make f1-check-routed` |
+| Estimation of one set | at most 26,000 cycles | 20,660 | 20,660 | 20,660 | sign-off bench, `make f1-compare` |
 | Whole set | at most 120,000 cycles | 29,013 | 29,012 | 29,012 | sign-off bench |
-| Drop-in, window, keep-out | B0's outline, pins, straps | (reference) | equal; window and keep-out clean | equal; window and keep-out clean | `make f1-check f1-check-routed`, `make views-f1` |
-| IR drop | within 2% | 0.168% VDD, 0.150% VSS | 0.210% VDD, 0.191% VSS | 0.152% VDD, 0.154% VSS | sign-off B0, F1 |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 99.84%, 99.21% | 28 of 30, 18 of 20; 99.84%, 99.23% | 28 of 30, 18 of 20; 99.84%, 99.23% | sign-off B0, F1 |
-| Equivalence, scan | as B0 | pass | placed and routed EQUIVALENT, 9 chains flushed | placed and routed EQUIVALENT to release 1.6's RTL, 9 chains in tree-leaf order flushed | `make f1-eq-place f1-eq f1-scan-flush` |
+| Drop-in, window, keep-out | B0's outline, pins, straps | (reference) | equal; window and keep-out clean | equal (247 pins of release 1.0); window and keep-out clean | `make f1-check f1-check-routed`, `make views-f1` |
+| IR drop | within 2% | 0.145% VDD, 0.152% VSS | 0.152% VDD, 0.154% VSS | 0.143% VDD, 0.172% VSS | sign-off B0, F1 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 99.84%, 99.02% | 28 of 30, 18 of 20; 99.84%, 99.23% | 28 of 30, 18 of 20; 99.84%, 99.04% | sign-off B0, F1 |
+| Equivalence, scan | as B0 | pass | placed and routed EQUIVALENT, 9 chains flushed | routed EQUIVALENT, 9 chains of 1,090-1,091 and 112 flops flushed | `make f1-eq f1-scan-flush` |
 
 F1's RTL is B0's with one patch (`f1/01_result_ready_path.patch`): the
 result port's next word is chosen from registers, with `res_ready` as the
-last select. The second layout keeps that RTL unchanged and changes only
-the layout: each output register drives its pin through its port buffer
-alone, with its other loads on a branch that repair may pad; port buffers
-stand at their pins before the spare step, so that the spare groups keep
-A0's radius; the scan chains visit each tree leaf's flops in turn after
-the tree; hold repair before the route aims 0.05 ns past the uncertainty,
-with the SRAM inputs' 0.10 ns kept by the repair stages' own constraints;
-tree nets that carry SRAM taps are sized back to their arrival without
-them; and one repair round on the routed layout reads the port budgets
-over its own wires, takes out hold buffers where hold keeps 0.10 ns
-without them and sizes up cells on the late paths. The open items of F1
-stand in `signoff/pending` with their attempts: skew, sign-off's
-insertion delay, the result registers' insertion, utilization and the
-east gap, the cycle table read from the runs, and B0's four mutant
-survivors.
+last select. Its layout steps are those of release 1.7 (each output
+register drives its pin through its port buffer alone, port buffers stand
+at their pins before the spare step, scan chains in tree-leaf order, hold
+repair 0.05 ns past the uncertainty with the SRAM inputs' 0.10 ns, tree
+nets with SRAM taps sized back, one repair round on the routed layout),
+with both resets of the synchronizer built as placed trees. The open
+items of F1 stand in `signoff/pending`: the setup margin, the skew, the
+cycle table read from the runs, and B0's four mutant survivors.
+
+## Core reset
+
+`rst_core_n` is asserted asynchronously. The synchronizer's first two
+flops are cleared by the pin at once and released on a `clk_core` edge,
+and their output resets `irq` and the result port's output registers,
+which leave the ports at once. Two flops without reset follow, and their
+output resets the rest of the core in step with the clock, at the second
+or third edge after `rst_core_n` falls and the fourth or fifth after it
+rises. No input of a window or spectra SRAM therefore moves between
+clock edges, and a write that a macro takes at an edge is completed with
+its own address and data (specification section 7.2, interface section
+8.2). Before release 1.8 the whole core was cleared at once, so a core
+reset during a spectra write could change `A_MEN`, `A_WEN` and `A_ADDR`
+inside the macro's setup window; the run record is
+[runs/reset_mend.rst](runs/reset_mend.rst).
 
 ## Closed and open
 
 Closed:
 
-- All four builds sign off at every target of their locked limits, the
+- The core reset asserts in step with `clk_core`, so no input of an SRAM
+  macro moves between clock edges when `rst_core_n` falls
+  ([runs/reset_mend.rst](runs/reset_mend.rst)). The synchronizer's first
+  two flops catch a pulse of any width and reset `irq` and the result
+  port's output registers at once; two flops without reset behind them
+  reset the rest of the core at the second or third edge. `make
+  sram-edges-revisions` asserts between edges during spectra writes,
+  captures and sets on every revision and finds no SRAM input that moves
+  between edges, where the RTL before the change moved 192 of them over
+  25 resets (`make sram-edges-before`). All five builds were laid out
+  anew with it (release 1.8), A0 with release 1.0's pins and A1 again as
+  a metal-only ECO of A0.
+- All five builds sign off at every target of their locked limits, the
   power goal of 36.0 mW of B0 and L4 and L4's 26,000 cycles for every set
-  included, and their own checks pass (`make signoff`).
+  included, and their own checks pass.
 - The planned size is 70,100 placed cells within 4%, derived per unit from
   the measured synthesis and per layout class in section 8.6 of the
   specification. The first estimate of about 31,000 left out that the
   correlator array alone synthesizes to about 25,400 cells and the two
-  lanes to about 20,500. The routed count of 69,634 holds to the plan.
+  lanes to about 20,500. The routed count of release 1.8, 68,900, holds to
+  the plan.
 - The layout's additions are given by class in
   [runs/layout_cells.rst](runs/layout_cells.rst). The closure run
   ([runs/closure.rst](runs/closure.rst)) replaced the 1,779-cell scan-enable
@@ -192,7 +216,8 @@ Closed:
   SRAM clocks by 0.8 ns, and restored the routed setup margin from +0.208
   to +0.662 ns by keeping 0.5 ns in hand at repair.
 - Revision A1 is a scripted metal-only ECO of A0's routed database
-  ([runs/a1_eco.rst](runs/a1_eco.rst)), with its spare-usage list in
+  ([runs/a1_eco.rst](runs/a1_eco.rst); on release 1.8's A0 layout, see
+  [runs/reset_mend.rst](runs/reset_mend.rst)), with its spare-usage list in
   [eco/spare_usage.rst](eco/spare_usage.rst), generated by
   `flow/spare_usage.py`.
 - A0's power went 35% to flops clocked every cycle and 29% to the clock
@@ -203,18 +228,16 @@ Closed:
   from 44.3 to 28.8 mW, with every bench run equal to A1's
   ([runs/b0_gating.rst](runs/b0_gating.rst),
   [runs/b0_layout.rst](runs/b0_layout.rst)).
-- The rebuilt A0 and A1 layouts equal release 1.0's, B0's equals
-  release 1.2's, L4's the manifest of release 1.5 and F1's that of
-  release 1.7
-  (`make release-layouts` in `make signoff`), and CI holds A0's RTL,
-  A1's patches, the testbench and B0's patches, layout steps and sign-off
-  configurations to every manifest that holds them (releases 1.0, 1.2,
-  1.4, 1.5, 1.6 and 1.7), L4's to releases 1.5 to 1.7 and F1's to release
-  1.7 (`make release-sources`). Release 1.4's L4 files and release 1.6's
-  F1 files are compared with their commits `bbac2dc` and `a7b23b1` by
-  `make release-history` in `make signoff`, since a shallow checkout may
-  lack them ([runs/release_checks.rst](runs/release_checks.rst) sections
-  10, 11 and 14).
+- The rebuilt layouts of all five builds equal release 1.8's manifest
+  (`make release-layouts` in `make signoff`), and CI holds the RTL,
+  patches, testbench, directed cases and the held layout steps and
+  sign-off configurations to it (`make release-sources`). Every revision
+  of releases 1.0 to 1.7 is replaced by release 1.8 (release 1.4's L4 by
+  1.5 and release 1.6's F1 by 1.7 before), and its files are compared
+  with its release's commit by `make release-history` in `make signoff`,
+  since a shallow checkout may lack them
+  ([runs/release_checks.rst](runs/release_checks.rst) sections 10, 11, 14
+  and 15).
 - Release 1.7 (commit `4c7dc0b`) closes F1's `irq` delay cell: every
   output path holds its port buffer alone, checked cell by cell by `make
   f1-port-paths`, which fails on release 1.6's layout. Its F1 layout also
@@ -259,21 +282,21 @@ Open:
   no lock file beside the checkout and compared nothing, where release
   1.1's run passed it ([runs/release.rst](runs/release.rst) sections 7 and
   9).
-- B0's `clk_core` insertion delay at the slow corner, 1.856 ns, is
-  0.068 ns over A0's 1.788 ns, where the plan keeps it within A0's (its
-  skew, 0.177 ns, is within A0's 0.183 ns). Each gated register waits for
-  its gate, and the lanes' nested gates set the deepest branch. The tree
-  attempts are recorded in [runs/b0_layout.rst](runs/b0_layout.rst); the
+- B0's `clk_core` skew at the slow corner is 0.302 ns by sign-off's
+  measure on release 1.8's layout, over A0's 0.183 ns of release 1.0,
+  where the plan keeps it within A0's (release 1.7's layout read 0.177
+  ns); its insertion, 1.736 ns, now meets A0's 1.788 ns. Each gated
+  register waits for its gate, and the lanes' nested gates set the deepest
+  branch. The tree attempts on earlier layouts are recorded in
+  [runs/b0_layout.rst](runs/b0_layout.rst); none was made on this one. The
   chip's tree must use B0's timing models.
-- B0's routed utilization, 52.0% (1,142,784 um2), is 784 um2 inside the
-  52 to 54% window, within the scatter of one layout against another.
-- L4 has 757 hold buffers on SRAM inputs against 678 in release 1.4's
-  layout and 570 in release 1.3's, and 35 of its 287 clock gates still
+- In release 1.5's layout L4 had 757 hold buffers on SRAM inputs against
+  678 in release 1.4's layout and 570 in release 1.3's (not counted on
+  release 1.8's layout), and 35 of its 287 clock gates still
   drive registers spread over more than 600 um
   ([runs/l4_gate_spans.rst](runs/l4_gate_spans.rst)). Its setup slack at
-  the slow corner, +0.677 ns, is 0.215 ns below release 1.4's, with 0.5 ns
-  still in hand. The clock network draws 11.8 mW against release 1.3's
-  10.4 mW: the split's gates take 0.5 mW and the SRAM branches' extra
+  the slow corner, +0.683 ns in release 1.8, keeps 0.5 ns in hand. In release 1.5's layout the clock network drew
+  11.8 mW against release 1.3's 10.4 mW: the split's gates take 0.5 mW and the SRAM branches' extra
   buffers 0.3 mW ([runs/power_l4_clock.rst](runs/power_l4_clock.rst)).
 - L4's step that gives early leaves a smaller cell on the routed layout
   serves a few early leaves only: on the netlist without the gate split,
@@ -284,8 +307,9 @@ Open:
   that the goal is judged on takes 20,660, and four worst-case sets still
   fit the subframe. L4 is the build for a schedule that needs every set
   within 26,000 cycles.
-- Sign-off's `rtl` check proves all but 373 (A0), 372 (A1) and 362 (B0)
-  compare points (L4 655 of 35,203 in its recorded run); those, the
+- Sign-off's `rtl` check proves all but 379 (A0), 376 (A1), 361 (B0),
+  687 (L4, of 35,209) and 370 (F1) compare points in the recorded runs of
+  release 1.8; those, the
   radix-4 products and multi-row sums of the
   energy unit and of the estimator lanes, rest on 64 random runs of 20,000
   cycles there, while the project's own equivalence step and sign-off's
@@ -301,37 +325,45 @@ Open:
   cycle over the first derived figure, from the phase at which the bus
   crosses into the core; the derivation was corrected after that run
   ([runs/l4_bench.rst](runs/l4_bench.rst)).
-- A1 costs 0.32 ns of setup margin: a drive-1 spare NAND2 drives the
-  0.12 pF carry net of lane 0 that a drive-2 NOR2 drove in A0.
+- A1 costs 0.31 ns of setup margin against A0 in release 1.8 (+0.949 to
+  +0.637 ns). On release 1.0's layout the cause was a drive-1 spare NAND2
+  on the 0.12 pF carry net of lane 0 that a drive-2 NOR2 drove in A0; on
+  release 1.8's layout it was not traced.
 - The process monitor in A0's and A1's keep-out has no assured path to
   TopMetal2 (known limit in the integration notes); B0 fixes it.
 - No chip-level flow has read the views yet.
-- F1's second layout misses its clock and size targets, listed in
-  `signoff/pending` with causes and attempts: `clk_core` skew 0.229 ns
-  over the register clock pins (first layout 0.198 ns, A0 0.183 ns),
-  sign-off's insertion delay 1.913 ns (first layout 1.833 ns, A0 1.788
-  ns), the result and interrupt registers at up to 1.828 ns, utilization
-  54.04% against 54%, and the east row-end gap at 63.0% against 60%. Its
-  sign-off targets, power target and spare rule are met; the setup in hand
-  comes first, as the plan orders.
+- F1's layout of release 1.8 keeps +0.329 ns of setup at the slow corner,
+  0.17 ns short of the 0.5 ns kept in hand for a metal-only change (lane
+  0's `bank_a` read into its register, whose macro clock leads by 0.60
+  ns), and its `clk_core` skew over the register clock pins is 0.286 ns
+  against A0's 0.183 ns; both are listed in `signoff/pending` and were not
+  worked on this layout. Its insertion, result registers, utilization and
+  regions now meet their targets, the east row-end gap at 61.6% within
+  the own check's allowance over 60%.
+- The SRAM check of the core reset runs in RTL simulation, where a
+  flop's output changes at the clock edge itself; no gate-level run with
+  delays was made, and the reset was not driven in `test_mode` nor as a
+  pulse shorter than one `clk_core` period in that check (the testbench's
+  `short_resets` run drives short pulses without the SRAM check).
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog of A0, one module per file, top `rscp` (frozen) |
+| `rtl/` | Verilog of A0, one module per file, top `rscp` |
 | `eco/` | A1 patches to the RTL, model and testbench, the A1 testbench parts, the spare-usage list |
 | `b0/` | B0 patches to A1's RTL (clock gating), B0's build, bench comparison, gate and four-state checks |
 | `l4/` | L4 patches to B0's RTL (four lanes, power gating, tap gates, clock gate split), L4's build, bench comparison against the derived cycles, gate and four-state checks |
 | `f1/` | F1's patch to B0's RTL, F1's build and bench comparison |
 | `tb/` | top-level testbench, bound assertions, four-state check, scan flush |
+| `bench/` | directed cases of their own: SRAM inputs under core resets between clock edges, AHB reset on the edge that raises the request |
 | `model/` | bit-exact reference model, case generator, model tests |
 | `tests/cases/` | generated stimulus and expected records |
 | `constraints/` | one SDC per mode (`func`, `shift`); `constraints/f1/` F1's |
 | `flow/` | floorplan, grid, scan, placement, spares, clock tree, routing, ECO, GDS, views, own checks; `flow/b0/`, `flow/l4/` and `flow/f1/` the steps and checks of B0, L4 and F1 |
 | `tools/` | tool-specific include, synthesis script and hooks ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations of A0, A1, B0, L4 and F1, locked limits, open items |
-| `release/` | manifests of releases 1.0, 1.2, 1.4, 1.5, 1.6 and 1.7 (sources, layout hashes) and the checks against them |
+| `release/` | manifests of releases 1.0, 1.2, 1.4, 1.5, 1.6, 1.7 and 1.8 (sources, layout hashes) and the checks against them |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, sign-off excerpts, recorded figures, pictures |
 
@@ -342,7 +374,7 @@ The test command, which CI runs, is
     make test
 
 It checks the released sources against the manifests of releases 1.0,
-1.2, 1.4, 1.5, 1.6 and 1.7, runs the model tests, the testbench with coverage and mutants through
+1.2, 1.4, 1.5, 1.6, 1.7 and 1.8, runs the model tests, the testbench with coverage and mutants through
 the sign-off command, the A1 model tests and testbench on the patched RTL, the
 four-state check, synthesis, the layout through placement with its
 floorplan check, the scan flush, the equivalence of the placed netlist with
@@ -359,7 +391,15 @@ early sign-off; and then F1's part: A1's testbench runs on F1's RTL at
 F1's period, held to A1's lines and to the cycle table of specification
 section 16.3, with the bench figures against F1's limits, F1's four-state
 check, B0's gates held open, and F1's layout through placement with its
-floorplan, pin and window check, equivalence and early sign-off.
+floorplan, pin and window check, equivalence and early sign-off; and last
+the directed cases of `bench/` on every revision's RTL: the SRAM inputs
+under core resets between clock edges (`make sram-edges-revisions`) and
+the AHB reset on the edge that raises the request with the bound
+assertions (`make ahb-reset-edge ahb-reset-edge-revisions`). That each
+case fails on the input it guards against is shown by `make
+sram-edges-before` (the RTL of `9004968`) and by `make ahb-reset-edge
+PROBES=build/ahb_reset_edge/old_probes.sv` (the assertions of `602befc`);
+both read git history, so they stay out of `make test`.
 
 `make signoff` builds every revision from a clean checkout: A0 from
 synthesis to GDS with the sign-off command on `signoff/rscp.toml` and the
@@ -377,8 +417,8 @@ count, clock figures, scan flush, equivalence, four-state, gates held
 open) and `make views-l4`; then F1 the same way with `signoff/rscp_f1.toml`,
 its own checks (floorplan, pins and window, utilization, keep-out, cell
 count, clock figures, output paths, scan flush, equivalence, four-state,
-gates held open) and `make views-f1`; and last the comparison of the layouts of A0,
-A1 and B0 with releases 1.0 and 1.2. Each sign-off run leaves its log and
+gates held open) and `make views-f1`; and last the comparison of the layouts of all
+five builds with release 1.8's manifest. Each sign-off run leaves its log and
 a short excerpt beside its folder in `build/signoff/` (B0's in
 `build/b0/signoff/`, L4's in `build/l4/signoff/`). The views are GDS, LEF,
 Liberty and SPEF for three corners, the netlist, one self-contained SDC

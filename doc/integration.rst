@@ -16,6 +16,14 @@ SRAM macros on an outline of its own, 2,378.88 x 1,784.16 um, is for
 another chip and is described in section 11. Speed grade F1, which is B0
 with a faster core clock in B0's place, is described in section 12.
 
+Release 1.8 lays out all five builds anew with the core reset of
+section 5, A0 and its abstract with release 1.0's pins, and B0 and F1 with
+those pins again. Its views are built and checked by ``make views``,
+``make views-b0``, ``make views-l4`` and ``make views-f1`` (all passed on
+the layouts of release 1.8). The figures of sections 5 to 12 name the
+runs that made them, on the layouts of earlier releases, and were not
+measured again on release 1.8's; its sign-off figures are in the README.
+
 The ports and their behaviour are specified in *RSCP Engine Interface*
 (``doc/interface.rst``), and the floorplan, clocks and budgets are derived
 in *RSCP Engine Specification* (``doc/specification.rst``). This document
@@ -237,7 +245,12 @@ contain.
 
 ``rst_core_n`` is asserted asynchronously and released through a two-flop
 synchronizer on ``clk_core`` inside the block, so the chip may release it
-at any time. Its delay from the pin to the synchronizer is bounded to
+at any time. The synchronizer's two flops take ``irq`` and ``res_valid``
+low at once, and two flops behind them reset the rest of the core at the
+second or third ``clk_core`` edge after ``rst_core_n`` falls, so that no
+SRAM input moves between clock edges. The core's reset therefore takes
+effect only while ``clk_core`` runs, and the core is released two edges
+after the synchronizer. Its delay from the pin to the synchronizer is bounded to
 3.0 ns, and it reaches nothing else in mode ``func``. In mode ``shift``
 (``test_mode`` high) it drives the core's reset net directly, and the tester
 holds it high. ``ahb_hresetn`` is the AHB HRESETn and must be released in

@@ -1454,7 +1454,8 @@ The 541 core flops that stay on the ungated clock are the synchronizers and
 the reset synchronizer, the handshake and bridge state, the sticky status
 bits with ``CORR_SAT``, the register file's control, the sequencer, the
 correlator array's pass control, the result port, the SRAM enables and the
-``read_done`` flops. The 336 spare flops of the layout stay ungated as
+``read_done`` flops, and release 1.8 adds the reset synchronizer's two
+flops without reset. The 336 spare flops of the layout stay ungated as
 well (section 10.3), and their 2.1 mW counts in the 36.0 mW.
 
 14.4 Assertions

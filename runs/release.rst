@@ -638,7 +638,82 @@ It gave SIGNOFF PASS, 29 checks, in 694 s (11 min 34 s of wall time), with
 the figures of section 17, its record check 17 of 17. A0, A1, B0 and L4 keep the bars of their releases,
 whose layouts they equal. Release 1.7 is commit 4c7dc0b.
 
-19. Not run
+19. Release 1.8
+---------------
+
+Release 1.8 lays out all five revisions anew with the core reset in step
+with ``clk_core`` (``runs/reset_mend.rst``): A0 with release 1.0's pins, A1
+again as a metal-only ECO of A0, and B0, L4 and F1 with their own steps.
+Their recorded sign-offs ran at 44745ce (A0, A1), 6384aa1 (B0), a866854
+(L4) and 43a519c (F1). It replaces every revision of releases 1.0 to 1.7,
+which stay buildable from their commits. Its manifest
+(``release/release_1.8.manifest``) was written last at dab6f15
+(``runs/release_checks.rst`` section 15).
+
+Its run is ``make signoff`` in a fresh clone of commit 2edc7a4 with an
+empty build folder and an empty HOME, with one CI run beside it for its
+first 21 minutes. Of the released sources 2edc7a4 differs from dab6f15
+only in ``f1/compare_bench.py``, F1's bench comparison, which ``make
+signoff`` does not run, and its manifest holds the same layouts. The run
+took 5,028 s (83 min 48 s) and passed every part::
+
+    SIGNOFF PASS rscp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rscp_a1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    views check a0: all passed
+    views check a1: all passed
+    SIGNOFF PASS rscp_b0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    views check b0: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    SIGNOFF PASS rscp_l4: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    l4-clock: 4 of 4 targets met, 0 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    l4-gate-open: PASS, 26 of 26 held-open enables (15 of B0, 11 of L4) fail test=errors on their assertion, 13 s
+    views check l4: A0 exit 0, window exit 0, pins exit 0
+    SIGNOFF PASS rscp_f1: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    f1-check-final: 3 of 3 targets met, 0 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    f1-check-routed: 3 of 3 targets met, 0 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    f1-clock: 3 of 4 targets met, 1 missed and listed as open items, 0 missed and not listed, 0 met and still listed
+    port paths: 34 outputs, 0 failed, latest clock-to-output 2.307 ns at the slow corner, worst branch hold 0.194 ns at the fast corner
+    b0-gate-open: PASS, 15 of 15 held-open gates fail test=errors on their assertion
+    views check f1: A0 exit 0, window exit 0, layout window exit 0, drop-in exit 0
+    release layouts: a0, a1, b0, l4, f1 of release/release_1.8.manifest, all equal
+    release history: 62 files of a0, a1 of release/release_1.0.manifest at its commit 3ca7d06, all equal
+    release history: 157 files of a0, a1, b0, l4, f1 of release/release_1.7.manifest at its commit 0f2b390, all equal
+    signoff: A0 exit 0, A1 exit 0, views exit 0, B0 exit 0, B0 views exit 0, L4 exit 0, L4 views exit 0, F1 exit 0, F1 views exit 0, release layouts exit 0
+
+Every sign-off passed its record check against the figures recorded on
+the work build, so the clean rebuild gave the recorded figures, and every
+rebuilt GDS (without write dates) and DEF equals release 1.8's manifest.
+The history of releases 1.2 to 1.6 was also equal (not all lines are
+shown). F1's one open clock target is its skew (``signoff/pending``). The
+lock check found no lock file beside the clone and compared nothing, as in
+section 7.
+
+20. Release bars of release 1.8
+-------------------------------
+
+Every revision is new, so the release bar ran on all five in that clone,
+with an empty HOME, once ``make signoff`` had built them, two at a time
+(A0 with B0, then A1 with L4) and F1 alone::
+
+    signoff run signoff/rscp.toml --release --out build/signoff/release_a0
+
+and the same with ``rscp_a1``, ``rscp_b0``, ``rscp_l4`` and ``rscp_f1``. Each
+gave SIGNOFF PASS, as listed in the following table, with the figures of
+section 19.
+
+=====  ======  ==============  ==========
+Build  Checks  Wall time (s)   Verdict
+=====  ======  ==============  ==========
+A0     29      801             PASS
+A1     30      912             PASS
+B0     29      812             PASS
+L4     29      1,116           PASS
+F1     29      717             PASS
+=====  ======  ==============  ==========
+
+Release 1.8 is the commit that records these runs; its manifest was
+written at dab6f15, whose released sources that commit holds unchanged.
+
+21. Not run
 -----------
 
 The kit's extra DRC rules and the density check are not run, as in every

@@ -59,7 +59,7 @@ bars it keeps.
 | 1.5 | `13d3710`, [release/release_1.5.manifest](release/release_1.5.manifest) written at `99f17a2`, whose sources `13d3710` holds unchanged | A0, A1, B0 as before, L4 `afca03a` (clock tree built from the pin) | 3,249 s, nothing beside the clone; SIGNOFF PASS for all four with their recorded figures, every own and view check passed with every L4 clock target met, A0, A1 and B0 equal to every release that holds them and L4 to release 1.5's manifest | L4 PASS (29 checks, 890 s); A0, A1 and B0 keep release 1.3's | [runs/release.rst](runs/release.rst) sections 13 and 14 |
 | 1.6 | `024fec8`, [release/release_1.6.manifest](release/release_1.6.manifest) written at `a7b23b1`, whose sources `024fec8` holds unchanged | A0, A1, B0, L4 as before, F1 `a7b23b1` | 3,779 s, nothing beside the clone; SIGNOFF PASS for all five with their recorded figures, every own and view check passed (F1's misses only as listed in `signoff/pending`), A0, A1, B0 and L4 equal to every release that holds them and F1 to release 1.6's manifest | F1 PASS (29 checks, 540 s); A0, A1, B0 and L4 keep their releases' | [runs/release.rst](runs/release.rst) sections 15 and 16 |
 | 1.7 | `4c7dc0b`, [release/release_1.7.manifest](release/release_1.7.manifest) written at `0f2b390`, whose sources `4c7dc0b` holds unchanged | A0, A1, B0, L4 as before, F1's second layout (flow `9dfb5b7`, sign-off `3abd743`), which replaces release 1.6's | 5,044 s, nothing beside the clone; SIGNOFF PASS for all five with their recorded figures, every own and view check passed (F1's misses only as listed in `signoff/pending`), A0, A1, B0 and L4 equal to every release that holds them, F1 to release 1.7's manifest, and release 1.6's F1 files equal at `a7b23b1` | F1 PASS (29 checks, 694 s); A0, A1, B0 and L4 keep their releases' | [runs/release.rst](runs/release.rst) sections 17 and 18, [runs/release_checks.rst](runs/release_checks.rst) section 14 |
-| 1.8 | `86b0fb9`, [release/release_1.8.manifest](release/release_1.8.manifest) written at `dab6f15` | all five laid out anew with the core reset in step with `clk_core`: A0 and A1 `44745ce`, B0 `6384aa1`, L4 `a866854`, F1 `43a519c` | see [runs/release.rst](runs/release.rst) section 19 | not run | [runs/reset_mend.rst](runs/reset_mend.rst), [runs/release_checks.rst](runs/release_checks.rst) section 15 |
+| 1.8 | the commit that records its runs, [release/release_1.8.manifest](release/release_1.8.manifest) written at `dab6f15` | all five laid out anew with the core reset in step with `clk_core`: A0 and A1 `44745ce`, B0 `6384aa1`, L4 `a866854`, F1 `43a519c` | 5,028 s at `2edc7a4` (released sources equal but for F1's bench comparison script), one CI run beside it at first; SIGNOFF PASS for all five with their recorded figures, every own and view check passed (F1's skew and setup margin only as listed in `signoff/pending`), all five equal to release 1.8's manifest and releases 1.0 to 1.7 equal at their commits | PASS on all five: A0 (29 checks, 801 s), A1 (30, 912 s), B0 (29, 812 s), L4 (29, 1,116 s), F1 (29, 717 s) | [runs/release.rst](runs/release.rst) sections 19 and 20, [runs/release_checks.rst](runs/release_checks.rst) section 15, [runs/reset_mend.rst](runs/reset_mend.rst) |
 
 ## Targets and results
 

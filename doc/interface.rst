@@ -166,8 +166,9 @@ asynchronous. Derived from the handshake, with ``clk_core`` at 7.2338 ns a
 register access has 6 or 7 wait states and a spectra access 8 or 9, and
 back to back each access takes 9 to 11 ``clk_fabric`` cycles, or 11 to 13
 for spectra, because each request waits for the previous acknowledge to
-fall. At F1's 6.1035 ns a spectra access has 7 or 8 wait states, and back
-to back an access takes 9 or 10 cycles, or 10 or 11 for spectra.
+fall. At F1's 6.1035 ns a register access also has 6 or 7 wait states and
+a spectra access 7 or 8, and back to back an access takes 9 or 10 cycles,
+or 10 or 11 for spectra.
 ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
 
 4.2 Responses

@@ -1450,13 +1450,15 @@ chip must be caught in the cycle in which it arrives. Its 2.9 ns input
 delay leaves about 4.1 ns of the period, less the gate's setup and the
 early arrival of its clock.
 
-The 541 core flops that stay on the ungated clock are the synchronizers and
-the reset synchronizer, the handshake and bridge state, the sticky status
-bits with ``CORR_SAT``, the register file's control, the sequencer, the
-correlator array's pass control, the result port, the SRAM enables and the
-``read_done`` flops, and release 1.8 adds the reset synchronizer's two
-flops without reset. The 336 spare flops of the layout stay ungated as
-well (section 10.3), and their 2.1 mW counts in the 36.0 mW.
+The 543 core flops that stay on the ungated clock in the netlist of ``make
+b0-synth`` on the RTL of commit 48ec020 are the synchronizers, the reset
+synchronizer's four flops (two with an asynchronous reset and two
+without), the handshake and bridge state, the sticky status bits with
+``CORR_SAT``, the register file's control, the sequencer, the correlator
+array's pass control, the result port, the SRAM enables and the
+``read_done`` flops. The 340 spare flops of B0's layout (its spare table
+from ``make views-b0`` at commit 44745ce) stay ungated as well (section
+10.3), and their power counts in the 36.0 mW.
 
 14.4 Assertions
 ---------------

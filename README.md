@@ -12,8 +12,8 @@ and a valid/ready result port.
 <img src="runs/rscp_f1.png" width="600" alt="Floorplan of rscp F1: B0's 12 SRAM macros, the monitor keep-out with its window, cell density and pins by group">
 
 *Speed grade F1, 2,056.32 x 1,542.24 um (B0's outline), from the DEF of
-its second signed-off layout (flow of commit `9dfb5b7`), drawn by
-`make f1-picture`. The pictures of A0, B0 and L4 are linked from the
+its layout of release 1.8, the one signed off at commit `43a519c`, drawn
+by `make f1-picture`. The pictures of A0, B0 and L4 are linked from the
 tables below.*
 
 The block comes in five builds. A0 is the base layout with 12 SRAM macros
@@ -170,36 +170,23 @@ cycle table read from the runs, and B0's four mutant survivors.
 
 ## Core reset
 
-`rst_core_n` is asserted asynchronously. The synchronizer's first two
-flops are cleared by the pin at once and released on a `clk_core` edge,
-and their output resets `irq` and the result port's output registers,
-which leave the ports at once. Two flops without reset follow, and their
-output resets the rest of the core in step with the clock, at the second
-or third edge after `rst_core_n` falls and the fourth or fifth after it
-rises. No input of a window or spectra SRAM therefore moves between
-clock edges, and a write that a macro takes at an edge is completed with
-its own address and data (specification section 7.2, interface section
-8.2). Before release 1.8 the whole core was cleared at once, so a core
-reset during a spectra write could change `A_MEN`, `A_WEN` and `A_ADDR`
-inside the macro's setup window; the run record is
-[runs/reset_mend.rst](runs/reset_mend.rst).
+The core reset is specified in section 7.2 of the specification and in
+sections 2.2 and 8.2 of the interface. `make sram-edges-revisions` checks
+on every revision that no SRAM input moves between `clk_core` edges when
+`rst_core_n` falls ([runs/sram_edges.rst](runs/sram_edges.rst)).
 
 ## Closed and open
 
 Closed:
 
-- The core reset asserts in step with `clk_core`, so no input of an SRAM
-  macro moves between clock edges when `rst_core_n` falls
-  ([runs/reset_mend.rst](runs/reset_mend.rst)). The synchronizer's first
-  two flops catch a pulse of any width and reset `irq` and the result
-  port's output registers at once; two flops without reset behind them
-  reset the rest of the core at the second or third edge. `make
-  sram-edges-revisions` asserts between edges during spectra writes,
+- The core reset asserts in step with `clk_core` (section Core reset).
+  `make sram-edges-revisions` asserts between edges during spectra writes,
   captures and sets on every revision and finds no SRAM input that moves
   between edges, where the RTL before the change moved 192 of them over
   25 resets (`make sram-edges-before`). All five builds were laid out
   anew with it (release 1.8), A0 with release 1.0's pins and A1 again as
-  a metal-only ECO of A0.
+  a metal-only ECO of A0; the run record is
+  [runs/reset_mend.rst](runs/reset_mend.rst).
 - All five builds sign off at every target of their locked limits, the
   power goal of 36.0 mW of B0 and L4 and L4's 26,000 cycles for every set
   included, and their own checks pass.

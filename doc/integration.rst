@@ -16,13 +16,9 @@ SRAM macros on an outline of its own, 2,378.88 x 1,784.16 um, is for
 another chip and is described in section 11. Speed grade F1, which is B0
 with a faster core clock in B0's place, is described in section 12.
 
-Release 1.8 lays out all five builds anew with the core reset of
-section 5, A0 and its abstract with release 1.0's pins, and B0 and F1 with
-those pins again. Its views are built and checked by ``make views``,
-``make views-b0``, ``make views-l4`` and ``make views-f1`` (all passed on
-the layouts of release 1.8). The figures of sections 5 to 12 name the
-runs that made them, on the layouts of earlier releases, and were not
-measured again on release 1.8's; its sign-off figures are in the README.
+The figures of this document are those of the layouts of release 1.8,
+each from the run named with it: the recorded sign-off of the build, its
+view check, or the project's own reports on the same layout.
 
 The ports and their behaviour are specified in *RSCP Engine Interface*
 (``doc/interface.rst``), and the floorplan, clocks and budgets are derived
@@ -127,13 +123,13 @@ Spare cells           the netlist's spares; A0 uses none; A1's list names
                       nets, and equals ``eco/spare_usage.rst``
 ====================  ===========================================================
 
-All checks passed in ``make views``, 44 of 44 on A0 and 46 of 46 on A1
-(recorded in *Hand-off views*, ``runs/views.rst``). The manifests name
-commit ``8476d9c`` for A0 and ``7d62e70`` for A1, which differ only in the
-run table. The views were built from the signed-off layouts, A0 from the
-flow of commit ``d7cdbe5`` (sign-off at commit ``b30e252``) and A1 from its
-ECO (sign-off at commit ``f9431bf``). Each view GDS has the hash that its
-sign-off run recorded.
+All checks passed in ``make views`` at commit ``44745ce``, 44 of 44 on A0
+and 46 of 46 on A1, and both manifests name that commit. The views were
+built from the layouts of release 1.8 that A0's and A1's sign-offs passed
+at the same commit (``signoff run signoff/rscp.toml --record`` and
+``signoff/rscp_a1.toml --record``), and each view GDS has the hash that
+its sign-off run read (SHA-256 ``f2e02f36...`` for A0 and ``48b9d526...``
+for A1).
 
 3. Pins
 =======
@@ -181,7 +177,7 @@ edges, and shows the detail of the layout within that band, where the pins
 stand. TopMetal1 is obstructed by one rectangle from x 18 to 2,047 um over
 the whole height, which covers the straps and the space between them, so
 the chip can route over the block on TopMetal2 only. This holds for the
-abstracts of both revisions from ``make views`` at commit ``3ca7d06``.
+abstracts of both revisions from ``make views`` at commit ``44745ce``.
 
 4. Process-monitor keep-out
 ===========================
@@ -193,29 +189,10 @@ device, Metal1, Metal2 or Metal3 shape there, which ``make check-routed``
 and the view check confirm in the GDS. The abstract leaves Metal1 to Metal3
 open over it, and closes Metal4, Metal5 and TopMetal1 there (section 3.3).
 
-Block wiring crosses the keep-out above Metal3, as listed in the following
-table for the A0 GDS of the release build at commit ``3ca7d06``, whose
-hash is that of release 1.0 (``release/release_1.0.manifest``). A shape of
-the flattened GDS is counted when it overlaps the inside of the keep-out,
-and the area is that of the merged shapes inside it.
-
-==========  ==================================================
-Layer       Block shapes over the keep-out
-==========  ==================================================
-Metal4      271 shapes, 3,044 um2: 199 signal wire pieces and
-            the lower pads of 72 Via4 cuts
-Metal5      161 shapes, 714 um2: 89 signal wire pieces and the
-            upper pads of the same 72 cuts
-TopMetal1   4 supply straps (VSS at x 648 and 738 um, VDD
-            at x 693 and 783 um), 2,400 um2
-TopMetal2   none
-==========  ==================================================
-
-The final DEF of the same build holds the same 199 Metal4 and 89 Metal5
-wire pieces and 72 Via4 cuts there, on 147 signal nets (139 on Metal4,
-66 on Metal5). The A1 GDS holds one Metal4 wire piece more (272 shapes,
-3,074 um2), and as many Metal5 and TopMetal1 shapes as A0, with the same
-areas.
+Above Metal3 the keep-out is the block's. Its signal wiring may cross it
+on Metal4 and Metal5, and four TopMetal1 supply straps of section 3.2
+cross it, VSS at x 648 and 738 um and VDD at x 693 and 783 um. The block
+holds no TopMetal2 shape.
 
 The monitor must therefore keep its own shapes on Metal3 and below inside
 the keep-out. Its connection to the chip crosses the block's closed layers,
@@ -226,22 +203,26 @@ so its route must be agreed with the block before the chip is routed
 ====================
 
 The two clocks are asynchronous to each other. They are listed in the
-following table with the mean insertion delay from the clock pin to the
-registers at each corner, from the sign-off run on the layout of commit
-``b30e252`` (``signoff run signoff/rscp.toml --record``).
+following table with the mean clock arrival at their register clock pins,
+the insertion delay, at each corner, from A0's sign-off (``signoff run
+signoff/rscp.toml --record`` at commit ``44745ce``, its report and timing
+tables). A1's sign-off at the same commit gives the same figures within
+1 ps.
 
 ==============  ===========  ============  =====================
 Clock           Period       Uncertainty   Insertion delay (ns)
                 ``func``     setup, hold   slow, typ, fast
 ==============  ===========  ============  =====================
-``clk_core``    7.2338 ns    0.22, 0.05    1.788, 1.149, 0.782
-``clk_fabric``  10.0 ns      0.30, 0.05    0.400, 0.256, 0.177
+``clk_core``    7.2338 ns    0.22, 0.05    1.560, 0.997, 0.672
+``clk_fabric``  10.0 ns      0.30, 0.05    0.408, 0.263, 0.183
 ==============  ===========  ============  =====================
 
-The same run gave a skew of 0.183 ns over all registers, and the registers
-at the ports lie within 0.045 ns of the mean arrival of their clock. In mode ``shift`` both clocks run at 40 ns on the same pins. The chip's
-clock tree must allow for these insertion delays, which the timing models
-contain.
+The same run gave a ``clk_core`` skew of 0.156 ns over its 8,687 register
+clock pins at the slow corner (0.103 ns typical, 0.081 ns fast), the
+registers at the ports lie within 0.047 ns of the mean arrival of their
+clock, and the clock slew at the typical corner is at most 67.1 ps. In mode
+``shift`` both clocks run at 40 ns on the same pins. The chip's clock tree
+must allow for these insertion delays, which the timing models contain.
 
 ``rst_core_n`` is asserted asynchronously and released through a two-flop
 synchronizer on ``clk_core`` inside the block, so the chip may release it
@@ -250,12 +231,12 @@ low at once, and two flops behind them reset the rest of the core at the
 second or third ``clk_core`` edge after ``rst_core_n`` falls, so that no
 SRAM input moves between clock edges. The core's reset therefore takes
 effect only while ``clk_core`` runs, and the core is released two edges
-after the synchronizer. Its delay from the pin to the synchronizer is bounded to
-3.0 ns, and it reaches nothing else in mode ``func``. In mode ``shift``
-(``test_mode`` high) it drives the core's reset net directly, and the tester
-holds it high. ``ahb_hresetn`` is the AHB HRESETn and must be released in
-step with ``clk_fabric``, since it drives the slave's flops directly and is
-timed as a ``clk_fabric`` input.
+after the synchronizer. Its delay from the pin to the synchronizer is
+bounded to 3.0 ns, and it reaches nothing else in mode ``func``. In mode
+``shift`` (``test_mode`` high) it drives the core's reset nets directly,
+and the tester holds it high. ``ahb_hresetn`` is the AHB HRESETn and must
+be released in step with ``clk_fabric``, since it drives the slave's flops
+directly and is timed as a ``clk_fabric`` input.
 
 Every input was signed off with an ``sg13g2_buf_4`` driver (the clocks
 with ``sg13g2_buf_8``), and every output into 20 fF. ``scan_en`` and
@@ -293,50 +274,57 @@ written constraints names a register clock pin as its reference.
 
 The clock-to-output of the timing models at 20 fF and the least input slew
 is listed in the following table for some outputs of A0, in ns, from the
-view check of ``make views`` at commit ``8476d9c`` on the signed-off layout
-(flow of commit ``d7cdbe5``). A1 gives the same figures within 1 ps. Every
-output comes straight from a flop, and no path runs from an input to an
-output.
+views of ``make views`` at commit ``44745ce`` (section 2.3). A1's models
+give the same figures within 1 ps. Every output comes straight from a
+flop, and no path runs from an input to an output.
 
 =================  ========  ========  ========
 Output             Slow      Typical   Fast
 =================  ========  ========  ========
-``res_valid``      2.484     1.537     1.006
-``res_data[0]``    2.317     1.441     0.950
-``irq``            3.068     1.876     1.204
-``ahb_hreadyout``  1.015     0.633     0.419
-``ahb_hrdata[0]``  0.931     0.582     0.386
-``scan_out[8]``    1.449     0.937     0.641
+``res_valid``      2.373     1.457     0.943
+``res_data[0]``    2.410     1.478     0.954
+``irq``            2.884     1.755     1.126
+``ahb_hreadyout``  1.021     0.638     0.423
+``ahb_hrdata[0]``  0.928     0.581     0.387
+``scan_out[8]``    1.516     0.970     0.659
 =================  ========  ========  ========
+
+Over the 34 outputs of ``res_*`` and ``irq`` the clock-to-output spans
+2.305 to 2.884 ns at the slow corner, 1.418 to 1.755 ns typical and 0.920
+to 1.126 ns fast.
 
 7. Power and IR drop
 ====================
 
 The static IR drop must stay within 2% of 1.2 V, 24 mV, on each rail, from
-the chip's supply to the cells. The block's share was measured by sign-off
-on the layout of commit ``b30e252`` (``signoff run signoff/rscp.toml
---record``) with ideal supplies on every TopMetal1 pin shape, and the chip
-keeps the rest. The shares are listed in the following table.
+the chip's supply to the cells. The block's share was measured by A0's
+sign-off (``signoff run signoff/rscp.toml --record`` at commit
+``44745ce``) with ideal supplies on every TopMetal1 pin shape, and the
+chip keeps the rest. The shares are listed in the following table. A1's
+sign-off at the same commit gives 0.272% and 0.238% as well.
 
 ======  ================  ================================
 Rail    Block (measured)  Left to the chip, up to the pins
 ======  ================  ================================
-VDD     0.198%, 2.38 mV   1.802%, 21.6 mV
-VSS     0.207%, 2.48 mV   1.793%, 21.5 mV
+VDD     0.272%, 3.27 mV   1.728%, 20.73 mV
+VSS     0.238%, 2.86 mV   1.762%, 21.14 mV
 ======  ================  ================================
 
 The block's figure holds only if the chip feeds every TopMetal1 strap
-along its length. The same run gave 44.3 mW at the typical corner on the
-workload, 13.2 mW of it in the clock tree.
+along its length. The same run gave 44.73 mW at the typical corner on the
+workload, 13.76 mW of it in the clock network, and A1's 44.73 mW.
 
 8. Revisions A0 and A1
 ======================
 
 A1 is a metal-only change of A0. It adds, removes and moves no cell,
 keeps the clock tree as built, and changes only Metal1 and above with
-their vias, using spare cells that A0 already holds (169 groups, 1,859
-spare cells besides the ties). The differences are listed in the
-following table.
+their vias, using spare cells that A0 already holds (167 groups, 1,837
+spare cells besides the ties). A1's sign-off (``signoff run
+signoff/rscp_a1.toml --record`` at commit ``44745ce``) finds 0 changes
+against A0 in the placement, the layers below Metal1, the clock tree, the
+ports, the pins, their order and the outline, and 56 nets routed anew.
+The differences are listed in the following table.
 
 ==========================  ==============================  ==============================
 Item                        A0                              A1
@@ -349,25 +337,24 @@ Residual rounding           truncates toward minus          rounds to nearest, h
                                                             saturates
 ``INT_MASK`` bit 7          reserved, reads 0               enables ``CORR_SAT`` onto
                                                             ``irq``
-Spare cells used            none                            21 (19 gates, 2 flops)
+Spare cells used            none                            23 (21 gates, 2 flops)
 ==========================  ==============================  ==============================
 
-The view check finds no spare connected in A0, and in A1 exactly the 21
-spares of ``spare_usage.rst`` with the nets listed there. Software that
-runs on both revisions must not take ``STATUS`` bit 7 as always 0. The A1
-views differ from A0's in the netlist, the GDS, the parasitics and the
-obstructions around the changed wires, while the pin sections of the two
-abstracts are equal. The constraints of the two revisions name different
-registers as the reference pin of the ``clk_core`` port delays
-(``u_estimator.u_spectra.spec0.rdata[22]$_DFF_P_/CLK`` in A0,
-``u_estimator.g_lane[0].u_lane.u_power_a.re_cross[10]$_DFF_P_/CLK`` in
-A1), so each revision must be timed with its own files.
+The view check of ``make views`` at commit ``44745ce`` finds no spare
+connected in A0, and in A1 exactly the 23 spares of ``spare_usage.rst``
+with the nets listed there. Software that runs on both revisions must not
+take ``STATUS`` bit 7 as always 0. The A1 views differ from A0's in the
+netlist, the GDS, the parasitics and the obstructions around the changed
+wires. The constraints of the two revisions name different registers as
+the reference pin of the ``clk_core`` port delays
+(``u_regs.g_code[12].code_word[28]$_DFF_PP0_/CLK`` in A0,
+``u_regs.g_code[12].code_word[10]$_DFF_PP0_/CLK`` in A1), so each
+revision must be timed with its own files.
 
-In the view sessions of ``make views`` (manifests at commits ``8476d9c``
-and ``7d62e70``), A1's setup slack at the slow corner is 0.284 ns against
-A0's 0.597 ns, a loss of 313 ps where sign-off measured 316 ps. At the
-typical and fast corners, and in hold at every corner, the two revisions
-give the same slack to the picosecond.
+In the view sessions of the same run, A1's setup slack at the slow corner
+is 0.572 ns against A0's 0.870 ns, a loss of 298 ps where sign-off
+measured 312 ps. At the typical and fast corners, and in hold at every
+corner, the two revisions give the same slack to the picosecond.
 
 9. Known limits
 ===============
@@ -377,22 +364,25 @@ give the same slack to the picosecond.
 - The timing models cover mode ``func``. Mode ``shift`` is timed at the
   chip with the netlist, the parasitics and ``rscp_shift.sdc``.
 - The parasitics are scaled from one nominal extraction rather than taken
-  from sign-off's own. In ``make views`` (manifests at commits ``8476d9c``
-  and ``7d62e70``) the slow-corner setup slack of the view sessions was
-  0.597 ns on A0 and 0.284 ns on A1, where sign-off measured 0.662 and
-  0.346 ns, so the views err on the safe side there. At the typical and
-  fast corners they give up to 45 ps more setup slack than sign-off.
-- In the view check of ``make views``, the GDS of both revisions reaches
-  beyond the outline by up to 0.63 um on TopMetal1 (strap ends, north and
-  south), 0.31 um on Metal5, 0.22 um on Metal1 (rail halves) and 0.24 um
-  on NWell (west and east). The abstract shows the TopMetal1 ends only,
-  so neighbours keep clear of the edges by that much.
+  from sign-off's own. In ``make views`` at commit ``44745ce`` the
+  view sessions gave a setup slack of 0.870, 1.881 and 2.289 ns on A0 at
+  the slow, typical and fast corners, where sign-off measured 0.949,
+  1.847 and 2.262 ns, and a hold slack of 0.253, 0.130 and 0.069 ns,
+  where sign-off measured 0.295, 0.189 and 0.101 ns. The views thus err
+  on the safe side in setup at the slow corner and in hold at every
+  corner, and give up to 34 ps more setup slack than sign-off at the
+  typical and fast corners.
+- In the view check of ``make views`` at commit ``44745ce``, the GDS of
+  both revisions reaches beyond the outline by up to 0.63 um on TopMetal1 (strap ends,
+  north and south), 0.31 um on Metal5, 0.22 um on Metal1 (rail halves)
+  and 0.24 um on NWell (west and east). The abstract shows the TopMetal1
+  ends only, so neighbours keep clear of the edges by that much.
 - In A0 and A1 the process monitor has no assured path to TopMetal2.
-  The keep-out frees only Metal1 to Metal3. Over it the block holds 271
-  Metal4 and 161 Metal5 shapes in A0 (272 and 161 in A1) and four
-  TopMetal1 straps, and the abstract closes Metal4, Metal5 and TopMetal1
-  (section 4). No window is reserved for the monitor's wiring, so
-  any connection above Metal3 must be agreed with the block.
+  The keep-out frees only Metal1 to Metal3. Above them the block may
+  route over it on Metal4 and Metal5, four TopMetal1 straps cross it, and
+  the abstract closes Metal4, Metal5 and TopMetal1 there (section 4). No
+  window is reserved for the monitor's wiring, so any connection above
+  Metal3 must be agreed with the block.
 - The IR-drop share assumes every TopMetal1 strap is fed. The chip's
   connection pattern has not been analysed with the block.
 
@@ -402,18 +392,12 @@ give the same slack to the picosecond.
 Revision B0 is a full-layer revision of the block that replaces A0 and A1
 in the same place on the chip. Its function is A1's, clock gating is added
 to lower the power, and a window in the process-monitor keep-out lets the
-monitor reach TopMetal2. B0 gives SIGNOFF PASS on the layout of commit
-``9c39800`` (``signoff run signoff/rscp_b0.toml --record``, *Layout of
-revision B0*, ``runs/b0_layout.rst``), built from the synthesis of the B0
-RTL at commit ``afbc859`` with 88 clock gates. Release 1.2 (commit
-``5d56193``) holds that layout. Its clean ``make signoff`` built the same
-``final.odb`` again (SHA-256 ``1552fd49...``), signed it off with the same
-figures and passed every view check (*Release runs*, ``runs/release.rst``,
-section 7).
-
-The view figures below come from ``make views-b0`` at commit ``c65c587``
-on that layout, and the clock-to-output of section 10.6 from the views of
-release 1.2's run.
+monitor reach TopMetal2. B0 gives SIGNOFF PASS on its layout of release
+1.8 (``signoff run signoff/rscp_b0.toml --record`` at commit ``6384aa1``,
+29 checks, excerpt in ``runs/signoff_b0.txt``). The view figures below
+come from ``make views-b0`` at commit ``44745ce`` on that layout
+(``final.odb`` with SHA-256 ``c4099913...``), whose GDS is the one that
+sign-off read (SHA-256 ``4516091f...``).
 
 10.1 Drop-in for A0 and A1
 --------------------------
@@ -442,10 +426,11 @@ Port budgets           section 6, from the same constraint sources     A0's view
 
 The written constraints of both modes equal A0's line for line, except the
 register clock pins that the port delays name as their reference. B0 names
-``u_regs.mask_set_done$_DFFE_PP0P_/CLK`` for ``clk_core`` and
-``u_ahb.addr_q[2]$_DFFE_PP_/CLK`` for ``clk_fabric``,
-so B0 must be timed with its own files, as A1 is. The registers and their
-behaviour are A1's (section 8), so software written for A1 runs on B0.
+``u_estimator.g_lane[0].u_lane.u_cmul.ri_high[18]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_ahb.ahb_hrdata[21]$_DFFE_PN0P_/CLK`` for
+``clk_fabric``, so B0 must be timed with its own files, as A1 is. The
+registers and their behaviour are A1's (section 8), so software written
+for A1 runs on B0.
 
 10.2 Hand-off views
 -------------------
@@ -466,9 +451,9 @@ obstructions and one TopMetal1 rectangle from x 18 to 2,047 um, and
 ``flow/views.tcl`` closes Metal4 and Metal5 over the whole inside of the
 edge band. ``flow/b0/views_window.py`` therefore cuts the window out of
 every obstruction rectangle of Metal4, Metal5, TopMetal1, Via3, Via4 and
-TopVia1 that overlaps it, into up to four pieces around it. On the build
-above it cut 6 Metal4, 8 Metal5 and 1 TopMetal1 rectangles into 14, 18 and
-4 pieces. The abstract as written is kept as ``work/rscp.closed.lef``.
+TopVia1 that overlaps it, into up to four pieces around it. On the layout
+above it cut 10 Metal4, 9 Metal5 and 1 TopMetal1 rectangles into 24, 20
+and 4 pieces. The abstract as written is kept as ``work/rscp.closed.lef``.
 
 The checks are listed in the following table.
 
@@ -497,14 +482,13 @@ requires Metal4 and Metal5 closed inside the edge band, which the window
 opens, and with ``VIEWS_REVISION=b0`` it requires A1's spare-usage list.
 It therefore checks B0's views with the abstract as written and with A0's
 rule that no spare is used, and the window check ties the handed-over
-abstract to that one. The drop-in reference is ``build/views/a0/rscp.lef``
-as ``make views-a0`` built it from the layout of release 1.0 (SHA-256
-``91a587e5...``, the abstract from which B0's pin table was generated).
+abstract to that one. The drop-in reference is ``build/views/a0/rscp.lef``,
+A0's abstract as ``make views`` wrote it at commit ``44745ce`` (SHA-256
+``f5a915af...``).
 
-Every check passed in ``make views-b0`` at commit ``c65c587``: 44 of 44 of
-A0's view check, 7 of 7 of the window check of the abstract, 4 of 4 of the
-window check of the layout and 6 of 6 of the drop-in check (*Hand-off
-views*, ``runs/views.rst``, section 7).
+Every check passed in ``make views-b0`` at commit ``44745ce``, 61 of 61:
+44 of A0's view check, 7 of the window check of the abstract, 4 of the
+window check of the layout and 6 of the drop-in check.
 
 10.3 Process-monitor window
 ---------------------------
@@ -550,20 +534,22 @@ Item                       A0, A1                           B0
 =========================  ===============================  ===============================
 Function                   A0 truncates, A1 rounds and      as A1
                            adds ``CORR_SAT``
-Clock gates                54 in synthesis                  88 in the synthesis of commit
-                                                            ``afbc859``, each placed
-                                                            beside its registers by the
-                                                            clock tree step
+Clock gates                those of synthesis               the groups of *RSCP Engine
+                                                            Specification* section 14.3,
+                                                            each placed beside its
+                                                            registers by the clock tree
+                                                            step
 Clock tree                 section 5                        gates between the clock pins
                                                             and most registers, so
                                                             insertion delay and skew
                                                             change (section 10.5)
 Netlist, parasitics,       each revision its own            B0's own
 models, constraints
-Spare cells                A0 none used, A1 21 used         1,859, none used
+Spare cells                1,837 in 167 groups; A0 none     1,870 in 170 groups, none used
+                           used, A1 23 used
 Abstract                   closed above Metal3 over the     window open (section 10.3)
                            keep-out
-Power on the workload      44.3 mW                          28.79 mW (goal 36.0 mW)
+Power on the workload      44.73 mW                         29.27 mW (goal 36.0 mW)
 =========================  ===============================  ===============================
 
 B0's clock gates stand in the clock tree between the clock pins and the
@@ -575,86 +561,98 @@ B0's from B0's own sign-off.
 10.5 Figures from B0's sign-off
 -------------------------------
 
-The chip plans B0 with the figures of its own sign-off, on the layout of
-commit ``9c39800`` (``signoff run signoff/rscp_b0.toml --record`` at
-``9c39800``), and not with A0's of sections 5 to 7. B0's sign-off run in
-the clean ``make signoff`` of release 1.2 at ``5d56193`` gave the same
-figures (excerpt in ``runs/signoff_b0.txt``).
-The mean insertion delay of each clock at the registers is listed in the
-following table.
+The chip plans B0 with the figures of its own sign-off (``signoff run
+signoff/rscp_b0.toml --record`` at ``6384aa1``, its report and timing
+tables), and not with A0's of sections 5 to 7. The mean insertion delay
+of each clock at its register clock pins (8,717 of ``clk_core`` and 114
+of ``clk_fabric``) and the skew over those pins are listed in the
+following table, in ns, insertion then skew, beside A0's from the run of
+section 5.
 
-==============  =====================  =====================
-Clock           B0 slow, typ, fast     A0 slow, typ, fast
-==============  =====================  =====================
-``clk_core``    1.856, 1.183, 0.799    1.788, 1.149, 0.782
-``clk_fabric``  0.337, 0.212, 0.142    0.400, 0.256, 0.177
-==============  =====================  =====================
+==============  ===============  ============  ============
+Clock           Corner           B0            A0
+==============  ===============  ============  ============
+``clk_core``    slow_1p08V_125C  1.736, 0.302  1.560, 0.156
+``clk_core``    typ_1p20V_25C    1.114, 0.258  0.997, 0.103
+``clk_core``    fast_1p32V_m40C  0.758, 0.228  0.672, 0.081
+``clk_fabric``  slow_1p08V_125C  0.343, 0.014  0.408, 0.004
+``clk_fabric``  typ_1p20V_25C    0.216, 0.010  0.263, 0.005
+``clk_fabric``  fast_1p32V_m40C  0.145, 0.008  0.183, 0.006
+==============  ===============  ============  ============
 
-The skew over all registers is 0.177 ns (A0 0.183 ns), the registers at
-the ports lie within 0.075 ns of the mean arrival of their clock, and the
-clock slew at the typical corner is at most 68 ps. The slack of both modes
-is listed in the following table, in ns, setup and hold.
+The registers at the ports lie within 0.098 ns of the mean arrival of
+their clock, and the clock slew at the typical corner is at most 68 ps.
+The slack of both modes is listed in the following table, in ns, setup
+and hold.
 
 =================  ================  =================
 Corner             ``func``          ``shift``
 =================  ================  =================
-slow_1p08V_125C    +0.854, +0.326    +27.374, +0.326
-typ_1p20V_25C      +1.839, +0.198    +28.360, +0.198
-fast_1p32V_m40C    +2.256, +0.095    +28.916, +0.095
+slow_1p08V_125C    +0.802, +0.281    +27.311, +0.281
+typ_1p20V_25C      +1.730, +0.189    +28.308, +0.189
+fast_1p32V_m40C    +2.204, +0.100    +28.883, +0.100
 =================  ================  =================
 
-The same run gave 28.79 mW at the typical corner on the workload, 7.47 mW
-of it in the clock tree, and a static IR drop of 0.17% (2.01 mV) on VDD and
-0.15% (1.80 mV) on VSS with ideal supplies on every TopMetal1 pin shape,
-which leaves 1.83% and 1.85% of the 2% to the chip.
+The same run gave 29.27 mW at the typical corner on the workload, 7.79 mW
+of it in the clock network, and a static IR drop of 0.145% (1.74 mV) on
+VDD and 0.152% (1.83 mV) on VSS with ideal supplies on every TopMetal1 pin
+shape, which leaves 1.855% and 1.848% of the 2% to the chip.
 
 10.6 View sessions
 ------------------
 
-The view sessions of ``make views-b0`` at commit ``c65c587``, and again
-in the clean ``make signoff`` of release 1.2 at ``5d56193``, gave the
-figures below on the signed-off layout. Setup and hold slack of mode
-``func`` are listed in the following table, in ns, beside A0's.
+The view sessions of ``make views-b0`` and ``make views`` at commit
+``44745ce`` gave the setup and hold slack of mode ``func`` listed in the
+following table, in ns.
 
 =================  ==============  ==============
 Corner             B0 views        A0 views
 =================  ==============  ==============
-slow_1p08V_125C    +0.853, +0.308  +0.597, +0.242
-typ_1p20V_25C      +1.848, +0.168  +1.777, +0.155
-fast_1p32V_m40C    +2.248, +0.092  +2.223, +0.095
+slow_1p08V_125C    +0.728, +0.260  +0.870, +0.253
+typ_1p20V_25C      +1.710, +0.168  +1.881, +0.130
+fast_1p32V_m40C    +2.176, +0.101  +2.289, +0.069
 =================  ==============  ==============
 
+B0's views give 74 ps less setup slack than its sign-off at the slow
+corner and up to 28 ps less at the others, and 21 ps less hold slack at
+the slow and typical corners and 1 ps more at the fast corner; the
+figures of section 10.5 are those to plan with.
+
 The clock-to-output of the timing models at 20 fF and the least input slew
-is listed in the following table, in ns, beside A0's from section 6. It
-comes from the view check of ``make views-b0`` in the clean ``make
-signoff`` of release 1.2 at commit ``5d56193``, on the signed-off layout,
-and A0's views of that run gave section 6's figures again. At the slow
-corner ``res_valid`` and ``res_data[0]`` come 0.23 and 0.37 ns later than
-in A0 and ``irq`` 0.36 ns earlier, and the other outputs listed lie within
-0.10 ns of A0's.
+is listed in the following table, in ns, beside A0's from section 6, both
+from the views of the same commit. At the slow corner ``res_valid`` and
+``res_data[0]`` leave 0.17 and 0.32 ns later than in A0 and ``irq``
+0.11 ns earlier, and the other outputs listed leave up to 0.17 ns earlier.
+Over the 34 outputs of ``res_*`` and ``irq`` B0's clock-to-output spans
+2.486 to 2.941 ns at the slow corner and 0.996 to 1.148 ns at the fast
+corner.
 
 =================  =======================  =======================
 Output             B0 slow, typ, fast       A0 slow, typ, fast
 =================  =======================  =======================
-``res_valid``      2.714, 1.655, 1.055      2.484, 1.537, 1.006
-``res_data[0]``    2.685, 1.647, 1.056      2.317, 1.441, 0.950
-``irq``            2.710, 1.658, 1.061      3.068, 1.876, 1.204
-``ahb_hreadyout``  1.056, 0.657, 0.427      1.015, 0.633, 0.419
-``ahb_hrdata[0]``  0.891, 0.552, 0.361      0.931, 0.582, 0.386
-``scan_out[8]``    1.351, 0.864, 0.584      1.449, 0.937, 0.641
+``res_valid``      2.544, 1.573, 1.015      2.373, 1.457, 0.943
+``res_data[0]``    2.731, 1.681, 1.080      2.410, 1.478, 0.954
+``irq``            2.772, 1.705, 1.095      2.884, 1.755, 1.126
+``ahb_hreadyout``  1.001, 0.628, 0.409      1.021, 0.638, 0.423
+``ahb_hrdata[0]``  0.838, 0.522, 0.345      0.928, 0.581, 0.387
+``scan_out[8]``    1.351, 0.867, 0.588      1.516, 0.970, 0.659
 =================  =======================  =======================
 
 10.7 Known limits of B0
 -----------------------
 
-- B0's ``clk_core`` insertion delay (1.856 ns at the slow corner) exceeds
-  A0's (1.788 ns), so the chip's clock balance must take B0's figures. Its gated registers wait for their
-  gates, and the lanes' nested gates set the tree's depth (*Layout of
-  revision B0*, section 7).
+- B0's ``clk_core`` skew, 0.302 ns at the slow corner by sign-off, is
+  larger than A0's 0.156 ns and than the 0.183 ns within which the plan
+  keeps it, and it is listed as open in ``signoff/pending``. Its gated
+  registers wait for their gates, and the lanes' nested gates set the
+  tree's depth. Its insertion delay, 1.736 ns, is also longer than A0's,
+  so the chip's clock balance must take B0's figures.
 - No chip-level flow has read B0's views.
 - The window check of the abstract reads the window from B0's layout
   settings. It does not measure how close the block's wires come to the
   window's edges in the GDS.
+- In the view check, B0's GDS reaches beyond the outline as A0's does
+  (section 9), and on NWell by 0.29 um at the east edge.
 
 11. Derivative L4
 =================
@@ -667,17 +665,16 @@ fewer cycles than in B0 (*RSCP Engine Specification*, section 15). L4 is
 not a drop-in for A0, A1 or B0. Its outline and pin positions are its own,
 while every pin keeps its name, edge and layer.
 
-L4's layout is built by ``make l4-final`` with the scripts of commit
-``4d500f0`` and gives SIGNOFF PASS at commit ``afca03a`` (``signoff run
-signoff/rscp_l4.toml --record``, 29 checks, excerpt in
-``runs/signoff_l4.txt``). It replaces the layout of release 1.4 (commit
-``e9e4663``) with a clock tree built from the pin by the tree builder over
-the whole die (section 11.9), and its tree meets every target of section
-11.5. The view figures below come from ``make views-l4`` at commit
-``7397d1f`` on that layout (``final.odb`` with SHA-256 ``52886f86...``),
-and the clock and output-path figures from ``make l4-clock`` and ``make
-l4-port-paths`` on the same layout, run with ``make l4-final`` at
-``4d500f0`` (their scripts are unchanged since).
+L4's layout of release 1.8 gives SIGNOFF PASS at commit ``a866854``
+(``signoff run signoff/rscp_l4.toml --record``, 29 checks, excerpt in
+``runs/signoff_l4.txt``). Its clock tree is built from the ``clk_core``
+pin by the tree builder over the whole die (*RSCP Engine Specification*,
+sections 15.7 and 15.8). The view figures below come from ``make
+views-l4`` at commit ``43a519c`` on that layout (``final.odb`` with
+SHA-256 ``16c8f335...``), whose GDS is the one that sign-off read
+(SHA-256 ``f7e8cfa7...``), and the clock figures of the project's clock
+report from ``make l4-clock`` in ``make l4-signoff-own`` on the same
+layout.
 
 11.1 Outline and pins
 ---------------------
@@ -701,16 +698,14 @@ South   ``scan_*``, ``test_mode``              20    Metal2 16, Metal4 4   x 10.
 
 Every pin stands on its layer of A0's abstract. On the north edge 93
 pins, the AHB-Lite port with ``clk_fabric`` and ``rst_core_n``, lie
-between x 10.08 and 196.80 um, with ``clk_fabric`` at x 36.96 um and
+between x 10.08 and 196.80 um, with ``clk_fabric`` at x 61.92 um and
 ``rst_core_n`` at x 12.00 um. ``clk_core`` stands alone on Metal2,
 centred at x 1,632.00 um, with its rectangle from x 1,631.90 to 1,632.10
 um and y 1,783.44 to 1,784.16 um. It lies in the gap of about 83 um
 between the SRAM macros ``spec3`` and ``bank6`` of the north macro row,
-and the block's clock tree is built from it. The floorplan script and
-pin settings are those of release 1.4, and the edge summary and the
-clock and reset pins above read as in release 1.4. The chip takes every
-pin's layer and rectangle from ``rscp.lef``, which the view check holds
-to the routed DEF to a nanometre.
+and the block's clock tree is built from it. The chip takes every pin's
+layer and rectangle from ``rscp.lef``, which the view check holds to the
+routed DEF to a nanometre.
 
 11.2 Supplies
 -------------
@@ -721,9 +716,8 @@ height of the die: 27 VSS straps from x = 18 um and 26 VDD straps from
 x = 63 um (left edges). With the shorter pieces where the grid meets the
 macros, the abstract holds 79 VDD and 81 VSS pin shapes. TopMetal2 is
 left to the chip, which joins the straps from it. The abstract obstructs
-TopMetal1 with one rectangle from x 18 to 2,362 um over the whole height,
-less the monitor window, so the chip routes over the block on TopMetal2
-only.
+TopMetal1 over the whole die from x 18 to 2,362 um, less the monitor
+window, so the chip routes over the block on TopMetal2 only.
 
 11.3 Keep-out and monitor window
 --------------------------------
@@ -749,12 +743,12 @@ describes for B0.
 
 ``make views-l4`` writes the files of section 2.1 from L4's routed layout
 in ``build/l4/flow`` into ``build/l4/views``, with ``MANIFEST.txt``.
-There is no ``spare_usage.rst``, since L4 uses none of its 2,475 spare
-cells (225 groups). The files are written by A0's view scripts with L4's
+There is no ``spare_usage.rst``, since L4 uses none of its 2,453 spare
+cells (223 groups). The files are written by A0's view scripts with L4's
 settings, each corner's timing model and parasitics in a session of its
 own as in section 2.2, and the window is cut out of the written abstract
-by B0's script as in section 10.2. On the layout above it cut 4 Metal4,
-5 Metal5 and 1 TopMetal1 rectangles into 10, 12 and 4 pieces. The
+by B0's script as in section 10.2. On the layout above it cut 8 Metal4,
+6 Metal5 and 1 TopMetal1 rectangles into 17, 15 and 4 pieces. The
 variable ``L4_VIEWS_SOURCE`` names another layout folder. The target
 reads the layout as it stands and never builds it. It stops when a file
 of the layout is missing, when ``final.gds`` or ``final.def`` is older
@@ -790,56 +784,55 @@ Pins and outline                outline equal to the routed DEF's die at origin 
 ``MANIFEST.txt`` names L4's sign-off run only where that run
 (``build/l4/signoff/rscp_l4``) gave SIGNOFF PASS with no check left out,
 and read the GDS of the views and the DEF of their layout. Otherwise it
-says nothing about sign-off.
+says nothing about sign-off. The views of commit ``43a519c`` were written
+before L4's recorded sign-off of ``a866854``, so their manifest names
+none.
 
-Every check passed in ``make views-l4`` at commit ``7397d1f``, 59 of 59:
+Every check passed in ``make views-l4`` at commit ``43a519c``, 59 of 59:
 44 of A0's view check, 10 of the window check and 5 of the pin check.
-The manifest names the sign-off run of commit ``afca03a``. The run
-record *Hand-off views of L4* gives the bad inputs on which each check
-was seen to fail.
+The run record *Hand-off views of L4* gives the bad inputs on which each
+check was seen to fail.
 
 11.5 Clocks
 -----------
 
 The clocks, resets and port drivers of section 5 hold for L4. The
-insertion delay and skew of L4's tree are listed in the following table,
-from the project's clock report (``make l4-clock`` on the layout of
-``4d500f0``'s scripts), over register clock pins. The report times the
-slow and fast corners.
+insertion delay and skew of L4's tree over its register clock pins are
+listed in the following table, from the project's clock report (``make
+l4-clock``), which times the slow and fast corners.
 
 ==============  ======  ========  ==============  ========================
 Clock           Corner  Register  Insertion (ns)  Skew (ns)
                         pins      mean, range
 ==============  ======  ========  ==============  ========================
-``clk_core``    slow    10,613    1.755, 1.656    0.192
-                                  to 1.847
-``clk_core``    fast    10,613    0.767, 0.733    0.083
-                                  to 0.817
-``clk_fabric``  slow    112       0.853, 0.790    0.082
-                                  to 0.872
-``clk_fabric``  fast    112       0.380, 0.346    0.051
-                                  to 0.398
+``clk_core``    slow    10,609    1.740, 1.657    0.197
+                                  to 1.854
+``clk_core``    fast    10,609    0.767, 0.723    0.141
+                                  to 0.864
+``clk_fabric``  slow    114       0.747, 0.716    0.040
+                                  to 0.756
+``clk_fabric``  fast    114       0.324, 0.308    0.025
+                                  to 0.334
 ==============  ======  ========  ==============  ========================
 
-The sign-off run of commit ``afca03a`` reads the mean arrival over all
-clock pins at 1.867, 1.193 and 0.806 ns for ``clk_core`` and 0.893,
-0.582 and 0.400 ns for ``clk_fabric`` at the slow, typical and fast
-corners, with spreads of 0.176, 0.123 and 0.097 ns and of 0.078, 0.062
-and 0.048 ns (from its timing tables). The registers at the ports lie
-within 0.066 ns of the mean arrival of their clock at the slow corner,
-against sign-off's limit of 0.5 ns. The clock slew at the typical corner
-is at most 62 ps.
+The sign-off run of commit ``a866854`` reads the mean arrival over its
+10,643 ``clk_core`` and 114 ``clk_fabric`` register clock pins at 1.863,
+1.194 and 0.810 ns for ``clk_core`` and 0.779, 0.497 and 0.333 ns for
+``clk_fabric`` at the slow, typical and fast corners, with spreads of
+0.262, 0.220 and 0.187 ns and of 0.040, 0.036 and 0.023 ns (from its
+timing tables). The registers at the ports lie within 0.060 ns of the
+mean arrival of their clock, against sign-off's limit of 0.5 ns, and the
+clock slew at the typical corner is at most 90.2 ps.
 
-The 34 flops that launch ``res_*`` and ``irq`` see 1.717 to 1.767 ns at
-the slow corner (0.737 to 0.760 ns fast), about at the registers' mean,
-since the tree script leaves them there unless they are off it by more
-than 0.05 ns. The 24 SRAM clock pins lead the mean register arrival by
-0.741 to 0.920 ns there, within their planned 0.80 +- 0.25 ns. The tree
-meets its four targets: a mean ``clk_core`` insertion of at most 2.0 ns,
-a skew of at most 0.20 ns, A0's 1.788 ns at the result and interrupt
-flops, and the SRAM lead. None of them is open in ``signoff/pending``.
-The chip balances its clocks with L4's own figures, since L4's tree is
-still longer than A0's and B0's (sections 5 and 10.5).
+The 34 flops that launch ``res_*`` and ``irq`` see 1.663 to 1.695 ns at
+the slow corner (0.741 to 0.754 ns fast) in the clock report. The 24 SRAM
+clock pins lead the mean register arrival by 0.714 to 0.986 ns there,
+within their planned 0.80 +- 0.25 ns. The tree meets the four targets of
+the clock report: a mean ``clk_core`` insertion of at most 2.0 ns, a skew
+of at most 0.20 ns, 1.788 ns at the result and interrupt flops, and the
+SRAM lead. None of them is open in ``signoff/pending``. The chip balances
+its clocks with L4's own figures, since L4's tree is longer than A0's and
+B0's (sections 5 and 10.5).
 
 11.6 Port budgets, slack and clock-to-output
 --------------------------------------------
@@ -847,84 +840,60 @@ still longer than A0's and B0's (sections 5 and 10.5).
 The port budgets of section 6 hold for L4, since its constraints are
 written from the same sources. The written constraints name their own
 register clock pins as the reference of the port delays,
-``u_capture.cap_dw0.rdata_high[15]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_ahb.req_wdata[22]$_DFFE_PP_/CLK`` for ``clk_fabric``, so L4 must be
-timed with its own files. The slack of both modes in the sign-off run of
-commit ``afca03a`` is listed in the following table, in ns, setup and
-hold.
+``u_estimator.g_lane[0].u_lane.u_cmul.ri_high_upper[12]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_ahb.addr_q[2]$_DFFE_PP_/CLK`` for ``clk_fabric``, so
+L4 must be timed with its own files. The slack of both modes in the
+sign-off run of commit ``a866854`` is listed in the following table, in
+ns, setup and hold.
 
 =================  ================  =================
 Corner             ``func``          ``shift``
 =================  ================  =================
-slow_1p08V_125C    +0.677, +0.291    +27.475, +0.291
-typ_1p20V_25C      +1.786, +0.191    +28.387, +0.191
-fast_1p32V_m40C    +2.203, +0.107    +28.896, +0.107
+slow_1p08V_125C    +0.683, +0.255    +27.186, +0.255
+typ_1p20V_25C      +1.722, +0.187    +28.214, +0.187
+fast_1p32V_m40C    +2.170, +0.112    +28.783, +0.112
 =================  ================  =================
 
-The least output slack of ``res_*`` and ``irq`` in that run is +1.806 ns
-for setup at the slow corner, on ``irq``, and +0.130 ns for hold at the
-fast corner, on ``res_data[20]``.
+The least output slack of ``res_*`` and ``irq`` in that run, from its
+timing tables, is +2.265 ns for setup at the slow corner, on
+``res_data[15]``, and +0.150 ns for hold at the fast corner, on
+``res_data[10]``.
 
 The clock-to-output of L4's timing models at 20 fF and the least input
 slew is listed in the following table, in ns at the slow, typical and
-fast corners, as the view check reads it. The new figures come from the
-timing models of ``make views-l4`` at commit ``7397d1f``, those of
-release 1.4 from ``make views-l4`` at commit ``c2c81d0`` on the layout
-of ``e9e4663``, those of release 1.3 from ``make views-l4`` at commit
-``bf9c8f6`` on the layout of ``ce8c37b``, and A0's from section 6. Each
-figure counts from the clock pin, so it holds the insertion delay of the
-launching flop.
+fast corners, from the views of ``make views-l4`` at commit ``43a519c``,
+beside A0's from section 6. Each figure counts from the clock pin, so it
+holds the insertion delay of the launching flop.
 
-=================  ===================  ===================  ===================  ===================
-Output             L4, ``4d500f0``      Release 1.4          Release 1.3          A0
-=================  ===================  ===================  ===================  ===================
-``res_valid``      2.313, 1.432, 0.936  3.104, 1.933, 1.278  2.983, 1.858, 1.225  2.484, 1.537, 1.006
-``res_data[0]``    2.321, 1.434, 0.935  3.236, 2.017, 1.331  3.011, 1.873, 1.232  2.317, 1.441, 0.950
-``irq``            2.841, 1.728, 1.101  3.525, 2.156, 1.388  3.152, 1.938, 1.257  3.068, 1.876, 1.204
-``ahb_hreadyout``  1.494, 0.934, 0.614  1.535, 0.970, 0.648  1.383, 0.859, 0.558  1.015, 0.633, 0.419
-``ahb_hrdata[0]``  1.845, 1.152, 0.759  1.851, 1.163, 0.772  2.027, 1.245, 0.799  0.931, 0.582, 0.386
-``scan_out[8]``    1.771, 1.124, 0.759  1.756, 1.120, 0.761  1.871, 1.174, 0.776  1.449, 0.937, 0.641
-=================  ===================  ===================  ===================  ===================
+=================  ===================  ===================
+Output             L4                   A0
+=================  ===================  ===================
+``res_valid``      2.197, 1.375, 0.913  2.373, 1.457, 0.943
+``res_data[0]``    2.249, 1.406, 0.926  2.410, 1.478, 0.954
+``irq``            2.214, 1.383, 0.912  2.884, 1.755, 1.126
+``ahb_hreadyout``  1.466, 0.910, 0.596  1.021, 0.638, 0.423
+``ahb_hrdata[0]``  2.080, 1.273, 0.811  0.928, 0.581, 0.387
+``scan_out[8]``    1.775, 1.121, 0.747  1.516, 0.970, 0.659
+=================  ===================  ===================
 
-At the slow corner ``res_valid`` and ``irq`` now leave the block 0.17
-and 0.23 ns earlier than in A0 and ``res_data[0]`` 4 ps later, while the
-AHB outputs and ``scan_out[8]`` stay 0.32 to 0.91 ns later than A0's, as
-in release 1.4. The range over all 34 outputs of ``res_*`` and ``irq``,
-on their arcs from ``clk_core``, is listed in the following table from
-the same timing models.
-
-=================  ==================  ==================  ==================
-Corner             L4, ``4d500f0``     Release 1.4         Release 1.3
-=================  ==================  ==================  ==================
-slow_1p08V_125C    2.223 to 2.841      3.051 to 3.525      2.917 to 3.152
-typ_1p20V_25C      1.378 to 1.728      1.896 to 2.156      1.817 to 1.938
-fast_1p32V_m40C    0.904 to 1.101      1.250 to 1.388      1.197 to 1.257
-=================  ==================  ==================  ==================
-
-At the slow corner the latest of these outputs leaves 0.68 ns earlier
-than in release 1.4 and 0.31 ns earlier than in release 1.3, and the
-earliest 0.83 and 0.69 ns earlier.
-None of the 34 paths from a result or interrupt register to its pin
-carries a hold delay cell (``make l4-port-paths``: 0 hold cells, one
-``sg13g2_buf_1`` on each path), where release 1.3 had two and release 1.4
-one or two on each of the 34. Their registers are clocked about at the
-register mean, and the tree script keeps these paths from hold repair.
-``make l4-port-paths`` times the routed layout with the signed-off
-constraints, which drive ``clk_core`` through an ``sg13g2_buf_8``, so its
-latest figure, 3.001 ns at the slow corner on ``irq``, lies 0.16 to
-0.20 ns above the models', which count from the clock pin.
+At the slow corner ``res_valid``, ``res_data[0]`` and ``irq`` leave the
+block 0.18, 0.16 and 0.67 ns earlier than in A0, while the AHB outputs
+listed and ``scan_out[8]`` leave 0.26 to 1.15 ns later. Over all 34
+outputs of ``res_*`` and ``irq``, on their arcs from ``clk_core``, the
+clock-to-output spans 2.129 to 2.354 ns at the slow corner, 1.334 to
+1.464 ns typical and 0.886 to 0.962 ns fast.
 
 The view sessions of the same run gave a setup and hold slack in mode
-``func`` of +0.717 and +0.269 ns at the slow corner, +1.837 and
-+0.156 ns at the typical corner and +2.240 and +0.080 ns at the fast
-corner. At the slow corner the views give 40 ps more setup slack than
-sign-off, and at the fast corner 27 ps less hold slack.
+``func`` of +0.651 and +0.214 ns at the slow corner, +1.740 and
++0.126 ns at the typical corner and +2.182 and +0.067 ns at the fast
+corner. At the slow corner the views give 0.03 ns less setup slack than
+sign-off, and at the fast corner 0.04 ns less hold slack.
 
 11.7 Power and IR drop
 ----------------------
 
-The sign-off run of commit ``afca03a`` gave 32.67 mW at the typical
-corner on the workload, 11.81 mW of it in the clock network, against
+The sign-off run of commit ``a866854`` gave 32.91 mW at the typical
+corner on the workload, 12.07 mW of it in the clock network, against
 B0's budget of 36.0 mW. Its static IR drop with ideal supplies on every
 TopMetal1 pin shape is listed in the following table against the 2% of
 section 7.
@@ -932,8 +901,8 @@ section 7.
 ======  ================  ================================
 Rail    Block (measured)  Left to the chip, up to the pins
 ======  ================  ================================
-VDD     0.146%, 1.75 mV   1.854%, 22.2 mV
-VSS     0.179%, 2.15 mV   1.821%, 21.8 mV
+VDD     0.311%, 3.73 mV   1.689%, 20.27 mV
+VSS     0.208%, 2.49 mV   1.792%, 21.51 mV
 ======  ================  ================================
 
 As for A0, the block's figure holds only if the chip feeds every
@@ -959,73 +928,21 @@ Keep-out                   x 644.71 to 794.71 um,           x 757.61 to 907.61 u
                            y 696.12 to 846.12 um            y 817.08 to 967.08 um
 Monitor window             x 705.6 to 734.4 um,             x 792.0 to 820.8 um,
                            y 756.0 to 784.8 um              y 878.4 to 907.2 um
-Spare cells                1,859, none used                 2,475, none used
-Clock gates                as B0's RTL                      287, with the split of
+Spare cells                1,870 in 170 groups, none used   2,453 in 223 groups, none used
+Clock gates                B0's groups                      B0's, with the split of
                                                             specification section 15.5
-``clk_core`` insertion     1.856, 1.183, 0.799 ns           1.867, 1.193, 0.806 ns
+``clk_core`` insertion     1.736, 1.114, 0.758 ns           1.863, 1.194, 0.810 ns
 (sign-off mean)
-Power on the workload      28.79 mW                         32.67 mW
+Power on the workload      29.27 mW                         32.91 mW
 View check of the pins     drop-in against A0's abstract    against L4's routed DEF
 =========================  ===============================  ===============================
 
-11.9 Changes since releases 1.3 and 1.4
----------------------------------------
+11.9 Known limits of L4
+-----------------------
 
-Release 1.3 handed over L4's layout of commit ``ce8c37b``, and release
-1.4 the layout of commit ``e9e4663``, whose tree of ``clk_core`` ran from
-a pin of its own through a designed trunk and two matched top levels. The
-layout of ``4d500f0``'s scripts keeps that pin and builds the whole tree
-from it with the tree builder (*RSCP Engine Specification*, sections 15.7
-and 15.8). The trunk and the designed levels are gone. The clock gates
-are placed at the centre of their registers before the reset and
-scan-enable trees are built, the result and interrupt registers stay at
-the register mean, and their paths to the pins are kept from hold
-repair. The RTL, with the gate split of release 1.4, and the function,
-outline, macro places, straps, keep-out, monitor window, spare cells and
-pin places, ``clk_core`` at x 1,632.00 um among them, are unchanged since
-release 1.4. The views and the timing models were written again, one
-session per corner (``make views-l4`` at commit ``7397d1f``, 59 of 59
-checks), and their manifest names the sign-off of ``afca03a``. The items
-that the chip sees change as listed in the following table. Each
-layout's figures come from its own sign-off run, ``make l4-clock`` and
-``make views-l4``, the hold delay cells of the new layout from ``make
-l4-port-paths``, and those of the two releases from a timing query of
-their views (routed netlist, slow parasitics and ``rscp_func.sdc``).
-
-================================  ====================  ====================  ====================
-Item                              Release 1.3           Release 1.4           L4, ``4d500f0``
-                                  (``ce8c37b``)         (``e9e4663``)         (``afca03a``)
-================================  ====================  ====================  ====================
-``clk_core`` pin, Metal2          x 59.52 um            x 1,632.00 um         x 1,632.00 um
-``clk_fabric`` pin, Metal2        x 61.44 um            x 36.96 um            x 36.96 um
-``rst_core_n`` pin, Metal2        x 68.64 um            x 12.00 um            x 12.00 um
-``clk_core`` mean, slow           2.338 ns              1.941 ns              1.755 ns
-``clk_core`` skew, slow           0.412 ns              0.277 ns              0.192 ns
-``clk_core`` sign-off mean,       2.513, 1.609,         2.079, 1.351,         1.867, 1.193,
-slow, typ, fast                   1.092 ns              0.933 ns              0.806 ns
-``clk_fabric`` sign-off mean,     0.775, 0.495,         0.950, 0.627,         0.893, 0.582,
-slow, typ, fast                   0.332 ns              0.435 ns              0.400 ns
-Result and interrupt flops,       2.019 to 2.377 ns     1.801 to 1.823 ns     1.717 to 1.767 ns
-slow
-Port register skew, sign-off      0.301 ns              0.158 ns              0.066 ns
-Hold delay cells on the 34        2                     on all 34             0
-output paths
-Clock-to-output of ``res_*``      2.917 to 3.152 ns     3.051 to 3.525 ns     2.223 to 2.841 ns
-and ``irq``, slow
-Setup and hold, ``func``, slow    +0.565, +0.257 ns     +0.892, +0.211 ns     +0.677, +0.291 ns
-Hold, ``func``, fast              +0.106 ns             +0.093 ns             +0.107 ns
-Power on the workload             31.27 mW              33.46 mW              32.67 mW
-Static IR drop, VDD and VSS       0.118%, 0.136%        0.141%, 0.140%        0.146%, 0.179%
-Spare cells                       2,519 in 229 groups   2,475 in 225 groups   2,475 in 225 groups
-================================  ====================  ====================  ====================
-
-11.10 Known limits of L4
-------------------------
-
-- The outputs ``res_*`` and ``irq`` leave the block earlier than in
-  releases 1.3 and 1.4 (section 11.6), down to 0.904 ns at the fast
-  corner, so a chip that budgeted them from an earlier release's models
-  must time them again, hold at its receiving registers included.
+- The outputs ``res_*`` and ``irq`` leave the block as early as 0.886 ns
+  at the fast corner (section 11.6), so the chip times hold at its
+  receiving registers with these models.
 - No chip-level flow has read L4's views.
 - The timing models cover mode ``func``, as for A0 (section 9).
 
@@ -1034,23 +951,21 @@ Spare cells                       2,519 in 229 groups   2,475 in 225 groups   2,
 
 Speed grade F1 is revision B0 closed at a ``clk_core`` of 163.84 MHz
 (6.1035 ns, 128 times the chip rate) instead of 138.24 MHz. It keeps
-B0's function, registers, ports, clock gates and spare cells, and
-``clk_fabric`` stays at 100 MHz. F1 replaces B0 in the same place on a
-chip whose clock plan gives the engine 163.84 MHz, and every set then
-takes 84% of B0's time.
+B0's function, registers, ports and clock gates, and ``clk_fabric`` stays
+at 100 MHz. F1 replaces B0 in the same place on a chip whose clock plan
+gives the engine 163.84 MHz, and every set then takes 84% of B0's time.
 
-This section describes F1's second layout, which supersedes the first
-layout of release 1.6 (commit ``a7b23b1``) with the same RTL. It is built
-by the flow of commit ``9dfb5b7`` in ``build/f1/flow``. Its GDS (SHA-256
-``eeb46839...``) was signed off by ``signoff run signoff/rscp_f1.toml
---record`` at commit ``3abd743`` (``make f1-signoff-command``) with
-SIGNOFF PASS in 29 checks. The views of section 12.4 come from ``make
-views-f1`` on that layout (``final.odb`` with SHA-256 ``3f3215be...``),
-and the model figures of section 12.5 from ``make f1-views-compare``
-beside B0's views of section 10. Both ran at commit ``3abd743`` (*Hand-off
-views of F1*, ``runs/f1_views.rst``, section 9). The first layout's
-figures stand beside the second's in the tables of sections 12.3 to
-12.5.
+This section describes F1's layout of release 1.8, built in
+``build/f1/flow``. Its GDS (SHA-256 ``d92e627b...``) was signed off by
+``signoff run signoff/rscp_f1.toml --record`` at commit ``43a519c``
+(``make f1-signoff-command``) with SIGNOFF PASS in 29 checks (excerpt in
+``runs/signoff_f1.txt``). The views of section 12.4 come from ``make
+views-f1`` at commit ``44745ce`` on that layout (``final.odb`` with
+SHA-256 ``4cd146d3...``), and the model figures of section 12.5 from
+their timing models beside B0's views of section 10. The clock and
+output-path figures of the project's own reports come from ``make
+f1-clock`` and ``make f1-port-paths`` in ``make f1-signoff-own`` on the
+same layout.
 
 12.1 Drop-in for B0
 -------------------
@@ -1081,11 +996,10 @@ Clocks and modes       section 12.2                                    A0's view
 Port budgets           section 6, in the same nanoseconds              A0's view check
 =====================  ==============================================  ===============================
 
-The drop-in and window scripts were also run by hand on these views with
-B0's abstract of section 10 as the reference and passed 6 of 6 and 7 of
-7, so F1's pins, outline and obstructions inside the edge band are equal
-to B0's. Software written for B0 runs on F1, since the registers and
-their behaviour are B0's.
+B0's views pass the same drop-in and window checks against the same
+abstract of A0 (section 10.2), so F1's pins, outline and obstructions
+inside the edge band equal B0's. Software written for B0 runs on F1,
+since the registers and their behaviour are B0's.
 
 12.2 Clocks and constraints
 ---------------------------
@@ -1109,76 +1023,70 @@ get a quarter of the ``clk_core`` period (1.5259 ns), paths from
 ``clk_fabric`` to ``clk_core`` are bounded to 5.8835 ns, every data edge
 is held to 1.0 ns of slew (``set_max_transition``), and the port delays
 name F1's own register clock pins as their reference,
-``u_capture.cap_done$_DFF_PP0_/CLK`` for ``clk_core`` and
-``u_ahb.ahb_hrdata[31]$_DFFE_PN0P_/CLK`` for ``clk_fabric`` on the second
-layout. F1 must therefore be timed with its own files, those of the
-layout it is given.
+``u_result.skid_valid$_DFF_PP0_/CLK`` for ``clk_core`` and
+``u_ahb.req_wdata[21]$_DFFE_PP_/CLK`` for ``clk_fabric``. F1 must
+therefore be timed with its own files.
 
 12.3 Figures from F1's sign-off
 -------------------------------
 
-The chip plans F1 with the figures of its own sign-off at ``3abd743``,
-and not with B0's of section 10.5. They are compared with the first
-layout's and B0's in *Sign-off figures of B0, F1 first and F1 second*
-(``runs/f1_compare.rst``, ``make f1-compare-signoff`` at ``a8ae1c6``). The mean
-insertion delay of each clock at its sinks (8,715 of ``clk_core`` and
-110 of ``clk_fabric``) and the skew over those sinks are listed in the
-following table, in ns, insertion then skew.
+The chip plans F1 with the figures of its own sign-off at ``43a519c``
+(its report and timing tables), and not with B0's of section 10.5. The
+mean insertion delay of each clock at its register clock pins (8,725 of
+``clk_core`` and 112 of ``clk_fabric``) and the skew over those pins are
+listed in the following table, in ns, insertion then skew, beside B0's
+from section 10.5.
 
-==============  ===============  ============  ============  ============
-Clock           Corner           F1 second     F1 first      B0
-==============  ===============  ============  ============  ============
-``clk_core``    slow_1p08V_125C  1.913, 0.190  1.833, 0.219  1.856, 0.177
-``clk_core``    typ_1p20V_25C    1.223, 0.153  1.167, 0.172  1.183, 0.139
-``clk_core``    fast_1p32V_m40C  0.829, 0.135  0.784, 0.133  0.799, 0.131
-``clk_fabric``  slow_1p08V_125C  0.355, 0.027  0.364, 0.063  0.337, 0.038
-``clk_fabric``  typ_1p20V_25C    0.221, 0.017  0.227, 0.039  0.212, 0.025
-``clk_fabric``  fast_1p32V_m40C  0.147, 0.011  0.150, 0.025  0.142, 0.016
-==============  ===============  ============  ============  ============
+==============  ===============  ============  ============
+Clock           Corner           F1            B0
+==============  ===============  ============  ============
+``clk_core``    slow_1p08V_125C  1.719, 0.305  1.736, 0.302
+``clk_core``    typ_1p20V_25C    1.094, 0.192  1.114, 0.258
+``clk_core``    fast_1p32V_m40C  0.736, 0.164  0.758, 0.228
+``clk_fabric``  slow_1p08V_125C  0.336, 0.035  0.343, 0.014
+``clk_fabric``  typ_1p20V_25C    0.212, 0.023  0.216, 0.010
+``clk_fabric``  fast_1p32V_m40C  0.141, 0.016  0.145, 0.008
+==============  ===============  ============  ============
 
-The registers at the ports lie within 0.097 ns of the mean arrival of
-their clock at the slow corner (first layout 0.095 ns, B0 0.075 ns), and
-the clock slew at the typical corner is at most 68 ps. The project's
-clock report (``make f1-clock`` on the same layout) reads 1.775 ns of mean
-insertion and 0.229 ns of skew over 8,681 register clock pins at the
-slow corner (first layout 1.704 and 0.198 ns), and 1.777 to 1.828 ns at
-the 34 flops of ``res_*`` and ``irq``. The slack of both modes is listed
-in the following table, in ns, setup and hold.
+The registers at the ports lie within 0.086 ns of the mean arrival of
+their clock, and the clock slew at the typical corner is at most 67 ps.
+The project's clock report (``make f1-clock``) reads 1.601 ns of mean
+insertion and 0.286 ns of skew over 8,691 register clock pins at the
+slow corner (0.698 and 0.133 ns fast), and 1.519 to 1.565 ns at the 34
+flops of ``res_*`` and ``irq`` (0.662 to 0.681 ns fast). The slack of
+both modes is listed in the following table, in ns, setup and hold.
 
-===============  ==============  ===============  ==============  ===============
-Corner           Second func     Second shift     First func      First shift
-===============  ==============  ===============  ==============  ===============
-slow_1p08V_125C  +0.544, +0.284  +27.143, +0.284  +0.550, +0.265  +27.118, +0.266
-typ_1p20V_25C    +1.045, +0.199  +28.239, +0.199  +1.037, +0.125  +28.182, +0.125
-fast_1p32V_m40C  +1.338, +0.115  +28.804, +0.115  +1.326, +0.053  +28.771, +0.053
-===============  ==============  ===============  ==============  ===============
+===============  ==============  ===============
+Corner           ``func``        ``shift``
+===============  ==============  ===============
+slow_1p08V_125C  +0.329, +0.308  +26.989, +0.308
+typ_1p20V_25C    +0.949, +0.167  +28.112, +0.167
+fast_1p32V_m40C  +1.269, +0.091  +28.736, +0.091
+===============  ==============  ===============
 
-The same run gave 33.65 mW at the typical corner on the workload, 9.07 mW
-of it in the clock network. At B0's energy per core cycle B0's 28.79 mW
-becomes 34.12 mW at 163.84 MHz, and the engine's limit is 36.0 mW. The
-figures are listed in the following table. The totals and the energy per
-cycle are those of *Power of B0, F1 first and F1 second by class and
-unit* (``runs/power_f1.rst``, ``make f1-power-table`` at ``a8ae1c6``),
-which gives the power by class, and the clock network is sign-off's
-figure, B0's scaled by 163.84/138.24.
+The same run gave 33.06 mW at the typical corner on the workload, 8.53 mW
+of it in the clock network, against the engine's limit of 36.0 mW. The
+figures are listed in the following table beside B0's of section 10.5 and
+B0's scaled to 163.84 MHz by 163.84/138.24. The energy per core cycle is
+the total divided by the ``clk_core`` frequency.
 
-=========================  =========  ========  =====  ================
-Figure                     F1 second  F1 first  B0     B0 at 163.84 MHz
-=========================  =========  ========  =====  ================
-total, mW                  33.65      34.67     28.79  34.12
-clock network, mW          9.07       9.94      7.47   8.85
-energy per core cycle, pJ  205.4      211.6     208.2  208.2
-=========================  =========  ========  =====  ================
+=========================  =====  =====  ================
+Figure                     F1     B0     B0 at 163.84 MHz
+=========================  =====  =====  ================
+total, mW                  33.06  29.27  34.69
+clock network, mW          8.53   7.79   9.23
+energy per core cycle, pJ  201.8  211.7  211.7
+=========================  =====  =====  ================
 
 The static IR drop with ideal supplies on every TopMetal1 pin shape is
 listed in the following table against the 2% of section 7.
 
-====  ====================  ===================  ================================
-Rail  Block, second layout  Block, first layout  Left to the chip, up to the pins
-====  ====================  ===================  ================================
-VDD   0.152%, 1.82 mV       0.210%, 2.52 mV      1.848%, 22.18 mV
-VSS   0.154%, 1.85 mV       0.191%, 2.29 mV      1.846%, 22.15 mV
-====  ====================  ===================  ================================
+====  ================  ================================
+Rail  Block (measured)  Left to the chip, up to the pins
+====  ================  ================================
+VDD   0.143%, 1.72 mV   1.857%, 22.28 mV
+VSS   0.172%, 2.07 mV   1.828%, 21.93 mV
+====  ================  ================================
 
 As for A0, the block's figure holds only if the chip feeds every
 TopMetal1 strap along its length.
@@ -1188,8 +1096,8 @@ TopMetal1 strap along its length.
 
 ``make views-f1`` writes the files of section 2.1 from the layout in
 ``build/f1/flow`` into ``build/views/f1``, with ``MANIFEST.txt``. There is
-no ``spare_usage.rst``, because F1 uses none of its 1,848 spare cells
-(168 groups). The files are written by A0's view scripts with F1's
+no ``spare_usage.rst``, because F1 uses none of its 1,903 spare cells
+(173 groups). The files are written by A0's view scripts with F1's
 settings and with F1's own constraints in each mode,
 ``constraints/f1/rscp_f1_func.sdc`` and
 ``constraints/f1/rscp_f1_shift.sdc``. Each corner's timing model and
@@ -1197,7 +1105,7 @@ parasitics come from a session of their own, as in section 2.2. F1's
 constraints source A0's clock and port files, and the timing models are
 written from a copy of both folders without ``set_driving_cell``. B0's
 script cuts the window out of the written abstract. On this layout it cut
-6 Metal4, 5 Metal5 and 1 TopMetal1 rectangles into 14, 12 and 4 pieces.
+9 Metal4, 4 Metal5 and 1 TopMetal1 rectangles into 22, 10 and 4 pieces.
 
 The files handed over are listed in the following table with their size
 and the first digits of their SHA-256, from ``MANIFEST.txt``.
@@ -1207,18 +1115,18 @@ and the first digits of their SHA-256, from ``MANIFEST.txt``.
 =============================  ===========  ===============
 File                           Bytes        SHA-256
 =============================  ===========  ===============
-``rscp.gds``                   86,338,342   ``eeb46839...``
-``rscp.lef``                   708,766      ``83fb8314...``
-``rscp.v``                     9,685,710    ``db204ec5...``
-``rscp_spares.tsv``            96,005       ``25b57a36...``
-``rscp_func.sdc``              116,276      ``269f2235...``
-``rscp_shift.sdc``             116,535      ``9aed6fa1...``
-``rscp_slow_1p08V_125C.lib``   614,082      ``19252afc...``
-``rscp_typ_1p20V_25C.lib``     619,769      ``63ebc2a6...``
-``rscp_fast_1p32V_m40C.lib``   623,418      ``44ed89c9...``
-``rscp_slow_1p08V_125C.spef``  105,634,050  ``9fd80a2a...``
-``rscp_typ_1p20V_25C.spef``    105,634,044  ``386e33cb...``
-``rscp_fast_1p32V_m40C.spef``  105,634,050  ``c5b3ccd9...``
+``rscp.gds``                   85,605,432   ``d92e627b...``
+``rscp.lef``                   737,798      ``bc57d4db...``
+``rscp.v``                     9,631,165    ``cec5fdfe...``
+``rscp_spares.tsv``            98,742       ``f8cb93e8...``
+``rscp_func.sdc``              116,016      ``9deead28...``
+``rscp_shift.sdc``             116,275      ``af5502e4...``
+``rscp_slow_1p08V_125C.lib``   612,765      ``585b6aea...``
+``rscp_typ_1p20V_25C.lib``     614,469      ``65473d65...``
+``rscp_fast_1p32V_m40C.lib``   621,880      ``4c8c508e...``
+``rscp_slow_1p08V_125C.spef``  104,520,521  ``110f63d1...``
+``rscp_typ_1p20V_25C.spef``    104,520,516  ``e9ee2012...``
+``rscp_fast_1p32V_m40C.spef``  104,520,518  ``b2cefa07...``
 =============================  ===========  ===============
 
 The target reads the layout as it stands and never builds it, and the
@@ -1229,29 +1137,29 @@ file of the layout is missing, when ``final.gds`` is older than
 constraint differs from the one that ``final.sha`` names, or when the
 layout changed while the views were written. The manifest names F1's
 sign-off run only where that run gave SIGNOFF PASS on the same GDS, and
-it names the run at ``3abd743``.
+it names the run at ``43a519c``.
 
 The checks are B0's (section 10.2): A0's view check on the abstract as
 written with the periods of F1's constraints and no spare used, the
 window of the abstract, the window of the GDS, and the drop-in against
-A0's abstract (``build/views/a0/rscp.lef``, SHA-256 ``91a587e5...``).
+A0's abstract (``build/views/a0/rscp.lef``, SHA-256 ``f5a915af...``).
 Every check passed, 61 of 61: 44 of A0's view check, 7 and 4 of the
 window checks and 6 of the drop-in check. Each check and each stop of
 the target was seen to fail once on a bad input, as the run record
-lists.
+*Hand-off views of F1* lists.
 
 The view sessions gave the setup and hold slack of mode ``func`` listed
-in the following table, in ns. Their setup lies 0.040 to 0.067 ns above
-sign-off's and their hold 0.025 to 0.038 ns below it, and the figures of
-section 12.3 are those to plan with.
+in the following table, in ns, beside B0's of section 10.6. Their setup
+lies 0.03 to 0.06 ns above sign-off's and their hold 0.04 to 0.11 ns
+below it, and the figures of section 12.3 are those to plan with.
 
-===============  ===============  ==============  ==============
-Corner           F1 second views  F1 first views  B0 views
-===============  ===============  ==============  ==============
-slow_1p08V_125C  +0.584, +0.256   +0.551, +0.114  +0.853, +0.308
-typ_1p20V_25C    +1.112, +0.161   +1.074, +0.084  +1.848, +0.168
-fast_1p32V_m40C  +1.388, +0.090   +1.348, +0.057  +2.248, +0.092
-===============  ===============  ==============  ==============
+===============  ==============  ==============
+Corner           F1 views        B0 views
+===============  ==============  ==============
+slow_1p08V_125C  +0.356, +0.195  +0.728, +0.260
+typ_1p20V_25C    +1.006, +0.096  +1.710, +0.168
+fast_1p32V_m40C  +1.304, +0.048  +2.176, +0.101
+===============  ==============  ==============
 
 12.5 Timing models against B0
 -----------------------------
@@ -1260,49 +1168,49 @@ fast_1p32V_m40C  +1.388, +0.090   +1.348, +0.057  +2.248, +0.092
 models of F1 and B0 at the three corners from their checked views and
 prints, for each group of ports, the clock-to-output and the input setup
 beside B0's. It fails when a manifest, model, corner, port group or arc
-is missing, or when a line of a model cannot be parsed. The first
-layout's figures are those of the same target on its views (*Hand-off
-views of F1*, section 8).
+is missing, or when a line of a model cannot be parsed. The figures below
+are those of the timing models of ``make views-f1`` and ``make views-b0``
+at commit ``44745ce``, read with its parser.
 
 The clock ports of each model are listed in the following table, with the
 period of the written constraints and the model's minimum period at the
 slow, typical and fast corners, in ns. The minimum period is the
 shortest at which every path inside the block meets setup at that corner.
 
-==============  =========  ========================  =======================  =========  ===================
-Clock           F1 period  F1 second minimum period  F1 first minimum period  B0 period  B0 minimum period
-==============  =========  ========================  =======================  =========  ===================
-``clk_core``    6.1035     5.519, 3.498, 2.337       5.495, 3.490, 2.352      7.2338     6.381, 4.009, 2.687
-``clk_fabric``  10.0       3.402, 2.204, 1.523       3.289, 2.139, 1.481      10.0       4.052, 2.604, 1.768
-==============  =========  ========================  =======================  =========  ===================
+==============  =========  ===================  =========  ===================
+Clock           F1 period  F1 minimum period    B0 period  B0 minimum period
+==============  =========  ===================  =========  ===================
+``clk_core``    6.1035     5.748, 3.615, 2.440  7.2338     6.506, 4.064, 2.712
+``clk_fabric``  10.0       3.199, 2.073, 1.448  10.0       3.548, 2.300, 1.584
+==============  =========  ===================  =========  ===================
 
 The clock-to-output of each output group is listed in the following
 table, in ns, as the least and greatest over the group's pins at 20 fF
 and the least input slew, on the late arcs. Each figure counts from the
 clock pin, so it holds the insertion delay of the launching flop.
 
-================================  ======  ==============  ==============  ==============
-Outputs, clock                    Corner  F1 second       F1 first        B0
-================================  ======  ==============  ==============  ==============
-``res_valid``, ``clk_core``       slow    2.358           2.763           2.714
-``res_valid``, ``clk_core``       typ     1.457           1.694           1.655
-``res_valid``, ``clk_core``       fast    0.953           1.089           1.055
-``res_data`` (32), ``clk_core``   slow    2.270 to 2.338  2.273 to 2.661  2.589 to 2.922
-``res_data`` (32), ``clk_core``   typ     1.408 to 1.445  1.413 to 1.624  1.592 to 1.771
-``res_data`` (32), ``clk_core``   fast    0.929 to 0.947  0.929 to 1.037  1.025 to 1.120
-``irq``, ``clk_core``             slow    2.253           2.747           2.710
-``irq``, ``clk_core``             typ     1.414           1.707           1.658
-``irq``, ``clk_core``             fast    0.938           1.124           1.061
-AHB outputs (34), ``clk_fabric``  slow    0.861 to 1.189  0.852 to 1.205  0.834 to 1.065
-AHB outputs (34), ``clk_fabric``  typ     0.535 to 0.719  0.528 to 0.728  0.519 to 0.657
-AHB outputs (34), ``clk_fabric``  fast    0.352 to 0.456  0.347 to 0.463  0.342 to 0.427
-``scan_out`` (8), ``clk_core``    slow    2.943 to 4.209  2.810 to 3.948  2.719 to 3.574
-``scan_out`` (8), ``clk_core``    typ     1.818 to 2.521  1.728 to 2.356  1.664 to 2.158
-``scan_out`` (8), ``clk_core``    fast    1.174 to 1.577  1.107 to 1.469  1.071 to 1.356
-``scan_out[8]``, ``clk_fabric``   slow    2.602           2.696           1.351
-``scan_out[8]``, ``clk_fabric``   typ     1.532           1.585           0.864
-``scan_out[8]``, ``clk_fabric``   fast    0.943           0.975           0.584
-================================  ======  ==============  ==============  ==============
+================================  ======  ==============  ==============
+Outputs, clock                    Corner  F1              B0
+================================  ======  ==============  ==============
+``res_valid``, ``clk_core``       slow    2.073           2.544
+``res_valid``, ``clk_core``       typ     1.283           1.573
+``res_valid``, ``clk_core``       fast    0.833           1.015
+``res_data`` (32), ``clk_core``   slow    2.015 to 2.086  2.486 to 2.941
+``res_data`` (32), ``clk_core``   typ     1.249 to 1.291  1.541 to 1.802
+``res_data`` (32), ``clk_core``   fast    0.812 to 0.837  0.996 to 1.148
+``irq``, ``clk_core``             slow    1.986           2.772
+``irq``, ``clk_core``             typ     1.230           1.705
+``irq``, ``clk_core``             fast    0.801           1.095
+AHB outputs (34), ``clk_fabric``  slow    0.831 to 1.057  0.831 to 1.001
+AHB outputs (34), ``clk_fabric``  typ     0.518 to 0.658  0.517 to 0.628
+AHB outputs (34), ``clk_fabric``  fast    0.342 to 0.432  0.341 to 0.409
+``scan_out`` (8), ``clk_core``    slow    2.521 to 3.797  2.658 to 3.282
+``scan_out`` (8), ``clk_core``    typ     1.563 to 2.290  1.668 to 1.986
+``scan_out`` (8), ``clk_core``    fast    1.012 to 1.438  1.073 to 1.252
+``scan_out[8]``, ``clk_fabric``   slow    2.816           1.351
+``scan_out[8]``, ``clk_fabric``   typ     1.651           0.867
+``scan_out[8]``, ``clk_fabric``   fast    1.007           0.588
+================================  ======  ==============  ==============
 
 Each of the 34 outputs of ``res_*`` and ``irq`` is driven by its
 register beside the pin through one port buffer (``sg13g2_buf_1``) and
@@ -1310,20 +1218,18 @@ no other cell. The register's internal and scan loads hang on a branch
 buffer of their own, where hold repair may add cells. ``make
 f1-port-paths`` on this layout counts one ``sg13g2_buf_1`` on each of the
 34 paths, reads the latest clock-to-output at the slow corner as
-2.588 ns (``res_valid``), by the flow's own timing from the ``clk_core``
-port, and the worst hold on the branches as +0.228 ns at the fast corner
-(``res_data[2]``). The delay cell of the first layout's ``irq`` path is
-gone.
+2.307 ns (``res_data[24]``), by the flow's own timing from the
+``clk_core`` port, and the worst hold on the branches as +0.194 ns at the
+fast corner (``res_data[17]``).
 
-So ``res_valid`` now leaves 0.41 ns and ``irq`` 0.49 ns earlier than on
-the first layout at the slow corner, and ``res_data`` up to 0.32 ns
-earlier. All three leave earlier than in B0 at every corner, by 0.32 to
-0.58 ns at the slow corner and 0.10 to 0.17 ns at the fast corner, where
-``res_valid`` leaves at 0.953 ns, ``irq`` at 0.938 ns and the earliest
-``res_data`` bit at 0.929 ns. The AHB outputs leave up to 0.12 ns later
-than in B0, well inside their 4.5 ns budget on the 10 ns period. The
-scan outputs on ``clk_core`` leave up to 0.64 ns later than in B0, and
-only the tester reads them.
+``res_valid``, ``irq`` and ``res_data`` leave earlier than in B0 at every
+corner, by 0.47 to 0.86 ns at the slow corner and 0.18 to 0.31 ns at the
+fast corner, where ``res_valid`` leaves at 0.833 ns, ``irq`` at 0.801 ns
+and the earliest ``res_data`` bit at 0.812 ns. The AHB outputs leave up
+to 0.06 ns later than in B0, well inside their 4.5 ns budget on the
+10 ns period. The scan outputs leave up to 0.52 ns later than in B0 on
+``clk_core`` and 1.47 ns later on ``clk_fabric``, and only the tester
+reads them.
 
 The setup at the input pins of each input group is listed in the
 following table, in ns, as the least and greatest over the group's pins
@@ -1332,36 +1238,39 @@ after the clock edge at the pin, because the clock reaches the capturing
 flops through the tree. ``ahb_htrans[0]`` has no setup, since the slave
 reads only bit 1 of ``ahb_htrans``.
 
-===============================  ======  ================  ================  ================
-Inputs, clock                    Corner  F1 second         F1 first          B0
-===============================  ======  ================  ================  ================
-``smp_*`` (98), ``clk_core``     slow    -0.854 to -0.094  -0.806 to -0.092  -0.916 to +0.272
-``smp_*`` (98), ``clk_core``     typ     -0.542 to -0.122  -0.510 to -0.143  -0.570 to +0.086
-``smp_*`` (98), ``clk_core``     fast    -0.365 to -0.122  -0.346 to -0.149  -0.376 to -0.022
-``res_ready``, ``clk_core``      slow    -0.551            -0.488            +0.111
-``res_ready``, ``clk_core``      typ     -0.348            -0.304            +0.056
-``res_ready``, ``clk_core``      fast    -0.243            -0.210            +0.038
-AHB inputs (56), ``clk_fabric``  slow    +0.366 to +0.926  +0.353 to +0.965  +0.346 to +0.921
-AHB inputs (56), ``clk_fabric``  typ     +0.216 to +0.573  +0.221 to +0.597  +0.214 to +0.571
-AHB inputs (56), ``clk_fabric``  fast    +0.132 to +0.369  +0.134 to +0.381  +0.130 to +0.369
-===============================  ======  ================  ================  ================
+===============================  ======  ================  ================
+Inputs, clock                    Corner  F1                B0
+===============================  ======  ================  ================
+``smp_*`` (98), ``clk_core``     slow    -0.703 to +0.180  -0.577 to +0.715
+``smp_*`` (98), ``clk_core``     typ     -0.446 to +0.057  -0.372 to +0.352
+``smp_*`` (98), ``clk_core``     fast    -0.304 to -0.002  -0.252 to +0.156
+``res_ready``, ``clk_core``      slow    -0.216            +0.554
+``res_ready``, ``clk_core``      typ     -0.121            +0.293
+``res_ready``, ``clk_core``      fast    -0.078            +0.171
+AHB inputs (56), ``clk_fabric``  slow    +0.357 to +0.966  +0.352 to +1.014
+AHB inputs (56), ``clk_fabric``  typ     +0.212 to +0.586  +0.218 to +0.622
+AHB inputs (56), ``clk_fabric``  fast    +0.133 to +0.386  +0.133 to +0.396
+===============================  ======  ================  ================
 
-At the slow corner the latest setup of the samples falls by 0.37 ns and
-that of ``res_ready`` by 0.66 ns against B0, and the AHB inputs need up
-to 0.02 ns more.
+At the slow corner the latest setup of the samples falls by 0.53 ns and
+that of ``res_ready`` by 0.77 ns against B0, and the latest setup of the
+AHB inputs by 0.05 ns.
 
 12.6 Known limits of F1
 -----------------------
 
-- F1's ``clk_core`` skew (0.229 ns by the project's clock report, 0.190 ns
-  by sign-off), its insertion by sign-off's measure (1.913 ns) and the
-  result registers' insertion (1.828 ns) exceed A0's 0.183 and 1.788 ns,
-  and they stay listed in ``signoff/pending``. The chip balances its
-  clocks with F1's own figures of section 12.3.
+- F1's ``clk_core`` skew, 0.286 ns by the project's clock report and
+  0.305 ns by sign-off, exceeds the 0.183 ns within which the plan keeps
+  it, and it stays listed in ``signoff/pending``. Its mean insertion
+  (1.601 ns by the clock report, 1.719 ns by sign-off) and the result
+  registers' (at most 1.565 ns) lie within 1.788 ns. The chip balances
+  its clocks with F1's own figures of section 12.3.
+- F1's setup slack at the slow corner, +0.329 ns, is less than the 0.5 ns
+  that the specification keeps in hand for a metal-only change, and it
+  stays listed in ``signoff/pending``.
 - ``res_data``, ``res_valid`` and ``irq`` leave earlier than in B0 at
-  every corner (section 12.5), so a chip that timed B0 or F1's first
-  layout must time hold at its receiving registers again with these
-  models.
+  every corner (section 12.5), so a chip that timed B0 must time hold at
+  its receiving registers again with these models.
 - No chip-level flow has read F1's views.
 - The timing models cover mode ``func``, as for A0 (section 9).
 - The window checks read the window from B0's layout settings, as for B0
